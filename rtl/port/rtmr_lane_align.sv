@@ -1,0 +1,211 @@
+// =============================================================================
+// rtmr_lane_align.sv - joint SKIP adjustment for the two lanes of a direction
+// =============================================================================
+
+module rtmr_lane_align
+  import rtmr_pkg::*;
+(
+  input  logic            clk,
+  input  logic            rst_n,
+  input  logic            enable,
+  input  logic [1:0]      rate,
+  input  logic [5:0]      eb_low,
+  input  logic [5:0]      eb_high,
+  input  logic [1:0]      lane_reset,
+  input  logic [1:0]      locked,
+  input  logic [1:0]      read_running,
+  input  logic [1:0][6:0] fill,
+  input  logic [1:0]      os_pass,
+  output logic [1:0][1:0] adjust,
+  output logic [1:0]      adjust_arm,
+  output logic            paired
+);
+
+  // The paired decision waits a few cycles after the second pass, so that both
+  // fills include the adjustment made at that set before they are compared.
+  localparam int DECIDE_DELAY = 4;
+
+  localparam int WINDOW_BITS = $clog2(PAIR_WINDOW + 1);
+
+  // ---------------------------------------------------------------------------
+  // Lane health and mode
+  // ---------------------------------------------------------------------------
+
+  logic [1:0] lane_up;
+  logic [1:0] pass;
+  logic       pair_mode;
+  logic       pair_mode_q;
+  logic       pair_mode_entry;
+
+  assign lane_up         = locked & ~lane_reset & read_running;
+  assign pass            = os_pass & lane_up;
+  assign pair_mode       = enable && (lane_up == 2'b11);
+  assign pair_mode_entry = pair_mode && !pair_mode_q;
+
+  // ---------------------------------------------------------------------------
+  // Decisions from the registered fills
+  // ---------------------------------------------------------------------------
+
+  logic [1:0]      above_high;
+  logic [1:0]      below_low;
+  logic [1:0][1:0] own_decision;
+  logic [1:0]      common_decision;
+  logic [7:0]      block_symbols;
+  logic [1:0]      fuller_by_block;
+  logic [1:0][1:0] paired_decision;
+
+  assign block_symbols = (rate == RATE_GEN3_20G) ? 8'd7 : 8'd4;
+
+  always_comb begin
+    for (int lane = 0; lane < 2; lane++) begin
+      above_high[lane] = (fill[lane] > {1'b0, eb_high});
+      below_low[lane]  = (fill[lane] < {1'b0, eb_low});
+      if (above_high[lane]) begin
+        own_decision[lane] = ADJUST_REMOVE;
+      end else if (below_low[lane]) begin
+        own_decision[lane] = ADJUST_INSERT;
+      end else begin
+        own_decision[lane] = ADJUST_NONE;
+      end
+    end
+  end
+
+  always_comb begin
+    if (|above_high) begin
+      common_decision = ADJUST_REMOVE;
+    end else if (|below_low) begin
+      common_decision = ADJUST_INSERT;
+    end else begin
+      common_decision = ADJUST_NONE;
+    end
+  end
+
+  assign fuller_by_block[0] = ({1'b0, fill[0]} > ({1'b0, fill[1]} + block_symbols));
+  assign fuller_by_block[1] = ({1'b0, fill[1]} > ({1'b0, fill[0]} + block_symbols));
+
+  // Fills apart by more than one block: only one lane adjusts, toward the other
+  always_comb begin
+    paired_decision[0] = common_decision;
+    paired_decision[1] = common_decision;
+    if (|fuller_by_block) begin
+      for (int lane = 0; lane < 2; lane++) begin
+        if (common_decision == ADJUST_INSERT) begin
+          paired_decision[lane] = fuller_by_block[1 - lane] ? ADJUST_INSERT : ADJUST_NONE;
+        end else begin
+          paired_decision[lane] = fuller_by_block[lane] ? ADJUST_REMOVE : ADJUST_NONE;
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Pairing of ordered-set passes
+  // ---------------------------------------------------------------------------
+
+  logic [1:0]             pending_q;
+  logic [WINDOW_BITS-1:0] window_q;
+  logic                   paired_q;
+  logic [2:0]             decide_q;
+  logic                   pair_event;
+  logic                   repeat_pass;
+  logic                   window_expired;
+  logic                   pair_lost;
+
+  assign pair_event     = (pass[0] && pass[1]) || (pass[0] && pending_q[1]) ||
+                          (pass[1] && pending_q[0]);
+  assign repeat_pass    = |(pass & pending_q);
+  assign window_expired = |pending_q && (window_q == WINDOW_BITS'(PAIR_WINDOW));
+  assign pair_lost      = !pair_event && (window_expired || repeat_pass);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pair_mode_q <= 1'b0;
+      pending_q   <= '0;
+      window_q    <= '0;
+      paired_q    <= 1'b0;
+      decide_q    <= '0;
+    end else begin
+      pair_mode_q <= pair_mode;
+      if (!pair_mode || pair_mode_entry) begin
+        pending_q <= '0;
+        paired_q  <= 1'b0;
+        decide_q  <= '0;
+      end else if (pair_event) begin
+        pending_q <= '0;
+        paired_q  <= 1'b1;
+        decide_q  <= 3'(DECIDE_DELAY);
+      end else begin
+        if (pair_lost) begin
+          paired_q <= 1'b0;
+          decide_q <= '0;
+        end else if (decide_q != '0) begin
+          decide_q <= decide_q - 3'd1;
+        end
+        if (pair_lost || (pass != 2'b00 && pending_q == 2'b00)) begin
+          pending_q <= pass;
+          window_q  <= WINDOW_BITS'(1);
+        end else if (pending_q != 2'b00) begin
+          window_q <= window_q + 1'b1;
+        end
+      end
+    end
+  end
+
+  assign paired = paired_q;
+
+  // ---------------------------------------------------------------------------
+  // Arming
+  // ---------------------------------------------------------------------------
+
+  logic [1:0][1:0] adjust_next;
+  logic [1:0]      arm_next;
+  logic [1:0][1:0] adjust_q;
+  logic [1:0]      arm_q;
+
+  // An unpaired pass disarms the other lane too, so that the two lanes never
+  // apply one decision to different ordered sets.
+  always_comb begin
+    adjust_next = '0;
+    arm_next    = '0;
+    if (pair_mode) begin
+      if (pair_mode_entry || pair_lost) begin
+        arm_next = 2'b11;
+      end else if (decide_q == 3'd1) begin
+        arm_next    = 2'b11;
+        adjust_next = paired_decision;
+      end
+    end else begin
+      for (int lane = 0; lane < 2; lane++) begin
+        if (pass[lane]) begin
+          arm_next[lane]    = 1'b1;
+          adjust_next[lane] = own_decision[lane];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      adjust_q <= '0;
+      arm_q    <= '0;
+    end else begin
+      adjust_q <= adjust_next;
+      arm_q    <= arm_next;
+    end
+  end
+
+  assign adjust     = adjust_q;
+  assign adjust_arm = arm_q;
+
+  // ---------------------------------------------------------------------------
+  // Assertions
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (rst_n && pair_mode) begin
+      assert (arm_next[0] == arm_next[1])
+        else $error("rtmr_lane_align: lanes armed in different cycles while paired");
+    end
+  end
+
+endmodule
