@@ -136,6 +136,7 @@ package rtmr_pkg;
   localparam logic [7:0] TREG_RS_DATA      = 8'h07;
   localparam logic [7:0] TREG_SCRATCH      = 8'h08;
   localparam logic [7:0] TREG_TIMESTAMP    = 8'h09;
+  localparam logic [7:0] TREG_LOG_DROPPED  = 8'h0A;
   localparam logic [31:0] TOP_ID_VALUE     = 32'h5254_0100;
   localparam logic [15:0] SB_DIVISOR_DEFAULT = 16'd1062;
 
