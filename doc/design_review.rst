@@ -1,0 +1,149 @@
+.. =============================================================================
+.. design_review.rst - review findings on the plan and their fixes
+.. =============================================================================
+
+==========================
+Tenrec-RTMR Design Review
+==========================
+
+1. Scope
+========
+
+The plan of Tenrec-RTMR was reviewed twice before design work, each time
+against the product requirements and the plan alone. The reviews worked
+concrete cases through the plan (area and pin counts against the
+floorplan, timing budgets across the boundaries and corners, the clock and
+power plans and the design's own hazards) and reported only faults that
+they could show with a failing case. The plan was then fixed, and the
+specification describes the fixed design. A serious finding breaks a
+requirement or loses data. A minor finding costs margin or a figure.
+
+Architecture changes made after this point go through the same review and
+add rows here.
+
+
+2. Design Review of the Plan
+============================
+
+The findings of the plan's design review are listed below.
+
++-----+------------------------------------------+----------+------------------------------------------+------------------------------+
+| ID  | Failing case                             | Severity | Fix, or reason for none                  | Covered by                   |
++=====+==========================================+==========+==========================================+==============================+
+| R1  | A SKIP removal after the EB leaves 3.3   | serious  | Block lock and ordered-set marking moved | ``skip_align`` and the lane  |
+|     | cadence slots (6.6 at 128b/132b) without |          | ahead of the EB. Tags mark SKIP starts,  | unit testbench with the      |
+|     | data, and an insertion after stage 4     |          | a removal steps the read pointer over    | latency assertion,           |
+|     | delays symbols already read, so the      |          | the block, an insertion holds the read   | specification section 5.8    |
+|     | cadence or the 7-cycle latency breaks.   |          | and re-reads the boundary symbol, and    |                              |
+|     |                                          |          | the core pipeline is short (issue,       |                              |
+|     |                                          |          | align, append) with a write-through.     |                              |
++-----+------------------------------------------+----------+------------------------------------------+------------------------------+
+| R2  | In a seven-stage pipeline a bit that     | serious  | A three-stage pipeline with a            | latency assertion in         |
+|     | meets the idle cadence cycle, a bit      |          | write-through, and a read scheduler      | ``workload``                 |
+|     | phase split or the second symbol of an   |          | whose cap keeps every dibit within the 7 |                              |
+|     | EB word leaves in cycle 8.               |          | cycles (specification section 5.4).      |                              |
++-----+------------------------------------------+----------+------------------------------------------+------------------------------+
+| R3  | One cadence for every rate drains the EB | serious  | A cadence per lane rate (33/34, 16/17,   | ``rates``                    |
+|     | in about 62 ns at 10 Gb/s and 1 us at    |          | 33/68, 8/17), shared by the two lanes of |                              |
+|     | 20.0 Gb/s.                               |          | a direction.                             |                              |
++-----+------------------------------------------+----------+------------------------------------------+------------------------------+
+| R4  | With ready and data registered at both   | serious  | A larger receive FIFO, finally eight     | link FIFO assertion,         |
+|     | ends four words arrive after ready       |          | entries (S4).                            | ``events``                   |
+|     | falls, and a two-entry skid buffer drops |          |                                          |                              |
+|     | words when its consumer stalls.          |          |                                          |                              |
++-----+------------------------------------------+----------+------------------------------------------+------------------------------+
+| R5  | The two lanes number their SKIP ordered  | serious  | Lane alignment pairs the two lanes'      | ``skip_align`` (late lock,   |
+|     | sets from different starts, so a late    |          | passes of a set within 32 cycles and     | corrupted SKIP blocks, lane  |
+|     | lock, a corrupted set or a lane reset    |          | arms both lanes together. An unpaired    | restart)                     |
+|     | makes them adjust different sets and     |          | pass, loss of lock or lane reset drops   |                              |
+|     | adds 66 or 132 bits of skew.             |          | the pairing until two passes pair again. |                              |
++-----+------------------------------------------+----------+------------------------------------------+------------------------------+
+| R6  | With toggles at 1 after an odd number of | serious  | Both resets hold both ends of the        | ``resets_alone``,            |
+|     | accesses, a core reset alone replays the |          | handshake, and a node answers            | ``resets_min`` (resets swept |
+|     | held write and a ring reset alone        |          | ``RING_ERR_RESET`` while its core side   | over a handshake)            |
+|     | invents an access to address 0.          |          | is in reset.                             |                              |
++-----+------------------------------------------+----------+------------------------------------------+------------------------------+
+| R7  | A receive reset alone moves three Gray   | serious  | Each lane reset and the core reset hold  | ``resets_alone``,            |
+|     | bits at once and leaves a fill of 51     |          | both ends of the EB, the write side      | ``resets_min`` (resets swept |
+|     | words in 32, and a core reset alone lets |          | ignores ``rx_valid`` until both are      | over a pointer transfer)     |
+|     | the EBs take words while their reader is |          | released, both pointers restart at 0 and |                              |
+|     | in reset.                                |          | the lane reads unlocked until then.      |                              |
++-----+------------------------------------------+----------+------------------------------------------+------------------------------+
+| R8  | Periods and the throughput goal were     | minor    | The limits give 0.9411 ns with 28.3 ps   | sign-off timing check,       |
+|     | rounded the easy way (0.9412 ns, 28.2    |          | setup uncertainty, 0.9697 ns for the     | ``workload`` figure          |
+|     | ps, 0.970 ns, 20.6 Gb/s).                |          | receive clocks and 20.625 Gb/s measured  |                              |
+|     |                                          |          | over whole cadence periods.              |                              |
++-----+------------------------------------------+----------+------------------------------------------+------------------------------+
+| R9  | A clock gate closed during reset keeps a | minor    | The gate's functional enable is forced   | four-state simulation        |
+|     | counter behind it at its old value,      |          | while its domain is in reset.            | script, ``prbs`` (reset with |
+|     | unknown at power-up.                     |          |                                          | gated counters non-zero)     |
++-----+------------------------------------------+----------+------------------------------------------+------------------------------+
+| R10 | The cell estimate left out about 290     | minor    | The unit tables carry the hold buffers,  | cell counts in the runs      |
+|     | hold buffers per EB SRAM and 600 at the  |          | and the depth is set from the first      | table                        |
+|     | top, so a depth set from synthesis lands |          | placed count.                            |                              |
+|     | three steps high.                        |          |                                          |                              |
++-----+------------------------------------------+----------+------------------------------------------+------------------------------+
+| R11 | The partition's port budgets are not     | minor    | None. The budgets follow the top         | flat timing script           |
+|     | locked.                                  |          | floorplan that the project designs, so   |                              |
+|     |                                          |          | they stand in the partition's own        |                              |
+|     |                                          |          | configuration with their derivation in   |                              |
+|     |                                          |          | the specification, and flat timing       |                              |
+|     |                                          |          | catches a budget that does not add up.   |                              |
++-----+------------------------------------------+----------+------------------------------------------+------------------------------+
+| R12 | The ``cells`` ceilings are twice the     | minor    | None. The ceiling guards against a       | runs table, die-area goal    |
+|     | estimates.                               |          | runaway synthesis. The planned size is   |                              |
+|     |                                          |          | held by the depth parameter, the placed  |                              |
+|     |                                          |          | count and the die-area goal that the     |                              |
+|     |                                          |          | outline adds at RTL freeze.              |                              |
++-----+------------------------------------------+----------+------------------------------------------+------------------------------+
+
+
+3. Second Review
+================
+
+A second review of the fixed plan worked the cases of a lane that fails or
+restarts next to a healthy one, compliance traffic and the top link under
+stalls. Its findings are listed below.
+
++-----+------------------------------------------+----------+------------------------------------------+------------------------------+
+| ID  | Failing case                             | Severity | Fix, or reason for none                  | Covered by                   |
++=====+==========================================+==========+==========================================+==============================+
+| S1  | A lane in reset or unlocked stops SKIP   | serious  | Single-lane mode, in which the healthy   | ``resets_alone``,            |
+|     | adjustment in its direction, and the     |          | lane adjusts alone from its own fill.    | ``skip_align`` (late lock)   |
+|     | healthy neighbour's EB overflows.        |          |                                          |                              |
++-----+------------------------------------------+----------+------------------------------------------+------------------------------+
+| S2  | PRBS data carries no SKIP ordered sets,  | serious  | In compliance mode the reads are         | ``prbs`` at offsets up to    |
+|     | so clock offset overflows the EB in      |          | decoupled from the cadence and feed the  | 9,000 ppm                    |
+|     | compliance mode and the checker counts   |          | checker as words arrive.                 |                              |
+|     | false errors.                            |          |                                          |                              |
++-----+------------------------------------------+----------+------------------------------------------+------------------------------+
+| S3  | Each removal leaves one read short and   | serious  | Reads use both symbols of a word and run | ``skip_align``, ``workload`` |
+|     | nothing refills the RAB, so a few        |          | in idle slots and ahead of a removal.    | (no empty cadence slot), RAB |
+|     | removals empty it.                       |          |                                          | assertion                    |
++-----+------------------------------------------+----------+------------------------------------------+------------------------------+
+| S4  | A four-entry link FIFO that lowers ready | serious  | Eight entries, ready while more than     | link FIFO assertion,         |
+|     | while fewer than four entries are free   |          | four are free (specification section     | ``events``                   |
+|     | has three left for the four words in     |          | 2.4).                                    |                              |
+|     | flight, and overflows when its consumer  |          |                                          |                              |
+|     | stalls.                                  |          |                                          |                              |
++-----+------------------------------------------+----------+------------------------------------------+------------------------------+
+| S5  | A copied reset that asserts              | serious  | The reset synchronizer's output          | ``resets_min`` (resets swept |
+|     | asynchronously clears the two flip-flops |          | flip-flop asserts on a clock edge, and   | over a handshake)            |
+|     | of a handshake in different cycles and   |          | both ends of the handshake leave reset   |                              |
+|     | can start a false register write.        |          | together.                                |                              |
++-----+------------------------------------------+----------+------------------------------------------+------------------------------+
+| S6  | Restarting one lane adds lasting         | serious  | After re-pairing, the fuller lane        | ``resets_alone``,            |
+|     | lane-to-lane skew, because the restarted |          | removes or the emptier lane inserts      | ``skip_align`` (lane         |
+|     | lane starts reading at a fill of 32      |          | alone until the fills match within one   | restart)                     |
+|     | while its neighbour's fill can lie       |          | block.                                   |                              |
+|     | anywhere from 24 to 40.                  |          |                                          |                              |
++-----+------------------------------------------+----------+------------------------------------------+------------------------------+
+
+
+4. Coverage
+===========
+
+The runs named above are the runs of the top-level testbench
+(specification, section 18.1) and the assertions are those of the RTL
+(specification, section 18.2). A finding is closed when its run passes with
+the assertions active, on the RTL and on the netlists.

@@ -1,0 +1,1301 @@
+.. =============================================================================
+.. specification.rst - Tenrec-RTMR design specification
+.. =============================================================================
+
+=========================
+Tenrec-RTMR Specification
+=========================
+
+1. Design
+=========
+
+Tenrec-RTMR is the transport logic of a four-port USB4 board retimer that
+also carries Thunderbolt 3 links. Every port has two lanes toward the device
+and two toward the host. A lane is received on the PHY's recovered clock,
+block-locked, written into an elastic buffer (EB), adjusted by whole SKIP
+blocks for clock offset and sent again on the core clock at 1.0625 GHz. The
+PHYs and the PLL are outside the block. The design is built in ASAP7 in two
+levels. The partition ``rtmr_port`` holds one port and is placed four times.
+The top ``rtmr_top`` holds the sideband engines, the sideband register space,
+the event log and the entry node of the register ring.
+
+1.1 Levels
+----------
+
+The levels and their planned sizes are listed below. Cell counts are placed
+standard cells without fill, taps or macros, and stay estimates until the
+first placement.
+
+=========  ==============  ==============================  =========  =========================================
+Level      Module          Instances                       Own cells  SRAMs
+=========  ==============  ==============================  =========  =========================================
+Partition  ``rtmr_port``   ``u_port0`` to ``u_port3``,     24,000     4 x ``fakeregfile_32x46``
+                           west to east
+Top        ``rtmr_top``    one                             14,000     ``fakeram7_256x32``, ``fakeram_256x64``
+=========  ==============  ==============================  =========  =========================================
+
+The chip holds about 110,000 cells and 18 SRAMs. The top instantiates
+``rtmr_port`` without a parameter override.
+
+1.2 Units
+---------
+
+The partition contains four lane datapaths and the units that serve the
+whole port. The split below is per lane unless the table says otherwise.
+
+===========================================  =====================  ===============
+Unit                                         Module                 Cells, estimate
+===========================================  =====================  ===============
+Receive register                             ``rtmr_lane_rx``       400
+Block lock, 64b/66b and 128b/132b            ``rtmr_block_lock``    1,200
+Ordered-set detect                           ``rtmr_os_detect``     500
+Packer and EB write port                     ``rtmr_eb_write``      (in the above)
+EB read, fill, SKIP step and hold            ``rtmr_eb_read``       600
+Realignment buffer and generated blocks      ``rtmr_tx_realign``    1,300
+PRBS generator and checker                   ``rtmr_prbs_gen``,     700
+                                             ``rtmr_prbs_check``
+Transmit select and output register          ``rtmr_lane_tx``       300
+Transmit cadence, one per direction          ``rtmr_cadence``       (in the above)
+Lane alignment, one per direction            ``rtmr_lane_align``    300 each
+Link training relay, one per port            ``rtmr_link_train``    1,500
+Top link endpoint and ring node              ``rtmr_top_link``,     1,300
+                                             ``rtmr_ring_node``,
+                                             ``rtmr_port_regs``
+Hold buffers on the four EB SRAM inputs      none                   1,100
+===========================================  =====================  ===============
+
+One lane datapath is the module ``rtmr_lane``. The top contains four sideband
+engines ``rtmr_sideband`` (about 2,000 cells each), the register space
+``rtmr_regspace`` (1,200), the event log ``rtmr_event_log`` (1,500), the ring
+entry node ``rtmr_ring_entry`` (800), four link endpoints ``rtmr_top_link``
+(400 each), reset and clock control (300) and about 600 hold buffers on its
+two SRAMs.
+
+1.3 Lane numbering
+------------------
+
+Inside a partition the four lanes carry the index ``i`` that the registers and
+events use. A lane is named by its receive pins and leaves on the transmit pins
+of the other side, as listed below.
+
+===  ===============  ===============  ======================
+i    Receive pins     Transmit pins    Direction
+===  ===============  ===============  ======================
+0    ``h0_rx_*``      ``d0_tx_*``      host to device (down)
+1    ``h1_rx_*``      ``d1_tx_*``      host to device (down)
+2    ``d0_rx_*``      ``h0_tx_*``      device to host (up)
+3    ``d1_rx_*``      ``h1_tx_*``      device to host (up)
+===  ===============  ===============  ======================
+
+Lane alignment unit 0 serves lanes 0 and 1 and unit 1 serves lanes 2 and 3.
+
+
+2. Sizes and Margins
+====================
+
+2.1 Capacity and transmit cadence
+---------------------------------
+
+A lane moves one 20-bit symbol per core cycle, which is 21.25 Gb/s at
+1.0625 GHz. The Thunderbolt 3 rate of 20.625 Gb/s needs 97.06% of the cycles,
+which is 33 of every 34. Each lane rate therefore gets its own transmit
+cadence, a fraction NUM/DEN of the core cycles, chosen so that the average
+word rate equals the nominal lane rate without rounding. The rates are listed
+below.
+
+===========  ==============  ==============  =============  ================  =========
+Rate code    Lane rate       Framing         Receive clock  Share of cycles   NUM/DEN
+===========  ==============  ==============  =============  ================  =========
+0            20.625 Gb/s     64b/66b         1.03125 GHz    97.06%            33/34
+1            20.0 Gb/s       128b/132b       1.0 GHz        94.12%            16/17
+2            10.3125 Gb/s    64b/66b         515.625 MHz    48.53%            33/68
+3            10.0 Gb/s       64b/66b         500 MHz        47.06%            8/17
+===========  ==============  ==============  =============  ================  =========
+
+Rate 0 is Thunderbolt 3 at 20 Gb/s, rate 1 USB4 Gen3, rate 2 Thunderbolt 3 at
+10 Gb/s and rate 3 USB4 Gen2. The cadence counter adds NUM to an accumulator
+in every cycle. A cycle is an active slot when the sum reaches DEN, and the
+accumulator then keeps the sum modulo DEN. The accumulator starts at 0 when
+the cadence starts or its rate changes, so every window of DEN cycles holds
+NUM active slots. The counter runs eight cycles ahead of the transmit port,
+which lets the read side see the coming slots, so the first slot after a
+start comes eight cycles later. One ``rtmr_cadence`` serves both lanes of a direction, so
+the two lanes send in the same cycles.
+
+Any difference between a partner's transmit clock and ``core_clk`` is taken
+up by SKIP adjustment (section 6). The cycles outside the cadence are the
+read side's spare capacity, which it uses to catch up after a removal
+(section 5.4).
+
+2.2 Elastic buffer depth and thresholds
+---------------------------------------
+
+The EB is one ``fakeregfile_32x46`` per lane. A word holds two symbols and six
+tag bits, so the buffer holds 64 symbols. The derivation below shows that
+this depth, with the default thresholds, covers both framings.
+
+A SKIP block is 66 bits (3.3 symbols) at 64b/66b and 132 bits (6.6 symbols) at
+128b/132b. One block can be added or removed at each SKIP ordered set, so the
+buffer follows an offset of δ (as a fraction) with a SKIP ordered set every B
+blocks only while the drift between two sets, δ·B blocks, is below one block.
+The design point keeps it to half a block:
+
+    δ · B ≤ 0.5
+
+At 200 ppm, the sum of two ±100 ppm clocks, this is a SKIP ordered set at
+least every 2,500 blocks. Other pairs meet the rule as well, for example
+8,000 ppm with a set every 48 blocks (0.38).
+
+The fill that the read side uses (symbols written minus symbols read, in a
+register) lags the written data. A word reaches it at most five core cycles
+after it is written, because the first synchronizer stage can miss an edge
+and the second stage, the pointer decode and the fill register follow. The
+writer adds up to five symbols in that time and one more in a half-written
+word, so the read side's fill can be up to 6 symbols low. The write side sees
+the read pointer through the retire pointer, which trails the word being
+read, its Gray register and two synchronizer stages. It can count up to 8
+symbols that have already been read, so it can find the buffer full when 56
+symbols are stored.
+
+A threshold crossing acts late. The fill can pass a threshold just after a
+SKIP ordered set that was left alone. The next set then arms the adjustment
+(section 7) and the set after it carries it out, so two intervals of drift,
+one block in all, pass before the fill turns. The worst cases at the default
+thresholds are listed below, in symbols.
+
+===========================================================  =======  =========
+Quantity                                                     64b/66b  128b/132b
+===========================================================  =======  =========
+One SKIP block                                               3.3      6.6
+Highest stored fill with no removal armed (EB_HIGH + 6)      46       46
+Highest stored fill before the removal takes effect          49.3     52.6
+Stored fill at which the write side drops a word             56       56
+Margin to overflow                                           6.7      3.4
+Lowest read-side fill with no insertion armed (EB_LOW)       24       24
+Lowest read-side fill before the insertion takes effect      20.7     17.4
+===========================================================  =======  =========
+
+The read side therefore always sees at least 17 symbols, more than the 7
+that a removal steps over. The band between EB_LOW (24) and EB_HIGH (40) is
+16 symbols wide, which is more than one block plus the 6-symbol fill error,
+so a removal never arms an insertion at the next set or the reverse. EB_START
+(32) lies in the middle of the band and gives the same margin both ways when
+the read side starts. All three thresholds are registers (interface
+specification, section 6) with these values after reset. Raising EB_HIGH
+above 43 leaves no margin at 128b/132b.
+
+The read side of each lane starts at its own fill of EB_START, so the delay
+through every lane is the same and the lane-to-lane skew at the receivers
+passes through unchanged.
+
+2.3 Realignment buffer and the size driver
+------------------------------------------
+
+The transmit realignment buffer (RAB) of each lane holds TX_REALIGN_DEPTH
+symbols of 20 bits. It joins the partial words that the read side takes
+from the EB, because an adjustment moves the bit phase of the transmit
+words by 66 mod 20 = 6 bits or 132 mod 20 = 12 bits, and it takes the
+generated SKIP blocks.
+
+Its depth follows from the latency bound. Counting the cycle in which its
+read is issued as cycle 1, a dibit is appended in cycle 3 and must leave by
+cycle 7 (section 5.7). It can use at most the five slots of cycles 3 to 7,
+which pop 50 dibits. A dibit
+appended behind 40 dibits that remain after a pop can therefore never meet
+the bound. The RAB holds at most 40 dibits (four symbols) after a pop at the
+two 20 Gb/s rates and 20 dibits at the 10 Gb/s rates, and the read
+scheduler keeps it at that level (section 5.4). Depth 4 is the smallest
+depth that works, and it is also the most that is ever filled.
+
+The depth is the parameter ``TX_REALIGN_DEPTH`` of ``rtmr_port``, planned
+at 8 and allowed from 4 to 16, and the size driver of the partition. The
+lane behaves the same at every depth, cycle by cycle, and entries past the
+fourth symbol, with the wider join shifter in front of them, never hold a
+bit. A step of depth moves about 135 cells per lane, or 540 per partition
+(5,133, 5,671 and 6,515 mapped cells for one lane at depths 4, 8 and 16,
+estimates without placement). Cells are counted at the first synthesis and
+at the first placement, and the depth is then set once to bring the placed
+partition nearest 24,000 cells.
+
+2.4 Top link buffer
+-------------------
+
+Each end of the 32-bit link registers what it sends. The sender keeps a
+registered copy of the receiver's ready and launches a word only in a cycle
+in which that copy is 1, so every cycle with valid at 1 carries one word and
+the receiver never refuses it. The receiver captures the word in an input
+register, writes it into a FIFO of 8 entries in the next cycle, and drives
+its ready from a flip-flop that it loads with 1 while more than 4 entries
+will be free after the current cycle.
+
+The cycle-by-cycle behaviour is shown below for a stream at full rate whose
+consumer stops taking words in cycle 0. The count is the number of entries
+held at the start of the cycle.
+
+=====  =====  ================  ==================  ===========  ==========
+Cycle  Count  Receiver ready    Sender's copy of    Valid on     Word
+              flip-flop         ready               the link     written
+=====  =====  ================  ==================  ===========  ==========
+0      1      1                 1                   1            yes
+1      2      1                 1                   1            yes
+2      3      1, loads 0        1                   1            yes
+3      4      0                 1, loads 0          1            yes
+4      5      0                 0                   1            yes
+5      6      0                 0                   0            yes
+6      7      0                 0                   0            no
+=====  =====  ================  ==================  ===========  ==========
+
+Three words arrive after the ready flip-flop loads 0, one for each register
+between that decision and the FIFO (the sender's copy of ready, its data
+register and the receiver's input register), and the count stops at 7 of 8.
+The decision includes the word written in its own cycle, which saves the
+fourth entry, and the eighth entry is spare. While the consumer takes a word
+in every cycle the FIFO holds one word, ready stays 1 and the link carries a
+word in every cycle. When the consumer starts again after a stall, ready
+returns when the count falls below 4 and the next word reaches the FIFO five
+cycles later, so the consumer sees one empty cycle before the stream
+continues.
+
+2.5 Outline and die
+-------------------
+
+The partition outline is 1:2 (width to height) at 52% utilization. The plan
+estimated 24,000 cells at 0.16 um² each and four SRAMs of 6.08 x 16.8 um
+(102 um² each), about 4,250 um², which gave 64 x 128 um. The first synthesis
+gave 4,917 um² of cells, and the scan flip-flops add 345 um². With the four
+SRAMs (409 um²) the partition needs about 5,670 um², or 10,900 um² at 52%.
+The outline is 73.44 x 146.88 um (10,787 um²). Its width is a multiple of
+0.432 um and its height of 2.16 um, so that sites and the M4 to M7 tracks
+line up in every mirrored placement. The outline joins the sign-off limits
+as a die-area goal at RTL freeze.
+
+The die holds the four partitions, two channels of at most 12 um and the
+central column. The column is 60 um wide, which takes the 40 um keep-out
+with room beside it for the clock root and the top's SRAM pins. With the
+synthesized outline the die is about 4 x 73.4 + 2 x 12 + 60 = 378 um wide
+and 146.9 + 2 x 6 = 159 um high. The column's 8,340 um² outside the keep-out
+carry about 3,300 um² of cells and SRAMs (14,000 cells at 0.16 um²,
+351 um² for ``fakeram7_256x32`` and 702 um² for ``fakeram_256x64``), about
+40% utilization. The top's figures are estimates until its first synthesis.
+
+
+3. Clocks, Resets and Modes
+===========================
+
+3.1 Clocks
+----------
+
+The clocks are listed below. All of them are mutually asynchronous in
+functional mode, and every SDC clock is named after its source port.
+
+==============  ===================================  ==========  ==========================================
+Clock           Source                               SDC period  Logic
+==============  ===================================  ==========  ==========================================
+``core_clk``    PLL, entering at the keep-out's      0.9411 ns   EB read sides, realignment, transmit,
+                north side                                       lane alignment, link training, link
+                                                                 endpoints, ring nodes' register side,
+                                                                 every top unit
+``*_rx_clk``    PHY recovered clock of the lane      0.9697 ns   one lane's receive register, block lock,
+                (``h0_rx_clk`` in the partition,                 ordered-set detect, packer and EB write
+                ``p<N>_h0_rx_clk`` at the top)                   port
+``ring_clk``    board controller, at the column's    8.0 ns      ring byte path of every ring node
+                north edge
+==============  ===================================  ==========  ==========================================
+
+A receive clock runs at the lane's word rate (section 2.1). The SDC
+constrains it at the fastest rate, 1.03125 GHz, which covers the others.
+
+3.2 Modes and corners
+---------------------
+
+The design has two modes. In ``func`` the clocks are as above. In ``shift``,
+``scan_en`` is 1 and every clock port is driven by the tester at 10 ns. The
+setup uncertainty is 3% of each period and the hold uncertainty 8 ps, with 5%
+OCV early and late. Timing is signed off at SS (0.63 V, 100 C) for setup and
+hold and at FF for hold, as the product requirements, section 3, set out.
+
+3.3 Reset structure
+-------------------
+
+Each clock domain has its own active-low reset pin: ``core_rst_n``,
+``ring_rst_n`` and one ``*_rx_rst_n`` per receive lane. A pin is asserted
+asynchronously and reaches its logic through ``rtmr_reset_sync``, which has
+two flip-flops with an asynchronous clear followed by one plain flip-flop.
+The output asserts at the first clock edge after the pin falls and releases
+at the third edge after the pin rises. Logic flip-flops use a synchronous
+reset from that output, because no ASAP7 scan flip-flop has an asynchronous
+reset. The output flip-flop has no clear, so that a reset copied into a
+running domain asserts on a clock edge. An asynchronous assertion there could
+clear two flip-flops of one handshake in different cycles and start a false
+access.
+
+Every clock that a reset reaches must keep running while the reset is
+asserted. Clock gates are held open during reset (section 15).
+
+A reset that guards a crossing is the AND of the two pins, fed to a reset
+synchronizer in each domain, so both ends of the crossing are held while
+either pin is low and restart together. The synchronizer inputs are listed
+below.
+
++----------------------------------------------+------------------------------+------------------------+
+| Logic                                        | Synchronizer input           | Clock                  |
++==============================================+==============================+========================+
+| Lane write side: receive register, block     | ``rx_rst_n & core_rst_n``    | the lane's receive     |
+| lock, ordered-set detect, packer and EB      |                              | clock                  |
+| write port                                   |                              |                        |
++----------------------------------------------+------------------------------+------------------------+
+| Lane core side: EB read, realignment, PRBS   | ``rx_rst_n & core_rst_n``    | ``core_clk``           |
+| and transmit                                 |                              |                        |
++----------------------------------------------+------------------------------+------------------------+
+| Other core logic: link training, lane        | ``core_rst_n``               | ``core_clk``           |
+| alignment, cadences, link endpoints, ring    |                              |                        |
+| node registers and every top unit            |                              |                        |
++----------------------------------------------+------------------------------+------------------------+
+| Ring node handshake, ring side               | ``ring_rst_n & core_rst_n``  | ``ring_clk``           |
++----------------------------------------------+------------------------------+------------------------+
+| Ring node handshake, core side               | ``ring_rst_n & core_rst_n``  | ``core_clk``           |
++----------------------------------------------+------------------------------+------------------------+
+| Ring node byte path                          | ``ring_rst_n``               | ``ring_clk``           |
++----------------------------------------------+------------------------------+------------------------+
+
+3.4 A reset alone
+-----------------
+
+The effect of each reset asserted alone is listed below.
+
++----------------+----------------------------------------------+----------------------------------------------+
+| Reset          | Restarts                                     | Keeps running                                |
++================+==============================================+==============================================+
+| ``*_rx_rst_n`` | The lane's EB at both ends, block lock,      | Other lanes, the ring, link training and the |
+|                | ordered-set detect, read side and RAB. The   | registers. The lane's transmit port sends    |
+|                | lane's status reads unlocked.                | generated IDLE blocks in its cadence slots   |
+|                |                                              | while the link is up, until its EB holds     |
+|                |                                              | data again. The direction's lane alignment   |
+|                |                                              | continues on the other lane alone (section   |
+|                |                                              | 7.3).                                        |
++----------------+----------------------------------------------+----------------------------------------------+
+| ``core_rst_n`` | Everything on ``core_clk``: link training    | The ring byte path, which forwards frames. A |
+|                | (to DISABLED), every EB at both ends, link   | frame addressed to a node whose core side is |
+|                | endpoints, ring node handshakes and          | in reset is answered ``RING_ERR_RESET``.     |
+|                | registers, and at the top the sideband       |                                              |
+|                | engines, the register-space arbiter, the     |                                              |
+|                | event log's pointers and the timestamp.      |                                              |
++----------------+----------------------------------------------+----------------------------------------------+
+| ``ring_rst_n`` | The ring byte path and both ends of every    | The core registers and all lane traffic. No  |
+|                | ring handshake. A frame in flight is lost.   | register access is replayed or invented.     |
++----------------+----------------------------------------------+----------------------------------------------+
+
+The contents of the two top SRAMs and the EB SRAMs are not cleared by any
+reset. After ``core_rst_n`` the event log starts again at entry 0, and the
+register space keeps its words.
+
+3.5 Minimum reset lengths
+-------------------------
+
+A reset synchronizer asserts its output within two edges of its clock after
+the pin falls. When a reset reaches several domains, the slowest of them must
+be in reset before the fastest leaves it, or the fast side would see the slow
+side's handshake running against its own cleared state (the false access of
+section 3.3). That takes two cycles of the slowest clock. The minimum lengths
+are set at four times that for the core and ring resets, and at eight times
+for the lane reset, whose two domains run at about the same rate. They are
+listed below.
+
+================  ================================  ===========================  ===============
+Reset             Clocks it must clear              Minimum length               At the slowest
+                                                                                 clock
+================  ================================  ===========================  ===============
+``core_rst_n``    ``core_clk``, ``ring_clk``,       8 ``ring_clk`` cycles        64 ns
+                  every receive clock
+``ring_rst_n``    ``ring_clk``, ``core_clk``        8 ``ring_clk`` cycles        64 ns
+``*_rx_rst_n``    the lane's receive clock,         16 cycles of the receive     15.5 ns at
+                  ``core_clk``                      clock and 16 of              20.625 Gb/s,
+                                                    ``core_clk``                 16.0 ns at 20.0,
+                                                                                 31.0 ns at
+                                                                                 10.3125, 32.0 ns
+                                                                                 at 10.0
+================  ================================  ===========================  ===============
+
+A 64 ns core reset is 68 ``core_clk`` cycles and at least 32 cycles of any
+receive clock, so it also clears both ends of every EB.
+
+3.6 Ports during reset
+----------------------
+
+No port accepts a transfer while the logic behind it is in reset. The values
+held at the ports are listed below.
+
+==========================================  ==============================  =========================================
+Port                                        Reset that holds it             Value or behaviour
+==========================================  ==============================  =========================================
+``*_rx_data``, ``*_rx_valid``               lane write-side reset           ignored
+``*_tx_data``, ``*_tx_valid``               ``core_rst_n``                  ``tx_valid`` 0
+``link_up_valid`` (partition)               ``core_rst_n``                  0
+``link_dn_ready`` (partition)               ``core_rst_n``                  0
+``link_dn_valid``, ``link_up_ready`` (top)  ``core_rst_n``                  0
+``ring_in_*``                               ring byte-path reset            bytes dropped
+``ring_out_valid``                          ring byte-path reset            0
+``p<N>_sbh_rx``, ``p<N>_sbd_rx``            ``core_rst_n``                  ignored
+``p<N>_sbh_tx``, ``p<N>_sbd_tx``            ``core_rst_n``                  1 (line idle)
+==========================================  ==============================  =========================================
+
+
+4. Line Coding and Ordered Sets
+===============================
+
+Bit 0 of ``rx_data`` and ``tx_data`` is the first bit in time, and a 20-bit
+word is called a symbol. A 64b/66b block is a 2-bit header H, H[0] first,
+followed by a 64-bit payload P, P[0] first. A 128b/132b block has a 4-bit
+header and a 128-bit payload. The header values are listed below. Any other
+header is invalid.
+
+==============  ============================  ==================================
+Block           64b/66b header                128b/132b header
+==============  ============================  ==================================
+data            ``2'b10`` (sent 0 then 1)     ``4'b1100`` (sent 0, 0, 1, 1)
+control         ``2'b01``                     ``4'b0011``
+==============  ============================  ==================================
+
+A control block's type is P[7:0]. The types are listed below, and every
+payload bit that the table does not name is 0.
+
+=========  ===========  ================================================================
+Block      P[7:0]       Other payload
+=========  ===========  ================================================================
+SKIP       ``8'hE1``    P[15:8] = C, the SKIP count of its ordered set as the origin
+                        sent it, the same in every block of the set
+SLOS       ``8'h2D``    none
+TS1        ``8'h4B``    P[15:8] lane number
+TS2        ``8'h78``    P[15:8] lane number
+IDLE       ``8'h87``    none
+=========  ===========  ================================================================
+
+A SKIP ordered set is a run of consecutive SKIP blocks, and its length is the
+number of blocks. The shortest set, and the smallest C, is 2
+(``SKIP_MIN_COUNT``). The retimer removes the first block of a set or inserts
+a generated SKIP block directly after it. It never rewrites C, and a
+generated block carries C = 0.
+
+Block lock tests one block-start hypothesis among all bit offsets. Lock is
+reached after 64 consecutive valid headers (``LOCK_GOOD_HEADERS``). While
+locked, 16 invalid headers within a window of 64 blocks
+(``UNLOCK_BAD_HEADERS``, ``UNLOCK_WINDOW``) drop lock, and the count starts
+again with every window. While unlocked, each invalid header slips the
+hypothesis by one bit. The framing follows the rate that link training
+selects (section 8) and reaches the receive side through a two-stage
+synchronizer. A change of framing drops lock.
+
+
+5. Lane Datapath
+================
+
+5.1 Receive side
+----------------
+
+In the receive domain ``rtmr_lane_rx`` registers ``rx_data`` and
+``rx_valid``, ``rtmr_block_lock`` finds the block boundaries and
+``rtmr_os_detect`` classifies each control block and reads C from SKIP
+blocks. The packer ``rtmr_eb_write`` joins consecutive valid symbols into EB
+words. Every valid symbol is written, locked or not, because PRBS compliance
+data has no blocks.
+
+While locked, the receive side delays the stream by one bit when the block
+start lies at an odd bit offset. Every block start in the written stream then
+lies at an even offset of the 40-bit word, which lets six tag bits name it.
+The one-bit slip happens once, when lock is reached, because block starts
+keep their parity while locked. A word is tagged unlocked unless both of its
+symbols were received locked.
+
+The EB word is laid out as shown below.
+
+=======  ===========  =========================================
+Bits     Field        Content
+=======  ===========  =========================================
+45:40    tag          word tag (section 5.2)
+39:20    sym1         second symbol in time
+19:0     sym0         first symbol in time
+=======  ===========  =========================================
+
+5.2 Tags
+--------
+
+The tag tells the read side where a SKIP ordered set starts and whether the
+lane is locked, so that the read side can step over or hold at a SKIP block
+without decoding. The codes are listed below. No other code is written.
+
+=========  =====================  ==============================================================
+Code       Name                   Meaning
+=========  =====================  ==============================================================
+0 to 19    ``TAG_OS_BASE+k``      locked, and the first SKIP block of a SKIP ordered set starts
+                                  at bit 2k of this word
+20 to 39   ``TAG_OS_MIN_BASE+k``  reserved for the ECO (section 19). The frozen design never
+                                  writes them and reads them as ``TAG_LOCKED``.
+62         ``TAG_LOCKED``         locked, no ordered-set start in this word
+63         ``TAG_UNLOCKED``       not locked, or locked for only part of the word
+=========  =====================  ==============================================================
+
+5.3 Elastic buffer
+------------------
+
+The EB is 32 words deep with the write port on the lane's receive clock and
+the read port on ``core_clk``, behind the wrapper ``rtmr_eb_ram``. The write
+and read pointers are 6-bit word counts, five address bits and a wrap bit,
+and cross as Gray codes through ``rtmr_sync``. The write side drops a word
+when the buffer is full and toggles a flag that crosses to ``core_clk``,
+where it raises EV_OVERFLOW and sets the sticky overflow bit of
+``LANE_STATUS``. Training-set and SLOS
+detections cross as toggles, C crosses as held data qualified by its toggle,
+and lock crosses as a level through ``rtmr_sync``. The write side ignores
+``rx_valid`` until both of its reset inputs are released, and both pointers
+restart at zero together.
+
+The fill is the number of symbols written minus the number read, as the
+read side sees it, registered and from 0 to 64. It feeds lane alignment and
+the ``LANE_STATUS`` register.
+
+5.4 Read side
+-------------
+
+``rtmr_eb_read`` works in dibits (2-bit units), because every block start
+lies at an even bit offset and every adjustment moves the stream by a whole
+block (33 or 66 dibits). It starts after reset, after an underrun or after a
+rate change when the fill reaches EB_START, provided that the link is
+enabled and not in compliance mode. It then cuts the stream into chunks. A
+chunk is a run of dibits from one EB word, up to 20, or from a generated
+SKIP block, so a read uses both symbols of a word.
+
+The scheduler keeps no fixed reserve in the RAB. It keeps the RAB as full as
+the latency bound allows, and that fill covers the hole that a removal
+leaves. A chunk issued in cycle A is appended in cycle A+2, and each of its
+dibits must leave by cycle A+6. With N active slots in cycles A+2 to A+6,
+every dibit meets the bound if the queue in cycle A+2 holds fewer than
+10·N dibits. The scheduler keeps this cap in a register, computed one cycle
+ahead from the cadence lookahead, as 10·N less the dibits already queued for
+cycle A+2. A read is issued in every cycle in which the cap is positive and
+a word is available, in or outside the cadence. A chunk never exceeds the
+cap, the room left in its word or the room up to a pending insertion point.
+
+A SKIP ordered-set start is found from the tag in the align stage of the
+first read that reaches it. The read side then reports it to lane alignment
+(``os_pass``, two cycles after that read was issued and before any bit of
+the set is sent) with the action armed for it, and applies that action:
+
+* Removal: the detecting chunk is cut at the set start, the read issued in
+  the next cycle is dropped, and the next read lands on the end of the
+  removed block, at most four words ahead. The removal waits while fewer
+  than 12 symbols were buffered two cycles earlier, so that the landing word
+  has been written.
+* Insertion: the dropped read is made again, reading stops at the end of the
+  first SKIP block, the generated block (C = 0) is issued in chunks of up to
+  20 dibits under the same cap, and reading then continues.
+
+In the first four cycles after a start the RAB is not yet at its cap, so a
+set found then is reported with action NONE and the armed action waits for
+the next set.
+
+An active slot that finds fewer than 10 dibits in the RAB and the arriving
+chunk is an underrun. The slot sends the first word of a generated IDLE
+block, the few bits in the RAB are dropped, the lane raises EV_UNDERRUN and
+sets its sticky underrun flag, and the read restarts from its position when
+the fill reaches EB_START again. While the link is DISABLED the read pointer
+follows the write pointer, which keeps the EB empty.
+
+In compliance mode the reads are decoupled from the cadence. A word is read
+whenever one has been written and the previous one has been taken, and the
+PRBS checker takes its two symbols in the two following cycles, 20 bits per
+cycle against at most 19.4 arriving. Clock offset can therefore never
+overflow the buffer while PRBS data, which carries no SKIP ordered sets, is
+checked.
+
+5.5 Realignment buffer
+----------------------
+
+``rtmr_tx_realign`` is a dibit queue of TX_REALIGN_DEPTH x 10 dibits. An
+align stage shifts each chunk to the queue's current length, or forms the
+dibits of a generated SKIP block, of which only the header and the type
+byte are non-zero. The first ten dibits of the queue and the arriving chunk
+together feed the output register, so a dibit can leave in the cycle in
+which it is appended. Every active cadence slot pops ten dibits. A dibit at
+position p of the joined queue leaves in the slot numbered p/10, rounded
+down, counted from its append. The cap keeps the RAB from overflowing.
+
+5.6 Transmit select
+-------------------
+
+``rtmr_lane_tx`` selects the source of each transmit word from link training
+and registers it into ``tx_data`` and ``tx_valid``. The sources are listed
+below.
+
+===============  ==================================================================
+Source           Transmit words
+===============  ==================================================================
+``SRC_IDLE``     generated IDLE blocks
+``SRC_SLOS``     generated SLOS blocks
+``SRC_FORWARD``  RAB output, or generated IDLE blocks while the EB read has not started
+``SRC_PRBS``     PRBS generator (section 14)
+===============  ==================================================================
+
+A generated block stream starts at a block boundary when its source is
+selected and is continuous. A forwarding lane sends IDLE blocks until the
+first chunk reaches the RAB, and the forwarded stream then begins, at a slot
+boundary, with the first symbol read, which after a reset is the first valid
+symbol received. When lock is reached with block starts at odd bit offsets,
+the one-bit slip of section 5.1 appears as one added bit in the forwarded
+stream. ``tx_data`` loads at the end of an active cadence slot and
+``tx_valid`` is 1 in the following cycle, while the link is not DISABLED.
+``tx_data`` holds its value while ``tx_valid`` is 0. The output register
+runs on the core reset alone, so it keeps sending IDLE blocks in its slots
+through a lane reset, and ``tx_valid`` falls within two cycles after the
+core reset asserts.
+
+5.7 Latency budget
+------------------
+
+Every forwarded bit is registered into ``tx_data`` at most 7 core cycles
+after its EB read, counting from the cycle in which the read address is
+presented to the cycle at whose end ``tx_data`` loads the bit, both included
+(``MAX_LATENCY``). This holds at every lane rate, at both framings, with
+insertions and removals, and at every depth from 4 to 16. The stages of one
+dibit are listed below.
+
+======  =======  ==============================================================
+Cycle   Stage    Work
+======  =======  ==============================================================
+1       issue    ``rtmr_eb_read`` picks the word and the dibit range and drives
+                 the RAM's read address, which the RAM registers at the end of
+                 the cycle
+2       align    the RAM data arrive about 220 ps after the edge and are
+                 shifted by the start dibit, the tag is decoded, a SKIP
+                 ordered-set start is reported, and a chunk is cut for a
+                 removal
+3       append   the chunk joins the RAB, and in an active slot the first 20
+                 bits of the RAB and the chunk load into ``tx_data``
+4 to 7  wait     each active slot pops ten dibits
+======  =======  ==============================================================
+
+The shortest latency is 3 cycles. The four remaining cycles absorb the
+cycle outside the cadence, the bit phase left by an adjustment, the second
+symbol of an EB word and the dibits queued ahead, which the cap of section
+5.4 bounds. Because the scheduler keeps the RAB at its cap, most dibits
+leave after 6 or 7 cycles.
+
+5.8 Worst case per bit
+----------------------
+
+The worst cases below come from a unit testbench of one lane at 20.0 Gb/s
+(16 of 17 slots) with 128b/132b framing. Depth 4 and depth 16 give the same
+trace cycle by cycle, because the RAB never holds more than 40 dibits after
+a pop (section 2.3).
+
+The first table follows the removal of one 132-bit block. In cycle D the
+align stage of the detecting read, which took dibits 0 to 9 of word 42,
+finds the set start at dibit 1.
+
+=====  ===================================  =========================  =============  =============
+Cycle  Issue                                Align                      RAB after pop  Oldest dibit
+                                                                                      leaves after
+=====  ===================================  =========================  =============  =============
+D      10 dibits, rest of word 42           cut to 1 dibit             40, no slot    none
+D+1    13 dibits of word 45 from dibit 7    read of cycle D dropped    31             7 cycles
+D+2    20 dibits of word 46                 13                         21             7 cycles
+D+3    16 dibits of word 47                 20                         24             7 cycles
+D+5    16 dibits of word 48                 4                          40             7 cycles, then
+                                                                                      5 for the
+                                                                                      first dibits
+                                                                                      past the block
+=====  ===================================  =========================  =============  =============
+
+The last dibits before the removed block leave 7 cycles after their read,
+which is the bound. The first dibits after it are read in cycle D+1 and
+leave after 5 cycles. Two slots are served from the RAB alone, which falls
+from 40 to 21 dibits.
+
+The second table follows an insertion after the first SKIP block of a set.
+Cycle D finds the set start at dibit 15 of word 9, so the insertion point
+lies 66 dibits later, at dibit 1 of word 13.
+
+==============  ================================  =================  ===========  =============
+Cycle           Issue                             Align              RAB after    Oldest dibit
+                                                                     pop          leaves after
+==============  ================================  =================  ===========  =============
+D               12 dibits of word 10              8                  40           7 cycles
+D+1             word 10 again from dibit 0,       read of cycle D    38           7 cycles
+                10 dibits                         dropped
+D+2 to D+6      rest of word 10, words 11 and     1 to 20 each       28 to 40     6 to 7 cycles
+                12, dibit 0 of word 13
+D+7 to D+13     66 generated dibits in chunks     0 to 20 each       29 to 40     6 to 7 cycles
+                of 20, 11, 0, 10, 10, 10 and 5
+==============  ================================  =================  ===========  =============
+
+No dibit of the insertion exceeds 7 cycles, and the generated block is held
+to the same cap as read data.
+
+At the 10 Gb/s cadences a slot falls at most in every other cycle, so the
+cap allows 20 to 30 dibits and the RAB holds at most 20 after a pop. The
+least margin left after a removal in runs of 100,000 cycles was 0 dibits at
+8 of 17 and 1 dibit at 33 of 68. It reaches zero when the set start is the
+first dibit of the detecting chunk and little of the landing word remains,
+and it never goes below zero because the RAB stands at its cap when the
+detecting read is issued. After an insertion the least margin was 1 dibit
+at 8 of 17 and 11 dibits at 33 of 34. The latencies seen in one such run at
+each rate, with an adjustment at nearly every set, are listed below in
+dibits.
+
+=========  ========  ========  ========  ========  ========
+Cadence    3 cycles  4         5         6         7
+=========  ========  ========  ========  ========  ========
+33 of 34   138       3,632     21,516    252,017   692,897
+16 of 17   10        1,014     10,592    201,580   727,584
+33 of 68   114       1,172     4,765     119,777   359,062
+8 of 17    87        1,369     4,773     116,872   347,089
+=========  ========  ========  ========  ========  ========
+
+
+6. SKIP Adjustment
+==================
+
+A lane adjusts only at the first SKIP block of a SKIP ordered set, and only
+when lane alignment has armed an action for that set. The decision rule is
+given in section 7. A removal steps the EB read over the set's first block.
+An insertion adds a generated SKIP block with C = 0 directly after it.
+Removal and insertion are in units of one block, 66 bits at 64b/66b and 132
+bits at 128b/132b.
+
+The frozen design removes the first block of the armed set whatever its
+length. Each adjustment counts in the lane's ``SKIP_COUNT`` register, and the
+latest C received is shown in ``LANE_STATUS``.
+
+
+7. Lane Alignment
+=================
+
+Both lanes of a direction must add or remove SKIP blocks at the same ordered
+set, so that the retimer adds no lane-to-lane skew. ``rtmr_lane_align``, one
+per direction, takes both lanes' registered fills and their ``os_pass``
+reports and arms both lanes together. A lane counts as up while it is
+locked, out of reset and its EB read is running.
+
+7.1 Pairing
+-----------
+
+While both lanes are up and ``CONTROL`` bit 0 is 1, the unit is in paired
+mode. The two lanes' passes of one SKIP ordered set are paired when they
+happen within ``PAIR_WINDOW`` = 32 core cycles of each other, which allows a
+receive skew of up to 30 ns. A pass starts a window, and a pass of the other
+lane inside it completes the pair. A window that expires, or a second pass of
+the same lane inside it, is an unpaired pass. It drops the pairing and
+disarms both lanes, and the next two passes within a window pair them again.
+Entering paired mode disarms both lanes too. The state shows in
+``LANE_STATUS`` bit 4 (paired).
+
+7.2 Decision
+------------
+
+Four cycles after a pair is completed, so that both fills include any
+adjustment made at that set, the unit decides in one core cycle for the next
+set:
+
+* REMOVE if either fill is above EB_HIGH,
+* INSERT if either fill is below EB_LOW,
+* NONE otherwise.
+
+REMOVE wins when both hold. The action is armed in both lanes in the same
+cycle, so both apply it to the same next set whatever the receive skew.
+
+7.3 Single-lane mode and fill matching
+--------------------------------------
+
+While one lane is down, the other lane decides alone from its own fill at
+each of its passes, so a dead neighbour can never make it overflow. The same
+happens while ``CONTROL`` bit 0 is 0. When a pair is completed with the two
+fills more than one SKIP block apart (4 symbols at 64b/66b, 7 at
+128b/132b), only one lane adjusts. The fuller lane removes, or, if a fill is
+below EB_LOW, the emptier lane inserts. This repeats at every set until the
+fills match within one block. A lane restart therefore adds no skew beyond
+one block, and none that lasts past the matching.
+
+
+8. Link Training Relay
+======================
+
+``rtmr_link_train`` is the port's one control-heavy unit. It relays lane
+initialization and link training between the host side and the device side
+under sideband control, selects each lane's transmit source and framing, and
+reports its transitions as events. Its states are listed below.
+
+=====  ==============  ==============================================================
+Code   State           Behaviour
+=====  ==============  ==============================================================
+0      DISABLED        every ``tx_valid`` 0, cadences stopped
+1      TRAINING        cadences run at the selected rate. A transmit lane sends SLOS
+                       until its source receive lane is locked, then forwards.
+2      ACTIVE          every transmit lane forwards
+3      COMPLIANCE      every transmit lane sends PRBS, every receive lane is checked
+=====  ==============  ==============================================================
+
+The commands arrive over the top link (interface specification, section 4).
+The transitions are these:
+
+* LINK_ENABLE(rate) moves any state to TRAINING at that rate.
+* TRAINING moves to ACTIVE when all four receive lanes are locked and each
+  has received a TS2 since TRAINING was entered.
+* ACTIVE returns to TRAINING when any receive lane loses lock.
+* LINK_COMPLIANCE(rate, pattern) moves any state to COMPLIANCE.
+* LINK_DISABLE moves any state to DISABLED.
+
+A command outranks an automatic transition in the same cycle, and entering
+a state is reported even when it is the present state. The framing follows
+the rate, 128b/132b at rate 1 and 64b/66b otherwise, and in DISABLED stays
+at the last rate.
+
+Every state entry sends EV_STATE, every lock change of a receive lane
+EV_LOCK, and the first TS2 of a lane in TRAINING EV_TS2. EV_OVERFLOW and
+EV_UNDERRUN repeat while their cause lasts, so a lane's next one is queued
+only after its last one has gone up the link. The events of one cycle form
+one entry of an 8-entry queue and go up the link lower code first, then
+lower lane. A ping's answer goes after the events of its own cycle. The
+queue accepts down-link words while at least two entries are free. The
+events of a cycle that finds it full are lost, which an assertion reports.
+
+
+9. Top Link
+===========
+
+Each partition reaches the top over a 32-bit valid/ready link in each
+direction, ``link_up_*`` toward the top and ``link_dn_*`` toward the
+partition, on ``core_clk``. Both ends use ``rtmr_top_link``, whose sender
+and receiver behave as derived in section 2.4. The down link carries the
+commands that a sideband engine sends on a write to LINK_CONTROL. The up
+link carries the link training unit's events. At the top the up link's
+consumer takes a word in every cycle. Each event goes to the event log with
+the port number as its source and updates the port's LINK_STATUS in its
+sideband engine. In the partition the link training unit takes down-link
+words while its event queue has room, which is where the link FIFO can
+fill. While its core logic is in reset an endpoint holds its output valid
+and its input ready at 0. The word formats are in the interface
+specification, section 4.
+
+
+10. Register Ring
+=================
+
+The register ring is 8 bits wide on ``ring_clk``. It enters at the top's
+entry node and passes through ``u_port0`` to ``u_port3`` in series before it
+leaves the chip. A frame is 8 bytes and addresses a node by hop count, so the
+four placements of the partition stay identical and need no strap pins. Each
+node receives the whole frame, holds it while it executes an access
+addressed to it, and sends it on as 8 consecutive bytes. It can receive the
+next frame while it holds one, so frames can follow each other without gaps.
+The frame format and node rules are in the interface specification,
+section 5.
+
+A node executes an access on its ``core_clk`` registers through
+``rtmr_ring_hop``, a four-phase handshake of request and acknowledge levels
+that cross through ``rtmr_sync``. The command, address and write data are
+held in the frame register, stable from the request until the acknowledge,
+and the core side copies them when it first sees the request. The register
+block answers within 4 core cycles. A new request is raised only after the
+previous acknowledge has fallen. While the node's core side is in reset,
+which the ring side knows from its own handshake reset, the node answers
+``RING_ERR_RESET`` at once and raises no request. Both ends of the handshake
+are held by both resets (section 3.3), so a reset of either side alone can
+neither replay the last access nor invent one.
+
+
+11. Sideband Engines
+====================
+
+The top has one ``rtmr_sideband`` per port. It serves the port's host-side
+lines ``p<N>_sbh_rx`` and ``p<N>_sbh_tx`` and its device-side lines
+``p<N>_sbd_rx`` and ``p<N>_sbd_tx``. The lines carry 8N1 serial bytes, one
+bit lasting ``SB_DIVISOR`` core cycles (1062 after reset, which is about
+1 Mb/s). The receive inputs are asynchronous and pass ``rtmr_sync``, and the
+receiver samples in the middle of each bit.
+
+An engine frames the bytes into transactions, checks the CRC-16 and parses
+each transaction. A transaction from the host side with DEST 0 is answered
+locally from the port's words in the register space. Any other transaction
+from the host side is relayed to the device side with DEST lowered by one
+and a new CRC, and every transaction from the device side is relayed
+unchanged to the host side. Each direction has room for one frame waiting
+to be sent and the local path for one access, so a good frame that finds
+its place occupied is dropped, as is a frame with a bad start byte, a length
+above 4, a bad CRC or a framing error. Every frame received raises an event.
+The frame format, the local addresses and the events are in the interface
+specification, section 8.
+
+
+12. Register Space
+==================
+
+The register space is one ``fakeram7_256x32`` behind ``rtmr_regspace_ram``.
+Port N owns words 64N to 64N+63. It has five requesters, the ring (through
+the entry node's ``RS_ADDR`` and ``RS_DATA``) and the four sideband engines,
+and makes one access per cycle with fixed priority, ring first and then
+engines 0 to 3. The outcome of requests that meet on one word is given in
+the interface specification, section 10. The words are not cleared by
+reset.
+
+
+13. Event Log
+=============
+
+The event log is one ``fakeram_256x64`` behind ``rtmr_eventlog_ram``, used
+as a circular buffer of 256 entries. Its sources are the four ports' link
+events (sources 0 to 3) and the four sideband engines (4 to 7). Each source
+has a queue of four events, and an event takes its timestamp from a
+free-running 40-bit ``core_clk`` counter when its queue accepts it. The
+counter wraps after about 17 minutes. The log writes one entry per cycle,
+oldest first, and events accepted in the same cycle are written in order of
+source number with the same timestamp. A full queue drops the new event and
+counts it in ``LOG_DROPPED``. A read of the log started from the ring takes
+the SRAM first and delays a pending write by one cycle. The entry format is
+in the interface specification, section 9.
+
+
+14. PRBS
+========
+
+In compliance mode every transmit lane sends a PRBS and every receive lane
+checks one. The patterns are listed below.
+
+=========  =============================  ===========================
+Pattern    Polynomial                     Recurrence
+=========  =============================  ===========================
+PRBS7      x^7 + x^6 + 1                  b[n] = b[n-6] ^ b[n-7]
+PRBS15     x^15 + x^14 + 1                b[n] = b[n-14] ^ b[n-15]
+PRBS31     x^31 + x^28 + 1                b[n] = b[n-28] ^ b[n-31]
+=========  =============================  ===========================
+
+The generator ``rtmr_prbs_gen`` sets its history to all ones when compliance
+starts, computes the first transmitted bit from that history and sends the
+bits in time order from ``tx_data[0]``, so PRBS7 starts 0000001. The checker
+``rtmr_prbs_check`` takes the words that the read side delivers in
+compliance mode. The first 31 bits received after compliance starts seed
+it, and it then runs free and compares. It is not self-synchronizing, so a
+single flipped bit adds exactly 1 to the lane's saturating 32-bit error
+counter. A write to the lane's ``PRBS_ERRORS`` register clears it. The PRBS
+logic of a lane sits behind an ``rtmr_clock_gate`` that is open in
+compliance mode and during reset.
+
+
+15. Scan, Clock Gates and Wrappers
+==================================
+
+Scan chains stay inside one clock domain, so no lockup latches are needed.
+Each partition has nine chains and the top three of its own, as listed
+below.
+
+=========  ==================  =================================
+Chain      Clock               Logic
+=========  ==================  =================================
+0          ``h0_rx_clk``       receive side of lane 0
+1          ``h1_rx_clk``       receive side of lane 1
+2          ``d0_rx_clk``       receive side of lane 2
+3          ``d1_rx_clk``       receive side of lane 3
+4 to 7     ``core_clk``        core logic of the partition
+8          ``ring_clk``        ring byte path
+=========  ==================  =================================
+
+At the top, partition N's chain k uses ``scan_in[9N+k]`` and
+``scan_out[9N+k]``, and the top's own chains are 36 and 37 on ``core_clk``
+and 38 on ``ring_clk``. The scan ports stand in the RTL at both levels with
+``scan_out`` tied low until scan insertion, so the partition's LEF and RTL
+agree.
+
+Clock gates take ``scan_en`` as their test enable, and their functional
+enable is forced while their domain is in reset. SRAMs, clock gates and
+synchronizers stand behind the wrappers listed below.
+
+=========================  ======================================================
+Wrapper                    Contains
+=========================  ======================================================
+``rtmr_eb_ram``            ``fakeregfile_32x46``, write mask all ones
+``rtmr_regspace_ram``      ``fakeram7_256x32``
+``rtmr_eventlog_ram``      ``fakeram_256x64``
+``rtmr_clock_gate``        ``ICGx1_ASAP7_75t_L``, enable ORed with the reset
+``rtmr_sync``              two flip-flops per bit, ``sync_stage1_q`` and
+                           ``sync_stage2_q``
+``rtmr_reset_sync``        reset synchronizer of section 3.3
+=========================  ======================================================
+
+
+16. Floorplan and Clocking
+==========================
+
+16.1 Partition
+--------------
+
+The partition outline is 73.44 x 146.88 um (section 2.5). In the unmirrored master
+the inner long edge, which faces the top's column, is west. Host-side lanes
+are on the north edge and device-side lanes on the south edge. Lane 0 sits at
+the inner end of its edge and lane 1 at the outer end. The link, ring,
+clock, reset and scan ports are on the inner edge.
+
+Each EB SRAM is placed flush in the corner next to its lane's receive pins,
+with its pin edge facing the partition's centre, so the write port and its
+receive clock tree stay near the pins. The lane-0 datapaths of both
+directions run north to south in the inner half and the lane-1 datapaths in
+the outer half. The lane alignment units sit at the middle of the north and
+south edges, where both lanes' fill registers are equally far. The link
+training unit, link endpoints and ring node sit at the middle of the inner
+edge. Signals and power stay on M1 to M5, which leaves M6 and M7 free for the
+top's routes over the partition. The power pins are M5 straps.
+
+16.2 Top
+--------
+
+The partitions stand in a row, ``u_port0`` and ``u_port1`` west of the
+central column and ``u_port2`` and ``u_port3`` east of it. The two western
+partitions are mirrored about the vertical axis (MY), so every inner edge
+faces the column. The channels between ``u_port0`` and ``u_port1`` and
+between ``u_port2`` and ``u_port3`` are plain and at most 12 um wide. The
+column holds the top's cells and both SRAMs.
+
+A keep-out of 40 x 30 um for the core PLL and its filter is centred on the
+south edge of the die, inside the column. It carries a placement blockage
+and routing blockages on every signal layer, and the power grid stops at its
+boundary. ``core_clk`` enters at its north side, and the clock root and the
+column's shared logic lie north of it. The outer partitions reach the column
+over their neighbours on M6 and M7. Each outer partition has about 110
+signals on its inner edge, against about 2,300 tracks of horizontal M6 over
+the 147 um height of the partition that they cross. Top routing uses M1 to
+M7, and M8 and M9 carry power.
+
+16.3 Pin and keep-out plan
+--------------------------
+
+The pin plan of both levels is listed below.
+
++----------------------------+--------------------------------------+----------------------------------------------+
+| Level and edge             | Pins                                 | Placement                                    |
++============================+======================================+==============================================+
+| Partition, north           | ``h0_*``, ``h1_*`` (44 per lane)     | lane 0 at the inner end and lane 1 at the    |
+|                            |                                      | outer end, receive pins nearest the corner   |
+|                            |                                      | that holds the lane's EB, M5                 |
++----------------------------+--------------------------------------+----------------------------------------------+
+| Partition, south           | ``d0_*``, ``d1_*`` (44 per lane)     | as north                                     |
++----------------------------+--------------------------------------+----------------------------------------------+
+| Partition, inner long edge | ``scan_en``, ``scan_in``,            | in this order from south to north, with      |
+|                            | ``link_dn_*``, ``core_clk``,         | ``core_clk`` and ``core_rst_n`` at the       |
+|                            | ``core_rst_n``, ``link_up_*``,       | middle, M4                                   |
+|                            | ``ring_*``, ``scan_out``             |                                              |
++----------------------------+--------------------------------------+----------------------------------------------+
+| Top, north die edge        | ``p<N>_h*``                          | over partition N's own pins                  |
++----------------------------+--------------------------------------+----------------------------------------------+
+| Top, south die edge        | ``p<N>_d*``                          | under partition N's own pins                 |
++----------------------------+--------------------------------------+----------------------------------------------+
+| Top, column north edge     | ``ring_clk``, ``ring_rst_n``,        | centred in the column                        |
+|                            | ``ring_in_*``, ``ring_out_*``,       |                                              |
+|                            | ``core_rst_n``, ``scan_*``,          |                                              |
+|                            | ``p<N>_sb*``                         |                                              |
++----------------------------+--------------------------------------+----------------------------------------------+
+| Top, keep-out north side   | ``core_clk``                         | on the keep-out's north boundary             |
++----------------------------+--------------------------------------+----------------------------------------------+
+| Top, keep-out              | none                                 | 40 x 30 um centred on the south edge         |
++----------------------------+--------------------------------------+----------------------------------------------+
+
+16.4 Clock trees
+----------------
+
+The top builds the ``core_clk`` tree from the keep-out's north side and
+balances it against each partition's insertion delay as the partition's
+timing view states it. The receive clocks are short top nets from the die
+edge into the partition, which builds a small tree for each near its pins.
+``ring_clk`` enters at the column's north edge and is routed to the four
+inner edges and the entry node.
+
+16.5 Power
+----------
+
+The static IR-drop limit of 3% per rail is shared between the levels,
+because their drops add. The partition gets 1.0% and the top 2.0%, since the
+top carries the current of all four partitions over the longer distance. The
+SRAMs are counted at 1.5 mW per ``fakeregfile_32x46``, 2 mW for
+``fakeram7_256x32`` and 3 mW for ``fakeram_256x64``, as the product
+requirements, section 3, estimate.
+
+The partition's grid has M1 and M2 rails under the rows and pairs of M5
+straps every 5.4 um, which are also its supply pins. Its share is 7 mV at
+the nominal 0.7 V. At an estimated 40 mW over the core (5.3 uA/um²) each
+rail carries 1.4 uA/um, so a rail drops 0.15 mV between strap stacks and a
+stack 0.36 mV, and a local load five times the mean stays near 2.5 mV. Each
+SRAM draws 2.1 mA through its M4 supply bars, which the straps cross, for
+about 1.2 mV. The top's M8 and M9 mesh is fed at the bump positions that its
+power configuration states and drops to the partitions' M5 straps through M7
+and M6. The power figures are estimates until the workload's activity is
+read back into the analysis.
+
+16.6 Port budgets
+-----------------
+
+The partition's port budgets follow from the top floorplan for the worst of
+the four placements and stand in the partition's own constraints. Times
+count from the mean clock arrival at the registers. The budgets are listed
+below.
+
++------------------+------------------------+------------------------+----------------------------------------------------+
+| Interface        | At the top's pins      | Partition budget       | Derivation                                         |
++==================+========================+========================+====================================================+
+| PHY receive data | 340 ps input delay on  | 370 ps input delay     | The top's input buffer and the few microns to the  |
+|                  | the receive clock      |                        | partition's edge add 25 ps, rounded up.            |
++------------------+------------------------+------------------------+----------------------------------------------------+
+| PHY transmit     | 380 ps output delay on | 410 ps output delay    | The wire and output buffer from the partition's    |
+| data             | ``core_clk``           |                        | pin to the top's pin add 25 ps, rounded up.        |
++------------------+------------------------+------------------------+----------------------------------------------------+
+| Top link, both   | none, both ends        | 380 ps input and       | An outer partition reaches the column over its     |
+| directions       | registered             | output delay, 533 ps   | neighbour, 100 to 150 um of M6 and M7 with one     |
+|                  |                        | inside                 | repeater. Clock to output 45 ps, wire and repeater |
+|                  |                        |                        | 75 ps, detours around the column 30 ps, setup 20   |
+|                  |                        |                        | ps and skew between the levels 40 ps need 210 ps   |
+|                  |                        |                        | of the top's 380 ps. The usable period is 913 ps.  |
++------------------+------------------------+------------------------+----------------------------------------------------+
+| Register ring    | 3.6 ns input and 4.0   | 4.5 ns input and       | Hops run between neighbours and to the column, at  |
+|                  | ns output delay        | output delay           | most 150 um. Each side of a hop keeps 3.5 ns of    |
+|                  |                        |                        | the 8 ns period, which leaves 1 ns for the top's   |
+|                  |                        |                        | wire.                                              |
++------------------+------------------------+------------------------+----------------------------------------------------+
+
+Flat timing across both levels, in every mode at both corners, checks that
+the budgets add up.
+
+
+17. Clock-Domain Crossings
+==========================
+
+Every bound on a crossing is one ``core_clk`` period at most. The crossings
+are listed below.
+
+==============================  ==============================  =====================================  ================================
+From                            To                              Signals                                Scheme
+==============================  ==============================  =====================================  ================================
+receive clock                   ``core_clk``                    EB write pointer                       Gray code, ``rtmr_sync``
+receive clock                   ``core_clk``                    lock                                   level, ``rtmr_sync``
+receive clock                   ``core_clk``                    TS1, TS2, SLOS, overflow               toggles, ``rtmr_sync``
+receive clock                   ``core_clk``                    SKIP count C                           held data qualified by a toggle
+``core_clk``                    receive clock                   EB read pointer                        Gray code, ``rtmr_sync``
+``core_clk``                    receive clock                   framing                                level, ``rtmr_sync``
+``ring_clk``                    ``core_clk`` and back           request and acknowledge                levels, four-phase, ``rtmr_sync``,
+                                                                                                       held address and data
+sideband pins                   ``core_clk``                    ``p<N>_sb*_rx``                        ``rtmr_sync``
+reset pins                      their domains                   resets                                 ``rtmr_reset_sync``
+==============================  ==============================  =====================================  ================================
+
+
+18. Verification Plan
+=====================
+
+18.1 Testbench runs
+-------------------
+
+The self-checking top-level testbench is written from this specification
+and a reference model, by someone other than the RTL's author. Its runs are
+listed below.
+
++------------------+------------------------------------------------+------------------------------------------------+
+| Run              | Traffic and stimulus                           | Checked                                        |
++==================+================================================+================================================+
+| ``workload``     | All 16 receive lanes at 20.625 Gb/s with SKIP  | Every symbol end to end against the model, no  |
+|                  | ordered sets and a receive clock offset of up  | empty cadence slot, SKIP adjustments on every  |
+|                  | to 4,000 ppm either way.                       | lane, ``FIGURE lane_gbps`` over whole cadence  |
+|                  |                                                | periods at least 20.625, activity for power.   |
++------------------+------------------------------------------------+------------------------------------------------+
+| ``rates``        | The other three lane rates, with offsets up to | Each lane's word rate equal to its cadence,    |
+|                  | 8,000 ppm.                                     | adjustments, status and link state.            |
++------------------+------------------------------------------------+------------------------------------------------+
+| ``resets_alone`` | Each reset alone in mid-traffic, a ring reset  | Clean restart with no stale data, the partner  |
+|                  | with a frame in flight, and an access right    | lane undisturbed, skew back within one block,  |
+|                  | after each reset ends.                         | no replayed or invented ring access, registers |
+|                  |                                                | at their reset values.                         |
++------------------+------------------------------------------------+------------------------------------------------+
+| ``resets_min``   | All resets together at their minimum length    | As ``resets_alone``.                           |
+|                  | from the power-up state, core and ring resets  |                                                |
+|                  | swept across a ring handshake, lane resets     |                                                |
+|                  | across a pointer transfer, and all resets      |                                                |
+|                  | together in mid-traffic.                       |                                                |
++------------------+------------------------------------------------+------------------------------------------------+
+| ``skip_align``   | Both framings, receive skew, one lane locking  | No added lane-to-lane skew, adjustments on     |
+|                  | late, corrupted SKIP blocks and sets on one    | both lanes, ``SKIP_COUNT`` against the         |
+|                  | lane, one lane restarted alone.                | transmitted adjustments.                       |
++------------------+------------------------------------------------+------------------------------------------------+
+| ``prbs``         | PRBS7, PRBS15 and PRBS31 at all four rates     | One count per flipped bit, clearing by write   |
+|                  | with offsets up to 9,000 ppm, single-bit       | and by reset.                                  |
+|                  | errors, a clearing write, reset with the       |                                                |
+|                  | counters non-zero and gated off.               |                                                |
++------------------+------------------------------------------------+------------------------------------------------+
+| ``training``     | Link enable with the receivers unlocked,       | Transmit sources, state sequence, and the      |
+|                  | locking one by one, TS2 on every lane, a loss  | exact events in the log.                       |
+|                  | of lock and relock.                            |                                                |
++------------------+------------------------------------------------+------------------------------------------------+
+| ``ring``         | Every register of every node, frames past the  | Read data, status codes, W1C bits, either      |
+|                  | last node and frames already answered, one     | order of a collision and never a mixture, one  |
+|                  | register-space word by ring and by sideband.   | log entry per local frame.                     |
++------------------+------------------------------------------------+------------------------------------------------+
+| ``sideband``     | Local and relayed frames on all four ports at  | Responses, relays, CRC, drops and the sideband |
+|                  | once, bad frames, a local answer and an up     | events in the log.                             |
+|                  | relay meeting on one line.                     |                                                |
++------------------+------------------------------------------------+------------------------------------------------+
+| ``events``       | Lock lost and regained on two lanes of every   | No event lost, ``LINK_STATUS`` after the       |
+|                  | port close together while every engine answers | burst.                                         |
+|                  | status reads.                                  |                                                |
++------------------+------------------------------------------------+------------------------------------------------+
+
+18.2 RTL assertions
+-------------------
+
+The RTL carries the assertions listed below. They are active in every run
+and stand outside synthesis.
+
+=====================  ================================================================
+Unit                   Assertion
+=====================  ================================================================
+``rtmr_tx_realign``    every dibit reaches ``tx_data`` within 7 cycles of its EB read
+``rtmr_tx_realign``    the RAB never holds more than its depth
+``rtmr_eb_read``       an empty cadence slot occurs only when the EB itself ran dry
+``rtmr_lane_align``    in paired mode both lanes are armed in the same cycle
+``rtmr_link_rx``       no word arrives while the link FIFO is full
+``rtmr_link_train``    no cycle's events are lost to a full event queue
+``rtmr_ring_hop``      no frame arrives while the previous one is still held
+``rtmr_ring_hop``      the register block answers only a request
+``rtmr_event_log``     an event is written while its short timestamp can still be
+                       completed
+=====================  ================================================================
+
+18.3 Other checks
+-----------------
+
+The unit testbench of the lane builds it at depths 4, 8 and 16 and drives
+one lane with generated 64b/66b and 128b/132b streams, SKIP ordered sets of
+2 to 4 blocks and a receive clock offset of 300 ppm either way. It checks
+the transmitted stream bit by bit against the received one with exactly the
+reported blocks removed or inserted, at every rate, with resets, an
+underrun and PRBS errors, and with the assertions active.
+
+The installed ``signoff`` command signs off each level. The project's own
+scripts cover a scan shift simulation through every chain, a four-state
+Icarus simulation in which no control output is unknown after reset, flat
+timing across both levels with extracted parasitics, and the floorplan
+targets (utilization, keep-out, pin sides, macro orientation, chains and
+routing layers).
+
+
+19. ECO Provision
+=================
+
+The late change is known. A Thunderbolt 3 partner can send SKIP ordered sets
+that already carry the minimum count. For such a set the removal must move to
+the next SKIP ordered set instead of shortening it, and a sticky per-lane bit
+must be set. The frozen design prepares for it in three ways:
+
+* ``LANE_STATUS`` bits 31:24 are reserved and read 0. The ECO uses bit 24
+  as the sticky deferral bit, cleared by writing 1.
+* Tag codes 20 to 39 are reserved. The ECO writes code 20+k when a set with
+  C = 2 starts at bit 2k, and the read side then defers an armed removal.
+* Spare-cell clusters are placed next to each lane's ordered-set decoder and
+  next to the ring node: flip-flops left free for the clock tree and tied
+  logic gates under ``dont_touch``.
+
+The ECO is a scripted functional change on the signed-off partition's routed
+database, with its RTL change kept as a patch. It keeps the outline and every
+pin. The four placements are then assembled at the top and signed off again,
+flat timing included.
