@@ -1,0 +1,1904 @@
+// =============================================================================
+// rtmr_tb.sv - self-checking testbench of the retimer top
+// =============================================================================
+
+module rtmr_tb;
+
+  import rtmr_pkg::*;
+  import rtmr_tb_pkg::*;
+  import rtmr_tb_env_pkg::*;
+
+  localparam int  BENCH_SB_DIVISOR = 10;
+  localparam int  RING_TIMEOUT     = 400;
+  localparam real CORE_RESET_MIN   = 64.0;
+  localparam real RING_RESET_MIN   = 64.0;
+
+  localparam logic [31:0] STICKY_FLAGS = (32'h1 << LS_OVERFLOW) | (32'h1 << LS_UNDERRUN);
+
+  // ---------------------------------------------------------------------------
+  // Clocks
+  // ---------------------------------------------------------------------------
+
+  real     core_period = 0.9411;
+  real     ring_period = 8.0;
+  logic    core_clk    = 1'b0;
+  logic    ring_clk    = 1'b0;
+  realtime core_edge   = 0.0;
+  realtime ring_edge   = 0.0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period));
+    forever begin
+      core_edge = core_edge + core_period / 2.0;
+      #(core_edge - $realtime);
+      core_clk = ~core_clk;
+    end
+  end
+
+  // Ring edges start a quarter period late, so no edge meets a core edge at time 0
+  initial begin
+    ring_edge = 0.25 * ring_period;
+    forever begin
+      ring_edge = ring_edge + ring_period / 2.0;
+      #(ring_edge - $realtime);
+      ring_clk = ~ring_clk;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Design under test
+  // ---------------------------------------------------------------------------
+
+  logic        core_rst_n = 1'b0;
+  logic        ring_rst_n = 1'b0;
+  logic        rx_rst_n       [LANES];
+  logic        rx_clk         [LANES];
+  logic [19:0] rx_data        [LANES];
+  logic        rx_valid       [LANES];
+  logic [19:0] tx_data        [LANES];
+  logic        tx_valid       [LANES];
+  logic        sb_to_dut      [SB_LINES];
+  logic        sb_from_dut    [SB_LINES];
+  logic [7:0]  ring_in_data   = '0;
+  logic        ring_in_valid  = 1'b0;
+  logic [7:0]  ring_out_data;
+  logic        ring_out_valid;
+  logic        scan_en        = 1'b0;
+  logic [38:0] scan_in        = '0;
+  logic [38:0] scan_out;
+
+  initial begin
+    foreach (rx_rst_n[g])
+      rx_rst_n[g] = 1'b0;
+  end
+
+  rtmr_top dut (
+    .core_clk         (core_clk),
+    .core_rst_n       (core_rst_n),
+    .ring_clk         (ring_clk),
+    .ring_rst_n       (ring_rst_n),
+    .p0_h0_rx_clk     (rx_clk[0]),
+    .p0_h0_rx_rst_n   (rx_rst_n[0]),
+    .p0_h0_rx_data    (rx_data[0]),
+    .p0_h0_rx_valid   (rx_valid[0]),
+    .p0_h0_tx_data    (tx_data[2]),
+    .p0_h0_tx_valid   (tx_valid[2]),
+    .p0_h1_rx_clk     (rx_clk[1]),
+    .p0_h1_rx_rst_n   (rx_rst_n[1]),
+    .p0_h1_rx_data    (rx_data[1]),
+    .p0_h1_rx_valid   (rx_valid[1]),
+    .p0_h1_tx_data    (tx_data[3]),
+    .p0_h1_tx_valid   (tx_valid[3]),
+    .p0_d0_rx_clk     (rx_clk[2]),
+    .p0_d0_rx_rst_n   (rx_rst_n[2]),
+    .p0_d0_rx_data    (rx_data[2]),
+    .p0_d0_rx_valid   (rx_valid[2]),
+    .p0_d0_tx_data    (tx_data[0]),
+    .p0_d0_tx_valid   (tx_valid[0]),
+    .p0_d1_rx_clk     (rx_clk[3]),
+    .p0_d1_rx_rst_n   (rx_rst_n[3]),
+    .p0_d1_rx_data    (rx_data[3]),
+    .p0_d1_rx_valid   (rx_valid[3]),
+    .p0_d1_tx_data    (tx_data[1]),
+    .p0_d1_tx_valid   (tx_valid[1]),
+    .p1_h0_rx_clk     (rx_clk[4]),
+    .p1_h0_rx_rst_n   (rx_rst_n[4]),
+    .p1_h0_rx_data    (rx_data[4]),
+    .p1_h0_rx_valid   (rx_valid[4]),
+    .p1_h0_tx_data    (tx_data[6]),
+    .p1_h0_tx_valid   (tx_valid[6]),
+    .p1_h1_rx_clk     (rx_clk[5]),
+    .p1_h1_rx_rst_n   (rx_rst_n[5]),
+    .p1_h1_rx_data    (rx_data[5]),
+    .p1_h1_rx_valid   (rx_valid[5]),
+    .p1_h1_tx_data    (tx_data[7]),
+    .p1_h1_tx_valid   (tx_valid[7]),
+    .p1_d0_rx_clk     (rx_clk[6]),
+    .p1_d0_rx_rst_n   (rx_rst_n[6]),
+    .p1_d0_rx_data    (rx_data[6]),
+    .p1_d0_rx_valid   (rx_valid[6]),
+    .p1_d0_tx_data    (tx_data[4]),
+    .p1_d0_tx_valid   (tx_valid[4]),
+    .p1_d1_rx_clk     (rx_clk[7]),
+    .p1_d1_rx_rst_n   (rx_rst_n[7]),
+    .p1_d1_rx_data    (rx_data[7]),
+    .p1_d1_rx_valid   (rx_valid[7]),
+    .p1_d1_tx_data    (tx_data[5]),
+    .p1_d1_tx_valid   (tx_valid[5]),
+    .p2_h0_rx_clk     (rx_clk[8]),
+    .p2_h0_rx_rst_n   (rx_rst_n[8]),
+    .p2_h0_rx_data    (rx_data[8]),
+    .p2_h0_rx_valid   (rx_valid[8]),
+    .p2_h0_tx_data    (tx_data[10]),
+    .p2_h0_tx_valid   (tx_valid[10]),
+    .p2_h1_rx_clk     (rx_clk[9]),
+    .p2_h1_rx_rst_n   (rx_rst_n[9]),
+    .p2_h1_rx_data    (rx_data[9]),
+    .p2_h1_rx_valid   (rx_valid[9]),
+    .p2_h1_tx_data    (tx_data[11]),
+    .p2_h1_tx_valid   (tx_valid[11]),
+    .p2_d0_rx_clk     (rx_clk[10]),
+    .p2_d0_rx_rst_n   (rx_rst_n[10]),
+    .p2_d0_rx_data    (rx_data[10]),
+    .p2_d0_rx_valid   (rx_valid[10]),
+    .p2_d0_tx_data    (tx_data[8]),
+    .p2_d0_tx_valid   (tx_valid[8]),
+    .p2_d1_rx_clk     (rx_clk[11]),
+    .p2_d1_rx_rst_n   (rx_rst_n[11]),
+    .p2_d1_rx_data    (rx_data[11]),
+    .p2_d1_rx_valid   (rx_valid[11]),
+    .p2_d1_tx_data    (tx_data[9]),
+    .p2_d1_tx_valid   (tx_valid[9]),
+    .p3_h0_rx_clk     (rx_clk[12]),
+    .p3_h0_rx_rst_n   (rx_rst_n[12]),
+    .p3_h0_rx_data    (rx_data[12]),
+    .p3_h0_rx_valid   (rx_valid[12]),
+    .p3_h0_tx_data    (tx_data[14]),
+    .p3_h0_tx_valid   (tx_valid[14]),
+    .p3_h1_rx_clk     (rx_clk[13]),
+    .p3_h1_rx_rst_n   (rx_rst_n[13]),
+    .p3_h1_rx_data    (rx_data[13]),
+    .p3_h1_rx_valid   (rx_valid[13]),
+    .p3_h1_tx_data    (tx_data[15]),
+    .p3_h1_tx_valid   (tx_valid[15]),
+    .p3_d0_rx_clk     (rx_clk[14]),
+    .p3_d0_rx_rst_n   (rx_rst_n[14]),
+    .p3_d0_rx_data    (rx_data[14]),
+    .p3_d0_rx_valid   (rx_valid[14]),
+    .p3_d0_tx_data    (tx_data[12]),
+    .p3_d0_tx_valid   (tx_valid[12]),
+    .p3_d1_rx_clk     (rx_clk[15]),
+    .p3_d1_rx_rst_n   (rx_rst_n[15]),
+    .p3_d1_rx_data    (rx_data[15]),
+    .p3_d1_rx_valid   (rx_valid[15]),
+    .p3_d1_tx_data    (tx_data[13]),
+    .p3_d1_tx_valid   (tx_valid[13]),
+    .p0_sbh_rx        (sb_to_dut[0]),
+    .p0_sbh_tx        (sb_from_dut[0]),
+    .p0_sbd_rx        (sb_to_dut[1]),
+    .p0_sbd_tx        (sb_from_dut[1]),
+    .p1_sbh_rx        (sb_to_dut[2]),
+    .p1_sbh_tx        (sb_from_dut[2]),
+    .p1_sbd_rx        (sb_to_dut[3]),
+    .p1_sbd_tx        (sb_from_dut[3]),
+    .p2_sbh_rx        (sb_to_dut[4]),
+    .p2_sbh_tx        (sb_from_dut[4]),
+    .p2_sbd_rx        (sb_to_dut[5]),
+    .p2_sbd_tx        (sb_from_dut[5]),
+    .p3_sbh_rx        (sb_to_dut[6]),
+    .p3_sbh_tx        (sb_from_dut[6]),
+    .p3_sbd_rx        (sb_to_dut[7]),
+    .p3_sbd_tx        (sb_from_dut[7]),
+    .ring_in_data     (ring_in_data),
+    .ring_in_valid    (ring_in_valid),
+    .ring_out_data    (ring_out_data),
+    .ring_out_valid   (ring_out_valid),
+    .scan_en          (scan_en),
+    .scan_in          (scan_in),
+    .scan_out         (scan_out)
+  );
+
+  for (genvar g = 0; g < LANES; g++) begin : lane
+    rtmr_tb_lane #(
+      .LANE (g)
+    ) u_lane (
+      .core_clk (core_clk),
+      .rx_clk   (rx_clk[g]),
+      .rx_data  (rx_data[g]),
+      .rx_valid (rx_valid[g]),
+      .tx_data  (tx_data[g]),
+      .tx_valid (tx_valid[g])
+    );
+  end
+
+  for (genvar l = 0; l < SB_LINES; l++) begin : sideband
+    rtmr_tb_uart #(
+      .LINE (l)
+    ) u_uart (
+      .core_clk (core_clk),
+      .to_dut   (sb_to_dut[l]),
+      .from_dut (sb_from_dut[l])
+    );
+  end
+
+  // ---------------------------------------------------------------------------
+  // Continuous checks
+  // ---------------------------------------------------------------------------
+
+  bit          outputs_known   = 1'b0;
+  bit          port_quiet      [PORTS]      = '{default: 1'b0};
+  bit          cadence_check   [DIRECTIONS] = '{default: 1'b0};
+  int          cadence_cycles  [DIRECTIONS] = '{default: 0};
+  logic [67:0] cadence_history [DIRECTIONS] = '{default: '0};
+
+  function automatic logic [67:0] window_mask(int length);
+    return (68'h1 << length) - 68'h1;
+  endfunction
+
+  always @(negedge core_clk) begin
+    int direction_lane;
+    int window;
+
+    // Both lanes of a direction share one cadence
+    for (int d = 0; d < DIRECTIONS; d++) begin
+      direction_lane = 2 * d;
+      if (outputs_known && tx_valid[direction_lane] !== tx_valid[direction_lane+1])
+        fail($sformatf("%s and %s: tx_valid differs", lane_name(direction_lane), lane_name(direction_lane + 1)));
+      cadence_history[d] = {cadence_history[d][66:0], tx_valid[direction_lane] === 1'b1};
+      if (cadence_check[d]) begin
+        window = cadence_den(lane_rate[direction_lane]);
+        cadence_cycles[d]++;
+        if (cadence_cycles[d] >= window &&
+            $countones(cadence_history[d] & window_mask(window)) != cadence_num(lane_rate[direction_lane])) begin
+          fail($sformatf("%s: %0d words in %0d cycles, cadence needs %0d", lane_name(direction_lane),
+                         $countones(cadence_history[d] & window_mask(window)), window,
+                         cadence_num(lane_rate[direction_lane])));
+          cadence_cycles[d] = 0;
+        end
+      end else begin
+        cadence_cycles[d] = 0;
+      end
+    end
+
+    for (int p = 0; p < PORTS; p++) begin
+      for (int i = 0; i < 4; i++) begin
+        if (port_quiet[p] && tx_valid[4*p+i] !== 1'b0)
+          fail($sformatf("%s: tx_valid is %b while the link is disabled or in reset", lane_name(4 * p + i),
+                         tx_valid[4*p+i]));
+      end
+    end
+
+    if (outputs_known) begin
+      foreach (tx_valid[g]) begin
+        if ($isunknown(tx_valid[g]) || (tx_valid[g] === 1'b1 && $isunknown(tx_data[g])))
+          fail($sformatf("%s: unknown transmit output", lane_name(g)));
+      end
+      foreach (sb_from_dut[l]) begin
+        if ($isunknown(sb_from_dut[l]))
+          fail($sformatf("sideband line %0d: unknown output", l));
+      end
+    end
+
+    if (error_count > 60)
+      finish_run();
+  end
+
+  // ---------------------------------------------------------------------------
+  // Register ring
+  // ---------------------------------------------------------------------------
+
+  ring_frame_t ring_out_q[$];
+  ring_frame_t ring_collect       = '0;
+  int          ring_collect_count = 0;
+  bit          ring_gap_allowed   = 1'b0;
+  int          ring_timeout       = RING_TIMEOUT;
+
+  always @(negedge ring_clk) begin
+    if (outputs_known && $isunknown(ring_out_valid))
+      fail("ring_out_valid is unknown");
+    if (!outputs_known) begin
+      ring_collect_count = 0;
+    end else if (ring_out_valid === 1'b1) begin
+      ring_collect[8*ring_collect_count +: 8] = ring_out_data;
+      ring_collect_count++;
+      if (ring_collect_count == RING_FRAME_BYTES) begin
+        ring_out_q.push_back(ring_collect);
+        ring_collect_count = 0;
+      end
+    end else if (ring_collect_count != 0) begin
+      if (!ring_gap_allowed)
+        fail($sformatf("ring output frame broken after %0d bytes", ring_collect_count));
+      ring_collect_count = 0;
+    end
+  end
+
+  function automatic int port_hop(int port);
+    return port + 1;
+  endfunction
+
+  task automatic ring_send(ring_frame_t frame);
+    for (int i = 0; i < RING_FRAME_BYTES; i++) begin
+      @(negedge ring_clk);
+      ring_in_data  <= frame[8*i +: 8];
+      ring_in_valid <= 1'b1;
+    end
+    @(negedge ring_clk);
+    ring_in_data  <= '0;
+    ring_in_valid <= 1'b0;
+  endtask
+
+  task automatic ring_access(input int hop, input logic [7:0] command, input logic [7:0] address,
+                             input logic [31:0] data, output logic [7:0] status, output logic [31:0] read_data,
+                             output bit lost);
+    ring_frame_t request;
+    ring_frame_t response;
+    int          waited;
+    request = ring_request(8'(hop), command, address, data);
+    ring_out_q.delete();
+    ring_send(request);
+    waited = 0;
+    while (ring_out_q.size() == 0 && waited < ring_timeout) begin
+      @(negedge ring_clk);
+      waited++;
+    end
+    status    = 8'h00;
+    read_data = '0;
+    lost      = ring_out_q.size() == 0;
+    if (lost)
+      return;
+    response = ring_out_q.pop_front();
+    while (response[23:8] != request[23:8] && ring_gap_allowed && ring_out_q.size() > 0)
+      response = ring_out_q.pop_front();
+    if (response != ring_response(request, response[55:24], response[63:56]) && hop < RING_NODES)
+      fail($sformatf("ring frame %h came back as %h", request, response));
+    status    = response[63:56];
+    read_data = response[55:24];
+  endtask
+
+  task automatic ring_read(input int hop, input logic [7:0] address, output logic [31:0] value);
+    logic [7:0] status;
+    bit         lost;
+    ring_access(hop, RING_CMD_READ, address, 32'h0, status, value, lost);
+    if (lost)
+      fail($sformatf("ring read of hop %0d address %02h: no response", hop, address));
+    else if (status != RING_OK)
+      fail($sformatf("ring read of hop %0d address %02h: status %02h", hop, address, status));
+  endtask
+
+  task automatic ring_write(input int hop, input logic [7:0] address, input logic [31:0] value);
+    logic [7:0]  status;
+    logic [31:0] echoed;
+    bit          lost;
+    ring_access(hop, RING_CMD_WRITE, address, value, status, echoed, lost);
+    if (lost)
+      fail($sformatf("ring write of hop %0d address %02h: no response", hop, address));
+    else if (status != RING_OK || echoed != value)
+      fail($sformatf("ring write of hop %0d address %02h: status %02h, data %h for %h", hop, address, status,
+                     echoed, value));
+  endtask
+
+  task automatic ring_expect(input int hop, input logic [7:0] address, input logic [31:0] expected,
+                             input logic [31:0] mask, input string what);
+    logic [31:0] value;
+    ring_read(hop, address, value);
+    if ((value & mask) != (expected & mask))
+      fail($sformatf("%s: hop %0d address %02h reads %h, expected %h under mask %h", what, hop, address, value,
+                     expected, mask));
+  endtask
+
+  task automatic ring_expect_status(input int hop, input logic [7:0] command, input logic [7:0] address,
+                                    input logic [7:0] expected, input string what);
+    logic [7:0]  status;
+    logic [31:0] value;
+    bit          lost;
+    ring_access(hop, command, address, 32'h0, status, value, lost);
+    if (lost)
+      fail($sformatf("%s: hop %0d address %02h gave no answer", what, hop, address));
+    else if (status != expected)
+      fail($sformatf("%s: hop %0d address %02h answered status %02h, expected %02h", what, hop, address, status,
+                     expected));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Sideband
+  // ---------------------------------------------------------------------------
+
+  function automatic real sb_frame_ns(int bytes);
+    return real'(bytes) * 10.0 * real'(sb_divisor) * core_period;
+  endfunction
+
+  task automatic sb_send(int line, byte_list_t frame);
+    sb_send_q[line].push_back(sb_pack(frame));
+  endtask
+
+  task automatic sb_wait(input int line, input real timeout_ns, output byte_list_t frame, output bit ok);
+    realtime limit;
+    limit = $realtime + timeout_ns;
+    while (sb_receive_q[line].size() == 0 && $realtime < limit)
+      @(negedge core_clk);
+    ok = sb_receive_q[line].size() != 0;
+    frame.delete();
+    if (ok)
+      frame = sb_unpack(sb_receive_q[line].pop_front());
+  endtask
+
+  // Nothing may arrive on the line within the time of a long frame
+  task automatic sb_expect_nothing(input int line, input string what);
+    byte_list_t frame;
+    bit         ok;
+    sb_wait(line, sb_frame_ns(14), frame, ok);
+    if (ok)
+      fail($sformatf("%s: unexpected frame on sideband line %0d:%s", what, line, sb_frame_text(frame)));
+  endtask
+
+  task automatic sb_expect(input int line, input byte_list_t expected, input string what);
+    byte_list_t frame;
+    bit         ok;
+    sb_wait(line, sb_frame_ns(40) + 500.0, frame, ok);
+    if (!ok)
+      fail($sformatf("%s: no frame on sideband line %0d", what, line));
+    else if (frame != expected)
+      fail($sformatf("%s: sideband line %0d carried%s, expected%s", what, line, sb_frame_text(frame),
+                     sb_frame_text(expected)));
+  endtask
+
+  task automatic sb_local_write(input int port, input logic [7:0] address, input logic [31:0] value);
+    sb_send(2 * port, sb_frame(8'h00, SB_CMD_WRITE, address, 4, value));
+    sb_expect(2 * port, sb_frame(8'h00, SB_CMD_WRITE | SB_RESPONSE, address, 4, value),
+              $sformatf("port %0d local write of %02h", port, address));
+  endtask
+
+  task automatic sb_local_read(input int port, input logic [7:0] address, output logic [31:0] value);
+    byte_list_t frame;
+    bit         ok;
+    sb_send(2 * port, sb_frame(8'h00, SB_CMD_READ, address, 0, 32'h0));
+    sb_wait(2 * port, sb_frame_ns(40) + 500.0, frame, ok);
+    value = '0;
+    if (!ok) begin
+      fail($sformatf("port %0d local read of %02h: no response", port, address));
+      return;
+    end
+    value = sb_frame_data(frame);
+    if (frame != sb_frame(8'h00, SB_CMD_READ | SB_RESPONSE, address, 4, value))
+      fail($sformatf("port %0d local read of %02h: response%s", port, address, sb_frame_text(frame)));
+  endtask
+
+  task automatic sb_expect_status(input int port, input logic [3:0] locks, input logic [1:0] rate,
+                                  input logic [1:0] state, input string what);
+    logic [31:0] value;
+    sb_local_read(port, SB_LINK_STATUS, value);
+    if (value != link_status_word(locks, rate, state))
+      fail($sformatf("%s: port %0d LINK_STATUS %h, expected %h", what, port, value, link_status_word(locks, rate, state)));
+  endtask
+
+  task automatic sideband_speed_up();
+    ring_write(TOP_HOP, TREG_SB_DIVISOR, BENCH_SB_DIVISOR);
+    sb_divisor = BENCH_SB_DIVISOR;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Resets
+  // ---------------------------------------------------------------------------
+
+  // First block sent wholly after each lane's last restart
+  int unsigned fresh_index [LANES] = '{default: 0};
+
+  function automatic void lanes_restarted(logic [15:0] lanes);
+    for (int g = 0; g < LANES; g++) begin
+      if (lanes[g])
+        fresh_index[g] = drive_block[g] + 1;
+    end
+  endfunction
+
+  function automatic void core_side_restarted();
+    lanes_restarted(16'hFFFF);
+    for (int g = 0; g < LANES; g++)
+      mon_mode[g] = MON_OFF;
+    for (int d = 0; d < DIRECTIONS; d++) begin
+      cadence_check[d] = 1'b0;
+      skew_have[d]     = 1'b0;
+      skew_relaxed[d]  = 1'b0;
+      skew_limit[d]    = 0;
+    end
+    for (int l = 0; l < SB_LINES; l++) begin
+      sb_flush[l] = 1'b1;
+      sb_receive_q[l].delete();
+    end
+    sb_divisor = int'(SB_DIVISOR_DEFAULT);
+  endfunction
+
+  function automatic real rx_reset_min(int lane);
+    real length;
+    length = 16.0 * rx_period_ns(lane_rate[lane]);
+    if (length < 16.0 * core_period)
+      length = 16.0 * core_period;
+    return length + 0.5;
+  endfunction
+
+  task automatic power_up(input real core_ns, input real ring_ns, input bit rx_minimum);
+    for (int d = 0; d < DIRECTIONS; d++)
+      cadence_check[d] = 1'b0;
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    foreach (rx_rst_n[g])
+      rx_rst_n[g] = 1'b0;
+    fork
+      begin
+        #(core_ns);
+        core_rst_n = 1'b1;
+      end
+      begin
+        #(ring_ns);
+        ring_rst_n = 1'b1;
+      end
+      begin
+        realtime start;
+        int      held;
+        start = $realtime;
+        held  = LANES;
+        while (held > 0) begin
+          #(0.1);
+          for (int g = 0; g < LANES; g++) begin
+            if (!rx_rst_n[g] && $realtime - start >= (rx_minimum ? rx_reset_min(g) : core_ns)) begin
+              rx_rst_n[g] = 1'b1;
+              held--;
+            end
+          end
+        end
+      end
+    join
+    core_side_restarted();
+    wait_core(5);
+    for (int p = 0; p < PORTS; p++)
+      port_quiet[p] = 1'b1;
+    wait_ring(4);
+    outputs_known = 1'b1;
+  endtask
+
+  task automatic core_reset(input real length_ns);
+    core_rst_n = 1'b0;
+    for (int d = 0; d < DIRECTIONS; d++)
+      cadence_check[d] = 1'b0;
+    wait_core(5);
+    for (int p = 0; p < PORTS; p++)
+      port_quiet[p] = 1'b1;
+    #(length_ns - 5.0 * core_period);
+    core_rst_n = 1'b1;
+    core_side_restarted();
+  endtask
+
+  task automatic rx_reset(input int lane, input real length_ns);
+    rx_rst_n[lane] = 1'b0;
+    #(length_ns);
+    rx_rst_n[lane] = 1'b1;
+    lanes_restarted(16'h1 << lane);
+  endtask
+
+  // Lane g is held from g * step for its minimum length
+  task automatic rx_reset_staggered(input real step_ns);
+    realtime start;
+    realtime now;
+    int      left;
+    start = $realtime;
+    left  = LANES;
+    while (left > 0) begin
+      now = $realtime - start;
+      for (int g = 0; g < LANES; g++) begin
+        if (now >= step_ns * g && now < step_ns * g + rx_reset_min(g))
+          rx_rst_n[g] = 1'b0;
+        else if (!rx_rst_n[g] && now >= step_ns * g + rx_reset_min(g)) begin
+          rx_rst_n[g] = 1'b1;
+          left--;
+        end
+      end
+      #(0.01);
+    end
+    lanes_restarted(16'hFFFF);
+  endtask
+
+  task automatic wait_core(int cycles);
+    repeat (cycles) @(negedge core_clk);
+  endtask
+
+  task automatic wait_ring(int cycles);
+    repeat (cycles) @(negedge ring_clk);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Links and traffic
+  // ---------------------------------------------------------------------------
+
+  function automatic void port_traffic(int port, logic [1:0] rate, real ppm_down, real ppm_up);
+    for (int i = 0; i < 4; i++) begin
+      lane_rate[4*port+i]       = rate;
+      lane_ppm[4*port+i]        = i < 2 ? ppm_down : ppm_up;
+      drive_mode[4*port+i]      = DRIVE_BLOCKS;
+      drive_next_mode[4*port+i] = DRIVE_BLOCKS;
+      skew_bits[4*port+i]       = (i % 2 == 1) ? (5 * port + 3 * i) % 19 : 0;
+    end
+  endfunction
+
+  function automatic logic [15:0] port_lanes(logic [3:0] ports);
+    logic [15:0] lanes;
+    for (int p = 0; p < PORTS; p++)
+      lanes[4*p +: 4] = ports[p] ? 4'hF : 4'h0;
+    return lanes;
+  endfunction
+
+  function automatic void monitors_start(logic [15:0] lanes, monitor_mode_t mode);
+    for (int g = 0; g < LANES; g++) begin
+      if (lanes[g])
+        monitor_restart(g, mode, fresh_index[g]);
+    end
+  endfunction
+
+  // LINK_CONTROL writes to several ports at once
+  task automatic link_command(input logic [3:0] ports, input logic [3:0] command, input logic [1:0] rate [PORTS],
+                              input logic [1:0] pattern [PORTS]);
+    for (int p = 0; p < PORTS; p++) begin
+      if (ports[p] && command != CMD_DISABLE)
+        port_quiet[p] = 1'b0;
+    end
+    fork
+      if (ports[0]) sb_local_write(0, SB_LINK_CONTROL, link_control_word(command, rate[0], pattern[0]));
+      if (ports[1]) sb_local_write(1, SB_LINK_CONTROL, link_control_word(command, rate[1], pattern[1]));
+      if (ports[2]) sb_local_write(2, SB_LINK_CONTROL, link_control_word(command, rate[2], pattern[2]));
+      if (ports[3]) sb_local_write(3, SB_LINK_CONTROL, link_control_word(command, rate[3], pattern[3]));
+    join
+  endtask
+
+  task automatic link_enable(input logic [3:0] ports);
+    logic [1:0] rate    [PORTS];
+    logic [1:0] pattern [PORTS];
+    for (int p = 0; p < PORTS; p++) begin
+      rate[p]    = lane_rate[4*p];
+      pattern[p] = prbs_pattern[4*p];
+    end
+    link_command(ports, CMD_ENABLE, rate, pattern);
+  endtask
+
+  task automatic wait_synced(input logic [15:0] lanes, input real timeout_ns, input string what);
+    realtime limit;
+    bit      done;
+    limit = $realtime + timeout_ns;
+    do begin
+      #(50.0);
+      done = 1'b1;
+      for (int g = 0; g < LANES; g++) begin
+        if (lanes[g] && !(mon_synced[g] && mon_last_index[g] > mon_sync_index[g] + 8))
+          done = 1'b0;
+      end
+    end while (!done && $realtime < limit);
+    if (!done) begin
+      for (int g = 0; g < LANES; g++) begin
+        if (lanes[g] && !mon_synced[g])
+          fail($sformatf("%s: %s does not forward its receive stream", what, lane_name(g)));
+      end
+    end
+  endtask
+
+  function automatic void cadence_watch(logic [3:0] ports, bit on);
+    for (int d = 0; d < DIRECTIONS; d++) begin
+      if (ports[d/2])
+        cadence_check[d] = on;
+    end
+  endfunction
+
+  function automatic void skew_relax(logic [3:0] ports, bit on);
+    for (int d = 0; d < DIRECTIONS; d++) begin
+      if (ports[d/2]) begin
+        skew_relaxed[d] = on;
+        if (!on)
+          skew_ref[d] = skew_last[d];
+      end
+    end
+  endfunction
+
+  // After a lane restart the skew may move by one SKIP block, rounded to whole
+  // symbols, and fill matching may move it again later within that bound
+  task automatic skew_settled(input int direction, input longint skew_before, input string what);
+    longint limit;
+    longint moved;
+    limit = 20 * (skip_block_symbols(lane_rate[2*direction]) + 1);
+    moved = skew_last[direction] - skew_before;
+    if (moved < -limit || moved > limit)
+      fail($sformatf("%s: direction %0d skew moved from %0d to %0d bits", what, direction, skew_before,
+                     skew_last[direction]));
+    skew_relaxed[direction] = 1'b0;
+    skew_ref[direction]     = skew_before;
+    skew_limit[direction]   = limit;
+  endtask
+
+  // Lanes that start their reads at one fill pass the receive skew through,
+  // give or take the symbols of one SKIP block
+  task automatic expect_added_skew(input int direction, input string what);
+    real added;
+    real limit;
+    added = real'(skew_last[direction]) - skew_input[direction];
+    limit = 20.0 * real'(skip_block_symbols(lane_rate[2*direction]) + 1);
+    if (added < -limit || added > limit)
+      fail($sformatf("%s: direction %0d adds %0.1f bits of skew (%0d at the transmitter, %0.1f at the receiver)",
+                     what, direction, added, skew_last[direction], skew_input[direction]));
+  endtask
+
+  task automatic expect_link_state(input int port, input logic [1:0] state, input string what);
+    ring_expect(port_hop(port), PREG_LINK_STATE, {28'h0, lane_rate[4*port], state}, 32'h0000_000F, what);
+  endtask
+
+  // Lane status flags
+  task automatic expect_lane_status(input int lane, input bit locked, input bit paired, input string what);
+    logic [31:0] value;
+    logic [31:0] expected;
+    ring_read(port_hop(lane / 4), PREG_LANE_STATUS + 8'(lane % 4), value);
+    expected = '0;
+    expected[LS_LOCKED] = locked;
+    expected[LS_GEN3]   = rate_is_gen3(lane_rate[lane]);
+    expected[LS_PAIRED] = paired;
+    if ((value & 32'hFF00_001F) != expected)
+      fail($sformatf("%s: %s LANE_STATUS %h, expected flags %h", what, lane_name(lane), value, expected));
+    if (locked && value[15:8] > 8'(EB_SYMBOLS))
+      fail($sformatf("%s: %s fill %0d beyond the buffer", what, lane_name(lane), value[15:8]));
+  endtask
+
+  // Read-side fills stay inside the band that the thresholds, the fill error and
+  // one SKIP interval allow, and no sticky flag is raised
+  task automatic fill_watch(input logic [15:0] lanes, input realtime end_time, input string what);
+    logic [31:0] value;
+    int          low;
+    int          high;
+    while ($realtime < end_time) begin
+      for (int g = 0; g < LANES; g++) begin
+        if (!lanes[g] || $realtime >= end_time)
+          continue;
+        ring_read(port_hop(g / 4), PREG_LANE_STATUS + 8'(g % 4), value);
+        low  = rate_is_gen3(lane_rate[g]) ? 17 : 20;
+        high = rate_is_gen3(lane_rate[g]) ? 50 : 47;
+        if (int'(value[15:8]) < low || int'(value[15:8]) > high)
+          fail($sformatf("%s: %s fill %0d outside %0d to %0d", what, lane_name(g), value[15:8], low, high));
+        if ((value & STICKY_FLAGS) != 0)
+          fail($sformatf("%s: %s LANE_STATUS %h shows an overflow or underrun", what, lane_name(g), value));
+      end
+    end
+  endtask
+
+  function automatic void clear_counts();
+    for (int g = 0; g < LANES; g++) begin
+      mon_inserts[g]     = 0;
+      mon_removes[g]     = 0;
+      mon_skip_sets[g]   = 0;
+      mon_data_blocks[g] = 0;
+    end
+  endfunction
+
+  // Every lane with an offset of at least 'ppm' adjusted, and only the right way
+  function automatic void expect_adjustments(logic [15:0] lanes, real ppm, string what);
+    for (int g = 0; g < LANES; g++) begin
+      if (!lanes[g])
+        continue;
+      if (lane_ppm[g] >= ppm && (mon_removes[g] == 0 || mon_inserts[g] != 0))
+        fail($sformatf("%s: %s at %0.0f ppm made %0d removals and %0d insertions", what, lane_name(g), lane_ppm[g],
+                       mon_removes[g], mon_inserts[g]));
+      if (lane_ppm[g] <= -ppm && (mon_inserts[g] == 0 || mon_removes[g] != 0))
+        fail($sformatf("%s: %s at %0.0f ppm made %0d insertions and %0d removals", what, lane_name(g), lane_ppm[g],
+                       mon_inserts[g], mon_removes[g]));
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Event log
+  // ---------------------------------------------------------------------------
+
+  task automatic log_read(input int index, output log_entry_t entry);
+    logic [31:0] low;
+    logic [31:0] high;
+    ring_write(TOP_HOP, TREG_LOG_RADDR, 32'(index % 256));
+    ring_read(TOP_HOP, TREG_LOG_RDATA_LO, low);
+    ring_read(TOP_HOP, TREG_LOG_RDATA_HI, high);
+    entry = {high, low};
+  endtask
+
+  typedef struct packed {
+    int          group;
+    logic [3:0]  source;
+    logic [7:0]  code;
+    logic [11:0] data;
+    logic [11:0] mask;
+  } expected_event_t;
+
+  expected_event_t expected_events[$];
+  bit              log_verbose = 1'b0;
+  int              source_group [16] = '{default: 0};
+
+  // An event joins the group of the source's previous one when 'with_last' is set
+  function automatic void expect_event(int source, logic [7:0] code, logic [11:0] data, logic [11:0] mask,
+                                       bit with_last);
+    if (!with_last)
+      source_group[source]++;
+    expected_events.push_back('{group: source_group[source], source: 4'(source), code: code, data: data, mask: mask});
+  endfunction
+
+  function automatic void expect_port_event(int port, int lane, logic [7:0] code, logic [7:0] data, bit with_last);
+    expect_event(port, code, port_event_data(lane, data), 12'hFFF, with_last);
+  endfunction
+
+  function automatic void expect_sideband_event(int port, logic [7:0] code, logic [7:0] address, bit with_last);
+    expect_event(4 + port, code, {4'h0, address}, 12'h0FF, with_last);
+  endfunction
+
+  // Entries of each source follow the expected groups in order, and the order
+  // inside a group is free. Overflow events of unlocked lanes may come at any time.
+  task automatic check_log(input int count, input bit read_times, input string what);
+    log_entry_t      entry;
+    expected_event_t pending [16][$];
+    logic [39:0]     last_time;
+    logic [31:0]     low;
+    int              group;
+    int              source;
+    bit              found;
+    foreach (expected_events[k])
+      pending[expected_events[k].source].push_back(expected_events[k]);
+    last_time = '0;
+    for (int i = 0; i < count; i++) begin
+      if (read_times) begin
+        log_read(i, entry);
+        if (entry.timestamp < last_time)
+          fail($sformatf("%s: log entry %0d is older than the one before", what, i));
+        last_time = entry.timestamp;
+      end else begin
+        ring_write(TOP_HOP, TREG_LOG_RADDR, 32'(i % 256));
+        ring_read(TOP_HOP, TREG_LOG_RDATA_LO, low);
+        entry = {32'h0, low};
+      end
+      source = int'(entry.source);
+      if (log_verbose)
+        note($sformatf("log entry %0d: time %0d source %0d code %02h data %03h", i, entry.timestamp, source,
+                       entry.code, entry.data));
+      if (source < 4 && entry.code == EV_OVERFLOW)
+        continue;
+      if (pending[source].size() == 0) begin
+        fail($sformatf("%s: unexpected log entry %0d source %0d code %02h data %03h", what, i, source, entry.code,
+                       entry.data));
+        continue;
+      end
+      group = pending[source][0].group;
+      found = 1'b0;
+      foreach (pending[source][k]) begin
+        if (pending[source][k].group != group)
+          break;
+        if (pending[source][k].code == entry.code &&
+            (pending[source][k].data & pending[source][k].mask) == (entry.data & pending[source][k].mask)) begin
+          pending[source].delete(k);
+          found = 1'b1;
+          break;
+        end
+      end
+      if (!found)
+        fail($sformatf("%s: log entry %0d source %0d code %02h data %03h out of place, expected code %02h data %03h",
+                       what, i, source, entry.code, entry.data, pending[source][0].code, pending[source][0].data));
+    end
+    for (int s = 0; s < 16; s++) begin
+      foreach (pending[s][k])
+        fail($sformatf("%s: log lacks source %0d code %02h data %03h", what, s, pending[s][k].code,
+                       pending[s][k].data));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // End of run
+  // ---------------------------------------------------------------------------
+
+  task automatic report_lanes();
+    for (int g = 0; g < LANES; g++) begin
+      if (mon_mode[g] == MON_FORWARD || mon_data_blocks[g] > 0)
+        $display("lane %2d %-22s blocks %6d data %6d sets %4d inserted %3d removed %3d syncs %0d slips %0d idle %0d",
+                 g, lane_name(g), mon_blocks[g], mon_data_blocks[g], mon_skip_sets[g], mon_inserts[g],
+                 mon_removes[g], mon_syncs[g], mon_slips[g], mon_idle_blocks[g]);
+    end
+    for (int d = 0; d < DIRECTIONS; d++) begin
+      if (skew_samples[d] > 0)
+        $display("direction %0d skew %0d bits at the transmitter, %0.1f at the receiver, %0d samples", d,
+                 skew_last[d], skew_input[d], skew_samples[d]);
+    end
+  endtask
+
+  function automatic void finish_run();
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL (%0d errors)", error_count);
+    $finish;
+  endfunction
+
+  // ===========================================================================
+  // Runs
+  // ===========================================================================
+
+  // ---------------------------------------------------------------------------
+  // Sustained workload at the Thunderbolt 3 rate
+  // ---------------------------------------------------------------------------
+
+  task automatic run_workload();
+    real     ppm [DIRECTIONS];
+    longint  words_before [LANES];
+    realtime window_start;
+    real     gbps;
+    real     slowest;
+    int      periods;
+    ppm = '{4000.0, -4000.0, 2500.0, -3000.0, -1500.0, 3500.0, 1000.0, -1000.0};
+    for (int p = 0; p < PORTS; p++)
+      port_traffic(p, RATE_TB3_20G, ppm[2*p], ppm[2*p+1]);
+    power_up(100.0, 100.0, 1'b0);
+    sideband_speed_up();
+    monitors_start(16'hFFFF, MON_FORWARD);
+    link_enable(4'hF);
+    wait_synced(16'hFFFF, 5000.0, "workload");
+    cadence_watch(4'hF, 1'b1);
+    expect_link_state(0, STATE_ACTIVE, "workload");
+    for (int i = 0; i < 4; i++)
+      ring_write(port_hop(0), PREG_LANE_STATUS + 8'(i), STICKY_FLAGS);
+    clear_counts();
+
+    // Words over whole cadence periods, sampled away from the monitors' edge
+    periods = 180;
+    @(posedge core_clk);
+    window_start = $realtime;
+    foreach (words_before[g])
+      words_before[g] = mon_words[g];
+    fork
+      repeat (periods * cadence_den(RATE_TB3_20G))
+        @(posedge core_clk);
+      fill_watch(16'h0005, window_start + (periods * cadence_den(RATE_TB3_20G) - 500) * core_period, "workload");
+    join
+    slowest = 1.0e9;
+    foreach (words_before[g]) begin
+      gbps = real'(mon_words[g] - words_before[g]) * 20.0 / ($realtime - window_start);
+      if (gbps < slowest)
+        slowest = gbps;
+    end
+
+    expect_adjustments(16'hFFFF, 2000.0, "workload");
+    for (int i = 0; i < 4; i++)
+      expect_lane_status(i, 1'b1, 1'b1, "workload");
+    for (int p = 1; p < PORTS; p++)
+      expect_link_state(p, STATE_ACTIVE, "workload");
+    report_lanes();
+    $display("FIGURE lane_gbps %0.4f", slowest);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // The other lane rates
+  // ---------------------------------------------------------------------------
+
+  task automatic run_rates();
+    longint  words_before [LANES];
+    realtime window_start;
+    real     gbps;
+    real     expected;
+    port_traffic(0, RATE_GEN3_20G, 4000.0, -4000.0);
+    port_traffic(1, RATE_TB3_10G, -8000.0, 8000.0);
+    port_traffic(2, RATE_GEN2_10G, 8000.0, -8000.0);
+    port_traffic(3, RATE_GEN3_20G, -3000.0, 3000.0);
+    power_up(100.0, 100.0, 1'b0);
+    sideband_speed_up();
+    monitors_start(16'hFFFF, MON_FORWARD);
+    link_enable(4'hF);
+    wait_synced(16'hFFFF, 6000.0, "rates");
+    cadence_watch(4'hF, 1'b1);
+    for (int i = 0; i < 4; i++)
+      ring_write(port_hop(0), PREG_LANE_STATUS + 8'(i), STICKY_FLAGS);
+    for (int p = 1; p < PORTS; p++)
+      ring_write(port_hop(p), PREG_LANE_STATUS, STICKY_FLAGS);
+    clear_counts();
+
+    // 68 cycles hold a whole number of periods of every cadence
+    @(posedge core_clk);
+    window_start = $realtime;
+    foreach (words_before[g])
+      words_before[g] = mon_words[g];
+    fork
+      repeat (68 * 90)
+        @(posedge core_clk);
+      fill_watch(16'h0115, window_start + (68 * 90 - 500) * core_period, "rates");
+    join
+    foreach (words_before[g]) begin
+      gbps     = real'(mon_words[g] - words_before[g]) * 20.0 / ($realtime - window_start);
+      expected = 20.0 * real'(cadence_num(lane_rate[g])) / real'(cadence_den(lane_rate[g])) / core_period;
+      if (gbps < expected * 0.99999 || gbps > expected * 1.00001)
+        fail($sformatf("%s: %0.4f Gb/s, cadence gives %0.4f", lane_name(g), gbps, expected));
+      if (g % 4 == 0)
+        note($sformatf("port %0d at %0.4f Gb/s (lane rate %0.4f)", g / 4, gbps, lane_gbps(lane_rate[g])));
+    end
+
+    expect_adjustments(16'hF00F, 3000.0, "rates");
+    for (int i = 0; i < 4; i++)
+      expect_lane_status(i, 1'b1, 1'b1, "rates");
+    for (int p = 1; p < PORTS; p++) begin
+      expect_lane_status(4 * p, 1'b1, 1'b1, "rates");
+      expect_link_state(p, STATE_ACTIVE, "rates");
+    end
+    report_lanes();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Each reset alone in mid-traffic
+  // ---------------------------------------------------------------------------
+
+  task automatic wait_link_state(input int port, input logic [1:0] state, input int tries, input string what);
+    logic [31:0] value;
+    for (int t = 0; t < tries; t++) begin
+      ring_read(port_hop(port), PREG_LINK_STATE, value);
+      if (value[1:0] == state)
+        return;
+      #(200.0);
+    end
+    fail($sformatf("%s: port %0d stays in link state %0d, expected %0d", what, port, value[1:0], state));
+  endtask
+
+  // After a receive reset of one lane its partner keeps forwarding, and the lane
+  // comes back without stale data and within one block of its old skew
+  task automatic lane_restart(input int lane, input real length_ns, input bit read_status, input string what);
+    int     direction;
+    int     syncs_partner;
+    longint skew_before;
+    direction     = lane / 2;
+    skew_before   = skew_last[direction];
+    syncs_partner = mon_syncs[lane ^ 1];
+    skew_relaxed[direction] = 1'b1;
+    mon_mode[lane] = MON_OFF;
+    fork
+      rx_reset(lane, length_ns);
+      if (read_status) begin
+        #(60.0);
+        expect_lane_status(lane, 1'b0, 1'b0, {what, ", lane in reset"});
+      end
+    join
+    monitor_restart(lane, MON_FORWARD, fresh_index[lane]);
+    wait_synced(16'h1 << lane, 4000.0, what);
+    wait_link_state(lane / 4, STATE_ACTIVE, 8, what);
+    #(1500.0);
+    skew_settled(direction, skew_before, what);
+    if (mon_syncs[lane ^ 1] != syncs_partner)
+      fail($sformatf("%s: partner lane %s lost its stream", what, lane_name(lane ^ 1)));
+  endtask
+
+  task automatic run_resets_alone();
+    logic [31:0] value;
+    int          syncs [LANES];
+    for (int p = 0; p < PORTS; p++)
+      port_traffic(p, RATE_TB3_20G, p % 2 == 0 ? 2000.0 : -2000.0, p % 2 == 0 ? -2000.0 : 2000.0);
+    power_up(100.0, 100.0, 1'b0);
+    sideband_speed_up();
+    monitors_start(16'hFFFF, MON_FORWARD);
+    link_enable(4'hF);
+    wait_synced(16'hFFFF, 5000.0, "reset alone");
+    cadence_watch(4'hF, 1'b1);
+
+    // Receive reset of one lane
+    note("receive reset of p0_h0 alone");
+    lane_restart(0, 1000.0, 1'b1, "receive reset alone");
+    expect_lane_status(0, 1'b1, 1'b1, "after receive reset");
+    expect_lane_status(1, 1'b1, 1'b1, "partner after receive reset");
+
+    // Ring reset with a frame in flight, then a frame in the first cycle after it
+    note("ring reset alone");
+    syncs = mon_syncs;
+    ring_write(port_hop(0), PREG_SCRATCH, 32'h1111_0001);
+    ring_write(TOP_HOP, TREG_SCRATCH, 32'h2222_0002);
+    ring_write(TOP_HOP, TREG_SCRATCH, 32'h2222_0003);
+    ring_gap_allowed = 1'b1;
+    fork
+      ring_send(ring_request(8'(port_hop(0)), RING_CMD_WRITE, PREG_SCRATCH, 32'h1111_0004));
+      begin
+        wait_ring(20);
+        ring_rst_n = 1'b0;
+        #(200.3);
+        ring_rst_n = 1'b1;
+        repeat (3)
+          @(posedge ring_clk);
+        ring_read(port_hop(0), PREG_SCRATCH, value);
+        if (value != 32'h1111_0001 && value != 32'h1111_0004)
+          fail($sformatf("ring reset: partition SCRATCH reads %h", value));
+      end
+    join
+    ring_gap_allowed = 1'b0;
+    ring_expect(TOP_HOP, TREG_SCRATCH, 32'h2222_0003, '1, "top SCRATCH after ring reset");
+    ring_write(port_hop(0), PREG_SCRATCH, 32'h1111_0005);
+    ring_expect(port_hop(0), PREG_SCRATCH, 32'h1111_0005, '1, "partition SCRATCH after ring reset");
+    expect_link_state(0, STATE_ACTIVE, "after ring reset");
+    for (int g = 0; g < LANES; g++) begin
+      if (mon_syncs[g] != syncs[g] || !mon_synced[g])
+        fail($sformatf("ring reset: %s lost its stream", lane_name(g)));
+    end
+
+    // Core reset, with a frame to a held node answered and registers restarted
+    note("core reset alone");
+    ring_write(TOP_HOP, TREG_SCRATCH, 32'h3333_0001);
+    ring_write(port_hop(0), PREG_SCRATCH, 32'h3333_0002);
+    fork
+      core_reset(900.0);
+      begin
+        wait_core(20);
+        ring_expect_status(port_hop(0), RING_CMD_READ, PREG_ID, RING_ERR_RESET, "partition in core reset");
+      end
+    join
+    ring_expect(TOP_HOP, TREG_SCRATCH, 32'h0, '1, "top SCRATCH after core reset");
+    ring_expect(TOP_HOP, TREG_SB_DIVISOR, {16'h0, SB_DIVISOR_DEFAULT}, '1, "SB_DIVISOR after core reset");
+    ring_read(TOP_HOP, TREG_LOG_COUNT, value);
+    if (value[15:0] > 16'd16)
+      fail($sformatf("LOG_COUNT %0d after a core reset, with only lock events possible", value[15:0]));
+    ring_expect(port_hop(0), PREG_SCRATCH, 32'h0, '1, "partition SCRATCH after core reset");
+    ring_expect(port_hop(0), PREG_LINK_STATE, {30'h0, STATE_DISABLED}, 32'h3, "link state after core reset");
+    ring_expect(port_hop(0), PREG_EB_THRESH, EB_THRESH_DEFAULT, '1, "EB_THRESH after core reset");
+
+    sideband_speed_up();
+    monitors_start(16'hFFFF, MON_FORWARD);
+    link_enable(4'hF);
+    wait_synced(16'hFFFF, 5000.0, "after core reset");
+    cadence_watch(4'hF, 1'b1);
+    #(1000.0);
+    expect_link_state(0, STATE_ACTIVE, "after core reset");
+    report_lanes();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Resets at minimum length
+  // ---------------------------------------------------------------------------
+
+  // A core reset of minimum length placed at 'offset' into a write at the entry node
+  task automatic core_reset_in_access(input real offset_ns, input logic [31:0] data);
+    logic [7:0]  status;
+    logic [31:0] echoed;
+    logic [31:0] value;
+    bit          lost;
+    fork
+      ring_access(TOP_HOP, RING_CMD_WRITE, TREG_SCRATCH, data, status, echoed, lost);
+      begin
+        #(offset_ns);
+        core_reset(CORE_RESET_MIN);
+      end
+    join
+    if (lost || (status != RING_OK && status != RING_ERR_RESET))
+      fail($sformatf("core reset at %0.1f ns into a ring write: %0s status %02h", offset_ns,
+                     lost ? "frame lost," : "", status));
+    ring_read(TOP_HOP, TREG_SCRATCH, value);
+    if (value != 32'h0 && !(status == RING_OK && value == data))
+      fail($sformatf("core reset at %0.1f ns into a ring write: SCRATCH %h after status %02h", offset_ns, value,
+                     status));
+  endtask
+
+  // A ring reset of minimum length at 'offset' into a write. The access may be
+  // lost but is never replayed.
+  task automatic ring_reset_in_access(input real offset_ns, input logic [31:0] old_data, input logic [31:0] data);
+    logic [31:0] value;
+    ring_gap_allowed = 1'b1;
+    fork
+      ring_send(ring_request(8'(TOP_HOP), RING_CMD_WRITE, TREG_SCRATCH, data));
+      begin
+        #(offset_ns);
+        ring_rst_n = 1'b0;
+        #(RING_RESET_MIN);
+        ring_rst_n = 1'b1;
+      end
+    join
+
+    // The byte path leaves reset at the third ring edge after the pin rises
+    repeat (3)
+      @(posedge ring_clk);
+    ring_read(TOP_HOP, TREG_SCRATCH, value);
+    ring_gap_allowed = 1'b0;
+    if (value != old_data && value != data)
+      fail($sformatf("ring reset at %0.1f ns into a ring write: SCRATCH %h", offset_ns, value));
+    ring_write(TOP_HOP, TREG_SCRATCH, ~data);
+  endtask
+
+  task automatic bring_up_all(input string what);
+    sideband_speed_up();
+    monitors_start(16'hFFFF, MON_FORWARD);
+    link_enable(4'hF);
+    wait_synced(16'hFFFF, 5000.0, what);
+    cadence_watch(4'hF, 1'b1);
+  endtask
+
+  task automatic run_resets_min();
+    longint skew_before [DIRECTIONS];
+    real    start;
+    for (int p = 0; p < PORTS; p++)
+      port_traffic(p, RATE_TB3_20G, p % 2 == 0 ? 2000.0 : -1500.0, p % 2 == 0 ? -1000.0 : 2500.0);
+
+    // All resets together from whatever state the design powers up in
+    power_up(CORE_RESET_MIN, RING_RESET_MIN, 1'b1);
+    bring_up_all("after minimum resets together");
+    expect_link_state(0, STATE_ACTIVE, "after minimum resets together");
+
+    // The entry node holds the whole frame 8.5 ring cycles after the first byte
+    // is driven, and its handshake ends about 4 ring cycles later. The steps are
+    // not a whole number of core cycles, so the core phase moves as well.
+    note("core reset swept over a ring handshake");
+    for (int k = 0; k < 10; k++) begin
+      start = ring_period * (8.0 + 0.45 * k);
+      core_reset_in_access(start, 32'h5A00_0000 + k);
+    end
+    ring_write(TOP_HOP, TREG_SCRATCH, 32'h6000_0000);
+
+    note("ring reset swept over a ring handshake");
+    for (int k = 0; k < 6; k++) begin
+      start = ring_period * (8.0 + 0.73 * k);
+      ring_reset_in_access(start, k == 0 ? 32'h6000_0000 : ~(32'h6100_0000 + k - 1), 32'h6100_0000 + k);
+    end
+
+    // Receive resets of minimum length over the cycles of a pointer transfer
+    bring_up_all("after the handshake sweeps");
+    #(1500.0);
+    note("receive resets swept over a pointer transfer");
+    for (int d = 0; d < DIRECTIONS; d++) begin
+      skew_before[d]     = skew_last[d];
+      skew_relaxed[d] = 1'b1;
+    end
+    for (int g = 0; g < LANES; g++)
+      mon_mode[g] = MON_OFF;
+    rx_reset_staggered(0.31);
+    monitors_start(16'hFFFF, MON_FORWARD);
+    wait_synced(16'hFFFF, 5000.0, "after receive resets");
+    for (int p = 0; p < PORTS; p++)
+      wait_link_state(p, STATE_ACTIVE, 8, "after receive resets");
+    #(1500.0);
+    for (int d = 0; d < DIRECTIONS; d++)
+      skew_settled(d, skew_before[d], "after receive resets");
+
+    // Core reset alone in mid-traffic
+    note("core reset of minimum length in traffic");
+    core_reset(CORE_RESET_MIN);
+    ring_expect(port_hop(0), PREG_LINK_STATE, {30'h0, STATE_DISABLED}, 32'h3, "after a short core reset");
+    bring_up_all("after a short core reset");
+
+    // Ring reset alone in mid-traffic
+    note("ring reset of minimum length in traffic");
+    ring_rst_n = 1'b0;
+    #(RING_RESET_MIN);
+    ring_rst_n = 1'b1;
+    repeat (3)
+      @(posedge ring_clk);
+    expect_link_state(0, STATE_ACTIVE, "after a short ring reset");
+
+    // All together in mid-traffic
+    note("all resets together at minimum length in traffic");
+    power_up(CORE_RESET_MIN, RING_RESET_MIN, 1'b1);
+    bring_up_all("after all resets in traffic");
+    #(1000.0);
+    expect_link_state(0, STATE_ACTIVE, "after all resets in traffic");
+    report_lanes();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // SKIP insertion and removal with lane alignment
+  // ---------------------------------------------------------------------------
+
+  task automatic run_skip_align();
+    logic [31:0] value;
+    int unsigned stop;
+    longint      skew_before;
+    port_traffic(0, RATE_TB3_20G, 4000.0, -4000.0);
+    port_traffic(1, RATE_GEN3_20G, 4000.0, -4000.0);
+    port_traffic(2, RATE_TB3_20G, 3000.0, -3000.0);
+    port_traffic(3, RATE_TB3_20G, 4000.0, -3500.0);
+    skew_bits[1] = 13;
+    skew_bits[3] = 7;
+    skip_length[4] = 3;
+    skip_length[5] = 3;
+
+    // p2_h1 locks about 2 us after the others
+    drive_mode[9]      = DRIVE_ZERO;
+    drive_next_mode[9] = DRIVE_ZERO;
+    set_drive(9, DRIVE_BLOCKS, 1200);
+
+    power_up(100.0, 100.0, 1'b0);
+    sideband_speed_up();
+    monitors_start(16'hFFFF, MON_FORWARD);
+    skew_relaxed[4] = 1'b1;
+    link_enable(4'hF);
+    wait_synced(16'hFDFF, 5000.0, "skip alignment");
+    cadence_watch(4'hF, 1'b1);
+    wait_synced(16'h0200, 5000.0, "late lock");
+    #(1500.0);
+    expect_added_skew(4, "late lock");
+    skew_relaxed[4] = 1'b0;
+    skew_ref[4]     = skew_last[4];
+
+    // Corrupted SKIP blocks on one lane of a direction
+    note("corrupted first SKIP block on p3_h0");
+    corrupt_request[12] = CORRUPT_FIRST;
+    #(1200.0);
+    // A lane that misses a whole set cannot pair it. An action armed before it
+    // is then made by the partner alone, which may leave one block of skew.
+    note("corrupted SKIP set on p3_d0");
+    skew_before         = skew_last[7];
+    skew_relaxed[7]     = 1'b1;
+    corrupt_request[14] = CORRUPT_SET;
+    #(1200.0);
+    skew_settled(7, skew_before, "missed SKIP set");
+    if (skew_last[7] != skew_before)
+      note($sformatf("direction 7 skew moved by %0d bits at the missed set", skew_last[7] - skew_before));
+    note("corrupted first SKIP block on p1_h1 at 128b/132b");
+    corrupt_request[5] = CORRUPT_FIRST;
+    #(1200.0);
+
+    // One lane restarted alone
+    note("receive reset of p0_h1 alone");
+    lane_restart(1, 200.0, 1'b0, "skip alignment lane restart");
+
+    expect_adjustments(16'hFFFF, 2500.0, "skip alignment");
+    for (int g = 0; g < 4; g++)
+      expect_lane_status(g, 1'b1, 1'b1, "skip alignment");
+
+    // Counters are compared in a gap of about 2 us without SKIP sets, short
+    // enough that the offset cannot fill or drain a buffer
+    stop = ((drive_block[0] / 48) + 2) * 48;
+    for (int g = 0; g < LANES; g++) begin
+      skip_stop_at[g]   = stop;
+      skip_resume_at[g] = stop + 48 * 13;
+    end
+    while (drive_block[0] < stop + 48)
+      #(50.0);
+    for (int k = 0; k < 3; k++) begin
+      int lane;
+      lane = k == 0 ? 0 : k == 1 ? 2 : 6;
+      ring_read(port_hop(lane / 4), PREG_SKIP_COUNT + 8'(lane % 4), value);
+      if (value != {16'(mon_removes[lane]), 16'(mon_inserts[lane])})
+        fail($sformatf("%s: SKIP_COUNT %h, transmitted %0d removals and %0d insertions", lane_name(lane), value,
+                       mon_removes[lane], mon_inserts[lane]));
+    end
+    if (drive_block[0] >= stop + 48 * 13)
+      fail("skip alignment: SKIP_COUNT reads overran the gap without SKIP sets");
+    report_lanes();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // PRBS compliance
+  // ---------------------------------------------------------------------------
+
+  task automatic run_prbs();
+    logic [1:0]  rate    [PORTS];
+    logic [1:0]  pattern [PORTS];
+    logic [31:0] value;
+    realtime     limit;
+    bit          locked;
+    port_traffic(0, RATE_TB3_20G, 8000.0, -8000.0);
+    port_traffic(1, RATE_GEN3_20G, -8000.0, 8000.0);
+    port_traffic(2, RATE_TB3_10G, 9000.0, -9000.0);
+    port_traffic(3, RATE_GEN2_10G, -9000.0, 9000.0);
+    pattern = '{PRBS31, PRBS7, PRBS15, PRBS7};
+    for (int g = 0; g < LANES; g++)
+      prbs_pattern[g] = pattern[g/4];
+    for (int p = 0; p < PORTS; p++)
+      rate[p] = lane_rate[4*p];
+
+    power_up(100.0, 100.0, 1'b0);
+    sideband_speed_up();
+    monitors_start(16'hFFFF, MON_FORWARD);
+    link_enable(4'hF);
+    wait_synced(16'hFFFF, 6000.0, "before compliance");
+
+    // Receivers switch to PRBS ahead of the command, so the checkers seed on clean data
+    for (int g = 0; g < LANES; g++) begin
+      set_drive(g, DRIVE_PRBS, drive_block[g] + 2);
+      mon_mode[g] = MON_OFF;
+    end
+    #(100.0);
+    monitors_start(16'hFFFF, MON_PRBS);
+    link_command(4'hF, CMD_COMPLIANCE, rate, pattern);
+    cadence_watch(4'hF, 1'b1);
+    limit = $realtime + 2000.0;
+    do begin
+      #(100.0);
+      locked = 1'b1;
+      foreach (mon_prbs_locked[g])
+        locked = locked && mon_prbs_locked[g];
+    end while (!locked && $realtime < limit);
+    foreach (mon_prbs_locked[g]) begin
+      if (!mon_prbs_locked[g])
+        fail($sformatf("%s: no PRBS on the transmitter in compliance", lane_name(g)));
+    end
+
+    // Single bit errors, spread over the run
+    #(500.0);
+    for (int k = 0; k < 5; k++) begin
+      for (int g = 0; g < LANES; g++) begin
+        if (k < 2 + g % 4)
+          prbs_inject[g] = prbs_inject[g] + 1;
+      end
+      #(1100.0);
+    end
+    #(300.0);
+    for (int g = 0; g < LANES; g++) begin
+      if (g >= 4 && g % 4 != 1)
+        continue;
+      ring_read(port_hop(g / 4), PREG_PRBS_ERRORS + 8'(g % 4), value);
+      if (value != 32'(prbs_injected[g]))
+        fail($sformatf("%s: PRBS_ERRORS %0d after %0d injected bit errors", lane_name(g), value, prbs_injected[g]));
+    end
+    for (int g = 0; g < 4; g++)
+      expect_lane_status(g, 1'b0, 1'b0, "compliance");
+
+    // A write clears one counter
+    ring_write(port_hop(0), PREG_PRBS_ERRORS, 32'h0);
+    ring_expect(port_hop(0), PREG_PRBS_ERRORS, 32'h0, '1, "PRBS_ERRORS after a write");
+    ring_expect(port_hop(0), PREG_PRBS_ERRORS + 8'd1, 32'(prbs_injected[1]), '1, "other PRBS_ERRORS after a write");
+
+    // Counters hold while the checker is gated off, and a core reset clears them
+    for (int d = 0; d < DIRECTIONS; d++)
+      cadence_check[d] = 1'b0;
+    for (int g = 0; g < LANES; g++)
+      mon_mode[g] = MON_OFF;
+    rate[1] = lane_rate[4];
+    link_command(4'h1, CMD_ENABLE, rate, pattern);
+    #(300.0);
+    ring_expect(port_hop(0), PREG_PRBS_ERRORS + 8'd2, 32'(prbs_injected[2]), '1, "PRBS_ERRORS out of compliance");
+    core_reset(CORE_RESET_MIN);
+    ring_expect(port_hop(0), PREG_PRBS_ERRORS + 8'd2, 32'h0, '1, "PRBS_ERRORS after a core reset");
+    ring_expect(port_hop(1), PREG_PRBS_ERRORS + 8'd1, 32'h0, '1, "PRBS_ERRORS after a core reset");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Link training under sideband control
+  // ---------------------------------------------------------------------------
+
+  task automatic run_training();
+    logic [31:0] value;
+    int unsigned start;
+    for (int p = 0; p < PORTS; p++)
+      port_traffic(p, RATE_TB3_20G, 1000.0, -1000.0);
+    for (int g = 0; g < LANES; g++) begin
+      drive_mode[g]      = DRIVE_ZERO;
+      drive_next_mode[g] = DRIVE_ZERO;
+      ts_type[g]         = BLOCK_TS1;
+    end
+    ring_period = 2.5;
+    power_up(100.0, 100.0, 1'b0);
+    for (int g = 4; g < LANES; g++)
+      rx_clock_stopped[g] = 1'b1;
+
+    // Lanes that lock at different times are brought within one block by fill
+    // matching, so the skew is not judged here
+    skew_relaxed[0] = 1'b1;
+    skew_relaxed[1] = 1'b1;
+    sideband_speed_up();
+    monitors_start(16'h000F, MON_FORWARD);
+
+    // SLOS on every transmitter while the receivers are unlocked
+    link_enable(4'h1);
+    expect_sideband_event(0, EV_SB_LOCAL, SB_LINK_CONTROL, 1'b0);
+    expect_port_event(0, PORT_EVENT_LANE, EV_STATE, state_event_data(STATE_TRAINING, RATE_TB3_20G), 1'b0);
+    #(300.0);
+    sb_expect_status(0, 4'h0, RATE_TB3_20G, STATE_TRAINING, "training without lock");
+    expect_sideband_event(0, EV_SB_LOCAL, SB_LINK_STATUS, 1'b0);
+    for (int i = 0; i < 4; i++) begin
+      if (mon_slos_blocks[i] < 16)
+        fail($sformatf("%s: %0d SLOS blocks while its receiver was unlocked", lane_name(i), mon_slos_blocks[i]));
+    end
+
+    // Receivers lock one after the other, sending TS1
+    start = drive_block[0] + 8;
+    for (int i = 0; i < 4; i++) begin
+      set_drive(i, DRIVE_BLOCKS, start + 160 * i);
+      expect_port_event(0, i, EV_LOCK, 8'h01, 1'b0);
+    end
+    wait_synced(16'h000F, 5000.0, "training lock");
+    #(400.0);
+    sb_expect_status(0, 4'hF, RATE_TB3_20G, STATE_TRAINING, "locked with TS1 only");
+    expect_sideband_event(0, EV_SB_LOCAL, SB_LINK_STATUS, 1'b0);
+
+    // TS2 on every lane moves the link to ACTIVE
+    for (int i = 0; i < 4; i++) begin
+      ts_type[i] = BLOCK_TS2;
+      expect_port_event(0, i, EV_TS2, 8'h00, i != 0);
+    end
+    expect_port_event(0, PORT_EVENT_LANE, EV_STATE, state_event_data(STATE_ACTIVE, RATE_TB3_20G), 1'b0);
+    #(800.0);
+    sb_expect_status(0, 4'hF, RATE_TB3_20G, STATE_ACTIVE, "all lanes with TS2");
+    expect_sideband_event(0, EV_SB_LOCAL, SB_LINK_STATUS, 1'b0);
+    expect_link_state(0, STATE_ACTIVE, "all lanes with TS2");
+    cadence_watch(4'h1, 1'b1);
+
+    // Loss of lock on one lane goes back to TRAINING
+    note("loss of lock on p0_d0");
+    mon_mode[2] = MON_OFF;
+    set_drive(2, DRIVE_BAD_HEADERS, drive_block[2] + 2);
+    expect_port_event(0, 2, EV_LOCK, 8'h00, 1'b0);
+    expect_port_event(0, PORT_EVENT_LANE, EV_STATE, state_event_data(STATE_TRAINING, RATE_TB3_20G), 1'b1);
+    #(600.0);
+    sb_expect_status(0, 4'hB, RATE_TB3_20G, STATE_TRAINING, "one lane unlocked");
+    expect_sideband_event(0, EV_SB_LOCAL, SB_LINK_STATUS, 1'b0);
+
+    // Relock, a new TS2 on every lane, then ACTIVE
+    expect_port_event(0, 0, EV_TS2, 8'h00, 1'b0);
+    expect_port_event(0, 1, EV_TS2, 8'h00, 1'b1);
+    expect_port_event(0, 3, EV_TS2, 8'h00, 1'b1);
+    expect_port_event(0, 2, EV_LOCK, 8'h01, 1'b0);
+    expect_port_event(0, 2, EV_TS2, 8'h00, 1'b0);
+    expect_port_event(0, PORT_EVENT_LANE, EV_STATE, state_event_data(STATE_ACTIVE, RATE_TB3_20G), 1'b0);
+    set_drive(2, DRIVE_BLOCKS, drive_block[2] + 2);
+    fresh_index[2] = drive_block[2] + 2;
+    monitor_restart(2, MON_FORWARD, fresh_index[2]);
+    wait_synced(16'h0004, 4000.0, "relock");
+    #(800.0);
+    sb_expect_status(0, 4'hF, RATE_TB3_20G, STATE_ACTIVE, "relocked");
+    expect_sideband_event(0, EV_SB_LOCAL, SB_LINK_STATUS, 1'b0);
+
+    // The log holds exactly these events, in order per source
+    ring_read(TOP_HOP, TREG_LOG_COUNT, value);
+    note($sformatf("event log holds %0d entries", value[15:0]));
+    check_log(int'(value[15:0]), 1'b1, "training events");
+    report_lanes();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Register ring, register space and event log
+  // ---------------------------------------------------------------------------
+
+  task automatic run_ring();
+    logic [31:0] value;
+    logic [31:0] first;
+    logic [7:0]  address;
+    logic [7:0]  status;
+    bit          lost;
+    int          local_frames;
+
+    // Only register traffic, so the ring runs fast and the receive clocks stop
+    // after reset
+    ring_period = 2.5;
+    power_up(100.0, 100.0, 1'b0);
+    for (int g = 0; g < LANES; g++)
+      rx_clock_stopped[g] = 1'b1;
+
+    // Top registers
+    note("top registers");
+    for (int a = 0; a <= int'(TREG_TIMESTAMP); a++) begin
+      if (a != int'(TREG_TIMESTAMP) && a != int'(TREG_RS_DATA) && a != int'(TREG_LOG_RDATA_LO) &&
+          a != int'(TREG_LOG_RDATA_HI))
+        ring_expect(TOP_HOP, 8'(a), top_reset_value(8'(a)), '1, "top reset value");
+    end
+    ring_read(TOP_HOP, TREG_TIMESTAMP, first);
+    ring_read(TOP_HOP, TREG_TIMESTAMP, value);
+    if (value - first < 32'd50 || value - first > 32'd5000)
+      fail($sformatf("TIMESTAMP moved by %0d core cycles over one ring access", value - first));
+    for (int k = 0; k < 4; k++) begin
+      address = k == 0 ? TREG_SB_DIVISOR : k == 1 ? TREG_LOG_RADDR : k == 2 ? TREG_RS_ADDR : TREG_SCRATCH;
+      ring_write(TOP_HOP, address, 32'hA5C3_5A3C);
+      ring_expect(TOP_HOP, address, 32'hA5C3_5A3C & top_write_mask(address), '1, "top register write");
+      ring_write(TOP_HOP, address, 32'h5A3C_A5C3);
+      ring_expect(TOP_HOP, address, 32'h5A3C_A5C3 & top_write_mask(address), '1, "top register write");
+    end
+    ring_write(TOP_HOP, TREG_ID, 32'h0);
+    ring_expect(TOP_HOP, TREG_ID, TOP_ID_VALUE, '1, "top ID after a write");
+    ring_write(TOP_HOP, TREG_LOG_COUNT, 32'h1234);
+    ring_expect(TOP_HOP, TREG_LOG_COUNT, 32'h0, 32'hFFFF, "LOG_COUNT after a write");
+    ring_expect_status(TOP_HOP, RING_CMD_READ, TREG_LOG_DROPPED, RING_OK, "LOG_DROPPED read");
+    for (int k = 0; k < 3; k++) begin
+      address = k == 0 ? 8'h0B : k == 1 ? 8'h3F : 8'hFF;
+      ring_expect_status(TOP_HOP, RING_CMD_READ, address, RING_ERR_ADDR, "top read of a missing register");
+      ring_expect_status(TOP_HOP, RING_CMD_WRITE, address, RING_ERR_ADDR, "top write of a missing register");
+    end
+
+    // Partition registers, all of them in u_port0
+    for (int p = 0; p < PORTS; p++) begin
+      note($sformatf("partition %0d registers", p));
+      for (int a = 0; a <= int'(PREG_SCRATCH); a++) begin
+        if (a >= int'(PREG_LANE_STATUS) && a < int'(PREG_PRBS_ERRORS))
+          ring_expect(port_hop(p), 8'(a), 32'h0, 32'hFF00_0013, "lane status after reset");
+        else
+          ring_expect(port_hop(p), 8'(a), port_reset_value(8'(a)), '1, "partition reset value");
+      end
+      for (int k = 0; k < 3; k++) begin
+        address = k == 0 ? PREG_CONTROL : k == 1 ? PREG_EB_THRESH : PREG_SCRATCH;
+        if (p != 0 && k == 1)
+          continue;
+        ring_write(port_hop(p), address, 32'hFFFF_FFFE);
+        ring_expect(port_hop(p), address, 32'hFFFF_FFFE & port_write_mask(address), '1, "partition register write");
+        ring_write(port_hop(p), address, 32'h5A5A_A5A5 ^ 32'(p));
+        ring_expect(port_hop(p), address, (32'h5A5A_A5A5 ^ 32'(p)) & port_write_mask(address), '1,
+                    "partition register write");
+        ring_write(port_hop(p), address, port_reset_value(address));
+      end
+      for (int k = 0; k < 3; k++) begin
+        address = k == 0 ? 8'h11 : k == 1 ? 8'h40 : 8'hFF;
+        ring_expect_status(port_hop(p), RING_CMD_READ, address, RING_ERR_ADDR, "partition read of a missing register");
+        if (p == 0)
+          ring_expect_status(port_hop(p), RING_CMD_WRITE, address, RING_ERR_ADDR,
+                             "partition write of a missing register");
+      end
+    end
+    for (int k = 0; k < 4; k++) begin
+      address = k == 0 ? PREG_ID : k == 1 ? PREG_LINK_STATE : k == 2 ? PREG_PRBS_ERRORS : PREG_SKIP_COUNT;
+      ring_write(port_hop(0), address, 32'hFFFF_FFFF);
+      ring_expect(port_hop(0), address, port_reset_value(address), '1, "read-only register after a write");
+    end
+
+    // Frames past the last node and frames already answered pass unchanged
+    ring_gap_allowed = 1'b0;
+    for (int k = 0; k < 2; k++) begin
+      ring_frame_t request;
+      ring_frame_t response;
+      int          waited;
+      request = ring_request(k == 0 ? 8'd7 : RING_HOP_DONE, RING_CMD_WRITE, PREG_SCRATCH, 32'hDEAD_BEEF);
+      ring_out_q.delete();
+      ring_send(request);
+      waited = 0;
+      while (ring_out_q.size() == 0 && waited < RING_TIMEOUT) begin
+        @(negedge ring_clk);
+        waited++;
+      end
+      if (ring_out_q.size() == 0)
+        fail("ring frame for no node was lost");
+      else if (ring_out_q[0] != ring_passed(request, RING_NODES))
+        fail($sformatf("ring frame for no node came back as %h", ring_out_q[0]));
+    end
+    ring_expect(port_hop(3), PREG_SCRATCH, 32'h0, '1, "partition SCRATCH after frames for no node");
+
+    // One register-space word by ring and by sideband
+    note("register space by ring and by sideband");
+    sideband_speed_up();
+    local_frames = 0;
+    ring_write(TOP_HOP, TREG_RS_ADDR, 32'd7);
+    ring_write(TOP_HOP, TREG_RS_DATA, 32'hC0DE_0007);
+    sb_local_read(0, 8'h07, value);
+    local_frames++;
+    if (value != 32'hC0DE_0007)
+      fail($sformatf("register space word 7 reads %h over the sideband, written %h by ring", value, 32'hC0DE_0007));
+    sb_local_write(0, 8'h07, 32'hBEEF_0107);
+    local_frames++;
+    ring_write(TOP_HOP, TREG_RS_ADDR, 32'd7);
+    ring_expect(TOP_HOP, TREG_RS_DATA, 32'hBEEF_0107, '1, "register space word written by sideband");
+    ring_write(TOP_HOP, TREG_RS_ADDR, 32'd139);
+    ring_write(TOP_HOP, TREG_RS_DATA, 32'h0000_208B);
+    sb_local_read(2, 8'h0B, value);
+    if (value != 32'h0000_208B)
+      fail($sformatf("port 2 register space word 11 reads %h", value));
+
+    // Both at once on one word, in either order
+    fork
+      sb_local_write(0, 8'h07, 32'h1111_1111);
+      begin
+        #(sb_frame_ns(11) - 30.0);
+        ring_write(TOP_HOP, TREG_RS_DATA, 32'h2222_2222);
+      end
+    join
+    local_frames++;
+    ring_write(TOP_HOP, TREG_RS_ADDR, 32'd7);
+    ring_read(TOP_HOP, TREG_RS_DATA, value);
+    if (value != 32'h1111_1111 && value != 32'h2222_2222)
+      fail($sformatf("word 7 after a sideband and a ring write: %h", value));
+
+    // The log holds one entry per local frame
+    ring_read(TOP_HOP, TREG_LOG_COUNT, value);
+    if (value[15:0] != 16'(local_frames + 1))
+      fail($sformatf("LOG_COUNT %0d after %0d local frames", value[15:0], local_frames + 1));
+    for (int i = 0; i < 3; i++)
+      expect_sideband_event(0, EV_SB_LOCAL, 8'h07, 1'b0);
+    expect_sideband_event(2, EV_SB_LOCAL, 8'h0B, 1'b0);
+    check_log(int'(value[15:0]), 1'b1, "register events");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Sideband transactions
+  // ---------------------------------------------------------------------------
+
+  task automatic sideband_port(input int port);
+    byte_list_t  frame;
+    logic [31:0] value;
+    bit          arrived;
+    int          host;
+    int          device;
+    host   = 2 * port;
+    device = 2 * port + 1;
+
+    // Commands reach the partition, whose receivers are silent
+    port_quiet[port] = 1'b0;
+    sb_local_write(port, SB_LINK_CONTROL, link_control_word(CMD_ENABLE, RATE_TB3_20G, PRBS7));
+    expect_sideband_event(port, EV_SB_LOCAL, SB_LINK_CONTROL, 1'b0);
+    expect_port_event(port, PORT_EVENT_LANE, EV_STATE, state_event_data(STATE_TRAINING, RATE_TB3_20G), 1'b0);
+    sb_expect_status(port, 4'h0, RATE_TB3_20G, STATE_TRAINING, "enabled port without lock");
+    expect_sideband_event(port, EV_SB_LOCAL, SB_LINK_STATUS, 1'b0);
+    sb_local_write(port, SB_LINK_CONTROL, link_control_word(CMD_DISABLE, RATE_TB3_20G, PRBS7));
+    expect_sideband_event(port, EV_SB_LOCAL, SB_LINK_CONTROL, 1'b0);
+    expect_port_event(port, PORT_EVENT_LANE, EV_STATE, state_event_data(STATE_DISABLED, RATE_TB3_20G), 1'b0);
+    port_quiet[port] = 1'b1;
+    sb_expect_status(port, 4'h0, RATE_TB3_20G, STATE_DISABLED, "disabled port");
+    expect_sideband_event(port, EV_SB_LOCAL, SB_LINK_STATUS, 1'b0);
+
+    // Answered locally
+    sb_local_write(port, 8'h05, 32'h5B00_0005 + port);
+    sb_local_read(port, 8'h05, value);
+    if (value != 32'h5B00_0005 + port)
+      fail($sformatf("port %0d local word 5 reads %h", port, value));
+    expect_sideband_event(port, EV_SB_LOCAL, 8'h05, 1'b0);
+    expect_sideband_event(port, EV_SB_LOCAL, 8'h05, 1'b0);
+
+    // Relayed toward the device with DEST one lower
+    frame = sb_frame(8'h02, SB_CMD_READ, 8'h12, 0, 32'h0);
+    sb_send(host, frame);
+    sb_expect(device, sb_relay_down(frame), $sformatf("port %0d relay down", port));
+    expect_sideband_event(port, EV_SB_RELAY_DN, 8'h12, 1'b0);
+    frame = sb_frame(8'h01, SB_CMD_WRITE, 8'h20 + 8'(port), 3, 32'h00A1_B2C3);
+    sb_send(host, frame);
+    sb_expect(device, sb_relay_down(frame), $sformatf("port %0d relay down with data", port));
+    expect_sideband_event(port, EV_SB_RELAY_DN, 8'h20 + 8'(port), 1'b0);
+
+    // Relayed toward the host unchanged
+    frame = sb_frame(8'h00, SB_CMD_READ | SB_RESPONSE, 8'h12, 4, 32'h0BAD_F00D);
+    sb_send(device, frame);
+    sb_expect(host, frame, $sformatf("port %0d relay up", port));
+    expect_sideband_event(port, EV_SB_RELAY_UP, 8'h12, 1'b0);
+
+    // Error response for an address beyond LINK_STATUS
+    sb_send(host, sb_frame(8'h00, SB_CMD_READ, 8'h35, 0, 32'h0));
+    sb_wait(host, sb_frame_ns(30), frame, arrived);
+    if (!arrived || frame[2] != (SB_CMD_READ | SB_RESPONSE | SB_ERROR) || frame[3] != 8'h35)
+      fail($sformatf("port %0d read of address 35: response%s", port, sb_frame_text(frame)));
+    expect_sideband_event(port, EV_SB_LOCAL, 8'h35, 1'b0);
+
+    // Bad CRC, bad SOF and a long LEN are dropped
+    sb_local_write(port, 8'h06, 32'h6000_0006);
+    expect_sideband_event(port, EV_SB_LOCAL, 8'h06, 1'b0);
+    frame = sb_frame(8'h00, SB_CMD_WRITE, 8'h06, 4, 32'h6BAD_0006);
+    frame[frame.size()-1] = frame[frame.size()-1] ^ 8'h01;
+    sb_send(host, frame);
+    sb_expect_nothing(host, $sformatf("port %0d local write with a bad CRC", port));
+    expect_sideband_event(port, EV_SB_DROP, 8'h06, 1'b0);
+    frame = sb_frame(8'h01, SB_CMD_READ, 8'h13, 0, 32'h0);
+    frame[frame.size()-2] = frame[frame.size()-2] ^ 8'h80;
+    sb_send(device, frame);
+    sb_expect_nothing(host, $sformatf("port %0d up frame with a bad CRC", port));
+    expect_sideband_event(port, EV_SB_DROP, 8'h13, 1'b0);
+    frame = sb_frame(8'h00, SB_CMD_WRITE, 8'h06, 4, 32'h6BAD_0016);
+    frame[0] = 8'h5A;
+    sb_send(host, frame);
+    sb_expect_nothing(host, $sformatf("port %0d frame with a bad SOF", port));
+    expect_event(4 + port, EV_SB_DROP, 12'h000, 12'h000, 1'b0);
+    frame = sb_frame(8'h00, SB_CMD_WRITE, 8'h07, 4, 32'h1234_5678);
+    frame[4] = 8'h05;
+    sb_send(host, frame);
+    sb_expect_nothing(host, $sformatf("port %0d frame with LEN 5", port));
+    expect_sideband_event(port, EV_SB_DROP, 8'h07, 1'b0);
+    sb_local_read(port, 8'h06, value);
+    if (value != 32'h6000_0006)
+      fail($sformatf("port %0d word 6 reads %h after dropped frames", port, value));
+    expect_sideband_event(port, EV_SB_LOCAL, 8'h06, 1'b0);
+
+    // A local answer and an up relay meet on sbh_tx as two whole frames
+    frame = sb_frame(8'h00, SB_CMD_WRITE | SB_RESPONSE, 8'h21, 4, 32'h7777_0000 + port);
+    fork
+      sb_send(host, sb_frame(8'h00, SB_CMD_READ, 8'h05, 0, 32'h0));
+      sb_send(device, frame);
+    join
+    for (int k = 0; k < 2; k++) begin
+      byte_list_t seen;
+      sb_wait(host, sb_frame_ns(40), seen, arrived);
+      if (!arrived)
+        fail($sformatf("port %0d: frame %0d of two meeting on sbh_tx missing", port, k));
+      else if (seen != frame && seen != sb_frame(8'h00, SB_CMD_READ | SB_RESPONSE, 8'h05, 4, 32'h5B00_0005 + port))
+        fail($sformatf("port %0d: meeting frames gave%s", port, sb_frame_text(seen)));
+    end
+    expect_sideband_event(port, EV_SB_LOCAL, 8'h05, 1'b0);
+    expect_sideband_event(port, EV_SB_RELAY_UP, 8'h21, 1'b1);
+  endtask
+
+  task automatic run_sideband();
+    logic [31:0] value;
+    ring_period = 2.5;
+    power_up(100.0, 100.0, 1'b0);
+    for (int g = 0; g < LANES; g++)
+      rx_clock_stopped[g] = 1'b1;
+    sideband_speed_up();
+    fork
+      sideband_port(0);
+      sideband_port(1);
+      sideband_port(2);
+      sideband_port(3);
+    join
+    ring_read(TOP_HOP, TREG_LOG_COUNT, value);
+    note($sformatf("event log holds %0d entries", value[15:0]));
+    if (int'(value[15:0]) != expected_events.size())
+      fail($sformatf("LOG_COUNT %0d, expected %0d sideband events", value[15:0], expected_events.size()));
+    check_log(int'(value[15:0]), 1'b0, "sideband events");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Heavy event traffic over the top links
+  // ---------------------------------------------------------------------------
+
+  task automatic toggle_lock(input int port, input int lane_index, input real delay_ns);
+    int lane;
+    lane = 4 * port + lane_index;
+    #(delay_ns);
+    mon_mode[lane] = MON_OFF;
+    set_drive(lane, DRIVE_BAD_HEADERS, drive_block[lane] + 2);
+    #(500.0);
+    set_drive(lane, DRIVE_BLOCKS, drive_block[lane] + 2);
+    fresh_index[lane] = drive_block[lane] + 2;
+    monitor_restart(lane, MON_FORWARD, fresh_index[lane]);
+  endtask
+
+  task automatic status_reads(input int port, input int count);
+    logic [31:0] value;
+    for (int k = 0; k < count; k++)
+      sb_local_read(port, SB_LINK_STATUS, value);
+  endtask
+
+  task automatic run_events();
+    logic [31:0] value;
+    int          minimum;
+    for (int p = 0; p < PORTS; p++)
+      port_traffic(p, RATE_TB3_20G, 1000.0, -1000.0);
+    power_up(100.0, 100.0, 1'b0);
+    bring_up_all("events");
+    for (int p = 0; p < PORTS; p++)
+      wait_link_state(p, STATE_ACTIVE, 8, "events");
+    ring_read(TOP_HOP, TREG_LOG_COUNT, value);
+    minimum = int'(value[15:0]);
+
+    // Every port loses and regains lock on two lanes, close together across ports,
+    // while all sideband engines answer status reads
+    for (int d = 0; d < DIRECTIONS; d++)
+      skew_relaxed[d] = 1'b1;
+    for (int round = 0; round < 2; round++) begin
+      fork
+        toggle_lock(0, round, 0.0);
+        toggle_lock(1, round + 1, 3.7);
+        toggle_lock(2, round + 2, 8.1);
+        toggle_lock(3, (round + 3) % 4, 12.9);
+        status_reads(0, 2);
+        status_reads(1, 2);
+        status_reads(2, 2);
+        status_reads(3, 2);
+      join
+      wait_synced(16'hFFFF, 5000.0, "events relock");
+      for (int p = 0; p < PORTS; p++)
+        wait_link_state(p, STATE_ACTIVE, 10, "events relock");
+      // Two lock changes, two state changes, four first TS2s and two status reads per port
+      minimum = minimum + 4 * (2 + 2 + 4 + 2);
+    end
+    for (int p = 0; p < PORTS; p++)
+      sb_expect_status(p, 4'hF, RATE_TB3_20G, STATE_ACTIVE, "after heavy events");
+    minimum = minimum + 4;
+    ring_read(TOP_HOP, TREG_LOG_COUNT, value);
+    note($sformatf("event log holds %0d entries, at least %0d expected", value[15:0], minimum));
+    if (int'(value[15:0]) < minimum)
+      fail($sformatf("LOG_COUNT %0d, at least %0d events expected", value[15:0], minimum));
+    report_lanes();
+  endtask
+
+  // ===========================================================================
+  // Run selection
+  // ===========================================================================
+
+  string test_name = "workload";
+  real   watchdog_ns = 100000.0;
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
+    log_verbose = $test$plusargs("verbose");
+    $display("run %s, core period %0.4f ns", test_name, core_period);
+    case (test_name)
+      "workload":     run_workload();
+      "rates":        run_rates();
+      "resets_alone": run_resets_alone();
+      "resets_min":   run_resets_min();
+      "skip_align":   run_skip_align();
+      "prbs":         run_prbs();
+      "training":     run_training();
+      "ring":         run_ring();
+      "sideband":     run_sideband();
+      "events":       run_events();
+      default:        fail($sformatf("no run named %s", test_name));
+    endcase
+    finish_run();
+  end
+
+  initial begin
+    #(watchdog_ns);
+    fail($sformatf("watchdog: run %s still going at %0.0f ns", test_name, watchdog_ns));
+    finish_run();
+  end
+
+endmodule

@@ -1,0 +1,392 @@
+// =============================================================================
+// rtmr_tb_lane.sv - receive driver and transmit monitor of one lane
+// =============================================================================
+
+module rtmr_tb_lane #(
+  parameter int LANE = 0
+) (
+  input  logic        core_clk,
+  output logic        rx_clk,
+  output logic [19:0] rx_data,
+  output logic        rx_valid,
+  input  logic [19:0] tx_data,
+  input  logic        tx_valid
+);
+
+  import rtmr_pkg::*;
+  import rtmr_tb_pkg::*;
+  import rtmr_tb_env_pkg::*;
+
+  localparam int LINK_LANE = LANE % 2;
+
+  typedef struct packed {
+    block_t      bits;
+    kind_t       kind;
+    int unsigned index;
+  } sent_t;
+
+  // Blocks on their way from the driver to the monitor
+  sent_t sent_q[$];
+
+  // ---------------------------------------------------------------------------
+  // Receive clock
+  // ---------------------------------------------------------------------------
+
+  // Edges are placed from an exact running time, so the average period keeps
+  // its ppm offset although each delay is rounded to the time precision.
+  realtime clock_edge = 0.0;
+
+  initial begin
+    rx_clk     = 1'b0;
+    clock_edge = 0.053 * LANE;
+    forever begin
+      clock_edge = clock_edge + rx_period_ns(lane_rate[LANE]) / (1.0 + lane_ppm[LANE] * 1.0e-6) / 2.0;
+      #(clock_edge - $realtime);
+      if (rx_clock_stopped[LANE] && rx_clk) begin
+        while (rx_clock_stopped[LANE])
+          #(10.0);
+        clock_edge = $realtime;
+      end
+      rx_clk = ~rx_clk;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Receive driver
+  // ---------------------------------------------------------------------------
+
+  logic [263:0] stream_bits    = '0;
+  int           stream_count   = 0;
+  bit           stream_started = 1'b0;
+  int unsigned  block_index    = 0;
+  int           set_corruption = CORRUPT_NONE;
+  logic [30:0]  drive_history  = '1;
+  int           flip_position  = 0;
+
+  initial begin
+    rx_data  = '0;
+    rx_valid = 1'b0;
+  end
+
+  function automatic void append_block();
+    logic [1:0]  rate;
+    block_t      block;
+    kind_t       kind;
+    int          position;
+    logic [7:0]  count;
+
+    if (drive_next_mode[LANE] != drive_mode[LANE] && block_index >= drive_switch_at[LANE]) begin
+      drive_mode[LANE] = drive_next_mode[LANE];
+      drive_history    = '1;
+    end
+    rate = lane_rate[LANE];
+
+    // PRBS has no blocks
+    if (drive_mode[LANE] == DRIVE_PRBS) begin
+      stream_bits[stream_count +: 20] = prbs_word(prbs_pattern[LANE], drive_history);
+      stream_count = stream_count + 20;
+      sent_q.delete();
+      return;
+    end
+
+    block = '0;
+    kind  = KIND_INVALID;
+    case (drive_mode[LANE])
+      DRIVE_BLOCKS: begin
+        position = int'(block_index % int'(skip_interval[LANE]));
+        count    = skip_count_value[LANE] != 0 ? 8'(skip_count_value[LANE]) : 8'(skip_length[LANE]);
+        if ((block_index < skip_stop_at[LANE] || block_index >= skip_resume_at[LANE]) &&
+            position < skip_length[LANE]) begin
+          if (position == 0) begin
+            set_corruption         = corrupt_request[LANE];
+            corrupt_request[LANE]  = CORRUPT_NONE;
+          end
+          block = control_block(rate, BLOCK_SKIP, count);
+          kind  = KIND_SKIP;
+          if (set_corruption == CORRUPT_SET || (set_corruption == CORRUPT_FIRST && position == 0)) begin
+            block = control_block(rate, BLOCK_SKIP ^ 8'h10, count);
+            kind  = KIND_CONTROL;
+          end
+        end else if (ts_interval[LANE] > 0 && int'(block_index % int'(ts_interval[LANE])) == skip_length[LANE]) begin
+          block = control_block(rate, ts_type[LANE], 8'(LINK_LANE));
+          kind  = ts_type[LANE] == BLOCK_TS1 ? KIND_TS1 : KIND_TS2;
+        end else begin
+          block = data_block(rate, LANE, block_index);
+          kind  = KIND_DATA;
+          input_record(LANE, block_index, $realtime + stream_count * rx_period_ns(rate) / 20.0);
+        end
+      end
+      DRIVE_BAD_HEADERS: begin
+        block = data_block(rate, LANE, block_index);
+        if (rate_is_gen3(rate))
+          block[3:0] = 4'b0000;
+        else
+          block[1:0] = 2'b00;
+      end
+      default: ;
+    endcase
+
+    sent_q.push_back('{bits: block, kind: kind, index: block_index});
+    if (sent_q.size() > 2048)
+      void'(sent_q.pop_front());
+    stream_bits[stream_count +: 132] = block;
+    stream_count      = stream_count + block_bits(rate);
+    drive_block[LANE] = block_index;
+    block_index       = block_index + 1;
+  endfunction
+
+  // Data changes on the falling edge, half a period ahead of the sampling edge
+  always @(negedge rx_clk) begin
+    logic [19:0] word;
+    if (!stream_started) begin
+      stream_started = 1'b1;
+      stream_count   = skew_bits[LANE];
+    end
+    while (stream_count < 20)
+      append_block();
+    word         = stream_bits[19:0];
+    stream_bits  = stream_bits >> 20;
+    stream_count = stream_count - 20;
+    if (prbs_inject[LANE] > 0 && drive_mode[LANE] == DRIVE_PRBS) begin
+      word[flip_position] = ~word[flip_position];
+      flip_position       = (flip_position + 7) % 20;
+      prbs_inject[LANE]   = prbs_inject[LANE] - 1;
+      prbs_injected[LANE] = prbs_injected[LANE] + 1;
+    end
+    rx_data  <= word;
+    rx_valid <= 1'b1;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Transmit monitor
+  // ---------------------------------------------------------------------------
+
+  logic [511:0] tx_bits       = '0;
+  int           tx_count      = 0;
+  longint       word_count    = 0;
+  bit           synced        = 1'b0;
+  bit           in_skip_set   = 1'b0;
+  count_list_t  set_sent;
+  count_list_t  set_seen;
+  int unsigned  set_index     = 0;
+  int           since_sync    = 0;
+  bit           slip_allowed  = 1'b0;
+  logic [30:0]  check_history = '0;
+  int           check_fill    = 0;
+  int           check_good    = 0;
+
+  function automatic void consume(int length);
+    tx_bits  = tx_bits >> length;
+    tx_count = tx_count - length;
+  endfunction
+
+  function automatic void lose_sync();
+    synced            = 1'b0;
+    mon_synced[LANE]  = 1'b0;
+    in_skip_set       = 1'b0;
+  endfunction
+
+  function automatic bit find_sent(int unsigned index);
+    foreach (sent_q[i]) begin
+      if (sent_q[i].index == index && sent_q[i].kind == KIND_DATA) begin
+        sent_q = sent_q[i:$];
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // Look for a data block of this lane at any bit offset, counting the
+  // generated blocks met on the way
+  function automatic void search(logic [1:0] rate, int length);
+    int          start;
+    int          drop;
+    int unsigned index;
+    block_t      block;
+    start = 0;
+    while (start + length <= tx_count) begin
+      block = tx_bits[start +: 132] & block_mask(rate);
+      if (data_block_index(rate, LANE, block, index) && find_sent(index)) begin
+        if (index < mon_min_index[LANE])
+          fail($sformatf("%s: stale block %0d forwarded after a restart (first new block %0d)", lane_name(LANE),
+                         index, mon_min_index[LANE]));
+        consume(start);
+        since_sync           = 0;
+        synced               = 1'b1;
+        in_skip_set          = 1'b0;
+        mon_synced[LANE]     = 1'b1;
+        mon_sync_index[LANE] = index;
+        mon_syncs[LANE]      = mon_syncs[LANE] + 1;
+        return;
+      end
+      if (is_generated_block(rate, block, BLOCK_SLOS)) begin
+        mon_slos_blocks[LANE] = mon_slos_blocks[LANE] + 1;
+        start = start + length;
+      end else if (is_generated_block(rate, block, BLOCK_IDLE)) begin
+        mon_idle_blocks[LANE] = mon_idle_blocks[LANE] + 1;
+        start = start + length;
+      end else begin
+        start = start + 1;
+      end
+    end
+    drop = tx_count - (length - 1);
+    if (start > drop)
+      drop = start;
+    if (drop > 0)
+      consume(drop);
+  endfunction
+
+  function automatic void close_skip_set();
+    int outcome;
+    outcome = skip_set_outcome(set_sent, set_seen);
+    case (outcome)
+      SKIP_SET_INSERTED: mon_inserts[LANE] = mon_inserts[LANE] + 1;
+      SKIP_SET_REMOVED:  mon_removes[LANE] = mon_removes[LANE] + 1;
+      SKIP_SET_ILLEGAL:  fail($sformatf("%s: SKIP set at block %0d sent with counts %p, forwarded as %p", lane_name(LANE),
+                                        set_index, set_sent, set_seen));
+      default: ;
+    endcase
+    mon_skip_sets[LANE] = mon_skip_sets[LANE] + 1;
+    in_skip_set = 1'b0;
+  endfunction
+
+  // Judge the block at the head of the stream, or return 0 to wait for the driver
+  function automatic bit check_block(logic [1:0] rate, int length);
+    block_t block;
+    longint position;
+    int     run;
+    block    = tx_bits[131:0] & block_mask(rate);
+    position = word_count * 20 - longint'(tx_count);
+
+    if (in_skip_set) begin
+      if (is_skip_block(rate, block)) begin
+        set_seen.push_back(skip_count_field(rate, block));
+        consume(length);
+        mon_blocks[LANE] = mon_blocks[LANE] + 1;
+        if (set_seen.size() > set_sent.size() + 1) begin
+          fail($sformatf("%s: SKIP set at block %0d grew beyond %0d blocks", lane_name(LANE), set_index,
+                         set_sent.size() + 1));
+          lose_sync();
+        end
+        return 1'b1;
+      end
+      close_skip_set();
+    end
+
+    if (sent_q.size() == 0)
+      return 1'b0;
+
+    // A set is judged whole, so the driver must be past its end
+    if (sent_q[0].kind == KIND_SKIP) begin
+      run = 0;
+      while (run < sent_q.size() && sent_q[run].kind == KIND_SKIP)
+        run++;
+      if (run == sent_q.size())
+        return 1'b0;
+      set_sent.delete();
+      set_seen.delete();
+      set_index = sent_q[0].index;
+      for (int k = 0; k < run; k++)
+        set_sent.push_back(skip_count_field(rate, sent_q[k].bits));
+      for (int k = 0; k < run; k++)
+        void'(sent_q.pop_front());
+      in_skip_set = 1'b1;
+      return 1'b1;
+    end
+
+    // Data read before lock can be forwarded, so the one-bit slip that block
+    // lock makes at an odd block offset may follow the first blocks once
+    if (block != sent_q[0].bits) begin
+      if (slip_allowed && since_sync < SETTLE_BLOCKS) begin
+        slip_allowed    = 1'b0;
+        mon_slips[LANE] = mon_slips[LANE] + 1;
+        lose_sync();
+        return 1'b0;
+      end
+      fail($sformatf("%s: block %0d (%s) expected, %s block %h forwarded", lane_name(LANE), sent_q[0].index,
+                     sent_q[0].kind.name(), block_kind(rate, block).name(), block));
+      lose_sync();
+      return 1'b0;
+    end
+    since_sync++;
+    if (sent_q[0].kind == KIND_DATA) begin
+      mon_data_blocks[LANE] = mon_data_blocks[LANE] + 1;
+      mon_last_index[LANE]  = sent_q[0].index;
+      if (since_sync > SETTLE_BLOCKS || !slip_allowed)
+        skew_record(LANE, sent_q[0].index, position);
+    end
+    mon_blocks[LANE] = mon_blocks[LANE] + 1;
+    void'(sent_q.pop_front());
+    consume(length);
+    return 1'b1;
+  endfunction
+
+  function automatic void forward_word(logic [19:0] word);
+    logic [1:0] rate;
+    int         length;
+    rate   = lane_rate[LANE];
+    length = block_bits(rate);
+    tx_bits[tx_count +: 20] = word;
+    tx_count = tx_count + 20;
+    if (!synced)
+      search(rate, length);
+    while (synced && tx_count >= length) begin
+      if (!check_block(rate, length))
+        break;
+    end
+    if (tx_count > 480) begin
+      fail($sformatf("%s: transmit stream runs ahead of the receive stream", lane_name(LANE)));
+      tx_count = 0;
+      lose_sync();
+    end
+  endfunction
+
+  // Self-synchronizing check of the transmitted PRBS
+  function automatic void prbs_check(logic [19:0] word);
+    logic expected;
+    for (int i = 0; i < 20; i++) begin
+      if (check_fill < 31) begin
+        check_history = {check_history[29:0], word[i]};
+        check_fill++;
+        continue;
+      end
+      expected = prbs_feedback(prbs_pattern[LANE], check_history);
+      if (word[i] != expected) begin
+        if (mon_prbs_locked[LANE])
+          fail($sformatf("%s: transmitted PRBS bit error after %0d bits", lane_name(LANE), mon_prbs_bits[LANE]));
+        mon_prbs_locked[LANE] = 1'b0;
+        check_good = 0;
+      end else if (check_history != '0) begin
+        check_good++;
+      end
+      if (check_good >= 96)
+        mon_prbs_locked[LANE] = 1'b1;
+      if (mon_prbs_locked[LANE])
+        mon_prbs_bits[LANE] = mon_prbs_bits[LANE] + 1;
+      check_history = {check_history[29:0], word[i]};
+    end
+  endfunction
+
+  always @(negedge core_clk) begin
+    if (mon_restart[LANE]) begin
+      mon_restart[LANE]     = 1'b0;
+      tx_count              = 0;
+      check_fill            = 0;
+      check_good            = 0;
+      mon_prbs_locked[LANE] = 1'b0;
+      slip_allowed          = 1'b1;
+      lose_sync();
+      skew_forget(LANE);
+    end
+    if (tx_valid === 1'b1) begin
+      word_count      = word_count + 1;
+      mon_words[LANE] = word_count;
+      case (mon_mode[LANE])
+        MON_FORWARD: forward_word(tx_data);
+        MON_PRBS:    prbs_check(tx_data);
+        default: ;
+      endcase
+    end
+  end
+
+endmodule
