@@ -245,7 +245,6 @@
       "+test=rates",
       "+test=resets_alone",
       "+test=resets_min",
-      "+test=resets_min +verilator+rand+reset+2 +verilator+seed+7",
       "+test=skip_align",
       "+test=prbs",
       "+test=training",

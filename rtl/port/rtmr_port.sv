@@ -5,7 +5,7 @@
 module rtmr_port
   import rtmr_pkg::*;
 #(
-  parameter int TX_REALIGN_DEPTH = 8
+  parameter int TX_REALIGN_DEPTH = 4
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,

@@ -1,0 +1,490 @@
+// =============================================================================
+// rtmr_eb_read.sv - EB read scheduler, SKIP step and hold, fill
+// =============================================================================
+
+module rtmr_eb_read
+  import rtmr_pkg::*;
+(
+  input  logic       clk,
+  input  logic       rst_n,
+  input  logic [1:0] rate,
+  input  logic       tx_enable,
+  input  logic       compliance,
+  input  logic [5:0] eb_start,
+  input  logic [1:0] adjust,
+  input  logic       adjust_arm,
+  input  logic [7:1] slot_ahead,
+  input  logic [5:0] write_pointer_gray,
+  output logic [5:0] read_pointer_gray,
+  output logic       ram_ren,
+  output logic [4:0] ram_raddr,
+  input  logic [5:0] ram_tag,
+  input  logic       primed,
+  input  logic       pop,
+  input  logic       underrun,
+  output logic       flush,
+  output logic       align_valid,
+  output logic       align_generated,
+  output logic [4:0] align_start,
+  output logic [6:0] align_position,
+  output logic [4:0] align_length,
+  output logic       check_valid,
+  output logic       check_high,
+  output logic       read_running,
+  output logic [6:0] fill,
+  output logic       os_pass,
+  output logic [1:0] os_pass_action
+);
+
+  localparam logic [4:0] WORD_DIBITS = 5'd20;
+
+  logic       framing_132;
+  logic [6:0] block_dibits;
+
+  logic [5:0] write_gray_sync;
+  logic [5:0] write_word_q;
+  logic [5:0] read_word_q;
+  logic [4:0] read_left_q;
+  logic       running_q;
+  logic [1:0] rate_q;
+  logic [1:0] armed_q;
+  logic [6:0] fill_q;
+  logic [6:0] window_q;
+  logic [7:0] cap_q;
+
+  logic       event_new_q;
+  logic [2:0] settle_q;
+  logic       remove_pending_q;
+  logic [5:0] remove_word_q;
+  logic [4:0] remove_left_q;
+  logic       hold_q;
+  logic       insert_pending_q;
+  logic [6:0] insert_left_q;
+  logic       generating_q;
+  logic [6:0] generate_left_q;
+
+  logic       launched_valid_q;
+  logic       launched_generated_q;
+  logic [5:0] launched_word_q;
+  logic [4:0] launched_start_q;
+  logic [4:0] launched_left_q;
+  logic [4:0] launched_end_q;
+  logic [4:0] launched_length_q;
+  logic [6:0] launched_position_q;
+
+  logic       check_valid_q;
+  logic       check_high_q;
+  logic       check_read;
+  logic [5:0] retire_q;
+  logic [5:0] read_gray_q;
+  logic       os_pass_q;
+  logic [1:0] os_pass_action_q;
+
+  assign framing_132  = rate == RATE_GEN3_20G;
+  assign block_dibits = framing_132 ? 7'd66 : 7'd33;
+
+  // ---------------------------------------------------------------------------
+  // Write pointer and mode
+  // ---------------------------------------------------------------------------
+
+  rtmr_sync #(.WIDTH(6)) u_write_pointer_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (write_pointer_gray),
+    .q     (write_gray_sync)
+  );
+
+  logic stop_forward;
+  logic start_read;
+  logic drain;
+  logic running_next;
+
+  assign stop_forward = compliance || !tx_enable || rate != rate_q;
+  assign start_read   = !stop_forward && fill_q >= {1'b0, eb_start};
+  assign drain        = !compliance && !tx_enable;
+  assign running_next = running_q ? !(underrun || stop_forward) : start_read;
+
+  // ---------------------------------------------------------------------------
+  // Slot window
+  // ---------------------------------------------------------------------------
+
+  // A chunk launched now is appended two cycles later, with write-through, and
+  // every dibit of it must leave by the sixth cycle from now. The window counts
+  // ten dibits for each slot that will pop the buffer in that span. It is formed
+  // one cycle ahead from the cadence lookahead, and the two near slots count only
+  // once the buffer is primed, which errs low during a start.
+  logic [2:0] window_slots;
+  logic [6:0] window_next;
+
+  always_comb begin
+    window_slots = 3'(slot_ahead[3]) + 3'(slot_ahead[4]) + 3'(slot_ahead[5]) +
+                   3'(slot_ahead[6]) + 3'(slot_ahead[7]);
+    if (primed)
+      window_slots = 3'(window_slots + 3'(slot_ahead[1]) + 3'(slot_ahead[2]));
+    window_next = 7'(7'd10 * {4'd0, window_slots});
+  end
+
+  // ---------------------------------------------------------------------------
+  // Read position
+  // ---------------------------------------------------------------------------
+
+  // In the cycle after an ordered set was found, the read launched one cycle
+  // earlier is dropped in the align stage. A removal then continues at the end
+  // of the removed block, an insertion at the start of the dropped read.
+  // Positions are kept as the word and the dibits left in it, 20 down to 1, so
+  // that the room in the word needs no subtraction.
+  logic       jump;
+  logic       rewind;
+  logic [5:0] current_word;
+  logic [4:0] current_left;
+  logic       available;
+  logic       generating;
+  logic [6:0] generate_left;
+
+  // A removal lands at most four words past the detecting read. It waits while
+  // fewer than twelve symbols were buffered two cycles ago, so the landing word
+  // is written and the read position never passes the write pointer.
+  assign jump   = remove_pending_q && !hold_q;
+  assign rewind = event_new_q && insert_pending_q && launched_valid_q;
+
+  always_comb begin
+    if (jump) begin
+      current_word  = remove_word_q;
+      current_left  = remove_left_q;
+      available     = 1'b1;
+    end else if (rewind) begin
+      current_word  = launched_word_q;
+      current_left  = launched_left_q;
+      available     = 1'b1;
+    end else begin
+      current_word  = read_word_q;
+      current_left  = read_left_q;
+      available     = write_word_q != read_word_q;
+    end
+  end
+
+  assign generating    = generating_q || (insert_pending_q && insert_left_q == 7'd0);
+  assign generate_left = generating_q ? generate_left_q : block_dibits;
+
+  // ---------------------------------------------------------------------------
+  // Chunk size
+  // ---------------------------------------------------------------------------
+
+  logic       insert_limits;
+  logic [4:0] room;
+  logic [4:0] generate_room;
+  logic       cap_positive;
+  logic       cap_short;
+  logic       generate_short;
+  logic [4:0] take;
+  logic [4:0] generate_take;
+  logic       launch_read;
+  logic       launch_generate;
+  logic [4:0] chunk;
+
+  always_comb begin
+    insert_limits = insert_pending_q && insert_left_q < {2'd0, current_left};
+    room          = insert_limits ? insert_left_q[4:0] : current_left;
+    generate_room = generate_left < 7'(WORD_DIBITS) ? generate_left[4:0] : WORD_DIBITS;
+  end
+
+  assign cap_positive   = !cap_q[7] && cap_q != 8'd0;
+  assign cap_short      = cap_q[7] || cap_q < {3'd0, room};
+  assign generate_short = cap_q[7] || cap_q < {3'd0, generate_room};
+  assign take           = cap_short ? cap_q[4:0] : room;
+  assign generate_take  = generate_short ? cap_q[4:0] : generate_room;
+
+  assign launch_read     = running_q && running_next && !generating && available &&
+                           !(remove_pending_q && !jump) && cap_positive;
+  assign launch_generate = running_q && running_next && generating && cap_positive;
+  assign chunk           = launch_read ? take : (launch_generate ? generate_take : 5'd0);
+
+  // ---------------------------------------------------------------------------
+  // Align stage: ordered-set detection and clip
+  // ---------------------------------------------------------------------------
+
+  logic       tag_os;
+  logic [4:0] tag_dibit;
+  logic       squash;
+  logic       detect;
+  logic       detect_act;
+  logic       detect_remove;
+  logic [4:0] shortfall;
+
+  assign tag_os        = ram_tag < 6'(TAG_OS_BASE + 6'd20);
+  assign tag_dibit     = ram_tag[4:0];
+  assign squash        = event_new_q && !launched_generated_q;
+  assign detect        = running_q && launched_valid_q && !launched_generated_q && !event_new_q &&
+                         tag_os && tag_dibit >= launched_start_q && tag_dibit < launched_end_q;
+
+  // The hole that a removal leaves is covered by a buffer that stands at its
+  // cap. In the first cycles after a start it does not, so a set found then is
+  // reported as passed and the armed action waits for the next one.
+  assign detect_act    = detect && settle_q[2];
+  assign detect_remove = detect_act && armed_q == ADJUST_REMOVE;
+
+  always_comb begin
+    if (squash) begin
+      align_length = 5'd0;
+      shortfall    = launched_length_q;
+    end else if (detect_remove) begin
+      align_length = 5'(tag_dibit - launched_start_q);
+      shortfall    = 5'(launched_end_q - tag_dibit);
+    end else begin
+      align_length = launched_length_q;
+      shortfall    = 5'd0;
+    end
+  end
+
+  assign align_valid     = launched_valid_q && running_q;
+  assign align_generated = launched_generated_q;
+  assign align_start     = launched_start_q;
+  assign align_position  = launched_position_q;
+
+  // Word and room at the end of the detected block
+  logic [6:0] block_end;
+  logic [5:0] remove_word_next;
+  logic [4:0] remove_left_next;
+
+  always_comb begin
+    block_end = {2'd0, tag_dibit} + block_dibits;
+    if (block_end >= 7'd80) begin
+      remove_word_next = 6'(launched_word_q + 6'd4);
+      remove_left_next = 5'(7'd100 - block_end);
+    end else if (block_end >= 7'd60) begin
+      remove_word_next = 6'(launched_word_q + 6'd3);
+      remove_left_next = 5'(7'd80 - block_end);
+    end else if (block_end >= 7'd40) begin
+      remove_word_next = 6'(launched_word_q + 6'd2);
+      remove_left_next = 5'(7'd60 - block_end);
+    end else begin
+      remove_word_next = 6'(launched_word_q + 6'd1);
+      remove_left_next = 5'(7'd40 - block_end);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // State update
+  // ---------------------------------------------------------------------------
+
+  // The cap is kept as a register. Its next value is the new window less what
+  // will then be queued. The candidates for each chunk choice are summed in
+  // parallel, so that the late choice only selects, and the clip of a removal,
+  // which comes from the RAM, is added last.
+  logic       word_done;
+  logic [4:0] advanced_left;
+  logic [4:0] current_dibit;
+  logic       generate_done;
+  logic [7:0] cap_growth;
+  logic [7:0] cap_next;
+
+  assign word_done     = !cap_short && !insert_limits;
+  assign advanced_left = cap_short ? 5'(current_left - cap_q[4:0]) : 5'(current_left - room);
+  assign current_dibit = 5'(WORD_DIBITS - current_left);
+  assign generate_done = launch_generate && {2'd0, generate_take} == generate_left;
+  assign cap_growth    = 8'({1'b0, window_next} - {1'b0, window_q} + (pop ? 8'd10 : 8'd0));
+
+  always_comb begin
+    if (launch_read && cap_short)
+      cap_next = cap_growth;
+    else if (launch_read)
+      cap_next = 8'(cap_q - {3'd0, room} + cap_growth);
+    else if (launch_generate && generate_short)
+      cap_next = cap_growth;
+    else if (launch_generate)
+      cap_next = 8'(cap_q - {3'd0, generate_room} + cap_growth);
+    else
+      cap_next = 8'(cap_q + cap_growth);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_word_q <= '0;
+      running_q    <= 1'b0;
+      rate_q       <= RATE_TB3_20G;
+      window_q     <= '0;
+      read_word_q  <= '0;
+      read_left_q  <= WORD_DIBITS;
+    end else begin
+      for (int i = 0; i < 6; i++)
+        write_word_q[i] <= ^(write_gray_sync >> i);
+      running_q <= running_next;
+      rate_q    <= rate;
+      window_q  <= window_next;
+      if (compliance) begin
+        read_left_q <= WORD_DIBITS;
+        if (check_read)
+          read_word_q <= 6'(read_word_q + 6'd1);
+      end else if (drain) begin
+        read_word_q <= write_word_q;
+        read_left_q <= WORD_DIBITS;
+      end else if (running_q && running_next) begin
+        if (launch_read && word_done) begin
+          read_word_q <= 6'(current_word + 6'd1);
+          read_left_q <= WORD_DIBITS;
+        end else if (launch_read) begin
+          read_word_q <= current_word;
+          read_left_q <= advanced_left;
+        end else begin
+          read_word_q <= current_word;
+          read_left_q <= current_left;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !running_q || !running_next) begin
+      cap_q              <= {1'b0, window_next};
+      settle_q           <= '0;
+      event_new_q        <= 1'b0;
+      remove_pending_q   <= 1'b0;
+      remove_word_q      <= '0;
+      remove_left_q      <= '0;
+      insert_pending_q   <= 1'b0;
+      insert_left_q      <= '0;
+      generating_q       <= 1'b0;
+      generate_left_q    <= '0;
+      launched_valid_q     <= 1'b0;
+      launched_generated_q <= 1'b0;
+      launched_word_q      <= '0;
+      launched_start_q     <= '0;
+      launched_left_q      <= '0;
+      launched_end_q       <= '0;
+      launched_length_q    <= '0;
+      launched_position_q  <= '0;
+    end else begin
+      cap_q       <= 8'(cap_next + {3'd0, shortfall});
+      settle_q    <= settle_q[2] ? settle_q : 3'(settle_q + 3'd1);
+      event_new_q <= detect_act && armed_q != ADJUST_NONE;
+
+      if (detect_remove) begin
+        remove_pending_q <= 1'b1;
+        remove_word_q    <= remove_word_next;
+        remove_left_q    <= remove_left_next;
+      end else if (jump) begin
+        remove_pending_q <= 1'b0;
+      end
+
+      if (detect_act && armed_q == ADJUST_INSERT) begin
+        insert_pending_q <= 1'b1;
+        insert_left_q    <= 7'({2'd0, tag_dibit} + block_dibits - {2'd0, launched_end_q});
+      end else if (generate_done) begin
+        insert_pending_q <= 1'b0;
+      end else if (launch_read && insert_pending_q) begin
+        insert_left_q <= 7'(insert_left_q - {2'd0, take});
+      end
+
+      if (generate_done) begin
+        generating_q <= 1'b0;
+      end else if (launch_generate) begin
+        generating_q    <= 1'b1;
+        generate_left_q <= 7'(generate_left - {2'd0, generate_take});
+      end
+
+      launched_valid_q     <= chunk != 5'd0;
+      launched_generated_q <= launch_generate;
+      launched_word_q      <= current_word;
+      launched_start_q     <= current_dibit;
+      launched_left_q      <= current_left;
+      launched_end_q       <= 5'(current_dibit + chunk);
+      launched_length_q    <= chunk;
+      launched_position_q  <= 7'(block_dibits - generate_left);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Armed adjustment and ordered-set pass report
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      armed_q          <= ADJUST_NONE;
+      os_pass_q        <= 1'b0;
+      os_pass_action_q <= ADJUST_NONE;
+    end else begin
+      os_pass_q <= detect;
+      if (detect)
+        os_pass_action_q <= detect_act ? armed_q : ADJUST_NONE;
+      if (adjust_arm)
+        armed_q <= adjust;
+      else if (detect_act)
+        armed_q <= ADJUST_NONE;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Fill, retire pointer, checker feed
+  // ---------------------------------------------------------------------------
+
+  // In compliance mode a word is read whenever one is written, and the checker
+  // takes its two symbols in the next two cycles while the RAM holds its output.
+  // Twenty bits a cycle stay ahead of the fastest lane with its clock offset.
+  assign check_read = compliance && write_word_q != read_word_q && (!check_valid_q || check_high_q);
+
+  // The read pointer crosses as Gray code, so the retired word moves by at most
+  // one per cycle even when the read position jumps over a removed block.
+  logic [5:0] retire_target;
+  logic [5:0] retire_distance;
+  logic [5:0] fill_words;
+
+  assign retire_target   = launched_valid_q ? launched_word_q : read_word_q;
+  assign retire_distance = 6'(retire_target - retire_q);
+  assign fill_words      = 6'(write_word_q - read_word_q);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      retire_q      <= '0;
+      read_gray_q   <= '0;
+      fill_q        <= '0;
+      hold_q        <= 1'b1;
+      check_valid_q <= 1'b0;
+      check_high_q  <= 1'b0;
+    end else begin
+      if (retire_distance != 6'd0 && !retire_distance[5])
+        retire_q <= 6'(retire_q + 6'd1);
+      read_gray_q   <= retire_q ^ (retire_q >> 1);
+      fill_q        <= 7'({fill_words, 1'b0} - {6'd0, read_left_q <= 5'd10});
+      hold_q        <= fill_q < 7'd12;
+      check_valid_q <= check_read || (check_valid_q && !check_high_q);
+      check_high_q  <= check_valid_q && !check_high_q;
+    end
+  end
+
+  assign ram_ren           = launch_read || check_read;
+  assign ram_raddr         = compliance ? read_word_q[4:0] : current_word[4:0];
+  assign read_pointer_gray = read_gray_q;
+  assign flush             = !running_q;
+  assign check_valid       = check_valid_q;
+  assign check_high        = check_high_q;
+  assign read_running      = running_q;
+  assign fill              = fill_q;
+  assign os_pass           = os_pass_q;
+  assign os_pass_action    = os_pass_action_q;
+
+  // ---------------------------------------------------------------------------
+  // Checks
+  // ---------------------------------------------------------------------------
+
+  logic [7:0] starved_history_q;
+  logic       starved;
+
+  assign starved = running_q && !generating && !cap_q[7] && cap_q != 8'd0 &&
+                   (!available || (remove_pending_q && hold_q));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      starved_history_q <= '0;
+    else
+      starved_history_q <= {starved_history_q[6:0], starved};
+  end
+
+  // An empty slot is allowed only when the buffer itself ran dry.
+  always_ff @(posedge clk) begin
+    if (rst_n && running_q) begin
+      assert (!underrun || starved_history_q != 8'd0)
+        else $error("rtmr_eb_read: empty slot while the elastic buffer held data");
+    end
+  end
+
+endmodule

@@ -1,0 +1,317 @@
+// =============================================================================
+// rtmr_lane.sv - one lane datapath, receive pins to transmit pins
+// =============================================================================
+
+module rtmr_lane
+  import rtmr_pkg::*;
+#(
+  parameter int TX_REALIGN_DEPTH = 4
+) (
+  input  logic        rx_clk,
+  input  logic        rx_rst_n,
+  input  logic [19:0] rx_data,
+  input  logic        rx_valid,
+  input  logic        core_clk,
+  input  logic        core_rst_n,
+  input  logic        scan_en,
+  input  logic [7:0]  slot_ahead,
+  input  logic [1:0]  rate,
+  input  logic [1:0]  tx_source,
+  input  logic        tx_enable,
+  input  logic        compliance,
+  input  logic [1:0]  prbs_pattern,
+  input  logic [5:0]  eb_start,
+  input  logic [1:0]  adjust,
+  input  logic        adjust_arm,
+  input  logic        prbs_clear,
+  output logic [19:0] tx_data,
+  output logic        tx_valid,
+  output logic        lane_reset,
+  output logic        locked,
+  output logic        read_running,
+  output logic [6:0]  fill,
+  output logic        os_pass,
+  output logic [1:0]  os_pass_action,
+  output logic        ts1_event,
+  output logic        ts2_event,
+  output logic        slos_event,
+  output logic [7:0]  skip_count,
+  output logic        overflow_event,
+  output logic        underrun_event,
+  output logic [31:0] prbs_errors
+);
+
+  logic        rx_lane_rst_n;
+  logic        lane_rst_n;
+  logic        core_only_rst_n;
+
+  logic        slot_now_q;
+  logic        framing_132_q;
+  logic        compliance_q;
+
+  logic [5:0]  read_pointer_gray;
+  logic [5:0]  write_pointer_gray;
+  logic        ram_wen;
+  logic [4:0]  ram_waddr;
+  logic [45:0] ram_wdata;
+  logic        ram_ren;
+  logic [4:0]  ram_raddr;
+  logic [45:0] ram_rdata;
+
+  logic        rx_locked;
+  logic        rx_ts1;
+  logic        rx_ts2;
+  logic        rx_slos;
+  logic        rx_skip;
+  logic [7:0]  rx_skip_count;
+  logic        rx_overflow;
+
+  logic        primed;
+  logic        pop;
+  logic        underrun;
+  logic        flush;
+  logic        align_valid;
+  logic        align_generated;
+  logic [4:0]  align_start;
+  logic [6:0]  align_position;
+  logic [4:0]  align_length;
+  logic        check_valid;
+  logic        check_high;
+  logic [19:0] head;
+
+  logic        prbs_clk;
+  logic [19:0] prbs_word;
+
+  // ---------------------------------------------------------------------------
+  // Resets
+  // ---------------------------------------------------------------------------
+
+  // Both ends of the elastic buffer restart together, so each domain's lane reset
+  // is held while either pin is low.
+  rtmr_reset_sync u_rx_reset_sync (
+    .clk    (rx_clk),
+    .arst_n (rx_rst_n & core_rst_n),
+    .rst_n  (rx_lane_rst_n)
+  );
+
+  rtmr_reset_sync u_lane_reset_sync (
+    .clk    (core_clk),
+    .arst_n (rx_rst_n & core_rst_n),
+    .rst_n  (lane_rst_n)
+  );
+
+  // The output register runs on the core reset alone, so a lane reset still
+  // sends IDLE blocks on the cadence.
+  rtmr_reset_sync u_core_reset_sync (
+    .clk    (core_clk),
+    .arst_n (core_rst_n),
+    .rst_n  (core_only_rst_n)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Core-side control registers
+  // ---------------------------------------------------------------------------
+
+  // The cadence is shared with the other lane of the direction. Its bit 1 is
+  // registered here, which keeps the meaning of the current slot.
+  always_ff @(posedge core_clk) begin
+    if (!core_only_rst_n) begin
+      slot_now_q    <= 1'b0;
+      framing_132_q <= 1'b0;
+    end else begin
+      slot_now_q    <= slot_ahead[1];
+      framing_132_q <= rate == RATE_GEN3_20G;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!lane_rst_n)
+      compliance_q <= 1'b0;
+    else
+      compliance_q <= compliance;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Receive domain and elastic buffer
+  // ---------------------------------------------------------------------------
+
+  rtmr_lane_rx u_lane_rx (
+    .clk                (rx_clk),
+    .rst_n              (rx_lane_rst_n),
+    .rx_data            (rx_data),
+    .rx_valid           (rx_valid),
+    .framing_132        (framing_132_q),
+    .read_pointer_gray  (read_pointer_gray),
+    .write_pointer_gray (write_pointer_gray),
+    .ram_wen            (ram_wen),
+    .ram_waddr          (ram_waddr),
+    .ram_wdata          (ram_wdata),
+    .locked             (rx_locked),
+    .ts1_toggle         (rx_ts1),
+    .ts2_toggle         (rx_ts2),
+    .slos_toggle        (rx_slos),
+    .skip_toggle        (rx_skip),
+    .skip_count         (rx_skip_count),
+    .overflow_toggle    (rx_overflow)
+  );
+
+  rtmr_eb_ram u_eb_ram (
+    .wclk  (rx_clk),
+    .wen   (ram_wen),
+    .waddr (ram_waddr),
+    .wdata (ram_wdata),
+    .rclk  (core_clk),
+    .ren   (ram_ren),
+    .raddr (ram_raddr),
+    .rdata (ram_rdata)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Read side and realignment
+  // ---------------------------------------------------------------------------
+
+  rtmr_eb_read u_eb_read (
+    .clk                (core_clk),
+    .rst_n              (lane_rst_n),
+    .rate               (rate),
+    .tx_enable          (tx_enable),
+    .compliance         (compliance),
+    .eb_start           (eb_start),
+    .adjust             (adjust),
+    .adjust_arm         (adjust_arm),
+    .slot_ahead         (slot_ahead[7:1]),
+    .write_pointer_gray (write_pointer_gray),
+    .read_pointer_gray  (read_pointer_gray),
+    .ram_ren            (ram_ren),
+    .ram_raddr          (ram_raddr),
+    .ram_tag            (ram_rdata[45:40]),
+    .primed             (primed),
+    .pop                (pop),
+    .underrun           (underrun),
+    .flush              (flush),
+    .align_valid        (align_valid),
+    .align_generated    (align_generated),
+    .align_start        (align_start),
+    .align_position     (align_position),
+    .align_length       (align_length),
+    .check_valid        (check_valid),
+    .check_high         (check_high),
+    .read_running       (read_running),
+    .fill               (fill),
+    .os_pass            (os_pass),
+    .os_pass_action     (os_pass_action)
+  );
+
+  rtmr_tx_realign #(
+    .TX_REALIGN_DEPTH (TX_REALIGN_DEPTH)
+  ) u_tx_realign (
+    .clk             (core_clk),
+    .rst_n           (lane_rst_n),
+    .framing_132     (framing_132_q),
+    .flush           (flush),
+    .ram_data        (ram_rdata[39:0]),
+    .align_valid     (align_valid),
+    .align_generated (align_generated),
+    .align_start     (align_start),
+    .align_position  (align_position),
+    .align_length    (align_length),
+    .slot_now        (slot_now_q),
+    .primed          (primed),
+    .pop             (pop),
+    .underrun        (underrun),
+    .head            (head)
+  );
+
+  // ---------------------------------------------------------------------------
+  // PRBS generator and checker
+  // ---------------------------------------------------------------------------
+
+  // The gate stays open for one cycle after compliance ends, so that both units
+  // return to their seed state while their clock still runs.
+  rtmr_clock_gate u_prbs_gate (
+    .clk         (core_clk),
+    .enable      (compliance | compliance_q | prbs_clear),
+    .test_enable (scan_en),
+    .in_reset    (!lane_rst_n),
+    .gclk        (prbs_clk)
+  );
+
+  rtmr_prbs_gen u_prbs_gen (
+    .clk     (prbs_clk),
+    .rst_n   (lane_rst_n),
+    .seed    (!compliance),
+    .advance (slot_now_q && tx_source == SRC_PRBS),
+    .pattern (prbs_pattern),
+    .word    (prbs_word)
+  );
+
+  rtmr_prbs_check u_prbs_check (
+    .clk        (prbs_clk),
+    .rst_n      (lane_rst_n),
+    .restart    (!compliance),
+    .clear      (prbs_clear),
+    .pattern    (prbs_pattern),
+    .data_valid (check_valid),
+    .data       (check_high ? ram_rdata[39:20] : ram_rdata[19:0]),
+    .errors     (prbs_errors)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Transmit
+  // ---------------------------------------------------------------------------
+
+  rtmr_lane_tx u_lane_tx (
+    .clk           (core_clk),
+    .rst_n         (core_only_rst_n),
+    .framing_132   (framing_132_q),
+    .slot_now      (slot_now_q),
+    .tx_enable     (tx_enable),
+    .tx_source     (tx_source),
+    .forward_ready (pop),
+    .forward_word  (head),
+    .prbs_word     (prbs_word),
+    .tx_data       (tx_data),
+    .tx_valid      (tx_valid)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Receive status toward the core
+  // ---------------------------------------------------------------------------
+
+  logic [5:0] status_sync;
+  logic [4:0] toggles_q;
+  logic [4:0] toggle_edges;
+  logic [7:0] skip_count_q;
+
+  rtmr_sync #(.WIDTH(6)) u_status_sync (
+    .clk   (core_clk),
+    .rst_n (lane_rst_n),
+    .d     ({rx_locked, rx_ts1, rx_ts2, rx_slos, rx_skip, rx_overflow}),
+    .q     (status_sync)
+  );
+
+  assign toggle_edges = status_sync[4:0] ^ toggles_q;
+
+  // The SKIP count is held in the receive domain until the next ordered set, so
+  // it is stable when its toggle arrives here.
+  always_ff @(posedge core_clk) begin
+    if (!lane_rst_n) begin
+      toggles_q    <= '0;
+      skip_count_q <= '0;
+    end else begin
+      toggles_q <= status_sync[4:0];
+      if (toggle_edges[1])
+        skip_count_q <= rx_skip_count;
+    end
+  end
+
+  assign lane_reset     = !lane_rst_n;
+  assign locked         = status_sync[5];
+  assign ts1_event      = toggle_edges[4];
+  assign ts2_event      = toggle_edges[3];
+  assign slos_event     = toggle_edges[2];
+  assign overflow_event = toggle_edges[0];
+  assign skip_count     = skip_count_q;
+  assign underrun_event = underrun;
+
+endmodule
