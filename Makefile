@@ -1,0 +1,132 @@
+# ==============================================================================
+# Makefile - flow stages, benches and sign-off for every level
+# ==============================================================================
+
+SHELL   := /bin/bash
+THREADS ?= 4
+LEVELS  ?= rtmr_port
+
+export FLOW_HOME ?= /opt/orfs/flow
+export TMPDIR    ?= /tmp
+
+.SECONDEXPANSION:
+.DELETE_ON_ERROR:
+.SECONDARY:
+.PHONY: all synth floorplan global-place place bench early check-floorplan signoff ci clean FORCE
+
+all: place
+
+# ------------------------------------------------------------------------------
+# Content stamps
+# ------------------------------------------------------------------------------
+
+# A stamp holds the digests of a stage's inputs and is rewritten only when one
+# of them changes. Stages depend on stamps, so they rerun after a change of
+# content, and an unchanged output leaves the stages after it alone.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo "$(STAMP_EXTRA)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+rtl_files = $(shell tclsh scripts/design_files.tcl designs/$(1).json)
+
+# Extra inputs of a level's stage may be added by a rule without a recipe, for
+# example: build/rtmr_top/stamps/floorplan: build/rtmr_port/rtmr_port.lef
+flow_library = flow/lib/flow.tcl flow/lib/platform.tcl flow/lib/report.tcl \
+               flow/lib/checks.tcl flow/lib/scan.tcl
+
+# ------------------------------------------------------------------------------
+# Stage inputs
+# ------------------------------------------------------------------------------
+
+build/%/stamps/synth: STAMP_EXTRA = $(SYNTH_PARAMETERS)
+build/%/stamps/synth: designs/%.json $$(call rtl_files,$$*) flow/synth/synth.tcl \
+                      flow/lib/platform.tcl flow/%/setup.tcl FORCE
+	$(stamp)
+
+build/%/stamps/floorplan: build/%/1_synth.v $(flow_library) flow/%/setup.tcl \
+                          flow/%/floorplan.tcl flow/%/pdn.tcl $$(wildcard constraints/$$*.*.sdc) FORCE
+	$(stamp)
+
+build/%/stamps/global_place: build/%/2_floorplan.odb $(flow_library) flow/%/setup.tcl \
+                             flow/%/global_place.tcl $$(wildcard constraints/$$*.*.sdc) FORCE
+	$(stamp)
+
+build/%/stamps/place: build/%/3_1_global_place.odb $(flow_library) flow/%/setup.tcl \
+                      flow/%/place.tcl $$(wildcard constraints/$$*.*.sdc) FORCE
+	$(stamp)
+
+# ------------------------------------------------------------------------------
+# Stages
+# ------------------------------------------------------------------------------
+
+yosys    = BLOCK=$* BUILD=build/$* yosys -c
+openroad = BLOCK=$* BUILD=build/$* openroad -threads $(THREADS) -exit -no_init
+
+# Each stage logs to build/LEVEL/logs and shows the log's end when it fails
+define run_stage
+	@mkdir -p build/$*/logs
+	@echo "$* $(1)"
+	@start=$$(date +%s); \
+	if ! $(2) > build/$*/logs/$(1).log 2>&1; then \
+	  tail -30 build/$*/logs/$(1).log; exit 1; \
+	fi; \
+	echo "$* $(1) took $$(( $$(date +%s) - start )) s"
+endef
+
+build/%/1_synth.v: build/%/stamps/synth
+	$(call run_stage,1_synth,$(yosys) flow/synth/synth.tcl)
+
+build/%/2_floorplan.odb: build/%/stamps/floorplan
+	$(call run_stage,2_floorplan,$(openroad) flow/$*/floorplan.tcl)
+
+build/%/3_1_global_place.odb: build/%/stamps/global_place
+	$(call run_stage,3_1_global_place,$(openroad) flow/$*/global_place.tcl)
+
+build/%/3_place.odb: build/%/stamps/place
+	$(call run_stage,3_place,$(openroad) flow/$*/place.tcl)
+
+%.synth:        build/%/1_synth.v ;
+%.floorplan:    build/%/2_floorplan.odb ;
+%.global-place: build/%/3_1_global_place.odb ;
+%.place:        build/%/3_place.odb ;
+
+synth:        $(LEVELS:%=%.synth)
+floorplan:    $(LEVELS:%=%.floorplan)
+global-place: $(LEVELS:%=%.global-place)
+place:        $(LEVELS:%=%.place)
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+
+# Benches of every level on RTL, as the sign-off tool runs them
+bench:
+	@for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --only lock,design,bench -j $(THREADS) \
+	    --out build/signoff/$$level.bench || exit 1; \
+	done
+
+# Constraints and taps of the partition's placed database
+early: rtmr_port.global-place
+	signoff run signoff/rtmr_port.toml --early build/rtmr_port/3_1_global_place.odb -j $(THREADS)
+
+# Floorplan and scan targets of the placed partition, then the case that must fail
+check-floorplan: rtmr_port.global-place
+	BLOCK=rtmr_port BUILD=build/rtmr_port openroad -threads $(THREADS) -exit -no_init \
+	  scripts/check_floorplan.tcl
+
+# Whole sign-off of every level that has a configuration
+signoff: place
+	@for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml -j $(THREADS) || exit 1; \
+	done
+
+ci:
+	bash .ci/run
+
+clean:
+	rm -rf $(LEVELS:%=build/%)
+
+FORCE:
