@@ -12,7 +12,7 @@ export TMPDIR    ?= /tmp
 .SECONDEXPANSION:
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: all synth floorplan global-place place bench early check-floorplan signoff ci clean FORCE
+.PHONY: all synth floorplan global-place place bench early check-floorplan signoff pictures ci clean FORCE
 
 all: place
 
@@ -122,6 +122,18 @@ signoff: place
 	@for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml -j $(THREADS) || exit 1; \
 	done
+
+# Placed layout picture, cells coloured by unit
+picture_units.rtmr_port = g_lane[0] g_lane[1] g_lane[2] g_lane[3] u_lane_align u_link_train u_ring_node u_top_link
+picture_size.rtmr_port  = 500 1000
+
+doc/images/%_placed.png: build/%/3_place.odb scripts/dump_placement.tcl scripts/layout_picture.py
+	@mkdir -p $(@D)
+	DATABASE=$< BOXES=build/$*/placed.boxes UNITS='$(picture_units.$*)' \
+	  openroad -threads $(THREADS) -exit -no_init scripts/dump_placement.tcl > build/$*/logs/picture.log 2>&1
+	$${PYTHON_EXE:-python3} scripts/layout_picture.py build/$*/placed.boxes $@ $(picture_size.$*)
+
+pictures: $(LEVELS:%=doc/images/%_placed.png)
 
 ci:
 	bash .ci/run
