@@ -124,9 +124,17 @@ module rtmr_sb_frame_rx
             end
           end
 
+          // Write each byte through a constant select. Yosys writes an indexed
+          // part-select back out as a negative-index select, which Verilator
+          // misreads, and a simulation of that netlist then loses bytes 1 to 3.
           FR_DATA: begin
-            data[8*index_q +: 8] <= byte_data;
-            index_q              <= index_q + 2'd1;
+            case (index_q)
+              2'd0:    data[7:0]   <= byte_data;
+              2'd1:    data[15:8]  <= byte_data;
+              2'd2:    data[23:16] <= byte_data;
+              default: data[31:24] <= byte_data;
+            endcase
+            index_q <= index_q + 2'd1;
             if ({1'b0, index_q} == len - 3'd1)
               state_q <= FR_CRC_LO;
           end
