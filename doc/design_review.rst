@@ -58,10 +58,11 @@ The findings of the plan's design review are listed below.
 |     | makes them adjust different sets and     |          | pass, loss of lock or lane reset drops   |                              |
 |     | adds 66 or 132 bits of skew.             |          | the pairing until two passes pair again. |                              |
 +-----+------------------------------------------+----------+------------------------------------------+------------------------------+
-| R6  | With toggles at 1 after an odd number of | serious  | Both resets hold both ends of the        | ``resets_alone``,            |
-|     | accesses, a core reset alone replays the |          | handshake, and a node answers            | ``resets_min`` (resets swept |
-|     | held write and a ring reset alone        |          | ``RING_ERR_RESET`` while its core side   | over a handshake)            |
-|     | invents an access to address 0.          |          | is in reset.                             |                              |
+| R6  | With toggles at 1 after an odd number of | serious  | The handshake uses four-phase request    | ``resets_alone``,            |
+|     | accesses, a core reset alone replays the |          | and acknowledge levels, both resets hold | ``resets_min`` (resets swept |
+|     | held write and a ring reset alone        |          | both ends of it, and a node answers      | over a handshake)            |
+|     | invents an access to address 0.          |          | ``RING_ERR_RESET`` while its core side   |                              |
+|     |                                          |          | is in reset.                             |                              |
 +-----+------------------------------------------+----------+------------------------------------------+------------------------------+
 | R7  | A receive reset alone moves three Gray   | serious  | Each lane reset and the core reset hold  | ``resets_alone``,            |
 |     | bits at once and leaves a fill of 51     |          | both ends of the EB, the write side      | ``resets_min`` (resets swept |
@@ -78,10 +79,10 @@ The findings of the plan's design review are listed below.
 |     | counter behind it at its old value,      |          | while its domain is in reset.            | script, ``prbs`` (reset with |
 |     | unknown at power-up.                     |          |                                          | gated counters non-zero)     |
 +-----+------------------------------------------+----------+------------------------------------------+------------------------------+
-| R10 | The cell estimate left out about 290     | minor    | The unit tables carry the hold buffers,  | cell counts in the runs      |
-|     | hold buffers per EB SRAM and 600 at the  |          | and the depth is set from the first      | table                        |
-|     | top, so a depth set from synthesis lands |          | placed count.                            |                              |
-|     | three steps high.                        |          |                                          |                              |
+| R10 | The cell estimate left out about 290     | minor    | The unit tables carry the hold buffers.  | ``port-synth-1``,            |
+|     | hold buffers per EB SRAM and 600 at the  |          | The depth was set after the first        | ``port-place-1``             |
+|     | top, so a depth set from synthesis lands |          | placement, at 4, because entries past    |                              |
+|     | three steps high.                        |          | the fourth symbol never hold data.       |                              |
 +-----+------------------------------------------+----------+------------------------------------------+------------------------------+
 | R11 | The partition's port budgets are not     | minor    | None. The budgets follow the top         | flat timing script           |
 |     | locked.                                  |          | floorplan that the project designs, so   |                              |
@@ -91,10 +92,10 @@ The findings of the plan's design review are listed below.
 |     |                                          |          | catches a budget that does not add up.   |                              |
 +-----+------------------------------------------+----------+------------------------------------------+------------------------------+
 | R12 | The ``cells`` ceilings are twice the     | minor    | None. The ceiling guards against a       | runs table, die-area goal    |
-|     | estimates.                               |          | runaway synthesis. The planned size is   |                              |
-|     |                                          |          | held by the depth parameter, the placed  |                              |
-|     |                                          |          | count and the die-area goal that the     |                              |
-|     |                                          |          | outline adds at RTL freeze.              |                              |
+|     | estimates.                               |          | runaway synthesis. The size is held by   |                              |
+|     |                                          |          | the placed count in the runs table and   |                              |
+|     |                                          |          | by the die-area goal that the outline    |                              |
+|     |                                          |          | adds at RTL freeze.                      |                              |
 +-----+------------------------------------------+----------+------------------------------------------+------------------------------+
 
 
@@ -121,11 +122,11 @@ stalls. Its findings are listed below.
 |     | nothing refills the RAB, so a few        |          | in idle slots and ahead of a removal.    | (no empty cadence slot), RAB |
 |     | removals empty it.                       |          |                                          | assertion                    |
 +-----+------------------------------------------+----------+------------------------------------------+------------------------------+
-| S4  | A four-entry link FIFO that lowers ready | serious  | Eight entries, ready while more than     | link FIFO assertion,         |
-|     | while fewer than four entries are free   |          | four are free (specification section     | ``events``                   |
-|     | has three left for the four words in     |          | 2.4).                                    |                              |
-|     | flight, and overflows when its consumer  |          |                                          |                              |
-|     | stalls.                                  |          |                                          |                              |
+| S4  | A four-entry link FIFO that lowers ready | serious  | Eight entries, and ready while more than | link FIFO assertion,         |
+|     | while fewer than four entries are free   |          | four are free. The sender registers      | ``events``                   |
+|     | has three left for the four words in     |          | ready too, so at most three words follow |                              |
+|     | flight, and overflows when its consumer  |          | a fall of ready (specification section   |                              |
+|     | stalls.                                  |          | 2.4).                                    |                              |
 +-----+------------------------------------------+----------+------------------------------------------+------------------------------+
 | S5  | A copied reset that asserts              | serious  | The reset synchronizer's output          | ``resets_min`` (resets swept |
 |     | asynchronously clears the two flip-flops |          | flip-flop asserts on a clock edge, and   | over a handshake)            |
@@ -146,4 +147,6 @@ stalls. Its findings are listed below.
 The runs named above are the runs of the top-level testbench
 (specification, section 18.1) and the assertions are those of the RTL
 (specification, section 18.2). A finding is closed when its run passes with
-the assertions active, on the RTL and on the netlists.
+the assertions active, on the RTL and on the netlists. All ten runs pass on
+the RTL at both levels (runs ``port-coverage-1`` and ``top-mutants-2``). No
+netlist run has been made yet, so no finding is closed.

@@ -10,10 +10,11 @@ Tenrec-RTMR Integration Notes
 ========
 
 The block handed to chip integration is ``rtmr_top``, about 378 x 159 um in
-ASAP7 (an estimate until the top's first floorplan), with the four placements of the partition ``rtmr_port`` inside it.
-It connects to 16 PHY lanes, the core PLL, eight sideband lines and a
-register ring that a board controller drives. The PLL and its filter sit in
-the keep-out at the middle of the south edge. Its ports are specified in the
+ASAP7 (an estimate until the top's first floorplan), with the four
+placements of the partition ``rtmr_port`` inside it. It connects to 16 PHY
+lanes, the core PLL, eight sideband lines and a register ring that a board
+controller drives. The PLL and its filter sit in the keep-out at the middle
+of the south edge. Its ports are specified in the
 interface specification, sections 1 and 2.
 
 
@@ -143,10 +144,11 @@ ports are listed below.
 =====================
 
 The block has one supply pair, ``VDD`` and ``VSS``, at 0.7 V nominal and
-0.63 V at the slow corner. The top's mesh is on M8 and M9 and is fed at the bump positions that
-its power configuration states. The partitions have M5 straps. Of the 3%
-static drop allowed per rail, 1.0% is spent in the partition and 2.0% at the
-top. The budget covers the block from its bumps inward.
+0.63 V at the slow corner. The top's mesh is on M8 and M9 and is fed at the
+bump positions that its power configuration states. The partitions have M5
+straps. Of the 3% static drop allowed per rail, 1.0% is spent in the
+partition and 2.0% at the top. The budget covers the block from its bumps
+inward.
 
 The keep-out is 40 x 30 um, centred on the south edge of the block. The
 block has no cells, no signal routing and no power grid inside it, and

@@ -44,8 +44,9 @@ Port                     Dir   Width  Clock               Edge   Function
 
 The device-side lane ports ``d0_*`` and ``d1_*`` are on the south edge.
 ``h0_tx_*`` carries lane 2, ``h1_tx_*`` lane 3, ``d0_tx_*`` lane 0 and
-``d1_tx_*`` lane 1. The parameter ``TX_REALIGN_DEPTH`` (default 8, range 4
-to 16) sets the realignment buffer depth and changes no port.
+``d1_tx_*`` lane 1. The parameter ``TX_REALIGN_DEPTH`` (4, allowed from 4
+to 16) sets the realignment buffer depth and changes neither a port nor the
+behaviour at the ports (specification, section 2.3).
 
 
 2. Top Ports
@@ -126,7 +127,10 @@ bits LSB first and a stop bit of 1), one bit lasting ``SB_DIVISOR``
 ``core_clk`` cycles. The receive lines are asynchronous. The receiver samples
 each bit in its middle. A stop bit of 0 is a framing error and drops the
 frame in progress, and so does a line that stays high for 20 bit times
-inside a frame. The transmit lines have 470 ps of output delay at the top's
+inside a frame. After a bad SOF, a LEN above 4 or a framing error the
+receiver discards every byte until the line has been idle for 20 bit times,
+so one bad frame gives exactly one ``EV_SB_DROP``. ``SB_DIVISOR`` must be at
+least 4. The transmit lines have 470 ps of output delay at the top's
 pins.
 
 
@@ -162,7 +166,10 @@ The link events are listed below.
 =========  ==================  ======  =====================================================
 Code       Name                Lane    Data and cause
 =========  ==================  ======  =====================================================
-``8'h01``  ``EV_STATE``        15      [1:0] new state, [3:2] rate. A state entry.
+``8'h01``  ``EV_STATE``        15      [1:0] new state, [3:2] rate. Sent on every
+                                       accepted command, including one that
+                                       re-enters the present state, and on
+                                       every automatic transition.
 ``8'h02``  ``EV_LOCK``         0 to 3  [0] locked. A lock change of the receive lane.
 ``8'h03``  ``EV_TS2``          0 to 3  0. The first TS2 of the lane in TRAINING.
 ``8'h04``  ``EV_OVERFLOW``     0 to 3  0. The EB write side dropped a word.
@@ -268,7 +275,8 @@ Other addresses are answered ``RING_ERR_ADDR``.
 Address   Name                 Access  Reset            Content
 ========  ===================  ======  ===============  ===========================================================
 ``0x00``  ``ID``               RO      ``0x5254_0100``  top identifier
-``0x01``  ``SB_DIVISOR``       RW      1062             [15:0] ``core_clk`` cycles per sideband bit
+``0x01``  ``SB_DIVISOR``       RW      1062             [15:0] ``core_clk`` cycles per sideband bit, at
+                                                        least 4
 ``0x02``  ``LOG_COUNT``        RO      0                [15:0] events written since reset, wrapping
 ``0x03``  ``LOG_RADDR``        RW      0                [7:0] log entry. A write starts a read of that entry.
 ``0x04``  ``LOG_RDATA_LO``     RO      none             bits 31:0 of the entry read
@@ -319,9 +327,8 @@ a bad SOF, a LEN above 4, a bad CRC or a framing error is dropped.
 
 A frame received on ``pN_sbh_rx`` with DEST 0 is a local access to port N.
 A read carries LEN 0 and a write LEN 4. The answer goes out on ``pN_sbh_tx``
-with DEST 0, CMD with bit 7 set, the same ADDR, LEN 4 and the data read or
-written. A request that cannot be served is answered with CMD bits 7 and 6
-set and LEN 0. The local addresses are listed below.
+with DEST 0, CMD | ``0x80``, the same ADDR, LEN 4 and the data read or
+written. The local addresses are listed below.
 
 ===============  =============  =============================================================
 ADDR             Name           Access
@@ -334,10 +341,18 @@ ADDR             Name           Access
 ``0x32`` and up  none           error
 ===============  =============  =============================================================
 
-A read with LEN other than 0, a write with LEN other than 4 and any other
-CMD are errors too. A frame on ``pN_sbh_rx`` with DEST other than 0 is sent
-on ``pN_sbd_tx`` with DEST lowered by one and a new CRC. A frame on
-``pN_sbd_rx`` is sent on ``pN_sbh_tx`` unchanged.
+A request that cannot be served is answered with DEST 0, CMD | ``0xC0``,
+the same ADDR and LEN 0, and it changes nothing. The errors are these:
+
+* an ADDR of ``0x32`` or above,
+* a write to ``0x31``,
+* a read with LEN other than 0,
+* a write with LEN other than 4,
+* a CMD other than ``8'h01`` and ``8'h02``.
+
+A frame on ``pN_sbh_rx`` with DEST other than 0 is sent on ``pN_sbd_tx``
+with DEST lowered by one and a new CRC. A frame on ``pN_sbd_rx`` is sent on
+``pN_sbh_tx`` unchanged.
 
 8.3 Sideband events
 -------------------

@@ -23,8 +23,8 @@ the event log and the entry node of the register ring.
 ----------
 
 The levels and their planned sizes are listed below. Cell counts are placed
-standard cells without fill, taps or macros, and stay estimates until the
-first placement.
+standard cells without fill, taps or macros. The figures are the plan's
+estimates, and section 2.6 compares them with the measured counts.
 
 =========  ==============  ==============================  =========  =========================================
 Level      Module          Instances                       Own cells  SRAMs
@@ -118,9 +118,10 @@ in every cycle. A cycle is an active slot when the sum reaches DEN, and the
 accumulator then keeps the sum modulo DEN. The accumulator starts at 0 when
 the cadence starts or its rate changes, so every window of DEN cycles holds
 NUM active slots. The counter runs eight cycles ahead of the transmit port,
-which lets the read side see the coming slots, so the first slot after a
-start comes eight cycles later. One ``rtmr_cadence`` serves both lanes of a direction, so
-the two lanes send in the same cycles.
+which lets the read side see the coming slots. After a start or a rate
+change the cadence therefore gives eight idle cycles before its first slot.
+One ``rtmr_cadence`` serves both lanes of a direction, so the two lanes send
+in the same cycles.
 
 Any difference between a partner's transmit clock and ``core_clk`` is taken
 up by SKIP adjustment (section 6). The cycles outside the cadence are the
@@ -188,8 +189,8 @@ The read side of each lane starts at its own fill of EB_START, so the delay
 through every lane is the same and the lane-to-lane skew at the receivers
 passes through unchanged.
 
-2.3 Realignment buffer and the size driver
-------------------------------------------
+2.3 Realignment buffer depth
+----------------------------
 
 The transmit realignment buffer (RAB) of each lane holds TX_REALIGN_DEPTH
 symbols of 20 bits. It joins the partial words that the read side takes
@@ -200,22 +201,22 @@ generated SKIP blocks.
 Its depth follows from the latency bound. Counting the cycle in which its
 read is issued as cycle 1, a dibit is appended in cycle 3 and must leave by
 cycle 7 (section 5.7). It can use at most the five slots of cycles 3 to 7,
-which pop 50 dibits. A dibit
-appended behind 40 dibits that remain after a pop can therefore never meet
-the bound. The RAB holds at most 40 dibits (four symbols) after a pop at the
+which pop 50 dibits. A dibit appended behind 40 dibits that remain after a
+pop can therefore never meet the bound. The RAB holds at most 40 dibits (four symbols) after a pop at the
 two 20 Gb/s rates and 20 dibits at the 10 Gb/s rates, and the read
 scheduler keeps it at that level (section 5.4). Depth 4 is the smallest
 depth that works, and it is also the most that is ever filled.
 
-The depth is the parameter ``TX_REALIGN_DEPTH`` of ``rtmr_port``, planned
-at 8 and allowed from 4 to 16, and the size driver of the partition. The
-lane behaves the same at every depth, cycle by cycle, and entries past the
-fourth symbol, with the wider join shifter in front of them, never hold a
-bit. A step of depth moves about 135 cells per lane, or 540 per partition
-(5,133, 5,671 and 6,515 mapped cells for one lane at depths 4, 8 and 16,
-estimates without placement). Cells are counted at the first synthesis and
-at the first placement, and the depth is then set once to bring the placed
-partition nearest 24,000 cells.
+The depth is the parameter ``TX_REALIGN_DEPTH`` of ``rtmr_port`` and
+``rtmr_lane``, and it is set to 4. The architects allow 4 to 16, and the plan
+started from 8. Because the cap keeps every bit behind at most 80 bits (40
+dibits), the entries past the fourth symbol hold no data at any depth. A
+deeper buffer adds only flip-flops and a wider join shifter that carry
+nothing, and depths 4 and 16 behave identically cycle by cycle. The lane
+unit testbench passes 67 of 67 runs at each of the depths 4, 8 and 16
+(section 18.3). Depth 4, the smallest of the range, brings the partition
+nearest its estimate. The rest of the partition's size does not depend on
+the depth (section 2.6).
 
 2.4 Top link buffer
 -------------------
@@ -262,21 +263,88 @@ continues.
 The partition outline is 1:2 (width to height) at 52% utilization. The plan
 estimated 24,000 cells at 0.16 um² each and four SRAMs of 6.08 x 16.8 um
 (102 um² each), about 4,250 um², which gave 64 x 128 um. The first synthesis
-gave 4,917 um² of cells, and the scan flip-flops add 345 um². With the four
-SRAMs (409 um²) the partition needs about 5,670 um², or 10,900 um² at 52%.
-The outline is 73.44 x 146.88 um (10,787 um²). Its width is a multiple of
-0.432 um and its height of 2.16 um, so that sites and the M4 to M7 tracks
-line up in every mirrored placement. The outline joins the sign-off limits
-as a die-area goal at RTL freeze.
+(run ``port-synth-1``, depth 8) gave 4,917 um² of standard cells, and the
+scan flip-flops add 345 um². With the four SRAMs (409 um²) the partition
+needs about 5,670 um², or 10,900 um² at 52%. The outline is 73.44 x
+146.88 um (10,787 um²). Its width is a multiple of 0.432 um and its height
+of 2.16 um, so that sites and the M4 to M7 tracks line up in every mirrored
+placement. At depth 4 the placed partition fills 49.0% of this outline (run
+``port-place-2``). The outline joins the sign-off limits as a die-area goal
+at RTL freeze.
 
 The die holds the four partitions, two channels of at most 12 um and the
 central column. The column is 60 um wide, which takes the 40 um keep-out
 with room beside it for the clock root and the top's SRAM pins. With the
 synthesized outline the die is about 4 x 73.4 + 2 x 12 + 60 = 378 um wide
 and 146.9 + 2 x 6 = 159 um high. The column's 8,340 um² outside the keep-out
-carry about 3,300 um² of cells and SRAMs (14,000 cells at 0.16 um²,
-351 um² for ``fakeram7_256x32`` and 702 um² for ``fakeram_256x64``), about
-40% utilization. The top's figures are estimates until its first synthesis.
+carry the top's own cells and both SRAMs. The plan's 14,000 cells at
+0.16 um² and the SRAMs (351 um² for ``fakeram7_256x32`` and 702 um² for
+``fakeram_256x64``) came to about 3,300 um², or 40% utilization. A rough
+mapping of the top's RTL gives about 21,000 cells in 3,282 um² (section
+2.6), which raises the column to about 4,330 um², or 52%. The top's figures
+are estimates until its first synthesis in the flow.
+
+2.6 Measured size
+-----------------
+
+The partition has been synthesized and placed at depth 8 and again at
+depth 4, and the top's own logic has been mapped roughly outside the flow.
+The counts are listed below against the estimates of section 1.1. A
+synthesis count is the Yosys total, which includes the four EB register
+files, and a placed count covers standard cells without taps, fill or
+macros, scan flip-flops and port buffers included. Every figure is taken
+before routing, and the register-file and SRAM areas rest on abstract
+views, so all of them remain estimates.
+
+=====================  ================================  ==================  ==========  ===========  ========
+Level                  Stage                             Run                 Cells       Area (um²)   Estimate
+=====================  ================================  ==================  ==========  ===========  ========
+Partition, depth 8     first synthesis, LVT only         ``port-synth-1``    42,028      5,246.8      24,000
+Partition, depth 8     first placement                   ``port-place-1``    42,576      5,298.8      24,000
+Partition, depth 4     synthesis                         ``port-synth-2``    37,618      4,779.8      24,000
+Partition, depth 4     placement                         ``port-place-2``    38,191      4,807.3      24,000
+Top, own logic         rough mapping                     outside the flow    about       3,282        14,000
+                                                                             21,000
+=====================  ================================  ==================  ==========  ===========  ========
+
+The synthesis areas include 329.7 um² of register files. The first
+synthesis held 4,740 flip-flops. The placed partition at depth 4 is about
+1.6 times its estimate. The excess lies mostly in the read side and the
+RAB, which cut and join the stream at any dibit position, in the PRBS
+checker, which compares 20 bits per cycle against a 51-bit window for all
+three patterns, and in the port's link FIFO and registers. Block lock
+shifts a 40-bit window every cycle and stays near its estimate. About 1,100
+hold buffers (section 1.2) are not yet in these counts, because hold is
+repaired after the clock tree. The per-lane split is listed below against
+the unit estimates.
+
+=========================  =====================  ===============  ================  ================
+Unit                       Module                 Estimate         ``port-synth-1``  ``port-synth-2``
+                                                                   (depth 8)         (depth 4)
+=========================  =====================  ===============  ================  ================
+Receive register           ``rtmr_lane_rx``       400              140               138
+Realignment buffer         ``rtmr_tx_realign``    1,300            2,397             1,843
+EB read                    ``rtmr_eb_read``       600              1,621             1,705
+Block lock                 ``rtmr_block_lock``    1,200            931               929
+Ordered-set detect         ``rtmr_os_detect``     500 with the     281               284
+                                                  packer
+Packer and EB write port   ``rtmr_eb_write``      (in the above)   600               569
+PRBS checker               ``rtmr_prbs_check``    700 with the     1,441             829
+                                                  generator
+PRBS generator             ``rtmr_prbs_gen``      (in the above)   317               317
+Transmit select            ``rtmr_lane_tx``       300              550               517
+Whole lane                 ``rtmr_lane``          5,000            8,494             7,374
+=========================  =====================  ===============  ================  ================
+
+The units that serve the whole port come to about 8,100 cells at depth 4
+against 3,400 estimated: ``rtmr_link_train`` 2,082, the ring node 3,376
+(``rtmr_port_regs`` 1,961 and ``rtmr_ring_hop`` 1,374), the link endpoint
+1,632 (``rtmr_link_rx`` with its 8-entry FIFO 1,451) and the two lane
+alignment units and cadences 1,018. The 4,410 cells between the two
+syntheses come mostly from the depth (554 per lane in ``rtmr_tx_realign``)
+and from the PRBS checker, which is 612 cells per lane smaller in the second
+synthesis. The top's mapping gives about 3,000 cells for each sideband
+engine against 2,000 and about 4,400 for the event log against 1,500.
 
 
 3. Clocks, Resets and Modes
@@ -324,7 +392,9 @@ two flip-flops with an asynchronous clear followed by one plain flip-flop.
 The output asserts at the first clock edge after the pin falls and releases
 at the third edge after the pin rises. Logic flip-flops use a synchronous
 reset from that output, because no ASAP7 scan flip-flop has an asynchronous
-reset. The output flip-flop has no clear, so that a reset copied into a
+reset. At the top, flip-flops that hold only data (sideband frame fields,
+queue entries) have no reset, and every control flip-flop has one. The
+output flip-flop has no clear, so that a reset copied into a
 running domain asserts on a clock edge. An asynchronous assertion there could
 clear two flip-flops of one handshake in different cycles and start a false
 access.
@@ -589,9 +659,9 @@ the set is sent) with the action armed for it, and applies that action:
   first SKIP block, the generated block (C = 0) is issued in chunks of up to
   20 dibits under the same cap, and reading then continues.
 
-In the first four cycles after a start the RAB is not yet at its cap, so a
-set found then is reported with action NONE and the armed action waits for
-the next set.
+In the first four cycles after the lane's read starts or restarts the RAB
+is not yet at its cap, so a set found then is reported with action NONE and
+an armed action waits for the next set.
 
 An active slot that finds fewer than 10 dibits in the RAB and the arriving
 chunk is an underrun. The slot sends the first word of a generated IDLE
@@ -843,13 +913,14 @@ The transitions are these:
 * LINK_COMPLIANCE(rate, pattern) moves any state to COMPLIANCE.
 * LINK_DISABLE moves any state to DISABLED.
 
-A command outranks an automatic transition in the same cycle, and entering
-a state is reported even when it is the present state. The framing follows
-the rate, 128b/132b at rate 1 and 64b/66b otherwise, and in DISABLED stays
-at the last rate.
+A command outranks an automatic transition in the same cycle. The framing
+follows the rate, 128b/132b at rate 1 and 64b/66b otherwise, and in
+DISABLED stays at the last rate.
 
-Every state entry sends EV_STATE, every lock change of a receive lane
-EV_LOCK, and the first TS2 of a lane in TRAINING EV_TS2. EV_OVERFLOW and
+EV_STATE is sent on every accepted link command, including one that
+re-enters the present state, and on every automatic transition. Every lock
+change of a receive lane sends EV_LOCK, and the first TS2 of a lane in
+TRAINING sends EV_TS2. EV_OVERFLOW and
 EV_UNDERRUN repeat while their cause lasts, so a lane's next one is queued
 only after its last one has gone up the link. The events of one cycle form
 one entry of an 8-entry queue and go up the link lower code first, then
@@ -909,8 +980,9 @@ The top has one ``rtmr_sideband`` per port. It serves the port's host-side
 lines ``p<N>_sbh_rx`` and ``p<N>_sbh_tx`` and its device-side lines
 ``p<N>_sbd_rx`` and ``p<N>_sbd_tx``. The lines carry 8N1 serial bytes, one
 bit lasting ``SB_DIVISOR`` core cycles (1062 after reset, which is about
-1 Mb/s). The receive inputs are asynchronous and pass ``rtmr_sync``, and the
-receiver samples in the middle of each bit.
+1 Mb/s). ``SB_DIVISOR`` must be at least 4. The receive inputs are
+asynchronous and pass ``rtmr_sync``, and the receiver samples in the middle
+of each bit.
 
 An engine frames the bytes into transactions, checks the CRC-16 and parses
 each transaction. A transaction from the host side with DEST 0 is answered
@@ -920,7 +992,11 @@ and a new CRC, and every transaction from the device side is relayed
 unchanged to the host side. Each direction has room for one frame waiting
 to be sent and the local path for one access, so a good frame that finds
 its place occupied is dropped, as is a frame with a bad start byte, a length
-above 4, a bad CRC or a framing error. Every frame received raises an event.
+above 4, a bad CRC or a framing error. After a bad start byte, a length
+above 4 or a framing error the receiver discards bytes until the line has
+been idle for 20 bit times, so one bad frame gives one drop. A local request
+that cannot be served is answered with CMD | ``0xC0`` and LEN 0. Every frame
+received raises an event.
 The frame format, the local addresses and the events are in the interface
 specification, section 8.
 
@@ -975,27 +1051,32 @@ compliance mode. The first 31 bits received after compliance starts seed
 it, and it then runs free and compares. It is not self-synchronizing, so a
 single flipped bit adds exactly 1 to the lane's saturating 32-bit error
 counter. A write to the lane's ``PRBS_ERRORS`` register clears it. The PRBS
-logic of a lane sits behind an ``rtmr_clock_gate`` that is open in
-compliance mode and during reset.
+logic of a lane sits behind an ``rtmr_clock_gate``. The gate is open in
+compliance mode, during reset, in a cycle in which a write clears the
+counter (``prbs_clear``) and for one cycle after compliance ends. The
+extra cycle lets the generator and checker return to their seed state while
+their clock still runs, and a clearing write outside compliance reaches the
+counter.
 
 
 15. Scan, Clock Gates and Wrappers
 ==================================
 
 Scan chains stay inside one clock domain, so no lockup latches are needed.
-Each partition has nine chains and the top three of its own, as listed
-below.
+Each partition has nine chains and the top three of its own. The
+partition's chains are listed below with their lengths in run
+``port-place-2`` (4,172 scan flip-flops in all).
 
-=========  ==================  =================================
-Chain      Clock               Logic
-=========  ==================  =================================
-0          ``h0_rx_clk``       receive side of lane 0
-1          ``h1_rx_clk``       receive side of lane 1
-2          ``d0_rx_clk``       receive side of lane 2
-3          ``d1_rx_clk``       receive side of lane 3
-4 to 7     ``core_clk``        core logic of the partition
-8          ``ring_clk``        ring byte path
-=========  ==================  =================================
+=========  ==================  =================================  ====================
+Chain      Clock               Logic                              Flip-flops
+=========  ==================  =================================  ====================
+0          ``h0_rx_clk``       receive side of lane 0             282
+1          ``h1_rx_clk``       receive side of lane 1             282
+2          ``d0_rx_clk``       receive side of lane 2             282
+3          ``d1_rx_clk``       receive side of lane 3             282
+4 to 7     ``core_clk``        core logic of the partition        710, 710, 710, 709
+8          ``ring_clk``        ring byte path                     205
+=========  ==================  =================================  ====================
 
 At the top, partition N's chain k uses ``scan_in[9N+k]`` and
 ``scan_out[9N+k]``, and the top's own chains are 36 and 37 on ``core_clk``
@@ -1130,31 +1211,52 @@ read back into the analysis.
 -----------------
 
 The partition's port budgets follow from the top floorplan for the worst of
-the four placements and stand in the partition's own constraints. Times
-count from the mean clock arrival at the registers. The budgets are listed
-below.
+the four placements and stand in the partition's own functional and shift
+constraints. Times count from the mean clock arrival at the registers. The
+functional budgets are listed below.
 
-+------------------+------------------------+------------------------+----------------------------------------------------+
-| Interface        | At the top's pins      | Partition budget       | Derivation                                         |
-+==================+========================+========================+====================================================+
-| PHY receive data | 340 ps input delay on  | 370 ps input delay     | The top's input buffer and the few microns to the  |
-|                  | the receive clock      |                        | partition's edge add 25 ps, rounded up.            |
-+------------------+------------------------+------------------------+----------------------------------------------------+
-| PHY transmit     | 380 ps output delay on | 410 ps output delay    | The wire and output buffer from the partition's    |
-| data             | ``core_clk``           |                        | pin to the top's pin add 25 ps, rounded up.        |
-+------------------+------------------------+------------------------+----------------------------------------------------+
-| Top link, both   | none, both ends        | 380 ps input and       | An outer partition reaches the column over its     |
-| directions       | registered             | output delay, 533 ps   | neighbour, 100 to 150 um of M6 and M7 with one     |
-|                  |                        | inside                 | repeater. Clock to output 45 ps, wire and repeater |
-|                  |                        |                        | 75 ps, detours around the column 30 ps, setup 20   |
-|                  |                        |                        | ps and skew between the levels 40 ps need 210 ps   |
-|                  |                        |                        | of the top's 380 ps. The usable period is 913 ps.  |
-+------------------+------------------------+------------------------+----------------------------------------------------+
-| Register ring    | 3.6 ns input and 4.0   | 4.5 ns input and       | Hops run between neighbours and to the column, at  |
-|                  | ns output delay        | output delay           | most 150 um. Each side of a hop keeps 3.5 ns of    |
-|                  |                        |                        | the 8 ns period, which leaves 1 ns for the top's   |
-|                  |                        |                        | wire.                                              |
-+------------------+------------------------+------------------------+----------------------------------------------------+
+======================================  ==================  =========  =====  ======
+Ports                                   Clock               Delay      Load   Kind
+======================================  ==================  =========  =====  ======
+``*_rx_data``, ``*_rx_valid``           the lane's receive  370 ps     none   input
+                                        clock
+``*_tx_data``, ``*_tx_valid``           ``core_clk``        410 ps     5 fF   output
+``link_dn_data``, ``link_dn_valid``,    ``core_clk``        380 ps     none   input
+``link_up_ready``
+``link_up_data``, ``link_up_valid``,    ``core_clk``        380 ps     25 fF  output
+``link_dn_ready``
+``ring_in_data``, ``ring_in_valid``     ``ring_clk``        4.5 ns     none   input
+``ring_out_data``, ``ring_out_valid``   ``ring_clk``        4.5 ns     25 fF  output
+``scan_in[k]``                          clock of chain k    380 ps     none   input
+``scan_out[k]``                         clock of chain k    380 ps     25 fF  output
+======================================  ==================  =========  =====  ======
+
+Every minimum delay is 0, and every input is driven by ``BUFx4_ASAP7_75t_L``.
+In ``shift`` mode every data and scan port has 3.0 ns of input or output
+delay on its clock, against the tester's period of 10 ns. The reset pins are bounded to one ``core_clk``
+period and are not timed for hold, because each is released through a reset
+synchronizer.
+
+The budgets are derived as follows:
+
+* PHY receive data. The top gives 340 ps at its pin, and its input buffer
+  and the few microns to the partition's edge add 25 ps. The partition's pin
+  sees 365 ps, which is budgeted as 370 ps.
+* PHY transmit data. The top keeps 380 ps at its pin, and 25 ps of wire and
+  output buffer lie between the partition's pin and the top's pin, so the
+  outside of the partition takes 410 ps after rounding.
+* Top link. An outer partition reaches the column's link registers over its
+  neighbour, 100 to 150 um of M6 and M7 with one repeater. Clock to output
+  45 ps, the wire and repeater 75 ps, detours around the column 30 ps,
+  setup 20 ps and skew between the levels 40 ps need 210 ps. The top side
+  gets 380 ps of the usable period of 913 ps (941.1 ps less the 28.3 ps
+  setup uncertainty), and the partition keeps 533 ps.
+* Register ring. The hops run between neighbours and to the column and are
+  at most 150 um long. Each side of a hop keeps 3.5 ns of the 8 ns period,
+  which leaves 1 ns for the top's wire. At the top's own pins the ring has
+  3.6 ns of input delay and 4.0 ns of output delay.
+* Scan ports. The chain ends are ordinary flip-flops in functional mode, so
+  the scan ports take the top link's budget on the clock of their chain.
 
 Flat timing across both levels, in every mode at both corners, checks that
 the budgets add up.
@@ -1270,6 +1372,12 @@ one lane with generated 64b/66b and 128b/132b streams, SKIP ordered sets of
 the transmitted stream bit by bit against the received one with exactly the
 reported blocks removed or inserted, at every rate, with resets, an
 underrun and PRBS errors, and with the assertions active.
+
+Starts from a random state are covered by the gate-level runs of the
+sign-off command, which repeat every testbench run from three random states
+and from all ones. Those runs are made on netlists only. An RTL run from a
+random state is not part of the plan yet, because the RTL assertions fired
+there before reset had acted.
 
 The installed ``signoff`` command signs off each level. The project's own
 scripts cover a scan shift simulation through every chain, a four-state
