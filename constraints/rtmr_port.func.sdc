@@ -149,7 +149,7 @@ foreach lane $lanes {
   set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ${lane}_rx_clk]
 }
 
-# Ring accesses cross by request and acknowledge toggles with the address and data
+# Ring accesses cross by a four-phase request and acknowledge handshake with the address and data
 # held until the far side answers, so the held words need only the same bound.
 set_max_delay 941.1 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_max_delay 941.1 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]

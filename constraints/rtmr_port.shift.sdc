@@ -108,7 +108,7 @@ foreach lane $lanes {
   set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ${lane}_rx_clk]
 }
 
-# The ring's request and acknowledge toggles cross the same way in shift
+# The ring's four-phase request and acknowledge levels cross the same way in shift
 set_max_delay 941.1 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_max_delay 941.1 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
