@@ -978,6 +978,8 @@ module rtmr_tb;
     port_traffic(1, RATE_TB3_10G, -8000.0, 8000.0);
     port_traffic(2, RATE_GEN2_10G, 8000.0, -8000.0);
     port_traffic(3, RATE_GEN3_20G, -3000.0, 3000.0);
+    for (int i = 4; i < 8; i++)
+      rx_gap_interval[i] = 1500;
     power_up(100.0, 100.0, 1'b0);
     sideband_speed_up();
     monitors_start(16'hFFFF, MON_FORWARD);
@@ -1061,6 +1063,57 @@ module rtmr_tb;
       fail($sformatf("%s: partner lane %s lost its stream", what, lane_name(lane ^ 1)));
   endtask
 
+  // Receive resets of several lanes at once, never both lanes of a direction.
+  // The skew is held to the one before the first restart, so restarts in turn
+  // cannot add up.
+  task automatic lanes_restart(input logic [15:0] lanes, input real length_ns, input string what);
+    longint skew_before [DIRECTIONS];
+    int     syncs       [LANES];
+    int     first;
+    syncs = mon_syncs;
+    first = -1;
+    for (int g = LANES - 1; g >= 0; g--) begin
+      if (lanes[g]) begin
+        first                 = g;
+        mon_mode[g]           = MON_OFF;
+        skew_before[g / 2]    = skew_ref[g / 2];
+        skew_relaxed[g / 2]   = 1'b1;
+      end
+    end
+    fork
+      begin
+        for (int g = 0; g < LANES; g++) begin
+          if (lanes[g])
+            rx_rst_n[g] = 1'b0;
+        end
+        #(length_ns);
+        for (int g = 0; g < LANES; g++) begin
+          if (lanes[g])
+            rx_rst_n[g] = 1'b1;
+        end
+        lanes_restarted(lanes);
+      end
+      begin
+        #(60.0);
+        expect_lane_status(first, 1'b0, 1'b0, {what, ", lane in reset"});
+      end
+    join
+    monitors_start(lanes, MON_FORWARD);
+    wait_synced(lanes, 4000.0, what);
+    for (int p = 0; p < PORTS; p++) begin
+      if (lanes[4*p +: 4] != 4'h0)
+        wait_link_state(p, STATE_ACTIVE, 8, what);
+    end
+    #(1000.0);
+    for (int g = 0; g < LANES; g++) begin
+      if (!lanes[g])
+        continue;
+      skew_settled(g / 2, skew_before[g / 2], what);
+      if (!lanes[g ^ 1] && mon_syncs[g ^ 1] != syncs[g ^ 1])
+        fail($sformatf("%s: partner lane %s lost its stream", what, lane_name(g ^ 1)));
+    end
+  endtask
+
   task automatic run_resets_alone();
     logic [31:0] value;
     int          syncs [LANES];
@@ -1073,11 +1126,16 @@ module rtmr_tb;
     wait_synced(16'hFFFF, 5000.0, "reset alone");
     cadence_watch(4'hF, 1'b1);
 
-    // Receive reset of one lane
-    note("receive reset of p0_h0 alone");
-    lane_restart(0, 1000.0, 1'b1, "receive reset alone");
+    // Receive reset of one lane in every direction, first the even lanes and
+    // then the odd ones
+    note("receive reset of lane 0 of every direction");
+    lanes_restart(16'h5555, 1000.0, "receive reset alone");
     expect_lane_status(0, 1'b1, 1'b1, "after receive reset");
     expect_lane_status(1, 1'b1, 1'b1, "partner after receive reset");
+    note("receive reset of lane 1 of every direction");
+    lanes_restart(16'hAAAA, 300.0, "receive reset alone");
+    for (int g = 0; g < LANES; g += 5)
+      expect_lane_status(g, 1'b1, 1'b1, "after receive reset");
 
     // Ring reset with a frame in flight, then a frame in the first cycle after it
     note("ring reset alone");
@@ -1213,7 +1271,16 @@ module rtmr_tb;
     // The entry node holds the whole frame 8.5 ring cycles after the first byte
     // is driven, and its handshake ends about 4 ring cycles later. The steps are
     // not a whole number of core cycles, so the core phase moves as well.
+    //
+    // The receive clocks stop for the sweeps, which need no lane traffic. A full
+    // reset follows them, because a core reset must find every clock running.
     note("core reset swept over a ring handshake");
+    for (int d = 0; d < DIRECTIONS; d++)
+      cadence_check[d] = 1'b0;
+    for (int g = 0; g < LANES; g++) begin
+      mon_mode[g]         = MON_OFF;
+      rx_clock_stopped[g] = 1'b1;
+    end
     for (int k = 0; k < 10; k++) begin
       start = ring_period * (8.0 + 0.45 * k);
       core_reset_in_access(start, 32'h5A00_0000 + k);
@@ -1227,6 +1294,9 @@ module rtmr_tb;
     end
 
     // Receive resets of minimum length over the cycles of a pointer transfer
+    for (int g = 0; g < LANES; g++)
+      rx_clock_stopped[g] = 1'b0;
+    power_up(CORE_RESET_MIN, RING_RESET_MIN, 1'b1);
     bring_up_all("after the handshake sweeps");
     #(1500.0);
     note("receive resets swept over a pointer transfer");
@@ -1285,6 +1355,7 @@ module rtmr_tb;
     skew_bits[3] = 7;
     skip_length[4] = 3;
     skip_length[5] = 3;
+    ring_period    = 2.5;
 
     // p2_h1 locks about 2 us after the others
     drive_mode[9]      = DRIVE_ZERO;
@@ -1330,31 +1401,44 @@ module rtmr_tb;
     for (int g = 0; g < 4; g++)
       expect_lane_status(g, 1'b1, 1'b1, "skip alignment");
 
-    // Counters are compared in a gap of about 2 us without SKIP sets, short
-    // enough that the offset cannot fill or drain a buffer
-    stop = ((drive_block[0] / 48) + 2) * 48;
-    for (int g = 0; g < LANES; g++) begin
-      skip_stop_at[g]   = stop;
-      skip_resume_at[g] = stop + 48 * 13;
+    // Counters are compared in gaps of about 2 us without SKIP sets, short
+    // enough that the offset cannot fill or drain a buffer. Each gap has time
+    // for the reads of eight lanes.
+    for (int half = 0; half < 2; half++) begin
+      stop = ((drive_block[0] / 48) + 2) * 48;
+      for (int g = 0; g < LANES; g++) begin
+        skip_stop_at[g]   = stop;
+        skip_resume_at[g] = stop + 48 * 13;
+      end
+      while (drive_block[0] < stop + 48)
+        #(50.0);
+      for (int lane = 8 * half; lane < 8 * half + 8; lane++) begin
+        ring_read(port_hop(lane / 4), PREG_SKIP_COUNT + 8'(lane % 4), value);
+        if (value != {16'(mon_removes[lane]), 16'(mon_inserts[lane])})
+          fail($sformatf("%s: SKIP_COUNT %h, transmitted %0d removals and %0d insertions", lane_name(lane), value,
+                         mon_removes[lane], mon_inserts[lane]));
+      end
+      if (drive_block[0] >= stop + 48 * 13)
+        fail("skip alignment: SKIP_COUNT reads overran the gap without SKIP sets");
+      while (drive_block[0] < stop + 48 * 13)
+        #(50.0);
     end
-    while (drive_block[0] < stop + 48)
-      #(50.0);
-    for (int k = 0; k < 3; k++) begin
-      int lane;
-      lane = k == 0 ? 0 : k == 1 ? 2 : 6;
-      ring_read(port_hop(lane / 4), PREG_SKIP_COUNT + 8'(lane % 4), value);
-      if (value != {16'(mon_removes[lane]), 16'(mon_inserts[lane])})
-        fail($sformatf("%s: SKIP_COUNT %h, transmitted %0d removals and %0d insertions", lane_name(lane), value,
-                       mon_removes[lane], mon_inserts[lane]));
-    end
-    if (drive_block[0] >= stop + 48 * 13)
-      fail("skip alignment: SKIP_COUNT reads overran the gap without SKIP sets");
     report_lanes();
   endtask
 
   // ---------------------------------------------------------------------------
   // PRBS compliance
   // ---------------------------------------------------------------------------
+
+  task automatic prbs_expect_counts(input string what);
+    logic [31:0] value;
+    for (int g = 0; g < LANES; g++) begin
+      ring_read(port_hop(g / 4), PREG_PRBS_ERRORS + 8'(g % 4), value);
+      if (value != 32'(prbs_injected[g]))
+        fail($sformatf("%s: %s PRBS_ERRORS %0d, %0d bit errors injected", what, lane_name(g), value,
+                       prbs_injected[g]));
+    end
+  endtask
 
   task automatic run_prbs();
     logic [1:0]  rate    [PORTS];
@@ -1371,6 +1455,7 @@ module rtmr_tb;
       prbs_pattern[g] = pattern[g/4];
     for (int p = 0; p < PORTS; p++)
       rate[p] = lane_rate[4*p];
+    ring_period = 2.5;
 
     power_up(100.0, 100.0, 1'b0);
     sideband_speed_up();
@@ -1401,41 +1486,64 @@ module rtmr_tb;
 
     // Single bit errors, spread over the run
     #(500.0);
-    for (int k = 0; k < 5; k++) begin
+    for (int k = 0; k < 4; k++) begin
       for (int g = 0; g < LANES; g++) begin
-        if (k < 2 + g % 4)
+        if (k < 1 + g % 4)
           prbs_inject[g] = prbs_inject[g] + 1;
       end
-      #(1100.0);
+      #(700.0);
     end
     #(300.0);
-    for (int g = 0; g < LANES; g++) begin
-      if (g >= 4 && g % 4 != 1)
-        continue;
-      ring_read(port_hop(g / 4), PREG_PRBS_ERRORS + 8'(g % 4), value);
-      if (value != 32'(prbs_injected[g]))
-        fail($sformatf("%s: PRBS_ERRORS %0d after %0d injected bit errors", lane_name(g), value, prbs_injected[g]));
-    end
+    prbs_expect_counts("compliance");
     for (int g = 0; g < 4; g++)
       expect_lane_status(g, 1'b0, 1'b0, "compliance");
 
     // A write clears one counter
     ring_write(port_hop(0), PREG_PRBS_ERRORS, 32'h0);
+    prbs_injected[0] = 0;
     ring_expect(port_hop(0), PREG_PRBS_ERRORS, 32'h0, '1, "PRBS_ERRORS after a write");
     ring_expect(port_hop(0), PREG_PRBS_ERRORS + 8'd1, 32'(prbs_injected[1]), '1, "other PRBS_ERRORS after a write");
+
+    // Counters hold out of compliance, and every checker seeds again when
+    // compliance is entered once more
+    note("compliance left and entered again");
+    for (int d = 0; d < DIRECTIONS; d++)
+      cadence_check[d] = 1'b0;
+    for (int g = 0; g < LANES; g++)
+      mon_mode[g] = MON_OFF;
+    link_command(4'hF, CMD_ENABLE, rate, pattern);
+    #(300.0);
+    prbs_expect_counts("out of compliance");
+
+    // The receivers send blocks for a while and then a PRBS from its seed
+    // again, so a checker that kept its old history would count errors
+    for (int g = 0; g < LANES; g++)
+      set_drive(g, DRIVE_BLOCKS, drive_block[g]);
+    #(300.0);
+    for (int g = 0; g < LANES; g++)
+      set_drive(g, DRIVE_PRBS, drive_block[g] + 2);
+    #(100.0);
+    monitors_start(16'hFFFF, MON_PRBS);
+    link_command(4'hF, CMD_COMPLIANCE, rate, pattern);
+    cadence_watch(4'hF, 1'b1);
+    #(800.0);
+    for (int g = 0; g < LANES; g++)
+      prbs_inject[g] = 1;
+    #(600.0);
+    prbs_expect_counts("compliance entered again");
 
     // Counters hold while the checker is gated off, and a core reset clears them
     for (int d = 0; d < DIRECTIONS; d++)
       cadence_check[d] = 1'b0;
     for (int g = 0; g < LANES; g++)
       mon_mode[g] = MON_OFF;
-    rate[1] = lane_rate[4];
-    link_command(4'h1, CMD_ENABLE, rate, pattern);
+    link_command(4'hF, CMD_ENABLE, rate, pattern);
     #(300.0);
     ring_expect(port_hop(0), PREG_PRBS_ERRORS + 8'd2, 32'(prbs_injected[2]), '1, "PRBS_ERRORS out of compliance");
     core_reset(CORE_RESET_MIN);
-    ring_expect(port_hop(0), PREG_PRBS_ERRORS + 8'd2, 32'h0, '1, "PRBS_ERRORS after a core reset");
-    ring_expect(port_hop(1), PREG_PRBS_ERRORS + 8'd1, 32'h0, '1, "PRBS_ERRORS after a core reset");
+    for (int g = 0; g < LANES; g++)
+      prbs_injected[g] = 0;
+    prbs_expect_counts("after a core reset");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1611,6 +1719,17 @@ module rtmr_tb;
       address = k == 0 ? PREG_ID : k == 1 ? PREG_LINK_STATE : k == 2 ? PREG_PRBS_ERRORS : PREG_SKIP_COUNT;
       ring_write(port_hop(0), address, 32'hFFFF_FFFF);
       ring_expect(port_hop(0), address, port_reset_value(address), '1, "read-only register after a write");
+    end
+
+    // Counter clears on every lane of every partition
+    for (int p = 0; p < PORTS; p++) begin
+      for (int i = 0; i < 4; i++) begin
+        for (int k = 0; k < 2; k++) begin
+          address = (k == 0 ? PREG_PRBS_ERRORS : PREG_SKIP_COUNT) + 8'(i);
+          ring_write(port_hop(p), address, 32'hFFFF_FFFF);
+          ring_expect(port_hop(p), address, 32'h0, '1, "lane counter after a clearing write");
+        end
+      end
     end
 
     // Frames past the last node and frames already answered pass unchanged

@@ -62,6 +62,7 @@ package rtmr_tb_env_pkg;
   logic [1:0]  prbs_pattern     [LANES] = '{default: PRBS7};
   int          prbs_inject      [LANES] = '{default: 0};
   int          prbs_injected    [LANES] = '{default: 0};
+  int          rx_gap_interval  [LANES] = '{default: 0};
 
   // Mode change at a block index common to both lanes of a direction
   function automatic void set_drive(int lane, drive_mode_t mode, int unsigned at_block);

@@ -135,26 +135,35 @@ module rtmr_tb_lane #(
     block_index       = block_index + 1;
   endfunction
 
-  // Data changes on the falling edge, half a period ahead of the sampling edge
+  int unsigned rx_cycle = 0;
+
+  // Data changes on the falling edge, half a period ahead of the sampling edge.
+  // A lane with a gap interval drops rx_valid for one cycle in each interval and
+  // holds its data.
   always @(negedge rx_clk) begin
     logic [19:0] word;
-    if (!stream_started) begin
-      stream_started = 1'b1;
-      stream_count   = skew_bits[LANE];
+    rx_cycle = rx_cycle + 1;
+    if (rx_gap_interval[LANE] > 0 && rx_cycle % rx_gap_interval[LANE] == 0) begin
+      rx_valid <= 1'b0;
+    end else begin
+      if (!stream_started) begin
+        stream_started = 1'b1;
+        stream_count   = skew_bits[LANE];
+      end
+      while (stream_count < 20)
+        append_block();
+      word         = stream_bits[19:0];
+      stream_bits  = stream_bits >> 20;
+      stream_count = stream_count - 20;
+      if (prbs_inject[LANE] > 0 && drive_mode[LANE] == DRIVE_PRBS) begin
+        word[flip_position] = ~word[flip_position];
+        flip_position       = (flip_position + 7) % 20;
+        prbs_inject[LANE]   = prbs_inject[LANE] - 1;
+        prbs_injected[LANE] = prbs_injected[LANE] + 1;
+      end
+      rx_data  <= word;
+      rx_valid <= 1'b1;
     end
-    while (stream_count < 20)
-      append_block();
-    word         = stream_bits[19:0];
-    stream_bits  = stream_bits >> 20;
-    stream_count = stream_count - 20;
-    if (prbs_inject[LANE] > 0 && drive_mode[LANE] == DRIVE_PRBS) begin
-      word[flip_position] = ~word[flip_position];
-      flip_position       = (flip_position + 7) % 20;
-      prbs_inject[LANE]   = prbs_inject[LANE] - 1;
-      prbs_injected[LANE] = prbs_injected[LANE] + 1;
-    end
-    rx_data  <= word;
-    rx_valid <= 1'b1;
   end
 
   // ---------------------------------------------------------------------------
