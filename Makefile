@@ -135,6 +135,8 @@ doc/images/%_placed.png: build/%/3_place.odb scripts/dump_placement.tcl scripts/
 
 pictures: $(LEVELS:%=doc/images/%_placed.png)
 
+include flow/rtmr_top/rules.mk
+
 ci:
 	bash .ci/run
 

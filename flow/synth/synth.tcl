@@ -55,8 +55,26 @@ if {[info exists ::env(SYNTH_PARAMETERS)]} {
   }
 }
 
-read_slang --top $top --keep-hierarchy --ignore-assertions {*}$parameters {*}$rtl_files
+set black_box_args {}
+if {[info exists black_boxes]} {
+  foreach module $black_boxes {
+    lappend black_box_args --blackboxed-module $module
+  }
+}
+read_slang --top $top --keep-hierarchy --ignore-assertions {*}$black_box_args {*}$parameters {*}$rtl_files
 hierarchy -check -top $top
+
+# A black box keeps no parameters, so the netlist instantiates it plainly
+if {[info exists black_boxes]} {
+  foreach module $black_boxes {
+    tee -q -o $build/reports/black_box_$module.txt dump t:$module
+    set dump [read [open $build/reports/black_box_$module.txt]]
+    foreach name [lsort -unique [regexp -all -inline -line {^\s*parameter \\(\S+)} $dump]] {
+      if {[string match "*parameter*" $name]} continue
+      setparam -unset $name t:$module
+    }
+  }
+}
 
 # ------------------------------------------------------------------------------
 # Coarse synthesis, every module kept
