@@ -29,6 +29,7 @@ Run                  Stage reached                      WNS     TNS       Hold  
 ``port-place-2``     detailed placement, setup repair   -0.2    -0.2      not run  not routed  not run  4,807.3     38,191
 ``top-mutants-1``    sign-off mutants, stopped early    n/a     n/a       n/a      n/a         n/a      n/a         n/a
 ``top-mutants-2``    sign-off mutants, below limits     n/a     n/a       n/a      n/a         n/a      n/a         n/a
+``top-mutants-3``    sign-off mutants, all draw open    n/a     n/a       n/a      n/a         n/a      n/a         n/a
 ``port-coverage-1``  sign-off coverage, ``prbs`` fails  n/a     n/a       n/a      n/a         n/a      n/a         n/a
 ===================  =================================  ======  ========  =======  ==========  =======  ==========  ======
 
@@ -44,9 +45,10 @@ at the partition in ``port-coverage-1``, and the ``workload`` run gave
 
 The mutant checks stand as follows. The partition's draw caught 28 of 30
 (all) and 18 of 20 (control) in ``port-coverage-1``, which meets both
-limits. The top's draw caught 21 of 30 and 13 of 20 in ``top-mutants-2``,
-below its limits of 85% and 70%, and the testbench is being extended to
-answer the survivors.
+limits. The top's draw caught 21 of 30 and 13 of 20 in ``top-mutants-2``.
+After the testbench was extended to every lane of every port it caught 24
+of 30 and 15 of 20 in ``top-mutants-3``, so the control draw meets its
+limit and the whole draw is still two short of 26.
 
 2. Open
 =======
@@ -62,5 +64,7 @@ The following items failed or were not checked:
   rtmr_ring_hop: register done without a request``. The assertion fired
   before reset had acted, and the fix is open. Random starts are covered by
   the gate-level runs of the sign-off command, which use netlists only.
-* The top has been mapped roughly outside the flow (about 21,000 cells) but
-  not yet synthesized, placed or checked.
+* The top is synthesized by the flow with the partitions as black boxes
+  (35,003 cells of its own), and its early sign-off runs in CI. It is not
+  yet placed with the partition's abstract, which needs the routed
+  partition.
