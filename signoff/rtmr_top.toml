@@ -98,8 +98,8 @@ reason = "each partition releases its resets through reset synchronizers of its 
 
 [[crossing]]
 scheme = "reset"
-from   = ["core_rst_n", "ring_rst_n", "*_rx_rst_n"]
-reason = "reset pins are asserted asynchronously and released through reset synchronizers"
+from   = ["core_rst_n", "ring_rst_n"]
+reason = "the top's own logic releases these pins through reset synchronizers in each domain"
 
 # ------------------------------------------------------------------------------
 # Scan

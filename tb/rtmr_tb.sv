@@ -1469,8 +1469,8 @@ module rtmr_tb;
       mon_mode[g] = MON_OFF;
     end
     #(100.0);
-    monitors_start(16'hFFFF, MON_PRBS);
     link_command(4'hF, CMD_COMPLIANCE, rate, pattern);
+    monitors_start(16'hFFFF, MON_PRBS);
     cadence_watch(4'hF, 1'b1);
     limit = $realtime + 2000.0;
     do begin

@@ -83,7 +83,7 @@ module rtmr_tb_lane #(
 
     // PRBS has no blocks
     if (drive_mode[LANE] == DRIVE_PRBS) begin
-      stream_bits[stream_count +: 20] = prbs_word(prbs_pattern[LANE], drive_history);
+      {drive_history, stream_bits[stream_count +: 20]} = prbs_word(prbs_pattern[LANE], drive_history);
       stream_count = stream_count + 20;
       sent_q.delete();
       return;

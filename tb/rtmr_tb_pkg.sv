@@ -233,13 +233,13 @@ package rtmr_tb_pkg;
     endcase
   endfunction
 
-  function automatic logic [19:0] prbs_word(logic [1:0] pattern, inout logic [30:0] history);
+  function automatic logic [50:0] prbs_word(logic [1:0] pattern, logic [30:0] history);
     logic [19:0] word;
     for (int i = 0; i < 20; i++) begin
       word[i] = prbs_feedback(pattern, history);
       history = {history[29:0], word[i]};
     end
-    return word;
+    return {history, word};
   endfunction
 
   // ---------------------------------------------------------------------------

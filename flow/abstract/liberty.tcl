@@ -29,6 +29,7 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 if {$routed} {
+  define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 } else {
   estimate_parasitics -placement
@@ -40,9 +41,9 @@ if {$routed} {
 
 # write_timing_model counts the clock port's driving cell into every arc, about
 # 25 ps, so the view is written from a copy of the functional constraints that
-# drops every set_driving_cell. The copy drops the hold false paths too. On the
-# reset pins they would strip the removal checks from the view, and the top
-# could then time only the release edge. The top cuts those holds itself.
+# drops every set_driving_cell. It drops the hold false paths too, so that the
+# view keeps the removal checks of the reset pins. The top's constraints cut
+# those holds themselves.
 set source_file [open [dict get $sdc_modes $main_mode]]
 set text [string map [list "\\\n" " "] [read $source_file]]
 close $source_file

@@ -37,6 +37,7 @@ module rtmr_eb_read
 );
 
   localparam logic [4:0] WORD_DIBITS = 5'd20;
+  localparam logic [5:0] CHECK_DELAY = 6'd48;
 
   logic       framing_132;
   logic [6:0] block_dibits;
@@ -94,15 +95,31 @@ module rtmr_eb_read
     .q     (write_gray_sync)
   );
 
-  logic stop_forward;
-  logic start_read;
-  logic drain;
-  logic running_next;
+  logic       stop_forward;
+  logic       start_read;
+  logic       drain;
+  logic       running_next;
+  logic [5:0] check_wait_q;
+  logic       check_armed;
 
+  // The buffer can be full when compliance starts, after a spell without SKIP
+  // ordered sets in which the write side dropped words. The read side follows
+  // the write pointer for CHECK_DELAY cycles before the checker reads, so that
+  // the checker seeds on words written after the last drop. The write side sees
+  // room again within about 12 cycles, because the retire pointer moves from the
+  // first cycle and reaches it through three receive-clock stages.
+  assign check_armed  = check_wait_q == CHECK_DELAY;
   assign stop_forward = compliance || !tx_enable || rate != rate_q;
   assign start_read   = !stop_forward && fill_q >= {1'b0, eb_start};
-  assign drain        = !compliance && !tx_enable;
+  assign drain        = compliance ? !check_armed : !tx_enable;
   assign running_next = running_q ? !(underrun || stop_forward) : start_read;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !compliance)
+      check_wait_q <= '0;
+    else if (!check_armed)
+      check_wait_q <= 6'(check_wait_q + 6'd1);
+  end
 
   // ---------------------------------------------------------------------------
   // Slot window
@@ -311,13 +328,13 @@ module rtmr_eb_read
       running_q <= running_next;
       rate_q    <= rate;
       window_q  <= window_next;
-      if (compliance) begin
+      if (drain) begin
+        read_word_q <= write_word_q;
+        read_left_q <= WORD_DIBITS;
+      end else if (compliance) begin
         read_left_q <= WORD_DIBITS;
         if (check_read)
           read_word_q <= 6'(read_word_q + 6'd1);
-      end else if (drain) begin
-        read_word_q <= write_word_q;
-        read_left_q <= WORD_DIBITS;
       end else if (running_q && running_next) begin
         if (launch_read && word_done) begin
           read_word_q <= 6'(current_word + 6'd1);
@@ -420,7 +437,8 @@ module rtmr_eb_read
   // In compliance mode a word is read whenever one is written, and the checker
   // takes its two symbols in the next two cycles while the RAM holds its output.
   // Twenty bits a cycle stay ahead of the fastest lane with its clock offset.
-  assign check_read = compliance && write_word_q != read_word_q && (!check_valid_q || check_high_q);
+  assign check_read = compliance && check_armed && write_word_q != read_word_q &&
+                      (!check_valid_q || check_high_q);
 
   // The read pointer crosses as Gray code, so the retired word moves by at most
   // one per cycle even when the read position jumps over a removed block.
@@ -479,9 +497,22 @@ module rtmr_eb_read
       starved_history_q <= {starved_history_q[6:0], starved};
   end
 
+  // The checks start once the reset has been seen on two edges in a row. A run
+  // from a random state can show a random synchronizer output on the first two
+  // edges, and the logic behind it is settled only after a real reset. Only
+  // the assertions read these flags, so synthesis removes them.
+  logic reset_seen_q   = 1'b0;
+  logic checks_armed_q = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_seen_q <= !rst_n;
+    if (!rst_n && reset_seen_q)
+      checks_armed_q <= 1'b1;
+  end
+
   // An empty slot is allowed only when the buffer itself ran dry.
   always_ff @(posedge clk) begin
-    if (rst_n && running_q) begin
+    if (rst_n && checks_armed_q && running_q) begin
       assert (!underrun || starved_history_q != 8'd0)
         else $error("rtmr_eb_read: empty slot while the elastic buffer held data");
     end

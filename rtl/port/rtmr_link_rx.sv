@@ -109,8 +109,21 @@ module rtmr_link_rx
   // Assertions
   // ---------------------------------------------------------------------------
 
+  // The checks start once the reset has been seen on two edges in a row. A run
+  // from a random state can show a random synchronizer output on the first two
+  // edges, and the logic behind it is settled only after a real reset. Only
+  // the assertions read these flags, so synthesis removes them.
+  logic reset_seen_q   = 1'b0;
+  logic checks_armed_q = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    reset_seen_q <= !rst_n;
+    if (!rst_n && reset_seen_q)
+      checks_armed_q <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_armed_q) begin
       assert (!(push && count_q == FULL_COUNT))
         else $error("rtmr_link_rx: word arrived with the FIFO full");
     end

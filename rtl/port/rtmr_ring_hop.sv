@@ -298,15 +298,36 @@ module rtmr_ring_hop
   // Assertions
   // ---------------------------------------------------------------------------
 
+  // The checks of each domain start once its reset has been seen on two edges
+  // in a row. A run from a random state can show a random synchronizer output
+  // on the first two edges, and the logic behind it is settled only after a
+  // real reset. Only the assertions read these flags, so synthesis removes them.
+  logic ring_reset_seen_q   = 1'b0;
+  logic ring_checks_armed_q = 1'b0;
+  logic core_reset_seen_q   = 1'b0;
+  logic core_checks_armed_q = 1'b0;
+
   always_ff @(posedge ring_clk) begin
-    if (ring_byte_rst_n) begin
+    ring_reset_seen_q <= !ring_byte_rst_n;
+    if (!ring_byte_rst_n && ring_reset_seen_q)
+      ring_checks_armed_q <= 1'b1;
+  end
+
+  always_ff @(posedge core_clk) begin
+    core_reset_seen_q <= !core_handshake_rst_n;
+    if (!core_handshake_rst_n && core_reset_seen_q)
+      core_checks_armed_q <= 1'b1;
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (ring_byte_rst_n && ring_checks_armed_q) begin
       assert (!(frame_complete && !hold_load))
         else $error("rtmr_ring_hop: frame arrived while the previous one was held");
     end
   end
 
   always_ff @(posedge core_clk) begin
-    if (core_handshake_rst_n) begin
+    if (core_handshake_rst_n && core_checks_armed_q) begin
       assert (!(reg_done && !busy_q))
         else $error("rtmr_ring_hop: register done without a request");
     end

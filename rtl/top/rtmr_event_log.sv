@@ -252,9 +252,22 @@ module rtmr_event_log
   assign log_count   = count_q;
   assign log_dropped = dropped_q;
 
+  // The checks start once the reset has been seen on two edges in a row. A run
+  // from a random state can show a random synchronizer output on the first two
+  // edges, and the logic behind it is settled only after a real reset. Only
+  // the assertions read these flags, so synthesis removes them.
+  logic reset_seen_q   = 1'b0;
+  logic checks_armed_q = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_seen_q <= !rst_n;
+    if (!rst_n && reset_seen_q)
+      checks_armed_q <= 1'b1;
+  end
+
   // The age bound that the timestamp rebuild relies on
   always_ff @(posedge clk) begin
-    if (rst_n && write_valid_q) begin
+    if (rst_n && checks_armed_q && write_valid_q) begin
       assert (6'(now_low_q - write_tag_q) < 6'd56)
         else $error("rtmr_event_log: event waited too long for its timestamp");
     end

@@ -55,6 +55,8 @@ if [ -x "$work/depth8/sim" ]; then
     run 8 +mode=prbs +prbs=$pattern +rate=0 +ppm=300 +seed=$((pattern + 80)) +cycles=60000
     run 8 +mode=prbs +prbs=$pattern +rate=$((pattern + 1)) +ppm=-300 +seed=$((pattern + 90)) +cycles=60000
   done
+  run 8 +mode=prbs +prbs=2 +rate=0 +ppm=8000 +prbs_late=4000 +seed=301 +cycles=40000
+  run 8 +mode=prbs +prbs=1 +rate=2 +ppm=8000 +prbs_late=8000 +seed=302 +cycles=40000
 fi
 
 # Four-state runs, which also check that no control output is unknown after

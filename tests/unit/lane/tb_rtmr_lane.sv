@@ -25,6 +25,7 @@ module tb_rtmr_lane;
   int    pause_at    = 0;
   int    pause_len   = 0;
   int    reset_at    = 0;
+  int    prbs_late   = 0;
 
   int    reset_slots       = 0;
   int    reset_cycles      = 0;
@@ -140,6 +141,7 @@ module tb_rtmr_lane;
     void'($value$plusargs("reset_at=%d", reset_at));
     void'($value$plusargs("pause_at=%d", pause_at));
     void'($value$plusargs("pause_len=%d", pause_len));
+    void'($value$plusargs("prbs_late=%d", prbs_late));
     case (rate_code)
       0:       rx_period = 1.0e6 / 1031.25;
       1:       rx_period = 1000.0;
@@ -564,10 +566,24 @@ module tb_rtmr_lane;
     repeat (10) @(negedge core_clk);
     cadence_run = 1'b1;
     tx_enable   = 1'b1;
+    // A late start sends SLOS while the buffer fills up, and compliance begins
+    // just after the write side has dropped a word, with the buffer still full.
+    if (mode == "prbs" && prbs_late > 0) begin
+      tx_source = SRC_SLOS;
+      repeat (prbs_late) @(negedge core_clk);
+      while (!overflow_event)
+        @(negedge core_clk);
+      repeat (4) @(negedge core_clk);
+      $display("compliance after %0d cycles and %0d overflows, fill %0d", prbs_late, overflows, fill);
+      if (overflows == 0)
+        errors++;
+      overflows = 0;
+      out_bits.delete();
+    end
     if (mode == "prbs") begin
-      compliance = 1'b1;
-      tx_source  = SRC_PRBS;
-      inject_after = 20000;
+      compliance   = 1'b1;
+      tx_source    = SRC_PRBS;
+      inject_after = sent.size() + 20000;
     end
     if (reset_kind != "none") begin
       repeat (reset_at) @(negedge core_clk);
