@@ -12,7 +12,8 @@ export TMPDIR    ?= /tmp
 .SECONDEXPANSION:
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: all synth floorplan global-place place bench early check-floorplan signoff pictures ci clean FORCE
+.PHONY: all synth floorplan global-place place cts global-route route final bench early check-floorplan \
+        signoff pictures ci clean FORCE
 
 all: place
 
@@ -34,7 +35,8 @@ rtl_files = $(shell tclsh scripts/design_files.tcl designs/$(1).json)
 # Extra inputs of a level's stage may be added by a rule without a recipe, for
 # example: build/rtmr_top/stamps/floorplan: build/rtmr_port/rtmr_port.lef
 flow_library = flow/lib/flow.tcl flow/lib/platform.tcl flow/lib/report.tcl \
-               flow/lib/checks.tcl flow/lib/scan.tcl
+               flow/lib/checks.tcl flow/lib/scan.tcl flow/lib/spares.tcl \
+               flow/lib/clock.tcl
 
 # ------------------------------------------------------------------------------
 # Stage inputs
@@ -55,6 +57,22 @@ build/%/stamps/global_place: build/%/2_floorplan.odb $(flow_library) flow/%/setu
 
 build/%/stamps/place: build/%/3_1_global_place.odb $(flow_library) flow/%/setup.tcl \
                       flow/%/place.tcl $$(wildcard constraints/$$*.*.sdc) FORCE
+	$(stamp)
+
+build/%/stamps/cts: build/%/3_place.odb $(flow_library) flow/%/setup.tcl \
+                    flow/%/cts.tcl $$(wildcard constraints/$$*.*.sdc) FORCE
+	$(stamp)
+
+build/%/stamps/global_route: build/%/4_cts.odb $(flow_library) flow/%/setup.tcl \
+                             flow/%/global_route.tcl $$(wildcard constraints/$$*.*.sdc) FORCE
+	$(stamp)
+
+build/%/stamps/route: build/%/5_1_global_route.odb $(flow_library) flow/%/setup.tcl \
+                      flow/%/route.tcl FORCE
+	$(stamp)
+
+build/%/stamps/final: build/%/5_route.odb $(flow_library) flow/%/setup.tcl \
+                      flow/%/final.tcl scripts/write_gds.py $$(wildcard constraints/$$*.*.sdc) FORCE
 	$(stamp)
 
 # ------------------------------------------------------------------------------
@@ -87,15 +105,37 @@ build/%/3_1_global_place.odb: build/%/stamps/global_place
 build/%/3_place.odb: build/%/stamps/place
 	$(call run_stage,3_place,$(openroad) flow/$*/place.tcl)
 
+build/%/4_cts.odb: build/%/stamps/cts
+	$(call run_stage,4_cts,$(openroad) flow/$*/cts.tcl)
+
+build/%/5_1_global_route.odb: build/%/stamps/global_route
+	$(call run_stage,5_1_global_route,$(openroad) flow/$*/global_route.tcl)
+
+build/%/5_route.odb: build/%/stamps/route
+	$(call run_stage,5_route,$(openroad) flow/$*/route.tcl)
+
+# The final stage writes the database, the netlist and the GDS together
+build/%/6_final.odb: build/%/stamps/final
+	$(call run_stage,6_final,$(openroad) flow/$*/final.tcl)
+	$(call run_stage,6_final_gds,$${PYTHON_EXE:-python3} scripts/write_gds.py $* build/$*)
+
 %.synth:        build/%/1_synth.v ;
 %.floorplan:    build/%/2_floorplan.odb ;
 %.global-place: build/%/3_1_global_place.odb ;
 %.place:        build/%/3_place.odb ;
+%.cts:          build/%/4_cts.odb ;
+%.global-route: build/%/5_1_global_route.odb ;
+%.route:        build/%/5_route.odb ;
+%.final:        build/%/6_final.odb ;
 
 synth:        $(LEVELS:%=%.synth)
 floorplan:    $(LEVELS:%=%.floorplan)
 global-place: $(LEVELS:%=%.global-place)
 place:        $(LEVELS:%=%.place)
+cts:          $(LEVELS:%=%.cts)
+global-route: $(LEVELS:%=%.global-route)
+route:        $(LEVELS:%=%.route)
+final:        $(LEVELS:%=%.final)
 
 # ------------------------------------------------------------------------------
 # Checks
@@ -117,10 +157,10 @@ check-floorplan: rtmr_port.global-place
 	BLOCK=rtmr_port BUILD=build/rtmr_port openroad -threads $(THREADS) -exit -no_init \
 	  scripts/check_floorplan.tcl
 
-# Whole sign-off of every level that has a configuration
-signoff: place
+# Whole sign-off of every level from its routed database, each in its own folder
+signoff: final
 	@for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(THREADS) || exit 1; \
+	  signoff run signoff/$$level.toml -j $(THREADS) --out build/signoff/$$level || exit 1; \
 	done
 
 # Placed layout picture, cells coloured by unit

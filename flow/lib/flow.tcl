@@ -9,6 +9,8 @@ source flow/lib/platform.tcl
 source flow/lib/report.tcl
 source flow/lib/checks.tcl
 source flow/lib/scan.tcl
+source flow/lib/spares.tcl
+source flow/lib/clock.tcl
 source flow/$block/setup.tcl
 
 file mkdir $build/reports
@@ -180,4 +182,32 @@ proc place_edge_pins {names edge from to} {
     incr index
   }
   return [llength $pins]
+}
+
+# ------------------------------------------------------------------------------
+# Stream-out manifest
+# ------------------------------------------------------------------------------
+
+# Lists the LEF and GDS files that the GDS writer needs beside the DEF. A macro
+# without a GDS (the kit's register files and RAMs are abstracts only) is named
+# as allowed to stay empty.
+proc write_layout_manifest {path} {
+  set file [open $path w]
+  puts $file "top $::block"
+  puts $file "lef $::tech_lef"
+  foreach lef $::cell_lefs {
+    puts $file "lef $lef"
+  }
+  foreach gds $::cell_gds {
+    puts $file "gds $gds"
+  }
+  foreach macro $::macros {
+    puts $file "lef [macro_lef $macro]"
+    if {[info exists ::macro_views] && [dict exists $::macro_views $macro gds]} {
+      puts $file "gds [dict get $::macro_views $macro gds]"
+    } else {
+      puts $file "empty $macro"
+    }
+  }
+  close $file
 }

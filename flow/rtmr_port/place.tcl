@@ -28,6 +28,14 @@ estimate_parasitics -placement
 save_stage 3_2_repair
 
 # ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+
+foreach {name unit flops} $spare_clusters {
+  puts "spare cluster $name: [place_spare_cluster $name $unit $flops] cells"
+}
+
+# ------------------------------------------------------------------------------
 # Detailed placement
 # ------------------------------------------------------------------------------
 

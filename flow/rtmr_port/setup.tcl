@@ -43,6 +43,7 @@ set macro_halo         {0.54 0.54}
 set tap_distance       25
 set min_routing_layer  M2
 set max_routing_layer  M5
+set min_clock_layer    M4
 set pin_layer_vertical   M5
 set pin_layer_horizontal M4
 
@@ -71,3 +72,41 @@ set scan_chains {
 # ------------------------------------------------------------------------------
 
 set place_density 0.62
+
+# ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+
+# One cluster beside each lane's ordered-set decoder, with flops on the lane's
+# receive clock and on the core clock of its EB read, and one beside the lane
+# status registers of the ring node.
+set spare_flop  DFFHQNx1_ASAP7_75t_L
+set spare_gates {NAND2x1 4 NOR2x1 4 INVx1 4 AOI22x1 2 OAI22x1 2 AO21x1 2 NAND3x1 2 XOR2x1 1 XNOR2x1 1}
+
+set spare_clusters {}
+foreach lane {0 1 2 3} {
+  set unit "g_lane\[$lane\].u_lane"
+  lappend spare_clusters lane$lane $unit/u_lane_rx/u_os_detect/ \
+    [list $unit/u_lane_rx/u_os_detect/ 4 $unit/u_eb_read/ 4]
+}
+lappend spare_clusters ring u_ring_node/u_port_regs/ {u_ring_node/u_port_regs/ 6}
+
+# ------------------------------------------------------------------------------
+# Clock trees
+# ------------------------------------------------------------------------------
+
+set clock_buffers     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_wire_layer  M5
+set macro_clock_pins  {fakeregfile_32x46 {wclk rclk}}
+
+# Flat timing reads hold inside a partition a few ps worse than the partition
+# alone, so hold is repaired with margin above the 8 ps uncertainty.
+set hold_margin_ps 15
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+# Stock share of each layer's tracks held back from global routing
+set routing_adjustment 0.25
