@@ -71,9 +71,15 @@ set tap_cell       TAPCELL_ASAP7_75t_L
 set tie_high_cell  {TIEHIx1_ASAP7_75t_L H}
 set tie_low_cell   {TIELOx1_ASAP7_75t_L L}
 set buffer_cell    BUFx2_ASAP7_75t_L
-set fill_cells     {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
-                    DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 set port_buffer    BUFx4_ASAP7_75t_L
+
+# Fill of every flavour, since a gap takes the implant of the cells beside it
+set fill_cells {}
+foreach flavour $vt_flavours {
+  foreach fill {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${fill}_ASAP7_75t_[dict get $vt_tags $flavour]
+  }
+}
 
 # Scan twins by plain flip-flop
 set scan_twins {

@@ -12,12 +12,7 @@ read_constraints
 # Fill
 # ------------------------------------------------------------------------------
 
-# Gaps between SLVT cells take SLVT fill
-set fill_masters $fill_cells
-foreach cell $fill_cells {
-  lappend fill_masters [regsub {_L$} $cell _SL]
-}
-filler_placement $fill_masters
+filler_placement $fill_cells
 global_connect
 check_placement -verbose
 check_supplies

@@ -16,7 +16,7 @@ set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routi
 # ------------------------------------------------------------------------------
 
 pin_access
-global_route -congestion_iterations 50 \
+global_route -congestion_iterations 50 -verbose \
   -congestion_report_file $build/reports/5_1_congestion.rpt
 estimate_parasitics -global_routing
 report_worst_slack -max
@@ -27,6 +27,9 @@ report_worst_slack -min
 # ------------------------------------------------------------------------------
 
 repair_design
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_design.rpt

@@ -19,6 +19,12 @@ repair_tie_fanout -separation 1.0 [lindex $tie_low_cell 0]/[lindex $tie_low_cell
 repair_tie_fanout -separation 1.0 [lindex $tie_high_cell 0]/[lindex $tie_high_cell 1]
 repair_design
 
+# Scan enable is constant in the constraints of both modes, so repair passes
+# over it. It is released while its buffer tree is built.
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+
 # Setup repair here gives the clock tree a placement that already meets timing
 # with ideal clocks. Its threshold swaps count against the SLVT share.
 repair_timing -setup -setup_margin 0 -max_passes 10

@@ -89,6 +89,14 @@ package rtmr_pkg;
   localparam logic [3:0] LUP_EVENT = 4'h1;
   localparam logic [3:0] LUP_PONG  = 4'h2;
 
+  // Bits that every word of one direction holds at a fixed value. The sender
+  // drives them as constants instead of registering them, so the register
+  // never shows a stale value before the first word.
+  localparam logic [31:0] LUP_FIXED_MASK  = 32'hC000_0000;
+  localparam logic [31:0] LUP_FIXED_VALUE = 32'h0000_0000;
+  localparam logic [31:0] LDN_FIXED_MASK  = 32'hFFFF_FC00;
+  localparam logic [31:0] LDN_FIXED_VALUE = {LDN_CMD, 28'd0};
+
   localparam logic [3:0] CMD_DISABLE    = 4'd0;
   localparam logic [3:0] CMD_ENABLE     = 4'd1;
   localparam logic [3:0] CMD_COMPLIANCE = 4'd2;

@@ -2,7 +2,10 @@
 // rtmr_link_tx.sv - top link sender, registered data and ready
 // =============================================================================
 
-module rtmr_link_tx (
+module rtmr_link_tx #(
+  parameter logic [31:0] FIXED_MASK  = '0,
+  parameter logic [31:0] FIXED_VALUE = '0
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic [31:0] data,
@@ -37,7 +40,7 @@ module rtmr_link_tx (
     end
   end
 
-  assign link_data  = link_data_q;
+  assign link_data  = (link_data_q & ~FIXED_MASK) | (FIXED_VALUE & FIXED_MASK);
   assign link_valid = link_valid_q;
 
 endmodule

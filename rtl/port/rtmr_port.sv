@@ -232,7 +232,10 @@ module rtmr_port
     .tx_source           (tx_source)
   );
 
-  rtmr_top_link u_top_link (
+  rtmr_top_link #(
+    .SEND_FIXED_MASK  (LUP_FIXED_MASK),
+    .SEND_FIXED_VALUE (LUP_FIXED_VALUE)
+  ) u_top_link (
     .clk           (core_clk),
     .rst_n         (core_sync_rst_n),
     .send_data     (event_data),

@@ -2,7 +2,10 @@
 // rtmr_top_link.sv - one end of the partition to top link
 // =============================================================================
 
-module rtmr_top_link (
+module rtmr_top_link #(
+  parameter logic [31:0] SEND_FIXED_MASK  = '0,
+  parameter logic [31:0] SEND_FIXED_VALUE = '0
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic [31:0] send_data,
@@ -19,7 +22,10 @@ module rtmr_top_link (
   output logic        in_ready
 );
 
-  rtmr_link_tx u_link_tx (
+  rtmr_link_tx #(
+    .FIXED_MASK  (SEND_FIXED_MASK),
+    .FIXED_VALUE (SEND_FIXED_VALUE)
+  ) u_link_tx (
     .clk        (clk),
     .rst_n      (rst_n),
     .data       (send_data),

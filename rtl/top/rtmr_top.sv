@@ -371,7 +371,10 @@ module rtmr_top
   assign {p3_sbh_tx, p2_sbh_tx, p1_sbh_tx, p0_sbh_tx} = sbh_tx;
   assign {p3_sbd_tx, p2_sbd_tx, p1_sbd_tx, p0_sbd_tx} = sbd_tx;
 
-  rtmr_top_link u_link0 (
+  rtmr_top_link #(
+    .SEND_FIXED_MASK  (LDN_FIXED_MASK),
+    .SEND_FIXED_VALUE (LDN_FIXED_VALUE)
+  ) u_link0 (
     .clk           (core_clk),
     .rst_n         (core_sync_rst_n),
     .send_data     (command_data[0]),
@@ -413,7 +416,10 @@ module rtmr_top
     .event_data         (sideband_event_data[0])
   );
 
-  rtmr_top_link u_link1 (
+  rtmr_top_link #(
+    .SEND_FIXED_MASK  (LDN_FIXED_MASK),
+    .SEND_FIXED_VALUE (LDN_FIXED_VALUE)
+  ) u_link1 (
     .clk           (core_clk),
     .rst_n         (core_sync_rst_n),
     .send_data     (command_data[1]),
@@ -455,7 +461,10 @@ module rtmr_top
     .event_data         (sideband_event_data[1])
   );
 
-  rtmr_top_link u_link2 (
+  rtmr_top_link #(
+    .SEND_FIXED_MASK  (LDN_FIXED_MASK),
+    .SEND_FIXED_VALUE (LDN_FIXED_VALUE)
+  ) u_link2 (
     .clk           (core_clk),
     .rst_n         (core_sync_rst_n),
     .send_data     (command_data[2]),
@@ -497,7 +506,10 @@ module rtmr_top
     .event_data         (sideband_event_data[2])
   );
 
-  rtmr_top_link u_link3 (
+  rtmr_top_link #(
+    .SEND_FIXED_MASK  (LDN_FIXED_MASK),
+    .SEND_FIXED_VALUE (LDN_FIXED_VALUE)
+  ) u_link3 (
     .clk           (core_clk),
     .rst_n         (core_sync_rst_n),
     .send_data     (command_data[3]),
