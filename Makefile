@@ -4,7 +4,7 @@
 
 SHELL   := /bin/bash
 THREADS ?= 4
-LEVELS  ?= rtmr_port
+LEVELS  ?= rtmr_port rtmr_top
 
 export FLOW_HOME ?= /opt/orfs/flow
 export TMPDIR    ?= /tmp
@@ -13,7 +13,7 @@ export TMPDIR    ?= /tmp
 .DELETE_ON_ERROR:
 .SECONDARY:
 .PHONY: all synth floorplan global-place place cts global-route route final bench early check-floorplan \
-        signoff pictures ci clean FORCE
+        signoff figures pictures ci clean FORCE
 
 all: place
 
@@ -157,11 +157,28 @@ check-floorplan: rtmr_port.global-place
 	BLOCK=rtmr_port BUILD=build/rtmr_port openroad -threads $(THREADS) -exit -no_init \
 	  scripts/check_floorplan.tcl
 
-# Whole sign-off of every level from its routed database, each in its own folder
+# Whole sign-off of every level from its routed database, each in its own
+# folder, the partition first since the top's run reads the partition's, then
+# the project's own checks. Every step runs, and any failure fails the target.
 signoff: final
-	@for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(THREADS) --out build/signoff/$$level || exit 1; \
-	done
+	@status=0; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml -j $(THREADS) --out build/signoff/$$level || status=1; \
+	done; \
+	$(MAKE) --no-print-directory figures || status=1; \
+	$(MAKE) --no-print-directory four-state || status=1; \
+	$(MAKE) --no-print-directory scan-shift || status=1; \
+	$(MAKE) --no-print-directory rtmr_top.flat-timing || status=1; \
+	exit $$status
+
+# Utilization, SLVT share and port-register clock figures of a routed level
+figures: $(LEVELS:%=%.figures)
+
+%.figures: build/%/6_final.odb scripts/routed_figures.tcl
+	BLOCK=$* BUILD=build/$* CASE=$(CASE) openroad -threads $(THREADS) -exit -no_init \
+	  scripts/routed_figures.tcl > build/$*/logs/figures.log 2>&1 || \
+	  { tail -5 build/$*/logs/figures.log; exit 1; }
+	@cat build/$*/reports/6_final_figures.txt
 
 # Placed layout picture, cells coloured by unit
 picture_units.rtmr_port = g_lane[0] g_lane[1] g_lane[2] g_lane[3] u_lane_align u_link_train u_ring_node u_top_link

@@ -97,6 +97,15 @@ input_ns  = [0.0, 3.0]              # tester at 100 MHz
 output_ns = [0.0, 3.0]
 
 # ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["link_up_data[30]", "link_up_data[31]"]
+reason = "the upper two bits of the link word type are zero in both word types sent toward the top"
+
+# ------------------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------------------
 
