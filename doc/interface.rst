@@ -245,6 +245,12 @@ Address     Name                  Access      Reset            Content
 ``0x10``    ``SCRATCH``           RW          0                no function
 ==========  ====================  ==========  ===============  ===================================================
 
+The thresholds in ``EB_THRESH`` must satisfy EB_LOW + 13 <= EB_HIGH <= 43
+and EB_LOW <= EB_START <= EB_HIGH, the band derived in the specification,
+section 2.2, for one 128b/132b block plus the fill error. The register
+accepts any value, and with thresholds outside this range the forwarded
+data is not defined.
+
 Unnamed bits of the RW registers read 0 and ignore writes. The fields of
 ``LANE_STATUS[i]`` are listed below.
 

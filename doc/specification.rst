@@ -677,6 +677,17 @@ cycle against at most 19.4 arriving. Clock offset can therefore never
 overflow the buffer while PRBS data, which carries no SKIP ordered sets, is
 checked.
 
+The buffer can be full when compliance mode is entered, because the write
+side drops words when a long spell without SKIP ordered sets, such as
+training, lets the clock offset fill it. For the first 48 core cycles of
+compliance mode the read pointer therefore follows the write pointer, as
+it does while the link is DISABLED, and no word goes to the checker. The
+write side sees room again within about 12 of these cycles, because the
+retire pointer moves from the first cycle and reaches it through three
+receive-clock stages. The first word that the checker takes is therefore
+written after the last dropped one. The 48-cycle wait starts again at
+every entry into compliance mode and at the release of the lane's reset.
+
 5.5 Realignment buffer
 ----------------------
 
@@ -1047,16 +1058,24 @@ The generator ``rtmr_prbs_gen`` sets its history to all ones when compliance
 starts, computes the first transmitted bit from that history and sends the
 bits in time order from ``tx_data[0]``, so PRBS7 starts 0000001. The checker
 ``rtmr_prbs_check`` takes the words that the read side delivers in
-compliance mode. The first 31 bits received after compliance starts seed
-it, and it then runs free and compares. It is not self-synchronizing, so a
-single flipped bit adds exactly 1 to the lane's saturating 32-bit error
-counter. A write to the lane's ``PRBS_ERRORS`` register clears it. The PRBS
-logic of a lane sits behind an ``rtmr_clock_gate``. The gate is open in
-compliance mode, during reset, in a cycle in which a write clears the
-counter (``prbs_clear``) and for one cycle after compliance ends. The
-extra cycle lets the generator and checker return to their seed state while
-their clock still runs, and a clearing write outside compliance reaches the
-counter.
+compliance mode. The read side delivers nothing in the first 48 core cycles
+of compliance mode (section 5.4), and the first 31 bits that it delivers
+after them seed the checker, which then runs free and compares. It is not
+self-synchronizing, so a single flipped bit adds exactly 1 to the lane's
+saturating 32-bit error counter. A write to the lane's ``PRBS_ERRORS``
+register clears it. The PRBS logic of a lane sits behind an
+``rtmr_clock_gate``. The gate is open in compliance mode, during reset, in
+a cycle in which a write clears the counter (``prbs_clear``) and for one
+cycle after compliance ends. The extra cycle lets the generator and
+checker return to their seed state while their clock still runs, and a
+clearing write outside compliance reaches the counter.
+
+The error counter holds its value when compliance mode ends. Every entry
+into compliance mode seeds the generator at once and the checker after the
+48-cycle wait, and the count goes on from the held value. A receive reset
+of the lane clears the counter and returns both units to their seed state.
+If the link is in compliance mode, the generator starts again from its seed
+at the release and the checker seeds again after a new 48-cycle wait.
 
 
 15. Scan, Clock Gates and Wrappers
@@ -1307,8 +1326,9 @@ listed below.
 +------------------+------------------------------------------------+------------------------------------------------+
 | ``resets_alone`` | Each reset alone in mid-traffic, a ring reset  | Clean restart with no stale data, the partner  |
 |                  | with a frame in flight, and an access right    | lane undisturbed, skew back within one block,  |
-|                  | after each reset ends.                         | no replayed or invented ring access, registers |
-|                  |                                                | at their reset values.                         |
+|                  | after each reset ends. Receive resets released | no replayed or invented ring access, registers |
+|                  | just after a falling edge, with every receive  | at their reset values, no sticky flag after a  |
+|                  | clock stopped at a counted edge.               | restart, equal fills on all 16 lanes.          |
 +------------------+------------------------------------------------+------------------------------------------------+
 | ``resets_min``   | All resets together at their minimum length    | As ``resets_alone``.                           |
 |                  | from the power-up state, core and ring resets  |                                                |
@@ -1318,20 +1338,23 @@ listed below.
 +------------------+------------------------------------------------+------------------------------------------------+
 | ``skip_align``   | Both framings, receive skew, one lane locking  | No added lane-to-lane skew, adjustments on     |
 |                  | late, corrupted SKIP blocks and sets on one    | both lanes, ``SKIP_COUNT`` against the         |
-|                  | lane, one lane restarted alone.                | transmitted adjustments.                       |
+|                  | lane, one lane restarted alone.                | transmitted adjustments, one direction at a    |
+|                  |                                                | time.                                          |
 +------------------+------------------------------------------------+------------------------------------------------+
 | ``prbs``         | PRBS7, PRBS15 and PRBS31 at all four rates     | One count per flipped bit, clearing by write   |
 |                  | with offsets up to 9,000 ppm, single-bit       | and by reset.                                  |
 |                  | errors, a clearing write, reset with the       |                                                |
-|                  | counters non-zero and gated off.               |                                                |
+|                  | counters non-zero and gated off, a receive     |                                                |
+|                  | reset during compliance.                       |                                                |
 +------------------+------------------------------------------------+------------------------------------------------+
-| ``training``     | Link enable with the receivers unlocked,       | Transmit sources, state sequence, and the      |
-|                  | locking one by one, TS2 on every lane, a loss  | exact events in the log.                       |
-|                  | of lock and relock.                            |                                                |
+| ``training``     | Link enable with the receivers unlocked,       | Transmit sources, state sequence, unbroken     |
+|                  | locking one by one, TS2 on every lane, a loss  | runs of SLOS blocks, and the exact events in   |
+|                  | of lock and relock.                            | the log.                                       |
 +------------------+------------------------------------------------+------------------------------------------------+
 | ``ring``         | Every register of every node, frames past the  | Read data, status codes, W1C bits, either      |
 |                  | last node and frames already answered, one     | order of a collision and never a mixture, one  |
-|                  | register-space word by ring and by sideband.   | log entry per local frame.                     |
+|                  | register-space word by ring and by sideband,   | log entry per local frame, ``RING_ERR_ADDR``   |
+|                  | a frame with an unknown command.               | and no change for the unknown command.         |
 +------------------+------------------------------------------------+------------------------------------------------+
 | ``sideband``     | Local and relayed frames on all four ports at  | Responses, relays, CRC, drops and the sideband |
 |                  | once, bad frames, a local answer and an up     | events in the log.                             |
@@ -1341,6 +1364,11 @@ listed below.
 |                  | port close together while every engine answers | burst.                                         |
 |                  | status reads.                                  |                                                |
 +------------------+------------------------------------------------+------------------------------------------------+
+
+The testbench also holds the run ``eb_thresholds``, which is not one of
+the sign-off runs. It writes ``EB_THRESH`` outside its specified range
+(interface specification, section 6) and shows that the forwarded data is
+then wrong.
 
 18.2 RTL assertions
 -------------------

@@ -29,9 +29,31 @@ build fails ``prbs`` deterministically.
 2. Diagnosis
 ============
 
-The failure is under investigation as a simulation race at the PRBS clock
-gate, which only the coverage build exposes. No RTL change has been made
-for it yet. The results of the two builds are listed below.
+The failure was first taken for a simulation race at the PRBS clock gate.
+That was wrong, and the clock gate had no part in it. Two faults of the
+testbench caused it:
+
+* The receive driver's PRBS function took its history as an ``inout``
+  argument. In the plain build Verilator compiled it so that the history
+  was lost between calls, and the receivers sent one PRBS word and zeros
+  after it. The coverage build kept the history, so only there did the
+  receivers send a true PRBS.
+* The transmit monitors started checking before the compliance command.
+  The receivers switch to PRBS ahead of that command, so in the coverage
+  build the monitors locked onto the forwarded receive PRBS and then counted
+  the switch to the transmit generator as bit errors. In the plain build
+  the forwarded stream was all zeros, on which a monitor never locks, so the
+  run passed without checking that part.
+
+This diagnosis comes from reading the testbench and the change that fixed
+it. The old failure was not run again, and why only ports 2 and 3 failed
+was not traced. The driver now returns its
+history with the word, and the monitors start after the compliance command.
+The same change made the read side follow the write pointer for 48 core
+cycles at compliance entry, for a separate fault of the RTL. A buffer that
+had filled during training still held words from before its last drop, and
+the checker seeded on them. The results of the two builds before the fix
+are listed below.
 
 ===============================  ====================  ====================
 Check                            Plain build           Coverage build
@@ -47,5 +69,5 @@ both above their limits.
 3. Open
 =======
 
-Coverage is not yet part of CI. It joins at RTL freeze, and this failure
-must be resolved before then.
+This run gave no coverage figure. The coverage build passes every run
+after the fix, and the figures are given in ``port-coverage-2``.

@@ -203,6 +203,7 @@ module rtmr_tb;
       .LANE (g)
     ) u_lane (
       .core_clk (core_clk),
+      .rx_rst_n (rx_rst_n[g]),
       .rx_clk   (rx_clk[g]),
       .rx_data  (rx_data[g]),
       .rx_valid (rx_valid[g]),
@@ -567,11 +568,33 @@ module rtmr_tb;
     core_side_restarted();
   endtask
 
-  task automatic rx_reset(input int lane, input real length_ns);
-    rx_rst_n[lane] = 1'b0;
+  // Each pin rises just after a falling edge of its receive clock, so that the
+  // edges after the release are counted exactly
+  task automatic rx_release(input logic [15:0] lanes);
+    logic [15:0] left;
+    logic        last [LANES];
+    left = lanes;
+    last = rx_clk;
+    while (left != 16'h0) begin
+      #(0.01);
+      for (int g = 0; g < LANES; g++) begin
+        if (left[g] && last[g] === 1'b1 && rx_clk[g] === 1'b0) begin
+          rx_rst_n[g] = 1'b1;
+          left[g]     = 1'b0;
+        end
+        last[g] = rx_clk[g];
+      end
+    end
+  endtask
+
+  task automatic rx_reset(input logic [15:0] lanes, input real length_ns);
+    for (int g = 0; g < LANES; g++) begin
+      if (lanes[g])
+        rx_rst_n[g] = 1'b0;
+    end
     #(length_ns);
-    rx_rst_n[lane] = 1'b1;
-    lanes_restarted(16'h1 << lane);
+    rx_release(lanes);
+    lanes_restarted(lanes);
   endtask
 
   // Lane g is held from g * step for its minimum length
@@ -1048,7 +1071,7 @@ module rtmr_tb;
     skew_relaxed[direction] = 1'b1;
     mon_mode[lane] = MON_OFF;
     fork
-      rx_reset(lane, length_ns);
+      rx_reset(16'h1 << lane, length_ns);
       if (read_status) begin
         #(60.0);
         expect_lane_status(lane, 1'b0, 1'b0, {what, ", lane in reset"});
@@ -1081,18 +1104,7 @@ module rtmr_tb;
       end
     end
     fork
-      begin
-        for (int g = 0; g < LANES; g++) begin
-          if (lanes[g])
-            rx_rst_n[g] = 1'b0;
-        end
-        #(length_ns);
-        for (int g = 0; g < LANES; g++) begin
-          if (lanes[g])
-            rx_rst_n[g] = 1'b1;
-        end
-        lanes_restarted(lanes);
-      end
+      rx_reset(lanes, length_ns);
       begin
         #(60.0);
         expect_lane_status(first, 1'b0, 1'b0, {what, ", lane in reset"});
@@ -1112,11 +1124,18 @@ module rtmr_tb;
       if (!lanes[g ^ 1] && mon_syncs[g ^ 1] != syncs[g ^ 1])
         fail($sformatf("%s: partner lane %s lost its stream", what, lane_name(g ^ 1)));
     end
+
+    // A restart starts its read at EB_START, so it raises no sticky flag
+    for (int g = 0; g < LANES; g++) begin
+      if (lanes[g])
+        expect_lane_status(g, 1'b1, 1'b1, what);
+    end
   endtask
 
   task automatic run_resets_alone();
     logic [31:0] value;
     int          syncs [LANES];
+    ring_period = 2.5;
     for (int p = 0; p < PORTS; p++)
       port_traffic(p, RATE_TB3_20G, p % 2 == 0 ? 2000.0 : -2000.0, p % 2 == 0 ? -2000.0 : 2000.0);
     power_up(100.0, 100.0, 1'b0);
@@ -1196,6 +1215,56 @@ module rtmr_tb;
     #(1000.0);
     expect_link_state(0, STATE_ACTIVE, "after core reset");
     report_lanes();
+
+    note("receive resets released for a counted number of edges");
+    release_counted(24, "24 edges after a receive reset");
+    release_counted(25, "25 edges after a receive reset");
+  endtask
+
+  // Every lane's clock stops at the same rising edge after its reset pin rose.
+  // The write side takes its first symbol at the fourth edge, and the fill stays
+  // below EB_START, so the read side does not start and every lane must show
+  // the same fill. The two counts differ in parity, so that a lane taking one
+  // symbol more or less is a whole word apart in one of them.
+  task automatic release_counted(input int edges, input string what);
+    logic [31:0] value;
+    int          fill [LANES];
+    bit          stopped;
+    for (int d = 0; d < DIRECTIONS; d++)
+      cadence_check[d] = 1'b0;
+    for (int g = 0; g < LANES; g++) begin
+      mon_mode[g]         = MON_OFF;
+      rx_clock_stopped[g] = 1'b0;
+      rx_stop_after[g]    = edges;
+      rx_rst_n[g]         = 1'b0;
+    end
+    #(100.0);
+    rx_release(16'hFFFF);
+    lanes_restarted(16'hFFFF);
+    do begin
+      #(10.0);
+      stopped = 1'b1;
+      foreach (rx_clock_stopped[g])
+        stopped = stopped && rx_clock_stopped[g];
+    end while (!stopped);
+    wait_core(20);
+
+    for (int g = 0; g < LANES; g++) begin
+      ring_read(port_hop(g / 4), PREG_LANE_STATUS + 8'(g % 4), value);
+      fill[g] = int'(value[15:8]);
+      if (value[LS_LOCKED] || (value & STICKY_FLAGS) != 0)
+        fail($sformatf("%s: %s LANE_STATUS %h", what, lane_name(g), value));
+      if (fill[g] == 0 || fill[g] >= int'(EB_START_DEFAULT) || fill[g] > edges)
+        fail($sformatf("%s: %s fill %0d", what, lane_name(g), fill[g]));
+      else if (fill[g] != fill[0])
+        fail($sformatf("%s: %s fill %0d, %s fill %0d", what, lane_name(g), fill[g], lane_name(0), fill[0]));
+    end
+    note($sformatf("%s: fill %0d on every lane", what, fill[0]));
+
+    for (int g = 0; g < LANES; g++) begin
+      rx_stop_after[g]    = 0;
+      rx_clock_stopped[g] = 1'b0;
+    end
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1343,9 +1412,16 @@ module rtmr_tb;
   // SKIP insertion and removal with lane alignment
   // ---------------------------------------------------------------------------
 
+  // Later of the last blocks sent on a direction's two lanes
+  function automatic int unsigned last_block(int lane);
+    return drive_block[lane] > drive_block[lane+1] ? drive_block[lane] : drive_block[lane+1];
+  endfunction
+
   task automatic run_skip_align();
     logic [31:0] value;
     int unsigned stop;
+    int unsigned resume;
+    int          lane;
     longint      skew_before;
     port_traffic(0, RATE_TB3_20G, 4000.0, -4000.0);
     port_traffic(1, RATE_GEN3_20G, 4000.0, -4000.0);
@@ -1401,28 +1477,65 @@ module rtmr_tb;
     for (int g = 0; g < 4; g++)
       expect_lane_status(g, 1'b1, 1'b1, "skip alignment");
 
-    // Counters are compared in gaps of about 2 us without SKIP sets, short
-    // enough that the offset cannot fill or drain a buffer. Each gap has time
-    // for the reads of eight lanes.
-    for (int half = 0; half < 2; half++) begin
-      stop = ((drive_block[0] / 48) + 2) * 48;
-      for (int g = 0; g < LANES; g++) begin
+    // Counters are compared in a gap without SKIP sets, one direction at a
+    // time, so that no set is in flight during the reads. Both lanes stop and
+    // resume at the same block. A gap lasts less than 0.8 us, in which 4000 ppm
+    // moves a fill by about 3 symbols, inside the margin to overflow at
+    // 128b/132b. Longer gaps on all lanes at once could overflow a buffer that
+    // entered them near the top of its band.
+    for (int direction = 0; direction < DIRECTIONS; direction++) begin
+      lane = 2 * direction;
+      stop = ((last_block(lane) / 48) + 1) * 48;
+      for (int g = lane; g < lane + 2; g++) begin
         skip_stop_at[g]   = stop;
-        skip_resume_at[g] = stop + 48 * 13;
+        skip_resume_at[g] = 32'hFFFF_FFFF;
       end
-      while (drive_block[0] < stop + 48)
-        #(50.0);
-      for (int lane = 8 * half; lane < 8 * half + 8; lane++) begin
-        ring_read(port_hop(lane / 4), PREG_SKIP_COUNT + 8'(lane % 4), value);
-        if (value != {16'(mon_removes[lane]), 16'(mon_inserts[lane])})
-          fail($sformatf("%s: SKIP_COUNT %h, transmitted %0d removals and %0d insertions", lane_name(lane), value,
-                         mon_removes[lane], mon_inserts[lane]));
+      while (drive_block[lane] <= stop || drive_block[lane+1] <= stop)
+        #(10.0);
+      #(100.0);
+      for (int g = lane; g < lane + 2; g++) begin
+        ring_read(port_hop(g / 4), PREG_SKIP_COUNT + 8'(g % 4), value);
+        if (value != {16'(mon_removes[g]), 16'(mon_inserts[g])})
+          fail($sformatf("%s: SKIP_COUNT %h, transmitted %0d removals and %0d insertions", lane_name(g), value,
+                         mon_removes[g], mon_inserts[g]));
       end
-      if (drive_block[0] >= stop + 48 * 13)
-        fail("skip alignment: SKIP_COUNT reads overran the gap without SKIP sets");
-      while (drive_block[0] < stop + 48 * 13)
-        #(50.0);
+      resume = ((last_block(lane) / 48) + 1) * 48;
+      for (int g = lane; g < lane + 2; g++)
+        skip_resume_at[g] = resume;
     end
+    report_lanes();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Removals at low thresholds
+  // ---------------------------------------------------------------------------
+
+  // Port p runs with EB_HIGH at 8 + 2p symbols, EB_START two above it and
+  // EB_LOW at 4, and every lane receives fast, so that removals meet the hold
+  // of section 5.4. This run is kept out of the sign-off list while it fails
+  // (signoff/pending).
+  task automatic run_eb_thresholds();
+    int high;
+    for (int p = 0; p < PORTS; p++)
+      port_traffic(p, RATE_TB3_20G, 4000.0, 3000.0);
+    ring_period = 2.5;
+    power_up(100.0, 100.0, 1'b0);
+    sideband_speed_up();
+    for (int p = 0; p < PORTS; p++) begin
+      high = 8 + 2 * p;
+      ring_write(port_hop(p), PREG_EB_THRESH, {10'h0, 6'(high + 2), 2'b00, 6'(high), 2'b00, 6'd4});
+    end
+    monitors_start(16'hFFFF, MON_FORWARD);
+    link_enable(4'hF);
+    wait_synced(16'hFFFF, 5000.0, "low thresholds");
+    cadence_watch(4'hF, 1'b1);
+    for (int g = 0; g < LANES; g++)
+      ring_write(port_hop(g / 4), PREG_LANE_STATUS + 8'(g % 4), STICKY_FLAGS);
+    clear_counts();
+    #(5000.0);
+    expect_adjustments(16'hFFFF, 2000.0, "low thresholds");
+    for (int g = 0; g < LANES; g++)
+      expect_lane_status(g, 1'b1, 1'b1, "low thresholds");
     report_lanes();
   endtask
 
@@ -1532,6 +1645,20 @@ module rtmr_tb;
     #(600.0);
     prbs_expect_counts("compliance entered again");
 
+    // A receive reset in compliance clears the lane's counter, and the lane's
+    // generator and checker start again from their seeds after the release
+    note("receive reset of p1_h1 in compliance");
+    mon_mode[5] = MON_OFF;
+    rx_reset(16'h0020, rx_reset_min(5));
+    prbs_injected[5] = 0;
+    monitors_start(16'h0020, MON_PRBS);
+    #(600.0);
+    prbs_inject[5] = 2;
+    #(400.0);
+    if (!mon_prbs_locked[5])
+      fail($sformatf("%s: no PRBS on the transmitter after a receive reset in compliance", lane_name(5)));
+    prbs_expect_counts("after a receive reset in compliance");
+
     // Counters hold while the checker is gated off, and a core reset clears them
     for (int d = 0; d < DIRECTIONS; d++)
       cadence_check[d] = 1'b0;
@@ -1580,8 +1707,9 @@ module rtmr_tb;
     sb_expect_status(0, 4'h0, RATE_TB3_20G, STATE_TRAINING, "training without lock");
     expect_sideband_event(0, EV_SB_LOCAL, SB_LINK_STATUS, 1'b0);
     for (int i = 0; i < 4; i++) begin
-      if (mon_slos_blocks[i] < 16)
-        fail($sformatf("%s: %0d SLOS blocks while its receiver was unlocked", lane_name(i), mon_slos_blocks[i]));
+      if (mon_slos_run[i] < 16)
+        fail($sformatf("%s: %0d SLOS blocks in a row while its receiver was unlocked", lane_name(i),
+                       mon_slos_run[i]));
     end
 
     // Receivers lock one after the other, sending TS1
@@ -1730,6 +1858,18 @@ module rtmr_tb;
           ring_expect(port_hop(p), address, 32'h0, '1, "lane counter after a clearing write");
         end
       end
+    end
+
+    // An unknown command is answered RING_ERR_ADDR with its data as sent, and
+    // changes nothing
+    for (int hop = TOP_HOP; hop <= port_hop(0); hop++) begin
+      address = hop == TOP_HOP ? TREG_SCRATCH : PREG_SCRATCH;
+      ring_write(hop, address, 32'h0C0C_0001);
+      ring_access(hop, 8'h03, address, 32'hBAD0_0003, status, value, lost);
+      if (lost || status != RING_ERR_ADDR || value != 32'hBAD0_0003)
+        fail($sformatf("unknown command at hop %0d: %0sstatus %02h, data %h", hop, lost ? "no answer, " : "", status,
+                       value));
+      ring_expect(hop, address, 32'h0C0C_0001, '1, "SCRATCH after an unknown command");
     end
 
     // Frames past the last node and frames already answered pass unchanged
@@ -1999,17 +2139,18 @@ module rtmr_tb;
     log_verbose = $test$plusargs("verbose");
     $display("run %s, core period %0.4f ns", test_name, core_period);
     case (test_name)
-      "workload":     run_workload();
-      "rates":        run_rates();
-      "resets_alone": run_resets_alone();
-      "resets_min":   run_resets_min();
-      "skip_align":   run_skip_align();
-      "prbs":         run_prbs();
-      "training":     run_training();
-      "ring":         run_ring();
-      "sideband":     run_sideband();
-      "events":       run_events();
-      default:        fail($sformatf("no run named %s", test_name));
+      "workload":      run_workload();
+      "rates":         run_rates();
+      "resets_alone":  run_resets_alone();
+      "resets_min":    run_resets_min();
+      "skip_align":    run_skip_align();
+      "eb_thresholds": run_eb_thresholds();
+      "prbs":          run_prbs();
+      "training":      run_training();
+      "ring":          run_ring();
+      "sideband":      run_sideband();
+      "events":        run_events();
+      default:         fail($sformatf("no run named %s", test_name));
     endcase
     finish_run();
   end

@@ -6,6 +6,7 @@ module rtmr_tb_lane #(
   parameter int LANE = 0
 ) (
   input  logic        core_clk,
+  input  logic        rx_rst_n,
   output logic        rx_clk,
   output logic [19:0] rx_data,
   output logic        rx_valid,
@@ -34,8 +35,11 @@ module rtmr_tb_lane #(
 
   // Edges are placed from an exact running time, so the average period keeps
   // its ppm offset although each delay is rounded to the time precision.
-  realtime clock_edge = 0.0;
+  realtime clock_edge    = 0.0;
+  int      release_edges = 0;
 
+  // A lane with a stop count halts its clock high at that rising edge after the
+  // reset pin rose
   initial begin
     rx_clk     = 1'b0;
     clock_edge = 0.053 * LANE;
@@ -48,6 +52,11 @@ module rtmr_tb_lane #(
         clock_edge = $realtime;
       end
       rx_clk = ~rx_clk;
+      if (rx_clk) begin
+        release_edges = rx_rst_n === 1'b1 ? release_edges + 1 : 0;
+        if (rx_stop_after[LANE] > 0 && release_edges == rx_stop_after[LANE])
+          rx_clock_stopped[LANE] = 1'b1;
+      end
     end
   end
 
@@ -183,6 +192,8 @@ module rtmr_tb_lane #(
   logic [30:0]  check_history = '0;
   int           check_fill    = 0;
   int           check_good    = 0;
+  longint       slos_end      = -1;
+  int           slos_run      = 0;
 
   function automatic void consume(int length);
     tx_bits  = tx_bits >> length;
@@ -193,6 +204,14 @@ module rtmr_tb_lane #(
     synced            = 1'b0;
     mon_synced[LANE]  = 1'b0;
     in_skip_set       = 1'b0;
+  endfunction
+
+  // Longest run of SLOS blocks, each starting where the one before ended
+  function automatic void slos_seen(longint position, int length);
+    slos_run = position == slos_end ? slos_run + 1 : 1;
+    slos_end = position + length;
+    if (slos_run > mon_slos_run[LANE])
+      mon_slos_run[LANE] = slos_run;
   endfunction
 
   function automatic bit find_sent(int unsigned index);
@@ -230,6 +249,7 @@ module rtmr_tb_lane #(
       end
       if (is_generated_block(rate, block, BLOCK_SLOS)) begin
         mon_slos_blocks[LANE] = mon_slos_blocks[LANE] + 1;
+        slos_seen(word_count * 20 - longint'(tx_count) + start, length);
         start = start + length;
       end else if (is_generated_block(rate, block, BLOCK_IDLE)) begin
         mon_idle_blocks[LANE] = mon_idle_blocks[LANE] + 1;
@@ -384,6 +404,7 @@ module rtmr_tb_lane #(
       check_good            = 0;
       mon_prbs_locked[LANE] = 1'b0;
       slip_allowed          = 1'b1;
+      slos_end              = -1;
       lose_sync();
       skew_forget(LANE);
     end
