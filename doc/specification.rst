@@ -1205,6 +1205,22 @@ edge into the partition, which builds a small tree for each near its pins.
 ``ring_clk`` enters at the column's north edge and is routed to the four
 inner edges and the entry node.
 
+Inside the partition each clock gets its own tree of BUFx4, BUFx8 and
+BUFx12 cells, estimated with M5 wire because the trunks run there. The
+register files' clock pins are taken off before the trees are built and then
+joined to the leaf net of the nearest flop of their own domain, so a file is
+clocked with the registers around it and not on a macro tree of its own. The
+routed partition's insertion delays at its port registers are listed below,
+in ps at SS, from ``port-signoff-2``.
+
+==============  ===============  ==============  ==============
+Clock           Port registers   Insertion       Spread
+==============  ===============  ==============  ==============
+``core_clk``    158              203 to 220      17.0
+receive clocks  23 each          99 to 126       3.1 to 18.7
+``ring_clk``    20               121 to 129      8.0
+==============  ===============  ==============  ==============
+
 16.5 Power
 ----------
 
@@ -1220,8 +1236,11 @@ straps every 5.4 um, which are also its supply pins. Its share is 7 mV at
 the nominal 0.7 V. At an estimated 40 mW over the core (5.3 uA/um²) each
 rail carries 1.4 uA/um, so a rail drops 0.15 mV between strap stacks and a
 stack 0.36 mV, and a local load five times the mean stays near 2.5 mV. Each
-SRAM draws 2.1 mA through its M4 supply bars, which the straps cross, for
-about 1.2 mV. The top's M8 and M9 mesh is fed at the bump positions that its
+SRAM draws 2.1 mA through its eleven M4 supply bars. With the regular pitch
+alone the bars of a west file carried that current 2.1 um to the nearest
+strap and dropped 15 mV, so one more strap pair runs over the middle of each
+column of files. The routed partition then drops 0.68% on VDD and 0.64% on
+VSS at the workload's power. The top's M8 and M9 mesh is fed at the bump positions that its
 power configuration states and drops to the partitions' M5 straps through M7
 and M6. The power figures are estimates until the workload's activity is
 read back into the analysis.
@@ -1428,8 +1447,17 @@ must be set. The frozen design prepares for it in three ways:
 * Tag codes 20 to 39 are reserved. The ECO writes code 20+k when a set with
   C = 2 starts at bit 2k, and the read side then defers an armed removal.
 * Spare-cell clusters are placed next to each lane's ordered-set decoder and
-  next to the ring node: flip-flops left free for the clock tree and tied
-  logic gates under ``dont_touch``.
+  next to the lane status registers of the ring node: flip-flops left free
+  for the clock tree and tied logic gates under ``dont_touch``. The cluster
+  contents are listed below.
+
+==========================  =========================  ============================================
+Cluster                     Flip-flops                 Gates, inputs tied low
+==========================  =========================  ============================================
+Each lane (four)            4 on the lane's receive    4 NAND2, 4 NOR2, 4 INV, 2 AOI22, 2 OAI22,
+                            clock, 4 on ``core_clk``   2 AO21, 2 NAND3, 1 XOR2, 1 XNOR2
+Lane status registers       6 on ``core_clk``          as each lane
+==========================  =========================  ============================================
 
 The ECO is a scripted functional change on the signed-off partition's routed
 database, with its RTL change kept as a patch. It keeps the outline and every
