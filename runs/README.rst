@@ -31,40 +31,47 @@ Run                  Stage reached                      WNS     TNS       Hold  
 ``top-mutants-2``    sign-off mutants, below limits     n/a     n/a       n/a      n/a         n/a      n/a         n/a
 ``top-mutants-3``    sign-off mutants, all draw open    n/a     n/a       n/a      n/a         n/a      n/a         n/a
 ``port-coverage-1``  sign-off coverage, ``prbs`` fails  n/a     n/a       n/a      n/a         n/a      n/a         n/a
+``top-mutants-4``    sign-off mutants, both draws pass  n/a     n/a       n/a      n/a         n/a      n/a         n/a
+``port-coverage-2``  sign-off coverage and mutants      n/a     n/a       n/a      n/a         n/a      n/a         n/a
+``top-coverage-1``   sign-off coverage, lines 98.1%     n/a     n/a       n/a      n/a         n/a      n/a         n/a
+``port-signoff-1``   routed, whole sign-off, 3 misses   +16.1   0         +12.0    0           0        5,142.7     41,705
+``port-signoff-2``   routed, whole sign-off passes      +17.1   0         +10.7    0           0        5,197.1     41,761
 ===================  =================================  ======  ========  =======  ==========  =======  ==========  ======
 
 1. Testbench
 ============
 
-All ten runs of the top-level testbench (``workload``, ``rates``,
+All ten sign-off runs of the top-level testbench (``workload``, ``rates``,
 ``resets_alone``, ``resets_min``, ``skip_align``, ``prbs``, ``training``,
-``ring``, ``sideband`` and ``events``) pass on the RTL. The sign-off bench
-check passed 30 of 30 items at the top in ``top-mutants-2`` and 18 of 18
-at the partition in ``port-coverage-1``, and the ``workload`` run gave
-``bench_lane_gbps=20.627`` at both levels. No gate-level run has been made.
+``ring``, ``sideband`` and ``events``) pass on the RTL and, in
+``port-signoff-2``, on the partition's synthesized and routed netlists from
+three random states and from all ones. The ``workload`` run gives
+``bench_lane_gbps=20.627`` at both levels.
 
-The mutant checks stand as follows. The partition's draw caught 28 of 30
-(all) and 18 of 20 (control) in ``port-coverage-1``, which meets both
-limits. The top's draw caught 21 of 30 and 13 of 20 in ``top-mutants-2``.
-After the testbench was extended to every lane of every port it caught 24
-of 30 and 15 of 20 in ``top-mutants-3``, so the control draw meets its
-limit and the whole draw is still two short of 26.
+The top's mutant draw caught 27 of 30 (whole) and 16 of 20 (control) in
+``top-mutants-4``, and the partition's 30 of 30 and 19 of 20 in
+``port-coverage-2``. Coverage is 99.1% of lines and 98.7% of branches at the
+partition and 98.1% and 96.9% at the top, with no exclusion, and it runs in
+CI at both levels.
 
-2. Open
+2. Layout
+=========
+
+The routed partition passed every check of its whole sign-off run in
+``port-signoff-2``, after ``port-signoff-1`` had found the unbuffered scan
+enable, the drop at the register files and the two link bits that the RTL
+registered and synthesis tied. WNS, TNS and hold in the table are the
+sign-off command's, with extracted parasitics, at the worst mode and corner.
+
+3. Open
 =======
 
 The following items failed or were not checked:
 
-* ``core_clk`` misses by 0.2 ps at placement in ``port-place-2``. Hold,
-  the clock tree, routing and DRC have not been run.
-* The coverage build fails run ``prbs`` (``port-coverage-1``), so coverage
-  is not yet part of CI. It joins at RTL freeze.
-* A bench check from a random RTL state failed run ``resets_min`` with
-  ``Assertion failed in rtmr_tb.dut.u_port0.u_ring_node.u_ring_hop:
-  rtmr_ring_hop: register done without a request``. The assertion fired
-  before reset had acted, and the fix is open. Random starts are covered by
-  the gate-level runs of the sign-off command, which use netlists only.
-* The top is synthesized by the flow with the partitions as black boxes
-  (35,003 cells of its own), and its early sign-off runs in CI. It is not
-  yet placed with the partition's abstract, which needs the routed
-  partition.
+* The run ``eb_thresholds`` of the testbench, which is not a sign-off run,
+  writes ``EB_THRESH`` outside its specified range and the lanes then
+  forward wrong blocks. The register accepts such values.
+* After a single lane restarts, fill matching restores the lane-to-lane
+  skew only to within one SKIP block.
+* The top has not yet passed a whole sign-off run on a routed database, and
+  flat timing across both levels has not been run on routed views.
