@@ -36,6 +36,7 @@ Run                  Stage reached                      WNS     TNS       Hold  
 ``top-coverage-1``   sign-off coverage, lines 98.1%     n/a     n/a       n/a      n/a         n/a      n/a         n/a
 ``port-signoff-1``   routed, whole sign-off, 3 misses   +16.1   0         +12.0    0           0        5,142.7     41,705
 ``port-signoff-2``   routed, whole sign-off passes      +17.1   0         +10.7    0           0        5,197.1     41,761
+``port-signoff-3``   routed, ``SIGNOFF PASS``           +17.1   0         +10.7    0           0        5,197.1     41,761
 ===================  =================================  ======  ========  =======  ==========  =======  ==========  ======
 
 1. Testbench
@@ -57,8 +58,9 @@ CI at both levels.
 2. Layout
 =========
 
-The routed partition passed every check of its whole sign-off run in
-``port-signoff-2``, after ``port-signoff-1`` had found the unbuffered scan
+The routed partition is signed off: its whole sign-off run gave
+``SIGNOFF PASS`` in ``port-signoff-3``, on the layout of ``port-signoff-2``,
+after ``port-signoff-1`` had found the unbuffered scan
 enable, the drop at the register files and the two link bits that the RTL
 registered and synthesis tied. WNS, TNS and hold in the table are the
 sign-off command's, with extracted parasitics, at the worst mode and corner.

@@ -6,22 +6,22 @@ Tenrec-RTMR is the transport logic of a four-port USB4 board retimer that also c
 
 ## Targets
 
-The targets are those of the specification. Partition figures come from `port-signoff-2`, the whole sign-off run of the routed partition at commit `95467e3` (layout) with the testbench of commit `8d0f457`; top figures from the runs named beside them.
+The targets are those of the specification. Partition figures come from `port-signoff-3`, the whole sign-off run that gave SIGNOFF PASS on the routed partition built at commit `95467e3`, with the testbench of commit `8d0f457`; top figures from the runs named beside them.
 
 | Target                                   | Limit                          | Measured                                              | Run                                |
 |------------------------------------------|--------------------------------|-------------------------------------------------------|------------------------------------|
-| Setup, every clock, SS with 5% OCV       | slack ≥ 0, both modes          | +17.1 ps (partition, routed, extracted)               | `port-signoff-2`                   |
-| Hold, SS, TT and FF                      | slack ≥ 0, both modes          | +10.7 ps (partition)                                  | `port-signoff-2`                   |
+| Setup, every clock, SS with 5% OCV       | slack ≥ 0, both modes          | +17.1 ps (partition, routed, extracted)               | `port-signoff-3`                   |
+| Hold, SS, TT and FF                      | slack ≥ 0, both modes          | +10.7 ps (partition)                                  | `port-signoff-3`                   |
 | Flat timing across both levels           | slack ≥ 0, every mode, SS, FF  | not yet run on routed views of both levels            | open                               |
 | Slowest lane throughput                  | ≥ 20.625 Gb/s                  | 20.627 Gb/s                                           | bench `workload`, sign-off bench   |
 | EB read to transmit latency              | ≤ 7 core cycles                | held by the RTL assertion in every bench run          | bench, lane unit bench             |
-| Static IR drop, partition                | ≤ 1.0% per rail                | 0.68% VDD, 0.64% VSS                                  | `port-signoff-2`                   |
+| Static IR drop, partition                | ≤ 1.0% per rail                | 0.68% VDD, 0.64% VSS                                  | `port-signoff-3`                   |
 | Static IR drop, top                      | ≤ 2.0% per rail                | not measured on a routed top                          | open                               |
-| SLVT share                               | ≤ 28% of cells                 | 21.5% (partition, routed)                             | `make figures`, `port-signoff-2`   |
-| Partition outline and utilization        | 1:2, 52%                       | 73.44 x 146.88 um, 52.6%                              | `port-signoff-2`                   |
-| Partition cells                          | about 24,000 (estimate)        | 41,761 placed (37,782 synthesized)                    | `port-signoff-2`                   |
+| SLVT share                               | ≤ 28% of cells                 | 21.5% (partition, routed)                             | `make figures`, `port-signoff-3`   |
+| Partition outline and utilization        | 1:2, 52%                       | 73.44 x 146.88 um, 52.6%                              | `port-signoff-3`                   |
+| Partition cells                          | about 24,000 (estimate)        | 41,761 placed (37,782 synthesized)                    | `port-signoff-3`                   |
 | Top cells of its own                     | about 14,000 (estimate)        | 35,003 synthesized (partitions as black boxes)        | top synthesis                      |
-| DRC, routing, LVS (partition)            | no violation                   | 0 router, 0 deck violations; LVS by trace passes      | `port-signoff-2`                   |
+| DRC, routing, LVS (partition)            | no violation                   | 0 router, 0 deck violations; LVS by trace passes      | `port-signoff-3`                   |
 | Coverage, lines and branches             | ≥ 90%                          | 99.1% / 98.7% (partition), 98.1% / 96.9% (top)        | `port-coverage-2`, `top-coverage-1`|
 | Mutants, whole and control draw          | 85% and 70%                    | 30 of 30, 19 of 20 (partition); 27 of 30, 16 of 20 (top) | `port-coverage-2`, `top-mutants-4` |
 | ECO outline and pins                     | identical to the frozen ones   | not measured                                          | ECO milestone                      |
@@ -40,6 +40,9 @@ The installed `signoff` command is the project's sign-off, and the build needs i
 
 ## Status
 
-Closed: the RTL of both levels and its testbench (ten sign-off runs passing at both levels, coverage and mutants above their limits at both levels), and the routed partition, whose whole sign-off run passed every check in `port-signoff-2` (the pending rows it made stale are removed). Open, each with its row in `signoff/pending`: the top's layout and its sign-off, flat timing, the scan-shift and four-state simulations on the final netlists, the residual lane skew after a single-lane restart, and `EB_THRESH` values outside the specified range. The partition is 41,761 placed cells against the 24,000 estimate at the smallest realignment depth. The design is not signed off.
+RTL freeze: the RTL of both levels is frozen at commit `95467e3`. A later RTL change needs a reason from a report, a review or a failing test.
+
+
+Closed: the RTL of both levels and its testbench (ten sign-off runs passing at both levels, coverage and mutants above their limits at both levels), and the partition `rtmr_port`, whose whole sign-off run gave SIGNOFF PASS in `port-signoff-3`. Open, each with its row in `signoff/pending`: the top's layout and its sign-off, flat timing, the scan-shift and four-state simulations on the final netlists, the residual lane skew after a single-lane restart, and `EB_THRESH` values outside the specified range. The partition is 41,761 placed cells against the 24,000 estimate at the smallest realignment depth. The design is not signed off.
 
 Figures from commit: `8d0f457` and the runs named in `runs/`.
