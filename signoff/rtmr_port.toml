@@ -153,3 +153,12 @@ scheme = "reset"
 modes  = ["func"]
 from   = ["core_rst_n", "ring_rst_n", "h0_rx_rst_n", "h1_rx_rst_n", "d0_rx_rst_n", "d1_rx_rst_n"]
 reason = "reset pins are asserted asynchronously and released through a reset synchronizer in each domain"
+
+# ------------------------------------------------------------------------------
+# Goals
+# ------------------------------------------------------------------------------
+
+# The outline fixed at RTL freeze, 73.44 x 146.88 um
+[[goal]]
+figure = "die_area_um2"
+max    = 10787
