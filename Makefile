@@ -13,7 +13,7 @@ export TMPDIR    ?= /tmp
 .DELETE_ON_ERROR:
 .SECONDARY:
 .PHONY: all synth floorplan global-place place cts global-route route final bench early check-floorplan \
-        signoff figures pictures ci clean FORCE
+        signoff handoff figures pictures ci clean FORCE
 
 all: place
 
@@ -171,6 +171,11 @@ signoff: final
 	$(MAKE) --no-print-directory rtmr_top.flat-timing || status=1; \
 	exit $$status
 
+# Hand-off views: GDS, netlist, SPEF and DEF of every level from its final
+# stage, the partition's LEF abstract and its Liberty views at SS, TT and FF.
+# The constraints by mode are the committed SDC files.
+handoff: final rtmr_port.abstract
+
 # Utilization, SLVT share and port-register clock figures of a routed level
 figures: $(LEVELS:%=%.figures)
 
@@ -193,6 +198,7 @@ doc/images/%_placed.png: build/%/3_place.odb scripts/dump_placement.tcl scripts/
 pictures: $(LEVELS:%=doc/images/%_placed.png)
 
 include flow/rtmr_top/rules.mk
+include scripts/checks.mk
 
 ci:
 	bash .ci/run

@@ -1083,8 +1083,10 @@ at the release and the checker seeds again after a new 48-cycle wait.
 
 Scan chains stay inside one clock domain, so no lockup latches are needed.
 Each partition has nine chains and the top three of its own. The
-partition's chains are listed below with their lengths in run
-``port-place-2`` (4,172 scan flip-flops in all).
+partition's chains are listed below with their lengths in the routed
+partition of run ``port-signoff-2`` (4,194 scan flip-flops in all), as the
+scan shift simulation measured them. The spare flip-flops of section 19 stay
+out of the chains.
 
 =========  ==================  =================================  ====================
 Chain      Clock               Logic                              Flip-flops
@@ -1093,7 +1095,7 @@ Chain      Clock               Logic                              Flip-flops
 1          ``h1_rx_clk``       receive side of lane 1             282
 2          ``d0_rx_clk``       receive side of lane 2             282
 3          ``d1_rx_clk``       receive side of lane 3             282
-4 to 7     ``core_clk``        core logic of the partition        710, 710, 710, 709
+4 to 7     ``core_clk``        core logic of the partition        716, 716, 716, 713
 8          ``ring_clk``        ring byte path                     205
 =========  ==================  =================================  ====================
 

@@ -36,13 +36,15 @@ The installed `signoff` command is the project's sign-off, and the build needs i
 
 ## Tests
 
-`make ci` runs `.ci/run`, the checks of every landing: at both levels the sign-off groups for the lock, the design, the testbench, mutants and coverage; the partition's flow through global placement, its early sign-off and the floorplan and scan targets (with a misplaced case that must fail); the top's synthesis and the early sign-off of that netlist.
+`make ci` runs `.ci/run`, the checks of every landing: at both levels the sign-off groups for the lock, the design, the testbench, mutants and coverage; the partition's flow through global placement, its early sign-off and the floorplan and scan targets (with a misplaced case that must fail); the top's synthesis and the early sign-off of that netlist; the four-state simulation and the partition's scan shift simulation at global placement, each with a bad input that must fail.
+
+`make four-state` simulates the RTL of each level in Icarus Verilog from an unknown state, with every reset at its minimum length, and fails if any control output is unknown afterwards. `make scan-shift` writes each level's netlist from the database of `STAGE` (default `6_final`), simulates it with cell models read from the kit's Liberty and shifts a known pattern through every chain, checking each chain's length against the flow's count. `LEVEL` selects one level, and `CASE` names a file of tests/cases that must make the check fail. The scan simulation runs in Verilator by default, which has no unknown values; `SIMULATOR=icarus` shows them, in about 15 minutes at the top.
 
 ## Status
 
 RTL freeze: the RTL of both levels is frozen at commit `95467e3`. A later RTL change needs a reason from a report, a review or a failing test.
 
 
-Closed: the RTL of both levels and its testbench (ten sign-off runs passing at both levels, coverage and mutants above their limits at both levels), and the partition `rtmr_port`, whose whole sign-off run gave SIGNOFF PASS in `port-signoff-3`. Open, each with its row in `signoff/pending`: the top's layout and its sign-off, flat timing, the scan-shift and four-state simulations on the final netlists, the residual lane skew after a single-lane restart, and `EB_THRESH` values outside the specified range. The partition is 41,761 placed cells against the 24,000 estimate at the smallest realignment depth. The design is not signed off.
+Closed: the RTL of both levels and its testbench (ten sign-off runs passing at both levels, coverage and mutants above their limits at both levels), and the partition `rtmr_port`, whose whole sign-off run gave SIGNOFF PASS in `port-signoff-3`. Open, each with its row in `signoff/pending`: the top's layout and its sign-off, flat timing, the residual lane skew after a single-lane restart, and `EB_THRESH` values outside the specified range. The partition is 41,761 placed cells against the 24,000 estimate at the smallest realignment depth. The design is not signed off.
 
 Figures from commit: `8d0f457` and the runs named in `runs/`.
