@@ -3,6 +3,7 @@
 # ==============================================================================
 
 import os
+import re
 import sys
 
 import klayout.db as db
@@ -22,9 +23,9 @@ with open(f"{build}/6_final.views") as manifest:
         if kind == "top":
             top = value
         elif kind == "lef":
-            lefs.append(value)
+            lefs.append(os.path.abspath(value))
         elif kind == "gds":
-            gds_files.append(value)
+            gds_files.append(os.path.abspath(value))
         elif kind == "empty":
             allowed_empty.add(value)
         else:
@@ -40,9 +41,21 @@ options = technology.load_layout_options
 options.lefdef_config.lef_files = lefs
 options.lefdef_config.read_lef_with_def = False
 
+# The DEF reader finds LEF files relative to the DEF's folder, hence the
+# absolute paths above. A macro that it cannot find becomes an empty dummy,
+# and a flipped instance of it is then placed off by its width.
 layout = db.Layout()
 layout.read(f"{build}/6_final.def", options)
 top_index = layout.cell(top).cell_index()
+defined = set()
+for path in lefs:
+    with open(path) as lef:
+        defined.update(re.findall(r"^MACRO\s+(\S+)", lef.read(), re.MULTILINE))
+missing = [cell.name for cell in layout.each_cell()
+           if cell.cell_index() != top_index and not cell.name.startswith("VIA_")
+           and cell.name not in defined]
+if missing:
+    sys.exit(f"no LEF view for {', '.join(sorted(missing))}, no GDS written")
 
 # Cells from the LEF views are replaced by their GDS
 for cell in layout.each_cell():
