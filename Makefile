@@ -160,7 +160,7 @@ check-floorplan: rtmr_port.global-place
 # Whole sign-off of every level from its routed database, each in its own
 # folder, the partition first since the top's run reads the partition's, then
 # the project's own checks. Every step runs, and any failure fails the target.
-signoff: final
+signoff: final rtmr_port.abstract
 	@status=0; \
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml -j $(THREADS) --out build/signoff/$$level || status=1; \

@@ -9,49 +9,88 @@ Tenrec-RTMR Integration Notes
 1. Block
 ========
 
-The block handed to chip integration is ``rtmr_top``, about 378 x 159 um in
-ASAP7 (an estimate until the top's first floorplan), with the four
-placements of the partition ``rtmr_port`` inside it. It connects to 16 PHY
-lanes, the core PLL, eight sideband lines and a register ring that a board
-controller drives. The PLL and its filter sit in the keep-out at the middle
-of the south edge. Its ports are specified in the
-interface specification, sections 1 and 2.
+The block handed to chip integration is ``rtmr_top``, 389.664 x 155.52 um
+in ASAP7, with the four placements of the partition ``rtmr_port`` inside
+it. It connects to 16 PHY lanes, the core PLL, eight sideband lines and a
+register ring that a board controller drives. The PLL and its filter sit
+in the keep-out at the middle of the south edge. The ports are specified
+in the interface specification, sections 1 and 2.
+
+All coordinates below are in um from the die's lower left corner and are
+taken from the top's floorplan stage. The figures of section 8 that come
+from placed or globally routed databases are estimates.
 
 
-2. Pins and Sides
+2. Floorplan
+============
+
+The four partitions stand in one row, 4.32 um from the north and south die
+edges, two on each side of a central column. The western pair is mirrored
+about the vertical axis, so the inner long edge of every partition, which
+carries the top link, ring, clocks, resets and scan, faces the column.
+The placements are listed below.
+
+==============  ===========  ===================  ==============  ======================
+Instance        Orientation  x                    y               Inner edge at x
+==============  ===========  ===================  ==============  ======================
+``u_port0``     MY           0.024 to 73.464      4.32 to 151.2   73.464, facing east
+``u_port1``     MY           83.832 to 157.272    4.32 to 151.2   157.272, facing east
+``u_port2``     R0           232.416 to 305.856   4.32 to 151.2   232.416, facing west
+``u_port3``     R0           316.224 to 389.664   4.32 to 151.2   316.224, facing west
+==============  ===========  ===================  ==============  ======================
+
+The other regions of the die are listed below.
+
+=====================  ==============================  =============================================
+Region                 Extent                          Content
+=====================  ==============================  =============================================
+Channels               73.464 to 83.832 and            none (10.368 um wide, no rows); top wires
+                       305.856 to 316.224, between     cross on M6 and M7
+                       the partitions
+Column                 157.272 to 232.416              the top's own cells and both SRAMs
+PLL keep-out           174.832 to 214.832, y 0 to 30   none (placement blockage, routing blockages
+                                                       on every layer, no grid)
+SRAMs                  ``fakeram7_256x32`` (R0) and    back to back above the keep-out,
+                       ``fakeram_256x64`` (MY), x      y 36.72 to 78.72, pins facing outward
+                       181.71 to 207.88
+Lane margins           4.32 um above and below the     the lane pins' port buffers
+                       partitions
+=====================  ==============================  =============================================
+
+The outer partitions reach the column over their neighbours. The longest
+such crossing, from the inner edge of ``u_port0`` or ``u_port3`` to the
+column, is 83.8 um of M6 and M7, because the partitions use only M1 to M5.
+
+
+3. Pins and Sides
 =================
 
-The top's pins are placed as listed below. Partition N is the N-th from the
-west, and its lane pins lie directly above and below it.
+Every signal pin of the top is on M5. The pins are placed as listed below.
 
-+------------------------------------------+-------+----------------------------------------------------+
-| Pins                                     | Count | Position                                           |
-+==========================================+=======+====================================================+
-| ``pN_h0_*``, ``pN_h1_*``                 | 88    | north die edge over partition N, lane 0 nearer the |
-|                                          |       | column                                             |
-+------------------------------------------+-------+----------------------------------------------------+
-| ``pN_d0_*``, ``pN_d1_*``                 | 88    | south die edge under partition N, lane 0 nearer    |
-|                                          |       | the column                                         |
-+------------------------------------------+-------+----------------------------------------------------+
-| ``ring_clk``, ``ring_rst_n``,            | 21    | north edge of the central column                   |
-| ``ring_in_*``, ``ring_out_*``,           |       |                                                    |
-| ``core_rst_n``                           |       |                                                    |
-+------------------------------------------+-------+----------------------------------------------------+
-| ``pN_sbh_rx``, ``pN_sbh_tx``,            | 16    | north edge of the central column                   |
-| ``pN_sbd_rx``, ``pN_sbd_tx``             |       |                                                    |
-+------------------------------------------+-------+----------------------------------------------------+
-| ``scan_en``, ``scan_in``, ``scan_out``   | 79    | north edge of the central column                   |
-+------------------------------------------+-------+----------------------------------------------------+
-| ``core_clk``                             | 1     | north side of the PLL keep-out                     |
-+------------------------------------------+-------+----------------------------------------------------+
+===================================================  =====  =============================================
+Pins                                                 Count  Position
+===================================================  =====  =============================================
+``pN_h0_*``, ``pN_h1_*``                             88     north die edge, each straight above the
+                                                            partition pin that it feeds (x 8.0 to 65.4
+                                                            for ``u_port0``)
+``pN_d0_*``, ``pN_d1_*``                             88     south die edge, each straight below its
+                                                            partition pin
+``p0_sb*``, ``p1_sb*``                               8      column north edge, x 159.3 to 173.4
+``scan_in[0:17]``, ``scan_out[0:17]``                36     column north edge, x 173.5 to 187.7
+``ring_*``, ``core_rst_n``, ``scan_en``,             28     column north edge, x 187.7 to 201.9
+``scan_in[36:38]``, ``scan_out[36:38]``
+``scan_in[18:35]``, ``scan_out[18:35]``              36     column north edge, x 202.0 to 216.2
+``p2_sb*``, ``p3_sb*``                               8      column north edge, x 216.2 to 230.4
+``core_clk``                                         1      (194.844, 30.3), on the keep-out's north side
+===================================================  =====  =============================================
 
 The lane pin counts are per partition, and the other counts are for the
-whole block. The partition's own pins follow the same plan, with the lanes on
-its north and south edges and everything else on its inner long edge
+whole block. The partition's own pins follow the same plan, with the lanes
+on its north and south edges and everything else on its inner long edge
 (specification, section 16.3).
 
 
-3. Clocks
+4. Clocks
 =========
 
 The clocks and their sources are listed below. They are mutually
@@ -69,13 +108,20 @@ Clock               Source                               Frequency            En
 all, in shift       tester                               100 MHz              as above
 ==================  ===================================  ===================  ==============================
 
+The ``core_clk`` tree grows from its pin above the keep-out. The
+partitions' ``core_clk`` pins are balanced against the column's registers
+by the insertion delay that the partition's timing view states, and both
+SRAMs are clocked from leaves of the register tree. The receive clocks run
+straight from the die edge to the partition, which builds its own tree for
+each.
+
 The core PLL must derive ``core_clk`` from the same nominal reference as the
 partners' line rates, because the transmit cadence sends exactly the
 nominal lane rate (specification, section 2.1). A partner's offset of up to
 the specification's limit (section 2.2) is absorbed by SKIP adjustment.
 
 
-4. Resets
+5. Resets
 =========
 
 Every reset pin is active low and asynchronous, and may be asserted and
@@ -102,7 +148,7 @@ access to a partition whose core side is still in reset is answered
 until it answers ``RING_OK``.
 
 
-5. Scan
+6. Scan
 =======
 
 Every chain stays inside one clock domain. In ``shift`` mode ``scan_en`` is
@@ -140,23 +186,93 @@ ports are listed below.
 ``scan_out`` reads 0 in the RTL and in any netlist before scan insertion.
 
 
-6. Power and Keep-Out
-=====================
+7. Power
+========
 
 The block has one supply pair, ``VDD`` and ``VSS``, at 0.7 V nominal and
-0.63 V at the slow corner. The top's mesh is on M8 and M9 and is fed at the
-bump positions that its power configuration states. The partitions have M5
-straps. Of the 3% static drop allowed per rail, 1.0% is spent in the
-partition and 2.0% at the top. The budget covers the block from its bumps
-inward.
+0.63 V at the slow corner. Of the 3% static drop allowed per rail, 1.0% is
+spent in the partition and 2.0% at the top. The budget covers the block
+from its bumps inward. The PLL, its filter and their own supply are placed
+in the keep-out at chip level, and the block's grid stops at the keep-out's
+boundary.
 
-The keep-out is 40 x 30 um, centred on the south edge of the block. The
-block has no cells, no signal routing and no power grid inside it, and
-``core_clk`` leaves it at its north side. The PLL, its filter and their own
-supply are placed in it at chip level.
+The bumps stand on a 25 um array centred on the die, with ``VDD`` and
+``VSS`` alternating like a chessboard and none over the keep-out. That
+gives 43 ``VDD`` and 44 ``VSS`` bumps of 16 um. Each bump feeds the M9
+straps of its net under its pad at three points, 207 points for ``VDD`` and
+210 for ``VSS``, which the power section of the top's sign-off
+configuration lists. The top's grid is listed below.
+
+=======  =========  ========  ========  ======================================================
+Layer    Width      Spacing   Pitch     Use
+=======  =========  ========  ========  ======================================================
+M1, M2   0.018      n/a       0.27      followpin rails on the column's rows
+M5       0.12       0.072     5.4       column straps, joined to the rails
+M6       0.544      0.096     5.4       across the die, dropping onto the partitions' M5
+                                        straps, which are their supply pins
+M7       0.288      1.062     2.7       across the die
+M8       2.0        0.4       8.64      mesh
+M9       2.0        2.32      8.64      mesh, fed at the bumps
+=======  =========  ========  ========  ======================================================
+
+The vias between M6 and M7 and between M7 and M8 are placed at a cut pitch
+of 0.078 um and those between M8 and M9 at 0.114 um, because the kit's
+default via arrays break the deck's cut spacing on these layers.
 
 
-7. Hand-Off Views
+8. Partition Budgets
+====================
+
+The partition's port budgets follow from this floorplan, for the worst of
+the four placements. Times count from the mean clock arrival at the
+registers, at the slow corner. The budgets and their derivation are listed
+below.
+
+==================================  ==============  ===============  =====================================================
+Partition ports                     Top             Partition        Derivation from the floorplan
+==================================  ==============  ===============  =====================================================
+``*_rx_data``, ``*_rx_valid``       340 ps at the   370 ps input     The lane pin stands straight above or below the
+                                    top's pin       delay            partition pin, 4.32 um away. The port buffer and
+                                                                     that wire add 25 ps, so the partition pin sees
+                                                                     365 ps, budgeted as 370 ps.
+``*_tx_data``, ``*_tx_valid``       380 ps at the   410 ps output    The same 4.32 um and the port buffer lie between
+                                    top's pin       delay            the partition pin and the top's pin, 25 ps, which
+                                                                     gives 405 ps, budgeted as 410 ps.
+``link_dn_*``, ``link_up_ready``    380 ps          380 ps input     An outer partition reaches the column's link
+(inputs)                                            delay            registers over its neighbour, 83.8 um of M6 and M7
+                                                                     to the column and more inside it. Clock to
+                                                                     output 45 ps, the wire and a repeater 75 ps,
+                                                                     detours 30 ps, setup 20 ps and skew between the
+                                                                     levels 40 ps need 210 ps. The top gets 380 ps of
+                                                                     the usable 913 ps, and the partition keeps 533 ps.
+``link_up_*``, ``link_dn_ready``    380 ps          380 ps output    as the inputs
+(outputs)                                           delay
+``ring_in_*``, ``ring_out_*``       1 ns of wire    4.5 ns input     A hop runs between neighbours or to the column, at
+                                                    and output       most 150 um. Each side of a hop keeps 3.5 ns of the
+                                                    delay            8 ns period, which leaves the top 1 ns.
+``scan_in[k]``, ``scan_out[k]``     380 ps          380 ps on the    The chain ends are ordinary flip-flops in
+                                                    chain's clock    functional mode, so they take the top link's
+                                                                     budget. From the column's north edge to the
+                                                                     farthest partition the top's wire takes up to
+                                                                     180 ps, which leaves 200 ps outside the top.
+==================================  ==============  ===============  =====================================================
+
+Every minimum delay is 0 ps. In ``shift`` mode every data and scan port has
+3.0 ns of input or output delay against the tester's 10 ns period. The
+reset pins are bounded to one ``core_clk`` period and have no hold check,
+because each is released through a reset synchronizer.
+
+The receive data reach the partition's registers only after its own
+receive clock tree, about 100 ps at the fast corner. With 0 ps of minimum
+input delay at the top's pin, the top therefore delays each receive data
+and valid bit by hold buffers between its pin and the partition.
+
+Flat timing across both levels checks that the budgets add up. The check
+times every path through a partition pin, in both modes at SS and FF, from
+both levels' netlists and parasitics. Its results are listed in the runs.
+
+
+9. Hand-Off Views
 =================
 
 The Makefile builds every view from the checkout and the installed tools,

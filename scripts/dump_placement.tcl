@@ -10,6 +10,7 @@ set out [open $::env(BOXES) w]
 set die [$block getDieArea]
 puts $out "die [$die xMin] [$die yMin] [$die xMax] [$die yMax]"
 foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
   foreach pin [$bterm getBPins] {
     foreach box [$pin getBoxes] {
       puts $out "pin [$box xMin] [$box yMin] [$box xMax] [$box yMax]"

@@ -97,6 +97,11 @@ to     = ["u_port*"]
 reason = "each partition releases its resets through reset synchronizers of its own, which its own sign-off checks"
 
 [[crossing]]
+scheme = "static"
+from   = ["u_port*.link_up_data[30]", "u_port*.link_up_data[31]"]
+reason = "each partition ties the two upper type bits of its link words low, so they never change and carry no clock"
+
+[[crossing]]
 scheme = "reset"
 from   = ["core_rst_n", "ring_rst_n"]
 reason = "the top's own logic releases these pins through reset synchronizers in each domain"

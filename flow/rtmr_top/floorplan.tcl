@@ -126,25 +126,64 @@ foreach layer [[ord::get_db_tech] getLayers] {
   }
 }
 
-# Rows are cut back to the keep-out's sides, so that neither taps nor the
-# followpin rails enter it.
-lassign $keepout_box keepout_x0 keepout_y0 keepout_x1 keepout_y1
-foreach row [$db_block getRows] {
-  set box [$row getBBox]
-  if {[$box yMin] >= $keepout_y1 || [$box xMax] <= $keepout_x0 || [$box xMin] >= $keepout_x1} continue
-  set site [$row getSite]
-  set site_width [$site getWidth]
-  set name [$row getName]
-  set orient [$row getOrient]
-  set west_sites [expr {([$box xMin] < $keepout_x0) ? ($keepout_x0 - [$box xMin]) / $site_width : 0}]
-  set east_start [expr {[$box xMin] + int(ceil(double($keepout_x1 - [$box xMin]) / $site_width)) * $site_width}]
-  set east_sites [expr {([$box xMax] - $east_start) / $site_width}]
-  odb::dbRow_destroy $row
-  if {$west_sites > 0} {
-    odb::dbRow_create $db_block ${name}_west $site [$box xMin] [$box yMin] $orient HORIZONTAL $west_sites $site_width
+# ------------------------------------------------------------------------------
+# Rows
+# ------------------------------------------------------------------------------
+
+# Removes the stretch of every row that overlaps the box, so that neither
+# cells, taps nor the followpin rails enter it.
+proc cut_rows {x0 y0 x1 y1} {
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= $y1 || [$box yMax] <= $y0 || [$box xMax] <= $x0 || [$box xMin] >= $x1} continue
+    set site [$row getSite]
+    set site_width [$site getWidth]
+    set name [$row getName]
+    set orient [$row getOrient]
+    set west_sites [expr {([$box xMin] < $x0) ? ($x0 - [$box xMin]) / $site_width : 0}]
+    set east_start [expr {[$box xMin] + int(ceil(double($x1 - [$box xMin]) / $site_width)) * $site_width}]
+    set east_sites [expr {([$box xMax] - $east_start) / $site_width}]
+    odb::dbRow_destroy $row
+    if {$west_sites > 0} {
+      odb::dbRow_create [ord::get_db_block] ${name}_west $site [$box xMin] [$box yMin] $orient HORIZONTAL \
+        $west_sites $site_width
+    }
+    if {$east_sites > 0} {
+      odb::dbRow_create [ord::get_db_block] ${name}_east $site $east_start [$box yMin] $orient HORIZONTAL \
+        $east_sites $site_width
+    }
   }
-  if {$east_sites > 0} {
-    odb::dbRow_create $db_block ${name}_east $site $east_start [$box yMin] $orient HORIZONTAL $east_sites $site_width
+}
+
+cut_rows {*}$keepout_box
+
+# The channels stay plain, so they get no rows. Placement would otherwise pull
+# the outer ports' link registers into them, next to the partition pins. The
+# longest crossing, from an outer partition's inner edge to the column, is
+# about 100 um of M6 and M7 and needs no repeater. The rows of the lane
+# margins run on across the channels' ends, because the outer margins reach
+# the grid's M5 straps only there.
+foreach {west east} {u_port0 u_port1 u_port2 u_port3} {
+  set west_box [[dict get $partitions $west] getBBox]
+  set east_box [[dict get $partitions $east] getBBox]
+  cut_rows [$west_box xMax] [$west_box yMin] [$east_box xMin] [$west_box yMax]
+}
+
+# The grid's straps stop at each partition's halo, so the rows inside it would
+# keep a rail that reaches the grid only along the row. They are removed.
+set halo_height [to_dbu [lindex $macro_halo 1]]
+dict for {name inst} $partitions {
+  set box [$inst getBBox]
+  cut_rows [$box xMin] [expr {[$box yMin] - $halo_height}] [$box xMax] [$box yMin]
+  cut_rows [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $halo_height}]
+}
+
+# The lane margins above and below the partitions are meant for the lane
+# pins' port buffers, which are placed after global placement. Soft blockages
+# keep the column's logic from spreading into them.
+foreach {x0 x1} [list 0 $column_west $column_east $die_width] {
+  foreach {y0 y1} [list 0 $lane_margin [expr {$die_height - $lane_margin}] $die_height] {
+    [odb::dbBlockage_create $db_block [to_dbu $x0] [to_dbu $y0] [to_dbu $x1] [to_dbu $y1]] setSoft
   }
 }
 
@@ -216,9 +255,17 @@ puts "lane pins: $lane_pins"
 # ------------------------------------------------------------------------------
 
 # core_clk comes from the PLL, so its pin sits inside the die at the keep-out's
-# north side, where the clock root starts.
+# north side, where the clock root starts. It stands on the M5 track nearest
+# the middle and 0.3 um north of the keep-out, because a pin 0.06 um from it
+# left its wire too close to the keep-out's routing blockages.
+set clock_track ""
+foreach track [[$db_block findTrackGrid [[ord::get_db_tech] findLayer $pin_layer_vertical]] getGridX] {
+  if {$clock_track eq "" || abs($track - [to_dbu $middle]) < abs($clock_track - [to_dbu $middle])} {
+    set clock_track $track
+  }
+}
 place_pin -pin_name core_clk -layer $pin_layer_vertical \
-  -location "$middle [expr {$keepout_height + 0.1}]" -pin_size {0.024 0.084}
+  -location "[expr {$clock_track / double($dbu)}] [expr {$keepout_height + 0.3}]" -pin_size {0.024 0.084}
 
 # The column's north edge carries the western ports' sideband and scan pins on
 # its west part, the ring, resets and the top's own chains in the middle, and

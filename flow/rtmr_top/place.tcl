@@ -28,7 +28,13 @@ insert_buffer -buffer_cell $port_buffer -net scan_en -location "$scan_en_x $scan
 
 repair_tie_fanout -separation 1.0 [lindex $tie_low_cell 0]/[lindex $tie_low_cell 1]
 repair_tie_fanout -separation 1.0 [lindex $tie_high_cell 0]/[lindex $tie_high_cell 1]
+
+# repair_design leaves a net under case analysis alone, which would leave
+# scan_en driving every scan flop from one buffer. The enable is released
+# while the design is repaired and held again by the constraints after it.
+unset_case_analysis [get_ports scan_en]
 repair_design
+read_constraints
 repair_timing -setup -setup_margin 0 -max_passes 10
 global_connect
 

@@ -48,6 +48,79 @@ build/rtmr_top/stamps/floorplan:    $(abstract_dir)/rtmr_port.lef $(abstract_dir
 build/rtmr_top/stamps/global_place: $(abstract_dir)/rtmr_port_SS.lib
 build/rtmr_top/stamps/place:        $(abstract_dir)/rtmr_port_SS.lib
 
+# Repair from the clock tree on works at the slow and the fast corner
+build/rtmr_top/stamps/cts:          $(abstract_dir)/rtmr_port_SS.lib $(abstract_dir)/rtmr_port_FF.lib
+build/rtmr_top/stamps/global_route: $(abstract_dir)/rtmr_port_SS.lib $(abstract_dir)/rtmr_port_FF.lib
+build/rtmr_top/stamps/route:        $(abstract_dir)/rtmr_port.lef
+build/rtmr_top/stamps/final:        $(abstract_dir)/rtmr_port_SS.lib $(abstract_dir)/rtmr_port_FF.lib
+
+# ------------------------------------------------------------------------------
+# Floorplan targets of the placed top
+# ------------------------------------------------------------------------------
+
+# CASE=tests/cases/rtmr_top_misplaced.tcl shows the check failing
+rtmr_top.check-floorplan: build/rtmr_top/3_place.odb scripts/check_top_floorplan.tcl
+	BLOCK=rtmr_top BUILD=build/rtmr_top openroad -threads $(THREADS) -exit -no_init \
+	  scripts/check_top_floorplan.tcl
+
+# ------------------------------------------------------------------------------
+# Static drop estimate
+# ------------------------------------------------------------------------------
+
+# IR_STAGE=4_cts gives an earlier estimate from a placed database
+IR_STAGE ?= 6_final
+
+rtmr_top.ir: build/rtmr_top/$(IR_STAGE).odb flow/rtmr_top/ir.tcl
+	BLOCK=rtmr_top BUILD=build/rtmr_top STAGE=$(IR_STAGE) openroad -threads $(THREADS) -exit -no_init \
+	  flow/rtmr_top/ir.tcl | grep -A10 "IR report"
+
+# ------------------------------------------------------------------------------
+# Flat timing across both levels
+# ------------------------------------------------------------------------------
+
+# Every mode is timed at SS and FF, one corner a session, from both levels'
+# final netlists and extracted parasitics. FLAT_STAGE names an earlier stage
+# of both databases instead, whose views are then written here, with the
+# parasitics estimated from placement until the stage is routed.
+FLAT_STAGE ?= 6_final
+flat_dir   := build/rtmr_top/flat
+
+ifeq ($(FLAT_STAGE),6_final)
+flat_inputs := build/rtmr_top/6_final.odb build/rtmr_port/6_final.odb
+flat_views  :=
+else
+flat_inputs := $(flat_dir)/rtmr_top.v $(flat_dir)/rtmr_port.v
+flat_views  := VIEWS=$(flat_dir) CLOCK_TREE_BUILT=$(if $(filter 4_% 5_%,$(FLAT_STAGE)),1,0)
+endif
+
+$(flat_dir)/%.v: build/%/$(FLAT_STAGE).odb scripts/flat_timing_views.tcl
+	@mkdir -p build/rtmr_top/logs
+	@echo "$* views at $(FLAT_STAGE) for flat timing"
+	@BLOCK=$* BUILD=build/$* STAGE=$(FLAT_STAGE) OUT=$(flat_dir) \
+	  openroad -threads $(THREADS) -exit -no_init scripts/flat_timing_views.tcl > build/rtmr_top/logs/flat_views_$*.log 2>&1 || \
+	  { tail -30 build/rtmr_top/logs/flat_views_$*.log; exit 1; }
+
+rtmr_top.flat-timing: $(flat_inputs) scripts/flat_timing.tcl
+	@mkdir -p build/rtmr_top/logs
+	@failed=0; \
+	for mode in func shift; do \
+	  for corner in slow fast; do \
+	    log=build/rtmr_top/logs/flat_$${mode}_$${corner}.log; \
+	    MODE=$$mode CORNER=$$corner $(flat_views) sta -no_init -exit scripts/flat_timing.tcl > $$log 2>&1; \
+	    status=$$?; \
+	    grep -E "^(instance|u_port)|flat timing" $$log; \
+	    [ $$status -eq 0 ] || failed=1; \
+	  done; \
+	done; \
+	exit $$failed
+
+# ------------------------------------------------------------------------------
+# Placed layout picture
+# ------------------------------------------------------------------------------
+
+picture_units.rtmr_top = u_sideband0 u_sideband1 u_sideband2 u_sideband3 u_link u_regspace u_event_log u_ring_entry
+picture_size.rtmr_top  = 1000 400
+
 # ------------------------------------------------------------------------------
 # Early checks of the top
 # ------------------------------------------------------------------------------
@@ -57,4 +130,4 @@ build/rtmr_top/stamps/place:        $(abstract_dir)/rtmr_port_SS.lib
 rtmr_top.early: build/rtmr_top/1_synth.v
 	signoff run signoff/rtmr_top.toml --early build/rtmr_top/1_synth.v -j $(THREADS)
 
-.PHONY: rtmr_port.abstract rtmr_top.early
+.PHONY: rtmr_port.abstract rtmr_top.early rtmr_top.check-floorplan rtmr_top.flat-timing rtmr_top.ir

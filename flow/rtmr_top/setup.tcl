@@ -26,6 +26,7 @@ if {[info exists ::env(ABSTRACT)]} {
 
 set macro_views [dict create rtmr_port [dict create \
   lef     $abstract_dir/rtmr_port.lef \
+  gds     build/rtmr_port/6_final.gds \
   slow    $abstract_dir/rtmr_port_SS.lib \
   typical $abstract_dir/rtmr_port_TT.lib \
   fast    $abstract_dir/rtmr_port_FF.lib]]
@@ -46,6 +47,7 @@ proc read_partition_liberty {corners} {
 
 set synth_period_ps 941.1
 set synth_flavours  {LVT}
+set slvt_limit      28.0
 
 # ------------------------------------------------------------------------------
 # Constraints
@@ -79,6 +81,7 @@ set macro_halo           {0.54 0.54}
 set tap_distance         25
 set min_routing_layer    M2
 set max_routing_layer    M7
+set min_clock_layer      M4
 set pin_layer_vertical   M5
 set pin_layer_horizontal M4
 
@@ -125,3 +128,24 @@ set scan_chains {
 # ------------------------------------------------------------------------------
 
 set place_density 0.60
+
+# ------------------------------------------------------------------------------
+# Clock trees
+# ------------------------------------------------------------------------------
+
+set clock_buffers     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_wire_layer  M5
+set macro_clock_pins  {fakeram7_256x32 clk fakeram_256x64 clk}
+
+# Hold is repaired with margin above the 8 ps uncertainty, because the
+# extracted top and flat timing read hold up to 10 ps below what repair sees
+# on placement estimates and the partition's view.
+set hold_margin_ps 15
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+# Stock share of each layer's tracks held back from global routing
+set routing_adjustment 0.25

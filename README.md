@@ -1,6 +1,6 @@
 # Tenrec-RTMR
 
-Tenrec-RTMR is the transport logic of a four-port USB4 board retimer that also carries Thunderbolt 3 links, built in ASAP7 at 1.0625 GHz. Each port relays two lanes toward the device and two toward the host. A lane is received on the PHY's recovered clock, block-locked, buffered, adjusted by SKIP blocks for clock offset and sent again on the core clock. The design has two levels: the partition `rtmr_port`, placed four times, and the top `rtmr_top` with the sideband engines, the register space, the event log and the register ring's entry node. It holds about 160,000 placed cells and 18 SRAMs. The specification, interface, integration notes and design review are in [doc/](doc/), and the flow runs in [runs/](runs/README.rst).
+Tenrec-RTMR is the transport logic of a four-port USB4 board retimer that also carries Thunderbolt 3 links, built in ASAP7 at 1.0625 GHz. Each port relays two lanes toward the device and two toward the host. A lane is received on the PHY's recovered clock, block-locked, buffered, adjusted by SKIP blocks for clock offset and sent again on the core clock. The design has two levels: the partition `rtmr_port`, placed four times, and the top `rtmr_top` with the sideband engines, the register space, the event log and the register ring's entry node. It holds about 175,000 placed cells and 18 SRAMs. The specification, interface, integration notes and design review are in [doc/](doc/), and the flow runs in [runs/](runs/README.rst).
 
 ![Placed rtmr_port](doc/images/rtmr_port_placed.png)
 
@@ -12,15 +12,16 @@ The targets are those of the specification. Partition figures come from `port-si
 |------------------------------------------|--------------------------------|-------------------------------------------------------|------------------------------------|
 | Setup, every clock, SS with 5% OCV       | slack ≥ 0, both modes          | +17.1 ps (partition, routed, extracted)               | `port-signoff-3`                   |
 | Hold, SS, TT and FF                      | slack ≥ 0, both modes          | +10.7 ps (partition)                                  | `port-signoff-3`                   |
-| Flat timing across both levels           | slack ≥ 0, every mode, SS, FF  | not yet run on routed views of both levels            | open                               |
+| Setup and hold, top (routed, extracted)  | slack ≥ 0, both modes          | +21.2 ps setup, +0.2 ps hold                          | `top-signoff-1`                    |
+| Flat timing across both levels           | slack ≥ 0, every mode, SS, FF  | passes: +192.6 ps setup, +36.2 ps hold at the boundary | `top-signoff-1`                   |
 | Slowest lane throughput                  | ≥ 20.625 Gb/s                  | 20.627 Gb/s                                           | bench `workload`, sign-off bench   |
 | EB read to transmit latency              | ≤ 7 core cycles                | held by the RTL assertion in every bench run          | bench, lane unit bench             |
 | Static IR drop, partition                | ≤ 1.0% per rail                | 0.68% VDD, 0.64% VSS                                  | `port-signoff-3`                   |
-| Static IR drop, top                      | ≤ 2.0% per rail                | not measured on a routed top                          | open                               |
+| Static IR drop, top                      | ≤ 2.0% per rail                | 2.02% VDD, 2.11% VSS (project estimate; the sign-off check cannot run, see pending) | `top-route-1`, open |
 | SLVT share                               | ≤ 28% of cells                 | 21.5% (partition, routed)                             | `make figures`, `port-signoff-3`   |
 | Partition outline and utilization        | 1:2, 52%                       | 73.44 x 146.88 um, 52.6%                              | `port-signoff-3`                   |
 | Partition cells                          | about 24,000 (estimate)        | 41,761 placed (37,782 synthesized)                    | `port-signoff-3`                   |
-| Top cells of its own                     | about 14,000 (estimate)        | 35,003 synthesized (partitions as black boxes)        | top synthesis                      |
+| Top cells of its own                     | about 14,000 (estimate)        | 38,508 placed (34,609 synthesized)                    | `top-signoff-1`                    |
 | DRC, routing, LVS (partition)            | no violation                   | 0 router, 0 deck violations; LVS by trace passes      | `port-signoff-3`                   |
 | Coverage, lines and branches             | ≥ 90%                          | 99.1% / 98.7% (partition), 98.1% / 96.9% (top)        | `port-coverage-2`, `top-coverage-1`|
 | Mutants, whole and control draw          | 85% and 70%                    | 30 of 30, 19 of 20 (partition); 27 of 30, 16 of 20 (top) | `port-coverage-2`, `top-mutants-4` |
@@ -45,6 +46,6 @@ The installed `signoff` command is the project's sign-off, and the build needs i
 RTL freeze: the RTL of both levels is frozen at commit `95467e3`. A later RTL change needs a reason from a report, a review or a failing test.
 
 
-Closed: the RTL of both levels and its testbench (ten sign-off runs passing at both levels, coverage and mutants above their limits at both levels), and the partition `rtmr_port`, whose whole sign-off run gave SIGNOFF PASS in `port-signoff-3`. Open, each with its row in `signoff/pending`: the top's layout and its sign-off, flat timing, the residual lane skew after a single-lane restart, and `EB_THRESH` values outside the specified range. The partition is 41,761 placed cells against the 24,000 estimate at the smallest realignment depth. The design is not signed off.
+Closed: the RTL of both levels and its testbench (ten sign-off runs passing at both levels, coverage and mutants above their limits at both levels), and the partition `rtmr_port`, whose whole sign-off run gave SIGNOFF PASS in `port-signoff-3`. The top is routed and its whole sign-off run (`top-signoff-1`) passed every check but five: one routing marker at the `core_clk` pin (the floorplan now moves the pin; that layout is not yet judged), one pin 6 ps over the slew limit, the partitions' constant link bits taken as unlisted crossings (now listed), and the power and drop checks, which stop on the locked macro power of a register file that only the partition holds (a `tool:` row; the project's estimate reads 2.02% and 2.11% against 2.0%). Flat timing across both levels passes in both modes at SS and FF. Open, each with its row in `signoff/pending`: those top items, the residual lane skew after a single-lane restart, and `EB_THRESH` values outside the specified range. The partition is 41,761 placed cells against the 24,000 estimate at the smallest realignment depth. The design is not signed off.
 
 Figures from commit: `8d0f457` and the runs named in `runs/`.
