@@ -44,6 +44,7 @@ Run                  Stage reached                      WNS     TNS       Hold  
 ``top-flat-1``       flat timing, clock tree stages     +180.9  0         +5.3     n/a         n/a      n/a         n/a
 ``top-route-1``      routed top, final stage            +17.7   0         +3.5     0           1        4,899.4     38,478
 ``top-signoff-1``    routed, whole sign-off, 5 misses   +21.2   0         +0.2     0           1        4,900.1     38,508
+``top-signoff-2``    routed again, 4 misses             +12.9   0         +4.7     0           0        4,900.5     38,504
 ===================  =================================  ======  ========  =======  ==========  =======  ==========  ======
 
 1. Testbench

@@ -79,3 +79,31 @@ hold (shift, FF).
 
 The top's hold slack of +0.2 ps leaves no margin for a later change. The DRC
 deck ran on a sample of the die's windows, as the tool does by default.
+
+4. Rerun with the moved clock pin (top-signoff-2)
+=================================================
+
+The top was rebuilt from the floorplan with the landed scripts, the
+``core_clk`` pin 0.3 um north of the keep-out and the static crossing entry.
+Detailed routing took 16 minutes on 10 threads and ended with no violation.
+The whole sign-off run gave setup +12.9 ps and hold +4.7 ps, and the
+routing and crossing checks passed. It left these misses::
+
+    electrical  slew/func/SS  1 pins over; worst u_link0/u_link_rx/_1873_/A2 0.3797 ns (at most 0.32)
+    levels      rtmr_port     no run of its own has judged this GDS
+    power, ir   run           error power.macro_mw: fakeregfile_32x46 must be a macro of the layout
+
+The levels miss came from the partition's GDS being written again in that
+build (the same layout with a new file header) after the partition's own
+run. The figures are compared below.
+
+===========================  =================  =================
+Figure                       ``top-signoff-1``  ``top-signoff-2``
+===========================  =================  =================
+Setup slack                  +21.2 ps           +12.9 ps
+Hold slack                   +0.2 ps            +4.7 ps
+Router violations            1                  0
+Slew misses                  1 pin, 0.3259 ns   1 pin, 0.3797 ns
+Placed cells                 38,508             38,504
+Wire length                  197,903 um         199,587 um
+===========================  =================  =================

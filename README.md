@@ -12,7 +12,7 @@ The targets are those of the specification. Partition figures come from `port-si
 |------------------------------------------|--------------------------------|-------------------------------------------------------|------------------------------------|
 | Setup, every clock, SS with 5% OCV       | slack ≥ 0, both modes          | +17.1 ps (partition, routed, extracted)               | `port-signoff-3`                   |
 | Hold, SS, TT and FF                      | slack ≥ 0, both modes          | +10.7 ps (partition)                                  | `port-signoff-3`                   |
-| Setup and hold, top (routed, extracted)  | slack ≥ 0, both modes          | +21.2 ps setup, +0.2 ps hold                          | `top-signoff-1`                    |
+| Setup and hold, top (routed, extracted)  | slack ≥ 0, both modes          | +12.9 ps setup, +4.7 ps hold                          | `top-signoff-2`                    |
 | Flat timing across both levels           | slack ≥ 0, every mode, SS, FF  | passes: +192.6 ps setup, +36.2 ps hold at the boundary | `top-signoff-1`                   |
 | Slowest lane throughput                  | ≥ 20.625 Gb/s                  | 20.627 Gb/s                                           | bench `workload`, sign-off bench   |
 | EB read to transmit latency              | ≤ 7 core cycles                | held by the RTL assertion in every bench run          | bench, lane unit bench             |
@@ -46,6 +46,6 @@ The installed `signoff` command is the project's sign-off, and the build needs i
 RTL freeze: the RTL of both levels is frozen at commit `95467e3`. A later RTL change needs a reason from a report, a review or a failing test.
 
 
-Closed: the RTL of both levels and its testbench (ten sign-off runs passing at both levels, coverage and mutants above their limits at both levels), and the partition `rtmr_port`, whose whole sign-off run gave SIGNOFF PASS in `port-signoff-3`. The top is routed and its whole sign-off run (`top-signoff-1`) passed every check but five: one routing marker at the `core_clk` pin (the floorplan now moves the pin; that layout is not yet judged), one pin 6 ps over the slew limit, the partitions' constant link bits taken as unlisted crossings (now listed), and the power and drop checks, which stop on the locked macro power of a register file that only the partition holds (a `tool:` row; the project's estimate reads 2.02% and 2.11% against 2.0%). Flat timing across both levels passes in both modes at SS and FF. Open, each with its row in `signoff/pending`: those top items, the residual lane skew after a single-lane restart, and `EB_THRESH` values outside the specified range. The partition is 41,761 placed cells against the 24,000 estimate at the smallest realignment depth. The design is not signed off.
+Closed: the RTL of both levels and its testbench (ten sign-off runs passing at both levels, coverage and mutants above their limits at both levels), and the partition `rtmr_port`, whose whole sign-off run gave SIGNOFF PASS in `port-signoff-3`. The top is routed with no violation, and its whole sign-off run (`top-signoff-2`, in `runs/top-signoff-1.rst`) passed every check but these: one pin 60 ps over the slew limit, the levels check (the partition's GDS had been rewritten after the partition's run), and the power and drop checks, which stop on the locked macro power of a register file that only the partition holds (a `tool:` row; the project's estimate reads 2.02% and 2.11% against 2.0%). Flat timing across both levels passes in both modes at SS and FF. Open, each with its row in `signoff/pending`: those top items, the residual lane skew after a single-lane restart, and `EB_THRESH` values outside the specified range. The partition is 41,761 placed cells against the 24,000 estimate at the smallest realignment depth. The design is not signed off.
 
 Figures from commit: `8d0f457` and the runs named in `runs/`.
