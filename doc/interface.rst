@@ -465,3 +465,72 @@ either order.
 | down link is stalled                     | the partition in the order written.                                |
 +------------------------------------------+--------------------------------------------------------------------+
 
+
+
+11. ECO'd Revision
+==================
+
+The ECO'd revision changes the ports, the link words, the frames and the
+events in no way. It gives ``LANE_STATUS[i]`` bit 24 and changes the SKIP
+adjustment that the transmit ports show (specification, section 19).
+
+11.1 Registers
+--------------
+
+The fields of ``LANE_STATUS[i]`` that change are listed below. The other
+fields are as in section 6.
+
+=======  ================  ========  =========================================================
+Bits     Field             Access    Content
+=======  ================  ========  =========================================================
+24       min count         W1C       sticky, the lane's read side passed a SKIP ordered set
+                                     whose C was 2 or less (specification, section 19.2)
+31:25    reserved          RO        0
+=======  ================  ========  =========================================================
+
+Bit 24 is set whether or not a removal was due at that set. It is cleared by
+writing 1 to it and by the core reset, and a lane reset leaves it. A set
+whose removal was withheld counts in neither half of ``SKIP_COUNT[i]``. A
+removal made at a minimum-count set because a fill had reached the deferral
+guard counts as a removal.
+
+11.2 Transmit Ports
+-------------------
+
+At the transmit ports the revision shows the behaviour below, which a
+testbench can check from the received and transmitted streams.
+
+* No block is removed from a set whose first block carries C of 2 or less
+  while both of the direction's fills read below 44 symbols in
+  ``LANE_STATUS`` and the count is known in time (last item).
+* Both lanes of a direction remove a block at the same ordered set, or
+  neither does, in paired mode.
+* A removal that was withheld is made at the next set of the direction that
+  carries no minimum count on either lane, while a fill is still above
+  EB_HIGH.
+* A minimum count on the lane that receives a set later is honoured when its
+  partner reads the set no earlier than the time that the specification,
+  section 19.4, derives. Otherwise both lanes remove at that set.
+
+11.3 Requests That Meet
+-----------------------
+
+The outcomes below extend the table of section 10.
+
++------------------------------------------+--------------------------------------------------------------------+
+| Case                                     | Outcome                                                            |
++==========================================+====================================================================+
+| Write of 1 to ``LANE_STATUS[i]`` bit 24  | The pass wins, so the bit stays set.                               |
+| in the cycle in which lane i passes a    |                                                                    |
+| minimum-count set                        |                                                                    |
++------------------------------------------+--------------------------------------------------------------------+
+| Minimum counts on both lanes of a        | One decision for both lanes. The removal is withheld from both, or |
+| direction arriving at different times    | made in both when the later count arrives after the first lane has |
+|                                          | read the set.                                                      |
++------------------------------------------+--------------------------------------------------------------------+
+| Minimum-count set while a fill reads 44  | The removal is made at that set in both lanes, and bit 24 is set   |
+| or more                                  | on the lane that received the minimum count.                       |
++------------------------------------------+--------------------------------------------------------------------+
+| Core reset and a minimum-count pass in   | Bit 24 reads 0 after the reset.                                    |
+| one cycle                                |                                                                    |
++------------------------------------------+--------------------------------------------------------------------+

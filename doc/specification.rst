@@ -1445,9 +1445,9 @@ the next SKIP ordered set instead of shortening it, and a sticky per-lane bit
 must be set. The frozen design prepares for it in three ways:
 
 * ``LANE_STATUS`` bits 31:24 are reserved and read 0. The ECO uses bit 24
-  as the sticky deferral bit, cleared by writing 1.
-* Tag codes 20 to 39 are reserved. The ECO writes code 20+k when a set with
-  C = 2 starts at bit 2k, and the read side then defers an armed removal.
+  as a sticky minimum-count bit, cleared by writing 1.
+* Tag codes 20 to 39 are reserved. The ECO'd revision leaves them unwritten
+  (section 19.2).
 * Spare-cell clusters are placed next to each lane's ordered-set decoder and
   next to the lane status registers of the ring node: flip-flops left free
   for the clock tree and tied logic gates under ``dont_touch``. The cluster
@@ -1465,3 +1465,238 @@ The ECO is a scripted functional change on the signed-off partition's routed
 database, with its RTL change kept as a patch. It keeps the outline and every
 pin. The four placements are then assembled at the top and signed off again,
 flat timing included.
+
+19.1 ECO'd Revision
+-------------------
+
+In the ECO'd revision a removal is not made at a SKIP ordered set that
+carries the minimum count, except at the deferral guard (section 19.6) and
+when the count arrives too late (section 19.4). Lane alignment withholds the armed removal in both
+lanes of the direction before either lane reads that set, and the removal is
+made at a later set. Insertion is unchanged. Both lanes always make or
+withhold a removal at the same ordered set, so the revision adds no
+lane-to-lane skew. A lane that reads a minimum-count set sets bit 24 of its
+``LANE_STATUS`` (interface specification, section 11). Sections 19.2 to 19.7
+give the rules, and the ECO design notes give the register-level change and
+the spare cells that carry it.
+
+19.2 Minimum-Count Sets
+-----------------------
+
+C is P[15:8] of a SKIP block (section 4). It lies in bits 10 to 17 of a
+64b/66b block and in bits 12 to 19 of a 128b/132b block, so it is within the
+first 20 bits of the block at both framings. The ordered-set decoder takes C
+from the first SKIP block of each set, as in the frozen design, and C reaches
+``core_clk`` as held data qualified by the SKIP toggle (section 17).
+
+A set is a minimum-count set when that C is at most ``SKIP_MIN_COUNT`` (2).
+The rule rests on C alone and never on the number of blocks received,
+because C is known at the first block, long before the rest of the set is
+read, and because the received length differs from C once an upstream
+retimer has adjusted the set. A first block with C below 2 is a generated
+block that an upstream removal left in front, or a malformed count. Its set
+counts as a minimum-count set, because its length cannot be told from its
+first block.
+
+The tag codes are unchanged, and codes 20 to 39 stay reserved and unwritten.
+A tag mark reaches the read side of its own lane only, in the cycle in
+which that lane reads the set. That is too late for the partner lane
+(section 19.4), while the crossed C of both lanes is in ``core_clk`` tens of
+cycles before either lane reads the set. A tag code 20+k would also need a
+subtraction on the align stage's path from the EB read data.
+
+19.3 Withheld Removal
+---------------------
+
+Each lane keeps a minimum flag on ``core_clk``. The flag is set one cycle
+after a C of 2 or less arrives from the receive side. It is cleared two
+cycles after the lane's read side reports the pass of a set (``os_pass``),
+which is before lane alignment arms the next action, and it stays clear
+while the lane's read side is not running.
+
+In every cycle in which all of the conditions below hold, the lane alignment
+unit of the direction withholds the removal in both of its lanes:
+
+* the minimum flag of either lane is set,
+* both lanes' fills are below ``DEFER_GUARD`` = 44 symbols (section 19.6),
+* neither lane reports a pass in this cycle (``os_pass``), and neither lane
+  has a pass pending for its partner's (section 7.1).
+
+Withholding turns an armed REMOVE into NONE in both lanes in the same cycle.
+Each lane then passes the set with action NONE, and the set counts in
+neither ``SKIP_COUNT``. The decision of section 7.2 that follows the pair of
+this set arms REMOVE again for the next set while a fill is still above
+EB_HIGH, which it is whenever the clock offset that called for the removal
+persists. The deferred removal is therefore kept as no separate state. It is
+deferred by exactly one set at a time, and at consecutive minimum-count sets
+it is deferred again at each of them, until a set arrives that has no
+minimum count on either lane or a fill reaches the guard. A removal that is
+no longer called for, because both fills have fallen to EB_HIGH or below, is
+not made.
+
+The third condition makes the decision joint. Once one lane has read a set
+with the removal in place, a minimum flag that rises later cannot withhold
+the removal from the partner, which then removes at the same set. Once the
+removal has been withheld, it is withheld in both lanes. Both lanes therefore
+adjust at the same ordered set whatever the timing of the two counts.
+
+19.4 Decision Time
+------------------
+
+Let F be the lane that reads the set first and S its partner, and let Δ be
+the number of core cycles from the receive edge at which F's decoder marks
+the set to the edge at which S's decoder marks it. A minimum count on S is
+honoured when S's flag is set no later than the cycle in which F's align
+stage reaches the set. Otherwise F has already removed, and S follows it.
+
+S's flag is set at most 5 cycles after its marking edge: two cycles to the
+first synchronizer stage when it misses an edge, one to the second, one for
+the toggle register and the held SKIP count, and one for the flag. F reads
+the set no earlier than 3 + (F_F − 2)/r cycles after its own marking edge,
+where F_F is F's fill when it reads the set and r is the receive rate in
+symbols per core cycle (0.971, 0.941, 0.485 and 0.471 at rates 0 to 3). The
+set's EB word is written at least three receive cycles after the mark, and
+the F_F − 2 symbols behind it took at least (F_F − 2)/r cycles to arrive.
+The decision is therefore in time when
+
+    Δ + 5 ≤ 3 + (F_F − 2)/r
+
+The pairing bounds Δ. The two passes lie Δ + (F_S − F_F)/r cycles apart and
+pair only within ``PAIR_WINDOW`` = 32 cycles. Inserting the largest Δ that
+still pairs gives a condition on the later lane alone, F_S ≥ 2 + 34·r. When
+REMOVE is armed on both lanes the two fills were within one block (B = 4
+symbols at 64b/66b and 7 at 128b/132b) and one of them was above EB_HIGH, so
+F_S ≥ EB_HIGH + 1 − B. The decision is in time for every skew that pairs
+when EB_HIGH is at least the value listed below.
+
+=========  ==============  ==================================
+Rate code  Lane rate       Smallest EB_HIGH, in symbols
+=========  ==============  ==================================
+0          20.625 Gb/s     38
+1          20.0 Gb/s       40
+2          10.3125 Gb/s    22
+3          10.0 Gb/s       21
+=========  ==============  ==================================
+
+The default EB_HIGH of 40 meets every rate. At 20.0 Gb/s it has no cycle to
+spare beyond the fill's growth between the decision and the read, which is
+positive whenever a removal is due. With a lower EB_HIGH a minimum count on
+the later lane can come too late. F then removes at its read, its pass masks
+the later flag, and S removes at its own read. S's minimum-count set is
+shortened to one block as in the frozen design, both lanes adjust at the same
+set, and S still sets its bit 24 when it passes the set.
+
+19.5 Worked Cases
+-----------------
+
+The cases below count core cycles from F's marking edge, with EB_HIGH at 40
+unless stated and a removal armed on both lanes. The read cycle is
+3 + (fill − 2)/r after the lane's own mark.
+
++----------------------+--------------------------------+------------------------------+-------------------------------+
+| Case                 | What each lane sees and when   | Decision                     | Result                        |
++======================+================================+==============================+===============================+
+| Both C = 2, rate 0,  | Both flags at 5. Both read at  | Withheld in both at 5.       | No removal at this set, both  |
+| Δ = 0, fills 41      | 43.                            |                              | remove at the next. Bit 24 on |
+|                      |                                |                              | both lanes.                   |
++----------------------+--------------------------------+------------------------------+-------------------------------+
+| F C = 2, S C = 3,    | F's flag at 5, F reads at 43.  | Withheld in both at 5.       | No removal at this set on     |
+| rate 0, Δ = 30,      | S's count at 35 is not minimum.|                              | either lane, passes 27 apart. |
+| fills 41 and 38      | S reads at 70.                 |                              | Bit 24 on F only.             |
++----------------------+--------------------------------+------------------------------+-------------------------------+
+| F C = 3, S C = 2,    | F reads at 44.4. S's flag at   | In time by 0.4 cycle.        | No removal at this set,       |
+| rate 1, Δ = 39,      | 44, S reads at 76.             | Withheld in both at 44.      | passes 31.6 apart. Bit 24 on  |
+| fills 41 and 34      |                                |                              | S only.                       |
++----------------------+--------------------------------+------------------------------+-------------------------------+
+| F C = 3, S C = 2,    | F reads at 43.2. S's flag at   | In time by 2.2 cycles.       | As above, passes 31.9 apart.  |
+| rate 0, Δ = 36,      | 41, S reads at 75.             | Withheld in both at 41.      |                               |
+| fills 41 and 37      |                                |                              |                               |
++----------------------+--------------------------------+------------------------------+-------------------------------+
+| F C = 3, S C = 2,    | F reads at 33.8 and passes at  | Late by 10 cycles. The pass  | Both remove at this set, no   |
+| rate 1, EB_HIGH 30,  | 35. S's flag at 44. S reads at | masks S's flag.              | added skew. S's set is        |
+| Δ = 39, fills 31 and | 65.4.                          |                              | shortened to one block. Bit   |
+| 24                   |                                |                              | 24 on S.                      |
++----------------------+--------------------------------+------------------------------+-------------------------------+
+| Both C = 2, fills 44 | Both flags at 5, fill at the   | Not withheld.                | Both remove at this set, as   |
+| and 42               | guard on F.                    |                              | in the frozen design. Bit 24  |
+|                      |                                |                              | on both.                      |
++----------------------+--------------------------------+------------------------------+-------------------------------+
+| S in reset, F C = 2  | F's flag at 5, S's flag clear. | F's own removal withheld.    | F's next pass arms its own    |
+|                      |                                |                              | decision for the next set.    |
++----------------------+--------------------------------+------------------------------+-------------------------------+
+
+19.6 Buffer Margin and Deferral Guard
+-------------------------------------
+
+A withheld removal lets the fill drift for one more set interval, at most
+half a block at the design point of section 2.2. The guard bounds that
+drift. A removal is withheld only while both read-side fills are below 44,
+so the stored fill is at most 49 symbols when the removal is withheld. The
+worst cases are listed below, in symbols.
+
+=====================================================  =======  =========
+Quantity                                               64b/66b  128b/132b
+=====================================================  =======  =========
+Highest read-side fill at which a removal is withheld  43       43
+Highest stored fill then (plus the 6-symbol error)     49       49
+Drift to the next set, half a block                    1.65     3.3
+Highest stored fill before the deferred removal        50.7     52.3
+Stored fill at which the write side drops a word       56       56
+Margin to overflow                                     5.3      3.7
+=====================================================  =======  =========
+
+At 64b/66b the margin falls from the frozen design's 6.7 symbols to 5.3,
+and at 128b/132b it stays above the frozen 3.4 (section 2.2). A deferral can
+therefore never make the buffer overflow, however many minimum-count sets
+follow each other. The fill can rise by a fraction of a symbol between the
+rise of the flag and the read of the set, which these margins cover. At or
+above the guard the removal is made at the minimum-count set, which is then
+shortened to one block as in the frozen design, and the lane's bit 24 is set
+all the same. A partner that sends only
+minimum-count sets with a clock faster than ``core_clk`` therefore holds the
+fill near the guard, and every removal then shortens one of its sets. With
+EB_HIGH at its highest value of 43 a removal is withheld only while the fill
+reads 41 to 43.
+
+19.7 Special Cases
+------------------
+
+The rules below complete sections 19.3 to 19.6.
+
+* Single-lane mode. The flag of a lane whose read side is not running is
+  clear, so a lane in reset, stopped or restarting never withholds its
+  partner's removal. The lane that runs alone is armed at its own passes
+  (section 7.3), and a removal withheld from it is armed again at its next
+  pass for the set after it.
+* ``CONTROL`` bit 0 at 0. Both lanes are up but decide alone. Withholding is
+  still common to the direction, so a minimum-count set on one lane also
+  defers the other lane's armed removal by one set.
+* Lane reset with a deferral pending. The reset clears the lane's flag with
+  its read side. A removal already withheld stays withheld, the partner
+  continues in single-lane mode, and entering paired mode again disarms both
+  lanes (section 7.1). Bit 24 is kept through a lane reset and cleared by the
+  core reset, like bits 2 and 3.
+* Rate change. Both read sides stop at the change, which clears both flags,
+  so a count received at the old rate never withholds a removal at the new
+  one. The reads restart at EB_START.
+* Underrun and compliance mode. The read side stops, which clears the flag.
+* Spacing of sets. The flag follows the parity of the SKIP toggle, so each
+  set must be read by both lanes before the next set's count arrives. This
+  holds when set starts are more than 100 symbols apart, which is 31 blocks
+  at 64b/66b and 16 at 128b/132b. Closer sets can withhold a removal at the
+  wrong set, but the decision stays joint.
+* A clearing write to bit 24 in the cycle of a minimum-count pass of that
+  lane. The pass wins, so the bit stays set (interface specification,
+  section 11).
+
+19.8 Implementation
+-------------------
+
+The change uses only the spare cells of section 19, so it is a metal-only
+change on the routed partition. It takes no receive-clock spare flip-flop.
+Each lane cluster gives three ``core_clk`` flip-flops (the seen toggle, the
+minimum flag and the bit 24 register) and about 20 of its 22 gates, shared
+with the other lane of the direction for the withholding term. The ring
+cluster gives 19 gates for the address decode, the clearing strobes and the
+read data of bit 24, and none of its flip-flops. The ECO design notes list
+the cells by kind and the registers that each cell reads.

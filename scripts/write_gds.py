@@ -83,5 +83,9 @@ for cell in merged.each_cell():
 if errors:
     sys.exit(f"{errors} errors, no GDS written")
 
-merged.write(f"{build}/6_final.gds")
+# No timestamps in the header, so the same layout always gives the same file
+save_options = db.SaveLayoutOptions()
+save_options.format = "GDS2"
+save_options.gds2_write_timestamps = False
+merged.write(f"{build}/6_final.gds", save_options)
 print(f"wrote {build}/6_final.gds with {sum(1 for _ in merged.each_cell())} cells")

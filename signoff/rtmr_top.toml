@@ -121,428 +121,1124 @@ reason = "scan flops replace plain ones at the floorplan and the top's three cha
 # ------------------------------------------------------------------------------
 
 # Bumps on a 25 um chessboard with 16 um pads, none over the PLL keep-out, each
-# fed at three points on every M9 strap of its net under the pad. The grid
-# script writes these points to build/rtmr_top/reports/power_sources.toml, and
-# they change only with the die or the mesh.
+# feeding every M9 strap of its net under the pad along the pad's height, one
+# point every 2 um. Generated: the grid script (flow/rtmr_top/pdn.tcl) writes
+# these points to build/rtmr_top/reports/power_sources.toml, and they change
+# only with the die or the mesh.
 [power]
 sources.VDD = [
-  ["M9", 24.300, 11.260],
-  ["M9", 24.300, 15.260],
-  ["M9", 24.300, 19.260],
-  ["M9", 15.660, 11.260],
-  ["M9", 15.660, 15.260],
-  ["M9", 15.660, 19.260],
-  ["M9", 76.140, 11.260],
-  ["M9", 76.140, 15.260],
-  ["M9", 76.140, 19.260],
-  ["M9", 67.500, 11.260],
-  ["M9", 67.500, 15.260],
-  ["M9", 67.500, 19.260],
-  ["M9", 119.340, 11.260],
-  ["M9", 119.340, 15.260],
-  ["M9", 119.340, 19.260],
-  ["M9", 274.860, 11.260],
-  ["M9", 274.860, 15.260],
-  ["M9", 274.860, 19.260],
-  ["M9", 266.220, 11.260],
-  ["M9", 266.220, 15.260],
-  ["M9", 266.220, 19.260],
-  ["M9", 326.700, 11.260],
-  ["M9", 326.700, 15.260],
-  ["M9", 326.700, 19.260],
-  ["M9", 318.060, 11.260],
-  ["M9", 318.060, 15.260],
-  ["M9", 318.060, 19.260],
-  ["M9", 369.900, 11.260],
-  ["M9", 369.900, 15.260],
-  ["M9", 369.900, 19.260],
-  ["M9", 50.220, 36.260],
-  ["M9", 50.220, 40.260],
-  ["M9", 50.220, 44.260],
-  ["M9", 41.580, 36.260],
-  ["M9", 41.580, 40.260],
-  ["M9", 41.580, 44.260],
-  ["M9", 93.420, 36.260],
-  ["M9", 93.420, 40.260],
-  ["M9", 93.420, 44.260],
-  ["M9", 145.260, 36.260],
-  ["M9", 145.260, 40.260],
-  ["M9", 145.260, 44.260],
-  ["M9", 197.100, 36.260],
-  ["M9", 197.100, 40.260],
-  ["M9", 197.100, 44.260],
-  ["M9", 188.460, 36.260],
-  ["M9", 188.460, 40.260],
-  ["M9", 188.460, 44.260],
-  ["M9", 248.940, 36.260],
-  ["M9", 248.940, 40.260],
-  ["M9", 248.940, 44.260],
-  ["M9", 240.300, 36.260],
-  ["M9", 240.300, 40.260],
-  ["M9", 240.300, 44.260],
-  ["M9", 300.780, 36.260],
-  ["M9", 300.780, 40.260],
-  ["M9", 300.780, 44.260],
-  ["M9", 292.140, 36.260],
-  ["M9", 292.140, 40.260],
-  ["M9", 292.140, 44.260],
-  ["M9", 343.980, 36.260],
-  ["M9", 343.980, 40.260],
-  ["M9", 343.980, 44.260],
-  ["M9", 24.300, 61.260],
-  ["M9", 24.300, 65.260],
-  ["M9", 24.300, 69.260],
-  ["M9", 15.660, 61.260],
-  ["M9", 15.660, 65.260],
-  ["M9", 15.660, 69.260],
-  ["M9", 76.140, 61.260],
-  ["M9", 76.140, 65.260],
-  ["M9", 76.140, 69.260],
-  ["M9", 67.500, 61.260],
-  ["M9", 67.500, 65.260],
-  ["M9", 67.500, 69.260],
-  ["M9", 119.340, 61.260],
-  ["M9", 119.340, 65.260],
-  ["M9", 119.340, 69.260],
-  ["M9", 171.180, 61.260],
-  ["M9", 171.180, 65.260],
-  ["M9", 171.180, 69.260],
-  ["M9", 223.020, 61.260],
-  ["M9", 223.020, 65.260],
-  ["M9", 223.020, 69.260],
-  ["M9", 214.380, 61.260],
-  ["M9", 214.380, 65.260],
-  ["M9", 214.380, 69.260],
-  ["M9", 274.860, 61.260],
-  ["M9", 274.860, 65.260],
-  ["M9", 274.860, 69.260],
-  ["M9", 266.220, 61.260],
-  ["M9", 266.220, 65.260],
-  ["M9", 266.220, 69.260],
-  ["M9", 326.700, 61.260],
-  ["M9", 326.700, 65.260],
-  ["M9", 326.700, 69.260],
-  ["M9", 318.060, 61.260],
-  ["M9", 318.060, 65.260],
-  ["M9", 318.060, 69.260],
-  ["M9", 369.900, 61.260],
-  ["M9", 369.900, 65.260],
-  ["M9", 369.900, 69.260],
-  ["M9", 50.220, 86.260],
-  ["M9", 50.220, 90.260],
-  ["M9", 50.220, 94.260],
-  ["M9", 41.580, 86.260],
-  ["M9", 41.580, 90.260],
-  ["M9", 41.580, 94.260],
-  ["M9", 93.420, 86.260],
-  ["M9", 93.420, 90.260],
-  ["M9", 93.420, 94.260],
-  ["M9", 145.260, 86.260],
-  ["M9", 145.260, 90.260],
-  ["M9", 145.260, 94.260],
-  ["M9", 197.100, 86.260],
-  ["M9", 197.100, 90.260],
-  ["M9", 197.100, 94.260],
-  ["M9", 188.460, 86.260],
-  ["M9", 188.460, 90.260],
-  ["M9", 188.460, 94.260],
-  ["M9", 248.940, 86.260],
-  ["M9", 248.940, 90.260],
-  ["M9", 248.940, 94.260],
-  ["M9", 240.300, 86.260],
-  ["M9", 240.300, 90.260],
-  ["M9", 240.300, 94.260],
-  ["M9", 300.780, 86.260],
-  ["M9", 300.780, 90.260],
-  ["M9", 300.780, 94.260],
-  ["M9", 292.140, 86.260],
-  ["M9", 292.140, 90.260],
-  ["M9", 292.140, 94.260],
-  ["M9", 343.980, 86.260],
-  ["M9", 343.980, 90.260],
-  ["M9", 343.980, 94.260],
-  ["M9", 24.300, 111.260],
-  ["M9", 24.300, 115.260],
-  ["M9", 24.300, 119.260],
-  ["M9", 15.660, 111.260],
-  ["M9", 15.660, 115.260],
-  ["M9", 15.660, 119.260],
-  ["M9", 76.140, 111.260],
-  ["M9", 76.140, 115.260],
-  ["M9", 76.140, 119.260],
-  ["M9", 67.500, 111.260],
-  ["M9", 67.500, 115.260],
-  ["M9", 67.500, 119.260],
-  ["M9", 119.340, 111.260],
-  ["M9", 119.340, 115.260],
-  ["M9", 119.340, 119.260],
-  ["M9", 171.180, 111.260],
-  ["M9", 171.180, 115.260],
-  ["M9", 171.180, 119.260],
-  ["M9", 223.020, 111.260],
-  ["M9", 223.020, 115.260],
-  ["M9", 223.020, 119.260],
-  ["M9", 214.380, 111.260],
-  ["M9", 214.380, 115.260],
-  ["M9", 214.380, 119.260],
-  ["M9", 274.860, 111.260],
-  ["M9", 274.860, 115.260],
-  ["M9", 274.860, 119.260],
-  ["M9", 266.220, 111.260],
-  ["M9", 266.220, 115.260],
-  ["M9", 266.220, 119.260],
-  ["M9", 326.700, 111.260],
-  ["M9", 326.700, 115.260],
-  ["M9", 326.700, 119.260],
-  ["M9", 318.060, 111.260],
-  ["M9", 318.060, 115.260],
-  ["M9", 318.060, 119.260],
-  ["M9", 369.900, 111.260],
-  ["M9", 369.900, 115.260],
-  ["M9", 369.900, 119.260],
-  ["M9", 50.220, 136.260],
-  ["M9", 50.220, 140.260],
-  ["M9", 50.220, 144.260],
-  ["M9", 41.580, 136.260],
-  ["M9", 41.580, 140.260],
-  ["M9", 41.580, 144.260],
-  ["M9", 93.420, 136.260],
-  ["M9", 93.420, 140.260],
-  ["M9", 93.420, 144.260],
-  ["M9", 145.260, 136.260],
-  ["M9", 145.260, 140.260],
-  ["M9", 145.260, 144.260],
-  ["M9", 197.100, 136.260],
-  ["M9", 197.100, 140.260],
-  ["M9", 197.100, 144.260],
-  ["M9", 188.460, 136.260],
-  ["M9", 188.460, 140.260],
-  ["M9", 188.460, 144.260],
-  ["M9", 248.940, 136.260],
-  ["M9", 248.940, 140.260],
-  ["M9", 248.940, 144.260],
-  ["M9", 240.300, 136.260],
-  ["M9", 240.300, 140.260],
-  ["M9", 240.300, 144.260],
-  ["M9", 300.780, 136.260],
-  ["M9", 300.780, 140.260],
-  ["M9", 300.780, 144.260],
-  ["M9", 292.140, 136.260],
-  ["M9", 292.140, 140.260],
-  ["M9", 292.140, 144.260],
-  ["M9", 343.980, 136.260],
-  ["M9", 343.980, 140.260],
-  ["M9", 343.980, 144.260],
+  ["M9", 24.300, 8.260],
+  ["M9", 24.300, 10.260],
+  ["M9", 24.300, 12.260],
+  ["M9", 24.300, 14.260],
+  ["M9", 24.300, 16.260],
+  ["M9", 24.300, 18.260],
+  ["M9", 24.300, 20.260],
+  ["M9", 24.300, 22.260],
+  ["M9", 15.660, 8.260],
+  ["M9", 15.660, 10.260],
+  ["M9", 15.660, 12.260],
+  ["M9", 15.660, 14.260],
+  ["M9", 15.660, 16.260],
+  ["M9", 15.660, 18.260],
+  ["M9", 15.660, 20.260],
+  ["M9", 15.660, 22.260],
+  ["M9", 76.140, 8.260],
+  ["M9", 76.140, 10.260],
+  ["M9", 76.140, 12.260],
+  ["M9", 76.140, 14.260],
+  ["M9", 76.140, 16.260],
+  ["M9", 76.140, 18.260],
+  ["M9", 76.140, 20.260],
+  ["M9", 76.140, 22.260],
+  ["M9", 67.500, 8.260],
+  ["M9", 67.500, 10.260],
+  ["M9", 67.500, 12.260],
+  ["M9", 67.500, 14.260],
+  ["M9", 67.500, 16.260],
+  ["M9", 67.500, 18.260],
+  ["M9", 67.500, 20.260],
+  ["M9", 67.500, 22.260],
+  ["M9", 119.340, 8.260],
+  ["M9", 119.340, 10.260],
+  ["M9", 119.340, 12.260],
+  ["M9", 119.340, 14.260],
+  ["M9", 119.340, 16.260],
+  ["M9", 119.340, 18.260],
+  ["M9", 119.340, 20.260],
+  ["M9", 119.340, 22.260],
+  ["M9", 274.860, 8.260],
+  ["M9", 274.860, 10.260],
+  ["M9", 274.860, 12.260],
+  ["M9", 274.860, 14.260],
+  ["M9", 274.860, 16.260],
+  ["M9", 274.860, 18.260],
+  ["M9", 274.860, 20.260],
+  ["M9", 274.860, 22.260],
+  ["M9", 266.220, 8.260],
+  ["M9", 266.220, 10.260],
+  ["M9", 266.220, 12.260],
+  ["M9", 266.220, 14.260],
+  ["M9", 266.220, 16.260],
+  ["M9", 266.220, 18.260],
+  ["M9", 266.220, 20.260],
+  ["M9", 266.220, 22.260],
+  ["M9", 326.700, 8.260],
+  ["M9", 326.700, 10.260],
+  ["M9", 326.700, 12.260],
+  ["M9", 326.700, 14.260],
+  ["M9", 326.700, 16.260],
+  ["M9", 326.700, 18.260],
+  ["M9", 326.700, 20.260],
+  ["M9", 326.700, 22.260],
+  ["M9", 318.060, 8.260],
+  ["M9", 318.060, 10.260],
+  ["M9", 318.060, 12.260],
+  ["M9", 318.060, 14.260],
+  ["M9", 318.060, 16.260],
+  ["M9", 318.060, 18.260],
+  ["M9", 318.060, 20.260],
+  ["M9", 318.060, 22.260],
+  ["M9", 369.900, 8.260],
+  ["M9", 369.900, 10.260],
+  ["M9", 369.900, 12.260],
+  ["M9", 369.900, 14.260],
+  ["M9", 369.900, 16.260],
+  ["M9", 369.900, 18.260],
+  ["M9", 369.900, 20.260],
+  ["M9", 369.900, 22.260],
+  ["M9", 50.220, 33.260],
+  ["M9", 50.220, 35.260],
+  ["M9", 50.220, 37.260],
+  ["M9", 50.220, 39.260],
+  ["M9", 50.220, 41.260],
+  ["M9", 50.220, 43.260],
+  ["M9", 50.220, 45.260],
+  ["M9", 50.220, 47.260],
+  ["M9", 41.580, 33.260],
+  ["M9", 41.580, 35.260],
+  ["M9", 41.580, 37.260],
+  ["M9", 41.580, 39.260],
+  ["M9", 41.580, 41.260],
+  ["M9", 41.580, 43.260],
+  ["M9", 41.580, 45.260],
+  ["M9", 41.580, 47.260],
+  ["M9", 93.420, 33.260],
+  ["M9", 93.420, 35.260],
+  ["M9", 93.420, 37.260],
+  ["M9", 93.420, 39.260],
+  ["M9", 93.420, 41.260],
+  ["M9", 93.420, 43.260],
+  ["M9", 93.420, 45.260],
+  ["M9", 93.420, 47.260],
+  ["M9", 145.260, 33.260],
+  ["M9", 145.260, 35.260],
+  ["M9", 145.260, 37.260],
+  ["M9", 145.260, 39.260],
+  ["M9", 145.260, 41.260],
+  ["M9", 145.260, 43.260],
+  ["M9", 145.260, 45.260],
+  ["M9", 145.260, 47.260],
+  ["M9", 197.100, 33.260],
+  ["M9", 197.100, 35.260],
+  ["M9", 197.100, 37.260],
+  ["M9", 197.100, 39.260],
+  ["M9", 197.100, 41.260],
+  ["M9", 197.100, 43.260],
+  ["M9", 197.100, 45.260],
+  ["M9", 197.100, 47.260],
+  ["M9", 188.460, 33.260],
+  ["M9", 188.460, 35.260],
+  ["M9", 188.460, 37.260],
+  ["M9", 188.460, 39.260],
+  ["M9", 188.460, 41.260],
+  ["M9", 188.460, 43.260],
+  ["M9", 188.460, 45.260],
+  ["M9", 188.460, 47.260],
+  ["M9", 248.940, 33.260],
+  ["M9", 248.940, 35.260],
+  ["M9", 248.940, 37.260],
+  ["M9", 248.940, 39.260],
+  ["M9", 248.940, 41.260],
+  ["M9", 248.940, 43.260],
+  ["M9", 248.940, 45.260],
+  ["M9", 248.940, 47.260],
+  ["M9", 240.300, 33.260],
+  ["M9", 240.300, 35.260],
+  ["M9", 240.300, 37.260],
+  ["M9", 240.300, 39.260],
+  ["M9", 240.300, 41.260],
+  ["M9", 240.300, 43.260],
+  ["M9", 240.300, 45.260],
+  ["M9", 240.300, 47.260],
+  ["M9", 300.780, 33.260],
+  ["M9", 300.780, 35.260],
+  ["M9", 300.780, 37.260],
+  ["M9", 300.780, 39.260],
+  ["M9", 300.780, 41.260],
+  ["M9", 300.780, 43.260],
+  ["M9", 300.780, 45.260],
+  ["M9", 300.780, 47.260],
+  ["M9", 292.140, 33.260],
+  ["M9", 292.140, 35.260],
+  ["M9", 292.140, 37.260],
+  ["M9", 292.140, 39.260],
+  ["M9", 292.140, 41.260],
+  ["M9", 292.140, 43.260],
+  ["M9", 292.140, 45.260],
+  ["M9", 292.140, 47.260],
+  ["M9", 343.980, 33.260],
+  ["M9", 343.980, 35.260],
+  ["M9", 343.980, 37.260],
+  ["M9", 343.980, 39.260],
+  ["M9", 343.980, 41.260],
+  ["M9", 343.980, 43.260],
+  ["M9", 343.980, 45.260],
+  ["M9", 343.980, 47.260],
+  ["M9", 24.300, 58.260],
+  ["M9", 24.300, 60.260],
+  ["M9", 24.300, 62.260],
+  ["M9", 24.300, 64.260],
+  ["M9", 24.300, 66.260],
+  ["M9", 24.300, 68.260],
+  ["M9", 24.300, 70.260],
+  ["M9", 24.300, 72.260],
+  ["M9", 15.660, 58.260],
+  ["M9", 15.660, 60.260],
+  ["M9", 15.660, 62.260],
+  ["M9", 15.660, 64.260],
+  ["M9", 15.660, 66.260],
+  ["M9", 15.660, 68.260],
+  ["M9", 15.660, 70.260],
+  ["M9", 15.660, 72.260],
+  ["M9", 76.140, 58.260],
+  ["M9", 76.140, 60.260],
+  ["M9", 76.140, 62.260],
+  ["M9", 76.140, 64.260],
+  ["M9", 76.140, 66.260],
+  ["M9", 76.140, 68.260],
+  ["M9", 76.140, 70.260],
+  ["M9", 76.140, 72.260],
+  ["M9", 67.500, 58.260],
+  ["M9", 67.500, 60.260],
+  ["M9", 67.500, 62.260],
+  ["M9", 67.500, 64.260],
+  ["M9", 67.500, 66.260],
+  ["M9", 67.500, 68.260],
+  ["M9", 67.500, 70.260],
+  ["M9", 67.500, 72.260],
+  ["M9", 119.340, 58.260],
+  ["M9", 119.340, 60.260],
+  ["M9", 119.340, 62.260],
+  ["M9", 119.340, 64.260],
+  ["M9", 119.340, 66.260],
+  ["M9", 119.340, 68.260],
+  ["M9", 119.340, 70.260],
+  ["M9", 119.340, 72.260],
+  ["M9", 171.180, 58.260],
+  ["M9", 171.180, 60.260],
+  ["M9", 171.180, 62.260],
+  ["M9", 171.180, 64.260],
+  ["M9", 171.180, 66.260],
+  ["M9", 171.180, 68.260],
+  ["M9", 171.180, 70.260],
+  ["M9", 171.180, 72.260],
+  ["M9", 223.020, 58.260],
+  ["M9", 223.020, 60.260],
+  ["M9", 223.020, 62.260],
+  ["M9", 223.020, 64.260],
+  ["M9", 223.020, 66.260],
+  ["M9", 223.020, 68.260],
+  ["M9", 223.020, 70.260],
+  ["M9", 223.020, 72.260],
+  ["M9", 214.380, 58.260],
+  ["M9", 214.380, 60.260],
+  ["M9", 214.380, 62.260],
+  ["M9", 214.380, 64.260],
+  ["M9", 214.380, 66.260],
+  ["M9", 214.380, 68.260],
+  ["M9", 214.380, 70.260],
+  ["M9", 214.380, 72.260],
+  ["M9", 274.860, 58.260],
+  ["M9", 274.860, 60.260],
+  ["M9", 274.860, 62.260],
+  ["M9", 274.860, 64.260],
+  ["M9", 274.860, 66.260],
+  ["M9", 274.860, 68.260],
+  ["M9", 274.860, 70.260],
+  ["M9", 274.860, 72.260],
+  ["M9", 266.220, 58.260],
+  ["M9", 266.220, 60.260],
+  ["M9", 266.220, 62.260],
+  ["M9", 266.220, 64.260],
+  ["M9", 266.220, 66.260],
+  ["M9", 266.220, 68.260],
+  ["M9", 266.220, 70.260],
+  ["M9", 266.220, 72.260],
+  ["M9", 326.700, 58.260],
+  ["M9", 326.700, 60.260],
+  ["M9", 326.700, 62.260],
+  ["M9", 326.700, 64.260],
+  ["M9", 326.700, 66.260],
+  ["M9", 326.700, 68.260],
+  ["M9", 326.700, 70.260],
+  ["M9", 326.700, 72.260],
+  ["M9", 318.060, 58.260],
+  ["M9", 318.060, 60.260],
+  ["M9", 318.060, 62.260],
+  ["M9", 318.060, 64.260],
+  ["M9", 318.060, 66.260],
+  ["M9", 318.060, 68.260],
+  ["M9", 318.060, 70.260],
+  ["M9", 318.060, 72.260],
+  ["M9", 369.900, 58.260],
+  ["M9", 369.900, 60.260],
+  ["M9", 369.900, 62.260],
+  ["M9", 369.900, 64.260],
+  ["M9", 369.900, 66.260],
+  ["M9", 369.900, 68.260],
+  ["M9", 369.900, 70.260],
+  ["M9", 369.900, 72.260],
+  ["M9", 50.220, 83.260],
+  ["M9", 50.220, 85.260],
+  ["M9", 50.220, 87.260],
+  ["M9", 50.220, 89.260],
+  ["M9", 50.220, 91.260],
+  ["M9", 50.220, 93.260],
+  ["M9", 50.220, 95.260],
+  ["M9", 50.220, 97.260],
+  ["M9", 41.580, 83.260],
+  ["M9", 41.580, 85.260],
+  ["M9", 41.580, 87.260],
+  ["M9", 41.580, 89.260],
+  ["M9", 41.580, 91.260],
+  ["M9", 41.580, 93.260],
+  ["M9", 41.580, 95.260],
+  ["M9", 41.580, 97.260],
+  ["M9", 93.420, 83.260],
+  ["M9", 93.420, 85.260],
+  ["M9", 93.420, 87.260],
+  ["M9", 93.420, 89.260],
+  ["M9", 93.420, 91.260],
+  ["M9", 93.420, 93.260],
+  ["M9", 93.420, 95.260],
+  ["M9", 93.420, 97.260],
+  ["M9", 145.260, 83.260],
+  ["M9", 145.260, 85.260],
+  ["M9", 145.260, 87.260],
+  ["M9", 145.260, 89.260],
+  ["M9", 145.260, 91.260],
+  ["M9", 145.260, 93.260],
+  ["M9", 145.260, 95.260],
+  ["M9", 145.260, 97.260],
+  ["M9", 197.100, 83.260],
+  ["M9", 197.100, 85.260],
+  ["M9", 197.100, 87.260],
+  ["M9", 197.100, 89.260],
+  ["M9", 197.100, 91.260],
+  ["M9", 197.100, 93.260],
+  ["M9", 197.100, 95.260],
+  ["M9", 197.100, 97.260],
+  ["M9", 188.460, 83.260],
+  ["M9", 188.460, 85.260],
+  ["M9", 188.460, 87.260],
+  ["M9", 188.460, 89.260],
+  ["M9", 188.460, 91.260],
+  ["M9", 188.460, 93.260],
+  ["M9", 188.460, 95.260],
+  ["M9", 188.460, 97.260],
+  ["M9", 248.940, 83.260],
+  ["M9", 248.940, 85.260],
+  ["M9", 248.940, 87.260],
+  ["M9", 248.940, 89.260],
+  ["M9", 248.940, 91.260],
+  ["M9", 248.940, 93.260],
+  ["M9", 248.940, 95.260],
+  ["M9", 248.940, 97.260],
+  ["M9", 240.300, 83.260],
+  ["M9", 240.300, 85.260],
+  ["M9", 240.300, 87.260],
+  ["M9", 240.300, 89.260],
+  ["M9", 240.300, 91.260],
+  ["M9", 240.300, 93.260],
+  ["M9", 240.300, 95.260],
+  ["M9", 240.300, 97.260],
+  ["M9", 300.780, 83.260],
+  ["M9", 300.780, 85.260],
+  ["M9", 300.780, 87.260],
+  ["M9", 300.780, 89.260],
+  ["M9", 300.780, 91.260],
+  ["M9", 300.780, 93.260],
+  ["M9", 300.780, 95.260],
+  ["M9", 300.780, 97.260],
+  ["M9", 292.140, 83.260],
+  ["M9", 292.140, 85.260],
+  ["M9", 292.140, 87.260],
+  ["M9", 292.140, 89.260],
+  ["M9", 292.140, 91.260],
+  ["M9", 292.140, 93.260],
+  ["M9", 292.140, 95.260],
+  ["M9", 292.140, 97.260],
+  ["M9", 343.980, 83.260],
+  ["M9", 343.980, 85.260],
+  ["M9", 343.980, 87.260],
+  ["M9", 343.980, 89.260],
+  ["M9", 343.980, 91.260],
+  ["M9", 343.980, 93.260],
+  ["M9", 343.980, 95.260],
+  ["M9", 343.980, 97.260],
+  ["M9", 24.300, 108.260],
+  ["M9", 24.300, 110.260],
+  ["M9", 24.300, 112.260],
+  ["M9", 24.300, 114.260],
+  ["M9", 24.300, 116.260],
+  ["M9", 24.300, 118.260],
+  ["M9", 24.300, 120.260],
+  ["M9", 24.300, 122.260],
+  ["M9", 15.660, 108.260],
+  ["M9", 15.660, 110.260],
+  ["M9", 15.660, 112.260],
+  ["M9", 15.660, 114.260],
+  ["M9", 15.660, 116.260],
+  ["M9", 15.660, 118.260],
+  ["M9", 15.660, 120.260],
+  ["M9", 15.660, 122.260],
+  ["M9", 76.140, 108.260],
+  ["M9", 76.140, 110.260],
+  ["M9", 76.140, 112.260],
+  ["M9", 76.140, 114.260],
+  ["M9", 76.140, 116.260],
+  ["M9", 76.140, 118.260],
+  ["M9", 76.140, 120.260],
+  ["M9", 76.140, 122.260],
+  ["M9", 67.500, 108.260],
+  ["M9", 67.500, 110.260],
+  ["M9", 67.500, 112.260],
+  ["M9", 67.500, 114.260],
+  ["M9", 67.500, 116.260],
+  ["M9", 67.500, 118.260],
+  ["M9", 67.500, 120.260],
+  ["M9", 67.500, 122.260],
+  ["M9", 119.340, 108.260],
+  ["M9", 119.340, 110.260],
+  ["M9", 119.340, 112.260],
+  ["M9", 119.340, 114.260],
+  ["M9", 119.340, 116.260],
+  ["M9", 119.340, 118.260],
+  ["M9", 119.340, 120.260],
+  ["M9", 119.340, 122.260],
+  ["M9", 171.180, 108.260],
+  ["M9", 171.180, 110.260],
+  ["M9", 171.180, 112.260],
+  ["M9", 171.180, 114.260],
+  ["M9", 171.180, 116.260],
+  ["M9", 171.180, 118.260],
+  ["M9", 171.180, 120.260],
+  ["M9", 171.180, 122.260],
+  ["M9", 223.020, 108.260],
+  ["M9", 223.020, 110.260],
+  ["M9", 223.020, 112.260],
+  ["M9", 223.020, 114.260],
+  ["M9", 223.020, 116.260],
+  ["M9", 223.020, 118.260],
+  ["M9", 223.020, 120.260],
+  ["M9", 223.020, 122.260],
+  ["M9", 214.380, 108.260],
+  ["M9", 214.380, 110.260],
+  ["M9", 214.380, 112.260],
+  ["M9", 214.380, 114.260],
+  ["M9", 214.380, 116.260],
+  ["M9", 214.380, 118.260],
+  ["M9", 214.380, 120.260],
+  ["M9", 214.380, 122.260],
+  ["M9", 274.860, 108.260],
+  ["M9", 274.860, 110.260],
+  ["M9", 274.860, 112.260],
+  ["M9", 274.860, 114.260],
+  ["M9", 274.860, 116.260],
+  ["M9", 274.860, 118.260],
+  ["M9", 274.860, 120.260],
+  ["M9", 274.860, 122.260],
+  ["M9", 266.220, 108.260],
+  ["M9", 266.220, 110.260],
+  ["M9", 266.220, 112.260],
+  ["M9", 266.220, 114.260],
+  ["M9", 266.220, 116.260],
+  ["M9", 266.220, 118.260],
+  ["M9", 266.220, 120.260],
+  ["M9", 266.220, 122.260],
+  ["M9", 326.700, 108.260],
+  ["M9", 326.700, 110.260],
+  ["M9", 326.700, 112.260],
+  ["M9", 326.700, 114.260],
+  ["M9", 326.700, 116.260],
+  ["M9", 326.700, 118.260],
+  ["M9", 326.700, 120.260],
+  ["M9", 326.700, 122.260],
+  ["M9", 318.060, 108.260],
+  ["M9", 318.060, 110.260],
+  ["M9", 318.060, 112.260],
+  ["M9", 318.060, 114.260],
+  ["M9", 318.060, 116.260],
+  ["M9", 318.060, 118.260],
+  ["M9", 318.060, 120.260],
+  ["M9", 318.060, 122.260],
+  ["M9", 369.900, 108.260],
+  ["M9", 369.900, 110.260],
+  ["M9", 369.900, 112.260],
+  ["M9", 369.900, 114.260],
+  ["M9", 369.900, 116.260],
+  ["M9", 369.900, 118.260],
+  ["M9", 369.900, 120.260],
+  ["M9", 369.900, 122.260],
+  ["M9", 50.220, 133.260],
+  ["M9", 50.220, 135.260],
+  ["M9", 50.220, 137.260],
+  ["M9", 50.220, 139.260],
+  ["M9", 50.220, 141.260],
+  ["M9", 50.220, 143.260],
+  ["M9", 50.220, 145.260],
+  ["M9", 50.220, 147.260],
+  ["M9", 41.580, 133.260],
+  ["M9", 41.580, 135.260],
+  ["M9", 41.580, 137.260],
+  ["M9", 41.580, 139.260],
+  ["M9", 41.580, 141.260],
+  ["M9", 41.580, 143.260],
+  ["M9", 41.580, 145.260],
+  ["M9", 41.580, 147.260],
+  ["M9", 93.420, 133.260],
+  ["M9", 93.420, 135.260],
+  ["M9", 93.420, 137.260],
+  ["M9", 93.420, 139.260],
+  ["M9", 93.420, 141.260],
+  ["M9", 93.420, 143.260],
+  ["M9", 93.420, 145.260],
+  ["M9", 93.420, 147.260],
+  ["M9", 145.260, 133.260],
+  ["M9", 145.260, 135.260],
+  ["M9", 145.260, 137.260],
+  ["M9", 145.260, 139.260],
+  ["M9", 145.260, 141.260],
+  ["M9", 145.260, 143.260],
+  ["M9", 145.260, 145.260],
+  ["M9", 145.260, 147.260],
+  ["M9", 197.100, 133.260],
+  ["M9", 197.100, 135.260],
+  ["M9", 197.100, 137.260],
+  ["M9", 197.100, 139.260],
+  ["M9", 197.100, 141.260],
+  ["M9", 197.100, 143.260],
+  ["M9", 197.100, 145.260],
+  ["M9", 197.100, 147.260],
+  ["M9", 188.460, 133.260],
+  ["M9", 188.460, 135.260],
+  ["M9", 188.460, 137.260],
+  ["M9", 188.460, 139.260],
+  ["M9", 188.460, 141.260],
+  ["M9", 188.460, 143.260],
+  ["M9", 188.460, 145.260],
+  ["M9", 188.460, 147.260],
+  ["M9", 248.940, 133.260],
+  ["M9", 248.940, 135.260],
+  ["M9", 248.940, 137.260],
+  ["M9", 248.940, 139.260],
+  ["M9", 248.940, 141.260],
+  ["M9", 248.940, 143.260],
+  ["M9", 248.940, 145.260],
+  ["M9", 248.940, 147.260],
+  ["M9", 240.300, 133.260],
+  ["M9", 240.300, 135.260],
+  ["M9", 240.300, 137.260],
+  ["M9", 240.300, 139.260],
+  ["M9", 240.300, 141.260],
+  ["M9", 240.300, 143.260],
+  ["M9", 240.300, 145.260],
+  ["M9", 240.300, 147.260],
+  ["M9", 300.780, 133.260],
+  ["M9", 300.780, 135.260],
+  ["M9", 300.780, 137.260],
+  ["M9", 300.780, 139.260],
+  ["M9", 300.780, 141.260],
+  ["M9", 300.780, 143.260],
+  ["M9", 300.780, 145.260],
+  ["M9", 300.780, 147.260],
+  ["M9", 292.140, 133.260],
+  ["M9", 292.140, 135.260],
+  ["M9", 292.140, 137.260],
+  ["M9", 292.140, 139.260],
+  ["M9", 292.140, 141.260],
+  ["M9", 292.140, 143.260],
+  ["M9", 292.140, 145.260],
+  ["M9", 292.140, 147.260],
+  ["M9", 343.980, 133.260],
+  ["M9", 343.980, 135.260],
+  ["M9", 343.980, 137.260],
+  ["M9", 343.980, 139.260],
+  ["M9", 343.980, 141.260],
+  ["M9", 343.980, 143.260],
+  ["M9", 343.980, 145.260],
+  ["M9", 343.980, 147.260],
 ]
 sources.VSS = [
-  ["M9", 45.900, 11.260],
-  ["M9", 45.900, 15.260],
-  ["M9", 45.900, 19.260],
-  ["M9", 97.740, 11.260],
-  ["M9", 97.740, 15.260],
-  ["M9", 97.740, 19.260],
-  ["M9", 89.100, 11.260],
-  ["M9", 89.100, 15.260],
-  ["M9", 89.100, 19.260],
-  ["M9", 149.580, 11.260],
-  ["M9", 149.580, 15.260],
-  ["M9", 149.580, 19.260],
-  ["M9", 140.940, 11.260],
-  ["M9", 140.940, 15.260],
-  ["M9", 140.940, 19.260],
-  ["M9", 244.620, 11.260],
-  ["M9", 244.620, 15.260],
-  ["M9", 244.620, 19.260],
-  ["M9", 296.460, 11.260],
-  ["M9", 296.460, 15.260],
-  ["M9", 296.460, 19.260],
-  ["M9", 348.300, 11.260],
-  ["M9", 348.300, 15.260],
-  ["M9", 348.300, 19.260],
-  ["M9", 339.660, 11.260],
-  ["M9", 339.660, 15.260],
-  ["M9", 339.660, 19.260],
-  ["M9", 19.980, 36.260],
-  ["M9", 19.980, 40.260],
-  ["M9", 19.980, 44.260],
-  ["M9", 71.820, 36.260],
-  ["M9", 71.820, 40.260],
-  ["M9", 71.820, 44.260],
-  ["M9", 63.180, 36.260],
-  ["M9", 63.180, 40.260],
-  ["M9", 63.180, 44.260],
-  ["M9", 123.660, 36.260],
-  ["M9", 123.660, 40.260],
-  ["M9", 123.660, 44.260],
-  ["M9", 115.020, 36.260],
-  ["M9", 115.020, 40.260],
-  ["M9", 115.020, 44.260],
-  ["M9", 175.500, 36.260],
-  ["M9", 175.500, 40.260],
-  ["M9", 175.500, 44.260],
-  ["M9", 166.860, 36.260],
-  ["M9", 166.860, 40.260],
-  ["M9", 166.860, 44.260],
-  ["M9", 218.700, 36.260],
-  ["M9", 218.700, 40.260],
-  ["M9", 218.700, 44.260],
-  ["M9", 270.540, 36.260],
-  ["M9", 270.540, 40.260],
-  ["M9", 270.540, 44.260],
-  ["M9", 322.380, 36.260],
-  ["M9", 322.380, 40.260],
-  ["M9", 322.380, 44.260],
-  ["M9", 313.740, 36.260],
-  ["M9", 313.740, 40.260],
-  ["M9", 313.740, 44.260],
-  ["M9", 374.220, 36.260],
-  ["M9", 374.220, 40.260],
-  ["M9", 374.220, 44.260],
-  ["M9", 365.580, 36.260],
-  ["M9", 365.580, 40.260],
-  ["M9", 365.580, 44.260],
-  ["M9", 45.900, 61.260],
-  ["M9", 45.900, 65.260],
-  ["M9", 45.900, 69.260],
-  ["M9", 97.740, 61.260],
-  ["M9", 97.740, 65.260],
-  ["M9", 97.740, 69.260],
-  ["M9", 89.100, 61.260],
-  ["M9", 89.100, 65.260],
-  ["M9", 89.100, 69.260],
-  ["M9", 149.580, 61.260],
-  ["M9", 149.580, 65.260],
-  ["M9", 149.580, 69.260],
-  ["M9", 140.940, 61.260],
-  ["M9", 140.940, 65.260],
-  ["M9", 140.940, 69.260],
-  ["M9", 201.420, 61.260],
-  ["M9", 201.420, 65.260],
-  ["M9", 201.420, 69.260],
-  ["M9", 192.780, 61.260],
-  ["M9", 192.780, 65.260],
-  ["M9", 192.780, 69.260],
-  ["M9", 244.620, 61.260],
-  ["M9", 244.620, 65.260],
-  ["M9", 244.620, 69.260],
-  ["M9", 296.460, 61.260],
-  ["M9", 296.460, 65.260],
-  ["M9", 296.460, 69.260],
-  ["M9", 348.300, 61.260],
-  ["M9", 348.300, 65.260],
-  ["M9", 348.300, 69.260],
-  ["M9", 339.660, 61.260],
-  ["M9", 339.660, 65.260],
-  ["M9", 339.660, 69.260],
-  ["M9", 19.980, 86.260],
-  ["M9", 19.980, 90.260],
-  ["M9", 19.980, 94.260],
-  ["M9", 71.820, 86.260],
-  ["M9", 71.820, 90.260],
-  ["M9", 71.820, 94.260],
-  ["M9", 63.180, 86.260],
-  ["M9", 63.180, 90.260],
-  ["M9", 63.180, 94.260],
-  ["M9", 123.660, 86.260],
-  ["M9", 123.660, 90.260],
-  ["M9", 123.660, 94.260],
-  ["M9", 115.020, 86.260],
-  ["M9", 115.020, 90.260],
-  ["M9", 115.020, 94.260],
-  ["M9", 175.500, 86.260],
-  ["M9", 175.500, 90.260],
-  ["M9", 175.500, 94.260],
-  ["M9", 166.860, 86.260],
-  ["M9", 166.860, 90.260],
-  ["M9", 166.860, 94.260],
-  ["M9", 218.700, 86.260],
-  ["M9", 218.700, 90.260],
-  ["M9", 218.700, 94.260],
-  ["M9", 270.540, 86.260],
-  ["M9", 270.540, 90.260],
-  ["M9", 270.540, 94.260],
-  ["M9", 322.380, 86.260],
-  ["M9", 322.380, 90.260],
-  ["M9", 322.380, 94.260],
-  ["M9", 313.740, 86.260],
-  ["M9", 313.740, 90.260],
-  ["M9", 313.740, 94.260],
-  ["M9", 374.220, 86.260],
-  ["M9", 374.220, 90.260],
-  ["M9", 374.220, 94.260],
-  ["M9", 365.580, 86.260],
-  ["M9", 365.580, 90.260],
-  ["M9", 365.580, 94.260],
-  ["M9", 45.900, 111.260],
-  ["M9", 45.900, 115.260],
-  ["M9", 45.900, 119.260],
-  ["M9", 97.740, 111.260],
-  ["M9", 97.740, 115.260],
-  ["M9", 97.740, 119.260],
-  ["M9", 89.100, 111.260],
-  ["M9", 89.100, 115.260],
-  ["M9", 89.100, 119.260],
-  ["M9", 149.580, 111.260],
-  ["M9", 149.580, 115.260],
-  ["M9", 149.580, 119.260],
-  ["M9", 140.940, 111.260],
-  ["M9", 140.940, 115.260],
-  ["M9", 140.940, 119.260],
-  ["M9", 201.420, 111.260],
-  ["M9", 201.420, 115.260],
-  ["M9", 201.420, 119.260],
-  ["M9", 192.780, 111.260],
-  ["M9", 192.780, 115.260],
-  ["M9", 192.780, 119.260],
-  ["M9", 244.620, 111.260],
-  ["M9", 244.620, 115.260],
-  ["M9", 244.620, 119.260],
-  ["M9", 296.460, 111.260],
-  ["M9", 296.460, 115.260],
-  ["M9", 296.460, 119.260],
-  ["M9", 348.300, 111.260],
-  ["M9", 348.300, 115.260],
-  ["M9", 348.300, 119.260],
-  ["M9", 339.660, 111.260],
-  ["M9", 339.660, 115.260],
-  ["M9", 339.660, 119.260],
-  ["M9", 19.980, 136.260],
-  ["M9", 19.980, 140.260],
-  ["M9", 19.980, 144.260],
-  ["M9", 71.820, 136.260],
-  ["M9", 71.820, 140.260],
-  ["M9", 71.820, 144.260],
-  ["M9", 63.180, 136.260],
-  ["M9", 63.180, 140.260],
-  ["M9", 63.180, 144.260],
-  ["M9", 123.660, 136.260],
-  ["M9", 123.660, 140.260],
-  ["M9", 123.660, 144.260],
-  ["M9", 115.020, 136.260],
-  ["M9", 115.020, 140.260],
-  ["M9", 115.020, 144.260],
-  ["M9", 175.500, 136.260],
-  ["M9", 175.500, 140.260],
-  ["M9", 175.500, 144.260],
-  ["M9", 166.860, 136.260],
-  ["M9", 166.860, 140.260],
-  ["M9", 166.860, 144.260],
-  ["M9", 218.700, 136.260],
-  ["M9", 218.700, 140.260],
-  ["M9", 218.700, 144.260],
-  ["M9", 270.540, 136.260],
-  ["M9", 270.540, 140.260],
-  ["M9", 270.540, 144.260],
-  ["M9", 322.380, 136.260],
-  ["M9", 322.380, 140.260],
-  ["M9", 322.380, 144.260],
-  ["M9", 313.740, 136.260],
-  ["M9", 313.740, 140.260],
-  ["M9", 313.740, 144.260],
-  ["M9", 374.220, 136.260],
-  ["M9", 374.220, 140.260],
-  ["M9", 374.220, 144.260],
-  ["M9", 365.580, 136.260],
-  ["M9", 365.580, 140.260],
-  ["M9", 365.580, 144.260],
+  ["M9", 45.900, 8.260],
+  ["M9", 45.900, 10.260],
+  ["M9", 45.900, 12.260],
+  ["M9", 45.900, 14.260],
+  ["M9", 45.900, 16.260],
+  ["M9", 45.900, 18.260],
+  ["M9", 45.900, 20.260],
+  ["M9", 45.900, 22.260],
+  ["M9", 97.740, 8.260],
+  ["M9", 97.740, 10.260],
+  ["M9", 97.740, 12.260],
+  ["M9", 97.740, 14.260],
+  ["M9", 97.740, 16.260],
+  ["M9", 97.740, 18.260],
+  ["M9", 97.740, 20.260],
+  ["M9", 97.740, 22.260],
+  ["M9", 89.100, 8.260],
+  ["M9", 89.100, 10.260],
+  ["M9", 89.100, 12.260],
+  ["M9", 89.100, 14.260],
+  ["M9", 89.100, 16.260],
+  ["M9", 89.100, 18.260],
+  ["M9", 89.100, 20.260],
+  ["M9", 89.100, 22.260],
+  ["M9", 149.580, 8.260],
+  ["M9", 149.580, 10.260],
+  ["M9", 149.580, 12.260],
+  ["M9", 149.580, 14.260],
+  ["M9", 149.580, 16.260],
+  ["M9", 149.580, 18.260],
+  ["M9", 149.580, 20.260],
+  ["M9", 149.580, 22.260],
+  ["M9", 140.940, 8.260],
+  ["M9", 140.940, 10.260],
+  ["M9", 140.940, 12.260],
+  ["M9", 140.940, 14.260],
+  ["M9", 140.940, 16.260],
+  ["M9", 140.940, 18.260],
+  ["M9", 140.940, 20.260],
+  ["M9", 140.940, 22.260],
+  ["M9", 244.620, 8.260],
+  ["M9", 244.620, 10.260],
+  ["M9", 244.620, 12.260],
+  ["M9", 244.620, 14.260],
+  ["M9", 244.620, 16.260],
+  ["M9", 244.620, 18.260],
+  ["M9", 244.620, 20.260],
+  ["M9", 244.620, 22.260],
+  ["M9", 296.460, 8.260],
+  ["M9", 296.460, 10.260],
+  ["M9", 296.460, 12.260],
+  ["M9", 296.460, 14.260],
+  ["M9", 296.460, 16.260],
+  ["M9", 296.460, 18.260],
+  ["M9", 296.460, 20.260],
+  ["M9", 296.460, 22.260],
+  ["M9", 348.300, 8.260],
+  ["M9", 348.300, 10.260],
+  ["M9", 348.300, 12.260],
+  ["M9", 348.300, 14.260],
+  ["M9", 348.300, 16.260],
+  ["M9", 348.300, 18.260],
+  ["M9", 348.300, 20.260],
+  ["M9", 348.300, 22.260],
+  ["M9", 339.660, 8.260],
+  ["M9", 339.660, 10.260],
+  ["M9", 339.660, 12.260],
+  ["M9", 339.660, 14.260],
+  ["M9", 339.660, 16.260],
+  ["M9", 339.660, 18.260],
+  ["M9", 339.660, 20.260],
+  ["M9", 339.660, 22.260],
+  ["M9", 19.980, 33.260],
+  ["M9", 19.980, 35.260],
+  ["M9", 19.980, 37.260],
+  ["M9", 19.980, 39.260],
+  ["M9", 19.980, 41.260],
+  ["M9", 19.980, 43.260],
+  ["M9", 19.980, 45.260],
+  ["M9", 19.980, 47.260],
+  ["M9", 71.820, 33.260],
+  ["M9", 71.820, 35.260],
+  ["M9", 71.820, 37.260],
+  ["M9", 71.820, 39.260],
+  ["M9", 71.820, 41.260],
+  ["M9", 71.820, 43.260],
+  ["M9", 71.820, 45.260],
+  ["M9", 71.820, 47.260],
+  ["M9", 63.180, 33.260],
+  ["M9", 63.180, 35.260],
+  ["M9", 63.180, 37.260],
+  ["M9", 63.180, 39.260],
+  ["M9", 63.180, 41.260],
+  ["M9", 63.180, 43.260],
+  ["M9", 63.180, 45.260],
+  ["M9", 63.180, 47.260],
+  ["M9", 123.660, 33.260],
+  ["M9", 123.660, 35.260],
+  ["M9", 123.660, 37.260],
+  ["M9", 123.660, 39.260],
+  ["M9", 123.660, 41.260],
+  ["M9", 123.660, 43.260],
+  ["M9", 123.660, 45.260],
+  ["M9", 123.660, 47.260],
+  ["M9", 115.020, 33.260],
+  ["M9", 115.020, 35.260],
+  ["M9", 115.020, 37.260],
+  ["M9", 115.020, 39.260],
+  ["M9", 115.020, 41.260],
+  ["M9", 115.020, 43.260],
+  ["M9", 115.020, 45.260],
+  ["M9", 115.020, 47.260],
+  ["M9", 175.500, 33.260],
+  ["M9", 175.500, 35.260],
+  ["M9", 175.500, 37.260],
+  ["M9", 175.500, 39.260],
+  ["M9", 175.500, 41.260],
+  ["M9", 175.500, 43.260],
+  ["M9", 175.500, 45.260],
+  ["M9", 175.500, 47.260],
+  ["M9", 166.860, 33.260],
+  ["M9", 166.860, 35.260],
+  ["M9", 166.860, 37.260],
+  ["M9", 166.860, 39.260],
+  ["M9", 166.860, 41.260],
+  ["M9", 166.860, 43.260],
+  ["M9", 166.860, 45.260],
+  ["M9", 166.860, 47.260],
+  ["M9", 218.700, 33.260],
+  ["M9", 218.700, 35.260],
+  ["M9", 218.700, 37.260],
+  ["M9", 218.700, 39.260],
+  ["M9", 218.700, 41.260],
+  ["M9", 218.700, 43.260],
+  ["M9", 218.700, 45.260],
+  ["M9", 218.700, 47.260],
+  ["M9", 270.540, 33.260],
+  ["M9", 270.540, 35.260],
+  ["M9", 270.540, 37.260],
+  ["M9", 270.540, 39.260],
+  ["M9", 270.540, 41.260],
+  ["M9", 270.540, 43.260],
+  ["M9", 270.540, 45.260],
+  ["M9", 270.540, 47.260],
+  ["M9", 322.380, 33.260],
+  ["M9", 322.380, 35.260],
+  ["M9", 322.380, 37.260],
+  ["M9", 322.380, 39.260],
+  ["M9", 322.380, 41.260],
+  ["M9", 322.380, 43.260],
+  ["M9", 322.380, 45.260],
+  ["M9", 322.380, 47.260],
+  ["M9", 313.740, 33.260],
+  ["M9", 313.740, 35.260],
+  ["M9", 313.740, 37.260],
+  ["M9", 313.740, 39.260],
+  ["M9", 313.740, 41.260],
+  ["M9", 313.740, 43.260],
+  ["M9", 313.740, 45.260],
+  ["M9", 313.740, 47.260],
+  ["M9", 374.220, 33.260],
+  ["M9", 374.220, 35.260],
+  ["M9", 374.220, 37.260],
+  ["M9", 374.220, 39.260],
+  ["M9", 374.220, 41.260],
+  ["M9", 374.220, 43.260],
+  ["M9", 374.220, 45.260],
+  ["M9", 374.220, 47.260],
+  ["M9", 365.580, 33.260],
+  ["M9", 365.580, 35.260],
+  ["M9", 365.580, 37.260],
+  ["M9", 365.580, 39.260],
+  ["M9", 365.580, 41.260],
+  ["M9", 365.580, 43.260],
+  ["M9", 365.580, 45.260],
+  ["M9", 365.580, 47.260],
+  ["M9", 45.900, 58.260],
+  ["M9", 45.900, 60.260],
+  ["M9", 45.900, 62.260],
+  ["M9", 45.900, 64.260],
+  ["M9", 45.900, 66.260],
+  ["M9", 45.900, 68.260],
+  ["M9", 45.900, 70.260],
+  ["M9", 45.900, 72.260],
+  ["M9", 97.740, 58.260],
+  ["M9", 97.740, 60.260],
+  ["M9", 97.740, 62.260],
+  ["M9", 97.740, 64.260],
+  ["M9", 97.740, 66.260],
+  ["M9", 97.740, 68.260],
+  ["M9", 97.740, 70.260],
+  ["M9", 97.740, 72.260],
+  ["M9", 89.100, 58.260],
+  ["M9", 89.100, 60.260],
+  ["M9", 89.100, 62.260],
+  ["M9", 89.100, 64.260],
+  ["M9", 89.100, 66.260],
+  ["M9", 89.100, 68.260],
+  ["M9", 89.100, 70.260],
+  ["M9", 89.100, 72.260],
+  ["M9", 149.580, 58.260],
+  ["M9", 149.580, 60.260],
+  ["M9", 149.580, 62.260],
+  ["M9", 149.580, 64.260],
+  ["M9", 149.580, 66.260],
+  ["M9", 149.580, 68.260],
+  ["M9", 149.580, 70.260],
+  ["M9", 149.580, 72.260],
+  ["M9", 140.940, 58.260],
+  ["M9", 140.940, 60.260],
+  ["M9", 140.940, 62.260],
+  ["M9", 140.940, 64.260],
+  ["M9", 140.940, 66.260],
+  ["M9", 140.940, 68.260],
+  ["M9", 140.940, 70.260],
+  ["M9", 140.940, 72.260],
+  ["M9", 201.420, 58.260],
+  ["M9", 201.420, 60.260],
+  ["M9", 201.420, 62.260],
+  ["M9", 201.420, 64.260],
+  ["M9", 201.420, 66.260],
+  ["M9", 201.420, 68.260],
+  ["M9", 201.420, 70.260],
+  ["M9", 201.420, 72.260],
+  ["M9", 192.780, 58.260],
+  ["M9", 192.780, 60.260],
+  ["M9", 192.780, 62.260],
+  ["M9", 192.780, 64.260],
+  ["M9", 192.780, 66.260],
+  ["M9", 192.780, 68.260],
+  ["M9", 192.780, 70.260],
+  ["M9", 192.780, 72.260],
+  ["M9", 244.620, 58.260],
+  ["M9", 244.620, 60.260],
+  ["M9", 244.620, 62.260],
+  ["M9", 244.620, 64.260],
+  ["M9", 244.620, 66.260],
+  ["M9", 244.620, 68.260],
+  ["M9", 244.620, 70.260],
+  ["M9", 244.620, 72.260],
+  ["M9", 296.460, 58.260],
+  ["M9", 296.460, 60.260],
+  ["M9", 296.460, 62.260],
+  ["M9", 296.460, 64.260],
+  ["M9", 296.460, 66.260],
+  ["M9", 296.460, 68.260],
+  ["M9", 296.460, 70.260],
+  ["M9", 296.460, 72.260],
+  ["M9", 348.300, 58.260],
+  ["M9", 348.300, 60.260],
+  ["M9", 348.300, 62.260],
+  ["M9", 348.300, 64.260],
+  ["M9", 348.300, 66.260],
+  ["M9", 348.300, 68.260],
+  ["M9", 348.300, 70.260],
+  ["M9", 348.300, 72.260],
+  ["M9", 339.660, 58.260],
+  ["M9", 339.660, 60.260],
+  ["M9", 339.660, 62.260],
+  ["M9", 339.660, 64.260],
+  ["M9", 339.660, 66.260],
+  ["M9", 339.660, 68.260],
+  ["M9", 339.660, 70.260],
+  ["M9", 339.660, 72.260],
+  ["M9", 19.980, 83.260],
+  ["M9", 19.980, 85.260],
+  ["M9", 19.980, 87.260],
+  ["M9", 19.980, 89.260],
+  ["M9", 19.980, 91.260],
+  ["M9", 19.980, 93.260],
+  ["M9", 19.980, 95.260],
+  ["M9", 19.980, 97.260],
+  ["M9", 71.820, 83.260],
+  ["M9", 71.820, 85.260],
+  ["M9", 71.820, 87.260],
+  ["M9", 71.820, 89.260],
+  ["M9", 71.820, 91.260],
+  ["M9", 71.820, 93.260],
+  ["M9", 71.820, 95.260],
+  ["M9", 71.820, 97.260],
+  ["M9", 63.180, 83.260],
+  ["M9", 63.180, 85.260],
+  ["M9", 63.180, 87.260],
+  ["M9", 63.180, 89.260],
+  ["M9", 63.180, 91.260],
+  ["M9", 63.180, 93.260],
+  ["M9", 63.180, 95.260],
+  ["M9", 63.180, 97.260],
+  ["M9", 123.660, 83.260],
+  ["M9", 123.660, 85.260],
+  ["M9", 123.660, 87.260],
+  ["M9", 123.660, 89.260],
+  ["M9", 123.660, 91.260],
+  ["M9", 123.660, 93.260],
+  ["M9", 123.660, 95.260],
+  ["M9", 123.660, 97.260],
+  ["M9", 115.020, 83.260],
+  ["M9", 115.020, 85.260],
+  ["M9", 115.020, 87.260],
+  ["M9", 115.020, 89.260],
+  ["M9", 115.020, 91.260],
+  ["M9", 115.020, 93.260],
+  ["M9", 115.020, 95.260],
+  ["M9", 115.020, 97.260],
+  ["M9", 175.500, 83.260],
+  ["M9", 175.500, 85.260],
+  ["M9", 175.500, 87.260],
+  ["M9", 175.500, 89.260],
+  ["M9", 175.500, 91.260],
+  ["M9", 175.500, 93.260],
+  ["M9", 175.500, 95.260],
+  ["M9", 175.500, 97.260],
+  ["M9", 166.860, 83.260],
+  ["M9", 166.860, 85.260],
+  ["M9", 166.860, 87.260],
+  ["M9", 166.860, 89.260],
+  ["M9", 166.860, 91.260],
+  ["M9", 166.860, 93.260],
+  ["M9", 166.860, 95.260],
+  ["M9", 166.860, 97.260],
+  ["M9", 218.700, 83.260],
+  ["M9", 218.700, 85.260],
+  ["M9", 218.700, 87.260],
+  ["M9", 218.700, 89.260],
+  ["M9", 218.700, 91.260],
+  ["M9", 218.700, 93.260],
+  ["M9", 218.700, 95.260],
+  ["M9", 218.700, 97.260],
+  ["M9", 270.540, 83.260],
+  ["M9", 270.540, 85.260],
+  ["M9", 270.540, 87.260],
+  ["M9", 270.540, 89.260],
+  ["M9", 270.540, 91.260],
+  ["M9", 270.540, 93.260],
+  ["M9", 270.540, 95.260],
+  ["M9", 270.540, 97.260],
+  ["M9", 322.380, 83.260],
+  ["M9", 322.380, 85.260],
+  ["M9", 322.380, 87.260],
+  ["M9", 322.380, 89.260],
+  ["M9", 322.380, 91.260],
+  ["M9", 322.380, 93.260],
+  ["M9", 322.380, 95.260],
+  ["M9", 322.380, 97.260],
+  ["M9", 313.740, 83.260],
+  ["M9", 313.740, 85.260],
+  ["M9", 313.740, 87.260],
+  ["M9", 313.740, 89.260],
+  ["M9", 313.740, 91.260],
+  ["M9", 313.740, 93.260],
+  ["M9", 313.740, 95.260],
+  ["M9", 313.740, 97.260],
+  ["M9", 374.220, 83.260],
+  ["M9", 374.220, 85.260],
+  ["M9", 374.220, 87.260],
+  ["M9", 374.220, 89.260],
+  ["M9", 374.220, 91.260],
+  ["M9", 374.220, 93.260],
+  ["M9", 374.220, 95.260],
+  ["M9", 374.220, 97.260],
+  ["M9", 365.580, 83.260],
+  ["M9", 365.580, 85.260],
+  ["M9", 365.580, 87.260],
+  ["M9", 365.580, 89.260],
+  ["M9", 365.580, 91.260],
+  ["M9", 365.580, 93.260],
+  ["M9", 365.580, 95.260],
+  ["M9", 365.580, 97.260],
+  ["M9", 45.900, 108.260],
+  ["M9", 45.900, 110.260],
+  ["M9", 45.900, 112.260],
+  ["M9", 45.900, 114.260],
+  ["M9", 45.900, 116.260],
+  ["M9", 45.900, 118.260],
+  ["M9", 45.900, 120.260],
+  ["M9", 45.900, 122.260],
+  ["M9", 97.740, 108.260],
+  ["M9", 97.740, 110.260],
+  ["M9", 97.740, 112.260],
+  ["M9", 97.740, 114.260],
+  ["M9", 97.740, 116.260],
+  ["M9", 97.740, 118.260],
+  ["M9", 97.740, 120.260],
+  ["M9", 97.740, 122.260],
+  ["M9", 89.100, 108.260],
+  ["M9", 89.100, 110.260],
+  ["M9", 89.100, 112.260],
+  ["M9", 89.100, 114.260],
+  ["M9", 89.100, 116.260],
+  ["M9", 89.100, 118.260],
+  ["M9", 89.100, 120.260],
+  ["M9", 89.100, 122.260],
+  ["M9", 149.580, 108.260],
+  ["M9", 149.580, 110.260],
+  ["M9", 149.580, 112.260],
+  ["M9", 149.580, 114.260],
+  ["M9", 149.580, 116.260],
+  ["M9", 149.580, 118.260],
+  ["M9", 149.580, 120.260],
+  ["M9", 149.580, 122.260],
+  ["M9", 140.940, 108.260],
+  ["M9", 140.940, 110.260],
+  ["M9", 140.940, 112.260],
+  ["M9", 140.940, 114.260],
+  ["M9", 140.940, 116.260],
+  ["M9", 140.940, 118.260],
+  ["M9", 140.940, 120.260],
+  ["M9", 140.940, 122.260],
+  ["M9", 201.420, 108.260],
+  ["M9", 201.420, 110.260],
+  ["M9", 201.420, 112.260],
+  ["M9", 201.420, 114.260],
+  ["M9", 201.420, 116.260],
+  ["M9", 201.420, 118.260],
+  ["M9", 201.420, 120.260],
+  ["M9", 201.420, 122.260],
+  ["M9", 192.780, 108.260],
+  ["M9", 192.780, 110.260],
+  ["M9", 192.780, 112.260],
+  ["M9", 192.780, 114.260],
+  ["M9", 192.780, 116.260],
+  ["M9", 192.780, 118.260],
+  ["M9", 192.780, 120.260],
+  ["M9", 192.780, 122.260],
+  ["M9", 244.620, 108.260],
+  ["M9", 244.620, 110.260],
+  ["M9", 244.620, 112.260],
+  ["M9", 244.620, 114.260],
+  ["M9", 244.620, 116.260],
+  ["M9", 244.620, 118.260],
+  ["M9", 244.620, 120.260],
+  ["M9", 244.620, 122.260],
+  ["M9", 296.460, 108.260],
+  ["M9", 296.460, 110.260],
+  ["M9", 296.460, 112.260],
+  ["M9", 296.460, 114.260],
+  ["M9", 296.460, 116.260],
+  ["M9", 296.460, 118.260],
+  ["M9", 296.460, 120.260],
+  ["M9", 296.460, 122.260],
+  ["M9", 348.300, 108.260],
+  ["M9", 348.300, 110.260],
+  ["M9", 348.300, 112.260],
+  ["M9", 348.300, 114.260],
+  ["M9", 348.300, 116.260],
+  ["M9", 348.300, 118.260],
+  ["M9", 348.300, 120.260],
+  ["M9", 348.300, 122.260],
+  ["M9", 339.660, 108.260],
+  ["M9", 339.660, 110.260],
+  ["M9", 339.660, 112.260],
+  ["M9", 339.660, 114.260],
+  ["M9", 339.660, 116.260],
+  ["M9", 339.660, 118.260],
+  ["M9", 339.660, 120.260],
+  ["M9", 339.660, 122.260],
+  ["M9", 19.980, 133.260],
+  ["M9", 19.980, 135.260],
+  ["M9", 19.980, 137.260],
+  ["M9", 19.980, 139.260],
+  ["M9", 19.980, 141.260],
+  ["M9", 19.980, 143.260],
+  ["M9", 19.980, 145.260],
+  ["M9", 19.980, 147.260],
+  ["M9", 71.820, 133.260],
+  ["M9", 71.820, 135.260],
+  ["M9", 71.820, 137.260],
+  ["M9", 71.820, 139.260],
+  ["M9", 71.820, 141.260],
+  ["M9", 71.820, 143.260],
+  ["M9", 71.820, 145.260],
+  ["M9", 71.820, 147.260],
+  ["M9", 63.180, 133.260],
+  ["M9", 63.180, 135.260],
+  ["M9", 63.180, 137.260],
+  ["M9", 63.180, 139.260],
+  ["M9", 63.180, 141.260],
+  ["M9", 63.180, 143.260],
+  ["M9", 63.180, 145.260],
+  ["M9", 63.180, 147.260],
+  ["M9", 123.660, 133.260],
+  ["M9", 123.660, 135.260],
+  ["M9", 123.660, 137.260],
+  ["M9", 123.660, 139.260],
+  ["M9", 123.660, 141.260],
+  ["M9", 123.660, 143.260],
+  ["M9", 123.660, 145.260],
+  ["M9", 123.660, 147.260],
+  ["M9", 115.020, 133.260],
+  ["M9", 115.020, 135.260],
+  ["M9", 115.020, 137.260],
+  ["M9", 115.020, 139.260],
+  ["M9", 115.020, 141.260],
+  ["M9", 115.020, 143.260],
+  ["M9", 115.020, 145.260],
+  ["M9", 115.020, 147.260],
+  ["M9", 175.500, 133.260],
+  ["M9", 175.500, 135.260],
+  ["M9", 175.500, 137.260],
+  ["M9", 175.500, 139.260],
+  ["M9", 175.500, 141.260],
+  ["M9", 175.500, 143.260],
+  ["M9", 175.500, 145.260],
+  ["M9", 175.500, 147.260],
+  ["M9", 166.860, 133.260],
+  ["M9", 166.860, 135.260],
+  ["M9", 166.860, 137.260],
+  ["M9", 166.860, 139.260],
+  ["M9", 166.860, 141.260],
+  ["M9", 166.860, 143.260],
+  ["M9", 166.860, 145.260],
+  ["M9", 166.860, 147.260],
+  ["M9", 218.700, 133.260],
+  ["M9", 218.700, 135.260],
+  ["M9", 218.700, 137.260],
+  ["M9", 218.700, 139.260],
+  ["M9", 218.700, 141.260],
+  ["M9", 218.700, 143.260],
+  ["M9", 218.700, 145.260],
+  ["M9", 218.700, 147.260],
+  ["M9", 270.540, 133.260],
+  ["M9", 270.540, 135.260],
+  ["M9", 270.540, 137.260],
+  ["M9", 270.540, 139.260],
+  ["M9", 270.540, 141.260],
+  ["M9", 270.540, 143.260],
+  ["M9", 270.540, 145.260],
+  ["M9", 270.540, 147.260],
+  ["M9", 322.380, 133.260],
+  ["M9", 322.380, 135.260],
+  ["M9", 322.380, 137.260],
+  ["M9", 322.380, 139.260],
+  ["M9", 322.380, 141.260],
+  ["M9", 322.380, 143.260],
+  ["M9", 322.380, 145.260],
+  ["M9", 322.380, 147.260],
+  ["M9", 313.740, 133.260],
+  ["M9", 313.740, 135.260],
+  ["M9", 313.740, 137.260],
+  ["M9", 313.740, 139.260],
+  ["M9", 313.740, 141.260],
+  ["M9", 313.740, 143.260],
+  ["M9", 313.740, 145.260],
+  ["M9", 313.740, 147.260],
+  ["M9", 374.220, 133.260],
+  ["M9", 374.220, 135.260],
+  ["M9", 374.220, 137.260],
+  ["M9", 374.220, 139.260],
+  ["M9", 374.220, 141.260],
+  ["M9", 374.220, 143.260],
+  ["M9", 374.220, 145.260],
+  ["M9", 374.220, 147.260],
+  ["M9", 365.580, 133.260],
+  ["M9", 365.580, 135.260],
+  ["M9", 365.580, 137.260],
+  ["M9", 365.580, 139.260],
+  ["M9", 365.580, 141.260],
+  ["M9", 365.580, 143.260],
+  ["M9", 365.580, 145.260],
+  ["M9", 365.580, 147.260],
 ]

@@ -27,7 +27,7 @@ report_worst_slack -min
 # Repair on routed estimates
 # ------------------------------------------------------------------------------
 
-repair_design
+repair_design -slew_margin $slew_margin_pct -cap_margin $cap_margin_pct
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_design.rpt

@@ -72,8 +72,9 @@ pdngen
 
 # Bumps stand on a square array centred on the die, VDD and VSS alternating like
 # a chessboard, with none over the PLL keep-out. Each bump feeds the M9 straps
-# of its net that run under its pad, at three points along each strap. The
-# points are written out for the power sources of the sign-off configuration.
+# of its net that run under its pad, along the pad's whole height, as a row of
+# points one feed step apart. The points are written out for the power sources
+# of the sign-off configuration.
 set columns [expr {int($die_width / $bump_pitch)}]
 set rows    [expr {int($die_height / $bump_pitch)}]
 set first_x [expr {($die_width - ($columns - 1) * $bump_pitch) / 2}]
@@ -105,7 +106,8 @@ for {set row 0} {$row < $rows} {incr row} {
       lassign $strap x0 y0 x1 y1
       set strap_x [expr {($x0 + $x1) / 2.0 / $dbu}]
       if {abs($strap_x - $x) > $half_pad - $mesh_width / 2} continue
-      foreach offset [list [expr {-$half_pad / 2}] 0.0 [expr {$half_pad / 2}]] {
+      for {set offset [expr {$bump_feed_step / 2 - $half_pad}]} {$offset < $half_pad} \
+          {set offset [expr {$offset + $bump_feed_step}]} {
         set point_y [expr {$y + $offset}]
         if {$point_y * $dbu < $y0 || $point_y * $dbu > $y1} continue
         dict lappend sources $net_name [format {["M9", %.3f, %.3f]} $strap_x $point_y]

@@ -102,6 +102,7 @@ set m8_spacing   0.4
 
 set bump_pitch 25.0
 set bump_pad   16.0
+set bump_feed_step 2.0
 
 # The kit gives M8 and M9 no resistance, which stops the grid checks. These are
 # the extraction rules' values, in kohm/um.
@@ -138,10 +139,20 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_wire_layer  M5
 set macro_clock_pins  {fakeram7_256x32 clk fakeram_256x64 clk}
 
-# Hold is repaired with margin above the 8 ps uncertainty, because the
-# extracted top and flat timing read hold up to 10 ps below what repair sees
-# on placement estimates and the partition's view.
+# Hold is repaired with 15 ps, above the 8 ps uncertainty, because the
+# extracted top reads hold up to 10 ps below what repair sees on estimates.
+# A change inside the partition moves only the partition's own view, and the
+# paths across its pins held +36 ps in flat timing, so the top's 15 ps margin
+# is not what a partition change consumes. A margin of 25 ps asked for more
+# than 7,500 hold buffers, mostly on scan inputs, and stopped at the buffer
+# limit (RSZ-0060).
 set hold_margin_ps 15
+
+# Electrical repair aims below the limits. The nets from the outer partitions
+# cross a neighbour on M6 and M7 for over 100 um, and routed parasitics on them
+# read up to 20% more slew than the global-route estimate.
+set slew_margin_pct 20
+set cap_margin_pct  10
 
 # ------------------------------------------------------------------------------
 # Routing
