@@ -45,6 +45,8 @@ Run                  Stage reached                      WNS     TNS       Hold  
 ``top-route-1``      routed top, final stage            +17.7   0         +3.5     0           1        4,899.4     38,478
 ``top-signoff-1``    routed, whole sign-off, 5 misses   +21.2   0         +0.2     0           1        4,900.1     38,508
 ``top-signoff-2``    routed again, 4 misses             +12.9   0         +4.7     0           0        4,900.5     38,504
+``port-signoff-4``   ``SIGNOFF PASS``, GDS rewritten    +17.1   0         +10.7    0           0        5,197.1     41,761
+``top-ir-2``         command's drop 1.90% / 1.98%       n/a     n/a       n/a      n/a         n/a      n/a         n/a
 ===================  =================================  ======  ========  =======  ==========  =======  ==========  ======
 
 1. Testbench
@@ -83,9 +85,16 @@ The following items failed or were not checked:
   forward wrong blocks. The register accepts such values.
 * After a single lane restarts, fill matching restores the lane-to-lane
   skew only to within one SKIP block.
-* The top's whole sign-off run (``top-signoff-1``) left one routing marker
-  at the ``core_clk`` pin, one slew miss and the partitions' constant link
-  bits as unlisted crossings, and its power and drop checks could not run
-  on the locked macro power of a register file that only the partition
-  holds. The project's drop estimate reads 2.02% and 2.11% against the
-  top's 2.0% share. Flat timing passed in both modes at both corners.
+* The top's last judged layout (``top-signoff-2``) has one pin over the
+  slew limit. Its drop check, which could not run on the earlier locked
+  limits, passes with the bump feed of ``top-ir-2`` at 1.90% and 1.98%
+  against the top's 2.0% share. The top is being rebuilt with a slew margin
+  in its repair and has not been judged again.
+* The partition was judged again in ``port-signoff-4`` on the same routed
+  database, because its GDS is now written without timestamps (the top's
+  levels check had failed on a rewritten file). Every check passed, and the
+  record check found the figures of ``port-signoff-3``.
+* A testbench probe that is not yet a sign-off run found one direction 20
+  bits off the exact skew rule after both lanes start together, and the
+  pairing window was found, by reasoning only, to be shorter than the
+  specification's 30 ns skew allowance once the two fills differ.

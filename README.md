@@ -1,12 +1,12 @@
 # Tenrec-RTMR
 
-Tenrec-RTMR is the transport logic of a four-port USB4 board retimer that also carries Thunderbolt 3 links, built in ASAP7 at 1.0625 GHz. Each port relays two lanes toward the device and two toward the host. A lane is received on the PHY's recovered clock, block-locked, buffered, adjusted by SKIP blocks for clock offset and sent again on the core clock. The design has two levels: the partition `rtmr_port`, placed four times, and the top `rtmr_top` with the sideband engines, the register space, the event log and the register ring's entry node. It holds about 175,000 placed cells and 18 SRAMs. The specification, interface, integration notes and design review are in [doc/](doc/), and the flow runs in [runs/](runs/README.rst).
+Tenrec-RTMR is the transport logic of a four-port USB4 board retimer that also carries Thunderbolt 3 links, built in ASAP7 at 1.0625 GHz. Each port relays two lanes toward the device and two toward the host. A lane is received on the PHY's recovered clock, block-locked, buffered, adjusted by SKIP blocks for clock offset and sent again on the core clock. The design has two levels: the partition `rtmr_port`, placed four times, and the top `rtmr_top` with the sideband engines, the register space, the event log and the register ring's entry node. It holds 205,548 placed cells (four partitions of 41,761 and 38,504 of the top's own) and 18 SRAMs. The specification, interface, integration notes and design review are in [doc/](doc/), and the flow runs in [runs/](runs/README.rst).
 
 ![Placed rtmr_port](doc/images/rtmr_port_placed.png)
 
 ## Targets
 
-The targets are those of the specification. Partition figures come from `port-signoff-3`, the whole sign-off run that gave SIGNOFF PASS on the routed partition built at commit `95467e3`, with the testbench of commit `8d0f457`; top figures from the runs named beside them.
+The targets are those of the specification. Partition figures come from `port-signoff-3` and `port-signoff-4`, the whole sign-off runs that gave SIGNOFF PASS on the routed partition built at commit `95467e3` (the second with the GDS written again without timestamps at commit `4b7df20`), with the testbench of commit `8d0f457`; top figures from the runs named beside them.
 
 | Target                                   | Limit                          | Measured                                              | Run                                |
 |------------------------------------------|--------------------------------|-------------------------------------------------------|------------------------------------|
@@ -16,8 +16,9 @@ The targets are those of the specification. Partition figures come from `port-si
 | Flat timing across both levels           | slack ≥ 0, every mode, SS, FF  | passes: +192.6 ps setup, +36.2 ps hold at the boundary | `top-signoff-1`                   |
 | Slowest lane throughput                  | ≥ 20.625 Gb/s                  | 20.627 Gb/s                                           | bench `workload`, sign-off bench   |
 | EB read to transmit latency              | ≤ 7 core cycles                | held by the RTL assertion in every bench run          | bench, lane unit bench             |
-| Static IR drop, partition                | ≤ 1.0% per rail                | 0.68% VDD, 0.64% VSS                                  | `port-signoff-3`                   |
-| Static IR drop, top                      | ≤ 2.0% per rail                | 2.02% VDD, 2.11% VSS (project estimate; the sign-off check cannot run, see pending) | `top-route-1`, open |
+| Static IR drop, partition                | ≤ 1.0% per rail                | 0.68% VDD, 0.64% VSS                                  | `port-signoff-4`                   |
+| Static IR drop, top                      | ≤ 2.0% per rail                | 1.90% VDD, 1.98% VSS (sign-off command, on the layout of `top-signoff-2`) | `top-ir-2`          |
+| Static IR drop, partition plus top       | ≤ 3% per rail                  | 2.58% VDD, 2.62% VSS                                  | `port-signoff-4`, `top-ir-2`       |
 | SLVT share                               | ≤ 28% of cells                 | 21.5% (partition, routed)                             | `make figures`, `port-signoff-3`   |
 | Partition outline and utilization        | 1:2, 52%                       | 73.44 x 146.88 um, 52.6%                              | `port-signoff-3`                   |
 | Partition cells                          | about 24,000 (estimate)        | 41,761 placed (37,782 synthesized)                    | `port-signoff-3`                   |
@@ -46,6 +47,8 @@ The installed `signoff` command is the project's sign-off, and the build needs i
 RTL freeze: the RTL of both levels is frozen at commit `95467e3`. A later RTL change needs a reason from a report, a review or a failing test.
 
 
-Closed: the RTL of both levels and its testbench (ten sign-off runs passing at both levels, coverage and mutants above their limits at both levels), and the partition `rtmr_port`, whose whole sign-off run gave SIGNOFF PASS in `port-signoff-3`. The top is routed with no violation, and its whole sign-off run (`top-signoff-2`, in `runs/top-signoff-1.rst`) passed every check but these: one pin 60 ps over the slew limit, the levels check (the partition's GDS had been rewritten after the partition's run), and the power and drop checks, which stop on the locked macro power of a register file that only the partition holds (a `tool:` row; the project's estimate reads 2.02% and 2.11% against 2.0%). Flat timing across both levels passes in both modes at SS and FF. Open, each with its row in `signoff/pending`: those top items, the residual lane skew after a single-lane restart, and `EB_THRESH` values outside the specified range. The partition is 41,761 placed cells against the 24,000 estimate at the smallest realignment depth. The design is not signed off.
+Closed: the partition `rtmr_port`, whose whole sign-off run gave SIGNOFF PASS again in `port-signoff-4` (29 checks, the frozen outline's die-area goal among them) on the routed database of `port-signoff-3`, and the RTL of both levels with its testbench (coverage and mutants above their limits at both levels). The top's static drop, which the earlier locked limits kept the command from judging, passes with the bump feed of `top-ir-2` on the layout of `top-signoff-2`. That layout also passed every other check but one pin over the slew limit, the levels check and the record. The top is being rebuilt with a slew margin in its repair, and the rebuilt top has not been judged. Flat timing across both levels passed in both modes at SS and FF on the earlier top.
 
-Figures from commit: `8d0f457` and the runs named in `runs/`.
+Open, each with its row in `signoff/pending`: those top items, the lane-to-lane skew that a single-lane restart or a start of both lanes can add, `EB_THRESH` accepting values outside the specified range, and the pairing window, which is shorter than the specification's 30 ns skew allowance once the two fills differ (found by reasoning, not simulated). The RTL fixes for the skew and the register range, with their testbench checks, are not landed, so the design's RTL is still that of commit `95467e3`. The ECO'd revision for minimum-count SKIP ordered sets is specified (specification, section 19; interface specification, section 11) and has not been reviewed or implemented. The design is not signed off.
+
+Figures from commit: `8d0f457` for the RTL and testbench, `4b7df20` for `port-signoff-4` and `top-ir-2`, and the runs named in `runs/`.
