@@ -1,0 +1,65 @@
+.. =============================================================================
+.. top-signoff-3.rst - top rebuilt with slew margin and pad-wide feed
+.. =============================================================================
+
+=================
+Run top-signoff-3
+=================
+
+1. Change
+=========
+
+The top was rebuilt from synthesis at commit ``4b7df20`` against the
+partition of ``port-signoff-4``. Its electrical repair now aims 20% below the
+slew limit and 10% below the capacitance limit at placement and at global
+route, and the bump points feed each M9 strap along the whole pad
+(``top-ir-2``). A first attempt raised the hold margin from 15 to 25 ps; the
+clock-tree stage then stopped after 7,525 hold buffers, mostly on scan
+inputs::
+
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    [INFO RSZ-0032] Inserted 7525 hold buffers.
+    [ERROR RSZ-0060] Max buffer count reached.
+
+The margin went back to 15 ps, with its reason in the top's settings.
+Detailed routing ended with no violation, and the final stage gave 38,519
+cells and +17.4 ps of setup on its own estimate.
+
+2. Result
+=========
+
+The whole sign-off run was still in its DRC deck, the mutant draw and the
+RTL comparison when this record was written, so its verdict is not given
+here. The checks that had reported are these::
+
+    PASS  equiv        6 of 6 items passed, 254 s
+    FAIL  electrical   13 of 14 items passed, 276 s
+            fail pending/*: nothing fails under the pending row rtmr_top:electrical: remove the row
+    PASS  slack        42 of 42 items passed, 278 s
+    PASS  crossings    8 of 8 items passed, 289 s
+    PASS  lvs          7 of 7 items passed, 493 s
+    PASS  routing      6 of 6 items passed, 506 s
+    PASS  bench        30 of 30 items passed, 581 s
+    PASS  power        20 of 20 items passed, 584 s
+    PASS  ir           2 of 2 items passed, 688 s
+    PASS  gatesim      20 of 20 items passed, 850 s
+
+The slew miss is gone, and the only electrical failure is the pending row
+that the fix made stale, which is now removed. The worst slacks, read from
+the slack check's path tables, are listed below beside ``top-signoff-2``.
+
+===================  ================  ================
+Figure               top-signoff-2     top-signoff-3
+===================  ================  ================
+Setup, func SS       +12.9 ps          +17.4 ps
+Hold, worst corner   +4.7 ps           +2.7 ps (func TT)
+Hold, func FF        not recorded      +4.5 ps
+Slew over the limit  1 pin             0 pins
+Drop VDD / VSS       1.99% / 2.10%     1.78% / 1.86%
+===================  ================  ================
+
+Hold at the top is now 2.7 ps, thinner than before. The top's own hold
+margin of 15 ps is what its repair aims at, and the extracted top reads up to
+12 ps below it. The DRC, mutants, RTL, levels, goals and record checks of
+this run were not reported at the time of writing, and flat timing was not
+run on this top.

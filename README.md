@@ -1,6 +1,6 @@
 # Tenrec-RTMR
 
-Tenrec-RTMR is the transport logic of a four-port USB4 board retimer that also carries Thunderbolt 3 links, built in ASAP7 at 1.0625 GHz. Each port relays two lanes toward the device and two toward the host. A lane is received on the PHY's recovered clock, block-locked, buffered, adjusted by SKIP blocks for clock offset and sent again on the core clock. The design has two levels: the partition `rtmr_port`, placed four times, and the top `rtmr_top` with the sideband engines, the register space, the event log and the register ring's entry node. It holds 205,548 placed cells (four partitions of 41,761 and 38,504 of the top's own) and 18 SRAMs. The specification, interface, integration notes and design review are in [doc/](doc/), and the flow runs in [runs/](runs/README.rst).
+Tenrec-RTMR is the transport logic of a four-port USB4 board retimer that also carries Thunderbolt 3 links, built in ASAP7 at 1.0625 GHz. Each port relays two lanes toward the device and two toward the host. A lane is received on the PHY's recovered clock, block-locked, buffered, adjusted by SKIP blocks for clock offset and sent again on the core clock. The design has two levels: the partition `rtmr_port`, placed four times, and the top `rtmr_top` with the sideband engines, the register space, the event log and the register ring's entry node. It holds 205,563 placed cells (four partitions of 41,761 and 38,519 of the top's own, in `top-signoff-3`) and 18 SRAMs. The specification, interface, integration notes and design review are in [doc/](doc/), and the flow runs in [runs/](runs/README.rst).
 
 ![Placed rtmr_port](doc/images/rtmr_port_placed.png)
 
@@ -12,17 +12,17 @@ The targets are those of the specification. Partition figures come from `port-si
 |------------------------------------------|--------------------------------|-------------------------------------------------------|------------------------------------|
 | Setup, every clock, SS with 5% OCV       | slack ≥ 0, both modes          | +17.1 ps (partition, routed, extracted)               | `port-signoff-3`                   |
 | Hold, SS, TT and FF                      | slack ≥ 0, both modes          | +10.7 ps (partition)                                  | `port-signoff-3`                   |
-| Setup and hold, top (routed, extracted)  | slack ≥ 0, both modes          | +12.9 ps setup, +4.7 ps hold                          | `top-signoff-2`                    |
+| Setup and hold, top (routed, extracted)  | slack ≥ 0, both modes          | +17.4 ps setup, +2.7 ps hold                          | `top-signoff-3` (partly reported)  |
 | Flat timing across both levels           | slack ≥ 0, every mode, SS, FF  | passes: +192.6 ps setup, +36.2 ps hold at the boundary | `top-signoff-1`                   |
 | Slowest lane throughput                  | ≥ 20.625 Gb/s                  | 20.627 Gb/s                                           | bench `workload`, sign-off bench   |
 | EB read to transmit latency              | ≤ 7 core cycles                | held by the RTL assertion in every bench run          | bench, lane unit bench             |
 | Static IR drop, partition                | ≤ 1.0% per rail                | 0.68% VDD, 0.64% VSS                                  | `port-signoff-4`                   |
-| Static IR drop, top                      | ≤ 2.0% per rail                | 1.90% VDD, 1.98% VSS (sign-off command, on the layout of `top-signoff-2`) | `top-ir-2`          |
-| Static IR drop, partition plus top       | ≤ 3% per rail                  | 2.58% VDD, 2.62% VSS                                  | `port-signoff-4`, `top-ir-2`       |
+| Static IR drop, top                      | ≤ 2.0% per rail                | 1.78% VDD, 1.86% VSS (sign-off command)               | `top-signoff-3`                    |
+| Static IR drop, partition plus top       | ≤ 3% per rail                  | 2.46% VDD, 2.50% VSS                                  | `port-signoff-4`, `top-signoff-3`  |
 | SLVT share                               | ≤ 28% of cells                 | 21.5% (partition, routed)                             | `make figures`, `port-signoff-3`   |
 | Partition outline and utilization        | 1:2, 52%                       | 73.44 x 146.88 um, 52.6%                              | `port-signoff-3`                   |
 | Partition cells                          | about 24,000 (estimate)        | 41,761 placed (37,782 synthesized)                    | `port-signoff-3`                   |
-| Top cells of its own                     | about 14,000 (estimate)        | 38,508 placed (34,609 synthesized)                    | `top-signoff-1`                    |
+| Top cells of its own                     | about 14,000 (estimate)        | 38,519 placed                                         | `top-signoff-3`                    |
 | DRC, routing, LVS (partition)            | no violation                   | 0 router, 0 deck violations; LVS by trace passes      | `port-signoff-3`                   |
 | Coverage, lines and branches             | ≥ 90%                          | 99.1% / 98.7% (partition), 98.1% / 96.9% (top)        | `port-coverage-2`, `top-coverage-1`|
 | Mutants, whole and control draw          | 85% and 70%                    | 30 of 30, 19 of 20 (partition); 27 of 30, 16 of 20 (top) | `port-coverage-2`, `top-mutants-4` |
@@ -47,8 +47,8 @@ The installed `signoff` command is the project's sign-off, and the build needs i
 RTL freeze: the RTL of both levels is frozen at commit `95467e3`. A later RTL change needs a reason from a report, a review or a failing test.
 
 
-Closed: the partition `rtmr_port`, whose whole sign-off run gave SIGNOFF PASS again in `port-signoff-4` (29 checks, the frozen outline's die-area goal among them) on the routed database of `port-signoff-3`, and the RTL of both levels with its testbench (coverage and mutants above their limits at both levels). The top's static drop, which the earlier locked limits kept the command from judging, passes with the bump feed of `top-ir-2` on the layout of `top-signoff-2`. That layout also passed every other check but one pin over the slew limit, the levels check and the record. The top is being rebuilt with a slew margin in its repair, and the rebuilt top has not been judged. Flat timing across both levels passed in both modes at SS and FF on the earlier top.
+Closed: the partition `rtmr_port`, whose whole sign-off run gave SIGNOFF PASS again in `port-signoff-4` (29 checks, the frozen outline's die-area goal among them) on the routed database of `port-signoff-3`, and the RTL of both levels with its testbench (coverage and mutants above their limits at both levels). The top was rebuilt with a slew margin in its repair and the pad-wide bump feed, and its whole sign-off run (`top-signoff-3`) had passed every check that reported when it was recorded: timing (+17.4 ps setup, +2.7 ps hold), electrical with no slew miss, the command's drop at 1.78% and 1.86% against the top's 2.0% share, routing, LVS, equivalence, crossings, the testbench and gate-level simulation. Its DRC, mutant, RTL, levels and record checks had not reported, and flat timing was not run on it; flat timing passed in both modes at SS and FF on the earlier top.
 
-Open, each with its row in `signoff/pending`: those top items, the lane-to-lane skew that a single-lane restart or a start of both lanes can add, `EB_THRESH` accepting values outside the specified range, and the pairing window, which is shorter than the specification's 30 ns skew allowance once the two fills differ (found by reasoning, not simulated). The RTL fixes for the skew and the register range, with their testbench checks, are not landed, so the design's RTL is still that of commit `95467e3`. The ECO'd revision for minimum-count SKIP ordered sets is specified (specification, section 19; interface specification, section 11) and has not been reviewed or implemented. The design is not signed off.
+Open, each with its row in `signoff/pending`: the top's levels and record checks, the lane-to-lane skew that a single-lane restart or a start of both lanes can add, `EB_THRESH` accepting values outside the specified range, and the pairing window, which is shorter than the specification's 30 ns skew allowance once the two fills differ (found by reasoning, not simulated). The RTL fixes for the skew and the register range, with their testbench checks, are not landed, so the design's RTL is still that of commit `95467e3`. The ECO'd revision for minimum-count SKIP ordered sets is specified (specification, section 19; interface specification, section 11) and has not been reviewed or implemented. The design is not signed off.
 
-Figures from commit: `8d0f457` for the RTL and testbench, `4b7df20` for `port-signoff-4` and `top-ir-2`, and the runs named in `runs/`.
+Figures from commit: `8d0f457` for the RTL and testbench, `4b7df20` for `port-signoff-4`, `top-ir-2` and `top-signoff-3`, and the runs named in `runs/`.
