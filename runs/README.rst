@@ -47,7 +47,7 @@ Run                  Stage reached                      WNS     TNS       Hold  
 ``top-signoff-2``    routed again, 4 misses             +12.9   0         +4.7     0           0        4,900.5     38,504
 ``port-signoff-4``   ``SIGNOFF PASS``, GDS rewritten    +17.1   0         +10.7    0           0        5,197.1     41,761
 ``top-ir-2``         command's drop 1.90% / 1.98%       n/a     n/a       n/a      n/a         n/a      n/a         n/a
-``top-signoff-3``    rebuilt, sign-off partly reported  +17.4   0         +2.7     0           0        4,910.3     38,519
+``top-signoff-3``    rebuilt, stale rows and record     +17.4   0         +2.7     0           0        4,910.3     38,519
 ===================  =================================  ======  ========  =======  ==========  =======  ==========  ======
 
 1. Testbench
@@ -90,9 +90,9 @@ The following items failed or were not checked:
   slew limit. Its drop check, which could not run on the earlier locked
   limits, passes with the bump feed of ``top-ir-2`` at 1.90% and 1.98%
   against the top's 2.0% share. The top rebuilt with a slew margin in its
-  repair (``top-signoff-3``) has no slew miss, and its drop, timing, routing,
-  LVS and testbench checks passed. Its DRC, mutant, RTL, levels and record
-  checks had not reported when it was recorded, and its hold is 2.7 ps.
+  repair (``top-signoff-3``) passed every check but the record, which had no
+  row yet, and two pending rows that its fixes made stale. Its hold is 2.7
+  ps, and flat timing was not run on it.
 * The partition was judged again in ``port-signoff-4`` on the same routed
   database, because its GDS is now written without timestamps (the top's
   levels check had failed on a rewritten file). Every check passed, and the

@@ -28,24 +28,30 @@ cells and +17.4 ps of setup on its own estimate.
 2. Result
 =========
 
-The whole sign-off run was still in its DRC deck, the mutant draw and the
-RTL comparison when this record was written, so its verdict is not given
-here. The checks that had reported are these::
+The whole sign-off run gave::
 
-    PASS  equiv        6 of 6 items passed, 254 s
     FAIL  electrical   13 of 14 items passed, 276 s
             fail pending/*: nothing fails under the pending row rtmr_top:electrical: remove the row
     PASS  slack        42 of 42 items passed, 278 s
-    PASS  crossings    8 of 8 items passed, 289 s
-    PASS  lvs          7 of 7 items passed, 493 s
-    PASS  routing      6 of 6 items passed, 506 s
-    PASS  bench        30 of 30 items passed, 581 s
-    PASS  power        20 of 20 items passed, 584 s
     PASS  ir           2 of 2 items passed, 688 s
-    PASS  gatesim      20 of 20 items passed, 850 s
+    PASS  drc          3 of 3 items passed, 1762 s
+    PASS  mutants      2 of 2 items passed, 1854 s
+    FAIL  levels       1 of 2 items passed, 0 s
+            fail pending/*: nothing fails under the pending row rtmr_top:levels: remove the row
+    PASS  goals        2 of 2 items passed, 0 s
+    OPEN  record       0 of 1 items passed, 0 s
+    SIGNOFF FAIL rtmr_top (not signed off): 27 passed; failed: electrical, levels; open: record; not applicable: frozen, antenna, rebuilt, faults
 
-The slew miss is gone, and the only electrical failure is the pending row
-that the fix made stale, which is now removed. The worst slacks, read from
+Both failures are pending rows that the fixes made stale: no pin is over
+the slew limit, and the levels check found that ``port-signoff-4`` judged the
+partition GDS that the top reads (``build/signoff/rtmr_port/report.json says
+PASS``). The record check is open because the top had never been recorded.
+The three rows are removed, and the top is run again with ``--record``.
+The DRC deck found nothing, mutants caught 27 of 30 and 16 of 20, coverage
+is 98.1% of lines and 96.9% of branches, and both die-area and throughput
+goals are met.
+
+The worst slacks, read from
 the slack check's path tables, are listed below beside ``top-signoff-2``.
 
 ===================  ================  ================
@@ -60,6 +66,4 @@ Drop VDD / VSS       1.99% / 2.10%     1.78% / 1.86%
 
 Hold at the top is now 2.7 ps, thinner than before. The top's own hold
 margin of 15 ps is what its repair aims at, and the extracted top reads up to
-12 ps below it. The DRC, mutants, RTL, levels, goals and record checks of
-this run were not reported at the time of writing, and flat timing was not
-run on this top.
+12 ps below it. Flat timing was not run on this top.
