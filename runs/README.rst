@@ -48,6 +48,7 @@ Run                  Stage reached                      WNS     TNS       Hold  
 ``port-signoff-4``   ``SIGNOFF PASS``, GDS rewritten    +17.1   0         +10.7    0           0        5,197.1     41,761
 ``top-ir-2``         command's drop 1.90% / 1.98%       n/a     n/a       n/a      n/a         n/a      n/a         n/a
 ``top-signoff-3``    rebuilt, stale rows and record     +17.4   0         +2.7     0           0        4,910.3     38,519
+``top-signoff-4``    recorded, ``SIGNOFF PASS``         +17.4   0         +2.7     0           0        4,910.3     38,519
 ===================  =================================  ======  ========  =======  ==========  =======  ==========  ======
 
 1. Testbench
@@ -91,8 +92,9 @@ The following items failed or were not checked:
   limits, passes with the bump feed of ``top-ir-2`` at 1.90% and 1.98%
   against the top's 2.0% share. The top rebuilt with a slew margin in its
   repair (``top-signoff-3``) passed every check but the record, which had no
-  row yet, and two pending rows that its fixes made stale. Its hold is 2.7
-  ps, and flat timing was not run on it.
+  row yet, and two pending rows that its fixes made stale. Run again with
+  ``--record`` (``top-signoff-4``, in the same record) it gave ``SIGNOFF PASS``.
+  Its hold is 2.7 ps, and flat timing was not run on it.
 * The partition was judged again in ``port-signoff-4`` on the same routed
   database, because its GDS is now written without timestamps (the top's
   levels check had failed on a rewritten file). Every check passed, and the

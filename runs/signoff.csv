@@ -13,3 +13,17 @@ rtmr_port,setup_slack_ns,0.017091
 rtmr_port,synth_cells,37782
 rtmr_port,timed_endpoints,17930
 rtmr_port,wire_length_um,178214
+rtmr_top,bench_lane_gbps,20.6267
+rtmr_top,cell_area_um2,4910.33
+rtmr_top,core_area_um2,60179.7
+rtmr_top,die_area_um2,60600.5
+rtmr_top,excepted_endpoints,472
+rtmr_top,exceptions,18
+rtmr_top,hold_slack_ns,0.002734
+rtmr_top,max_delays_ns,0.9411
+rtmr_top,period_ns,0.9411
+rtmr_top,power_mw,206.262
+rtmr_top,setup_slack_ns,0.017442
+rtmr_top,synth_cells,34609
+rtmr_top,timed_endpoints,21428
+rtmr_top,wire_length_um,199545

@@ -67,3 +67,19 @@ Drop VDD / VSS       1.99% / 2.10%     1.78% / 1.86%
 Hold at the top is now 2.7 ps, thinner than before. The top's own hold
 margin of 15 ps is what its repair aims at, and the extracted top reads up to
 12 ps below it. Flat timing was not run on this top.
+
+3. Recorded run
+===============
+
+With the three rows removed, the whole run was made again with ``--record``
+on the same database and gave::
+
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    SIGNOFF PASS rtmr_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures (setup +17.4 ps, hold +2.7 ps, 206.26 mW, 38,519 placed cells)
+are now in ``runs/signoff.csv``. This signs off the top of the frozen RTL at
+commit ``95467e3``. The closing milestone's single clean ``make signoff`` from
+an empty build folder has not been run, and flat timing was not run on this
+top.
