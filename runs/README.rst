@@ -49,6 +49,7 @@ Run                  Stage reached                      WNS     TNS       Hold  
 ``top-ir-2``         command's drop 1.90% / 1.98%       n/a     n/a       n/a      n/a         n/a      n/a         n/a
 ``top-signoff-3``    rebuilt, stale rows and record     +17.4   0         +2.7     0           0        4,910.3     38,519
 ``top-signoff-4``    recorded, ``SIGNOFF PASS``         +17.4   0         +2.7     0           0        4,910.3     38,519
+``top-flat-2``       flat timing, routed both levels    +192.2  0         +33.6    n/a         n/a      n/a         n/a
 ===================  =================================  ======  ========  =======  ==========  =======  ==========  ======
 
 1. Testbench
@@ -94,7 +95,8 @@ The following items failed or were not checked:
   repair (``top-signoff-3``) passed every check but the record, which had no
   row yet, and two pending rows that its fixes made stale. Run again with
   ``--record`` (``top-signoff-4``, in the same record) it gave ``SIGNOFF PASS``.
-  Its hold is 2.7 ps, and flat timing was not run on it.
+  Its hold is 2.7 ps. Flat timing on it passed in both modes at SS and FF
+  (``top-flat-2``).
 * The partition was judged again in ``port-signoff-4`` on the same routed
   database, because its GDS is now written without timestamps (the top's
   levels check had failed on a rewritten file). Every check passed, and the

@@ -13,7 +13,7 @@ The targets are those of the specification. Partition figures come from `port-si
 | Setup, every clock, SS with 5% OCV       | slack ≥ 0, both modes          | +17.1 ps (partition, routed, extracted)               | `port-signoff-3`                   |
 | Hold, SS, TT and FF                      | slack ≥ 0, both modes          | +10.7 ps (partition)                                  | `port-signoff-3`                   |
 | Setup and hold, top (routed, extracted)  | slack ≥ 0, both modes          | +17.4 ps setup, +2.7 ps hold                          | `top-signoff-3`                    |
-| Flat timing across both levels           | slack ≥ 0, every mode, SS, FF  | passes: +192.6 ps setup, +36.2 ps hold at the boundary | `top-signoff-1`                   |
+| Flat timing across both levels           | slack ≥ 0, every mode, SS, FF  | passes: +192.2 ps setup, +33.6 ps hold at the boundary | `top-flat-2`                      |
 | Slowest lane throughput                  | ≥ 20.625 Gb/s                  | 20.627 Gb/s                                           | bench `workload`, sign-off bench   |
 | EB read to transmit latency              | ≤ 7 core cycles                | held by the RTL assertion in every bench run          | bench, lane unit bench             |
 | Static IR drop, partition                | ≤ 1.0% per rail                | 0.68% VDD, 0.64% VSS                                  | `port-signoff-4`                   |
@@ -47,8 +47,8 @@ The installed `signoff` command is the project's sign-off, and the build needs i
 RTL freeze: the RTL of both levels is frozen at commit `95467e3`. A later RTL change needs a reason from a report, a review or a failing test.
 
 
-Closed: the partition `rtmr_port`, whose whole sign-off run gave SIGNOFF PASS again in `port-signoff-4` (29 checks, the frozen outline's die-area goal among them) on the routed database of `port-signoff-3`, and the RTL of both levels with its testbench (coverage and mutants above their limits at both levels). The top was rebuilt with a slew margin in its repair and the pad-wide bump feed. Its whole sign-off run (`top-signoff-3`) passed 27 checks: timing (+17.4 ps setup, +2.7 ps hold), electrical with no slew miss, the command's drop at 1.78% and 1.86% against the top's 2.0% share, DRC, routing, LVS, equivalence, crossings, the testbench, mutants (27 of 30, 16 of 20), coverage and the die-area goal. It failed only on two pending rows that its fixes had made stale (slew and levels), and its record check was open because the top had never been recorded. The slew, levels and record rows are now removed. The run made again with `--record` gave SIGNOFF PASS (29 checks), and its figures are in `runs/signoff.csv`, so both levels of the frozen RTL are signed off from their own runs. The closing milestone's single clean `make signoff` has not been run. Flat timing was not run on the rebuilt top; it passed in both modes at SS and FF on the earlier top.
+Closed: the partition `rtmr_port`, whose whole sign-off run gave SIGNOFF PASS again in `port-signoff-4` (29 checks, the frozen outline's die-area goal among them) on the routed database of `port-signoff-3`, and the RTL of both levels with its testbench (coverage and mutants above their limits at both levels). The top was rebuilt with a slew margin in its repair and the pad-wide bump feed. Its whole sign-off run (`top-signoff-3`) passed 27 checks: timing (+17.4 ps setup, +2.7 ps hold), electrical with no slew miss, the command's drop at 1.78% and 1.86% against the top's 2.0% share, DRC, routing, LVS, equivalence, crossings, the testbench, mutants (27 of 30, 16 of 20), coverage and the die-area goal. It failed only on two pending rows that its fixes had made stale (slew and levels), and its record check was open because the top had never been recorded. The slew, levels and record rows are now removed. The run made again with `--record` gave SIGNOFF PASS (29 checks), and its figures are in `runs/signoff.csv`, so both levels of the frozen RTL are signed off from their own runs. The closing milestone's single clean `make signoff` has not been run. Flat timing across both levels passes in both modes at SS and FF on the routed databases of both levels (`top-flat-2`).
 
-Open, each with its row in `signoff/pending`: the lane-to-lane skew that a single-lane restart or a start of both lanes can add, `EB_THRESH` accepting values outside the specified range, and the pairing window, which is shorter than the specification's 30 ns skew allowance once the two fills differ (found by reasoning, not simulated). The RTL fixes for the skew and the register range, with their testbench checks, are not landed, so the design's RTL is still that of commit `95467e3`. The ECO'd revision for minimum-count SKIP ordered sets is specified (specification, section 19; interface specification, section 11) and has not been reviewed or implemented. Flat timing on the rebuilt top and the RTL fixes above are still open, so the release is not signed off.
+Open, each with its row in `signoff/pending`: the lane-to-lane skew that a single-lane restart or a start of both lanes can add, `EB_THRESH` accepting values outside the specified range, and the pairing window, which is shorter than the specification's 30 ns skew allowance once the two fills differ (found by reasoning, not simulated). The RTL fixes for the skew and the register range, with their testbench checks, are not landed, so the design's RTL is still that of commit `95467e3`. The ECO'd revision for minimum-count SKIP ordered sets is specified (specification, section 19; interface specification, section 11) and has not been reviewed or implemented. The RTL fixes above and the closing run from an empty build folder are still open, so the release is not signed off.
 
-Figures from commit: `8d0f457` for the RTL and testbench, `4b7df20` for `port-signoff-4`, `top-ir-2` and `top-signoff-3`, and the runs named in `runs/`.
+Figures from commit: `8d0f457` for the RTL and testbench, `4b7df20` for `port-signoff-4`, `top-ir-2` and `top-signoff-3`, and the runs named in `runs/` (`top-signoff-4` and `top-flat-2` at commit `be6aeb3`).
