@@ -42,6 +42,9 @@ package rtmr_pkg;
   localparam logic [5:0] EB_LOW_DEFAULT   = 6'd24;
   localparam logic [5:0] EB_HIGH_DEFAULT  = 6'd40;
   localparam logic [5:0] EB_START_DEFAULT = 6'd32;
+  localparam logic [5:0] EB_LOW_MIN       = 6'd12;
+  localparam logic [6:0] EB_BAND_MIN      = 7'd13;
+  localparam logic [5:0] EB_HIGH_MAX      = 6'd43;
 
   localparam int MAX_LATENCY = 7;
   localparam int PAIR_WINDOW = 32;
@@ -123,6 +126,7 @@ package rtmr_pkg;
   localparam logic [7:0] RING_OK        = 8'h01;
   localparam logic [7:0] RING_ERR_RESET = 8'h02;
   localparam logic [7:0] RING_ERR_ADDR  = 8'h03;
+  localparam logic [7:0] RING_ERR_VALUE = 8'h04;
 
   localparam logic [7:0] PREG_ID            = 8'h00;
   localparam logic [7:0] PREG_CONTROL       = 8'h01;
@@ -147,6 +151,7 @@ package rtmr_pkg;
   localparam logic [7:0] TREG_LOG_DROPPED  = 8'h0A;
   localparam logic [31:0] TOP_ID_VALUE     = 32'h5254_0100;
   localparam logic [15:0] SB_DIVISOR_DEFAULT = 16'd1062;
+  localparam logic [15:0] SB_DIVISOR_MIN     = 16'd4;
 
   // ---------------------------------------------------------------------------
   // Sideband

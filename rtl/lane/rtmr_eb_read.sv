@@ -13,8 +13,17 @@ module rtmr_eb_read
   input  logic [5:0] eb_start,
   input  logic [1:0] adjust,
   input  logic       adjust_arm,
+  input  logic       slot_now,
   input  logic [7:1] slot_ahead,
-  input  logic [5:0] write_pointer_gray,
+  input  logic       locked,
+  input  logic       lane_second,
+  input  logic       partner_running,
+  input  logic [6:0] partner_fill,
+  input  logic [6:0] partner_symbol,
+  input  logic [6:0] partner_tx_head,
+  input  logic [3:0] partner_tx_head_dibit,
+  input  logic       partner_steady,
+  input  logic [6:0] write_pointer_gray,
   output logic [5:0] read_pointer_gray,
   output logic       ram_ren,
   output logic [4:0] ram_raddr,
@@ -33,7 +42,11 @@ module rtmr_eb_read
   output logic       read_running,
   output logic [6:0] fill,
   output logic       os_pass,
-  output logic [1:0] os_pass_action
+  output logic [1:0] os_pass_action,
+  output logic [6:0] symbol,
+  output logic [6:0] tx_head,
+  output logic [3:0] tx_head_dibit,
+  output logic       steady
 );
 
   localparam logic [4:0] WORD_DIBITS = 5'd20;
@@ -42,8 +55,9 @@ module rtmr_eb_read
   logic       framing_132;
   logic [6:0] block_dibits;
 
-  logic [5:0] write_gray_sync;
-  logic [5:0] write_word_q;
+  logic [6:0] write_gray_sync;
+  logic [6:0] write_symbol_q;
+  logic [5:0] write_word;
   logic [5:0] read_word_q;
   logic [4:0] read_left_q;
   logic       running_q;
@@ -83,12 +97,13 @@ module rtmr_eb_read
 
   assign framing_132  = rate == RATE_GEN3_20G;
   assign block_dibits = framing_132 ? 7'd66 : 7'd33;
+  assign write_word   = write_symbol_q[6:1];
 
   // ---------------------------------------------------------------------------
   // Write pointer and mode
   // ---------------------------------------------------------------------------
 
-  rtmr_sync #(.WIDTH(6)) u_write_pointer_sync (
+  rtmr_sync #(.WIDTH(7)) u_write_pointer_sync (
     .clk   (clk),
     .rst_n (rst_n),
     .d     (write_pointer_gray),
@@ -108,9 +123,13 @@ module rtmr_eb_read
   // the checker seeds on words written after the last drop. The write side sees
   // room again within about 12 cycles, because the retire pointer moves from the
   // first cycle and reaches it through three receive-clock stages.
+  logic       start_own;
+  logic       start_partner;
+  logic       partner_place;
+
   assign check_armed  = check_wait_q == CHECK_DELAY;
   assign stop_forward = compliance || !tx_enable || rate != rate_q;
-  assign start_read   = !stop_forward && fill_q >= {1'b0, eb_start};
+  assign start_read   = !stop_forward && (start_own || start_partner);
   assign drain        = compliance ? !check_armed : !tx_enable;
   assign running_next = running_q ? !(underrun || stop_forward) : start_read;
 
@@ -120,6 +139,74 @@ module rtmr_eb_read
     else if (!check_armed)
       check_wait_q <= 6'(check_wait_q + 6'd1);
   end
+
+  // ---------------------------------------------------------------------------
+  // Start beside a running partner
+  // ---------------------------------------------------------------------------
+
+  // A lane that starts while its partner forwards takes the partner's delay.
+  // The target is the partner's next transmitted dibit, moved by the difference
+  // of the two write symbol counts, both sampled in one cycle. Positions are in
+  // symbols and dibits within a symbol, so no division by 20 is needed. The
+  // difference is used only after four equal samples. A core edge that falls
+  // between the two receive clocks' edges shows it one symbol off, and with
+  // periods this close the core edge can stay there for up to three cycles.
+  logic [6:0] difference;
+  logic [6:0] difference_q;
+  logic [1:0] difference_same_q;
+  logic       target_known_q;
+  logic       target_valid_q;
+  logic [6:0] target_symbol_q;
+  logic [3:0] target_dibit_q;
+  logic [5:0] target_word;
+  logic [4:0] target_offset;
+  logic [6:0] target_lead;
+  logic [5:0] target_room;
+  logic       target_ahead;
+  logic       target_written;
+  logic       target_whole;
+
+  assign difference = 7'(write_symbol_q - partner_symbol);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      difference_q      <= '0;
+      difference_same_q <= '0;
+      target_known_q    <= 1'b0;
+      target_valid_q    <= 1'b0;
+      target_symbol_q   <= '0;
+      target_dibit_q    <= '0;
+    end else begin
+      difference_q <= difference;
+      if (difference != difference_q)
+        difference_same_q <= '0;
+      else if (difference_same_q != 2'd3)
+        difference_same_q <= 2'(difference_same_q + 2'd1);
+      target_known_q  <= difference_same_q == 2'd3;
+      target_valid_q  <= difference_same_q == 2'd3 && partner_steady;
+      target_symbol_q <= 7'(difference_q + partner_tx_head);
+      target_dibit_q  <= partner_tx_head_dibit;
+    end
+  end
+
+  // The target must lie between the parked read and the written words. Its
+  // first chunk must fill a slot, so it starts in the first half of a word.
+  // The parked read follows the target until the partner is steady and this
+  // lane is locked, so that the buffer never fills. An unlocked lane cannot
+  // take part in lane alignment, and its partner would adjust alone.
+  assign target_word    = target_symbol_q[6:1];
+  assign target_offset  = target_symbol_q[0] ? 5'(5'd10 + {1'b0, target_dibit_q}) : {1'b0, target_dibit_q};
+  assign target_lead    = 7'(target_symbol_q - {read_word_q, 1'b0});
+  assign target_room    = 6'(write_word - target_word);
+  assign target_ahead   = !target_lead[6];
+  assign target_written = !target_room[5] && target_room[4:1] != 4'd0;
+  assign target_whole   = !target_symbol_q[0] || target_dibit_q == 4'd0;
+
+  assign start_own     = fill_q >= {1'b0, eb_start} && !partner_running &&
+                         !(lane_second && partner_fill >= {1'b0, eb_start});
+  assign start_partner = target_valid_q && partner_steady && locked && target_ahead && target_written &&
+                         target_whole;
+  assign partner_place = !stop_forward && target_known_q && partner_running && target_ahead && target_written;
 
   // ---------------------------------------------------------------------------
   // Slot window
@@ -176,7 +263,7 @@ module rtmr_eb_read
     end else begin
       current_word  = read_word_q;
       current_left  = read_left_q;
-      available     = write_word_q != read_word_q;
+      available     = write_word != read_word_q;
     end
   end
 
@@ -316,20 +403,20 @@ module rtmr_eb_read
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_word_q <= '0;
-      running_q    <= 1'b0;
-      rate_q       <= RATE_TB3_20G;
-      window_q     <= '0;
-      read_word_q  <= '0;
-      read_left_q  <= WORD_DIBITS;
+      write_symbol_q <= '0;
+      running_q      <= 1'b0;
+      rate_q         <= RATE_TB3_20G;
+      window_q       <= '0;
+      read_word_q    <= '0;
+      read_left_q    <= WORD_DIBITS;
     end else begin
-      for (int i = 0; i < 6; i++)
-        write_word_q[i] <= ^(write_gray_sync >> i);
+      for (int i = 0; i < 7; i++)
+        write_symbol_q[i] <= ^(write_gray_sync >> i);
       running_q <= running_next;
       rate_q    <= rate;
       window_q  <= window_next;
       if (drain) begin
-        read_word_q <= write_word_q;
+        read_word_q <= write_word;
         read_left_q <= WORD_DIBITS;
       end else if (compliance) begin
         read_left_q <= WORD_DIBITS;
@@ -346,6 +433,9 @@ module rtmr_eb_read
           read_word_q <= current_word;
           read_left_q <= current_left;
         end
+      end else if (!running_q && partner_place) begin
+        read_word_q <= target_word;
+        read_left_q <= start_partner ? 5'(WORD_DIBITS - target_offset) : WORD_DIBITS;
       end
     end
   end
@@ -423,10 +513,95 @@ module rtmr_eb_read
       os_pass_q <= detect;
       if (detect)
         os_pass_action_q <= detect_act ? armed_q : ADJUST_NONE;
-      if (adjust_arm)
+
+      // A decision taken from the fills before the read stopped is stale
+      // once the read restarts, so it is dropped while the read is stopped
+      if (!running_q)
+        armed_q <= ADJUST_NONE;
+      else if (adjust_arm)
         armed_q <= adjust;
       else if (detect_act)
         armed_q <= ADJUST_NONE;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Transmitted position and steadiness
+  // ---------------------------------------------------------------------------
+
+  // The head is the stream position of the next dibit to leave, in symbols and
+  // dibits within a symbol. Every pop moves it one symbol, and an adjustment
+  // moves it by one block, so it runs ahead of the physical head while the
+  // adjusted block is in flight. The quiet count covers that time and the
+  // arming that follows an ordered set.
+  logic [6:0] head_symbol_q;
+  logic [3:0] head_dibit_q;
+  logic [3:0] quiet_q;
+  logic       adjust_remove;
+  logic       adjust_insert;
+  logic [6:0] block_step;
+  logic [4:0] dibit_step;
+  logic [4:0] dibit_moved;
+  logic       dibit_carry;
+  logic       dibit_borrow;
+  logic [6:0] symbol_step;
+  logic [4:0] start_dibit;
+  logic [2:0] pops_ahead;
+  logic       steady_q;
+  logic [6:0] head_out_q;
+
+  // One block is 3 symbols and 3 dibits at 64b/66b, 6 and 6 at 128b/132b
+  assign adjust_remove = event_new_q && remove_pending_q;
+  assign adjust_insert = event_new_q && insert_pending_q;
+  assign block_step    = framing_132 ? 7'd6 : 7'd3;
+  assign dibit_step    = adjust_remove ? block_step[4:0] : (adjust_insert ? 5'(-block_step[4:0]) : 5'd0);
+  assign dibit_moved   = 5'({1'b0, head_dibit_q} + dibit_step);
+  assign dibit_carry   = !dibit_moved[4] && dibit_moved >= 5'd10;
+  assign dibit_borrow  = dibit_moved[4];
+  assign symbol_step   = adjust_remove ? block_step : (adjust_insert ? 7'(-block_step) : 7'd0);
+  assign start_dibit   = 5'(WORD_DIBITS - read_left_q);
+  assign pops_ahead    = 3'(slot_now) + 3'(slot_ahead[1]) + 3'(slot_ahead[2]) + 3'(slot_ahead[3]) +
+                         3'(slot_ahead[4]);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_symbol_q <= '0;
+      head_dibit_q  <= '0;
+    end else if (!running_q && start_partner) begin
+      head_symbol_q <= target_symbol_q;
+      head_dibit_q  <= target_dibit_q;
+    end else if (!running_q) begin
+      head_symbol_q <= {read_word_q, start_dibit >= 5'd10};
+      head_dibit_q  <= start_dibit >= 5'd10 ? 4'(start_dibit - 5'd10) : start_dibit[3:0];
+    end else begin
+      head_symbol_q <= 7'(head_symbol_q + symbol_step + 7'(pop) + 7'(dibit_carry) - 7'(dibit_borrow));
+      if (dibit_carry)
+        head_dibit_q <= 4'(dibit_moved - 5'd10);
+      else if (dibit_borrow)
+        head_dibit_q <= 4'(dibit_moved + 5'd10);
+      else
+        head_dibit_q <= dibit_moved[3:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !running_q || os_pass_q || event_new_q || remove_pending_q || insert_pending_q ||
+        generating_q)
+      quiet_q <= 4'd15;
+    else if (quiet_q != 4'd0)
+      quiet_q <= 4'(quiet_q - 4'd1);
+  end
+
+  // The partner reads the head as it will stand five cycles on, after the pops
+  // of the slots that the cadence already shows. The dibit within the symbol
+  // moves only at an adjustment, so it is passed on unregistered.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      steady_q   <= 1'b0;
+      head_out_q <= '0;
+    end else begin
+      steady_q   <= running_q && running_next && primed && quiet_q == 4'd0 && armed_q == ADJUST_NONE;
+      head_out_q <= 7'(head_symbol_q + {4'd0, pops_ahead});
     end
   end
 
@@ -437,7 +612,7 @@ module rtmr_eb_read
   // In compliance mode a word is read whenever one is written, and the checker
   // takes its two symbols in the next two cycles while the RAM holds its output.
   // Twenty bits a cycle stay ahead of the fastest lane with its clock offset.
-  assign check_read = compliance && check_armed && write_word_q != read_word_q &&
+  assign check_read = compliance && check_armed && write_word != read_word_q &&
                       (!check_valid_q || check_high_q);
 
   // The read pointer crosses as Gray code, so the retired word moves by at most
@@ -448,7 +623,7 @@ module rtmr_eb_read
 
   assign retire_target   = launched_valid_q ? launched_word_q : read_word_q;
   assign retire_distance = 6'(retire_target - retire_q);
-  assign fill_words      = 6'(write_word_q - read_word_q);
+  assign fill_words      = 6'(write_word - read_word_q);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -479,6 +654,10 @@ module rtmr_eb_read
   assign fill              = fill_q;
   assign os_pass           = os_pass_q;
   assign os_pass_action    = os_pass_action_q;
+  assign symbol            = write_symbol_q;
+  assign tx_head           = head_out_q;
+  assign tx_head_dibit     = head_dibit_q;
+  assign steady            = steady_q;
 
   // ---------------------------------------------------------------------------
   // Checks

@@ -15,6 +15,7 @@ module rtmr_eb_write
   input  logic        mark_locked,
   input  logic [5:0]  read_pointer,
   output logic [5:0]  write_pointer,
+  output logic        write_half,
   output logic        ram_wen,
   output logic [4:0]  ram_waddr,
   output logic [45:0] ram_wdata,
@@ -37,6 +38,7 @@ module rtmr_eb_write
   logic        slip_locked_q;
 
   logic        phase_q;
+  logic        half_q;
   logic [19:0] first_symbol_q;
   logic        first_os_q;
   logic [3:0]  first_pair_q;
@@ -131,6 +133,15 @@ module rtmr_eb_write
 
   assign full = 6'(write_q - read_pointer) >= 6'(EB_WORDS);
 
+  // The held first symbol is counted one cycle after capture, which makes
+  // {write_q, half_q} a symbol count that steps by one, as its Gray code must.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      half_q <= 1'b0;
+    else
+      half_q <= phase_q;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_q    <= '0;
@@ -147,6 +158,7 @@ module rtmr_eb_write
   assign ram_waddr       = write_q[4:0];
   assign ram_wdata       = word_q;
   assign write_pointer   = write_q;
+  assign write_half      = half_q;
   assign overflow_toggle = overflow_q;
 
 endmodule

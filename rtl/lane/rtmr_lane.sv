@@ -24,6 +24,13 @@ module rtmr_lane
   input  logic [1:0]  adjust,
   input  logic        adjust_arm,
   input  logic        prbs_clear,
+  input  logic        lane_second,
+  input  logic        partner_running,
+  input  logic [6:0]  partner_fill,
+  input  logic [6:0]  partner_symbol,
+  input  logic [6:0]  partner_tx_head,
+  input  logic [3:0]  partner_tx_head_dibit,
+  input  logic        partner_steady,
   output logic [19:0] tx_data,
   output logic        tx_valid,
   output logic        lane_reset,
@@ -38,7 +45,11 @@ module rtmr_lane
   output logic [7:0]  skip_count,
   output logic        overflow_event,
   output logic        underrun_event,
-  output logic [31:0] prbs_errors
+  output logic [31:0] prbs_errors,
+  output logic [6:0]  symbol,
+  output logic [6:0]  tx_head,
+  output logic [3:0]  tx_head_dibit,
+  output logic        steady
 );
 
   logic        rx_lane_rst_n;
@@ -50,7 +61,7 @@ module rtmr_lane
   logic        compliance_q;
 
   logic [5:0]  read_pointer_gray;
-  logic [5:0]  write_pointer_gray;
+  logic [6:0]  write_pointer_gray;
   logic        ram_wen;
   logic [4:0]  ram_waddr;
   logic [45:0] ram_wdata;
@@ -65,6 +76,7 @@ module rtmr_lane
   logic        rx_skip;
   logic [7:0]  rx_skip_count;
   logic        rx_overflow;
+  logic [5:0]  status_sync;
 
   logic        primed;
   logic        pop;
@@ -171,35 +183,48 @@ module rtmr_lane
   // ---------------------------------------------------------------------------
 
   rtmr_eb_read u_eb_read (
-    .clk                (core_clk),
-    .rst_n              (lane_rst_n),
-    .rate               (rate),
-    .tx_enable          (tx_enable),
-    .compliance         (compliance),
-    .eb_start           (eb_start),
-    .adjust             (adjust),
-    .adjust_arm         (adjust_arm),
-    .slot_ahead         (slot_ahead[7:1]),
-    .write_pointer_gray (write_pointer_gray),
-    .read_pointer_gray  (read_pointer_gray),
-    .ram_ren            (ram_ren),
-    .ram_raddr          (ram_raddr),
-    .ram_tag            (ram_rdata[45:40]),
-    .primed             (primed),
-    .pop                (pop),
-    .underrun           (underrun),
-    .flush              (flush),
-    .align_valid        (align_valid),
-    .align_generated    (align_generated),
-    .align_start        (align_start),
-    .align_position     (align_position),
-    .align_length       (align_length),
-    .check_valid        (check_valid),
-    .check_high         (check_high),
-    .read_running       (read_running),
-    .fill               (fill),
-    .os_pass            (os_pass),
-    .os_pass_action     (os_pass_action)
+    .clk                   (core_clk),
+    .rst_n                 (lane_rst_n),
+    .rate                  (rate),
+    .tx_enable             (tx_enable),
+    .compliance            (compliance),
+    .eb_start              (eb_start),
+    .adjust                (adjust),
+    .adjust_arm            (adjust_arm),
+    .slot_now              (slot_now_q),
+    .slot_ahead            (slot_ahead[7:1]),
+    .locked                (status_sync[5]),
+    .lane_second           (lane_second),
+    .partner_running       (partner_running),
+    .partner_fill          (partner_fill),
+    .partner_symbol        (partner_symbol),
+    .partner_tx_head       (partner_tx_head),
+    .partner_tx_head_dibit (partner_tx_head_dibit),
+    .partner_steady        (partner_steady),
+    .write_pointer_gray    (write_pointer_gray),
+    .read_pointer_gray     (read_pointer_gray),
+    .ram_ren               (ram_ren),
+    .ram_raddr             (ram_raddr),
+    .ram_tag               (ram_rdata[45:40]),
+    .primed                (primed),
+    .pop                   (pop),
+    .underrun              (underrun),
+    .flush                 (flush),
+    .align_valid           (align_valid),
+    .align_generated       (align_generated),
+    .align_start           (align_start),
+    .align_position        (align_position),
+    .align_length          (align_length),
+    .check_valid           (check_valid),
+    .check_high            (check_high),
+    .read_running          (read_running),
+    .fill                  (fill),
+    .os_pass               (os_pass),
+    .os_pass_action        (os_pass_action),
+    .symbol                (symbol),
+    .tx_head               (tx_head),
+    .tx_head_dibit         (tx_head_dibit),
+    .steady                (steady)
   );
 
   rtmr_tx_realign #(
@@ -278,7 +303,6 @@ module rtmr_lane
   // Receive status toward the core
   // ---------------------------------------------------------------------------
 
-  logic [5:0] status_sync;
   logic [4:0] toggles_q;
   logic [4:0] toggle_edges;
   logic [7:0] skip_count_q;

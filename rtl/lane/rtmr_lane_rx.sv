@@ -11,7 +11,7 @@ module rtmr_lane_rx
   input  logic        rx_valid,
   input  logic        framing_132,
   input  logic [5:0]  read_pointer_gray,
-  output logic [5:0]  write_pointer_gray,
+  output logic [6:0]  write_pointer_gray,
   output logic        ram_wen,
   output logic [4:0]  ram_waddr,
   output logic [45:0] ram_wdata,
@@ -30,7 +30,8 @@ module rtmr_lane_rx
   logic [5:0]  read_gray_sync;
   logic [5:0]  read_pointer_q;
   logic [5:0]  write_pointer;
-  logic [5:0]  write_gray_q;
+  logic        write_half;
+  logic [6:0]  write_gray_q;
 
   logic        block_valid;
   logic [19:0] block_symbol;
@@ -82,7 +83,7 @@ module rtmr_lane_rx
     end else begin
       for (int i = 0; i < 6; i++)
         read_pointer_q[i] <= ^(read_gray_sync >> i);
-      write_gray_q <= write_pointer ^ (write_pointer >> 1);
+      write_gray_q <= {write_pointer ^ (write_pointer >> 1), write_pointer[0] ^ write_half};
     end
   end
 
@@ -140,6 +141,7 @@ module rtmr_lane_rx
     .mark_locked     (mark_locked),
     .read_pointer    (read_pointer_q),
     .write_pointer   (write_pointer),
+    .write_half      (write_half),
     .ram_wen         (ram_wen),
     .ram_waddr       (ram_waddr),
     .ram_wdata       (ram_wdata),

@@ -124,6 +124,10 @@ module rtmr_port
   logic [3:0]       overflow_event;
   logic [3:0]       underrun_event;
   logic [3:0][31:0] prbs_errors;
+  logic [3:0][6:0]  write_symbol;
+  logic [3:0][6:0]  tx_head;
+  logic [3:0][3:0]  tx_head_dibit;
+  logic [3:0]       steady;
 
   // ---------------------------------------------------------------------------
   // Transmit cadence and lane alignment, one per direction
@@ -164,38 +168,49 @@ module rtmr_port
     rtmr_lane #(
       .TX_REALIGN_DEPTH (TX_REALIGN_DEPTH)
     ) u_lane (
-      .rx_clk         (rx_clk[lane]),
-      .rx_rst_n       (rx_rst_n[lane]),
-      .rx_data        (rx_data[lane]),
-      .rx_valid       (rx_valid[lane]),
-      .core_clk       (core_clk),
-      .core_rst_n     (core_rst_n),
-      .scan_en        (scan_en),
-      .slot_ahead     (slot_ahead[lane / 2]),
-      .rate           (link_rate),
-      .tx_source      (tx_source[lane]),
-      .tx_enable      (tx_enable),
-      .compliance     (compliance),
-      .prbs_pattern   (prbs_pattern),
-      .eb_start       (eb_start),
-      .adjust         (adjust[lane]),
-      .adjust_arm     (adjust_arm[lane]),
-      .prbs_clear     (prbs_clear[lane]),
-      .tx_data        (tx_data[lane]),
-      .tx_valid       (tx_valid[lane]),
-      .lane_reset     (lane_reset[lane]),
-      .locked         (locked[lane]),
-      .read_running   (read_running[lane]),
-      .fill           (fill[lane]),
-      .os_pass        (os_pass[lane]),
-      .os_pass_action (os_pass_action[lane]),
-      .ts1_event      (),
-      .ts2_event      (ts2_event[lane]),
-      .slos_event     (),
-      .skip_count     (skip_count[lane]),
-      .overflow_event (overflow_event[lane]),
-      .underrun_event (underrun_event[lane]),
-      .prbs_errors    (prbs_errors[lane])
+      .rx_clk                (rx_clk[lane]),
+      .rx_rst_n              (rx_rst_n[lane]),
+      .rx_data               (rx_data[lane]),
+      .rx_valid              (rx_valid[lane]),
+      .core_clk              (core_clk),
+      .core_rst_n            (core_rst_n),
+      .scan_en               (scan_en),
+      .slot_ahead            (slot_ahead[lane / 2]),
+      .rate                  (link_rate),
+      .tx_source             (tx_source[lane]),
+      .tx_enable             (tx_enable),
+      .compliance            (compliance),
+      .prbs_pattern          (prbs_pattern),
+      .eb_start              (eb_start),
+      .adjust                (adjust[lane]),
+      .adjust_arm            (adjust_arm[lane]),
+      .prbs_clear            (prbs_clear[lane]),
+      .lane_second           (1'(lane % 2)),
+      .partner_running       (read_running[lane ^ 1]),
+      .partner_fill          (fill[lane ^ 1]),
+      .partner_symbol        (write_symbol[lane ^ 1]),
+      .partner_tx_head       (tx_head[lane ^ 1]),
+      .partner_tx_head_dibit (tx_head_dibit[lane ^ 1]),
+      .partner_steady        (steady[lane ^ 1]),
+      .tx_data               (tx_data[lane]),
+      .tx_valid              (tx_valid[lane]),
+      .lane_reset            (lane_reset[lane]),
+      .locked                (locked[lane]),
+      .read_running          (read_running[lane]),
+      .fill                  (fill[lane]),
+      .os_pass               (os_pass[lane]),
+      .os_pass_action        (os_pass_action[lane]),
+      .ts1_event             (),
+      .ts2_event             (ts2_event[lane]),
+      .slos_event            (),
+      .skip_count            (skip_count[lane]),
+      .overflow_event        (overflow_event[lane]),
+      .underrun_event        (underrun_event[lane]),
+      .prbs_errors           (prbs_errors[lane]),
+      .symbol                (write_symbol[lane]),
+      .tx_head               (tx_head[lane]),
+      .tx_head_dibit         (tx_head_dibit[lane]),
+      .steady                (steady[lane])
     );
   end
 

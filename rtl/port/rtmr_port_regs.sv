@@ -14,6 +14,7 @@ module rtmr_port_regs
   output logic             reg_done,
   output logic [31:0]      reg_read_data,
   output logic             reg_error,
+  output logic             reg_refused,
   output logic             lane_align_enable,
   output logic [5:0]       eb_low,
   output logic [5:0]       eb_high,
@@ -39,6 +40,8 @@ module rtmr_port_regs
 
   logic       write_access;
   logic       address_known;
+  logic       thresh_in_range;
+  logic       refused;
   logic [1:0] lane_select;
   logic       hit_control;
   logic       hit_thresh;
@@ -57,7 +60,15 @@ module rtmr_port_regs
   assign address_known   = (reg_address == PREG_ID) || hit_control || hit_thresh ||
                            (reg_address == PREG_LINK_STATE) || hit_lane_status ||
                            hit_prbs_errors || hit_skip_count || hit_scratch;
-  assign write_access    = reg_request && reg_write && address_known;
+  assign write_access    = reg_request && reg_write && address_known && !refused;
+
+  // Thresholds outside the band of the specification are refused whole
+  assign thresh_in_range = reg_write_data[5:0] >= EB_LOW_MIN &&
+                           {1'b0, reg_write_data[5:0]} + EB_BAND_MIN <= {1'b0, reg_write_data[13:8]} &&
+                           reg_write_data[13:8] <= EB_HIGH_MAX &&
+                           reg_write_data[5:0] <= reg_write_data[21:16] &&
+                           reg_write_data[21:16] <= reg_write_data[13:8];
+  assign refused         = reg_write && hit_thresh && !thresh_in_range;
 
   // ---------------------------------------------------------------------------
   // Control registers
@@ -167,6 +178,7 @@ module rtmr_port_regs
   logic [31:0] read_word;
   logic        reg_done_q;
   logic        reg_error_q;
+  logic        reg_refused_q;
   logic [31:0] reg_read_data_q;
 
   always_comb begin
@@ -224,11 +236,13 @@ module rtmr_port_regs
     if (reg_request) begin
       reg_read_data_q <= read_word;
       reg_error_q     <= !address_known;
+      reg_refused_q   <= refused;
     end
   end
 
   assign reg_done      = reg_done_q;
   assign reg_read_data = reg_read_data_q;
   assign reg_error     = reg_error_q;
+  assign reg_refused   = reg_refused_q;
 
 endmodule

@@ -20,6 +20,7 @@ module rtmr_ring_hop
   input  logic        reg_done,
   input  logic [31:0] reg_read_data,
   input  logic        reg_error,
+  input  logic        reg_refused,
   output logic        core_reset
 );
 
@@ -121,7 +122,7 @@ module rtmr_ring_hop
   logic       arriving_command_valid;
 
   logic [31:0] response_data_q;
-  logic        response_error_q;
+  logic [1:0]  response_error_q;
 
   assign arriving_hop           = receive_byte_q[0];
   assign arriving_command       = receive_byte_q[1];
@@ -168,7 +169,12 @@ module rtmr_ring_hop
       hold_byte_q[4] <= response_data_q[15:8];
       hold_byte_q[5] <= response_data_q[23:16];
       hold_byte_q[6] <= response_data_q[31:24];
-      hold_byte_q[7] <= response_error_q ? RING_ERR_ADDR : RING_OK;
+      if (response_error_q[0])
+        hold_byte_q[7] <= RING_ERR_ADDR;
+      else if (response_error_q[1])
+        hold_byte_q[7] <= RING_ERR_VALUE;
+      else
+        hold_byte_q[7] <= RING_OK;
     end
   end
 
@@ -278,7 +284,7 @@ module rtmr_ring_hop
   always_ff @(posedge core_clk) begin
     if (busy_q && reg_done) begin
       response_data_q  <= reg_write_q ? reg_write_data_q : reg_read_data;
-      response_error_q <= reg_error;
+      response_error_q <= {reg_refused, reg_error};
     end
   end
 

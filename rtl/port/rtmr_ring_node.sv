@@ -37,6 +37,7 @@ module rtmr_ring_node (
   logic        reg_done;
   logic [31:0] reg_read_data;
   logic        reg_error;
+  logic        reg_refused;
   logic        core_reset;
 
   rtmr_ring_hop u_ring_hop (
@@ -55,6 +56,7 @@ module rtmr_ring_node (
     .reg_done       (reg_done),
     .reg_read_data  (reg_read_data),
     .reg_error      (reg_error),
+    .reg_refused    (reg_refused),
     .core_reset     (core_reset)
   );
 
@@ -68,6 +70,7 @@ module rtmr_ring_node (
     .reg_done            (reg_done),
     .reg_read_data       (reg_read_data),
     .reg_error           (reg_error),
+    .reg_refused         (reg_refused),
     .lane_align_enable   (lane_align_enable),
     .eb_low              (eb_low),
     .eb_high             (eb_high),

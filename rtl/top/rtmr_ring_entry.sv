@@ -42,6 +42,7 @@ module rtmr_ring_entry (
   logic        reg_done;
   logic [31:0] reg_read_data;
   logic        reg_error;
+  logic        reg_refused;
   logic        core_reset;
 
   rtmr_ring_hop u_hop (
@@ -60,6 +61,7 @@ module rtmr_ring_entry (
     .reg_done       (reg_done),
     .reg_read_data  (reg_read_data),
     .reg_error      (reg_error),
+    .reg_refused    (reg_refused),
     .core_reset     (core_reset)
   );
 
@@ -73,6 +75,7 @@ module rtmr_ring_entry (
     .reg_done         (reg_done),
     .reg_read_data    (reg_read_data),
     .reg_error        (reg_error),
+    .reg_refused      (reg_refused),
     .sb_divisor       (sb_divisor),
     .log_read_request (log_read_request),
     .log_read_address (log_read_address),

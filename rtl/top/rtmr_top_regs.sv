@@ -16,6 +16,7 @@ module rtmr_top_regs
   output logic        reg_done,
   output logic [31:0] reg_read_data,
   output logic        reg_error,
+  output logic        reg_refused,
 
   output logic [15:0] sb_divisor,
 
@@ -56,13 +57,18 @@ module rtmr_top_regs
   logic        rs_write_q;
   logic        address_known;
   logic        write_access;
+  logic        refused;
 
   // ---------------------------------------------------------------------------
   // Access decode
   // ---------------------------------------------------------------------------
 
   assign address_known = (reg_address <= TREG_TIMESTAMP) || (reg_address == TREG_LOG_DROPPED);
-  assign write_access  = reg_request && reg_write;
+  assign write_access  = reg_request && reg_write && !refused;
+
+  // A divisor below the minimum leaves the receiver no middle sample of a bit,
+  // so such a write is refused. The ring node holds the access until reg_done.
+  assign refused = reg_write && reg_address == TREG_SB_DIVISOR && reg_write_data[15:0] < SB_DIVISOR_MIN;
 
   // ---------------------------------------------------------------------------
   // Registers
@@ -175,7 +181,8 @@ module rtmr_top_regs
     endcase
   end
 
-  assign reg_done  = (state_q == TR_DONE);
-  assign reg_error = !address_known;
+  assign reg_done    = (state_q == TR_DONE);
+  assign reg_error   = !address_known;
+  assign reg_refused = refused;
 
 endmodule
