@@ -246,6 +246,7 @@
       "+test=resets_alone",
       "+test=resets_min",
       "+test=skip_align",
+      "+test=eb_thresholds",
       "+test=prbs",
       "+test=training",
       "+test=ring",

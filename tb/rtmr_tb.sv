@@ -500,6 +500,7 @@ module rtmr_tb;
       skew_have[d]     = 1'b0;
       skew_relaxed[d]  = 1'b0;
       skew_limit[d]    = 0;
+      skew_exact[d]    = 1'b0;
     end
     for (int l = 0; l < SB_LINES; l++) begin
       sb_flush[l] = 1'b1;
@@ -717,8 +718,9 @@ module rtmr_tb;
     end
   endfunction
 
-  // After a lane restart the skew may move by one SKIP block, rounded to whole
-  // symbols, and fill matching may move it again later within that bound
+  // After both lanes of a direction restart, or one misses a whole SKIP set,
+  // the skew may move by one SKIP block, rounded to whole symbols, and fill
+  // matching may move it again later within that bound
   task automatic skew_settled(input int direction, input longint skew_before, input string what);
     longint limit;
     longint moved;
@@ -730,6 +732,28 @@ module rtmr_tb;
     skew_relaxed[direction] = 1'b0;
     skew_ref[direction]     = skew_before;
     skew_limit[direction]   = limit;
+  endtask
+
+  // After a lane restarts alone both lanes must add no skew at all
+  // (skew_expected), judged on blocks that both forwarded after it, and from
+  // then on. Both lanes starting together are not held to this, because each
+  // starts at its own fill and the receive clock phase can put one word between
+  // them.
+  task automatic skew_restored(input int direction, input int samples_before, input string what);
+    if (skew_samples[direction] <= samples_before || !skew_known[direction])
+      fail($sformatf("%s: direction %0d has no skew sample after the restart", what, direction));
+    else if (skew_last[direction] != skew_target[direction])
+      fail($sformatf("%s: direction %0d adds %0d bits of skew (output %0d, input %0.2f, stream %0d, expected %0d)",
+                     what, direction, skew_last[direction] - skew_target[direction], skew_last[direction],
+                     skew_input[direction], skew_stream[direction], skew_target[direction]));
+    else
+      note($sformatf("%s: direction %0d output skew %0d bits, input %0.2f, stream %0d", what, direction,
+                     skew_last[direction], skew_input[direction], skew_stream[direction]));
+    skew_relaxed[direction] = 1'b0;
+    skew_limit[direction]   = 0;
+    skew_exact[direction]   = 1'b1;
+    skew_ref[direction]     = skew_last[direction];
+    skew_missed[direction]  = skew_last[direction];
   endtask
 
   // Lanes that start their reads at one fill pass the receive skew through,
@@ -790,6 +814,7 @@ module rtmr_tb;
       mon_removes[g]     = 0;
       mon_skip_sets[g]   = 0;
       mon_data_blocks[g] = 0;
+      mon_first_kind[g]  = SKIP_SET_UNCHANGED;
     end
   endfunction
 
@@ -1060,14 +1085,14 @@ module rtmr_tb;
   endtask
 
   // After a receive reset of one lane its partner keeps forwarding, and the lane
-  // comes back without stale data and within one block of its old skew
+  // comes back without stale data and with no added skew
   task automatic lane_restart(input int lane, input real length_ns, input bit read_status, input string what);
-    int     direction;
-    int     syncs_partner;
-    longint skew_before;
-    direction     = lane / 2;
-    skew_before   = skew_last[direction];
-    syncs_partner = mon_syncs[lane ^ 1];
+    int direction;
+    int syncs_partner;
+    int samples_before;
+    direction      = lane / 2;
+    samples_before = skew_samples[direction];
+    syncs_partner  = mon_syncs[lane ^ 1];
     skew_relaxed[direction] = 1'b1;
     mon_mode[lane] = MON_OFF;
     fork
@@ -1081,25 +1106,23 @@ module rtmr_tb;
     wait_synced(16'h1 << lane, 4000.0, what);
     wait_link_state(lane / 4, STATE_ACTIVE, 8, what);
     #(1500.0);
-    skew_settled(direction, skew_before, what);
+    skew_restored(direction, samples_before, what);
     if (mon_syncs[lane ^ 1] != syncs_partner)
       fail($sformatf("%s: partner lane %s lost its stream", what, lane_name(lane ^ 1)));
   endtask
 
-  // Receive resets of several lanes at once, never both lanes of a direction.
-  // The skew is held to the one before the first restart, so restarts in turn
-  // cannot add up.
+  // Receive resets of several lanes at once, never both lanes of a direction
   task automatic lanes_restart(input logic [15:0] lanes, input real length_ns, input string what);
-    longint skew_before [DIRECTIONS];
-    int     syncs       [LANES];
-    int     first;
+    int samples_before [DIRECTIONS];
+    int syncs          [LANES];
+    int first;
     syncs = mon_syncs;
     first = -1;
     for (int g = LANES - 1; g >= 0; g--) begin
       if (lanes[g]) begin
         first                 = g;
         mon_mode[g]           = MON_OFF;
-        skew_before[g / 2]    = skew_ref[g / 2];
+        samples_before[g / 2] = skew_samples[g / 2];
         skew_relaxed[g / 2]   = 1'b1;
       end
     end
@@ -1120,7 +1143,7 @@ module rtmr_tb;
     for (int g = 0; g < LANES; g++) begin
       if (!lanes[g])
         continue;
-      skew_settled(g / 2, skew_before[g / 2], what);
+      skew_restored(g / 2, samples_before[g / 2], what);
       if (!lanes[g ^ 1] && mon_syncs[g ^ 1] != syncs[g ^ 1])
         fail($sformatf("%s: partner lane %s lost its stream", what, lane_name(g ^ 1)));
     end
@@ -1370,7 +1393,7 @@ module rtmr_tb;
     #(1500.0);
     note("receive resets swept over a pointer transfer");
     for (int d = 0; d < DIRECTIONS; d++) begin
-      skew_before[d]     = skew_last[d];
+      skew_before[d]  = skew_last[d];
       skew_relaxed[d] = 1'b1;
     end
     for (int g = 0; g < LANES; g++)
@@ -1469,9 +1492,9 @@ module rtmr_tb;
     corrupt_request[5] = CORRUPT_FIRST;
     #(1200.0);
 
-    // One lane restarted alone
-    note("receive reset of p0_h1 alone");
-    lane_restart(1, 200.0, 1'b0, "skip alignment lane restart");
+    // One lane of a direction restarted alone, at each framing
+    note("receive resets of p0_h1 (64b/66b) and p1_h1 (128b/132b)");
+    lanes_restart(16'h0022, 200.0, "skip alignment lane restart");
 
     expect_adjustments(16'hFFFF, 2500.0, "skip alignment");
     for (int g = 0; g < 4; g++)
@@ -1507,36 +1530,176 @@ module rtmr_tb;
   endtask
 
   // ---------------------------------------------------------------------------
-  // Removals at low thresholds
+  // EB_THRESH range and the lowest band
   // ---------------------------------------------------------------------------
 
-  // Port p runs with EB_HIGH at 8 + 2p symbols, EB_START two above it and
-  // EB_LOW at 4, and every lane receives fast, so that removals meet the hold
-  // of section 5.4. This run is kept out of the sign-off list while it fails
-  // (signoff/pending).
+  localparam int EB_LOW_EDGE  = 0;
+  localparam int EB_HIGH_EDGE = 1;
+
+  logic [31:0] eb_thresh_value [PORTS];
+
+  // Odd ports also set the unnamed bits, which a write ignores
+  task automatic eb_thresh_write(input int port, input int low, input int high, input int start);
+    logic [31:0] value;
+    logic [7:0]  expected;
+    logic [7:0]  status;
+    logic [31:0] echoed;
+    bit          lost;
+    string       what;
+    value    = eb_thresh_word(low, high, start) | (port % 2 == 1 ? 32'hFFC0_C0C0 : 32'h0);
+    expected = port_write_status(PREG_EB_THRESH, value);
+    what     = $sformatf("port %0d EB_THRESH write of EB_LOW %0d, EB_HIGH %0d, EB_START %0d", port, low, high, start);
+    ring_access(port_hop(port), RING_CMD_WRITE, PREG_EB_THRESH, value, status, echoed, lost);
+    if (lost || status != expected || echoed != value)
+      fail($sformatf("%s: %0sstatus %02h, data %h, expected status %02h", what, lost ? "no answer, " : "", status,
+                     echoed, expected));
+    if (expected == RING_OK)
+      eb_thresh_value[port] = value & port_write_mask(PREG_EB_THRESH);
+    ring_expect(port_hop(port), PREG_EB_THRESH, eb_thresh_value[port], '1, what);
+  endtask
+
+  // A read that starts at the far edge of the band can meet one SKIP set while
+  // its fill is still outside the band. The fill then lies above EB_HIGH (or
+  // below EB_LOW) for one decision, so the lane may make one adjustment against
+  // its clock offset, as its first. Every later one follows the offset.
+  function automatic void expect_band_adjustments(int lane, int start_edge, string what);
+    bit fast;
+    int wanted;
+    int other;
+    bit early;
+    fast   = lane_ppm[lane] > 0.0;
+    wanted = fast ? mon_removes[lane] : mon_inserts[lane];
+    other  = fast ? mon_inserts[lane] : mon_removes[lane];
+    early  = (fast ? start_edge == EB_LOW_EDGE : start_edge == EB_HIGH_EDGE) &&
+             mon_first_kind[lane] == (fast ? SKIP_SET_INSERTED : SKIP_SET_REMOVED);
+    if (wanted == 0 || other > 1 || (other == 1 && !early))
+      fail($sformatf("%s: %s at %0.0f ppm made %0d removals and %0d insertions, first %0s", what, lane_name(lane),
+                     lane_ppm[lane], mon_removes[lane], mon_inserts[lane],
+                     mon_first_kind[lane] == SKIP_SET_REMOVED ? "a removal" : "an insertion"));
+  endfunction
+
+  // Every rule is broken once, with the others met, and met at its boundary, on
+  // every port. Each refusal follows an accepted write of another value.
+  task automatic eb_thresh_rules(input int port);
+    eb_thresh_write(port, 12, 25 + port, 12 + port);
+    eb_thresh_write(port, 11, 24 + port, 11 + port);
+    eb_thresh_write(port, 30 - port, 43, 43);
+    eb_thresh_write(port, 30 - port, 44, 36);
+    eb_thresh_write(port, 14 + port, 26 + port, 20);
+    eb_thresh_write(port, 14 + port, 27 + port, 20);
+    eb_thresh_write(port, 14 + port, 27 + port, 13 + port);
+    eb_thresh_write(port, 14 + port, 27 + port, 28 + port);
+    eb_thresh_write(port, 14 + port, 27 + port, 14 + port);
+    eb_thresh_write(port, 14 + port, 27 + port, 27 + port);
+    eb_thresh_write(port, 63, 63, 63);
+  endtask
+
+  // The lanes then run at the lowest band, EB_LOW 12 and EB_HIGH 25, with each
+  // framing, start threshold and clock offset sign on two directions.
   task automatic run_eb_thresholds();
-    int high;
-    for (int p = 0; p < PORTS; p++)
-      port_traffic(p, RATE_TB3_20G, 4000.0, 3000.0);
+    int start_edge [PORTS];
+    start_edge = '{EB_LOW_EDGE, EB_HIGH_EDGE, EB_HIGH_EDGE, EB_LOW_EDGE};
+    port_traffic(0, RATE_TB3_20G, 4000.0, -3500.0);
+    port_traffic(1, RATE_GEN3_20G, 4000.0, -3500.0);
+    port_traffic(2, RATE_TB3_20G, -3500.0, 4000.0);
+    port_traffic(3, RATE_GEN3_20G, -3500.0, 4000.0);
     ring_period = 2.5;
     power_up(100.0, 100.0, 1'b0);
-    sideband_speed_up();
+    for (int g = 0; g < LANES; g++)
+      rx_clock_stopped[g] = 1'b1;
+
+    note("EB_THRESH writes in and out of range");
     for (int p = 0; p < PORTS; p++) begin
-      high = 8 + 2 * p;
-      ring_write(port_hop(p), PREG_EB_THRESH, {10'h0, 6'(high + 2), 2'b00, 6'(high), 2'b00, 6'd4});
+      eb_thresh_value[p] = EB_THRESH_DEFAULT;
+      eb_thresh_rules(p);
     end
+
+    note("traffic at the lowest band");
+    for (int p = 0; p < PORTS; p++)
+      eb_thresh_write(p, 12, 25, start_edge[p] == EB_LOW_EDGE ? 12 : 25);
+    for (int g = 0; g < LANES; g++)
+      rx_clock_stopped[g] = 1'b0;
+    sideband_speed_up();
+    clear_counts();
     monitors_start(16'hFFFF, MON_FORWARD);
     link_enable(4'hF);
-    wait_synced(16'hFFFF, 5000.0, "low thresholds");
+    wait_synced(16'hFFFF, 5000.0, "lowest band");
     cadence_watch(4'hF, 1'b1);
-    for (int g = 0; g < LANES; g++)
-      ring_write(port_hop(g / 4), PREG_LANE_STATUS + 8'(g % 4), STICKY_FLAGS);
-    clear_counts();
-    #(5000.0);
-    expect_adjustments(16'hFFFF, 2000.0, "low thresholds");
-    for (int g = 0; g < LANES; g++)
-      expect_lane_status(g, 1'b1, 1'b1, "low thresholds");
+    #(3000.0);
+
+    // Lost SKIP sets on either lane of every direction, after the fills have
+    // reached the band edge that their offsets drive them to
+    skew_relax(4'hF, 1'b1);
+    for (int k = 0; k < 3; k++) begin
+      for (int d = 0; d < DIRECTIONS; d++)
+        corrupt_request[2 * d + (k % 2)] = CORRUPT_SET;
+      #(1200.0);
+    end
+    for (int g = 0; g < LANES; g++) begin
+      expect_band_adjustments(g, start_edge[g / 4], "lowest band");
+      expect_lane_status(g, 1'b1, 1'b1, "lowest band");
+    end
     report_lanes();
+
+    // Ports 0 and 3 stop their fast directions' SKIP sets until the fills
+    // have climbed, let one set arm a removal, and disable the link before
+    // the next set. A decision armed before the read stopped must not act
+    // after the link is enabled again, where the read restarts at EB_START.
+    begin
+      int lanes_fast [4];
+      int unsigned stop;
+      int unsigned resume;
+      int gap;
+      lanes_fast = '{0, 1, 14, 15};
+      note("link disabled with a removal armed");
+      for (int k = 0; k < 4; k += 2) begin
+        stop = ((last_block(lanes_fast[k]) / 48) + 1) * 48;
+        gap  = rate_is_gen3(lane_rate[lanes_fast[k]]) ? 8 : 16;
+        for (int j = 0; j < 2; j++) begin
+          skip_stop_at[lanes_fast[k+j]]   = stop;
+          skip_resume_at[lanes_fast[k+j]] = stop + 48 * gap;
+        end
+      end
+      for (int k = 0; k < 4; k += 2) begin
+        resume = skip_resume_at[lanes_fast[k]];
+        while (drive_block[lanes_fast[k]] < resume + 2 || drive_block[lanes_fast[k]+1] < resume + 2)
+          #(5.0);
+        for (int j = 0; j < 2; j++) begin
+          skip_stop_at[lanes_fast[k+j]]   = resume + 2;
+          skip_resume_at[lanes_fast[k+j]] = 32'hFFFF_FFFF;
+        end
+      end
+      #(300.0);
+      for (int g = 0; g < LANES; g++) begin
+        if (g < 4 || g >= 12)
+          mon_mode[g] = MON_OFF;
+      end
+      cadence_watch(4'b1001, 1'b0);
+      begin
+        logic [1:0] rate    [PORTS];
+        logic [1:0] pattern [PORTS];
+        for (int p = 0; p < PORTS; p++) begin
+          rate[p]    = lane_rate[4*p];
+          pattern[p] = prbs_pattern[4*p];
+        end
+        link_command(4'b1001, CMD_DISABLE, rate, pattern);
+      end
+      #(300.0);
+      for (int k = 0; k < 4; k += 2) begin
+        resume = ((last_block(lanes_fast[k]) / 48) + 2) * 48;
+        for (int j = 0; j < 2; j++)
+          skip_resume_at[lanes_fast[k+j]] = resume;
+      end
+      lanes_restarted(16'hF00F);
+      clear_counts();
+      monitors_start(16'hF00F, MON_FORWARD);
+      link_enable(4'b1001);
+      wait_synced(16'hF00F, 5000.0, "armed removal");
+      #(2000.0);
+      for (int g = 0; g < LANES; g++)
+        expect_lane_status(g, 1'b1, 1'b1, "armed removal");
+      report_lanes();
+    end
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1828,11 +1991,12 @@ module rtmr_tb;
         address = k == 0 ? PREG_CONTROL : k == 1 ? PREG_EB_THRESH : PREG_SCRATCH;
         if (p != 0 && k == 1)
           continue;
-        ring_write(port_hop(p), address, 32'hFFFF_FFFE);
-        ring_expect(port_hop(p), address, 32'hFFFF_FFFE & port_write_mask(address), '1, "partition register write");
-        ring_write(port_hop(p), address, 32'h5A5A_A5A5 ^ 32'(p));
-        ring_expect(port_hop(p), address, (32'h5A5A_A5A5 ^ 32'(p)) & port_write_mask(address), '1,
-                    "partition register write");
+        first = address == PREG_EB_THRESH ? 32'hFFEA_EAD5 : 32'hFFFF_FFFE;
+        value = address == PREG_EB_THRESH ? 32'h0015_1D0E : 32'h5A5A_A5A5 ^ 32'(p);
+        ring_write(port_hop(p), address, first);
+        ring_expect(port_hop(p), address, first & port_write_mask(address), '1, "partition register write");
+        ring_write(port_hop(p), address, value);
+        ring_expect(port_hop(p), address, value & port_write_mask(address), '1, "partition register write");
         ring_write(port_hop(p), address, port_reset_value(address));
       end
       for (int k = 0; k < 3; k++) begin

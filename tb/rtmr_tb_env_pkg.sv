@@ -92,6 +92,7 @@ package rtmr_tb_env_pkg;
   int            mon_inserts     [LANES] = '{default: 0};
   int            mon_removes     [LANES] = '{default: 0};
   int            mon_skip_sets   [LANES] = '{default: 0};
+  int            mon_first_kind  [LANES] = '{default: SKIP_SET_UNCHANGED};
   int            mon_slos_blocks [LANES] = '{default: 0};
   int            mon_idle_blocks [LANES] = '{default: 0};
   int            mon_syncs       [LANES] = '{default: 0};
@@ -111,16 +112,18 @@ package rtmr_tb_env_pkg;
   // Lane-to-lane skew per direction
   // ---------------------------------------------------------------------------
 
-  localparam int SKEW_SLOTS    = 1024;
-  localparam int SETTLE_BLOCKS = 32;
+  localparam int     SKEW_SLOTS    = 1024;
+  localparam int     SETTLE_BLOCKS = 32;
+  localparam longint SKEW_NONE     = 64'sh4000_0000_0000;
 
   int unsigned seen_index [LANES][SKEW_SLOTS] = '{default: '{default: 0}};
   longint      seen_bit   [LANES][SKEW_SLOTS] = '{default: '{default: 0}};
   bit          seen_valid [LANES][SKEW_SLOTS] = '{default: '{default: 1'b0}};
 
-  realtime     input_time  [LANES][SKEW_SLOTS] = '{default: '{default: 0.0}};
-  int unsigned input_index [LANES][SKEW_SLOTS] = '{default: '{default: 0}};
-  bit          input_valid [LANES][SKEW_SLOTS] = '{default: '{default: 1'b0}};
+  realtime     input_time     [LANES][SKEW_SLOTS] = '{default: '{default: 0.0}};
+  longint      input_position [LANES][SKEW_SLOTS] = '{default: '{default: 0}};
+  int unsigned input_index    [LANES][SKEW_SLOTS] = '{default: '{default: 0}};
+  bit          input_valid    [LANES][SKEW_SLOTS] = '{default: '{default: 1'b0}};
 
   bit     skew_have    [DIRECTIONS] = '{default: 1'b0};
   longint skew_ref     [DIRECTIONS] = '{default: 0};
@@ -129,14 +132,37 @@ package rtmr_tb_env_pkg;
   longint skew_limit   [DIRECTIONS] = '{default: 0};
   int     skew_samples [DIRECTIONS] = '{default: 0};
   real    skew_input   [DIRECTIONS] = '{default: 0.0};
+  bit     skew_known   [DIRECTIONS] = '{default: 1'b0};
+  longint skew_stream  [DIRECTIONS] = '{default: 0};
+  longint skew_target  [DIRECTIONS] = '{default: 0};
+  longint skew_missed  [DIRECTIONS] = '{default: SKEW_NONE};
+  bit     skew_exact   [DIRECTIONS] = '{default: 1'b0};
 
-  // Time at which the first bit of data block 'index' entered the receiver
-  function automatic void input_record(int lane, int unsigned index, realtime at);
+  // Time and stream bit at which the first bit of data block 'index' entered
+  // the receiver
+  function automatic void input_record(int lane, int unsigned index, realtime at, longint position);
     int slot;
     slot = int'(index % SKEW_SLOTS);
-    input_time[lane][slot]  = at;
-    input_index[lane][slot] = index;
-    input_valid[lane][slot] = 1'b1;
+    input_time[lane][slot]     = at;
+    input_position[lane][slot] = position;
+    input_index[lane][slot]    = index;
+    input_valid[lane][slot]    = 1'b1;
+  endfunction
+
+  // Zero added skew. The input skew from receive times holds whole words, the
+  // bit offset of the two streams inside a word, and the phase of the two
+  // receive clocks (0.053 ns, 1.06 to 1.09 bits). The phase lies inside one
+  // word, and both lanes' words reach core_clk in the same cycle, so no lane
+  // can pass it on. Block lock delays a lane whose block starts lie at odd bit
+  // offsets by one bit. The output skew must therefore equal the whole words of
+  // the input skew plus the stream offset with each start rounded up to an
+  // even bit, exactly.
+  function automatic longint skew_expected(longint position_odd, longint position_even, real input_bits);
+    longint stream;
+    longint words;
+    stream = position_odd - position_even;
+    words  = longint'((input_bits - real'(stream)) / 20.0);
+    return 20 * words + (position_odd + (position_odd & 1)) - (position_even + (position_even & 1));
   endfunction
 
   function automatic void skew_forget(int lane);
@@ -162,9 +188,22 @@ package rtmr_tb_env_pkg;
     skew_last[direction] = skew;
     skew_samples[direction]++;
     if (input_valid[lane][slot] && input_valid[partner][slot] && input_index[lane][slot] == index &&
-        input_index[partner][slot] == index)
-      skew_input[direction] = (input_time[direction*2+1][slot] - input_time[direction*2][slot]) /
-                              (rx_period_ns(lane_rate[lane]) / 20.0);
+        input_index[partner][slot] == index) begin
+      skew_input[direction]  = (input_time[direction*2+1][slot] - input_time[direction*2][slot]) /
+                               (rx_period_ns(lane_rate[lane]) / 20.0);
+      skew_stream[direction] = input_position[direction*2+1][slot] - input_position[direction*2][slot];
+      skew_target[direction] = skew_expected(input_position[direction*2+1][slot], input_position[direction*2][slot],
+                                             skew_input[direction]);
+      skew_known[direction]  = 1'b1;
+      if (skew == skew_target[direction])
+        skew_missed[direction] = skew;
+      else if (skew_exact[direction] && !skew_relaxed[direction] && skew != skew_missed[direction]) begin
+        skew_missed[direction] = skew;
+        fail($sformatf("direction %0d: output skew %0d bits at block %0d, input %0.2f bits (stream %0d), expected %0d",
+                       direction, skew, index, skew_input[direction], skew_stream[direction],
+                       skew_target[direction]));
+      end
+    end
     if (!skew_have[direction]) begin
       skew_have[direction] = 1'b1;
       skew_ref[direction]  = skew;

@@ -66,6 +66,7 @@ module rtmr_tb_lane #(
 
   logic [263:0] stream_bits    = '0;
   int           stream_count   = 0;
+  longint       stream_total   = 0;
   bit           stream_started = 1'b0;
   int unsigned  block_index    = 0;
   int           set_corruption = CORRUPT_NONE;
@@ -94,6 +95,7 @@ module rtmr_tb_lane #(
     if (drive_mode[LANE] == DRIVE_PRBS) begin
       {drive_history, stream_bits[stream_count +: 20]} = prbs_word(prbs_pattern[LANE], drive_history);
       stream_count = stream_count + 20;
+      stream_total = stream_total + 20;
       sent_q.delete();
       return;
     end
@@ -122,7 +124,7 @@ module rtmr_tb_lane #(
         end else begin
           block = data_block(rate, LANE, block_index);
           kind  = KIND_DATA;
-          input_record(LANE, block_index, $realtime + stream_count * rx_period_ns(rate) / 20.0);
+          input_record(LANE, block_index, $realtime + stream_count * rx_period_ns(rate) / 20.0, stream_total);
         end
       end
       DRIVE_BAD_HEADERS: begin
@@ -140,6 +142,7 @@ module rtmr_tb_lane #(
       void'(sent_q.pop_front());
     stream_bits[stream_count +: 132] = block;
     stream_count      = stream_count + block_bits(rate);
+    stream_total      = stream_total + block_bits(rate);
     drive_block[LANE] = block_index;
     block_index       = block_index + 1;
   endfunction
@@ -158,6 +161,7 @@ module rtmr_tb_lane #(
       if (!stream_started) begin
         stream_started = 1'b1;
         stream_count   = skew_bits[LANE];
+        stream_total   = skew_bits[LANE];
       end
       while (stream_count < 20)
         append_block();
@@ -275,6 +279,9 @@ module rtmr_tb_lane #(
                                         set_index, set_sent, set_seen));
       default: ;
     endcase
+    if (mon_first_kind[LANE] == SKIP_SET_UNCHANGED &&
+        (outcome == SKIP_SET_INSERTED || outcome == SKIP_SET_REMOVED))
+      mon_first_kind[LANE] = outcome;
     mon_skip_sets[LANE] = mon_skip_sets[LANE] + 1;
     in_skip_set = 1'b0;
   endfunction

@@ -355,6 +355,35 @@ package rtmr_tb_pkg;
 
   localparam logic [31:0] EB_THRESH_DEFAULT = {10'h0, EB_START_DEFAULT, 2'b00, EB_HIGH_DEFAULT, 2'b00, EB_LOW_DEFAULT};
 
+  localparam logic [7:0] RING_ERR_VALUE = 8'h04;
+
+  // EB_THRESH range
+  localparam int EB_LOW_MIN  = 12;
+  localparam int EB_BAND_MIN = 13;
+  localparam int EB_HIGH_MAX = 43;
+
+  function automatic logic [31:0] eb_thresh_word(int low, int high, int start);
+    return {10'h0, 6'(start), 2'b00, 6'(high), 2'b00, 6'(low)};
+  endfunction
+
+  function automatic bit eb_thresh_in_range(logic [31:0] value);
+    int low;
+    int high;
+    int start;
+    low   = int'(value[5:0]);
+    high  = int'(value[13:8]);
+    start = int'(value[21:16]);
+    return EB_LOW_MIN <= low && low + EB_BAND_MIN <= high && high <= EB_HIGH_MAX && low <= start && start <= high;
+  endfunction
+
+  // A write of EB_THRESH outside its range is refused, and the register keeps
+  // its value
+  function automatic logic [7:0] port_write_status(logic [7:0] address, logic [31:0] value);
+    if (address == PREG_EB_THRESH && !eb_thresh_in_range(value))
+      return RING_ERR_VALUE;
+    return RING_OK;
+  endfunction
+
   // Bits that a write changes and a read returns
   function automatic logic [31:0] port_write_mask(logic [7:0] address);
     case (address)
