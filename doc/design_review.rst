@@ -141,7 +141,58 @@ stalls. Its findings are listed below.
 +-----+------------------------------------------+----------+------------------------------------------+------------------------------+
 
 
-4. Coverage
+4. Review of the ECO'd Revision
+===============================
+
+The ECO'd revision (specification, section 19) was reviewed by a reviewer
+who received the requirements and the specification only. The findings are
+listed below. Every one is to be covered by the planned run ``min_count``
+(specification, section 19.9), except E8, which the range of the frozen
+register covers. The run has not been written, so no finding is closed.
+
++-----+------------------------------------------+----------+------------------------------------------+------------------------------+
+| ID  | Failing case                             | Severity | Fix, or reason for none                  | Covered by                   |
++=====+==========================================+==========+==========================================+==============================+
+| E1  | Both C = 2, rate 0, 200 ppm fast, skew   | serious  | The term acts on the first lane's align  | ``min_count``, phases guard  |
+|     | 10 cycles, fills 43 and 44. Withholding  |          | stage in the same cycle and loads both   | and late count (equal action |
+|     | first holds in the first lane's align    |          | armed registers. Its pass then masks it, | on both lanes at every set)  |
+|     | stage, after that lane removed, so the   |          | so the partner applies the same action.  |                              |
+|     | partner keeps its block.                 |          | One reference cycle is stated.           |                              |
++-----+------------------------------------------+----------+------------------------------------------+------------------------------+
+| E2  | Fills two blocks apart, C = 2 on every   | serious  | A withheld matching removal becomes an   | ``min_count``, phase fill    |
+|     | set at nominal rate. The matching        |          | insertion on the emptier lane, which     | matching (skew within one    |
+|     | removal is withheld at every set, so the |          | corrects the same block and shortens no  | block within two sets)       |
+|     | skew stays.                              |          | set. Restarts no longer part the fills.  |                              |
++-----+------------------------------------------+----------+------------------------------------------+------------------------------+
+| E3  | A checker built from the interface rules | minor    | Fill matching, the lost pair after a     | ``min_count``, every phase   |
+|     | fails on every matching removal and on a |          | withheld set and the unpaired modes are  | (either outcome past the     |
+|     | lost pair after a withheld set.          |          | stated, and a count past the bound may   | bound, always joint)         |
+|     |                                          |          | go either way, always joint.             |                              |
++-----+------------------------------------------+----------+------------------------------------------+------------------------------+
+| E4  | Fills between 43 and 45 for 40 cycles.   | minor    | Withheld when both fills are below 44 in | ``min_count``, guard rule    |
+|     | The outcome hangs on one cycle that no   |          | any cycle up to the align stage. The     | from the held-symbol count   |
+|     | port or register shows.                  |          | testbench checks it from its own count   |                              |
+|     |                                          |          | of held symbols.                         |                              |
++-----+------------------------------------------+----------+------------------------------------------+------------------------------+
+| E5  | EB_HIGH 43 arms a removal only at a fill | minor    | EB_HIGH is limited to 40 in the ECO'd    | ``min_count``, phase         |
+|     | of 44, the guard itself, so almost no    |          | revision and a higher write is refused.  | thresholds                   |
+|     | set is deferred.                         |          | The frozen revision keeps 43.            |                              |
++-----+------------------------------------------+----------+------------------------------------------+------------------------------+
+| E6  | A full EB drops a C = 2 set, and the     | minor    | Each new count reloads the flag. Sets in | ``min_count``, phase counts  |
+|     | stale flag marks the next set, whose C   |          | the EB when the read starts are stated   |                              |
+|     | is 3.                                    |          | to set no bit.                           |                              |
++-----+------------------------------------------+----------+------------------------------------------+------------------------------+
+| E7  | One lane unlocked with a full EB, or     | minor    | Outside paired mode each lane withholds  | ``min_count``, phase alone   |
+|     | ``CONTROL`` bit 0 at 0: the other lane's |          | from its own flag and fill.              |                              |
+|     | flag or fill blocks or forces deferral.  |          |                                          |                              |
++-----+------------------------------------------+----------+------------------------------------------+------------------------------+
+| E8  | EB_LOW = EB_START = 0 was in range, and  | minor    | Fixed by the range 12 <= EB_LOW,         | ``eb_thresholds``            |
+|     | the read starts on an empty EB and       |          | EB_LOW + 13 <= EB_HIGH <= 43 and         |                              |
+|     | underruns again and again.               |          | EB_LOW <= EB_START <= EB_HIGH.           |                              |
++-----+------------------------------------------+----------+------------------------------------------+------------------------------+
+
+
+5. Coverage
 ===========
 
 The runs named above are the runs of the top-level testbench

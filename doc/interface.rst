@@ -214,11 +214,15 @@ B7         Name                Meaning
 ``8'h02``  ``RING_ERR_RESET``  the node's core side is in reset, nothing was done
 ``8'h03``  ``RING_ERR_ADDR``   no register at that address, or a command other
                                than read and write. Nothing was done.
+``8'h04``  ``RING_ERR_VALUE``  the write data lie outside the register's range.
+                               Nothing was done.
 =========  ==================  ==================================================
 
-With ``RING_ERR_RESET``, and with ``RING_ERR_ADDR`` for an unknown command,
-B3 to B6 return as they were sent. For an unknown address they carry the
-write data of a write and 0 for a read.
+With ``RING_ERR_RESET``, ``RING_ERR_VALUE``, and ``RING_ERR_ADDR`` for an
+unknown command, B3 to B6 return as they were sent. For an unknown address
+they carry the write data of a write and 0 for a read. The registers with a
+range are ``EB_THRESH`` (section 6) and ``SB_DIVISOR`` (section 7), and a
+refused write leaves them at their previous value.
 
 
 6. Partition Registers
@@ -245,11 +249,12 @@ Address     Name                  Access      Reset            Content
 ``0x10``    ``SCRATCH``           RW          0                no function
 ==========  ====================  ==========  ===============  ===================================================
 
-The thresholds in ``EB_THRESH`` must satisfy EB_LOW + 13 <= EB_HIGH <= 43
-and EB_LOW <= EB_START <= EB_HIGH, the band derived in the specification,
-section 2.2, for one 128b/132b block plus the fill error. The register
-accepts any value, and with thresholds outside this range the forwarded
-data is not defined.
+The thresholds in ``EB_THRESH`` must satisfy 12 <= EB_LOW,
+EB_LOW + 13 <= EB_HIGH <= 43 and EB_LOW <= EB_START <= EB_HIGH, the range
+derived in the specification, section 2.2. A write whose
+three fields break any of these rules is answered ``RING_ERR_VALUE``, and
+the register keeps its value. The unnamed bits of the write data take no
+part in the check.
 
 Unnamed bits of the RW registers read 0 and ignore writes. The fields of
 ``LANE_STATUS[i]`` are listed below.
@@ -295,8 +300,11 @@ Address   Name                 Access  Reset            Content
 ``0x0A``  ``LOG_DROPPED``      RO      0                [15:0] events dropped at full source queues, wrapping
 ========  ===================  ======  ===============  ===========================================================
 
-A write to ``LOG_RADDR``, ``RS_ADDR`` or ``RS_DATA`` is answered when its
-SRAM access has completed. ``LOG_RDATA_LO`` and ``LOG_RDATA_HI`` read the
+A write of ``SB_DIVISOR`` below 4 is answered ``RING_ERR_VALUE`` and leaves
+the divisor unchanged, because the receiver then has no middle sample of a
+bit. Bits 31:16 of the write data take no part in the check. A write to
+``LOG_RADDR``, ``RS_ADDR`` or ``RS_DATA`` is answered when its SRAM access
+has completed. ``LOG_RDATA_LO`` and ``LOG_RDATA_HI`` read the
 SRAM's output, which no reset clears, so they are undefined until the first
 write to ``LOG_RADDR``. The newest log entry is at
 (``LOG_COUNT`` - 1) mod 256.
@@ -460,6 +468,10 @@ either order.
 | same cycle                               |                                                                    |
 +------------------------------------------+--------------------------------------------------------------------+
 | ``EB_THRESH`` written while traffic runs | The new thresholds apply from the next decision of lane alignment. |
+|                                          | A refused write (``RING_ERR_VALUE``) changes none of them.         |
++------------------------------------------+--------------------------------------------------------------------+
+| ``SB_DIVISOR`` written while a sideband  | A refused write (``RING_ERR_VALUE``) leaves every line at its bit  |
+| frame is on a line                       | time.                                                              |
 +------------------------------------------+--------------------------------------------------------------------+
 | Sideband write to LINK_CONTROL while the | The response waits until the command has been sent. Commands reach |
 | down link is stalled                     | the partition in the order written.                                |
@@ -471,8 +483,9 @@ either order.
 ==================
 
 The ECO'd revision changes the ports, the link words, the frames and the
-events in no way. It gives ``LANE_STATUS[i]`` bit 24 and changes the SKIP
-adjustment that the transmit ports show (specification, section 19).
+events in no way. It gives ``LANE_STATUS[i]`` bit 24, narrows the range of
+``EB_THRESH`` and changes the SKIP adjustment that the transmit ports show
+(specification, section 19).
 
 11.1 Registers
 --------------
@@ -490,27 +503,46 @@ Bits     Field             Access    Content
 
 Bit 24 is set whether or not a removal was due at that set. It is cleared by
 writing 1 to it and by the core reset, and a lane reset leaves it. A set
-whose removal was withheld counts in neither half of ``SKIP_COUNT[i]``. A
-removal made at a minimum-count set because a fill had reached the deferral
-guard counts as a removal.
+that was already in the EB when the lane's read side started, at link enable
+or after an underrun, sets no bit (specification, section 19.7). A set whose
+removal was withheld counts in neither half of ``SKIP_COUNT[i]``. A removal
+made at a minimum-count set because a fill had reached the deferral guard
+counts as a removal, and so does an insertion made in place of a withheld
+fill-matching removal.
+
+In the ECO'd revision ``EB_THRESH`` must also satisfy EB_HIGH <= 40, so that
+a removal can be deferred (specification, section 19.6). A write with
+EB_HIGH above 40 is answered ``RING_ERR_VALUE`` like any other write outside
+the range of section 6, and the register keeps its value. The frozen
+revision keeps its limit of 43.
 
 11.2 Transmit Ports
 -------------------
 
 At the transmit ports the revision shows the behaviour below, which a
-testbench can check from the received and transmitted streams.
+testbench can check from the received and transmitted streams. F is the lane
+of a direction that reads a set first, and its align stage (specification,
+section 19.3) is the reference cycle of every rule.
 
 * No block is removed from a set whose first block carries C of 2 or less
-  while both of the direction's fills read below 44 symbols in
-  ``LANE_STATUS`` and the count is known in time (last item).
-* Both lanes of a direction remove a block at the same ordered set, or
-  neither does, in paired mode.
-* A removal that was withheld is made at the next set of the direction that
-  carries no minimum count on either lane, while a fill is still above
-  EB_HIGH.
-* A minimum count on the lane that receives a set later is honoured when its
-  partner reads the set no earlier than the time that the specification,
-  section 19.4, derives. Otherwise both lanes remove at that set.
+  while the count is in time (specification, section 19.4) and, in some
+  cycle up to F's align stage, both of the direction's read-side fills are
+  below 44 symbols. The testbench takes the fills from its own count of the
+  symbols held by each lane, as the specification, section 19.9, states.
+* In paired mode both lanes apply the same decision to the same ordered set.
+  Both remove, neither does, or, under fill matching, one lane adjusts. A
+  withheld fill-matching removal on the fuller lane becomes an insertion on
+  the emptier lane at that set.
+* A withheld removal is armed again by the decision that follows the pair of
+  the withheld set, while a fill is still above EB_HIGH, and made at the
+  next set that is not itself withheld. When that pair is lost, the removal
+  comes at the first set armed after the next completed pair.
+* A count that meets the bound of the specification, section 19.4, is
+  honoured. A count that misses it may be honoured or not, and the
+  testbench must accept either outcome, provided that both lanes take the
+  same one.
+* Outside paired mode each lane withholds only its own removal, from its own
+  count and fill.
 
 11.3 Requests That Meet
 -----------------------
@@ -524,12 +556,13 @@ The outcomes below extend the table of section 10.
 | in the cycle in which lane i passes a    |                                                                    |
 | minimum-count set                        |                                                                    |
 +------------------------------------------+--------------------------------------------------------------------+
-| Minimum counts on both lanes of a        | One decision for both lanes. The removal is withheld from both, or |
-| direction arriving at different times    | made in both when the later count arrives after the first lane has |
-|                                          | read the set.                                                      |
+| Minimum counts on both lanes of a        | One decision for both lanes. The removal is withheld from both     |
+| direction arriving at different times    | when, in some cycle up to F's align stage, a minimum flag is set   |
+|                                          | and both fills are below 44. It is made in both otherwise.         |
 +------------------------------------------+--------------------------------------------------------------------+
 | Minimum-count set while a fill reads 44  | The removal is made at that set in both lanes, and bit 24 is set   |
-| or more                                  | on the lane that received the minimum count.                       |
+| or more in every cycle up to F's align   | on the lane that received the minimum count.                       |
+| stage                                    |                                                                    |
 +------------------------------------------+--------------------------------------------------------------------+
 | Core reset and a minimum-count pass in   | Bit 24 reads 0 after the reset.                                    |
 | one cycle                                |                                                                    |

@@ -182,12 +182,34 @@ that a removal steps over. The band between EB_LOW (24) and EB_HIGH (40) is
 so a removal never arms an insertion at the next set or the reverse. EB_START
 (32) lies in the middle of the band and gives the same margin both ways when
 the read side starts. All three thresholds are registers (interface
-specification, section 6) with these values after reset. Raising EB_HIGH
-above 43 leaves no margin at 128b/132b.
+specification, section 6) with these values after reset.
 
-The read side of each lane starts at its own fill of EB_START, so the delay
-through every lane is the same and the lane-to-lane skew at the receivers
-passes through unchanged.
+Other thresholds are accepted within a range, and a write outside it is
+refused. The rules and their reasons are listed below.
+
+===============================  ==========================================
+Rule                             Reason
+===============================  ==========================================
+12 <= EB_LOW                     removal hold and lowest read-side fill
+EB_LOW + 13 <= EB_HIGH           one 128b/132b block plus the fill error
+EB_HIGH <= 43                    margin to overflow at 128b/132b
+EB_LOW <= EB_START <= EB_HIGH    the read side starts inside the band
+===============================  ==========================================
+
+The lower end of 12 is the fill below which a removal is held (section
+5.4), so that in range a removal is not held while a lane is above EB_LOW.
+It also keeps the lowest read-side fill before an insertion takes effect at
+5.4 symbols at 128b/132b, enough for the reads that keep the RAB at its
+cap. Lower bands were run with the testbench (run ``eb_thresholds``).
+EB_LOW 8 underran at 128b/132b with slow receive clocks, as did EB_HIGH 13
+to 17 with fast ones, while EB_LOW 12 with EB_HIGH 25 forwarded every block
+at both framings.
+
+The first lane of a direction to start its read does so at its fill of
+EB_START. A lane that starts while its partner forwards takes the partner's
+delay in bits instead (section 5.9), so both fills agree to within the
+content of the RAB and the lane-to-lane skew at the receivers passes through
+to the transmitters.
 
 2.3 Realignment buffer depth
 ----------------------------
@@ -279,72 +301,87 @@ synthesized outline the die is about 4 x 73.4 + 2 x 12 + 60 = 378 um wide
 and 146.9 + 2 x 6 = 159 um high. The column's 8,340 um² outside the keep-out
 carry the top's own cells and both SRAMs. The plan's 14,000 cells at
 0.16 um² and the SRAMs (351 um² for ``fakeram7_256x32`` and 702 um² for
-``fakeram_256x64``) came to about 3,300 um², or 40% utilization. A rough
-mapping of the top's RTL gives about 21,000 cells in 3,282 um² (section
-2.6), which raises the column to about 4,330 um², or 52%. The top's figures
-are estimates until its first synthesis in the flow.
+``fakeram_256x64``) came to about 3,300 um², or 40% utilization. The top's
+synthesis holds 34,613 cells (section 2.6), 2.5 times the plan, and the
+column's measured utilization is given with the routed figures of the
+README.
 
 2.6 Measured size
 -----------------
 
-The partition has been synthesized and placed at depth 8 and again at
-depth 4, and the top's own logic has been mapped roughly outside the flow.
-The counts are listed below against the estimates of section 1.1. A
-synthesis count is the Yosys total, which includes the four EB register
-files, and a placed count covers standard cells without taps, fill or
-macros, scan flip-flops and port buffers included. Every figure is taken
-before routing, and the register-file and SRAM areas rest on abstract
-views, so all of them remain estimates.
+Both levels are synthesized hierarchically in the flow, so every unit keeps
+its own count. The counts of run ``closure-1`` are listed below against the
+estimates of section 1.1. A synthesis count covers standard cells without
+macros. A routed count covers standard cells without taps, fill or macros,
+with scan flip-flops, clock buffers, hold buffers and port buffers
+included. The register-file and SRAM areas rest on abstract views.
 
-=====================  ================================  ==================  ==========  ===========  ========
-Level                  Stage                             Run                 Cells       Area (um²)   Estimate
-=====================  ================================  ==================  ==========  ===========  ========
-Partition, depth 8     first synthesis, LVT only         ``port-synth-1``    42,028      5,246.8      24,000
-Partition, depth 8     first placement                   ``port-place-1``    42,576      5,298.8      24,000
-Partition, depth 4     synthesis                         ``port-synth-2``    37,618      4,779.8      24,000
-Partition, depth 4     placement                         ``port-place-2``    38,191      4,807.3      24,000
-Top, own logic         rough mapping                     outside the flow    about       3,282        14,000
-                                                                             21,000
-=====================  ================================  ==================  ==========  ===========  ========
+=====================  ==========================  ==========  ========
+Level                  Stage                       Cells       Estimate
+=====================  ==========================  ==========  ========
+Partition              synthesis                   39,261      24,000
+Partition              routed                      43,318      24,000
+Top, own logic         synthesis                   34,613      14,000
+Top, own logic         routed                      38,519      14,000
+Chip                   routed, four partitions     211,791     110,000
+=====================  ==========================  ==========  ========
 
-The synthesis areas include 329.7 um² of register files. The first
-synthesis held 4,740 flip-flops. The placed partition at depth 4 is about
-1.6 times its estimate. The excess lies mostly in the read side and the
-RAB, which cut and join the stream at any dibit position, in the PRBS
-checker, which compares 20 bits per cycle against a 51-bit window for all
-three patterns, and in the port's link FIFO and registers. Block lock
-shifts a 40-bit window every cycle and stays near its estimate. About 1,100
-hold buffers (section 1.2) are not yet in these counts, because hold is
-repaired after the clock tree. The per-lane split is listed below against
-the unit estimates.
+The partition is 1.6 times its estimate and the top 2.5 times. The split
+of the partition by unit is listed below, per instance, against the unit
+estimates of section 1.2. Wrappers and glue count toward the unit that
+contains them.
 
-=========================  =====================  ===============  ================  ================
-Unit                       Module                 Estimate         ``port-synth-1``  ``port-synth-2``
-                                                                   (depth 8)         (depth 4)
-=========================  =====================  ===============  ================  ================
-Receive register           ``rtmr_lane_rx``       400              140               138
-Realignment buffer         ``rtmr_tx_realign``    1,300            2,397             1,843
-EB read                    ``rtmr_eb_read``       600              1,621             1,705
-Block lock                 ``rtmr_block_lock``    1,200            931               929
-Ordered-set detect         ``rtmr_os_detect``     500 with the     281               284
-                                                  packer
-Packer and EB write port   ``rtmr_eb_write``      (in the above)   600               569
-PRBS checker               ``rtmr_prbs_check``    700 with the     1,441             829
-                                                  generator
-PRBS generator             ``rtmr_prbs_gen``      (in the above)   317               317
-Transmit select            ``rtmr_lane_tx``       300              550               517
-Whole lane                 ``rtmr_lane``          5,000            8,494             7,374
-=========================  =====================  ===============  ================  ================
+=========================  =====================  =========  ========  ===========
+Unit                       Module                 Instances  Estimate  Synthesis
+=========================  =====================  =========  ========  ===========
+Receive register           ``rtmr_lane_rx``       4          400       181
+Block lock                 ``rtmr_block_lock``    4          1,200     929
+Ordered-set detect         ``rtmr_os_detect``     4          500       284
+Packer and EB write port   ``rtmr_eb_write``      4          none      577
+EB read                    ``rtmr_eb_read``       4          600       2,193
+Realignment buffer         ``rtmr_tx_realign``    4          1,300     1,843
+PRBS generator             ``rtmr_prbs_gen``      4          700       317
+PRBS checker               ``rtmr_prbs_check``    4          none      829
+Transmit select            ``rtmr_lane_tx``       4          300       517
+Lane glue and resets       ``rtmr_lane``          4          none      174
+Transmit cadence           ``rtmr_cadence``       2          none      164
+Lane alignment             ``rtmr_lane_align``    2          300       336
+Link training relay        ``rtmr_link_train``    1          1,500     2,082
+Top link endpoint          ``rtmr_top_link``      1          1,300     1,625
+Ring node                  ``rtmr_ring_node``     1          none      1
+Partition registers        ``rtmr_port_regs``     1          none      1,802
+Ring hop and handshake     ``rtmr_ring_hop``      1          none      1,355
+Port glue                  ``rtmr_port``          1          none      18
+=========================  =====================  =========  ========  ===========
 
-The units that serve the whole port come to about 8,100 cells at depth 4
-against 3,400 estimated: ``rtmr_link_train`` 2,082, the ring node 3,376
-(``rtmr_port_regs`` 1,961 and ``rtmr_ring_hop`` 1,374), the link endpoint
-1,632 (``rtmr_link_rx`` with its 8-entry FIFO 1,451) and the two lane
-alignment units and cadences 1,018. The 4,410 cells between the two
-syntheses come mostly from the depth (554 per lane in ``rtmr_tx_realign``)
-and from the PRBS checker, which is 612 cells per lane smaller in the second
-synthesis. The top's mapping gives about 3,000 cells for each sideband
-engine against 2,000 and about 4,400 for the event log against 1,500.
+A lane comes to 7,844 cells against 5,000 estimated. The excess lies in
+the read side, which counts the partner's delay and cuts the stream at any
+dibit position, in the RAB, and in the PRBS checker, which compares 20 bits
+per cycle against all three patterns. The units that serve the whole port
+come to 7,883 cells against 3,400 estimated, mostly in the link endpoint's
+receive FIFO, the partition registers and the ring hop with its
+handshake. Block lock and ordered-set detect stay below their estimates.
+Placement adds about 4,000 cells, most of them hold buffers on the EB
+register-file inputs and clock buffers.
+
+The split of the top is listed below in the same way.
+
+=========================  =====================  =========  ========  ===========
+Unit                       Module                 Instances  Estimate  Synthesis
+=========================  =====================  =========  ========  ===========
+Sideband engine            ``rtmr_sideband``      4          2,000     4,549
+Register space             ``rtmr_regspace``      1          1,200     511
+Event log                  ``rtmr_event_log``     1          1,500     7,403
+Ring entry node            ``rtmr_ring_entry``    1          800       1,386
+Top registers              ``rtmr_top_regs``      1          none      953
+Link endpoint              ``rtmr_top_link``      4          400       1,532
+Reset and clock control    ``rtmr_top``           1          300       36
+=========================  =====================  =========  ========  ===========
+
+The sideband engines and the event log hold most of the excess. Each engine
+carries two UARTs, two framers and four CRC units, and the event log merges
+eight event queues into one SRAM write port. Each link endpoint holds the
+same receive FIFO as the partition's.
 
 
 3. Clocks, Resets and Modes
@@ -442,7 +479,8 @@ The effect of each reset asserted alone is listed below.
 |                |                                              | while the link is up, until its EB holds     |
 |                |                                              | data again. The direction's lane alignment   |
 |                |                                              | continues on the other lane alone (section   |
-|                |                                              | 7.3).                                        |
+|                |                                              | 7.3), and the lane restarts at the other     |
+|                |                                              | lane's delay (section 5.9).                  |
 +----------------+----------------------------------------------+----------------------------------------------+
 | ``core_rst_n`` | Everything on ``core_clk``: link training    | The ring byte path, which forwards frames. A |
 |                | (to DISABLED), every EB at both ends, link   | frame addressed to a node whose core side is |
@@ -608,9 +646,14 @@ Code       Name                   Meaning
 ------------------
 
 The EB is 32 words deep with the write port on the lane's receive clock and
-the read port on ``core_clk``, behind the wrapper ``rtmr_eb_ram``. The write
-and read pointers are 6-bit word counts, five address bits and a wrap bit,
-and cross as Gray codes through ``rtmr_sync``. The write side drops a word
+the read port on ``core_clk``, behind the wrapper ``rtmr_eb_ram``. The read
+pointer is a 6-bit word count, five address bits and a wrap bit. The write
+pointer is a 7-bit symbol count, the word count followed by one bit that is
+set from the cycle after the packer takes the first symbol of a word until
+that word is written. It steps by one symbol, its upper six bits are the Gray
+code of the word count, and the read side uses it to compare the two lanes
+of a direction to the symbol (section 5.9). Both pointers cross as Gray codes
+through ``rtmr_sync``. The write side drops a word
 when the buffer is full and toggles a flag that crosses to ``core_clk``,
 where it raises EV_OVERFLOW and sets the sticky overflow bit of
 ``LANE_STATUS``. Training-set and SLOS
@@ -629,8 +672,10 @@ the ``LANE_STATUS`` register.
 ``rtmr_eb_read`` works in dibits (2-bit units), because every block start
 lies at an even bit offset and every adjustment moves the stream by a whole
 block (33 or 66 dibits). It starts after reset, after an underrun or after a
-rate change when the fill reaches EB_START, provided that the link is
-enabled and not in compliance mode. It then cuts the stream into chunks. A
+rate change, provided that the link is enabled and not in compliance mode.
+While the partner lane of its direction does not forward, it starts when its
+fill reaches EB_START. While the partner forwards, it starts at the partner's
+delay (section 5.9). It then cuts the stream into chunks. A
 chunk is a run of dibits from one EB word, up to 20, or from a generated
 SKIP block, so a read uses both symbols of a word.
 
@@ -661,13 +706,15 @@ the set is sent) with the action armed for it, and applies that action:
 
 In the first four cycles after the lane's read starts or restarts the RAB
 is not yet at its cap, so a set found then is reported with action NONE and
-an armed action waits for the next set.
+an armed action waits for the next set. An action armed before the read
+stops (link disabled, underrun, rate change) is dropped while the read is
+stopped, because it was decided from fills that no longer hold.
 
 An active slot that finds fewer than 10 dibits in the RAB and the arriving
 chunk is an underrun. The slot sends the first word of a generated IDLE
 block, the few bits in the RAB are dropped, the lane raises EV_UNDERRUN and
 sets its sticky underrun flag, and the read restarts from its position when
-the fill reaches EB_START again. While the link is DISABLED the read pointer
+the start rule is met again. While the link is DISABLED the read pointer
 follows the write pointer, which keeps the EB empty.
 
 In compliance mode the reads are decoupled from the cadence. A word is read
@@ -831,6 +878,92 @@ Cadence    3 cycles  4         5         6         7
 8 of 17    87        1,369     4,773     116,872   347,089
 =========  ========  ========  ========  ========  ========
 
+5.9 Start beside a forwarding partner
+-------------------------------------
+
+Both lanes of a direction carry streams from one transmitter, so a block
+leaves both transmit ports with the skew that it had at the receive pins when
+both lanes hold the same number of received but unsent bits. A lane that
+starts while its partner forwards therefore sets its read so that its first
+transmitted dibit gives it the partner's delay.
+
+Every forwarding lane keeps its head, the stream position of the next dibit
+that its RAB will send, as a symbol count and a dibit within the symbol (0
+to 9). Each pop moves the head by one symbol. An adjustment moves it by one
+block, 3 symbols and 3 dibits at 64b/66b or 6 symbols and 6 dibits at
+128b/132b. The lane that waits computes its target from the partner's head
+and from the two write symbol counts of section 5.3, read in the same core
+cycle:
+
+    target = partner's head + own symbol count - partner's symbol count
+
+in symbols, with the partner's dibit within the symbol. Counting in symbols
+and dibits needs no division by 20. The computation takes two register
+stages, so the partner publishes its head advanced by the slots of the
+following five cycles, which the cadence lookahead shows. The waiting lane
+starts two cycles after the sample and issues its first read in the next
+cycle. That chunk is appended two cycles later and leaves in the first slot
+after it, the slot in which the partner sends the predicted head. The lane
+starts only when all of the conditions below hold.
+
+=========================  ==================================================
+Condition                  Reason
+=========================  ==================================================
+The lane is locked         An unlocked lane takes no part in lane alignment,
+                           and its partner would adjust alone.
+The partner is steady      Its read runs, its RAB is primed, no action is
+                           armed, and no SKIP ordered set or adjustment has
+                           passed it for 15 cycles. Its head then moves only
+                           by pops until the first slot of the new lane.
+Four equal differences     The symbol count difference was the same in four
+                           consecutive cycles (see below).
+The target is written      It lies at or after the parked read and at least
+                           two words before the write pointer.
+The first chunk is whole   The target lies in the first half of its EB word
+                           or at its middle, so that the first chunk holds at
+                           least 10 dibits and fills the first slot.
+=========================  ==================================================
+
+While it waits, the parked read follows the word of the target, so the write
+side sees room and the buffer never fills. After a link enable, a rate change
+or a core reset both lanes of a direction start together. Lane 0 (or 2) then
+starts at EB_START, and lane 1 (or 3) defers its own start while its
+partner's fill has reached EB_START and then starts at the partner's delay.
+The same rule serves a lane restarted alone by its receive reset, an
+underrun or a late lock.
+
+The transmitted skew is
+
+    output skew = 20 · n + e1 - e0 bits
+
+where n is the number of receive cycles between the arrival of one block on
+the two lanes, and e0 and e1 are the bit offsets of that block in the
+received symbols of each lane, each rounded up to an even bit. The terms by
+which this differs from the skew at the receive pins are listed below.
+
+=============================  =====================  ==========================================
+Source                         Added skew             Cause
+=============================  =====================  ==========================================
+Phase φ between the two        -φ, below 20 bits      Both symbol counts are read on
+receive clocks                                        ``core_clk``, and the phase lies within
+                                                      one receive cycle, so no lane sees it
+Block starts at odd offsets    +1 or -1 bit           The one-bit slip of section 5.1 delays
+in one lane only                                      that lane, and the read side moves in
+                                                      dibits
+Symbols paired into EB words   0                      The symbol count carries the pairing
+Bit offset within a symbol     0                      Heads and targets are kept in dibits
+=============================  =====================  ==========================================
+
+The result is exact, with n equal to the whole receive cycles of the input
+skew, while the phase between the two receive clocks is below three
+core-clock sampling steps. A step is the receive period less the core
+period, 28.5 ps at 20.625 Gb/s and 59 ps at 20.0 Gb/s, and at the 10 Gb/s
+rates no two consecutive samples fall in the same gap. The difference of the
+two counts is then wrong for at most three consecutive cycles and is used
+only after four equal ones. With a larger phase the lane takes one of the two
+neighbouring values of n, and the added skew is -φ or 20 - φ bits plus the
+one-bit term.
+
 
 6. SKIP Adjustment
 ==================
@@ -892,8 +1025,11 @@ happens while ``CONTROL`` bit 0 is 0. When a pair is completed with the two
 fills more than one SKIP block apart (4 symbols at 64b/66b, 7 at
 128b/132b), only one lane adjusts. The fuller lane removes, or, if a fill is
 below EB_LOW, the emptier lane inserts. This repeats at every set until the
-fills match within one block. A lane restart therefore adds no skew beyond
-one block, and none that lasts past the matching.
+fills match within one block. A restarted lane starts at its partner's delay
+(section 5.9), so fill matching does not act after a restart. It remains for
+fills that part for another reason, such as a SKIP ordered set that only one
+lane received. It works in whole blocks, so it bounds such a difference to
+one block and does not restore the skew exactly.
 
 
 8. Link Training Relay
@@ -991,9 +1127,10 @@ The top has one ``rtmr_sideband`` per port. It serves the port's host-side
 lines ``p<N>_sbh_rx`` and ``p<N>_sbh_tx`` and its device-side lines
 ``p<N>_sbd_rx`` and ``p<N>_sbd_tx``. The lines carry 8N1 serial bytes, one
 bit lasting ``SB_DIVISOR`` core cycles (1062 after reset, which is about
-1 Mb/s). ``SB_DIVISOR`` must be at least 4. The receive inputs are
-asynchronous and pass ``rtmr_sync``, and the receiver samples in the middle
-of each bit.
+1 Mb/s). ``SB_DIVISOR`` must be at least 4, and a smaller write is refused
+with ``RING_ERR_VALUE`` (interface specification, section 7). The receive
+inputs are asynchronous and pass ``rtmr_sync``, and the receiver samples in
+the middle of each bit.
 
 An engine frames the bytes into transactions, checks the CRC-16 and parses
 each transaction. A transaction from the host side with DEST 0 is answered
@@ -1311,7 +1448,7 @@ are listed below.
 ==============================  ==============================  =====================================  ================================
 From                            To                              Signals                                Scheme
 ==============================  ==============================  =====================================  ================================
-receive clock                   ``core_clk``                    EB write pointer                       Gray code, ``rtmr_sync``
+receive clock                   ``core_clk``                    EB write symbol count                  Gray code, ``rtmr_sync``
 receive clock                   ``core_clk``                    lock                                   level, ``rtmr_sync``
 receive clock                   ``core_clk``                    TS1, TS2, SLOS, overflow               toggles, ``rtmr_sync``
 receive clock                   ``core_clk``                    SKIP count C                           held data qualified by a toggle
@@ -1346,10 +1483,11 @@ listed below.
 |                  | 8,000 ppm.                                     | adjustments, status and link state.            |
 +------------------+------------------------------------------------+------------------------------------------------+
 | ``resets_alone`` | Each reset alone in mid-traffic, a ring reset  | Clean restart with no stale data, the partner  |
-|                  | with a frame in flight, and an access right    | lane undisturbed, skew back within one block,  |
-|                  | after each reset ends. Receive resets released | no replayed or invented ring access, registers |
-|                  | just after a falling edge, with every receive  | at their reset values, no sticky flag after a  |
-|                  | clock stopped at a counted edge.               | restart, equal fills on all 16 lanes.          |
+|                  | with a frame in flight, and an access right    | lane undisturbed, no added skew after a lane   |
+|                  | after each reset ends. Receive resets released | restarts alone, no replayed or invented ring   |
+|                  | just after a falling edge, with every receive  | access, registers at their reset values, no    |
+|                  | clock stopped at a counted edge.               | sticky flag after a restart, equal fills on    |
+|                  |                                                | all 16 lanes.                                  |
 +------------------+------------------------------------------------+------------------------------------------------+
 | ``resets_min``   | All resets together at their minimum length    | As ``resets_alone``.                           |
 |                  | from the power-up state, core and ring resets  |                                                |
@@ -1359,8 +1497,19 @@ listed below.
 +------------------+------------------------------------------------+------------------------------------------------+
 | ``skip_align``   | Both framings, receive skew, one lane locking  | No added lane-to-lane skew, adjustments on     |
 |                  | late, corrupted SKIP blocks and sets on one    | both lanes, ``SKIP_COUNT`` against the         |
-|                  | lane, one lane restarted alone.                | transmitted adjustments, one direction at a    |
-|                  |                                                | time.                                          |
+|                  | lane, one lane restarted alone at each         | transmitted adjustments, one direction at a    |
+|                  | framing.                                       | time.                                          |
++------------------+------------------------------------------------+------------------------------------------------+
+| ``eb_thresholds``| ``EB_THRESH`` written on every port with each  | Refused writes answered ``RING_ERR_VALUE``     |
+|                  | range rule broken once and met at its          | with the data as sent and the register         |
+|                  | boundary, then traffic at the lowest band      | unchanged, accepted writes read back, every    |
+|                  | (EB_LOW 12, EB_HIGH 25) at both framings, with | symbol end to end, no sticky flag, and         |
+|                  | receive clocks 4,000 ppm fast or 3,500 ppm     | adjustments as the offset calls for. A lane    |
+|                  | slow, EB_START at either edge of the band, and | that starts at the far edge may make one       |
+|                  | SKIP sets lost on either lane. Ports 0 and 3   | opposite adjustment, as its first. After the   |
+|                  | then hold back SKIP sets until a removal is    | link is enabled again, every symbol end to end |
+|                  | armed and disable the link before the next     | and no sticky flag.                            |
+|                  | set.                                           |                                                |
 +------------------+------------------------------------------------+------------------------------------------------+
 | ``prbs``         | PRBS7, PRBS15 and PRBS31 at all four rates     | One count per flipped bit, clearing by write   |
 |                  | with offsets up to 9,000 ppm, single-bit       | and by reset.                                  |
@@ -1385,11 +1534,6 @@ listed below.
 |                  | port close together while every engine answers | burst.                                         |
 |                  | status reads.                                  |                                                |
 +------------------+------------------------------------------------+------------------------------------------------+
-
-The testbench also holds the run ``eb_thresholds``, which is not one of
-the sign-off runs. It writes ``EB_THRESH`` outside its specified range
-(interface specification, section 6) and shows that the forwarded data is
-then wrong.
 
 18.2 RTL assertions
 -------------------
@@ -1470,15 +1614,17 @@ flat timing included.
 -------------------
 
 In the ECO'd revision a removal is not made at a SKIP ordered set that
-carries the minimum count, except at the deferral guard (section 19.6) and
-when the count arrives too late (section 19.4). Lane alignment withholds the armed removal in both
-lanes of the direction before either lane reads that set, and the removal is
-made at a later set. Insertion is unchanged. Both lanes always make or
-withhold a removal at the same ordered set, so the revision adds no
-lane-to-lane skew. A lane that reads a minimum-count set sets bit 24 of its
-``LANE_STATUS`` (interface specification, section 11). Sections 19.2 to 19.7
-give the rules, and the ECO design notes give the register-level change and
-the spare cells that carry it.
+carries the minimum count. Lane alignment withholds the armed removal before
+the first lane of the direction applies it, and the removal is made at a
+later set. Insertion is unchanged. In paired mode both lanes apply one
+decision to the same ordered set, so the revision adds no lane-to-lane skew.
+A fill-matching removal that is withheld becomes an insertion on the emptier
+lane. A removal is still made at a minimum-count set when a fill has reached
+the deferral guard (section 19.6) or when the count arrives too late
+(section 19.4). A lane that passes a minimum-count set sets bit 24 of its
+``LANE_STATUS``, and EB_HIGH is limited to 40 (interface specification,
+section 11). The ECO design notes give the register-level change and the
+cells that carry it.
 
 19.2 Minimum-Count Sets
 -----------------------
@@ -1490,13 +1636,13 @@ from the first SKIP block of each set, as in the frozen design, and C reaches
 ``core_clk`` as held data qualified by the SKIP toggle (section 17).
 
 A set is a minimum-count set when that C is at most ``SKIP_MIN_COUNT`` (2).
-The rule rests on C alone and never on the number of blocks received,
-because C is known at the first block, long before the rest of the set is
-read, and because the received length differs from C once an upstream
-retimer has adjusted the set. A first block with C below 2 is a generated
-block that an upstream removal left in front, or a malformed count. Its set
-counts as a minimum-count set, because its length cannot be told from its
-first block.
+The rule rests on the count that the origin sent and never on the number of
+blocks received, which differs from C once an upstream retimer has adjusted
+the set. A set that an upstream retimer has shortened to two blocks
+therefore still carries C = 3 and is not protected. A first block with C
+below 2 is a generated block that an upstream removal left in front, or a
+malformed count. Its set counts as a minimum-count set, because its length
+cannot be told from its first block.
 
 The tag codes are unchanged, and codes 20 to 39 stay reserved and unwritten.
 A tag mark reaches the read side of its own lane only, in the cycle in
@@ -1508,66 +1654,119 @@ subtraction on the align stage's path from the EB read data.
 19.3 Withheld Removal
 ---------------------
 
-Each lane keeps a minimum flag on ``core_clk``. The flag is set one cycle
-after a C of 2 or less arrives from the receive side. It is cleared two
-cycles after the lane's read side reports the pass of a set (``os_pass``),
-which is before lane alignment arms the next action, and it stays clear
-while the lane's read side is not running.
+Each lane keeps a minimum flag on ``core_clk``. In the cycle after a new
+count reaches ``core_clk`` the flag is loaded with the result of C <= 2, so it
+describes the latest set received and not yet passed. It is cleared in the
+cycle after the lane reports a pass (``os_pass``) and held clear while the
+lane's read side is not running. A lane that decides alone is armed two
+cycles after its pass (section 7.3), one cycle after its flag has cleared.
 
-In every cycle in which all of the conditions below hold, the lane alignment
-unit of the direction withholds the removal in both of its lanes:
+Lane alignment forms a withholding term in every cycle. In paired mode the
+term is common to the direction and is true when all of the conditions below
+hold:
 
 * the minimum flag of either lane is set,
-* both lanes' fills are below ``DEFER_GUARD`` = 44 symbols (section 19.6),
-* neither lane reports a pass in this cycle (``os_pass``), and neither lane
-  has a pass pending for its partner's (section 7.1).
+* both lanes' read-side fills are below ``DEFER_GUARD`` = 44 symbols
+  (section 19.6),
+* neither lane reports a pass in this cycle, and neither lane has a pass
+  pending for its partner's (section 7.1).
 
-Withholding turns an armed REMOVE into NONE in both lanes in the same cycle.
-Each lane then passes the set with action NONE, and the set counts in
-neither ``SKIP_COUNT``. The decision of section 7.2 that follows the pair of
-this set arms REMOVE again for the next set while a fill is still above
-EB_HIGH, which it is whenever the clock offset that called for the removal
-persists. The deferred removal is therefore kept as no separate state. It is
-deferred by exactly one set at a time, and at consecutive minimum-count sets
-it is deferred again at each of them, until a set arrives that has no
-minimum count on either lane or a fill reaches the guard. A removal that is
-no longer called for, because both fills have fallen to EB_HIGH or below, is
+Outside paired mode each lane has a term of its own, true when its own flag
+is set and its own fill is below 44. The other lane's flag and fill take no
+part, because that lane may have lost lock with its read side still running
+or may be deciding alone (``CONTROL`` bit 0 at 0).
+
+The term acts in the cycle in which it is formed. In every cycle each lane's
+align stage uses the effective action listed below instead of the armed one,
+and in every cycle in which the two differ the armed register loads the
+effective action. A withholding therefore stays in force after the term
+falls again.
+
+================  =====================  ==========================================  =================
+Armed action      Term false             Term true, paired mode                      Term true, alone
+================  =====================  ==========================================  =================
+REMOVE            REMOVE                 NONE                                        NONE
+NONE              NONE                   INSERT if the other lane is armed REMOVE,   NONE
+                                         NONE otherwise
+INSERT            INSERT                 INSERT                                      INSERT
+================  =====================  ==========================================  =================
+
+Every rule of section 19 refers to one cycle, the align stage of F, the
+lane that reads the set first (cycle 2 of section 5.7, in which the tag of
+the set's first block is decoded and the chunk is cut for a removal). Up to
+and including that cycle, a withholding changes both armed registers
+together, and F's own align stage already uses the changed action. From the
+next cycle F's pass and then its pending pass hold the term false until S
+passes the same set, so S applies the action that F applied, held in its
+armed register since F's align stage. Both lanes therefore take the same
+decision at the same set, whatever the timing of the two counts and the
+movement of the fills. The term cannot be registered, because it would then
+reach F's align stage one cycle late, when F's pass already masks it for S.
+
+Each lane passes the set with the action that it applied. A set whose
+removal was withheld counts in neither ``SKIP_COUNT``. The decision of
+section 7.2 that follows the completed pair of this set arms REMOVE again
+for the next set while a fill is still above EB_HIGH, which it is whenever
+the clock offset that called for the removal persists. The deferred removal
+is therefore kept as no separate state, and at consecutive minimum-count
+sets it is deferred again at each of them. If the pair of the withheld set
+is lost (a window that expires, a corrupted set on the partner or a partner
+reset between the two passes), no decision follows and both lanes stay
+disarmed until two passes pair again (section 7.1). The removal then comes
+at the first set armed after the next completed pair. A removal that is no
+longer called for, because both fills have fallen to EB_HIGH or below, is
 not made.
 
-The third condition makes the decision joint. Once one lane has read a set
-with the removal in place, a minimum flag that rises later cannot withhold
-the removal from the partner, which then removes at the same set. Once the
-removal has been withheld, it is withheld in both lanes. Both lanes therefore
-adjust at the same ordered set whatever the timing of the two counts.
+Fill matching (section 7.3) arms REMOVE on the fuller lane alone. Withheld
+as NONE, it would be armed again by every following decision and withheld
+again at every minimum-count set, so the fills and the skew that they carry
+would stay apart. The term turns it into an insertion on the emptier lane
+instead. The insertion changes the difference between the two lanes' delays
+by the same block as the removal, and it never shortens a set. A restarted
+or late-locking lane starts at its partner's delay (section 5.9), so fill
+matching, and with it this insertion, acts only when the fills part for
+another reason, such as sets that one lane adjusted while the other missed
+them through a corrupted first block. The insertion is made only in paired
+mode, where neither lane waits to start, and it moves the head like any
+other insertion. When the term acts, the fuller fill is below 44 and the
+emptier one lies more than one block below it, at most 38 symbols at
+64b/66b and 35 at 128b/132b, so the insertion leaves it below the guard.
 
 19.4 Decision Time
 ------------------
 
-Let F be the lane that reads the set first and S its partner, and let Δ be
-the number of core cycles from the receive edge at which F's decoder marks
-the set to the edge at which S's decoder marks it. A minimum count on S is
-honoured when S's flag is set no later than the cycle in which F's align
-stage reaches the set. Otherwise F has already removed, and S follows it.
+Let Δ be the number of core cycles from the receive edge at which F's
+decoder marks the set to the edge at which S's decoder marks it. A minimum
+count on S is honoured when S's flag is set no later than F's align stage
+for the set. A flag that rises later finds the term masked by F's pass, and
+S follows F.
 
 S's flag is set at most 5 cycles after its marking edge: two cycles to the
 first synchronizer stage when it misses an edge, one to the second, one for
-the toggle register and the held SKIP count, and one for the flag. F reads
-the set no earlier than 3 + (F_F − 2)/r cycles after its own marking edge,
-where F_F is F's fill when it reads the set and r is the receive rate in
-symbols per core cycle (0.971, 0.941, 0.485 and 0.471 at rates 0 to 3). The
-set's EB word is written at least three receive cycles after the mark, and
-the F_F − 2 symbols behind it took at least (F_F − 2)/r cycles to arrive.
-The decision is therefore in time when
+the toggle register and the held SKIP count, and one for the flag. F issues
+the read of the set no earlier than 3 + (F_F − 2)/r cycles after its own
+marking edge, where F_F is F's fill when it reads the set and r is the
+receive rate in symbols per core cycle (0.971, 0.941, 0.485 and 0.471 at
+rates 0 to 3). The set's EB word is written at least three receive cycles
+after the mark, and the F_F − 2 symbols behind it took at least (F_F − 2)/r
+cycles to arrive. F's align stage follows one cycle after the read, and its
+pass two cycles after it (section 5.4). The count is therefore in time when
 
-    Δ + 5 ≤ 3 + (F_F − 2)/r
+    Δ + 5 ≤ 4 + (F_F − 2)/r
+
+This bound is sufficient, not exact. It takes S's flag at its latest and F's
+read at its earliest, and it leaves out the crossing of the write pointer
+before a word can be read. A count that misses the bound may still be
+honoured, and a testbench must accept either outcome for it, provided that
+both lanes take the same one.
 
 The pairing bounds Δ. The two passes lie Δ + (F_S − F_F)/r cycles apart and
 pair only within ``PAIR_WINDOW`` = 32 cycles. Inserting the largest Δ that
-still pairs gives a condition on the later lane alone, F_S ≥ 2 + 34·r. When
+still pairs gives a condition on the later lane alone, F_S ≥ 2 + 33·r. When
 REMOVE is armed on both lanes the two fills were within one block (B = 4
 symbols at 64b/66b and 7 at 128b/132b) and one of them was above EB_HIGH, so
-F_S ≥ EB_HIGH + 1 − B. The decision is in time for every skew that pairs
-when EB_HIGH is at least the value listed below.
+F_S ≥ EB_HIGH + 1 − B. The count is in time for every skew that pairs when
+EB_HIGH is at least the value listed below.
 
 =========  ==============  ==================================
 Rate code  Lane rate       Smallest EB_HIGH, in symbols
@@ -1578,51 +1777,92 @@ Rate code  Lane rate       Smallest EB_HIGH, in symbols
 3          10.0 Gb/s       21
 =========  ==============  ==================================
 
-The default EB_HIGH of 40 meets every rate. At 20.0 Gb/s it has no cycle to
-spare beyond the fill's growth between the decision and the read, which is
-positive whenever a removal is due. With a lower EB_HIGH a minimum count on
-the later lane can come too late. F then removes at its read, its pass masks
-the later flag, and S removes at its own read. S's minimum-count set is
-shortened to one block as in the frozen design, both lanes adjust at the same
-set, and S still sets its bit 24 when it passes the set.
+The receive rates are the cadence fractions of section 2.1, so 33·r is
+exact. The default EB_HIGH of 40 meets every rate, at 20.0 Gb/s by less
+than one symbol. With a lower EB_HIGH a minimum count on the later lane can come
+too late. F then removes in its align stage, its pass masks the later flag,
+and S removes at its own read. S's minimum-count set is shortened to one
+block as in the frozen design, both lanes adjust at the same set, and S
+still sets its bit 24 when it passes the set.
 
 19.5 Worked Cases
 -----------------
 
-The cases below count core cycles from F's marking edge, with EB_HIGH at 40
-unless stated and a removal armed on both lanes. The read cycle is
-3 + (fill − 2)/r after the lane's own mark.
+The cases below count core cycles from F's marking edge, with the default
+thresholds unless stated and a removal armed on both lanes. A lane issues
+its read of the set at 3 + (fill − 2)/r after its own mark, its align stage
+follows one cycle later and its pass two cycles later. The first table
+works the timing of the two counts.
 
 +----------------------+--------------------------------+------------------------------+-------------------------------+
 | Case                 | What each lane sees and when   | Decision                     | Result                        |
 +======================+================================+==============================+===============================+
-| Both C = 2, rate 0,  | Both flags at 5. Both read at  | Withheld in both at 5.       | No removal at this set, both  |
-| Δ = 0, fills 41      | 43.                            |                              | remove at the next. Bit 24 on |
+| Both C = 2, rate 0,  | Both flags at 5. Both align    | Withheld in both at 5.       | No removal at this set, both  |
+| Δ = 0, fills 41      | stages at 44.2.                |                              | remove at the next. Bit 24 on |
 |                      |                                |                              | both lanes.                   |
 +----------------------+--------------------------------+------------------------------+-------------------------------+
-| F C = 2, S C = 3,    | F's flag at 5, F reads at 43.  | Withheld in both at 5.       | No removal at this set on     |
-| rate 0, Δ = 30,      | S's count at 35 is not minimum.|                              | either lane, passes 27 apart. |
-| fills 41 and 38      | S reads at 70.                 |                              | Bit 24 on F only.             |
+| F C = 2, S C = 3,    | F's flag at 5, F's align stage | Withheld in both at 5.       | No removal at this set on     |
+| rate 0, Δ = 30,      | at 44.2. S's count at 35 is    |                              | either lane, passes 27 apart. |
+| fills 41 and 38      | not minimum. S reads at 70.1.  |                              | Bit 24 on F only.             |
 +----------------------+--------------------------------+------------------------------+-------------------------------+
-| F C = 3, S C = 2,    | F reads at 44.4. S's flag at   | In time by 0.4 cycle.        | No removal at this set,       |
-| rate 1, Δ = 39,      | 44, S reads at 76.             | Withheld in both at 44.      | passes 31.6 apart. Bit 24 on  |
+| F C = 3, S C = 2,    | F's align stage at 45.4. S's   | In time by 1.4 cycles.       | No removal at this set,       |
+| rate 1, Δ = 39,      | flag at 44, S reads at 76.0.   | Withheld in both at 44.      | passes 31.6 apart. Bit 24 on  |
 | fills 41 and 34      |                                |                              | S only.                       |
 +----------------------+--------------------------------+------------------------------+-------------------------------+
-| F C = 3, S C = 2,    | F reads at 43.2. S's flag at   | In time by 2.2 cycles.       | As above, passes 31.9 apart.  |
-| rate 0, Δ = 36,      | 41, S reads at 75.             | Withheld in both at 41.      |                               |
+| F C = 3, S C = 2,    | F's align stage at 44.2. S's   | In time by 3.2 cycles.       | As above, passes 31.9 apart.  |
+| rate 0, Δ = 36,      | flag at 41, S reads at 75.1.   | Withheld in both at 41.      |                               |
 | fills 41 and 37      |                                |                              |                               |
 +----------------------+--------------------------------+------------------------------+-------------------------------+
-| F C = 3, S C = 2,    | F reads at 33.8 and passes at  | Late by 10 cycles. The pass  | Both remove at this set, no   |
-| rate 1, EB_HIGH 30,  | 35. S's flag at 44. S reads at | masks S's flag.              | added skew. S's set is        |
-| Δ = 39, fills 31 and | 65.4.                          |                              | shortened to one block. Bit   |
+| F C = 3, S C = 2,    | F's align stage at 34.8, pass  | Late by 9.2 cycles. F        | Both remove at this set, no   |
+| rate 1, EB_HIGH 30,  | at 35.8. S's flag at 44. S     | removes, and its pass masks  | added skew. S's set is        |
+| Δ = 39, fills 31 and | reads at 65.4.                 | S's flag.                    | shortened to one block. Bit   |
 | 24                   |                                |                              | 24 on S.                      |
 +----------------------+--------------------------------+------------------------------+-------------------------------+
-| Both C = 2, fills 44 | Both flags at 5, fill at the   | Not withheld.                | Both remove at this set, as   |
-| and 42               | guard on F.                    |                              | in the frozen design. Bit 24  |
-|                      |                                |                              | on both.                      |
+| Both C = 2, rate 0,  | Flags at 5 and 15. F's align   | Not withheld up to 46.2,     | No removal at this set in     |
+| Δ = 10, 200 ppm      | stage at 46.2. One fill reads  | because a fill is at the     | either lane. F passes NONE at |
+| fast, fills 43 and   | 44 or 45 from 5 to 45.2, both  | guard. Withheld in both at   | 47.2 and S finds NONE at      |
+| 44                   | read 43 at 46.2.               | 46.2, and F's align stage    | 57.3. Had a fill read 44 at   |
+|                      |                                | already uses NONE.           | 46.2, both would remove.      |
 +----------------------+--------------------------------+------------------------------+-------------------------------+
-| S in reset, F C = 2  | F's flag at 5, S's flag clear. | F's own removal withheld.    | F's next pass arms its own    |
-|                      |                                |                              | decision for the next set.    |
+| F C = 3, S C = 2,    | F's align stage at 34.8. S's   | Withheld in both at 34.8,    | No removal at this set. With  |
+| rate 1, EB_HIGH 30,  | flag first reads 1 in that     | and F's align stage uses     | Δ one cycle larger the flag   |
+| EB_LOW 16, Δ about   | cycle. Passes Δ apart.         | NONE.                        | meets F's pass and both       |
+| 30, fills 31 and 31  |                                |                              | remove. Either way joint.     |
++----------------------+--------------------------------+------------------------------+-------------------------------+
+| Both C = 2, fills 44 | Both flags at 5, F's fill at   | Not withheld.                | Both remove at this set, as   |
+| and 42               | 44 or more in every cycle up   |                              | in the frozen design. Bit 24  |
+|                      | to its align stage.            |                              | on both.                      |
++----------------------+--------------------------------+------------------------------+-------------------------------+
+
+The second table works fill matching, the modes outside paired mode, the
+flag and the register range.
+
++----------------------+--------------------------------+------------------------------+-------------------------------+
+| Case                 | What each lane sees            | Decision                     | Result                        |
++======================+================================+==============================+===============================+
+| Rate 0, nominal      | Fills 38 and 31, left apart by | The term is true from the    | The emptier lane inserts,     |
+| offset, C = 2 on     | two removals that only one     | rise of the flags. The       | fills 38 and 34.3. The delays |
+| every set of both    | lane made. Fill matching arms  | fuller lane's REMOVE becomes | differ by one block, as after |
+| lanes                | REMOVE on the fuller lane.     | NONE, the emptier lane's     | a matching removal. No set is |
+|                      |                                | NONE becomes INSERT.         | shortened. Bit 24 on both.    |
++----------------------+--------------------------------+------------------------------+-------------------------------+
+| One lane down: lane  | Lane 0's flag set, its fill 41.| Lane 0's own term, true.     | Lane 0 removes at its next    |
+| 1 unlocked with its  | Lane 1's fill 48 and flag      |                              | set. Bit 24 on lane 0.        |
+| read running, lane 0 | ignored.                       |                              |                               |
+| C = 2                |                                |                              |                               |
++----------------------+--------------------------------+------------------------------+-------------------------------+
+| ``CONTROL`` bit 0 at | Lane 0's flag set from about   | Each lane's own term. Lane   | Lane 1 removes at its set.    |
+| 0, skew 100 cycles,  | 60 to 102 cycles after lane    | 1's is false.                | Lane 0's removal is withheld. |
+| lane 0 C = 2, lane 1 | 1's pass. Lane 1 armed REMOVE  |                              | Bit 24 on lane 0.             |
+| C = 3                | at its pass + 2.               |                              |                               |
++----------------------+--------------------------------+------------------------------+-------------------------------+
+| Full EB drops the    | The C = 2 count loads the      | No withholding at the C = 3  | Bit 24 stays 0.               |
+| word with a C = 2    | flag, the C = 3 count reloads  | set.                         |                               |
+| set's first block,   | it with 0.                     |                              |                               |
+| next set C = 3       |                                |                              |                               |
++----------------------+--------------------------------+------------------------------+-------------------------------+
+| ``EB_THRESH`` written| EB_HIGH above 40.              | Refused with                 | Thresholds unchanged.         |
+| with EB_HIGH 43      |                                | ``RING_ERR_VALUE``.          |                               |
 +----------------------+--------------------------------+------------------------------+-------------------------------+
 
 19.6 Buffer Margin and Deferral Guard
@@ -1630,9 +1870,9 @@ unless stated and a removal armed on both lanes. The read cycle is
 
 A withheld removal lets the fill drift for one more set interval, at most
 half a block at the design point of section 2.2. The guard bounds that
-drift. A removal is withheld only while both read-side fills are below 44,
-so the stored fill is at most 49 symbols when the removal is withheld. The
-worst cases are listed below, in symbols.
+drift. A removal is withheld when, in some cycle up to F's align stage, a
+flag is set and both read-side fills are below 44. The stored fill is then
+at most 49 symbols. The worst cases are listed below, in symbols.
 
 =====================================================  =======  =========
 Quantity                                               64b/66b  128b/132b
@@ -1648,29 +1888,35 @@ Margin to overflow                                     5.3      3.7
 At 64b/66b the margin falls from the frozen design's 6.7 symbols to 5.3,
 and at 128b/132b it stays above the frozen 3.4 (section 2.2). A deferral can
 therefore never make the buffer overflow, however many minimum-count sets
-follow each other. The fill can rise by a fraction of a symbol between the
-rise of the flag and the read of the set, which these margins cover. At or
-above the guard the removal is made at the minimum-count set, which is then
+follow each other. The insertion that replaces a withheld matching removal
+starts from a read-side fill of at most 38 or 35 symbols, so it leaves a
+stored fill of at most 47.3 or 47.6, below the 49 of the table. At or above
+the guard the removal is made at the minimum-count set, which is then
 shortened to one block as in the frozen design, and the lane's bit 24 is set
-all the same. A partner that sends only
-minimum-count sets with a clock faster than ``core_clk`` therefore holds the
-fill near the guard, and every removal then shortens one of its sets. With
-EB_HIGH at its highest value of 43 a removal is withheld only while the fill
-reads 41 to 43.
+all the same. A partner that sends only minimum-count sets with a clock
+faster than ``core_clk`` therefore holds the fill near the guard, and every
+removal then shortens one of its sets.
+
+REMOVE is armed only at a fill above EB_HIGH, so the deferral band runs from
+EB_HIGH + 1 to 43. At an EB_HIGH of 43, which the frozen revision allows,
+the band would be empty and the revision would hardly ever defer. The ECO'd
+revision therefore limits EB_HIGH to 40, which leaves a band of three
+symbols, and ``EB_THRESH`` refuses a write with EB_HIGH above 40 (interface
+specification, section 11.1). The frozen revision keeps its limit of 43.
 
 19.7 Special Cases
 ------------------
 
 The rules below complete sections 19.3 to 19.6.
 
-* Single-lane mode. The flag of a lane whose read side is not running is
-  clear, so a lane in reset, stopped or restarting never withholds its
-  partner's removal. The lane that runs alone is armed at its own passes
-  (section 7.3), and a removal withheld from it is armed again at its next
+* Single-lane mode. A lane that runs alone withholds from its own flag and
+  fill. A lane in reset, stopped or restarting has its flag clear, and a
+  lane that has lost lock with its read side running takes no part. A
+  removal withheld from the lane that runs alone is armed again at its next
   pass for the set after it.
-* ``CONTROL`` bit 0 at 0. Both lanes are up but decide alone. Withholding is
-  still common to the direction, so a minimum-count set on one lane also
-  defers the other lane's armed removal by one set.
+* ``CONTROL`` bit 0 at 0. Both lanes are up but decide alone, and each
+  withholds only its own removal. A minimum-count set on one lane never
+  defers the other lane's removal.
 * Lane reset with a deferral pending. The reset clears the lane's flag with
   its read side. A removal already withheld stays withheld, the partner
   continues in single-lane mode, and entering paired mode again disarms both
@@ -1680,23 +1926,116 @@ The rules below complete sections 19.3 to 19.6.
   so a count received at the old rate never withholds a removal at the new
   one. The reads restart at EB_START.
 * Underrun and compliance mode. The read side stops, which clears the flag.
-* Spacing of sets. The flag follows the parity of the SKIP toggle, so each
-  set must be read by both lanes before the next set's count arrives. This
-  holds when set starts are more than 100 symbols apart, which is 31 blocks
-  at 64b/66b and 16 at 128b/132b. Closer sets can withhold a removal at the
-  wrong set, but the decision stays joint.
+* Start of the read side. A count that reaches ``core_clk`` while the read
+  side is stopped is not kept. A set already in the EB when the read side
+  starts, at link enable or after an underrun, is therefore passed without
+  setting bit 24 and withholds nothing. No removal is armed at such a set in
+  paired mode, because entering paired mode disarms both lanes. After a lane
+  reset or a rate change no set can be in that position, because relock
+  takes 64 blocks, more than EB_START.
+* Dropped set. A set whose first block the write side drops when the EB is
+  full is never passed. The next count reloads the flag, so the next set is
+  judged by its own C.
+* Spacing of sets. Each set must be passed by its lane before the next
+  set's count arrives, or that count is lost when the pass clears the flag.
+  This holds when set starts are more than 100 symbols apart, which is 31
+  blocks at 64b/66b and 16 at 128b/132b. Closer sets can withhold a removal
+  at the wrong set, but the decision stays joint.
 * A clearing write to bit 24 in the cycle of a minimum-count pass of that
   lane. The pass wins, so the bit stays set (interface specification,
-  section 11).
+  section 11.3).
 
 19.8 Implementation
 -------------------
 
-The change uses only the spare cells of section 19, so it is a metal-only
-change on the routed partition. It takes no receive-clock spare flip-flop.
-Each lane cluster gives three ``core_clk`` flip-flops (the seen toggle, the
-minimum flag and the bit 24 register) and about 20 of its 22 gates, shared
-with the other lane of the direction for the withholding term. The ring
-cluster gives 19 gates for the address decode, the clearing strobes and the
-read data of bit 24, and none of its flip-flops. The ECO design notes list
-the cells by kind and the registers that each cell reads.
+The change is a scripted change on the routed partition. It adds three
+``core_clk`` flip-flops per lane (the new-count strobe, the minimum flag and
+the bit 24 register) and takes no receive-clock flip-flop. The logic of one
+direction needs 54 gates against the 44 spares of its two lane clusters,
+because of the effective action of both lanes, the fill-matching insertion
+and the per-lane terms outside paired mode. The ring cluster needs its 19
+gates for bit 24 and at least one more for the EB_HIGH limit, with three
+spares left of kinds that do not serve. About 12 cells per direction and up
+to four in the ring logic are therefore added by ECO placement beside the
+clusters, so the change is not metal-only. The outline, the pins and every
+frozen cell keep their places. The ECO design notes list the cells by kind.
+
+The new paths start at registers. The withholding term crosses from the
+partner lane's cluster to each lane's align stage, and it must arrive no
+later than the EB read data (about 220 ps after the edge) so that the align
+stage's longest path is unchanged.
+
+19.9 Testbench Run
+------------------
+
+The run ``min_count`` of the self-checking testbench drives the ECO'd
+design with the model's minimum-count rule enabled. In the ECO'd
+configuration every lane that is not under test sends SKIP ordered sets of
+three blocks with C = 3. The frozen configuration keeps its sets of two
+blocks, which carry the minimum count on every lane. The testbench counts,
+for each lane, the symbols received at its pins less the symbols sent, with
+one block taken off for each removal and added for each insertion already
+sent. This count (H) is never below the read-side fill. The phases are
+listed below.
+
++--------------------+------------------------------------------------+------------------------------------------------+
+| Phase              | Stimulus                                       | Checked                                        |
++====================+================================================+================================================+
+| Both lanes         | Port 0 at 20.625 Gb/s and port 1 at 20.0 Gb/s, | Every symbol end to end against the model, no  |
+|                    | ``EB_THRESH`` at ``0x0013_1A0C`` (EB_LOW 12,   | removal at a set with C = 2, the removal at    |
+|                    | EB_HIGH 26, EB_START 19), the receive clocks   | the next set with C = 3 on both lanes, zero    |
+|                    | of both host-to-device lanes 3,000 ppm fast.   | added lane-to-lane skew, ``SKIP_COUNT``        |
+|                    | Both lanes alternate sets with C = 2 and C = 3.| against the transmitted adjustments.           |
++--------------------+------------------------------------------------+------------------------------------------------+
+| Status             | Ring reads of ``LANE_STATUS`` on all 16 lanes, | Bit 24 set on the four lanes under test and    |
+|                    | then a write of 1 to bit 24 of each.           | clear on the other twelve. All clear after the |
+|                    |                                                | write.                                         |
++--------------------+------------------------------------------------+------------------------------------------------+
+| One lane           | As above, but only lane 0 of each port         | As in the first phase. Bit 24 set only on the  |
+|                    | alternates C = 2 and C = 3, lane 1 sends C = 3 | lane that sent C = 2, read for all 16 lanes,   |
+|                    | and receives 28 ns after lane 0. Then the      | and clear after a write of 1.                  |
+|                    | roles are swapped at the default thresholds.   |                                                |
++--------------------+------------------------------------------------+------------------------------------------------+
+| Late count         | Port 3 at 20.0 Gb/s with ``EB_THRESH`` at      | Both lanes make the same adjustment at every   |
+|                    | ``0x0018_1E10``, 3,000 ppm fast, lane 0 with   | set, constant transmitted skew. Either outcome |
+|                    | C = 3 and lane 1 with C = 2, lane 1 late by 24 | at a set that misses the bound of section      |
+|                    | to 32 cycles in single cycles and in steps of  | 19.4.                                          |
+|                    | receive-clock phase.                           |                                                |
++--------------------+------------------------------------------------+------------------------------------------------+
+| Guard              | Port 2 at 20.625 Gb/s, default thresholds,     | No ``EV_OVERFLOW`` and no overflow bit, no     |
+|                    | 4,000 ppm fast, every set C = 2 on both lanes, | added skew, equal removals on both lanes at    |
+|                    | lane 1 late by 10 cycles, 2,000 sets.          | every set, ``LANE_STATUS`` fill never above    |
+|                    |                                                | 50, and the guard rule below.                  |
++--------------------+------------------------------------------------+------------------------------------------------+
+| Fill matching      | Port 0, C = 3 sets at 3,000 ppm fast with the  | An insertion on the emptier lane within two    |
+|                    | first block of two sets corrupted on lane 0    | sets, the skew back within one block, no set   |
+|                    | while removals are due, then C = 2 sets at the | with C = 2 shortened.                          |
+|                    | nominal rate.                                  |                                                |
++--------------------+------------------------------------------------+------------------------------------------------+
+| Alone              | Port 1 with ``CONTROL`` bit 0 at 0, lane 1     | Lane 1 removes at each set armed by its own    |
+|                    | 100 cycles late, lane 0 C = 2 and lane 1       | decision, lane 0 never at a set with C = 2.    |
+|                    | C = 3. Then ``CONTROL`` bit 0 at 1 and lane 1  | Then lane 0 defers while lane 1 is down.       |
+|                    | unlocked by bad headers with its fill above 44.|                                                |
++--------------------+------------------------------------------------+------------------------------------------------+
+| Counts             | An EB overflow during training that drops a    | Bit 24 stays 0 in both cases.                  |
+|                    | C = 2 set, followed by a C = 3 set. A link     |                                                |
+|                    | enable with a C = 2 set in the first 32        |                                                |
+|                    | symbols, and C = 3 after it.                   |                                                |
++--------------------+------------------------------------------------+------------------------------------------------+
+| Thresholds         | ``EB_THRESH`` written with EB_HIGH 41 and 40.  | 41 refused with ``RING_ERR_VALUE`` and the     |
+|                    |                                                | register unchanged, 40 accepted.               |
++--------------------+------------------------------------------------+------------------------------------------------+
+
+In every phase a removal at a set with C = 2 whose count is in time
+(section 19.4) is accepted only if H of one lane was 44 or more in one of
+the five cycles before ``tx_data`` of the first lane loads the last bit
+ahead of the set. F's align stage is one of those cycles, so a direction
+whose fills stay below the guard shows every deferral exactly. The frozen
+design fails the run, because it removes a block from sets with C = 2 at
+low fills and bit 24 reads 0 on every lane. The run does not aim a clearing
+write at the cycle of a pass, so that outcome (interface specification,
+section 11.3) is not covered by it.
+
+The ECO'd RTL adds one assertion to ``rtmr_lane_align``, active in every
+run: the two passes of one pair report the same action, except under fill
+matching, where one of them reports NONE.

@@ -11,12 +11,14 @@ Tenrec-RTMR ECO Design Notes
 
 The ECO withholds an armed removal from SKIP ordered sets that carry the
 minimum count and sets a sticky bit, as the specification, sections 19.1 to
-19.7, describes. It adds three ``core_clk`` registers per lane, one
-withholding term per direction and the read and clear path of
-``LANE_STATUS`` bit 24. The receive side and the EB tag codes are unchanged.
-Every new gate reads registers of the frozen design or other new gates, so
-the change is made from the spare clusters of the specification, section 19,
-on the routed partition.
+19.7, describes. It adds three ``core_clk`` registers per lane, a withholding
+term per lane that is common to the direction in paired mode, an effective
+action in front of each lane's armed register, the read and clear path of
+``LANE_STATUS`` bit 24 and the ECO'd limit of EB_HIGH. The receive side and
+the EB tag codes are unchanged. Every new gate reads registers of the frozen
+design or other new gates. The spare clusters of the specification, section
+19, carry most of it, and the rest is placed as new cells beside them
+(section 4).
 
 2. RTL Change
 =============
@@ -27,35 +29,56 @@ listed below by module.
 +-----------------------+------------------------------------------------------------+------------------------------------+
 | Module                | Change                                                     | New registers                      |
 +=======================+============================================================+====================================+
-| ``rtmr_pkg``          | ``DEFER_GUARD`` = 44 and ``LANE_STATUS_MIN_COUNT`` = 24.   | none                               |
+| ``rtmr_pkg``          | ``DEFER_GUARD`` = 44, ``LANE_STATUS_MIN_COUNT`` = 24 and   | none                               |
+|                       | ``EB_HIGH_MAX`` = 40 in place of 43.                       |                                    |
 +-----------------------+------------------------------------------------------------+------------------------------------+
-| ``rtmr_lane``         | ``count_minimum`` is ``skip_count_q`` <= ``SKIP_MIN_COUNT``| ``seen_toggle_q``, ``minimum_q``,  |
-|                       | on the core side. ``seen_toggle_q`` loads ``toggles_q[1]`` | ``min_count_q``, all on            |
-|                       | when ``os_pass`` is 1 or ``read_running`` is 0.            | ``core_clk``                       |
-|                       | ``minimum_q`` loads ``count_minimum`` and the difference   |                                    |
-|                       | of ``toggles_q[1]`` and ``seen_toggle_q``.                 |                                    |
-|                       | ``min_count_q`` is set by ``os_pass`` with ``minimum_q``   |                                    |
-|                       | and cleared by ``min_count_clear`` or the core-only reset. |                                    |
-|                       | New ports ``minimum``, ``min_count`` (out),                |                                    |
-|                       | ``withhold_removal``, ``min_count_clear`` (in).            |                                    |
+| ``rtmr_lane``         | ``count_minimum`` is ``skip_count_q`` <= ``SKIP_MIN_COUNT``| ``new_count_q``, ``minimum_q``,    |
+|                       | on the core side. ``new_count_q`` loads                    | ``min_count_q``, all on            |
+|                       | ``toggle_edges[1]`` and ``read_running``. ``minimum_q``    | ``core_clk``                       |
+|                       | loads ``count_minimum`` when ``new_count_q`` is 1, loads 0 |                                    |
+|                       | when ``os_pass`` is 1 or ``read_running`` is 0, and holds  |                                    |
+|                       | otherwise. ``min_count_q`` is set by ``os_pass`` with      |                                    |
+|                       | ``minimum_q`` and cleared by ``min_count_clear`` or the    |                                    |
+|                       | core-only reset. New ports ``minimum``, ``armed_remove``,  |                                    |
+|                       | ``min_count`` (out), ``withhold_removal``,                 |                                    |
+|                       | ``insert_instead``, ``min_count_clear`` (in).              |                                    |
 +-----------------------+------------------------------------------------------------+------------------------------------+
-| ``rtmr_eb_read``      | New input ``withhold_removal``. ``armed_effective`` is     | none                               |
-|                       | NONE when ``armed_q`` is REMOVE and the input is 1, and    |                                    |
-|                       | ``armed_q`` otherwise. Every read of ``armed_q`` uses it,  |                                    |
-|                       | and the hold branch of ``armed_q`` loads it.               |                                    |
+| ``rtmr_eb_read``      | New inputs ``withhold_removal`` and ``insert_instead``,    | none                               |
+|                       | new output ``armed_remove`` (``armed_q`` is REMOVE).       |                                    |
+|                       | ``armed_effective`` is NONE when ``armed_q`` is REMOVE and |                                    |
+|                       | ``withhold_removal`` is 1, INSERT when ``armed_q`` is NONE |                                    |
+|                       | and ``insert_instead`` is 1, and ``armed_q`` otherwise.    |                                    |
+|                       | Every read of ``armed_q`` uses it, and the hold branch of  |                                    |
+|                       | ``armed_q`` loads it.                                      |                                    |
 +-----------------------+------------------------------------------------------------+------------------------------------+
-| ``rtmr_lane_align``   | New input ``minimum[1:0]`` and output ``withhold``, one    | none                               |
-|                       | bit to both lanes. ``withhold`` is 1 when either           |                                    |
-|                       | ``minimum`` is 1, both fills are below ``DEFER_GUARD``,    |                                    |
-|                       | both ``os_pass`` are 0 and ``pending_q[0] ^ pending_q[1]`` |                                    |
-|                       | is 0.                                                      |                                    |
+| ``rtmr_lane_align``   | New inputs ``minimum[1:0]`` and ``armed_remove[1:0]``, new | none                               |
+|                       | outputs ``withhold_removal[1:0]`` and ``insert_instead``.  |                                    |
+|                       | ``withhold_common`` is 1 when either ``minimum`` is 1,     |                                    |
+|                       | both fills are below ``DEFER_GUARD``, both ``os_pass`` are |                                    |
+|                       | 0 and ``pending_q[0] ^ pending_q[1]`` is 0. Each           |                                    |
+|                       | ``withhold_removal`` is ``withhold_common`` while          |                                    |
+|                       | ``paired_q`` is 1, and the lane's own ``minimum`` with its |                                    |
+|                       | own fill below ``DEFER_GUARD`` otherwise.                  |                                    |
+|                       | ``insert_instead`` is ``paired_q`` and                     |                                    |
+|                       | ``withhold_common`` with the two ``armed_remove`` bits     |                                    |
+|                       | different. A new assertion compares the actions of the two |                                    |
+|                       | passes of each pair.                                       |                                    |
 +-----------------------+------------------------------------------------------------+------------------------------------+
 | ``rtmr_port_regs``    | ``LANE_STATUS`` bit 24 reads ``lane_min_count`` of the     | none                               |
 |                       | selected lane. New output ``lane_min_count_clear[lane]``,  |                                    |
 |                       | a write to that lane's ``LANE_STATUS`` with bit 24 at 1.   |                                    |
+|                       | The refusal of ``EB_THRESH`` writes uses the new           |                                    |
+|                       | ``EB_HIGH_MAX``.                                           |                                    |
 +-----------------------+------------------------------------------------------------+------------------------------------+
 | ``rtmr_port``         | Wiring of the new ports.                                   | none                               |
 +-----------------------+------------------------------------------------------------+------------------------------------+
+
+``armed_remove`` comes from the register and not from ``armed_effective``,
+so ``insert_instead`` does not loop back through the lane that it changes.
+It is 1 only in paired mode, where the decision arms the two lanes alike
+except under fill matching, so two different ``armed_remove`` bits in a
+cycle of ``withhold_common`` always mean a matching removal that no lane
+has applied yet.
 
 Three details follow the gate netlist, so that equivalence between the
 patched RTL and the changed netlist holds register for register:
@@ -66,14 +89,15 @@ patched RTL and the changed netlist holds register for register:
 * In ``min_count_q`` the set wins over the clear and over the reset. The
   core reset asserts the lane's read side in the same cycle, so no pass can
   meet it after the first reset cycle.
-* ``seen_toggle_q`` and ``minimum_q`` have no reset of their own. The read
-  side is stopped during reset, so ``seen_toggle_q`` copies the cleared
-  ``toggles_q[1]`` and ``minimum_q`` is 0 from the second reset cycle.
+* ``new_count_q`` and ``minimum_q`` have no reset of their own. The read
+  side is stopped during reset, so ``new_count_q`` is 0 from the second reset
+  cycle and ``minimum_q`` from the third, well inside the minimum length of
+  every reset that stops the read side.
 
-The patch does not depend on how a restarted lane's reads start. It reads
-``os_pass``, ``read_running``, ``armed_q``, ``fill`` and ``pending_q``, and
-it must be rebased if that change renames or retimes one of them. A refusal
-of out-of-range ``EB_THRESH`` writes leaves the patch unchanged.
+The patch reads ``os_pass``, ``read_running``, ``armed_q``, ``fill``,
+``pending_q``, ``paired_q`` and the refusal of ``EB_THRESH`` writes, and it
+must be rebased if the landing of the restart and register-range fixes
+renames or retimes one of them.
 
 3. Netlist Change
 =================
@@ -81,30 +105,38 @@ of out-of-range ``EB_THRESH`` writes leaves the patch unchanged.
 The ECO script finds each frozen register by its instance name and uses its
 QN net, or the net of the inverter that the frozen netlist already drives
 from that QN. The count assumes the true value of ``os_pass_q``,
-``running_q``, ``armed_q[1]``, ``fill_q``, ``reg_address_q``,
-``reg_request_q``, ``reg_write_q``, ``reg_write_data_q[24]`` and the lane's
-core-only reset. In the frozen routed netlist an inverter already drives it
-for each of these registers but the reset, which was read for lane 0 and the
-ring node only. The script must confirm it for every lane and spend a spare
-inverter where it is missing. ``skip_count_q``, ``toggles_q[1]``,
+``running_q``, ``armed_q[1]``, ``armed_q[0]``, ``paired_q``, ``fill_q``,
+``reg_address_q``, ``reg_request_q``, ``reg_write_q``,
+``reg_write_data_q[24]`` and the lane's core-only reset. The frozen routed
+netlist was read for an inverter on each of these registers for lane 0 and
+the ring node only. The script must confirm it for every lane and add an
+inverter where it is missing, which is a new cell, because no spare
+inverter is left. ``skip_count_q``, ``toggles_q[1]``, ``status_sync[1]``,
 ``pending_q`` and the new registers are used through their QN nets.
 
-Two frozen nets are cut:
+Four frozen nets are cut:
 
 * The QN net of ``armed_q[1]`` in each lane keeps only its scan-in load. Its
-  functional loads move to the output of the withholding NAND2, which drives
-  the complement of ``armed_effective[1]``. The scan chain stays as it was,
-  so shift mode is unaffected.
+  functional loads move to the output of a NAND2 that drives the complement
+  of ``armed_effective[1]``.
+* The QN net of ``armed_q[0]`` in each lane is treated the same way. Its
+  functional loads move to a NOR2 that drives the complement of
+  ``armed_effective[0]``.
 * The D pin of ``reg_read_data_q[24]`` moves to an AO21 that ORs the frozen
   D net with the read of bit 24. The frozen read word has bit 24 at 0 for
   ``LANE_STATUS``, and the term is gated by ``reg_request``, so the register
   holds as before between requests.
+* The EB_HIGH limit of the ``EB_THRESH`` refusal. EB_HIGH >= 44 is the
+  product of bit 5 with bit 4 or bits 3 and 2, and EB_HIGH >= 41 differs
+  only in that bit 2 becomes bits 2, 1 or 0. The script moves the bit 2
+  input of that term to a NAND3 of the three inverted bits. If synthesis has
+  merged the term, the compare is rebuilt from a NAND3 and three NAND2.
 
-The new flip-flops are spare ``DFFHQNx1`` cells, which have a QN output and
-no reset and stay outside the scan chains. Each is given the polarity that
-suits its readers: ``seen_toggle_q`` and ``minimum_q`` keep their value
-inverted at QN, and ``min_count_q`` keeps it true at QN by loading the
-complement.
+The scan chains stay as they were, so shift mode is unaffected. The new
+flip-flops are spare ``DFFHQNx1`` cells, which have a QN output and no reset
+and stay outside the scan chains. ``new_count_q`` keeps its value inverted
+at QN, and ``minimum_q`` and ``min_count_q`` keep theirs true at QN by
+loading the complement.
 
 4. Spare Cells
 ==============
@@ -112,7 +144,7 @@ complement.
 4.1 Lane clusters
 -----------------
 
-Each lane cluster carries its own lane's logic. The withholding term of a
+Each lane cluster carries its own lane's logic. The common term of a
 direction is split between the two clusters of that direction, and its
 signals cross between them. The cells of one lane are listed below.
 
@@ -120,14 +152,18 @@ signals cross between them. The cells of one lane are listed below.
 Function                               Cells                                               Count
 =====================================  ==================================================  =====
 Count compare, C <= 2                  2 NAND3, 1 NOR2, 1 AOI22                            4
-Seen toggle, next state                1 NOR2, 1 NAND2, 1 OAI22                            3
-Outstanding minimum count              1 XNOR2, 1 NOR2                                     2
+New-count strobe                       1 XNOR2, 1 NOR2                                     2
+Minimum flag, next state               1 NAND3, 1 OAI22, 2 INV                             4
 Fill guard, fill >= 44                 2 AO21                                              2
 Bit 24 register, next state            1 AOI22, 1 NAND2, 2 INV                             4
-Withholding gate on ``armed_q[1]``     1 NAND2                                             1
+Own term, flag and fill below 44       1 NOR2, 1 INV                                       2
+Term select by ``paired_q``            1 OAI22                                             1
+Effective REMOVE on ``armed_q[1]``     1 NAND2                                             1
+Effective INSERT on ``armed_q[0]``     2 NOR2                                              2
 =====================================  ==================================================  =====
 
-The withholding term takes seven more cells per direction, as listed below.
+The common term and the fill-matching insertion take ten more cells per
+direction, as listed below.
 
 =====================================  ==================================================  ===========
 Function                               Cells                                               Cluster
@@ -137,44 +173,61 @@ Neither fill at the guard              1 NOR2                                   
 Neither lane passing                   1 OAI22                                             lower lane
 A pass pending                         1 XOR2                                              upper lane
 Combination and output                 1 NAND2, 1 NOR2, 1 OAI22                            upper lane
+Fill-matching insertion                1 XOR2, 1 NAND3                                     upper lane
+Complement of ``paired_q``             1 INV                                               upper lane
 =====================================  ==================================================  ===========
 
-The use of one direction's two clusters against their spares is listed
-below. The receive-clock flip-flops are not used.
+The need of one direction is set against the spares of its two clusters
+below. The receive-clock flip-flops are not used, and each lane uses three
+of its four ``core_clk`` flip-flops.
 
-===========  =====  =====  ===  =====  =====  ====  =====  ====  =====  ======  ===========  ==========
-Cluster      NAND2  NOR2   INV  AOI22  OAI22  AO21  NAND3  XOR2  XNOR2  Gates   core_clk FF  rx FF
-===========  =====  =====  ===  =====  =====  ====  =====  ====  =====  ======  ===========  ==========
-Spares       4      4      4    2      2      2     2      1     1      22      4            4
-Lower lane   4      4      2    2      2      2     2      0     1      19      3            0
-Upper lane   4      4      2    2      2      2     2      1     1      20      3            0
-===========  =====  =====  ===  =====  =====  ====  =====  ====  =====  ======  ===========  ==========
+=========  ======  ======  ===========  =========
+Kind       Spares  Needed  From spares  New cells
+=========  ======  ======  ===========  =========
+NAND2      8       6       6            0
+NOR2       8       12      8            4
+INV        8       11      8            3
+AOI22      4       4       4            0
+OAI22      4       6       4            2
+AO21       4       4       4            0
+NAND3      4       7       4            3
+XOR2       2       2       2            0
+XNOR2      2       2       2            0
+Total      44      54      42           12
+=========  ======  ======  ===========  =========
 
-Every kind but the inverter and the XOR2 is used up. The two inverters left
-in each cluster cover a register whose true value turns out to have no
-frozen inverter.
+The spares do not suffice. The per-lane effective action, the fill-matching
+insertion and the terms outside paired mode need 15 gates per direction
+beyond the 39 of the first count, and only 5 spares were left. Each
+direction therefore needs 12 new cells, 24 in the partition, and two NAND2
+of each direction stay unused. The new cells are placed by the ECO in free
+sites next to the clusters, at the partition's 52.6% utilization, and
+routed with the change. The change is therefore no longer metal-only, but
+the outline, the pins and every frozen cell keep their places.
 
 4.2 Ring cluster
 ----------------
 
 The ring cluster decodes ``LANE_STATUS`` from ``reg_address_q``, forms the
-four clearing strobes and reads bit 24 from the four lane clusters. The
-strobes go to the lane clusters as active-low levels. The use is listed
-below.
+four clearing strobes, reads bit 24 from the four lane clusters and changes
+the EB_HIGH limit. The strobes go to the lane clusters as active-low levels.
+The use is listed below.
 
-===================================  ===============================================  =====
+===================================  ===============================================  ======
 Function                             Cells                                            Count
-===================================  ===============================================  =====
+===================================  ===============================================  ======
 Address 0x04 to 0x07                 2 NAND3, 1 NOR2                                  3
 Request and write strobes            2 NAND2, 1 NOR2, 2 INV                           5
 Clearing strobe per lane             2 NAND2, 2 NOR2, 1 OAI22, 1 AO21, 1 INV          7
 Lane select of bit 24                2 AOI22, 1 OAI22                                 3
 Read data bit 24                     1 AO21                                           1
-===================================  ===============================================  =====
+EB_HIGH limit of 40                  1 NAND3, or 1 NAND3 and 3 NAND2 if rebuilt       1 to 4
+===================================  ===============================================  ======
 
-The ring cluster uses 19 of its 22 gates, with one inverter, the XOR2 and
-the XNOR2 left, and none of its six flip-flops. The bit 24 registers sit in
-the lane clusters, next to the logic that sets them.
+Bit 24 uses 19 of the cluster's 22 gates and none of its six flip-flops. The
+inverter, the XOR2 and the XNOR2 that are left cannot form the limit, so it
+takes one to four new cells. The bit 24 registers sit in the lane clusters,
+next to the logic that sets them.
 
 5. Timing
 =========
@@ -185,14 +238,17 @@ ECO's own timing run decides them.
 +------------------------------------------+----------------------------------------------+------------------------------------------+
 | Path                                     | Route                                        | Note                                     |
 +==========================================+==============================================+==========================================+
-| ``minimum_q``, ``fill_q``, ``os_pass_q``,| Four gate levels across both clusters of a   | Starts with register outputs, ahead of   |
-| ``pending_q`` to the loads of            | direction, about half the partition's width, | the EB read data that start the align    |
-| ``armed_q[1]``                           | then the withholding NAND2 and the frozen    | stage's longest paths. The frozen cone   |
-|                                          | cone to ``cap_q``, ``remove_pending_q``,     | behind ``armed_q[1]`` is the risk.       |
+| ``minimum_q``, ``fill_q``, ``os_pass_q``,| Four gate levels across both clusters of a   | Must reach the loads of ``armed_q`` no   |
+| ``pending_q``, ``paired_q`` and          | direction, about half the partition's width, | later than the EB read data, about 220   |
+| ``armed_q`` to the loads of              | then the term select and the effective       | ps after the edge, so that the align     |
+| ``armed_q[1]`` and ``armed_q[0]``        | action, six to seven levels in all, and the  | stage's longest path is unchanged. The   |
+|                                          | frozen cone to ``cap_q``,                    | frozen cone behind ``armed_q`` is the    |
+|                                          | ``remove_pending_q``,                        | risk.                                    |
+|                                          | ``insert_pending_q``,                        |                                          |
 |                                          | ``os_pass_action_q`` and ``armed_q``         |                                          |
 +------------------------------------------+----------------------------------------------+------------------------------------------+
-| ``skip_count_q``, ``toggles_q[1]`` to    | Five gate levels inside one cluster          | Short.                                   |
-| ``minimum_q``                            |                                              |                                          |
+| ``skip_count_q``, ``toggles_q[1]``,      | Five gate levels inside one cluster          | Short.                                   |
+| ``status_sync[1]`` to ``minimum_q``      |                                              |                                          |
 +------------------------------------------+----------------------------------------------+------------------------------------------+
 | ``reg_address_q`` to                     | Four gate levels in the ring cluster, then   | The longest wire of the change, from the |
 | ``min_count_q`` of each lane             | to the lane cluster                          | inner edge to the far lane.              |
@@ -200,52 +256,28 @@ ECO's own timing run decides them.
 | ``min_count_q`` to                       | Lane cluster to the ring cluster, three gate | As long as the previous path.            |
 | ``reg_read_data_q[24]``                  | levels                                       |                                          |
 +------------------------------------------+----------------------------------------------+------------------------------------------+
+| ``reg_write_data_q`` to the write        | One more gate level in the ``EB_THRESH``     | The refusal gates every register write,  |
+| enables of the port registers            | refusal                                      | so its slack must be read in the run.    |
++------------------------------------------+----------------------------------------------+------------------------------------------+
 
-If the first path fails, the withholding term can be registered only
-together with the pass term that masks it, because a registered term alone
-would reach the partner lane one cycle after the first lane has read the
-set. That needs a change of the rule of the specification, section 19.3, and
-is not planned.
+The withholding term cannot be registered, because F's pass would already
+mask it for the partner lane (specification, section 19.3). If the first
+path fails, the combination of the common term is built twice, once in each
+lane's cluster, so that only register outputs cross between the clusters.
+That costs about seven more new cells per direction.
 
-6. Testbench Run
-================
+6. Testbench
+============
 
-The planned run ``skip_min_count`` of the self-checking testbench drives the
-ECO'd design and checks it against the model with its minimum-count rule
-enabled (``DEFER_MIN_COUNT_REMOVAL``). Every lane that is not under test
-sends sets of three blocks, because the testbench's default set has two
-blocks and would otherwise carry the minimum count on every lane. The other
-runs of the testbench move to three-block sets in the ECO'd configuration
-for the same reason. The phases are listed below.
-
-+--------------------+------------------------------------------------+------------------------------------------------+
-| Phase              | Stimulus                                       | Checked                                        |
-+====================+================================================+================================================+
-| Both lanes         | Port 0 at 20.625 Gb/s and port 1 at 20.0 Gb/s, | No removal at a set with C = 2, a removal at   |
-|                    | receive clocks of both host-to-device lanes    | the next set with C = 3 on both lanes, the     |
-|                    | 3,000 ppm fast so that removals are due. Both  | same set on both lanes, no added lane-to-lane  |
-|                    | lanes of each direction under test alternate   | skew, ``SKIP_COUNT`` against the transmitted   |
-|                    | sets with C = 2 and C = 3.                     | removals.                                      |
-+--------------------+------------------------------------------------+------------------------------------------------+
-| Status after both  | Ring reads of ``LANE_STATUS`` on all 16 lanes, | Bit 24 set on the four lanes under test and    |
-| lanes              | then a write of 1 to bit 24 of each.           | clear on the other twelve. All clear after the |
-|                    |                                                | write.                                         |
-+--------------------+------------------------------------------------+------------------------------------------------+
-| One lane           | As above, but only lane 0 of each port sends   | As in the first phase. Bit 24 set on lane 0 of |
-|                    | C = 2, lane 1 sends C = 3, and lane 1 receives | ports 0 and 1 only, clear on every other lane, |
-|                    | 28 ns after lane 0.                            | and clear after a write of 1.                  |
-+--------------------+------------------------------------------------+------------------------------------------------+
-| Guard              | Port 1 host-to-device lanes 4,000 ppm fast     | No ``EV_OVERFLOW`` and no overflow bit, no     |
-|                    | with every set at C = 2.                       | added skew, ``LANE_STATUS`` fill never above   |
-|                    |                                                | 50, and a removal at a set with C = 2 only     |
-|                    |                                                | after the fill has read 44.                    |
-+--------------------+------------------------------------------------+------------------------------------------------+
-
-The frozen design fails this run. It removes a block from sets with C = 2,
-which the model reports as an illegal set, and bit 24 reads 0 on every lane.
-The run does not aim a clearing write at the cycle of a pass, so the outcome
-of that meeting (interface specification, section 11.3) is not covered by
-it.
+The run ``min_count`` and its checks are given in the specification, section
+19.9. The testbench patch sets ``DEFER_MIN_COUNT_REMOVAL`` and makes three
+blocks with C = 3 the default SKIP ordered set of every lane in the ECO'd
+configuration (``skip_length`` at 3), because the frozen default of two
+blocks carries the minimum count on every lane. The set outcome of the
+monitor must then treat C of 2 or less as minimum, not only C = 2, and
+accept a removal at such a set only under the guard rule of section 19.9,
+which needs the held-symbol count H per lane. The model takes the
+fill-matching insertion of the specification, section 19.3.
 
 7. Open Items
 =============
@@ -259,9 +291,10 @@ behind them, or remain to be measured.
   guard would make the buffer overflow with such a partner instead.
 * C of 0 or 1 in a first block counts as a minimum count.
 * Bit 24 is set at every minimum-count set that the lane reads, whether or
-  not a removal was due there.
-* With ``CONTROL`` bit 0 at 0 a minimum count on one lane also defers the
-  other lane's removal.
+  not a removal was due there, and not for a set that was already in the EB
+  when the read side started.
+* A withheld fill-matching removal becomes an insertion on the emptier lane.
 * The rule needs set starts more than 100 symbols apart.
 * The timing of the withholding path (section 5) is not known until the ECO
-  is routed.
+  is routed, and the count of new cells rests on the inverters that the
+  script finds.
