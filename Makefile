@@ -13,7 +13,7 @@ export TMPDIR    ?= /tmp
 .DELETE_ON_ERROR:
 .SECONDARY:
 .PHONY: all synth floorplan global-place place cts global-route route final bench early check-floorplan \
-        signoff handoff figures pictures ci clean FORCE
+        signoff handoff figures unit-cells pictures ci clean FORCE
 
 all: place
 
@@ -166,6 +166,7 @@ signoff: final rtmr_port.abstract
 	  signoff run signoff/$$level.toml -j $(THREADS) --out build/signoff/$$level || status=1; \
 	done; \
 	$(MAKE) --no-print-directory figures || status=1; \
+	$(MAKE) --no-print-directory unit-cells || status=1; \
 	$(MAKE) --no-print-directory four-state || status=1; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \
 	$(MAKE) --no-print-directory rtmr_top.flat-timing || status=1; \
@@ -184,6 +185,19 @@ figures: $(LEVELS:%=%.figures)
 	  scripts/routed_figures.tcl > build/$*/logs/figures.log 2>&1 || \
 	  { tail -5 build/$*/logs/figures.log; exit 1; }
 	@cat build/$*/reports/6_final_figures.txt
+
+# Standard cells per unit of the hierarchical synthesis, for the size table
+# of the specification
+units.rtmr_port = rtmr_lane_rx rtmr_block_lock rtmr_os_detect rtmr_eb_write rtmr_eb_read \
+                  rtmr_tx_realign rtmr_prbs_gen rtmr_prbs_check rtmr_lane_tx rtmr_lane rtmr_cadence \
+                  rtmr_lane_align rtmr_link_train rtmr_top_link rtmr_ring_node rtmr_port_regs rtmr_ring_hop
+units.rtmr_top  = rtmr_sideband rtmr_regspace rtmr_event_log rtmr_ring_entry rtmr_top_regs rtmr_top_link
+
+unit-cells: $(LEVELS:%=%.unit-cells)
+
+%.unit-cells: build/%/1_synth.v scripts/unit_cells.py
+	$${PYTHON_EXE:-python3} scripts/unit_cells.py build/$*/reports/synth_stat.txt $* $(units.$*) \
+	  | tee build/$*/reports/unit_cells.txt
 
 # Placed layout picture, cells coloured by unit
 picture_units.rtmr_port = g_lane[0] g_lane[1] g_lane[2] g_lane[3] u_lane_align u_link_train u_ring_node u_top_link
