@@ -167,6 +167,7 @@ signoff: final rtmr_port.abstract
 	done; \
 	$(MAKE) --no-print-directory figures || status=1; \
 	$(MAKE) --no-print-directory unit-cells || status=1; \
+	$(MAKE) --no-print-directory rtmr_top.check-routed || status=1; \
 	$(MAKE) --no-print-directory four-state || status=1; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \
 	$(MAKE) --no-print-directory rtmr_top.flat-timing || status=1; \

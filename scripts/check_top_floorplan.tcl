@@ -207,6 +207,22 @@ if {$keepout eq ""} {
   judge keep_out [expr {![llength $problems]}] \
     [expr {[llength $problems] ? [join [lrange $problems 0 5] ", "] :
       "[microns [expr {$x1 - $x0}]] x [microns [expr {$y1 - $y0}]] um centred on the south edge, blocked on M1 to $target_top_layer, no cell, row or grid inside"}]
+
+  # Utilization of the column outside the keep-out, the top's own cells and
+  # its SRAMs against the column's area
+  set column_used 0.0
+  foreach inst [$db_block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] && ![string match fakeram* [$master getName]]} continue
+    if {[$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP}} continue
+    set box [$inst getBBox]
+    if {[$box xMin] >= $column_west && [$box xMax] <= $column_east} {
+      set column_used [expr {$column_used + double([$box getDX]) * [$box getDY]}]
+    }
+  }
+  set column_area [expr {double($column_east - $column_west) * ([$die yMax] - [$die yMin]) - double($x1 - $x0) * ($y1 - $y0)}]
+  puts [format "%-20s %.1f%% of %.0f um2 outside the keep-out" column_utilization \
+    [expr {100.0 * $column_used / $column_area}] [expr {$column_area / $dbu / $dbu}]]
 }
 
 # ------------------------------------------------------------------------------

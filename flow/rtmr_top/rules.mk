@@ -63,6 +63,12 @@ rtmr_top.check-floorplan: build/rtmr_top/3_place.odb scripts/check_top_floorplan
 	BLOCK=rtmr_top BUILD=build/rtmr_top openroad -threads $(THREADS) -exit -no_init \
 	  scripts/check_top_floorplan.tcl
 
+# The same targets on the routed top, and no signal wire inside the keep-out
+rtmr_top.check-routed: build/rtmr_top/6_final.odb scripts/check_top_floorplan.tcl scripts/keepout_wires.py
+	BLOCK=rtmr_top BUILD=build/rtmr_top STAGE=6_final openroad -threads $(THREADS) -exit -no_init \
+	  scripts/check_top_floorplan.tcl
+	$${PYTHON_EXE:-python3} scripts/keepout_wires.py build/rtmr_top/6_final.def
+
 # ------------------------------------------------------------------------------
 # Static drop estimate
 # ------------------------------------------------------------------------------
