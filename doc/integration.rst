@@ -199,9 +199,9 @@ boundary.
 The bumps stand on a 25 um array centred on the die, with ``VDD`` and
 ``VSS`` alternating like a chessboard and none over the keep-out. That
 gives 43 ``VDD`` and 44 ``VSS`` bumps of 16 um. Each bump feeds the M9
-straps of its net under its pad at three points, 207 points for ``VDD`` and
-210 for ``VSS``, which the power section of the top's sign-off
-configuration lists. The top's grid is listed below.
+straps of its net along the whole pad, at a point every 2.0 um, 552 points
+for ``VDD`` and 560 for ``VSS``, which the power section of the top's
+sign-off configuration lists. The top's grid is listed below.
 
 =======  =========  ========  ========  ======================================================
 Layer    Width      Spacing   Pitch     Use
@@ -218,6 +218,18 @@ M9       2.0        2.32      8.64      mesh, fed at the bumps
 The vias between M6 and M7 and between M7 and M8 are placed at a cut pitch
 of 0.078 um and those between M8 and M9 at 0.114 um, because the kit's
 default via arrays break the deck's cut spacing on these layers.
+
+The drops that the sign-off command measured in run ``closure-1`` are
+listed below against their shares. The two levels' drops add, and their
+sum stays within 3% on both rails.
+
+=========  ===========  ===========  ===========
+Rail       Partition    Top          Sum
+=========  ===========  ===========  ===========
+``VDD``    0.58%        1.81%        2.40%
+``VSS``    0.64%        1.90%        2.54%
+Share      1.0%         2.0%         3%
+=========  ===========  ===========  ===========
 
 
 8. Partition Budgets

@@ -50,6 +50,10 @@ Run                  Stage reached                      WNS     TNS       Hold  
 ``top-signoff-3``    rebuilt, stale rows and record     +17.4   0         +2.7     0           0        4,910.3     38,519
 ``top-signoff-4``    recorded, ``SIGNOFF PASS``         +17.4   0         +2.7     0           0        4,910.3     38,519
 ``top-flat-2``       flat timing, routed both levels    +192.2  0         +33.6    n/a         n/a      n/a         n/a
+``eb-sweep-1``       testbench sweep, EB_THRESH bands   n/a     n/a       n/a      n/a         n/a      n/a         n/a
+``closure-1``        clean build, partition, FAIL       +15.4   0         +8.3     0           0        5,447.1     43,617
+``closure-1``        clean build, top, FAIL             +10.3   0         +4.7     0           0        4,902.9     38,517
+``eco-bench-1``      ECO testbench, ECO'd and frozen    n/a     n/a       n/a      n/a         n/a      n/a         n/a
 ===================  =================================  ======  ========  =======  ==========  =======  ==========  ======
 
 1. Testbench

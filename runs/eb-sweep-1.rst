@@ -1,10 +1,10 @@
 .. =============================================================================
-.. eb-thresholds-1.rst - lowest safe EB_THRESH band, testbench sweep
+.. eb-sweep-1.rst - lowest safe EB_THRESH band, testbench sweep
 .. =============================================================================
 
-=====================
-Run eb-thresholds-1
-=====================
+==============
+Run eb-sweep-1
+==============
 
 1. Result
 =========
