@@ -198,6 +198,10 @@ register covers. The run has not been written, so no finding is closed.
 The runs named above are the runs of the top-level testbench
 (specification, section 18.1) and the assertions are those of the RTL
 (specification, section 18.2). A finding is closed when its run passes with
-the assertions active, on the RTL and on the netlists. All ten runs pass on
-the RTL at both levels (runs ``port-coverage-1`` and ``top-mutants-2``). No
-netlist run has been made yet, so no finding is closed.
+the assertions active, on the RTL and on the netlists. In run ``closure-1``
+all eleven sign-off runs pass on the RTL at both levels, and on the
+synthesized and routed netlists every run passes except ``resets_alone``
+and ``skip_align``, which fail in some random start states because a lane
+restarted alone lands one symbol off its partner's delay (R5 and R7 stay
+open for that case). The findings of the ECO'd revision are open until run
+``min_count`` covers each of them on the ECO'd netlists.

@@ -302,7 +302,7 @@ and 146.9 + 2 x 6 = 159 um high. The column's 8,340 um² outside the keep-out
 carry the top's own cells and both SRAMs. The plan's 14,000 cells at
 0.16 um² and the SRAMs (351 um² for ``fakeram7_256x32`` and 702 um² for
 ``fakeram_256x64``) came to about 3,300 um², or 40% utilization. The top's
-synthesis holds 34,613 cells (section 2.6), 2.5 times the plan, and the
+synthesis holds 34,591 cells (section 2.6), 2.5 times the plan, and the
 column's measured utilization is given with the routed figures of the
 README.
 
@@ -319,11 +319,11 @@ included. The register-file and SRAM areas rest on abstract views.
 =====================  ==========================  ==========  ========
 Level                  Stage                       Cells       Estimate
 =====================  ==========================  ==========  ========
-Partition              synthesis                   39,261      24,000
-Partition              routed                      43,318      24,000
-Top, own logic         synthesis                   34,613      14,000
-Top, own logic         routed                      38,519      14,000
-Chip                   routed, four partitions     211,791     110,000
+Partition              synthesis                   39,562      24,000
+Partition              routed                      43,617      24,000
+Top, own logic         synthesis                   34,591      14,000
+Top, own logic         routed                      38,517      14,000
+Chip                   routed, four partitions     212,985     110,000
 =====================  ==========================  ==========  ========
 
 The partition is 1.6 times its estimate and the top 2.5 times. The split
@@ -338,31 +338,31 @@ Receive register           ``rtmr_lane_rx``       4          400       181
 Block lock                 ``rtmr_block_lock``    4          1,200     929
 Ordered-set detect         ``rtmr_os_detect``     4          500       284
 Packer and EB write port   ``rtmr_eb_write``      4          none      577
-EB read                    ``rtmr_eb_read``       4          600       2,193
+EB read                    ``rtmr_eb_read``       4          600       2,268
 Realignment buffer         ``rtmr_tx_realign``    4          1,300     1,843
 PRBS generator             ``rtmr_prbs_gen``      4          700       317
 PRBS checker               ``rtmr_prbs_check``    4          none      829
 Transmit select            ``rtmr_lane_tx``       4          300       517
 Lane glue and resets       ``rtmr_lane``          4          none      174
 Transmit cadence           ``rtmr_cadence``       2          none      164
-Lane alignment             ``rtmr_lane_align``    2          300       336
+Lane alignment             ``rtmr_lane_align``    2          300       328
 Link training relay        ``rtmr_link_train``    1          1,500     2,082
 Top link endpoint          ``rtmr_top_link``      1          1,300     1,625
 Ring node                  ``rtmr_ring_node``     1          none      1
-Partition registers        ``rtmr_port_regs``     1          none      1,802
-Ring hop and handshake     ``rtmr_ring_hop``      1          none      1,355
+Partition registers        ``rtmr_port_regs``     1          none      1,822
+Ring hop and handshake     ``rtmr_ring_hop``      1          none      1,351
 Port glue                  ``rtmr_port``          1          none      18
 =========================  =====================  =========  ========  ===========
 
-A lane comes to 7,844 cells against 5,000 estimated. The excess lies in
+A lane comes to 7,919 cells against 5,000 estimated. The excess lies in
 the read side, which counts the partner's delay and cuts the stream at any
 dibit position, in the RAB, and in the PRBS checker, which compares 20 bits
 per cycle against all three patterns. The units that serve the whole port
-come to 7,883 cells against 3,400 estimated, mostly in the link endpoint's
+come to 7,884 cells against 3,400 estimated, mostly in the link endpoint's
 receive FIFO, the partition registers and the ring hop with its
 handshake. Block lock and ordered-set detect stay below their estimates.
-Placement adds about 4,000 cells, most of them hold buffers on the EB
-register-file inputs and clock buffers.
+Placement, the clock tree and repair add about 4,000 cells, which are
+buffers, clock buffers and hold buffers.
 
 The split of the top is listed below in the same way.
 
@@ -372,8 +372,8 @@ Unit                       Module                 Instances  Estimate  Synthesis
 Sideband engine            ``rtmr_sideband``      4          2,000     4,549
 Register space             ``rtmr_regspace``      1          1,200     511
 Event log                  ``rtmr_event_log``     1          1,500     7,403
-Ring entry node            ``rtmr_ring_entry``    1          800       1,386
-Top registers              ``rtmr_top_regs``      1          none      953
+Ring entry node            ``rtmr_ring_entry``    1          800       1,401
+Top registers              ``rtmr_top_regs``      1          none      920
 Link endpoint              ``rtmr_top_link``      4          400       1,532
 Reset and clock control    ``rtmr_top``           1          300       36
 =========================  =====================  =========  ========  ===========
