@@ -101,6 +101,21 @@ ring_clk port-register skew                     3.0 ps          6.3 ps
 The SLVT share of the whole chip is (4 x 43,617 x 21.2% + 38,517 x 0.5%)
 / 212,985, which is 17.5%.
 
+Flat timing across both levels (``make rtmr_top.flat-timing``, both
+netlists with their extracted parasitics) passed in both modes at both
+corners. The worst boundary path of any placement is listed below.
+
+=====  ======  =============  ============
+Mode   Corner  Setup (ps)     Hold (ps)
+=====  ======  =============  ============
+func   SS      +164.5         +65.5
+func   FF      +343.0         +25.4
+shift  SS      +641.1         +65.5
+shift  FF      +739.9         +25.4
+=====  ======  =============  ============
+
+The whole run took 151 minutes at 8 threads.
+
 4. Mutant survivors
 ===================
 

@@ -1,32 +1,39 @@
 # Tenrec-RTMR
 
-Tenrec-RTMR is the transport logic of a four-port USB4 board retimer that also carries Thunderbolt 3 links, built in ASAP7 at 1.0625 GHz. Each port relays two lanes toward the device and two toward the host. A lane is received on the PHY's recovered clock, block-locked, buffered, adjusted by SKIP blocks for clock offset and sent again on the core clock. The design has two levels: the partition `rtmr_port`, placed four times, and the top `rtmr_top` with the sideband engines, the register space, the event log and the register ring's entry node. It holds 205,563 placed cells (four partitions of 41,761 and 38,519 of the top's own, in `top-signoff-3`) and 18 SRAMs. The specification, interface, integration notes and design review are in [doc/](doc/), and the flow runs in [runs/](runs/README.rst).
+Tenrec-RTMR is the transport logic of a four-port USB4 board retimer that also carries Thunderbolt 3 links, built in ASAP7 at 1.0625 GHz. Each port relays two lanes toward the device and two toward the host. A lane is received on the PHY's recovered clock, block-locked, buffered, adjusted by SKIP blocks for clock offset and sent again on the core clock. The design has two levels: the partition `rtmr_port`, placed four times, and the top `rtmr_top` with the sideband engines, the register space, the event log and the register ring's entry node. It holds 212,985 placed cells (four partitions of 43,617 and 38,517 of the top's own, in `closure-1`) and 18 SRAMs. The specification, interface, integration notes and design review are in [doc/](doc/), and the flow runs in [runs/](runs/README.rst).
 
 ![Placed rtmr_port](doc/images/rtmr_port_placed.png)
 
 ## Targets
 
-The targets are those of the specification. Partition figures come from `port-signoff-3` and `port-signoff-4`, the whole sign-off runs that gave SIGNOFF PASS on the routed partition built at commit `95467e3` (the second with the GDS written again without timestamps at commit `4b7df20`), with the testbench of commit `8d0f457`; top figures from the runs named beside them.
+The targets are those of the specification. The figures come from run `closure-1`, one `make signoff` from a clean checkout of commit `90aed97` with an empty build folder, which rebuilt both levels of the closure RTL to GDS and ran the sign-off command and the project's own checks. Neither level is signed off: the misses are listed below and in `signoff/pending`.
 
-| Target                                   | Limit                          | Measured                                              | Run                                |
-|------------------------------------------|--------------------------------|-------------------------------------------------------|------------------------------------|
-| Setup, every clock, SS with 5% OCV       | slack ≥ 0, both modes          | +17.1 ps (partition, routed, extracted)               | `port-signoff-3`                   |
-| Hold, SS, TT and FF                      | slack ≥ 0, both modes          | +10.7 ps (partition)                                  | `port-signoff-3`                   |
-| Setup and hold, top (routed, extracted)  | slack ≥ 0, both modes          | +17.4 ps setup, +2.7 ps hold                          | `top-signoff-3`                    |
-| Flat timing across both levels           | slack ≥ 0, every mode, SS, FF  | passes: +192.2 ps setup, +33.6 ps hold at the boundary | `top-flat-2`                      |
-| Slowest lane throughput                  | ≥ 20.625 Gb/s                  | 20.627 Gb/s                                           | bench `workload`, sign-off bench   |
-| EB read to transmit latency              | ≤ 7 core cycles                | held by the RTL assertion in every bench run          | bench, lane unit bench             |
-| Static IR drop, partition                | ≤ 1.0% per rail                | 0.68% VDD, 0.64% VSS                                  | `port-signoff-4`                   |
-| Static IR drop, top                      | ≤ 2.0% per rail                | 1.78% VDD, 1.86% VSS (sign-off command)               | `top-signoff-3`                    |
-| Static IR drop, partition plus top       | ≤ 3% per rail                  | 2.46% VDD, 2.50% VSS                                  | `port-signoff-4`, `top-signoff-3`  |
-| SLVT share                               | ≤ 28% of cells                 | 21.5% (partition, routed)                             | `make figures`, `port-signoff-3`   |
-| Partition outline and utilization        | 1:2, 52%                       | 73.44 x 146.88 um, 52.6%                              | `port-signoff-3`                   |
-| Partition cells                          | about 24,000 (estimate)        | 41,761 placed (37,782 synthesized)                    | `port-signoff-3`                   |
-| Top cells of its own                     | about 14,000 (estimate)        | 38,519 placed                                         | `top-signoff-3`                    |
-| DRC, routing, LVS (partition)            | no violation                   | 0 router, 0 deck violations; LVS by trace passes      | `port-signoff-3`                   |
-| Coverage, lines and branches             | ≥ 90%                          | 99.1% / 98.7% (partition), 98.1% / 96.9% (top)        | `port-coverage-2`, `top-coverage-1`|
-| Mutants, whole and control draw          | 85% and 70%                    | 30 of 30, 19 of 20 (partition); 27 of 30, 16 of 20 (top) | `port-coverage-2`, `top-mutants-4` |
-| ECO outline and pins                     | identical to the frozen ones   | not measured                                          | ECO milestone                      |
+| Target                                   | Limit                          | Measured in `closure-1`                                   | Met |
+|------------------------------------------|--------------------------------|-----------------------------------------------------------|-----|
+| Setup, every clock, SS with 5% OCV       | slack ≥ 0, both modes          | +15.4 ps partition, +10.3 ps top (routed, extracted)      | yes |
+| Hold, SS, TT and FF                      | slack ≥ 0, both modes          | +8.3 ps partition, +4.7 ps top                            | yes |
+| Flat timing across both levels           | slack ≥ 0, every mode, SS, FF  | passes; worst setup +164.5 ps (func, SS), hold +25.4 ps (FF) at the boundary | yes |
+| Slew at the top                          | ≤ 0.32 ns                      | 0.3292 ns at SS, 0.3258 ns at FF (24 pins over)           | no  |
+| Slowest lane throughput                  | ≥ 20.625 Gb/s                  | 20.627 Gb/s                                               | yes |
+| EB read to transmit latency              | ≤ 7 core cycles                | held by the RTL assertion in every bench run              | yes |
+| Lane-to-lane skew after a lone restart   | zero added                     | zero on RTL; ±20 bits in some gate-level runs             | no  |
+| Static IR drop, partition                | ≤ 1.0% per rail                | 0.58% VDD, 0.64% VSS                                      | yes |
+| Static IR drop, top                      | ≤ 2.0% per rail                | 1.81% VDD, 1.90% VSS                                      | yes |
+| Static IR drop, partition plus top       | ≤ 3% per rail                  | 2.40% VDD, 2.54% VSS                                      | yes |
+| SLVT share                               | ≤ 28% of cells                 | 21.2% partition, 0.5% top, 17.5% chip                     | yes |
+| Partition outline and utilization        | 1:2, 52%                       | 73.44 x 146.88 um (the frozen outline), 54.9%             | yes |
+| Top column utilization                   | none stated                    | 55.2% of the column outside the keep-out                  | n/a |
+| Channels between partitions              | ≤ 12 um, plain                 | 10.368 um, no row or cell                                 | yes |
+| Keep-out                                 | no cell or signal wire         | none inside (routed top)                                  | yes |
+| Clock skew at port registers             | none stated                    | core_clk 23.2 ps partition, 37.9 ps top                   | n/a |
+| Partition cells                          | about 24,000 (estimate)        | 43,617 placed, 39,562 synthesized                         | n/a |
+| Top cells of its own                     | about 14,000 (estimate)        | 38,517 placed, 34,587 synthesized                         | n/a |
+| DRC, routing, LVS                        | no violation                   | 0 at both levels; LVS by trace passes                     | yes |
+| Coverage, lines and branches             | ≥ 90%                          | 99.2% / 98.8% partition, 98.1% / 97.1% top                | yes |
+| Mutants, whole and control draw          | 85% and 70%                    | 29 of 30, 19 of 20 partition; 28 of 30, 15 of 20 top      | yes |
+| ECO outline and pins                     | identical to the frozen ones   | not measured                                              | no  |
+
+Section 2.6 of the specification gives the cells per unit against the plan's estimates.
 
 ## Tools
 
@@ -34,7 +41,7 @@ The installed `signoff` command is the project's sign-off, and the build needs i
 
 ## Use
 
-`make final` builds every level to its routed database, netlist, SPEF and GDS, the partition first; `make rtmr_port.abstract` writes the partition's LEF abstract and its Liberty views at SS, TT and FF, one corner per session. `make signoff` rebuilds what has changed, runs `signoff` on every level and then the project's own checks: `make figures` (utilization, SLVT share and clock arrival at the port registers of each routed level), `make four-state`, `make scan-shift` and `make rtmr_top.flat-timing`. A full run takes a few hours.
+`make final` builds every level to its routed database, netlist, SPEF and GDS, the partition first; `make rtmr_port.abstract` writes the partition's LEF abstract and its Liberty views at SS, TT and FF, one corner per session. `make signoff` rebuilds what has changed, runs `signoff` on every level and then the project's own checks: `make figures` (utilization, SLVT share and clock arrival at the port registers of each routed level), `make unit-cells` (cells per unit of each synthesis), `make rtmr_top.check-routed` (the top's floorplan targets on the routed top, its column utilization and no signal wire in the keep-out), `make four-state`, `make scan-shift` and `make rtmr_top.flat-timing`. A full run takes a few hours.
 
 ## Tests
 
@@ -44,11 +51,17 @@ The installed `signoff` command is the project's sign-off, and the build needs i
 
 ## Status
 
-RTL freeze: the RTL of both levels is frozen at commit `95467e3`. A later RTL change needs a reason from a report, a review or a failing test.
+RTL freeze was at commit `95467e3`. The closure RTL (commit `6b7a97b`) changes it for reasons from failing tests: a lane restarted alone starts at its partner's delay, out-of-range `EB_THRESH` and `SB_DIVISOR` writes are refused with `RING_ERR_VALUE`, and an armed SKIP action is dropped while the read is stopped (a removal armed before a link disable forwarded wrong blocks, found by a probe of run `eb_thresholds`). The range of `EB_THRESH` gained a lower end, EB_LOW 12, from the sweep in `eb-sweep-1`.
 
+Closed: timing at both levels on routed, extracted databases in both modes at SS, TT and FF; the static drop at each level and in sum; DRC, routing and LVS; equivalence, crossings, the RTL testbench with every sign-off run passing, coverage and both mutant draws at both levels; the floorplan targets of the routed top; the four-state and scan shift simulations. The frozen RTL of commit `95467e3` was signed off at both levels in `port-signoff-4` and `top-signoff-4`.
 
-Closed: the partition `rtmr_port`, whose whole sign-off run gave SIGNOFF PASS again in `port-signoff-4` (29 checks, the frozen outline's die-area goal among them) on the routed database of `port-signoff-3`, and the RTL of both levels with its testbench (coverage and mutants above their limits at both levels). The top was rebuilt with a slew margin in its repair and the pad-wide bump feed. Its whole sign-off run (`top-signoff-3`) passed 27 checks: timing (+17.4 ps setup, +2.7 ps hold), electrical with no slew miss, the command's drop at 1.78% and 1.86% against the top's 2.0% share, DRC, routing, LVS, equivalence, crossings, the testbench, mutants (27 of 30, 16 of 20), coverage and the die-area goal. It failed only on two pending rows that its fixes had made stale (slew and levels), and its record check was open because the top had never been recorded. The slew, levels and record rows are now removed. The run made again with `--record` gave SIGNOFF PASS (29 checks), and its figures are in `runs/signoff.csv`, so both levels of the frozen RTL are signed off from their own runs. The closing milestone's single clean `make signoff` has not been run. Flat timing across both levels passes in both modes at SS and FF on the routed databases of both levels (`top-flat-2`).
+Open, each with its row in `signoff/pending`:
+- Restart skew: in gate-level runs from some random start states a lane restarted alone lands one symbol (20 bits) off its partner's delay, so `gatesim` fails at both levels on `resets_alone` and `skip_align`. The RTL run meets the exact rule.
+- Slew at the top: one net in `u_sideband2` with 74 loads reaches 0.3258 ns at FF, and one ring-entry gate 0.3292 ns at SS, against 0.32 ns. The flow's repair sets no fanout limit.
+- The recorded figures in `runs/signoff.csv` are the frozen RTL's, so `record` fails until a whole run passes and is recorded; `levels` at the top fails while the partition's run fails.
+- The pairing window against the 30 ns skew allowance when the fills differ (reasoning, not simulated), and the exact skew rule at power-up, which no sign-off run applies.
+- Mutant survivors without a test or a written reason (partition 1 and 110, top 7, 33, 93, 94, 98, 99 and 102; `closure-1`, section 4), and the removal hold, which no in-range configuration reaches now that stale actions are dropped.
 
-Open, each with its row in `signoff/pending`: the lane-to-lane skew that a single-lane restart or a start of both lanes can add, `EB_THRESH` accepting values outside the specified range, and the pairing window, which is shorter than the specification's 30 ns skew allowance once the two fills differ (found by reasoning, not simulated). The RTL fixes for the skew and the register range, with their testbench checks, are not landed, so the design's RTL is still that of commit `95467e3`. The ECO'd revision for minimum-count SKIP ordered sets is specified (specification, section 19; interface specification, section 11) and has not been reviewed or implemented. The RTL fixes above and the closing run from an empty build folder are still open, so the release is not signed off.
+ECO (minimum-count SKIP ordered sets): the revision is specified (specification, section 19; interface specification, section 11), reviewed by a reviewer who received only the requirements and the specification, and fixed after that review (design review, section 4). Its RTL and testbench changes are patches in `eco/`: on the ECO'd RTL every bench run passes, the new run `min_count` included, and the frozen RTL fails `min_count` (42 errors). The ECO on the routed partition, its sign-off configurations, the reassembly at the top and the hand-off views are not done.
 
-Figures from commit: `8d0f457` for the RTL and testbench, `4b7df20` for `port-signoff-4`, `top-ir-2` and `top-signoff-3`, and the runs named in `runs/` (`top-signoff-4` and `top-flat-2` at commit `be6aeb3`).
+Figures from commit: `90aed97` for every figure of `closure-1` (151 minutes at 8 threads, flat timing included); `50501b0` for the keep-out wire check and the column utilization, run on the same routed top.
