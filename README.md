@@ -60,7 +60,10 @@ Open, each with its row in `signoff/pending`:
 - Slew at the top: one net in `u_sideband2` with 74 loads reaches 0.3258 ns at FF, and one ring-entry gate 0.3292 ns at SS, against 0.32 ns. The flow's repair sets no fanout limit.
 - The recorded figures in `runs/signoff.csv` are the frozen RTL's, so `record` fails until a whole run passes and is recorded; `levels` at the top fails while the partition's run fails.
 - The pairing window against the 30 ns skew allowance when the fills differ (reasoning, not simulated), and the exact skew rule at power-up, which no sign-off run applies.
-- Mutant survivors without a test or a written reason (partition 1 and 110, top 7, 33, 93, 94, 98, 99 and 102; `closure-1`, section 4), and the removal hold, which no in-range configuration reaches now that stale actions are dropped.
+
+Also open, though their checks pass:
+- Mutant survivors without a test or a written reason (partition 1 and 110, top 7, 33, 93, 94, 98, 99 and 102; `closure-1`, section 4).
+- The removal hold (a removal waits while fewer than 12 symbols are buffered) forwarded wrong blocks when a stale removal reached it in a probe of run `eb_thresholds`. With stale actions dropped no in-range configuration reaches it, so it is neither exercised nor fixed, and mutants 99 of the top's draw act only there.
 
 ECO (minimum-count SKIP ordered sets): the revision is specified (specification, section 19; interface specification, section 11), reviewed by a reviewer who received only the requirements and the specification, and fixed after that review (design review, section 4). Its RTL and testbench changes are patches in `eco/`: on the ECO'd RTL every bench run passes, the new run `min_count` included, and the frozen RTL fails `min_count` (42 errors). The ECO on the routed partition, its sign-off configurations, the reassembly at the top and the hand-off views are not done.
 
