@@ -65,6 +65,6 @@ Also open, though their checks pass:
 - Mutant survivors without a test or a written reason (partition 1 and 110, top 7, 33, 93, 94, 98, 99 and 102; `closure-1`, section 4).
 - The removal hold (a removal waits while fewer than 12 symbols are buffered) forwarded wrong blocks when a stale removal reached it in a probe of run `eb_thresholds`. With stale actions dropped no in-range configuration reaches it, so it is neither exercised nor fixed, and mutants 99 of the top's draw act only there.
 
-ECO (minimum-count SKIP ordered sets): the revision is specified (specification, section 19; interface specification, section 11), reviewed by a reviewer who received only the requirements and the specification, and fixed after that review (design review, section 4). Its RTL and testbench changes are patches in `eco/`: on the ECO'd RTL every bench run passes, the new run `min_count` included, and the frozen RTL fails `min_count` (42 errors). The ECO on the routed partition, its sign-off configurations, the reassembly at the top and the hand-off views are not done.
+ECO (minimum-count SKIP ordered sets): the revision is specified (specification, section 19; interface specification, section 11), reviewed by a reviewer who received only the requirements and the specification, and fixed after that review (design review, section 4). Its RTL and testbench changes are patches in `eco/`: on the ECO'd RTL every bench run passes, the new run `min_count` included, and the frozen RTL fails `min_count` (42 errors). A first scripted ECO on the routed partition (`make -f Makefile -f eco/eco.mk rtmr_port_eco.final`, run `eco-flow-1`) routes clean with the frozen outline and pins, but adds 1,174 cells and misses setup by 33.5 ps, because it rebuilds every cone behind the changed armed action. Its sign-off configurations, the reassembly at the top and the hand-off views are not done.
 
 Figures from commit: `90aed97` for every figure of `closure-1` (151 minutes at 8 threads, flat timing included); `50501b0` for the keep-out wire check and the column utilization, run on the same routed top.
