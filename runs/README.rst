@@ -55,6 +55,7 @@ Run                  Stage reached                      WNS     TNS       Hold  
 ``closure-1``        clean build, top, FAIL             +10.3   0         +4.7     0           0        4,902.9     38,517
 ``eco-bench-1``      ECO testbench, ECO'd and frozen    n/a     n/a       n/a      n/a         n/a      n/a         n/a
 ``eco-flow-1``       ECO on routed partition, misses    -33.5   -312.9    +17.7    0           0        n/a         43,809
+``top-slew-1``       top with fanout limit, timing      -1.9    -3.1      +7.0     0           not run  5,033.0     39,728
 ===================  =================================  ======  ========  =======  ==========  =======  ==========  ======
 
 1. Testbench

@@ -57,7 +57,7 @@ Closed: timing at both levels on routed, extracted databases in both modes at SS
 
 Open, each with its row in `signoff/pending`:
 - Restart skew: in gate-level runs from some random start states a lane restarted alone lands one symbol (20 bits) off its partner's delay, so `gatesim` fails at both levels on `resets_alone` and `skip_align`. The RTL run meets the exact rule.
-- Slew at the top: one net in `u_sideband2` with 74 loads reaches 0.3258 ns at FF, and one ring-entry gate 0.3292 ns at SS, against 0.32 ns. The flow's repair sets no fanout limit.
+- Slew at the top: one net in `u_sideband2` with 74 loads reaches 0.3258 ns at FF, and one ring-entry gate 0.3292 ns at SS, against 0.32 ns. The flow's repair sets no fanout limit. A trial with a fanout limit of 24 and a wire-length limit of 80 um in the top's repair removed every slew miss but left setup 1.9 ps short (`top-slew-1`); it is not in the flow yet.
 - The recorded figures in `runs/signoff.csv` are the frozen RTL's, so `record` fails until a whole run passes and is recorded; `levels` at the top fails while the partition's run fails.
 - The pairing window against the 30 ns skew allowance when the fills differ (reasoning, not simulated), and the exact skew rule at power-up, which no sign-off run applies.
 
