@@ -201,7 +201,12 @@ The runs named above are the runs of the top-level testbench
 the assertions active, on the RTL and on the netlists. In run ``closure-1``
 all eleven sign-off runs pass on the RTL at both levels, and on the
 synthesized and routed netlists every run passes except ``resets_alone``
-and ``skip_align``, which fail in some random start states because a lane
-restarted alone lands one symbol off its partner's delay (R5 and R7 stay
-open for that case). The findings of the ECO'd revision are open until run
+and ``skip_align``, which failed in some random start states. The cause
+was the testbench, which counted stream positions from time zero and so
+gave one lane an offset of 20 or 40 bits when a start state showed words
+before the core reset acted (run ``restart-skew-1``). With positions
+counted from the core reset, the exact skew rule holds from power-up and
+after every restart, and the partition's runs pass on both netlists of
+``closure-1``. R5 and R7 are closed once the next clean run passes at both
+levels. The findings of the ECO'd revision are open until run
 ``min_count`` covers each of them on the ECO'd netlists.

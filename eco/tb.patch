@@ -1,5 +1,5 @@
 diff --git a/tb/rtmr_tb.sv b/tb/rtmr_tb.sv
-index a448fa8..1c75b9a 100644
+index 47f68e4..9e4544f 100644
 --- a/tb/rtmr_tb.sv
 +++ b/tb/rtmr_tb.sv
 @@ -35,6 +35,9 @@ module rtmr_tb;
@@ -12,16 +12,16 @@ index a448fa8..1c75b9a 100644
    // Ring edges start a quarter period late, so no edge meets a core edge at time 0
    initial begin
      ring_edge = 0.25 * ring_period;
-@@ -502,6 +505,8 @@ module rtmr_tb;
+@@ -503,6 +506,8 @@ module rtmr_tb;
        skew_limit[d]    = 0;
-       skew_exact[d]    = 1'b0;
+       skew_exact[d]    = 1'b1;
      end
 +    for (int p = 0; p < PORTS; p++)
 +      eb_high_setting[p] = int'(EB_HIGH_DEFAULT);
      for (int l = 0; l < SB_LINES; l++) begin
        sb_flush[l] = 1'b1;
        sb_receive_q[l].delete();
-@@ -1553,8 +1558,10 @@ module rtmr_tb;
+@@ -1554,8 +1559,10 @@ module rtmr_tb;
      if (lost || status != expected || echoed != value)
        fail($sformatf("%s: %0sstatus %02h, data %h, expected status %02h", what, lost ? "no answer, " : "", status,
                       echoed, expected));
@@ -33,7 +33,7 @@ index a448fa8..1c75b9a 100644
      ring_expect(port_hop(port), PREG_EB_THRESH, eb_thresh_value[port], '1, what);
    endtask
  
-@@ -1583,8 +1590,8 @@ module rtmr_tb;
+@@ -1584,8 +1591,8 @@ module rtmr_tb;
    task automatic eb_thresh_rules(input int port);
      eb_thresh_write(port, 12, 25 + port, 12 + port);
      eb_thresh_write(port, 11, 24 + port, 11 + port);
@@ -44,7 +44,7 @@ index a448fa8..1c75b9a 100644
      eb_thresh_write(port, 14 + port, 26 + port, 20);
      eb_thresh_write(port, 14 + port, 27 + port, 20);
      eb_thresh_write(port, 14 + port, 27 + port, 13 + port);
-@@ -1991,7 +1998,7 @@ module rtmr_tb;
+@@ -1992,7 +1999,7 @@ module rtmr_tb;
          address = k == 0 ? PREG_CONTROL : k == 1 ? PREG_EB_THRESH : PREG_SCRATCH;
          if (p != 0 && k == 1)
            continue;
@@ -53,7 +53,7 @@ index a448fa8..1c75b9a 100644
          value = address == PREG_EB_THRESH ? 32'h0015_1D0E : 32'h5A5A_A5A5 ^ 32'(p);
          ring_write(port_hop(p), address, first);
          ring_expect(port_hop(p), address, first & port_write_mask(address), '1, "partition register write");
-@@ -2290,6 +2297,196 @@ module rtmr_tb;
+@@ -2291,6 +2298,196 @@ module rtmr_tb;
      report_lanes();
    endtask
  
@@ -250,7 +250,7 @@ index a448fa8..1c75b9a 100644
    // ===========================================================================
    // Run selection
    // ===========================================================================
-@@ -2314,6 +2511,7 @@ module rtmr_tb;
+@@ -2315,6 +2512,7 @@ module rtmr_tb;
        "ring":          run_ring();
        "sideband":      run_sideband();
        "events":        run_events();
@@ -259,7 +259,7 @@ index a448fa8..1c75b9a 100644
      endcase
      finish_run();
 diff --git a/tb/rtmr_tb_env_pkg.sv b/tb/rtmr_tb_env_pkg.sv
-index 1f76bd7..38323bf 100644
+index cb3e918..2eabe1f 100644
 --- a/tb/rtmr_tb_env_pkg.sv
 +++ b/tb/rtmr_tb_env_pkg.sv
 @@ -50,7 +50,7 @@ package rtmr_tb_env_pkg;
@@ -405,10 +405,10 @@ index 1f76bd7..38323bf 100644
    // Sideband lines
    // ---------------------------------------------------------------------------
 diff --git a/tb/rtmr_tb_lane.sv b/tb/rtmr_tb_lane.sv
-index 7189ecd..0511ac9 100644
+index bbec5aa..22f6f02 100644
 --- a/tb/rtmr_tb_lane.sv
 +++ b/tb/rtmr_tb_lane.sv
-@@ -24,6 +24,7 @@ module rtmr_tb_lane #(
+@@ -25,6 +25,7 @@ module rtmr_tb_lane #(
      block_t      bits;
      kind_t       kind;
      int unsigned index;
@@ -416,7 +416,7 @@ index 7189ecd..0511ac9 100644
    } sent_t;
  
    // Blocks on their way from the driver to the monitor
-@@ -72,6 +73,8 @@ module rtmr_tb_lane #(
+@@ -73,6 +74,8 @@ module rtmr_tb_lane #(
    int           set_corruption = CORRUPT_NONE;
    logic [30:0]  drive_history  = '1;
    int           flip_position  = 0;
@@ -425,7 +425,7 @@ index 7189ecd..0511ac9 100644
  
    initial begin
      rx_data  = '0;
-@@ -83,7 +86,7 @@ module rtmr_tb_lane #(
+@@ -84,7 +87,7 @@ module rtmr_tb_lane #(
      block_t      block;
      kind_t       kind;
      int          position;
@@ -434,7 +434,7 @@ index 7189ecd..0511ac9 100644
  
      if (drive_next_mode[LANE] != drive_mode[LANE] && block_index >= drive_switch_at[LANE]) begin
        drive_mode[LANE] = drive_next_mode[LANE];
-@@ -105,17 +108,24 @@ module rtmr_tb_lane #(
+@@ -106,17 +109,24 @@ module rtmr_tb_lane #(
      case (drive_mode[LANE])
        DRIVE_BLOCKS: begin
          position = int'(block_index % int'(skip_interval[LANE]));
@@ -464,7 +464,7 @@ index 7189ecd..0511ac9 100644
              kind  = KIND_CONTROL;
            end
          end else if (ts_interval[LANE] > 0 && int'(block_index % int'(ts_interval[LANE])) == skip_length[LANE]) begin
-@@ -137,7 +147,7 @@ module rtmr_tb_lane #(
+@@ -138,7 +148,7 @@ module rtmr_tb_lane #(
        default: ;
      endcase
  
@@ -473,7 +473,7 @@ index 7189ecd..0511ac9 100644
      if (sent_q.size() > 2048)
        void'(sent_q.pop_front());
      stream_bits[stream_count +: 132] = block;
-@@ -165,9 +175,10 @@ module rtmr_tb_lane #(
+@@ -166,9 +176,10 @@ module rtmr_tb_lane #(
        end
        while (stream_count < 20)
          append_block();
@@ -487,7 +487,7 @@ index 7189ecd..0511ac9 100644
        if (prbs_inject[LANE] > 0 && drive_mode[LANE] == DRIVE_PRBS) begin
          word[flip_position] = ~word[flip_position];
          flip_position       = (flip_position + 7) % 20;
-@@ -198,6 +209,11 @@ module rtmr_tb_lane #(
+@@ -199,6 +210,11 @@ module rtmr_tb_lane #(
    int           check_good    = 0;
    longint       slos_end      = -1;
    int           slos_run      = 0;
@@ -499,7 +499,7 @@ index 7189ecd..0511ac9 100644
  
    function automatic void consume(int length);
      tx_bits  = tx_bits >> length;
-@@ -221,7 +237,8 @@ module rtmr_tb_lane #(
+@@ -222,7 +238,8 @@ module rtmr_tb_lane #(
    function automatic bit find_sent(int unsigned index);
      foreach (sent_q[i]) begin
        if (sent_q[i].index == index && sent_q[i].kind == KIND_DATA) begin
@@ -509,7 +509,7 @@ index 7189ecd..0511ac9 100644
          return 1'b1;
        end
      end
-@@ -243,6 +260,8 @@ module rtmr_tb_lane #(
+@@ -244,6 +261,8 @@ module rtmr_tb_lane #(
            fail($sformatf("%s: stale block %0d forwarded after a restart (first new block %0d)", lane_name(LANE),
                           index, mon_min_index[LANE]));
          consume(start);
@@ -518,7 +518,7 @@ index 7189ecd..0511ac9 100644
          since_sync           = 0;
          synced               = 1'b1;
          in_skip_set          = 1'b0;
-@@ -273,8 +292,14 @@ module rtmr_tb_lane #(
+@@ -274,8 +293,14 @@ module rtmr_tb_lane #(
      int outcome;
      outcome = skip_set_outcome(set_sent, set_seen);
      case (outcome)
@@ -535,7 +535,7 @@ index 7189ecd..0511ac9 100644
        SKIP_SET_ILLEGAL:  fail($sformatf("%s: SKIP set at block %0d sent with counts %p, forwarded as %p", lane_name(LANE),
                                          set_index, set_sent, set_seen));
        default: ;
-@@ -282,6 +307,9 @@ module rtmr_tb_lane #(
+@@ -283,6 +308,9 @@ module rtmr_tb_lane #(
      if (mon_first_kind[LANE] == SKIP_SET_UNCHANGED &&
          (outcome == SKIP_SET_INSERTED || outcome == SKIP_SET_REMOVED))
        mon_first_kind[LANE] = outcome;
@@ -545,7 +545,7 @@ index 7189ecd..0511ac9 100644
      mon_skip_sets[LANE] = mon_skip_sets[LANE] + 1;
      in_skip_set = 1'b0;
    endfunction
-@@ -322,6 +350,7 @@ module rtmr_tb_lane #(
+@@ -323,6 +351,7 @@ module rtmr_tb_lane #(
        set_sent.delete();
        set_seen.delete();
        set_index = sent_q[0].index;
@@ -553,10 +553,10 @@ index 7189ecd..0511ac9 100644
        for (int k = 0; k < run; k++)
          set_sent.push_back(skip_count_field(rate, sent_q[k].bits));
        for (int k = 0; k < run; k++)
-@@ -418,12 +447,20 @@ module rtmr_tb_lane #(
-     if (tx_valid === 1'b1) begin
+@@ -423,12 +452,20 @@ module rtmr_tb_lane #(
+     end else if (tx_valid === 1'b1) begin
        word_count      = word_count + 1;
-       mon_words[LANE] = word_count;
+       mon_words[LANE] = mon_words[LANE] + 1;
 +      word_cycle[int'(word_count % 64)] = core_cycle;
        case (mon_mode[LANE])
          MON_FORWARD: forward_word(tx_data);

@@ -202,13 +202,14 @@ module rtmr_tb;
     rtmr_tb_lane #(
       .LANE (g)
     ) u_lane (
-      .core_clk (core_clk),
-      .rx_rst_n (rx_rst_n[g]),
-      .rx_clk   (rx_clk[g]),
-      .rx_data  (rx_data[g]),
-      .rx_valid (rx_valid[g]),
-      .tx_data  (tx_data[g]),
-      .tx_valid (tx_valid[g])
+      .core_clk   (core_clk),
+      .core_rst_n (core_rst_n),
+      .rx_rst_n   (rx_rst_n[g]),
+      .rx_clk     (rx_clk[g]),
+      .rx_data    (rx_data[g]),
+      .rx_valid   (rx_valid[g]),
+      .tx_data    (tx_data[g]),
+      .tx_valid   (tx_valid[g])
     );
   end
 
@@ -500,7 +501,7 @@ module rtmr_tb;
       skew_have[d]     = 1'b0;
       skew_relaxed[d]  = 1'b0;
       skew_limit[d]    = 0;
-      skew_exact[d]    = 1'b0;
+      skew_exact[d]    = 1'b1;
     end
     for (int l = 0; l < SB_LINES; l++) begin
       sb_flush[l] = 1'b1;

@@ -136,7 +136,7 @@ package rtmr_tb_env_pkg;
   longint skew_stream  [DIRECTIONS] = '{default: 0};
   longint skew_target  [DIRECTIONS] = '{default: 0};
   longint skew_missed  [DIRECTIONS] = '{default: SKEW_NONE};
-  bit     skew_exact   [DIRECTIONS] = '{default: 1'b0};
+  bit     skew_exact   [DIRECTIONS] = '{default: 1'b1};
 
   // Time and stream bit at which the first bit of data block 'index' entered
   // the receiver

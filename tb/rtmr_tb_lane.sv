@@ -6,6 +6,7 @@ module rtmr_tb_lane #(
   parameter int LANE = 0
 ) (
   input  logic        core_clk,
+  input  logic        core_rst_n,
   input  logic        rx_rst_n,
   output logic        rx_clk,
   output logic [19:0] rx_data,
@@ -415,9 +416,13 @@ module rtmr_tb_lane #(
       lose_sync();
       skew_forget(LANE);
     end
-    if (tx_valid === 1'b1) begin
+    // Stream positions count from the core reset, so that words shown by a
+    // random start state before the reset acted give no lane an offset
+    if (core_rst_n !== 1'b1) begin
+      word_count = 0;
+    end else if (tx_valid === 1'b1) begin
       word_count      = word_count + 1;
-      mon_words[LANE] = word_count;
+      mon_words[LANE] = mon_words[LANE] + 1;
       case (mon_mode[LANE])
         MON_FORWARD: forward_word(tx_data);
         MON_PRBS:    prbs_check(tx_data);
