@@ -206,7 +206,6 @@ was the testbench, which counted stream positions from time zero and so
 gave one lane an offset of 20 or 40 bits when a start state showed words
 before the core reset acted (run ``restart-skew-1``). With positions
 counted from the core reset, the exact skew rule holds from power-up and
-after every restart, and the partition's runs pass on both netlists of
-``closure-1``. R5 and R7 are closed once the next clean run passes at both
-levels. The findings of the ECO'd revision are open until run
+after every restart, and every run passes on both netlists of
+``closure-1`` at both levels. The findings of the ECO'd revision are open until run
 ``min_count`` covers each of them on the ECO'd netlists.

@@ -56,7 +56,7 @@ RTL freeze was at commit `95467e3`. The closure RTL (commit `6b7a97b`) changes i
 Closed: timing at both levels on routed, extracted databases in both modes at SS, TT and FF; the static drop at each level and in sum; DRC, routing and LVS; equivalence, crossings, the RTL testbench with every sign-off run passing, coverage and both mutant draws at both levels; the floorplan targets of the routed top; the four-state and scan shift simulations. The frozen RTL of commit `95467e3` was signed off at both levels in `port-signoff-4` and `top-signoff-4`.
 
 Open, each with its row in `signoff/pending`:
-- Restart skew: `gatesim` failed at both levels in `closure-1` on `resets_alone` and `skip_align`. The cause was the testbench, which counted stream positions from time zero, so words that a random start state showed before the core reset acted offset one lane by 20 or 40 bits (`restart-skew-1`). The design's restarts were the same from every start state. Positions now count from the core reset, and the exact skew rule applies from power-up in every run. The partition's `gatesim` passes on the netlists of `closure-1` with the fixed testbench; the top's is judged in the next clean run.
+- Restart skew: `gatesim` failed at both levels in `closure-1` on `resets_alone` and `skip_align`. The cause was the testbench, which counted stream positions from time zero, so words that a random start state showed before the core reset acted offset one lane by 20 or 40 bits (`restart-skew-1`). The design's restarts were the same from every start state. Positions now count from the core reset, and the exact skew rule applies from power-up in every run. With the fixed testbench `gatesim` passes at both levels on the netlists of `closure-1`.
 - Slew at the top: one net in `u_sideband2` with 74 loads reaches 0.3258 ns at FF, and one ring-entry gate 0.3292 ns at SS, against 0.32 ns. The flow's repair sets no fanout limit. A trial with a fanout limit of 24 and a wire-length limit of 80 um in the top's repair removed every slew miss but left setup 1.9 ps short (`top-slew-1`); it is not in the flow yet.
 - The recorded figures in `runs/signoff.csv` are the frozen RTL's, so `record` fails until a whole run passes and is recorded; `levels` at the top fails while the partition's run fails.
 - The pairing window against the 30 ns skew allowance when the fills differ (reasoning, not simulated).
