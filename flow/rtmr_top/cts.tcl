@@ -56,7 +56,7 @@ report_clock_latency -include_internal_latency -digits 1
 detailed_placement
 estimate_parasitics -placement
 
-repair_timing -setup -setup_margin 0 -max_passes 10
+repair_timing -setup -setup_margin $setup_margin_ps -max_passes 10
 repair_timing -hold -hold_margin $hold_margin_ps
 detailed_placement
 optimize_mirroring

@@ -27,13 +27,14 @@ report_worst_slack -min
 # Repair on routed estimates
 # ------------------------------------------------------------------------------
 
-repair_design -slew_margin $slew_margin_pct -cap_margin $cap_margin_pct
+set_max_fanout $max_fanout [current_design]
+repair_design -slew_margin $slew_margin_pct -cap_margin $cap_margin_pct -max_wire_length $max_wire_um
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_design.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0 -max_passes 10
+repair_timing -setup -setup_margin $setup_margin_ps -max_passes 10
 repair_timing -hold -hold_margin $hold_margin_ps
 global_route -start_incremental
 detailed_placement

@@ -33,7 +33,8 @@ repair_tie_fanout -separation 1.0 [lindex $tie_high_cell 0]/[lindex $tie_high_ce
 # scan_en driving every scan flop from one buffer. The enable is released
 # while the design is repaired and held again by the constraints after it.
 unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin $slew_margin_pct -cap_margin $cap_margin_pct
+set_max_fanout $max_fanout [current_design]
+repair_design -slew_margin $slew_margin_pct -cap_margin $cap_margin_pct -max_wire_length $max_wire_um
 read_constraints
 repair_timing -setup -setup_margin 0 -max_passes 10
 global_connect

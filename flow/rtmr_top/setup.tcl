@@ -148,11 +148,22 @@ set macro_clock_pins  {fakeram7_256x32 clk fakeram_256x64 clk}
 # limit (RSZ-0060).
 set hold_margin_ps 15
 
+# Setup is repaired with 15 ps to spare. With the fanout limit below, repair
+# at no margin left +3.5 ps at global route, and the routed top read 5.4 ps
+# less on the split select nets of the event log's queues.
+set setup_margin_ps 15
+
 # Electrical repair aims below the limits. The nets from the outer partitions
 # cross a neighbour on M6 and M7 for over 100 um, and routed parasitics on them
 # read up to 20% more slew than the global-route estimate.
 set slew_margin_pct 20
 set cap_margin_pct  10
+
+# One select net in each sideband engine reaches 74 loads from one buffer,
+# and the ring entry drives u_port0's ring input across 120 um of wire, both
+# over the slew limit once routed. Repair splits such nets.
+set max_fanout      24
+set max_wire_um     80
 
 # ------------------------------------------------------------------------------
 # Routing
