@@ -1202,9 +1202,10 @@ self-synchronizing, so a single flipped bit adds exactly 1 to the lane's
 saturating 32-bit error counter. A write to the lane's ``PRBS_ERRORS``
 register clears it. The PRBS logic of a lane sits behind an
 ``rtmr_clock_gate``. The gate is open in compliance mode, during reset, in
-a cycle in which a write clears the counter (``prbs_clear``) and for one
-cycle after compliance ends. The extra cycle lets the generator and
-checker return to their seed state while their clock still runs, and a
+a cycle in which a write clears the counter (``prbs_clear``) and for two
+cycles after compliance ends. The extra cycles let the generator and
+checker return to their seed state and the mismatch count of the last
+checked word reach the error counter while their clock still runs, and a
 clearing write outside compliance reaches the counter.
 
 The error counter holds its value when compliance mode ends. Every entry
@@ -1498,7 +1499,9 @@ listed below.
 | ``skip_align``   | Both framings, receive skew, one lane locking  | No added lane-to-lane skew, adjustments on     |
 |                  | late, corrupted SKIP blocks and sets on one    | both lanes, ``SKIP_COUNT`` against the         |
 |                  | lane, one lane restarted alone at each         | transmitted adjustments, one direction at a    |
-|                  | framing.                                       | time.                                          |
+|                  | framing, beside a partner that has inserted,   | time. A lane that comes back outside the       |
+|                  | and 10 blocks behind its partner.              | pairing window stays unpaired and adjusts      |
+|                  |                                                | nothing.                                       |
 +------------------+------------------------------------------------+------------------------------------------------+
 | ``eb_thresholds``| ``EB_THRESH`` written on every port with each  | Refused writes answered ``RING_ERR_VALUE``     |
 |                  | range rule broken once and met at its          | with the data as sent and the register         |
@@ -1513,9 +1516,10 @@ listed below.
 +------------------+------------------------------------------------+------------------------------------------------+
 | ``prbs``         | PRBS7, PRBS15 and PRBS31 at all four rates     | One count per flipped bit, clearing by write   |
 |                  | with offsets up to 9,000 ppm, single-bit       | and by reset.                                  |
-|                  | errors, a clearing write, reset with the       |                                                |
-|                  | counters non-zero and gated off, a receive     |                                                |
-|                  | reset during compliance.                       |                                                |
+|                  | errors, a clearing write, reset with the       | The count goes on from the value held at the   |
+|                  | counters non-zero and gated off, a receive     | end of compliance.                             |
+|                  | reset during compliance, errors in every word  |                                                |
+|                  | until compliance ends.                         |                                                |
 +------------------+------------------------------------------------+------------------------------------------------+
 | ``training``     | Link enable with the receivers unlocked,       | Transmit sources, state sequence, unbroken     |
 |                  | locking one by one, TS2 on every lane, a loss  | runs of SLOS blocks, and the exact events in   |

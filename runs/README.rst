@@ -58,6 +58,7 @@ Run                  Stage reached                      WNS     TNS       Hold  
 ``top-slew-1``       top with fanout limit, timing      -1.9    -3.1      +7.0     0           not run  5,033.0     39,728
 ``restart-skew-1``   testbench, stream origin fixed     n/a     n/a       n/a      n/a         n/a      n/a         n/a
 ``top-slew-2``       top, setup margin, global route    +15.2   0         +15.0    0           not run  5,033.2     39,729
+``survivors-1``      sign-off mutants, new checks       n/a     n/a       n/a      n/a         n/a      n/a         n/a
 ===================  =================================  ======  ========  =======  ==========  =======  ==========  ======
 
 1. Testbench

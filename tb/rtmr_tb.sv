@@ -1112,8 +1112,10 @@ module rtmr_tb;
       fail($sformatf("%s: partner lane %s lost its stream", what, lane_name(lane ^ 1)));
   endtask
 
-  // Receive resets of several lanes at once, never both lanes of a direction
-  task automatic lanes_restart(input logic [15:0] lanes, input real length_ns, input string what);
+  // Receive resets of several lanes at once, never both lanes of a direction.
+  // Lanes in 'unpaired' must come back without a pair.
+  task automatic lanes_restart(input logic [15:0] lanes, input real length_ns, input string what,
+                               input logic [15:0] unpaired = 16'h0000);
     int samples_before [DIRECTIONS];
     int syncs          [LANES];
     int first;
@@ -1152,7 +1154,7 @@ module rtmr_tb;
     // A restart starts its read at EB_START, so it raises no sticky flag
     for (int g = 0; g < LANES; g++) begin
       if (lanes[g])
-        expect_lane_status(g, 1'b1, 1'b1, what);
+        expect_lane_status(g, 1'b1, !unpaired[g], what);
     end
   endtask
 
@@ -1447,8 +1449,9 @@ module rtmr_tb;
     int unsigned resume;
     int          lane;
     longint      skew_before;
-    port_traffic(0, RATE_TB3_20G, 4000.0, -4000.0);
-    port_traffic(1, RATE_GEN3_20G, 4000.0, -4000.0);
+    int          inserts_before [LANES];
+    port_traffic(0, RATE_TB3_20G, -4000.0, 4000.0);
+    port_traffic(1, RATE_GEN3_20G, -4000.0, 4000.0);
     port_traffic(2, RATE_TB3_20G, 3000.0, -3000.0);
     port_traffic(3, RATE_TB3_20G, 4000.0, -3500.0);
     skew_bits[1] = 13;
@@ -1496,6 +1499,7 @@ module rtmr_tb;
     // One lane of a direction restarted alone, at each framing
     note("receive resets of p0_h1 (64b/66b) and p1_h1 (128b/132b)");
     lanes_restart(16'h0022, 200.0, "skip alignment lane restart");
+    inserts_before = mon_inserts;
 
     expect_adjustments(16'hFFFF, 2500.0, "skip alignment");
     for (int g = 0; g < 4; g++)
@@ -1526,6 +1530,32 @@ module rtmr_tb;
       resume = ((last_block(lane) / 48) + 1) * 48;
       for (int g = lane; g < lane + 2; g++)
         skip_resume_at[g] = resume;
+    end
+
+    // A lane that restarts beside a partner that has inserted takes the
+    // partner's head, which every insertion moves back by one block
+    for (int g = 1; g < 6; g += 4) begin
+      if (mon_inserts[g] == inserts_before[g])
+        fail($sformatf("%s made no insertion after its restart", lane_name(g)));
+    end
+
+    // p2_d1 and p3_d1 come back 10 blocks (33 symbols) behind their partners,
+    // so the two passes of every SKIP set lie 34 core cycles apart, just
+    // outside PAIR_WINDOW. Neither direction pairs or adjusts after that,
+    // although both fills fall.
+    note("receive resets of p0_h0 and p1_h0, and of p2_d1 and p3_d1 with 10 blocks of added skew");
+    lag_blocks[11] = 10;
+    lag_blocks[15] = 10;
+    lanes_restart(16'h8811, 200.0, "lane restart beside a partner", 16'h8800);
+    clear_counts();
+    #(1000.0);
+    for (int g = 10; g < LANES; g++) begin
+      if (g / 2 != 5 && g / 2 != 7)
+        continue;
+      if (mon_inserts[g] != 0 || mon_removes[g] != 0)
+        fail($sformatf("%s: %0d insertions and %0d removals with its SKIP sets outside the pairing window",
+                       lane_name(g), mon_inserts[g], mon_removes[g]));
+      expect_lane_status(g, 1'b1, 1'b0, "passes outside the pairing window");
     end
     report_lanes();
   endtask
@@ -1723,6 +1753,7 @@ module rtmr_tb;
     logic [31:0] value;
     realtime     limit;
     bit          locked;
+    int          held_from [LANES];
     port_traffic(0, RATE_TB3_20G, 8000.0, -8000.0);
     port_traffic(1, RATE_GEN3_20G, -8000.0, 8000.0);
     port_traffic(2, RATE_TB3_10G, 9000.0, -9000.0);
@@ -1788,8 +1819,25 @@ module rtmr_tb;
       cadence_check[d] = 1'b0;
     for (int g = 0; g < LANES; g++)
       mon_mode[g] = MON_OFF;
+
+    // The d1 lanes flip a bit in every word until compliance has ended. Which
+    // of the last words are still checked is free, so their held counts are
+    // read back, and the count must go on from them when compliance is
+    // entered again.
+    held_from = prbs_injected;
+    for (int g = 3; g < LANES; g += 4)
+      prbs_inject[g] = 1000000;
     link_command(4'hF, CMD_ENABLE, rate, pattern);
+    for (int g = 3; g < LANES; g += 4)
+      prbs_inject[g] = 0;
     #(300.0);
+    for (int g = 3; g < LANES; g += 4) begin
+      ring_read(port_hop(g / 4), PREG_PRBS_ERRORS + 8'(g % 4), value);
+      if (value <= 32'(held_from[g]) || value > 32'(prbs_injected[g]))
+        fail($sformatf("out of compliance: %s PRBS_ERRORS %0d, from %0d before errors in every word to %0d after",
+                       lane_name(g), value, held_from[g], prbs_injected[g]));
+      prbs_injected[g] = int'(value);
+    end
     prbs_expect_counts("out of compliance");
 
     // The receivers send blocks for a while and then a PRBS from its seed

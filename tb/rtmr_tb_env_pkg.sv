@@ -60,6 +60,7 @@ package rtmr_tb_env_pkg;
   logic [7:0]  ts_type          [LANES] = '{default: BLOCK_TS2};
   int          corrupt_request  [LANES] = '{default: CORRUPT_NONE};
   int          skew_bits        [LANES] = '{default: 0};
+  int          lag_blocks       [LANES] = '{default: 0};
   logic [1:0]  prbs_pattern     [LANES] = '{default: PRBS7};
   int          prbs_inject      [LANES] = '{default: 0};
   int          prbs_injected    [LANES] = '{default: 0};

@@ -92,6 +92,16 @@ module rtmr_tb_lane #(
     end
     rate = lane_rate[LANE];
 
+    // Blocks of zeros that delay the rest of the stream, sent while the lane is
+    // held in reset
+    if (lag_blocks[LANE] > 0) begin
+      stream_bits[stream_count +: 132] = '0;
+      stream_count     = stream_count + block_bits(rate);
+      stream_total     = stream_total + block_bits(rate);
+      lag_blocks[LANE] = lag_blocks[LANE] - 1;
+      return;
+    end
+
     // PRBS has no blocks
     if (drive_mode[LANE] == DRIVE_PRBS) begin
       {drive_history, stream_bits[stream_count +: 20]} = prbs_word(prbs_pattern[LANE], drive_history);

@@ -58,7 +58,7 @@ module rtmr_lane
 
   logic        slot_now_q;
   logic        framing_132_q;
-  logic        compliance_q;
+  logic [1:0]  compliance_q;
 
   logic [5:0]  read_pointer_gray;
   logic [6:0]  write_pointer_gray;
@@ -138,9 +138,9 @@ module rtmr_lane
 
   always_ff @(posedge core_clk) begin
     if (!lane_rst_n)
-      compliance_q <= 1'b0;
+      compliance_q <= '0;
     else
-      compliance_q <= compliance;
+      compliance_q <= {compliance_q[0], compliance};
   end
 
   // ---------------------------------------------------------------------------
@@ -251,11 +251,12 @@ module rtmr_lane
   // PRBS generator and checker
   // ---------------------------------------------------------------------------
 
-  // The gate stays open for one cycle after compliance ends, so that both units
-  // return to their seed state while their clock still runs.
+  // The gate stays open for two cycles after compliance ends, so that both
+  // units return to their seed state and the checker's last mismatch count
+  // reaches the error counter while their clock still runs.
   rtmr_clock_gate u_prbs_gate (
     .clk         (core_clk),
-    .enable      (compliance | compliance_q | prbs_clear),
+    .enable      (compliance | (|compliance_q) | prbs_clear),
     .test_enable (scan_en),
     .in_reset    (!lane_rst_n),
     .gclk        (prbs_clk)
