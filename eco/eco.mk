@@ -76,7 +76,16 @@ $(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/stamps/eco
 	  openroad -threads $(THREADS) -exit -no_init flow/rtmr_port/eco.tcl)
 	$(call eco_stage,6_final_gds,$${PYTHON_EXE:-python3} scripts/write_gds.py rtmr_port $(ECO_BUILD))
 
-rtmr_port_eco.final: $(ECO_BUILD)/6_final.odb ;
+# Shift mode of the frozen and the changed database, one session each
+eco_timing = BLOCK=rtmr_port BUILD=$(ECO_BUILD) FROZEN=$(ECO_FROZEN) MODE=shift LABEL=$(1) DATABASE=$(2) \
+             openroad -threads $(THREADS) -exit -no_init flow/rtmr_port/eco.tcl
+
+$(ECO_BUILD)/reports/eco_timing_shift_after.txt: $(ECO_BUILD)/6_final.odb
+	$(call eco_stage,timing_shift_before,$(call eco_timing,before,$(ECO_FROZEN)))
+	$(call eco_stage,timing_shift_after,$(call eco_timing,after,$(ECO_BUILD)))
+	@cat $(ECO_BUILD)/reports/eco_timing_shift_before.txt $@
+
+rtmr_port_eco.final: $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/reports/eco_timing_shift_after.txt ;
 
 # ------------------------------------------------------------------------------
 # Abstract views

@@ -102,35 +102,41 @@ renames or retimes one of them.
 3. Netlist Change
 =================
 
-The ECO script finds each frozen register by its instance name and uses its
-QN net, or the net of the inverter that the frozen netlist already drives
-from that QN. The count assumes the true value of ``os_pass_q``,
-``running_q``, ``armed_q[1]``, ``armed_q[0]``, ``paired_q``, ``fill_q``,
-``reg_address_q``, ``reg_request_q``, ``reg_write_q``,
-``reg_write_data_q[24]`` and the lane's core-only reset. The frozen routed
-netlist was read for an inverter on each of these registers for lane 0 and
-the ring node only. The script must confirm it for every lane and add an
-inverter where it is missing, which is a new cell, because no spare
-inverter is left. ``skip_count_q``, ``toggles_q[1]``, ``status_sync[1]``,
-``pending_q`` and the new registers are used through their QN nets.
+The ECO script compares the frozen and the ECO'd synthesis register by
+register and finds 176 changed endpoints, 156 of them in ``rtmr_eb_read``
+and ``rtmr_tx_realign``. Those 156 change only because ``armed_effective``
+replaces ``armed_q`` at every read, so the script cuts at the loads of
+``armed_q`` instead of copying their cones.
 
-Four frozen nets are cut:
+The ``armed_q`` registers are found by name. For each bit the script takes
+the nets within four gates of the register in the ECO'd synthesis that also
+read a signal other than ``armed_q``, and keeps the net whose random patterns,
+in place of the register's QN, give the ECO'd value at every endpoint behind
+the register. Yosys then compares the 176 endpoints again with the frozen
+loads on the chosen nets and proves the 156 of the lanes equal. The nets are
+those of the ECO'd synthesis:
 
-* The QN net of ``armed_q[1]`` in each lane keeps only its scan-in load. Its
-  functional loads move to the output of a NAND2 that drives the complement
-  of ``armed_effective[1]``.
-* The QN net of ``armed_q[0]`` in each lane is treated the same way. Its
-  functional loads move to a NOR2 that drives the complement of
-  ``armed_effective[0]``.
-* The D pin of ``reg_read_data_q[24]`` moves to an AO21 that ORs the frozen
-  D net with the read of bit 24. The frozen read word has bit 24 at 0 for
-  ``LANE_STATUS``, and the term is gated by ``reg_request``, so the register
-  holds as before between requests.
-* The EB_HIGH limit of the ``EB_THRESH`` refusal. EB_HIGH >= 44 is the
-  product of bit 5 with bit 4 or bits 3 and 2, and EB_HIGH >= 41 differs
-  only in that bit 2 becomes bits 2, 1 or 0. The script moves the bit 2
-  input of that term to a NAND3 of the three inverted bits. If synthesis has
-  merged the term, the compare is rebuilt from a NAND3 and three NAND2.
+* ``armed_q[1]``: the AO21 that drives the complement of
+  ``armed_effective[1]``. Its QN loads move to it directly.
+* ``armed_q[0]``: the AO21 that drives ``armed_effective[0]``. The synthesis
+  has no complement of it, so the loads move to an added inverter. No spare
+  inverter lies within 20 um, so each lane takes one new inverter.
+
+Every load of the QN net moves except the scan-in pin, which keeps the chain
+as it was. A buffer that feeds only scan-in pins would stay as well. In each
+lane three loads of ``armed_q[0]`` and four of ``armed_q[1]`` move, and the
+frozen cells behind them keep their places. Frozen nets behind the cut change
+function, so they are never reused for new logic.
+
+The new logic is copied from the ECO'd synthesis. It is the effective-action
+gates and the withholding term, the new registers and their cones, and the
+20 endpoints that the cut leaves changed, all in ``rtmr_port_regs``:
+``reg_read_data_q[24]``, ``reg_refused_q`` and the 18 ``EB_THRESH`` field
+registers, whose write enable reads the changed EB_HIGH limit. Their cones
+stop at registers, at nets built from the same cells as frozen ones, and at
+nets proved equal to frozen ones. The limit and the bit 24 read are
+therefore copied with the synthesis' own gates and not changed at a single
+pin.
 
 The scan chains stay as they were, so shift mode is unaffected. The new
 flip-flops are spare ``DFFHQNx1`` cells, which have a QN output and no reset
@@ -229,11 +235,38 @@ inverter, the XOR2 and the XNOR2 that are left cannot form the limit, so it
 takes one to four new cells. The bit 24 registers sit in the lane clusters,
 next to the logic that sets them.
 
+4.3 Use by the script
+---------------------
+
+The script does not map the change onto the clusters by the tables above. It
+places each copied cell at the mean of the cells that it connects to and then
+takes the nearest free spare of the same function within 20 um, or a spare
+flip-flop on the same clock root. The use that results is listed below.
+
+===========  ============  ================  =====
+Cluster      Spare gates   Spare flip-flops  Total
+===========  ============  ================  =====
+ring         14            3                 17
+lane1        1             1                 2
+lane3        1             0                 1
+lane0, 2     0             0                 0
+===========  ============  ================  =====
+
+The lane clusters sit beside the ordered-set decoder, while the new logic
+lands between ``rtmr_eb_read``, ``rtmr_lane_align`` and the ring node. The
+eight new registers that are new cells end 24 to 37 um from the nearest
+spare flip-flop of their lane. ``min_count_q`` of lanes 0 and 1 and
+``minimum_q`` of lane 1 take spare flip-flops of the ring cluster, which
+shares their clock root, and ``new_count_q`` of lane 1 takes one of its own
+lane.
+
 5. Timing
 =========
 
-The new paths are listed below with their ends. None has been timed. The
-ECO's own timing run decides them.
+The new paths are listed below with their ends. In the routed ECO the
+worst setup path at SS ends at ``insert_left_q[0]`` of lane 2 through the
+effective action, with +15.9 ps, and no new path is worse than the frozen
+partition's +15.4 ps.
 
 +------------------------------------------+----------------------------------------------+------------------------------------------+
 | Path                                     | Route                                        | Note                                     |
@@ -295,6 +328,5 @@ behind them, or remain to be measured.
   when the read side started.
 * A withheld fill-matching removal becomes an insertion on the emptier lane.
 * The rule needs set starts more than 100 symbols apart.
-* The timing of the withholding path (section 5) is not known until the ECO
-  is routed, and the count of new cells rests on the inverters that the
-  script finds.
+* Most of the lane spares stay unused (section 4.3), because the lane
+  clusters lie away from the logic that the change adds.

@@ -9,28 +9,69 @@ set work     $build/eco
 file mkdir $work
 
 # ------------------------------------------------------------------------------
+# Timing by corner
+# ------------------------------------------------------------------------------
+
+# Worst and total negative slack of one corner, in ps
+proc corner_slack {corner delay} {
+  set ends [find_timing_paths -scenes $corner -path_delay $delay -sort_by_slack \
+              -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
+  set total 0.0
+  foreach end $ends {
+    set total [expr {$total + [sta::time_sta_ui [$end slack]]}]
+  }
+  set worst [find_timing_paths -scenes $corner -path_delay $delay -sort_by_slack -group_path_count 1]
+  return [list [sta::time_sta_ui [[lindex $worst 0] slack]] $total [llength $ends]]
+}
+
+proc report_timing_summary {label} {
+  set lines {}
+  foreach corner {slow fast} {
+    foreach delay {max min} {
+      lassign [corner_slack $corner $delay] worst total failing
+      lappend lines [format "%-8s %-6s %-4s wns %8.1f  tns %9.1f  failing %d" \
+                       $label $corner $delay $worst $total $failing]
+    }
+  }
+  puts [join $lines \n]
+  report_checks -path_delay max -format end -group_path_count 5
+  report_checks -path_delay min -format end -group_path_count 5
+  return $lines
+}
+
+# One session holds the constraints of one mode, so the shift mode of the
+# frozen and of the changed database is read in sessions of its own
+if {[info exists ::env(MODE)]} {
+  set database $::env(DATABASE)
+  read_db $database/6_final.odb
+  read_liberty_views {slow fast}
+  set ::clock_tree_built 1
+  read_constraints $::env(MODE)
+  foreach corner {slow fast} {
+    read_spef -corner $corner $database/6_final.spef
+  }
+  set lines [report_timing_summary $::env(LABEL)]
+  set report [open $build/reports/eco_timing_$::env(MODE)_$::env(LABEL).txt w]
+  puts $report [join $lines \n]
+  close $report
+  exit
+}
+
+# ------------------------------------------------------------------------------
 # Frozen database and its timing
 # ------------------------------------------------------------------------------
 
 read_db $frozen/6_final.odb
-read_liberty_views slow
+read_liberty_views {slow fast}
 set ::clock_tree_built 1
 read_constraints
-read_spef $frozen/6_final.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $frozen/6_final.spef
+}
 
 set db_block [ord::get_db_block]
 set dbu [$db_block getDbUnitsPerMicron]
-
-proc report_timing_summary {label} {
-  puts "timing $label"
-  report_worst_slack -max
-  report_tns
-  report_worst_slack -min
-  report_tns -min
-  report_checks -path_delay max -format end -group_path_count 5
-  report_checks -path_delay min -format end -group_path_count 5
-}
-report_timing_summary "before the ECO"
+set timing_before [report_timing_summary before]
 
 # ------------------------------------------------------------------------------
 # Flat netlists of both syntheses
@@ -172,6 +213,9 @@ proc io_name {name} {
 
 proc source_name {design net prefix} {
   global net_driver internal_names
+  if {[info exists ::net_override($design,$net)]} {
+    return $::net_override($design,$net)
+  }
   if {![info exists net_driver($design,$net)]} {
     return [io_name "float:$design:$net"]
   }
@@ -182,10 +226,10 @@ proc source_name {design net prefix} {
   if {[is_state_master $::cell_master($design,$name)]} {
     return [io_name "q:[register_key $name]:$pin"]
   }
-  if {![info exists internal_names($design,$net)]} {
-    set internal_names($design,$net) $prefix[array size internal_names]
+  if {![info exists internal_names($prefix,$design,$net)]} {
+    set internal_names($prefix,$design,$net) $prefix[array size internal_names]
   }
-  return $internal_names($design,$net)
+  return $internal_names($prefix,$design,$net)
 }
 
 # Endpoints of a design: state inputs and output ports, each with its net
@@ -225,11 +269,15 @@ proc design_sources {design} {
   return $sources
 }
 
-proc compare_body {design prefix outputs endpoints} {
+# Writes the combinational cells of a design, or only the named ones
+proc compare_body {design prefix outputs endpoints {cells ""}} {
   global cell_master cell_pins
+  if {$cells eq ""} {
+    set cells $::design_cells($design)
+  }
   set body {}
   set index 0
-  foreach name $::design_cells($design) {
+  foreach name $cells {
     set master $cell_master($design,$name)
     if {[is_state_master $master]} continue
     set connections {}
@@ -244,7 +292,7 @@ proc compare_body {design prefix outputs endpoints} {
     set net [dict get $endpoints $endpoint]
     lappend body "  assign [io_name $endpoint] = [source_name $design $net $prefix] ^ [io_name mix];"
   }
-  set wires [lsort -unique [lmap {key value} [array get ::internal_names $design,*] {set value}]]
+  set wires [lsort -unique [lmap {key value} [array get ::internal_names $prefix,$design,*] {set value}]]
   return [list $wires $body]
 }
 
@@ -267,11 +315,10 @@ proc write_compare_module {module inputs outputs wires body path} {
   close $file
 }
 
-# Compares the endpoints of two flat designs and returns the changed ones,
-# those only in the second design and those only in the first
 # Proves each named output of the gate design equal to the gold one, with
-# both designs' endpoints given as dictionaries of nets
-proc prove_outputs {gold gate tag gold_endpoints gate_endpoints outputs} {
+# both designs' endpoints given as dictionaries of nets. A gold net named in
+# the override array reads a wire driven by the cells given as gold_extra.
+proc prove_outputs {gold gate tag gold_endpoints gate_endpoints outputs {gold_extra ""}} {
   global io_names io_keys internal_names
   array unset io_names
   array unset io_keys
@@ -280,6 +327,18 @@ proc prove_outputs {gold gate tag gold_endpoints gate_endpoints outputs} {
   set sources [lsort -unique [concat [design_sources $gold] [design_sources $gate]]]
   lassign [compare_body $gold a $outputs $gold_endpoints] gold_wires gold_body
   lassign [compare_body $gate b $outputs $gate_endpoints] gate_wires gate_body
+  if {$gold_extra ne ""} {
+    lassign $gold_extra extra_design extra_cells extra_assigns
+    set extra_lines {}
+    foreach assign $extra_assigns {
+      lassign $assign wire net invert
+      lappend gold_wires $wire
+      lappend extra_lines "  assign $wire = [expr {$invert ? "~" : ""}][source_name $extra_design $net e];"
+    }
+    lassign [compare_body $extra_design e {} {} $extra_cells] extra_wires extra_body
+    lappend gold_wires {*}$extra_wires
+    lappend gold_body {*}$extra_body {*}$extra_lines
+  }
 
   # Undriven nets become inputs of their own, which both modules declare
   set floating [array names io_names float:*]
@@ -557,14 +616,6 @@ proc check_database_netlist {netlist tag} {
 # Cones to copy
 # ------------------------------------------------------------------------------
 
-set changed_state_endpoints [design_endpoints changed]
-set eco_endpoints {}
-foreach endpoint [concat $changed_points $new_endpoints] {
-  # Clock pins of new registers join an existing tree leaf below
-  if {[regexp {^d:(.*):CLK$} $endpoint]} continue
-  lappend eco_endpoints $endpoint
-}
-
 # Frozen cells by function and input nets, with buffers seen through
 proc through_buffers {design net} {
   while {[info exists ::net_driver($design,$net)]} {
@@ -639,7 +690,7 @@ proc match_net {net} {
     dict set nets $input_pin [through_buffers frozen $frozen_net]
   }
   set key "[cell_signature changed $name $nets]|$pin"
-  if {[info exists ::frozen_cell_output($key)]} {
+  if {[info exists ::frozen_cell_output($key)] && ![dict exists $::affected $::frozen_cell_output($key)]} {
     set matched($net) $::frozen_cell_output($key)
   }
   return $matched($net)
@@ -742,11 +793,276 @@ proc net_value {design net} {
 
 interp recursionlimit {} 20000
 expr {srand(1)}
+
+# ------------------------------------------------------------------------------
+# Cut at the loads of the armed registers
+# ------------------------------------------------------------------------------
+
+# The changed RTL reads these registers only through a new term. Their frozen
+# loads keep their cells and move to a net of the changed synthesis that
+# carries the term, so the frozen cones behind them stay in place.
+set cut_pattern {/u_eb_read/armed_q\[[0-9]+\]$}
+
+proc state_output {design register} {
+  set name $::state_cell($design,$register)
+  set outputs {}
+  foreach {pin net} $::cell_pins($design,$name) {
+    if {[pin_direction $::cell_master($design,$name) $pin] eq "OUTPUT"} {
+      lappend outputs $pin $net
+    }
+  }
+  if {[llength $outputs] != 2} {
+    error "register $register has [expr {[llength $outputs] / 2}] outputs in the $design synthesis"
+  }
+  return $outputs
+}
+
+# Combinational nets reached from the given nets, each with its depth
+proc forward_nets {design start {depth_limit 1000}} {
+  set seen [dict create]
+  set front $start
+  for {set depth 1} {$depth <= $depth_limit && [llength $front]} {incr depth} {
+    set next {}
+    foreach net $front {
+      if {![info exists ::net_loads($design,$net)]} continue
+      foreach load $::net_loads($design,$net) {
+        lassign $load kind name pin
+        if {$kind ne "cell" || [is_state_master $::cell_master($design,$name)]} continue
+        foreach {out_pin out_net} $::cell_pins($design,$name) {
+          if {[pin_direction $::cell_master($design,$name) $out_pin] ne "OUTPUT"} continue
+          if {[dict exists $seen $out_net]} continue
+          dict set seen $out_net $depth
+          lappend next $out_net
+        }
+      }
+    }
+    set front $next
+  }
+  return $seen
+}
+
+set cut_groups [dict create]
+foreach key [lsort [array names state_cell frozen,*]] {
+  set register [string range $key 7 end]
+  if {[regexp $cut_pattern $register] && [info exists state_cell(changed,$register)]} {
+    dict lappend cut_groups [file dirname $register] $register
+  }
+}
+if {![dict size $cut_groups]} {
+  error "no register of both syntheses matches $cut_pattern"
+}
+
+# Frozen nets behind the cut registers change function once their loads move
+set affected [dict create]
+foreach register [concat {*}[dict values $cut_groups]] {
+  set frozen_output [lindex [state_output frozen $register] 1]
+  dict set cut_frozen_net $register $frozen_output
+  dict set cut_reach $register [forward_nets frozen [list $frozen_output]]
+  set affected [dict merge $affected [dict get $cut_reach $register]]
+}
+
+# Frozen values with the cut registers' outputs replaced
+proc substituted_value {net} {
+  global substitute substituted
+  if {[dict exists $substitute $net]} {
+    return [dict get $substitute $net]
+  }
+  if {![dict exists $::affected $net]} {
+    return [net_value frozen $net]
+  }
+  if {[info exists substituted($net)]} {
+    return $substituted($net)
+  }
+  lassign $::net_driver(frozen,$net) kind name pin
+  set command [function_command $::cell_master(frozen,$name) $pin]
+  set arguments {}
+  foreach argument [info args $command] {
+    lappend arguments [substituted_value [dict get $::cell_pins(frozen,$name) $argument]]
+  }
+  return [set substituted($net) [$command {*}$arguments]]
+}
+
+proc substitution_holds {choice endpoints} {
+  global substitute substituted
+  array unset substituted
+  set substitute [dict create]
+  dict for {register candidate} $choice {
+    lassign $candidate net invert
+    set value [net_value changed $net]
+    if {$invert} {
+      set value [expr {~$value & $::word_mask}]
+    }
+    dict set substitute [dict get $::cut_frozen_net $register] $value
+  }
+  foreach endpoint $endpoints {
+    set frozen_value [substituted_value [dict get $::frozen_endpoints $endpoint]]
+    if {$frozen_value != [net_value changed [dict get $::changed_state_endpoints $endpoint]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc reads_other_source {design net own} {
+  set seen [dict create]
+  set stack [list $net]
+  while {[llength $stack]} {
+    set net [lindex $stack end]
+    set stack [lrange $stack 0 end-1]
+    if {[dict exists $seen $net]} continue
+    dict set seen $net 1
+    if {![info exists ::net_driver($design,$net)]} {
+      return 1
+    }
+    lassign $::net_driver($design,$net) kind name pin
+    if {$kind ne "cell" || [is_state_master $::cell_master($design,$name)]} {
+      if {$net ni $own} {
+        return 1
+      }
+      continue
+    }
+    foreach {input_pin input_net} $::cell_pins($design,$name) {
+      if {[pin_direction $::cell_master($design,$name) $input_pin] ne "OUTPUT"} {
+        lappend stack $input_net
+      }
+    }
+  }
+  return 0
+}
+
+# Every choice of one candidate per register, tried in order until one holds
+proc find_choice {registers candidates endpoints {choice {}}} {
+  if {![llength $registers]} {
+    if {[substitution_holds $choice $endpoints]} {
+      return $choice
+    }
+    return ""
+  }
+  set register [lindex $registers 0]
+  foreach candidate [dict get $candidates $register] {
+    set found [find_choice [lrange $registers 1 end] $candidates $endpoints \
+                 [dict merge $choice [dict create $register $candidate]]]
+    if {$found ne ""} {
+      return $found
+    }
+  }
+  return ""
+}
+
+set frozen_endpoints [design_endpoints frozen]
+set changed_state_endpoints [design_endpoints changed]
+set cut_choice [dict create]
+set cut_endpoints {}
+dict for {group registers} $cut_groups {
+  # Shared endpoints behind the group, each with the registers it reads
+  set group_endpoints {}
+  set reads [dict create]
+  dict for {endpoint net} $frozen_endpoints {
+    if {![dict exists $changed_state_endpoints $endpoint]} continue
+    set read {}
+    foreach register $registers {
+      if {[dict exists [dict get $cut_reach $register] $net]} {
+        lappend read $register
+      }
+    }
+    if {[llength $read]} {
+      lappend group_endpoints $endpoint
+      dict set reads $endpoint $read
+    }
+  }
+
+  # Nets within four gates of the changed register are tried in either
+  # polarity, nearest first, and an inverted one costs an inverter. Endpoints
+  # that read one register alone sort its candidates out before the joint test.
+  set candidates [dict create]
+  set group_outputs [lmap register $registers {lindex [state_output changed $register] 1}]
+  foreach register $registers {
+    set changed_output [lindex [state_output changed $register] 1]
+    set list {}
+    dict for {net depth} [forward_nets changed [list $changed_output] 4] {
+      # A net that reads only the group's registers is a copy of them and no
+      # new term, even where the random patterns cannot tell them apart
+      if {![reads_other_source changed $net $group_outputs]} continue
+      lappend list [list $net 0 $depth] [list $net 1 $depth]
+    }
+    set list [lsort -integer -index 2 [lsort -integer -index 1 $list]]
+    set own {}
+    foreach endpoint $group_endpoints {
+      if {[dict get $reads $endpoint] eq [list $register]} {
+        lappend own $endpoint
+      }
+    }
+    set kept {}
+    foreach candidate $list {
+      if {[substitution_holds [dict create $register $candidate] $own]} {
+        lappend kept [lrange $candidate 0 1]
+      }
+    }
+    puts "cut $register: [llength $list] candidates, [llength $kept] hold at [llength $own] own endpoints"
+    dict set candidates $register $kept
+  }
+  set choice [find_choice $registers $candidates $group_endpoints]
+  if {$choice eq ""} {
+    error "no net of the changed synthesis replaces the registers of $group at their loads"
+  }
+  dict for {register candidate} $choice {
+    puts "cut $register: loads move to [lindex $candidate 0][expr {[lindex $candidate 1] ? " through an inverter" : ""}]"
+  }
+  set cut_choice [dict merge $cut_choice $choice]
+  lappend cut_endpoints {*}$group_endpoints
+}
+
+# The proof repeats the comparison with the frozen loads on the chosen nets
+set cut_nets_changed [lsort -unique [lmap {register candidate} $cut_choice {lindex $candidate 0}]]
+proc back_cone {design nets} {
+  set cells [dict create]
+  set stack $nets
+  while {[llength $stack]} {
+    set net [lindex $stack end]
+    set stack [lrange $stack 0 end-1]
+    if {![info exists ::net_driver($design,$net)]} continue
+    lassign $::net_driver($design,$net) kind name pin
+    if {$kind ne "cell" || [is_state_master $::cell_master($design,$name)]} continue
+    if {[dict exists $cells $name]} continue
+    dict set cells $name 1
+    foreach {input_pin input_net} $::cell_pins($design,$name) {
+      if {[pin_direction $::cell_master($design,$name) $input_pin] ne "OUTPUT"} {
+        lappend stack $input_net
+      }
+    }
+  }
+  return [dict keys $cells]
+}
+
+set assigns {}
+set index 0
+dict for {register candidate} $cut_choice {
+  lassign $candidate net invert
+  set wire cut[incr index]
+  set net_override(frozen,[dict get $cut_frozen_net $register]) $wire
+  lappend assigns [list $wire $net $invert]
+}
+set outputs [lsort -unique [concat $changed_points $cut_endpoints]]
+set remaining [prove_outputs frozen changed cut_compare $frozen_endpoints $changed_state_endpoints $outputs \
+                 [list changed [back_cone changed $cut_nets_changed] $assigns]]
+array unset net_override
+puts "cut_compare: [llength $changed_points] changed before the cut, [llength $remaining] after"
+foreach endpoint $remaining {
+  puts "  still changed $endpoint"
+}
+
+set eco_endpoints {}
+foreach endpoint [concat $remaining $new_endpoints] {
+  # Clock pins of new registers join an existing tree leaf below
+  if {[regexp {^d:(.*):CLK$} $endpoint]} continue
+  lappend eco_endpoints $endpoint
+}
+
 foreach name $design_cells(frozen) {
   set master $cell_master(frozen,$name)
   if {[is_state_master $master]} continue
   foreach {pin net} $cell_pins(frozen,$name) {
-    if {[pin_direction $master $pin] eq "OUTPUT"} {
+    if {[pin_direction $master $pin] eq "OUTPUT" && ![dict exists $affected $net]} {
       set value [net_value frozen $net]
       if {$value != 0 && $value != $word_mask} {
         lappend frozen_by_value($value) $net
@@ -780,6 +1096,7 @@ proc collect_cone {mode} {
   set ::candidate_pairs [dict create]
   set visited [dict create]
   set stack [lmap endpoint $::eco_endpoints {dict get $::changed_state_endpoints $endpoint}]
+  lappend stack {*}$::cut_nets_changed
   while {[llength $stack]} {
     set net [lindex $stack end]
     set stack [lrange $stack 0 end-1]
@@ -883,6 +1200,63 @@ set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routi
 global_route -start_incremental
 
 # ------------------------------------------------------------------------------
+# Loads of the cut registers
+# ------------------------------------------------------------------------------
+
+proc is_buffer {master} {
+  set output ""
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getIoType] eq "OUTPUT"} {
+      set output [$mterm getName]
+    }
+  }
+  set key [$master getName],$output
+  return [expr {[info exists ::cell_function($key)] && $::cell_function($key) eq "A"}]
+}
+
+# Scan-in pins stay on the register, as do buffers that feed nothing else, so
+# the chains shift as before. Every other load moves to the new term.
+proc functional_loads {net} {
+  set moves {}
+  set kept 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[$master isSequential] && [[$iterm getMTerm] getName] eq "SI"} {
+      incr kept
+      continue
+    }
+    if {[is_buffer $master]} {
+      set output NULL
+      foreach other [[$iterm getInst] getITerms] {
+        if {[$other isOutputSignal]} {
+          set output [$other getNet]
+        }
+      }
+      if {$output ne "NULL"} {
+        lassign [functional_loads $output] below below_kept
+        if {$below_kept} {
+          lappend moves {*}$below
+          incr kept
+          continue
+        }
+      }
+    }
+    lappend moves $iterm
+  }
+  return [list $moves $kept]
+}
+
+set cut_moves [dict create]
+dict for {register candidate} $cut_choice {
+  lassign [state_output changed $register] pin
+  set net [[[state_instance $register] findITerm $pin] getNet]
+  lassign [functional_loads $net] moves kept
+  puts "cut $register: [llength $moves] loads move, $kept stay on [$net getName]"
+  dict set cut_moves $register $moves
+}
+
+# ------------------------------------------------------------------------------
 # Target places of the copied cells
 # ------------------------------------------------------------------------------
 
@@ -954,6 +1328,17 @@ foreach name $movable {
         lappend list [list fixed $place]
       }
     }
+  }
+  dict set neighbours $name $list
+}
+
+# The new term sits between its inputs and the loads that it takes over
+dict for {register candidate} $cut_choice {
+  lassign $net_driver(changed,[lindex $candidate 0]) kind name
+  if {$kind ne "cell" || ![dict exists $is_movable $name]} continue
+  set list [dict get $neighbours $name]
+  foreach iterm [dict get $cut_moves $register] {
+    lappend list [list fixed [centre [$iterm getInst]]]
   }
   dict set neighbours $name $list
 }
@@ -1153,6 +1538,52 @@ foreach name $cone_cells {
   }
 }
 
+# Frozen loads of the cut registers move to the new term
+set moved_loads 0
+set inverter_master [$db findMaster INVx1_ASAP7_75t_L]
+dict for {register candidate} $cut_choice {
+  lassign $candidate net invert
+  set target [database_net $net]
+  if {$invert} {
+    # A free spare inverter within reach first, else a new one
+    lassign [database_driver_position $target] x y
+    set inverter ""
+    set best $spare_reach
+    foreach spare $free_spares {
+      lassign $spare inst cluster function
+      if {$function ne "INV" || [dict exists $taken [$inst getName]]} continue
+      lassign [centre $inst] spare_x spare_y
+      set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
+      if {$distance <= $best} {
+        set best $distance
+        set inverter $inst
+        set inverter_cluster $cluster
+      }
+    }
+    if {$inverter ne ""} {
+      dict set taken [$inverter getName] 1
+      $inverter setDoNotTouch 0
+      dict incr spare_use $inverter_cluster
+    } else {
+      while {[$db_block findInst eco_cell_$cell_index] ne "NULL"} {
+        incr cell_index
+      }
+      set inverter [odb::dbInst_create $db_block $inverter_master eco_cell_$cell_index]
+      $inverter setLocation $x $y
+      $inverter setPlacementStatus PLACED
+      lappend added_cells [$inverter getName]
+    }
+    connect_pin [$inverter findITerm A] $target
+    set target [new_net]
+    connect_pin [$inverter findITerm Y] $target
+  }
+  foreach iterm [dict get $cut_moves $register] {
+    connect_pin $iterm $target
+    incr moved_loads
+  }
+}
+puts "loads moved to the new terms: $moved_loads"
+
 # New registers without a spare join the clock leaf of the nearest register
 # on the same root
 foreach name $new_registers {
@@ -1240,6 +1671,11 @@ foreach name $spare_ties {
   [$db_block findNet $name] setDoNotTouch 1
 }
 global_connect
+
+# The connected netlist is compared before any placement or routing time is
+# spent on it
+write_verilog $work/connected.v
+check_database_netlist $work/connected.v connected
 
 
 puts "copied cells: [llength $movable], from spares: [dict size $taken], new cells: [llength $added_cells]"
@@ -1342,7 +1778,20 @@ detailed_route \
   -verbose 1
 set routing_violations [detailed_route_num_drvs]
 puts "routing violations: $routing_violations"
-check_antennas -report_file $build/reports/eco_antennas.rpt
+
+# Rerouted nets can break the antenna rule again. The kit's LEFs hold no
+# diode cell, so repair adds jumpers and the router runs once more.
+set antenna_violations [check_antennas -report_file $build/reports/eco_antennas.rpt]
+if {$antenna_violations} {
+  repair_antennas -jumper_only
+  detailed_route \
+    -output_drc $build/reports/eco_route_drc_antennas.rpt \
+    -drc_report_iter_step 5 \
+    -verbose 1
+  set routing_violations [detailed_route_num_drvs]
+  set antenna_violations [check_antennas -report_file $build/reports/eco_antennas.rpt]
+  puts "after antenna repair: routing violations $routing_violations, antenna violations $antenna_violations"
+}
 if {![design_is_routed]} {
   error "some nets are left unrouted"
 }
@@ -1365,10 +1814,12 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build/6_final.spef
 
-# Timing reads the written SPEF, as before the change, and not the estimates
-# that repair left in force
-read_spef $build/6_final.spef
-report_timing_summary "after the ECO"
+# Timing reads the written SPEF at both corners, as before the change, and
+# not the estimates that repair left in force
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/6_final.spef
+}
+set timing_after [report_timing_summary after]
 
 # ------------------------------------------------------------------------------
 # Figures
@@ -1399,10 +1850,13 @@ puts $figures [format "%-26s %d" cells_added $added_count]
 puts $figures [format "%-26s %d" cells_removed $removed_count]
 puts $figures [format "%-26s %d" registers_renamed $renamed]
 puts $figures [format "%-26s %d" nets_rerouted $rerouted]
+puts $figures [format "%-26s %d" cut_loads_moved $moved_loads]
 puts $figures [format "%-26s %d" routing_violations $routing_violations]
+puts $figures [format "%-26s %d" antenna_violations $antenna_violations]
 foreach cluster [lsort [dict keys $spare_use]] {
   puts $figures [format "%-26s %d" spares_used_$cluster [dict get $spare_use $cluster]]
 }
+puts $figures [join [concat $timing_before $timing_after] \n]
 close $figures
 puts [read [open $build/reports/eco_figures.txt]]
 
