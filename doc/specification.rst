@@ -994,8 +994,13 @@ locked, out of reset and its EB read is running.
 
 While both lanes are up and ``CONTROL`` bit 0 is 1, the unit is in paired
 mode. The two lanes' passes of one SKIP ordered set are paired when they
-happen within ``PAIR_WINDOW`` = 32 core cycles of each other, which allows a
-receive skew of up to 30 ns. A pass starts a window, and a pass of the other
+happen within ``PAIR_WINDOW`` = 32 core cycles of each other. The two
+passes are separated by the transmitted skew, and fill matching (section
+7.3) can leave that up to one block above the receive skew (3.2 ns at
+64b/66b, 6.6 ns at 128b/132b), so the receive skew that keeps the lanes
+paired is 30 ns less one block. Beyond it every pass is unpaired and no
+adjustment is made, so any clock offset ends in an overflow or an
+underrun. A pass starts a window, and a pass of the other
 lane inside it completes the pair. A window that expires, or a second pass of
 the same lane inside it, is an unpaired pass. It drops the pairing and
 disarms both lanes, and the next two passes within a window pair them again.
@@ -1030,6 +1035,20 @@ fills match within one block. A restarted lane starts at its partner's delay
 fills that part for another reason, such as a SKIP ordered set that only one
 lane received. It works in whole blocks, so it bounds such a difference to
 one block and does not restore the skew exactly.
+
+A loss of block lock does not stop the lane's read. The unlocked lane
+keeps its own delay and takes no part in lane alignment, its partner
+decides alone, and its buffer can overflow and drop words. On relock it
+pairs again at that delay without a restart, and fill matching then brings
+the fills within one block. Zero added skew is promised only after a read
+restart (a reset, an underrun, a rate change, or a lane that locks before
+its read has started).
+
+The decision reads both fills four cycles after the pair, which includes a
+removal made at that set but not yet the whole of an insertion made by the
+later lane, whose generated block takes longer to pass. The next decision
+can then move the fills by one more block. The result stays within the
+one-block bound above.
 
 
 8. Link Training Relay
