@@ -60,7 +60,7 @@ Run                  Stage reached                      WNS     TNS       Hold  
 ``top-slew-2``       top, setup margin, global route    +15.2   0         +15.0    0           not run  5,033.2     39,729
 ``survivors-1``      sign-off mutants, new checks       n/a     n/a       n/a      n/a         n/a      n/a         n/a
 ``eco-flow-2``       ECO cut at armed_q's loads         +15.9   0         +7.2     0           0        n/a         43,746
-``eco-top-1``        ECO sign-off, reassembly, flat     -33.5   -312.9    +8.3     0           0        n/a         43,809
+``eco-top-1``        ECO sign-off, reassembly, flat     -33.5   -312.9    n/a      0           0        n/a         43,809
 ===================  =================================  ======  ========  =======  ==========  =======  ==========  ======
 
 1. Testbench
