@@ -2010,9 +2010,9 @@ listed below.
 |                    | of both host-to-device lanes 3,000 ppm fast.   | added lane-to-lane skew, ``SKIP_COUNT``        |
 |                    | Both lanes alternate sets with C = 2 and C = 3.| against the transmitted adjustments.           |
 +--------------------+------------------------------------------------+------------------------------------------------+
-| Status             | Ring reads of ``LANE_STATUS`` on all 16 lanes, | Bit 24 set on the four lanes under test and    |
-|                    | then a write of 1 to bit 24 of each.           | clear on the other twelve. All clear after the |
-|                    |                                                | write.                                         |
+| Status             | Ring reads of ``LANE_STATUS`` on all 16 lanes, | Bit 24 set on the lanes that passed a set with |
+|                    | then a write of 1 to bit 24 of each.           | C = 2 and clear on every other lane. All clear |
+|                    |                                                | after the write.                               |
 +--------------------+------------------------------------------------+------------------------------------------------+
 | One lane           | As above, but only lane 0 of each port         | As in the first phase. Bit 24 set only on the  |
 |                    | alternates C = 2 and C = 3, lane 1 sends C = 3 | lane that sent C = 2, read for all 16 lanes,   |
@@ -2027,7 +2027,7 @@ listed below.
 +--------------------+------------------------------------------------+------------------------------------------------+
 | Guard              | Port 2 at 20.625 Gb/s, default thresholds,     | No ``EV_OVERFLOW`` and no overflow bit, no     |
 |                    | 4,000 ppm fast, every set C = 2 on both lanes, | added skew, equal removals on both lanes at    |
-|                    | lane 1 late by 10 cycles, 2,000 sets.          | every set, ``LANE_STATUS`` fill never above    |
+|                    | lane 1 late by 10 cycles, 90 sets.             | every set, ``LANE_STATUS`` fill never above    |
 |                    |                                                | 50, and the guard rule below.                  |
 +--------------------+------------------------------------------------+------------------------------------------------+
 | Fill matching      | Port 0, C = 3 sets at 3,000 ppm fast with the  | An insertion on the emptier lane within two    |
@@ -2048,6 +2048,12 @@ listed below.
 | Thresholds         | ``EB_THRESH`` written with EB_HIGH 41 and 40.  | 41 refused with ``RING_ERR_VALUE`` and the     |
 |                    |                                                | register unchanged, 40 accepted.               |
 +--------------------+------------------------------------------------+------------------------------------------------+
+
+The guard phase is sized from its drift. At 4,000 ppm with a SKIP ordered
+set every 32 blocks of 64b/66b, the fill rises 0.42 symbols per set, so
+from EB_START 32 it reaches the guard of 44 after 29 sets, and each removal
+at the guard (3.3 symbols) is followed by 8 sets of drift. Its 90 sets
+cover two rises and four removals at the guard.
 
 In every phase a removal at a set with C = 2 whose count is in time
 (section 19.4) is accepted only if H of one lane was 44 or more in one of
