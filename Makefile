@@ -13,7 +13,7 @@ export TMPDIR    ?= /tmp
 .DELETE_ON_ERROR:
 .SECONDARY:
 .PHONY: all synth floorplan global-place place cts global-route route final bench early check-floorplan \
-        signoff handoff figures unit-cells pictures ci clean FORCE
+        signoff eco-signoff handoff figures unit-cells pictures ci clean FORCE
 
 all: place
 
@@ -214,6 +214,13 @@ pictures: $(LEVELS:%=doc/images/%_placed.png)
 
 include flow/rtmr_top/rules.mk
 include scripts/checks.mk
+
+# ECO of the routed partition, the reassembled top and their sign-off
+# (make eco-signoff), built from the frozen databases above
+include eco/eco.mk
+include eco/eco_top.mk
+
+eco-signoff: rtmr_eco.signoff
 
 ci:
 	bash .ci/run

@@ -180,8 +180,8 @@ max    = 10787
 # the frozen database, and nets whose wiring differs from it
 [[goal]]
 figure = "cells_added"
-max    = 1188
+max    = 184
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 3651
+max    = 569
