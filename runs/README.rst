@@ -61,6 +61,9 @@ Run                  Stage reached                      WNS     TNS       Hold  
 ``survivors-1``      sign-off mutants, new checks       n/a     n/a       n/a      n/a         n/a      n/a         n/a
 ``eco-flow-2``       ECO cut at armed_q's loads         +15.9   0         +7.2     0           0        n/a         43,746
 ``eco-top-1``        ECO sign-off, reassembly, flat     -33.5   -312.9    n/a      0           0        n/a         43,809
+``closure-2``        clean build, partition, PASS       +14.9   0         +10.0    0           0        5,450.4     43,652
+``closure-2``        clean build, top, PASS             +26.7   0         +7.6     0           0        5,033.4     39,727
+``eco-signoff-1``    ECO on closure-2, partition OPEN   +15.1   0         +10.0    0           0        5,463.8     43,776
 ===================  =================================  ======  ========  =======  ==========  =======  ==========  ======
 
 1. Testbench
@@ -92,27 +95,17 @@ sign-off command's, with extracted parasitics, at the worst mode and corner.
 3. Open
 =======
 
-The following items failed or were not checked:
+The following items failed or were not checked, as of ``closure-2`` and
+``eco-signoff-1``:
 
-* The run ``eb_thresholds`` of the testbench, which is not a sign-off run,
-  writes ``EB_THRESH`` outside its specified range and the lanes then
-  forward wrong blocks. The register accepts such values.
-* After a single lane restarts, fill matching restores the lane-to-lane
-  skew only to within one SKIP block.
-* The top's last judged layout (``top-signoff-2``) has one pin over the
-  slew limit. Its drop check, which could not run on the earlier locked
-  limits, passes with the bump feed of ``top-ir-2`` at 1.90% and 1.98%
-  against the top's 2.0% share. The top rebuilt with a slew margin in its
-  repair (``top-signoff-3``) passed every check but the record, which had no
-  row yet, and two pending rows that its fixes made stale. Run again with
-  ``--record`` (``top-signoff-4``, in the same record) it gave ``SIGNOFF PASS``.
-  Its hold is 2.7 ps. Flat timing on it passed in both modes at SS and FF
-  (``top-flat-2``).
-* The partition was judged again in ``port-signoff-4`` on the same routed
-  database, because its GDS is now written without timestamps (the top's
-  levels check had failed on a rewritten file). Every check passed, and the
-  record check found the figures of ``port-signoff-3``.
-* A testbench probe that is not yet a sign-off run found one direction 20
-  bits off the exact skew rule after both lanes start together, and the
-  pairing window was found, by reasoning only, to be shorter than the
-  specification's 30 ns skew allowance once the two fills differ.
+* Both ECO configurations lack a row in ``runs/signoff.csv``, so neither is
+  signed off. The reassembled top's run is given in ``eco-signoff-1``.
+* No run checks pairing at a receive skew of 30 ns less one block, the
+  allowance that fill matching leaves (specification, section 7.1).
+* The top's mutant 99 and the ECO'd partition's mutant 92 survive without
+  a test or a reason.
+* The ECO testbench does not write the dropped-set case of the Counts
+  phase.
+* Earlier items of this list (the out-of-range ``EB_THRESH`` writes, the
+  top's slew, the skew probe at power-up) are closed; their records say
+  how.

@@ -1,29 +1,29 @@
 name,figure,value
 rtmr_port,bench_lane_gbps,20.6267
-rtmr_port,cell_area_um2,5197.1
+rtmr_port,cell_area_um2,5450.38
 rtmr_port,core_area_um2,10747.2
 rtmr_port,die_area_um2,10786.9
-rtmr_port,excepted_endpoints,872
+rtmr_port,excepted_endpoints,896
 rtmr_port,exceptions,22
-rtmr_port,hold_slack_ns,0.010723
+rtmr_port,hold_slack_ns,0.010038
 rtmr_port,max_delays_ns,0.9411
 rtmr_port,period_ns,0.9411
-rtmr_port,power_mw,45.6898
-rtmr_port,setup_slack_ns,0.017091
-rtmr_port,synth_cells,37782
-rtmr_port,timed_endpoints,17930
-rtmr_port,wire_length_um,178214
+rtmr_port,power_mw,46.6183
+rtmr_port,setup_slack_ns,0.014922
+rtmr_port,synth_cells,39570
+rtmr_port,timed_endpoints,18738
+rtmr_port,wire_length_um,187328
 rtmr_top,bench_lane_gbps,20.6267
-rtmr_top,cell_area_um2,4910.33
+rtmr_top,cell_area_um2,5033.44
 rtmr_top,core_area_um2,60179.7
 rtmr_top,die_area_um2,60600.5
-rtmr_top,excepted_endpoints,472
+rtmr_top,excepted_endpoints,480
 rtmr_top,exceptions,18
-rtmr_top,hold_slack_ns,0.002734
+rtmr_top,hold_slack_ns,0.007575
 rtmr_top,max_delays_ns,0.9411
 rtmr_top,period_ns,0.9411
-rtmr_top,power_mw,206.262
-rtmr_top,setup_slack_ns,0.017442
-rtmr_top,synth_cells,34609
-rtmr_top,timed_endpoints,21428
-rtmr_top,wire_length_um,199545
+rtmr_top,power_mw,210.014
+rtmr_top,setup_slack_ns,0.026663
+rtmr_top,synth_cells,34587
+rtmr_top,timed_endpoints,21432
+rtmr_top,wire_length_um,207994
