@@ -63,7 +63,7 @@ Open, each with its row in `signoff/pending` where the command judges it:
 - The ECO configurations are not signed off: `record` has no row for them yet (`rtmr_*_eco:record`). A run of the ECO'd partition with `--record` was made; the final runs of both ECO configurations were not.
 - The pairing allowance: with fill matching the receive skew that keeps the lanes paired is 30 ns less one block (specification, section 7.1), and no run checks pairing at that skew (`pair_window_skew`).
 - Mutant survivors without a test: top 99 (the removal hold, which no in-range configuration is known to reach), and 92 of the ECO'd partition's control draw. Survivors 33, 93, 94 and 102 of the top have written reasons in `survivors-1`.
-- The ECO testbench lacks the dropped-set case of the Counts phase (specification, section 19.9), and the 12 runs of the ECO'd bench take about 43 s against the command's guide of 40 s.
+- The ECO testbench lacks the dropped-set case of the Counts phase (specification, section 19.9), and the 12 runs of the ECO'd testbench took 50 s (partition) and 48 s (top) in the command's runs of `eco-signoff-1`, against its guide of 40 s, on a loaded machine.
 - The hand-off views of the ECO'd levels (Liberty of the reassembled top, netlist after scan, SDC per mode) are built by the stages but not collected by `make handoff`, and the release runs (`--release`) were not made.
 
 Figures from commit: `e265a69` for every figure of `closure-2` (the flow 70 minutes at 8 threads, then the command and the project's checks); `78701ef` for the ECO scripts of `eco-signoff-1`, run on the databases of `closure-2`.
