@@ -92,9 +92,10 @@ shift  FF      +723.6 ps       +723.2 ps       +34.4 ps        +34.0 ps
 =======
 
 Neither ECO configuration is signed off, because ``record`` has no row for
-either. A run of the partition's configuration with ``--record`` was made
-on the same build; the final runs of both ECO configurations without the
-record row have not been made. Mutant 92 of the ECO'd partition's control draw survived
+either. A run of the partition's configuration with ``--record`` on the
+same build wrote its figures (29 checks passed, and ``record`` failed only
+because the pending row then still covered it); the final runs of both ECO
+configurations without the record row have not been made. Mutant 92 of the ECO'd partition's control draw survived
 (``pair_lost`` stuck at 0 in ``paired_q`` of direction 0's lane
 alignment) and has neither a test nor a reason yet. The ECO testbench does not write the
 dropped-set case of the specification's Counts phase (an EB overflow

@@ -13,6 +13,20 @@ rtmr_port,setup_slack_ns,0.014922
 rtmr_port,synth_cells,39570
 rtmr_port,timed_endpoints,18738
 rtmr_port,wire_length_um,187328
+rtmr_port_eco,bench_lane_gbps,20.6267
+rtmr_port_eco,cell_area_um2,5463.77
+rtmr_port_eco,core_area_um2,10747.2
+rtmr_port_eco,die_area_um2,10786.9
+rtmr_port_eco,excepted_endpoints,896
+rtmr_port_eco,exceptions,22
+rtmr_port_eco,hold_slack_ns,0.010038
+rtmr_port_eco,max_delays_ns,0.9411
+rtmr_port_eco,period_ns,0.9411
+rtmr_port_eco,power_mw,46.5908
+rtmr_port_eco,setup_slack_ns,0.015102
+rtmr_port_eco,synth_cells,39366
+rtmr_port_eco,timed_endpoints,18762
+rtmr_port_eco,wire_length_um,189163
 rtmr_top,bench_lane_gbps,20.6267
 rtmr_top,cell_area_um2,5033.44
 rtmr_top,core_area_um2,60179.7

@@ -60,7 +60,7 @@ Signed off: the frozen design at both levels (`SIGNOFF PASS rtmr_port` and `SIGN
 ECO (minimum-count SKIP ordered sets; specification, section 19; interface specification, section 11): the scripted ECO on the routed partition of `closure-2` cuts the change at the loads of the armed action, copies 191 cells (25 on spares), keeps outline, pins and every start cell's place, and holds setup at +15.1 ps (`eco-signoff-1`). The reassembled top needed no repair, and flat timing of the ECO'd assembly passes in both modes at SS and FF. Both ECO configurations pass every check of the command, their `[frozen]` checks included, and are open only on `record` (and, at the top, `levels`, which follows the partition).
 
 Open, each with its row in `signoff/pending` where the command judges it:
-- The ECO configurations are not signed off: `record` has no row for them yet (`rtmr_*_eco:record`). A run of the ECO'd partition with `--record` was made; the final runs of both ECO configurations were not.
+- The ECO configurations are not signed off. A run of the ECO'd partition with `--record` on the build of `eco-signoff-1` wrote its figures to `runs/signoff.csv`, but its final run without the record row, and the top's runs that follow it, were not made (`rtmr_top_eco:record`).
 - The pairing allowance: with fill matching the receive skew that keeps the lanes paired is 30 ns less one block (specification, section 7.1), and no run checks pairing at that skew (`pair_window_skew`).
 - Mutant survivors without a test: top 99 (the removal hold, which no in-range configuration is known to reach), and 92 of the ECO'd partition's control draw. Survivors 33, 93, 94 and 102 of the top have written reasons in `survivors-1`.
 - The ECO testbench lacks the dropped-set case of the Counts phase (specification, section 19.9), and the 12 runs of the ECO'd testbench took 50 s (partition) and 48 s (top) in the command's runs of `eco-signoff-1`, against its guide of 40 s, on a loaded machine.
