@@ -13,7 +13,7 @@ export TMPDIR    ?= /tmp
 .DELETE_ON_ERROR:
 .SECONDARY:
 .PHONY: all synth floorplan global-place place cts global-route route final bench early check-floorplan \
-        signoff eco-signoff handoff figures unit-cells pictures ci clean FORCE
+        signoff eco-signoff handoff pin-plan figures unit-cells pictures ci clean FORCE
 
 all: place
 
@@ -157,27 +157,6 @@ check-floorplan: rtmr_port.global-place
 	BLOCK=rtmr_port BUILD=build/rtmr_port openroad -threads $(THREADS) -exit -no_init \
 	  scripts/check_floorplan.tcl
 
-# Whole sign-off of every level from its routed database, each in its own
-# folder, the partition first since the top's run reads the partition's, then
-# the project's own checks. Every step runs, and any failure fails the target.
-signoff: final rtmr_port.abstract
-	@status=0; \
-	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(THREADS) --out build/signoff/$$level || status=1; \
-	done; \
-	$(MAKE) --no-print-directory figures || status=1; \
-	$(MAKE) --no-print-directory unit-cells || status=1; \
-	$(MAKE) --no-print-directory rtmr_top.check-routed || status=1; \
-	$(MAKE) --no-print-directory four-state || status=1; \
-	$(MAKE) --no-print-directory scan-shift || status=1; \
-	$(MAKE) --no-print-directory rtmr_top.flat-timing || status=1; \
-	exit $$status
-
-# Hand-off views: GDS, netlist, SPEF and DEF of every level from its final
-# stage, the partition's LEF abstract and its Liberty views at SS, TT and FF.
-# The constraints by mode are the committed SDC files.
-handoff: final rtmr_port.abstract
-
 # Utilization, SLVT share and port-register clock figures of a routed level
 figures: $(LEVELS:%=%.figures)
 
@@ -186,6 +165,12 @@ figures: $(LEVELS:%=%.figures)
 	  scripts/routed_figures.tcl > build/$*/logs/figures.log 2>&1 || \
 	  { tail -5 build/$*/logs/figures.log; exit 1; }
 	@cat build/$*/reports/6_final_figures.txt
+
+# Pin and keep-out plan of both levels, committed as a document
+pin-plan: build/rtmr_port/6_final.odb build/rtmr_top/6_final.odb scripts/pin_plan.tcl
+	PARTITION_DB=build/rtmr_port/6_final.odb TOP_DB=build/rtmr_top/6_final.odb OUT=doc/pin_plan.rst \
+	  openroad -threads $(THREADS) -exit -no_init scripts/pin_plan.tcl > build/rtmr_top/logs/pin_plan.log 2>&1 || \
+	  { tail -5 build/rtmr_top/logs/pin_plan.log; exit 1; }
 
 # Standard cells per unit of the hierarchical synthesis, for the size table
 # of the specification
@@ -221,6 +206,101 @@ include eco/eco.mk
 include eco/eco_top.mk
 
 eco-signoff: rtmr_eco.signoff
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+
+# One sign-off run per configuration, each in its own folder, with its verdict
+# kept beside the folder. A top's run reads its partition's report, so it
+# waits for that run. SIGNOFF_FLAGS can add --release.
+SIGNOFF_FLAGS ?=
+signoff_configurations := rtmr_port rtmr_port_eco rtmr_top rtmr_top_eco
+
+signoff.rtmr_port:     rtmr_port.final rtmr_port.abstract
+signoff.rtmr_top:      rtmr_top.final signoff.rtmr_port
+signoff.rtmr_port_eco: rtmr_eco.designs rtmr_port_eco.final rtmr_port_eco.abstract $(ECO_BUILD)/frozen_except.toml
+signoff.rtmr_top_eco:  rtmr_eco.designs rtmr_top_eco.final signoff.rtmr_port_eco
+
+signoff.%:
+	@mkdir -p build/signoff
+	@echo "signoff $* started"
+	@signoff run signoff/$*.toml $(SIGNOFF_FLAGS) -j $(THREADS) --out build/signoff/$* \
+	  > build/signoff/$*.log 2>&1; \
+	echo $$? > build/signoff/$*.status; \
+	echo "signoff $*: $$(tail -1 build/signoff/$*.log)"
+
+# Whole sign-off of the frozen design and of the ECO from their routed
+# databases, then the project's own checks. Every step runs, and any failure
+# fails the target. make -j2 runs the ECO beside the frozen top.
+signoff: $(signoff_configurations:%=signoff.%)
+	@status=0; \
+	for configuration in $(signoff_configurations); do \
+	  [ "$$(cat build/signoff/$$configuration.status)" = 0 ] || status=1; \
+	  grep -q '^SIGNOFF PASS' build/signoff/$$configuration.log || status=1; \
+	done; \
+	$(MAKE) --no-print-directory figures || status=1; \
+	$(MAKE) --no-print-directory unit-cells || status=1; \
+	$(MAKE) --no-print-directory rtmr_top.check-routed || status=1; \
+	$(MAKE) --no-print-directory four-state || status=1; \
+	$(MAKE) --no-print-directory scan-shift || status=1; \
+	$(MAKE) --no-print-directory rtmr_top.flat-timing || status=1; \
+	$(MAKE) --no-print-directory rtmr_top_eco.flat-timing || status=1; \
+	for configuration in $(signoff_configurations); do \
+	  echo "$$configuration: $$(tail -1 build/signoff/$$configuration.log)"; \
+	done; \
+	exit $$status
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+# The top's own views. Its Liberty is timed from both levels' netlists and
+# parasitics, one corner per session. $(1) is the top's build folder, $(2) the
+# partition's and $(3) the partition's abstract.
+define top_views
+$(1)/views/rtmr_top.lef: $(1)/6_final.odb flow/abstract/lef.tcl
+	@mkdir -p $(1)/logs
+	@echo "$(1) LEF"
+	@BLOCK=rtmr_top BUILD=$(1) STAGE=6_final ABSTRACT=$(3) VIEWS=$(1)/views \
+	  openroad -threads $(THREADS) -exit -no_init flow/abstract/lef.tcl > $(1)/logs/view_lef.log 2>&1 || \
+	  { tail -30 $(1)/logs/view_lef.log; exit 1; }
+
+$(1)/views/rtmr_top_%.lib: $(1)/6_final.odb $(2)/6_final.odb flow/abstract/top_liberty.tcl \
+                           flow/abstract/view.tcl constraints/rtmr_top.func.sdc
+	@mkdir -p $(1)/logs
+	@echo "$(1) Liberty $$*"
+	@CORNER=$$(abstract_corner_$$*) TOP_BUILD=$(1) PARTITION_BUILD=$(2) VIEWS=$(1)/views \
+	  sta -no_init -exit flow/abstract/top_liberty.tcl > $(1)/logs/view_$$*.log 2>&1 || \
+	  { tail -30 $(1)/logs/view_$$*.log; exit 1; }
+endef
+
+$(eval $(call top_views,build/rtmr_top,build/rtmr_port,$(abstract_dir)))
+$(eval $(call top_views,$(ECO_TOP_BUILD),$(ECO_BUILD),$(eco_abstract_dir)))
+
+# One folder per design and level under build/handoff, with the database, GDS,
+# netlist after scan insertion, SPEF, LEF, Liberty at SS, TT and FF, the SDC of
+# both modes and a list of digests. $(1) is frozen or eco, $(2) the level,
+# $(3) its build folder and $(4) the folder of its LEF and Liberty views.
+define handoff_views
+build/handoff/$(1)/$(2)/MANIFEST: $(3)/6_final.odb $(4)/$(2).lef $(4)/$(2)_SS.lib $(4)/$(2)_TT.lib \
+                                  $(4)/$(2)_FF.lib constraints/$(2).func.sdc constraints/$(2).shift.sdc
+	@rm -rf $$(@D)
+	@mkdir -p $$(@D)
+	@for suffix in odb gds v spef; do cp $(3)/6_final.$$$$suffix $$(@D)/$(2).$$$$suffix || exit 1; done
+	@cp $(4)/$(2).lef $(4)/$(2)_SS.lib $(4)/$(2)_TT.lib $(4)/$(2)_FF.lib $$(@D)/
+	@cp constraints/$(2).func.sdc constraints/$(2).shift.sdc $$(@D)/
+	@cd $$(@D) && sha256sum $$$$(ls | grep -v MANIFEST) > MANIFEST.new && mv MANIFEST.new MANIFEST
+	@echo "hand-off $(1) $(2): $$$$(grep -c . $$@) files in $$(@D)"
+endef
+
+$(eval $(call handoff_views,frozen,rtmr_port,build/rtmr_port,$(abstract_dir)))
+$(eval $(call handoff_views,frozen,rtmr_top,build/rtmr_top,build/rtmr_top/views))
+$(eval $(call handoff_views,eco,rtmr_port,$(ECO_BUILD),$(eco_abstract_dir)))
+$(eval $(call handoff_views,eco,rtmr_top,$(ECO_TOP_BUILD),$(ECO_TOP_BUILD)/views))
+
+handoff: build/handoff/frozen/rtmr_port/MANIFEST build/handoff/frozen/rtmr_top/MANIFEST \
+         build/handoff/eco/rtmr_port/MANIFEST build/handoff/eco/rtmr_top/MANIFEST
 
 ci:
 	bash .ci/run

@@ -89,6 +89,12 @@ whole block. The partition's own pins follow the same plan, with the lanes
 on its north and south edges and everything else on its inner long edge
 (specification, section 16.3).
 
+Every signal and supply pin of both levels, with its edge, layer and
+location, is listed in the Tenrec-RTMR Pin Plan, which ``make pin-plan``
+writes from the routed databases. Its section 3 gives the keep-out's box,
+its blockages, the ends of the grid around it and the ``core_clk`` pin,
+also read from the database.
+
 
 4. Clocks
 =========
@@ -287,18 +293,28 @@ both levels' netlists and parasitics. Its results are listed in the runs.
 9. Hand-Off Views
 =================
 
-The Makefile builds every view from the checkout and the installed tools,
-for both levels and for the frozen and the ECO'd design. The views are
-listed below.
+``make handoff`` builds every view from the checkout and the installed
+tools, for both levels and for the frozen and the ECO'd design, and
+collects them in ``build/handoff/frozen`` and ``build/handoff/eco``, one
+folder per level with a list of SHA-256 digests. The views are listed
+below.
 
 ===========  ======================================  =========================================
 View         Format                                  Use
 ===========  ======================================  =========================================
+database     OpenROAD database of the final stage    ECO and analysis
 layout       GDS                                     chip assembly
 abstract     LEF                                     chip floorplan and routing
-timing       Liberty, SS and FF                      chip timing without the block's netlist
+timing       Liberty, SS, TT and FF                  chip timing without the block's netlist
 netlist      Verilog, after scan insertion           chip netlist, equivalence and simulation
 parasitics   SPEF                                    flat chip timing
 constraints  SDC, ``func`` and ``shift``             chip timing, and the port budgets of the
                                                      partition
 ===========  ======================================  =========================================
+
+Each Liberty view is written in a session of its own corner, from
+constraints without driving cells, with the source latency set to zero.
+The partition's view is timed from its extracted database. The top's view
+is timed from the netlists and parasitics of both levels, because a timing
+model does not trace paths through the checks of a macro, so a view written
+over the partition's Liberty would have no arcs on the lane pins.

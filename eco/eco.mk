@@ -7,6 +7,11 @@
 ECO_FROZEN ?= build/rtmr_port
 ECO_BUILD  ?= build/rtmr_port_eco
 
+# The router's result follows the thread count, and the ECO's goals (cells
+# added, nets rerouted) were set from a run at four threads, so the ECO
+# stages keep that count whatever THREADS the frozen flow uses.
+ECO_THREADS := 4
+
 eco_rtl_sources := $(wildcard rtl/*/*.sv)
 eco_rtl_files   := $(addprefix $(ECO_BUILD)/,$(call rtl_files,rtmr_port))
 
@@ -73,12 +78,12 @@ $(ECO_BUILD)/stamps/eco: $(ECO_BUILD)/1_synth.v $(ECO_FROZEN)/1_synth.v $(ECO_FR
 # The ECO writes the database, netlist, SPEF and DEF together, then the GDS
 $(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/stamps/eco
 	$(call eco_stage,6_final,BLOCK=rtmr_port BUILD=$(ECO_BUILD) FROZEN=$(ECO_FROZEN) \
-	  openroad -threads $(THREADS) -exit -no_init flow/rtmr_port/eco.tcl)
+	  openroad -threads $(ECO_THREADS) -exit -no_init flow/rtmr_port/eco.tcl)
 	$(call eco_stage,6_final_gds,$${PYTHON_EXE:-python3} scripts/write_gds.py rtmr_port $(ECO_BUILD))
 
 # Shift mode of the frozen and the changed database, one session each
 eco_timing = BLOCK=rtmr_port BUILD=$(ECO_BUILD) FROZEN=$(ECO_FROZEN) MODE=shift LABEL=$(1) DATABASE=$(2) \
-             openroad -threads $(THREADS) -exit -no_init flow/rtmr_port/eco.tcl
+             openroad -threads $(ECO_THREADS) -exit -no_init flow/rtmr_port/eco.tcl
 
 $(ECO_BUILD)/reports/eco_timing_shift_after.txt: $(ECO_BUILD)/6_final.odb
 	$(call eco_stage,timing_shift_before,$(call eco_timing,before,$(ECO_FROZEN)))
@@ -98,13 +103,13 @@ eco_abstract_views := $(eco_abstract_dir)/rtmr_port.lef \
                       $(eco_abstract_dir)/rtmr_port_FF.lib
 
 eco_abstract = BLOCK=rtmr_port BUILD=$(ECO_BUILD) STAGE=6_final ABSTRACT=$(eco_abstract_dir) \
-               openroad -threads $(THREADS) -exit -no_init
+               openroad -threads $(ECO_THREADS) -exit -no_init
 
 $(eco_abstract_dir)/rtmr_port.lef: $(ECO_BUILD)/6_final.odb flow/abstract/lef.tcl
 	$(call eco_stage,abstract_lef,$(eco_abstract) flow/abstract/lef.tcl)
 
 # One session per corner, as for the frozen views
-$(eco_abstract_dir)/rtmr_port_%.lib: $(ECO_BUILD)/6_final.odb flow/abstract/liberty.tcl \
+$(eco_abstract_dir)/rtmr_port_%.lib: $(ECO_BUILD)/6_final.odb flow/abstract/liberty.tcl flow/abstract/view.tcl \
                                      constraints/rtmr_port.func.sdc
 	$(call eco_stage,abstract_$*,CORNER=$(abstract_corner_$*) $(eco_abstract) flow/abstract/liberty.tcl)
 

@@ -50,7 +50,7 @@ $(ECO_BUILD)/frozen_except.toml: $(ECO_BUILD)/6_final.odb $(ECO_FROZEN)/6_final.
 # ------------------------------------------------------------------------------
 
 eco_top_stage = BLOCK=rtmr_top BUILD=$(ECO_TOP_BUILD) FROZEN=$(ECO_TOP_FROZEN) PARTITION=$(ECO_BUILD) \
-                ABSTRACT=$(eco_abstract_dir) openroad -threads $(THREADS) -exit -no_init
+                ABSTRACT=$(eco_abstract_dir) openroad -threads $(ECO_THREADS) -exit -no_init
 
 define eco_top_step
 	@mkdir -p $(ECO_TOP_BUILD)/logs
@@ -113,13 +113,12 @@ rtmr_top_eco.flat-timing: $(eco_flat_dir)/rtmr_top.v scripts/flat_timing.tcl
 # Sign-off of the ECO
 # ------------------------------------------------------------------------------
 
-# The partition runs first, because the top's run reads its report. Every
-# step runs, and any failure fails the target.
-rtmr_eco.signoff: rtmr_eco.designs rtmr_port_eco.final rtmr_port_eco.abstract rtmr_top_eco.final \
-                  $(ECO_BUILD)/frozen_except.toml
+# Both ECO configurations, then flat timing of the reassembled top. The
+# partition runs first, because the top's run reads its report.
+rtmr_eco.signoff: signoff.rtmr_port_eco signoff.rtmr_top_eco
 	@status=0; \
-	for level in rtmr_port_eco rtmr_top_eco; do \
-	  signoff run signoff/$$level.toml -j $(THREADS) --out build/signoff/$$level || status=1; \
+	for configuration in rtmr_port_eco rtmr_top_eco; do \
+	  grep -q '^SIGNOFF PASS' build/signoff/$$configuration.log || status=1; \
 	done; \
-	$(MAKE) --no-print-directory -f Makefile -f eco/eco.mk -f eco/eco_top.mk rtmr_top_eco.flat-timing || status=1; \
+	$(MAKE) --no-print-directory rtmr_top_eco.flat-timing || status=1; \
 	exit $$status

@@ -1,15 +1,19 @@
 # ==============================================================================
-# lef.tcl - partition outline, pins and blockages for the top
+# lef.tcl - block outline, pins and blockages
 # ==============================================================================
 
 source flow/lib/flow.tcl
 
 set stage    $::env(STAGE)
-set abstract $::env(ABSTRACT)
+if {[info exists ::env(VIEWS)]} {
+  set abstract $::env(VIEWS)
+} else {
+  set abstract $::env(ABSTRACT)
+}
 file mkdir $abstract
 
 read_db $build/$stage.odb
 
-# Every layer that the partition uses is blocked over its whole outline, so the
-# top routes over it on M6 and M7 only.
+# Every layer that the block uses is blocked over its whole outline. Over the
+# partition the top then routes on M6 and M7 only.
 write_abstract_lef -bloat_occupied_layers $abstract/$block.lef

@@ -32,7 +32,8 @@ $(abstract_dir)/rtmr_port.lef: $(abstract_input) flow/abstract/lef.tcl
 	  { tail -30 build/rtmr_port/logs/abstract_lef.log; exit 1; }
 
 # One session per corner, so that no view takes another corner's delays
-$(abstract_dir)/rtmr_port_%.lib: $(abstract_input) flow/abstract/liberty.tcl constraints/rtmr_port.func.sdc
+$(abstract_dir)/rtmr_port_%.lib: $(abstract_input) flow/abstract/liberty.tcl flow/abstract/view.tcl \
+                                 constraints/rtmr_port.func.sdc
 	@mkdir -p build/rtmr_port/logs
 	@echo "rtmr_port abstract Liberty $*"
 	@CORNER=$(abstract_corner_$*) $(abstract) flow/abstract/liberty.tcl > build/rtmr_port/logs/abstract_$*.log 2>&1 || \
