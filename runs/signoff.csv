@@ -41,3 +41,17 @@ rtmr_top,setup_slack_ns,0.026663
 rtmr_top,synth_cells,34587
 rtmr_top,timed_endpoints,21432
 rtmr_top,wire_length_um,207994
+rtmr_top_eco,bench_lane_gbps,20.6267
+rtmr_top_eco,cell_area_um2,5033.44
+rtmr_top_eco,core_area_um2,60179.7
+rtmr_top_eco,die_area_um2,60600.5
+rtmr_top_eco,excepted_endpoints,480
+rtmr_top_eco,exceptions,18
+rtmr_top_eco,hold_slack_ns,0.007575
+rtmr_top_eco,max_delays_ns,0.9411
+rtmr_top_eco,period_ns,0.9411
+rtmr_top_eco,power_mw,209.895
+rtmr_top_eco,setup_slack_ns,0.026663
+rtmr_top_eco,synth_cells,34587
+rtmr_top_eco,timed_endpoints,21432
+rtmr_top_eco,wire_length_um,207994
