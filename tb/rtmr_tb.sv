@@ -1731,6 +1731,47 @@ module rtmr_tb;
         expect_lane_status(g, 1'b1, 1'b1, "armed removal");
       report_lanes();
     end
+
+    // Port 3 comes back at 64b/66b at 10,000 ppm both ways, starting at EB_HIGH,
+    // so that each up lane makes about 20 removals at 64b/66b. Only the fill of
+    // the realignment buffer covers the hole that each of them leaves. A SKIP
+    // set every 49 blocks moves the set start by 17 dibits in the EB word from
+    // one set to the next, so the removals meet every offset in the word.
+    begin
+      logic [1:0] rate    [PORTS];
+      logic [1:0] pattern [PORTS];
+      note("port 3 at 64b/66b, removals at the lowest band");
+      for (int g = 12; g < LANES; g++)
+        mon_mode[g] = MON_OFF;
+      cadence_watch(4'b1000, 1'b0);
+      for (int p = 0; p < PORTS; p++) begin
+        rate[p]    = lane_rate[4*p];
+        pattern[p] = prbs_pattern[4*p];
+      end
+      link_command(4'b1000, CMD_DISABLE, rate, pattern);
+      #(300.0);
+      port_traffic(3, RATE_TB3_20G, -10000.0, 10000.0);
+      for (int g = 12; g < LANES; g++)
+        skip_interval[g] = 49;
+      eb_thresh_write(3, 12, 25, 25);
+      lanes_restarted(16'hF000);
+      clear_counts();
+      monitors_start(16'hF000, MON_FORWARD);
+      link_enable(4'b1000);
+      wait_synced(16'hF000, 5000.0, "64b/66b removals");
+      cadence_watch(4'b1000, 1'b1);
+      #(6000.0);
+      for (int g = 12; g < LANES; g++) begin
+        expect_band_adjustments(g, EB_HIGH_EDGE, "64b/66b removals");
+        expect_lane_status(g, 1'b1, 1'b1, "64b/66b removals");
+      end
+      for (int g = 14; g < LANES; g++) begin
+        if (mon_removes[g] < 12)
+          fail($sformatf("64b/66b removals: %s made %0d removals at %0.0f ppm, at least 12 expected", lane_name(g),
+                         mon_removes[g], lane_ppm[g]));
+      end
+      report_lanes();
+    end
   endtask
 
   // ---------------------------------------------------------------------------
