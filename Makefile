@@ -13,7 +13,7 @@ export TMPDIR    ?= /tmp
 .DELETE_ON_ERROR:
 .SECONDARY:
 .PHONY: all synth floorplan global-place place cts global-route route final bench early check-floorplan \
-        signoff eco-signoff handoff pin-plan figures unit-cells pictures ci clean FORCE
+        signoff eco-signoff handoff pin-plan figures eco-figures unit-cells pictures ci clean FORCE
 
 all: place
 
@@ -250,6 +250,17 @@ signoff: $(signoff_configurations:%=signoff.%)
 	  echo "$$configuration: $$(tail -1 build/signoff/$$configuration.log)"; \
 	done; \
 	exit $$status
+
+# The same figures of the ECO'd levels
+eco-figures: $(ECO_BUILD)/6_final.odb $(ECO_TOP_BUILD)/6_final.odb scripts/routed_figures.tcl
+	BLOCK=rtmr_port BUILD=$(ECO_BUILD) openroad -threads $(THREADS) -exit -no_init \
+	  scripts/routed_figures.tcl > $(ECO_BUILD)/logs/figures.log 2>&1 || \
+	  { tail -5 $(ECO_BUILD)/logs/figures.log; exit 1; }
+	@cat $(ECO_BUILD)/reports/6_final_figures.txt
+	BLOCK=rtmr_top BUILD=$(ECO_TOP_BUILD) ABSTRACT=$(eco_abstract_dir) openroad -threads $(THREADS) -exit -no_init \
+	  scripts/routed_figures.tcl > $(ECO_TOP_BUILD)/logs/figures.log 2>&1 || \
+	  { tail -5 $(ECO_TOP_BUILD)/logs/figures.log; exit 1; }
+	@cat $(ECO_TOP_BUILD)/reports/6_final_figures.txt
 
 # ------------------------------------------------------------------------------
 # Hand-off views

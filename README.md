@@ -6,32 +6,32 @@ Tenrec-RTMR is the transport logic of a four-port USB4 board retimer that also c
 
 ## Targets
 
-The targets are those of the specification. The figures come from run `closure-2`: one `make signoff` from a clean checkout of commit `e265a69` with an empty build folder, which rebuilt both levels to GDS and ran the sign-off command and the project's own checks, followed on the same build by one run of each level with `--record` and one without the record row. Both levels of the frozen design give `SIGNOFF PASS`.
+The targets are those of the specification. The figures come from run `release-1`: one `make -j2 THREADS=8 SIGNOFF_FLAGS=--release signoff` from a clean checkout of commit `0ba9a2a` with an empty build folder, which rebuilt the frozen design and the ECO at both levels to GDS, ran the sign-off command with `--release` on all four configurations and then the project's own checks. All four give `SIGNOFF PASS`.
 
-| Target                                   | Limit                          | Measured in `closure-2`                                   | Met |
-|------------------------------------------|--------------------------------|-----------------------------------------------------------|-----|
-| Setup, every clock, SS with 5% OCV       | slack ≥ 0, both modes          | +14.9 ps partition, +26.7 ps top (routed, extracted)      | yes |
-| Hold, SS, TT and FF                      | slack ≥ 0, both modes          | +10.0 ps partition, +7.6 ps top                           | yes |
-| Flat timing across both levels           | slack ≥ 0, every mode, SS, FF  | worst setup +182.8 ps (func, SS), hold +34.4 ps (FF)      | yes |
-| Slew, capacitance and fanout             | ≤ 0.32 ns slew                 | no pin over at either level                               | yes |
-| Slowest lane throughput                  | ≥ 20.625 Gb/s                  | 20.627 Gb/s                                               | yes |
-| EB read to transmit latency              | ≤ 7 core cycles                | held by the RTL assertion in every bench run              | yes |
-| Lane-to-lane skew                        | zero added                     | exact in every run from power-up and after every restart, RTL and both netlists | yes |
-| Static IR drop, partition                | ≤ 1.0% per rail                | 0.58% VDD, 0.64% VSS                                      | yes |
-| Static IR drop, top                      | ≤ 2.0% per rail                | 1.82% VDD, 1.90% VSS                                      | yes |
-| Static IR drop, partition plus top       | ≤ 3% per rail                  | 2.40% VDD, 2.54% VSS                                      | yes |
-| SLVT share                               | ≤ 28% of cells                 | 21.3% partition, 0.6% top, 17.5% chip                     | yes |
-| Partition outline and utilization        | 1:2, 52%                       | 73.44 x 146.88 um (the frozen outline), 55.0%             | yes |
-| Top column utilization                   | none stated                    | 56.2% of the column outside the keep-out                  | n/a |
-| Channels between partitions              | ≤ 12 um, plain                 | 10.368 um, no row or cell                                 | yes |
-| Keep-out                                 | no cell or signal wire         | none inside (routed top)                                  | yes |
-| Clock at port registers, core_clk        | none stated                    | insertion 193.5 to 217.2 ps, skew 23.8 ps partition; 258.0 to 281.5 ps, 23.5 ps top | n/a |
-| Partition cells                          | about 24,000 (estimate)        | 43,652 placed, 39,570 synthesized                         | n/a |
-| Top cells of its own                     | about 14,000 (estimate)        | 39,727 placed, 34,587 synthesized                         | n/a |
-| DRC, routing, LVS                        | no violation                   | 0 at both levels; LVS passes                              | yes |
-| Coverage, lines and branches             | ≥ 90%                          | 99.2% / 98.8% partition, 98.1% / 97.1% top                | yes |
-| Mutants, whole and control draw          | 85% and 70%                    | 30 of 30, 20 of 20 partition; 29 of 30, 16 of 20 top      | yes |
-| ECO outline and pins                     | identical to the frozen ones   | identical: `[frozen]` pins, pin order and outline pass (`eco-signoff-1`)                                         | yes |
+| Target                                   | Limit                          | Frozen design                                             | ECO                                   | Met |
+|------------------------------------------|--------------------------------|-----------------------------------------------------------|---------------------------------------|-----|
+| Setup, every clock, SS with 5% OCV       | slack ≥ 0, both modes          | +14.9 ps partition, +26.7 ps top (routed, extracted)      | +15.1 ps partition, +26.7 ps top      | yes |
+| Hold, SS, TT and FF                      | slack ≥ 0, both modes          | +10.0 ps partition, +7.6 ps top                           | +10.0 ps partition, +7.6 ps top       | yes |
+| Flat timing across both levels           | slack ≥ 0, every mode, SS, FF  | worst setup +182.8 ps (func, SS), hold +34.4 ps (FF)      | +184.7 ps, +34.0 ps                   | yes |
+| Slew, capacitance and fanout             | ≤ 0.32 ns slew                 | no pin over at either level                               | no pin over                           | yes |
+| Slowest lane throughput                  | ≥ 20.625 Gb/s                  | 20.627 Gb/s                                               | 20.627 Gb/s                           | yes |
+| EB read to transmit latency              | ≤ 7 core cycles                | held by the RTL assertion in every bench run              | the same                              | yes |
+| Lane-to-lane skew                        | zero added                     | exact in every run from power-up and after every restart, RTL and both netlists | the same, `min_count` included | yes |
+| Static IR drop, partition                | ≤ 1.0% per rail                | 0.58% VDD, 0.64% VSS                                      | 0.58%, 0.64%                          | yes |
+| Static IR drop, top                      | ≤ 2.0% per rail                | 1.82% VDD, 1.90% VSS                                      | 1.82%, 1.90%                          | yes |
+| Static IR drop, partition plus top       | ≤ 3% per rail                  | 2.40% VDD, 2.54% VSS                                      | 2.40%, 2.54%                          | yes |
+| SLVT share                               | ≤ 28% of cells                 | 21.3% partition, 0.6% top, 17.5% chip                     | see `release-1`                       | yes |
+| Partition outline and utilization        | 1:2, 52%                       | 73.44 x 146.88 um (the frozen outline), 55.0%             | outline and every pin identical       | yes |
+| Top column utilization                   | none stated                    | 56.2% of the column outside the keep-out                  | unchanged                             | n/a |
+| Channels between partitions              | ≤ 12 um, plain                 | 10.368 um, no row or cell                                 | unchanged                             | yes |
+| Keep-out                                 | no cell or signal wire         | none inside (routed top)                                  | unchanged                             | yes |
+| Clock at port registers, core_clk        | none stated                    | insertion 193.5 to 217.2 ps, skew 23.8 ps partition; 258.0 to 281.5 ps, 23.5 ps top | see `release-1` | n/a |
+| Partition cells                          | about 24,000 (estimate)        | 43,652 placed, 39,570 synthesized                         | 43,776 placed, 39,366 synthesized     | n/a |
+| Top cells of its own                     | about 14,000 (estimate)        | 39,727 placed, 34,587 synthesized                         | unchanged                             | n/a |
+| DRC, routing, LVS                        | no violation                   | 0 at both levels; LVS passes                              | 0; LVS passes                         | yes |
+| Coverage, lines and branches             | ≥ 90%                          | 99.2% / 98.8% partition, 98.1% / 97.1% top                | 99.2% / 98.9% partition               | yes |
+| Mutants, whole and control draw          | 85% and 70%                    | 30 of 30, 20 of 20 partition; 29 of 30, 16 of 20 top      | 30 of 30, 20 of 20 partition          | yes |
+| ECO frozen checks                        | outline, pins, placement kept  | n/a                                                       | `[frozen]` passes at both levels: 184 cells added, 60 removed, 0 moved, 569 nets rerouted | yes |
 
 Section 2.6 of the specification gives the cells per unit against the plan's estimates.
 
