@@ -64,6 +64,12 @@ Run                  Stage reached                      WNS     TNS       Hold  
 ``closure-2``        clean build, partition, PASS       +14.9   0         +10.0    0           0        5,450.4     43,652
 ``closure-2``        clean build, top, PASS             +26.7   0         +7.6     0           0        5,033.4     39,727
 ``eco-signoff-1``    ECO on closure-2, partition OPEN   +15.1   0         +10.0    0           0        5,463.8     43,776
+``survivors-2``      sign-off mutants, 99, 92 caught    n/a     n/a       n/a      n/a         n/a      n/a         n/a
+``eb-start-1``       probe, underrun at band bottom     n/a     n/a       n/a      n/a         n/a      n/a         n/a
+``release-1``        clean build, partition, PASS       +14.9   0         +10.0    0           0        5,450.4     43,652
+``release-1``        clean build, top, PASS             +26.7   0         +7.6     0           0        5,033.4     39,727
+``release-1``        ECO'd partition, PASS              +15.1   0         +10.0    0           0        5,463.8     43,776
+``release-1``        reassembled top, PASS              +26.7   0         +7.6     0           0        5,033.4     39,727
 ===================  =================================  ======  ========  =======  ==========  =======  ==========  ======
 
 1. Testbench
@@ -95,17 +101,21 @@ sign-off command's, with extracted parasitics, at the worst mode and corner.
 3. Open
 =======
 
-The following items failed or were not checked, as of ``closure-2`` and
-``eco-signoff-1``:
+The following items failed or were not checked, as of ``release-1``:
 
-* Both ECO configurations lack a row in ``runs/signoff.csv``, so neither is
-  signed off. The reassembled top's run is given in ``eco-signoff-1``.
+* A lane started at the bottom of the ``EB_THRESH`` band (EB_START 12) at
+  128b/132b underruns under a receive clock 10,000 ppm slow, inside the
+  drift rule of the specification (``eb-start-1``). The fix changes the
+  RTL and is not made.
 * No run checks pairing at a receive skew of 30 ns less one block, the
   allowance that fill matching leaves (specification, section 7.1).
-* The top's mutant 99 and the ECO'd partition's mutant 92 survive without
-  a test or a reason.
 * The ECO testbench does not write the dropped-set case of the Counts
-  phase.
-* Earlier items of this list (the out-of-range ``EB_THRESH`` writes, the
-  top's slew, the skew probe at power-up) are closed; their records say
-  how.
+  phase, which it cannot aim at a chosen set.
+* The removal hold of the EB read is never reached by a test, and the
+  derivation that it cannot act in range rests on a measured bound
+  (``survivors-2``).
+* The check that catches the top's mutant 99 came after the commit of
+  ``release-1`` and has run on the RTL only.
+* Earlier items of this list (the ECO's sign-off, the out-of-range
+  ``EB_THRESH`` writes, the top's slew, the skew probe at power-up) are
+  closed; their records say how.
