@@ -55,7 +55,7 @@ The installed `signoff` command is the project's sign-off, and the build needs i
 
 ## Release 1.0
 
-Release 1.0 is commit `0ba9a2a`. Run `release-1` built it from a clean checkout and gave `SIGNOFF PASS` with `--release` at all four configurations, the frozen partition and top and the ECO'd partition and reassembled top, with flat timing of both assemblies passing in both modes at SS and FF and every project check passing. The ECO'd partition keeps the frozen outline and every pin exactly (`[frozen]` ports, pins, pin order, outline and placement: 0 changes), and the testbench run `min_count` shows the deferred removal against a minimum-count partner with `LANE_STATUS` bit 24 read back over the ring. `make handoff` built the hand-off views of both levels and both designs in that run. The later commits add the run records and documents of `release-1`, the `make eco-figures` target, one testbench phase (`survivors-2`), a reproduction case of an open defect and its pending row; they change no RTL, constraint or flow script.
+Release 1.0 is commit `0ba9a2a` (tag `release-1.0`). Run `release-1` built it from a clean checkout and gave `SIGNOFF PASS` with `--release` at all four configurations, the frozen partition and top and the ECO'd partition and reassembled top, with flat timing of both assemblies passing in both modes at SS and FF and every project check passing. The ECO'd partition keeps the frozen outline and every pin exactly (`[frozen]` ports, pins, pin order, outline and placement: 0 changes), and the testbench run `min_count` shows the deferred removal against a minimum-count partner with `LANE_STATUS` bit 24 read back over the ring. `make handoff` built the hand-off views of both levels and both designs in that run. The later commits add the run records and documents of `release-1`, the `make eco-figures` target, one testbench phase (`survivors-2`), a reproduction case of an open defect and its pending row; they change no RTL, constraint or flow script.
 
 Open in release 1.0, each with a row in `signoff/pending` that the command does not judge:
 - `eb_start_low_band`: a lane started at EB_START 12 (the bottom of the `EB_THRESH` band) at 128b/132b underruns before its first insertion under a receive clock 10,000 ppm slow with sets every 48 blocks, which the drift rule of the specification (section 2.2) allows. The range rule does not allow for the intervals before the first adjustment. The fix changes the RTL and is not made (`eb-start-1`, reproduced by `tests/cases/eb_start_low_band.patch`).
