@@ -146,9 +146,9 @@ stalls. Its findings are listed below.
 
 The ECO'd revision (specification, section 19) was reviewed by a reviewer
 who received the requirements and the specification only. The findings are
-listed below. Every one is to be covered by the planned run ``min_count``
-(specification, section 19.9), except E8, which the range of the frozen
-register covers. The run has not been written, so no finding is closed.
+listed below. E1 to E7 are covered by the run ``min_count`` (specification,
+section 19.9), and E8 by the range of the frozen register and the run
+``eb_thresholds``.
 
 +-----+------------------------------------------+----------+------------------------------------------+------------------------------+
 | ID  | Failing case                             | Severity | Fix, or reason for none                  | Covered by                   |
@@ -190,6 +190,33 @@ register covers. The run has not been written, so no finding is closed.
 |     | the read starts on an empty EB and       |          | EB_LOW + 13 <= EB_HIGH <= 43 and         |                              |
 |     | underruns again and again.               |          | EB_LOW <= EB_START <= EB_HIGH.           |                              |
 +-----+------------------------------------------+----------+------------------------------------------+------------------------------+
+
+
+The state of each finding in release 1.0 is listed below. Release 1.0 is
+commit ``0ba9a2a``, and its sign-off run ``release-1`` ran ``min_count``
+on the ECO'd RTL and on the synthesized and routed netlists of both ECO'd
+levels, from three random start states and from all ones, and every run
+passed.
+
+=====  ======================================================================
+ID     State in release 1.0
+=====  ======================================================================
+E1     closed by ``min_count`` (phases guard and late count) in ``release-1``
+E2     closed by ``min_count`` (phase fill matching) in ``release-1``
+E3     closed by ``min_count`` (every phase) in ``release-1``
+E4     closed by ``min_count`` (guard rule) in ``release-1``
+E5     closed by ``min_count`` (phase thresholds) in ``release-1``
+E6     partly closed. The link enable with a C = 2 set in the EB is run. The
+       case of an overflow that drops a C = 2 set is not run, because the
+       testbench cannot aim the dropped word at a chosen set (row
+       ``eco_counts_dropped_set`` of the pending list)
+E7     closed by ``min_count`` (phase alone) in ``release-1``
+E8     reopened by run ``eb-start-1``. A lane started at EB_START = EB_LOW
+       underruns before its first insertion when the receive clock is slow
+       by the largest offset that the drift rule allows, so the rule
+       EB_LOW <= EB_START does not fix the case. Release 1.1 takes it up
+       (section 5)
+=====  ======================================================================
 
 
 5. Coverage

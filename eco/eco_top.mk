@@ -103,7 +103,7 @@ rtmr_top_eco.flat-timing: $(eco_flat_dir)/rtmr_top.v scripts/flat_timing.tcl
 	    MODE=$$mode CORNER=$$corner VIEWS=$(eco_flat_dir) CLOCK_TREE_BUILT=1 \
 	      sta -no_init -exit scripts/flat_timing.tcl > $$log 2>&1; \
 	    status=$$?; \
-	    grep -E "^(instance|u_port)|flat timing" $$log; \
+	    grep -E "^(instance|u_port|chip)|flat timing" $$log; \
 	    [ $$status -eq 0 ] || failed=1; \
 	  done; \
 	done; \

@@ -4,7 +4,7 @@
 
 # One mode and one corner per session, so that no corner borrows another's
 # latencies. Every view that cannot be read, and every negative slack on a
-# path through a partition pin, fails the run.
+# path through a partition pin or anywhere in the chip, fails the run.
 set mode   $::env(MODE)
 set corner $::env(CORNER)
 set views  [expr {[info exists ::env(VIEWS)] ? $::env(VIEWS) : ""}]
@@ -84,6 +84,21 @@ read_step parasitics {
 }
 read_step constraints {
   read_sdc constraints/rtmr_top.$mode.sdc
+}
+
+# The top's constraints see each partition as a block, so they carry no rule
+# for the crossings inside it. The partition's own rule between its receive
+# clocks and core_clk is repeated here under the top's clock names.
+read_step crossings {
+  foreach index {0 1 2 3} {
+    foreach lane {h0 h1 d0 d1} {
+      set receive [get_clocks p${index}_${lane}_rx_clk]
+      set_max_delay 941.1 -ignore_clock_latency -from $receive -to [get_clocks core_clk]
+      set_max_delay 941.1 -ignore_clock_latency -from [get_clocks core_clk] -to $receive
+      set_false_path -hold -from $receive -to [get_clocks core_clk]
+      set_false_path -hold -from [get_clocks core_clk] -to $receive
+    }
+  }
 }
 
 # A case file may change the design or the constraints before they are judged
@@ -176,8 +191,36 @@ foreach instance $instances {
   }
 }
 
+# ------------------------------------------------------------------------------
+# Every path of the chip
+# ------------------------------------------------------------------------------
+
+# The worst path of the whole assembly, inside a partition, inside the top or
+# across, reads differently flat than at its own level, because the clock
+# arrives through the top's tree. It is judged as well.
+foreach {check delay} {setup max hold min} {
+  set worst ""
+  foreach path [find_timing_paths -path_delay $delay -sort_by_slack -group_path_count 1 -endpoint_path_count 1] {
+    if {$worst eq "" || [$path slack] < [$worst slack]} {
+      set worst $path
+    }
+  }
+  if {$worst eq ""} {
+    lappend failures "chip $check: no constrained path"
+    continue
+  }
+  set slack [sta::time_sta_ui [$worst slack]]
+  set start [[[$worst path] start_path] pin]
+  puts [format "%-8s %-6s %10.1f  %-40s %s" chip $check $slack [get_full_name $start] [get_full_name [$worst pin]]]
+  if {$slack < 0} {
+    lappend failures [format "chip %s %.1f ps" $check $slack]
+  }
+}
+
 report_checks -through $all_pins -path_delay max -format full_clock_expanded -digits 1
 report_checks -through $all_pins -path_delay min -format full_clock_expanded -digits 1
+report_checks -path_delay max -format full_clock_expanded -digits 1
+report_checks -path_delay min -format full_clock_expanded -digits 1
 
 if {[llength $failures]} {
   puts "flat timing failed in $mode at $corner: [join $failures {, }]"

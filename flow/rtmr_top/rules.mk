@@ -115,7 +115,7 @@ rtmr_top.flat-timing: $(flat_inputs) scripts/flat_timing.tcl
 	    log=build/rtmr_top/logs/flat_$${mode}_$${corner}.log; \
 	    MODE=$$mode CORNER=$$corner $(flat_views) sta -no_init -exit scripts/flat_timing.tcl > $$log 2>&1; \
 	    status=$$?; \
-	    grep -E "^(instance|u_port)|flat timing" $$log; \
+	    grep -E "^(instance|u_port|chip)|flat timing" $$log; \
 	    [ $$status -eq 0 ] || failed=1; \
 	  done; \
 	done; \
