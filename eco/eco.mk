@@ -66,9 +66,8 @@ rtmr_port_eco.synth: $(ECO_BUILD)/1_synth.v ;
 # ECO on the routed database
 # ------------------------------------------------------------------------------
 
-# The frozen final stage writes its SPEF and DEF with the database
+# The frozen final stage writes its SPEF with the database
 $(ECO_FROZEN)/6_final.spef: $(ECO_FROZEN)/6_final.odb ;
-$(ECO_FROZEN)/6_final.def:  $(ECO_FROZEN)/6_final.odb ;
 
 $(ECO_BUILD)/stamps/eco: $(ECO_BUILD)/1_synth.v $(ECO_FROZEN)/1_synth.v $(ECO_FROZEN)/6_final.odb \
                          $(ECO_FROZEN)/6_final.spef $(flow_library) flow/rtmr_port/setup.tcl \

@@ -40,10 +40,16 @@ $(ECO_DESIGN)/%.json: designs/%.json $(ECO_BUILD)/rtmr_port.json $(ECO_DESIGN)/t
 
 rtmr_eco.designs: $(ECO_DESIGN)/rtmr_port.json $(ECO_DESIGN)/rtmr_top.json ;
 
-# Frozen cells that the ECO removed, for the partition's [frozen] check
-$(ECO_BUILD)/frozen_except.toml: $(ECO_BUILD)/6_final.odb $(ECO_FROZEN)/6_final.def scripts/eco_removed.py
-	@echo "rtmr_port_eco removed cells"
-	@$${PYTHON_EXE:-python3} scripts/eco_removed.py $(ECO_FROZEN)/6_final.def $(ECO_BUILD)/6_final.def $@
+# Frozen cells that the patch must remove, for the partition's [frozen] check,
+# derived from the base database and the patch's cut points. The command
+# refuses an except name that matches no change, so the list is narrowed to
+# the cells that the ECO'd database no longer holds. Narrowing only drops
+# names, so a cell outside the derived list that goes missing fails the check.
+ECO_CUTS ?= eco/rtl.cuts
+
+$(ECO_BUILD)/frozen_except.toml: $(ECO_FROZEN)/6_final.odb $(ECO_CUTS) scripts/eco_except.tcl $(ECO_BUILD)/6_final.odb
+	$(call eco_stage,frozen_except,DATABASE=$(ECO_FROZEN)/6_final.odb CUTS=$(ECO_CUTS) EXCEPT=$@ \
+	  FINAL=$(ECO_BUILD)/6_final.odb openroad -threads 1 -exit -no_init scripts/eco_except.tcl)
 
 # ------------------------------------------------------------------------------
 # Top reassembly

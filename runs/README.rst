@@ -72,6 +72,7 @@ Run                  Stage reached                      WNS     TNS       Hold  
 ``release-1``        reassembled top, PASS              +26.7   0         +7.6     0           0        5,033.4     39,727
 ``flat-chip-1``      flat timing, every path, 1.0       +25.0   0         +7.6     n/a         n/a      n/a         n/a
 ``gates-99-1``       gate-level runs, mutant-99 phase   n/a     n/a       n/a      n/a         n/a      n/a         n/a
+``eco-except-1``     ECO except list, stray removal     n/a     n/a       n/a      n/a         n/a      n/a         n/a
 ===================  =================================  ======  ========  =======  ==========  =======  ==========  ======
 
 1. Testbench

@@ -21,12 +21,13 @@ gds   = "$eco/6_final.gds"
 # Frozen database
 # ------------------------------------------------------------------------------
 
-# The cells that the change removes are listed by scripts/eco_removed.py from
-# the frozen and the ECO'd DEF, into the second included file.
+# The cells that the change must remove are derived by scripts/eco_except.tcl
+# from the frozen database and the patch's cut points (eco/rtl.cuts), into the
+# second included file.
 [frozen]
 start  = "build/rtmr_port/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement"]
-reason = "the ECO stage removes only the cells that the generated list names, in the groups it states"
+reason = "the ECO stage removes only cells that the list derived from the frozen database and the cut points names"
 
 # ------------------------------------------------------------------------------
 # Macros
