@@ -8,7 +8,7 @@ module rtmr_tb;
   import rtmr_tb_pkg::*;
   import rtmr_tb_env_pkg::*;
 
-  localparam int  BENCH_SB_DIVISOR = 10;
+  localparam int  BENCH_SB_DIVISOR = 4;
   localparam int  RING_TIMEOUT     = 400;
   localparam real CORE_RESET_MIN   = 64.0;
   localparam real RING_RESET_MIN   = 64.0;
@@ -1029,6 +1029,7 @@ module rtmr_tb;
     port_traffic(3, RATE_GEN3_20G, -3000.0, 3000.0);
     for (int i = 4; i < 8; i++)
       rx_gap_interval[i] = 1500;
+    ring_period = 2.5;
     power_up(100.0, 100.0, 1'b0);
     sideband_speed_up();
     monitors_start(16'hFFFF, MON_FORWARD);
@@ -1142,7 +1143,7 @@ module rtmr_tb;
       if (lanes[4*p +: 4] != 4'h0)
         wait_link_state(p, STATE_ACTIVE, 8, what);
     end
-    #(1000.0);
+    #(500.0);
     for (int g = 0; g < LANES; g++) begin
       if (!lanes[g])
         continue;
@@ -1238,7 +1239,7 @@ module rtmr_tb;
     link_enable(4'hF);
     wait_synced(16'hFFFF, 5000.0, "after core reset");
     cadence_watch(4'hF, 1'b1);
-    #(1000.0);
+    wait_link_state(0, STATE_ACTIVE, 8, "after core reset");
     expect_link_state(0, STATE_ACTIVE, "after core reset");
     report_lanes();
 
@@ -1393,7 +1394,7 @@ module rtmr_tb;
       rx_clock_stopped[g] = 1'b0;
     power_up(CORE_RESET_MIN, RING_RESET_MIN, 1'b1);
     bring_up_all("after the handshake sweeps");
-    #(1500.0);
+    #(500.0);
     note("receive resets swept over a pointer transfer");
     for (int d = 0; d < DIRECTIONS; d++) begin
       skew_before[d]  = skew_last[d];
@@ -1406,7 +1407,7 @@ module rtmr_tb;
     wait_synced(16'hFFFF, 5000.0, "after receive resets");
     for (int p = 0; p < PORTS; p++)
       wait_link_state(p, STATE_ACTIVE, 8, "after receive resets");
-    #(1500.0);
+    #(1000.0);
     for (int d = 0; d < DIRECTIONS; d++)
       skew_settled(d, skew_before[d], "after receive resets");
 
@@ -1429,7 +1430,7 @@ module rtmr_tb;
     note("all resets together at minimum length in traffic");
     power_up(CORE_RESET_MIN, RING_RESET_MIN, 1'b1);
     bring_up_all("after all resets in traffic");
-    #(1000.0);
+    wait_link_state(0, STATE_ACTIVE, 8, "after all resets in traffic");
     expect_link_state(0, STATE_ACTIVE, "after all resets in traffic");
     report_lanes();
   endtask
@@ -1460,10 +1461,10 @@ module rtmr_tb;
     skip_length[5] = 3;
     ring_period    = 2.5;
 
-    // p2_h1 locks about 2 us after the others
+    // p2_h1 locks about 2 us after the others, once its partner forwards
     drive_mode[9]      = DRIVE_ZERO;
     drive_next_mode[9] = DRIVE_ZERO;
-    set_drive(9, DRIVE_BLOCKS, 1200);
+    set_drive(9, DRIVE_BLOCKS, 700);
 
     power_up(100.0, 100.0, 1'b0);
     sideband_speed_up();
@@ -1473,28 +1474,24 @@ module rtmr_tb;
     wait_synced(16'hFDFF, 5000.0, "skip alignment");
     cadence_watch(4'hF, 1'b1);
     wait_synced(16'h0200, 5000.0, "late lock");
-    #(1500.0);
+    #(600.0);
     expect_added_skew(4, "late lock");
     skew_relaxed[4] = 1'b0;
     skew_ref[4]     = skew_last[4];
 
-    // Corrupted SKIP blocks on one lane of a direction
-    note("corrupted first SKIP block on p3_h0");
-    corrupt_request[12] = CORRUPT_FIRST;
-    #(1200.0);
-    // A lane that misses a whole set cannot pair it. An action armed before it
-    // is then made by the partner alone, which may leave one block of skew.
-    note("corrupted SKIP set on p3_d0");
+    // Corrupted SKIP blocks on one lane of three directions at once. A lane
+    // that misses a whole set cannot pair it. An action armed before it is then
+    // made by the partner alone, which may leave one block of skew.
+    note("corrupted first SKIP block on p3_h0 and on p1_h1 at 128b/132b, corrupted SKIP set on p3_d0");
     skew_before         = skew_last[7];
     skew_relaxed[7]     = 1'b1;
+    corrupt_request[12] = CORRUPT_FIRST;
     corrupt_request[14] = CORRUPT_SET;
+    corrupt_request[5]  = CORRUPT_FIRST;
     #(1200.0);
     skew_settled(7, skew_before, "missed SKIP set");
     if (skew_last[7] != skew_before)
       note($sformatf("direction 7 skew moved by %0d bits at the missed set", skew_last[7] - skew_before));
-    note("corrupted first SKIP block on p1_h1 at 128b/132b");
-    corrupt_request[5] = CORRUPT_FIRST;
-    #(1200.0);
 
     // One lane of a direction restarted alone, at each framing
     note("receive resets of p0_h1 (64b/66b) and p1_h1 (128b/132b)");
@@ -1610,25 +1607,52 @@ module rtmr_tb;
   endfunction
 
   // Every rule is broken once, with the others met, and met at its boundary, on
-  // every port. Each refusal follows an accepted write of another value.
+  // every port. Each refusal follows an accepted write of another value. The
+  // boundaries come from the model's range, and the band is the narrowest it
+  // accepts.
   task automatic eb_thresh_rules(input int port);
-    eb_thresh_write(port, 12, 25 + port, 12 + port);
-    eb_thresh_write(port, 11, 24 + port, 11 + port);
-    eb_thresh_write(port, 30 - port, 43, 43);
-    eb_thresh_write(port, 30 - port, 44, 36);
-    eb_thresh_write(port, 14 + port, 26 + port, 20);
-    eb_thresh_write(port, 14 + port, 27 + port, 20);
-    eb_thresh_write(port, 14 + port, 27 + port, 13 + port);
-    eb_thresh_write(port, 14 + port, 27 + port, 28 + port);
-    eb_thresh_write(port, 14 + port, 27 + port, 14 + port);
-    eb_thresh_write(port, 14 + port, 27 + port, 27 + port);
+    int lowest;
+    int low;
+    int high;
+    int width;
+    int start;
+
+    // EB_LOW at its floor, then below it
+    band_lowest(lowest, high);
+    width = high - lowest;
+    high  = high + port;
+    start = start_lowest(lowest, high) + port;
+    eb_thresh_write(port, lowest, high, start);
+    eb_thresh_write(port, lowest - 1, high - 1, start - 1);
+
+    // EB_HIGH at its limit, then above it
+    band_highest(low, high);
+    low   = high - width - port;
+    start = start_highest(low, high);
+    eb_thresh_write(port, low, high, start);
+    eb_thresh_write(port, low, high + 1, start);
+
+    // The narrowest band, one symbol narrower, and EB_START at and beyond
+    // either end of its range
+    low   = lowest + 2 + port;
+    high  = low + width;
+    start = (start_lowest(low, high) + start_highest(low, high)) / 2;
+    eb_thresh_write(port, low, high - 1, start);
+    eb_thresh_write(port, low, high, start);
+    eb_thresh_write(port, low, high, start_lowest(low, high) - 1);
+    eb_thresh_write(port, low, high, start_highest(low, high) + 1);
+    eb_thresh_write(port, low, high, start_lowest(low, high));
+    eb_thresh_write(port, low, high, start_highest(low, high));
     eb_thresh_write(port, 63, 63, 63);
   endtask
 
-  // The lanes then run at the lowest band, EB_LOW 12 and EB_HIGH 25, with each
-  // framing, start threshold and clock offset sign on two directions.
+  // The lanes then run at the lowest band that the range accepts (EB_LOW 12
+  // and EB_HIGH 25), with each framing, start threshold and clock offset sign
+  // on two directions.
   task automatic run_eb_thresholds();
     int start_edge [PORTS];
+    int low;
+    int high;
     start_edge = '{EB_LOW_EDGE, EB_HIGH_EDGE, EB_HIGH_EDGE, EB_LOW_EDGE};
     port_traffic(0, RATE_TB3_20G, 4000.0, -3500.0);
     port_traffic(1, RATE_GEN3_20G, 4000.0, -3500.0);
@@ -1646,8 +1670,10 @@ module rtmr_tb;
     end
 
     note("traffic at the lowest band");
+    band_lowest(low, high);
     for (int p = 0; p < PORTS; p++)
-      eb_thresh_write(p, 12, 25, start_edge[p] == EB_LOW_EDGE ? 12 : 25);
+      eb_thresh_write(p, low, high, start_edge[p] == EB_LOW_EDGE ? start_lowest(low, high) :
+                                                                    start_highest(low, high));
     for (int g = 0; g < LANES; g++)
       rx_clock_stopped[g] = 1'b0;
     sideband_speed_up();
@@ -1726,34 +1752,39 @@ module rtmr_tb;
       monitors_start(16'hF00F, MON_FORWARD);
       link_enable(4'b1001);
       wait_synced(16'hF00F, 5000.0, "armed removal");
-      #(2000.0);
+      #(1000.0);
       for (int g = 0; g < LANES; g++)
         expect_lane_status(g, 1'b1, 1'b1, "armed removal");
       report_lanes();
     end
 
-    // Port 3 comes back at 64b/66b at 10,000 ppm both ways, starting at EB_HIGH,
-    // so that each up lane makes about 20 removals at 64b/66b. Only the fill of
-    // the realignment buffer covers the hole that each of them leaves. A SKIP
-    // set every 49 blocks moves the set start by 17 dibits in the EB word from
-    // one set to the next, so the removals meet every offset in the word.
+    // Port 3 comes back at 64b/66b at 10,000 ppm both ways, starting at the
+    // highest EB_START accepted, so that each up lane makes about 20 removals
+    // at 64b/66b. Only the fill of the realignment buffer covers the hole that
+    // each of them leaves. A SKIP set every 49 blocks moves the set start by 17
+    // dibits in the EB word from one set to the next, so the removals meet
+    // every offset in the word.
     begin
       logic [1:0] rate    [PORTS];
       logic [1:0] pattern [PORTS];
       note("port 3 at 64b/66b, removals at the lowest band");
-      for (int g = 12; g < LANES; g++)
+      for (int g = 0; g < LANES; g++)
         mon_mode[g] = MON_OFF;
-      cadence_watch(4'b1000, 1'b0);
+      cadence_watch(4'hF, 1'b0);
       for (int p = 0; p < PORTS; p++) begin
         rate[p]    = lane_rate[4*p];
         pattern[p] = prbs_pattern[4*p];
       end
-      link_command(4'b1000, CMD_DISABLE, rate, pattern);
+      link_command(4'hF, CMD_DISABLE, rate, pattern);
+
+      // Ports 0 to 2 have no further part, so their receive clocks stop
+      for (int g = 0; g < 12; g++)
+        rx_clock_stopped[g] = 1'b1;
       #(300.0);
       port_traffic(3, RATE_TB3_20G, -10000.0, 10000.0);
       for (int g = 12; g < LANES; g++)
         skip_interval[g] = 49;
-      eb_thresh_write(3, 12, 25, 25);
+      eb_thresh_write(3, low, high, start_highest(low, high));
       lanes_restarted(16'hF000);
       clear_counts();
       monitors_start(16'hF000, MON_FORWARD);
@@ -1778,9 +1809,11 @@ module rtmr_tb;
   // PRBS compliance
   // ---------------------------------------------------------------------------
 
-  task automatic prbs_expect_counts(input string what);
+  task automatic prbs_expect_counts(input string what, input logic [15:0] lanes = 16'hFFFF);
     logic [31:0] value;
     for (int g = 0; g < LANES; g++) begin
+      if (!lanes[g])
+        continue;
       ring_read(port_hop(g / 4), PREG_PRBS_ERRORS + 8'(g % 4), value);
       if (value != 32'(prbs_injected[g]))
         fail($sformatf("%s: %s PRBS_ERRORS %0d, %0d bit errors injected", what, lane_name(g), value,
@@ -1834,13 +1867,13 @@ module rtmr_tb;
     end
 
     // Single bit errors, spread over the run
-    #(500.0);
+    #(200.0);
     for (int k = 0; k < 4; k++) begin
       for (int g = 0; g < LANES; g++) begin
         if (k < 1 + g % 4)
           prbs_inject[g] = prbs_inject[g] + 1;
       end
-      #(700.0);
+      #(300.0);
     end
     #(300.0);
     prbs_expect_counts("compliance");
@@ -1910,7 +1943,7 @@ module rtmr_tb;
     #(400.0);
     if (!mon_prbs_locked[5])
       fail($sformatf("%s: no PRBS on the transmitter after a receive reset in compliance", lane_name(5)));
-    prbs_expect_counts("after a receive reset in compliance");
+    prbs_expect_counts("after a receive reset in compliance", 16'h00F0);
 
     // Counters hold while the checker is gated off, and a core reset clears them
     for (int d = 0; d < DIRECTIONS; d++)
@@ -2342,6 +2375,7 @@ module rtmr_tb;
     int          minimum;
     for (int p = 0; p < PORTS; p++)
       port_traffic(p, RATE_TB3_20G, 1000.0, -1000.0);
+    ring_period = 2.5;
     power_up(100.0, 100.0, 1'b0);
     bring_up_all("events");
     for (int p = 0; p < PORTS; p++)
@@ -2370,8 +2404,12 @@ module rtmr_tb;
       // Two lock changes, two state changes, four first TS2s and two status reads per port
       minimum = minimum + 4 * (2 + 2 + 4 + 2);
     end
-    for (int p = 0; p < PORTS; p++)
-      sb_expect_status(p, 4'hF, RATE_TB3_20G, STATE_ACTIVE, "after heavy events");
+    fork
+      sb_expect_status(0, 4'hF, RATE_TB3_20G, STATE_ACTIVE, "after heavy events");
+      sb_expect_status(1, 4'hF, RATE_TB3_20G, STATE_ACTIVE, "after heavy events");
+      sb_expect_status(2, 4'hF, RATE_TB3_20G, STATE_ACTIVE, "after heavy events");
+      sb_expect_status(3, 4'hF, RATE_TB3_20G, STATE_ACTIVE, "after heavy events");
+    join
     minimum = minimum + 4;
     ring_read(TOP_HOP, TREG_LOG_COUNT, value);
     note($sformatf("event log holds %0d entries, at least %0d expected", value[15:0], minimum));

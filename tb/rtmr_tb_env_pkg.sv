@@ -251,4 +251,26 @@ package rtmr_tb_env_pkg;
     return frame;
   endfunction
 
+  // The line monitors check frames as records, which hold no queue
+  function automatic bit sb_record_valid(sb_record_t record);
+    int          length;
+    logic [15:0] crc;
+    length = int'(record.length);
+    if (length < 7 || record.bytes[0] != SB_SOF || record.bytes[4] > 8'(SB_MAX_LEN) ||
+        length != 7 + int'(record.bytes[4]))
+      return 1'b0;
+    crc = SB_CRC_INIT;
+    for (int i = 1; i < length - 2; i++)
+      crc = crc16_step(crc, record.bytes[i]);
+    return record.bytes[length-2] == crc[7:0] && record.bytes[length-1] == crc[15:8];
+  endfunction
+
+  function automatic string sb_record_text(sb_record_t record);
+    string text;
+    text = "";
+    for (int i = 0; i < int'(record.length); i++)
+      text = {text, $sformatf(" %02h", record.bytes[i])};
+    return text;
+  endfunction
+
 endpackage

@@ -199,8 +199,8 @@ module rtmr_tb_lane #(
   longint       word_count    = 0;
   bit           synced        = 1'b0;
   bit           in_skip_set   = 1'b0;
-  count_list_t  set_sent;
-  count_list_t  set_seen;
+  count_list_t  set_sent      = '0;
+  count_list_t  set_seen      = '0;
   int unsigned  set_index     = 0;
   int           since_sync    = 0;
   bit           slip_allowed  = 1'b0;
@@ -286,8 +286,8 @@ module rtmr_tb_lane #(
     case (outcome)
       SKIP_SET_INSERTED: mon_inserts[LANE] = mon_inserts[LANE] + 1;
       SKIP_SET_REMOVED:  mon_removes[LANE] = mon_removes[LANE] + 1;
-      SKIP_SET_ILLEGAL:  fail($sformatf("%s: SKIP set at block %0d sent with counts %p, forwarded as %p", lane_name(LANE),
-                                        set_index, set_sent, set_seen));
+      SKIP_SET_ILLEGAL:  fail($sformatf("%s: SKIP set at block %0d sent with counts%s, forwarded as%s", lane_name(LANE),
+                                        set_index, count_text(set_sent), count_text(set_seen)));
       default: ;
     endcase
     if (mon_first_kind[LANE] == SKIP_SET_UNCHANGED &&
@@ -307,12 +307,12 @@ module rtmr_tb_lane #(
 
     if (in_skip_set) begin
       if (is_skip_block(rate, block)) begin
-        set_seen.push_back(skip_count_field(rate, block));
+        set_seen = count_push(set_seen, skip_count_field(rate, block));
         consume(length);
         mon_blocks[LANE] = mon_blocks[LANE] + 1;
-        if (set_seen.size() > set_sent.size() + 1) begin
+        if (int'(set_seen.length) > int'(set_sent.length) + 1) begin
           fail($sformatf("%s: SKIP set at block %0d grew beyond %0d blocks", lane_name(LANE), set_index,
-                         set_sent.size() + 1));
+                         int'(set_sent.length) + 1));
           lose_sync();
         end
         return 1'b1;
@@ -330,11 +330,11 @@ module rtmr_tb_lane #(
         run++;
       if (run == sent_q.size())
         return 1'b0;
-      set_sent.delete();
-      set_seen.delete();
+      set_sent  = '0;
+      set_seen  = '0;
       set_index = sent_q[0].index;
       for (int k = 0; k < run; k++)
-        set_sent.push_back(skip_count_field(rate, sent_q[k].bits));
+        set_sent = count_push(set_sent, skip_count_field(rate, sent_q[k].bits));
       for (int k = 0; k < run; k++)
         void'(sent_q.pop_front());
       in_skip_set = 1'b1;

@@ -187,7 +187,32 @@ package rtmr_tb_pkg;
   // SKIP ordered sets
   // ---------------------------------------------------------------------------
 
-  typedef logic [7:0] count_list_t[$];
+  // Counts of the blocks of one set, first block in entry 0. The list is a
+  // packed value, because a queue local to a function that a clocked block
+  // calls would be built and freed in every cycle of the simulation.
+  localparam int SET_BLOCKS_MAX = 8;
+
+  typedef struct packed {
+    logic [3:0]                     length;
+    logic [SET_BLOCKS_MAX-1:0][7:0] counts;
+  } count_list_t;
+
+  // Entries beyond the list's length stay 0, so that two lists compare whole
+  function automatic count_list_t count_push(count_list_t list, logic [7:0] count);
+    if (int'(list.length) < SET_BLOCKS_MAX)
+      list.counts[list.length] = count;
+    if (list.length != 4'hF)
+      list.length = list.length + 4'd1;
+    return list;
+  endfunction
+
+  function automatic string count_text(count_list_t list);
+    string text;
+    text = "";
+    for (int i = 0; i < int'(list.length) && i < SET_BLOCKS_MAX; i++)
+      text = {text, $sformatf(" %0d", list.counts[i])};
+    return int'(list.length) > SET_BLOCKS_MAX ? {text, " ..."} : text;
+  endfunction
 
   // Set when the ECO rule applies: a set that already carries the minimum
   // count is never shortened
@@ -205,15 +230,16 @@ package rtmr_tb_pkg;
     count_list_t inserted;
     if (seen == sent)
       return SKIP_SET_UNCHANGED;
-    if (sent.size() == 0)
+    if (sent.length == 0 || int'(sent.length) > SET_BLOCKS_MAX)
       return SKIP_SET_ILLEGAL;
-    inserted.push_back(sent[0]);
-    inserted.push_back(8'h00);
-    for (int i = 1; i < sent.size(); i++) begin
-      removed.push_back(sent[i]);
-      inserted.push_back(sent[i]);
+    removed  = '0;
+    inserted = count_push('0, sent.counts[0]);
+    inserted = count_push(inserted, 8'h00);
+    for (int i = 1; i < int'(sent.length); i++) begin
+      removed  = count_push(removed, sent.counts[i]);
+      inserted = count_push(inserted, sent.counts[i]);
     end
-    if (seen == removed && !(DEFER_MIN_COUNT_REMOVAL && sent[0] == 8'(SKIP_MIN_COUNT)))
+    if (seen == removed && !(DEFER_MIN_COUNT_REMOVAL && sent.counts[0] == 8'(SKIP_MIN_COUNT)))
       return SKIP_SET_REMOVED;
     if (seen == inserted)
       return SKIP_SET_INSERTED;
@@ -248,14 +274,18 @@ package rtmr_tb_pkg;
 
   typedef logic [7:0] byte_list_t[$];
 
+  function automatic logic [15:0] crc16_step(logic [15:0] crc, logic [7:0] value);
+    crc = crc ^ {value, 8'h00};
+    for (int k = 0; k < 8; k++)
+      crc = crc[15] ? ((crc << 1) ^ SB_CRC_POLY) : (crc << 1);
+    return crc;
+  endfunction
+
   function automatic logic [15:0] crc16(byte_list_t bytes);
     logic [15:0] crc;
     crc = SB_CRC_INIT;
-    foreach (bytes[i]) begin
-      crc = crc ^ {bytes[i], 8'h00};
-      for (int k = 0; k < 8; k++)
-        crc = crc[15] ? ((crc << 1) ^ SB_CRC_POLY) : (crc << 1);
-    end
+    foreach (bytes[i])
+      crc = crc16_step(crc, bytes[i]);
     return crc;
   endfunction
 
@@ -374,6 +404,57 @@ package rtmr_tb_pkg;
     high  = int'(value[13:8]);
     start = int'(value[21:16]);
     return EB_LOW_MIN <= low && low + EB_BAND_MIN <= high && high <= EB_HIGH_MAX && low <= start && start <= high;
+  endfunction
+
+  // Start values and bands that the range accepts, searched from the rules
+  // above so that they follow their constants. -1 where there is none. The
+  // searches are while loops, because Verilator unrolls constant for loops.
+  function automatic int start_lowest(int low, int high);
+    int start;
+    start = 0;
+    while (start < 64 && !eb_thresh_in_range(eb_thresh_word(low, high, start)))
+      start++;
+    return start < 64 ? start : -1;
+  endfunction
+
+  function automatic int start_highest(int low, int high);
+    int start;
+    start = 63;
+    while (start >= 0 && !eb_thresh_in_range(eb_thresh_word(low, high, start)))
+      start--;
+    return start;
+  endfunction
+
+  function automatic int narrowest_high(int low);
+    int high;
+    high = low;
+    while (high < 64 && start_lowest(low, high) < 0)
+      high++;
+    return high < 64 ? high : -1;
+  endfunction
+
+  function automatic int lowest_low(int high);
+    int low;
+    low = 0;
+    while (low <= high && start_lowest(low, high) < 0)
+      low++;
+    return low <= high ? low : -1;
+  endfunction
+
+  // Lowest band: the lowest EB_LOW accepted, with the narrowest EB_HIGH
+  function automatic void band_lowest(output int low, output int high);
+    low = 0;
+    while (low < 64 && narrowest_high(low) < 0)
+      low++;
+    high = narrowest_high(low);
+  endfunction
+
+  // Highest band: EB_HIGH at its limit, with the lowest EB_LOW accepted
+  function automatic void band_highest(output int low, output int high);
+    high = 63;
+    while (high >= 0 && lowest_low(high) < 0)
+      high--;
+    low = lowest_low(high);
   endfunction
 
   // A write of EB_THRESH outside its range is refused, and the register keeps

@@ -18,7 +18,7 @@ module rtmr_tb_uart #(
   // Driver, 8N1 with bits aligned to core_clk
   // ---------------------------------------------------------------------------
 
-  byte_list_t  send_frame;
+  sb_record_t  send_record   = '0;
   int          send_position = 0;
   logic [9:0]  send_shift    = '1;
   int          send_bits     = 0;
@@ -31,12 +31,12 @@ module rtmr_tb_uart #(
     if (send_timer > 0) begin
       send_timer--;
     end else begin
-      if (send_bits == 0 && send_position >= send_frame.size() && sb_send_q[LINE].size() > 0) begin
-        send_frame    = sb_unpack(sb_send_q[LINE].pop_front());
+      if (send_bits == 0 && send_position >= int'(send_record.length) && sb_send_q[LINE].size() > 0) begin
+        send_record   = sb_send_q[LINE].pop_front();
         send_position = 0;
       end
-      if (send_bits == 0 && send_position < send_frame.size()) begin
-        send_shift    = {1'b1, send_frame[send_position], 1'b0};
+      if (send_bits == 0 && send_position < int'(send_record.length)) begin
+        send_shift    = {1'b1, send_record.bytes[send_position], 1'b0};
         send_bits     = 10;
         send_position = send_position + 1;
       end
@@ -55,30 +55,34 @@ module rtmr_tb_uart #(
   // Monitor, sampling at mid-bit
   // ---------------------------------------------------------------------------
 
-  byte_list_t  receive_frame;
+  sb_record_t  receive_record = '0;
   bit          receive_busy  = 1'b0;
   int          receive_timer = 0;
   int          receive_bit   = 0;
   logic [7:0]  receive_byte  = '0;
 
   function automatic void byte_received(logic [7:0] value);
-    receive_frame.push_back(value);
-    if (receive_frame[0] != SB_SOF) begin
+    int length;
+    length = int'(receive_record.length);
+    receive_record.bytes[length] = value;
+    receive_record.length        = 5'(length + 1);
+    length                       = length + 1;
+    if (receive_record.bytes[0] != SB_SOF) begin
       fail($sformatf("sideband line %0d: byte %02h outside a frame", LINE, value));
-      receive_frame.delete();
+      receive_record = '0;
       return;
     end
-    if (receive_frame.size() == 5 && value > 8'(SB_MAX_LEN)) begin
+    if (length == 5 && value > 8'(SB_MAX_LEN)) begin
       fail($sformatf("sideband line %0d: frame with LEN %0d", LINE, value));
-      receive_frame.delete();
+      receive_record = '0;
       return;
     end
-    if (receive_frame.size() == sb_frame_length(receive_frame)) begin
-      if (!sb_frame_valid(receive_frame))
-        fail($sformatf("sideband line %0d: frame with a bad CRC:%s", LINE, sb_frame_text(receive_frame)));
+    if (length >= 5 && length == 7 + int'(receive_record.bytes[4])) begin
+      if (!sb_record_valid(receive_record))
+        fail($sformatf("sideband line %0d: frame with a bad CRC:%s", LINE, sb_record_text(receive_record)));
       else
-        sb_receive_q[LINE].push_back(sb_pack(receive_frame));
-      receive_frame.delete();
+        sb_receive_q[LINE].push_back(receive_record);
+      receive_record = '0;
     end
   endfunction
 
@@ -86,7 +90,7 @@ module rtmr_tb_uart #(
     if (sb_flush[LINE]) begin
       sb_flush[LINE] = 1'b0;
       receive_busy   = 1'b0;
-      receive_frame.delete();
+      receive_record = '0;
     end
     if (!receive_busy) begin
       if (from_dut === 1'b0) begin
