@@ -219,7 +219,107 @@ E8     reopened by run ``eb-start-1``. A lane started at EB_START = EB_LOW
 =====  ======================================================================
 
 
-5. Coverage
+5. Review of Release 1.1
+========================
+
+The rules of release 1.1 (specification, section 20) were reviewed by a
+reviewer who received the requirements and the specification only and
+worked cases through every band, both framings, both offset signs,
+restarts, single-lane mode and the minimum-count deferral. Each finding was
+then run on the release 1.1 RTL and on release 1.0's ECO'd RTL (run
+``review-probe-1``). The findings are listed below. F1 and F3 to F7 and the
+probes' own finding O1 hold in release 1.0 as well. They concern starts
+beside a partner, rate changes and the return to paired mode, and they
+remain open in release 1.1, whose change does not reach them.
+
++------+------------------------------------------+----------+------------------------------------------+------------------------+
+| ID   | Failing case                             | Severity | Fix, or reason for none                  | Covered by             |
++======+==========================================+==========+==========================================+========================+
+| F1   | A lane that starts alone forwards the    | serious  | Open in release 1.1 and in 1.0. The      | ``review-probe-1``     |
+|      | symbols left in its buffer from before   |          | receive side would record the first word | shows it (4 of 40      |
+|      | its lock (10 to 20 symbols at every link |          | written while locked and no read would   | restarts unpaired). No |
+|      | enable), and a lane that starts at its   |          | start before it, which takes flip-flops  | testbench run.         |
+|      | partner's delay forwards about 38. A     |          | beyond the spares and a new review. The  |                        |
+|      | SKIP set among them is not passed, so    |          | text of section 20.1 now states what is  |                        |
+|      | the first pass after a start can be      |          | forwarded.                               |                        |
+|      | unpaired and the adjustment comes one    |          |                                          |                        |
+|      | set late: at the drift limit 55.9 of 56  |          |                                          |                        |
+|      | stored at 128b/132b with a fast clock,   |          |                                          |                        |
+|      | 2.1 symbols with a slow one.             |          |                                          |                        |
++------+------------------------------------------+----------+------------------------------------------+------------------------+
+| F2   | Lane 0 never locks while lane 1 is       | serious  | Not a fault of the RTL. The unlocked     | ``review-probe-1``,    |
+|      | locked: lane 1 defers its start while    |          | lane's fill returns to zero each time it | case F2                |
+|      | lane 0's fill is at EB_START and could   |          | reaches EB_START, so lane 1 starts (fill |                        |
+|      | wait until it overflows.                 |          | 32, no overflow flag after 10 us).       |                        |
+|      |                                          |          | Section 20.1 now states it.              |                        |
++------+------------------------------------------+----------+------------------------------------------+------------------------+
+| F3   | A lane starts at the delay of a partner  | serious  | Open in 1.1 and 1.0. A start at the      | ``review-probe-1``,    |
+|      | that forwards while unlocked. Slow       |          | partner's delay would require the        | case F3                |
+|      | clock: start at fill 8, underrun 1.6 us  |          | partner to be locked.                    |                        |
+|      | later although the lane never lost lock. |          |                                          |                        |
+|      | Fast clock: 95 overflow events while it  |          |                                          |                        |
+|      | waits, start at fill 62.                 |          |                                          |                        |
++------+------------------------------------------+----------+------------------------------------------+------------------------+
+| F4   | After a rate change the read restarts 4  | serious  | Open in 1.1 and 1.0. The buffer would be | ``review-probe-1``,    |
+|      | cycles later on the stale lock and old   |          | emptied at a rate change and starts held | case F4                |
+|      | data, and rejoins without a restart when |          | until lock has been sampled at the new   |                        |
+|      | the lane relocks at the new framing. The |          | framing.                                 |                        |
+|      | partner can then start at its delay      |          |                                          |                        |
+|      | (F3).                                    |          |                                          |                        |
++------+------------------------------------------+----------+------------------------------------------+------------------------+
+| F5   | Lane 0 arms an insertion alone while     | serious  | Open in 1.1 and 1.0. An action armed     | ``review-probe-1``,    |
+|      | lane 1 is unlocked, and lane 1's relock  |          | alone would be kept when pairing         | case F5                |
+|      | enters paired mode, which disarms it.    |          | resumes.                                 |                        |
+|      | The insertion comes one set late: lowest |          |                                          |                        |
+|      | fill 3 symbols in the band 12/25 at      |          |                                          |                        |
+|      | 4,000 ppm slow, against 5.4.             |          |                                          |                        |
++------+------------------------------------------+----------+------------------------------------------+------------------------+
+| F6   | The pairing allowance of section 7.1     | serious  | Open. The allowance is to be stated per  | ``review-probe-1``,    |
+|      | takes one block as 3.2 ns at 64b/66b,    |          | rate in core cycles, including the start | case F6;               |
+|      | but a block takes 6.4 ns at 10.3125      |          | error. The run ``pair_window`` covers    | ``pair_window``        |
+|      | Gb/s. At rate 2 with 25 ns of receive    |          | the 20 Gb/s rates.                       |                        |
+|      | skew one lone removal parts the passes   |          |                                          |                        |
+|      | by 33 cycles, the lanes stay unpaired    |          |                                          |                        |
+|      | and lane 1 overflows.                    |          |                                          |                        |
++------+------------------------------------------+----------+------------------------------------------+------------------------+
+| F7   | A lane that waits at its partner's delay | serious  | Open in 1.1 and 1.0 (see O1). A lone     | ``review-probe-1``,    |
+|      | and whose partner is reset starts alone  |          | start would begin EB_START behind the    | case F7                |
+|      | 20 symbols above EB_START (fill 52). The |          | write pointer.                           |                        |
+|      | starting lane stayed below 56 in 18      |          |                                          |                        |
+|      | starts, but its partner, waiting in      |          |                                          |                        |
+|      | turn, overflowed.                        |          |                                          |                        |
++------+------------------------------------------+----------+------------------------------------------+------------------------+
+| O1   | Found by the probes: a lane parked at    | serious  | Open in 1.1 and 1.0. The parked read     | ``review-probe-1``,    |
+|      | its partner's delay overflows whenever   |          | would follow the write pointer when the  | cases F3 and F7        |
+|      | that delay is about 50 symbols or more,  |          | partner's delay exceeds the room left.   |                        |
+|      | with a locked partner as with an         |          |                                          |                        |
+|      | unlocked one, against section 5.9.       |          |                                          |                        |
++------+------------------------------------------+----------+------------------------------------------+------------------------+
+| M1   | Interface section 12.2 said that every   | minor    | Fixed in the text.                       | none needed            |
+|      | symbol after a start is transmitted,     |          |                                          |                        |
+|      | which removals contradict.               |          |                                          |                        |
++------+------------------------------------------+----------+------------------------------------------+------------------------+
+| M2   | The fast-clock bound of section 20.2 did | minor    | Fixed in the text: the word rounding,    | ``eb_thresholds``      |
+|      | not add up, and the one adjustment       |          | the fill lag and the RAB's symbol give   | (start phases)         |
+|      | against the offset at a start was stated |          | EB_START + 6, and either end can make    |                        |
+|      | for one end only.                        |          | one adjustment.                          |                        |
++------+------------------------------------------+----------+------------------------------------------+------------------------+
+| M3   | Zero added skew after a start was stated | minor    | Fixed in the text, which refers to       | ``skip_align``,        |
+|      | without the terms of section 5.9.        |          | section 5.9's bound.                     | ``resets_alone``       |
++------+------------------------------------------+----------+------------------------------------------+------------------------+
+| M4   | The run plan and earlier sections were   | minor    | Section 20.4 lists the replaced          | none needed            |
+|      | not updated for release 1.1.             |          | statements, and section 20.6 the runs.   |                        |
++------+------------------------------------------+----------+------------------------------------------+------------------------+
+| M5   | The six-bit sum EB_LOW + 4 wraps, so     | minor    | Stated in section 20.2. Both writes are  | ``review-probe-1``,    |
+|      | writes 0x0000_093C and 0x0003_283F must  |          | refused.                                 | case M5                |
+|      | be refused by the band rule.             |          |                                          |                        |
++------+------------------------------------------+----------+------------------------------------------+------------------------+
+| M6   | When a new EB_START takes effect for a   | minor    | Stated in section 20.2: the next cycle.  | ``review-probe-1``,    |
+|      | lane waiting to start was not stated.    |          |                                          | case M6                |
++------+------------------------------------------+----------+------------------------------------------+------------------------+
+
+
+6. Coverage
 ===========
 
 The runs named above are the runs of the top-level testbench

@@ -255,6 +255,8 @@ derived in the specification, section 2.2. A write whose
 three fields break any of these rules is answered ``RING_ERR_VALUE``, and
 the register keeps its value. The unnamed bits of the write data take no
 part in the check.
+The ECO'd revision (section 11) and release 1.1 (section 12) narrow this
+range.
 
 Unnamed bits of the RW registers read 0 and ignore writes. The fields of
 ``LANE_STATUS[i]`` are listed below.
@@ -567,3 +569,47 @@ The outcomes below extend the table of section 10.
 | Core reset and a minimum-count pass in   | Bit 24 reads 0 after the reset.                                    |
 | one cycle                                |                                                                    |
 +------------------------------------------+--------------------------------------------------------------------+
+
+
+12. Release 1.1 Revision
+========================
+
+Release 1.1 (specification, section 20) changes the ports, the link words,
+the frames, the events and the register map in no way. It narrows the range
+of ``EB_THRESH``, changes when a lane's read side starts and widens the
+pairing window, which the transmit ports show.
+
+12.1 Registers
+--------------
+
+``EB_THRESH`` must satisfy 12 <= EB_LOW, EB_LOW + 13 <= EB_HIGH <= 40 and
+EB_LOW + 4 <= EB_START <= EB_HIGH. A write whose three fields break any of
+these rules is answered ``RING_ERR_VALUE``, and the register keeps its
+value. The reset value (EB_LOW 24, EB_HIGH 40, EB_START 32) is in range. The
+fields of ``LANE_STATUS[i]`` are those of section 11.1, and a set that was
+in the EB when the lane's read started after a lane reset sets no bit 24,
+as at link enable.
+
+12.2 Transmit Ports
+-------------------
+
+* A lane that starts alone transmits the symbols in its buffer from the
+  point where its fill reached EB_START after its block lock, and these can
+  include up to EB_START symbols received before the lock. A lane that
+  starts at its partner's delay starts as the specification, section 5.9,
+  states.
+* Within the drift rule of the specification, section 2.2, and the pairing
+  allowance of its section 7.1, a lane that starts alone at any EB_START
+  that the rules above accept neither underruns nor overflows, and every
+  symbol after its start is transmitted except the SKIP blocks that it
+  removes. Starts beside a partner, after a rate change and at the return
+  to paired mode have open cases, which the design review of release 1.1
+  lists.
+* A lane started near either end of the accepted range may make one
+  adjustment against its clock offset at its first set. Every later
+  adjustment follows the offset.
+* The lanes of a direction stay paired, adjust together and add no skew at
+  any receive skew up to the allowance of 30 ns less one block at the lane
+  rate. With the passes of a set more than 40 core cycles plus one EB word
+  apart the direction is unpaired and adjusts nothing (specification,
+  section 20.3).

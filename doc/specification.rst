@@ -196,6 +196,9 @@ EB_HIGH <= 43                    margin to overflow at 128b/132b
 EB_LOW <= EB_START <= EB_HIGH    the read side starts inside the band
 ===============================  ==========================================
 
+Release 1.1 narrows the start rule to EB_LOW + 4 <= EB_START, because the
+rule above leaves too little fill before the first insertion (section 20.2).
+
 The lower end of 12 is the fill below which a removal is held (section
 5.4), so that in range a removal is not held while a lane is above EB_LOW.
 It also keeps the lowest read-side fill before an insertion takes effect at
@@ -2068,3 +2071,231 @@ section 11.3) is not covered by it.
 The ECO'd RTL adds one assertion to ``rtmr_lane_align``, active in every
 run: the two passes of one pair report the same action, except under fill
 matching, where one of them reports NONE.
+
+
+20. Release 1.1 Revision
+========================
+
+Release 1.1 is a second change on the ECO'd partition (section 19). It
+corrects how a lane's read side starts. In release 1.0 a lane could start
+its read before block lock, and a stopped read could let the write side
+find the buffer full, so a lane started low in the ``EB_THRESH`` band under
+a slow receive clock underran, its partner overflowed, and a lane that
+restarted at its partner's delay could forward around dropped words (run
+``eb-start-1``). Release 1.1 starts a read only on a locked lane, keeps a
+stopped read clear of the write side and narrows the start rule. It also
+widens the pairing window, which in release 1.0 did not cover its own
+allowance of receive skew. Ports, link words, frames, events and the
+register map are unchanged.
+
+20.1 Start of the read side
+---------------------------
+
+The rules of section 5.4 hold with the changes below.
+
+* A lane starts its own read only while it is locked, with its fill at
+  EB_START or more. The start at the partner's delay (section 5.9) already
+  required lock.
+* A stopped read follows the write pointer, as it does while the link is
+  DISABLED, in two cases. The first is a lane whose partner does not forward
+  and that is unlocked with its fill at EB_START or more, because an
+  unlocked lane takes no part in SKIP adjustment and its buffer would fill.
+  The second is a lane whose partner forwards and whose place at the
+  partner's delay lies past its write pointer. The place then waits on the
+  write pointer until the written data reach it.
+* A stopped read that waits for its partner's delay follows that place
+  whenever the place lies at or behind the write pointer. In release 1.0 it
+  followed it only while the place was at least two words behind, and a
+  partner that ran nearly empty left it standing until the write side
+  overflowed.
+
+An unlocked lane therefore never holds more than EB_START symbols, and its
+fill falls to zero whenever it reaches EB_START, so a locked partner that
+defers its own start (section 5.9) is held only for a few cycles at a time.
+The symbols still in the buffer when the lane locks are forwarded once the
+fill reaches EB_START, so a lane that starts alone can forward up to
+EB_START symbols received before its lock. A lane that starts at its
+partner's delay forwards from that delay, as in release 1.0, and the skew
+rule of section 5.9 holds for it. The design review of release 1.1 lists
+these and other start cases that remain open.
+
+20.2 Start rule
+---------------
+
+The first SKIP ordered set after a start is read x intervals later, with
+0 <= x < 1, and decided at its pass. An insertion decided there is made at
+the second set, less than two intervals after the start. If the first
+decision is NONE, the fill was at least EB_LOW at that decision, and the
+second set decides for the third. At the start the realignment buffer takes
+its share of the data, which lowers the read-side fill by up to R = 4
+symbols at the 20 Gb/s rates and 2 at the 10 Gb/s rates. With the drift
+rule of section 2.2 (δ·B <= 0.5) two intervals move the fill by at most one
+block b, so the lowest read-side fill before the first insertion takes
+effect is the lower of EB_START - R - b and EB_LOW - b. A start adds no risk
+to the band analysis of section 2.2 when
+
+    EB_LOW + 4 <= EB_START
+
+The lowest read-side fills at EB_LOW 12 with a receive clock slow by the
+largest offset are listed below, in symbols.
+
+=============================================  =======  =========
+Start                                          64b/66b  128b/132b
+=============================================  =======  =========
+One SKIP block (b)                             3.3      6.6
+EB_START = EB_LOW (release 1.0 rule)           4.7      1.4
+EB_START = EB_LOW + 4 (release 1.1 rule)       8.7      5.4
+=============================================  =======  =========
+
+With the release 1.1 rule the lowest fill equals that of section 2.2, which
+keeps the reads that hold the RAB at its cap. The release 1.0 start left 1.4
+symbols at 128b/132b, and run ``eb-start-1`` saw the fill fall to 2 before
+the first insertion of a locked restart.
+
+With a fast receive clock a lane that starts alone starts when its
+read-side fill reaches EB_START. That fill rises in words of two symbols,
+so it can pass EB_START by one symbol, and it lags the stored fill by up to
+6 symbols (section 2.2). Once the read runs, the RAB holds at least one
+symbol, so the stored fill is at most EB_START + 6. The rule EB_START <= EB_HIGH therefore keeps the highest
+stored fill before the first removal within the figures of section 2.2
+(49.3 and 52.6 symbols at EB_HIGH 40, against 56). Because of the same lag
+and of R, a lane started near either end of the range can read a fill
+outside the band at its first set and make one adjustment against its
+clock offset. The band of at least 13 symbols absorbs that block, and every
+later decision follows the offset.
+
+The sum EB_LOW + 4 is formed in six bits. It wraps only for EB_LOW of 60 or
+more, which the band rule refuses in any case, because EB_LOW + 13 is formed
+in seven bits (writes such as ``0x0000_093C`` and ``0x0003_283F`` are
+refused). An accepted write takes effect in the next cycle, for a lane that
+waits to start as for the decisions of lane alignment.
+
+The ranges of ``EB_THRESH`` in release 1.1 are listed below. A write whose
+three fields break any of them is refused with ``RING_ERR_VALUE``, and the
+register keeps its value (interface specification, section 12).
+
+===============================  ==========================================
+Rule                             Reason
+===============================  ==========================================
+12 <= EB_LOW                     removal hold and lowest read-side fill
+EB_LOW + 13 <= EB_HIGH           one 128b/132b block plus the fill error
+EB_HIGH <= 40                    deferral guard of section 19.6
+EB_LOW + 4 <= EB_START           first adjustment after a start
+EB_START <= EB_HIGH              the read side starts inside the band
+===============================  ==========================================
+
+Every accepted band leaves at least ten starts. The lowest band (12 and 25)
+allows 16 to 25, and the reset value (24, 40 and 32) lies inside its band.
+
+20.3 Pairing window
+-------------------
+
+The passes of one set on the two lanes of a direction lie apart by the
+receive skew, by one block that one lane adjusted alone (fill matching or
+single-lane mode), by up to one EB word, because a set is found in the read
+of the word that holds its start, and by one cycle of start error. Release
+1.0's window of 32 cycles (30.1 ns) did not cover its own allowance of 30 ns
+less one block (section 7.1). At 128b/132b with 23.4 ns of receive skew the
+passes parted by 32 cycles after a lone insertion, the pair came and went,
+and one block of skew stayed. Release 1.1 sets ``PAIR_WINDOW`` to 40 cycles.
+The largest separation at the allowance is listed below for each rate.
+
+=========================  ==========  =======  ==========  ===================
+Rate                       Block (ns)  EB word  Allowance   Largest separation
+=========================  ==========  =======  ==========  ===================
+20.625 Gb/s, 64b/66b       3.2         1.9 ns   26.8 ns     35 cycles
+20.0 Gb/s, 128b/132b       6.6         2.0 ns   23.4 ns     35 cycles
+10.3125 Gb/s, 64b/66b      6.4         3.9 ns   23.6 ns     37 cycles
+10.0 Gb/s, 64b/66b         6.6         4.0 ns   23.4 ns     38 cycles
+=========================  ==========  =======  ==========  ===================
+
+A pass pairs with the partner's pass that comes within 40 cycles. Passes
+more than 40 cycles plus one EB word apart never pair, so a direction whose
+receive skew exceeds that is unpaired and adjusts nothing, as section 7.1
+states for skew beyond the allowance. Between the two either can happen.
+The window is far shorter than the spacing of sets (section 19.7), so a
+second pass of one lane inside it still marks a lost pair.
+
+20.4 Underrun and overflow
+--------------------------
+
+Outside the drift rule, beyond the pairing allowance of section 7.1 or on a
+lane that loses lock while it forwards, a buffer can still run empty or
+full. An underrun sends the first word of a generated IDLE block from the
+slot that found the RAB short, drops the bits left in the RAB, raises
+EV_UNDERRUN and sets ``LANE_STATUS`` bit 3. The read stops, its armed
+action and its minimum flag are cleared, and the partner decides alone
+until the lanes are paired again. The stopped read then follows its
+partner's delay, or the write pointer as section 20.1 states, and restarts
+at the partner's delay or, with the partner stopped, once the lane is
+locked and its fill reaches EB_START. An overflow drops whole words at the
+write side, raises EV_OVERFLOW and sets bit 2. The read keeps running, so
+the transmitted stream lacks the dropped words, and a SKIP ordered set
+among them is never passed.
+
+20.5 Changes to earlier sections
+--------------------------------
+
+The statements below replace those of earlier sections in release 1.1.
+
+* Section 5.4. A read starts as section 20.1 states.
+* Section 18.1, run ``skip_align``. The lanes that must stay unpaired come
+  back 14 blocks behind their partners, beyond the wider window.
+* Section 7.1. ``PAIR_WINDOW`` is 40 cycles (section 20.3), and the
+  allowance of 30 ns less one block takes the block time of each rate.
+* Section 7.3. A lane that starts alone no longer starts before lock, so
+  the exception for a lane that locks after its read has started no longer
+  arises. The skew after a start is bounded as section 5.9 states.
+* Section 19.7, start of the read side. A lane that relocks after a lane
+  reset starts its read when its fill reaches EB_START, so a set can be in
+  the EB at that start. Like a set at link enable it is passed without
+  setting bit 24 and withholds nothing.
+
+20.6 Implementation
+-------------------
+
+The change is a scripted change on release 1.0's routed ECO'd partition,
+which keeps its outline, its pins and every cell in its place. Its RTL is a
+second patch after the first. It adds no register. ``rtmr_eb_read`` gains
+the lock term of its own start, the two cases in which a stopped read
+follows the write pointer, and the relaxed condition for following the
+partner's delay, about 7 gates per lane. ``rtmr_port_regs`` compares EB_LOW
++ 4, a 6-bit sum, with EB_START, about 6 gates. The wider window changes
+the constant that ``rtmr_lane_align`` compares its 6-bit window count
+with. The ECO design notes give the cells that carry it.
+
+20.7 Testbench runs
+-------------------
+
+The release 1.1 testbench is the ECO'd testbench with three more phases in
+existing runs, because the command allows twelve runs. The reference model
+holds the range rules of section 20.2, and the phases take their bands and
+starts from it. They are listed below.
+
++--------------------+------------------------------------------------+------------------------------------------------+
+| Phase              | Stimulus                                       | Checked                                        |
++====================+================================================+================================================+
+| Start margins      | In ``eb_thresholds``: lanes started at the     | Every symbol end to end, no underrun or        |
+|                    | lowest and the highest allowed EB_START of the | overflow flag, zero added lane-to-lane skew,   |
+|                    | lowest band (12 and 25) and of the highest     | one adjustment against the offset at most, as  |
+|                    | band (27 and 40), at both framings, with       | the first. Writes one below the lowest start   |
+|                    | receive clocks at +10,000 and -10,000 ppm and  | and one above the highest refused with         |
+|                    | SKIP sets every 50 blocks. It includes the     | ``RING_ERR_VALUE`` and the register unchanged. |
+|                    | case of run ``eb-start-1`` at the lowest       |                                                |
+|                    | allowed start.                                 |                                                |
++--------------------+------------------------------------------------+------------------------------------------------+
+| Pairing window     | In ``skip_align``: lane 1 of two directions    | Both lanes end to end, paired, adjusting       |
+|                    | behind lane 0 by the allowance of 30 ns less   | together, zero added skew at the allowance.    |
+|                    | one block at 64b/66b and 128b/132b, at the     | Beyond it both lanes unpaired, no adjustment   |
+|                    | drift limit. Two more directions 46 cycles     | and no wrong block forwarded.                  |
+|                    | apart.                                         |                                                |
++--------------------+------------------------------------------------+------------------------------------------------+
+| Dropped set        | In ``min_count``: the testbench finds from the | Bit 24 stays 0 after a dropped C = 2 set, and  |
+|                    | transmitted stream which word an EB overflow   | the next set is judged by its own C.           |
+|                    | drops and places a C = 2 set in the next       |                                                |
+|                    | predicted dropped word, for up to 12 attempts. |                                                |
++--------------------+------------------------------------------------+------------------------------------------------+
+
+The pairing phase runs at the 20 Gb/s rates only. At 10 Gb/s the window
+rests on the arithmetic of section 20.3.
+
