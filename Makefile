@@ -13,7 +13,7 @@ export TMPDIR    ?= /tmp
 .DELETE_ON_ERROR:
 .SECONDARY:
 .PHONY: all synth floorplan global-place place cts global-route route final bench early check-floorplan \
-        signoff eco-signoff handoff pin-plan figures eco-figures unit-cells pictures ci clean FORCE
+        signoff eco-signoff handoff pin-plan figures eco-figures eco2-figures unit-cells pictures ci clean FORCE
 
 all: place
 
@@ -204,6 +204,7 @@ include scripts/checks.mk
 # (make eco-signoff), built from the frozen databases above
 include eco/eco.mk
 include eco/eco_top.mk
+include eco/eco2.mk
 
 eco-signoff: rtmr_eco.signoff
 
@@ -215,12 +216,15 @@ eco-signoff: rtmr_eco.signoff
 # kept beside the folder. A top's run reads its partition's report, so it
 # waits for that run. SIGNOFF_FLAGS can add --release.
 SIGNOFF_FLAGS ?=
-signoff_configurations := rtmr_port rtmr_port_eco rtmr_top rtmr_top_eco
+signoff_configurations := rtmr_port rtmr_port_eco rtmr_top rtmr_top_eco rtmr_port_eco2 rtmr_top_eco2
 
 signoff.rtmr_port:     rtmr_port.final rtmr_port.abstract
 signoff.rtmr_top:      rtmr_top.final signoff.rtmr_port
 signoff.rtmr_port_eco: rtmr_eco.designs rtmr_port_eco.final rtmr_port_eco.abstract $(ECO_BUILD)/frozen_except.toml
 signoff.rtmr_top_eco:  rtmr_eco.designs rtmr_top_eco.final signoff.rtmr_port_eco
+signoff.rtmr_port_eco2: rtmr_eco2.designs rtmr_port_eco2.final rtmr_port_eco2.abstract \
+                        $(ECO2_BUILD)/frozen_except.toml
+signoff.rtmr_top_eco2:  rtmr_eco2.designs rtmr_top_eco2.final signoff.rtmr_port_eco2
 
 signoff.%:
 	@mkdir -p build/signoff
@@ -246,6 +250,7 @@ signoff: $(signoff_configurations:%=signoff.%)
 	$(MAKE) --no-print-directory scan-shift || status=1; \
 	$(MAKE) --no-print-directory rtmr_top.flat-timing || status=1; \
 	$(MAKE) --no-print-directory rtmr_top_eco.flat-timing || status=1; \
+	$(MAKE) --no-print-directory rtmr_top_eco2.flat-timing || status=1; \
 	for configuration in $(signoff_configurations); do \
 	  echo "$$configuration: $$(tail -1 build/signoff/$$configuration.log)"; \
 	done; \
@@ -261,6 +266,17 @@ eco-figures: $(ECO_BUILD)/6_final.odb $(ECO_TOP_BUILD)/6_final.odb scripts/route
 	  scripts/routed_figures.tcl > $(ECO_TOP_BUILD)/logs/figures.log 2>&1 || \
 	  { tail -5 $(ECO_TOP_BUILD)/logs/figures.log; exit 1; }
 	@cat $(ECO_TOP_BUILD)/reports/6_final_figures.txt
+
+# And of release 1.1
+eco2-figures: $(ECO2_BUILD)/6_final.odb $(ECO2_TOP_BUILD)/6_final.odb scripts/routed_figures.tcl
+	BLOCK=rtmr_port BUILD=$(ECO2_BUILD) openroad -threads $(THREADS) -exit -no_init \
+	  scripts/routed_figures.tcl > $(ECO2_BUILD)/logs/figures.log 2>&1 || \
+	  { tail -5 $(ECO2_BUILD)/logs/figures.log; exit 1; }
+	@cat $(ECO2_BUILD)/reports/6_final_figures.txt
+	BLOCK=rtmr_top BUILD=$(ECO2_TOP_BUILD) ABSTRACT=$(eco2_abstract_dir) openroad -threads $(THREADS) -exit -no_init \
+	  scripts/routed_figures.tcl > $(ECO2_TOP_BUILD)/logs/figures.log 2>&1 || \
+	  { tail -5 $(ECO2_TOP_BUILD)/logs/figures.log; exit 1; }
+	@cat $(ECO2_TOP_BUILD)/reports/6_final_figures.txt
 
 # ------------------------------------------------------------------------------
 # Hand-off views
@@ -288,6 +304,7 @@ endef
 
 $(eval $(call top_views,build/rtmr_top,build/rtmr_port,$(abstract_dir)))
 $(eval $(call top_views,$(ECO_TOP_BUILD),$(ECO_BUILD),$(eco_abstract_dir)))
+$(eval $(call top_views,$(ECO2_TOP_BUILD),$(ECO2_BUILD),$(eco2_abstract_dir)))
 
 # One folder per design and level under build/handoff, with the database, GDS,
 # netlist after scan insertion, SPEF, LEF, Liberty at SS, TT and FF, the SDC of
@@ -309,9 +326,12 @@ $(eval $(call handoff_views,frozen,rtmr_port,build/rtmr_port,$(abstract_dir)))
 $(eval $(call handoff_views,frozen,rtmr_top,build/rtmr_top,build/rtmr_top/views))
 $(eval $(call handoff_views,eco,rtmr_port,$(ECO_BUILD),$(eco_abstract_dir)))
 $(eval $(call handoff_views,eco,rtmr_top,$(ECO_TOP_BUILD),$(ECO_TOP_BUILD)/views))
+$(eval $(call handoff_views,eco2,rtmr_port,$(ECO2_BUILD),$(eco2_abstract_dir)))
+$(eval $(call handoff_views,eco2,rtmr_top,$(ECO2_TOP_BUILD),$(ECO2_TOP_BUILD)/views))
 
 handoff: build/handoff/frozen/rtmr_port/MANIFEST build/handoff/frozen/rtmr_top/MANIFEST \
-         build/handoff/eco/rtmr_port/MANIFEST build/handoff/eco/rtmr_top/MANIFEST
+         build/handoff/eco/rtmr_port/MANIFEST build/handoff/eco/rtmr_top/MANIFEST \
+         build/handoff/eco2/rtmr_port/MANIFEST build/handoff/eco2/rtmr_top/MANIFEST
 
 ci:
 	bash .ci/run

@@ -8,6 +8,16 @@ set frozen   $::env(FROZEN)
 set work     $build/eco
 file mkdir $work
 
+# A later ECO starts from a database that an earlier ECO changed (BASE_ECO),
+# may name other registers to cut at (CUT_PATTERN, empty for none) and may be
+# held to spare cells (METAL_ONLY).
+set base_eco    [expr {[info exists ::env(BASE_ECO)] && $::env(BASE_ECO)}]
+set metal_only  [expr {[info exists ::env(METAL_ONLY)] && $::env(METAL_ONLY)}]
+set cut_pattern {/u_eb_read/armed_q\[[0-9]+\]$}
+if {[info exists ::env(CUT_PATTERN)]} {
+  set cut_pattern $::env(CUT_PATTERN)
+}
+
 # ------------------------------------------------------------------------------
 # Timing by corner
 # ------------------------------------------------------------------------------
@@ -97,8 +107,25 @@ proc flatten_netlist {netlist blif} {
   exec yosys -q -l $::work/[file rootname [file tail $blif]].log -s $script
 }
 
-flatten_netlist $frozen/1_synth.v $work/frozen.blif
-flatten_netlist $build/1_synth.v  $work/changed.blif
+# A later ECO compares against the base database's own netlist, because an
+# earlier ECO placed cells there under names that no synthesis gives. Taps,
+# fill and decaps have no Liberty view and no connection, and are left out.
+set base_netlist $frozen/1_synth.v
+if {$base_eco} {
+  write_verilog $work/base.v
+  set source [open $work/base.v]
+  set logic [open $work/base_logic.v w]
+  while {[gets $source line] >= 0} {
+    if {![regexp {^\s*\S+ \S+ \(\);$} $line]} {
+      puts $logic $line
+    }
+  }
+  close $source
+  close $logic
+  set base_netlist $work/base_logic.v
+}
+flatten_netlist $base_netlist $work/frozen.blif
+flatten_netlist $build/1_synth.v $work/changed.blif
 
 proc find_net {name} {
   global alias
@@ -422,6 +449,80 @@ foreach endpoint $changed_points {
 foreach endpoint $dropped_endpoints {
   puts "  dropped $endpoint"
 }
+# The base database of a later ECO also holds the scan pins of its flip-flops,
+# its spare flip-flops and its stitched scan outputs, which no synthesis has.
+# Registers that only the scan chain reads, directly or through other such
+# registers, are kept there by the chain, while the flattened synthesis sweeps
+# them.
+proc scan_only_registers {registers} {
+  set group [dict create]
+  foreach register $registers {
+    if {[info exists ::state_cell(frozen,$register)]} {
+      dict set group $::state_cell(frozen,$register) $register
+    }
+  }
+  set result {}
+  dict for {name register} $group {
+    set seen [dict create]
+    set stack {}
+    foreach {pin net} $::cell_pins(frozen,$name) {
+      if {[pin_direction $::cell_master(frozen,$name) $pin] eq "OUTPUT"} {
+        lappend stack $net
+      }
+    }
+    set only 1
+    while {$only && [llength $stack]} {
+      set net [lindex $stack end]
+      set stack [lrange $stack 0 end-1]
+      if {[dict exists $seen $net]} continue
+      dict set seen $net 1
+      if {![info exists ::net_loads(frozen,$net)]} continue
+      foreach load $::net_loads(frozen,$net) {
+        lassign $load kind load_name pin
+        if {$kind ne "cell"} {
+          set only 0
+          break
+        }
+        if {$pin eq "SI" || [dict exists $group $load_name]} continue
+        if {[is_state_master $::cell_master(frozen,$load_name)]} {
+          set only 0
+          break
+        }
+        foreach {out_pin out_net} $::cell_pins(frozen,$load_name) {
+          if {[pin_direction $::cell_master(frozen,$load_name) $out_pin] eq "OUTPUT"} {
+            lappend stack $out_net
+          }
+        }
+      }
+    }
+    if {$only} {
+      lappend result $register
+    }
+  }
+  return $result
+}
+
+if {$base_eco} {
+  set dropped_registers {}
+  foreach endpoint $dropped_endpoints {
+    if {[regexp {^d:(.*):(D|CLK)$} $endpoint -> register]} {
+      lappend dropped_registers $register
+    }
+  }
+  set scan_only [scan_only_registers [lsort -unique $dropped_registers]]
+  puts "base registers that only the scan chain reads: [llength $scan_only]"
+  set kept {}
+  foreach endpoint $dropped_endpoints {
+    if {[regexp {^d:(spare_[^:]*:.*|.*:(SI|SE))$} $endpoint]} continue
+    if {[regexp {^d:(.*):[A-Z]+$} $endpoint -> register] && $register in $scan_only} continue
+    lappend kept $endpoint
+  }
+  foreach endpoint $kept {
+    puts "  dropped and read $endpoint"
+  }
+  set dropped_endpoints $kept
+  set changed_points [lsearch -all -inline -not -glob $changed_points port:scan_out*]
+}
 if {[llength $dropped_endpoints]} {
   error "the changed synthesis drops endpoints of the frozen one"
 }
@@ -696,7 +797,60 @@ proc match_net {net} {
   return $matched($net)
 }
 
-# Database net of a frozen net, found through its driver's instance name
+# Source of a net of the base synthesis or of the database, through buffers:
+# a port, a register or a combinational cell, by name
+proc synthesis_source {net} {
+  set net [through_buffers frozen $net]
+  if {![info exists ::net_driver(frozen,$net)]} {
+    return ""
+  }
+  lassign $::net_driver(frozen,$net) kind name pin
+  if {$kind eq "port"} {
+    return port:$name
+  }
+  if {[is_state_master $::cell_master(frozen,$name)]} {
+    return q:[register_key $name]
+  }
+  return cell:$name
+}
+
+proc database_source {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return port:[$bterm getName]
+      }
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {[$master isSequential] || [$master isBlock]} {
+      return q:[register_key [$inst getName]]
+    }
+    set key [$master getName],[[$driver getMTerm] getName]
+    if {![info exists ::cell_function($key)] || $::cell_function($key) ne "A"} {
+      return cell:[string map {\\ {}} [$inst getName]]
+    }
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+  }
+  return ""
+}
+
+# Database net of a frozen net, found through its driver's instance name. An
+# earlier ECO copied cells under names of its own, so a base synthesis name
+# can name another cell in its database. There a cell is taken only with the
+# same function and, at every input, the same source.
 proc frozen_database_net {net} {
   lassign $::net_driver(frozen,$net) kind name pin
   if {$kind eq "port"} {
@@ -712,6 +866,23 @@ proc frozen_database_net {net} {
   set iterm [$inst findITerm $pin]
   if {$iterm eq "NULL"} {
     return NULL
+  }
+  if {$::base_eco} {
+    set master $::cell_master(frozen,$name)
+    if {[function_of [[$inst getMaster] getName]] ne [function_of $master]} {
+      return NULL
+    }
+    foreach {input_pin input_net} $::cell_pins(frozen,$name) {
+      if {[pin_direction $master $input_pin] eq "OUTPUT"} continue
+      set input_iterm [$inst findITerm $input_pin]
+      if {$input_iterm eq "NULL" || [$input_iterm getNet] eq "NULL"} {
+        return NULL
+      }
+      set source [synthesis_source $input_net]
+      if {$source eq "" || $source ne [database_source [$input_iterm getNet]]} {
+        return NULL
+      }
+    }
   }
   return [$iterm getNet]
 }
@@ -798,10 +969,10 @@ expr {srand(1)}
 # Cut at the loads of the armed registers
 # ------------------------------------------------------------------------------
 
-# The changed RTL reads these registers only through a new term. Their frozen
-# loads keep their cells and move to a net of the changed synthesis that
-# carries the term, so the frozen cones behind them stay in place.
-set cut_pattern {/u_eb_read/armed_q\[[0-9]+\]$}
+# The changed RTL reads the registers of cut_pattern only through a new term.
+# Their frozen loads keep their cells and move to a net of the changed
+# synthesis that carries the term, so the frozen cones behind them stay in
+# place.
 
 proc state_output {design register} {
   set name $::state_cell($design,$register)
@@ -844,11 +1015,11 @@ proc forward_nets {design start {depth_limit 1000}} {
 set cut_groups [dict create]
 foreach key [lsort [array names state_cell frozen,*]] {
   set register [string range $key 7 end]
-  if {[regexp $cut_pattern $register] && [info exists state_cell(changed,$register)]} {
+  if {$cut_pattern ne "" && [regexp $cut_pattern $register] && [info exists state_cell(changed,$register)]} {
     dict lappend cut_groups [file dirname $register] $register
   }
 }
-if {![dict size $cut_groups]} {
+if {$cut_pattern ne "" && ![dict size $cut_groups]} {
   error "no register of both syntheses matches $cut_pattern"
 }
 
@@ -1193,7 +1364,10 @@ foreach key [array names state_cell changed,*] {
 # Fill and incremental routing
 # ------------------------------------------------------------------------------
 
-remove_fillers
+# A metal-only change leaves every cell of the base, fill included, in place
+if {!$metal_only} {
+  remove_fillers
+}
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
@@ -1456,6 +1630,9 @@ foreach name $movable {
   }
 }
 average_positions $fresh 60
+if {$metal_only && [llength $fresh]} {
+  error "metal-only change: [llength $fresh] copied cells find no free spare within reach"
+}
 
 # ------------------------------------------------------------------------------
 # New cells
@@ -1545,7 +1722,8 @@ dict for {register candidate} $cut_choice {
   lassign $candidate net invert
   set target [database_net $net]
   if {$invert} {
-    # A free spare inverter within reach first, else a new one
+    # A free spare inverter within reach first, else a new one where cells
+    # may be added
     lassign [database_driver_position $target] x y
     set inverter ""
     set best $spare_reach
@@ -1564,6 +1742,8 @@ dict for {register candidate} $cut_choice {
       dict set taken [$inverter getName] 1
       $inverter setDoNotTouch 0
       dict incr spare_use $inverter_cluster
+    } elseif {$metal_only} {
+      error "metal-only change: no free spare inverter within reach of the cut of $register"
     } else {
       while {[$db_block findInst eco_cell_$cell_index] ne "NULL"} {
         incr cell_index
@@ -1637,6 +1817,9 @@ proc removable {inst} {
 set removed_cells {}
 set removed_nets 0
 set stack [lmap net $cut_nets {$net getName}]
+if {$metal_only} {
+  set stack {}
+}
 while {[llength $stack]} {
   set net [$db_block findNet [lindex $stack end]]
   set stack [lrange $stack 0 end-1]
@@ -1707,7 +1890,9 @@ proc place_new_cells {} {
   check_placement -verbose
 }
 
-place_new_cells
+if {!$metal_only} {
+  place_new_cells
+}
 global_connect
 global_route -end_incremental -congestion_report_file $build/reports/eco_congestion.rpt
 
@@ -1718,25 +1903,28 @@ global_route -end_incremental -congestion_report_file $build/reports/eco_congest
 # Nets that the change left alone are held by dont_touch, so repair buffers
 # only what the change added or reconnected. Start cells stay free, because
 # buffering ahead of a dont_touch load stops repair (RSZ-3006).
-estimate_parasitics -global_routing
-set held {}
-foreach net [$db_block getNets] {
-  if {![dict exists $edited_nets [$net getName]] && ![$net isDoNotTouch]} {
-    $net setDoNotTouch 1
-    lappend held $net
+# A metal-only change adds no cell, so it is not repaired.
+if {!$metal_only} {
+  estimate_parasitics -global_routing
+  set held {}
+  foreach net [$db_block getNets] {
+    if {![dict exists $edited_nets [$net getName]] && ![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend held $net
+    }
   }
-}
 
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 0 -max_passes 10
-repair_timing -hold -hold_margin $hold_margin_ps
-place_new_cells
-global_connect
-global_route -end_incremental -congestion_report_file $build/reports/eco_congestion_repair.rpt
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin 0 -max_passes 10
+  repair_timing -hold -hold_margin $hold_margin_ps
+  place_new_cells
+  global_connect
+  global_route -end_incremental -congestion_report_file $build/reports/eco_congestion_repair.rpt
 
-foreach object $held {
-  $object setDoNotTouch 0
+  foreach object $held {
+    $object setDoNotTouch 0
+  }
 }
 
 # ------------------------------------------------------------------------------
@@ -1800,7 +1988,9 @@ if {![design_is_routed]} {
 # Fill and views
 # ------------------------------------------------------------------------------
 
-filler_placement $fill_cells
+if {!$metal_only} {
+  filler_placement $fill_cells
+}
 global_connect
 check_placement -verbose
 check_supplies
