@@ -228,24 +228,28 @@ worked cases through every band, both framings, both offset signs,
 restarts, single-lane mode and the minimum-count deferral. Each finding was
 then run on the release 1.1 RTL and on release 1.0's ECO'd RTL (run
 ``review-probe-1``). The findings are listed below. F1 and F3 to F7 and the
-probes' own finding O1 hold in release 1.0 as well. They concern starts
-beside a partner, rate changes and the return to paired mode, and they
-remain open in release 1.1, whose change does not reach them.
+probes' own finding O1 hold in release 1.0 as well. F6 is fixed in release
+1.1. The others concern starts beside a partner, rate changes and the return
+to paired mode, and they remain open in release 1.1, whose change does not
+reach them.
 
 +------+------------------------------------------+----------+------------------------------------------+------------------------+
 | ID   | Failing case                             | Severity | Fix, or reason for none                  | Covered by             |
 +======+==========================================+==========+==========================================+========================+
-| F1   | A lane that starts alone forwards the    | serious  | Open in release 1.1 and in 1.0. The      | ``review-probe-1``     |
-|      | symbols left in its buffer from before   |          | receive side would record the first word | shows it (4 of 40      |
-|      | its lock (10 to 20 symbols at every link |          | written while locked and no read would   | restarts unpaired). No |
-|      | enable), and a lane that starts at its   |          | start before it, which takes flip-flops  | testbench run.         |
-|      | partner's delay forwards about 38. A     |          | beyond the spares and a new review. The  |                        |
-|      | SKIP set among them is not passed, so    |          | text of section 20.1 now states what is  |                        |
+| F1   | A lane that starts alone forwards the    | serious  | Open in release 1.1 and in 1.0. The      | ``review-probe-1`` (4  |
+|      | symbols left in its buffer from before   |          | receive side would record the first word | of 40 restarts         |
+|      | its lock (10 to 20 symbols at every link |          | written while locked and no read would   | unpaired); release 1.1 |
+|      | enable), and a lane that starts at its   |          | start before it, which takes flip-flops  | ``eb_thresholds``      |
+|      | partner's delay forwards about 38. A     |          | beyond the spares and a new review. The  | fails at one start     |
+|      | SKIP set among them is not passed, so    |          | text of section 20.1 now states what is  | case                   |
 |      | the first pass after a start can be      |          | forwarded.                               |                        |
 |      | unpaired and the adjustment comes one    |          |                                          |                        |
 |      | set late: at the drift limit 55.9 of 56  |          |                                          |                        |
 |      | stored at 128b/132b with a fast clock,   |          |                                          |                        |
-|      | 2.1 symbols with a slow one.             |          |                                          |                        |
+|      | 2.1 symbols with a slow one. When the    |          |                                          |                        |
+|      | one-bit slip of block lock falls inside  |          |                                          |                        |
+|      | a SKIP set that such a start forwards,   |          |                                          |                        |
+|      | the set leaves the chip broken.          |          |                                          |                        |
 +------+------------------------------------------+----------+------------------------------------------+------------------------+
 | F2   | Lane 0 never locks while lane 1 is       | serious  | Not a fault of the RTL. The unlocked     | ``review-probe-1``,    |
 |      | locked: lane 1 defers its start while    |          | lane's fill returns to zero each time it | case F2                |
@@ -274,13 +278,17 @@ remain open in release 1.1, whose change does not reach them.
 |      | fill 3 symbols in the band 12/25 at      |          |                                          |                        |
 |      | 4,000 ppm slow, against 5.4.             |          |                                          |                        |
 +------+------------------------------------------+----------+------------------------------------------+------------------------+
-| F6   | The pairing allowance of section 7.1     | serious  | Open. The allowance is to be stated per  | ``review-probe-1``,    |
-|      | takes one block as 3.2 ns at 64b/66b,    |          | rate in core cycles, including the start | case F6;               |
-|      | but a block takes 6.4 ns at 10.3125      |          | error. The run ``pair_window`` covers    | ``pair_window``        |
-|      | Gb/s. At rate 2 with 25 ns of receive    |          | the 20 Gb/s rates.                       |                        |
-|      | skew one lone removal parts the passes   |          |                                          |                        |
-|      | by 33 cycles, the lanes stay unpaired    |          |                                          |                        |
-|      | and lane 1 overflows.                    |          |                                          |                        |
+| F6   | The pairing allowance of section 7.1     | serious  | Fixed in release 1.1: PAIR_WINDOW is 40  | ``review-probe-1``,    |
+|      | takes one block as 3.2 ns at 64b/66b,    |          | cycles, which covers the allowance of 30 | case F6;               |
+|      | but a block takes 6.4 ns at 10.3125      |          | ns less one block at every rate with one | ``skip_align`` pairing |
+|      | Gb/s, and the window of 32 cycles leaves |          | EB word and one cycle of start error     | phase (20 Gb/s rates)  |
+|      | out one EB word of pass movement. At     |          | (specification, section 20.3). Open in   |                        |
+|      | rate 2 with 25 ns of receive skew one    |          | release 1.0.                             |                        |
+|      | lone removal parts the passes by 33      |          |                                          |                        |
+|      | cycles, the lanes stay unpaired and lane |          |                                          |                        |
+|      | 1 overflows. At 128b/132b with 23.4 ns   |          |                                          |                        |
+|      | one lone insertion adds 132 bits of      |          |                                          |                        |
+|      | skew.                                    |          |                                          |                        |
 +------+------------------------------------------+----------+------------------------------------------+------------------------+
 | F7   | A lane that waits at its partner's delay | serious  | Open in 1.1 and 1.0 (see O1). A lone     | ``review-probe-1``,    |
 |      | and whose partner is reset starts alone  |          | start would begin EB_START behind the    | case F7                |

@@ -73,6 +73,9 @@ Run                  Stage reached                      WNS     TNS       Hold  
 ``flat-chip-1``      flat timing, every path, 1.0       +25.0   0         +7.6     n/a         n/a      n/a         n/a
 ``gates-99-1``       gate-level runs, mutant-99 phase   n/a     n/a       n/a      n/a         n/a      n/a         n/a
 ``eco-except-1``     ECO except list, stray removal     n/a     n/a       n/a      n/a         n/a      n/a         n/a
+``review-probe-1``   review findings on the RTL         n/a     n/a       n/a      n/a         n/a      n/a         n/a
+``eco2-flow-1``      release 1.1 change, before repair  -100.4  -767.0    +10.1    0           0        n/a         n/a
+``eco2-flow-1``      release 1.1 change, repair round   -70.8   n/a       +10.1    0           0        n/a         n/a
 ===================  =================================  ======  ========  =======  ==========  =======  ==========  ======
 
 1. Testbench
@@ -104,21 +107,25 @@ sign-off command's, with extracted parasitics, at the worst mode and corner.
 3. Open
 =======
 
-The following items failed or were not checked, as of ``release-1``:
+The following items failed or were not checked, as of ``release-1.1``:
 
-* A lane started at the bottom of the ``EB_THRESH`` band (EB_START 12) at
-  128b/132b underruns under a receive clock 10,000 ppm slow, inside the
-  drift rule of the specification (``eb-start-1``). The fix changes the
-  RTL and is not made.
-* No run checks pairing at a receive skew of 30 ns less one block, the
-  allowance that fill matching leaves (specification, section 7.1).
-* The ECO testbench does not write the dropped-set case of the Counts
-  phase, which it cannot aim at a chosen set.
+* Release 1.1's change leaves setup at -70.8 ps at SS in the partition
+  after its repair round (``eco2-flow-1``), so its sign-off fails on slack.
+* Release 1.1's ``eb_thresholds`` run fails at one start case, a lane that
+  starts at its partner's delay from words written before its lock
+  (review finding F1).
+* The start cases of the design review of release 1.1 (F1, F3 to F7, O1)
+  hold in both releases (``review-probe-1``).
+* A lane started at the bottom of the ``EB_THRESH`` band and the pairing
+  allowance at 128b/132b fail in release 1.0 (``eb-start-1``), and release
+  1.1 fixes both. The pairing window at 10 Gb/s rests on arithmetic only.
+* Release 1.0's ECO testbench does not write the dropped-set case of the
+  Counts phase. Release 1.1's does.
 * The removal hold of the EB read is never reached by a test, and the
   derivation that it cannot act in range rests on a measured bound
   (``survivors-2``).
-* The check that catches the top's mutant 99 came after the commit of
-  ``release-1`` and has run on the RTL only.
+* No clean build of all six configurations was run for release 1.1.
 * Earlier items of this list (the ECO's sign-off, the out-of-range
-  ``EB_THRESH`` writes, the top's slew, the skew probe at power-up) are
-  closed; their records say how.
+  ``EB_THRESH`` writes, the top's slew, the skew probe at power-up, the
+  gate-level run of the mutant-99 phase, ``gates-99-1``) are closed; their
+  records say how.
