@@ -76,6 +76,8 @@ Run                  Stage reached                      WNS     TNS       Hold  
 ``review-probe-1``   review findings on the RTL         n/a     n/a       n/a      n/a         n/a      n/a         n/a
 ``eco2-flow-1``      release 1.1 change, before repair  -100.4  -767.0    +10.1    0           0        n/a         n/a
 ``eco2-flow-1``      release 1.1 change, repair round   -70.8   n/a       +10.1    0           0        n/a         n/a
+``release-1.1``      release 1.1 partition, FAIL        -70.8   -291.1    +10.1    0           0        n/a         44,162
+``release-1.1``      release 1.1 top, FAIL              +26.7   0         +7.6     0           0        5,033.4     39,727
 ===================  =================================  ======  ========  =======  ==========  =======  ==========  ======
 
 1. Testbench

@@ -69,3 +69,16 @@ rtmr_top_eco,setup_slack_ns,0.026663
 rtmr_top_eco,synth_cells,34587
 rtmr_top_eco,timed_endpoints,21432
 rtmr_top_eco,wire_length_um,207994
+rtmr_top_eco2,bench_lane_gbps,20.6267
+rtmr_top_eco2,cell_area_um2,5033.44
+rtmr_top_eco2,core_area_um2,60179.7
+rtmr_top_eco2,die_area_um2,60600.5
+rtmr_top_eco2,excepted_endpoints,480
+rtmr_top_eco2,exceptions,18
+rtmr_top_eco2,hold_slack_ns,0.007575
+rtmr_top_eco2,max_delays_ns,0.9411
+rtmr_top_eco2,period_ns,0.9411
+rtmr_top_eco2,setup_slack_ns,0.026663
+rtmr_top_eco2,synth_cells,34587
+rtmr_top_eco2,timed_endpoints,21432
+rtmr_top_eco2,wire_length_um,207994

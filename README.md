@@ -6,34 +6,33 @@ Tenrec-RTMR is the transport logic of a four-port USB4 board retimer that also c
 
 ## Targets
 
-The targets are those of the specification. The figures come from run `release-1`: one `make -j2 THREADS=8 SIGNOFF_FLAGS=--release signoff` from a clean checkout of commit `0ba9a2a` with an empty build folder, which rebuilt the frozen design and the ECO at both levels to GDS, ran the sign-off command with `--release` on all four configurations and then the project's own checks. All four give `SIGNOFF PASS`.
+The targets are those of the specification. The release 1.0 figures come from run `release-1`: one `make -j2 THREADS=8 SIGNOFF_FLAGS=--release signoff` from a clean checkout of commit `0ba9a2a` with an empty build folder, which gave `SIGNOFF PASS` at all four configurations of release 1.0. The flat-timing figures of release 1.0 come from run `flat-chip-1` on that build. The release 1.1 figures come from run `release-1.1` (see below), which was not a clean build.
 
-| Target                                   | Limit                          | Frozen design                                             | ECO                                   | Met |
-|------------------------------------------|--------------------------------|-----------------------------------------------------------|---------------------------------------|-----|
-| Setup, every clock, SS with 5% OCV       | slack ≥ 0, both modes          | +14.9 ps partition, +26.7 ps top (routed, extracted)      | +15.1 ps partition, +26.7 ps top      | yes |
-| Hold, SS, TT and FF                      | slack ≥ 0, both modes          | +10.0 ps partition, +7.6 ps top                           | +10.0 ps partition, +7.6 ps top       | yes |
-| Flat timing across both levels           | slack ≥ 0, every mode, SS, FF  | worst setup +182.8 ps (func, SS), hold +34.4 ps (FF)      | +184.7 ps, +34.0 ps                   | yes |
-| Slew, capacitance and fanout             | ≤ 0.32 ns slew                 | no pin over at either level                               | no pin over                           | yes |
-| Slowest lane throughput                  | ≥ 20.625 Gb/s                  | 20.627 Gb/s                                               | 20.627 Gb/s                           | yes |
-| EB read to transmit latency              | ≤ 7 core cycles                | held by the RTL assertion in every bench run              | the same                              | yes |
-| Lane-to-lane skew                        | zero added                     | exact in every run from power-up and after every restart, RTL and both netlists | the same, `min_count` included | yes |
-| Static IR drop, partition                | ≤ 1.0% per rail                | 0.58% VDD, 0.64% VSS                                      | 0.58%, 0.64%                          | yes |
-| Static IR drop, top                      | ≤ 2.0% per rail                | 1.82% VDD, 1.90% VSS                                      | 1.82%, 1.90%                          | yes |
-| Static IR drop, partition plus top       | ≤ 3% per rail                  | 2.40% VDD, 2.54% VSS                                      | 2.40%, 2.54%                          | yes |
-| SLVT share                               | ≤ 28% of cells                 | 21.3% partition, 0.6% top, 17.5% chip                     | 21.3%, 0.6%, 17.5%                    | yes |
-| Partition outline and utilization        | 1:2, 52%                       | 73.44 x 146.88 um (the frozen outline), 55.0%             | outline and every pin identical, 55.1% | yes |
-| Top column utilization                   | none stated                    | 56.2% of the column outside the keep-out                  | unchanged                             | n/a |
-| Channels between partitions              | ≤ 12 um, plain                 | 10.368 um, no row or cell                                 | unchanged                             | yes |
-| Keep-out                                 | no cell or signal wire         | none inside (routed top)                                  | unchanged                             | yes |
-| Clock at port registers, core_clk        | none stated                    | insertion 193.5 to 217.2 ps, skew 23.8 ps partition; 258.0 to 281.5 ps, 23.5 ps top | 193.8 to 217.5 ps, 23.8 ps partition; top unchanged | n/a |
-| Partition cells                          | about 24,000 (estimate)        | 43,652 placed, 39,570 synthesized                         | 43,776 placed, 39,366 synthesized     | n/a |
-| Top cells of its own                     | about 14,000 (estimate)        | 39,727 placed, 34,587 synthesized                         | unchanged                             | n/a |
-| DRC, routing, LVS                        | no violation                   | 0 at both levels; LVS passes                              | 0; LVS passes                         | yes |
-| Coverage, lines and branches             | ≥ 90%                          | 99.2% / 98.8% partition, 98.1% / 97.1% top                | 99.2% / 98.9% partition, 98.2% / 97.2% top | yes |
-| Mutants, whole and control draw          | 85% and 70%                    | 30 of 30, 20 of 20 partition; 29 of 30, 16 of 20 top      | 30 of 30, 20 of 20 partition; 29 of 30, 16 of 20 top | yes |
-| ECO frozen checks                        | outline, pins, placement kept  | n/a                                                       | `[frozen]` passes at both levels: 184 cells added, 60 removed, 0 moved, 569 nets rerouted | yes |
+| Target                                   | Limit                          | Release 1.0, frozen                                       | Release 1.0, ECO                      | Release 1.1                           | Met |
+|------------------------------------------|--------------------------------|-----------------------------------------------------------|---------------------------------------|---------------------------------------|-----|
+| Setup, every clock, SS with 5% OCV       | slack ≥ 0, both modes          | +14.9 ps partition, +26.7 ps top (routed, extracted)      | +15.1 ps partition, +26.7 ps top      | -70.8 ps partition (7 endpoints), +26.7 ps top                           | no |
+| Hold, SS, TT and FF                      | slack ≥ 0, both modes          | +10.0 ps partition, +7.6 ps top                           | +10.0 ps partition, +7.6 ps top       | +10.1 ps partition, +7.6 ps top                            | yes |
+| Flat timing, paths through partition pins | slack ≥ 0, every mode, SS, FF | setup +182.8 ps (func, SS), hold +34.4 ps (FF)            | +184.7 ps, +34.0 ps                   | +182.5 ps, +33.4 ps                        | no |
+| Flat timing, every path of the chip      | slack ≥ 0, every mode, SS, FF  | setup +25.8 ps (func, SS), hold +7.6 ps (FF)              | +25.0 ps, +7.6 ps                     | -70.8 ps (func, SS, inside `u_port1`), +7.6 ps                       | no |
+| Slew, capacitance and fanout             | ≤ 0.32 ns slew                 | no pin over at either level                               | no pin over                           | 7 pins of the partition at up to 0.327 ns; none at the top                            | no |
+| Slowest lane throughput                  | ≥ 20.625 Gb/s                  | 20.627 Gb/s                                               | 20.627 Gb/s                           | 20.627 Gb/s (RTL)                     | yes |
+| EB read to transmit latency              | ≤ 7 core cycles                | held by the RTL assertion in every bench run              | the same                              | the same                              | yes |
+| Lane-to-lane skew                        | zero added                     | exact in every run; open cases in the design review, section 5 | the same                      | exact in every run but one; open cases in the design review, section 5 | open |
+| Static IR drop, partition                | ≤ 1.0% per rail                | 0.58% VDD, 0.64% VSS                                      | 0.58%, 0.64%                          | 0.58%, 0.64%                         | yes |
+| Static IR drop, top                      | ≤ 2.0% per rail                | 1.82% VDD, 1.90% VSS                                      | 1.82%, 1.90%                          | 1.82%, 1.91%                          | yes |
+| SLVT share                               | ≤ 28% of cells                 | 21.3% partition, 0.6% top, 17.5% chip                     | 21.3%, 0.6%, 17.5%                    | 21.4%, 0.6%                            | yes |
+| Partition outline                        | 1:2                            | 73.44 x 146.88 um                                         | outline and every pin identical       | outline and every pin identical       | yes |
+| Partition utilization                    | 52%                            | 50.9% synthesized (floorplan stage), 55.0% routed         | 55.1% routed                          | 55.4% routed                     | no  |
+| Top column utilization                   | none stated                    | 56.2% of the column outside the keep-out                  | unchanged                             | unchanged                             | n/a |
+| Channels between partitions              | ≤ 12 um, plain                 | 10.368 um, no row or cell                                 | unchanged                             | unchanged                             | yes |
+| Keep-out                                 | no cell or signal wire         | none inside (routed top)                                  | unchanged                             | unchanged                             | yes |
+| Partition cells                          | about 24,000 (estimate)        | 43,652 placed, 39,570 synthesized                         | 43,776 placed, 39,366 synthesized     | 44,162 placed, 39,479 synthesized                           | n/a |
+| DRC, routing, LVS                        | no violation                   | 0 at both levels; LVS passes                              | 0; LVS passes                         | 0 at both levels; LVS passes                             | yes |
+| Coverage, lines and branches             | ≥ 90%                          | 99.2% / 98.8% partition, 98.1% / 97.1% top                | 99.2% / 98.9%, 98.2% / 97.2%          | not measured: release 1.1's `eb_thresholds` fails on the RTL                             | no |
+| Mutants, whole and control draw          | 85% and 70%                    | 30 of 30, 20 of 20 partition; 29 of 30, 16 of 20 top      | 30 of 30, 20 of 20; 29 of 30, 16 of 20 | not measured, for the same reason                            | no |
+| ECO frozen checks                        | outline, pins, placement kept  | n/a                                                       | `[frozen]` passes at both levels: 184 cells added, 60 removed, 0 moved | against release 1.0's ECO'd databases: top passes (netlist unchanged); partition 823 cells added, 437 removed, 1 moved by 0.054 um (fails) | no |
 
-Section 2.6 of the specification gives the cells per unit against the plan's estimates.
+The utilization target is marked open. The specification (section 2.5) sized the outline at 52% from the first synthesis. Release 1.0's synthesized netlist after scan insertion fills 50.9% of the core with taps and SRAMs, and the routed partitions fill 55.0% to 55.4%, so 52% holds at neither stage (row `partition_utilization` of `signoff/pending`). The top's mutant-99 phase passes at gate level on release 1.0's netlists (`gates-99-1`). Section 2.6 of the specification gives the cells per unit against the plan's estimates.
 
 ## Tools
 
@@ -41,33 +40,40 @@ The installed `signoff` command is the project's sign-off, and the build needs i
 
 ## Use
 
-`make final` builds every level of the frozen design to its routed database, netlist, SPEF and GDS, the partition first; `make rtmr_port.abstract` writes the partition's LEF abstract and its Liberty views at SS, TT and FF, one corner per session. The ECO (minimum-count SKIP ordered sets) is built from the frozen databases: `make rtmr_port_eco.final rtmr_port_eco.abstract` applies `eco/rtl.patch` to a copy of the RTL, synthesizes it and implements the change on the routed partition, and `make rtmr_top_eco.final` reassembles the top around the ECO'd partition. The testbench change is `eco/tb.patch`, applied to a copy by `make rtmr_eco.designs`. The ECO stages run at four threads whatever `THREADS` is, since their goals were set at that count.
+`make final` builds every level of the frozen design to its routed database, netlist, SPEF and GDS, the partition first; `make rtmr_port.abstract` writes the partition's LEF abstract and its Liberty views at SS, TT and FF, one corner per session.
 
-`make -j2 THREADS=8 signoff` rebuilds what has changed, runs `signoff` on the four configurations (`signoff/rtmr_port.toml`, `rtmr_top.toml`, `rtmr_port_eco.toml` and `rtmr_top_eco.toml`, each top after its partition, with `-j2` the ECO beside the frozen top) and then the project's own checks: `make figures` (utilization, SLVT share and clock arrival at the port registers of each routed level; `make eco-figures` gives the same for the ECO'd levels), `make unit-cells` (cells per unit of each synthesis), `make rtmr_top.check-routed` (the top's floorplan targets on the routed top, its column utilization and no signal wire in the keep-out), `make four-state`, `make scan-shift` and the flat timing of both assemblies, `make rtmr_top.flat-timing` and `make rtmr_top_eco.flat-timing`. `SIGNOFF_FLAGS=--release` makes every sign-off run a release run. From a clean checkout the whole target takes about three hours.
+The ECO of release 1.0 (minimum-count SKIP ordered sets) is built from the frozen databases: `make rtmr_port_eco.final rtmr_port_eco.abstract` applies `eco/rtl.patch` to a copy of the RTL, synthesizes it and implements the change on the routed partition, and `make rtmr_top_eco.final` reassembles the top around the ECO'd partition. Its testbench change is `eco/tb.patch` (`make rtmr_eco.designs`).
 
-`make handoff` collects the hand-off views under `build/handoff/frozen` and `build/handoff/eco`, one folder per level: database, GDS, netlist after scan insertion, SPEF, LEF, Liberty at SS, TT and FF, and the SDC of `func` and `shift`, with a list of digests. `make pin-plan` writes [doc/pin_plan.rst](doc/pin_plan.rst), every pin of both levels and the keep-out's blockages, from the routed databases.
+Release 1.1 is built from release 1.0's ECO'd databases: `make rtmr_port_eco2.final rtmr_port_eco2.abstract` applies `eco/rtl.patch` and then `eco/rtl2.patch`, synthesizes, runs the change on the ECO'd partition (6_change) and a setup repair round on its routing (6_final), and `make rtmr_top_eco2.final` reassembles the top. Its testbench is the frozen one with `eco/tb.patch` and `eco/tb2.patch` (`make rtmr_eco2.designs`). The cells that each change must remove are derived by `scripts/eco_except.tcl` from the base database and the patch's cut points (`eco/rtl.cuts`, `eco/rtl2.cuts`). The ECO stages run at four threads whatever `THREADS` is, since their goals were set at that count.
+
+`make -j2 THREADS=8 signoff` rebuilds what has changed, runs `signoff` on the six configurations (`signoff/rtmr_port.toml`, `rtmr_top.toml`, `rtmr_port_eco.toml`, `rtmr_top_eco.toml`, `rtmr_port_eco2.toml` and `rtmr_top_eco2.toml`, each top after its partition) and then the project's own checks: `make figures` (utilization, SLVT share and clock arrival at the port registers of each routed level; `make eco-figures` and `make eco2-figures` give the same for the ECO'd levels), `make unit-cells`, `make rtmr_top.check-routed`, `make four-state`, `make scan-shift` and the flat timing of the three assemblies (`make rtmr_top.flat-timing`, `rtmr_top_eco.flat-timing`, `rtmr_top_eco2.flat-timing`). Flat timing reports, per mode and corner, the worst setup and hold path through the partition pins and over every path of the chip, and fails on any negative slack. `SIGNOFF_FLAGS=--release` makes every sign-off run a release run.
+
+`make handoff` collects the hand-off views under `build/handoff/frozen`, `build/handoff/eco` and `build/handoff/eco2`, one folder per level: database, GDS, netlist after scan insertion, SPEF, LEF, Liberty at SS, TT and FF, and the SDC of `func` and `shift`, with a list of digests. `make pin-plan` writes [doc/pin_plan.rst](doc/pin_plan.rst) from the routed databases.
 
 ## Tests
 
 `make ci` runs `.ci/run`, the checks of every landing: at both levels the sign-off groups for the lock, the design, the testbench, mutants and coverage; the partition's flow through global placement, its early sign-off and the floorplan and scan targets (with a misplaced case that must fail); the top's synthesis and the early sign-off of that netlist; the four-state simulation and the partition's scan shift simulation at global placement, each with a bad input that must fail.
 
-`make four-state` simulates the RTL of each level in Icarus Verilog from an unknown state, with every reset at its minimum length, and fails if any control output is unknown afterwards. `make scan-shift` writes each level's netlist from the database of `STAGE` (default `6_final`), simulates it with cell models read from the kit's Liberty and shifts a known pattern through every chain, checking each chain's length against the flow's count. `LEVEL` selects one level, and `CASE` names a file of tests/cases that must make the check fail. The scan simulation runs in Verilator by default, which has no unknown values; `SIMULATOR=icarus` shows them, in about 15 minutes at the top.
+`make four-state` simulates the RTL of each level in Icarus Verilog from an unknown state, with every reset at its minimum length, and fails if any control output is unknown afterwards. `make scan-shift` writes each level's netlist from the database of `STAGE` (default `6_final`), simulates it with cell models read from the kit's Liberty and shifts a known pattern through every chain. `LEVEL` selects one level, and `CASE` names a file of tests/cases that must make the check fail. `tests/cases/eco_stray_removal.tcl` removes one unrelated gate from an ECO'd database, on which the `[frozen]` check fails (`eco-except-1`).
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit `0ba9a2a` (tag `release-1.0`). Run `release-1` built it from a clean checkout and gave `SIGNOFF PASS` with `--release` at all four configurations, the frozen partition and top and the ECO'd partition and reassembled top, with flat timing of both assemblies passing in both modes at SS and FF and every project check passing. The ECO'd partition keeps the frozen outline and every pin exactly (`[frozen]` ports, pins, pin order, outline and placement: 0 changes), and the testbench run `min_count` shows the deferred removal against a minimum-count partner with `LANE_STATUS` bit 24 read back over the ring. `make handoff` built the hand-off views of both levels and both designs in that run. The later commits add the run records and documents of `release-1`, the `make eco-figures` target, one testbench phase (`survivors-2`), a reproduction case of an open defect and its pending row; they change no RTL, constraint or flow script.
+Releases are named by commit; the repository carries no tags.
 
-Open in release 1.0, each with a row in `signoff/pending` that the command does not judge:
-- `eb_start_low_band`: a lane started at EB_START 12 (the bottom of the `EB_THRESH` band) at 128b/132b underruns before its first insertion under a receive clock 10,000 ppm slow with sets every 48 blocks, which the drift rule of the specification (section 2.2) allows. The range rule does not allow for the intervals before the first adjustment. The fix changes the RTL and is not made (`eb-start-1`, reproduced by `tests/cases/eb_start_low_band.patch`).
-- `pair_window_skew`: with fill matching the receive skew that keeps the lanes paired is 30 ns less one block (specification, section 7.1), and no run checks pairing at that skew.
-- `eco_counts_dropped_set`: the dropped-set case of the ECO testbench's Counts phase (specification, section 19.9) is not written, because the testbench cannot aim a buffer overflow's dropped word at a chosen set.
+**Release 1.0** is commit `0ba9a2a`. Run `release-1` built it from a clean checkout and gave `SIGNOFF PASS` with `--release` at all four configurations, the frozen partition and top and the ECO'd partition and reassembled top, with flat timing of both assemblies passing in both modes at SS and FF and every project check passing. The ECO'd partition keeps the frozen outline and every pin exactly, and the run `min_count` shows the deferred removal against a minimum-count partner with `LANE_STATUS` bit 24 read back over the ring. Known defects of release 1.0, found later: a lane started low in the `EB_THRESH` band under a slow receive clock underruns (`eb-start-1`), the pairing window does not cover its stated allowance at 128b/132b (`pair_window_skew`), and the start cases of the design review, section 5 (`review-probe-1`).
 
-Other known weaknesses: the removal hold of the EB read is never reached by a test, and the argument that it cannot act in range rests on a measured bound with no margin at 64b/66b (`survivors-2`). The testbench phase that catches the top's mutant 99 came after release 1.0 and has run on the RTL only; in `release-1` that mutant survived at both tops (29 of 30 and 16 of 20, above the bars). Survivors 33, 93, 94 and 102 of the top have written reasons in `survivors-1`. The 12 runs of the ECO'd testbench took 47 s in the command in `release-1` (reassembled top), against its guide of 40 s.
+**Release 1.1** is commit @R11_COMMIT@. It is not signed off. Run `release-1.1` built it by make on the build folder of `release-1`, not from a clean checkout, and ran `signoff` once on each of its two configurations. The RTL change (`eco/rtl2.patch`; specification, section 20) starts a lane's read only when it is locked, keeps a stopped read clear of the write side, refuses EB_START below EB_LOW + 4 and widens the pairing window to 40 cycles, which fixes the start at the bottom of the band and the pairing allowance of release 1.0 (`eb-start-1`). Its implementation on the routed ECO'd partition copied 768 cells and removed 437, because the spares could not hold a change that synthesis maps anew across two modules, and after a repair round the partition misses setup by 70.8 ps at SS on 7 endpoints, slew on 7 pins by 7 ps, and keeps one base cell 0.054 um off its place (`eco2-flow-1`). Equivalence with the twice-patched synthesis, LVS, DRC, routing, IR drop and hold pass at the partition. The reassembled top passes slack, electrical checks, equivalence, LVS, IR drop and its `[frozen]` check against release 1.0's ECO'd top; its testbench runs fail where the partition's do. The release 1.1 testbench fails `eb_thresholds` at one start case, review finding F1, so coverage and mutants could not be measured. Flat timing of the release 1.1 assembly passes in every mode and corner except `func` at SS, where the partition's own -70.8 ps shows; every path through a partition pin passes. The hand-off views of release 1.1 were not built.
 
 ## Status
 
-RTL freeze was at commit `95467e3`. The RTL changed after it for reasons from failing tests: in the closure RTL (commit `6b7a97b`) a lane restarted alone starts at its partner's delay, out-of-range `EB_THRESH` and `SB_DIVISOR` writes are refused with `RING_ERR_VALUE`, and an armed SKIP action is dropped while the read is stopped; in commit `e265a69` the PRBS clock gate stays open two cycles after compliance ends (`survivors-1`).
+RTL freeze was at commit `95467e3`. The RTL changed after it for reasons from failing tests: in the closure RTL (commit `6b7a97b`), in commit `e265a69` (`survivors-1`), and as the two ECO patches, whose reasons are the specification's sections 19 and 20.
 
-The ECO (minimum-count SKIP ordered sets; specification, section 19; interface specification, section 11) is a script on the routed partition that cuts the change at the loads of the armed action, copies 191 cells (25 on spares) and keeps outline, pins and every start cell's place (`eco-signoff-1`). The reassembled top needed no repair.
+Open, each with a row in `signoff/pending`:
+- `review_start_cases`: F1, F3 to F7 and O1 of the design review of release 1.1 (starts beside a partner, after a rate change and at the return to paired mode; `review-probe-1`). They hold in both releases and need RTL changes beyond release 1.1. One of them (F1) fails release 1.1's `eb_thresholds` run at one start case.
+- `partition_utilization`: 52% holds neither at synthesis (50.9%) nor routed (55.0% to 55.4%).
+- `eb_start_low_band`, `pair_window_skew`: open in release 1.0, fixed in release 1.1.
+- `eco_counts_dropped_set`: open in release 1.0's testbench, run in release 1.1's.
+- Release 1.1's implementation: setup -70.8 ps, slew and one moved cell in the partition (`rtmr_port_eco2:*`), the chip's flat timing in `func` at SS (`flat_timing_eco2`), and the failing `eb_thresholds` run with the checks that depend on it (`rtmr_*_eco2:*`).
+- `release_1_1_clean_run`: no clean `make signoff` of the six configurations was run.
 
-Figures from commit: `0ba9a2a` for every figure of `release-1` and of the targets table (the ECO'd levels' utilization, SLVT share and clock figures by `scripts/routed_figures.tcl`, as `make eco-figures` runs it, on that build); the earlier records name their own commits.
+Figures from commit: `0ba9a2a` for `release-1`; the release 1.1 figures from run `release-1.1` on commit @R11_COMMIT@; the earlier records name their own commits.
