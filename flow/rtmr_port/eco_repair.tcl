@@ -45,17 +45,39 @@ foreach inst [$db_block getInsts] {
 # Repair
 # ------------------------------------------------------------------------------
 
-# Every cell of the changed database keeps its place, so the [frozen] check
-# of the change still holds. Repair may buffer nets, add clones and swap a
-# cell for one of the same footprint, but removes no buffer.
+# Every cell of the changed database keeps its place and width, so the
+# [frozen] check of the change still holds.
 
+# The routed database holds no guides, so repair estimates its wires from a
+# global route of the whole block. Only the nets that it changes are routed
+# again in detail.
 remove_fillers
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+global_route -congestion_report_file $build/reports/eco_repair_congestion_start.rpt
+estimate_parasitics -global_routing
+report_checks -path_delay max -group_path_count 5 -format end
 global_route -start_incremental
-repair_timing -setup -setup_margin 5 -max_passes 20 -match_cell_footprint -skip_buffer_removal
-repair_timing -hold -hold_margin $hold_margin_ps -match_cell_footprint -skip_buffer_removal
+repair_timing -setup -setup_margin 5 -max_passes 20 -skip_buffer_removal
+
+# A start cell that repair made wider goes back to its own master, because it
+# would overlap its locked neighbours. A swap of threshold voltage keeps the
+# width and stays.
+set db [ord::get_db]
+set sized_back 0
+foreach inst [$db_block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $start_cells $name]} continue
+  set start_master [$db findMaster [lindex [dict get $start_cells $name] 0]]
+  if {[$start_master getWidth] != [[$inst getMaster] getWidth]} {
+    $inst swapMaster $start_master
+    incr sized_back
+  }
+}
+puts "start cells sized back: $sized_back"
+repair_timing -setup -setup_margin 5 -max_passes 10 -sequence "vt_swap"
+repair_timing -hold -hold_margin $hold_margin_ps -match_cell_footprint
 
 # Only new cells move while they are legalised
 set locked {}
