@@ -62,7 +62,7 @@ Releases are named by commit; the repository carries no tags.
 
 **Release 1.0** is commit `0ba9a2a`. Run `release-1` built it from a clean checkout and gave `SIGNOFF PASS` with `--release` at all four configurations, the frozen partition and top and the ECO'd partition and reassembled top, with flat timing of both assemblies passing in both modes at SS and FF and every project check passing. The ECO'd partition keeps the frozen outline and every pin exactly, and the run `min_count` shows the deferred removal against a minimum-count partner with `LANE_STATUS` bit 24 read back over the ring. Known defects of release 1.0, found later: a lane started low in the `EB_THRESH` band under a slow receive clock underruns (`eb-start-1`), the pairing window does not cover its stated allowance at 128b/132b (`pair_window_skew`), and the start cases of the design review, section 5 (`review-probe-1`).
 
-**Release 1.1** is commit @R11_COMMIT@. It is not signed off. Run `release-1.1` built it by make on the build folder of `release-1`, not from a clean checkout, and ran `signoff` once on each of its two configurations. The RTL change (`eco/rtl2.patch`; specification, section 20) starts a lane's read only when it is locked, keeps a stopped read clear of the write side, refuses EB_START below EB_LOW + 4 and widens the pairing window to 40 cycles, which fixes the start at the bottom of the band and the pairing allowance of release 1.0 (`eb-start-1`). Its implementation on the routed ECO'd partition copied 768 cells and removed 437, because the spares could not hold a change that synthesis maps anew across two modules, and after a repair round the partition misses setup by 70.8 ps at SS on 7 endpoints, slew on 7 pins by 7 ps, and keeps one base cell 0.054 um off its place (`eco2-flow-1`). Equivalence with the twice-patched synthesis, LVS, DRC, routing, IR drop and hold pass at the partition. The reassembled top passes slack, electrical checks, equivalence, LVS, IR drop and its `[frozen]` check against release 1.0's ECO'd top; its testbench runs fail where the partition's do. The release 1.1 testbench fails `eb_thresholds` at one start case, review finding F1, so coverage and mutants could not be measured. Flat timing of the release 1.1 assembly passes in every mode and corner except `func` at SS, where the partition's own -70.8 ps shows; every path through a partition pin passes. The hand-off views of release 1.1 were not built.
+**Release 1.1** is commit `225bbdf` (its RTL, testbench, flow and configurations; the later commits change only this README). It is not signed off. Run `release-1.1` built it by make on the build folder of `release-1`, not from a clean checkout, and ran `signoff` once on each of its two configurations. The RTL change (`eco/rtl2.patch`; specification, section 20) starts a lane's read only when it is locked, keeps a stopped read clear of the write side, refuses EB_START below EB_LOW + 4 and widens the pairing window to 40 cycles, which fixes the start at the bottom of the band and the pairing allowance of release 1.0 (`eb-start-1`). Its implementation on the routed ECO'd partition copied 768 cells and removed 437, because the spares could not hold a change that synthesis maps anew across two modules, and after a repair round the partition misses setup by 70.8 ps at SS on 7 endpoints, slew on 7 pins by 7 ps, and keeps one base cell 0.054 um off its place (`eco2-flow-1`). Equivalence with the twice-patched synthesis, LVS, DRC, routing, IR drop and hold pass at the partition. The reassembled top passes slack, electrical checks, equivalence, LVS, IR drop and its `[frozen]` check against release 1.0's ECO'd top; its testbench runs fail where the partition's do. The release 1.1 testbench fails `eb_thresholds` at one start case, review finding F1, so coverage and mutants could not be measured. Flat timing of the release 1.1 assembly passes in every mode and corner except `func` at SS, where the partition's own -70.8 ps shows; every path through a partition pin passes. The hand-off views of release 1.1 were not built.
 
 ## Status
 
@@ -76,4 +76,4 @@ Open, each with a row in `signoff/pending`:
 - Release 1.1's implementation: setup -70.8 ps, slew and one moved cell in the partition (`rtmr_port_eco2:*`), the chip's flat timing in `func` at SS (`flat_timing_eco2`), and the failing `eb_thresholds` run with the checks that depend on it (`rtmr_*_eco2:*`).
 - `release_1_1_clean_run`: no clean `make signoff` of the six configurations was run.
 
-Figures from commit: `0ba9a2a` for `release-1`; the release 1.1 figures from run `release-1.1` on commit @R11_COMMIT@; the earlier records name their own commits.
+Figures from commit: `0ba9a2a` for `release-1`; the release 1.1 figures from run `release-1.1` on commit `225bbdf`; the earlier records name their own commits.
