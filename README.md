@@ -32,7 +32,7 @@ The targets are those of the specification. The release 1.0 figures come from ru
 | Mutants, whole and control draw          | 85% and 70%                    | 30 of 30, 20 of 20 partition; 29 of 30, 16 of 20 top      | 30 of 30, 20 of 20; 29 of 30, 16 of 20 | not measured, for the same reason                            | no |
 | ECO frozen checks                        | outline, pins, placement kept  | n/a                                                       | `[frozen]` passes at both levels: 184 cells added, 60 removed, 0 moved | against release 1.0's ECO'd databases: top passes (netlist unchanged); partition 823 cells added, 437 removed, 1 moved by 0.054 um (fails) | no |
 
-The utilization target is marked open. The specification (section 2.5) sized the outline at 52% from the first synthesis. Release 1.0's synthesized netlist after scan insertion fills 50.9% of the core with taps and SRAMs, and the routed partitions fill 55.0% to 55.4%, so 52% holds at neither stage (row `partition_utilization` of `signoff/pending`). The top's mutant-99 phase passes at gate level on release 1.0's netlists (`gates-99-1`). Section 2.6 of the specification gives the cells per unit against the plan's estimates.
+The utilization target is marked open. The specification (section 2.5) sized the outline at 52% from the first synthesis. Release 1.0's synthesized netlist after scan insertion fills 50.9% of the core with taps and SRAMs, and the routed partitions fill 55.0% to 55.4%, so 52% holds at neither stage (row `partition_utilization` of `signoff/pending`). The top's mutant-99 phase passes at gate level on release 1.0's netlists (`gates-99-1`), and with the testbench of commit `080bd22` (shorter runs, same checks) the mutant draws of the frozen design, run by `.ci/run` on that commit, catch 29 of 30 and 17 of 20 at the top and 30 of 30 and 20 of 20 at the partition; the frozen testbench runs take 22.6 s (partition) and 23.3 s (top) against the command's guide of 40 s. Section 2.6 of the specification gives the cells per unit against the plan's estimates.
 
 ## Tools
 
