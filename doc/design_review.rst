@@ -228,21 +228,21 @@ worked cases through every band, both framings, both offset signs,
 restarts, single-lane mode and the minimum-count deferral. Each finding was
 then run on the release 1.1 RTL and on release 1.0's ECO'd RTL (run
 ``review-probe-1``). The findings are listed below. F1 and F3 to F7 and the
-probes' own finding O1 hold in release 1.0 as well. F6 is fixed in release
-1.1. The others concern starts beside a partner, rate changes and the return
-to paired mode, and they remain open in release 1.1, whose change does not
-reach them.
+probes' own finding O1 hold in release 1.0 as well. F1 and F6 are fixed in
+release 1.1. The others concern starts beside a partner, rate changes and
+the return to paired mode, and they remain open in release 1.1, whose change
+does not reach them.
 
 +------+------------------------------------------+----------+------------------------------------------+------------------------+
 | ID   | Failing case                             | Severity | Fix, or reason for none                  | Covered by             |
 +======+==========================================+==========+==========================================+========================+
-| F1   | A lane that starts alone forwards the    | serious  | Open in release 1.1 and in 1.0. The      | ``review-probe-1`` (4  |
-|      | symbols left in its buffer from before   |          | receive side would record the first word | of 40 restarts         |
-|      | its lock (10 to 20 symbols at every link |          | written while locked and no read would   | unpaired); release 1.1 |
-|      | enable), and a lane that starts at its   |          | start before it, which takes flip-flops  | ``eb_thresholds``      |
-|      | partner's delay forwards about 38. A     |          | beyond the spares and a new review. The  | fails at one start     |
-|      | SKIP set among them is not passed, so    |          | text of section 20.1 now states what is  | case                   |
-|      | the first pass after a start can be      |          | forwarded.                               |                        |
+| F1   | A lane that starts alone forwards the    | serious  | Fixed in release 1.1 by the lock point   | ``eb_thresholds``      |
+|      | symbols left in its buffer from before   |          | of section 20.1: no read starts on a     | start phases; the slip |
+|      | its lock (10 to 20 symbols at every link |          | word written before lock, alone or at    | check of every run;    |
+|      | enable), and a lane that starts at its   |          | the partner's delay. Open in release     | the start assertion of |
+|      | partner's delay forwards about 38. A     |          | 1.0. The first revision of release 1.1   | ``rtmr_eb_read``       |
+|      | SKIP set among them is not passed, so    |          | still showed it.                         |                        |
+|      | the first pass after a start can be      |          |                                          |                        |
 |      | unpaired and the adjustment comes one    |          |                                          |                        |
 |      | set late: at the drift limit 55.9 of 56  |          |                                          |                        |
 |      | stored at 128b/132b with a fast clock,   |          |                                          |                        |
@@ -324,6 +324,68 @@ reach them.
 +------+------------------------------------------+----------+------------------------------------------+------------------------+
 | M6   | When a new EB_START takes effect for a   | minor    | Stated in section 20.2: the next cycle.  | ``review-probe-1``,    |
 |      | lane waiting to start was not stated.    |          |                                          | case M6                |
++------+------------------------------------------+----------+------------------------------------------+------------------------+
+
+The lock point that fixes F1 was reviewed again by a reviewer who received
+the requirements and the specification only. Its findings are listed below,
+with O2, which was found while the testbench's skew check was rewritten.
+
++------+------------------------------------------+----------+------------------------------------------+------------------------+
+| ID   | Failing case                             | Severity | Fix, or reason for none                  | Covered by             |
++======+==========================================+==========+==========================================+========================+
+| G1   | A lane whose read follows its partner's  | serious  | Fixed: with the partner stopped, a read  | the start assertion of |
+|      | delay, before its own lock point, starts |          | before the lock point follows the write  | ``rtmr_eb_read``, in   |
+|      | alone from there when the partner stops, |          | pointer, and a start alone needs the     | every run; no run aims |
+|      | and forwards words written before lock   |          | read at or after the lock point (section | at the case            |
+|      | (F1 again). At 128b/132b with REMOVE     |          | 20.1). The start at fill 46 after the    |                        |
+|      | armed on the partner at fill 46 the      |          | lock point is finding F7, still open.    |                        |
+|      | start alone lands at a stored fill of    |          |                                          |                        |
+|      | about 51, and one block more passes 56.  |          |                                          |                        |
++------+------------------------------------------+----------+------------------------------------------+------------------------+
+| G2   | After a rate change that keeps the       | serious  | Open, as finding F4: the buffer would be | ``review-probe-1``,    |
+|      | framing, or before the lock drop of a    |          | emptied at a rate change and the lock    | case F4                |
+|      | framing change reaches the read side,    |          | point reloaded on a fresh lock.          |                        |
+|      | the read restarts on words of the old    |          |                                          |                        |
+|      | rate and never passes a lock point.      |          |                                          |                        |
++------+------------------------------------------+----------+------------------------------------------+------------------------+
+| G3   | Interface section 12.2 said that no      | minor    | Fixed in the text: the rule holds after  | none needed            |
+|      | symbol received before lock is           |          | a start.                                 |                        |
+|      | transmitted, but a lane that loses lock  |          |                                          |                        |
+|      | while forwarding keeps reading (section  |          |                                          |                        |
+|      | 20.4) and shows the slip after it        |          |                                          |                        |
+|      | relocks.                                 |          |                                          |                        |
++------+------------------------------------------+----------+------------------------------------------+------------------------+
+| G4   | Section 5.6 still said that the slip     | minor    | Fixed in the text (section 20.5).        | none needed            |
+|      | appears as one added bit and that the    |          |                                          |                        |
+|      | first symbol read is the first received. |          |                                          |                        |
++------+------------------------------------------+----------+------------------------------------------+------------------------+
+| G5   | Lane 1 defers its start while an         | minor    | Open. Deferral to a partner that is not  | none                   |
+|      | unlocked lane 0 shows a fill at EB_START |          | locked would be dropped. At EB_START =   |                        |
+|      | for about two cycles, so it can start at |          | EB_HIGH = 40 at 128b/132b the margin     |                        |
+|      | EB_START + 3, two above the bound of     |          | falls from 3.4 to 1.4 symbols.           |                        |
+|      | section 20.2.                            |          |                                          |                        |
++------+------------------------------------------+----------+------------------------------------------+------------------------+
+| G6   | The 6-bit comparisons with the lock      | minor    | Fixed in the text: the reached and old   | none needed            |
+|      | point were not defined, and a target 36  |          | flags, and the sign test only once       |                        |
+|      | words before it reads as after it modulo |          | reached (section 20.1), as the RTL has   |                        |
+|      | 64.                                      |          | it.                                      |                        |
++------+------------------------------------------+----------+------------------------------------------+------------------------+
+| G7   | Section 19.4 derived its smallest        | minor    | Fixed in the text: the bound is stated   | none needed            |
+|      | EB_HIGH from a window of 32 cycles. With |          | within the allowance, where the default  |                        |
+|      | 40, skews between the allowance and the  |          | EB_HIGH holds; beyond it the outcome of  |                        |
+|      | window need EB_HIGH above 40 for a       |          | section 19.4 for a late count applies.   |                        |
+|      | minimum count on the later lane.         |          |                                          |                        |
++------+------------------------------------------+----------+------------------------------------------+------------------------+
+| O2   | Found while the skew check of the        | serious  | Open in both releases. The difference    | none                   |
+|      | testbench was rewritten, on paper only:  |          | would be sampled on a slower strobe at   |                        |
+|      | at 10.3125 and 10.0 Gb/s the waiting     |          | the 10 Gb/s rates. Not simulated.        |                        |
+|      | lane samples the count difference every  |          |                                          |                        |
+|      | core cycle, and with the two receive     |          |                                          |                        |
+|      | clocks within about 29 ps (59 ps at 10.0 |          |                                          |                        |
+|      | Gb/s) of half a receive period apart     |          |                                          |                        |
+|      | four equal differences may never occur,  |          |                                          |                        |
+|      | so a lane waiting for its partner's      |          |                                          |                        |
+|      | delay would not start.                   |          |                                          |                        |
 +------+------------------------------------------+----------+------------------------------------------+------------------------+
 
 

@@ -593,11 +593,14 @@ as at link enable.
 12.2 Transmit Ports
 -------------------
 
-* A lane that starts alone transmits the symbols in its buffer from the
-  point where its fill reached EB_START after its block lock, and these can
-  include up to EB_START symbols received before the lock. A lane that
-  starts at its partner's delay starts as the specification, section 5.9,
-  states.
+* After a start, a lane transmits no symbol that it received before its
+  block lock. A lane that starts alone transmits from the first word
+  written at least 8 EB words after the read side saw lock, once its fill
+  has reached EB_START. A lane that starts at its partner's delay starts as
+  the specification, section 5.9, states, with its first symbol received
+  after its lock. A lane that loses lock while it forwards keeps reading,
+  and after it locks again its transmit port can show the one-bit slip of
+  block lock once (specification, section 20.4).
 * Within the drift rule of the specification, section 2.2, and the pairing
   allowance of its section 7.1, a lane that starts alone at any EB_START
   that the rules above accept neither underruns nor overflows, and every

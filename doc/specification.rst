@@ -2093,16 +2093,35 @@ register map are unchanged.
 
 The rules of section 5.4 hold with the changes below.
 
-* A lane starts its own read only while it is locked, with its fill at
-  EB_START or more. The start at the partner's delay (section 5.9) already
-  required lock.
+* A lane starts its own read only while it is locked, once its write
+  pointer has reached its lock point, and with its fill at EB_START or more.
+  The start at the partner's delay (section 5.9) already required lock.
+* The lock point is the write pointer of the last cycle in which the read
+  side saw the lane unlocked, plus 8 EB words. Lock crosses to ``core_clk``
+  through two flip-flops and the write pointer through four stages, and up
+  to three words that the packer holds at lock can still be written without
+  lock. Words written before lock therefore lie at most five words past that
+  pointer, and none lies at or after the lock point.
+* Two flags follow the lock point. It is reached when the write pointer
+  equals it, and old when the write pointer is 32 words past it. Both are
+  cleared while the lane is unlocked. Once the lock point is reached, every
+  buffered word lies less than 32 words either side of it, so the sign of a
+  6-bit difference tells on which side a pointer lies. Once it is old, every
+  buffered word was written after lock, and no pointer is compared.
+* A lane that starts at its partner's delay starts only with its target at
+  or after its lock point. A lane that starts alone starts only with its
+  read at or after its lock point.
 * A stopped read follows the write pointer, as it does while the link is
-  DISABLED, in two cases. The first is a lane whose partner does not forward
-  and that is unlocked with its fill at EB_START or more, because an
+  DISABLED, in three cases. The first is a lane whose partner does not
+  forward and that is unlocked with its fill at EB_START or more, because an
   unlocked lane takes no part in SKIP adjustment and its buffer would fill.
-  The second is a lane whose partner forwards and whose place at the
-  partner's delay lies past its write pointer. The place then waits on the
-  write pointer until the written data reach it.
+  The second is a lane whose partner does not forward and that is locked,
+  until its write pointer has reached the lock point and while its read lies
+  before it. A read that followed the partner's delay stands there when the
+  partner stops, and it then moves to the write pointer. The third is a lane whose
+  partner forwards and whose place at the partner's delay lies past its
+  write pointer. The place then waits on the write pointer until the
+  written data reach it.
 * A stopped read that waits for its partner's delay follows that place
   whenever the place lies at or behind the write pointer. In release 1.0 it
   followed it only while the place was at least two words behind, and a
@@ -2112,12 +2131,14 @@ The rules of section 5.4 hold with the changes below.
 An unlocked lane therefore never holds more than EB_START symbols, and its
 fill falls to zero whenever it reaches EB_START, so a locked partner that
 defers its own start (section 5.9) is held only for a few cycles at a time.
-The symbols still in the buffer when the lane locks are forwarded once the
-fill reaches EB_START, so a lane that starts alone can forward up to
-EB_START symbols received before its lock. A lane that starts at its
-partner's delay forwards from that delay, as in release 1.0, and the skew
-rule of section 5.9 holds for it. The design review of release 1.1 lists
-these and other start cases that remain open.
+No symbol written before block lock is read after a start. The one-bit slip
+that block lock makes at an odd block offset (section 5.1) lies before the
+first transmitted symbol, and a SKIP ordered set that was received before
+lock is never passed. In release 1.0 and in the first revision of release
+1.1 a lane that started alone forwarded up to EB_START symbols received
+before its lock, and a lane that started at its partner's delay forwarded
+from words written before its lock (design review, finding F1). A lane that
+loses lock while it forwards keeps reading, as section 20.4 states.
 
 20.2 Start rule
 ---------------
@@ -2239,6 +2260,16 @@ among them is never passed.
 The statements below replace those of earlier sections in release 1.1.
 
 * Section 5.4. A read starts as section 20.1 states.
+* Section 5.6. After a start, the first symbol read was received after
+  block lock, and the one-bit slip of section 5.1 is not forwarded. A lane
+  that loses lock while it forwards and locks again forwards the slip, as
+  section 20.4 states.
+* Section 19.4. With ``PAIR_WINDOW`` at 40 cycles the bound holds for every
+  receive skew within the allowance of section 7.1. Δ is then 29 cycles at
+  most, so the count is in time when F_F >= 2 + 30·r. The default EB_HIGH of
+  40 meets that at every rate, at 20.0 Gb/s with 3 symbols to spare. Between the allowance and the window a minimum count on the
+  later lane can come too late, with the outcome that section 19.4 states
+  for a lower EB_HIGH.
 * Section 18.1, run ``skip_align``. The lanes that must stay unpaired come
   back 14 blocks behind their partners, beyond the wider window.
 * Section 7.1. ``PAIR_WINDOW`` is 40 cycles (section 20.3), and the
@@ -2256,10 +2287,12 @@ The statements below replace those of earlier sections in release 1.1.
 
 The change is a scripted change on release 1.0's routed ECO'd partition,
 which keeps its outline, its pins and every cell in its place. Its RTL is a
-second patch after the first. It adds no register. ``rtmr_eb_read`` gains
-the lock term of its own start, the two cases in which a stopped read
-follows the write pointer, and the relaxed condition for following the
-partner's delay, about 7 gates per lane. ``rtmr_port_regs`` compares EB_LOW
+second patch after the first. ``rtmr_eb_read`` gains the lock term of its
+own start, the lock point (a 6-bit word address and two flags, eight
+flip-flops per lane), the three cases in which a stopped read follows the
+write pointer, and the relaxed condition for following the partner's delay.
+The new flip-flops are not on a scan chain, because the chains of the base
+database are kept as they are. ``rtmr_port_regs`` compares EB_LOW
 + 4, a 6-bit sum, with EB_START, about 6 gates. The wider window changes
 the constant that ``rtmr_lane_align`` compares its 6-bit window count
 with. The ECO design notes give the cells that carry it.
@@ -2267,8 +2300,8 @@ with. The ECO design notes give the cells that carry it.
 20.7 Testbench runs
 -------------------
 
-The release 1.1 testbench is the ECO'd testbench with three more phases in
-existing runs, because the command allows twelve runs. The reference model
+The release 1.1 testbench is the ECO'd testbench with three more phases and
+one more check in existing runs, because the command allows twelve runs. The reference model
 holds the range rules of section 20.2, and the phases take their bands and
 starts from it. They are listed below.
 
@@ -2287,8 +2320,13 @@ starts from it. They are listed below.
 | Pairing window     | In ``skip_align``: lane 1 of two directions    | Both lanes end to end, paired, adjusting       |
 |                    | behind lane 0 by the allowance of 30 ns less   | together, zero added skew at the allowance.    |
 |                    | one block at 64b/66b and 128b/132b, at the     | Beyond it both lanes unpaired, no adjustment   |
-|                    | drift limit. Two more directions 46 cycles     | and no wrong block forwarded.                  |
-|                    | apart.                                         |                                                |
+|                    | drift limit. Two more directions about 46      | and no wrong block forwarded, and the skew     |
+|                    | cycles apart, with lane 1's receive clock      | one of the two values that section 5.9 allows  |
+|                    | moved by half a period.                        | at that phase.                                 |
++--------------------+------------------------------------------------+------------------------------------------------+
+| Start after lock   | Every run.                                     | No one-bit slip after the monitor finds a      |
+|                    |                                                | lane's stream, so no word written before lock  |
+|                    |                                                | is forwarded (section 20.1).                   |
 +--------------------+------------------------------------------------+------------------------------------------------+
 | Dropped set        | In ``min_count``: the testbench finds from the | Bit 24 stays 0 after a dropped C = 2 set, and  |
 |                    | transmitted stream which word an EB overflow   | the next set is judged by its own C.           |
@@ -2297,5 +2335,9 @@ starts from it. They are listed below.
 +--------------------+------------------------------------------------+------------------------------------------------+
 
 The pairing phase runs at the 20 Gb/s rates only. At 10 Gb/s the window
-rests on the arithmetic of section 20.3.
+rests on the arithmetic of section 20.3. In every run the skew of a lane
+started at its partner's delay is judged by the rule of section 5.9, with
+the phase between the two receive clocks measured from the words that the
+testbench drives: the exact value below three sampling steps of phase, and
+either neighbouring value of n above.
 

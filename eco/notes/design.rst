@@ -337,16 +337,20 @@ behind them, or remain to be measured.
 
 Release 1.1 (specification, section 20) is a second change on the ECO'd
 partition. Its RTL is ``eco/rtl2.patch``, applied after the first patch.
-It adds no register. The changes are listed below by module.
+The changes are listed below by module.
 
 =====================  ===========================================================
 Module                 Change
 =====================  ===========================================================
 ``rtmr_pkg``           ``EB_START_MARGIN`` = 4 and ``PAIR_WINDOW`` = 40.
-``rtmr_eb_read``       ``start_own`` needs ``locked``. ``park_at_write`` turns
-                       ``drain`` on for a stopped read that is unlocked at
-                       EB_START with its partner stopped, or whose target lies
-                       past the write pointer beside a running partner.
+``rtmr_eb_read``       The lock point: ``lock_word_q`` (6 bits),
+                       ``lock_reached_q`` and ``lock_old_q``, eight flip-flops
+                       per lane. ``start_own`` needs lock and the read at or
+                       after the lock point, ``start_partner`` its target
+                       there. ``park_at_write`` turns ``drain`` on for a
+                       stopped read that is unlocked at EB_START, locked before
+                       its lock point with its partner stopped, or whose target
+                       lies past the write pointer beside a running partner.
                        ``partner_place`` no longer needs ``target_written``.
 ``rtmr_port_regs``     The range check compares EB_LOW + 4, a six-bit sum, with
                        EB_START.
@@ -357,28 +361,26 @@ Module                 Change
 The script of the first ECO serves again with three settings
 (``eco/eco2.mk``). It compares the twice-patched synthesis with the netlist
 of release 1.0's ECO'd database, because the first change placed cells
-there under names that no synthesis gives. The comparison found 95 changed
-endpoints: the read pointer, the dibits left in the word and the running
-flag of each lane (48), the window, pairing and decision registers of both
-lane alignment units (28) and the ``EB_THRESH`` fields and refusal (19).
+there under names that no synthesis gives. The comparison found 139
+changed endpoints: the read pointer, the dibits left in the word, the
+running flag and the head of each lane (92), the window, pairing and
+decision registers of both lane alignment units (28) and the ``EB_THRESH``
+fields and refusal (19). The 32 registers of the lock point are new.
 
 The spare cells could not hold the change. A changed module is mapped anew
-as a whole, so only 816 of the 1,938 nets in the changed cones were proved
-equal to nets of the base. The change copied 768 cells, 10 of them onto
-spares (lane clusters 1 to 3 and the ring cluster), placed 758 new cells
-with every base cell locked and removed 437 cells that the copied cones
-left without a load. The base cells keep their places, and the outline
-and pins are those of release 1.0.
+as a whole, so most nets of the changed cones match no net of the base. The
+change copied 1,256 cells, 7 of them onto spare gates, placed 1,249 new
+cells (the 32 new flip-flops among them) with every base cell locked and
+removed 618 cells that the copied cones left without a load. The new
+flip-flops are on no scan chain, because the chains of the base are kept.
 
-The copied cones load nets of the base and slowed the cap path of the EB
-read from ``rate_q`` of the link training unit (-100.4 ps at SS after
-routing, 16 endpoints). A repair round on the routed database
-(``flow/rtmr_port/eco_repair.tcl``) buffers, clones and sizes on those
-paths, sizes every base cell that it made wider back to its own master (14
-cells), because it would overlap its locked neighbours, repairs again by
-threshold swaps alone and routes the 77 nets that it touched again. It left
--70.8 ps at SS on 7 endpoints of the same paths, 7 input pins of lane 3's
-EB read 7 ps over the slew limit and one base cell 0.054 um off its place
-(``eco2-flow-1``, ``release-1.1``). These are open. A next round would
-split the loads that the copied cones added to the base nets of the cap
-logic, so that the base drivers see their release 1.0 loads again.
+The copied cones take inputs from base nets, and a base driver that gained
+their loads slowed the cap path of the EB read from ``rate_q`` of the link
+training unit (an OR3x1 went from 2 loads to 9). A repair round on the
+routed database (``flow/rtmr_port/eco_repair.tcl``) puts the added loads of
+every base net on a path below 30 ps of slack behind a buffer of their own,
+repairs on the global route, keeps every base cell at its place (a wider
+one only where its row has room) and routes the touched nets again. The
+global route's estimates read the cap paths about 200 ps faster than their
+extraction, so the last misses are mended on the extracted wires by
+threshold swaps of the same footprint (run ``eco2-flow-2``).
