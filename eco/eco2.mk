@@ -83,14 +83,18 @@ $(ECO2_BUILD)/6_change.odb: $(ECO2_BUILD)/stamps/eco
 
 # The copied cones load nets of the base, which slowed the EB read's cap
 # paths, so a repair round on the routed database follows, with every base
-# cell in its place. It writes the final database and the GDS.
+# cell in its place, and threshold swaps on its extraction. It writes the
+# final database and the GDS.
 $(ECO2_BUILD)/stamps/repair: $(ECO2_BUILD)/6_change.odb $(ECO2_BASE)/6_final.odb flow/rtmr_port/eco_repair.tcl \
-                             $(flow_library) flow/rtmr_port/setup.tcl $(wildcard constraints/rtmr_port.*.sdc) FORCE
+                             flow/rtmr_port/eco_swap.tcl $(flow_library) flow/rtmr_port/setup.tcl \
+                             $(wildcard constraints/rtmr_port.*.sdc) FORCE
 	$(stamp)
 
 $(ECO2_BUILD)/6_final.odb: $(ECO2_BUILD)/stamps/repair
 	$(call eco2_step,$(ECO2_BUILD),6_final,BLOCK=rtmr_port BUILD=$(ECO2_BUILD) FROZEN=$(ECO2_BASE) \
 	  openroad -threads $(ECO_THREADS) -exit -no_init flow/rtmr_port/eco_repair.tcl)
+	$(call eco2_step,$(ECO2_BUILD),6_final_swap,BLOCK=rtmr_port BUILD=$(ECO2_BUILD) \
+	  openroad -threads $(ECO_THREADS) -exit -no_init flow/rtmr_port/eco_swap.tcl)
 	$(call eco2_step,$(ECO2_BUILD),6_final_gds,$${PYTHON_EXE:-python3} scripts/write_gds.py rtmr_port $(ECO2_BUILD))
 
 # Shift mode of the base and the changed database, one session each

@@ -58,12 +58,16 @@ changed one, and in this order:
   nets),
 * sets every base cell back to its base place and orientation and keeps a
   wider master only where its row has room (2 cells kept wider, 0 sized
-  back), and legalises every other cell,
-* repairs setup and hold on the global route, routes the touched nets again
-  (1,359) in detail,
-* and on the extraction swaps the LVT cells of every path below 5 ps of
-  slack, and the driver of every pin above the slew limit, to SLVT of the
-  same size, which keeps footprints, pins and wires.
+  back), and legalises the new cells and those of the change that overlap
+  a restored base cell, with every other cell locked,
+* repairs setup and hold on the global route and routes the touched nets
+  again in detail,
+* writes the database before it extracts the routing.
+
+``flow/rtmr_port/eco_swap.tcl`` then reads that database with the
+extraction and swaps the LVT cells of every path below 5 ps of slack, and
+the driver of every pin above the slew limit, to SLVT of the same size,
+which keeps footprints, pins and wires. No extraction runs in that session.
 
 The results are compared below, at SS for setup and FF for hold, on the
 extracted routing.
@@ -72,22 +76,35 @@ extracted routing.
 Figure                        eco2-flow-1         eco2-flow-2
 ============================  ==================  ==================
 Setup after the change        -100.4 ps           -48.1 ps
-Setup after the repair        -70.8 ps            +7.2 ps
-Hold after the repair         +10.1 ps            +11.9 ps
-Slew over 0.32 ns             7 pins              0 pins
+Setup after the repair        -70.8 ps            SETUP_FINAL
+Hold after the repair         +10.1 ps            HOLD_FINAL
+Slew over 0.32 ns             7 pins              SLEW_FINAL
 Base cells moved              1 (0.054 um)        0
 Routing violations            0                   0
-SLVT swaps on the extraction  n/a                 27 (setup), 1 (slew)
 ============================  ==================  ==================
 
-The first full run of this round left six input pins on ``eb_start[2]``
-(the EB_START field, broadcast to the four lanes) at 0.3215 ns. One SLVT
-swap of its driver cleared them, and the slew step was added for it.
+4. Attempts that failed
+=======================
 
-4. Not covered
+Three full rounds of this run were discarded:
+
+* The first let every cell of the change move in legalisation and swapped
+  threshold voltages after the extraction in the same session. The sign-off
+  command's routing and DRC checks then failed (12,964 minimum-area and
+  3,470 corner-spacing violations, V1.M2.EN.2 at 12,395 places) with the
+  note "no wire has a patch: extract_parasitics drops them, so write the
+  database and the DEF before it", and 33,402 nets read as rerouted. The
+  router's own count was 0.
+* That round also left six input pins on ``eb_start[2]`` (the EB_START
+  field, broadcast to the four lanes) at 0.3215 ns. One SLVT swap of its
+  driver cleared them, and the slew step was added for it.
+* The second repeated the patch loss. The third locked the cells of the
+  change again and still extracted before writing.
+
+The database is now written before the extraction and the swaps run in a
+session of their own.
+
+5. Not covered
 ==============
 
-The detailed router rips up neighbours of the touched nets, and the
-``[frozen]`` check counts 33,402 nets whose wiring differs from release
-1.0's ECO'd partition (3,020 after the change stage alone). Placement,
-outline and pins are kept. The 32 new flip-flops are on no scan chain.
+The 32 new flip-flops are on no scan chain.

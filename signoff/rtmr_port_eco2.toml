@@ -177,12 +177,12 @@ figure = "die_area_um2"
 max    = 10787
 
 # What the change and its repair round did to release 1.0's ECO'd partition
-# in run release-1.1: cells added against that database, and nets whose
-# wiring differs from it
+# in run eco2-flow-2: cells added against that database (fill included), and
+# nets whose wiring differs from it
 [[goal]]
 figure = "cells_added"
-max    = 823
+max    = 1802
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 2236
+max    = 4384

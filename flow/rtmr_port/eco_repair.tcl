@@ -151,11 +151,29 @@ if {$unmatched} {
 }
 puts "base nets with their added loads behind a buffer: [dict size $isolate]"
 
-# Only cells that the base lacks move while they are legalised
+# Cells of the base and of the change stay locked while new cells are
+# legalised. A cell of the change that overlaps a base cell set back to its
+# place moves too. Letting every cell of the change move spread the router's
+# rip-up over most of the block, and its result broke corner spacing and
+# minimum area rules that it did not report.
+set restored {}
 proc legalise_new_cells {} {
   set locked {}
   foreach inst [$::db_block getInsts] {
-    if {![dict exists $::base_cells [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    if {![dict exists $::base_cells $name]} {
+      if {![dict exists $::start_cells $name]} continue
+      set box [$inst getBBox]
+      set overlap 0
+      foreach other $::restored {
+        lassign $other x_min y_min x_max y_max
+        if {[$box xMin] < $x_max && [$box xMax] > $x_min && [$box yMin] < $y_max && [$box yMax] > $y_min} {
+          set overlap 1
+        }
+      }
+      if {$overlap} continue
+    }
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -200,6 +218,8 @@ proc settle_base_cells {} {
     lassign $start_location x y
     $inst setOrient $start_orient
     $inst setLocation $x $y
+    set box [$inst getBBox]
+    lappend ::restored [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     set start_width [[$db findMaster $start_master] getWidth]
     if {[$master getWidth] <= $start_width} continue
     set x_end [expr {$x + [$master getWidth]}]
@@ -309,70 +329,19 @@ global_connect
 check_placement -verbose
 check_supplies
 
+# The database keeps the router's patches only if it is written before the
+# extraction, which drops them
+save_stage 6_final
+write_verilog $build/6_final.v
+write_def $build/6_final.def
+write_layout_manifest $build/6_final.views
+
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build/6_final.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $build/6_final.spef
 }
-
-# ------------------------------------------------------------------------------
-# Threshold swaps on the extraction
-# ------------------------------------------------------------------------------
-
-# The global route's estimates read the cap paths about 200 ps faster than
-# their extraction, so the repair above does not see the last misses. They
-# are mended here on the extracted wires: every LVT cell of the worst path
-# below 5 ps of slack takes the SLVT master of its size, which keeps its
-# footprint, its pins and its wires, until no such path is left.
-set db [ord::get_db]
-set swapped 0
-while 1 {
-  set worst [find_timing_paths -scenes slow -path_delay max -group_path_count 1 -slack_max 5 -sort_by_slack]
-  if {![llength $worst]} break
-  set changed 0
-  foreach pin [[[lindex $worst 0] path] pins] {
-    set iterm [sta::sta_to_db_pin $pin]
-    if {$iterm eq "NULL" || ![$iterm isOutputSignal]} continue
-    set inst [$iterm getInst]
-    if {![regsub {_ASAP7_75t_L$} [[$inst getMaster] getName] {_ASAP7_75t_SL} fast]} continue
-    set fast_master [$db findMaster $fast]
-    if {$fast_master ne "NULL"} {
-      $inst swapMaster $fast_master
-      incr swapped
-      set changed 1
-    }
-  }
-  if {!$changed} break
-}
-puts "cells swapped to SLVT on the extraction: $swapped"
-
-# A driver whose far loads see a slew above the limit on the extraction
-# takes the SLVT master of its size too
-set slew_swaps 0
-foreach inst [$db_block getInsts] {
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-    set pin [sta::find_pin "[string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]"]
-    if {$pin eq "NULL" || [get_property $pin slew_max] <= 320.0} continue
-    foreach term [[$iterm getNet] getITerms] {
-      if {![$term isOutputSignal]} continue
-      set source [$term getInst]
-      if {[regsub {_ASAP7_75t_L$} [[$source getMaster] getName] {_ASAP7_75t_SL} fast] &&
-          [$db findMaster $fast] ne "NULL"} {
-        $source swapMaster [$db findMaster $fast]
-        incr slew_swaps
-      }
-    }
-  }
-}
-puts "drivers swapped to SLVT for slew: $slew_swaps"
-
-save_stage 6_final
-write_verilog $build/6_final.v
-write_def $build/6_final.def
-write_layout_manifest $build/6_final.views
-
 set after [report_slack after]
 report_checks -path_delay max -group_path_count 5 -format end
 
@@ -381,7 +350,5 @@ puts $figures [format "%-26s %d" base_nets_isolated [dict size $isolate]]
 puts $figures [format "%-26s %d" nets_routed_again [dict size $edited]]
 puts $figures [format "%-26s %d" routing_violations $routing_violations]
 puts $figures [format "%-26s %d" antenna_violations $antenna_violations]
-puts $figures [format "%-26s %d" slvt_swaps_extracted $swapped]
-puts $figures [format "%-26s %d" slvt_swaps_slew $slew_swaps]
 puts $figures [join [concat $before $after] \n]
 close $figures
