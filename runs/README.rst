@@ -78,6 +78,11 @@ Run                  Stage reached                      WNS     TNS       Hold  
 ``eco2-flow-1``      release 1.1 change, repair round   -70.8   n/a       +10.1    0           0        n/a         n/a
 ``release-1.1``      release 1.1 partition, FAIL        -70.8   -291.1    +10.1    0           0        n/a         44,162
 ``release-1.1``      release 1.1 top, FAIL              +26.7   0         +7.6     0           0        5,033.4     39,727
+``eco2-flow-2``      lock point change, before repair   -48.1   -358.7    +10.1    0           0        n/a         n/a
+``eco2-flow-2``      repair round and SLVT swaps        +10.2   0         +11.4    0           0        n/a         n/a
+``release-1.1b``     clean build of release 1.0, PASS   +14.9   0         +7.6     0           0        n/a         n/a
+``release-1.1b``     release 1.1 partition, PASS        +10.2   0         +11.4    0           0        5,574.5     44,960
+``release-1.1b``     release 1.1 top, PASS              +26.7   0         +7.6     0           0        5,033.4     39,727
 ===================  =================================  ======  ========  =======  ==========  =======  ==========  ======
 
 1. Testbench
@@ -109,15 +114,17 @@ sign-off command's, with extracted parasitics, at the worst mode and corner.
 3. Open
 =======
 
-The following items failed or were not checked, as of ``release-1.1``:
+The following items failed or were not checked, as of ``release-1.1b``:
 
-* Release 1.1's change leaves setup at -70.8 ps at SS in the partition
-  after its repair round (``eco2-flow-1``), so its sign-off fails on slack.
-* Release 1.1's ``eb_thresholds`` run fails at one start case, a lane that
-  starts at its partner's delay from words written before its lock
-  (review finding F1).
-* The start cases of the design review of release 1.1 (F1, F3 to F7, O1)
-  hold in both releases (``review-probe-1``).
+* The start cases of the design reviews of release 1.1 (F3 to F5, F7, O1,
+  G2, G5 and O2) hold in both releases (``review-probe-1``). F1 and G1 are
+  fixed by the lock point.
+* Release 1.1 was not built in one ``make signoff`` from a clean checkout.
+  Release 1.0's four configurations were (``release-1.1b``).
+* The partition's mutant draw of release 1.1 leaves survivors in the new
+  stopped-read logic (``release-1.1b``).
+* The router reroutes neighbours of the nets that the release 1.1 change
+  touches (4,384 nets differ from release 1.0's ECO'd partition).
 * A lane started at the bottom of the ``EB_THRESH`` band and the pairing
   allowance at 128b/132b fail in release 1.0 (``eb-start-1``), and release
   1.1 fixes both. The pairing window at 10 Gb/s rests on arithmetic only.
@@ -126,7 +133,6 @@ The following items failed or were not checked, as of ``release-1.1``:
 * The removal hold of the EB read is never reached by a test, and the
   derivation that it cannot act in range rests on a measured bound
   (``survivors-2``).
-* No clean build of all six configurations was run for release 1.1.
 * Earlier items of this list (the ECO's sign-off, the out-of-range
   ``EB_THRESH`` writes, the top's slew, the skew probe at power-up, the
   gate-level run of the mutant-99 phase, ``gates-99-1``) are closed; their

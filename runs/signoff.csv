@@ -28,19 +28,19 @@ rtmr_port_eco,synth_cells,39366
 rtmr_port_eco,timed_endpoints,18762
 rtmr_port_eco,wire_length_um,189163
 rtmr_port_eco2,bench_lane_gbps,20.6267
-rtmr_port_eco2,cell_area_um2,5501.78
+rtmr_port_eco2,cell_area_um2,5574.47
 rtmr_port_eco2,core_area_um2,10747.2
 rtmr_port_eco2,die_area_um2,10786.9
 rtmr_port_eco2,excepted_endpoints,896
 rtmr_port_eco2,exceptions,22
-rtmr_port_eco2,hold_slack_ns,0.010108
+rtmr_port_eco2,hold_slack_ns,0.011383
 rtmr_port_eco2,max_delays_ns,0.9411
 rtmr_port_eco2,period_ns,0.9411
-rtmr_port_eco2,power_mw,46.8417
-rtmr_port_eco2,setup_slack_ns,-0.070798
-rtmr_port_eco2,synth_cells,39475
-rtmr_port_eco2,timed_endpoints,18762
-rtmr_port_eco2,wire_length_um,196455
+rtmr_port_eco2,power_mw,47.0083
+rtmr_port_eco2,setup_slack_ns,0.010228
+rtmr_port_eco2,synth_cells,39894
+rtmr_port_eco2,timed_endpoints,18826
+rtmr_port_eco2,wire_length_um,198426
 rtmr_top,bench_lane_gbps,20.6267
 rtmr_top,cell_area_um2,5033.44
 rtmr_top,core_area_um2,60179.7
@@ -78,6 +78,7 @@ rtmr_top_eco2,exceptions,18
 rtmr_top_eco2,hold_slack_ns,0.007575
 rtmr_top_eco2,max_delays_ns,0.9411
 rtmr_top_eco2,period_ns,0.9411
+rtmr_top_eco2,power_mw,211.655
 rtmr_top_eco2,setup_slack_ns,0.026663
 rtmr_top_eco2,synth_cells,34587
 rtmr_top_eco2,timed_endpoints,21432
