@@ -6,7 +6,7 @@ Tenrec-RTMR is the transport logic of a four-port USB4 board retimer that also c
 
 ## Targets
 
-The targets are those of the specification. The release 1.0 figures come from run `release-1`: one `make -j2 THREADS=8 SIGNOFF_FLAGS=--release signoff` from a clean checkout of commit `0ba9a2a` with an empty build folder, which gave `SIGNOFF PASS` at all four configurations of release 1.0. Run `release-1.1b` rebuilt those four from a clean checkout of commit `2b210e6` with the same result and byte-identical DEF and netlists. The flat-timing figures of release 1.0 come from run `flat-chip-1`. The release 1.1 figures come from run `release-1.1b` on commit RELEASE11 (see below), which built release 1.1 by make on release 1.0's databases and ran its two configurations with `--record`, not as release runs.
+The targets are those of the specification. The release 1.0 figures come from run `release-1`: one `make -j2 THREADS=8 SIGNOFF_FLAGS=--release signoff` from a clean checkout of commit `0ba9a2a` with an empty build folder, which gave `SIGNOFF PASS` at all four configurations of release 1.0. Run `release-1.1b` rebuilt those four from a clean checkout of commit `2b210e6` with the same result and byte-identical DEF and netlists. The flat-timing figures of release 1.0 come from run `flat-chip-1`. The release 1.1 figures come from run `release-1.1b` on commit `5bcef2e` (see below), which built release 1.1 by make on release 1.0's databases and ran its two configurations with `--record`, not as release runs.
 
 | Target                                   | Limit                          | Release 1.0, frozen                                       | Release 1.0, ECO                      | Release 1.1                           | Met |
 |------------------------------------------|--------------------------------|-----------------------------------------------------------|---------------------------------------|---------------------------------------|-----|
@@ -62,7 +62,7 @@ Releases are named by commit; the repository carries no tags.
 
 **Release 1.0** is commit `0ba9a2a`. Run `release-1` built it from a clean checkout and gave `SIGNOFF PASS` with `--release` at all four configurations, the frozen partition and top and the ECO'd partition and reassembled top, with flat timing of both assemblies passing in both modes at SS and FF and every project check passing. The ECO'd partition keeps the frozen outline and every pin exactly, and the run `min_count` shows the deferred removal against a minimum-count partner with `LANE_STATUS` bit 24 read back over the ring. Known defects of release 1.0, found later: a lane started low in the `EB_THRESH` band under a slow receive clock underruns (`eb-start-1`), the pairing window does not cover its stated allowance at 128b/132b (`pair_window_skew`), and the start cases of the design review, section 5 (`review-probe-1`).
 
-**Release 1.1** is commit RELEASE11. Its partition gives `SIGNOFF PASS` and its reassembled top `SIGNOFF PASS`, in run `release-1.1b`, which built it by make on release 1.0's databases (the DEF and netlists of a clean rebuild, byte for byte) and ran both configurations with `--record`; it was not one clean `make signoff` and its runs are not release runs. The RTL change (`eco/rtl2.patch`; specification, section 20) starts a lane's read only when it is locked and past its lock point, so no word written before block lock is forwarded, keeps a stopped read clear of the write side, refuses EB_START below EB_LOW + 4 and widens the pairing window to 40 cycles. It fixes the start at the bottom of the band and the pairing allowance of release 1.0 (`eb-start-1`) and design review findings F1 and G1. The change on the routed ECO'd partition copied 1,256 cells (7 onto spares) and removed 618, because synthesis maps the changed modules anew; a repair round puts the loads that the copied cones add to critical base nets behind buffers of their own, holds every base cell at its place and swaps 40 cells to SLVT on the extraction (`eco2-flow-2`). The partition meets setup by 10.2 ps and hold by 11.4 ps and keeps the outline, every pin and every base cell's place. Flat timing of the release 1.1 assembly passes in both modes at SS and FF. The hand-off views of release 1.1 were not built.
+**Release 1.1** is commit `5bcef2e`. Its partition gives `SIGNOFF PASS` and its reassembled top `SIGNOFF PASS`, in run `release-1.1b`, which built it by make on release 1.0's databases (the DEF and netlists of a clean rebuild, byte for byte) and ran both configurations with `--record`; it was not one clean `make signoff` and its runs are not release runs. The RTL change (`eco/rtl2.patch`; specification, section 20) starts a lane's read only when it is locked and past its lock point, so no word written before block lock is forwarded, keeps a stopped read clear of the write side, refuses EB_START below EB_LOW + 4 and widens the pairing window to 40 cycles. It fixes the start at the bottom of the band and the pairing allowance of release 1.0 (`eb-start-1`) and design review findings F1 and G1. The change on the routed ECO'd partition copied 1,256 cells (7 onto spares) and removed 618, because synthesis maps the changed modules anew; a repair round puts the loads that the copied cones add to critical base nets behind buffers of their own, holds every base cell at its place and swaps 40 cells to SLVT on the extraction (`eco2-flow-2`). The partition meets setup by 10.2 ps and hold by 11.4 ps and keeps the outline, every pin and every base cell's place. Flat timing of the release 1.1 assembly passes in both modes at SS and FF. The hand-off views of release 1.1 were not built. Clean-clone CI (`.ci/run`) passed on commit `053b5f0`, 14 steps, 0 failed; the later commits change records, the README and `runs/signoff.csv`.
 
 ## Status
 
@@ -78,4 +78,4 @@ Open, each with a row in `signoff/pending`:
 
 Not listed there, because the sign-off command passes them: the mutant draws of release 1.1 leave three survivors in the new stopped-read logic at the partition and five at the top, for which no better test is written yet, and the change reroutes 4,384 nets of release 1.0's ECO'd partition (`release-1.1b`).
 
-Figures from commit: `0ba9a2a` for `release-1`; `2b210e6` for release 1.0 in `release-1.1b`; RELEASE11 for release 1.1 in `release-1.1b`; the earlier records name their own commits.
+Figures from commit: `0ba9a2a` for `release-1`; `2b210e6` for release 1.0 in `release-1.1b`; `5bcef2e` for release 1.1 in `release-1.1b`; the earlier records name their own commits.
