@@ -13,7 +13,7 @@ export TMPDIR    ?= /tmp
 .DELETE_ON_ERROR:
 .SECONDARY:
 .PHONY: all synth floorplan global-place place cts global-route route final bench early check-floorplan \
-        signoff eco-signoff handoff pin-plan figures eco-figures eco2-figures unit-cells pictures ci clean FORCE
+        signoff handoff pin-plan figures unit-cells pictures ci clean FORCE
 
 all: place
 
@@ -200,14 +200,6 @@ pictures: $(LEVELS:%=doc/images/%_placed.png)
 include flow/rtmr_top/rules.mk
 include scripts/checks.mk
 
-# ECO of the routed partition, the reassembled top and their sign-off
-# (make eco-signoff), built from the frozen databases above
-include eco/eco.mk
-include eco/eco_top.mk
-include eco/eco2.mk
-
-eco-signoff: rtmr_eco.signoff
-
 # ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
@@ -216,15 +208,10 @@ eco-signoff: rtmr_eco.signoff
 # kept beside the folder. A top's run reads its partition's report, so it
 # waits for that run. SIGNOFF_FLAGS can add --release.
 SIGNOFF_FLAGS ?=
-signoff_configurations := rtmr_port rtmr_port_eco rtmr_top rtmr_top_eco rtmr_port_eco2 rtmr_top_eco2
+signoff_configurations := rtmr_port rtmr_top
 
 signoff.rtmr_port:     rtmr_port.final rtmr_port.abstract
 signoff.rtmr_top:      rtmr_top.final signoff.rtmr_port
-signoff.rtmr_port_eco: rtmr_eco.designs rtmr_port_eco.final rtmr_port_eco.abstract $(ECO_BUILD)/frozen_except.toml
-signoff.rtmr_top_eco:  rtmr_eco.designs rtmr_top_eco.final signoff.rtmr_port_eco
-signoff.rtmr_port_eco2: rtmr_eco2.designs rtmr_port_eco2.final rtmr_port_eco2.abstract \
-                        $(ECO2_BUILD)/frozen_except.toml
-signoff.rtmr_top_eco2:  rtmr_eco2.designs rtmr_top_eco2.final signoff.rtmr_port_eco2
 
 signoff.%:
 	@mkdir -p build/signoff
@@ -234,9 +221,8 @@ signoff.%:
 	echo $$? > build/signoff/$*.status; \
 	echo "signoff $*: $$(tail -1 build/signoff/$*.log)"
 
-# Whole sign-off of the frozen design and of the ECO from their routed
-# databases, then the project's own checks. Every step runs, and any failure
-# fails the target. make -j2 runs the ECO beside the frozen top.
+# Whole sign-off of both levels from their routed databases, then the
+# project's own checks. Every step runs, and any failure fails the target.
 signoff: $(signoff_configurations:%=signoff.%)
 	@status=0; \
 	for configuration in $(signoff_configurations); do \
@@ -249,34 +235,10 @@ signoff: $(signoff_configurations:%=signoff.%)
 	$(MAKE) --no-print-directory four-state || status=1; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \
 	$(MAKE) --no-print-directory rtmr_top.flat-timing || status=1; \
-	$(MAKE) --no-print-directory rtmr_top_eco.flat-timing || status=1; \
-	$(MAKE) --no-print-directory rtmr_top_eco2.flat-timing || status=1; \
 	for configuration in $(signoff_configurations); do \
 	  echo "$$configuration: $$(tail -1 build/signoff/$$configuration.log)"; \
 	done; \
 	exit $$status
-
-# The same figures of the ECO'd levels
-eco-figures: $(ECO_BUILD)/6_final.odb $(ECO_TOP_BUILD)/6_final.odb scripts/routed_figures.tcl
-	BLOCK=rtmr_port BUILD=$(ECO_BUILD) openroad -threads $(THREADS) -exit -no_init \
-	  scripts/routed_figures.tcl > $(ECO_BUILD)/logs/figures.log 2>&1 || \
-	  { tail -5 $(ECO_BUILD)/logs/figures.log; exit 1; }
-	@cat $(ECO_BUILD)/reports/6_final_figures.txt
-	BLOCK=rtmr_top BUILD=$(ECO_TOP_BUILD) ABSTRACT=$(eco_abstract_dir) openroad -threads $(THREADS) -exit -no_init \
-	  scripts/routed_figures.tcl > $(ECO_TOP_BUILD)/logs/figures.log 2>&1 || \
-	  { tail -5 $(ECO_TOP_BUILD)/logs/figures.log; exit 1; }
-	@cat $(ECO_TOP_BUILD)/reports/6_final_figures.txt
-
-# And of release 1.1
-eco2-figures: $(ECO2_BUILD)/6_final.odb $(ECO2_TOP_BUILD)/6_final.odb scripts/routed_figures.tcl
-	BLOCK=rtmr_port BUILD=$(ECO2_BUILD) openroad -threads $(THREADS) -exit -no_init \
-	  scripts/routed_figures.tcl > $(ECO2_BUILD)/logs/figures.log 2>&1 || \
-	  { tail -5 $(ECO2_BUILD)/logs/figures.log; exit 1; }
-	@cat $(ECO2_BUILD)/reports/6_final_figures.txt
-	BLOCK=rtmr_top BUILD=$(ECO2_TOP_BUILD) ABSTRACT=$(eco2_abstract_dir) openroad -threads $(THREADS) -exit -no_init \
-	  scripts/routed_figures.tcl > $(ECO2_TOP_BUILD)/logs/figures.log 2>&1 || \
-	  { tail -5 $(ECO2_TOP_BUILD)/logs/figures.log; exit 1; }
-	@cat $(ECO2_TOP_BUILD)/reports/6_final_figures.txt
 
 # ------------------------------------------------------------------------------
 # Hand-off views
@@ -303,8 +265,6 @@ $(1)/views/rtmr_top_%.lib: $(1)/6_final.odb $(2)/6_final.odb flow/abstract/top_l
 endef
 
 $(eval $(call top_views,build/rtmr_top,build/rtmr_port,$(abstract_dir)))
-$(eval $(call top_views,$(ECO_TOP_BUILD),$(ECO_BUILD),$(eco_abstract_dir)))
-$(eval $(call top_views,$(ECO2_TOP_BUILD),$(ECO2_BUILD),$(eco2_abstract_dir)))
 
 # One folder per design and level under build/handoff, with the database, GDS,
 # netlist after scan insertion, SPEF, LEF, Liberty at SS, TT and FF, the SDC of
@@ -324,14 +284,8 @@ endef
 
 $(eval $(call handoff_views,frozen,rtmr_port,build/rtmr_port,$(abstract_dir)))
 $(eval $(call handoff_views,frozen,rtmr_top,build/rtmr_top,build/rtmr_top/views))
-$(eval $(call handoff_views,eco,rtmr_port,$(ECO_BUILD),$(eco_abstract_dir)))
-$(eval $(call handoff_views,eco,rtmr_top,$(ECO_TOP_BUILD),$(ECO_TOP_BUILD)/views))
-$(eval $(call handoff_views,eco2,rtmr_port,$(ECO2_BUILD),$(eco2_abstract_dir)))
-$(eval $(call handoff_views,eco2,rtmr_top,$(ECO2_TOP_BUILD),$(ECO2_TOP_BUILD)/views))
 
-handoff: build/handoff/frozen/rtmr_port/MANIFEST build/handoff/frozen/rtmr_top/MANIFEST \
-         build/handoff/eco/rtmr_port/MANIFEST build/handoff/eco/rtmr_top/MANIFEST \
-         build/handoff/eco2/rtmr_port/MANIFEST build/handoff/eco2/rtmr_top/MANIFEST
+handoff: build/handoff/frozen/rtmr_port/MANIFEST build/handoff/frozen/rtmr_top/MANIFEST
 
 ci:
 	bash .ci/run

@@ -132,7 +132,8 @@
       "+test=training",
       "+test=ring",
       "+test=sideband",
-      "+test=events"
+      "+test=events",
+      "+test=min_count"
     ]
   },
   "spec": "doc/specification.rst",

@@ -251,7 +251,8 @@
       "+test=training",
       "+test=ring",
       "+test=sideband",
-      "+test=events"
+      "+test=events",
+      "+test=min_count"
     ]
   },
   "spec": "doc/specification.rst",

@@ -35,6 +35,9 @@ module rtmr_tb;
     end
   end
 
+  always @(posedge core_clk)
+    core_cycle <= core_cycle + 1;
+
   // Ring edges start a quarter period late, so no edge meets a core edge at time 0
   initial begin
     ring_edge = 0.25 * ring_period;
@@ -329,13 +332,23 @@ module rtmr_tb;
     ring_in_valid <= 1'b0;
   endtask
 
+  int ring_ticket_next   = 0;
+  int ring_ticket_served = 0;
+
   task automatic ring_access(input int hop, input logic [7:0] command, input logic [7:0] address,
                              input logic [31:0] data, output logic [7:0] status, output logic [31:0] read_data,
                              output bit lost);
     ring_frame_t request;
     ring_frame_t response;
     int          waited;
+    int          ticket;
     request = ring_request(8'(hop), command, address, data);
+
+    // Threads that share the ring take turns in order of arrival
+    ticket = ring_ticket_next++;
+    while (ticket != ring_ticket_served)
+      @(negedge ring_clk);
+
     ring_out_q.delete();
     ring_send(request);
     waited = 0;
@@ -346,15 +359,16 @@ module rtmr_tb;
     status    = 8'h00;
     read_data = '0;
     lost      = ring_out_q.size() == 0;
-    if (lost)
-      return;
-    response = ring_out_q.pop_front();
-    while (response[23:8] != request[23:8] && ring_gap_allowed && ring_out_q.size() > 0)
+    if (!lost) begin
       response = ring_out_q.pop_front();
-    if (response != ring_response(request, response[55:24], response[63:56]) && hop < RING_NODES)
-      fail($sformatf("ring frame %h came back as %h", request, response));
-    status    = response[63:56];
-    read_data = response[55:24];
+      while (response[23:8] != request[23:8] && ring_gap_allowed && ring_out_q.size() > 0)
+        response = ring_out_q.pop_front();
+      if (response != ring_response(request, response[55:24], response[63:56]) && hop < RING_NODES)
+        fail($sformatf("ring frame %h came back as %h", request, response));
+      status    = response[63:56];
+      read_data = response[55:24];
+    end
+    ring_ticket_served++;
   endtask
 
   task automatic ring_read(input int hop, input logic [7:0] address, output logic [31:0] value);
@@ -503,6 +517,8 @@ module rtmr_tb;
       skew_limit[d]    = 0;
       skew_exact[d]    = 1'b1;
     end
+    for (int p = 0; p < PORTS; p++)
+      eb_high_setting[p] = int'(EB_HIGH_DEFAULT);
     for (int l = 0; l < SB_LINES; l++) begin
       sb_flush[l] = 1'b1;
       sb_receive_q[l].delete();
@@ -735,21 +751,22 @@ module rtmr_tb;
     skew_limit[direction]   = limit;
   endtask
 
-  // After a lane restarts alone both lanes must add no skew at all
-  // (skew_expected), judged on blocks that both forwarded after it, and from
-  // then on. Both lanes starting together are not held to this, because each
-  // starts at its own fill and the receive clock phase can put one word between
-  // them.
+  // After a lane restarts alone both lanes must add no skew beyond the
+  // receive-clock phase (skew_expected), judged on blocks that both forwarded
+  // after it, and from then on. Both lanes starting together are not held to
+  // this, because each starts at its own fill and the receive clock phase can
+  // put one word between them.
   task automatic skew_restored(input int direction, input int samples_before, input string what);
     if (skew_samples[direction] <= samples_before || !skew_known[direction])
       fail($sformatf("%s: direction %0d has no skew sample after the restart", what, direction));
-    else if (skew_last[direction] != skew_target[direction])
-      fail($sformatf("%s: direction %0d adds %0d bits of skew (output %0d, input %0.2f, stream %0d, expected %0d)",
+    else if (!skew_allowed(direction, skew_last[direction]))
+      fail($sformatf("%s: direction %0d adds %0d bits of skew (output %0d, input %0.2f, stream %0d, phase %0.3f ns, expected %s)",
                      what, direction, skew_last[direction] - skew_target[direction], skew_last[direction],
-                     skew_input[direction], skew_stream[direction], skew_target[direction]));
+                     skew_input[direction], skew_stream[direction], skew_phase[direction], skew_target_text(direction)));
     else
-      note($sformatf("%s: direction %0d output skew %0d bits, input %0.2f, stream %0d", what, direction,
-                     skew_last[direction], skew_input[direction], skew_stream[direction]));
+      note($sformatf("%s: direction %0d output skew %0d bits, input %0.2f, stream %0d, phase %0.3f ns, expected %s",
+                     what, direction, skew_last[direction], skew_input[direction], skew_stream[direction],
+                     skew_phase[direction], skew_target_text(direction)));
     skew_relaxed[direction] = 1'b0;
     skew_limit[direction]   = 0;
     skew_exact[direction]   = 1'b1;
@@ -1536,13 +1553,14 @@ module rtmr_tb;
         fail($sformatf("%s made no insertion after its restart", lane_name(g)));
     end
 
-    // p2_d1 and p3_d1 come back 10 blocks (33 symbols) behind their partners,
-    // so the two passes of every SKIP set lie 34 core cycles apart, just
-    // outside PAIR_WINDOW. Neither direction pairs or adjusts after that,
+    // p2_d1 and p3_d1 come back 14 blocks (46 symbols at 64b/66b) behind
+    // their partners, so the two passes of every SKIP set lie about 47 core
+    // cycles apart. That is beyond PAIR_WINDOW plus one EB word, even after a
+    // block of lone adjustment. Neither direction pairs or adjusts after that,
     // although both fills fall.
-    note("receive resets of p0_h0 and p1_h0, and of p2_d1 and p3_d1 with 10 blocks of added skew");
-    lag_blocks[11] = 10;
-    lag_blocks[15] = 10;
+    note("receive resets of p0_h0 and p1_h0, and of p2_d1 and p3_d1 with 14 blocks of added skew");
+    lag_blocks[11] = 14;
+    lag_blocks[15] = 14;
     lanes_restart(16'h8811, 200.0, "lane restart beside a partner", 16'h8800);
     clear_counts();
     #(1000.0);
@@ -1554,6 +1572,192 @@ module rtmr_tb;
                        lane_name(g), mon_inserts[g], mon_removes[g]));
       expect_lane_status(g, 1'b1, 1'b0, "passes outside the pairing window");
     end
+    report_lanes();
+
+    pair_window_skew();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Receive skew at the pairing window
+  // ---------------------------------------------------------------------------
+
+  // A pass can move by one EB word, about two core cycles at 20 Gb/s, with
+  // the position of the set start in its word. Lanes 46 cycles apart are
+  // beyond the window of 40 plus that word for every position.
+  localparam real PAIR_SKEW_NS       = 30.0;
+  localparam int  PAIR_BEYOND_CYCLES = 46;
+
+  // A direction beyond the window adjusts nothing, so its fills run away. Its
+  // monitors stop once H leaves these bounds. H lies 7 to 16 symbols above the
+  // stored fill, so the bounds keep the stored fill below 56 and the read-side
+  // fill above zero.
+  localparam int PAIR_HELD_HIGH = 62;
+  localparam int PAIR_HELD_LOW  = 24;
+
+  // Receive skew of lane 1 of a direction behind lane 0, from the times at
+  // which the latest data block sent on both lanes entered the receivers
+  function automatic real receive_skew_ns(int lane);
+    int unsigned index;
+    int          slot;
+    int          back;
+    index = drive_block[lane] < drive_block[lane - 1] ? drive_block[lane] : drive_block[lane - 1];
+    back  = 0;
+    while (back < SKEW_SLOTS) begin
+      slot = int'((index - back) % SKEW_SLOTS);
+      if (input_valid[lane][slot] && input_valid[lane-1][slot] && input_index[lane][slot] == index - back &&
+          input_index[lane-1][slot] == index - back)
+        return input_time[lane][slot] - input_time[lane-1][slot];
+      back++;
+    end
+    fail($sformatf("%s: no data block received on both lanes", lane_name(lane)));
+    return 0.0;
+  endfunction
+
+  // Zeros that move lane 1 of a direction to a receive skew of 'skew_ns'
+  function automatic int pair_lag_bits(int lane, real skew_ns);
+    real bit_ns;
+    bit_ns = rx_period_ns(lane_rate[lane]) / 20.0 / (1.0 + lane_ppm[lane] * 1.0e-6);
+    return int'($floor((skew_ns - receive_skew_ns(lane)) / bit_ns));
+  endfunction
+
+  // Monitors of a direction stop before its buffers overflow or run dry, and
+  // the direction must not have adjusted up to then
+  task automatic beyond_watch(input logic [15:0] lanes);
+    int      held;
+    realtime limit;
+    limit = $realtime + 6000.0;
+    while (lanes != 16'h0) begin
+      @(negedge core_clk);
+      if ($realtime > limit) begin
+        for (int g = 0; g < LANES; g++) begin
+          if (lanes[g])
+            fail($sformatf("beyond the pairing window: %s does not forward its receive stream", lane_name(g)));
+        end
+        return;
+      end
+      for (int g = 0; g < LANES; g++) begin
+        if (!lanes[g])
+          continue;
+        held = held_history[g][int'((core_cycle - 1) % HELD_CYCLES)];
+        if (held == HELD_NONE || (held < PAIR_HELD_HIGH && held > PAIR_HELD_LOW))
+          continue;
+        for (int k = g & ~1; k < (g & ~1) + 2; k++) begin
+          note($sformatf("beyond the pairing window: %s monitor stops at H %0d after %0d sets, %0d blocks",
+                         lane_name(k), held, mon_skip_sets[k], mon_blocks[k]));
+          if (mon_inserts[k] != 0 || mon_removes[k] != 0)
+            fail($sformatf("beyond the pairing window: %s made %0d insertions and %0d removals", lane_name(k),
+                           mon_inserts[k], mon_removes[k]));
+          mon_mode[k] = MON_OFF;
+          lanes[k]    = 1'b0;
+        end
+      end
+    end
+  endtask
+
+  // Lane 1 of ports 0 and 1 receives 30 ns less one block after lane 0, the
+  // largest skew that keeps the lanes paired, at 64b/66b and 128b/132b. Lane 1
+  // of ports 2 and 3 receives 46 core cycles after lane 0, beyond it, and its
+  // receive clock then moves by half a period, so that its start at the
+  // partner's delay may take either neighbouring word count. Every direction
+  // runs at the largest offset of the specification, fast toward the device
+  // and slow toward the host, with SKIP sets at the longest interval that the
+  // drift rule allows.
+  task automatic pair_window_skew();
+    localparam logic [15:0] ALLOWANCE_LANES = 16'h00FF;
+    localparam logic [15:0] BEYOND_LANES    = 16'hFF00;
+    logic [31:0] value;
+    logic [31:0] expected;
+    real         skew_ns;
+    realtime     limit;
+    int          interval;
+    int          lag;
+    interval = longest_skip_interval(OFFSET_LIMIT_PPM);
+    for (int p = 0; p < PORTS; p++)
+      port_traffic(p, p % 2 == 0 ? RATE_TB3_20G : RATE_GEN3_20G, OFFSET_LIMIT_PPM, -OFFSET_LIMIT_PPM);
+    for (int g = 0; g < LANES; g++) begin
+      skip_interval[g] = interval;
+      skip_length[g]   = SKIP_SET_BLOCKS;
+    end
+    power_up(100.0, 100.0, 1'b0);
+    sideband_speed_up();
+
+    // Both lanes of every direction restart, one of them behind its old
+    // stream position, with the links still disabled
+    for (int g = 1; g < LANES; g += 2) begin
+      skew_ns = g < 8 ? PAIR_SKEW_NS - real'(block_bits(lane_rate[g])) * rx_period_ns(lane_rate[g]) / 20.0 :
+                        real'(PAIR_BEYOND_CYCLES) * core_period;
+      lag = pair_lag_bits(g, skew_ns);
+      if (lag >= 0)
+        lag_bits[g] = lag;
+      else
+        lag_bits[g-1] = -lag;
+    end
+    fork
+      rx_reset(16'hFFFF, 100.0);
+      begin
+        #(20.0);
+        for (int g = 9; g < LANES; g += 2)
+          rx_phase_shift[g] = rx_period_actual_ns(g) / 2.0;
+      end
+    join
+    clear_counts();
+    for (int d = 0; d < DIRECTIONS; d++)
+      skew_known[d] = 1'b0;
+    monitors_start(16'hFFFF, MON_FORWARD);
+    link_enable(4'hF);
+
+    // Measured once the zeros of the lag have left the drivers
+    for (int d = 0; d < DIRECTIONS; d++)
+      note($sformatf("pairing window: %s %0.2f ns behind %s", lane_name(2 * d + 1), receive_skew_ns(2 * d + 1),
+                     lane_name(2 * d)));
+
+    // Beyond the window the lanes stay unpaired and adjust nothing. Lane 0 of
+    // each such direction is read, fast ones first, while its buffer is still
+    // in range. The lanes at the allowance meanwhile turn their fills eight
+    // times.
+    fork
+      beyond_watch(BEYOND_LANES);
+      begin
+        realtime sync_limit;
+        sync_limit = $realtime + 3000.0;
+        while (!(mon_synced[8] && mon_synced[10] && mon_synced[12] && mon_synced[14]) && $realtime < sync_limit)
+          #(20.0);
+        for (int k = 0; k < 4; k++)
+          expect_lane_status(8 + 4 * (k % 2) + 2 * (k / 2), 1'b1, 1'b0, "beyond the pairing window");
+      end
+      begin
+        wait_synced(ALLOWANCE_LANES, 5000.0, "pairing window");
+        cadence_watch(4'hF, 1'b1);
+        limit = $realtime + 12000.0;
+        while (!adjusted_enough(ALLOWANCE_LANES, 8) && $realtime < limit)
+          #(100.0);
+      end
+    join
+
+    // The clock offset then overflows the fast directions' buffers and runs
+    // the slow directions' dry
+    for (int g = 8; g < LANES; g++) begin
+      ring_read(port_hop(g / 4), PREG_LANE_STATUS + 8'(g % 4), value);
+      expected = (32'h1 << LS_LOCKED) | (32'(rate_is_gen3(lane_rate[g])) << LS_GEN3) |
+                 (32'h1 << (lane_ppm[g] > 0.0 ? LS_OVERFLOW : LS_UNDERRUN));
+      if ((value & 32'hFF00_001F) != expected)
+        fail($sformatf("beyond the pairing window: %s LANE_STATUS %h, expected flags %h", lane_name(g), value,
+                       expected));
+    end
+
+    for (int d = 4; d < DIRECTIONS; d++) begin
+      if (!skew_known[d])
+        fail($sformatf("beyond the pairing window: direction %0d has no skew sample", d));
+      else
+        note($sformatf("beyond the pairing window: direction %0d output skew %0d bits, phase %0.3f ns, expected %s",
+                       d, skew_last[d], skew_phase[d], skew_target_text(d)));
+    end
+
+    expect_adjustments(ALLOWANCE_LANES, OFFSET_LIMIT_PPM, "pairing window");
+    for (int g = 0; g < 8; g++)
+      expect_lane_status(g, 1'b1, 1'b1, "pairing window");
+    for (int d = 0; d < 4; d++)
+      skew_restored(d, 0, "pairing window");
     report_lanes();
   endtask
 
@@ -1581,8 +1785,10 @@ module rtmr_tb;
     if (lost || status != expected || echoed != value)
       fail($sformatf("%s: %0sstatus %02h, data %h, expected status %02h", what, lost ? "no answer, " : "", status,
                      echoed, expected));
-    if (expected == RING_OK)
+    if (expected == RING_OK) begin
       eb_thresh_value[port] = value & port_write_mask(PREG_EB_THRESH);
+      eb_high_setting[port] = high;
+    end
     ring_expect(port_hop(port), PREG_EB_THRESH, eb_thresh_value[port], '1, what);
   endtask
 
@@ -1802,6 +2008,146 @@ module rtmr_tb;
                          mon_removes[g], lane_ppm[g]));
       end
       report_lanes();
+    end
+
+    start_margins();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // EB_START at both ends of its range
+  // ---------------------------------------------------------------------------
+
+  typedef struct {
+    logic [1:0] rate;
+    int         low;
+    int         high;
+    int         start;
+    real        ppm_down;
+    real        ppm_up;
+    int         interval;
+  } start_case_t;
+
+  // Every lane has made 'count' adjustments the way its offset calls for
+  function automatic bit adjusted_enough(logic [15:0] lanes, int count);
+    for (int g = 0; g < LANES; g++) begin
+      if (lanes[g] && (lane_ppm[g] > 0.0 ? mon_removes[g] : mon_inserts[g]) < count)
+        return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // One case per port, from a power-up. The writes that the range refuses, one
+  // start below and one above the range, come first, and the case's own
+  // thresholds last. They are made with the receive clocks stopped.
+  task automatic start_margin_pass(input start_case_t cases [PORTS], input bit used [PORTS], input string what);
+    logic [3:0]  ports;
+    logic [15:0] lanes;
+    realtime     limit;
+    ports = '0;
+    for (int p = 0; p < PORTS; p++) begin
+      ports[p] = used[p];
+      if (!used[p])
+        continue;
+      port_traffic(p, cases[p].rate, cases[p].ppm_down, cases[p].ppm_up);
+      for (int i = 0; i < 4; i++)
+        skip_interval[4*p+i] = cases[p].interval;
+      note({$sformatf("%s: port %0d at %0s, EB_LOW %0d, EB_HIGH %0d, EB_START %0d,", what, p,
+                      rate_is_gen3(cases[p].rate) ? "128b/132b" : "64b/66b", cases[p].low, cases[p].high,
+                      cases[p].start),
+            $sformatf(" %0.0f and %0.0f ppm, a SKIP set every %0d blocks", cases[p].ppm_down, cases[p].ppm_up,
+                      cases[p].interval)});
+    end
+    lanes = port_lanes(ports);
+    for (int g = 0; g < LANES; g++)
+      rx_clock_stopped[g] = 1'b0;
+    power_up(100.0, 100.0, 1'b0);
+    for (int g = 0; g < LANES; g++)
+      rx_clock_stopped[g] = 1'b1;
+    sideband_speed_up();
+    for (int p = 0; p < PORTS; p++) begin
+      if (!used[p])
+        continue;
+      eb_thresh_value[p] = EB_THRESH_DEFAULT;
+      eb_thresh_write(p, cases[p].low, cases[p].high, start_lowest(cases[p].low, cases[p].high) - 1);
+      eb_thresh_write(p, cases[p].low, cases[p].high, start_highest(cases[p].low, cases[p].high) + 1);
+      eb_thresh_write(p, cases[p].low, cases[p].high, cases[p].start);
+    end
+    for (int g = 0; g < LANES; g++)
+      rx_clock_stopped[g] = !lanes[g];
+
+    // Each lane runs until it has turned its fill twice, every symbol checked
+    // and the skew held exactly
+    clear_counts();
+    monitors_start(lanes, MON_FORWARD);
+    link_enable(ports);
+    wait_synced(lanes, 5000.0, what);
+    cadence_watch(ports, 1'b1);
+    limit = $realtime + 8000.0;
+    while (!adjusted_enough(lanes, 2) && $realtime < limit)
+      #(100.0);
+    for (int g = 0; g < LANES; g++) begin
+      if (!lanes[g])
+        continue;
+      expect_band_adjustments(g, cases[g/4].start == start_lowest(cases[g/4].low, cases[g/4].high) ? EB_LOW_EDGE :
+                                                                                                   EB_HIGH_EDGE, what);
+      expect_lane_status(g, 1'b1, 1'b1, what);
+    end
+    for (int d = 0; d < DIRECTIONS; d++) begin
+      if (lanes[2*d])
+        skew_restored(d, 0, what);
+    end
+    report_lanes();
+    cadence_watch(4'hF, 1'b0);
+  endtask
+
+  // The lowest and the highest of the narrowest bands, each started at the
+  // lowest and at the highest EB_START that the range accepts, at both
+  // framings. Every direction runs at the largest offset of the
+  // specification, fast toward the device and slow toward the host, with SKIP
+  // sets at the longest interval that the drift rule allows. Port 3's host
+  // side of the last pass runs the recorded case of a slow lane started at
+  // the bottom of the lowest band at 128b/132b, with sets every 48 blocks.
+  task automatic start_margins();
+    start_case_t cases [$];
+    start_case_t pass  [PORTS];
+    bit          used  [PORTS];
+    int          low   [2];
+    int          high  [2];
+    int          start [2];
+    int          interval;
+    int          passes;
+    int          next;
+    band_lowest(low[0], high[0]);
+    band_highest(low[1], high[1]);
+    low[1]   = high[1] - (high[0] - low[0]);
+    interval = longest_skip_interval(OFFSET_LIMIT_PPM);
+    for (int b = 0; b < 2; b++) begin
+      start[0] = start_lowest(low[b], high[b]);
+      start[1] = start_highest(low[b], high[b]);
+      for (int e = 0; e < 2; e++) begin
+        if (e == 1 && start[1] == start[0])
+          continue;
+        for (int r = 0; r < 2; r++)
+          cases.push_back('{rate: r == 0 ? RATE_TB3_20G : RATE_GEN3_20G, low: low[b], high: high[b], start: start[e],
+                            ppm_down: OFFSET_LIMIT_PPM, ppm_up: -OFFSET_LIMIT_PPM, interval: interval});
+      end
+    end
+
+    // Four ports per pass, the recorded case last
+    passes = (cases.size() + 4) / 4;
+    next   = 0;
+    for (int k = 0; k < passes; k++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        used[p] = 1'b1;
+        if (k == passes - 1 && p == 3)
+          pass[p] = '{rate: RATE_GEN3_20G, low: low[0], high: high[0], start: start_lowest(low[0], high[0]),
+                      ppm_down: -OFFSET_LIMIT_PPM, ppm_up: 4000.0, interval: 48};
+        else if (next < cases.size())
+          pass[p] = cases[next++];
+        else
+          used[p] = 1'b0;
+      end
+      start_margin_pass(pass, used, $sformatf("start margins, pass %0d", k + 1));
     end
   endtask
 
@@ -2114,7 +2460,7 @@ module rtmr_tb;
         address = k == 0 ? PREG_CONTROL : k == 1 ? PREG_EB_THRESH : PREG_SCRATCH;
         if (p != 0 && k == 1)
           continue;
-        first = address == PREG_EB_THRESH ? 32'hFFEA_EAD5 : 32'hFFFF_FFFE;
+        first = address == PREG_EB_THRESH ? 32'hFFE8_E8D5 : 32'hFFFF_FFFE;
         value = address == PREG_EB_THRESH ? 32'h0015_1D0E : 32'h5A5A_A5A5 ^ 32'(p);
         ring_write(port_hop(p), address, first);
         ring_expect(port_hop(p), address, first & port_write_mask(address), '1, "partition register write");
@@ -2418,6 +2764,1104 @@ module rtmr_tb;
     report_lanes();
   endtask
 
+  // ---------------------------------------------------------------------------
+  // Minimum-count SKIP ordered sets
+  // ---------------------------------------------------------------------------
+
+  localparam logic [31:0] MIN_COUNT_FLAG = 32'h1 << LS_MIN_COUNT;
+  localparam logic [15:0] GUARD_LANES    = 16'h0300;
+  localparam logic [15:0] LATE_LANES     = 16'hA000;
+  localparam int          GUARD_REMOVALS = 4;
+  localparam int unsigned NEVER          = 32'hFFFF_FFFF;
+
+  // First block of a set two intervals ahead on both lanes of a direction
+  function automatic int unsigned next_set_block(int lane);
+    int unsigned interval;
+    interval = int'(skip_interval[lane]);
+    return ((last_block(lane & ~1) / interval) + 2) * interval;
+  endfunction
+
+  // Every removal below the guard is withheld, so the read-side fill climbs
+  // from EB_START by the drift of one set interval per set. At 4,000 ppm and a
+  // set every 32 blocks of 64b/66b that is 0.42 symbols, so 44 is reached
+  // after 29 sets, and every removal at the guard is followed by 8 sets of
+  // drift. The phase allows twice the climb, for the 6-symbol fill error and
+  // the cadence, and then four removals at the guard.
+  function automatic int guard_sets_needed(int lane);
+    real drift;
+    int  climb;
+    int  period;
+    drift  = lane_ppm[lane] * 1.0e-6 * real'(skip_interval[lane] * block_bits(lane_rate[lane])) / 20.0;
+    climb  = int'($ceil(real'(DEFER_GUARD_SYMBOLS - int'(EB_START_DEFAULT)) / drift));
+    period = int'($ceil(real'(block_bits(lane_rate[lane])) / 20.0 / drift));
+    return 2 * climb + GUARD_REMOVALS * period;
+  endfunction
+
+  // Whether the write side dropped the word in which a set starts: 1 if it
+  // did, 0 if it did not, -1 if the gaps found leave it open. A dropped word
+  // starts at a multiple of 20 bits of the stream.
+  function automatic int set_dropped(int lane, longint start, int gaps_from);
+    int     verdict;
+    bit     covers;
+    bit     misses;
+    longint word;
+    verdict = 0;
+    for (int k = gaps_from; k < gap_count[lane]; k++) begin
+      if (gap_bits[lane][k % GAP_SLOTS] != 40)
+        continue;
+      covers  = 1'b0;
+      misses  = 1'b0;
+      word    = ((gap_low[lane][k % GAP_SLOTS] + 19) / 20) * 20;
+      while (word <= gap_high[lane][k % GAP_SLOTS]) begin
+        if (start >= word && start < word + 40)
+          covers = 1'b1;
+        else
+          misses = 1'b1;
+        word = word + 20;
+      end
+      if (covers && !misses)
+        return 1;
+      if (covers)
+        verdict = -1;
+    end
+    return verdict;
+  endfunction
+
+  // Counts, dropped set. Port 2 runs again with TS1 only, so that its link
+  // stays in TRAINING, and its host-to-device lanes 10,000 ppm fast without
+  // SKIP sets, until their buffers are full and the write sides drop a word
+  // in about every hundred. The monitors find each dropped word in the
+  // transmitted stream. The next ones on lane 0 are predicted from the spacing
+  // of the last two, and a set with C = 2 is placed on both lanes at a block
+  // that starts in one of them, with a set with C = 3 32 blocks later. A lane
+  // whose C = 2 set lost its first word never passes it, so its bit 24 must
+  // stay 0 after the C = 3 set, and a lane that passed it must show 1.
+  localparam int DROP_ATTEMPTS = 12;
+
+  task automatic dropped_set();
+    logic [1:0]  rate    [PORTS];
+    logic [1:0]  pattern [PORTS];
+    logic [31:0] value;
+    longint      spacing;
+    longint      last;
+    longint      predicted;
+    longint      blocks;
+    longint      start;
+    longint      length;
+    int unsigned index;
+    int          gaps_from [2];
+    int          verdict;
+    int          dropped;
+    int          passed;
+    realtime     limit;
+    note("counts: port 2 in TRAINING with full buffers on p2_h0 and p2_h1");
+    guard_lanes = 16'h0F00;
+    for (int p = 0; p < PORTS; p++) begin
+      rate[p]    = lane_rate[4*p];
+      pattern[p] = prbs_pattern[4*p];
+    end
+    for (int g = 8; g < 12; g++)
+      mon_mode[g] = MON_OFF;
+    cadence_watch(4'b0100, 1'b0);
+    link_command(4'b0100, CMD_DISABLE, rate, pattern);
+    for (int g = 8; g < 12; g++)
+      ts_type[g] = BLOCK_TS1;
+    for (int g = 8; g < 10; g++) begin
+      lane_ppm[g]       = OFFSET_LIMIT_PPM;
+      skip_interval[g]  = 32;
+      skip_length[g]    = SKIP_SET_BLOCKS;
+      skip_offset[g]    = 0;
+      skip_stop_at[g]   = drive_block[g] + 1;
+      skip_resume_at[g] = NEVER;
+    end
+    #(300.0);
+    lanes_restarted(16'h0300);
+    monitors_start(16'h0300, MON_DROPS);
+    link_enable(4'b0100);
+
+    length = block_bits(lane_rate[8]);
+    limit  = $realtime + 6000.0;
+    while (gap_count[8] < 1 && $realtime < limit)
+      #(50.0);
+    note($sformatf("counts: words dropped on p2_h0 from stream bit %0d", gap_low[8][0]));
+
+    dropped = 0;
+    passed  = 0;
+    for (int attempt = 0; attempt < DROP_ATTEMPTS && dropped == 0; attempt++) begin
+      gaps_from = '{gap_count[8], gap_count[9]};
+
+      // Two dropped words after the last sets give the spacing. The set goes
+      // into the first word to come in which a block starts that the driver
+      // has not reached.
+      limit = $realtime + 3000.0;
+      while (!(gap_count[8] >= gaps_from[0] + 2 && gap_bits[8][(gap_count[8] - 1) % GAP_SLOTS] == 40 &&
+               gap_bits[8][(gap_count[8] - 2) % GAP_SLOTS] == 40) && $realtime < limit)
+        #(20.0);
+      last      = ((gap_low[8][(gap_count[8] - 1) % GAP_SLOTS] + 19) / 20) * 20;
+      spacing   = last - ((gap_low[8][(gap_count[8] - 2) % GAP_SLOTS] + 19) / 20) * 20;
+      predicted = last;
+      do begin
+        predicted = predicted + spacing;
+        blocks    = (predicted - sent_position[8] + length - 1) / length;
+      end while (blocks < 4 || sent_position[8] + length * blocks >= predicted + 40);
+      index = drive_block[8] + 32'(blocks);
+      for (int g = 8; g < 10; g++) begin
+        skip_offset[g]    = int'(index % 32);
+        skip_resume_at[g] = index;
+        min_run(g, index, index + 1);
+      end
+      gaps_from = '{gap_count[8], gap_count[9]};
+      while (drive_block[8] < index + 40 || drive_block[9] < index + 40)
+        #(20.0);
+      for (int g = 8; g < 10; g++) begin
+        skip_resume_at[g] = NEVER;
+        min_run(g, NEVER, NEVER);
+      end
+
+      // Each lane's verdict, once its monitor is past the C = 3 set
+      limit = $realtime + 1000.0;
+      while ((mon_last_index[8] < index + 36 || mon_last_index[9] < index + 36) && $realtime < limit)
+        #(20.0);
+      #(100.0);
+      for (int g = 8; g < 10; g++) begin
+        start   = set_position[g][int'((index / 32) % SET_SLOTS)];
+        verdict = set_dropped(g, start, gaps_from[g - 8]);
+        if (mon_last_index[g] < index + 36 || gap_unknown[g] != 0)
+          verdict = -1;
+        ring_read(port_hop(2), PREG_LANE_STATUS + 8'(g % 4), value);
+        note($sformatf("counts: attempt %0d, %s set with C = 2 at block %0d, stream bit %0d, %0s, bit 24 %0d", attempt,
+                       lane_name(g), index, start, verdict == 1 ? "first word dropped" :
+                       verdict == 0 ? "passed" : "left open", value[LS_MIN_COUNT]));
+        if (verdict == 1 && value[LS_MIN_COUNT])
+          fail($sformatf("counts: %s LANE_STATUS %h, bit 24 set after a dropped set with C = 2 and a set with C = 3",
+                         lane_name(g), value));
+        if (verdict == 0 && !value[LS_MIN_COUNT])
+          fail($sformatf("counts: %s LANE_STATUS %h, bit 24 clear after it passed a set with C = 2", lane_name(g),
+                         value));
+        if (value[LS_MIN_COUNT])
+          ring_write(port_hop(2), PREG_LANE_STATUS + 8'(g % 4), MIN_COUNT_FLAG);
+        dropped = dropped + (verdict == 1);
+        passed  = passed + (verdict == 0);
+        gap_unknown[g] = 0;
+      end
+    end
+    if (dropped == 0)
+      fail($sformatf("counts: no set with C = 2 lost its first word in %0d attempts (%0d passed)", DROP_ATTEMPTS,
+                     passed));
+    else
+      note($sformatf("counts: %0d sets with C = 2 dropped, %0d passed", dropped, passed));
+    for (int g = 8; g < 12; g++)
+      ts_type[g] = BLOCK_TS2;
+    guard_lanes = 16'h0000;
+  endtask
+
+  // A port whose phases have ended is disabled and its receive clocks stop,
+  // which saves simulation time. Its sticky bits stay as they are.
+  task automatic port_retire(input int port);
+    logic [1:0] rate    [PORTS];
+    logic [1:0] pattern [PORTS];
+    for (int p = 0; p < PORTS; p++) begin
+      rate[p]    = lane_rate[4*p];
+      pattern[p] = prbs_pattern[4*p];
+    end
+    for (int g = 4 * port; g < 4 * port + 4; g++)
+      mon_mode[g] = MON_OFF;
+    cadence_watch(4'b0001 << port, 1'b0);
+    link_command(4'b0001 << port, CMD_DISABLE, rate, pattern);
+    for (int g = 4 * port; g < 4 * port + 4; g++)
+      rx_clock_stopped[g] = 1'b1;
+  endtask
+
+  // Port 2's guard lanes are read over the ring in turn, with a pause that
+  // leaves the ring to the other phases, until both lanes have passed the sets
+  bit          guard_done  = 1'b0;
+  int          guard_fill  = 0;
+  int          guard_sets  = 0;
+  int          guard_first [2];
+  int          guard_log_start;
+  logic [15:0] guard_lanes = GUARD_LANES;
+
+  task automatic guard_run();
+    logic [31:0] value;
+    int          lane;
+    lane = 8;
+    while (mon_skip_sets[8] - guard_first[0] < guard_sets || mon_skip_sets[9] - guard_first[1] < guard_sets) begin
+      ring_read(port_hop(lane / 4), PREG_LANE_STATUS + 8'(lane % 4), value);
+      if (int'(value[15:8]) > guard_fill)
+        guard_fill = int'(value[15:8]);
+      if (value[15:8] > 8'd50)
+        fail($sformatf("guard: %s fill %0d above 50", lane_name(lane), value[15:8]));
+      if (value[LS_OVERFLOW])
+        fail($sformatf("guard: %s LANE_STATUS %h shows an overflow", lane_name(lane), value));
+      lane = lane ^ 1;
+      #(100.0);
+    end
+    guard_finish();
+    dropped_set();
+    port_retire(2);
+    guard_done = 1'b1;
+  endtask
+
+  // Bit 24 on every lane, read over the ring. Lanes that receive minimum-count
+  // sets in another phase are left out where a clearing write races them.
+  logic [15:0] min_count_read = 16'h0000;
+
+  task automatic expect_min_count_flags(input logic [15:0] lanes, input logic [15:0] ignored, input string what);
+    logic [31:0] value;
+    for (int g = 0; g < LANES; g++) begin
+      if (ignored[g])
+        continue;
+      ring_read(port_hop(g / 4), PREG_LANE_STATUS + 8'(g % 4), value);
+      min_count_read[g] = value[LS_MIN_COUNT];
+      if (value[LS_MIN_COUNT] !== lanes[g])
+        fail($sformatf("%s: %s LANE_STATUS %h, min count bit expected %b", what, lane_name(g), value, lanes[g]));
+      if ((value & STICKY_FLAGS) != 0)
+        fail($sformatf("%s: %s LANE_STATUS %h shows an overflow or underrun", what, lane_name(g), value));
+    end
+  endtask
+
+  // A write of 1 to bit 24 of every lane, or only of those that last read 1.
+  // Only those are read again. The guard and late-count lanes are cleared by
+  // their own phases, which read the bit at their end.
+  logic [15:0] late_lanes = LATE_LANES;
+
+  task automatic min_count_clear(input logic [15:0] ignored, input bit every, input string what);
+    logic [15:0] set_before;
+    logic [15:0] written;
+    set_before = min_count_read & ~ignored;
+    written    = every ? ~(guard_lanes | late_lanes) | set_before : set_before;
+    for (int g = 0; g < LANES; g++) begin
+      if (written[g])
+        ring_write(port_hop(g / 4), PREG_LANE_STATUS + 8'(g % 4), MIN_COUNT_FLAG);
+    end
+    expect_min_count_flags(16'h0000, ~set_before, what);
+  endtask
+
+  // SKIP_COUNT against the transmitted adjustments, read in a gap without
+  // SKIP sets on both lanes of the direction
+  task automatic skip_counts_compare(input int direction, input string what);
+    logic [31:0] value;
+    int unsigned stop;
+    int          lane;
+    lane = 2 * direction;
+    stop = ((last_block(lane) / 48) + 1) * 48;
+    for (int g = lane; g < lane + 2; g++) begin
+      skip_stop_at[g]   = stop;
+      skip_resume_at[g] = NEVER;
+    end
+    while (drive_block[lane] <= stop || drive_block[lane+1] <= stop)
+      #(10.0);
+    #(100.0);
+    for (int g = lane; g < lane + 2; g++) begin
+      ring_read(port_hop(g / 4), PREG_SKIP_COUNT + 8'(g % 4), value);
+      if (value != {16'(mon_removes[g]), 16'(mon_inserts[g])})
+        fail($sformatf("%s: %s SKIP_COUNT %h, transmitted %0d removals and %0d insertions", what, lane_name(g),
+                       value, mon_removes[g], mon_inserts[g]));
+    end
+    for (int g = lane; g < lane + 2; g++)
+      skip_resume_at[g] = ((last_block(lane) / 48) + 1) * 48;
+  endtask
+
+  int removes_before  [LANES];
+  int inserts_before  [LANES];
+  int min_sets_before [LANES];
+  int guarded_before  [LANES];
+
+  function automatic void min_count_snapshot(logic [15:0] lanes);
+    for (int g = 0; g < LANES; g++) begin
+      if (!lanes[g])
+        continue;
+      removes_before[g]  = mon_removes[g];
+      inserts_before[g]  = mon_inserts[g];
+      min_sets_before[g] = mon_min_sets[g];
+      guarded_before[g]  = mon_min_removes[g];
+    end
+  endfunction
+
+  // Until every lane in 'lanes' has removed a block and every lane in
+  // 'minimum' has passed a minimum-count set since its snapshot
+  task automatic wait_removals(input logic [15:0] lanes, input logic [15:0] minimum, input real timeout_ns);
+    realtime limit;
+    bit      done;
+    limit = $realtime + timeout_ns;
+    do begin
+      done = 1'b1;
+      for (int g = 0; g < LANES; g++) begin
+        if ((lanes[g] && mon_removes[g] == removes_before[g]) || (minimum[g] && mon_min_sets[g] == min_sets_before[g]))
+          done = 1'b0;
+      end
+      if (!done)
+        #(50.0);
+    end while (!done && $realtime < limit);
+  endtask
+
+  // Removals and no insertion on every lane, and minimum-count sets passed only
+  // by the lanes that send them. At an EB_HIGH of 26 the read-side fill stays
+  // far below the guard, so no minimum-count set may be shortened at all. The
+  // held count H runs 13 to 16 symbols above the read-side fill and reaches 44
+  // there, so the guard rule alone would let such a removal stand.
+  function automatic void min_count_expect(logic [15:0] lanes, logic [15:0] minimum, bit guard_allowed,
+                                           string what);
+    for (int g = 0; g < LANES; g++) begin
+      if (!lanes[g])
+        continue;
+      if (mon_removes[g] == removes_before[g] || mon_inserts[g] != inserts_before[g])
+        fail($sformatf("%s: %s made %0d removals and %0d insertions", what, lane_name(g),
+                       mon_removes[g] - removes_before[g], mon_inserts[g] - inserts_before[g]));
+      if (minimum[g] && mon_min_sets[g] == min_sets_before[g])
+        fail($sformatf("%s: %s passed no minimum-count set", what, lane_name(g)));
+      if (!minimum[g] && mon_min_sets[g] != min_sets_before[g])
+        fail($sformatf("%s: %s passed %0d minimum-count sets it was not sent", what, lane_name(g),
+                       mon_min_sets[g] - min_sets_before[g]));
+      if (!guard_allowed && mon_min_removes[g] != guarded_before[g])
+        fail($sformatf("%s: %s shortened %0d minimum-count sets far below the guard", what, lane_name(g),
+                       mon_min_removes[g] - guarded_before[g]));
+      note($sformatf("%s: %s %0d removals, %0d minimum-count sets, %0d shortened at the guard", what, lane_name(g),
+                     mon_removes[g] - removes_before[g], mon_min_sets[g] - min_sets_before[g],
+                     mon_min_removes[g] - guarded_before[g]));
+    end
+  endfunction
+
+  task automatic wait_set_passed(input int lane, input int unsigned index, input string what);
+    logic [7:0] count;
+    int         outcome;
+    realtime    limit;
+    limit = $realtime + 20000.0;
+    while (!set_logged(lane, index, count, outcome) && $realtime < limit)
+      #(100.0);
+    if (!set_logged(lane, index, count, outcome))
+      fail($sformatf("%s: %s never passed the set at block %0d", what, lane_name(lane), index));
+  endtask
+
+  // A run of minimum-count sets on both lanes, long enough for the clock
+  // offset to call for a removal inside it. No set of the run is shortened,
+  // and the removal is made at the set with C = 3 that follows, on both lanes.
+  task automatic deferral_run(input int direction, input string what);
+    int          lane;
+    int          sets;
+    int unsigned interval;
+    int unsigned from;
+    int unsigned run_end;
+    real         drift;
+    logic [7:0]  count;
+    int          outcome;
+    bit          found;
+    lane     = 2 * direction;
+    interval = int'(skip_interval[lane]);
+    drift    = lane_ppm[lane] * 1.0e-6 * real'(interval * block_bits(lane_rate[lane])) / 20.0;
+    sets     = int'($ceil((real'(block_bits(lane_rate[lane])) / 20.0 + 3.0) / drift)) + 1;
+    sets     = sets | 1;
+    from     = next_set_block(lane);
+    if ((from / interval) % 2 == 1)
+      from = from + interval;
+    run_end = from + interval * sets;
+    for (int g = lane; g < lane + 2; g++)
+      min_run(g, from, run_end);
+    wait_set_passed(lane, run_end, what);
+    wait_set_passed(lane + 1, run_end, what);
+    for (int g = lane; g < lane + 2; g++) begin
+      for (int unsigned index = from; index < run_end; index += interval) begin
+        found = set_logged(g, index, count, outcome);
+        if (!found || !minimum_count(count) || outcome != SKIP_SET_UNCHANGED)
+          fail($sformatf("%s: %s set at block %0d inside the minimum-count run %s, C = %0d", what, lane_name(g),
+                         index, found ? outcome_name(outcome) : "not passed", count));
+      end
+      found = set_logged(g, run_end, count, outcome);
+      if (!found || minimum_count(count) || outcome != SKIP_SET_REMOVED)
+        fail($sformatf("%s: %s set at block %0d after the minimum-count run %s with C = %0d, deferred removal expected",
+                       what, lane_name(g), run_end, found ? outcome_name(outcome) : "not passed", count));
+      else
+        note($sformatf("%s: %s %0d sets with C = 2 kept (blocks %0d to %0d), next set with C = %0d shortened", what,
+                       lane_name(g), sets, from, run_end - interval, count));
+    end
+    for (int g = lane; g < lane + 2; g++)
+      min_run(g, NEVER, NEVER);
+  endtask
+
+  // Lane 1 of port 3's directions drifts later by 5.5 cycles over the sweep,
+  // so that its count meets the earlier lane's align stage at every phase of
+  // the two receive clocks. The earlier lane then holds the fuller buffer. A
+  // longer drift parts the fills by more than one block, and fill matching
+  // acts. The sweep lasts as long as the phases on ports 0 and 1.
+  localparam real LATE_SWEEP_NS = 34500.0;
+
+  bit late_done         = 1'b0;
+  bit later_status_done = 1'b0;
+
+  task automatic late_run();
+    real slower;
+    slower = 5.5 * core_period / LATE_SWEEP_NS * 1.0e6;
+    note($sformatf("late count: p3_h1 from 24 and p3_d1 from 26.5 cycles late, drifting 5.5 cycles later at %0.0f ppm",
+                   slower));
+    lane_ppm[13] = 3000.0 - slower;
+    lane_ppm[15] = 3000.0 - slower;
+    #(LATE_SWEEP_NS);
+    lane_ppm[13] = 3000.0;
+    lane_ppm[15] = 3000.0;
+    for (int g = 12; g < 16; g++)
+      short_sets(g, NEVER, NEVER, 1'b0);
+    for (int g = 12; g < 16; g += 2)
+      note($sformatf("late count: %s %0d removals, %s %0d removals, %0d of them at late sets with C = 2",
+                     lane_name(g), mon_removes[g], lane_name(g + 1), mon_removes[g + 1], mon_min_removes[g + 1]));
+    if (mon_removes[12] == 0 || mon_removes[14] == 0)
+      fail("late count: no removal on port 3");
+
+    // Bit 24 of the late lanes once their last set with C = 2 has passed
+    #(700.0);
+    expect_min_count_flags(LATE_LANES, ~16'hF000, "status after the late count");
+    min_count_clear(~16'hF000, 1'b0, "status after a write of 1");
+    late_lanes = 16'h0000;
+
+    // Port 3 keeps its thresholds, because higher fills would part the passes
+    // of its late lanes beyond the pairing window
+    eb_thresh_write(3, 24, 41, 32);
+    for (int g = 12; g < 16; g++)
+      expect_lane_status(g, 1'b1, 1'b1, "min count");
+    port_retire(3);
+    late_done = 1'b1;
+  endtask
+
+  // Sets on lane 0 of port 0 are lost until lane 1 has made two removals
+  // alone. The fills then part by two blocks, and from the next set both lanes
+  // send C = 2 at the nominal rate.
+  task automatic fill_matching();
+    int          lone;
+    int          attempts;
+    int unsigned index;
+    int unsigned switch_at;
+    longint      skew_before;
+    logic [7:0]  count;
+    int          outcome;
+    int          inserted_at;
+    int          inserts;
+    longint      limit;
+    note("fill matching: sets lost on p0_h0 while removals are due");
+    eb_thresh_write(0, 12, 26, 19);
+    for (int g = 0; g < 2; g++)
+      short_sets(g, NEVER, NEVER, 1'b0);
+    #(2000.0);
+    skew_before     = skew_last[0];
+    skew_relaxed[0] = 1'b1;
+    set_joint[0]    = JOINT_MATCHING;
+    min_count_snapshot(16'h000F);
+    wait (later_status_done);
+    lone     = 0;
+    attempts = 0;
+    while (lone < 2 && attempts < 20) begin
+      index = ((last_block(0) / 48) + 1) * 48;
+      corrupt_request[0] = CORRUPT_SET;
+      wait_set_passed(1, index, "fill matching");
+      void'(set_logged(1, index, count, outcome));
+      attempts++;
+      if (outcome == SKIP_SET_REMOVED) begin
+        lone++;
+        note($sformatf("fill matching: %s shortened the set at block %0d alone", lane_name(1), index));
+      end
+      if (lone < 2)
+        wait_set_passed(1, index + 48, "fill matching");
+    end
+    if (lone < 2) begin
+      fail($sformatf("fill matching: %s shortened %0d of %0d lost sets alone", lane_name(1), lone, attempts));
+      return;
+    end
+    switch_at = ((last_block(0) / 48) + 1) * 48;
+    for (int g = 0; g < 2; g++) begin
+      min_run(g, switch_at, NEVER);
+      lane_ppm[g] = 0.0;
+    end
+    // Every set from the switch, until the skew is back where it was or twelve
+    // sets have passed. The fills parted by two blocks, so matching may act
+    // twice, always as an insertion on the emptier lane.
+    inserted_at = -1;
+    inserts     = 0;
+    limit       = block_bits(lane_rate[0]);
+    for (int k = 0; k < 12 && inserts < 2; k++) begin
+      index = switch_at + 48 * k;
+      wait_set_passed(0, index, "fill matching");
+      wait_set_passed(1, index, "fill matching");
+      for (int g = 0; g < 2; g++) begin
+        void'(set_logged(g, index, count, outcome));
+        if (outcome == SKIP_SET_REMOVED)
+          fail($sformatf("fill matching: %s shortened the set at block %0d with C = %0d", lane_name(g), index,
+                         count));
+        if (outcome == SKIP_SET_INSERTED && (g == 0 || inserts == 2))
+          fail($sformatf("fill matching: %s lengthened the set at block %0d", lane_name(g), index));
+        if (outcome == SKIP_SET_INSERTED && g == 1) begin
+          inserts++;
+          if (inserted_at < 0)
+            inserted_at = k;
+          note($sformatf("fill matching: %s lengthened set %0d after the switch to C = 2, skew %0d bits", lane_name(1),
+                         k, skew_last[0]));
+        end
+      end
+    end
+    if (inserted_at < 0 || inserted_at > 2)
+      fail($sformatf("fill matching: %s made no insertion within two sets of block %0d", lane_name(1), switch_at));
+    #(300.0);
+    if (skew_last[0] - skew_before > limit || skew_before - skew_last[0] > limit)
+      fail($sformatf("fill matching: direction 0 skew %0d bits, %0d before the lost sets", skew_last[0],
+                     skew_before));
+    else
+      note($sformatf("fill matching: direction 0 skew %0d bits, %0d before the lost sets, %0d insertions",
+                     skew_last[0], skew_before, inserts));
+    if (mon_min_removes[0] != guarded_before[0] || mon_min_removes[1] != guarded_before[1])
+      fail("fill matching: a set with C = 2 was shortened");
+
+    // A skew one block off may still be matched later, so the strict joint
+    // and constant-skew checks return only when it is back or the lanes restart
+    skew_relaxed[0] = 1'b0;
+    skew_ref[0]     = skew_before;
+    if (skew_last[0] == skew_before)
+      set_joint[0] = JOINT_EQUAL;
+    else begin
+      skew_exact[0] = 1'b0;
+      skew_limit[0] = limit;
+    end
+  endtask
+
+  // Link enable of port 0 with a C = 2 set on lane 0 among the first 32
+  // symbols that it forwards, and C = 3 after it. The read side starts with
+  // the first transmit word, a few blocks behind the one driven then, so the
+  // set is placed three blocks after that one. Lane 1 starts later at its
+  // partner's delay and receives C = 3 at that set.
+
+  task automatic enable_count();
+    logic [1:0]  rate    [PORTS];
+    logic [1:0]  pattern [PORTS];
+    int unsigned index;
+    int unsigned first_word_block;
+    logic [7:0]  count;
+    int          outcome;
+    real         ahead;
+    note("counts: link enable of port 0 with a C = 2 set among the first symbols");
+    for (int p = 0; p < PORTS; p++) begin
+      rate[p]    = lane_rate[4*p];
+      pattern[p] = prbs_pattern[4*p];
+    end
+    for (int g = 0; g < 4; g++)
+      mon_mode[g] = MON_OFF;
+    cadence_watch(4'b0001, 1'b0);
+    link_command(4'b0001, CMD_DISABLE, rate, pattern);
+    for (int g = 0; g < 2; g++) begin
+      min_run(g, NEVER, NEVER);
+      lane_ppm[g] = 3000.0;
+    end
+    eb_thresh_write(0, int'(EB_LOW_DEFAULT), int'(EB_HIGH_DEFAULT), int'(EB_START_DEFAULT));
+    #(300.0);
+    for (int g = 0; g < 4; g++)
+      ring_write(port_hop(0), PREG_LANE_STATUS + 8'(g), STICKY_FLAGS | MIN_COUNT_FLAG);
+    skew_have[0] = 1'b0;
+    skew_have[1] = 1'b0;
+    lanes_restarted(16'h000F);
+    monitors_start(16'h000F, MON_FORWARD);
+    fork
+      link_enable(4'b0001);
+      begin
+        while (tx_valid[0] !== 1'b1)
+          #(0.1);
+        first_word_block = drive_block[0] > drive_block[1] ? drive_block[0] : drive_block[1];
+        index            = first_word_block + 3;
+
+        // A set of the old spacing that has not started yet carries the count
+        if (index % 48 == 1 || index % 48 == 2)
+          index = index - index % 48;
+        for (int g = 0; g < 2; g++)
+          skip_offset[g] = int'(index % 48);
+        min_run(0, index, index + 1);
+      end
+    join
+    wait_synced(16'h000F, 5000.0, "link enable count");
+    cadence_watch(4'b0001, 1'b1);
+    skew_limit[0] = 0;
+    set_joint[0]  = JOINT_EQUAL;
+
+    // Symbols forwarded ahead of the set's first block
+    for (int g = 0; g < 1; g++) begin
+      ahead = real'(index) - real'(mon_sync_index[g]);
+      ahead = ahead * real'(block_bits(lane_rate[g])) / 20.0;
+      if (index > mon_sync_index[g])
+        wait_set_passed(g, index, "counts");
+      if (index <= mon_sync_index[g] || ahead >= real'(EB_START_DEFAULT))
+        fail($sformatf("counts: %s set at block %0d, first block forwarded %0d, %0.1f symbols ahead of it", lane_name(g),
+                       index, mon_sync_index[g], ahead));
+      else if (!set_logged(g, index, count, outcome) || !minimum_count(count) || outcome != SKIP_SET_UNCHANGED)
+        fail($sformatf("counts: %s did not pass the set at block %0d unchanged with C = 2", lane_name(g), index));
+      else
+        note($sformatf("counts: %s C = 2 set at block %0d, %0.1f symbols after the first block forwarded (%0d)",
+                       lane_name(g), index, ahead, mon_sync_index[g]));
+    end
+    min_run(0, NEVER, NEVER);
+    #(500.0);
+    expect_min_count_flags(16'h0000, ~16'h000F, "counts after link enable");
+  endtask
+
+  // Lane 1 of port 0 moves its sets 14 blocks later, about 48 cycles, so that
+  // every pass of either lane lets its window expire. Lane 1's first moved set
+  // still carries the action armed while paired, so the sets checked start
+  // after it and end with the set that pairs the lanes again.
+  task automatic unpaired_passes();
+    logic [31:0] value;
+    int unsigned moved;
+    int unsigned rejoin;
+    note("unpaired passes: p0_h1 sets 14 blocks after those of p0_h0");
+    while (drive_block[1] % 48 < 4 || drive_block[1] % 48 > 11)
+      #(5.0);
+    moved          = (drive_block[1] / 48) * 48 + 14;
+    skip_offset[1] = 14;
+    wait_set_passed(1, moved, "unpaired passes");
+
+    // Lane 1's window expires 40 cycles after its pass
+    #(40.0);
+    for (int g = 0; g < 2; g++) begin
+      ring_read(port_hop(0), PREG_LANE_STATUS + 8'(g), value);
+      if (!value[LS_LOCKED] || value[LS_PAIRED])
+        fail($sformatf("unpaired passes: %s LANE_STATUS %h after the set at block %0d, locked and not paired expected",
+                       lane_name(g), value, moved));
+    end
+
+    // Sets together again from the next interval
+    while (drive_block[1] % 48 < 18 || drive_block[1] % 48 > 40)
+      #(5.0);
+    rejoin         = (drive_block[1] / 48 + 1) * 48;
+    skip_offset[1] = 0;
+    wait_set_passed(0, rejoin, "unpaired passes");
+    wait_set_passed(1, rejoin, "unpaired passes");
+    for (int g = 0; g < 2; g++) begin
+      for (int k = set_log_total[g] - 1; k >= 0 && k >= set_log_total[g] - SET_LOG; k--) begin
+        if (set_log_index[g][k % SET_LOG] <= moved)
+          break;
+        if (set_log_index[g][k % SET_LOG] <= rejoin && set_log_outcome[g][k % SET_LOG] != SKIP_SET_UNCHANGED)
+          fail($sformatf("unpaired passes: %s %s the set at block %0d before the lanes paired again", lane_name(g),
+                         outcome_name(set_log_outcome[g][k % SET_LOG]), set_log_index[g][k % SET_LOG]));
+      end
+    end
+    note($sformatf("unpaired passes: pairing dropped after block %0d, sets kept up to block %0d", moved, rejoin));
+  endtask
+
+  // Fill matching leaves the two delays within one SKIP block, so the skew is
+  // held within one block of the receive skew, rounded up to whole symbols.
+  // It may still step by a block when the measured fills part again.
+  task automatic skew_matched(input int direction, input int samples_before, input string what);
+    longint  limit;
+    longint  exact;
+    realtime give_up;
+    limit   = 20 * (skip_block_symbols(lane_rate[2*direction]) + 1);
+    give_up = $realtime + 2000.0;
+    while ((skew_samples[direction] <= samples_before || !skew_known[direction]) && $realtime < give_up)
+      #(20.0);
+
+    // With a large receive-clock phase either neighbouring word is exact
+    exact = skew_target[direction];
+    if (skew_either[direction] && skew_last[direction] > skew_target[direction] + 10)
+      exact = skew_target[direction] + 20;
+    if (skew_samples[direction] <= samples_before || !skew_known[direction])
+      fail($sformatf("%s: direction %0d has no skew sample", what, direction));
+    else if (skew_last[direction] - exact > limit || exact - skew_last[direction] > limit)
+      fail($sformatf("%s: direction %0d output skew %0d bits, %0d from the receive skew (input %0.2f, expected %s)",
+                     what, direction, skew_last[direction], skew_last[direction] - exact, skew_input[direction],
+                     skew_target_text(direction)));
+    else
+      note($sformatf("%s: direction %0d output skew %0d bits, input %0.2f, %0d from exact", what, direction,
+                     skew_last[direction], skew_input[direction], skew_last[direction] - exact));
+    skew_relaxed[direction] = 1'b0;
+    skew_exact[direction]   = 1'b0;
+    skew_ref[direction]     = exact;
+    skew_limit[direction]   = limit;
+  endtask
+
+  // Port 1 decides per lane with CONTROL bit 0 at 0. Lane 1's fill is read
+  // after each of its passes that made no adjustment, and the next set must be
+  // shortened exactly when that fill was above EB_HIGH.
+  task automatic alone_probe(input int sets, input string what);
+    logic [31:0] value;
+    logic [7:0]  count;
+    int          outcome;
+    int          seen;
+    int          due;
+    int          checked;
+    due     = -1;
+    checked = 0;
+    for (int k = 0; k < sets; k++) begin
+      seen = set_log_total[5];
+      while (set_log_total[5] == seen)
+        #(5.0);
+      outcome = set_log_outcome[5][seen % SET_LOG];
+      if (due == 1 && outcome != SKIP_SET_REMOVED)
+        fail($sformatf("%s: %s kept the set at block %0d although its own fill called for a removal", what,
+                       lane_name(5), set_log_index[5][seen % SET_LOG]));
+      if (due == 0 && outcome == SKIP_SET_REMOVED)
+        fail($sformatf("%s: %s shortened the set at block %0d below EB_HIGH", what, lane_name(5),
+                       set_log_index[5][seen % SET_LOG]));
+      if (due >= 0)
+        checked++;
+      ring_read(port_hop(1), PREG_LANE_STATUS + 8'(1), value);
+      due = -1;
+
+      // A read that waited for the ring past the next pass says nothing about
+      // the decision taken there
+      if (set_log_total[5] != seen + 1)
+        continue;
+      if (outcome == SKIP_SET_UNCHANGED && int'(value[15:8]) >= 29)
+        due = 1;
+      if (outcome == SKIP_SET_UNCHANGED && int'(value[15:8]) <= 24)
+        due = 0;
+    end
+    note($sformatf("%s: %s sets judged from its own fill %0d of %0d", what, lane_name(5), checked, sets));
+  endtask
+
+  task automatic alone();
+    logic [31:0] value;
+    int          samples_before;
+    int unsigned stop;
+    realtime     limit;
+    real         set_ns;
+    int          block;
+    int          fill [2];
+    int          log_from;
+    bit          joint;
+    real         fast_ns;
+    logic [7:0]  count;
+    int          outcome;
+    set_ns = 48.0 * real'(block_bits(lane_rate[4])) / 20.0 * rx_period_ns(lane_rate[4]);
+    note("alone: port 1 with CONTROL bit 0 at 0, C = 2 on p1_h0 only");
+    eb_thresh_write(1, 12, 26, 19);
+    ring_write(port_hop(1), PREG_CONTROL, 32'h0);
+    for (int d = 2; d < 4; d++) begin
+      set_joint[d]    = JOINT_FREE;
+      skew_relaxed[d] = 1'b1;
+    end
+    wait (later_status_done);
+    short_sets(4, next_set_block(4), NEVER, 1'b1);
+    short_sets(5, NEVER, NEVER, 1'b0);
+    min_count_snapshot(16'h00F0);
+    alone_probe(6, "alone, lanes 8 bits apart");
+
+    // Lane 1's sets 14 blocks later, about 100 cycles
+    while (drive_block[5] % 48 < 4 || drive_block[5] % 48 > 11)
+      #(5.0);
+    skip_offset[5] = 14;
+    alone_probe(10, "alone, lane 1 100 cycles late");
+    if (mon_removes[5] == removes_before[5])
+      fail($sformatf("alone: %s made no removal", lane_name(5)));
+    if (mon_min_removes[4] != guarded_before[4] || mon_min_sets[4] == min_sets_before[4])
+      fail($sformatf("alone: %s shortened %0d of %0d sets with C = 2", lane_name(4),
+                     mon_min_removes[4] - guarded_before[4], mon_min_sets[4] - min_sets_before[4]));
+
+    // Lane 1 without SKIP sets, 20,000 ppm fast, until its fill passes 44, then
+    // unlocked. Its read runs on, so its stream is not checked until it has
+    // relocked and stopped overflowing.
+    stop = ((drive_block[5] / 48) + 1) * 48;
+    skip_stop_at[5]   = stop;
+    skip_resume_at[5] = NEVER;
+    while (drive_block[5] <= stop)
+      #(10.0);
+    ring_read(port_hop(1), PREG_LANE_STATUS + 8'(1), value);
+
+    // The fill rises by 0.02 symbols per symbol time at 20,000 ppm. The rise
+    // aims at 46, so that the stored fill stays below 56 while the stream is
+    // still checked.
+    fast_ns     = real'(46 - int'(value[15:8])) / 0.02 * rx_period_ns(lane_rate[5]);
+    lane_ppm[5] = 20000.0;
+    #(fast_ns);
+    lane_ppm[5] = 3000.0;
+    mon_mode[5] = MON_OFF;
+    do begin
+      ring_read(port_hop(1), PREG_LANE_STATUS + 8'(1), value);
+    end while (value[15:8] < 8'd45);
+    note($sformatf("alone: %s fill %0d, CONTROL bit 0 to 1 and the lane unlocked", lane_name(5), value[15:8]));
+    ring_write(port_hop(1), PREG_CONTROL, 32'h1);
+    set_drive(5, DRIVE_BAD_HEADERS, drive_block[5] + 2);
+    set_joint[2] = JOINT_EQUAL;
+    min_count_snapshot(16'h0010);
+    wait_removals(16'h0010, 16'h0010, 16.0 * set_ns);
+    if (mon_min_sets[4] == min_sets_before[4] || mon_removes[4] == removes_before[4] ||
+        mon_min_removes[4] != guarded_before[4])
+      fail($sformatf("alone, lane 1 down: %s passed %0d sets with C = 2, made %0d removals, %0d of them at C = 2",
+                     lane_name(4), mon_min_sets[4] - min_sets_before[4], mon_removes[4] - removes_before[4],
+                     mon_min_removes[4] - guarded_before[4]));
+    else
+      note($sformatf("alone, lane 1 down: %s passed %0d sets with C = 2 unshortened, made %0d removals",
+                     lane_name(4), mon_min_sets[4] - min_sets_before[4], mon_removes[4] - removes_before[4]));
+
+    // Lane 1 runs as much slower for half as long, still unlocked, so that its
+    // sets come back well inside the pairing window with its fill still above
+    // its partner's
+    lane_ppm[5] = 3000.0 - (20000.0 - 3000.0);
+    #(fast_ns / 2.0);
+    lane_ppm[5] = 3000.0;
+
+    // Relock beside the partner, which enters paired mode again
+    skip_stop_at[5] = NEVER;
+    skip_offset[5]  = 0;
+    set_drive(5, DRIVE_BLOCKS, drive_block[5] + 2);
+    set_joint[2] = JOINT_MATCHING;
+    set_joint[3] = JOINT_MATCHING;
+    limit = $realtime + 4000.0;
+    do begin
+      #(100.0);
+      ring_read(port_hop(1), PREG_LANE_STATUS + 8'(1), value);
+    end while (!(value[LS_LOCKED] && value[LS_PAIRED]) && $realtime < limit);
+    if (!(value[LS_LOCKED] && value[LS_PAIRED]))
+      fail($sformatf("alone relock: %s LANE_STATUS %h, locked and paired expected", lane_name(5), value));
+
+    // Lane 1 kept its read, so it rejoins at its own delay. Fill matching
+    // adjusts one lane by a block at each set until the fills are within one
+    // block.
+    block = skip_block_symbols(lane_rate[4]);
+    limit = $realtime + 16.0 * set_ns;
+    do begin
+      ring_read(port_hop(1), PREG_LANE_STATUS + 8'(0), value);
+      fill[0] = int'(value[15:8]);
+      ring_read(port_hop(1), PREG_LANE_STATUS + 8'(1), value);
+      fill[1] = int'(value[15:8]);
+    end while ((fill[1] - fill[0] > block || fill[0] - fill[1] > block) && $realtime < limit);
+    if (fill[1] - fill[0] > block || fill[0] - fill[1] > block)
+      fail($sformatf("alone relock: fills %0d and %0d, more than one block apart", fill[0], fill[1]));
+    else
+      note($sformatf("alone relock: fills %0d and %0d after fill matching", fill[0], fill[1]));
+    ring_write(port_hop(1), PREG_LANE_STATUS + 8'(1), STICKY_FLAGS);
+
+    // The read never restarted, so no block that the monitor finds is stale
+    samples_before = skew_samples[2];
+    monitor_restart(5, MON_FORWARD, 0);
+    wait_synced(16'h0020, 3000.0, "alone relock");
+    skew_matched(2, samples_before, "alone relock");
+    skew_matched(3, skew_samples[3], "alone, paired again");
+
+    // Joint adjustments again, seen as one set that both lanes shorten
+    min_count_snapshot(16'h0030);
+    log_from = set_log_total[4];
+    wait_removals(16'h0030, 16'h0000, 16.0 * set_ns);
+    joint = 1'b0;
+    for (int k = log_from; k < set_log_total[4]; k++) begin
+      if (set_log_outcome[4][k % SET_LOG] == SKIP_SET_REMOVED &&
+          set_logged(5, set_log_index[4][k % SET_LOG], count, outcome) && outcome == SKIP_SET_REMOVED)
+        joint = 1'b1;
+    end
+    if (!joint)
+      fail($sformatf("alone relock: no set shortened on both lanes, %0d and %0d removals", mon_removes[4] -
+                     removes_before[4], mon_removes[5] - removes_before[5]));
+    short_sets(4, NEVER, NEVER, 1'b0);
+  endtask
+
+  // The guard ends after its sets. Only the log entries written since its
+  // start are read, and its lanes' bit 24 is cleared once their last set with
+  // C = 2 has passed.
+  task automatic guard_finish();
+    logic [31:0] value;
+    logic [31:0] low;
+    int          total;
+    for (int g = 8; g < 10; g++)
+      skip_length[g] = SKIP_SET_BLOCKS;
+    note($sformatf("guard: %0d and %0d sets, %0d and %0d removals, all at the guard, highest fill read %0d",
+                   mon_skip_sets[8] - guard_first[0], mon_skip_sets[9] - guard_first[1], mon_min_removes[8],
+                   mon_min_removes[9], guard_fill));
+    if (mon_removes[8] != mon_removes[9] || mon_min_removes[8] == 0 || mon_min_removes[8] != mon_removes[8])
+      fail($sformatf("guard: %0d and %0d removals, %0d and %0d at the guard", mon_removes[8], mon_removes[9],
+                     mon_min_removes[8], mon_min_removes[9]));
+
+    // Overflow events of port 2
+    ring_read(TOP_HOP, TREG_LOG_COUNT, value);
+    total = int'(value[15:0]);
+    if (total - guard_log_start > 256)
+      fail($sformatf("guard: %0d log entries since its start, more than the log holds", total - guard_log_start));
+    for (int i = guard_log_start; i < total; i++) begin
+      ring_write(TOP_HOP, TREG_LOG_RADDR, 32'(i % 256));
+      ring_read(TOP_HOP, TREG_LOG_RDATA_LO, low);
+      if (low[23:20] == 4'd2 && low[19:12] == EV_OVERFLOW)
+        fail($sformatf("guard: log entry %0d is an overflow event, data %03h", i, low[11:0]));
+    end
+    note($sformatf("guard: %0d log entries read, no overflow event of port 2", total - guard_log_start));
+
+    // Bit 24 of the guard lanes
+    #(4.0 * 32.0 * rx_period_ns(RATE_TB3_20G) * 66.0 / 20.0);
+    expect_min_count_flags(GUARD_LANES, ~GUARD_LANES, "guard status");
+    for (int g = 8; g < 10; g++)
+      ring_write(port_hop(g / 4), PREG_LANE_STATUS + 8'(g % 4), MIN_COUNT_FLAG);
+    guard_lanes = 16'h0000;
+    expect_min_count_flags(16'h0000, ~GUARD_LANES, "guard status after a write of 1");
+
+    eb_thresh_write(2, 24, 41, 32);
+    eb_thresh_write(2, 24, 40, 32);
+    for (int g = 8; g < 12; g++)
+      expect_lane_status(g, 1'b1, 1'b1, "min count");
+  endtask
+
+  // Ports 0 and 1 receive 3,000 ppm fast at 20.625 and 20.0 Gb/s. Their
+  // host-to-device lanes carry minimum-count sets on both lanes while their
+  // device-to-host lanes carry them on one lane only, where the second lane
+  // receives 28 ns after the first. Port 2's host-to-device lanes run the
+  // guard from the start, and port 3's lanes the late counts.
+  task automatic run_min_count();
+    logic [31:0] value;
+    port_traffic(0, RATE_TB3_20G, 3000.0, 3000.0);
+    port_traffic(1, RATE_GEN3_20G, 3000.0, 3000.0);
+    port_traffic(2, RATE_TB3_20G, 4000.0, 0.0);
+    port_traffic(3, RATE_GEN3_20G, 3000.0, 3000.0);
+    for (int p = 0; p < 2; p++) begin
+      skew_bits[4*p+2] = 0;
+      skew_bits[4*p+3] = int'(28.0 * lane_gbps(lane_rate[4*p+3]));
+      short_sets(4 * p, 0, NEVER, 1'b1);
+      short_sets(4 * p + 1, 0, NEVER, 1'b1);
+      short_sets(4 * p + 2, 0, NEVER, 1'b1);
+      short_sets(4 * p + 3, 0, NEVER, 1'b0);
+    end
+
+    // Guard: every set C = 2, one set per 32 blocks, lane 1 10 cycles late
+    skew_bits[9] = int'(10.0 * core_period * lane_gbps(RATE_TB3_20G));
+    for (int g = 8; g < 10; g++) begin
+      skip_length[g]   = SKIP_MIN_COUNT;
+      skip_interval[g] = 32;
+    end
+
+    // Late count: lane 1 of each direction alternates C = 2 and C = 3
+    skew_bits[13] = int'(24.0 * core_period * lane_gbps(RATE_GEN3_20G));
+    skew_bits[15] = int'(26.5 * core_period * lane_gbps(RATE_GEN3_20G));
+    short_sets(13, 0, NEVER, 1'b1);
+    short_sets(15, 0, NEVER, 1'b1);
+    late_fill_low[6] = 29;
+    late_fill_low[7] = 29;
+    for (int d = 0; d < DIRECTIONS; d++)
+      set_joint[d] = JOINT_EQUAL;
+
+    ring_period    = 2.5;
+    core_period_ns = core_period;
+    power_up(100.0, 100.0, 1'b0);
+    sideband_speed_up();
+    for (int p = 0; p < PORTS; p++)
+      eb_thresh_value[p] = EB_THRESH_DEFAULT;
+    for (int p = 0; p < 2; p++)
+      eb_thresh_write(p, 12, 26, 19);
+    eb_thresh_write(3, 16, 30, 24);
+    monitors_start(16'hFFFF, MON_FORWARD);
+    link_enable(4'hF);
+    wait_synced(16'hFFFF, 6000.0, "min count");
+    cadence_watch(4'hF, 1'b1);
+
+    // Guard and late count, each on its own port
+    for (int g = 8; g < 10; g++)
+      ring_write(port_hop(g / 4), PREG_LANE_STATUS + 8'(g % 4), STICKY_FLAGS | MIN_COUNT_FLAG);
+    guard_first = '{mon_skip_sets[8], mon_skip_sets[9]};
+    guard_sets  = guard_sets_needed(8);
+    ring_read(TOP_HOP, TREG_LOG_COUNT, value);
+    guard_log_start = int'(value[15:0]);
+    note($sformatf("guard: %0d sets with C = 2 at %0.0f ppm on port 2", guard_sets, lane_ppm[8]));
+    fork
+      guard_run();
+      late_run();
+    join_none
+
+    // Both lanes and the earlier lane side by side, while the flags left by
+    // training are cleared
+    note("minimum-count sets on both host-to-device lanes of ports 0 and 1");
+    note("minimum-count sets on device-to-host lane 0 of ports 0 and 1, lane 1 28 ns late");
+    min_count_snapshot(16'h00FF);
+    fork
+      for (int g = 0; g < LANES; g++) begin
+        if (!GUARD_LANES[g])
+          ring_write(port_hop(g / 4), PREG_LANE_STATUS + 8'(g % 4), STICKY_FLAGS | MIN_COUNT_FLAG);
+      end
+      wait_removals(16'h00FF, 16'h0077, 10000.0);
+    join
+    min_count_expect(16'h0033, 16'h0033, 1'b0, "both lanes");
+    min_count_expect(16'h00CC, 16'h0044, 1'b0, "earlier lane");
+    fork
+      deferral_run(0, "deferred removal");
+      deferral_run(2, "deferred removal");
+    join
+    fork
+      skip_counts_compare(0, "both lanes");
+      skip_counts_compare(2, "both lanes");
+    join
+
+    // Status of both phases. The default thresholds are written first, so that
+    // the fills rise towards EB_HIGH while the lanes are read.
+    for (int p = 0; p < 2; p++) begin
+      short_minimum[4*p]   = 1'b0;
+      short_minimum[4*p+1] = 1'b0;
+      short_minimum[4*p+2] = 1'b0;
+    end
+    for (int p = 0; p < 2; p++)
+      eb_thresh_write(p, int'(EB_LOW_DEFAULT), int'(EB_HIGH_DEFAULT), int'(EB_START_DEFAULT));
+
+    // The device-to-host receive clocks run 10,000 ppm fast for the first
+    // microsecond of the reads, which lifts the fills by about 10 symbols, and
+    // are back at 3,000 ppm well before the later lane's phase starts
+    fork
+      begin
+        for (int g = 0; g < 8; g += 4) begin
+          lane_ppm[g+2] = 10000.0;
+          lane_ppm[g+3] = 10000.0;
+        end
+        #(1000.0);
+        for (int g = 0; g < 8; g += 4) begin
+          lane_ppm[g+2] = 3000.0;
+          lane_ppm[g+3] = 3000.0;
+        end
+      end
+      begin
+        #(100.0);
+        expect_min_count_flags(16'h0077, guard_lanes | late_lanes, "status after both lanes and the earlier lane");
+        min_count_clear(guard_lanes | late_lanes, 1'b1, "status after a write of 1");
+      end
+    join
+
+    // One lane, the later one, at the default thresholds
+    note("minimum-count sets on device-to-host lane 1 of ports 0 and 1 at the default thresholds");
+    for (int p = 0; p < 2; p++)
+      short_minimum[4*p+3] = 1'b1;
+    min_count_snapshot(16'h00CC);
+    wait_removals(16'h00CC, 16'h0088, 12000.0);
+    min_count_expect(16'h00CC, 16'h0088, 1'b1, "later lane");
+    for (int p = 0; p < 2; p++) begin
+      short_sets(4 * p + 2, NEVER, NEVER, 1'b0);
+      short_sets(4 * p + 3, NEVER, NEVER, 1'b0);
+    end
+    // Fill matching and the link enable count on port 0, alone on port 1. Both
+    // start while the lanes are read, and send their first sets with C = 2
+    // once the reads are done.
+    fork
+      begin
+        #(700.0);
+        expect_min_count_flags(16'h0088, guard_lanes | late_lanes, "status after the later lane");
+        min_count_clear(guard_lanes | late_lanes, 1'b0, "status after a write of 1");
+        later_status_done = 1'b1;
+      end
+      skip_counts_compare(1, "one lane");
+      skip_counts_compare(3, "one lane");
+      begin
+        fill_matching();
+        fork
+          #(700.0);
+          unpaired_passes();
+        join
+        expect_min_count_flags(16'h0003, ~16'h000F, "status after fill matching");
+        enable_count();
+        note("EB_THRESH with EB_HIGH 41 and 40 on port 0");
+        eb_thresh_write(0, 24, 41, 32);
+        eb_thresh_write(0, 24, 40, 32);
+        for (int g = 0; g < 4; g++)
+          expect_lane_status(g, 1'b1, 1'b1, "min count");
+      end
+      begin
+        alone();
+        #(700.0);
+        expect_min_count_flags(16'h0010, ~16'h00F0, "status after alone");
+        min_count_clear(~16'h00F0, 1'b0, "status after a write of 1");
+        note("EB_THRESH with EB_HIGH 41 and 40 on port 1");
+        eb_thresh_write(1, 24, 41, 32);
+        eb_thresh_write(1, 24, 40, 32);
+        for (int g = 4; g < 8; g++)
+          expect_lane_status(g, 1'b1, 1'b1, "min count");
+      end
+    join
+    wait (guard_done && late_done);
+
+    for (int d = 0; d < DIRECTIONS; d++)
+      expect_added_skew(d, "min count");
+    report_lanes();
+  endtask
+
   // ===========================================================================
   // Run selection
   // ===========================================================================
@@ -2442,6 +3886,7 @@ module rtmr_tb;
       "ring":          run_ring();
       "sideband":      run_sideband();
       "events":        run_events();
+      "min_count":     run_min_count();
       default:         fail($sformatf("no run named %s", test_name));
     endcase
     finish_run();

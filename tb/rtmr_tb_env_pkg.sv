@@ -50,21 +50,44 @@ package rtmr_tb_env_pkg;
   int unsigned drive_switch_at  [LANES] = '{default: 0};
   int unsigned drive_block      [LANES] = '{default: 0};
   int          skip_interval    [LANES] = '{default: 48};
-  int          skip_length      [LANES] = '{default: 2};
+  int          skip_length      [LANES] = '{default: SKIP_SET_BLOCKS};
   int          skip_count_value [LANES] = '{default: 0};
   int unsigned skip_stop_at     [LANES] = '{default: 32'hFFFF_FFFF};
   int unsigned skip_resume_at   [LANES] = '{default: 32'hFFFF_FFFF};
   bit          rx_clock_stopped [LANES] = '{default: 1'b0};
   int          rx_stop_after    [LANES] = '{default: 0};
+  real         rx_phase_shift   [LANES] = '{default: 0.0};
   int          ts_interval      [LANES] = '{default: 192};
   logic [7:0]  ts_type          [LANES] = '{default: BLOCK_TS2};
   int          corrupt_request  [LANES] = '{default: CORRUPT_NONE};
   int          skew_bits        [LANES] = '{default: 0};
   int          lag_blocks       [LANES] = '{default: 0};
+  int          lag_bits         [LANES] = '{default: 0};
   logic [1:0]  prbs_pattern     [LANES] = '{default: PRBS7};
   int          prbs_inject      [LANES] = '{default: 0};
   int          prbs_injected    [LANES] = '{default: 0};
   int          rx_gap_interval  [LANES] = '{default: 0};
+  int unsigned short_sets_from  [LANES] = '{default: 32'hFFFF_FFFF};
+  int unsigned short_sets_until [LANES] = '{default: 32'hFFFF_FFFF};
+  bit          short_minimum    [LANES] = '{default: 1'b0};
+  int unsigned min_run_from     [LANES] = '{default: 32'hFFFF_FFFF};
+  int unsigned min_run_until    [LANES] = '{default: 32'hFFFF_FFFF};
+  int          skip_offset      [LANES] = '{default: 0};
+
+  // Inside the block range every other set is two blocks long. Such a set
+  // carries C = 2 on a lane with short_minimum, and C = 3 otherwise, as if an
+  // upstream retimer had shortened it.
+  function automatic void short_sets(int lane, int unsigned from_block, int unsigned until_block, bit minimum);
+    short_sets_from[lane]  = from_block;
+    short_sets_until[lane] = until_block;
+    short_minimum[lane]    = minimum;
+  endfunction
+
+  // Every set that starts inside the block range is two blocks with C = 2
+  function automatic void min_run(int lane, int unsigned from_block, int unsigned until_block);
+    min_run_from[lane]  = from_block;
+    min_run_until[lane] = until_block;
+  endfunction
 
   // Mode change at a block index common to both lanes of a direction
   function automatic void set_drive(int lane, drive_mode_t mode, int unsigned at_block);
@@ -79,7 +102,8 @@ package rtmr_tb_env_pkg;
   typedef enum int {
     MON_OFF,
     MON_FORWARD,
-    MON_PRBS
+    MON_PRBS,
+    MON_DROPS
   } monitor_mode_t;
 
   monitor_mode_t mon_mode        [LANES] = '{default: MON_OFF};
@@ -114,7 +138,6 @@ package rtmr_tb_env_pkg;
   // ---------------------------------------------------------------------------
 
   localparam int     SKEW_SLOTS    = 1024;
-  localparam int     SETTLE_BLOCKS = 32;
   localparam longint SKEW_NONE     = 64'sh4000_0000_0000;
 
   int unsigned seen_index [LANES][SKEW_SLOTS] = '{default: '{default: 0}};
@@ -136,6 +159,8 @@ package rtmr_tb_env_pkg;
   bit     skew_known   [DIRECTIONS] = '{default: 1'b0};
   longint skew_stream  [DIRECTIONS] = '{default: 0};
   longint skew_target  [DIRECTIONS] = '{default: 0};
+  bit     skew_either  [DIRECTIONS] = '{default: 1'b0};
+  real    skew_phase   [DIRECTIONS] = '{default: 0.0};
   longint skew_missed  [DIRECTIONS] = '{default: SKEW_NONE};
   bit     skew_exact   [DIRECTIONS] = '{default: 1'b1};
 
@@ -150,20 +175,92 @@ package rtmr_tb_env_pkg;
     input_valid[lane][slot]    = 1'b1;
   endfunction
 
-  // Zero added skew. The input skew from receive times holds whole words, the
-  // bit offset of the two streams inside a word, and the phase of the two
-  // receive clocks (0.053 ns, 1.06 to 1.09 bits). The phase lies inside one
-  // word, and both lanes' words reach core_clk in the same cycle, so no lane
-  // can pass it on. Block lock delays a lane whose block starts lie at odd bit
-  // offsets by one bit. The output skew must therefore equal the whole words of
-  // the input skew plus the stream offset with each start rounded up to an
-  // even bit, exactly.
-  function automatic longint skew_expected(longint position_odd, longint position_even, real input_bits);
-    longint stream;
-    longint words;
-    stream = position_odd - position_even;
-    words  = longint'((input_bits - real'(stream)) / 20.0);
-    return 20 * words + (position_odd + (position_odd & 1)) - (position_even + (position_even & 1));
+  real         core_period_ns = 0.9411;
+
+  // Receive word that holds the start of each data block, as the lane's
+  // count of valid words
+  longint      rx_words       [LANES] = '{default: 0};
+  realtime     rx_word_time   [LANES] = '{default: 0.0};
+  longint      arrival_word   [LANES][SKEW_SLOTS] = '{default: '{default: 0}};
+  int unsigned arrival_block  [LANES][SKEW_SLOTS] = '{default: '{default: 0}};
+  bit          arrival_valid  [LANES][SKEW_SLOTS] = '{default: '{default: 1'b0}};
+
+  // Receive cycles n from lane 0 to lane 1 between the words that hold one
+  // block start, and the phase of lane 1's receive clock behind lane 0's
+  longint      arrival_cycles [DIRECTIONS][SKEW_SLOTS] = '{default: '{default: 0}};
+  real         arrival_phase  [DIRECTIONS][SKEW_SLOTS] = '{default: '{default: 0.0}};
+  bit          arrival_exact  [DIRECTIONS][SKEW_SLOTS] = '{default: '{default: 1'b0}};
+  int unsigned arrival_index  [DIRECTIONS][SKEW_SLOTS] = '{default: '{default: 32'hFFFF_FFFF}};
+
+  function automatic real rx_period_actual_ns(int lane);
+    return rx_period_ns(lane_rate[lane]) / (1.0 + lane_ppm[lane] * 1.0e-6);
+  endfunction
+
+  // Largest phase at which the start beside a partner is exact. At 20 Gb/s
+  // the core samples step through the receive cycle by the receive period less
+  // the core period, and a wrong count difference must last at most three
+  // samples. At 10 Gb/s the phase must be shorter than one core period, so
+  // that no two consecutive samples fall in it.
+  function automatic real exact_phase_ns(int lane);
+    if (lane_gbps(lane_rate[lane]) < 15.0)
+      return core_period_ns;
+    return 3.0 * (rx_period_actual_ns(lane) - core_period_ns);
+  endfunction
+
+  // Called when the word that holds the start of data block 'index' is driven.
+  // The later lane of a direction counts the partner's words since that block
+  // and takes the phase from the partner's latest word. Receive cycles without
+  // a valid word carry no symbol, so the phase is taken modulo one period.
+  function automatic void arrival_record(int lane, int unsigned index);
+    int     slot;
+    int     partner;
+    int     direction;
+    real    period;
+    real    since;
+    real    cycles;
+    longint whole;
+    slot      = int'(index % SKEW_SLOTS);
+    partner   = lane ^ 1;
+    direction = lane / 2;
+    arrival_word[lane][slot]  = rx_words[lane];
+    arrival_block[lane][slot] = index;
+    arrival_valid[lane][slot] = 1'b1;
+    if (!arrival_valid[partner][slot] || arrival_block[partner][slot] != index)
+      return;
+    period = rx_period_actual_ns(lane);
+    since  = $realtime - rx_word_time[partner];
+    since  = since - period * $floor(since / period);
+    cycles = real'(rx_words[partner] - arrival_word[partner][slot]) + since / period;
+    if (lane % 2 == 0)
+      cycles = -cycles;
+    whole = longint'($floor(cycles));
+    arrival_cycles[direction][slot] = whole;
+    arrival_phase[direction][slot]  = (cycles - real'(whole)) * period;
+    arrival_exact[direction][slot]  = arrival_phase[direction][slot] < exact_phase_ns(lane);
+    arrival_index[direction][slot]  = index;
+  endfunction
+
+  // Output skew at a start beside a forwarding partner: 20 * n + e1 - e0 bits,
+  // where e0 and e1 are the block's bit offsets in the received words, each
+  // rounded up to an even bit by the one-bit slip of block lock. n is exact
+  // while lane 1's clock is less than exact_phase_ns behind lane 0's, and may
+  // be one higher otherwise.
+  function automatic longint skew_expected(longint position_odd, longint position_even, longint cycles);
+    longint offset_odd;
+    longint offset_even;
+    offset_odd  = position_odd % 20;
+    offset_even = position_even % 20;
+    return 20 * cycles + (offset_odd + (offset_odd & 1)) - (offset_even + (offset_even & 1));
+  endfunction
+
+  function automatic bit skew_allowed(int direction, longint skew);
+    return skew == skew_target[direction] || (skew_either[direction] && skew == skew_target[direction] + 20);
+  endfunction
+
+  function automatic string skew_target_text(int direction);
+    if (skew_either[direction])
+      return $sformatf("%0d or %0d", skew_target[direction], skew_target[direction] + 20);
+    return $sformatf("%0d", skew_target[direction]);
   endfunction
 
   function automatic void skew_forget(int lane);
@@ -189,20 +286,22 @@ package rtmr_tb_env_pkg;
     skew_last[direction] = skew;
     skew_samples[direction]++;
     if (input_valid[lane][slot] && input_valid[partner][slot] && input_index[lane][slot] == index &&
-        input_index[partner][slot] == index) begin
+        input_index[partner][slot] == index && arrival_index[direction][slot] == index) begin
       skew_input[direction]  = (input_time[direction*2+1][slot] - input_time[direction*2][slot]) /
                                (rx_period_ns(lane_rate[lane]) / 20.0);
       skew_stream[direction] = input_position[direction*2+1][slot] - input_position[direction*2][slot];
       skew_target[direction] = skew_expected(input_position[direction*2+1][slot], input_position[direction*2][slot],
-                                             skew_input[direction]);
+                                             arrival_cycles[direction][slot]);
+      skew_either[direction] = !arrival_exact[direction][slot];
+      skew_phase[direction]  = arrival_phase[direction][slot];
       skew_known[direction]  = 1'b1;
-      if (skew == skew_target[direction])
+      if (skew_allowed(direction, skew))
         skew_missed[direction] = skew;
       else if (skew_exact[direction] && !skew_relaxed[direction] && skew != skew_missed[direction]) begin
         skew_missed[direction] = skew;
-        fail($sformatf("direction %0d: output skew %0d bits at block %0d, input %0.2f bits (stream %0d), expected %0d",
-                       direction, skew, index, skew_input[direction], skew_stream[direction],
-                       skew_target[direction]));
+        fail($sformatf("direction %0d: output skew %0d bits at block %0d, input %0.2f bits (stream %0d), phase %0.3f ns, expected %s",
+                       direction, skew, index, skew_input[direction], skew_stream[direction], skew_phase[direction],
+                       skew_target_text(direction)));
       end
     end
     if (!skew_have[direction]) begin
@@ -218,6 +317,210 @@ package rtmr_tb_env_pkg;
                      skew, index, skew_limit[direction], skew_ref[direction]));
       skew_ref[direction] = skew;
     end
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Minimum-count sets
+  // ---------------------------------------------------------------------------
+
+  localparam int HELD_CYCLES = 8192;
+  localparam int HELD_NONE   = 9999;
+  localparam int SET_SLOTS   = 64;
+
+  localparam int SET_LOG = 256;
+
+  localparam int JOINT_EQUAL    = 0;
+  localparam int JOINT_MATCHING = 1;
+  localparam int JOINT_FREE     = 2;
+
+  longint      core_cycle = 0;
+  int          eb_high_setting [PORTS] = '{default: int'(EB_HIGH_DEFAULT)};
+
+  // How the two lanes of a direction must treat one set, and the lowest fill
+  // of the earlier lane at a late count when the stimulus bounds it (-1 for
+  // the general bound, EB_HIGH + 1 less one block). Lost sets and restarts in
+  // the other runs leave room for fill matching.
+  int          set_joint     [DIRECTIONS] = '{default: JOINT_MATCHING};
+  int          late_fill_low [DIRECTIONS] = '{default: -1};
+
+  // Time at which the first bit of each set reached the receive pins
+  realtime     set_arrival       [LANES][SET_SLOTS] = '{default: '{default: 0.0}};
+  int unsigned set_arrival_index [LANES][SET_SLOTS] = '{default: '{default: 32'hFFFF_FFFF}};
+  longint      set_position      [LANES][SET_SLOTS] = '{default: '{default: 0}};
+  longint      sent_position     [LANES] = '{default: 0};
+
+  // Gaps that a monitor in MON_DROPS found in the transmitted stream: a word
+  // that the write side dropped (40 bits) or a removed block. The gap starts
+  // at a stream position from 'low' to 'high', which the bits around it leave
+  // open.
+  localparam int GAP_SLOTS  = 64;
+  localparam int GAP_FOLLOW = 100;
+
+  longint      gap_low    [LANES][GAP_SLOTS] = '{default: '{default: 0}};
+  longint      gap_high   [LANES][GAP_SLOTS] = '{default: '{default: 0}};
+  int          gap_bits   [LANES][GAP_SLOTS] = '{default: '{default: 0}};
+  int          gap_count  [LANES] = '{default: 0};
+  int          gap_unknown [LANES] = '{default: 0};
+
+  // Every set passed by each lane, in order, as seen at its transmitter
+  int unsigned set_log_index   [LANES][SET_LOG] = '{default: '{default: 0}};
+  logic [7:0]  set_log_count   [LANES][SET_LOG] = '{default: '{default: 8'h00}};
+  int          set_log_outcome [LANES][SET_LOG] = '{default: '{default: SKIP_SET_UNCHANGED}};
+  int          set_log_total   [LANES] = '{default: 0};
+
+  // Symbols held by each lane per core cycle (H), received at the pins less
+  // sent, with the blocks removed and inserted taken out. HELD_NONE while the
+  // monitor is not synced.
+  int          held_history [LANES][HELD_CYCLES] = '{default: '{default: HELD_NONE}};
+
+  typedef enum int {
+    SET_FREE,
+    SET_CLOSED,
+    SET_JUDGED
+  } set_state_t;
+
+  int unsigned set_index_at [LANES][SET_SLOTS] = '{default: '{default: 0}};
+  set_state_t  set_state    [LANES][SET_SLOTS] = '{default: '{default: SET_FREE}};
+  logic [7:0]  set_count    [LANES][SET_SLOTS] = '{default: '{default: 8'h00}};
+  int          set_outcome  [LANES][SET_SLOTS] = '{default: '{default: SKIP_SET_UNCHANGED}};
+  longint      set_load     [LANES][SET_SLOTS] = '{default: '{default: 0}};
+
+  int          mon_min_sets    [LANES] = '{default: 0};
+  int          mon_min_removes [LANES] = '{default: 0};
+
+  function automatic bit set_logged(int lane, int unsigned index, output logic [7:0] count, output int outcome);
+    for (int k = set_log_total[lane] - 1; k >= 0 && k >= set_log_total[lane] - SET_LOG; k--) begin
+      if (set_log_index[lane][k % SET_LOG] == index) begin
+        count   = set_log_count[lane][k % SET_LOG];
+        outcome = set_log_outcome[lane][k % SET_LOG];
+        return 1'b1;
+      end
+    end
+    count   = 8'h00;
+    outcome = SKIP_SET_UNCHANGED;
+    return 1'b0;
+  endfunction
+
+  function automatic string outcome_name(int outcome);
+    case (outcome)
+      SKIP_SET_REMOVED:  return "shortened";
+      SKIP_SET_INSERTED: return "lengthened";
+      default:           return "kept";
+    endcase
+  endfunction
+
+  // The later lane's count is in time by the bound of the decision time, with
+  // the receive skew taken from the pins and rounded up by one cycle for the
+  // receive-clock phase
+  function automatic bit count_in_time(int first, int slot, int high);
+    int     later;
+    int     direction;
+    real    delta;
+    real    fill_low;
+    real    rate_symbols;
+    logic [1:0] rate;
+    later     = first ^ 1;
+    direction = first / 2;
+    rate      = lane_rate[first];
+    if (set_arrival_index[first][slot] != set_index_at[first][slot] ||
+        set_arrival_index[later][slot] != set_index_at[later][slot])
+      return 1'b0;
+    delta        = (set_arrival[later][slot] - set_arrival[first][slot]) / core_period_ns + 1.0;
+    rate_symbols = real'(cadence_num(rate)) / real'(cadence_den(rate));
+    fill_low     = late_fill_low[direction] >= 0 ? real'(late_fill_low[direction]) :
+                                                   real'(high + 1 - skip_block_symbols(rate));
+    return delta + 5.0 <= 4.0 + (fill_low - 2.0) / rate_symbols;
+  endfunction
+
+  function automatic bit guard_reached(int lane, longint load_cycle, bit both);
+    for (longint c = load_cycle - 5; c < load_cycle; c++) begin
+      if (c < 0)
+        continue;
+      if (held_history[lane][int'(c % HELD_CYCLES)] >= DEFER_GUARD_SYMBOLS)
+        return 1'b1;
+      if (both && held_history[lane ^ 1][int'(c % HELD_CYCLES)] >= DEFER_GUARD_SYMBOLS)
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // One decision per set and direction. In paired mode a minimum count on
+  // either lane withholds the removal from both. The reference is the lane
+  // that sent the last bit ahead of the set first (F), and the guard is looked
+  // up in the five cycles before that load. F's own count is always in time,
+  // and the later lane's is in time at an EB_HIGH of at least timely_eb_high.
+  function automatic void judge_set(int lane, int slot, bit paired);
+    int     partner;
+    int     first;
+    bit     minimum;
+    bit     in_time;
+    bit     guard;
+    logic [1:0] rate;
+    partner = lane ^ 1;
+    rate    = lane_rate[lane];
+    first   = lane;
+    if (paired && set_load[partner][slot] < set_load[lane][slot])
+      first = partner;
+    minimum = minimum_count(set_count[lane][slot]) ||
+              (paired && minimum_count(set_count[partner][slot]));
+    in_time = minimum_count(set_count[first][slot]) || eb_high_setting[lane / 4] >= timely_eb_high(rate) ||
+              (paired && count_in_time(first, slot, eb_high_setting[lane / 4]));
+    guard   = guard_reached(first, set_load[first][slot], paired);
+
+    // One decision for both lanes, or under fill matching one lane adjusts
+    if (paired && set_joint[lane / 2] != JOINT_FREE && set_outcome[lane][slot] != set_outcome[partner][slot] &&
+        !(set_joint[lane / 2] == JOINT_MATCHING &&
+          (set_outcome[lane][slot] == SKIP_SET_UNCHANGED || set_outcome[partner][slot] == SKIP_SET_UNCHANGED)))
+      fail($sformatf("%s: SKIP set at block %0d %s here and %s on %s", lane_name(lane), set_index_at[lane][slot],
+                     outcome_name(set_outcome[lane][slot]), outcome_name(set_outcome[partner][slot]),
+                     lane_name(partner)));
+    for (int k = 0; k < (paired ? 2 : 1); k++) begin
+      int g;
+      g = k == 0 ? lane : partner;
+      set_state[g][slot] = SET_JUDGED;
+      if (!minimum || set_outcome[g][slot] != SKIP_SET_REMOVED)
+        continue;
+      if (!min_count_removal_allowed(minimum, in_time, guard))
+        fail($sformatf("%s: SKIP set at block %0d with C = %0d on this lane and %0d on its partner shortened, H below %0d",
+                       lane_name(g), set_index_at[g][slot], set_count[g][slot],
+                       paired ? int'(set_count[g ^ 1][slot]) : -1, DEFER_GUARD_SYMBOLS));
+      else
+        mon_min_removes[g]++;
+    end
+  endfunction
+
+  // A lane has passed a whole set. It is judged with its partner's pass of the
+  // same set, or alone when the partner does not forward it.
+  function automatic void skip_set_passed(int lane, int unsigned index, logic [7:0] count, int outcome,
+                                          longint load_cycle, bit partner_forwards);
+    int slot;
+    int partner;
+    slot    = int'((index / skip_interval[lane]) % SET_SLOTS);
+    partner = lane ^ 1;
+    if (minimum_count(count))
+      mon_min_sets[lane]++;
+    set_log_index[lane][set_log_total[lane] % SET_LOG]   = index;
+    set_log_count[lane][set_log_total[lane] % SET_LOG]   = count;
+    set_log_outcome[lane][set_log_total[lane] % SET_LOG] = outcome;
+    set_log_total[lane]++;
+    set_index_at[lane][slot] = index;
+    set_state[lane][slot]    = SET_CLOSED;
+    set_count[lane][slot]    = count;
+    set_outcome[lane][slot]  = outcome;
+    set_load[lane][slot]     = load_cycle;
+
+    // Sets that the partner passed and this lane missed
+    for (int s = 0; s < SET_SLOTS; s++) begin
+      if (set_state[partner][s] == SET_CLOSED && set_index_at[partner][s] < index)
+        judge_set(partner, s, 1'b0);
+    end
+
+    if (set_joint[lane / 2] == JOINT_FREE)
+      judge_set(lane, slot, 1'b0);
+    else if (set_state[partner][slot] == SET_CLOSED && set_index_at[partner][slot] == index)
+      judge_set(lane, slot, 1'b1);
+    else if (!partner_forwards)
+      judge_set(lane, slot, 1'b0);
   endfunction
 
   // ---------------------------------------------------------------------------

@@ -25,10 +25,14 @@ module rtmr_tb_lane #(
     block_t      bits;
     kind_t       kind;
     int unsigned index;
+    longint      position;
   } sent_t;
 
   // Blocks on their way from the driver to the monitor
   sent_t sent_q[$];
+
+  // Data blocks whose first word has not been driven yet
+  sent_t arrival_q[$];
 
   // ---------------------------------------------------------------------------
   // Receive clock
@@ -40,12 +44,14 @@ module rtmr_tb_lane #(
   int      release_edges = 0;
 
   // A lane with a stop count halts its clock high at that rising edge after the
-  // reset pin rose
+  // reset pin rose. A phase shift delays the next edge once.
   initial begin
     rx_clk     = 1'b0;
     clock_edge = 0.053 * LANE;
     forever begin
-      clock_edge = clock_edge + rx_period_ns(lane_rate[LANE]) / (1.0 + lane_ppm[LANE] * 1.0e-6) / 2.0;
+      clock_edge = clock_edge + rx_period_ns(lane_rate[LANE]) / (1.0 + lane_ppm[LANE] * 1.0e-6) / 2.0 +
+                   rx_phase_shift[LANE];
+      rx_phase_shift[LANE] = 0.0;
       #(clock_edge - $realtime);
       if (rx_clock_stopped[LANE] && rx_clk) begin
         while (rx_clock_stopped[LANE])
@@ -73,6 +79,8 @@ module rtmr_tb_lane #(
   int           set_corruption = CORRUPT_NONE;
   logic [30:0]  drive_history  = '1;
   int           flip_position  = 0;
+  logic [7:0]   set_count      = 8'h00;
+  longint       received_bits  = 0;
 
   initial begin
     rx_data  = '0;
@@ -84,7 +92,10 @@ module rtmr_tb_lane #(
     block_t      block;
     kind_t       kind;
     int          position;
-    logic [7:0]  count;
+    int          length;
+    int unsigned set_start;
+    bit          minimum;
+    int          slot;
 
     if (drive_next_mode[LANE] != drive_mode[LANE] && block_index >= drive_switch_at[LANE]) begin
       drive_mode[LANE] = drive_next_mode[LANE];
@@ -92,8 +103,16 @@ module rtmr_tb_lane #(
     end
     rate = lane_rate[LANE];
 
-    // Blocks of zeros that delay the rest of the stream, sent while the lane is
-    // held in reset
+    // Zeros that delay the rest of the stream, sent while the lane is held in
+    // reset, in bits and then in blocks
+    if (lag_bits[LANE] > 0) begin
+      length = lag_bits[LANE] < 132 ? lag_bits[LANE] : 132;
+      stream_bits[stream_count +: 132] = '0;
+      stream_count   = stream_count + length;
+      stream_total   = stream_total + length;
+      lag_bits[LANE] = lag_bits[LANE] - length;
+      return;
+    end
     if (lag_blocks[LANE] > 0) begin
       stream_bits[stream_count +: 132] = '0;
       stream_count     = stream_count + block_bits(rate);
@@ -115,18 +134,35 @@ module rtmr_tb_lane #(
     kind  = KIND_INVALID;
     case (drive_mode[LANE])
       DRIVE_BLOCKS: begin
-        position = int'(block_index % int'(skip_interval[LANE]));
-        count    = skip_count_value[LANE] != 0 ? 8'(skip_count_value[LANE]) : 8'(skip_length[LANE]);
-        if ((block_index < skip_stop_at[LANE] || block_index >= skip_resume_at[LANE]) &&
-            position < skip_length[LANE]) begin
+        position  = int'((block_index + 32'(skip_interval[LANE] - skip_offset[LANE])) % 32'(skip_interval[LANE]));
+        set_start = block_index - 32'(position);
+        length    = skip_length[LANE];
+        minimum   = 1'b1;
+        if (set_start >= short_sets_from[LANE] && set_start < short_sets_until[LANE] &&
+            (set_start / 32'(skip_interval[LANE])) % 2 == 0) begin
+          length  = SKIP_MIN_COUNT;
+          minimum = short_minimum[LANE];
+        end
+        if (set_start >= min_run_from[LANE] && set_start < min_run_until[LANE]) begin
+          length  = SKIP_MIN_COUNT;
+          minimum = 1'b1;
+        end
+        if ((block_index < skip_stop_at[LANE] || block_index >= skip_resume_at[LANE]) && position < length) begin
           if (position == 0) begin
             set_corruption         = corrupt_request[LANE];
             corrupt_request[LANE]  = CORRUPT_NONE;
+            set_count              = minimum ? 8'(length) : 8'(skip_length[LANE]);
+            if (skip_count_value[LANE] != 0)
+              set_count = 8'(skip_count_value[LANE]);
+            slot                          = int'((block_index / 32'(skip_interval[LANE])) % SET_SLOTS);
+            set_arrival[LANE][slot]       = $realtime + stream_count * rx_period_ns(rate) / 20.0;
+            set_arrival_index[LANE][slot] = block_index;
+            set_position[LANE][slot]      = stream_total;
           end
-          block = control_block(rate, BLOCK_SKIP, count);
+          block = control_block(rate, BLOCK_SKIP, set_count);
           kind  = KIND_SKIP;
           if (set_corruption == CORRUPT_SET || (set_corruption == CORRUPT_FIRST && position == 0)) begin
-            block = control_block(rate, BLOCK_SKIP ^ 8'h10, count);
+            block = control_block(rate, BLOCK_SKIP ^ 8'h10, set_count);
             kind  = KIND_CONTROL;
           end
         end else if (ts_interval[LANE] > 0 && int'(block_index % int'(ts_interval[LANE])) == skip_length[LANE]) begin
@@ -136,6 +172,7 @@ module rtmr_tb_lane #(
           block = data_block(rate, LANE, block_index);
           kind  = KIND_DATA;
           input_record(LANE, block_index, $realtime + stream_count * rx_period_ns(rate) / 20.0, stream_total);
+          arrival_q.push_back('{bits: '0, kind: KIND_DATA, index: block_index, position: stream_total});
         end
       end
       DRIVE_BAD_HEADERS: begin
@@ -148,14 +185,15 @@ module rtmr_tb_lane #(
       default: ;
     endcase
 
-    sent_q.push_back('{bits: block, kind: kind, index: block_index});
+    sent_q.push_back('{bits: block, kind: kind, index: block_index, position: stream_total});
     if (sent_q.size() > 2048)
       void'(sent_q.pop_front());
     stream_bits[stream_count +: 132] = block;
     stream_count      = stream_count + block_bits(rate);
     stream_total      = stream_total + block_bits(rate);
-    drive_block[LANE] = block_index;
-    block_index       = block_index + 1;
+    drive_block[LANE]   = block_index;
+    block_index         = block_index + 1;
+    sent_position[LANE] = stream_total - block_bits(rate);
   endfunction
 
   int unsigned rx_cycle = 0;
@@ -176,9 +214,16 @@ module rtmr_tb_lane #(
       end
       while (stream_count < 20)
         append_block();
-      word         = stream_bits[19:0];
-      stream_bits  = stream_bits >> 20;
-      stream_count = stream_count - 20;
+      rx_words[LANE]     = rx_words[LANE] + 1;
+      rx_word_time[LANE] = $realtime;
+      while (arrival_q.size() != 0 && arrival_q[0].position < stream_total - stream_count + 20) begin
+        arrival_record(LANE, arrival_q[0].index);
+        void'(arrival_q.pop_front());
+      end
+      word          = stream_bits[19:0];
+      stream_bits   = stream_bits >> 20;
+      stream_count  = stream_count - 20;
+      received_bits = stream_total - stream_count;
       if (prbs_inject[LANE] > 0 && drive_mode[LANE] == DRIVE_PRBS) begin
         word[flip_position] = ~word[flip_position];
         flip_position       = (flip_position + 7) % 20;
@@ -203,12 +248,16 @@ module rtmr_tb_lane #(
   count_list_t  set_seen      = '0;
   int unsigned  set_index     = 0;
   int           since_sync    = 0;
-  bit           slip_allowed  = 1'b0;
   logic [30:0]  check_history = '0;
   int           check_fill    = 0;
   int           check_good    = 0;
   longint       slos_end      = -1;
   int           slos_run      = 0;
+  longint       word_cycle    [64] = '{default: 0};
+  longint       set_load      = 0;
+  longint       anchor_rx     = 0;
+  longint       anchor_tx     = 0;
+  longint       adjust_bits   = 0;
 
   function automatic void consume(int length);
     tx_bits  = tx_bits >> length;
@@ -232,7 +281,8 @@ module rtmr_tb_lane #(
   function automatic bit find_sent(int unsigned index);
     foreach (sent_q[i]) begin
       if (sent_q[i].index == index && sent_q[i].kind == KIND_DATA) begin
-        sent_q = sent_q[i:$];
+        sent_q    = sent_q[i:$];
+        anchor_rx = sent_q[0].position;
         return 1'b1;
       end
     end
@@ -254,6 +304,8 @@ module rtmr_tb_lane #(
           fail($sformatf("%s: stale block %0d forwarded after a restart (first new block %0d)", lane_name(LANE),
                          index, mon_min_index[LANE]));
         consume(start);
+        anchor_tx            = word_count * 20 - longint'(tx_count);
+        adjust_bits          = 0;
         since_sync           = 0;
         synced               = 1'b1;
         in_skip_set          = 1'b0;
@@ -284,8 +336,14 @@ module rtmr_tb_lane #(
     int outcome;
     outcome = skip_set_outcome(set_sent, set_seen);
     case (outcome)
-      SKIP_SET_INSERTED: mon_inserts[LANE] = mon_inserts[LANE] + 1;
-      SKIP_SET_REMOVED:  mon_removes[LANE] = mon_removes[LANE] + 1;
+      SKIP_SET_INSERTED: begin
+        mon_inserts[LANE] = mon_inserts[LANE] + 1;
+        adjust_bits       = adjust_bits - block_bits(lane_rate[LANE]);
+      end
+      SKIP_SET_REMOVED: begin
+        mon_removes[LANE] = mon_removes[LANE] + 1;
+        adjust_bits       = adjust_bits + block_bits(lane_rate[LANE]);
+      end
       SKIP_SET_ILLEGAL:  fail($sformatf("%s: SKIP set at block %0d sent with counts%s, forwarded as%s", lane_name(LANE),
                                         set_index, count_text(set_sent), count_text(set_seen)));
       default: ;
@@ -293,8 +351,98 @@ module rtmr_tb_lane #(
     if (mon_first_kind[LANE] == SKIP_SET_UNCHANGED &&
         (outcome == SKIP_SET_INSERTED || outcome == SKIP_SET_REMOVED))
       mon_first_kind[LANE] = outcome;
+    if (outcome != SKIP_SET_ILLEGAL)
+      skip_set_passed(LANE, set_index, set_sent.counts[0], outcome, set_load,
+                      mon_mode[LANE ^ 1] == MON_FORWARD && mon_synced[LANE ^ 1]);
     mon_skip_sets[LANE] = mon_skip_sets[LANE] + 1;
     in_skip_set = 1'b0;
+  endfunction
+
+  // The stream follows the sent one 'gap' bits on, from bit 'first'
+  function automatic bit gap_follows(logic [639:0] sent, int first, int gap);
+    for (int i = first; i < first + GAP_FOLLOW; i++) begin
+      if (tx_bits[i] != sent[i+gap])
+        return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // Every block, SKIP blocks too, must arrive as sent, or after a gap of one
+  // word or one block, which is recorded. The monitor then finds the stream
+  // again at the next data block.
+  function automatic bit gap_check(logic [1:0] rate, int length);
+    logic [639:0] sent;
+    int           sent_count;
+    int           first;
+    int           from;
+    int           gap;
+    int           slot;
+    if ((tx_bits[131:0] & block_mask(rate)) == sent_q[0].bits) begin
+      if (sent_q[0].kind == KIND_DATA)
+        mon_last_index[LANE] = sent_q[0].index;
+      mon_blocks[LANE] = mon_blocks[LANE] + 1;
+      void'(sent_q.pop_front());
+      consume(length);
+      return 1'b1;
+    end
+    sent       = '0;
+    sent_count = 0;
+    for (int k = 0; k < sent_q.size() && sent_count + 132 <= 640; k++) begin
+      sent[sent_count +: 132] = sent_q[k].bits;
+      sent_count              = sent_count + length;
+    end
+    first = 0;
+    while (first < length && tx_bits[first] == sent[first])
+      first++;
+    if (tx_count < first + GAP_FOLLOW || sent_count < first + length + GAP_FOLLOW)
+      return 1'b0;
+    gap = gap_follows(sent, first, 40) ? 40 : gap_follows(sent, first, length) ? length : 0;
+    if (gap == 0) begin
+      gap_unknown[LANE] = gap_unknown[LANE] + 1;
+    end else begin
+      from = first;
+      while (from > 0 && tx_bits[from-1] == sent[from-1+gap])
+        from--;
+      slot = gap_count[LANE] % GAP_SLOTS;
+      gap_low[LANE][slot]  = sent_q[0].position + from;
+      gap_high[LANE][slot] = sent_q[0].position + first;
+      gap_bits[LANE][slot] = gap;
+      gap_count[LANE]      = gap_count[LANE] + 1;
+    end
+    lose_sync();
+    return 1'b0;
+  endfunction
+
+  // A stream that leaves the sent blocks at some bit and then follows them one
+  // bit late (+1) or one bit early (-1) has slipped. SLIP_WAIT asks for more
+  // transmitted bits.
+  localparam int SLIP_WAIT   = 99;
+  localparam int SLIP_FOLLOW = 64;
+
+  function automatic int slip_shift(int length);
+    logic [263:0] sent;
+    int           first;
+    bit           late;
+    bit           early;
+    if (sent_q.size() < 2)
+      return 0;
+    sent                = '0;
+    sent[131:0]         = sent_q[0].bits;
+    sent[length +: 132] = sent_q[1].bits;
+    first = 0;
+    while (first < length && tx_bits[first] == sent[first])
+      first++;
+    if (tx_count < first + SLIP_FOLLOW + 1)
+      return SLIP_WAIT;
+    late  = 1'b1;
+    early = 1'b1;
+    for (int i = first; i < first + SLIP_FOLLOW; i++) begin
+      if (tx_bits[i+1] != sent[i])
+        late = 1'b0;
+      if (tx_bits[i] != sent[i+1])
+        early = 1'b0;
+    end
+    return late ? 1 : early ? -1 : 0;
   endfunction
 
   // Judge the block at the head of the stream, or return 0 to wait for the driver
@@ -302,6 +450,9 @@ module rtmr_tb_lane #(
     block_t block;
     longint position;
     int     run;
+    int     slip;
+    if (mon_mode[LANE] == MON_DROPS)
+      return sent_q.size() != 0 && gap_check(rate, length);
     block    = tx_bits[131:0] & block_mask(rate);
     position = word_count * 20 - longint'(tx_count);
 
@@ -333,6 +484,7 @@ module rtmr_tb_lane #(
       set_sent  = '0;
       set_seen  = '0;
       set_index = sent_q[0].index;
+      set_load  = word_cycle[int'(((position - 1) / 20 + 1) % 64)] - 1;
       for (int k = 0; k < run; k++)
         set_sent = count_push(set_sent, skip_count_field(rate, sent_q[k].bits));
       for (int k = 0; k < run; k++)
@@ -341,17 +493,22 @@ module rtmr_tb_lane #(
       return 1'b1;
     end
 
-    // Data read before lock can be forwarded, so the one-bit slip that block
-    // lock makes at an odd block offset may follow the first blocks once
+    // No symbol written before block lock is read after a start, and block
+    // starts keep their parity through a loss of lock, so the one-bit slip of
+    // block lock never reaches the transmitter
     if (block != sent_q[0].bits) begin
-      if (slip_allowed && since_sync < SETTLE_BLOCKS) begin
-        slip_allowed    = 1'b0;
-        mon_slips[LANE] = mon_slips[LANE] + 1;
-        lose_sync();
+      slip = slip_shift(length);
+      if (slip == SLIP_WAIT)
         return 1'b0;
+      if (slip != 0) begin
+        mon_slips[LANE] = mon_slips[LANE] + 1;
+        fail($sformatf("%s: one-bit slip at block %0d (a bit %s), %0d blocks after the stream was found at block %0d",
+                       lane_name(LANE), sent_q[0].index, slip > 0 ? "repeated" : "lost", since_sync,
+                       mon_sync_index[LANE]));
+      end else begin
+        fail($sformatf("%s: block %0d (%s) expected, %s block %h forwarded", lane_name(LANE), sent_q[0].index,
+                       sent_q[0].kind.name(), block_kind(rate, block).name(), block));
       end
-      fail($sformatf("%s: block %0d (%s) expected, %s block %h forwarded", lane_name(LANE), sent_q[0].index,
-                     sent_q[0].kind.name(), block_kind(rate, block).name(), block));
       lose_sync();
       return 1'b0;
     end
@@ -359,8 +516,7 @@ module rtmr_tb_lane #(
     if (sent_q[0].kind == KIND_DATA) begin
       mon_data_blocks[LANE] = mon_data_blocks[LANE] + 1;
       mon_last_index[LANE]  = sent_q[0].index;
-      if (since_sync > SETTLE_BLOCKS || !slip_allowed)
-        skew_record(LANE, sent_q[0].index, position);
+      skew_record(LANE, sent_q[0].index, position);
     end
     mon_blocks[LANE] = mon_blocks[LANE] + 1;
     void'(sent_q.pop_front());
@@ -421,7 +577,6 @@ module rtmr_tb_lane #(
       check_fill            = 0;
       check_good            = 0;
       mon_prbs_locked[LANE] = 1'b0;
-      slip_allowed          = 1'b1;
       slos_end              = -1;
       lose_sync();
       skew_forget(LANE);
@@ -433,12 +588,21 @@ module rtmr_tb_lane #(
     end else if (tx_valid === 1'b1) begin
       word_count      = word_count + 1;
       mon_words[LANE] = mon_words[LANE] + 1;
+      word_cycle[int'(word_count % 64)] = core_cycle;
       case (mon_mode[LANE])
         MON_FORWARD: forward_word(tx_data);
+        MON_DROPS:   forward_word(tx_data);
         MON_PRBS:    prbs_check(tx_data);
         default: ;
       endcase
     end
+
+    // Held symbols, rounded up
+    if (synced && mon_mode[LANE] == MON_FORWARD)
+      held_history[LANE][int'(core_cycle % HELD_CYCLES)] =
+        int'((received_bits - anchor_rx - (word_count * 20 - anchor_tx) - adjust_bits + 19) / 20);
+    else
+      held_history[LANE][int'(core_cycle % HELD_CYCLES)] = HELD_NONE;
   end
 
 endmodule

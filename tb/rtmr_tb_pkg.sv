@@ -214,9 +214,13 @@ package rtmr_tb_pkg;
     return int'(list.length) > SET_BLOCKS_MAX ? {text, " ..."} : text;
   endfunction
 
-  // Set when the ECO rule applies: a set that already carries the minimum
-  // count is never shortened
-  localparam bit DEFER_MIN_COUNT_REMOVAL = 1'b0;
+  // Set for the ECO'd revision. A set whose first block carries C of 2 or
+  // less is then not shortened while the count is in time and both fills are
+  // below the deferral guard, and every lane's default set is three blocks
+  // with C = 3, so that the earlier runs still see removals.
+  localparam bit DEFER_MIN_COUNT_REMOVAL = 1'b1;
+  localparam int SKIP_SET_BLOCKS         = DEFER_MIN_COUNT_REMOVAL ? 3 : 2;
+  localparam int DEFER_GUARD_SYMBOLS     = 44;
 
   localparam int SKIP_SET_UNCHANGED = 0;
   localparam int SKIP_SET_INSERTED  = 1;
@@ -239,11 +243,42 @@ package rtmr_tb_pkg;
       removed  = count_push(removed, sent.counts[i]);
       inserted = count_push(inserted, sent.counts[i]);
     end
-    if (seen == removed && !(DEFER_MIN_COUNT_REMOVAL && sent.counts[0] == 8'(SKIP_MIN_COUNT)))
+    if (seen == removed)
       return SKIP_SET_REMOVED;
     if (seen == inserted)
       return SKIP_SET_INSERTED;
     return SKIP_SET_ILLEGAL;
+  endfunction
+
+  // C below 2 is a generated or malformed first block, also minimum
+  function automatic bit minimum_count(logic [7:0] count);
+    return count <= 8'(SKIP_MIN_COUNT);
+  endfunction
+
+  // Smallest EB_HIGH at which a minimum count on the later lane is in time
+  // for every skew that pairs
+  function automatic int timely_eb_high(logic [1:0] rate);
+    case (rate)
+      RATE_TB3_20G:  return 38;
+      RATE_GEN3_20G: return 40;
+      RATE_TB3_10G:  return 22;
+      default:       return 21;
+    endcase
+  endfunction
+
+  // A removal at a set that carries the minimum count stands only when the
+  // count came too late or a lane held at least the guard
+  function automatic bit min_count_removal_allowed(bit minimum, bit in_time, bit guard_reached);
+    return !DEFER_MIN_COUNT_REMOVAL || !minimum || !in_time || guard_reached;
+  endfunction
+
+  // Largest receive clock offset of the specification, and the drift rule that
+  // allows at most half a block of drift between two SKIP ordered sets
+  localparam real OFFSET_LIMIT_PPM = 10000.0;
+  localparam real DRIFT_LIMIT      = 0.5;
+
+  function automatic int longest_skip_interval(real ppm);
+    return int'($floor(DRIFT_LIMIT / (ppm * 1.0e-6) + 1.0e-6));
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -387,10 +422,13 @@ package rtmr_tb_pkg;
 
   localparam logic [7:0] RING_ERR_VALUE = 8'h04;
 
-  // EB_THRESH range
-  localparam int EB_LOW_MIN  = 12;
-  localparam int EB_BAND_MIN = 13;
-  localparam int EB_HIGH_MAX = 43;
+  // EB_THRESH range. Release 1.1 also keeps EB_START at least four symbols
+  // above EB_LOW.
+  localparam int EB_LOW_MIN        = 12;
+  localparam int EB_BAND_MIN       = 13;
+  localparam int EB_HIGH_LIMIT     = DEFER_MIN_COUNT_REMOVAL ? 40 : 43;
+  localparam int START_LOW_MARGIN  = 4;
+  localparam int START_HIGH_MARGIN = 0;
 
   function automatic logic [31:0] eb_thresh_word(int low, int high, int start);
     return {10'h0, 6'(start), 2'b00, 6'(high), 2'b00, 6'(low)};
@@ -403,7 +441,8 @@ package rtmr_tb_pkg;
     low   = int'(value[5:0]);
     high  = int'(value[13:8]);
     start = int'(value[21:16]);
-    return EB_LOW_MIN <= low && low + EB_BAND_MIN <= high && high <= EB_HIGH_MAX && low <= start && start <= high;
+    return EB_LOW_MIN <= low && low + EB_BAND_MIN <= high && high <= EB_HIGH_LIMIT &&
+           low + START_LOW_MARGIN <= start && start <= high - START_HIGH_MARGIN;
   endfunction
 
   // Start values and bands that the range accepts, searched from the rules
@@ -508,6 +547,7 @@ package rtmr_tb_pkg;
   localparam int LS_OVERFLOW  = 2;
   localparam int LS_UNDERRUN  = 3;
   localparam int LS_PAIRED    = 4;
+  localparam int LS_MIN_COUNT = 24;
 
   // ---------------------------------------------------------------------------
   // Events and the log

@@ -20,6 +20,7 @@ package rtmr_pkg;
   localparam logic [7:0] BLOCK_IDLE = 8'h87;
 
   localparam int SKIP_MIN_COUNT = 2;
+  localparam logic [6:0] DEFER_GUARD = 7'd44;
 
   localparam int LOCK_GOOD_HEADERS  = 64;
   localparam int UNLOCK_BAD_HEADERS = 16;
@@ -44,10 +45,15 @@ package rtmr_pkg;
   localparam logic [5:0] EB_START_DEFAULT = 6'd32;
   localparam logic [5:0] EB_LOW_MIN       = 6'd12;
   localparam logic [6:0] EB_BAND_MIN      = 7'd13;
-  localparam logic [5:0] EB_HIGH_MAX      = 6'd43;
+  localparam logic [5:0] EB_HIGH_MAX      = 6'd40;
+  localparam logic [5:0] EB_START_MARGIN  = 6'd4;
 
   localparam int MAX_LATENCY = 7;
-  localparam int PAIR_WINDOW = 32;
+  // The two passes of one set can lie apart by the receive skew, one block
+  // of lone adjustment, one EB word of pass movement and one cycle of start
+  // error. At 10 Gb/s with the allowance of 30 ns less one block that is up
+  // to 38 cycles.
+  localparam int PAIR_WINDOW = 40;
 
   // ---------------------------------------------------------------------------
   // Lane rates and transmit sources
@@ -136,6 +142,7 @@ package rtmr_pkg;
   localparam logic [7:0] PREG_PRBS_ERRORS   = 8'h08;
   localparam logic [7:0] PREG_SKIP_COUNT    = 8'h0C;
   localparam logic [7:0] PREG_SCRATCH       = 8'h10;
+  localparam int         LANE_STATUS_MIN_COUNT = 24;
   localparam logic [31:0] PORT_ID_VALUE     = 32'h5254_0001;
 
   localparam logic [7:0] TREG_ID           = 8'h00;

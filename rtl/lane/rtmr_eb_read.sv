@@ -13,6 +13,8 @@ module rtmr_eb_read
   input  logic [5:0] eb_start,
   input  logic [1:0] adjust,
   input  logic       adjust_arm,
+  input  logic       withhold_removal,
+  input  logic       insert_instead,
   input  logic       slot_now,
   input  logic [7:1] slot_ahead,
   input  logic       locked,
@@ -43,6 +45,7 @@ module rtmr_eb_read
   output logic [6:0] fill,
   output logic       os_pass,
   output logic [1:0] os_pass_action,
+  output logic       armed_remove,
   output logic [6:0] symbol,
   output logic [6:0] tx_head,
   output logic [3:0] tx_head_dibit,
@@ -126,11 +129,13 @@ module rtmr_eb_read
   logic       start_own;
   logic       start_partner;
   logic       partner_place;
+  logic       start_fill_reached;
+  logic       park_at_write;
 
   assign check_armed  = check_wait_q == CHECK_DELAY;
   assign stop_forward = compliance || !tx_enable || rate != rate_q;
   assign start_read   = !stop_forward && (start_own || start_partner);
-  assign drain        = compliance ? !check_armed : !tx_enable;
+  assign drain        = compliance ? !check_armed : (!tx_enable || park_at_write);
   assign running_next = running_q ? !(underrun || stop_forward) : start_read;
 
   always_ff @(posedge clk) begin
@@ -202,11 +207,64 @@ module rtmr_eb_read
   assign target_written = !target_room[5] && target_room[4:1] != 4'd0;
   assign target_whole   = !target_symbol_q[0] || target_dibit_q == 4'd0;
 
-  assign start_own     = fill_q >= {1'b0, eb_start} && !partner_running &&
-                         !(lane_second && partner_fill >= {1'b0, eb_start});
-  assign start_partner = target_valid_q && partner_steady && locked && target_ahead && target_written &&
-                         target_whole;
-  assign partner_place = !stop_forward && target_known_q && partner_running && target_ahead && target_written;
+  // ---------------------------------------------------------------------------
+  // Lock point
+  // ---------------------------------------------------------------------------
+
+  // Words written before lock carry the even-offset slip of block lock, so no
+  // read starts on one. Lock arrives here ahead of the write pointer, and up to
+  // five words written before it can follow the pointer of the last unlocked
+  // cycle. The lock point is set LOCK_WORDS past that pointer. Once the writer
+  // is 32 words past it, no word written before lock is left in the buffer.
+  localparam logic [5:0] LOCK_WORDS = 6'd8;
+
+  logic [5:0] lock_word_q;
+  logic [5:0] lock_distance;
+  logic [5:0] target_distance;
+  logic       lock_reached_q;
+  logic       lock_old_q;
+  logic [5:0] read_distance;
+  logic       read_before_lock;
+  logic       target_locked;
+
+  // Once the writer has reached the lock point, every buffered word lies less
+  // than 32 words either side of it, so the sign bit tells the side
+  assign lock_distance    = 6'(write_word - lock_word_q);
+  assign read_distance    = 6'(read_word_q - lock_word_q);
+  assign target_distance  = 6'(target_word - lock_word_q);
+  assign read_before_lock = !lock_old_q && read_distance[5];
+  assign target_locked    = lock_old_q || !target_distance[5];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !locked) begin
+      lock_word_q    <= 6'(write_word + LOCK_WORDS);
+      lock_reached_q <= 1'b0;
+      lock_old_q     <= 1'b0;
+    end else begin
+      if (lock_distance == 6'd0)
+        lock_reached_q <= 1'b1;
+      if (lock_reached_q && lock_distance[5])
+        lock_old_q <= 1'b1;
+    end
+  end
+
+  assign start_fill_reached = fill_q >= {1'b0, eb_start};
+
+  assign start_own     = start_fill_reached && locked && lock_reached_q && !read_before_lock &&
+                         !partner_running && !(lane_second && partner_fill >= {1'b0, eb_start});
+  assign start_partner = target_valid_q && partner_steady && locked && lock_reached_q && target_locked &&
+                         target_ahead && target_written && target_whole;
+  assign partner_place = !stop_forward && target_known_q && partner_running && target_ahead;
+
+  // A stopped read parks on the write pointer when it is unlocked at EB_START,
+  // because an unlocked lane cannot adjust, and from lock until both the
+  // writer and the read have passed the lock point. A read left before it by
+  // a partner that stopped is among those. Beside a running partner it parks
+  // there while its target lies past the write pointer. A parked read left
+  // behind lets the write side drop words that a later start would forward
+  // around.
+  assign park_at_write = !running_q && (partner_running ? target_known_q && target_room[5] :
+                                        locked ? !lock_reached_q || read_before_lock : start_fill_reached);
 
   // ---------------------------------------------------------------------------
   // Slot window
@@ -314,6 +372,7 @@ module rtmr_eb_read
   logic       detect_act;
   logic       detect_remove;
   logic [4:0] shortfall;
+  logic [1:0] armed_effective;
 
   assign tag_os        = ram_tag < 6'(TAG_OS_BASE + 6'd20);
   assign tag_dibit     = ram_tag[4:0];
@@ -325,7 +384,20 @@ module rtmr_eb_read
   // cap. In the first cycles after a start it does not, so a set found then is
   // reported as passed and the armed action waits for the next one.
   assign detect_act    = detect && settle_q[2];
-  assign detect_remove = detect_act && armed_q == ADJUST_REMOVE;
+  assign detect_remove = detect_act && armed_effective == ADJUST_REMOVE;
+
+  // Lane alignment can withhold an armed removal, or turn a matching removal
+  // on the partner into an insertion here, up to the align stage of the set.
+  // The armed register loads the changed action, so it stays in force after
+  // the term falls.
+  always_comb begin
+    if (armed_q == ADJUST_REMOVE && withhold_removal)
+      armed_effective = ADJUST_NONE;
+    else if (armed_q == ADJUST_NONE && insert_instead)
+      armed_effective = ADJUST_INSERT;
+    else
+      armed_effective = armed_q;
+  end
 
   always_comb begin
     if (squash) begin
@@ -463,7 +535,7 @@ module rtmr_eb_read
     end else begin
       cap_q       <= 8'(cap_next + {3'd0, shortfall});
       settle_q    <= settle_q[2] ? settle_q : 3'(settle_q + 3'd1);
-      event_new_q <= detect_act && armed_q != ADJUST_NONE;
+      event_new_q <= detect_act && armed_effective != ADJUST_NONE;
 
       if (detect_remove) begin
         remove_pending_q <= 1'b1;
@@ -473,7 +545,7 @@ module rtmr_eb_read
         remove_pending_q <= 1'b0;
       end
 
-      if (detect_act && armed_q == ADJUST_INSERT) begin
+      if (detect_act && armed_effective == ADJUST_INSERT) begin
         insert_pending_q <= 1'b1;
         insert_left_q    <= 7'({2'd0, tag_dibit} + block_dibits - {2'd0, launched_end_q});
       end else if (generate_done) begin
@@ -512,7 +584,7 @@ module rtmr_eb_read
     end else begin
       os_pass_q <= detect;
       if (detect)
-        os_pass_action_q <= detect_act ? armed_q : ADJUST_NONE;
+        os_pass_action_q <= detect_act ? armed_effective : ADJUST_NONE;
 
       // A decision taken from the fills before the read stopped is stale
       // once the read restarts, so it is dropped while the read is stopped
@@ -522,6 +594,8 @@ module rtmr_eb_read
         armed_q <= adjust;
       else if (detect_act)
         armed_q <= ADJUST_NONE;
+      else
+        armed_q <= armed_effective;
     end
   end
 
@@ -600,7 +674,7 @@ module rtmr_eb_read
       steady_q   <= 1'b0;
       head_out_q <= '0;
     end else begin
-      steady_q   <= running_q && running_next && primed && quiet_q == 4'd0 && armed_q == ADJUST_NONE;
+      steady_q   <= running_q && running_next && primed && quiet_q == 4'd0 && armed_effective == ADJUST_NONE;
       head_out_q <= 7'(head_symbol_q + {4'd0, pops_ahead});
     end
   end
@@ -654,6 +728,7 @@ module rtmr_eb_read
   assign fill              = fill_q;
   assign os_pass           = os_pass_q;
   assign os_pass_action    = os_pass_action_q;
+  assign armed_remove      = armed_q == ADJUST_REMOVE;
   assign symbol            = write_symbol_q;
   assign tx_head           = head_out_q;
   assign tx_head_dibit     = head_dibit_q;
@@ -687,6 +762,25 @@ module rtmr_eb_read
     reset_seen_q <= !rst_n;
     if (!rst_n && reset_seen_q)
       checks_armed_q <= 1'b1;
+  end
+
+  // The first word that a start reads was written while locked, unless lock
+  // was lost since.
+  logic first_read_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !running_q)
+      first_read_q <= 1'b1;
+    else if (launched_valid_q && !launched_generated_q)
+      first_read_q <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_armed_q && running_q && first_read_q && lock_reached_q && launched_valid_q &&
+        !launched_generated_q) begin
+      assert (ram_tag != TAG_UNLOCKED)
+        else $error("rtmr_eb_read: read started on a word written before lock");
+    end
   end
 
   // An empty slot is allowed only when the buffer itself ran dry.

@@ -31,6 +31,9 @@ module rtmr_lane
   input  logic [6:0]  partner_tx_head,
   input  logic [3:0]  partner_tx_head_dibit,
   input  logic        partner_steady,
+  input  logic        withhold_removal,
+  input  logic        insert_instead,
+  input  logic        min_count_clear,
   output logic [19:0] tx_data,
   output logic        tx_valid,
   output logic        lane_reset,
@@ -49,7 +52,10 @@ module rtmr_lane
   output logic [6:0]  symbol,
   output logic [6:0]  tx_head,
   output logic [3:0]  tx_head_dibit,
-  output logic        steady
+  output logic        steady,
+  output logic        minimum,
+  output logic        armed_remove,
+  output logic        min_count
 );
 
   logic        rx_lane_rst_n;
@@ -191,6 +197,8 @@ module rtmr_lane
     .eb_start              (eb_start),
     .adjust                (adjust),
     .adjust_arm            (adjust_arm),
+    .withhold_removal      (withhold_removal),
+    .insert_instead        (insert_instead),
     .slot_now              (slot_now_q),
     .slot_ahead            (slot_ahead[7:1]),
     .locked                (status_sync[5]),
@@ -221,6 +229,7 @@ module rtmr_lane
     .fill                  (fill),
     .os_pass               (os_pass),
     .os_pass_action        (os_pass_action),
+    .armed_remove          (armed_remove),
     .symbol                (symbol),
     .tx_head               (tx_head),
     .tx_head_dibit         (tx_head_dibit),
@@ -330,6 +339,35 @@ module rtmr_lane
     end
   end
 
+  // ---------------------------------------------------------------------------
+  // Minimum-count flag and sticky bit
+  // ---------------------------------------------------------------------------
+
+  logic count_minimum;
+  logic new_count_q;
+  logic minimum_q;
+  logic min_count_q;
+
+  assign count_minimum = skip_count_q <= 8'(SKIP_MIN_COUNT);
+
+  // Neither register has a reset of its own. A reset stops the read side,
+  // which clears the strobe after one cycle and the flag after two.
+  always_ff @(posedge core_clk) begin
+    new_count_q <= toggle_edges[1] && read_running;
+    if (new_count_q)
+      minimum_q <= count_minimum;
+    else if (os_pass || !read_running)
+      minimum_q <= 1'b0;
+  end
+
+  // A minimum-count pass wins over a clearing write and over the core reset
+  always_ff @(posedge core_clk) begin
+    if (os_pass && minimum_q)
+      min_count_q <= 1'b1;
+    else if (!core_only_rst_n || min_count_clear)
+      min_count_q <= 1'b0;
+  end
+
   assign lane_reset     = !lane_rst_n;
   assign locked         = status_sync[5];
   assign ts1_event      = toggle_edges[4];
@@ -338,5 +376,7 @@ module rtmr_lane
   assign overflow_event = toggle_edges[0];
   assign skip_count     = skip_count_q;
   assign underrun_event = underrun;
+  assign minimum        = minimum_q;
+  assign min_count      = min_count_q;
 
 endmodule

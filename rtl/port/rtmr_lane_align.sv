@@ -16,8 +16,13 @@ module rtmr_lane_align
   input  logic [1:0]      read_running,
   input  logic [1:0][6:0] fill,
   input  logic [1:0]      os_pass,
+  input  logic [1:0][1:0] os_pass_action,
+  input  logic [1:0]      minimum,
+  input  logic [1:0]      armed_remove,
   output logic [1:0][1:0] adjust,
   output logic [1:0]      adjust_arm,
+  output logic [1:0]      withhold_removal,
+  output logic            insert_instead,
   output logic            paired
 );
 
@@ -198,6 +203,35 @@ module rtmr_lane_align
   assign adjust_arm = arm_q;
 
   // ---------------------------------------------------------------------------
+  // Removal withheld at minimum-count sets
+  // ---------------------------------------------------------------------------
+
+  logic [1:0] below_guard;
+  logic [1:0] own_withhold;
+  logic       withhold_common;
+
+  always_comb begin
+    for (int lane = 0; lane < 2; lane++) begin
+      below_guard[lane]  = fill[lane] < DEFER_GUARD;
+      own_withhold[lane] = minimum[lane] && below_guard[lane];
+    end
+  end
+
+  // The term reaches the align stage of the lane that reads the set first in
+  // the same cycle, so it is never registered. From that lane's pass until
+  // the partner passes the same set, the pass and then the pending pass hold
+  // it false, so the partner applies the action already in its armed
+  // register. The two pending bits are never set together, and their XOR
+  // stands for their OR.
+  assign withhold_common  = |minimum && &below_guard && os_pass == 2'b00 && !(pending_q[0] ^ pending_q[1]);
+  assign withhold_removal = paired_q ? {2{withhold_common}} : own_withhold;
+
+  // Under fill matching only the fuller lane is armed REMOVE, and withheld it
+  // becomes an insertion on the emptier lane. The armed bits come from the
+  // registers, so the insertion never loops back through the lane it changes.
+  assign insert_instead = paired_q && withhold_common && armed_remove[0] != armed_remove[1];
+
+  // ---------------------------------------------------------------------------
   // Assertions
   // ---------------------------------------------------------------------------
 
@@ -218,6 +252,46 @@ module rtmr_lane_align
     if (rst_n && checks_armed_q && pair_mode) begin
       assert (arm_next[0] == arm_next[1])
         else $error("rtmr_lane_align: lanes armed in different cycles while paired");
+    end
+  end
+
+  // Actions of the two passes of a pair. A pass in the first three cycles of
+  // paired mode still carries the action that its lane armed alone, so a pair
+  // that holds one is not compared.
+  logic [2:0] pair_mode_history_q;
+  logic       settled;
+  logic [1:0] first_action_q;
+  logic       first_settled_q;
+  logic       matching_q;
+  logic       compared;
+  logic [1:0] earlier_action;
+  logic [1:0] later_action;
+
+  assign settled = pair_mode && pair_mode_history_q == 3'b111;
+
+  always_ff @(posedge clk) begin
+    pair_mode_history_q <= {pair_mode_history_q[1:0], pair_mode};
+    if (pass[0]) begin
+      first_action_q  <= os_pass_action[0];
+      first_settled_q <= settled;
+    end else if (pass[1]) begin
+      first_action_q  <= os_pass_action[1];
+      first_settled_q <= settled;
+    end
+    if (arm_next == 2'b11)
+      matching_q <= adjust_next[0] != adjust_next[1];
+  end
+
+  assign compared       = pair_event && settled && (pass == 2'b11 || first_settled_q);
+  assign earlier_action = pass == 2'b11 ? os_pass_action[0] : first_action_q;
+  assign later_action   = pass[1] ? os_pass_action[1] : os_pass_action[0];
+
+  // Under fill matching one lane adjusts and the other passes NONE
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_armed_q && compared) begin
+      assert (earlier_action == later_action ||
+              (matching_q && (earlier_action == ADJUST_NONE || later_action == ADJUST_NONE)))
+        else $error("rtmr_lane_align: the passes of one pair applied different actions");
     end
   end
 

@@ -128,6 +128,12 @@ module rtmr_port
   logic [3:0][6:0]  tx_head;
   logic [3:0][3:0]  tx_head_dibit;
   logic [3:0]       steady;
+  logic [3:0]       minimum;
+  logic [3:0]       armed_remove;
+  logic [3:0]       withhold_removal;
+  logic [1:0]       insert_instead;
+  logic [3:0]       min_count;
+  logic [3:0]       min_count_clear;
 
   // ---------------------------------------------------------------------------
   // Transmit cadence and lane alignment, one per direction
@@ -143,20 +149,25 @@ module rtmr_port
     );
 
     rtmr_lane_align u_lane_align (
-      .clk          (core_clk),
-      .rst_n        (core_sync_rst_n),
-      .enable       (lane_align_enable),
-      .rate         (link_rate),
-      .eb_low       (eb_low),
-      .eb_high      (eb_high),
-      .lane_reset   (lane_reset[2*direction +: 2]),
-      .locked       (locked[2*direction +: 2]),
-      .read_running (read_running[2*direction +: 2]),
-      .fill         (fill[2*direction +: 2]),
-      .os_pass      (os_pass[2*direction +: 2]),
-      .adjust       (adjust[2*direction +: 2]),
-      .adjust_arm   (adjust_arm[2*direction +: 2]),
-      .paired       (direction_paired[direction])
+      .clk              (core_clk),
+      .rst_n            (core_sync_rst_n),
+      .enable           (lane_align_enable),
+      .rate             (link_rate),
+      .eb_low           (eb_low),
+      .eb_high          (eb_high),
+      .lane_reset       (lane_reset[2*direction +: 2]),
+      .locked           (locked[2*direction +: 2]),
+      .read_running     (read_running[2*direction +: 2]),
+      .fill             (fill[2*direction +: 2]),
+      .os_pass          (os_pass[2*direction +: 2]),
+      .os_pass_action   (os_pass_action[2*direction +: 2]),
+      .minimum          (minimum[2*direction +: 2]),
+      .armed_remove     (armed_remove[2*direction +: 2]),
+      .adjust           (adjust[2*direction +: 2]),
+      .adjust_arm       (adjust_arm[2*direction +: 2]),
+      .withhold_removal (withhold_removal[2*direction +: 2]),
+      .insert_instead   (insert_instead[direction]),
+      .paired           (direction_paired[direction])
     );
   end
 
@@ -192,6 +203,9 @@ module rtmr_port
       .partner_tx_head       (tx_head[lane ^ 1]),
       .partner_tx_head_dibit (tx_head_dibit[lane ^ 1]),
       .partner_steady        (steady[lane ^ 1]),
+      .withhold_removal      (withhold_removal[lane]),
+      .insert_instead        (insert_instead[lane / 2]),
+      .min_count_clear       (min_count_clear[lane]),
       .tx_data               (tx_data[lane]),
       .tx_valid              (tx_valid[lane]),
       .lane_reset            (lane_reset[lane]),
@@ -210,7 +224,10 @@ module rtmr_port
       .symbol                (write_symbol[lane]),
       .tx_head               (tx_head[lane]),
       .tx_head_dibit         (tx_head_dibit[lane]),
-      .steady                (steady[lane])
+      .steady                (steady[lane]),
+      .minimum               (minimum[lane]),
+      .armed_remove          (armed_remove[lane]),
+      .min_count             (min_count[lane])
     );
   end
 
@@ -272,31 +289,33 @@ module rtmr_port
   // ---------------------------------------------------------------------------
 
   rtmr_ring_node u_ring_node (
-    .ring_clk            (ring_clk),
-    .ring_rst_n          (ring_rst_n),
-    .core_clk            (core_clk),
-    .core_rst_n          (core_rst_n),
-    .ring_in_data        (ring_in_data),
-    .ring_in_valid       (ring_in_valid),
-    .ring_out_data       (ring_out_data),
-    .ring_out_valid      (ring_out_valid),
-    .lane_align_enable   (lane_align_enable),
-    .eb_low              (eb_low),
-    .eb_high             (eb_high),
-    .eb_start            (eb_start),
-    .link_state          (link_state),
-    .link_rate           (link_rate),
-    .link_prbs_pattern   (prbs_pattern),
-    .lane_locked         (locked),
-    .lane_paired         ({{2{direction_paired[1]}}, {2{direction_paired[0]}}}),
-    .lane_fill           (fill),
-    .lane_skip_count     (skip_count),
-    .lane_overflow_event (overflow_event),
-    .lane_underrun_event (underrun_event),
-    .lane_os_pass        (os_pass),
-    .lane_os_pass_action (os_pass_action),
-    .lane_prbs_errors    (prbs_errors),
-    .lane_prbs_clear     (prbs_clear)
+    .ring_clk             (ring_clk),
+    .ring_rst_n           (ring_rst_n),
+    .core_clk             (core_clk),
+    .core_rst_n           (core_rst_n),
+    .ring_in_data         (ring_in_data),
+    .ring_in_valid        (ring_in_valid),
+    .ring_out_data        (ring_out_data),
+    .ring_out_valid       (ring_out_valid),
+    .lane_align_enable    (lane_align_enable),
+    .eb_low               (eb_low),
+    .eb_high              (eb_high),
+    .eb_start             (eb_start),
+    .link_state           (link_state),
+    .link_rate            (link_rate),
+    .link_prbs_pattern    (prbs_pattern),
+    .lane_locked          (locked),
+    .lane_paired          ({{2{direction_paired[1]}}, {2{direction_paired[0]}}}),
+    .lane_fill            (fill),
+    .lane_skip_count      (skip_count),
+    .lane_overflow_event  (overflow_event),
+    .lane_underrun_event  (underrun_event),
+    .lane_os_pass         (os_pass),
+    .lane_os_pass_action  (os_pass_action),
+    .lane_prbs_errors     (prbs_errors),
+    .lane_min_count       (min_count),
+    .lane_prbs_clear      (prbs_clear),
+    .lane_min_count_clear (min_count_clear)
   );
 
 endmodule

@@ -31,7 +31,9 @@ module rtmr_port_regs
   input  logic [3:0]       lane_os_pass,
   input  logic [3:0][1:0]  lane_os_pass_action,
   input  logic [3:0][31:0] lane_prbs_errors,
-  output logic [3:0]       lane_prbs_clear
+  input  logic [3:0]       lane_min_count,
+  output logic [3:0]       lane_prbs_clear,
+  output logic [3:0]       lane_min_count_clear
 );
 
   // ---------------------------------------------------------------------------
@@ -62,11 +64,13 @@ module rtmr_port_regs
                            hit_prbs_errors || hit_skip_count || hit_scratch;
   assign write_access    = reg_request && reg_write && address_known && !refused;
 
-  // Thresholds outside the band of the specification are refused whole
+  // Thresholds outside the band of the specification are refused whole. The
+  // start sum is kept to six bits, because an EB_LOW that carries out of it
+  // already breaks the band rule.
   assign thresh_in_range = reg_write_data[5:0] >= EB_LOW_MIN &&
                            {1'b0, reg_write_data[5:0]} + EB_BAND_MIN <= {1'b0, reg_write_data[13:8]} &&
                            reg_write_data[13:8] <= EB_HIGH_MAX &&
-                           reg_write_data[5:0] <= reg_write_data[21:16] &&
+                           6'(reg_write_data[5:0] + EB_START_MARGIN) <= reg_write_data[21:16] &&
                            reg_write_data[21:16] <= reg_write_data[13:8];
   assign refused         = reg_write && hit_thresh && !thresh_in_range;
 
@@ -170,6 +174,13 @@ module rtmr_port_regs
 
   assign lane_prbs_clear = prbs_clear_q;
 
+  // The sticky minimum-count bit is kept in its lane, where a pass sets it
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++)
+      lane_min_count_clear[lane] = lane_write[lane] && hit_lane_status &&
+                                   reg_write_data[LANE_STATUS_MIN_COUNT];
+  end
+
   // ---------------------------------------------------------------------------
   // Read data
   // ---------------------------------------------------------------------------
@@ -190,6 +201,7 @@ module rtmr_port_regs
     lane_status_word[4]     = lane_paired[lane_select];
     lane_status_word[14:8]  = lane_fill[lane_select];
     lane_status_word[23:16] = lane_skip_count[lane_select];
+    lane_status_word[LANE_STATUS_MIN_COUNT] = lane_min_count[lane_select];
   end
 
   always_comb begin

@@ -27,7 +27,9 @@ module rtmr_ring_node (
   input  logic [3:0]       lane_os_pass,
   input  logic [3:0][1:0]  lane_os_pass_action,
   input  logic [3:0][31:0] lane_prbs_errors,
-  output logic [3:0]       lane_prbs_clear
+  input  logic [3:0]       lane_min_count,
+  output logic [3:0]       lane_prbs_clear,
+  output logic [3:0]       lane_min_count_clear
 );
 
   logic        reg_request;
@@ -61,33 +63,35 @@ module rtmr_ring_node (
   );
 
   rtmr_port_regs u_port_regs (
-    .clk                 (core_clk),
-    .rst_n               (!core_reset),
-    .reg_request         (reg_request),
-    .reg_write           (reg_write),
-    .reg_address         (reg_address),
-    .reg_write_data      (reg_write_data),
-    .reg_done            (reg_done),
-    .reg_read_data       (reg_read_data),
-    .reg_error           (reg_error),
-    .reg_refused         (reg_refused),
-    .lane_align_enable   (lane_align_enable),
-    .eb_low              (eb_low),
-    .eb_high             (eb_high),
-    .eb_start            (eb_start),
-    .link_state          (link_state),
-    .link_rate           (link_rate),
-    .link_prbs_pattern   (link_prbs_pattern),
-    .lane_locked         (lane_locked),
-    .lane_paired         (lane_paired),
-    .lane_fill           (lane_fill),
-    .lane_skip_count     (lane_skip_count),
-    .lane_overflow_event (lane_overflow_event),
-    .lane_underrun_event (lane_underrun_event),
-    .lane_os_pass        (lane_os_pass),
-    .lane_os_pass_action (lane_os_pass_action),
-    .lane_prbs_errors    (lane_prbs_errors),
-    .lane_prbs_clear     (lane_prbs_clear)
+    .clk                  (core_clk),
+    .rst_n                (!core_reset),
+    .reg_request          (reg_request),
+    .reg_write            (reg_write),
+    .reg_address          (reg_address),
+    .reg_write_data       (reg_write_data),
+    .reg_done             (reg_done),
+    .reg_read_data        (reg_read_data),
+    .reg_error            (reg_error),
+    .reg_refused          (reg_refused),
+    .lane_align_enable    (lane_align_enable),
+    .eb_low               (eb_low),
+    .eb_high              (eb_high),
+    .eb_start             (eb_start),
+    .link_state           (link_state),
+    .link_rate            (link_rate),
+    .link_prbs_pattern    (link_prbs_pattern),
+    .lane_locked          (lane_locked),
+    .lane_paired          (lane_paired),
+    .lane_fill            (lane_fill),
+    .lane_skip_count      (lane_skip_count),
+    .lane_overflow_event  (lane_overflow_event),
+    .lane_underrun_event  (lane_underrun_event),
+    .lane_os_pass         (lane_os_pass),
+    .lane_os_pass_action  (lane_os_pass_action),
+    .lane_prbs_errors     (lane_prbs_errors),
+    .lane_min_count       (lane_min_count),
+    .lane_prbs_clear      (lane_prbs_clear),
+    .lane_min_count_clear (lane_min_count_clear)
   );
 
 endmodule

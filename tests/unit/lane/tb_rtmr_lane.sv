@@ -114,6 +114,14 @@ module tb_rtmr_lane;
     .partner_tx_head       (7'd0),
     .partner_tx_head_dibit (4'd0),
     .partner_steady        (1'b0),
+
+    // Minimum-count inputs tied off. Without lane alignment nothing withholds
+    // the armed action, so the lane adjusts exactly as this bench arms it and
+    // sets of C = 2 are still shortened.
+    .withhold_removal      (1'b0),
+    .insert_instead        (1'b0),
+    .min_count_clear       (1'b0),
+
     .tx_data               (tx_data),
     .tx_valid              (tx_valid),
     .lane_reset            (lane_reset),
@@ -132,7 +140,10 @@ module tb_rtmr_lane;
     .symbol                (),
     .tx_head               (),
     .tx_head_dibit         (),
-    .steady                ()
+    .steady                (),
+    .minimum               (),
+    .armed_remove          (),
+    .min_count             ()
   );
 
   // ---------------------------------------------------------------------------
