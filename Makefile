@@ -235,6 +235,7 @@ signoff: $(signoff_configurations:%=signoff.%)
 	$(MAKE) --no-print-directory four-state || status=1; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \
 	$(MAKE) --no-print-directory rtmr_top.flat-timing || status=1; \
+	$(MAKE) --no-print-directory handoff-sdc || status=1; \
 	for configuration in $(signoff_configurations); do \
 	  echo "$$configuration: $$(tail -1 build/signoff/$$configuration.log)"; \
 	done; \
@@ -266,26 +267,40 @@ endef
 
 $(eval $(call top_views,build/rtmr_top,build/rtmr_port,$(abstract_dir)))
 
-# One folder per design and level under build/handoff, with the database, GDS,
-# netlist after scan insertion, SPEF, LEF, Liberty at SS, TT and FF, the SDC of
-# both modes and a list of digests. $(1) is frozen or eco, $(2) the level,
-# $(3) its build folder and $(4) the folder of its LEF and Liberty views.
+# Each level's constraints of both modes, resolved on its final database so
+# that they read without the sign-off installation. The top's folder also
+# takes the flat chip's, which add the partitions' own rules.
+handoff_sdc.rtmr_port := rtmr_port.func.sdc rtmr_port.shift.sdc
+handoff_sdc.rtmr_top  := rtmr_top.func.sdc rtmr_top.shift.sdc rtmr_top_flat.func.sdc rtmr_top_flat.shift.sdc
+
+$(CONSTRAINT_VIEWS)/rtmr_port.%.sdc: build/rtmr_port/6_final.odb constraints/rtmr_port.%.sdc scripts/handoff_sdc.tcl
+	$(call level_constraints,rtmr_port,6_final,build/rtmr_port/6_final.spef)
+
+$(CONSTRAINT_VIEWS)/rtmr_top.%.sdc: build/rtmr_top/6_final.odb $(abstract_dir)/rtmr_port_SS.lib \
+                                    $(abstract_dir)/rtmr_port_TT.lib $(abstract_dir)/rtmr_port_FF.lib \
+                                    constraints/rtmr_top.%.sdc scripts/handoff_sdc.tcl
+	$(call level_constraints,rtmr_top,6_final,build/rtmr_top/6_final.spef)
+
+# One folder per level under build/handoff, with the database, GDS,
+# netlist after scan insertion, SPEF, LEF, Liberty at SS, TT and FF, the SDC
+# above and a list of digests. $(1) is the level, $(2) its build folder and
+# $(3) the folder of its LEF and Liberty views.
 define handoff_views
-build/handoff/$(1)/$(2)/MANIFEST: $(3)/6_final.odb $(4)/$(2).lef $(4)/$(2)_SS.lib $(4)/$(2)_TT.lib \
-                                  $(4)/$(2)_FF.lib constraints/$(2).func.sdc constraints/$(2).shift.sdc
+build/handoff/$(1)/MANIFEST: $(2)/6_final.odb $(3)/$(1).lef $(3)/$(1)_SS.lib $(3)/$(1)_TT.lib \
+                             $(3)/$(1)_FF.lib $(addprefix $(CONSTRAINT_VIEWS)/,$(handoff_sdc.$(1)))
 	@rm -rf $$(@D)
 	@mkdir -p $$(@D)
-	@for suffix in odb gds v spef; do cp $(3)/6_final.$$$$suffix $$(@D)/$(2).$$$$suffix || exit 1; done
-	@cp $(4)/$(2).lef $(4)/$(2)_SS.lib $(4)/$(2)_TT.lib $(4)/$(2)_FF.lib $$(@D)/
-	@cp constraints/$(2).func.sdc constraints/$(2).shift.sdc $$(@D)/
+	@for suffix in odb gds v spef; do cp $(2)/6_final.$$$$suffix $$(@D)/$(1).$$$$suffix || exit 1; done
+	@cp $(3)/$(1).lef $(3)/$(1)_SS.lib $(3)/$(1)_TT.lib $(3)/$(1)_FF.lib $$(@D)/
+	@cp $(addprefix $(CONSTRAINT_VIEWS)/,$(handoff_sdc.$(1))) $$(@D)/
 	@cd $$(@D) && sha256sum $$$$(ls | grep -v MANIFEST) > MANIFEST.new && mv MANIFEST.new MANIFEST
-	@echo "hand-off $(1) $(2): $$$$(grep -c . $$@) files in $$(@D)"
+	@echo "hand-off $(1): $$$$(grep -c . $$@) files in $$(@D)"
 endef
 
-$(eval $(call handoff_views,frozen,rtmr_port,build/rtmr_port,$(abstract_dir)))
-$(eval $(call handoff_views,frozen,rtmr_top,build/rtmr_top,build/rtmr_top/views))
+$(eval $(call handoff_views,rtmr_port,build/rtmr_port,$(abstract_dir)))
+$(eval $(call handoff_views,rtmr_top,build/rtmr_top,build/rtmr_top/views))
 
-handoff: build/handoff/frozen/rtmr_port/MANIFEST build/handoff/frozen/rtmr_top/MANIFEST
+handoff: build/handoff/rtmr_port/MANIFEST build/handoff/rtmr_top/MANIFEST
 
 ci:
 	bash .ci/run

@@ -294,10 +294,8 @@ both levels' netlists and parasitics. Its results are listed in the runs.
 =================
 
 ``make handoff`` builds every view from the checkout and the installed
-tools, for both levels and for the frozen and the ECO'd design, and
-collects them in ``build/handoff/frozen`` and ``build/handoff/eco``, one
-folder per level with a list of SHA-256 digests. The views are listed
-below.
+tools and collects them in ``build/handoff``, one folder per level
+with a list of SHA-256 digests. The views are listed below.
 
 ===========  ======================================  =========================================
 View         Format                                  Use
@@ -308,8 +306,8 @@ abstract     LEF                                     chip floorplan and routing
 timing       Liberty, SS, TT and FF                  chip timing without the block's netlist
 netlist      Verilog, after scan insertion           chip netlist, equivalence and simulation
 parasitics   SPEF                                    flat chip timing
-constraints  SDC, ``func`` and ``shift``             chip timing, and the port budgets of the
-                                                     partition
+constraints  SDC, ``func`` and ``shift``             timing of the partition, of the top and
+                                                     of the flat chip (section 9.1)
 ===========  ======================================  =========================================
 
 Each Liberty view is written in a session of its own corner, from
@@ -318,3 +316,63 @@ The partition's view is timed from its extracted database. The top's view
 is timed from the netlists and parasitics of both levels, because a timing
 model does not trace paths through the checks of a macro, so a view written
 over the partition's Liberty would have no arcs on the lane pins.
+
+9.1 Constraints
+---------------
+
+The hand-off constraints are generated, not copied. Each level's committed
+constraints are read on its routed database with its extracted parasitics
+at SS, TT and FF, and what the timer then holds is written out as plain SDC
+in ps and fF. A port delay that the committed file counts from the mean
+clock arrival at the registers is written against the one register whose
+clock arrives nearest that mean at all three corners (``-reference_pin``).
+Sign-off reads the committed file one corner at a time and can pick a
+neighbouring register instead. On the routed databases the clocks of the
+two registers arrive within 1 ps of each other at every corner, and every
+other constraint is the same. The files read in any SDC reader without the
+sign-off tools. The header of each file names its source, which gives the
+reason for every exception.
+
+Three files are handed off for each mode (``func`` and ``shift``). They are
+listed below.
+
+============================  =============  ==================================  ===========================
+File                          Folder         Read with                           Use
+============================  =============  ==================================  ===========================
+``rtmr_port.MODE.sdc``        ``rtmr_port``  the partition's netlist             the partition alone, with
+                                                                                 the budgets of section 8
+``rtmr_top.MODE.sdc``         ``rtmr_top``   the top's netlist and the           chip timing with each
+                                             partition's Liberty view            partition as a block
+``rtmr_top_flat.MODE.sdc``    ``rtmr_top``   the netlists of both levels, with   flat chip timing
+                                             the partition's SPEF read into
+                                             ``u_port0`` to ``u_port3``
+============================  =============  ==================================  ===========================
+
+The flat chip's file holds the top's constraints and adds the two rules
+below, which the partition's own constraints state inside it. The top sees
+each partition as a block, so its own file cannot carry them. The crossings
+between ``ring_clk`` and ``core_clk`` inside the partitions fall under the
+top's own rule between those clocks, which is the same.
+
+=======================================  =====================================  ================================
+Paths                                    Constraint                             Reason
+=======================================  =====================================  ================================
+between ``pN_SL_rx_clk`` and             ``set_max_delay 941.1`` with           EB pointers in Gray code, lock,
+``core_clk``, both ways, in each of      ``-ignore_clock_latency``, and no      ordered-set toggles and the SKIP
+the 16 lanes                             hold check                             count cross through
+                                                                                synchronizers, and the bound
+                                                                                keeps the pointer bits within
+                                                                                one core period
+cell delays of every                     derate 0.90 early and 1.10 late        typical view only, as for the
+``fakeregfile_32x46``                                                           top's two SRAMs
+=======================================  =====================================  ================================
+
+Clock groups or a false path between a receive clock and ``core_clk`` must
+not replace the bound, because they drop it. Flat timing
+(``make rtmr_top.flat-timing``) reads the flat file as it is handed off.
+``make handoff-sdc`` reads each file in OpenSTA on the netlist that it
+constrains, with every ``source`` refused, and fails on any warning or
+error. On the partition's and the flat chip's files it also fails on a
+crossing between ``core_clk`` and a receive clock or ``ring_clk`` that is
+unbounded, bounded above 941.1 ps, timed as a synchronous path or held to
+a hold check, and on a register file whose read arc is not derated by 10%.

@@ -7,6 +7,7 @@
 # path through a partition pin or anywhere in the chip, fails the run.
 set mode   $::env(MODE)
 set corner $::env(CORNER)
+set sdc    $::env(FLAT_SDC)
 set views  [expr {[info exists ::env(VIEWS)] ? $::env(VIEWS) : ""}]
 
 source flow/lib/platform.tcl
@@ -57,7 +58,7 @@ proc read_step {name script} {
   }
 }
 
-foreach file [list $top_netlist $top_spef $partition_netlist $partition_spef] {
+foreach file [list $top_netlist $top_spef $partition_netlist $partition_spef $sdc] {
   if {![file readable $file]} {
     puts "flat timing failed: $file cannot be read"
     exit 1
@@ -82,23 +83,10 @@ read_step parasitics {
     read_spef -path $instance $partition_spef
   }
 }
-read_step constraints {
-  read_sdc constraints/rtmr_top.$mode.sdc
-}
 
-# The top's constraints see each partition as a block, so they carry no rule
-# for the crossings inside it. The partition's own rule between its receive
-# clocks and core_clk is repeated here under the top's clock names.
-read_step crossings {
-  foreach index {0 1 2 3} {
-    foreach lane {h0 h1 d0 d1} {
-      set receive [get_clocks p${index}_${lane}_rx_clk]
-      set_max_delay 941.1 -ignore_clock_latency -from $receive -to [get_clocks core_clk]
-      set_max_delay 941.1 -ignore_clock_latency -from [get_clocks core_clk] -to $receive
-      set_false_path -hold -from $receive -to [get_clocks core_clk]
-      set_false_path -hold -from [get_clocks core_clk] -to $receive
-    }
-  }
+# The flat chip's constraints as handed off, with the partitions' rules
+read_step constraints {
+  read_sdc $sdc
 }
 
 # A case file may change the design or the constraints before they are judged

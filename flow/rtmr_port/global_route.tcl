@@ -26,9 +26,13 @@ report_worst_slack -min
 # Repair on routed estimates
 # ------------------------------------------------------------------------------
 
-repair_design
+# The global-route estimate of a net to the partition edge gives about 25%
+# less capacitance than extraction and too little resistance: a 105 um net
+# from an INVx1 read 0.25 ns here and 0.34 ns at sign-off. Nets are buffered
+# at 80 um, and slew and capacitance keep a 10% margin.
+repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 80
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 80
 set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 detailed_placement

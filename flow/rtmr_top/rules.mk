@@ -86,34 +86,67 @@ rtmr_top.ir: build/rtmr_top/$(IR_STAGE).odb flow/rtmr_top/ir.tcl
 # ------------------------------------------------------------------------------
 
 # Every mode is timed at SS and FF, one corner a session, from both levels'
-# final netlists and extracted parasitics. FLAT_STAGE names an earlier stage
-# of both databases instead, whose views are then written here, with the
-# parasitics estimated from placement until the stage is routed.
-FLAT_STAGE ?= 6_final
-flat_dir   := build/rtmr_top/flat
+# final netlists and extracted parasitics, under the flat chip's hand-off
+# constraints in CONSTRAINT_VIEWS. FLAT_STAGE names an earlier stage of both
+# databases instead, whose views and constraints are then written to
+# FLAT_DIR, with the parasitics estimated from placement until the stage is
+# routed.
+FLAT_STAGE       ?= 6_final
+FLAT_DIR         ?= build/rtmr_top/flat
+CONSTRAINT_VIEWS ?= build/constraints
 
 ifeq ($(FLAT_STAGE),6_final)
-flat_inputs := build/rtmr_top/6_final.odb build/rtmr_port/6_final.odb
-flat_views  :=
+flat_inputs      := build/rtmr_top/6_final.odb build/rtmr_port/6_final.odb
+flat_views       :=
+flat_constraints := $(CONSTRAINT_VIEWS)
 else
-flat_inputs := $(flat_dir)/rtmr_top.v $(flat_dir)/rtmr_port.v
-flat_views  := VIEWS=$(flat_dir) CLOCK_TREE_BUILT=$(if $(filter 4_% 5_%,$(FLAT_STAGE)),1,0)
+flat_inputs      := $(FLAT_DIR)/rtmr_top.v $(FLAT_DIR)/rtmr_port.v
+flat_views       := VIEWS=$(FLAT_DIR) CLOCK_TREE_BUILT=$(if $(filter 4_% 5_%,$(FLAT_STAGE)),1,0)
+flat_constraints := $(FLAT_DIR)
 endif
 
-$(flat_dir)/%.v: build/%/$(FLAT_STAGE).odb scripts/flat_timing_views.tcl
-	@mkdir -p build/rtmr_top/logs
+$(FLAT_DIR)/%.v: build/%/$(FLAT_STAGE).odb scripts/flat_timing_views.tcl
+	@mkdir -p $(FLAT_DIR)/logs
 	@echo "$* views at $(FLAT_STAGE) for flat timing"
-	@BLOCK=$* BUILD=build/$* STAGE=$(FLAT_STAGE) OUT=$(flat_dir) \
-	  openroad -threads $(THREADS) -exit -no_init scripts/flat_timing_views.tcl > build/rtmr_top/logs/flat_views_$*.log 2>&1 || \
-	  { tail -30 build/rtmr_top/logs/flat_views_$*.log; exit 1; }
+	@BLOCK=$* BUILD=build/$* STAGE=$(FLAT_STAGE) OUT=$(FLAT_DIR) \
+	  openroad -threads $(THREADS) -exit -no_init scripts/flat_timing_views.tcl > $(FLAT_DIR)/logs/views_$*.log 2>&1 || \
+	  { tail -30 $(FLAT_DIR)/logs/views_$*.log; exit 1; }
 
-rtmr_top.flat-timing: $(flat_inputs) scripts/flat_timing.tcl
-	@mkdir -p build/rtmr_top/logs
+# One level's constraints of the mode in the target's name, resolved on a
+# database so that they read without the sign-off installation. $(1) is the
+# level, $(2) the stage and $(3) its parasitics.
+define level_constraints
+	@mkdir -p $(@D)/logs
+	@echo "$(@F) from $(1) at $(2)"
+	@BLOCK=$(1) BUILD=build/$(1) STAGE=$(2) SPEF=$(3) MODE=$* OUTPUT=$@ \
+	  openroad -threads $(THREADS) -exit -no_init scripts/handoff_sdc.tcl > $(@D)/logs/$(@F).log 2>&1 || \
+	  { tail -30 $(@D)/logs/$(@F).log; exit 1; }
+endef
+
+ifneq ($(FLAT_STAGE),6_final)
+$(FLAT_DIR)/rtmr_top.%.sdc: $(FLAT_DIR)/rtmr_top.v constraints/rtmr_top.%.sdc scripts/handoff_sdc.tcl
+	$(call level_constraints,rtmr_top,$(FLAT_STAGE),$(FLAT_DIR)/rtmr_top.spef)
+endif
+
+# The flat chip's constraints: the top's as resolved, and the partitions' own
+# rules under the top's clock names
+$(flat_constraints)/rtmr_top_flat.%.sdc: $(flat_constraints)/rtmr_top.%.sdc $(flat_inputs) \
+                                         constraints/rtmr_top_flat.%.sdc scripts/flat_sdc.tcl
+	@mkdir -p $(@D)/logs
+	@echo "$(@F) from $(<F) and the partitions' rules"
+	@MODE=$* TOP_SDC=$< OUTPUT=$@ $(flat_views) \
+	  sta -no_init -exit scripts/flat_sdc.tcl > $(@D)/logs/$(@F).log 2>&1 || \
+	  { tail -30 $(@D)/logs/$(@F).log; exit 1; }
+
+rtmr_top.flat-timing: $(flat_inputs) $(flat_constraints)/rtmr_top_flat.func.sdc \
+                      $(flat_constraints)/rtmr_top_flat.shift.sdc scripts/flat_timing.tcl
+	@mkdir -p $(FLAT_DIR)/logs
 	@failed=0; \
 	for mode in func shift; do \
 	  for corner in slow fast; do \
-	    log=build/rtmr_top/logs/flat_$${mode}_$${corner}.log; \
-	    MODE=$$mode CORNER=$$corner $(flat_views) sta -no_init -exit scripts/flat_timing.tcl > $$log 2>&1; \
+	    log=$(FLAT_DIR)/logs/$${mode}_$${corner}.log; \
+	    MODE=$$mode CORNER=$$corner FLAT_SDC=$(flat_constraints)/rtmr_top_flat.$$mode.sdc $(flat_views) \
+	      sta -no_init -exit scripts/flat_timing.tcl > $$log 2>&1; \
 	    status=$$?; \
 	    grep -E "^(instance|u_port|chip)|flat timing" $$log; \
 	    [ $$status -eq 0 ] || failed=1; \
