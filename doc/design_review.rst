@@ -376,9 +376,9 @@ with O2, which was found while the testbench's skew check was rewritten.
 |      | window need EB_HIGH above 40 for a       |          | section 19.4 for a late count applies.   |                        |
 |      | minimum count on the later lane.         |          |                                          |                        |
 +------+------------------------------------------+----------+------------------------------------------+------------------------+
-| O2   | Found while the skew check of the        | serious  | Open in both releases. The difference    | none                   |
-|      | testbench was rewritten, on paper only:  |          | would be sampled on a slower strobe at   |                        |
-|      | at 10.3125 and 10.0 Gb/s the waiting     |          | the 10 Gb/s rates. Not simulated.        |                        |
+| O2   | Found while the skew check of the        | serious  | Open in releases 1.0 and 1.1, and found  | ``rates``, 10 Gb/s     |
+|      | testbench was rewritten, on paper only:  |          | in simulation after them (D2 below).     | start phase            |
+|      | at 10.3125 and 10.0 Gb/s the waiting     |          | Fixed in release 1.2.                    |                        |
 |      | lane samples the count difference every  |          |                                          |                        |
 |      | core cycle, and with the two receive     |          |                                          |                        |
 |      | clocks within about 29 ps (59 ps at 10.0 |          |                                          |                        |
@@ -389,7 +389,62 @@ with O2, which was found while the testbench's skew check was rewritten.
 +------+------------------------------------------+----------+------------------------------------------+------------------------+
 
 
-6. Coverage
+6. Defects of Release 1.1
+=========================
+
+Release 1.1 was found to fail the cases below after its release. Each was
+reproduced by a testbench phase that fails on release 1.1's RTL and passes
+on release 1.2's (run ``defects-1``). Release 1.2 is laid out afresh from
+one RTL that holds both earlier changes and these fixes. The section
+numbers in sections 4 and 5 above refer to the specification of those
+releases, whose sections 19 and 20 are now folded into sections 2.2, 5.4,
+7.1 and 7.4 to 7.9.
+
++------+------------------------------------------+----------+------------------------------------------+------------------------+
+| ID   | Failing case                             | Severity | Fix                                      | Covered by             |
++======+==========================================+==========+==========================================+========================+
+| D1   | LINK_COMPLIANCE accepted in COMPLIANCE   | serious  | The link trainer gives the lanes a       | ``prbs``, compliance   |
+|      | kept ``compliance`` at 1, so neither the |          | one-cycle restart with the new rate and  | re-entry phase         |
+|      | generator nor the checker seeded and the |          | pattern. It seeds the generator, starts  |                        |
+|      | 48-cycle wait did not start again. The   |          | the checker's wait again and drops a     |                        |
+|      | new pattern ran on the old history       |          | word read before it. The pattern is      |                        |
+|      | (0x646F7 sent where PRBS15 begins        |          | taken in step with the compliance level  |                        |
+|      | 0x04000) and ``PRBS_ERRORS`` grew        |          | (specification, section 14).             |                        |
+|      | without end.                             |          |                                          |                        |
++------+------------------------------------------+----------+------------------------------------------+------------------------+
+| D2   | At 10 Gb/s, with lane 1's receive clock  | serious  | The stopped read follows the target      | ``rates``, 10 Gb/s     |
+|      | 940 to 1,060 ps behind lane 0's, the     |          | whether or not the difference has        | start phase            |
+|      | count difference alternated, four equal  |          | settled, and the waiting lane holds a    |                        |
+|      | samples never came and the waiting       |          | difference that only four late samples   |                        |
+|      | lane's parked read stood still. It       |          | in a row replace. Section 5.9 gives the  |                        |
+|      | overflowed and mostly never started      |          | phases at which n is exact and that it   |                        |
+|      | (finding O2).                            |          | is n or n + 1 above them.                |                        |
++------+------------------------------------------+----------+------------------------------------------+------------------------+
+| D3   | After both lanes inserted at one set,    | serious  | Both fills are sampled at the first pass |                        |
+|      | the decision four cycles after the       |          | of a pair and each lane's sample moves   | ``resets_alone``,      |
+|      | second pass read the later lane's fill   |          | by its own adjustment at its pass, so    | slow-partner restart   |
+|      | before its generated block was counted,  |          | the fills of the pair hold both          | phase                  |
+|      | fill matching armed one lane alone and   |          | adjustments at any separation            |                        |
+|      | the next set added one block of skew.    |          | (specification, sections 7.2 and 7.3).   |                        |
++------+------------------------------------------+----------+------------------------------------------+------------------------+
+| D4   | ``tx_data`` changed to the first word of | minor    | The data register loads only in a slot   | the hold monitor of    |
+|      | an IDLE block with ``tx_valid`` 0 after  |          | that sets ``tx_valid`` and has no reset  | every run; ``rates``   |
+|      | LINK_DISABLE, because it loaded on every |          | (specification, section 5.6).            | and ``sideband``       |
+|      | cadence slot.                            |          |                                          |                        |
++------+------------------------------------------+----------+------------------------------------------+------------------------+
+| D5   | The hand-off SDC could not time the chip | serious  | The hand-off SDCs are written as plain   | ``make handoff-sdc``   |
+|      | flat: the receive-clock bounds of the 16 |          | SDC from the routed databases, and the   | (``flat-sdc-1``)       |
+|      | lanes stood only in the flat-timing      |          | flat chip's file carries the bounds and  |                        |
+|      | script, and every file sourced the       |          | the derate (integration notes, section   |                        |
+|      | sign-off command's own helper.           |          | 9.1).                                    |                        |
++------+------------------------------------------+----------+------------------------------------------+------------------------+
+| D6   | Flat timing gave the EB register files   | minor    | The flat chip's file derates every       | ``make handoff-sdc``,  |
+|      | 5% derate instead of 10%, 10.9 ps        |          | ``fakeregfile_32x46`` by 10%.            | flat timing            |
+|      | optimistic on every EB read path.        |          |                                          |                        |
++------+------------------------------------------+----------+------------------------------------------+------------------------+
+
+
+7. Coverage
 ===========
 
 The runs named above are the runs of the top-level testbench

@@ -250,13 +250,15 @@ Address     Name                  Access      Reset            Content
 ==========  ====================  ==========  ===============  ===================================================
 
 The thresholds in ``EB_THRESH`` must satisfy 12 <= EB_LOW,
-EB_LOW + 13 <= EB_HIGH <= 43 and EB_LOW <= EB_START <= EB_HIGH, the range
-derived in the specification, section 2.2. A write whose
-three fields break any of these rules is answered ``RING_ERR_VALUE``, and
-the register keeps its value. The unnamed bits of the write data take no
-part in the check.
-The ECO'd revision (section 11) and release 1.1 (section 12) narrow this
-range.
+EB_LOW + 13 <= EB_HIGH <= 40 and EB_LOW + 4 <= EB_START <= EB_HIGH, the
+range derived in the specification, section 2.2. A write whose three fields
+break any of these rules is answered ``RING_ERR_VALUE``, and the register
+keeps its value. The unnamed bits of the write data take no part in the
+check. The sum EB_LOW + 4 is formed in six bits and wraps only for EB_LOW of
+60 or more, which the rule EB_LOW + 13 <= EB_HIGH refuses, because that sum
+is formed in seven bits. Writes such as ``0x0000_093C`` and ``0x0003_283F``
+are therefore refused. The reset value (EB_LOW 24, EB_HIGH 40, EB_START 32)
+is in range.
 
 Unnamed bits of the RW registers read 0 and ignore writes. The fields of
 ``LANE_STATUS[i]`` are listed below.
@@ -272,10 +274,22 @@ Bits     Field             Access    Content
 7:5      none              RO        0
 15:8     fill              RO        EB fill in symbols, 0 to 64
 23:16    skip count        RO        C of the latest SKIP ordered set received
-31:24    reserved          RO        0 (kept for the ECO, specification section 19)
+24       min count         W1C       sticky, the lane's read side passed a SKIP ordered set
+                                     whose C was 2 or less (specification, section 7.4)
+31:25    reserved          RO        0
 =======  ================  ========  =========================================================
 
-A W1C bit is cleared by writing 1 to it. Writing 0 leaves it.
+A W1C bit is cleared by writing 1 to it. Writing 0 leaves it. The sticky
+bits 2, 3 and 24 are cleared by the core reset, and a lane reset leaves
+them.
+
+Bit 24 is set whether or not a removal was due at that set. A set that was
+already in the EB when the lane's read side started, at link enable, after
+an underrun or after a lane reset, sets no bit (specification, section
+7.9). A set whose removal was withheld counts in neither half of
+``SKIP_COUNT[i]``. A removal made at a minimum-count set because a fill had
+reached the deferral guard counts as a removal, and an insertion made in
+place of a withheld fill-matching removal counts as an insertion.
 
 
 7. Top Entry-Node Registers
@@ -463,14 +477,16 @@ either order.
 | stalls                                   | entries will be free, and no word is lost or reordered.            |
 +------------------------------------------+--------------------------------------------------------------------+
 | W1C write and a sticky bit setting in    | The new event wins, so the bit stays set.                          |
-| one cycle                                |                                                                    |
+| one cycle, bit 24 of ``LANE_STATUS`` at  |                                                                    |
+| a minimum-count pass included            |                                                                    |
 +------------------------------------------+--------------------------------------------------------------------+
 | Write that clears ``PRBS_ERRORS`` or     | The clear wins. The counter reads 0 afterwards, and the count of   |
 | ``SKIP_COUNT`` and a new count in the    | that cycle is not kept.                                            |
 | same cycle                               |                                                                    |
 +------------------------------------------+--------------------------------------------------------------------+
-| ``EB_THRESH`` written while traffic runs | The new thresholds apply from the next decision of lane alignment. |
-|                                          | A refused write (``RING_ERR_VALUE``) changes none of them.         |
+| ``EB_THRESH`` written while traffic runs | The new thresholds apply from the next cycle, to the decisions of  |
+|                                          | lane alignment and to a lane that waits to start. A refused write  |
+|                                          | (``RING_ERR_VALUE``) changes none of them.                         |
 +------------------------------------------+--------------------------------------------------------------------+
 | ``SB_DIVISOR`` written while a sideband  | A refused write (``RING_ERR_VALUE``) leaves every line at its bit  |
 | frame is on a line                       | time.                                                              |
@@ -478,89 +494,10 @@ either order.
 | Sideband write to LINK_CONTROL while the | The response waits until the command has been sent. Commands reach |
 | down link is stalled                     | the partition in the order written.                                |
 +------------------------------------------+--------------------------------------------------------------------+
-
-
-
-11. ECO'd Revision
-==================
-
-The ECO'd revision changes the ports, the link words, the frames and the
-events in no way. It gives ``LANE_STATUS[i]`` bit 24, narrows the range of
-``EB_THRESH`` and changes the SKIP adjustment that the transmit ports show
-(specification, section 19).
-
-11.1 Registers
---------------
-
-The fields of ``LANE_STATUS[i]`` that change are listed below. The other
-fields are as in section 6.
-
-=======  ================  ========  =========================================================
-Bits     Field             Access    Content
-=======  ================  ========  =========================================================
-24       min count         W1C       sticky, the lane's read side passed a SKIP ordered set
-                                     whose C was 2 or less (specification, section 19.2)
-31:25    reserved          RO        0
-=======  ================  ========  =========================================================
-
-Bit 24 is set whether or not a removal was due at that set. It is cleared by
-writing 1 to it and by the core reset, and a lane reset leaves it. A set
-that was already in the EB when the lane's read side started, at link enable
-or after an underrun, sets no bit (specification, section 19.7). A set whose
-removal was withheld counts in neither half of ``SKIP_COUNT[i]``. A removal
-made at a minimum-count set because a fill had reached the deferral guard
-counts as a removal, and so does an insertion made in place of a withheld
-fill-matching removal.
-
-In the ECO'd revision ``EB_THRESH`` must also satisfy EB_HIGH <= 40, so that
-a removal can be deferred (specification, section 19.6). A write with
-EB_HIGH above 40 is answered ``RING_ERR_VALUE`` like any other write outside
-the range of section 6, and the register keeps its value. The frozen
-revision keeps its limit of 43.
-
-11.2 Transmit Ports
--------------------
-
-At the transmit ports the revision shows the behaviour below, which a
-testbench can check from the received and transmitted streams. F is the lane
-of a direction that reads a set first, and its align stage (specification,
-section 19.3) is the reference cycle of every rule.
-
-* No block is removed from a set whose first block carries C of 2 or less
-  while the count is in time (specification, section 19.4) and, in some
-  cycle up to F's align stage, both of the direction's read-side fills are
-  below 44 symbols. The testbench takes the fills from its own count of the
-  symbols held by each lane, as the specification, section 19.9, states.
-* In paired mode both lanes apply the same decision to the same ordered set.
-  Both remove, neither does, or, under fill matching, one lane adjusts. A
-  withheld fill-matching removal on the fuller lane becomes an insertion on
-  the emptier lane at that set.
-* A withheld removal is armed again by the decision that follows the pair of
-  the withheld set, while a fill is still above EB_HIGH, and made at the
-  next set that is not itself withheld. When that pair is lost, the removal
-  comes at the first set armed after the next completed pair.
-* A count that meets the bound of the specification, section 19.4, is
-  honoured. A count that misses it may be honoured or not, and the
-  testbench must accept either outcome, provided that both lanes take the
-  same one.
-* Outside paired mode each lane withholds only its own removal, from its own
-  count and fill.
-
-11.3 Requests That Meet
------------------------
-
-The outcomes below extend the table of section 10.
-
-+------------------------------------------+--------------------------------------------------------------------+
-| Case                                     | Outcome                                                            |
-+==========================================+====================================================================+
-| Write of 1 to ``LANE_STATUS[i]`` bit 24  | The pass wins, so the bit stays set.                               |
-| in the cycle in which lane i passes a    |                                                                    |
-| minimum-count set                        |                                                                    |
-+------------------------------------------+--------------------------------------------------------------------+
 | Minimum counts on both lanes of a        | One decision for both lanes. The removal is withheld from both     |
-| direction arriving at different times    | when, in some cycle up to F's align stage, a minimum flag is set   |
-|                                          | and both fills are below 44. It is made in both otherwise.         |
+| direction arriving at different times    | when, in some cycle up to F's align stage (section 11.3), a        |
+|                                          | minimum flag is set and both fills are below 44. It is made in     |
+|                                          | both otherwise.                                                    |
 +------------------------------------------+--------------------------------------------------------------------+
 | Minimum-count set while a fill reads 44  | The removal is made at that set in both lanes, and bit 24 is set   |
 | or more in every cycle up to F's align   | on the lane that received the minimum count.                       |
@@ -571,27 +508,14 @@ The outcomes below extend the table of section 10.
 +------------------------------------------+--------------------------------------------------------------------+
 
 
-12. Release 1.1 Revision
-========================
+11. Transmitted Streams
+=======================
 
-Release 1.1 (specification, section 20) changes the ports, the link words,
-the frames, the events and the register map in no way. It narrows the range
-of ``EB_THRESH``, changes when a lane's read side starts and widens the
-pairing window, which the transmit ports show.
+The rules below can be checked at the transmit ports from the received and
+transmitted streams.
 
-12.1 Registers
---------------
-
-``EB_THRESH`` must satisfy 12 <= EB_LOW, EB_LOW + 13 <= EB_HIGH <= 40 and
-EB_LOW + 4 <= EB_START <= EB_HIGH. A write whose three fields break any of
-these rules is answered ``RING_ERR_VALUE``, and the register keeps its
-value. The reset value (EB_LOW 24, EB_HIGH 40, EB_START 32) is in range. The
-fields of ``LANE_STATUS[i]`` are those of section 11.1, and a set that was
-in the EB when the lane's read started after a lane reset sets no bit 24,
-as at link enable.
-
-12.2 Transmit Ports
--------------------
+11.1 Start of a lane
+--------------------
 
 * After a start, a lane transmits no symbol that it received before its
   block lock. A lane that starts alone transmits from the first word
@@ -600,19 +524,48 @@ as at link enable.
   the specification, section 5.9, states, with its first symbol received
   after its lock. A lane that loses lock while it forwards keeps reading,
   and after it locks again its transmit port can show the one-bit slip of
-  block lock once (specification, section 20.4).
+  block lock once (specification, section 5.6).
 * Within the drift rule of the specification, section 2.2, and the pairing
   allowance of its section 7.1, a lane that starts alone at any EB_START
-  that the rules above accept neither underruns nor overflows, and every
-  symbol after its start is transmitted except the SKIP blocks that it
-  removes. Starts beside a partner, after a rate change and at the return
-  to paired mode have open cases, which the design review of release 1.1
-  lists.
+  that section 6 accepts neither underruns nor overflows, and every symbol
+  after its start is transmitted except the SKIP blocks that it removes.
+  Starts beside a partner, after a rate change and at the return to paired
+  mode have open cases, which the design review lists.
 * A lane started near either end of the accepted range may make one
   adjustment against its clock offset at its first set. Every later
   adjustment follows the offset.
-* The lanes of a direction stay paired, adjust together and add no skew at
-  any receive skew up to the allowance of 30 ns less one block at the lane
-  rate. With the passes of a set more than 40 core cycles plus one EB word
-  apart the direction is unpaired and adjusts nothing (specification,
-  section 20.3).
+
+11.2 Lane pairing
+-----------------
+
+The lanes of a direction stay paired, adjust together and add no skew at
+any receive skew up to the allowance of 30 ns less one block at the lane
+rate. With the passes of a set more than 40 core cycles plus one EB word
+apart the direction is unpaired and adjusts nothing (specification, section
+7.1).
+
+11.3 Minimum-count SKIP ordered sets
+------------------------------------
+
+F is the lane of a direction that reads a set first, and its align stage
+(specification, section 7.5) is the reference cycle of every rule below.
+
+* No block is removed from a set whose first block carries C of 2 or less
+  while the count is in time (specification, section 7.6) and, in some
+  cycle up to F's align stage, both of the direction's read-side fills are
+  below 44 symbols. The testbench takes the fills from its own count of the
+  symbols held by each lane, as the specification, section 18.1, states.
+* In paired mode both lanes apply the same decision to the same ordered set.
+  Both remove, neither does, or, under fill matching, one lane adjusts. A
+  withheld fill-matching removal on the fuller lane becomes an insertion on
+  the emptier lane at that set.
+* A withheld removal is armed again by the decision that follows the pair of
+  the withheld set, while a fill is still above EB_HIGH, and made at the
+  next set that is not itself withheld. When that pair is lost, the removal
+  comes at the first set armed after the next completed pair.
+* A count that meets the bound of the specification, section 7.6, is
+  honoured. A count that misses it may be honoured or not, and the
+  testbench must accept either outcome, provided that both lanes take the
+  same one.
+* Outside paired mode each lane withholds only its own removal, from its own
+  count and fill.

@@ -185,19 +185,21 @@ the read side starts. All three thresholds are registers (interface
 specification, section 6) with these values after reset.
 
 Other thresholds are accepted within a range, and a write outside it is
-refused. The rules and their reasons are listed below.
+refused (interface specification, section 6). The rules and their reasons
+are listed below.
 
 ===============================  ==========================================
 Rule                             Reason
 ===============================  ==========================================
 12 <= EB_LOW                     removal hold and lowest read-side fill
 EB_LOW + 13 <= EB_HIGH           one 128b/132b block plus the fill error
-EB_HIGH <= 43                    margin to overflow at 128b/132b
-EB_LOW <= EB_START <= EB_HIGH    the read side starts inside the band
+EB_HIGH <= 40                    room to defer a removal (section 7.8)
+EB_LOW + 4 <= EB_START           fill left before the first insertion
+EB_START <= EB_HIGH              the read side starts inside the band
 ===============================  ==========================================
 
-Release 1.1 narrows the start rule to EB_LOW + 4 <= EB_START, because the
-rule above leaves too little fill before the first insertion (section 20.2).
+Every accepted band leaves at least ten values of EB_START. The lowest band
+(EB_LOW 12, EB_HIGH 25) allows EB_START from 16 to 25.
 
 The lower end of 12 is the fill below which a removal is held (section
 5.4), so that in range a removal is not held while a lane is above EB_LOW.
@@ -213,6 +215,43 @@ EB_START. A lane that starts while its partner forwards takes the partner's
 delay in bits instead (section 5.9), so both fills agree to within the
 content of the RAB and the lane-to-lane skew at the receivers passes through
 to the transmitters.
+
+The start rule follows from the first adjustment after a start. The first
+SKIP ordered set after a start is read x intervals later, with 0 <= x < 1,
+and decided at its pass. An insertion decided there is made at the second
+set, less than two intervals after the start. If the first decision is NONE,
+the fill was at least EB_LOW at that decision, and the second set decides
+for the third. At the start the RAB takes its share of the data, which
+lowers the read-side fill by up to R = 4 symbols at the 20 Gb/s rates and 2
+at the 10 Gb/s rates. Under the drift rule two intervals move the fill by at
+most one block b, so the lowest read-side fill before the first insertion
+takes effect is the lower of EB_START - R - b and EB_LOW - b. The lowest
+fills at EB_LOW 12 with a receive clock slow by the largest offset are
+listed below, in symbols.
+
+=============================================  =======  =========
+Start                                          64b/66b  128b/132b
+=============================================  =======  =========
+One SKIP block (b)                             3.3      6.6
+EB_START = EB_LOW                              4.7      1.4
+EB_START = EB_LOW + 4                          8.7      5.4
+=============================================  =======  =========
+
+From EB_LOW + 4 up, a start leaves the fill of EB_LOW - b, the same as the
+band analysis above, which keeps the reads that hold the RAB at its cap. A
+start at EB_LOW would leave 1.4 symbols at 128b/132b.
+
+With a fast receive clock a lane that starts alone starts when its
+read-side fill reaches EB_START. That fill rises in words of two symbols,
+so it can pass EB_START by one symbol, and it lags the stored fill by up to
+6 symbols. Once the read runs, the RAB holds at least one symbol, so the
+stored fill is at most EB_START + 6. The rule EB_START <= EB_HIGH therefore
+keeps the highest stored fill before the first removal within the figures
+of the first table (49.3 and 52.6 symbols at EB_HIGH 40, against 56).
+Because of the same lag and of R, a lane started near either end of the
+range can read a fill outside the band at its first set and make one
+adjustment against its clock offset. The band of at least 13 symbols
+absorbs that block, and every later decision follows the offset.
 
 2.3 Realignment buffer depth
 ----------------------------
@@ -639,8 +678,8 @@ Code       Name                   Meaning
 =========  =====================  ==============================================================
 0 to 19    ``TAG_OS_BASE+k``      locked, and the first SKIP block of a SKIP ordered set starts
                                   at bit 2k of this word
-20 to 39   ``TAG_OS_MIN_BASE+k``  reserved for the ECO (section 19). The frozen design never
-                                  writes them and reads them as ``TAG_LOCKED``.
+20 to 39   ``TAG_OS_MIN_BASE+k``  reserved and never written. The read side takes them as
+                                  ``TAG_LOCKED``.
 62         ``TAG_LOCKED``         locked, no ordered-set start in this word
 63         ``TAG_UNLOCKED``       not locked, or locked for only part of the word
 =========  =====================  ==============================================================
@@ -675,12 +714,51 @@ the ``LANE_STATUS`` register.
 ``rtmr_eb_read`` works in dibits (2-bit units), because every block start
 lies at an even bit offset and every adjustment moves the stream by a whole
 block (33 or 66 dibits). It starts after reset, after an underrun or after a
-rate change, provided that the link is enabled and not in compliance mode.
+rate change, provided that the link is enabled and not in compliance mode,
+the lane is locked and its write pointer has reached the lane's lock point.
 While the partner lane of its direction does not forward, it starts when its
-fill reaches EB_START. While the partner forwards, it starts at the partner's
-delay (section 5.9). It then cuts the stream into chunks. A
-chunk is a run of dibits from one EB word, up to 20, or from a generated
-SKIP block, so a read uses both symbols of a word.
+fill reaches EB_START and its read lies at or after the lock point. While
+the partner forwards, it starts at the partner's delay (section 5.9). It
+then cuts the stream into chunks. A chunk is a run of dibits from one EB
+word, up to 20, or from a generated SKIP block, so a read uses both symbols
+of a word.
+
+No symbol written before block lock is read after a start. The lock point
+is the write pointer of the last cycle in which the read side saw the lane
+unlocked, plus 8 EB words. Lock crosses to ``core_clk`` through two
+flip-flops and the write pointer through four stages, and up to three words
+that the packer holds at lock can still be written without lock. Words
+written before lock therefore lie at most five words past that pointer, and
+none lies at or after the lock point. The lock point is held as a 6-bit word
+address with two flags. It is reached when the write pointer equals it, and
+old when the write pointer is 32 words past it. Both flags are cleared while
+the lane is unlocked. Once the lock point is reached, every buffered word
+lies less than 32 words either side of it, so the sign of a 6-bit difference
+tells on which side a pointer lies. Once it is old, every buffered word was
+written after lock, and no pointer is compared.
+
+A stopped read that waits for its partner's delay follows that place
+whenever the place lies at or behind the write pointer, whether or not the
+count difference of section 5.9 has settled. A stopped read follows the
+write pointer instead, as it does while the link is DISABLED, in the three
+cases below.
+
+* The partner does not forward, and the lane is unlocked with its fill at
+  EB_START or more. An unlocked lane takes no part in SKIP adjustment, and
+  its buffer would fill.
+* The partner does not forward, and the lane is locked, until its write
+  pointer has reached the lock point and while its read lies before it. A
+  read that followed the partner's delay stands there when the partner
+  stops, and it then moves to the write pointer.
+* The partner forwards, and the lane's place at the partner's delay lies
+  past its write pointer. The place then waits on the write pointer until
+  the written data reach it.
+
+An unlocked lane therefore never holds more than EB_START symbols, and its
+fill falls to zero whenever it reaches EB_START, so a locked partner that
+defers its own start (section 5.9) is held only for a few cycles at a time. The one-bit slip of
+block lock (section 5.1) lies before the first symbol read after a start,
+and a SKIP ordered set that was received before lock is never passed.
 
 The scheduler keeps no fixed reserve in the RAB. It keeps the RAB as full as
 the latency bound allows, and that fill covers the hole that a removal
@@ -713,12 +791,21 @@ an armed action waits for the next set. An action armed before the read
 stops (link disabled, underrun, rate change) is dropped while the read is
 stopped, because it was decided from fills that no longer hold.
 
-An active slot that finds fewer than 10 dibits in the RAB and the arriving
-chunk is an underrun. The slot sends the first word of a generated IDLE
-block, the few bits in the RAB are dropped, the lane raises EV_UNDERRUN and
-sets its sticky underrun flag, and the read restarts from its position when
-the start rule is met again. While the link is DISABLED the read pointer
-follows the write pointer, which keeps the EB empty.
+Outside the drift rule of section 2.2, beyond the pairing allowance of
+section 7.1 or on a lane that loses lock while it forwards, a buffer can
+still run empty or full. An active slot that finds fewer than 10 dibits in
+the RAB and the arriving chunk is an underrun. The slot sends the first word
+of a generated IDLE block, the bits left in the RAB are dropped, and the
+lane raises EV_UNDERRUN and sets its sticky underrun flag. The read stops,
+its armed action and its minimum flag (section 7.5) are cleared, and the
+partner decides alone until the lanes are paired again. The stopped read
+follows its partner's delay or the write pointer as stated above. It
+restarts at the partner's delay or, with the partner stopped, once the lane
+is locked and its fill reaches EB_START. An overflow drops whole words at
+the write side (section 5.3). The read keeps running, so the transmitted
+stream lacks the dropped words, and a SKIP ordered set among them is never
+passed. While the link is DISABLED the read pointer follows the write
+pointer, which keeps the EB empty.
 
 In compliance mode the reads are decoupled from the cadence. A word is read
 whenever one has been written and the previous one has been taken, and the
@@ -769,12 +856,14 @@ Source           Transmit words
 A generated block stream starts at a block boundary when its source is
 selected and is continuous. A forwarding lane sends IDLE blocks until the
 first chunk reaches the RAB, and the forwarded stream then begins, at a slot
-boundary, with the first symbol read, which after a reset is the first valid
-symbol received. When lock is reached with block starts at odd bit offsets,
-the one-bit slip of section 5.1 appears as one added bit in the forwarded
-stream. ``tx_data`` loads at the end of an active cadence slot and
-``tx_valid`` is 1 in the following cycle, while the link is not DISABLED.
-``tx_data`` holds its value while ``tx_valid`` is 0. The output register
+boundary, with the first symbol read. That symbol was received after block
+lock (section 5.4), so the one-bit slip of section 5.1 is not forwarded at a
+start. A lane that loses lock while it forwards and locks again forwards the
+slip once, as one added bit. While the link is not DISABLED, ``tx_data``
+loads at the end of every active cadence slot and ``tx_valid`` is 1 in the
+following cycle. ``tx_data`` loads at no other time, so it holds its value
+while ``tx_valid`` is 0, also through a core reset. It has no reset and is
+unknown after power-up until the first word is sent. The output register
 runs on the core reset alone, so it keeps sending IDLE blocks in its slots
 through a lane reset, and ``tx_valid`` falls within two cycles after the
 core reset asserts.
@@ -918,22 +1007,25 @@ The partner is steady      Its read runs, its RAB is primed, no action is
                            armed, and no SKIP ordered set or adjustment has
                            passed it for 15 cycles. Its head then moves only
                            by pops until the first slot of the new lane.
-Four equal differences     The symbol count difference was the same in four
-                           consecutive cycles (see below).
+Settled difference         Each of the last four samples of the count
+                           difference equalled the held one or showed lane 1
+                           one symbol later (see below).
 The target is written      It lies at or after the parked read and at least
                            two words before the write pointer.
+The target follows lock    It lies at or after the lane's lock point, so no
+                           word written before lock is sent (section 5.4).
 The first chunk is whole   The target lies in the first half of its EB word
                            or at its middle, so that the first chunk holds at
                            least 10 dibits and fills the first slot.
 =========================  ==================================================
 
-While it waits, the parked read follows the word of the target, so the write
-side sees room and the buffer never fills. After a link enable, a rate change
-or a core reset both lanes of a direction start together. Lane 0 (or 2) then
-starts at EB_START, and lane 1 (or 3) defers its own start while its
-partner's fill has reached EB_START and then starts at the partner's delay.
-The same rule serves a lane restarted alone by its receive reset, an
-underrun or a late lock.
+While it waits, the parked read follows the word of the target, settled or
+not, so the write side sees room and the buffer never fills. After a link
+enable, a rate change or a core reset both lanes of a direction start
+together. Lane 0 (or 2) then starts at EB_START, and lane 1 (or 3) defers
+its own start while its partner's fill has reached EB_START and then starts
+at the partner's delay. The same rule serves a lane restarted alone by its
+receive reset, an underrun or a late lock.
 
 The transmitted skew is
 
@@ -957,15 +1049,48 @@ Symbols paired into EB words   0                      The symbol count carries t
 Bit offset within a symbol     0                      Heads and targets are kept in dibits
 =============================  =====================  ==========================================
 
-The result is exact, with n equal to the whole receive cycles of the input
-skew, while the phase between the two receive clocks is below three
-core-clock sampling steps. A step is the receive period less the core
-period, 28.5 ps at 20.625 Gb/s and 59 ps at 20.0 Gb/s, and at the 10 Gb/s
-rates no two consecutive samples fall in the same gap. The difference of the
-two counts is then wrong for at most three consecutive cycles and is used
-only after four equal ones. With a larger phase the lane takes one of the two
-neighbouring values of n, and the added skew is -φ or 20 - φ bits plus the
-one-bit term.
+The core samples both write symbol counts at one edge of ``core_clk``. Let
+φ be the time by which lane 1's receive clock follows lane 0's, from zero up
+to one receive period T_rx. A sample taken less than φ after an edge of lane
+0 sees lane 1 one symbol late. The waiting lane therefore holds the latest
+difference, except that a sample that shows lane 1 one symbol later than the
+held difference replaces it only when four such samples have come in a row.
+The target is formed from the held difference.
+
+n is exact, equal to the whole receive cycles of the input skew, while φ is
+no longer than the shortest part of the receive cycle that holds four
+consecutive core edges, because only four late samples in a row make the
+held difference late. With T_c = 941.2 ps, consecutive core edges move
+through the receive cycle as follows.
+
+* At 20 Gb/s T_rx = T_c + s, so each edge falls s earlier in the receive
+  cycle than the one before, and four consecutive edges span 3·s.
+* At 10 Gb/s T_rx = 2·T_c + s. The edges t, t + T_c, t + 2·T_c and
+  t + 3·T_c fall at t - s, t, t + T_c - s and t + T_c in the receive cycle.
+  The gaps between them are s, T_c - s, s and T_c, so the four span
+  T_rx - T_c. For φ from T_c to T_rx - T_c no four consecutive samples
+  agree, and the right and the late difference often alternate from cycle
+  to cycle.
+
+The limits at the nominal rates are listed below. With a clock offset they
+follow the actual receive period.
+
+============  ==========  ========  ============  ===================
+Rate          T_rx        s         Four edges    n exact for φ up to
+                                    span
+============  ==========  ========  ============  ===================
+20.625 Gb/s   969.7 ps    28.5 ps   3·s           85.6 ps
+20.0 Gb/s     1,000.0 ps  58.8 ps   3·s           176.5 ps
+10.3125 Gb/s  1,939.4 ps  57.0 ps   T_rx - T_c    998.2 ps
+10.0 Gb/s     2,000.0 ps  117.6 ps  T_rx - T_c    1,058.8 ps
+============  ==========  ========  ============  ===================
+
+With a larger φ the lane takes n or n + 1 and no other value, because the
+held difference is never more than one symbol late. The added skew is then
+-φ or 20 - φ bits plus the one-bit term, with φ in bits (20·φ/T_rx). The
+value n + 1 becomes more frequent as φ approaches T_rx. φ is taken where
+the write pointers enter their synchronizers, so in the silicon it includes
+the difference between the two lanes' receive clock insertion delays.
 
 
 6. SKIP Adjustment
@@ -978,9 +1103,10 @@ An insertion adds a generated SKIP block with C = 0 directly after it.
 Removal and insertion are in units of one block, 66 bits at 64b/66b and 132
 bits at 128b/132b.
 
-The frozen design removes the first block of the armed set whatever its
-length. Each adjustment counts in the lane's ``SKIP_COUNT`` register, and the
-latest C received is shown in ``LANE_STATUS``.
+A removal armed for a set that carries the minimum count is withheld and
+made at a later set (section 7.4). Each adjustment counts in the lane's
+``SKIP_COUNT`` register, and the latest C received is shown in
+``LANE_STATUS``.
 
 
 7. Lane Alignment
@@ -997,61 +1123,435 @@ locked, out of reset and its EB read is running.
 
 While both lanes are up and ``CONTROL`` bit 0 is 1, the unit is in paired
 mode. The two lanes' passes of one SKIP ordered set are paired when they
-happen within ``PAIR_WINDOW`` = 32 core cycles of each other. The two
-passes are separated by the transmitted skew, and fill matching (section
-7.3) can leave that up to one block above the receive skew (3.2 ns at
-64b/66b, 6.6 ns at 128b/132b), so the receive skew that keeps the lanes
-paired is 30 ns less one block. Beyond it every pass is unpaired and no
-adjustment is made, so any clock offset ends in an overflow or an
-underrun. A pass starts a window, and a pass of the other
-lane inside it completes the pair. A window that expires, or a second pass of
-the same lane inside it, is an unpaired pass. It drops the pairing and
-disarms both lanes, and the next two passes within a window pair them again.
-Entering paired mode disarms both lanes too. The state shows in
-``LANE_STATUS`` bit 4 (paired).
+happen within ``PAIR_WINDOW`` = 40 core cycles of each other. A pass starts
+a window, and a pass of the other lane inside it completes the pair. A
+window that expires, or a second pass of the same lane inside it, is an
+unpaired pass. It drops the pairing and disarms both lanes, and the next two
+passes within a window pair them again. The window is far shorter than the
+spacing of sets (section 7.9), so a second pass of one lane inside it marks
+a lost pair. Entering paired mode disarms both lanes too. The state shows
+in ``LANE_STATUS`` bit 4 (paired).
+
+The passes of one set lie apart by the receive skew, by one block that one
+lane adjusted alone (fill matching or single-lane mode, section 7.3), by up
+to one EB word, because a set is found in the read of the word that holds
+its start, and by one cycle of start error. The lanes therefore stay paired
+at any receive skew up to 30 ns less one block at the lane rate, the
+pairing allowance. The largest separation at the allowance is listed below
+for each rate.
+
+=========================  ==========  =======  ==========  ===================
+Rate                       Block       EB word  Allowance   Largest separation
+=========================  ==========  =======  ==========  ===================
+20.625 Gb/s, 64b/66b       3.2 ns      1.9 ns   26.8 ns     35 cycles
+20.0 Gb/s, 128b/132b       6.6 ns      2.0 ns   23.4 ns     35 cycles
+10.3125 Gb/s, 64b/66b      6.4 ns      3.9 ns   23.6 ns     37 cycles
+10.0 Gb/s, 64b/66b         6.6 ns      4.0 ns   23.4 ns     38 cycles
+=========================  ==========  =======  ==========  ===================
+
+Passes more than 40 cycles plus one EB word apart never pair. A direction
+whose receive skew puts them that far apart is unpaired and makes no
+adjustment, so any clock offset ends in an overflow or an underrun. Between
+the allowance and that limit either can happen.
 
 7.2 Decision
 ------------
 
-Four cycles after a pair is completed, so that both fills include any
-adjustment made at that set, the unit decides in one core cycle for the next
-set:
+The decision is taken from the fills of the pair. Both read-side fills are
+sampled in one core cycle at the first pass of the pair, before either lane
+adjusts at that set. At its own pass each lane then moves its sample by the
+block that it adds or removes there, 3 symbols at 64b/66b and 7 at
+128b/132b. The two samples therefore hold both adjustments of the set at
+any separation of the passes, although the later lane can still be issuing
+its generated block when the pair is completed. In the cycle after the
+second pass the unit decides for the next set:
 
 * REMOVE if either fill is above EB_HIGH,
 * INSERT if either fill is below EB_LOW,
 * NONE otherwise.
 
 REMOVE wins when both hold. The action is armed in both lanes in the same
-cycle, so both apply it to the same next set whatever the receive skew.
+cycle, and the align stage of either lane uses it from the third cycle after
+the second pass.
+
+The samples also hold every adjustment of the earlier sets. A lane issues
+the last chunk of a generated block at most 16 cycles after its pass, and
+its fill holds the whole block two cycles later. Both lanes therefore apply
+each decision to the same next set, from fills that hold every earlier
+adjustment, while the first pass of each set comes at least 18 cycles after
+the second pass of the set before. Pairing needs more than ``PAIR_WINDOW``
+cycles there in any case, so that no pass pairs with one of the next set
+(section 7.1), and sets spaced as section 7.9 requires leave at least 60
+cycles at the largest separation that pairs.
 
 7.3 Single-lane mode and fill matching
 --------------------------------------
 
 While one lane is down, the other lane decides alone from its own fill at
 each of its passes, so a dead neighbour can never make it overflow. The same
-happens while ``CONTROL`` bit 0 is 0. When a pair is completed with the two
-fills more than one SKIP block apart (4 symbols at 64b/66b, 7 at
-128b/132b), only one lane adjusts. The fuller lane removes, or, if a fill is
-below EB_LOW, the emptier lane inserts. This repeats at every set until the
-fills match within one block. A restarted lane starts at its partner's delay
+happens while ``CONTROL`` bit 0 is 0. When the fills of a pair (section 7.2)
+are more than one SKIP block apart (4 symbols at 64b/66b, 7 at 128b/132b),
+only one lane adjusts. The fuller lane removes, or, if a fill is below
+EB_LOW, the emptier lane inserts. This repeats at every set until the fills
+match within one block. A restarted lane starts at its partner's delay
 (section 5.9), so fill matching does not act after a restart. It remains for
 fills that part for another reason, such as a SKIP ordered set that only one
 lane received. It works in whole blocks, so it bounds such a difference to
 one block and does not restore the skew exactly.
+
+A lane that has just started beside its partner shows a fill up to 5
+symbols above its partner's while its RAB fills, for about 7 cycles at the
+20 Gb/s rates and 2 at the 10 Gb/s rates. A pair whose first pass comes in
+the first 15 cycles of paired mode therefore takes no part in fill matching.
 
 A loss of block lock does not stop the lane's read. The unlocked lane
 keeps its own delay and takes no part in lane alignment, its partner
 decides alone, and its buffer can overflow and drop words. On relock it
 pairs again at that delay without a restart, and fill matching then brings
 the fills within one block. Zero added skew is promised only after a read
-restart (a reset, an underrun, a rate change, or a lane that locks before
-its read has started).
+restart (a reset, an underrun or a rate change).
 
-The decision reads both fills four cycles after the pair, which includes a
-removal made at that set but not yet the whole of an insertion made by the
-later lane, whose generated block takes longer to pass. The next decision
-can then move the fills by one more block. The result stays within the
-one-block bound above.
+Because the fills of a pair hold the adjustments of both lanes, fill
+matching never acts on a difference that an insertion or removal still in
+progress is about to remove. After a set at which both lanes inserted, or
+both removed, both lanes make the same adjustment at the next set, at every
+receive skew up to the allowance of section 7.1. A lane that has started at
+its partner's delay therefore keeps the output skew of section 5.9 at every
+set while the lanes stay paired.
+
+7.4 Minimum-count SKIP ordered sets
+-----------------------------------
+
+Some Thunderbolt 3 partners send SKIP ordered sets that already carry the
+minimum count. A removal is not made at such a set. Lane alignment withholds
+the armed removal before the first lane of the direction applies it, and the
+removal is made at a later set. Insertion is unchanged. In paired mode both
+lanes apply one decision to the same ordered set, so withholding adds no
+lane-to-lane skew. A fill-matching removal that is withheld becomes an
+insertion on the emptier lane. A removal is still made at a minimum-count
+set when a fill has reached the deferral guard (section 7.8) or when the
+count arrives too late (section 7.6). A lane that passes a minimum-count set
+sets bit 24 of its ``LANE_STATUS`` (interface specification, section 6).
+
+C is P[15:8] of a SKIP block (section 4). It lies in bits 10 to 17 of a
+64b/66b block and in bits 12 to 19 of a 128b/132b block, so it is within the
+first 20 bits of the block at both framings. The ordered-set decoder takes C
+from the first SKIP block of each set, and C reaches ``core_clk`` as held
+data qualified by the SKIP toggle (section 17).
+
+A set is a minimum-count set when that C is at most ``SKIP_MIN_COUNT`` (2).
+The rule rests on the count that the origin sent and never on the number of
+blocks received, which differs from C once an upstream retimer has adjusted
+the set. A set that an upstream retimer has shortened to two blocks
+therefore still carries C = 3 and is not protected. A first block with C
+below 2 is a generated block that an upstream removal left in front, or a
+malformed count. Its set counts as a minimum-count set, because its length
+cannot be told from its first block.
+
+The count is not carried in the tag, and tag codes 20 to 39 stay reserved
+(section 5.2). A tag mark reaches the read side of its own lane only, in the
+cycle in which that lane reads the set. That is too late for the partner
+lane (section 7.6), while the crossed C of both lanes is in ``core_clk``
+tens of cycles before either lane reads the set. A tag code 20+k would also
+need a subtraction on the align stage's path from the EB read data.
+
+7.5 Withheld removal
+--------------------
+
+Each lane keeps a minimum flag on ``core_clk``. In the cycle after a new
+count reaches ``core_clk`` the flag is loaded with the result of C <= 2, so it
+describes the latest set received and not yet passed. It is cleared in the
+cycle after the lane reports a pass (``os_pass``) and held clear while the
+lane's read side is not running. A lane that decides alone is armed two
+cycles after its pass (section 7.3), one cycle after its flag has cleared.
+
+Lane alignment forms a withholding term in every cycle. In paired mode the
+term is common to the direction and is true when all of the conditions below
+hold:
+
+* the minimum flag of either lane is set,
+* both lanes' read-side fills are below ``DEFER_GUARD`` = 44 symbols
+  (section 7.8),
+* neither lane reports a pass in this cycle, and neither lane has a pass
+  pending for its partner's (section 7.1).
+
+Outside paired mode each lane has a term of its own, true when its own flag
+is set and its own fill is below 44. The other lane's flag and fill take no
+part, because that lane may have lost lock with its read side still running
+or may be deciding alone (``CONTROL`` bit 0 at 0).
+
+The term acts in the cycle in which it is formed. In every cycle each lane's
+align stage uses the effective action listed below instead of the armed one,
+and in every cycle in which the two differ the armed register loads the
+effective action. A withholding therefore stays in force after the term
+falls again.
+
+================  =====================  ==========================================  =================
+Armed action      Term false             Term true, paired mode                      Term true, alone
+================  =====================  ==========================================  =================
+REMOVE            REMOVE                 NONE                                        NONE
+NONE              NONE                   INSERT if the other lane is armed REMOVE,   NONE
+                                         NONE otherwise
+INSERT            INSERT                 INSERT                                      INSERT
+================  =====================  ==========================================  =================
+
+Every rule of sections 7.4 to 7.9 refers to one cycle, the align stage of
+F, the lane that reads the set first (cycle 2 of section 5.7, in which the
+tag of the set's first block is decoded and the chunk is cut for a
+removal). S is the other lane. Up to and including that cycle, a
+withholding changes both armed registers together, and F's own align stage
+already uses the changed action. From the next cycle F's pass and then its
+pending pass hold the term false until S passes the same set, so S applies
+the action that F applied, held in its armed register since F's align
+stage. Both lanes therefore take the same decision at the same set,
+whatever the timing of the two counts and the movement of the fills. The
+term cannot be registered, because it would then reach F's align stage one
+cycle late, when F's pass already masks it for S. It is formed from
+registers and must reach each lane's align stage no later than the EB read
+data (about 220 ps after the edge), so that it does not lengthen that
+stage's longest path. Each lane holds three ``core_clk`` flip-flops for the
+rule (the new-count strobe, the minimum flag and bit 24) and none on its
+receive clock.
+
+Each lane passes the set with the action that it applied. A set whose
+removal was withheld counts in neither ``SKIP_COUNT``. The decision of
+section 7.2 that follows the completed pair of this set arms REMOVE again
+for the next set while a fill is still above EB_HIGH, which it is whenever
+the clock offset that called for the removal persists. The deferred removal
+is therefore kept as no separate state, and at consecutive minimum-count
+sets it is deferred again at each of them. If the pair of the withheld set
+is lost (a window that expires, a corrupted set on the partner or a partner
+reset between the two passes), no decision follows and both lanes stay
+disarmed until two passes pair again (section 7.1). The removal then comes
+at the first set armed after the next completed pair. A removal that is no
+longer called for, because both fills have fallen to EB_HIGH or below, is
+not made.
+
+Fill matching (section 7.3) arms REMOVE on the fuller lane alone. Withheld
+as NONE, it would be armed again by every following decision and withheld
+again at every minimum-count set, so the fills and the skew that they carry
+would stay apart. The term turns it into an insertion on the emptier lane
+instead. The insertion changes the difference between the two lanes' delays
+by the same block as the removal, and it never shortens a set. A restarted
+or late-locking lane starts at its partner's delay (section 5.9), so fill
+matching, and with it this insertion, acts only when the fills part for
+another reason, such as sets that one lane adjusted while the other missed
+them through a corrupted first block. The insertion is made only in paired
+mode, where neither lane waits to start, and it moves the head like any
+other insertion. When the term acts, the fuller fill is below 44 and the emptier
+one lies more than one block below it, at most 38 symbols at 64b/66b and 35
+at 128b/132b, so the insertion leaves it below the guard.
+
+7.6 Decision time
+-----------------
+
+Let Δ be the number of core cycles from the receive edge at which F's
+decoder marks the set to the edge at which S's decoder marks it. A minimum
+count on S is honoured when S's flag is set no later than F's align stage
+for the set. A flag that rises later finds the term masked by F's pass, and
+S follows F.
+
+S's flag is set at most 5 cycles after its marking edge: two cycles to the
+first synchronizer stage when it misses an edge, one to the second, one for
+the toggle register and the held SKIP count, and one for the flag. F issues
+the read of the set no earlier than 3 + (F_F − 2)/r cycles after its own
+marking edge, where F_F is F's fill when it reads the set and r is the
+receive rate in symbols per core cycle (0.971, 0.941, 0.485 and 0.471 at
+rates 0 to 3). The set's EB word is written at least three receive cycles
+after the mark, and the F_F − 2 symbols behind it took at least (F_F − 2)/r
+cycles to arrive. F's align stage follows one cycle after the read, and its
+pass two cycles after it (section 5.4). The count is therefore in time when
+
+    Δ + 5 ≤ 4 + (F_F − 2)/r
+
+This bound is sufficient, not exact. It takes S's flag at its latest and F's
+read at its earliest, and it leaves out the crossing of the write pointer
+before a word can be read. A count that misses the bound may still be
+honoured, and a testbench must accept either outcome for it, provided that
+both lanes take the same one.
+
+The receive skew bounds Δ. Within the pairing allowance of section 7.1
+(26.8 ns at most) Δ is at most 29 cycles, so the count is in time when
+F_F ≥ 2 + 30·r. When REMOVE is armed on both lanes the two fills were within
+one block (B = 4 symbols at 64b/66b and 7 at 128b/132b) and one of them was
+above EB_HIGH, so F_F ≥ EB_HIGH + 1 − B. The count is in time for every
+receive skew within the allowance when EB_HIGH is at least the value listed
+below.
+
+=========  ==============  ==================================
+Rate code  Lane rate       Smallest EB_HIGH, in symbols
+=========  ==============  ==================================
+0          20.625 Gb/s     35
+1          20.0 Gb/s       37
+2          10.3125 Gb/s    20
+3          10.0 Gb/s       20
+=========  ==============  ==================================
+
+The receive rates are the cadence fractions of section 2.1, so 30·r is
+exact. The default EB_HIGH of 40 meets every rate, at 20.0 Gb/s with 3
+symbols to spare. With a lower EB_HIGH, or with a receive skew between the
+allowance and the limit of the pairing window, a minimum count on the later
+lane can come too late. F then removes in its align stage, its pass masks
+the later flag, and S removes at its own read. S's minimum-count set is
+shortened to one block, both lanes adjust at the same set, and S still sets
+its bit 24 when it passes the set.
+
+7.7 Worked cases
+----------------
+
+The cases below count core cycles from F's marking edge, with the default
+thresholds unless stated and a removal armed on both lanes. A lane issues
+its read of the set at 3 + (fill − 2)/r after its own mark, its align stage
+follows one cycle later and its pass two cycles later. The first table
+works the timing of the two counts.
+
++----------------------+--------------------------------+------------------------------+-------------------------------+
+| Case                 | What each lane sees and when   | Decision                     | Result                        |
++======================+================================+==============================+===============================+
+| Both C = 2, rate 0,  | Both flags at 5. Both align    | Withheld in both at 5.       | No removal at this set, both  |
+| Δ = 0, fills 41      | stages at 44.2.                |                              | remove at the next. Bit 24 on |
+|                      |                                |                              | both lanes.                   |
++----------------------+--------------------------------+------------------------------+-------------------------------+
+| F C = 2, S C = 3,    | F's flag at 5, F's align stage | Withheld in both at 5.       | No removal at this set on     |
+| rate 0, Δ = 30,      | at 44.2. S's count at 35 is    |                              | either lane, passes 27 apart. |
+| fills 41 and 38      | not minimum. S reads at 70.1.  |                              | Bit 24 on F only.             |
++----------------------+--------------------------------+------------------------------+-------------------------------+
+| F C = 3, S C = 2,    | F's align stage at 45.4. S's   | In time by 1.4 cycles.       | No removal at this set,       |
+| rate 1, Δ = 39,      | flag at 44, S reads at 76.0.   | Withheld in both at 44.      | passes 31.6 apart. Bit 24 on  |
+| fills 41 and 34      |                                |                              | S only.                       |
++----------------------+--------------------------------+------------------------------+-------------------------------+
+| F C = 3, S C = 2,    | F's align stage at 44.2. S's   | In time by 3.2 cycles.       | As above, passes 31.9 apart.  |
+| rate 0, Δ = 36,      | flag at 41, S reads at 75.1.   | Withheld in both at 41.      |                               |
+| fills 41 and 37      |                                |                              |                               |
++----------------------+--------------------------------+------------------------------+-------------------------------+
+| F C = 3, S C = 2,    | F's align stage at 34.8, pass  | Late by 9.2 cycles. F        | Both remove at this set, no   |
+| rate 1, EB_HIGH 30,  | at 35.8. S's flag at 44. S     | removes, and its pass masks  | added skew. S's set is        |
+| Δ = 39, fills 31 and | reads at 65.4.                 | S's flag.                    | shortened to one block. Bit   |
+| 24                   |                                |                              | 24 on S.                      |
++----------------------+--------------------------------+------------------------------+-------------------------------+
+| Both C = 2, rate 0,  | Flags at 5 and 15. F's align   | Not withheld up to 46.2,     | No removal at this set in     |
+| Δ = 10, 200 ppm      | stage at 46.2. One fill reads  | because a fill is at the     | either lane. F passes NONE at |
+| fast, fills 43 and   | 44 or 45 from 5 to 45.2, both  | guard. Withheld in both at   | 47.2 and S finds NONE at      |
+| 44                   | read 43 at 46.2.               | 46.2, and F's align stage    | 57.3. Had a fill read 44 at   |
+|                      |                                | already uses NONE.           | 46.2, both would remove.      |
++----------------------+--------------------------------+------------------------------+-------------------------------+
+| F C = 3, S C = 2,    | F's align stage at 34.8. S's   | Withheld in both at 34.8,    | No removal at this set. With  |
+| rate 1, EB_HIGH 30,  | flag first reads 1 in that     | and F's align stage uses     | Δ one cycle larger the flag   |
+| EB_LOW 16, Δ about   | cycle. Passes Δ apart.         | NONE.                        | meets F's pass and both       |
+| 30, fills 31 and 31  |                                |                              | remove. Either way joint.     |
++----------------------+--------------------------------+------------------------------+-------------------------------+
+| Both C = 2, fills 44 | Both flags at 5, F's fill at   | Not withheld.                | Both remove at this set. Bit  |
+| and 42               | 44 or more in every cycle up   |                              | 24 on both.                   |
+|                      | to its align stage.            |                              |                               |
++----------------------+--------------------------------+------------------------------+-------------------------------+
+
+The second table works fill matching, the modes outside paired mode, the
+flag and the register range.
+
++----------------------+--------------------------------+------------------------------+-------------------------------+
+| Case                 | What each lane sees            | Decision                     | Result                        |
++======================+================================+==============================+===============================+
+| Rate 0, nominal      | Fills 38 and 31, left apart by | The term is true from the    | The emptier lane inserts,     |
+| offset, C = 2 on     | two removals that only one     | rise of the flags. The       | fills 38 and 34.3. The delays |
+| every set of both    | lane made. Fill matching arms  | fuller lane's REMOVE becomes | differ by one block, as after |
+| lanes                | REMOVE on the fuller lane.     | NONE, the emptier lane's     | a matching removal. No set is |
+|                      |                                | NONE becomes INSERT.         | shortened. Bit 24 on both.    |
++----------------------+--------------------------------+------------------------------+-------------------------------+
+| One lane down: lane  | Lane 0's flag set, its fill 41.| Lane 0's own term, true.     | Lane 0 removes at its next    |
+| 1 unlocked with its  | Lane 1's fill 48 and flag      |                              | set. Bit 24 on lane 0.        |
+| read running, lane 0 | ignored.                       |                              |                               |
+| C = 2                |                                |                              |                               |
++----------------------+--------------------------------+------------------------------+-------------------------------+
+| ``CONTROL`` bit 0 at | Lane 0's flag set from about   | Each lane's own term. Lane   | Lane 1 removes at its set.    |
+| 0, skew 100 cycles,  | 60 to 102 cycles after lane    | 1's is false.                | Lane 0's removal is withheld. |
+| lane 0 C = 2, lane 1 | 1's pass. Lane 1 armed REMOVE  |                              | Bit 24 on lane 0.             |
+| C = 3                | at its pass + 2.               |                              |                               |
++----------------------+--------------------------------+------------------------------+-------------------------------+
+| Full EB drops the    | The C = 2 count loads the      | No withholding at the C = 3  | Bit 24 stays 0.               |
+| word with a C = 2    | flag, the C = 3 count reloads  | set.                         |                               |
+| set's first block,   | it with 0.                     |                              |                               |
+| next set C = 3       |                                |                              |                               |
++----------------------+--------------------------------+------------------------------+-------------------------------+
+| ``EB_THRESH`` written| EB_HIGH above 40.              | Refused with                 | Thresholds unchanged.         |
+| with EB_HIGH 43      |                                | ``RING_ERR_VALUE``.          |                               |
++----------------------+--------------------------------+------------------------------+-------------------------------+
+
+7.8 Deferral guard and buffer margin
+------------------------------------
+
+A withheld removal lets the fill drift for one more set interval, at most
+half a block at the design point of section 2.2. The guard bounds that
+drift. A removal is withheld when, in some cycle up to F's align stage, a
+flag is set and both read-side fills are below 44. The stored fill is then
+at most 49 symbols. The worst cases are listed below, in symbols.
+
+=====================================================  =======  =========
+Quantity                                               64b/66b  128b/132b
+=====================================================  =======  =========
+Highest read-side fill at which a removal is withheld  43       43
+Highest stored fill then (plus the 6-symbol error)     49       49
+Drift to the next set, half a block                    1.65     3.3
+Highest stored fill before the deferred removal        50.7     52.3
+Stored fill at which the write side drops a word       56       56
+Margin to overflow                                     5.3      3.7
+=====================================================  =======  =========
+
+The margin is 5.3 symbols at 64b/66b, against 6.7 for a removal made at its
+set, and at 128b/132b it stays above the 3.4 of section 2.2. A deferral can
+therefore never make the buffer overflow, however many minimum-count sets
+follow each other. The insertion that replaces a withheld matching removal
+starts from a read-side fill of at most 38 or 35 symbols, so it leaves a
+stored fill of at most 47.3 or 47.6, below the 49 of the table. At or above
+the guard the removal is made at the minimum-count set, which is then
+shortened to one block, and the lane's bit 24 is set all the same. A partner
+that sends only minimum-count sets with a clock faster than ``core_clk``
+therefore holds the fill near the guard, and every removal then shortens one
+of its sets.
+
+REMOVE is armed only at a fill above EB_HIGH, so the deferral band runs from
+EB_HIGH + 1 to 43. EB_HIGH is limited to 40 (section 2.2), which leaves a
+band of at least three symbols. At an EB_HIGH of 43 the band would be empty,
+and a removal would hardly ever be deferred.
+
+7.9 Special cases of minimum counts
+-----------------------------------
+
+The rules below complete sections 7.5 to 7.8.
+
+* Single-lane mode. A lane that runs alone withholds from its own flag and
+  fill. A lane in reset, stopped or restarting has its flag clear, and a
+  lane that has lost lock with its read side running takes no part. A
+  removal withheld from the lane that runs alone is armed again at its next
+  pass for the set after it.
+* ``CONTROL`` bit 0 at 0. Both lanes are up but decide alone, and each
+  withholds only its own removal. A minimum-count set on one lane never
+  defers the other lane's removal.
+* Lane reset with a deferral pending. The reset clears the lane's flag with
+  its read side. A removal already withheld stays withheld, the partner
+  continues in single-lane mode, and entering paired mode again disarms both
+  lanes (section 7.1). Bit 24 is kept through a lane reset and cleared by the
+  core reset, like bits 2 and 3.
+* Rate change. Both read sides stop at the change, which clears both flags,
+  so a count received at the old rate never withholds a removal at the new
+  one. The reads restart at EB_START.
+* Underrun and compliance mode. The read side stops, which clears the flag.
+* Start of the read side. A count that reaches ``core_clk`` while the read
+  side is stopped is not kept. A set already in the EB when the read side
+  starts, at link enable, after an underrun or when a lane that relocked
+  after a lane reset reaches EB_START, is therefore passed without setting
+  bit 24 and withholds nothing. No removal is armed at such a set in paired
+  mode, because entering paired mode disarms both lanes.
+* Dropped set. A set whose first block the write side drops when the EB is
+  full is never passed. The next count reloads the flag, so the next set is
+  judged by its own C.
+* Spacing of sets. Each set must be passed by its lane before the next
+  set's count arrives, or that count is lost when the pass clears the flag.
+  This holds when set starts are more than 100 symbols apart, which is 31
+  blocks at 64b/66b and 16 at 128b/132b. Closer sets can withhold a removal
+  at the wrong set, but the decision stays joint.
+* A clearing write to bit 24 in the cycle of a minimum-count pass of that
+  lane. The pass wins, so the bit stays set (interface specification,
+  section 10).
 
 
 8. Link Training Relay
@@ -1217,12 +1717,12 @@ The generator ``rtmr_prbs_gen`` sets its history to all ones when compliance
 starts, computes the first transmitted bit from that history and sends the
 bits in time order from ``tx_data[0]``, so PRBS7 starts 0000001. The checker
 ``rtmr_prbs_check`` takes the words that the read side delivers in
-compliance mode. The read side delivers nothing in the first 48 core cycles
-of compliance mode (section 5.4), and the first 31 bits that it delivers
-after them seed the checker, which then runs free and compares. It is not
-self-synchronizing, so a single flipped bit adds exactly 1 to the lane's
-saturating 32-bit error counter. A write to the lane's ``PRBS_ERRORS``
-register clears it. The PRBS logic of a lane sits behind an
+compliance mode. It takes nothing in the first 48 core cycles of
+compliance mode (section 5.4). The first 31 bits that the read side
+delivers after them seed the checker, which then runs free and compares.
+It is not self-synchronizing, so a single flipped bit adds exactly 1 to
+the lane's saturating 32-bit error counter. A write to the lane's
+``PRBS_ERRORS`` register clears it. The PRBS logic of a lane sits behind an
 ``rtmr_clock_gate``. The gate is open in compliance mode, during reset, in
 a cycle in which a write clears the counter (``prbs_clear``) and for two
 cycles after compliance ends. The extra cycles let the generator and
@@ -1232,8 +1732,13 @@ clearing write outside compliance reaches the counter.
 
 The error counter holds its value when compliance mode ends. Every entry
 into compliance mode seeds the generator at once and the checker after the
-48-cycle wait, and the count goes on from the held value. A receive reset
-of the lane clears the counter and returns both units to their seed state.
+48-cycle wait, and the count goes on from the held value. This includes a
+LINK_COMPLIANCE accepted in COMPLIANCE, with or without a new rate or
+pattern. The transmit lanes then send the old pattern up to the slot in
+which an entry from another state would send its first PRBS word, and the
+new pattern from all ones from that slot on. A word that the read side took
+for the checker before the entry is dropped. A receive reset of the lane
+clears the counter and returns both units to their seed state.
 If the link is in compliance mode, the generator starts again from its seed
 at the release and the checker seeds again after a new 48-cycle wait.
 
@@ -1245,8 +1750,8 @@ Scan chains stay inside one clock domain, so no lockup latches are needed.
 Each partition has nine chains and the top three of its own. The
 partition's chains are listed below with their lengths in the routed
 partition of run ``port-signoff-2`` (4,194 scan flip-flops in all), as the
-scan shift simulation measured them. The spare flip-flops of section 19 stay
-out of the chains.
+scan shift simulation measured them. The spare flip-flops of section 16.1
+stay out of the chains.
 
 =========  ==================  =================================  ====================
 Chain      Clock               Logic                              Flip-flops
@@ -1303,6 +1808,21 @@ south edges, where both lanes' fill registers are equally far. The link
 training unit, link endpoints and ring node sit at the middle of the inner
 edge. Signals and power stay on M1 to M5, which leaves M6 and M7 free for the
 top's routes over the partition. The power pins are M5 straps.
+
+Spare-cell clusters for later functional changes are placed next to each
+lane's ordered-set decoder and next to the lane status registers of the ring
+node. In each cluster every input is tied low by the cluster's own tie cell,
+and the gates and the tie are ``dont_touch``. The flip-flops have their
+clock pins on the clock net of the logic beside them, so the clock tree
+balances them like any other sink. The cluster contents are listed below.
+
+==========================  =========================  ============================================
+Cluster                     Flip-flops                 Gates, inputs tied low
+==========================  =========================  ============================================
+Each lane (four)            4 on the lane's receive    4 NAND2, 4 NOR2, 4 INV, 2 AOI22, 2 OAI22,
+                            clock, 4 on ``core_clk``   2 AO21, 2 NAND3, 1 XOR2, 1 XNOR2
+Lane status registers       6 on ``core_clk``          as each lane
+==========================  =========================  ============================================
 
 16.2 Top
 --------
@@ -1491,75 +2011,222 @@ reset pins                      their domains                   resets          
 -------------------
 
 The self-checking top-level testbench is written from this specification
-and a reference model, by someone other than the RTL's author. Its runs are
-listed below.
+and a reference model, by someone other than the RTL's author. The
+sign-off command takes at most twelve runs, so the testbench has twelve,
+selected by ``+test=NAME``, and further cases are phases of them. The runs
+are listed below.
 
-+------------------+------------------------------------------------+------------------------------------------------+
-| Run              | Traffic and stimulus                           | Checked                                        |
-+==================+================================================+================================================+
-| ``workload``     | All 16 receive lanes at 20.625 Gb/s with SKIP  | Every symbol end to end against the model, no  |
-|                  | ordered sets and a receive clock offset of up  | empty cadence slot, SKIP adjustments on every  |
-|                  | to 4,000 ppm either way.                       | lane, ``FIGURE lane_gbps`` over whole cadence  |
-|                  |                                                | periods at least 20.625, activity for power.   |
-+------------------+------------------------------------------------+------------------------------------------------+
-| ``rates``        | The other three lane rates, with offsets up to | Each lane's word rate equal to its cadence,    |
-|                  | 8,000 ppm.                                     | adjustments, status and link state.            |
-+------------------+------------------------------------------------+------------------------------------------------+
-| ``resets_alone`` | Each reset alone in mid-traffic, a ring reset  | Clean restart with no stale data, the partner  |
-|                  | with a frame in flight, and an access right    | lane undisturbed, no added skew after a lane   |
-|                  | after each reset ends. Receive resets released | restarts alone, no replayed or invented ring   |
-|                  | just after a falling edge, with every receive  | access, registers at their reset values, no    |
-|                  | clock stopped at a counted edge.               | sticky flag after a restart, equal fills on    |
-|                  |                                                | all 16 lanes.                                  |
-+------------------+------------------------------------------------+------------------------------------------------+
-| ``resets_min``   | All resets together at their minimum length    | As ``resets_alone``.                           |
-|                  | from the power-up state, core and ring resets  |                                                |
-|                  | swept across a ring handshake, lane resets     |                                                |
-|                  | across a pointer transfer, and all resets      |                                                |
-|                  | together in mid-traffic.                       |                                                |
-+------------------+------------------------------------------------+------------------------------------------------+
-| ``skip_align``   | Both framings, receive skew, one lane locking  | No added lane-to-lane skew, adjustments on     |
-|                  | late, corrupted SKIP blocks and sets on one    | both lanes, ``SKIP_COUNT`` against the         |
-|                  | lane, one lane restarted alone at each         | transmitted adjustments, one direction at a    |
-|                  | framing, beside a partner that has inserted,   | time. A lane that comes back outside the       |
-|                  | and 10 blocks behind its partner.              | pairing window stays unpaired and adjusts      |
-|                  |                                                | nothing.                                       |
-+------------------+------------------------------------------------+------------------------------------------------+
-| ``eb_thresholds``| ``EB_THRESH`` written on every port with each  | Refused writes answered ``RING_ERR_VALUE``     |
-|                  | range rule broken once and met at its          | with the data as sent and the register         |
-|                  | boundary, then traffic at the lowest band      | unchanged, accepted writes read back, every    |
-|                  | (EB_LOW 12, EB_HIGH 25) at both framings, with | symbol end to end, no sticky flag, and         |
-|                  | receive clocks 4,000 ppm fast or 3,500 ppm     | adjustments as the offset calls for. A lane    |
-|                  | slow, EB_START at either edge of the band, and | that starts at the far edge may make one       |
-|                  | SKIP sets lost on either lane. Ports 0 and 3   | opposite adjustment, as its first. After the   |
-|                  | then hold back SKIP sets until a removal is    | link is enabled again, every symbol end to end |
-|                  | armed and disable the link before the next     | and no sticky flag.                            |
-|                  | set.                                           |                                                |
-+------------------+------------------------------------------------+------------------------------------------------+
-| ``prbs``         | PRBS7, PRBS15 and PRBS31 at all four rates     | One count per flipped bit, clearing by write   |
-|                  | with offsets up to 9,000 ppm, single-bit       | and by reset.                                  |
-|                  | errors, a clearing write, reset with the       | The count goes on from the value held at the   |
-|                  | counters non-zero and gated off, a receive     | end of compliance.                             |
-|                  | reset during compliance, errors in every word  |                                                |
-|                  | until compliance ends.                         |                                                |
-+------------------+------------------------------------------------+------------------------------------------------+
-| ``training``     | Link enable with the receivers unlocked,       | Transmit sources, state sequence, unbroken     |
-|                  | locking one by one, TS2 on every lane, a loss  | runs of SLOS blocks, and the exact events in   |
-|                  | of lock and relock.                            | the log.                                       |
-+------------------+------------------------------------------------+------------------------------------------------+
-| ``ring``         | Every register of every node, frames past the  | Read data, status codes, W1C bits, either      |
-|                  | last node and frames already answered, one     | order of a collision and never a mixture, one  |
-|                  | register-space word by ring and by sideband,   | log entry per local frame, ``RING_ERR_ADDR``   |
-|                  | a frame with an unknown command.               | and no change for the unknown command.         |
-+------------------+------------------------------------------------+------------------------------------------------+
-| ``sideband``     | Local and relayed frames on all four ports at  | Responses, relays, CRC, drops and the sideband |
-|                  | once, bad frames, a local answer and an up     | events in the log.                             |
-|                  | relay meeting on one line.                     |                                                |
-+------------------+------------------------------------------------+------------------------------------------------+
-| ``events``       | Lock lost and regained on two lanes of every   | No event lost, ``LINK_STATUS`` after the       |
-|                  | port close together while every engine answers | burst.                                         |
-|                  | status reads.                                  |                                                |
-+------------------+------------------------------------------------+------------------------------------------------+
++-------------------+------------------------------------------------+------------------------------------------------+
+| Run               | Traffic and stimulus                           | Checked                                        |
++===================+================================================+================================================+
+| ``workload``      | All 16 receive lanes at 20.625 Gb/s with SKIP  | Every symbol end to end against the model, no  |
+|                   | ordered sets and a receive clock offset of up  | empty cadence slot, SKIP adjustments on every  |
+|                   | to 4,000 ppm either way.                       | lane, read-side fills of two lanes within 20   |
+|                   |                                                | to 47 symbols, ``FIGURE lane_gbps`` over whole |
+|                   |                                                | cadence periods at least 20.625, activity for  |
+|                   |                                                | power.                                         |
++-------------------+------------------------------------------------+------------------------------------------------+
+| ``rates``         | The other three lane rates, with offsets up to | Each lane's word rate equal to its cadence,    |
+|                   | 8,000 ppm, and one cycle without ``rx_valid``  | adjustments, status and link state. At the     |
+|                   | in every 1,500 on port 1. Then starts at both  | 10 Gb/s starts, the lane that waits for its    |
+|                   | 10 Gb/s rates with lane 1's receive clock 940  | partner starts with the skew of section 5.9,   |
+|                   | to 1,060 ps behind lane 0's, and again at      | no overflow event is logged once every lane    |
+|                   | phases from 0.05 to 1.85 ns, with receive      | forwards, and every lane reads locked and      |
+|                   | skews of up to 196 bits either way, both lanes | paired with no overflow or underrun flag.      |
+|                   | of a direction within 50 ppm of nominal and    |                                                |
+|                   | SKIP sets of 2 to 4 blocks.                    |                                                |
++-------------------+------------------------------------------------+------------------------------------------------+
+| ``resets_alone``  | Each reset alone in mid-traffic, a ring reset  | Clean restart with no stale data, the partner  |
+|                   | with a frame in flight, and an access right    | lane undisturbed, no added skew after a lane   |
+|                   | after each reset ends. Receive resets released | restarts alone, no replayed or invented ring   |
+|                   | just after a falling edge, with every receive  | access, registers at their reset values, no    |
+|                   | clock stopped at a counted edge. Then both     | sticky flag after a restart, equal fills on    |
+|                   | partner clocks of every direction 2,500 to     | all 16 lanes. With the slow partners,          |
+|                   | 3,000 ppm slow, SKIP sets of 3 or 4 blocks     | insertions only, the same adjustment on both   |
+|                   | every 48 blocks, lane 1 behind lane 0 by 0.6   | lanes at every set, and the skew of section    |
+|                   | to 1.0 times the pairing allowance, 20.0 Gb/s  | 5.9 after every restart.                       |
+|                   | on ports 0 and 1 and 10 Gb/s on ports 2 and 3, |                                                |
+|                   | and two receive resets of either lane of every |                                                |
+|                   | direction at pseudo-random moments.            |                                                |
++-------------------+------------------------------------------------+------------------------------------------------+
+| ``resets_min``    | All resets together at their minimum length    | As ``resets_alone``.                           |
+|                   | from the power-up state, core and ring resets  |                                                |
+|                   | swept across a ring handshake, lane resets     |                                                |
+|                   | across a pointer transfer, and all resets      |                                                |
+|                   | together in mid-traffic.                       |                                                |
++-------------------+------------------------------------------------+------------------------------------------------+
+| ``skip_align``    | Both framings, receive skew, one lane locking  | No added lane-to-lane skew, adjustments on     |
+|                   | late, corrupted SKIP blocks and sets on one    | both lanes, ``SKIP_COUNT`` against the         |
+|                   | lane, one lane restarted alone at each         | transmitted adjustments, one direction at a    |
+|                   | framing, beside a partner that has inserted,   | time. A lane that comes back outside the       |
+|                   | and 14 blocks behind its partner. Then lane 1  | pairing window stays unpaired and adjusts      |
+|                   | behind lane 0 by the pairing allowance at      | nothing. At the allowance both lanes stay      |
+|                   | 64b/66b and 128b/132b, and 46 core cycles      | paired, adjust together and add no skew.       |
+|                   | behind with its receive clock moved by half a  | Beyond the window both lanes stay unpaired and |
+|                   | period, every direction at 10,000 ppm with     | adjust nothing until their buffers leave       |
+|                   | SKIP sets every 50 blocks.                     | range, and the skew is one that section 5.9    |
+|                   |                                                | allows at that phase.                          |
++-------------------+------------------------------------------------+------------------------------------------------+
+| ``eb_thresholds`` | ``EB_THRESH`` written on every port with each  | Refused writes answered ``RING_ERR_VALUE``     |
+|                   | range rule broken once and met at its          | with the data as sent and the register         |
+|                   | boundary, then traffic at the lowest band      | unchanged, accepted writes read back, every    |
+|                   | (EB_LOW 12, EB_HIGH 25) at both framings, with | symbol end to end, no sticky flag, and         |
+|                   | receive clocks 4,000 ppm fast or 3,500 ppm     | adjustments as the offset calls for. A lane    |
+|                   | slow, EB_START at either end of its range, and | that starts at the far end may make one        |
+|                   | SKIP sets lost on either lane. Ports 0 and 3   | opposite adjustment, as its first. After the   |
+|                   | then hold back SKIP sets until a removal is    | link is enabled again, every symbol end to end |
+|                   | armed and disable the link before the next     | and no sticky flag. At least 12 removals on    |
+|                   | set. Port 3 then runs at 64b/66b and           | each fast lane of port 3. In the last phase,   |
+|                   | 10,000 ppm from the highest EB_START with a    | zero added lane-to-lane skew, and writes one   |
+|                   | SKIP set every 49 blocks. Last, the lowest     | below the lowest and one above the highest     |
+|                   | band and the highest (EB_LOW 27, EB_HIGH 40),  | start refused.                                 |
+|                   | each started at the lowest and the highest     |                                                |
+|                   | EB_START allowed, at both framings, at         |                                                |
+|                   | 10,000 ppm with SKIP sets every 50 blocks, and |                                                |
+|                   | one 128b/132b direction 10,000 ppm slow        |                                                |
+|                   | started at the bottom of the lowest band with  |                                                |
+|                   | sets every 48 blocks.                          |                                                |
++-------------------+------------------------------------------------+------------------------------------------------+
+| ``prbs``          | PRBS7, PRBS15 and PRBS31 at all four rates     | One count per flipped bit, clearing by write   |
+|                   | with offsets up to 9,000 ppm, single-bit       | and by reset. The count goes on from the value |
+|                   | errors, a clearing write, compliance left with | held at the end of compliance. At the re-entry |
+|                   | errors in every word on four lanes and entered | every transmitter sends the old pattern and    |
+|                   | again, a receive reset during compliance, and  | then the new one from all ones, with no word   |
+|                   | LINK_COMPLIANCE in COMPLIANCE with a new       | between, before the command is answered, and   |
+|                   | pattern at three rates and the same one at     | counters cleared 600 cycles after the command  |
+|                   | 20.0 Gb/s, the partners starting the new       | and read 2,000 cycles later hold exactly the   |
+|                   | pattern from all ones just before the command. | flipped bits.                                  |
+|                   | Last, a core reset with the counters non-zero  |                                                |
+|                   | and gated off.                                 |                                                |
++-------------------+------------------------------------------------+------------------------------------------------+
+| ``training``      | Link enable with the receivers unlocked,       | Transmit sources, state sequence, unbroken     |
+|                   | locking one by one, TS2 on every lane, a loss  | runs of SLOS blocks, and the exact events in   |
+|                   | of lock and relock.                            | the log.                                       |
++-------------------+------------------------------------------------+------------------------------------------------+
+| ``ring``          | Every register of every node, frames past the  | Read data, status codes, W1C bits, either      |
+|                   | last node and frames already answered, one     | order of a collision and never a mixture, one  |
+|                   | register-space word by ring and by sideband, a | log entry per local frame, ``RING_ERR_ADDR``   |
+|                   | frame with an unknown command.                 | and no change for the unknown command.         |
++-------------------+------------------------------------------------+------------------------------------------------+
+| ``sideband``      | Local and relayed frames on all four ports at  | Responses, relays, CRC, drops and the sideband |
+|                   | once, bad frames, a local answer and an up     | events in the log.                             |
+|                   | relay meeting on one line.                     |                                                |
++-------------------+------------------------------------------------+------------------------------------------------+
+| ``events``        | Lock lost and regained on two lanes of every   | No event lost, ``LINK_STATUS`` after the       |
+|                   | port close together while every engine answers | burst.                                         |
+|                   | status reads.                                  |                                                |
++-------------------+------------------------------------------------+------------------------------------------------+
+| ``min_count``     | Minimum-count SKIP ordered sets in the phases  | As listed for each phase, and no added         |
+|                   | listed below. Every lane not under test sends  | lane-to-lane skew at the end.                  |
+|                   | SKIP ordered sets of three blocks with C = 3.  |                                                |
++-------------------+------------------------------------------------+------------------------------------------------+
+
+Every run checks the items below on every lane.
+
+* Every forwarded symbol against the model, with exactly the reported
+  blocks removed or inserted, and no stale block after a restart.
+* Both lanes of a direction send in the same cycles, and every window of
+  DEN cycles holds NUM words.
+* ``tx_valid`` is 0 while the link is disabled or in reset, and no
+  transmit or sideband output is unknown.
+* ``tx_data`` keeps its value while ``tx_valid`` is 0. The samples in a
+  core reset and the first one after it are not checked.
+* No one-bit slip after the monitor has found a lane's stream, so no word
+  written before lock is forwarded.
+* The skew of a lane started at its partner's delay follows section 5.9,
+  with the phase between the two receive clocks measured from the words
+  that the testbench drives. The exact value is required up to the phase
+  limit of section 5.9, and n or n + 1 above it.
+* The two lanes of a paired direction make the same adjustment at every
+  set, or under fill matching one lane adjusts and the other does not.
+* A removal at a minimum-count set stands only by the guard rule below.
+
+The pairing window is run at the 20 Gb/s rates only. At 10 Gb/s it rests on
+the arithmetic of section 7.1. ``+seed=N`` (1 if not given) changes the
+pseudo-random draws of the testbench, which place the single-lane restarts
+of ``resets_alone``.
+
+The testbench counts, for each lane, the symbols received at its pins less
+the symbols sent, with one block taken off for each removal and added for
+each insertion already sent. This count (H) is never below the read-side
+fill. The phases of ``min_count`` are listed below.
+
++--------------------+------------------------------------------------+------------------------------------------------+
+| Phase              | Stimulus                                       | Checked                                        |
++====================+================================================+================================================+
+| Both lanes         | Port 0 at 20.625 Gb/s and port 1 at 20.0 Gb/s, | Every symbol end to end against the model, no  |
+|                    | ``EB_THRESH`` at ``0x0013_1A0C`` (EB_LOW 12,   | removal at a set with C = 2, the removal at    |
+|                    | EB_HIGH 26, EB_START 19), the receive clocks   | the next set with C = 3 on both lanes, zero    |
+|                    | 3,000 ppm fast. Both host-to-device lanes      | added lane-to-lane skew, ``SKIP_COUNT``        |
+|                    | alternate sets with C = 2 and C = 3, and then  | against the transmitted adjustments.           |
+|                    | send a run of C = 2 sets long enough for the   |                                                |
+|                    | offset to call for a removal inside it.        |                                                |
++--------------------+------------------------------------------------+------------------------------------------------+
+| Status             | Ring reads of ``LANE_STATUS`` on all 16 lanes, | Bit 24 set on the lanes that passed a set with |
+|                    | then a write of 1 to bit 24 of each.           | C = 2 and clear on every other lane. All clear |
+|                    |                                                | after the write.                               |
++--------------------+------------------------------------------------+------------------------------------------------+
+| One lane           | As above, but only lane 0 of each              | As in the first phase. Bit 24 set only on the  |
+|                    | device-to-host direction alternates C = 2 and  | lane that sent C = 2, read for all 16 lanes,   |
+|                    | C = 3, and lane 1 sends C = 3 and receives     | and clear after a write of 1.                  |
+|                    | 28 ns after lane 0. Then the roles are swapped |                                                |
+|                    | at the default thresholds.                     |                                                |
++--------------------+------------------------------------------------+------------------------------------------------+
+| Late count         | Port 3 at 20.0 Gb/s with ``EB_THRESH`` at      | Both lanes make the same adjustment at every   |
+|                    | ``0x0018_1E10``, 3,000 ppm fast, lane 0 with   | set, constant transmitted skew. Either outcome |
+|                    | C = 3 and lane 1 alternating C = 2 and C = 3,  | at a set that misses the bound of section 7.6. |
+|                    | lane 1 late by 24 to 32 cycles in single       |                                                |
+|                    | cycles and in steps of receive-clock phase.    |                                                |
++--------------------+------------------------------------------------+------------------------------------------------+
+| Guard              | Port 2 at 20.625 Gb/s, default thresholds,     | No ``EV_OVERFLOW`` and no overflow bit, no     |
+|                    | 4,000 ppm fast, every set C = 2 on both lanes, | added skew, equal removals on both lanes at    |
+|                    | one set every 32 blocks, lane 1 late by        | every set, ``LANE_STATUS`` fill never above    |
+|                    | 10 cycles, 90 sets.                            | 50, and the guard rule below.                  |
++--------------------+------------------------------------------------+------------------------------------------------+
+| Fill matching      | Port 0, C = 3 sets at 3,000 ppm fast with      | An insertion on the emptier lane within two    |
+|                    | whole sets lost on lane 0 until lane 1 has     | sets, the skew back within one block, no set   |
+|                    | made two removals alone, then C = 2 sets at    | with C = 2 shortened.                          |
+|                    | the nominal rate.                              |                                                |
++--------------------+------------------------------------------------+------------------------------------------------+
+| Unpaired passes    | Port 0's lane 1 moves its sets 14 blocks       | Both lanes locked and unpaired after the moved |
+|                    | (about 48 cycles) after lane 0's, and back at  | set, and no adjustment on either lane until    |
+|                    | the next interval.                             | the lanes pair again.                          |
++--------------------+------------------------------------------------+------------------------------------------------+
+| Alone              | Port 1 with ``CONTROL`` bit 0 at 0, lane 1     | Lane 1 removes at each set armed by its own    |
+|                    | 100 cycles late, lane 0 C = 2 and lane 1       | decision, lane 0 never at a set with C = 2.    |
+|                    | C = 3. Then ``CONTROL`` bit 0 at 1 and lane 1  | Then lane 0 defers while lane 1 is down. After |
+|                    | unlocked by bad headers with its fill above    | the relock the lanes pair, fill matching       |
+|                    | 44, then locked again.                         | brings the fills within one block, and both    |
+|                    |                                                | lanes shorten one set together.                |
++--------------------+------------------------------------------------+------------------------------------------------+
+| Counts             | A link enable of port 0 with a C = 2 set in    | The set at link enable passes unchanged and    |
+|                    | the first 32 symbols forwarded, and C = 3      | bit 24 stays 0. Bit 24 stays 0 on a lane whose |
+|                    | after it. Port 2 in TRAINING with its          | C = 2 set lost its first word, and reads 1 on  |
+|                    | host-to-device lanes 10,000 ppm fast and no    | a lane that passed it. At least one set is     |
+|                    | SKIP sets until the write sides drop words.    | dropped.                                       |
+|                    | The testbench finds from the transmitted       |                                                |
+|                    | stream which words are dropped and places a    |                                                |
+|                    | C = 2 set in the next predicted dropped word,  |                                                |
+|                    | with a C = 3 set 32 blocks later, for up to 12 |                                                |
+|                    | attempts.                                      |                                                |
++--------------------+------------------------------------------------+------------------------------------------------+
+| Thresholds         | ``EB_THRESH`` written with EB_HIGH 41 and 40.  | 41 refused with ``RING_ERR_VALUE`` and the     |
+|                    |                                                | register unchanged, 40 accepted.               |
++--------------------+------------------------------------------------+------------------------------------------------+
+
+The guard phase is sized from its drift. At 4,000 ppm with a SKIP ordered
+set every 32 blocks of 64b/66b, the fill rises 0.42 symbols per set, so
+from EB_START 32 it reaches the guard of 44 after 29 sets, and each removal
+at the guard (3.3 symbols) is followed by 8 sets of drift. Its 90 sets
+cover two rises and four removals at the guard.
+
+In every run a removal at a set with C = 2 whose count is in time (section
+7.6) is accepted only if H of one lane was 44 or more in one of the five
+cycles before ``tx_data`` of the first lane loads the last bit ahead of the
+set. F's align stage is one of those cycles, so a direction whose fills stay
+below the guard shows every deferral exactly. No run aims a clearing write
+at the cycle of a pass, so that outcome (interface specification, section
+10) is not covered.
 
 18.2 RTL assertions
 -------------------
@@ -1573,7 +2240,10 @@ Unit                   Assertion
 ``rtmr_tx_realign``    every dibit reaches ``tx_data`` within 7 cycles of its EB read
 ``rtmr_tx_realign``    the RAB never holds more than its depth
 ``rtmr_eb_read``       an empty cadence slot occurs only when the EB itself ran dry
+``rtmr_eb_read``       the first read after a start takes no word written before lock
 ``rtmr_lane_align``    in paired mode both lanes are armed in the same cycle
+``rtmr_lane_align``    the two passes of one pair apply the same action, or under fill
+                       matching one of them applies NONE
 ``rtmr_link_rx``       no word arrives while the link FIFO is full
 ``rtmr_link_train``    no cycle's events are lost to a full event queue
 ``rtmr_ring_hop``      no frame arrives while the previous one is still held
@@ -1604,740 +2274,3 @@ Icarus simulation in which no control output is unknown after reset, flat
 timing across both levels with extracted parasitics, and the floorplan
 targets (utilization, keep-out, pin sides, macro orientation, chains and
 routing layers).
-
-
-19. ECO Provision
-=================
-
-The late change is known. A Thunderbolt 3 partner can send SKIP ordered sets
-that already carry the minimum count. For such a set the removal must move to
-the next SKIP ordered set instead of shortening it, and a sticky per-lane bit
-must be set. The frozen design prepares for it in three ways:
-
-* ``LANE_STATUS`` bits 31:24 are reserved and read 0. The ECO uses bit 24
-  as a sticky minimum-count bit, cleared by writing 1.
-* Tag codes 20 to 39 are reserved. The ECO'd revision leaves them unwritten
-  (section 19.2).
-* Spare-cell clusters are placed next to each lane's ordered-set decoder and
-  next to the lane status registers of the ring node: flip-flops left free
-  for the clock tree and tied logic gates under ``dont_touch``. The cluster
-  contents are listed below.
-
-==========================  =========================  ============================================
-Cluster                     Flip-flops                 Gates, inputs tied low
-==========================  =========================  ============================================
-Each lane (four)            4 on the lane's receive    4 NAND2, 4 NOR2, 4 INV, 2 AOI22, 2 OAI22,
-                            clock, 4 on ``core_clk``   2 AO21, 2 NAND3, 1 XOR2, 1 XNOR2
-Lane status registers       6 on ``core_clk``          as each lane
-==========================  =========================  ============================================
-
-The ECO is a scripted functional change on the signed-off partition's routed
-database, with its RTL change kept as a patch. It keeps the outline and every
-pin. The four placements are then assembled at the top and signed off again,
-flat timing included.
-
-19.1 ECO'd Revision
--------------------
-
-In the ECO'd revision a removal is not made at a SKIP ordered set that
-carries the minimum count. Lane alignment withholds the armed removal before
-the first lane of the direction applies it, and the removal is made at a
-later set. Insertion is unchanged. In paired mode both lanes apply one
-decision to the same ordered set, so the revision adds no lane-to-lane skew.
-A fill-matching removal that is withheld becomes an insertion on the emptier
-lane. A removal is still made at a minimum-count set when a fill has reached
-the deferral guard (section 19.6) or when the count arrives too late
-(section 19.4). A lane that passes a minimum-count set sets bit 24 of its
-``LANE_STATUS``, and EB_HIGH is limited to 40 (interface specification,
-section 11). The ECO design notes give the register-level change and the
-cells that carry it.
-
-19.2 Minimum-Count Sets
------------------------
-
-C is P[15:8] of a SKIP block (section 4). It lies in bits 10 to 17 of a
-64b/66b block and in bits 12 to 19 of a 128b/132b block, so it is within the
-first 20 bits of the block at both framings. The ordered-set decoder takes C
-from the first SKIP block of each set, as in the frozen design, and C reaches
-``core_clk`` as held data qualified by the SKIP toggle (section 17).
-
-A set is a minimum-count set when that C is at most ``SKIP_MIN_COUNT`` (2).
-The rule rests on the count that the origin sent and never on the number of
-blocks received, which differs from C once an upstream retimer has adjusted
-the set. A set that an upstream retimer has shortened to two blocks
-therefore still carries C = 3 and is not protected. A first block with C
-below 2 is a generated block that an upstream removal left in front, or a
-malformed count. Its set counts as a minimum-count set, because its length
-cannot be told from its first block.
-
-The tag codes are unchanged, and codes 20 to 39 stay reserved and unwritten.
-A tag mark reaches the read side of its own lane only, in the cycle in
-which that lane reads the set. That is too late for the partner lane
-(section 19.4), while the crossed C of both lanes is in ``core_clk`` tens of
-cycles before either lane reads the set. A tag code 20+k would also need a
-subtraction on the align stage's path from the EB read data.
-
-19.3 Withheld Removal
----------------------
-
-Each lane keeps a minimum flag on ``core_clk``. In the cycle after a new
-count reaches ``core_clk`` the flag is loaded with the result of C <= 2, so it
-describes the latest set received and not yet passed. It is cleared in the
-cycle after the lane reports a pass (``os_pass``) and held clear while the
-lane's read side is not running. A lane that decides alone is armed two
-cycles after its pass (section 7.3), one cycle after its flag has cleared.
-
-Lane alignment forms a withholding term in every cycle. In paired mode the
-term is common to the direction and is true when all of the conditions below
-hold:
-
-* the minimum flag of either lane is set,
-* both lanes' read-side fills are below ``DEFER_GUARD`` = 44 symbols
-  (section 19.6),
-* neither lane reports a pass in this cycle, and neither lane has a pass
-  pending for its partner's (section 7.1).
-
-Outside paired mode each lane has a term of its own, true when its own flag
-is set and its own fill is below 44. The other lane's flag and fill take no
-part, because that lane may have lost lock with its read side still running
-or may be deciding alone (``CONTROL`` bit 0 at 0).
-
-The term acts in the cycle in which it is formed. In every cycle each lane's
-align stage uses the effective action listed below instead of the armed one,
-and in every cycle in which the two differ the armed register loads the
-effective action. A withholding therefore stays in force after the term
-falls again.
-
-================  =====================  ==========================================  =================
-Armed action      Term false             Term true, paired mode                      Term true, alone
-================  =====================  ==========================================  =================
-REMOVE            REMOVE                 NONE                                        NONE
-NONE              NONE                   INSERT if the other lane is armed REMOVE,   NONE
-                                         NONE otherwise
-INSERT            INSERT                 INSERT                                      INSERT
-================  =====================  ==========================================  =================
-
-Every rule of section 19 refers to one cycle, the align stage of F, the
-lane that reads the set first (cycle 2 of section 5.7, in which the tag of
-the set's first block is decoded and the chunk is cut for a removal). Up to
-and including that cycle, a withholding changes both armed registers
-together, and F's own align stage already uses the changed action. From the
-next cycle F's pass and then its pending pass hold the term false until S
-passes the same set, so S applies the action that F applied, held in its
-armed register since F's align stage. Both lanes therefore take the same
-decision at the same set, whatever the timing of the two counts and the
-movement of the fills. The term cannot be registered, because it would then
-reach F's align stage one cycle late, when F's pass already masks it for S.
-
-Each lane passes the set with the action that it applied. A set whose
-removal was withheld counts in neither ``SKIP_COUNT``. The decision of
-section 7.2 that follows the completed pair of this set arms REMOVE again
-for the next set while a fill is still above EB_HIGH, which it is whenever
-the clock offset that called for the removal persists. The deferred removal
-is therefore kept as no separate state, and at consecutive minimum-count
-sets it is deferred again at each of them. If the pair of the withheld set
-is lost (a window that expires, a corrupted set on the partner or a partner
-reset between the two passes), no decision follows and both lanes stay
-disarmed until two passes pair again (section 7.1). The removal then comes
-at the first set armed after the next completed pair. A removal that is no
-longer called for, because both fills have fallen to EB_HIGH or below, is
-not made.
-
-Fill matching (section 7.3) arms REMOVE on the fuller lane alone. Withheld
-as NONE, it would be armed again by every following decision and withheld
-again at every minimum-count set, so the fills and the skew that they carry
-would stay apart. The term turns it into an insertion on the emptier lane
-instead. The insertion changes the difference between the two lanes' delays
-by the same block as the removal, and it never shortens a set. A restarted
-or late-locking lane starts at its partner's delay (section 5.9), so fill
-matching, and with it this insertion, acts only when the fills part for
-another reason, such as sets that one lane adjusted while the other missed
-them through a corrupted first block. The insertion is made only in paired
-mode, where neither lane waits to start, and it moves the head like any
-other insertion. When the term acts, the fuller fill is below 44 and the
-emptier one lies more than one block below it, at most 38 symbols at
-64b/66b and 35 at 128b/132b, so the insertion leaves it below the guard.
-
-19.4 Decision Time
-------------------
-
-Let Δ be the number of core cycles from the receive edge at which F's
-decoder marks the set to the edge at which S's decoder marks it. A minimum
-count on S is honoured when S's flag is set no later than F's align stage
-for the set. A flag that rises later finds the term masked by F's pass, and
-S follows F.
-
-S's flag is set at most 5 cycles after its marking edge: two cycles to the
-first synchronizer stage when it misses an edge, one to the second, one for
-the toggle register and the held SKIP count, and one for the flag. F issues
-the read of the set no earlier than 3 + (F_F − 2)/r cycles after its own
-marking edge, where F_F is F's fill when it reads the set and r is the
-receive rate in symbols per core cycle (0.971, 0.941, 0.485 and 0.471 at
-rates 0 to 3). The set's EB word is written at least three receive cycles
-after the mark, and the F_F − 2 symbols behind it took at least (F_F − 2)/r
-cycles to arrive. F's align stage follows one cycle after the read, and its
-pass two cycles after it (section 5.4). The count is therefore in time when
-
-    Δ + 5 ≤ 4 + (F_F − 2)/r
-
-This bound is sufficient, not exact. It takes S's flag at its latest and F's
-read at its earliest, and it leaves out the crossing of the write pointer
-before a word can be read. A count that misses the bound may still be
-honoured, and a testbench must accept either outcome for it, provided that
-both lanes take the same one.
-
-The pairing bounds Δ. The two passes lie Δ + (F_S − F_F)/r cycles apart and
-pair only within ``PAIR_WINDOW`` = 32 cycles. Inserting the largest Δ that
-still pairs gives a condition on the later lane alone, F_S ≥ 2 + 33·r. When
-REMOVE is armed on both lanes the two fills were within one block (B = 4
-symbols at 64b/66b and 7 at 128b/132b) and one of them was above EB_HIGH, so
-F_S ≥ EB_HIGH + 1 − B. The count is in time for every skew that pairs when
-EB_HIGH is at least the value listed below.
-
-=========  ==============  ==================================
-Rate code  Lane rate       Smallest EB_HIGH, in symbols
-=========  ==============  ==================================
-0          20.625 Gb/s     38
-1          20.0 Gb/s       40
-2          10.3125 Gb/s    22
-3          10.0 Gb/s       21
-=========  ==============  ==================================
-
-The receive rates are the cadence fractions of section 2.1, so 33·r is
-exact. The default EB_HIGH of 40 meets every rate, at 20.0 Gb/s by less
-than one symbol. With a lower EB_HIGH a minimum count on the later lane can come
-too late. F then removes in its align stage, its pass masks the later flag,
-and S removes at its own read. S's minimum-count set is shortened to one
-block as in the frozen design, both lanes adjust at the same set, and S
-still sets its bit 24 when it passes the set.
-
-19.5 Worked Cases
------------------
-
-The cases below count core cycles from F's marking edge, with the default
-thresholds unless stated and a removal armed on both lanes. A lane issues
-its read of the set at 3 + (fill − 2)/r after its own mark, its align stage
-follows one cycle later and its pass two cycles later. The first table
-works the timing of the two counts.
-
-+----------------------+--------------------------------+------------------------------+-------------------------------+
-| Case                 | What each lane sees and when   | Decision                     | Result                        |
-+======================+================================+==============================+===============================+
-| Both C = 2, rate 0,  | Both flags at 5. Both align    | Withheld in both at 5.       | No removal at this set, both  |
-| Δ = 0, fills 41      | stages at 44.2.                |                              | remove at the next. Bit 24 on |
-|                      |                                |                              | both lanes.                   |
-+----------------------+--------------------------------+------------------------------+-------------------------------+
-| F C = 2, S C = 3,    | F's flag at 5, F's align stage | Withheld in both at 5.       | No removal at this set on     |
-| rate 0, Δ = 30,      | at 44.2. S's count at 35 is    |                              | either lane, passes 27 apart. |
-| fills 41 and 38      | not minimum. S reads at 70.1.  |                              | Bit 24 on F only.             |
-+----------------------+--------------------------------+------------------------------+-------------------------------+
-| F C = 3, S C = 2,    | F's align stage at 45.4. S's   | In time by 1.4 cycles.       | No removal at this set,       |
-| rate 1, Δ = 39,      | flag at 44, S reads at 76.0.   | Withheld in both at 44.      | passes 31.6 apart. Bit 24 on  |
-| fills 41 and 34      |                                |                              | S only.                       |
-+----------------------+--------------------------------+------------------------------+-------------------------------+
-| F C = 3, S C = 2,    | F's align stage at 44.2. S's   | In time by 3.2 cycles.       | As above, passes 31.9 apart.  |
-| rate 0, Δ = 36,      | flag at 41, S reads at 75.1.   | Withheld in both at 41.      |                               |
-| fills 41 and 37      |                                |                              |                               |
-+----------------------+--------------------------------+------------------------------+-------------------------------+
-| F C = 3, S C = 2,    | F's align stage at 34.8, pass  | Late by 9.2 cycles. F        | Both remove at this set, no   |
-| rate 1, EB_HIGH 30,  | at 35.8. S's flag at 44. S     | removes, and its pass masks  | added skew. S's set is        |
-| Δ = 39, fills 31 and | reads at 65.4.                 | S's flag.                    | shortened to one block. Bit   |
-| 24                   |                                |                              | 24 on S.                      |
-+----------------------+--------------------------------+------------------------------+-------------------------------+
-| Both C = 2, rate 0,  | Flags at 5 and 15. F's align   | Not withheld up to 46.2,     | No removal at this set in     |
-| Δ = 10, 200 ppm      | stage at 46.2. One fill reads  | because a fill is at the     | either lane. F passes NONE at |
-| fast, fills 43 and   | 44 or 45 from 5 to 45.2, both  | guard. Withheld in both at   | 47.2 and S finds NONE at      |
-| 44                   | read 43 at 46.2.               | 46.2, and F's align stage    | 57.3. Had a fill read 44 at   |
-|                      |                                | already uses NONE.           | 46.2, both would remove.      |
-+----------------------+--------------------------------+------------------------------+-------------------------------+
-| F C = 3, S C = 2,    | F's align stage at 34.8. S's   | Withheld in both at 34.8,    | No removal at this set. With  |
-| rate 1, EB_HIGH 30,  | flag first reads 1 in that     | and F's align stage uses     | Δ one cycle larger the flag   |
-| EB_LOW 16, Δ about   | cycle. Passes Δ apart.         | NONE.                        | meets F's pass and both       |
-| 30, fills 31 and 31  |                                |                              | remove. Either way joint.     |
-+----------------------+--------------------------------+------------------------------+-------------------------------+
-| Both C = 2, fills 44 | Both flags at 5, F's fill at   | Not withheld.                | Both remove at this set, as   |
-| and 42               | 44 or more in every cycle up   |                              | in the frozen design. Bit 24  |
-|                      | to its align stage.            |                              | on both.                      |
-+----------------------+--------------------------------+------------------------------+-------------------------------+
-
-The second table works fill matching, the modes outside paired mode, the
-flag and the register range.
-
-+----------------------+--------------------------------+------------------------------+-------------------------------+
-| Case                 | What each lane sees            | Decision                     | Result                        |
-+======================+================================+==============================+===============================+
-| Rate 0, nominal      | Fills 38 and 31, left apart by | The term is true from the    | The emptier lane inserts,     |
-| offset, C = 2 on     | two removals that only one     | rise of the flags. The       | fills 38 and 34.3. The delays |
-| every set of both    | lane made. Fill matching arms  | fuller lane's REMOVE becomes | differ by one block, as after |
-| lanes                | REMOVE on the fuller lane.     | NONE, the emptier lane's     | a matching removal. No set is |
-|                      |                                | NONE becomes INSERT.         | shortened. Bit 24 on both.    |
-+----------------------+--------------------------------+------------------------------+-------------------------------+
-| One lane down: lane  | Lane 0's flag set, its fill 41.| Lane 0's own term, true.     | Lane 0 removes at its next    |
-| 1 unlocked with its  | Lane 1's fill 48 and flag      |                              | set. Bit 24 on lane 0.        |
-| read running, lane 0 | ignored.                       |                              |                               |
-| C = 2                |                                |                              |                               |
-+----------------------+--------------------------------+------------------------------+-------------------------------+
-| ``CONTROL`` bit 0 at | Lane 0's flag set from about   | Each lane's own term. Lane   | Lane 1 removes at its set.    |
-| 0, skew 100 cycles,  | 60 to 102 cycles after lane    | 1's is false.                | Lane 0's removal is withheld. |
-| lane 0 C = 2, lane 1 | 1's pass. Lane 1 armed REMOVE  |                              | Bit 24 on lane 0.             |
-| C = 3                | at its pass + 2.               |                              |                               |
-+----------------------+--------------------------------+------------------------------+-------------------------------+
-| Full EB drops the    | The C = 2 count loads the      | No withholding at the C = 3  | Bit 24 stays 0.               |
-| word with a C = 2    | flag, the C = 3 count reloads  | set.                         |                               |
-| set's first block,   | it with 0.                     |                              |                               |
-| next set C = 3       |                                |                              |                               |
-+----------------------+--------------------------------+------------------------------+-------------------------------+
-| ``EB_THRESH`` written| EB_HIGH above 40.              | Refused with                 | Thresholds unchanged.         |
-| with EB_HIGH 43      |                                | ``RING_ERR_VALUE``.          |                               |
-+----------------------+--------------------------------+------------------------------+-------------------------------+
-
-19.6 Buffer Margin and Deferral Guard
--------------------------------------
-
-A withheld removal lets the fill drift for one more set interval, at most
-half a block at the design point of section 2.2. The guard bounds that
-drift. A removal is withheld when, in some cycle up to F's align stage, a
-flag is set and both read-side fills are below 44. The stored fill is then
-at most 49 symbols. The worst cases are listed below, in symbols.
-
-=====================================================  =======  =========
-Quantity                                               64b/66b  128b/132b
-=====================================================  =======  =========
-Highest read-side fill at which a removal is withheld  43       43
-Highest stored fill then (plus the 6-symbol error)     49       49
-Drift to the next set, half a block                    1.65     3.3
-Highest stored fill before the deferred removal        50.7     52.3
-Stored fill at which the write side drops a word       56       56
-Margin to overflow                                     5.3      3.7
-=====================================================  =======  =========
-
-At 64b/66b the margin falls from the frozen design's 6.7 symbols to 5.3,
-and at 128b/132b it stays above the frozen 3.4 (section 2.2). A deferral can
-therefore never make the buffer overflow, however many minimum-count sets
-follow each other. The insertion that replaces a withheld matching removal
-starts from a read-side fill of at most 38 or 35 symbols, so it leaves a
-stored fill of at most 47.3 or 47.6, below the 49 of the table. At or above
-the guard the removal is made at the minimum-count set, which is then
-shortened to one block as in the frozen design, and the lane's bit 24 is set
-all the same. A partner that sends only minimum-count sets with a clock
-faster than ``core_clk`` therefore holds the fill near the guard, and every
-removal then shortens one of its sets.
-
-REMOVE is armed only at a fill above EB_HIGH, so the deferral band runs from
-EB_HIGH + 1 to 43. At an EB_HIGH of 43, which the frozen revision allows,
-the band would be empty and the revision would hardly ever defer. The ECO'd
-revision therefore limits EB_HIGH to 40, which leaves a band of three
-symbols, and ``EB_THRESH`` refuses a write with EB_HIGH above 40 (interface
-specification, section 11.1). The frozen revision keeps its limit of 43.
-
-19.7 Special Cases
-------------------
-
-The rules below complete sections 19.3 to 19.6.
-
-* Single-lane mode. A lane that runs alone withholds from its own flag and
-  fill. A lane in reset, stopped or restarting has its flag clear, and a
-  lane that has lost lock with its read side running takes no part. A
-  removal withheld from the lane that runs alone is armed again at its next
-  pass for the set after it.
-* ``CONTROL`` bit 0 at 0. Both lanes are up but decide alone, and each
-  withholds only its own removal. A minimum-count set on one lane never
-  defers the other lane's removal.
-* Lane reset with a deferral pending. The reset clears the lane's flag with
-  its read side. A removal already withheld stays withheld, the partner
-  continues in single-lane mode, and entering paired mode again disarms both
-  lanes (section 7.1). Bit 24 is kept through a lane reset and cleared by the
-  core reset, like bits 2 and 3.
-* Rate change. Both read sides stop at the change, which clears both flags,
-  so a count received at the old rate never withholds a removal at the new
-  one. The reads restart at EB_START.
-* Underrun and compliance mode. The read side stops, which clears the flag.
-* Start of the read side. A count that reaches ``core_clk`` while the read
-  side is stopped is not kept. A set already in the EB when the read side
-  starts, at link enable or after an underrun, is therefore passed without
-  setting bit 24 and withholds nothing. No removal is armed at such a set in
-  paired mode, because entering paired mode disarms both lanes. After a lane
-  reset or a rate change no set can be in that position, because relock
-  takes 64 blocks, more than EB_START.
-* Dropped set. A set whose first block the write side drops when the EB is
-  full is never passed. The next count reloads the flag, so the next set is
-  judged by its own C.
-* Spacing of sets. Each set must be passed by its lane before the next
-  set's count arrives, or that count is lost when the pass clears the flag.
-  This holds when set starts are more than 100 symbols apart, which is 31
-  blocks at 64b/66b and 16 at 128b/132b. Closer sets can withhold a removal
-  at the wrong set, but the decision stays joint.
-* A clearing write to bit 24 in the cycle of a minimum-count pass of that
-  lane. The pass wins, so the bit stays set (interface specification,
-  section 11.3).
-
-19.8 Implementation
--------------------
-
-The change is a scripted change on the routed partition. It adds three
-``core_clk`` flip-flops per lane (the new-count strobe, the minimum flag and
-the bit 24 register) and takes no receive-clock flip-flop. The logic of one
-direction needs 54 gates against the 44 spares of its two lane clusters,
-because of the effective action of both lanes, the fill-matching insertion
-and the per-lane terms outside paired mode. The ring cluster needs its 19
-gates for bit 24 and at least one more for the EB_HIGH limit, with three
-spares left of kinds that do not serve. About 12 cells per direction and up
-to four in the ring logic are therefore added by ECO placement beside the
-clusters, so the change is not metal-only. The outline, the pins and every
-frozen cell keep their places. The ECO design notes list the cells by kind.
-
-The new paths start at registers. The withholding term crosses from the
-partner lane's cluster to each lane's align stage, and it must arrive no
-later than the EB read data (about 220 ps after the edge) so that the align
-stage's longest path is unchanged.
-
-19.9 Testbench Run
-------------------
-
-The run ``min_count`` of the self-checking testbench drives the ECO'd
-design with the model's minimum-count rule enabled. In the ECO'd
-configuration every lane that is not under test sends SKIP ordered sets of
-three blocks with C = 3. The frozen configuration keeps its sets of two
-blocks, which carry the minimum count on every lane. The testbench counts,
-for each lane, the symbols received at its pins less the symbols sent, with
-one block taken off for each removal and added for each insertion already
-sent. This count (H) is never below the read-side fill. The phases are
-listed below.
-
-+--------------------+------------------------------------------------+------------------------------------------------+
-| Phase              | Stimulus                                       | Checked                                        |
-+====================+================================================+================================================+
-| Both lanes         | Port 0 at 20.625 Gb/s and port 1 at 20.0 Gb/s, | Every symbol end to end against the model, no  |
-|                    | ``EB_THRESH`` at ``0x0013_1A0C`` (EB_LOW 12,   | removal at a set with C = 2, the removal at    |
-|                    | EB_HIGH 26, EB_START 19), the receive clocks   | the next set with C = 3 on both lanes, zero    |
-|                    | of both host-to-device lanes 3,000 ppm fast.   | added lane-to-lane skew, ``SKIP_COUNT``        |
-|                    | Both lanes alternate sets with C = 2 and C = 3.| against the transmitted adjustments.           |
-+--------------------+------------------------------------------------+------------------------------------------------+
-| Status             | Ring reads of ``LANE_STATUS`` on all 16 lanes, | Bit 24 set on the lanes that passed a set with |
-|                    | then a write of 1 to bit 24 of each.           | C = 2 and clear on every other lane. All clear |
-|                    |                                                | after the write.                               |
-+--------------------+------------------------------------------------+------------------------------------------------+
-| One lane           | As above, but only lane 0 of each port         | As in the first phase. Bit 24 set only on the  |
-|                    | alternates C = 2 and C = 3, lane 1 sends C = 3 | lane that sent C = 2, read for all 16 lanes,   |
-|                    | and receives 28 ns after lane 0. Then the      | and clear after a write of 1.                  |
-|                    | roles are swapped at the default thresholds.   |                                                |
-+--------------------+------------------------------------------------+------------------------------------------------+
-| Late count         | Port 3 at 20.0 Gb/s with ``EB_THRESH`` at      | Both lanes make the same adjustment at every   |
-|                    | ``0x0018_1E10``, 3,000 ppm fast, lane 0 with   | set, constant transmitted skew. Either outcome |
-|                    | C = 3 and lane 1 with C = 2, lane 1 late by 24 | at a set that misses the bound of section      |
-|                    | to 32 cycles in single cycles and in steps of  | 19.4.                                          |
-|                    | receive-clock phase.                           |                                                |
-+--------------------+------------------------------------------------+------------------------------------------------+
-| Guard              | Port 2 at 20.625 Gb/s, default thresholds,     | No ``EV_OVERFLOW`` and no overflow bit, no     |
-|                    | 4,000 ppm fast, every set C = 2 on both lanes, | added skew, equal removals on both lanes at    |
-|                    | lane 1 late by 10 cycles, 90 sets.             | every set, ``LANE_STATUS`` fill never above    |
-|                    |                                                | 50, and the guard rule below.                  |
-+--------------------+------------------------------------------------+------------------------------------------------+
-| Fill matching      | Port 0, C = 3 sets at 3,000 ppm fast with the  | An insertion on the emptier lane within two    |
-|                    | first block of two sets corrupted on lane 0    | sets, the skew back within one block, no set   |
-|                    | while removals are due, then C = 2 sets at the | with C = 2 shortened.                          |
-|                    | nominal rate.                                  |                                                |
-+--------------------+------------------------------------------------+------------------------------------------------+
-| Alone              | Port 1 with ``CONTROL`` bit 0 at 0, lane 1     | Lane 1 removes at each set armed by its own    |
-|                    | 100 cycles late, lane 0 C = 2 and lane 1       | decision, lane 0 never at a set with C = 2.    |
-|                    | C = 3. Then ``CONTROL`` bit 0 at 1 and lane 1  | Then lane 0 defers while lane 1 is down.       |
-|                    | unlocked by bad headers with its fill above 44.|                                                |
-+--------------------+------------------------------------------------+------------------------------------------------+
-| Counts             | An EB overflow during training that drops a    | Bit 24 stays 0 in both cases.                  |
-|                    | C = 2 set, followed by a C = 3 set. A link     |                                                |
-|                    | enable with a C = 2 set in the first 32        |                                                |
-|                    | symbols, and C = 3 after it.                   |                                                |
-+--------------------+------------------------------------------------+------------------------------------------------+
-| Thresholds         | ``EB_THRESH`` written with EB_HIGH 41 and 40.  | 41 refused with ``RING_ERR_VALUE`` and the     |
-|                    |                                                | register unchanged, 40 accepted.               |
-+--------------------+------------------------------------------------+------------------------------------------------+
-
-The guard phase is sized from its drift. At 4,000 ppm with a SKIP ordered
-set every 32 blocks of 64b/66b, the fill rises 0.42 symbols per set, so
-from EB_START 32 it reaches the guard of 44 after 29 sets, and each removal
-at the guard (3.3 symbols) is followed by 8 sets of drift. Its 90 sets
-cover two rises and four removals at the guard.
-
-In every phase a removal at a set with C = 2 whose count is in time
-(section 19.4) is accepted only if H of one lane was 44 or more in one of
-the five cycles before ``tx_data`` of the first lane loads the last bit
-ahead of the set. F's align stage is one of those cycles, so a direction
-whose fills stay below the guard shows every deferral exactly. The frozen
-design fails the run, because it removes a block from sets with C = 2 at
-low fills and bit 24 reads 0 on every lane. The run does not aim a clearing
-write at the cycle of a pass, so that outcome (interface specification,
-section 11.3) is not covered by it.
-
-The ECO'd RTL adds one assertion to ``rtmr_lane_align``, active in every
-run: the two passes of one pair report the same action, except under fill
-matching, where one of them reports NONE.
-
-
-20. Release 1.1 Revision
-========================
-
-Release 1.1 is a second change on the ECO'd partition (section 19). It
-corrects how a lane's read side starts. In release 1.0 a lane could start
-its read before block lock, and a stopped read could let the write side
-find the buffer full, so a lane started low in the ``EB_THRESH`` band under
-a slow receive clock underran, its partner overflowed, and a lane that
-restarted at its partner's delay could forward around dropped words (run
-``eb-start-1``). Release 1.1 starts a read only on a locked lane, keeps a
-stopped read clear of the write side and narrows the start rule. It also
-widens the pairing window, which in release 1.0 did not cover its own
-allowance of receive skew. Ports, link words, frames, events and the
-register map are unchanged.
-
-20.1 Start of the read side
----------------------------
-
-The rules of section 5.4 hold with the changes below.
-
-* A lane starts its own read only while it is locked, once its write
-  pointer has reached its lock point, and with its fill at EB_START or more.
-  The start at the partner's delay (section 5.9) already required lock.
-* The lock point is the write pointer of the last cycle in which the read
-  side saw the lane unlocked, plus 8 EB words. Lock crosses to ``core_clk``
-  through two flip-flops and the write pointer through four stages, and up
-  to three words that the packer holds at lock can still be written without
-  lock. Words written before lock therefore lie at most five words past that
-  pointer, and none lies at or after the lock point.
-* Two flags follow the lock point. It is reached when the write pointer
-  equals it, and old when the write pointer is 32 words past it. Both are
-  cleared while the lane is unlocked. Once the lock point is reached, every
-  buffered word lies less than 32 words either side of it, so the sign of a
-  6-bit difference tells on which side a pointer lies. Once it is old, every
-  buffered word was written after lock, and no pointer is compared.
-* A lane that starts at its partner's delay starts only with its target at
-  or after its lock point. A lane that starts alone starts only with its
-  read at or after its lock point.
-* A stopped read follows the write pointer, as it does while the link is
-  DISABLED, in three cases. The first is a lane whose partner does not
-  forward and that is unlocked with its fill at EB_START or more, because an
-  unlocked lane takes no part in SKIP adjustment and its buffer would fill.
-  The second is a lane whose partner does not forward and that is locked,
-  until its write pointer has reached the lock point and while its read lies
-  before it. A read that followed the partner's delay stands there when the
-  partner stops, and it then moves to the write pointer. The third is a lane whose
-  partner forwards and whose place at the partner's delay lies past its
-  write pointer. The place then waits on the write pointer until the
-  written data reach it.
-* A stopped read that waits for its partner's delay follows that place
-  whenever the place lies at or behind the write pointer. In release 1.0 it
-  followed it only while the place was at least two words behind, and a
-  partner that ran nearly empty left it standing until the write side
-  overflowed.
-
-An unlocked lane therefore never holds more than EB_START symbols, and its
-fill falls to zero whenever it reaches EB_START, so a locked partner that
-defers its own start (section 5.9) is held only for a few cycles at a time.
-No symbol written before block lock is read after a start. The one-bit slip
-that block lock makes at an odd block offset (section 5.1) lies before the
-first transmitted symbol, and a SKIP ordered set that was received before
-lock is never passed. In release 1.0 and in the first revision of release
-1.1 a lane that started alone forwarded up to EB_START symbols received
-before its lock, and a lane that started at its partner's delay forwarded
-from words written before its lock (design review, finding F1). A lane that
-loses lock while it forwards keeps reading, as section 20.4 states.
-
-20.2 Start rule
----------------
-
-The first SKIP ordered set after a start is read x intervals later, with
-0 <= x < 1, and decided at its pass. An insertion decided there is made at
-the second set, less than two intervals after the start. If the first
-decision is NONE, the fill was at least EB_LOW at that decision, and the
-second set decides for the third. At the start the realignment buffer takes
-its share of the data, which lowers the read-side fill by up to R = 4
-symbols at the 20 Gb/s rates and 2 at the 10 Gb/s rates. With the drift
-rule of section 2.2 (δ·B <= 0.5) two intervals move the fill by at most one
-block b, so the lowest read-side fill before the first insertion takes
-effect is the lower of EB_START - R - b and EB_LOW - b. A start adds no risk
-to the band analysis of section 2.2 when
-
-    EB_LOW + 4 <= EB_START
-
-The lowest read-side fills at EB_LOW 12 with a receive clock slow by the
-largest offset are listed below, in symbols.
-
-=============================================  =======  =========
-Start                                          64b/66b  128b/132b
-=============================================  =======  =========
-One SKIP block (b)                             3.3      6.6
-EB_START = EB_LOW (release 1.0 rule)           4.7      1.4
-EB_START = EB_LOW + 4 (release 1.1 rule)       8.7      5.4
-=============================================  =======  =========
-
-With the release 1.1 rule the lowest fill equals that of section 2.2, which
-keeps the reads that hold the RAB at its cap. The release 1.0 start left 1.4
-symbols at 128b/132b, and run ``eb-start-1`` saw the fill fall to 2 before
-the first insertion of a locked restart.
-
-With a fast receive clock a lane that starts alone starts when its
-read-side fill reaches EB_START. That fill rises in words of two symbols,
-so it can pass EB_START by one symbol, and it lags the stored fill by up to
-6 symbols (section 2.2). Once the read runs, the RAB holds at least one
-symbol, so the stored fill is at most EB_START + 6. The rule EB_START <= EB_HIGH therefore keeps the highest
-stored fill before the first removal within the figures of section 2.2
-(49.3 and 52.6 symbols at EB_HIGH 40, against 56). Because of the same lag
-and of R, a lane started near either end of the range can read a fill
-outside the band at its first set and make one adjustment against its
-clock offset. The band of at least 13 symbols absorbs that block, and every
-later decision follows the offset.
-
-The sum EB_LOW + 4 is formed in six bits. It wraps only for EB_LOW of 60 or
-more, which the band rule refuses in any case, because EB_LOW + 13 is formed
-in seven bits (writes such as ``0x0000_093C`` and ``0x0003_283F`` are
-refused). An accepted write takes effect in the next cycle, for a lane that
-waits to start as for the decisions of lane alignment.
-
-The ranges of ``EB_THRESH`` in release 1.1 are listed below. A write whose
-three fields break any of them is refused with ``RING_ERR_VALUE``, and the
-register keeps its value (interface specification, section 12).
-
-===============================  ==========================================
-Rule                             Reason
-===============================  ==========================================
-12 <= EB_LOW                     removal hold and lowest read-side fill
-EB_LOW + 13 <= EB_HIGH           one 128b/132b block plus the fill error
-EB_HIGH <= 40                    deferral guard of section 19.6
-EB_LOW + 4 <= EB_START           first adjustment after a start
-EB_START <= EB_HIGH              the read side starts inside the band
-===============================  ==========================================
-
-Every accepted band leaves at least ten starts. The lowest band (12 and 25)
-allows 16 to 25, and the reset value (24, 40 and 32) lies inside its band.
-
-20.3 Pairing window
--------------------
-
-The passes of one set on the two lanes of a direction lie apart by the
-receive skew, by one block that one lane adjusted alone (fill matching or
-single-lane mode), by up to one EB word, because a set is found in the read
-of the word that holds its start, and by one cycle of start error. Release
-1.0's window of 32 cycles (30.1 ns) did not cover its own allowance of 30 ns
-less one block (section 7.1). At 128b/132b with 23.4 ns of receive skew the
-passes parted by 32 cycles after a lone insertion, the pair came and went,
-and one block of skew stayed. Release 1.1 sets ``PAIR_WINDOW`` to 40 cycles.
-The largest separation at the allowance is listed below for each rate.
-
-=========================  ==========  =======  ==========  ===================
-Rate                       Block (ns)  EB word  Allowance   Largest separation
-=========================  ==========  =======  ==========  ===================
-20.625 Gb/s, 64b/66b       3.2         1.9 ns   26.8 ns     35 cycles
-20.0 Gb/s, 128b/132b       6.6         2.0 ns   23.4 ns     35 cycles
-10.3125 Gb/s, 64b/66b      6.4         3.9 ns   23.6 ns     37 cycles
-10.0 Gb/s, 64b/66b         6.6         4.0 ns   23.4 ns     38 cycles
-=========================  ==========  =======  ==========  ===================
-
-A pass pairs with the partner's pass that comes within 40 cycles. Passes
-more than 40 cycles plus one EB word apart never pair, so a direction whose
-receive skew exceeds that is unpaired and adjusts nothing, as section 7.1
-states for skew beyond the allowance. Between the two either can happen.
-The window is far shorter than the spacing of sets (section 19.7), so a
-second pass of one lane inside it still marks a lost pair.
-
-20.4 Underrun and overflow
---------------------------
-
-Outside the drift rule, beyond the pairing allowance of section 7.1 or on a
-lane that loses lock while it forwards, a buffer can still run empty or
-full. An underrun sends the first word of a generated IDLE block from the
-slot that found the RAB short, drops the bits left in the RAB, raises
-EV_UNDERRUN and sets ``LANE_STATUS`` bit 3. The read stops, its armed
-action and its minimum flag are cleared, and the partner decides alone
-until the lanes are paired again. The stopped read then follows its
-partner's delay, or the write pointer as section 20.1 states, and restarts
-at the partner's delay or, with the partner stopped, once the lane is
-locked and its fill reaches EB_START. An overflow drops whole words at the
-write side, raises EV_OVERFLOW and sets bit 2. The read keeps running, so
-the transmitted stream lacks the dropped words, and a SKIP ordered set
-among them is never passed.
-
-20.5 Changes to earlier sections
---------------------------------
-
-The statements below replace those of earlier sections in release 1.1.
-
-* Section 5.4. A read starts as section 20.1 states.
-* Section 5.6. After a start, the first symbol read was received after
-  block lock, and the one-bit slip of section 5.1 is not forwarded. A lane
-  that loses lock while it forwards and locks again forwards the slip, as
-  section 20.4 states.
-* Section 19.4. With ``PAIR_WINDOW`` at 40 cycles the bound holds for every
-  receive skew within the allowance of section 7.1. Δ is then 29 cycles at
-  most, so the count is in time when F_F >= 2 + 30·r. The default EB_HIGH of
-  40 meets that at every rate, at 20.0 Gb/s with 3 symbols to spare. Between the allowance and the window a minimum count on the
-  later lane can come too late, with the outcome that section 19.4 states
-  for a lower EB_HIGH.
-* Section 18.1, run ``skip_align``. The lanes that must stay unpaired come
-  back 14 blocks behind their partners, beyond the wider window.
-* Section 7.1. ``PAIR_WINDOW`` is 40 cycles (section 20.3), and the
-  allowance of 30 ns less one block takes the block time of each rate.
-* Section 7.3. A lane that starts alone no longer starts before lock, so
-  the exception for a lane that locks after its read has started no longer
-  arises. The skew after a start is bounded as section 5.9 states.
-* Section 19.7, start of the read side. A lane that relocks after a lane
-  reset starts its read when its fill reaches EB_START, so a set can be in
-  the EB at that start. Like a set at link enable it is passed without
-  setting bit 24 and withholds nothing.
-
-20.6 Implementation
--------------------
-
-The change is a scripted change on release 1.0's routed ECO'd partition,
-which keeps its outline, its pins and every cell in its place. Its RTL is a
-second patch after the first. ``rtmr_eb_read`` gains the lock term of its
-own start, the lock point (a 6-bit word address and two flags, eight
-flip-flops per lane), the three cases in which a stopped read follows the
-write pointer, and the relaxed condition for following the partner's delay.
-The new flip-flops are not on a scan chain, because the chains of the base
-database are kept as they are. ``rtmr_port_regs`` compares EB_LOW
-+ 4, a 6-bit sum, with EB_START, about 6 gates. The wider window changes
-the constant that ``rtmr_lane_align`` compares its 6-bit window count
-with. The ECO design notes give the cells that carry it.
-
-20.7 Testbench runs
--------------------
-
-The release 1.1 testbench is the ECO'd testbench with three more phases and
-one more check in existing runs, because the command allows twelve runs. The reference model
-holds the range rules of section 20.2, and the phases take their bands and
-starts from it. They are listed below.
-
-+--------------------+------------------------------------------------+------------------------------------------------+
-| Phase              | Stimulus                                       | Checked                                        |
-+====================+================================================+================================================+
-| Start margins      | In ``eb_thresholds``: lanes started at the     | Every symbol end to end, no underrun or        |
-|                    | lowest and the highest allowed EB_START of the | overflow flag, zero added lane-to-lane skew,   |
-|                    | lowest band (12 and 25) and of the highest     | one adjustment against the offset at most, as  |
-|                    | band (27 and 40), at both framings, with       | the first. Writes one below the lowest start   |
-|                    | receive clocks at +10,000 and -10,000 ppm and  | and one above the highest refused with         |
-|                    | SKIP sets every 50 blocks. It includes the     | ``RING_ERR_VALUE`` and the register unchanged. |
-|                    | case of run ``eb-start-1`` at the lowest       |                                                |
-|                    | allowed start.                                 |                                                |
-+--------------------+------------------------------------------------+------------------------------------------------+
-| Pairing window     | In ``skip_align``: lane 1 of two directions    | Both lanes end to end, paired, adjusting       |
-|                    | behind lane 0 by the allowance of 30 ns less   | together, zero added skew at the allowance.    |
-|                    | one block at 64b/66b and 128b/132b, at the     | Beyond it both lanes unpaired, no adjustment   |
-|                    | drift limit. Two more directions about 46      | and no wrong block forwarded, and the skew     |
-|                    | cycles apart, with lane 1's receive clock      | one of the two values that section 5.9 allows  |
-|                    | moved by half a period.                        | at that phase.                                 |
-+--------------------+------------------------------------------------+------------------------------------------------+
-| Start after lock   | Every run.                                     | No one-bit slip after the monitor finds a      |
-|                    |                                                | lane's stream, so no word written before lock  |
-|                    |                                                | is forwarded (section 20.1).                   |
-+--------------------+------------------------------------------------+------------------------------------------------+
-| Dropped set        | In ``min_count``: the testbench finds from the | Bit 24 stays 0 after a dropped C = 2 set, and  |
-|                    | transmitted stream which word an EB overflow   | the next set is judged by its own C.           |
-|                    | drops and places a C = 2 set in the next       |                                                |
-|                    | predicted dropped word, for up to 12 attempts. |                                                |
-+--------------------+------------------------------------------------+------------------------------------------------+
-
-The pairing phase runs at the 20 Gb/s rates only. At 10 Gb/s the window
-rests on the arithmetic of section 20.3. In every run the skew of a lane
-started at its partner's delay is judged by the rule of section 5.9, with
-the phase between the two receive clocks measured from the words that the
-testbench drives: the exact value below three sampling steps of phase, and
-either neighbouring value of n above.
-

@@ -70,6 +70,12 @@ module rtmr_tb;
   logic [38:0] scan_in        = '0;
   logic [38:0] scan_out;
 
+  // Seed of the pseudo-random draws (+seed=N)
+  int unsigned bench_seed = 1;
+
+  // Latest rising edge of each receive clock
+  realtime     rx_rise        [LANES] = '{default: 0.0};
+
   initial begin
     foreach (rx_rst_n[g])
       rx_rst_n[g] = 1'b0;
@@ -214,6 +220,9 @@ module rtmr_tb;
       .tx_data    (tx_data[g]),
       .tx_valid   (tx_valid[g])
     );
+
+    always @(posedge rx_clk[g])
+      rx_rise[g] = $realtime;
   end
 
   for (genvar l = 0; l < SB_LINES; l++) begin : sideband
@@ -286,6 +295,27 @@ module rtmr_tb;
 
     if (error_count > 60)
       finish_run();
+  end
+
+  // tx_data holds its value while tx_valid is 0. Samples in a core reset and
+  // the first one after it are skipped, because the reset clears the output
+  // register. Each lane reports its first change only.
+  logic [19:0] tx_data_last   [LANES];
+  bit          tx_hold_armed  = 1'b0;
+  bit          tx_hold_failed [LANES] = '{default: 1'b0};
+
+  always @(negedge core_clk) begin
+    if (outputs_known && tx_hold_armed && core_rst_n === 1'b1) begin
+      foreach (tx_data[g]) begin
+        if (tx_valid[g] === 1'b0 && tx_data[g] !== tx_data_last[g] && !tx_hold_failed[g]) begin
+          fail($sformatf("%s: tx_data changed from %h to %h at cycle %0d while tx_valid is 0", lane_name(g),
+                         tx_data_last[g], tx_data[g], core_cycle));
+          tx_hold_failed[g] = 1'b1;
+        end
+      end
+    end
+    tx_data_last  = tx_data;
+    tx_hold_armed = core_rst_n === 1'b1;
   end
 
   // ---------------------------------------------------------------------------
@@ -1086,6 +1116,162 @@ module rtmr_tb;
       expect_link_state(p, STATE_ACTIVE, "rates");
     end
     report_lanes();
+
+    half_period_starts();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Starts at 10 Gb/s with the receive clocks half a period apart
+  // ---------------------------------------------------------------------------
+
+  // Moves lane 1 of a direction so that its receive clock rises 'phase_ns'
+  // after lane 0's. Both clocks must run at one frequency.
+  task automatic rx_phase_set(input int lane, input real phase_ns);
+    real period;
+    real phase;
+    real shift;
+    period = rx_period_actual_ns(lane);
+    #(2.0 * period);
+    phase = rx_rise[lane] - rx_rise[lane^1];
+    phase = phase - period * $floor(phase / period);
+    shift = phase_ns - phase;
+    shift = shift - period * $floor(shift / period);
+    rx_phase_shift[lane] = shift;
+    #(2.0 * period);
+  endtask
+
+  // Every log entry written from 'first' on is read, up to 'most' of the
+  // newest, and none may be an overflow of a port
+  task automatic no_overflow_logged(input int first, input int most, input string what);
+    logic [31:0] value;
+    logic [31:0] low;
+    int          count;
+    int          overflows;
+    ring_read(TOP_HOP, TREG_LOG_COUNT, value);
+    count     = (int'(value[15:0]) - first) & 16'hFFFF;
+    overflows = 0;
+    for (int i = count > most ? count - most : 0; i < count; i++) begin
+      ring_write(TOP_HOP, TREG_LOG_RADDR, 32'((first + i) % 256));
+      ring_read(TOP_HOP, TREG_LOG_RDATA_LO, low);
+      if (low[23:20] < 4'd4 && low[19:12] == EV_OVERFLOW)
+        overflows++;
+    end
+    if (overflows != 0)
+      fail($sformatf("%s: %0d of the last %0d of %0d log entries are overflow events", what, overflows,
+                     count > most ? most : count, count));
+  endtask
+
+  // Link disabled with every lane forwarding, or SLOS on lanes not yet locked
+  task automatic disable_all(input logic [1:0] rate [PORTS]);
+    logic [1:0] pattern [PORTS];
+    for (int p = 0; p < PORTS; p++)
+      pattern[p] = prbs_pattern[4*p];
+    link_command(4'hF, CMD_DISABLE, rate, pattern);
+    wait_core(4);
+    for (int p = 0; p < PORTS; p++)
+      port_quiet[p] = 1'b1;
+  endtask
+
+  // Lane 1's receive clock follows lane 0's by 'phase' in every direction.
+  // Near half a receive period, which is about one core period at 10 Gb/s,
+  // the symbol count difference that a start at the partner's delay samples
+  // on core_clk changes in nearly every cycle. The receive skew is set in bits
+  // on top of the phase, and both lanes of a direction run within 50 ppm of
+  // nominal. The lane waiting for its partner's delay must start with the
+  // skew of the start rule, no overflow may be logged once the lanes forward,
+  // and no lane may show an overflow flag. The first pass starts from a
+  // power-up and disables the link as soon as LINK_ENABLE is answered, and the
+  // second disables the forwarding link before its rate change, so its flags
+  // cover both passes.
+  task automatic half_period_pass(input logic [1:0] rate [PORTS], input real phase [DIRECTIONS],
+                                  input int skew [DIRECTIONS], input bit first_pass, input string what);
+    logic [31:0] value;
+    int          lag;
+    int          first;
+    int          samples_before [DIRECTIONS];
+    for (int d = 0; d < DIRECTIONS; d++)
+      cadence_check[d] = 1'b0;
+    if (!first_pass)
+      disable_all(rate);
+    for (int g = 0; g < LANES; g++) begin
+      mon_mode[g]        = MON_OFF;
+      rx_rst_n[g]        = 1'b0;
+      rx_gap_interval[g] = 0;
+    end
+    for (int p = 0; p < PORTS; p++)
+      port_traffic(p, rate[p], 10.0 * p - 35.0, 45.0 - 10.0 * p);
+    for (int g = 0; g < LANES; g++)
+      skip_length[g] = 2 + (g / 2) % 3;
+    #(100.0);
+    for (int d = 0; d < DIRECTIONS; d++)
+      rx_phase_set(2 * d + 1, phase[d]);
+
+    // The skew is measured on blocks driven after the phase moved
+    #(40.0);
+    for (int d = 0; d < DIRECTIONS; d++) begin
+      lag = pair_lag_bits(2 * d + 1, real'(skew[d]) * rx_period_ns(rate[d/2]) / 20.0);
+      if (lag >= 0)
+        lag_bits[2*d+1] = lag;
+      else
+        lag_bits[2*d] = -lag;
+      note($sformatf("%s: %s at rate %0d, clock %0.3f ns behind, receive skew %0d bits", what,
+                     lane_name(2 * d + 1), rate[d/2], phase[d], skew[d]));
+    end
+    if (first_pass) begin
+      power_up(100.0, 100.0, 1'b0);
+      sideband_speed_up();
+      link_enable(4'hF);
+      disable_all(rate);
+      #(200.0);
+    end else begin
+      #(100.0);
+      rx_release(16'hFFFF);
+
+      // The new receive skew replaces the old one
+      for (int d = 0; d < DIRECTIONS; d++)
+        skew_have[d] = 1'b0;
+    end
+    lanes_restarted(16'hFFFF);
+
+    for (int d = 0; d < DIRECTIONS; d++) begin
+      samples_before[d] = skew_samples[d];
+      skew_known[d]     = 1'b0;
+    end
+    monitors_start(16'hFFFF, MON_FORWARD);
+    link_enable(4'hF);
+    wait_synced(16'hFFFF, 5000.0, what);
+    cadence_watch(4'hF, 1'b1);
+    for (int d = 0; d < DIRECTIONS; d++)
+      skew_restored(d, samples_before[d], what);
+
+    // Training events are over once every lane forwards
+    ring_read(TOP_HOP, TREG_LOG_COUNT, value);
+    first = int'(value[15:0]);
+    wait_core(500);
+    no_overflow_logged(first, 8, what);
+
+    // Sets of two blocks carry C = 2, so bit 24 is left out
+    for (int g = 0; g < LANES; g++) begin
+      ring_read(port_hop(g / 4), PREG_LANE_STATUS + 8'(g % 4), value);
+      if ((value & 32'h1F) != ((32'h1 << LS_LOCKED) | (32'h1 << LS_PAIRED)))
+        fail($sformatf("%s: %s LANE_STATUS %h, locked and paired without an overflow or underrun expected", what,
+                       lane_name(g), value));
+    end
+  endtask
+
+  // Phases from 940 to 1,060 ps and a few others, at both 10 Gb/s rates
+  task automatic half_period_starts();
+    real phase [DIRECTIONS];
+    int  skew  [DIRECTIONS];
+    skew = '{14, 40, 66, -92, 118, 144, -170, 196};
+    for (int d = 0; d < DIRECTIONS; d++)
+      phase[d] = 0.940 + 0.016 * d;
+    half_period_pass('{RATE_TB3_10G, RATE_GEN2_10G, RATE_TB3_10G, RATE_GEN2_10G}, phase, skew, 1'b1,
+                     "start at 10 Gb/s, half a period");
+    phase = '{0.948, 0.980, 1.012, 1.060, 0.050, 0.470, 1.450, 1.850};
+    skew  = '{190, -160, 130, 100, 70, -40, 10, 180};
+    half_period_pass('{RATE_GEN2_10G, RATE_TB3_10G, RATE_GEN2_10G, RATE_TB3_10G}, phase, skew, 1'b0,
+                     "start at 10 Gb/s, other phases");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1137,8 +1323,19 @@ module rtmr_tb;
     int samples_before [DIRECTIONS];
     int syncs          [LANES];
     int first;
+    bit busy;
     syncs = mon_syncs;
     first = -1;
+
+    // A monitor switched off inside a SKIP set would drop that set's
+    // adjustment, which SKIP_COUNT has already counted at the pass
+    do begin
+      busy = 1'b0;
+      for (int g = 0; g < LANES; g++)
+        busy |= lanes[g] && mon_mode[g] != MON_OFF && mon_in_set[g];
+      if (busy)
+        #(1.0);
+    end while (busy);
     for (int g = LANES - 1; g >= 0; g--) begin
       if (lanes[g]) begin
         first                 = g;
@@ -1263,6 +1460,9 @@ module rtmr_tb;
     note("receive resets released for a counted number of edges");
     release_counted(24, "24 edges after a receive reset");
     release_counted(25, "25 edges after a receive reset");
+
+    note("single-lane restarts beside partners that insert");
+    slow_partner_restarts();
   endtask
 
   // Every lane's clock stops at the same rising edge after its reset pin rose.
@@ -1762,6 +1962,124 @@ module rtmr_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Single-lane restarts beside partners that insert
+  // ---------------------------------------------------------------------------
+
+  // Pseudo-random draw in 0 to range - 1, the same in every simulator and
+  // from every start state
+  function automatic int unsigned draw(int stream, int unsigned index, int unsigned range);
+    return data_hash(stream, index ^ (bench_seed << 16), 7) % range;
+  endfunction
+
+  // A receive reset of one lane, which relocks and restarts at its partner's
+  // delay while the partner forwards on
+  task automatic restart_beside(input int lane, input real length_ns, input string what);
+    int direction;
+    int syncs_partner;
+    int samples_before;
+    direction      = lane / 2;
+    samples_before = skew_samples[direction];
+    syncs_partner  = mon_syncs[lane ^ 1];
+    skew_relaxed[direction] = 1'b1;
+    mon_mode[lane]          = MON_OFF;
+    rx_reset(16'h1 << lane, length_ns);
+    monitor_restart(lane, MON_FORWARD, fresh_index[lane]);
+    wait_synced(16'h1 << lane, 4000.0, what);
+    #(1000.0);
+    skew_restored(direction, samples_before, what);
+    if (mon_syncs[lane ^ 1] != syncs_partner)
+      fail($sformatf("%s: partner lane %s lost its stream", what, lane_name(lane ^ 1)));
+  endtask
+
+  // Two restarts of either lane of a direction, each 100 to 700 ns after the
+  // one before has settled, held in reset for 100 to 400 ns
+  task automatic restarts_of(input int direction, input string what);
+    int  lane;
+    real length_ns;
+    for (int k = 0; k < 2; k++) begin
+      #(100.0 + real'(draw(direction, 3 * k, 600)));
+      lane      = 2 * direction + int'(draw(direction, 3 * k + 1, 2));
+      length_ns = 100.0 + real'(draw(direction, 3 * k + 2, 300));
+      restart_beside(lane, length_ns, what);
+    end
+  endtask
+
+  // Both partner clocks of every direction run 2,500 to 3,000 ppm slow, so
+  // that every adjustment is an insertion, with SKIP sets of 3 or 4 blocks
+  // within the drift rule. Lane 1 receives 0.6 to 1.0 times the pairing
+  // allowance after lane 0, so that the later lane passes each set about 15
+  // to 25 cycles after the earlier one. Ports 0 and 1 run at 128b/132b and
+  // ports 2 and 3 at 64b/66b at the 10 Gb/s rates. Single lanes are then reset
+  // at pseudo-random moments (+seed=N). Both lanes of a direction must make
+  // the same adjustment at every set, and the skew must stay that of the start
+  // rule.
+  task automatic slow_partner_restarts();
+    logic [1:0] rate  [PORTS];
+    real        ppm   [DIRECTIONS];
+    real        share [DIRECTIONS];
+    real        phase [DIRECTIONS];
+    real        skew_ns;
+    int         lag;
+    rate  = '{RATE_GEN3_20G, RATE_GEN3_20G, RATE_TB3_10G, RATE_GEN2_10G};
+    ppm   = '{-3000.0, -2600.0, -2800.0, -3000.0, -2900.0, -2500.0, -3000.0, -2700.0};
+    share = '{1.0, 0.8, 0.9, 0.6, 1.0, 0.7, 0.9, 0.8};
+    phase = '{0.10, 0.33, 0.56, 0.79, 0.15, 0.35, 0.70, 0.90};
+    for (int p = 0; p < PORTS; p++)
+      port_traffic(p, rate[p], ppm[2*p], ppm[2*p+1]);
+    for (int g = 0; g < LANES; g++) begin
+      skip_length[g]   = 3 + (g / 2) % 2;
+      skip_interval[g] = 48;
+    end
+    for (int d = 0; d < DIRECTIONS; d++)
+      set_joint[d] = JOINT_EQUAL;
+    power_up(100.0, 100.0, 1'b0);
+    sideband_speed_up();
+    for (int d = 0; d < DIRECTIONS; d++)
+      rx_phase_set(2 * d + 1, phase[d] * rx_period_actual_ns(2 * d + 1));
+    #(40.0);
+    for (int g = 1; g < LANES; g += 2) begin
+      skew_ns = share[g/2] * (PAIR_SKEW_NS - real'(block_bits(lane_rate[g])) * rx_period_ns(lane_rate[g]) / 20.0);
+      lag     = pair_lag_bits(g, skew_ns);
+      if (lag >= 0)
+        lag_bits[g] = lag;
+      else
+        lag_bits[g-1] = -lag;
+    end
+    rx_reset(16'hFFFF, 100.0);
+    for (int d = 0; d < DIRECTIONS; d++)
+      skew_known[d] = 1'b0;
+    monitors_start(16'hFFFF, MON_FORWARD);
+    link_enable(4'hF);
+    wait_synced(16'hFFFF, 5000.0, "slow partners");
+    cadence_watch(4'hF, 1'b1);
+    for (int d = 0; d < DIRECTIONS; d++)
+      note($sformatf("slow partners: %s %0.2f ns behind %s at %0.0f ppm", lane_name(2 * d + 1),
+                     receive_skew_ns(2 * d + 1), lane_name(2 * d), ppm[d]));
+    clear_counts();
+    fork
+      restarts_of(0, "slow partners, restart");
+      restarts_of(1, "slow partners, restart");
+      restarts_of(2, "slow partners, restart");
+      restarts_of(3, "slow partners, restart");
+      restarts_of(4, "slow partners, restart");
+      restarts_of(5, "slow partners, restart");
+      restarts_of(6, "slow partners, restart");
+      restarts_of(7, "slow partners, restart");
+    join
+    #(1000.0);
+
+    // Every direction inserted, and no lane removed
+    for (int d = 0; d < DIRECTIONS; d++) begin
+      if (mon_inserts[2*d] + mon_inserts[2*d+1] == 0 || mon_removes[2*d] + mon_removes[2*d+1] != 0)
+        fail($sformatf("slow partners: direction %0d made %0d and %0d insertions, %0d and %0d removals", d,
+                       mon_inserts[2*d], mon_inserts[2*d+1], mon_removes[2*d], mon_removes[2*d+1]));
+    end
+    for (int d = 0; d < DIRECTIONS; d++)
+      set_joint[d] = JOINT_MATCHING;
+    report_lanes();
+  endtask
+
+  // ---------------------------------------------------------------------------
   // EB_THRESH range and the lowest band
   // ---------------------------------------------------------------------------
 
@@ -2167,6 +2485,61 @@ module rtmr_tb;
     end
   endtask
 
+  // LINK_COMPLIANCE in COMPLIANCE. The partners restart from all ones on the
+  // new pattern ahead of the command. Every transmitter must restart on it at
+  // once, which is well before the 440-cycle answer to the command has
+  // arrived, and every checker must seed again after the 48-cycle wait, so a
+  // counter cleared 600 cycles after the command counts only the flipped bits.
+  task automatic prbs_reentry(input logic [1:0] next [PORTS], input string what);
+    logic [1:0]  rate [PORTS];
+    longint      command_cycle;
+    longint      answered;
+    longint      cleared;
+    for (int p = 0; p < PORTS; p++) begin
+      rate[p] = lane_rate[4*p];
+      note($sformatf("%s: port %0d at rate %0d from %s to %s", what, p, rate[p], prbs_name(prbs_pattern[4*p]),
+                     prbs_name(next[p])));
+    end
+    for (int g = 0; g < LANES; g++) begin
+      if (!mon_prbs_locked[g] || mon_mode[g] != MON_PRBS)
+        fail($sformatf("%s: %s sends no PRBS before the command", what, lane_name(g)));
+      prbs_restart_watch(g, prbs_pattern[g], next[g/4]);
+      prbs_partner_restart(g, next[g/4]);
+    end
+    #(200.0);
+    command_cycle = core_cycle;
+    link_command(4'hF, CMD_COMPLIANCE, rate, next);
+    answered = core_cycle;
+    for (int p = 0; p < PORTS; p++)
+      ring_expect(port_hop(p), PREG_LINK_STATE, {26'h0, next[p], rate[p], STATE_COMPLIANCE}, 32'h3F, what);
+
+    // Counters cleared 600 cycles after the command, and read at least 2,000
+    // cycles after their clear, with bits flipped in between
+    wait_core(600);
+    cleared = core_cycle;
+    for (int g = 0; g < LANES; g++) begin
+      ring_write(port_hop(g / 4), PREG_PRBS_ERRORS + 8'(g % 4), 32'h0);
+      prbs_injected[g] = 0;
+      prbs_inject[g]   = 1 + g % 3;
+    end
+    while (core_cycle < cleared + 2000)
+      @(negedge core_clk);
+    prbs_expect_counts(what);
+
+    // A transmitter that never restarted is checked on as it runs
+    for (int g = 0; g < LANES; g++) begin
+      if (mon_restart_state[g] == RESTART_SEEN && mon_restart_cycle[g] > answered)
+        fail($sformatf("%s: %s restarted at cycle %0d, after the command was answered at cycle %0d", what,
+                       lane_name(g), mon_restart_cycle[g], answered));
+      if (mon_restart_state[g] == RESTART_OLD) begin
+        fail($sformatf("%s: %s still sends the old %s, no restart since the command at cycle %0d", what,
+                       lane_name(g), prbs_name(mon_pattern_old[g]), command_cycle));
+        mon_mode[g] = MON_PRBS;
+      end
+      mon_restart_state[g] = RESTART_IDLE;
+    end
+  endtask
+
   task automatic run_prbs();
     logic [1:0]  rate    [PORTS];
     logic [1:0]  pattern [PORTS];
@@ -2290,6 +2663,11 @@ module rtmr_tb;
     if (!mon_prbs_locked[5])
       fail($sformatf("%s: no PRBS on the transmitter after a receive reset in compliance", lane_name(5)));
     prbs_expect_counts("after a receive reset in compliance", 16'h00F0);
+
+    // Compliance entered from compliance, with a new pattern on three rates
+    // and the same pattern again at 20.0 Gb/s
+    prbs_reentry('{PRBS15, PRBS7, PRBS31, PRBS15}, "compliance re-entered");
+    pattern = '{PRBS15, PRBS7, PRBS31, PRBS15};
 
     // Counters hold while the checker is gated off, and a core reset clears them
     for (int d = 0; d < DIRECTIONS; d++)
@@ -3451,9 +3829,7 @@ module rtmr_tb;
       #(20.0);
 
     // With a large receive-clock phase either neighbouring word is exact
-    exact = skew_target[direction];
-    if (skew_either[direction] && skew_last[direction] > skew_target[direction] + 10)
-      exact = skew_target[direction] + 20;
+    exact = skew_nearest(direction, skew_last[direction]);
     if (skew_samples[direction] <= samples_before || !skew_known[direction])
       fail($sformatf("%s: direction %0d has no skew sample", what, direction));
     else if (skew_last[direction] - exact > limit || exact - skew_last[direction] > limit)
@@ -3871,6 +4247,7 @@ module rtmr_tb;
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", bench_seed));
     void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
     log_verbose = $test$plusargs("verbose");
     $display("run %s, core period %0.4f ns", test_name, core_period);

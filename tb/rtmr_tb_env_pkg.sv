@@ -73,6 +73,7 @@ package rtmr_tb_env_pkg;
   int unsigned min_run_from     [LANES] = '{default: 32'hFFFF_FFFF};
   int unsigned min_run_until    [LANES] = '{default: 32'hFFFF_FFFF};
   int          skip_offset      [LANES] = '{default: 0};
+  bit          prbs_reseed      [LANES] = '{default: 1'b0};
 
   // Inside the block range every other set is two blocks long. Such a set
   // carries C = 2 on a lane with short_minimum, and C = 3 otherwise, as if an
@@ -95,6 +96,12 @@ package rtmr_tb_env_pkg;
     drive_switch_at[lane] = at_block;
   endfunction
 
+  // The next word of a PRBS driver starts the pattern from all ones
+  function automatic void prbs_partner_restart(int lane, logic [1:0] pattern);
+    prbs_pattern[lane] = pattern;
+    prbs_reseed[lane]  = 1'b1;
+  endfunction
+
   // ---------------------------------------------------------------------------
   // Transmit monitors
   // ---------------------------------------------------------------------------
@@ -103,8 +110,20 @@ package rtmr_tb_env_pkg;
     MON_OFF,
     MON_FORWARD,
     MON_PRBS,
-    MON_DROPS
+    MON_DROPS,
+    MON_PRBS_RESTART
   } monitor_mode_t;
+
+  // A transmitter that re-enters compliance sends the old pattern until the
+  // command acts and then the new one from all ones, with no word between
+  typedef enum int {
+    RESTART_IDLE,
+    RESTART_ARMED,
+    RESTART_OLD,
+    RESTART_NEW,
+    RESTART_SEEN,
+    RESTART_WRONG
+  } prbs_restart_t;
 
   monitor_mode_t mon_mode        [LANES] = '{default: MON_OFF};
   bit            mon_restart     [LANES] = '{default: 1'b0};
@@ -117,6 +136,7 @@ package rtmr_tb_env_pkg;
   int            mon_inserts     [LANES] = '{default: 0};
   int            mon_removes     [LANES] = '{default: 0};
   int            mon_skip_sets   [LANES] = '{default: 0};
+  bit            mon_in_set      [LANES] = '{default: 1'b0};
   int            mon_first_kind  [LANES] = '{default: SKIP_SET_UNCHANGED};
   int            mon_slos_blocks [LANES] = '{default: 0};
   int            mon_idle_blocks [LANES] = '{default: 0};
@@ -126,11 +146,23 @@ package rtmr_tb_env_pkg;
   bit            mon_prbs_locked [LANES] = '{default: 1'b0};
   longint        mon_prbs_bits   [LANES] = '{default: 0};
   longint        mon_words       [LANES] = '{default: 0};
+  prbs_restart_t mon_restart_state [LANES] = '{default: RESTART_IDLE};
+  logic [1:0]    mon_pattern_old   [LANES] = '{default: PRBS7};
+  logic [1:0]    mon_pattern_new   [LANES] = '{default: PRBS7};
+  longint        mon_restart_cycle [LANES] = '{default: 0};
 
   function automatic void monitor_restart(int lane, monitor_mode_t mode, int unsigned min_index);
     mon_mode[lane]      = mode;
     mon_min_index[lane] = min_index;
     mon_restart[lane]   = 1'b1;
+  endfunction
+
+  // Watch a locked PRBS monitor for the restart on 'new_pattern'
+  function automatic void prbs_restart_watch(int lane, logic [1:0] old_pattern, logic [1:0] new_pattern);
+    mon_pattern_old[lane]   = old_pattern;
+    mon_pattern_new[lane]   = new_pattern;
+    mon_restart_state[lane] = RESTART_ARMED;
+    mon_mode[lane]          = MON_PRBS_RESTART;
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -159,7 +191,8 @@ package rtmr_tb_env_pkg;
   bit     skew_known   [DIRECTIONS] = '{default: 1'b0};
   longint skew_stream  [DIRECTIONS] = '{default: 0};
   longint skew_target  [DIRECTIONS] = '{default: 0};
-  bit     skew_either  [DIRECTIONS] = '{default: 1'b0};
+  int     skew_low     [DIRECTIONS] = '{default: 0};
+  int     skew_high    [DIRECTIONS] = '{default: 0};
   real    skew_phase   [DIRECTIONS] = '{default: 0.0};
   longint skew_missed  [DIRECTIONS] = '{default: SKEW_NONE};
   bit     skew_exact   [DIRECTIONS] = '{default: 1'b1};
@@ -189,22 +222,35 @@ package rtmr_tb_env_pkg;
   // block start, and the phase of lane 1's receive clock behind lane 0's
   longint      arrival_cycles [DIRECTIONS][SKEW_SLOTS] = '{default: '{default: 0}};
   real         arrival_phase  [DIRECTIONS][SKEW_SLOTS] = '{default: '{default: 0.0}};
-  bit          arrival_exact  [DIRECTIONS][SKEW_SLOTS] = '{default: '{default: 1'b0}};
+  int          arrival_low    [DIRECTIONS][SKEW_SLOTS] = '{default: '{default: 0}};
+  int          arrival_high   [DIRECTIONS][SKEW_SLOTS] = '{default: '{default: 0}};
   int unsigned arrival_index  [DIRECTIONS][SKEW_SLOTS] = '{default: '{default: 32'hFFFF_FFFF}};
 
   function automatic real rx_period_actual_ns(int lane);
     return rx_period_ns(lane_rate[lane]) / (1.0 + lane_ppm[lane] * 1.0e-6);
   endfunction
 
-  // Largest phase at which the start beside a partner is exact. At 20 Gb/s
-  // the core samples step through the receive cycle by the receive period less
-  // the core period, and a wrong count difference must last at most three
-  // samples. At 10 Gb/s the phase must be shorter than one core period, so
-  // that no two consecutive samples fall in it.
+  // ---------------------------------------------------------------------------
+  // Skew rule of a start beside a forwarding partner
+  // ---------------------------------------------------------------------------
+
+  // Largest phase at which the start beside a partner is exact: the shortest
+  // part of the receive cycle that holds four consecutive core edges. At 20
+  // Gb/s that is three steps of the receive period less the core period, and
+  // at 10 Gb/s, where the receive period is about two core periods, the
+  // receive period less one core period.
   function automatic real exact_phase_ns(int lane);
     if (lane_gbps(lane_rate[lane]) < 15.0)
-      return core_period_ns;
+      return rx_period_actual_ns(lane) - core_period_ns;
     return 3.0 * (rx_period_actual_ns(lane) - core_period_ns);
+  endfunction
+
+  // Receive cycles that the start may take beyond n, from 'low' to 'high',
+  // with lane 1's receive clock 'phase_ns' behind lane 0's. Every skew check
+  // of the testbench takes its allowance from here.
+  function automatic void start_cycles_allowed(int lane, real phase_ns, output int low, output int high);
+    low  = 0;
+    high = phase_ns < exact_phase_ns(lane) ? 0 : 1;
   endfunction
 
   // Called when the word that holds the start of data block 'index' is driven.
@@ -236,15 +282,15 @@ package rtmr_tb_env_pkg;
     whole = longint'($floor(cycles));
     arrival_cycles[direction][slot] = whole;
     arrival_phase[direction][slot]  = (cycles - real'(whole)) * period;
-    arrival_exact[direction][slot]  = arrival_phase[direction][slot] < exact_phase_ns(lane);
+    start_cycles_allowed(lane, arrival_phase[direction][slot], arrival_low[direction][slot],
+                         arrival_high[direction][slot]);
     arrival_index[direction][slot]  = index;
   endfunction
 
   // Output skew at a start beside a forwarding partner: 20 * n + e1 - e0 bits,
   // where e0 and e1 are the block's bit offsets in the received words, each
-  // rounded up to an even bit by the one-bit slip of block lock. n is exact
-  // while lane 1's clock is less than exact_phase_ns behind lane 0's, and may
-  // be one higher otherwise.
+  // rounded up to an even bit by the one-bit slip of block lock. n may grow
+  // as start_cycles_allowed gives.
   function automatic longint skew_expected(longint position_odd, longint position_even, longint cycles);
     longint offset_odd;
     longint offset_even;
@@ -254,13 +300,32 @@ package rtmr_tb_env_pkg;
   endfunction
 
   function automatic bit skew_allowed(int direction, longint skew);
-    return skew == skew_target[direction] || (skew_either[direction] && skew == skew_target[direction] + 20);
+    for (int k = skew_low[direction]; k <= skew_high[direction]; k++) begin
+      if (skew == skew_target[direction] + 20 * k)
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // Allowed skew nearest to 'skew'
+  function automatic longint skew_nearest(int direction, longint skew);
+    longint best;
+    longint value;
+    best = skew_target[direction] + 20 * skew_low[direction];
+    for (int k = skew_low[direction] + 1; k <= skew_high[direction]; k++) begin
+      value = skew_target[direction] + 20 * k;
+      if ((value > skew ? value - skew : skew - value) < (best > skew ? best - skew : skew - best))
+        best = value;
+    end
+    return best;
   endfunction
 
   function automatic string skew_target_text(int direction);
-    if (skew_either[direction])
-      return $sformatf("%0d or %0d", skew_target[direction], skew_target[direction] + 20);
-    return $sformatf("%0d", skew_target[direction]);
+    string text;
+    text = $sformatf("%0d", skew_target[direction] + 20 * skew_low[direction]);
+    for (int k = skew_low[direction] + 1; k <= skew_high[direction]; k++)
+      text = {text, k == skew_high[direction] ? " or " : ", ", $sformatf("%0d", skew_target[direction] + 20 * k)};
+    return text;
   endfunction
 
   function automatic void skew_forget(int lane);
@@ -292,7 +357,8 @@ package rtmr_tb_env_pkg;
       skew_stream[direction] = input_position[direction*2+1][slot] - input_position[direction*2][slot];
       skew_target[direction] = skew_expected(input_position[direction*2+1][slot], input_position[direction*2][slot],
                                              arrival_cycles[direction][slot]);
-      skew_either[direction] = !arrival_exact[direction][slot];
+      skew_low[direction]    = arrival_low[direction][slot];
+      skew_high[direction]   = arrival_high[direction][slot];
       skew_phase[direction]  = arrival_phase[direction][slot];
       skew_known[direction]  = 1'b1;
       if (skew_allowed(direction, skew))

@@ -123,6 +123,10 @@ module rtmr_tb_lane #(
 
     // PRBS has no blocks
     if (drive_mode[LANE] == DRIVE_PRBS) begin
+      if (prbs_reseed[LANE]) begin
+        drive_history     = '1;
+        prbs_reseed[LANE] = 1'b0;
+      end
       {drive_history, stream_bits[stream_count +: 20]} = prbs_word(prbs_pattern[LANE], drive_history);
       stream_count = stream_count + 20;
       stream_total = stream_total + 20;
@@ -268,6 +272,7 @@ module rtmr_tb_lane #(
     synced            = 1'b0;
     mon_synced[LANE]  = 1'b0;
     in_skip_set       = 1'b0;
+    mon_in_set[LANE]  = 1'b0;
   endfunction
 
   // Longest run of SLOS blocks, each starting where the one before ended
@@ -309,6 +314,7 @@ module rtmr_tb_lane #(
         since_sync           = 0;
         synced               = 1'b1;
         in_skip_set          = 1'b0;
+        mon_in_set[LANE]     = 1'b0;
         mon_synced[LANE]     = 1'b1;
         mon_sync_index[LANE] = index;
         mon_syncs[LANE]      = mon_syncs[LANE] + 1;
@@ -356,6 +362,7 @@ module rtmr_tb_lane #(
                       mon_mode[LANE ^ 1] == MON_FORWARD && mon_synced[LANE ^ 1]);
     mon_skip_sets[LANE] = mon_skip_sets[LANE] + 1;
     in_skip_set = 1'b0;
+    mon_in_set[LANE] = 1'b0;
   endfunction
 
   // The stream follows the sent one 'gap' bits on, from bit 'first'
@@ -490,6 +497,7 @@ module rtmr_tb_lane #(
       for (int k = 0; k < run; k++)
         void'(sent_q.pop_front());
       in_skip_set = 1'b1;
+      mon_in_set[LANE] = 1'b1;
       return 1'b1;
     end
 
@@ -570,6 +578,66 @@ module rtmr_tb_lane #(
     end
   endfunction
 
+  // Exact check across a re-entry into compliance. The words must continue
+  // the old pattern up to the command and then follow the new pattern from
+  // all ones. The self-synchronizing check takes over after 32 good words.
+  logic [30:0] restart_history = '0;
+  int          restart_words   = 0;
+
+  function automatic void prbs_restart_check(logic [19:0] word);
+    logic [50:0] next;
+    logic [50:0] old_taps;
+    if (mon_restart_state[LANE] == RESTART_ARMED) begin
+      restart_history         = check_history;
+      mon_restart_state[LANE] = RESTART_OLD;
+    end
+    if (mon_restart_state[LANE] == RESTART_OLD) begin
+      next = prbs_word(mon_pattern_old[LANE], restart_history);
+      if (word == next[19:0]) begin
+        restart_history = next[50:20];
+        check_history   = next[50:20];
+        return;
+      end
+      old_taps                = prbs_word(mon_pattern_new[LANE], restart_history);
+      mon_restart_state[LANE] = RESTART_NEW;
+      mon_restart_cycle[LANE] = core_cycle;
+      restart_words           = 0;
+      restart_history         = '1;
+      next                    = prbs_word(mon_pattern_new[LANE], restart_history);
+      if (word != next[19:0]) begin
+        fail($sformatf("%s: first PRBS word %h after the re-entry at cycle %0d, %s from all ones begins %h%s",
+                       lane_name(LANE), word, core_cycle, prbs_name(mon_pattern_new[LANE]), next[19:0],
+                       word == old_taps[19:0] ? " (old history under the new taps)" : ""));
+        mon_restart_state[LANE] = RESTART_WRONG;
+      end
+    end else begin
+      next = prbs_word(mon_pattern_new[LANE], restart_history);
+      if (word != next[19:0]) begin
+        fail($sformatf("%s: PRBS word %0d after the re-entry %h at cycle %0d, %s from all ones gives %h",
+                       lane_name(LANE), restart_words, word, core_cycle, prbs_name(mon_pattern_new[LANE]),
+                       next[19:0]));
+        mon_restart_state[LANE] = RESTART_WRONG;
+      end
+    end
+    if (mon_restart_state[LANE] == RESTART_WRONG) begin
+      check_fill            = 0;
+      check_good            = 0;
+      mon_prbs_locked[LANE] = 1'b0;
+      mon_mode[LANE]        = MON_PRBS;
+      return;
+    end
+    restart_history = next[50:20];
+    restart_words++;
+    if (restart_words == 32) begin
+      mon_restart_state[LANE] = RESTART_SEEN;
+      check_history           = restart_history;
+      check_fill              = 31;
+      check_good              = 96;
+      mon_prbs_locked[LANE]   = 1'b1;
+      mon_mode[LANE]          = MON_PRBS;
+    end
+  endfunction
+
   always @(negedge core_clk) begin
     if (mon_restart[LANE]) begin
       mon_restart[LANE]     = 1'b0;
@@ -590,9 +658,10 @@ module rtmr_tb_lane #(
       mon_words[LANE] = mon_words[LANE] + 1;
       word_cycle[int'(word_count % 64)] = core_cycle;
       case (mon_mode[LANE])
-        MON_FORWARD: forward_word(tx_data);
-        MON_DROPS:   forward_word(tx_data);
-        MON_PRBS:    prbs_check(tx_data);
+        MON_FORWARD:      forward_word(tx_data);
+        MON_DROPS:        forward_word(tx_data);
+        MON_PRBS:         prbs_check(tx_data);
+        MON_PRBS_RESTART: prbs_restart_check(tx_data);
         default: ;
       endcase
     end

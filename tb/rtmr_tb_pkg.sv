@@ -294,6 +294,14 @@ package rtmr_tb_pkg;
     endcase
   endfunction
 
+  function automatic string prbs_name(logic [1:0] pattern);
+    case (pattern)
+      PRBS7:   return "PRBS7";
+      PRBS15:  return "PRBS15";
+      default: return "PRBS31";
+    endcase
+  endfunction
+
   function automatic logic [50:0] prbs_word(logic [1:0] pattern, logic [30:0] history);
     logic [19:0] word;
     for (int i = 0; i < 20; i++) begin

@@ -152,14 +152,23 @@ module rtmr_eb_read
   // A lane that starts while its partner forwards takes the partner's delay.
   // The target is the partner's next transmitted dibit, moved by the difference
   // of the two write symbol counts, both sampled in one cycle. Positions are in
-  // symbols and dibits within a symbol, so no division by 20 is needed. The
-  // difference is used only after four equal samples. A core edge that falls
-  // between the two receive clocks' edges shows it one symbol off, and with
-  // periods this close the core edge can stay there for up to three cycles.
+  // symbols and dibits within a symbol, so no division by 20 is needed.
+  //
+  // A core edge that falls after lane 0's receive edge and before lane 1's
+  // sees lane 1 one symbol late. At 20 Gb/s such samples come in runs, and at
+  // 10 Gb/s they can alternate with right ones in every cycle, since the core
+  // period is about half the receive period. The held difference is therefore
+  // the latest sample, except that a sample one symbol late is passed over
+  // until four have come in a row. It is settled after four samples that stay
+  // within that symbol.
   logic [6:0] difference;
   logic [6:0] difference_q;
-  logic [1:0] difference_same_q;
-  logic       target_known_q;
+  logic [6:0] difference_held_q;
+  logic [6:0] difference_offset;
+  logic       difference_late;
+  logic [1:0] difference_age_q;
+  logic [1:0] difference_settle_q;
+  logic [1:0] difference_settle_next;
   logic       target_valid_q;
   logic [6:0] target_symbol_q;
   logic [3:0] target_dibit_q;
@@ -171,34 +180,48 @@ module rtmr_eb_read
   logic       target_written;
   logic       target_whole;
 
-  assign difference = 7'(write_symbol_q - partner_symbol);
+  assign difference             = 7'(write_symbol_q - partner_symbol);
+  assign difference_offset      = 7'(difference_q - difference_held_q);
+  assign difference_late        = difference_offset == (lane_second ? 7'h7F : 7'h01);
+  assign difference_settle_next = difference_settle_q == 2'd3 ? 2'd3 : 2'(difference_settle_q + 2'd1);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      difference_q      <= '0;
-      difference_same_q <= '0;
-      target_known_q    <= 1'b0;
-      target_valid_q    <= 1'b0;
-      target_symbol_q   <= '0;
-      target_dibit_q    <= '0;
+      difference_q        <= '0;
+      difference_held_q   <= '0;
+      difference_age_q    <= '0;
+      difference_settle_q <= '0;
+      target_valid_q      <= 1'b0;
+      target_symbol_q     <= '0;
+      target_dibit_q      <= '0;
     end else begin
       difference_q <= difference;
-      if (difference != difference_q)
-        difference_same_q <= '0;
-      else if (difference_same_q != 2'd3)
-        difference_same_q <= 2'(difference_same_q + 2'd1);
-      target_known_q  <= difference_same_q == 2'd3;
-      target_valid_q  <= difference_same_q == 2'd3 && partner_steady;
-      target_symbol_q <= 7'(difference_q + partner_tx_head);
+
+      // Held difference
+      if (difference_offset == 7'd0) begin
+        difference_age_q    <= '0;
+        difference_settle_q <= difference_settle_next;
+      end else if (difference_late && difference_age_q != 2'd3) begin
+        difference_age_q    <= 2'(difference_age_q + 2'd1);
+        difference_settle_q <= difference_settle_next;
+      end else begin
+        difference_held_q   <= difference_q;
+        difference_age_q    <= '0;
+        difference_settle_q <= difference_late ? difference_settle_next : 2'd0;
+      end
+
+      target_valid_q  <= difference_settle_q == 2'd3 && partner_steady;
+      target_symbol_q <= 7'(difference_held_q + partner_tx_head);
       target_dibit_q  <= partner_tx_head_dibit;
     end
   end
 
   // The target must lie between the parked read and the written words. Its
   // first chunk must fill a slot, so it starts in the first half of a word.
-  // The parked read follows the target until the partner is steady and this
-  // lane is locked, so that the buffer never fills. An unlocked lane cannot
-  // take part in lane alignment, and its partner would adjust alone.
+  // The parked read follows the target, settled or not, until the partner is
+  // steady and this lane is locked, so that the buffer never fills. An
+  // unlocked lane cannot take part in lane alignment, and its partner would
+  // adjust alone.
   assign target_word    = target_symbol_q[6:1];
   assign target_offset  = target_symbol_q[0] ? 5'(5'd10 + {1'b0, target_dibit_q}) : {1'b0, target_dibit_q};
   assign target_lead    = 7'(target_symbol_q - {read_word_q, 1'b0});
@@ -254,7 +277,7 @@ module rtmr_eb_read
                          !partner_running && !(lane_second && partner_fill >= {1'b0, eb_start});
   assign start_partner = target_valid_q && partner_steady && locked && lock_reached_q && target_locked &&
                          target_ahead && target_written && target_whole;
-  assign partner_place = !stop_forward && target_known_q && partner_running && target_ahead;
+  assign partner_place = !stop_forward && partner_running && target_ahead;
 
   // A stopped read parks on the write pointer when it is unlocked at EB_START,
   // because an unlocked lane cannot adjust, and from lock until both the
@@ -263,7 +286,7 @@ module rtmr_eb_read
   // there while its target lies past the write pointer. A parked read left
   // behind lets the write side drop words that a later start would forward
   // around.
-  assign park_at_write = !running_q && (partner_running ? target_known_q && target_room[5] :
+  assign park_at_write = !running_q && (partner_running ? target_room[5] :
                                         locked ? !lock_reached_q || read_before_lock : start_fill_reached);
 
   // ---------------------------------------------------------------------------

@@ -19,6 +19,7 @@ module rtmr_lane
   input  logic [1:0]  tx_source,
   input  logic        tx_enable,
   input  logic        compliance,
+  input  logic        compliance_restart,
   input  logic [1:0]  prbs_pattern,
   input  logic [5:0]  eb_start,
   input  logic [1:0]  adjust,
@@ -64,7 +65,12 @@ module rtmr_lane
 
   logic        slot_now_q;
   logic        framing_132_q;
+  logic [1:0]  prbs_pattern_q;
   logic [1:0]  compliance_q;
+  logic        prbs_seed;
+  logic        prbs_seed_q;
+  logic        read_compliance;
+  logic        read_enable;
 
   logic [5:0]  read_pointer_gray;
   logic [6:0]  write_pointer_gray;
@@ -131,23 +137,38 @@ module rtmr_lane
   // ---------------------------------------------------------------------------
 
   // The cadence is shared with the other lane of the direction. Its bit 1 is
-  // registered here, which keeps the meaning of the current slot.
+  // registered here, which keeps the meaning of the current slot. The PRBS
+  // pattern is taken one cycle late, in step with the compliance level and
+  // the source, so that a new pattern never runs on the old one's history.
   always_ff @(posedge core_clk) begin
     if (!core_only_rst_n) begin
-      slot_now_q    <= 1'b0;
-      framing_132_q <= 1'b0;
+      slot_now_q     <= 1'b0;
+      framing_132_q  <= 1'b0;
+      prbs_pattern_q <= PRBS7;
     end else begin
-      slot_now_q    <= slot_ahead[1];
-      framing_132_q <= rate == RATE_GEN3_20G;
+      slot_now_q     <= slot_ahead[1];
+      framing_132_q  <= rate == RATE_GEN3_20G;
+      prbs_pattern_q <= prbs_pattern;
     end
   end
 
+  // Compliance entry
+  assign prbs_seed = !compliance || compliance_restart;
+
   always_ff @(posedge core_clk) begin
-    if (!lane_rst_n)
+    if (!lane_rst_n) begin
       compliance_q <= '0;
-    else
+      prbs_seed_q  <= 1'b1;
+    end else begin
       compliance_q <= {compliance_q[0], compliance};
+      prbs_seed_q  <= prbs_seed;
+    end
   end
+
+  // A restart in compliance shows the read side one cycle of a disabled
+  // link, which starts its 48-cycle wait again without starting a read.
+  assign read_compliance = compliance && !compliance_restart;
+  assign read_enable     = tx_enable && !compliance_restart;
 
   // ---------------------------------------------------------------------------
   // Receive domain and elastic buffer
@@ -192,8 +213,8 @@ module rtmr_lane
     .clk                   (core_clk),
     .rst_n                 (lane_rst_n),
     .rate                  (rate),
-    .tx_enable             (tx_enable),
-    .compliance            (compliance),
+    .tx_enable             (read_enable),
+    .compliance            (read_compliance),
     .eb_start              (eb_start),
     .adjust                (adjust),
     .adjust_arm            (adjust_arm),
@@ -274,18 +295,20 @@ module rtmr_lane
   rtmr_prbs_gen u_prbs_gen (
     .clk     (prbs_clk),
     .rst_n   (lane_rst_n),
-    .seed    (!compliance),
+    .seed    (prbs_seed),
     .advance (slot_now_q && tx_source == SRC_PRBS),
-    .pattern (prbs_pattern),
+    .pattern (prbs_pattern_q),
     .word    (prbs_word)
   );
 
+  // The checker restarts for one more cycle, so that the second symbol of a
+  // word read before the entry does not seed it.
   rtmr_prbs_check u_prbs_check (
     .clk        (prbs_clk),
     .rst_n      (lane_rst_n),
-    .restart    (!compliance),
+    .restart    (prbs_seed || prbs_seed_q),
     .clear      (prbs_clear),
-    .pattern    (prbs_pattern),
+    .pattern    (prbs_pattern_q),
     .data_valid (check_valid),
     .data       (check_high ? ram_rdata[39:20] : ram_rdata[19:0]),
     .errors     (prbs_errors)

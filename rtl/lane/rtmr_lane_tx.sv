@@ -38,6 +38,7 @@ module rtmr_lane_tx
   logic [8:0]  position_sum;
   logic [7:0]  position_next;
 
+  logic        send;
   logic [19:0] data_q;
   logic        valid_q;
 
@@ -81,25 +82,33 @@ module rtmr_lane_tx
   // Output register
   // ---------------------------------------------------------------------------
 
+  assign send = rst_n && slot_now && tx_enable;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       last_kind_q <= KIND_IDLE;
       framing_q   <= 1'b0;
       position_q  <= '0;
-      data_q      <= '0;
       valid_q     <= 1'b0;
     end else begin
       framing_q <= framing_132;
-      valid_q   <= slot_now && tx_enable;
+      valid_q   <= send;
       if (slot_now) begin
         last_kind_q <= kind;
         position_q  <= restart ? 8'd20 : position_next;
-        case (kind)
-          KIND_FORWARD: data_q <= forward_word;
-          KIND_PRBS:    data_q <= prbs_word;
-          default:      data_q <= restart ? {8'd0, pattern} : continued_word;
-        endcase
       end
+    end
+  end
+
+  // The data register has no reset and loads only with tx_valid, so tx_data
+  // holds its value while tx_valid is 0, also through a core reset.
+  always_ff @(posedge clk) begin
+    if (send) begin
+      case (kind)
+        KIND_FORWARD: data_q <= forward_word;
+        KIND_PRBS:    data_q <= prbs_word;
+        default:      data_q <= restart ? {8'd0, pattern} : continued_word;
+      endcase
     end
   end
 

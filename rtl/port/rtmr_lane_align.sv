@@ -26,10 +26,6 @@ module rtmr_lane_align
   output logic            paired
 );
 
-  // The paired decision waits a few cycles after the second pass, so that both
-  // fills include the adjustment made at that set before they are compared.
-  localparam int DECIDE_DELAY = 4;
-
   localparam int WINDOW_BITS = $clog2(PAIR_WINDOW + 1);
 
   // ---------------------------------------------------------------------------
@@ -48,9 +44,126 @@ module rtmr_lane_align
   assign pair_mode_entry = pair_mode && !pair_mode_q;
 
   // ---------------------------------------------------------------------------
-  // Decisions from the registered fills
+  // Pairing of ordered-set passes
   // ---------------------------------------------------------------------------
 
+  logic [1:0]             pending_q;
+  logic [WINDOW_BITS-1:0] window_q;
+  logic                   paired_q;
+  logic                   decide_q;
+  logic                   pair_event;
+  logic                   repeat_pass;
+  logic                   window_expired;
+  logic                   pair_lost;
+
+  assign pair_event     = (pass[0] && pass[1]) || (pass[0] && pending_q[1]) ||
+                          (pass[1] && pending_q[0]);
+  assign repeat_pass    = |(pass & pending_q);
+  assign window_expired = |pending_q && (window_q == WINDOW_BITS'(PAIR_WINDOW));
+  assign pair_lost      = !pair_event && (window_expired || repeat_pass);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pair_mode_q <= 1'b0;
+      pending_q   <= '0;
+      window_q    <= '0;
+      paired_q    <= 1'b0;
+      decide_q    <= 1'b0;
+    end else begin
+      pair_mode_q <= pair_mode;
+      decide_q    <= 1'b0;
+      if (!pair_mode || pair_mode_entry) begin
+        pending_q <= '0;
+        paired_q  <= 1'b0;
+      end else if (pair_event) begin
+        pending_q <= '0;
+        paired_q  <= 1'b1;
+        decide_q  <= 1'b1;
+      end else begin
+        if (pair_lost)
+          paired_q <= 1'b0;
+        if (pair_lost || (pass != 2'b00 && pending_q == 2'b00)) begin
+          pending_q <= pass;
+          window_q  <= WINDOW_BITS'(1);
+        end else if (pending_q != 2'b00) begin
+          window_q <= window_q + 1'b1;
+        end
+      end
+    end
+  end
+
+  assign paired = paired_q;
+
+  // ---------------------------------------------------------------------------
+  // Fills of a pair
+  // ---------------------------------------------------------------------------
+
+  // Both fills are sampled in one cycle at the first pass of a set, and each
+  // sample then moves by the block that its lane adds or removes at its own
+  // pass. Fills read after the second pass would hold the later lane's
+  // insertion only in part, while its generated block is still being issued.
+  logic            sample_both;
+  logic [7:0]      block_step;
+  logic [1:0][7:0] sample_step;
+  logic [1:0][7:0] fill_moved;
+  logic [1:0][7:0] sample_moved;
+  logic [1:0][7:0] sample_next;
+  logic [1:0][6:0] pair_fill_q;
+  logic [3:0]      pair_age_q;
+  logic            young_q;
+
+  assign sample_both = pass != 2'b00 && (!pair_event || pass == 2'b11);
+  assign block_step  = (rate == RATE_GEN3_20G) ? 8'd7 : 8'd3;
+
+  // A lane that has just started beside its partner reads a fill up to five
+  // symbols high for about seven cycles, while its realignment buffer primes.
+  // A pair whose first pass falls in the first 15 cycles of paired mode
+  // therefore takes no part in fill matching.
+  always_ff @(posedge clk) begin
+    if (!rst_n || !pair_mode)
+      pair_age_q <= '0;
+    else if (pair_age_q != 4'hF)
+      pair_age_q <= 4'(pair_age_q + 4'd1);
+  end
+
+  // Both sums come from registers, and the pass only selects. The select is
+  // written as AND-OR, so that synthesis keeps the two adders apart.
+  always_comb begin
+    for (int lane = 0; lane < 2; lane++) begin
+      if (os_pass_action[lane] == ADJUST_INSERT)
+        sample_step[lane] = block_step;
+      else if (os_pass_action[lane] == ADJUST_REMOVE)
+        sample_step[lane] = 8'(-block_step);
+      else
+        sample_step[lane] = 8'd0;
+      fill_moved[lane]   = 8'({1'b0, fill[lane]} + sample_step[lane]);
+      sample_moved[lane] = 8'({1'b0, pair_fill_q[lane]} + sample_step[lane]);
+      sample_next[lane]  = ({8{!pass[lane]}} & {1'b0, fill[lane]}) |
+                           ({8{pass[lane] && sample_both}} & fill_moved[lane]) |
+                           ({8{pass[lane] && !sample_both}} & sample_moved[lane]);
+    end
+  end
+
+  // Clamped at zero
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pair_fill_q <= '0;
+      young_q     <= 1'b1;
+    end else begin
+      for (int lane = 0; lane < 2; lane++) begin
+        if (sample_both || pass[lane])
+          pair_fill_q[lane] <= sample_next[lane][7] ? 7'd0 : sample_next[lane][6:0];
+      end
+      if (sample_both)
+        young_q <= pair_age_q != 4'hF;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Decisions
+  // ---------------------------------------------------------------------------
+
+  logic [1:0][6:0] judged_fill;
   logic [1:0]      above_high;
   logic [1:0]      below_low;
   logic [1:0][1:0] own_decision;
@@ -61,10 +174,13 @@ module rtmr_lane_align
 
   assign block_symbols = (rate == RATE_GEN3_20G) ? 8'd7 : 8'd4;
 
+  // The fills of the pair are judged only in the cycle after a pair, in which
+  // no lane passes, so a lane deciding alone always sees its live fill
   always_comb begin
     for (int lane = 0; lane < 2; lane++) begin
-      above_high[lane] = (fill[lane] > {1'b0, eb_high});
-      below_low[lane]  = (fill[lane] < {1'b0, eb_low});
+      judged_fill[lane] = decide_q ? pair_fill_q[lane] : fill[lane];
+      above_high[lane]  = (judged_fill[lane] > {1'b0, eb_high});
+      below_low[lane]   = (judged_fill[lane] < {1'b0, eb_low});
       if (above_high[lane]) begin
         own_decision[lane] = ADJUST_REMOVE;
       end else if (below_low[lane]) begin
@@ -85,8 +201,8 @@ module rtmr_lane_align
     end
   end
 
-  assign fuller_by_block[0] = ({1'b0, fill[0]} > ({1'b0, fill[1]} + block_symbols));
-  assign fuller_by_block[1] = ({1'b0, fill[1]} > ({1'b0, fill[0]} + block_symbols));
+  assign fuller_by_block[0] = !young_q && ({1'b0, pair_fill_q[0]} > ({1'b0, pair_fill_q[1]} + block_symbols));
+  assign fuller_by_block[1] = !young_q && ({1'b0, pair_fill_q[1]} > ({1'b0, pair_fill_q[0]} + block_symbols));
 
   // Fills apart by more than one block: only one lane adjusts, toward the other
   always_comb begin
@@ -102,61 +218,6 @@ module rtmr_lane_align
       end
     end
   end
-
-  // ---------------------------------------------------------------------------
-  // Pairing of ordered-set passes
-  // ---------------------------------------------------------------------------
-
-  logic [1:0]             pending_q;
-  logic [WINDOW_BITS-1:0] window_q;
-  logic                   paired_q;
-  logic [2:0]             decide_q;
-  logic                   pair_event;
-  logic                   repeat_pass;
-  logic                   window_expired;
-  logic                   pair_lost;
-
-  assign pair_event     = (pass[0] && pass[1]) || (pass[0] && pending_q[1]) ||
-                          (pass[1] && pending_q[0]);
-  assign repeat_pass    = |(pass & pending_q);
-  assign window_expired = |pending_q && (window_q == WINDOW_BITS'(PAIR_WINDOW));
-  assign pair_lost      = !pair_event && (window_expired || repeat_pass);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      pair_mode_q <= 1'b0;
-      pending_q   <= '0;
-      window_q    <= '0;
-      paired_q    <= 1'b0;
-      decide_q    <= '0;
-    end else begin
-      pair_mode_q <= pair_mode;
-      if (!pair_mode || pair_mode_entry) begin
-        pending_q <= '0;
-        paired_q  <= 1'b0;
-        decide_q  <= '0;
-      end else if (pair_event) begin
-        pending_q <= '0;
-        paired_q  <= 1'b1;
-        decide_q  <= 3'(DECIDE_DELAY);
-      end else begin
-        if (pair_lost) begin
-          paired_q <= 1'b0;
-          decide_q <= '0;
-        end else if (decide_q != '0) begin
-          decide_q <= decide_q - 3'd1;
-        end
-        if (pair_lost || (pass != 2'b00 && pending_q == 2'b00)) begin
-          pending_q <= pass;
-          window_q  <= WINDOW_BITS'(1);
-        end else if (pending_q != 2'b00) begin
-          window_q <= window_q + 1'b1;
-        end
-      end
-    end
-  end
-
-  assign paired = paired_q;
 
   // ---------------------------------------------------------------------------
   // Arming
@@ -175,7 +236,7 @@ module rtmr_lane_align
     if (pair_mode) begin
       if (pair_mode_entry || pair_lost) begin
         arm_next = 2'b11;
-      end else if (decide_q == 3'd1) begin
+      end else if (decide_q) begin
         arm_next    = 2'b11;
         adjust_next = paired_decision;
       end

@@ -22,6 +22,7 @@ module rtmr_link_train
   output logic [1:0]      prbs_pattern,
   output logic            tx_enable,
   output logic            compliance,
+  output logic            compliance_restart,
   output logic            cadence_run,
   output logic [3:0][1:0] tx_source
 );
@@ -138,16 +139,22 @@ module rtmr_link_train
 
   logic            tx_enable_q;
   logic            compliance_q;
+  logic            restart_q;
   logic [3:0][1:0] tx_source_q;
 
+  // LINK_COMPLIANCE accepted in COMPLIANCE leaves compliance at 1, so the
+  // lanes get a one-cycle restart in the cycle in which the new rate and
+  // pattern appear, to seed their PRBS units and wait again.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tx_enable_q  <= 1'b0;
       compliance_q <= 1'b0;
+      restart_q    <= 1'b0;
       tx_source_q  <= {4{SRC_IDLE}};
     end else begin
       tx_enable_q  <= (state_q != STATE_DISABLED);
       compliance_q <= (state_q == STATE_COMPLIANCE);
+      restart_q    <= command_word && command_code == CMD_COMPLIANCE && state_q == STATE_COMPLIANCE;
       for (int lane = 0; lane < 4; lane++) begin
         case (state_q)
           STATE_TRAINING:   tx_source_q[lane] <= lane_locked[lane] ? SRC_FORWARD : SRC_SLOS;
@@ -159,10 +166,11 @@ module rtmr_link_train
     end
   end
 
-  assign tx_enable   = tx_enable_q;
-  assign cadence_run = tx_enable_q;
-  assign compliance  = compliance_q;
-  assign tx_source   = tx_source_q;
+  assign tx_enable          = tx_enable_q;
+  assign cadence_run        = tx_enable_q;
+  assign compliance         = compliance_q;
+  assign compliance_restart = restart_q;
+  assign tx_source          = tx_source_q;
 
   // ---------------------------------------------------------------------------
   // Event capture

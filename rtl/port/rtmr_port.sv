@@ -100,6 +100,7 @@ module rtmr_port
   logic [1:0]       prbs_pattern;
   logic             tx_enable;
   logic             compliance;
+  logic             compliance_restart;
   logic             cadence_run;
   logic [3:0][1:0]  tx_source;
   logic             lane_align_enable;
@@ -191,6 +192,7 @@ module rtmr_port
       .tx_source             (tx_source[lane]),
       .tx_enable             (tx_enable),
       .compliance            (compliance),
+      .compliance_restart    (compliance_restart),
       .prbs_pattern          (prbs_pattern),
       .eb_start              (eb_start),
       .adjust                (adjust[lane]),
@@ -260,6 +262,7 @@ module rtmr_port
     .prbs_pattern        (prbs_pattern),
     .tx_enable           (tx_enable),
     .compliance          (compliance),
+    .compliance_restart  (compliance_restart),
     .cadence_run         (cadence_run),
     .tx_source           (tx_source)
   );

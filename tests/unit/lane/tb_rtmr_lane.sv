@@ -102,6 +102,7 @@ module tb_rtmr_lane;
     .tx_source             (tx_source),
     .tx_enable             (tx_enable),
     .compliance            (compliance),
+    .compliance_restart    (1'b0),
     .prbs_pattern          (prbs_pattern),
     .eb_start              (eb_start),
     .adjust                (adjust),
