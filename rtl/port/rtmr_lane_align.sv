@@ -150,10 +150,10 @@ module rtmr_lane_align
       pair_fill_q <= '0;
       young_q     <= 1'b1;
     end else begin
-      for (int lane = 0; lane < 2; lane++) begin
-        if (sample_both || pass[lane])
-          pair_fill_q[lane] <= sample_next[lane][7] ? 7'd0 : sample_next[lane][6:0];
-      end
+      if (sample_both || pass[0])
+        pair_fill_q[0] <= sample_next[0][7] ? 7'd0 : sample_next[0][6:0];
+      if (sample_both || pass[1])
+        pair_fill_q[1] <= sample_next[1][7] ? 7'd0 : sample_next[1][6:0];
       if (sample_both)
         young_q <= pair_age_q != 4'hF;
     end
