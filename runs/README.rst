@@ -83,6 +83,12 @@ Run                  Stage reached                      WNS     TNS       Hold  
 ``release-1.1b``     clean build of release 1.0, PASS   +14.9   0         +7.6     0           0        n/a         n/a
 ``release-1.1b``     release 1.1 partition, PASS        +10.2   0         +11.4    0           0        5,574.5     44,960
 ``release-1.1b``     release 1.1 top, PASS              +26.7   0         +7.6     0           0        5,033.4     39,727
+``fresh-layout-1``   folded RTL, partition, slew miss   +15.4   0         +10.3    0           0        5,475.3     43,877
+``fresh-layout-1``   long nets buffered at 80 um        +14.9   0         +9.2     0           0        n/a         n/a
+``flat-sdc-1``       hand-off SDC, flat timing at 10%   +15.4   0         +5.6     n/a         n/a      n/a         n/a
+``defects-1``        defect phases, 1.1 fails, 1.2 ok   n/a     n/a       n/a      n/a         n/a      n/a         n/a
+``release-1.2``      release 1.2 partition, PASS        +18.5   0         +12.6    0           0        5,635.0     45,237
+``release-1.2``      release 1.2 top, running           n/a     n/a       n/a      n/a         n/a      n/a         n/a
 ===================  =================================  ======  ========  =======  ==========  =======  ==========  ======
 
 1. Testbench
@@ -114,26 +120,22 @@ sign-off command's, with extracted parasitics, at the worst mode and corner.
 3. Open
 =======
 
-The following items failed or were not checked, as of ``release-1.1b``:
+The following items failed or were not checked, as of ``release-1.2``:
 
 * The start cases of the design reviews of release 1.1 (F3 to F5, F7, O1,
-  G2, G5 and O2) hold in both releases (``review-probe-1``). F1 and G1 are
-  fixed by the lock point.
-* Release 1.1 was not built in one ``make signoff`` from a clean checkout.
-  Release 1.0's four configurations were (``release-1.1b``).
-* The partition's mutant draw of release 1.1 leaves survivors in the new
-  stopped-read logic (``release-1.1b``).
-* The router reroutes neighbours of the nets that the release 1.1 change
-  touches (4,384 nets differ from release 1.0's ECO'd partition).
-* A lane started at the bottom of the ``EB_THRESH`` band and the pairing
-  allowance at 128b/132b fail in release 1.0 (``eb-start-1``), and release
-  1.1 fixes both. The pairing window at 10 Gb/s rests on arithmetic only.
-* Release 1.0's ECO testbench does not write the dropped-set case of the
-  Counts phase. Release 1.1's does.
+  G2 and G5) hold in release 1.2 (``review-probe-1``). O2 is fixed
+  (``defects-1``), and F1 and G1 by the lock point.
+* Release 1.2's configurations ran with ``--record`` on a build by make of
+  its commit, not as release runs of one clean ``make signoff``.
+* The partition's mutant draw leaves three survivors in the stopped-read
+  logic (``release-1.2``), as in release 1.1.
+* The lone-insertion phase catches the defect of release 1.1 at 64b/66b on
+  2 of 12 seeds only (``defects-1``).
 * The removal hold of the EB read is never reached by a test, and the
   derivation that it cannot act in range rests on a measured bound
   (``survivors-2``).
 * Earlier items of this list (the ECO's sign-off, the out-of-range
   ``EB_THRESH`` writes, the top's slew, the skew probe at power-up, the
-  gate-level run of the mutant-99 phase, ``gates-99-1``) are closed; their
-  records say how.
+  gate-level run of the mutant-99 phase, ``gates-99-1``, the start at the
+  bottom of the band and the pairing allowance of release 1.0) are closed;
+  their records say how.

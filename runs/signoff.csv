@@ -1,18 +1,18 @@
 name,figure,value
 rtmr_port,bench_lane_gbps,20.6267
-rtmr_port,cell_area_um2,5450.38
+rtmr_port,cell_area_um2,5635.04
 rtmr_port,core_area_um2,10747.2
 rtmr_port,die_area_um2,10786.9
 rtmr_port,excepted_endpoints,896
 rtmr_port,exceptions,22
-rtmr_port,hold_slack_ns,0.010038
+rtmr_port,hold_slack_ns,0.012557
 rtmr_port,max_delays_ns,0.9411
 rtmr_port,period_ns,0.9411
-rtmr_port,power_mw,46.6183
-rtmr_port,setup_slack_ns,0.014922
-rtmr_port,synth_cells,39570
-rtmr_port,timed_endpoints,18738
-rtmr_port,wire_length_um,187328
+rtmr_port,power_mw,47.0243
+rtmr_port,setup_slack_ns,0.018467
+rtmr_port,synth_cells,40977
+rtmr_port,timed_endpoints,19230
+rtmr_port,wire_length_um,190423
 rtmr_port_eco,bench_lane_gbps,20.6267
 rtmr_port_eco,cell_area_um2,5463.77
 rtmr_port_eco,core_area_um2,10747.2
