@@ -88,7 +88,7 @@ Run                  Stage reached                      WNS     TNS       Hold  
 ``flat-sdc-1``       hand-off SDC, flat timing at 10%   +15.4   0         +5.6     n/a         n/a      n/a         n/a
 ``defects-1``        defect phases, 1.1 fails, 1.2 ok   n/a     n/a       n/a      n/a         n/a      n/a         n/a
 ``release-1.2``      release 1.2 partition, PASS        +18.5   0         +12.6    0           0        5,635.0     45,237
-``release-1.2``      release 1.2 top, running           n/a     n/a       n/a      n/a         n/a      n/a         n/a
+``release-1.2``      release 1.2 top, 1 rule marker     +22.4   0         +7.5     0           1        5,029.5     39,677
 ===================  =================================  ======  ========  =======  ==========  =======  ==========  ======
 
 1. Testbench
@@ -125,6 +125,9 @@ The following items failed or were not checked, as of ``release-1.2``:
 * The start cases of the design reviews of release 1.1 (F3 to F5, F7, O1,
   G2 and G5) hold in release 1.2 (``review-probe-1``). O2 is fixed
   (``defects-1``), and F1 and G1 by the lock point.
+* Release 1.2's top fails sign-off on one M3 corner-to-corner spacing
+  marker that the router does not report; a scripted reroute stopped with
+  DRT-1231 (``release-1.2``).
 * Release 1.2's configurations ran with ``--record`` on a build by make of
   its commit, not as release runs of one clean ``make signoff``.
 * The partition's mutant draw leaves three survivors in the stopped-read

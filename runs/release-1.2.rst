@@ -65,5 +65,65 @@ partition. The slack and drop figures rest on the typical-only view of
 3. Top
 ======
 
-The top's sign-off run, flat timing and the project's checks were running when
-this record was first written.
+The top's run passed every check but two::
+
+    FAIL  routing      5 of 6 items passed
+            fail rules/Corner_Spacing/M3: 1 in .../routing/violations.txt:
+            u_sideband3/u_host_frame_rx/u_crc/_004_ and u_sideband3/u_host_frame_rx/u_crc/_095_
+            at 227.583 75.267 um
+    FAIL  drc          3 of 4 items passed
+            fail rule/M3.S.6: 1 of 'Min. corner-to-corner spacing between two M3 : 20nm'
+            at (227.58, 75.27) in rtmr_top; stock blocks have none
+    figures: setup_slack_ns=0.022361 hold_slack_ns=0.007489 power_mw=211.7
+    SIGNOFF FAIL rtmr_top (not signed off): 27 passed; failed: routing, drc
+
+The router's own check reported no violation after detailed routing. Its
+other figures are listed below, beside release 1.1's.
+
+==========================================  ==============  ==============
+Figure                                      Release 1.1     Release 1.2
+==========================================  ==============  ==============
+Setup slack, worst mode and corner          +26.7 ps        +22.4 ps
+Hold slack, worst mode and corner           +7.6 ps         +7.5 ps
+Static drop, worst rail                     1.91%           1.91%
+Coverage, lines and branches                98.2%, 97.2%    98.2%, 97.0%
+Mutants, whole and control draw             28/30, 16/20    28/30, 15/20
+Placed standard cells                       39,727          39,677
+Bench runs together                         31.0 s          35.1 s
+==========================================  ==============  ==============
+
+A repair was tried in the top's final stage: the wires of the 116 nets
+whose route guides lie within 1.5 um of the marker were destroyed and
+``detailed_route`` run again on the routed database. It reached 39
+violations after its first optimization pass and then stopped::
+
+    [ERROR DRT-1231] Pin u_event_log/g_link_queue\[0\].u_queue/count_q\[2\]$_SDFFE_PN0P_/SI
+      does not have access point
+
+A second try rerouted the two nets alone and stopped with the same error
+on the same pin. Neither repair is in the flow, and the marker stays open
+(row ``top_corner_spacing`` of ``signoff/pending``). The next try destroys
+the wires of that pin's net as well, as the router's message suggests.
+
+4. Flat timing
+==============
+
+Flat timing of the assembly under the flat chip's hand-off constraints
+(register files at ±10%) passed in both modes at SS and FF. The commands of
+``make rtmr_top.flat-timing`` and of the constraint rules were run by hand
+on the same databases, beside the top's sign-off run, not through make. The worst
+paths are listed below, in ps.
+
+======  ======  =================  =================  ==============  ==============
+Mode    Corner  Setup, chip        Hold, chip         Setup, pins     Hold, pins
+======  ======  =================  =================  ==============  ==============
+func    SS      +18.5              +29.7              +191.8          +35.5
+func    FF      +308.5             +5.7               +347.6          +5.7
+shift   SS      +621.1             +29.7              +621.1  +35.5
+shift   FF      +742.6             +5.7               +742.6          +5.7
+======  ======  =================  =================  ==============  ==============
+
+The worst chip setup path runs from lane 0's EB read port in ``u_port0``
+to ``cap_q[7]``, as in release 1.1, and the worst hold path enters at
+``p2_h1_rx_data[13]``, counted from the top's ideal receive clock edge.
+

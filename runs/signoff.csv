@@ -42,19 +42,19 @@ rtmr_port_eco2,synth_cells,39894
 rtmr_port_eco2,timed_endpoints,18826
 rtmr_port_eco2,wire_length_um,198426
 rtmr_top,bench_lane_gbps,20.6267
-rtmr_top,cell_area_um2,5033.44
+rtmr_top,cell_area_um2,5029.52
 rtmr_top,core_area_um2,60179.7
 rtmr_top,die_area_um2,60600.5
 rtmr_top,excepted_endpoints,480
 rtmr_top,exceptions,18
-rtmr_top,hold_slack_ns,0.007575
+rtmr_top,hold_slack_ns,0.007489
 rtmr_top,max_delays_ns,0.9411
 rtmr_top,period_ns,0.9411
-rtmr_top,power_mw,210.014
-rtmr_top,setup_slack_ns,0.026663
+rtmr_top,power_mw,211.703
+rtmr_top,setup_slack_ns,0.022361
 rtmr_top,synth_cells,34587
 rtmr_top,timed_endpoints,21432
-rtmr_top,wire_length_um,207994
+rtmr_top,wire_length_um,208022
 rtmr_top_eco,bench_lane_gbps,20.6267
 rtmr_top_eco,cell_area_um2,5033.44
 rtmr_top_eco,core_area_um2,60179.7

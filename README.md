@@ -1,34 +1,34 @@
 # Tenrec-RTMR
 
-Tenrec-RTMR is the transport logic of a four-port USB4 board retimer that also carries Thunderbolt 3 links, built in ASAP7 at 1.0625 GHz. Each port relays two lanes toward the device and two toward the host. A lane is received on the PHY's recovered clock, block-locked, buffered, adjusted by SKIP blocks for clock offset and sent again on the core clock. The design has two levels: the partition `rtmr_port`, placed four times, and the top `rtmr_top` with the sideband engines, the register space, the event log and the register ring's entry node. The partition holds 45,237 placed cells in release 1.2, and the chip 18 SRAMs. The specification, interface, integration notes, pin plan and design review are in [doc/](doc/), and the flow runs in [runs/](runs/README.rst).
+Tenrec-RTMR is the transport logic of a four-port USB4 board retimer that also carries Thunderbolt 3 links, built in ASAP7 at 1.0625 GHz. Each port relays two lanes toward the device and two toward the host. A lane is received on the PHY's recovered clock, block-locked, buffered, adjusted by SKIP blocks for clock offset and sent again on the core clock. The design has two levels: the partition `rtmr_port`, placed four times, and the top `rtmr_top` with the sideband engines, the register space, the event log and the register ring's entry node. It holds 220,625 placed cells (four partitions of 45,237 and 39,677 of the top's own, in release 1.2) and 18 SRAMs. The specification, interface, integration notes, pin plan and design review are in [doc/](doc/), and the flow runs in [runs/](runs/README.rst).
 
 ![Placed rtmr_port](doc/images/rtmr_port_placed.png)
 
 ## Targets
 
-The targets are those of the specification. The figures below are those of release 1.2 (commit `4d5f2c1`, laid out afresh from one RTL), from run `release-1.2`: the partition's sign-off run with `--record` on the layout that make built from that commit. They were not release runs of one clean `make signoff` (see Status). Paths through an SRAM rest on typical-only timing views and SRAM power on abstract models, so every setup, hold, flat-timing, power and drop figure is an estimate in that part, as the sign-off command notes.
+The targets are those of the specification. The figures below are those of release 1.2 (commit `4d5f2c1`, laid out afresh from one RTL), from run `release-1.2`: the partition's and the top's sign-off runs with `--record` on the layouts that make built from that commit, and flat timing on the same databases. They were not release runs of one clean `make signoff`. The partition gives `SIGNOFF PASS`; the top gives `SIGNOFF FAIL` on one routing marker (see Status). Paths through an SRAM rest on typical-only timing views and SRAM power on abstract models, so every setup, hold, flat-timing, power and drop figure is an estimate in that part, as the sign-off command notes.
 
 | Target                                    | Limit                          | Release 1.2                                                    | Met |
 |-------------------------------------------|--------------------------------|----------------------------------------------------------------|-----|
-| Setup, every clock, SS with 5% OCV        | slack ≥ 0, both modes          | +18.5 ps partition, top not yet signed off (estimate)  | yes |
-| Hold, SS, TT and FF                       | slack ≥ 0, both modes          | +12.6 ps partition, top not yet signed off (estimate)                     | yes |
-| Flat timing, every path of the chip       | slack ≥ 0, every mode, SS, FF  | not yet run on release 1.2                                                        | open |
-| Flat timing, paths through partition pins | slack ≥ 0, every mode, SS, FF  | not yet run on release 1.2                                                     | open |
+| Setup, every clock, SS with 5% OCV        | slack ≥ 0, both modes          | +18.5 ps partition, +22.4 ps top (routed, extracted; estimate)  | yes |
+| Hold, SS, TT and FF                       | slack ≥ 0, both modes          | +12.6 ps partition, +7.5 ps top (estimate)                     | yes |
+| Flat timing, every path of the chip       | slack ≥ 0, every mode, SS, FF  | setup +18.5 ps (func, SS, EB read to `cap_q` in `u_port0`), hold +5.7 ps (FF, `p2_h1_rx_data[13]` into `u_port2`); estimate, register files at ±10%                                                        | yes |
+| Flat timing, paths through partition pins | slack ≥ 0, every mode, SS, FF  | setup +191.8 ps (func, SS), hold +5.7 ps (FF)                                                     | yes |
 | Slew, capacitance and fanout              | ≤ 0.32 ns slew                 | no pin over at either level                                    | yes |
 | Slowest lane throughput                   | ≥ 20.625 Gb/s                  | 20.627 Gb/s                                                    | yes |
 | EB read to transmit latency               | ≤ 7 core cycles                | held by the RTL assertion in every bench run                   | yes |
 | Lane-to-lane skew                         | zero added                     | as specification 5.9 states in every run; open start cases in the design review, section 5 | open |
 | Static IR drop, partition                 | ≤ 1.0% per rail                | 0.64% worst rail (estimate)                                    | yes |
-| Static IR drop, top                       | ≤ 2.0% per rail                | not yet measured on release 1.2                                    | yes |
-| SLVT share                                | ≤ 28% of cells                 | 22.3% partition, top not yet measured                                   | yes |
+| Static IR drop, top                       | ≤ 2.0% per rail                | 1.91% worst rail (estimate)                                    | yes |
+| SLVT share                                | ≤ 28% of cells                 | 22.3% partition, 0.6% top                                   | yes |
 | Partition outline                         | 1:2                            | 73.44 x 146.88 um                                              | yes |
 | Partition utilization                     | 52%                            | 56.7% routed                                                   | no  |
 | Channels between partitions               | ≤ 12 um, plain                 | 10.368 um, no row or cell                                      | yes |
-| Keep-out                                  | no cell or signal wire         | not yet checked on release 1.2                                                    | open |
+| Keep-out                                  | no cell or signal wire         | not checked on release 1.2 (`make rtmr_top.check-routed` not run); the top's floorplan script is unchanged                                                    | not run |
 | Partition cells                           | about 24,000 (estimate)        | 45,237 placed, 40,977 synthesized                              | n/a |
-| DRC, routing, LVS                         | no violation                   | 0 at the partition, LVS passes; top not yet checked                                   | open |
-| Coverage, lines and branches              | ≥ 90%                          | 99.2% / 98.8% partition, top not yet run                            | yes |
-| Mutants, whole and control draw           | 85% and 70%                    | 28 of 30, 18 of 20 partition; top not yet run                       | yes |
+| DRC, routing, LVS                         | no violation                   | 0 at the partition; 1 at the top (M3 corner-to-corner spacing at 227.58, 75.27 um); LVS passes | no |
+| Coverage, lines and branches              | ≥ 90%                          | 99.2% / 98.8% partition, 98.2% / 97.0% top                            | yes |
+| Mutants, whole and control draw           | 85% and 70%                    | 28 of 30, 18 of 20 partition; 28 of 30, 15 of 20 top                       | yes |
 
 The utilization target is open. The specification (section 2.5) sized the outline at 52% from the first synthesis, and the routed partition fills 56.7% after scan, hold buffers, clock tree, repair and the buffering of long nets (row `partition_utilization` of `signoff/pending`). The testbench's twelve runs took 41.0 s in the partition's sign-off run, against the command's guide of 40 s (a note, not a failure).
 
@@ -60,23 +60,25 @@ Releases are named by commit; the repository carries no tags.
 
 **Release 1.0** is commit `0ba9a2a` (run `release-1`: `SIGNOFF PASS` with `--release` at its four configurations, frozen and ECO'd). **Release 1.1** is commit `5bcef2e` (run `release-1.1b`: its partition and reassembled top `SIGNOFF PASS` with `--record`, built by make on release 1.0's databases). Both were built by ECOs on routed databases. Release 1.1 was later found to fail six cases (design review, section 6): a LINK_COMPLIANCE re-entry did not reseed the PRBS units, a lane waiting at its partner's delay at 10 Gb/s overflowed and did not start, the later lane could insert alone after a paired insertion, `tx_data` changed with `tx_valid` 0 at LINK_DISABLE, the hand-off SDC could not time the chip flat, and flat timing gave the EB register files 5% derate instead of 10%.
 
-**Release 1.2** is commit `4d5f2c1`. It is laid out afresh from one RTL: release 1.0's RTL with both ECO patches folded in and the four RTL fixes. Release 1.1's routed databases were not on this machine, and a third change stacked on two ECOs would have copied and rerouted still more of the partition. Its partition gives `SIGNOFF PASS` (`release-1.2`: setup +18.5 ps, hold +12.6 ps, coverage 99.2% and 98.8%, mutants 28 of 30 and 18 of 20). Its top's sign-off was running when this README was written.
+**Release 1.2** is commit `4d5f2c1`. It is laid out afresh from one RTL: release 1.0's RTL with both ECO patches folded in and the four RTL fixes. Release 1.1's routed databases were not on this machine, and a third change stacked on two ECOs would have copied and rerouted still more of the partition. Its partition gives `SIGNOFF PASS` (`release-1.2`: setup +18.5 ps, hold +12.6 ps, coverage 99.2% and 98.8%, mutants 28 of 30 and 18 of 20). Its top passes every check but the routing and rule checks, which find one M3 corner-to-corner spacing (20 nm) between two nets of `u_sideband3`'s CRC at 227.58, 75.27 um that the router's own check passes, so the top gives `SIGNOFF FAIL` and release 1.2 is not signed off. Two scripted reroutes of the nets at the marker stopped with DRT-1231 (a pin without access point) and are not in the flow. Flat timing of the assembly passes in both modes at SS and FF under the flat chip's hand-off constraints.
 
 ## Status
 
 RTL freeze was at commit `95467e3`. The RTL changed after it for reasons from failing tests: in the closure RTL (commit `6b7a97b`), in commit `e265a69` (`survivors-1`), as the two ECO patches (specification sections 7.4 to 7.9 and 5.4 now state their rules), and in commit `07696c8` for the defects of release 1.1 (`defects-1`).
 
 Open, each with a row in `signoff/pending`:
+- `top_corner_spacing`: the top of release 1.2 fails sign-off's `routing` and `drc` checks on one M3 corner-to-corner spacing marker (227.58, 75.27 um, between `u_sideband3/u_host_frame_rx/u_crc/_004_` and `_095_`), which the router does not report. Two reroutes on the routed database stopped with DRT-1231 (`release-1.2`).
+- `release_1_2_clean_run`: release 1.2 was not built in one clean `make signoff` with `--release`; its configurations ran with `--record` on a build by make.
 - `review_start_cases`: F3 to F5, F7, O1, G2 and G5 of the design review, section 5 (starts beside an unlocked or stopped partner, after a rate change and at the return to paired mode). O2 is fixed in release 1.2.
 - `partition_utilization`: 52% holds neither at synthesis nor routed (56.7%).
 - `eco_counts_dropped_set`: the dropped-set case of `min_count` relies on regular drops.
 
 Weaknesses found and not listed there, because the sign-off command passes:
-- The partition's mutant draw leaves three survivors in the stopped-read logic of `rtmr_eb_read` (`park_at_write`), as in release 1.1; no better test is written yet. 
+- The partition's mutant draw leaves three survivors in the stopped-read logic of `rtmr_eb_read` (`park_at_write`), as in release 1.1; no better test is written yet. The top's draw leaves four: a constant of the synchronizer reset, the EB write clock inverted, the sideband `request_valid` stuck at 1 and lane alignment's `pending_q != 0` stuck at 1.
 - The lone-insertion phase of `resets_alone` fails on release 1.1 at 64b/66b on only 2 of 12 seeds (at 128b/132b on 10 of 12), so at 64b/66b one run does not catch that defect reliably.
 - Sets spaced closer than the pairing window can pair a pass with the next set's; `eb_thresholds` forbids a removal that fill matching may legally make after a corrupted set, and failed once on each of release 1.1 and 1.2 over eight perturbed core periods; and `rx_valid` gaps at different stream positions on the two lanes of a direction are aimed at by no run. These were found by probes while the defects were mended.
-- The lane and port unit benches under `tests/unit/port` (`tb_ring_node`, `tb_port`) fail on release 1.1's RTL and on release 1.2's alike, and the two `+prbs_late` runs of the lane unit bench never end; CI does not run them.
+- The port unit benches `tb_ring_node` and `tb_port` under `tests/unit/port` fail on release 1.1's RTL and on release 1.2's alike, and the two `+prbs_late` runs of the lane unit bench never end; CI does not run them.
 - The hand-off SDCs name one reference register per port group for all three corners, where sign-off picks one per corner; on these layouts their clocks arrive within 1 ps of each other.
-- The top's sign-off, flat timing, the project's checks and the hand-off views of release 1.2 were running when this README was written; the next commit gives their results.
+- `make handoff` built the hand-off folders of release 1.2 (10 files for the partition, 12 for the top, with the flat chip's SDC of both modes), and `make pin-plan` left the pin plan unchanged. The top's views come from its layout with the routing marker above.
 
 Figures from commit: `4d5f2c1` for release 1.2 (`release-1.2`, `defects-1`, `flat-sdc-1` on the layouts of `fresh-layout-1`); `0ba9a2a` for `release-1`; `5bcef2e` for release 1.1 in `release-1.1b`; the earlier records name their own commits.
