@@ -127,3 +127,28 @@ The worst chip setup path runs from lane 0's EB read port in ``u_port0``
 to ``cap_q[7]``, as in release 1.1, and the worst hold path enters at
 ``p2_h1_rx_data[13]``, counted from the top's ideal receive clock edge.
 
+
+5. Project checks
+=================
+
+The project's checks ran on the same databases, each by its make target
+after the layouts were built:
+
+* ``make handoff``: 10 files for the partition and 12 for the top,
+  with the generated SDCs of both modes and the flat chip's.
+* ``make handoff-sdc``: all six hand-off SDCs pass, every receive crossing
+  of the 16 lanes bounded (21 and 7 ends each way) and all 16 register
+  files derated to 1.10 and 0.90. With
+  ``CASE=tests/cases/handoff_sdc_dropped_rules.tcl`` it fails, ``3
+  problems in build/constraints/rtmr_port.func.sdc``.
+* ``make rtmr_top.check-routed``: keep-out, channels (10.368 um), clock
+  pin, pin sides and routing layers pass; no signal wire in the keep-out.
+* ``make four-state`` and ``make scan-shift``: pass (4,515 scan flip-flops
+  in the partition's chains and 4,847 in the top's).
+* ``make figures``: partition 56.7% utilization and 22.3% SLVT, top 0.6%
+  SLVT; port-register clock skew 20.0 ps (partition, ``core_clk``) and
+  23.8 ps (top).
+* ``make pin-plan``: the pin plan is unchanged.
+
+The cells per unit were taken from the synthesis report with
+``scripts/unit_cells.py``, the script of ``make unit-cells``, run by hand.

@@ -24,7 +24,7 @@ The targets are those of the specification. The figures below are those of relea
 | Partition outline                         | 1:2                            | 73.44 x 146.88 um                                              | yes |
 | Partition utilization                     | 52%                            | 56.7% routed                                                   | no  |
 | Channels between partitions               | ≤ 12 um, plain                 | 10.368 um, no row or cell                                      | yes |
-| Keep-out                                  | no cell or signal wire         | not checked on release 1.2 (`make rtmr_top.check-routed` not run); the top's floorplan script is unchanged                                                    | not run |
+| Keep-out                                  | no cell or signal wire         | none inside (routed top, `make rtmr_top.check-routed`)         | yes |
 | Partition cells                           | about 24,000 (estimate)        | 45,237 placed, 40,977 synthesized                              | n/a |
 | DRC, routing, LVS                         | no violation                   | 0 at the partition; 1 at the top (M3 corner-to-corner spacing at 227.58, 75.27 um); LVS passes | no |
 | Coverage, lines and branches              | ≥ 90%                          | 99.2% / 98.8% partition, 98.2% / 97.0% top                            | yes |
@@ -50,7 +50,7 @@ The ECOs of releases 1.0 and 1.1 (`eco/`, `flow/rtmr_port/eco*.tcl`, `flow/rtmr_
 
 `make ci` runs `.ci/run`, the checks of every landing: at both levels the sign-off groups for the lock, the design, the testbench, mutants and coverage; the partition's flow through global placement, its early sign-off and the floorplan and scan targets (with a misplaced case that must fail); the top's synthesis and the early sign-off of that netlist; the four-state simulation and the partition's scan shift simulation at global placement, each with a bad input that must fail.
 
-`make four-state` simulates the RTL of each level in Icarus Verilog from an unknown state, with every reset at its minimum length, and fails if any control output is unknown afterwards. `make scan-shift` writes each level's netlist from the database of `STAGE` (default `6_final`), simulates it with cell models read from the kit's Liberty and shifts a known pattern through every chain. `LEVEL` selects one level, and `CASE` names a file of tests/cases that must make the check fail. `make handoff-sdc CASE=tests/cases/handoff_sdc_dropped_rules.tcl` must fail (`flat-sdc-1`).
+`make four-state` simulates the RTL of each level in Icarus Verilog from an unknown state, with every reset at its minimum length, and fails if any control output is unknown afterwards. `make scan-shift` writes each level's netlist from the database of `STAGE` (default `6_final`), simulates it with cell models read from the kit's Liberty and shifts a known pattern through every chain. `LEVEL` selects one level, and `CASE` names a file of tests/cases that must make the check fail. `make handoff-sdc CASE=tests/cases/handoff_sdc_dropped_rules.tcl` must fail (`flat-sdc-1`); on release 1.2's hand-off SDCs `make handoff-sdc` passes all six files, with every receive crossing of the 16 lanes bounded and all 16 register files derated by 10% (`release-1.2`).
 
 The testbench (specification, section 18.1) has twelve runs. The defects found in release 1.1 each have a phase that fails on release 1.1's RTL and passes on release 1.2's (`defects-1`): the compliance re-entry in `prbs`, the 10 Gb/s start beside a forwarding partner in `rates`, the lone insertion after a paired insertion in `resets_alone`, and a `tx_data` hold monitor in every run.
 
