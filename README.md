@@ -81,4 +81,6 @@ Weaknesses found and not listed there, because the sign-off command passes:
 - The hand-off SDCs name one reference register per port group for all three corners, where sign-off picks one per corner; on these layouts their clocks arrive within 1 ps of each other.
 - `make handoff` built the hand-off folders of release 1.2 (10 files for the partition, 12 for the top, with the flat chip's SDC of both modes), and `make pin-plan` left the pin plan unchanged. The top's views come from its layout with the routing marker above.
 
+Clean-clone CI (`.ci/run`) passed on commit `ed9549d`, 14 steps, 0 failed; the later commits change records and the README only.
+
 Figures from commit: `4d5f2c1` for release 1.2 (`release-1.2`, `defects-1`, `flat-sdc-1` on the layouts of `fresh-layout-1`); `0ba9a2a` for `release-1`; `5bcef2e` for release 1.1 in `release-1.1b`; the earlier records name their own commits.
