@@ -127,7 +127,7 @@ bits LSB first and a stop bit of 1), one bit lasting ``SB_DIVISOR``
 ``core_clk`` cycles. The receive lines are asynchronous. The receiver samples
 each bit in its middle. A stop bit of 0 is a framing error and drops the
 frame in progress, and so does a line that stays high for 20 bit times
-inside a frame. After a bad SOF, a LEN above 4 or a framing error the
+inside a frame, counted from the middle of the last stop bit. After a bad SOF, a LEN above 4 or a framing error the
 receiver discards every byte until the line has been idle for 20 bit times,
 so one bad frame gives exactly one ``EV_SB_DROP``. ``SB_DIVISOR`` must be at
 least 4. The transmit lines have 470 ps of output delay at the top's
@@ -144,8 +144,11 @@ that the table does not name are 0.
 [31:28]      Name           Fields
 ===========  =============  ==============================================================
 ``4'h1``     ``LDN_CMD``    [3:0] command: 0 LINK_DISABLE, 1 LINK_ENABLE,
-                            2 LINK_COMPLIANCE. [5:4] rate code. [9:8] PRBS pattern:
-                            0 PRBS7, 1 PRBS15, 2 PRBS31.
+                            2 LINK_COMPLIANCE. Codes 3 to 15 are ignored, with no
+                            EV_STATE and no change. [5:4] rate code, which
+                            LINK_DISABLE ignores. [9:8] PRBS pattern: 0 PRBS7,
+                            1 PRBS15, 2 PRBS31, and 3 runs PRBS31. Only
+                            LINK_COMPLIANCE reads the pattern.
 ``4'h2``     ``LDN_PING``   [27:0] any value, returned in ``LUP_PONG``
 ===========  =============  ==============================================================
 
@@ -240,7 +243,11 @@ Address     Name                  Access      Reset            Content
 ``0x01``    ``CONTROL``           RW          ``0x0000_0001``  [0] lane alignment enable
 ``0x02``    ``EB_THRESH``         RW          ``0x0020_2818``  [5:0] EB_LOW, [13:8] EB_HIGH, [21:16] EB_START,
                                                                in symbols
-``0x03``    ``LINK_STATE``        RO          0                [1:0] state, [3:2] rate, [5:4] PRBS pattern
+``0x03``    ``LINK_STATE``        RO          0                [1:0] state, [3:2] rate, [5:4] PRBS pattern.
+                                                               LINK_DISABLE keeps the last rate in [3:2] (and
+                                                               in EV_STATE). [5:4] holds the pattern code of
+                                                               the last LINK_COMPLIANCE, 3 included, through
+                                                               LINK_ENABLE and LINK_DISABLE.
 ``0x04+i``  ``LANE_STATUS[i]``    RO, W1C     0                lane status, listed below
 ``0x08+i``  ``PRBS_ERRORS[i]``    RO, write   0                PRBS bit errors, saturating at ``0xFFFF_FFFF``
                                   clears
@@ -310,7 +317,8 @@ Address   Name                 Access  Reset            Content
 ``0x05``  ``LOG_RDATA_HI``     RO      none             bits 63:32 of the entry read
 ``0x06``  ``RS_ADDR``          RW      0                [7:0] register-space word. A write starts a read of it.
 ``0x07``  ``RS_DATA``          RW      0                read: the word read at ``RS_ADDR``. Write: writes the
-                                                        register-space word at ``RS_ADDR``.
+                                                        register-space word at ``RS_ADDR``, and RS_DATA then
+                                                        reads the value written.
 ``0x08``  ``SCRATCH``          RW      0                no function
 ``0x09``  ``TIMESTAMP``        RO      0                [31:0] of the free-running timestamp
 ``0x0A``  ``LOG_DROPPED``      RO      0                [15:0] events dropped at full source queues, wrapping
@@ -489,7 +497,12 @@ either order.
 |                                          | (``RING_ERR_VALUE``) changes none of them.                         |
 +------------------------------------------+--------------------------------------------------------------------+
 | ``SB_DIVISOR`` written while a sideband  | A refused write (``RING_ERR_VALUE``) leaves every line at its bit  |
-| frame is on a line                       | time.                                                              |
+| frame is on a line                       | time. An accepted write gives every line the new bit time from its |
+|                                          | next bit, so a frame in progress may be dropped or sent with two   |
+|                                          | bit times.                                                         |
++------------------------------------------+--------------------------------------------------------------------+
+| Frames ending in one cycle on both       | Both events are written, the host side's (``pN_sbh_rx``) first and |
+| receive lines of one sideband engine     | the device side's (``pN_sbd_rx``) one cycle later.                 |
 +------------------------------------------+--------------------------------------------------------------------+
 | Sideband write to LINK_CONTROL while the | The response waits until the command has been sent. Commands reach |
 | down link is stalled                     | the partition in the order written.                                |

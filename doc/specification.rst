@@ -121,7 +121,12 @@ NUM active slots. The counter runs eight cycles ahead of the transmit port,
 which lets the read side see the coming slots. After a start or a rate
 change the cadence therefore gives eight idle cycles before its first slot.
 One ``rtmr_cadence`` serves both lanes of a direction, so the two lanes send
-in the same cycles.
+in the same cycles. A command that follows the previous one by fewer than
+eight cycles (for example LINK_DISABLE for one cycle, then LINK_ENABLE or a
+new rate) can have one slot that was decided before it carry the first word
+of the new stream ahead of those eight idle cycles. The top sends one
+command per sideband frame, so only a partition driven alone on its top
+link can see such commands.
 
 Any difference between a partner's transmit clock and ``core_clk`` is taken
 up by SKIP adjustment (section 6). The cycles outside the cadence are the
@@ -516,11 +521,13 @@ The effect of each reset asserted alone is listed below.
 +----------------+----------------------------------------------+----------------------------------------------+
 | Reset          | Restarts                                     | Keeps running                                |
 +================+==============================================+==============================================+
-| ``*_rx_rst_n`` | The lane's EB at both ends, block lock,      | Other lanes, the ring, link training and the |
-|                | ordered-set detect, read side and RAB. The   | registers. The lane's transmit port sends    |
-|                | lane's status reads unlocked.                | generated IDLE blocks in its cadence slots   |
-|                |                                              | while the link is up, until its EB holds     |
-|                |                                              | data again. The direction's lane alignment   |
+| ``*_rx_rst_n`` | The lane's EB at both ends, block lock,      | Other lanes, the ring and the registers.     |
+|                | ordered-set detect, read side and RAB. The   | Link training returns to TRAINING on the     |
+|                | lane's status reads unlocked.                | lock loss (section 8), so the lane's         |
+|                |                                              | transmit port sends SLOS while the lane      |
+|                |                                              | reads unlocked, IDLE blocks from its lock    |
+|                |                                              | until its read starts, and then forwarded    |
+|                |                                              | data. The direction's lane alignment         |
 |                |                                              | continues on the other lane alone (section   |
 |                |                                              | 7.3), and the lane restarts at the other     |
 |                |                                              | lane's delay (section 5.9).                  |
@@ -802,7 +809,10 @@ its armed action and its minimum flag (section 7.5) are cleared, and the
 partner decides alone until the lanes are paired again. The stopped read
 follows its partner's delay or the write pointer as stated above. It
 restarts at the partner's delay or, with the partner stopped, once the lane
-is locked and its fill reaches EB_START. An overflow drops whole words at
+is locked and its fill reaches EB_START. When ``rx_valid`` stays 0 for a
+while, the symbol counts lack the symbols that the PHY did not deliver.
+What the lane sends in their place is free, and the stream after them keeps
+the partner's delay. An overflow drops whole words at
 the write side (section 5.3). The read keeps running, so the transmitted
 stream lacks the dropped words, and a SKIP ordered set among them is never
 passed. While the link is DISABLED the read pointer follows the write
@@ -855,7 +865,10 @@ Source           Transmit words
 ===============  ==================================================================
 
 A generated block stream starts at a block boundary when its source is
-selected and is continuous. A forwarding lane sends IDLE blocks until the
+selected and is continuous. After LINK_DISABLE, LINK_ENABLE or a rate
+change, a generated stream of the same kind may resume at any point of its
+block, for example a locked lane's IDLE stream after a re-enable or the SLOS
+stream of a new framing. A forwarding lane sends IDLE blocks until the
 first chunk reaches the RAB, and the forwarded stream then begins, at a slot
 boundary, with the first symbol read. That symbol was received after block
 lock (section 5.4), so the one-bit slip of section 5.1 is not forwarded at a
@@ -865,8 +878,8 @@ loads at the end of every active cadence slot and ``tx_valid`` is 1 in the
 following cycle. ``tx_data`` loads at no other time, so it holds its value
 while ``tx_valid`` is 0, also through a core reset. It has no reset and is
 unknown after power-up until the first word is sent. The output register
-runs on the core reset alone, so it keeps sending IDLE blocks in its slots
-through a lane reset, and ``tx_valid`` falls within two cycles after the
+runs on the core reset alone, so it keeps sending in its slots through a
+lane reset, and ``tx_valid`` falls within two cycles after the
 core reset asserts.
 
 5.7 Latency budget
