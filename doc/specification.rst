@@ -158,8 +158,9 @@ after it is written, because the first synchronizer stage can miss an edge
 and the second stage, the pointer decode and the fill register follow. The
 writer adds up to five symbols in that time and one more in a half-written
 word, so the read side's fill can be up to 6 symbols low. The write side sees
-the read pointer through the retire pointer, which trails the word being
-read, its Gray register and two synchronizer stages. It can count up to 8
+the read pointer through the retire pointer, its Gray register and two
+synchronizer stages. The retire pointer steps one word per cycle toward the
+word being read, so it trails that word. The write side can count up to 8
 symbols that have already been read, so it can find the buffer full when 56
 symbols are stored.
 
@@ -746,10 +747,10 @@ tells on which side a pointer lies. Once it is old, every buffered word was
 written after lock, and no pointer is compared.
 
 A stopped read that waits for its partner's delay follows that place
-whenever the place lies at or behind the write pointer, whether or not the
-count difference of section 5.9 has settled. A stopped read follows the
-write pointer instead, as it does while the link is DISABLED, in the three
-cases below.
+whenever the place lies ahead of the read and at or behind the write
+pointer, whether or not the count difference of section 5.9 has settled. A
+stopped read follows the write pointer instead, as it does while the link is
+DISABLED, in the three cases below.
 
 * The partner does not forward, and the lane is unlocked with its fill at
   EB_START or more. An unlocked lane takes no part in SKIP adjustment, and
@@ -762,8 +763,12 @@ cases below.
   past its write pointer. The place then waits on the write pointer until
   the written data reach it.
 
-An unlocked lane therefore never holds more than EB_START symbols, and its
-fill falls to zero whenever it reaches EB_START, so a locked partner that
+A stopped read therefore never moves back and never passes the write
+pointer. The retire pointer steps one word per cycle toward it from any
+distance up to a full buffer of 32 words, so a read that moves to the write
+pointer of a full buffer, or far ahead to its partner's place, frees the
+buffer within 32 cycles. An unlocked lane never holds more than EB_START
+symbols, and its fill falls to zero whenever it reaches EB_START, so a locked partner that
 defers its own start (section 5.9) is held only for a few cycles at a time. The one-bit slip of
 block lock (section 5.1) lies before the first symbol read after a start,
 and a SKIP ordered set that was received before lock is never passed.

@@ -714,12 +714,18 @@ module rtmr_eb_read
 
   // The read pointer crosses as Gray code, so the retired word moves by at most
   // one per cycle even when the read position jumps over a removed block.
+  // The read never moves back past the retired word nor past the write
+  // pointer, so it lies 0 to 32 words ahead. A distance of 32 is a read that
+  // jumped to the write pointer of a full buffer, and the retired word must
+  // follow it, or the write side sees a full buffer for good.
   logic [5:0] retire_target;
   logic [5:0] retire_distance;
+  logic       retire_step;
   logic [5:0] fill_words;
 
   assign retire_target   = launched_valid_q ? launched_word_q : read_word_q;
   assign retire_distance = 6'(retire_target - retire_q);
+  assign retire_step     = retire_distance != 6'd0 && (!retire_distance[5] || retire_distance[4:0] == 5'd0);
   assign fill_words      = 6'(write_word - read_word_q);
 
   always_ff @(posedge clk) begin
@@ -731,7 +737,7 @@ module rtmr_eb_read
       check_valid_q <= 1'b0;
       check_high_q  <= 1'b0;
     end else begin
-      if (retire_distance != 6'd0 && !retire_distance[5])
+      if (retire_step)
         retire_q <= 6'(retire_q + 6'd1);
       read_gray_q   <= retire_q ^ (retire_q >> 1);
       fill_q        <= 7'({fill_words, 1'b0} - {6'd0, read_left_q <= 5'd10});
