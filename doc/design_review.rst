@@ -444,7 +444,33 @@ releases, whose sections 19 and 20 are now folded into sections 2.2, 5.4,
 +------+------------------------------------------+----------+------------------------------------------+------------------------+
 
 
-7. Coverage
+7. Defect of Release 1.2
+========================
+
+Release 1.2 was found to fail the case below, which the repair of D2
+introduced. It is reproduced by a phase of ``rates`` that fails on release
+1.2's RTL and passes on release 1.3's (run ``defects-2``).
+
++------+------------------------------------------+----------+------------------------------------------+------------------------+
+| ID   | Failing case                             | Severity | Fix                                      | Covered by             |
++======+==========================================+==========+==========================================+========================+
+| D7   | After a rate change between framings     | serious  | The retire pointer steps toward the read | ``rates``, rate        |
+|      | with the partner late, a waiting lane's  |          | at every distance up to a full buffer,   | changes with the       |
+|      | stopped read followed a drifting place   |          | 32 words included. The stopped read      | partner late           |
+|      | until it parked at the write pointer of  |          | never moves back nor past the write      |                        |
+|      | a full buffer, 32 words past the retire  |          | pointer, so the retire pointer never     |                        |
+|      | pointer, which then never moved. The     |          | strands (specification, sections 2.2     |                        |
+|      | lane overflowed without end and never    |          | and 5.4).                                |                        |
+|      | forwarded again until a lane reset.      |          |                                          |                        |
++------+------------------------------------------+----------+------------------------------------------+------------------------+
+
+The same phase, with the skew after the rate change held to section 5.9
+(run ``rate_skew``), fails on release 1.3 by 20 to 60 bits in some
+directions, because a lane restarts on its stale lock after the rate change
+and its partner can start beside an unlocked lane. These are findings F4,
+F3 and O1 of section 5, still open.
+
+8. Coverage
 ===========
 
 The runs named above are the runs of the top-level testbench

@@ -2052,8 +2052,13 @@ are listed below.
 |                   | to 1,060 ps behind lane 0's, and again at      | no overflow event is logged once every lane    |
 |                   | phases from 0.05 to 1.85 ns, with receive      | forwards, and every lane reads locked and      |
 |                   | skews of up to 196 bits either way, both lanes | paired with no overflow or underrun flag.      |
-|                   | of a direction within 50 ppm of nominal and    |                                                |
-|                   | SKIP sets of 2 to 4 blocks.                    |                                                |
+|                   | of a direction within 50 ppm of nominal and    | After the rate changes, every lane forwards    |
+|                   | SKIP sets of 2 to 4 blocks. Then rate changes  | with a constant skew and keeps its fill in the |
+|                   | from 10 Gb/s to 20.0 Gb/s (128b/132b) and back | band, and no overflow or underrun is flagged   |
+|                   | (the second one made three times), each with   | or logged in the watched window.               |
+|                   | the partner on the old rate for 1,000 to 3,500 |                                                |
+|                   | cycles, offsets within 100 ppm, receive skews  |                                                |
+|                   | within 40 bits and SKIP sets of 3 or 4 blocks. |                                                |
 +-------------------+------------------------------------------------+------------------------------------------------+
 | ``resets_alone``  | Each reset alone in mid-traffic, a ring reset  | Clean restart with no stale data, the partner  |
 |                   | with a frame in flight, and an access right    | lane undisturbed, no added skew after a lane   |
@@ -2139,6 +2144,11 @@ are listed below.
 |                   | listed below. Every lane not under test sends  | lane-to-lane skew at the end.                  |
 |                   | SKIP ordered sets of three blocks with C = 3.  |                                                |
 +-------------------+------------------------------------------------+------------------------------------------------+
+
+The run ``rate_skew`` is ``rates`` with the skew after each rate change
+also held to section 5.9. It lies outside the twelve, and it fails while
+design review finding F4 (a restart on the stale lock after a rate change)
+is open.
 
 Every run checks the items below on every lane.
 

@@ -804,6 +804,23 @@ module rtmr_tb;
     skew_missed[direction]  = skew_last[direction];
   endtask
 
+  // As skew_restored, but the start skew is only reported. The skew after a
+  // restart on a stale lock is design review finding F4, which is still open.
+  // Every later sample must still equal this one.
+  task automatic skew_noted(input int direction, input int samples_before, input string what);
+    if (skew_samples[direction] <= samples_before || !skew_known[direction])
+      fail($sformatf("%s: direction %0d has no skew sample after the restart", what, direction));
+    else
+      note($sformatf("%s: direction %0d output skew %0d bits (not judged), input %0.2f, stream %0d, phase %0.3f ns, start rule %s",
+                     what, direction, skew_last[direction], skew_input[direction], skew_stream[direction],
+                     skew_phase[direction], skew_target_text(direction)));
+    skew_relaxed[direction] = 1'b0;
+    skew_limit[direction]   = 0;
+    skew_exact[direction]   = 1'b1;
+    skew_ref[direction]     = skew_last[direction];
+    skew_missed[direction]  = skew_last[direction];
+  endtask
+
   // Lanes that start their reads at one fill pass the receive skew through,
   // give or take the symbols of one SKIP block
   task automatic expect_added_skew(input int direction, input string what);
@@ -903,6 +920,7 @@ module rtmr_tb;
 
   expected_event_t expected_events[$];
   bit              log_verbose = 1'b0;
+  bit              rate_skew_judged = 1'b0;
   int              source_group [16] = '{default: 0};
 
   // An event joins the group of the source's previous one when 'with_last' is set
@@ -1118,6 +1136,7 @@ module rtmr_tb;
     report_lanes();
 
     half_period_starts();
+    late_partner_rate_changes();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1272,6 +1291,258 @@ module rtmr_tb;
     skew  = '{190, -160, 130, 100, 70, -40, 10, 180};
     half_period_pass('{RATE_GEN2_10G, RATE_TB3_10G, RATE_GEN2_10G, RATE_TB3_10G}, phase, skew, 1'b0,
                      "start at 10 Gb/s, other phases");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Rate changes with the partner late
+  // ---------------------------------------------------------------------------
+
+  // Overflow and underrun events of the ports among the log entries from
+  // 'first' up to 'last', at most 'most' of the newest. The window ran from
+  // timestamp 'stamp_first' to 'stamp_last'. A flood of events can write over
+  // an entry before it is read, so entries from outside the window are passed
+  // over.
+  task automatic no_buffer_events_logged(input int first, input int last, input logic [31:0] stamp_first,
+                                         input logic [31:0] stamp_last, input int most, input string what);
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [31:0] stamp;
+    int          count;
+    int          found;
+    count = (last - first) & 16'hFFFF;
+    found = 0;
+    for (int i = count > most ? count - most : 0; i < count; i++) begin
+      ring_write(TOP_HOP, TREG_LOG_RADDR, 32'((first + i) % 256));
+      ring_read(TOP_HOP, TREG_LOG_RDATA_LO, low);
+      if (low[23:20] >= 4'd4 || (low[19:12] != EV_OVERFLOW && low[19:12] != EV_UNDERRUN))
+        continue;
+      ring_read(TOP_HOP, TREG_LOG_RDATA_HI, high);
+      stamp = {high[23:0], low[31:24]};
+      if (stamp - stamp_first > stamp_last - stamp_first)
+        continue;
+      found++;
+      if (found <= 4)
+        fail($sformatf("%s: log entry %0d of the window is %s of %s at timestamp %0d, %0d cycles into the window",
+                       what, i, low[19:12] == EV_OVERFLOW ? "EV_OVERFLOW" : "EV_UNDERRUN",
+                       lane_name(4 * int'(low[23:20]) + int'(low[11:8])), stamp, stamp - stamp_first));
+    end
+    if (found > 4)
+      fail($sformatf("%s: %0d overflow or underrun events among the last %0d of %0d log entries of the window", what,
+                     found, count > most ? most : count, count));
+  endtask
+
+  // The partner of one port stays on the old rate until 'switch_cycle', with
+  // the port training at the new rate and every lane unlocked. It then
+  // changes rate at one block index on all four lanes, and the port must
+  // return to ACTIVE.
+  task automatic partner_rate_change(input int port, input logic [1:0] rate, input longint switch_cycle,
+                                     input int skew [DIRECTIONS], input string what, output longint active_cycle);
+    int          lag;
+    int unsigned at_block;
+    bit          driven;
+    fork
+      sb_expect_status(port, 4'h0, rate, STATE_TRAINING, {what, ", partner on the old rate"});
+      begin
+        while (core_cycle < switch_cycle)
+          @(negedge core_clk);
+        at_block = 0;
+        for (int g = 4 * port; g < 4 * port + 4; g++) begin
+          if (drive_block[g] > at_block)
+            at_block = drive_block[g];
+        end
+        at_block = at_block + 2;
+        for (int g = 4 * port; g < 4 * port + 4; g++) begin
+          set_rate(g, rate, at_block);
+          fresh_index[g] = at_block;
+        end
+
+        // The receive skew is set from blocks of the new rate, long before
+        // the 64 good headers of a lock
+        do begin
+          @(negedge core_clk);
+          driven = 1'b1;
+          for (int g = 4 * port; g < 4 * port + 4; g++)
+            driven &= drive_block[g] >= at_block + 8;
+        end while (!driven);
+        for (int d = 2 * port; d < 2 * port + 2; d++) begin
+          lag = pair_lag_bits(2 * d + 1, real'(skew[d]) * rx_period_ns(rate) / 20.0);
+          if (lag >= 0)
+            lag_bits[2*d+1] = lag;
+          else
+            lag_bits[2*d] = -lag;
+        end
+      end
+    join
+    wait_link_state(port, STATE_ACTIVE, 30, what);
+    active_cycle = core_cycle;
+  endtask
+
+  // LINK_ENABLE at a new rate on every port, given 'tries' times, whose
+  // partner keeps the old rate for 'stale' cycles after the last command.
+  // Monitors start halfway through 'settle' cycles after the last port is
+  // ACTIVE again, and the sticky flags are cleared at its end. In the next
+  // 'watch' cycles every lane must forward with a constant skew, keep its
+  // fill in the band, raise no sticky flag and log no overflow or underrun.
+  // The run rate_skew also holds the skew after the start to the start rule.
+  task automatic rate_change_pass(input logic [1:0] rate [PORTS], input int stale [PORTS],
+                                  input real ppm [DIRECTIONS], input real phase [DIRECTIONS],
+                                  input int skew [DIRECTIONS], input int tries, input int settle, input int watch,
+                                  input string what);
+    logic [1:0]  old_rate       [PORTS];
+    logic [1:0]  pattern        [PORTS];
+    longint      active_cycle   [PORTS];
+    int          samples_before [DIRECTIONS];
+    int          blocks_before  [LANES];
+    int          syncs_before   [LANES];
+    byte_list_t  frame;
+    longint      command_cycle;
+    longint      last_active;
+    logic [31:0] value;
+    logic [31:0] stamp_first;
+    logic [31:0] stamp_last;
+    int          first;
+    int          last;
+    realtime     window_start;
+    real         expected;
+
+    // New offsets and receive clock phases start on the old rate, with the
+    // monitors stopped
+    cadence_watch(4'hF, 1'b0);
+    for (int g = 0; g < LANES; g++) begin
+      mon_mode[g] = MON_OFF;
+      lane_ppm[g] = ppm[g / 2];
+    end
+    for (int d = 0; d < DIRECTIONS; d++)
+      rx_phase_set(2 * d + 1, phase[d] * rx_period_actual_ns(2 * d + 1));
+    for (int p = 0; p < PORTS; p++) begin
+      old_rate[p] = lane_rate[4*p];
+      pattern[p]  = prbs_pattern[4*p];
+      note($sformatf("%s: port %0d from rate %0d to %0d, partner late by %0d cycles, %0.0f and %0.0f ppm, lane 1 clocks %0.2f and %0.2f periods behind, skews %0d and %0d bits",
+                     what, p, lane_rate[4*p], rate[p], stale[p], ppm[2*p], ppm[2*p+1], phase[2*p], phase[2*p+1],
+                     skew[2*p], skew[2*p+1]));
+    end
+
+    // All but the last command are taken back at the partner's rate, and the
+    // lanes relock and start again before the next one. Within about 70
+    // cycles of each command a stopped lane that follows its partner's place
+    // can fill its buffer, and each command is one more trial of that case.
+    for (int t = 1; t < tries; t++) begin
+      link_command(4'hF, CMD_ENABLE, rate, pattern);
+      link_command(4'hF, CMD_ENABLE, old_rate, pattern);
+      wait_core(800);
+    end
+
+    // The command acts once its frame is in, one frame before the answer
+    frame         = sb_frame(8'h00, SB_CMD_WRITE, SB_LINK_CONTROL, 4, 32'h0);
+    command_cycle = core_cycle + longint'(sb_frame_ns(frame.size()) / core_period);
+    link_command(4'hF, CMD_ENABLE, rate, pattern);
+    fork
+      partner_rate_change(0, rate[0], command_cycle + longint'(stale[0]), skew, what, active_cycle[0]);
+      partner_rate_change(1, rate[1], command_cycle + longint'(stale[1]), skew, what, active_cycle[1]);
+      partner_rate_change(2, rate[2], command_cycle + longint'(stale[2]), skew, what, active_cycle[2]);
+      partner_rate_change(3, rate[3], command_cycle + longint'(stale[3]), skew, what, active_cycle[3]);
+    join
+    last_active = active_cycle[0];
+    for (int p = 1; p < PORTS; p++) begin
+      if (active_cycle[p] > last_active)
+        last_active = active_cycle[p];
+    end
+    note($sformatf("%s: every port ACTIVE %0d cycles after the command", what, last_active - command_cycle));
+
+    // Monitors and skew from blocks of the new rate
+    while (core_cycle < last_active + longint'(settle / 2))
+      @(negedge core_clk);
+    for (int d = 0; d < DIRECTIONS; d++) begin
+      skew_have[d]      = 1'b0;
+      skew_known[d]     = 1'b0;
+      samples_before[d] = skew_samples[d];
+    end
+    clear_counts();
+    for (int d = 0; d < DIRECTIONS; d++)
+      skew_relaxed[d] = !rate_skew_judged;
+    monitors_start(16'hFFFF, MON_FORWARD);
+    wait_synced(16'hFFFF, 3000.0, what);
+    cadence_watch(4'hF, 1'b1);
+    for (int d = 0; d < DIRECTIONS; d++) begin
+      if (rate_skew_judged)
+        skew_restored(d, samples_before[d], what);
+      else
+        skew_noted(d, samples_before[d], what);
+    end
+
+    // Watched window
+    while (core_cycle < last_active + longint'(settle))
+      @(negedge core_clk);
+    for (int g = 0; g < LANES; g++)
+      ring_write(port_hop(g / 4), PREG_LANE_STATUS + 8'(g % 4), STICKY_FLAGS | (32'h1 << LS_MIN_COUNT));
+    ring_read(TOP_HOP, TREG_LOG_COUNT, value);
+    first = int'(value[15:0]);
+    ring_read(TOP_HOP, TREG_TIMESTAMP, stamp_first);
+    blocks_before = mon_data_blocks;
+    syncs_before  = mon_syncs;
+    window_start  = $realtime;
+    fill_watch(16'hFFFF, window_start + real'(watch) * core_period, what);
+    while ($realtime < window_start + real'(watch) * core_period)
+      @(negedge core_clk);
+    ring_read(TOP_HOP, TREG_LOG_COUNT, value);
+    last = int'(value[15:0]);
+    ring_read(TOP_HOP, TREG_TIMESTAMP, stamp_last);
+
+    // Every lane forwarded through the window without losing its stream
+    for (int g = 0; g < LANES; g++) begin
+      expected = real'(watch) * real'(cadence_num(lane_rate[g])) / real'(cadence_den(lane_rate[g])) * 20.0 /
+                 real'(block_bits(lane_rate[g]));
+      if (real'(mon_data_blocks[g] - blocks_before[g]) < 0.8 * expected)
+        fail($sformatf("%s: %s forwarded %0d data blocks in %0d cycles from cycle %0d, about %0.0f expected", what,
+                       lane_name(g), mon_data_blocks[g] - blocks_before[g], watch, core_cycle - longint'(watch),
+                       expected));
+      else if (!mon_synced[g] || mon_syncs[g] != syncs_before[g])
+        fail($sformatf("%s: %s lost its stream in %0d cycles from cycle %0d", what, lane_name(g), watch,
+                       core_cycle - longint'(watch)));
+    end
+    no_buffer_events_logged(first, last, stamp_first, stamp_last, 8, what);
+    for (int g = 0; g < LANES; g++)
+      expect_lane_status(g, 1'b1, 1'b1, what);
+    for (int p = 0; p < PORTS; p++)
+      expect_link_state(p, STATE_ACTIVE, what);
+    report_lanes();
+  endtask
+
+  // Rate changes between the framings, from the 10 Gb/s rates to 20.0 Gb/s
+  // and back, with each port's partner on the old rate for 1,000 to 1,600
+  // and 1,000 to 3,500 cycles. Offsets within 100 ppm, receive skews within
+  // 40 bits and SKIP sets of 3 or 4 blocks follow from +seed=N. The phase of
+  // lane 1's receive clock on the old rate takes one eighth of the period in
+  // each direction, so that every run has directions in which the core
+  // samples lane 1 one symbol late. The way to 20.0 Gb/s also gives the link
+  // at rate 1 that the way back starts from, and the way back is tried three
+  // times.
+  task automatic late_partner_rate_changes();
+    logic [1:0] rate  [PORTS];
+    int         stale [PORTS];
+    real        ppm   [DIRECTIONS];
+    real        phase [DIRECTIONS];
+    int         skew  [DIRECTIONS];
+    int         turn;
+    for (int g = 0; g < LANES; g++)
+      skip_length[g] = 3 + int'(draw(24, g, 2));
+    for (int pass = 0; pass < 2; pass++) begin
+      turn = int'(draw(25, pass, 8));
+      for (int p = 0; p < PORTS; p++) begin
+        rate[p]  = pass == 0 ? RATE_GEN3_20G : ((p + turn) % 2 == 0 ? RATE_GEN2_10G : RATE_TB3_10G);
+        stale[p] = pass == 0 ? 1000 + 150 * ((p + turn) % 4) + int'(draw(26, p, 150)) :
+                               1000 + 625 * ((p + turn) % 4) + int'(draw(26, 4 + p, 625));
+      end
+      for (int d = 0; d < DIRECTIONS; d++) begin
+        ppm[d]   = (d % 2 == 0 ? 1.0 : -1.0) * real'(draw(27, 8 * pass + d, 101));
+        phase[d] = (real'((d + turn) % 8) + real'(draw(29, 8 * pass + d, 1000)) / 1000.0) / 8.0;
+        skew[d]  = int'(draw(28, 8 * pass + d, 81)) - 40;
+      end
+      if (pass == 0)
+        rate_change_pass(rate, stale, ppm, phase, skew, 1, 1000, 1500, "rate change to 20.0 Gb/s, partner late");
+      else
+        rate_change_pass(rate, stale, ppm, phase, skew, 3, 4000, 5000, "rate change from 20.0 Gb/s, partner late");
+    end
   endtask
 
   // ---------------------------------------------------------------------------
@@ -4254,6 +4525,10 @@ module rtmr_tb;
     case (test_name)
       "workload":      run_workload();
       "rates":         run_rates();
+      "rate_skew":     begin
+                         rate_skew_judged = 1'b1;
+                         run_rates();
+                       end
       "resets_alone":  run_resets_alone();
       "resets_min":    run_resets_min();
       "skip_align":    run_skip_align();

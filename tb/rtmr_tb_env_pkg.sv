@@ -74,6 +74,8 @@ package rtmr_tb_env_pkg;
   int unsigned min_run_until    [LANES] = '{default: 32'hFFFF_FFFF};
   int          skip_offset      [LANES] = '{default: 0};
   bit          prbs_reseed      [LANES] = '{default: 1'b0};
+  logic [1:0]  rate_next        [LANES] = '{default: RATE_TB3_20G};
+  int unsigned rate_switch_at   [LANES] = '{default: 32'hFFFF_FFFF};
 
   // Inside the block range every other set is two blocks long. Such a set
   // carries C = 2 on a lane with short_minimum, and C = 3 otherwise, as if an
@@ -94,6 +96,13 @@ package rtmr_tb_env_pkg;
   function automatic void set_drive(int lane, drive_mode_t mode, int unsigned at_block);
     drive_next_mode[lane] = mode;
     drive_switch_at[lane] = at_block;
+  endfunction
+
+  // Rate change of the partner at a block index common to the lanes of a
+  // direction, so that the receive skew in time carries over
+  function automatic void set_rate(int lane, logic [1:0] rate, int unsigned at_block);
+    rate_next[lane]      = rate;
+    rate_switch_at[lane] = at_block;
   endfunction
 
   // The next word of a PRBS driver starts the pattern from all ones

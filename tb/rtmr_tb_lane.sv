@@ -101,6 +101,10 @@ module rtmr_tb_lane #(
       drive_mode[LANE] = drive_next_mode[LANE];
       drive_history    = '1;
     end
+    if (block_index >= rate_switch_at[LANE]) begin
+      lane_rate[LANE]      = rate_next[LANE];
+      rate_switch_at[LANE] = 32'hFFFF_FFFF;
+    end
     rate = lane_rate[LANE];
 
     // Zeros that delay the rest of the stream, sent while the lane is held in
