@@ -89,6 +89,9 @@ Run                  Stage reached                      WNS     TNS       Hold  
 ``defects-1``        defect phases, 1.1 fails, 1.2 ok   n/a     n/a       n/a      n/a         n/a      n/a         n/a
 ``release-1.2``      release 1.2 partition, PASS        +18.5   0         +12.6    0           0        5,635.0     45,237
 ``release-1.2``      release 1.2 top, 1 rule marker     +22.4   0         +7.5     0           1        5,029.5     39,677
+``defects-2``        rate-change phase, 1.2 fails       n/a     n/a       n/a      n/a         n/a      n/a         n/a
+``release-1.3``      clean build, partition, PASS       +15.2   0         +9.2     0           0        5,643.1     45,249
+``release-1.3``      clean build, top, PASS             +9.5    0         +9.9     0           0        5,029.6     39,686
 ===================  =================================  ======  ========  =======  ==========  =======  ==========  ======
 
 1. Testbench
@@ -120,18 +123,19 @@ sign-off command's, with extracted parasitics, at the worst mode and corner.
 3. Open
 =======
 
-The following items failed or were not checked, as of ``release-1.2``:
+The following items failed or were not checked, as of ``release-1.3``:
 
 * The start cases of the design reviews of release 1.1 (F3 to F5, F7, O1,
-  G2 and G5) hold in release 1.2 (``review-probe-1``). O2 is fixed
-  (``defects-1``), and F1 and G1 by the lock point.
-* Release 1.2's top fails sign-off on one M3 corner-to-corner spacing
-  marker that the router does not report; a scripted reroute stopped with
-  DRT-1231 (``release-1.2``).
-* Release 1.2's configurations ran with ``--record`` on a build by make of
-  its commit, not as release runs of one clean ``make signoff``.
-* The partition's mutant draw leaves three survivors in the stopped-read
-  logic (``release-1.2``), as in release 1.1.
+  G2 and G5) hold in release 1.3 (``review-probe-1``). The run
+  ``rate_skew`` fails on release 1.3 after a rate change with the partner
+  late, by 20 to 60 bits of skew (F4, F3 and O1, ``defects-2``). O2 is
+  fixed (``defects-1``), and F1 and G1 by the lock point.
+* The partition's mutant draws leave three survivors, in ``park_at_write``
+  and the held difference of the EB read, and the top's six
+  (``release-1.3``).
+* The retire pointer's mend also covers a jump to the write pointer of a
+  full buffer at compliance entry or at LINK_DISABLE, which no run aims at
+  (``defects-2``).
 * The lone-insertion phase catches the defect of release 1.1 at 64b/66b on
   2 of 12 seeds only (``defects-1``).
 * The removal hold of the EB read is never reached by a test, and the
@@ -140,5 +144,6 @@ The following items failed or were not checked, as of ``release-1.2``:
 * Earlier items of this list (the ECO's sign-off, the out-of-range
   ``EB_THRESH`` writes, the top's slew, the skew probe at power-up, the
   gate-level run of the mutant-99 phase, ``gates-99-1``, the start at the
-  bottom of the band and the pairing allowance of release 1.0) are closed;
-  their records say how.
+  bottom of the band, the pairing allowance of release 1.0, and release
+  1.2's routing marker and missing clean release run) are closed; their
+  records say how.
