@@ -128,5 +128,13 @@ passed, and the hand-off and pin plan followed:
 The case runs that must fail were not part of this run. CI ran three of
 them on commit ``a1b6ebc`` (the misplaced floorplan, the cut scan chain and
 the four-state run with the core reset held off), and each failed as it
-must. The dropped-rules case of ``make handoff-sdc`` was last run in
-``release-1.2``.
+must. After the run, ``make handoff-sdc
+CASE=tests/cases/handoff_sdc_dropped_rules.tcl`` on release 1.3's SDCs
+failed as it must::
+
+    register files: 4 derated 1.050 late and 0.950 early, not 1.10 and 0.90, such as g_lane[0].u_lane/u_eb_ram/u_ram
+    hand-off constraints failed: 3 problems in build/constraints/rtmr_port.func.sdc
+
+and ended with make's error. The case's rules reach both partition files
+(3 problems each) and both flat chip files (9 each), and the top's own two
+files passed.
