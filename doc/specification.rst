@@ -360,7 +360,7 @@ README.
 Both levels are synthesized hierarchically in the flow, so every unit keeps
 its own count. The counts of run ``closure-1`` are listed below against the
 estimates of section 1.1, with the partition's synthesis count of run
-``release-1.2``. A synthesis count covers standard cells without
+``release-1.3``. A synthesis count covers standard cells without
 macros. A routed count covers standard cells without taps, fill or macros,
 with scan flip-flops, clock buffers, hold buffers and port buffers
 included. The register-file and SRAM areas rest on abstract views.
@@ -368,7 +368,7 @@ included. The register-file and SRAM areas rest on abstract views.
 =====================  ==========================  ==========  ========
 Level                  Stage                       Cells       Estimate
 =====================  ==========================  ==========  ========
-Partition              synthesis                   40,977      24,000
+Partition              synthesis                   40,964      24,000
 Partition              routed                      43,617      24,000
 Top, own logic         synthesis                   34,591      14,000
 Top, own logic         routed                      38,517      14,000
@@ -376,7 +376,7 @@ Chip                   routed, four partitions     212,985     110,000
 =====================  ==========================  ==========  ========
 
 The partition is 1.7 times its estimate and the top 2.5 times. The split
-of the partition by unit in run ``release-1.2`` is listed below, per instance, against the unit
+of the partition by unit in run ``release-1.3`` is listed below, per instance, against the unit
 estimates of section 1.2. Wrappers and glue count toward the unit that
 contains them.
 
@@ -387,7 +387,7 @@ Receive register           ``rtmr_lane_rx``       4          400       181
 Block lock                 ``rtmr_block_lock``    4          1,200     929
 Ordered-set detect         ``rtmr_os_detect``     4          500       284
 Packer and EB write port   ``rtmr_eb_write``      4          none      577
-EB read                    ``rtmr_eb_read``       4          600       2,378
+EB read                    ``rtmr_eb_read``       4          600       2,375
 Realignment buffer         ``rtmr_tx_realign``    4          1,300     1,841
 PRBS generator             ``rtmr_prbs_gen``      4          700       317
 PRBS checker               ``rtmr_prbs_check``    4          none      829
@@ -403,7 +403,7 @@ Ring hop and handshake     ``rtmr_ring_hop``      1          none      1,396
 Port glue                  ``rtmr_port``          1          none      18
 =========================  =====================  =========  ========  ===========
 
-A lane comes to 8,049 cells against 5,000 estimated. The excess lies in
+A lane comes to 8,046 cells against 5,000 estimated. The excess lies in
 the read side, which counts the partner's delay and cuts the stream at any
 dibit position, in the RAB, and in the PRBS checker, which compares 20 bits
 per cycle against all three patterns. The units that serve the whole port
