@@ -83,6 +83,6 @@ Weaknesses found and not listed there, because the sign-off command passes:
 - The hand-off SDCs name one reference register per port group for all three corners, where sign-off picks one per corner; on these layouts their clocks arrive within 1 ps of each other.
 - `make handoff` built the hand-off folders of release 1.3 (10 files for the partition, 12 for the top, with the flat chip's SDC of both modes), and `make pin-plan` left the pin plan unchanged (`release-1.3`). The placement pictures of both levels were drawn again from release 1.3's placed databases by `make pictures`.
 
-Clean-clone CI (`.ci/run`) passed on commit `a1b6ebc`, 14 steps, 0 failed, in about 32 minutes (over the aim of 20, well inside 180); the later commits change only records, the README, the project's own rows of `signoff/pending`, the layout pictures, the cell counts of specification 2.6 and a patch outside the build.
+Clean-clone CI (`.ci/run`) passed on commits `a1b6ebc` and `8d11a0a`, 14 steps, 0 failed, each in about 32 minutes (over the aim of 20, well inside 180); the later commits change only records, the README, the project's own rows of `signoff/pending`, the layout pictures, the cell counts of specification 2.6 and a patch outside the build.
 
 Figures from commit: `a1b6ebc` for release 1.3 (`release-1.3`, `defects-2`); `4d5f2c1` for release 1.2 (`release-1.2`, `defects-1`, `flat-sdc-1` on the layouts of `fresh-layout-1`); `0ba9a2a` for `release-1`; `5bcef2e` for release 1.1 in `release-1.1b`; the earlier records name their own commits.
