@@ -123,7 +123,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=rates",
+      "+test=rate_skew",
       "+test=resets_alone",
       "+test=resets_min",
       "+test=skip_align",

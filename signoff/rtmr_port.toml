@@ -123,11 +123,12 @@ reason = "scan flops replace plain ones at the floorplan and the chains are stit
 scheme = "synchroniser"
 from   = ["g_lane[*].u_lane.u_lane_rx.write_gray_q", "g_lane[*].u_lane.u_eb_read.read_gray_q",
           "g_lane[*].u_lane.framing_132_q", "g_lane[*].u_lane.u_lane_rx.u_block_lock.locked_q",
+          "g_lane[*].u_lane.u_eb_read.rate_epoch_q", "g_lane[*].u_lane.u_lane_rx.u_block_lock.rate_epoch_q",
           "g_lane[*].u_lane.u_lane_rx.u_eb_write.overflow_q", "g_lane[*].u_lane.u_lane_rx.u_os_detect.skip_toggle_q",
           "g_lane[*].u_lane.u_lane_rx.u_os_detect.slos_q", "g_lane[*].u_lane.u_lane_rx.u_os_detect.ts1_q",
           "g_lane[*].u_lane.u_lane_rx.u_os_detect.ts2_q",
           "u_ring_node.u_ring_hop.request_q", "u_ring_node.u_ring_hop.acknowledge_q"]
-reason = "elastic-buffer pointers in Gray code, lock level, ordered-set toggles, framing select and the ring handshake toggles"
+reason = "elastic-buffer pointers in Gray code, lock level, ordered-set and rate epoch toggles, framing select and the ring handshake toggles"
 
 [[crossing]]
 scheme = "qualified"

@@ -8,6 +8,7 @@ module rtmr_block_lock
   input  logic        clk,
   input  logic        rst_n,
   input  logic        framing_132,
+  input  logic        rate_epoch,
   input  logic [19:0] symbol,
   input  logic        symbol_valid,
   output logic        block_valid,
@@ -16,13 +17,16 @@ module rtmr_block_lock
   output logic [4:0]  block_offset,
   output logic [19:0] block_bits,
   output logic        header_ok,
-  output logic        locked
+  output logic        locked,
+  output logic        rate_epoch_seen
 );
 
   logic [19:0] older_q;
   logic        have_older_q;
   logic [7:0]  start_q;
   logic        framing_q;
+  logic        rate_epoch_q;
+  logic        relock;
   logic [39:0] window;
   logic        here;
   logic [7:0]  block_bits_n;
@@ -110,8 +114,20 @@ module rtmr_block_lock
   // Lock state
   // ---------------------------------------------------------------------------
 
+  // Every rate change drops lock, also one that keeps the framing, so that
+  // the core side never takes a lock found at the old rate. The epoch is
+  // returned with the lock, and a lock seen after it is a new one.
+  assign relock = framing_132 != framing_q || rate_epoch != rate_epoch_q;
+
   always_ff @(posedge clk) begin
-    if (!rst_n || framing_132 != framing_q) begin
+    if (!rst_n)
+      rate_epoch_q <= 1'b0;
+    else
+      rate_epoch_q <= rate_epoch;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || relock) begin
       locked_q <= 1'b0;
       good_q   <= '0;
       bad_q    <= '0;
@@ -135,11 +151,12 @@ module rtmr_block_lock
     end
   end
 
-  assign block_valid  = valid_q;
-  assign block_symbol = symbol_q;
-  assign block_here   = here_q;
-  assign block_offset = offset_q;
-  assign block_bits   = bits_q;
-  assign locked       = locked_q;
+  assign block_valid     = valid_q;
+  assign block_symbol    = symbol_q;
+  assign block_here      = here_q;
+  assign block_offset    = offset_q;
+  assign block_bits      = bits_q;
+  assign locked          = locked_q;
+  assign rate_epoch_seen = rate_epoch_q;
 
 endmodule

@@ -18,6 +18,9 @@ module rtmr_eb_read
   input  logic       slot_now,
   input  logic [7:1] slot_ahead,
   input  logic       locked,
+  output logic       rate_epoch,
+  input  logic       rate_epoch_seen,
+  input  logic       overflow,
   input  logic       lane_second,
   input  logic       partner_running,
   input  logic [6:0] partner_fill,
@@ -146,6 +149,63 @@ module rtmr_eb_read
   end
 
   // ---------------------------------------------------------------------------
+  // Lock at the current rate
+  // ---------------------------------------------------------------------------
+
+  // Lock reaches this side through two stages and the rate change reaches
+  // block lock through two more, so the old rate's lock is still seen for a
+  // few cycles after a change. A rate change therefore toggles the epoch, and
+  // the lane counts as unlocked until block lock has returned that epoch and
+  // lock has been seen low. Block lock drops lock when the epoch arrives, so
+  // any later lock was found at the new rate.
+  logic rate_epoch_q;
+  logic relock_q;
+  logic lane_locked;
+
+  assign lane_locked = locked && !relock_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rate_epoch_q <= 1'b0;
+      relock_q     <= 1'b0;
+    end else if (rate != rate_q) begin
+      rate_epoch_q <= !rate_epoch_q;
+      relock_q     <= 1'b1;
+    end else if (rate_epoch_seen == rate_epoch_q && !locked) begin
+      relock_q <= 1'b0;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Words written since the last drop
+  // ---------------------------------------------------------------------------
+
+  // A drop leaves the symbol counts short of the stream, so a start at the
+  // partner's delay is good only once neither buffer holds a word written
+  // before a drop. After 40 words the retire pointer is at least 6 words past
+  // the drop, which leaves room for the synchronizer lag and the RAB.
+  localparam logic [5:0] CLEAN_WORDS = 6'd40;
+
+  logic [5:0] write_word_q;
+  logic [5:0] clean_words_q;
+  logic       drop_free;
+
+  assign drop_free = clean_words_q == CLEAN_WORDS;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_word_q  <= '0;
+      clean_words_q <= CLEAN_WORDS;
+    end else begin
+      write_word_q <= write_word;
+      if (overflow)
+        clean_words_q <= '0;
+      else if (!drop_free && write_word != write_word_q)
+        clean_words_q <= 6'(clean_words_q + 6'd1);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Start beside a running partner
   // ---------------------------------------------------------------------------
 
@@ -259,7 +319,7 @@ module rtmr_eb_read
   assign target_locked    = lock_old_q || !target_distance[5];
 
   always_ff @(posedge clk) begin
-    if (!rst_n || !locked) begin
+    if (!rst_n || !lane_locked) begin
       lock_word_q    <= 6'(write_word + LOCK_WORDS);
       lock_reached_q <= 1'b0;
       lock_old_q     <= 1'b0;
@@ -273,10 +333,10 @@ module rtmr_eb_read
 
   assign start_fill_reached = fill_q >= {1'b0, eb_start};
 
-  assign start_own     = start_fill_reached && locked && lock_reached_q && !read_before_lock &&
+  assign start_own     = start_fill_reached && lane_locked && lock_reached_q && !read_before_lock &&
                          !partner_running && !(lane_second && partner_fill >= {1'b0, eb_start});
-  assign start_partner = target_valid_q && partner_steady && locked && lock_reached_q && target_locked &&
-                         target_ahead && target_written && target_whole;
+  assign start_partner = target_valid_q && partner_steady && lane_locked && lock_reached_q && target_locked &&
+                         drop_free && target_ahead && target_written && target_whole;
   assign partner_place = !stop_forward && partner_running && target_ahead;
 
   // A stopped read parks on the write pointer when it is unlocked at EB_START,
@@ -287,7 +347,7 @@ module rtmr_eb_read
   // behind lets the write side drop words that a later start would forward
   // around.
   assign park_at_write = !running_q && (partner_running ? target_room[5] :
-                                        locked ? !lock_reached_q || read_before_lock : start_fill_reached);
+                                        lane_locked ? !lock_reached_q || read_before_lock : start_fill_reached);
 
   // ---------------------------------------------------------------------------
   // Slot window
@@ -697,7 +757,8 @@ module rtmr_eb_read
       steady_q   <= 1'b0;
       head_out_q <= '0;
     end else begin
-      steady_q   <= running_q && running_next && primed && quiet_q == 4'd0 && armed_effective == ADJUST_NONE;
+      steady_q   <= running_q && running_next && primed && quiet_q == 4'd0 && armed_effective == ADJUST_NONE &&
+                    lane_locked && drop_free;
       head_out_q <= 7'(head_symbol_q + {4'd0, pops_ahead});
     end
   end
@@ -750,6 +811,7 @@ module rtmr_eb_read
   assign ram_ren           = launch_read || check_read;
   assign ram_raddr         = compliance ? read_word_q[4:0] : current_word[4:0];
   assign read_pointer_gray = read_gray_q;
+  assign rate_epoch        = rate_epoch_q;
   assign flush             = !running_q;
   assign check_valid       = check_valid_q;
   assign check_high        = check_high_q;

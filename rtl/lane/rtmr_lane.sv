@@ -88,7 +88,11 @@ module rtmr_lane
   logic        rx_skip;
   logic [7:0]  rx_skip_count;
   logic        rx_overflow;
-  logic [5:0]  status_sync;
+  logic        rx_rate_epoch;
+  logic        rate_epoch;
+  logic [6:0]  status_sync;
+  logic [4:0]  toggles_q;
+  logic [4:0]  toggle_edges;
 
   logic        primed;
   logic        pop;
@@ -180,12 +184,14 @@ module rtmr_lane
     .rx_data            (rx_data),
     .rx_valid           (rx_valid),
     .framing_132        (framing_132_q),
+    .rate_epoch         (rate_epoch),
     .read_pointer_gray  (read_pointer_gray),
     .write_pointer_gray (write_pointer_gray),
     .ram_wen            (ram_wen),
     .ram_waddr          (ram_waddr),
     .ram_wdata          (ram_wdata),
     .locked             (rx_locked),
+    .rate_epoch_seen    (rx_rate_epoch),
     .ts1_toggle         (rx_ts1),
     .ts2_toggle         (rx_ts2),
     .slos_toggle        (rx_slos),
@@ -223,6 +229,9 @@ module rtmr_lane
     .slot_now              (slot_now_q),
     .slot_ahead            (slot_ahead[7:1]),
     .locked                (status_sync[5]),
+    .rate_epoch            (rate_epoch),
+    .rate_epoch_seen       (status_sync[6]),
+    .overflow              (toggle_edges[0]),
     .lane_second           (lane_second),
     .partner_running       (partner_running),
     .partner_fill          (partner_fill),
@@ -336,14 +345,12 @@ module rtmr_lane
   // Receive status toward the core
   // ---------------------------------------------------------------------------
 
-  logic [4:0] toggles_q;
-  logic [4:0] toggle_edges;
   logic [7:0] skip_count_q;
 
-  rtmr_sync #(.WIDTH(6)) u_status_sync (
+  rtmr_sync #(.WIDTH(7)) u_status_sync (
     .clk   (core_clk),
     .rst_n (lane_rst_n),
-    .d     ({rx_locked, rx_ts1, rx_ts2, rx_slos, rx_skip, rx_overflow}),
+    .d     ({rx_rate_epoch, rx_locked, rx_ts1, rx_ts2, rx_slos, rx_skip, rx_overflow}),
     .q     (status_sync)
   );
 

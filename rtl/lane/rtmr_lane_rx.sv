@@ -10,12 +10,14 @@ module rtmr_lane_rx
   input  logic [19:0] rx_data,
   input  logic        rx_valid,
   input  logic        framing_132,
+  input  logic        rate_epoch,
   input  logic [5:0]  read_pointer_gray,
   output logic [6:0]  write_pointer_gray,
   output logic        ram_wen,
   output logic [4:0]  ram_waddr,
   output logic [45:0] ram_wdata,
   output logic        locked,
+  output logic        rate_epoch_seen,
   output logic        ts1_toggle,
   output logic        ts2_toggle,
   output logic        slos_toggle,
@@ -27,6 +29,7 @@ module rtmr_lane_rx
   logic [19:0] data_q;
   logic        valid_q;
   logic        framing_sync;
+  logic        rate_epoch_sync;
   logic [5:0]  read_gray_sync;
   logic [5:0]  read_pointer_q;
   logic [5:0]  write_pointer;
@@ -69,6 +72,13 @@ module rtmr_lane_rx
     .q     (framing_sync)
   );
 
+  rtmr_sync #(.WIDTH(1)) u_rate_epoch_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (rate_epoch),
+    .q     (rate_epoch_sync)
+  );
+
   rtmr_sync #(.WIDTH(6)) u_read_pointer_sync (
     .clk   (clk),
     .rst_n (rst_n),
@@ -92,18 +102,20 @@ module rtmr_lane_rx
   // ---------------------------------------------------------------------------
 
   rtmr_block_lock u_block_lock (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .framing_132  (framing_sync),
-    .symbol       (data_q),
-    .symbol_valid (valid_q),
-    .block_valid  (block_valid),
-    .block_symbol (block_symbol),
-    .block_here   (block_here),
-    .block_offset (block_offset),
-    .block_bits   (block_bits),
-    .header_ok    (header_ok),
-    .locked       (block_locked)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .framing_132     (framing_sync),
+    .rate_epoch      (rate_epoch_sync),
+    .symbol          (data_q),
+    .symbol_valid    (valid_q),
+    .block_valid     (block_valid),
+    .block_symbol    (block_symbol),
+    .block_here      (block_here),
+    .block_offset    (block_offset),
+    .block_bits      (block_bits),
+    .header_ok       (header_ok),
+    .locked          (block_locked),
+    .rate_epoch_seen (rate_epoch_seen)
   );
 
   rtmr_os_detect u_os_detect (
