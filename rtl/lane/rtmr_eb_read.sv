@@ -155,9 +155,12 @@ module rtmr_eb_read
   // Lock reaches this side through two stages and the rate change reaches
   // block lock through two more, so the old rate's lock is still seen for a
   // few cycles after a change. A rate change therefore toggles the epoch, and
-  // the lane counts as unlocked until block lock has returned that epoch and
-  // lock has been seen low. Block lock drops lock when the epoch arrives, so
-  // any later lock was found at the new rate.
+  // the lane counts as unlocked until one cycle after block lock has returned
+  // it. Block lock drops lock in the cycle in which it takes the epoch, and
+  // the two bits come back through synchronizers of their own, which can
+  // differ by one cycle, so the lock seen then was found after the change.
+  // Two changes that block lock never sees leave the epoch and the lock as
+  // they were, and the lane goes on without waiting for a drop.
   logic rate_epoch_q;
   logic relock_q;
   logic lane_locked;
@@ -168,11 +171,10 @@ module rtmr_eb_read
     if (!rst_n) begin
       rate_epoch_q <= 1'b0;
       relock_q     <= 1'b0;
-    end else if (rate != rate_q) begin
-      rate_epoch_q <= !rate_epoch_q;
-      relock_q     <= 1'b1;
-    end else if (rate_epoch_seen == rate_epoch_q && !locked) begin
-      relock_q <= 1'b0;
+    end else begin
+      if (rate != rate_q)
+        rate_epoch_q <= !rate_epoch_q;
+      relock_q <= rate != rate_q || rate_epoch_seen != rate_epoch_q;
     end
   end
 
