@@ -257,19 +257,22 @@ does not reach them.
 |      | wait until it overflows.                 |          | 32, no overflow flag after 10 us).       |                        |
 |      |                                          |          | Section 20.1 now states it.              |                        |
 +------+------------------------------------------+----------+------------------------------------------+------------------------+
-| F3   | A lane starts at the delay of a partner  | serious  | Open in 1.1 and 1.0. A start at the      | ``review-probe-1``,    |
-|      | that forwards while unlocked. Slow       |          | partner's delay would require the        | case F3                |
-|      | clock: start at fill 8, underrun 1.6 us  |          | partner to be locked.                    |                        |
-|      | later although the lane never lost lock. |          |                                          |                        |
-|      | Fast clock: 95 overflow events while it  |          |                                          |                        |
-|      | waits, start at fill 62.                 |          |                                          |                        |
+| F3   | A lane starts at the delay of a partner  | serious  | Fixed in release 1.4. The partner counts | ``rate_skew``, rate    |
+|      | that forwards while unlocked. Slow       |          | as steady only while it is locked at the | changes with the       |
+|      | clock: start at fill 8, underrun 1.6 us  |          | current rate and 40 EB words have been   | partner late (a        |
+|      | later although the lane never lost lock. |          | written since its last drop, and the     | partner that forwards  |
+|      | Fast clock: 95 overflow events while it  |          | waiting lane needs 40 of its own         | unlocked); no run aims |
+|      | waits, start at fill 62.                 |          | (specification, section 5.9). Open in    | at a loss of lock in   |
+|      |                                          |          | releases 1.0 to 1.3.                     | mid-traffic            |
 +------+------------------------------------------+----------+------------------------------------------+------------------------+
-| F4   | After a rate change the read restarts 4  | serious  | Open in 1.1 and 1.0. The buffer would be | ``review-probe-1``,    |
-|      | cycles later on the stale lock and old   |          | emptied at a rate change and starts held | case F4                |
-|      | data, and rejoins without a restart when |          | until lock has been sampled at the new   |                        |
-|      | the lane relocks at the new framing. The |          | framing.                                 |                        |
-|      | partner can then start at its delay      |          |                                          |                        |
-|      | (F3).                                    |          |                                          |                        |
+| F4   | After a rate change the read restarts 4  | serious  | Fixed in release 1.4. Every rate change  | ``rate_skew`` (D8)     |
+|      | cycles later on the stale lock and old   |          | toggles a rate epoch, block lock drops   |                        |
+|      | data, and rejoins without a restart when |          | lock when it arrives, and the lane       |                        |
+|      | the lane relocks at the new framing. The |          | counts as unlocked until the epoch has   |                        |
+|      | partner can then start at its delay      |          | come back and lock has been seen low, so |                        |
+|      | (F3).                                    |          | both reads stay stopped until lock at    |                        |
+|      |                                          |          | the new rate (specification, section     |                        |
+|      |                                          |          | 5.4). Open in releases 1.0 to 1.3.       |                        |
 +------+------------------------------------------+----------+------------------------------------------+------------------------+
 | F5   | Lane 0 arms an insertion alone while     | serious  | Open in 1.1 and 1.0. An action armed     | ``review-probe-1``,    |
 |      | lane 1 is unlocked, and lane 1's relock  |          | alone would be kept when pairing         | case F5                |
@@ -297,11 +300,12 @@ does not reach them.
 |      | starts, but its partner, waiting in      |          |                                          |                        |
 |      | turn, overflowed.                        |          |                                          |                        |
 +------+------------------------------------------+----------+------------------------------------------+------------------------+
-| O1   | Found by the probes: a lane parked at    | serious  | Open in 1.1 and 1.0. The parked read     | ``review-probe-1``,    |
-|      | its partner's delay overflows whenever   |          | would follow the write pointer when the  | cases F3 and F7        |
-|      | that delay is about 50 symbols or more,  |          | partner's delay exceeds the room left.   |                        |
-|      | with a locked partner as with an         |          |                                          |                        |
-|      | unlocked one, against section 5.9.       |          |                                          |                        |
+| O1   | Found by the probes: a lane parked at    | serious  | Open. The parked read would follow the   | ``review-probe-1``,    |
+|      | its partner's delay overflows whenever   |          | write pointer when the partner's delay   | cases F3 and F7        |
+|      | that delay is about 50 symbols or more,  |          | exceeds the room left. Since release 1.4 |                        |
+|      | with a locked partner as with an         |          | a lane that overflowed, or whose partner |                        |
+|      | unlocked one, against section 5.9.       |          | did, starts at the partner's delay only  |                        |
+|      |                                          |          | after 40 words without a drop (F3).      |                        |
 +------+------------------------------------------+----------+------------------------------------------+------------------------+
 | M1   | Interface section 12.2 said that every   | minor    | Fixed in the text.                       | none needed            |
 |      | symbol after a start is transmitted,     |          |                                          |                        |
@@ -342,11 +346,12 @@ with O2, which was found while the testbench's skew check was rewritten.
 |      | start alone lands at a stored fill of    |          |                                          |                        |
 |      | about 51, and one block more passes 56.  |          |                                          |                        |
 +------+------------------------------------------+----------+------------------------------------------+------------------------+
-| G2   | After a rate change that keeps the       | serious  | Open, as finding F4: the buffer would be | ``review-probe-1``,    |
-|      | framing, or before the lock drop of a    |          | emptied at a rate change and the lock    | case F4                |
-|      | framing change reaches the read side,    |          | point reloaded on a fresh lock.          |                        |
-|      | the read restarts on words of the old    |          |                                          |                        |
-|      | rate and never passes a lock point.      |          |                                          |                        |
+| G2   | After a rate change that keeps the       | serious  | Fixed in release 1.4 with F4: lock drops | ``rate_skew`` runs the |
+|      | framing, or before the lock drop of a    |          | at every rate change, also one that      | epoch at changes       |
+|      | framing change reaches the read side,    |          | keeps the framing, so the lock point is  | between framings; no   |
+|      | the read restarts on words of the old    |          | reloaded on a lock found at the new      | run aims at a late     |
+|      | rate and never passes a lock point.      |          | rate. Open in releases 1.1 to 1.3.       | partner on a change    |
+|      |                                          |          |                                          | that keeps the framing |
 +------+------------------------------------------+----------+------------------------------------------+------------------------+
 | G3   | Interface section 12.2 said that no      | minor    | Fixed in the text: the rule holds after  | none needed            |
 |      | symbol received before lock is           |          | a start.                                 |                        |
@@ -464,14 +469,103 @@ introduced. It is reproduced by a phase of ``rates`` that fails on release
 |      | forwarded again until a lane reset.      |          |                                          |                        |
 +------+------------------------------------------+----------+------------------------------------------+------------------------+
 
-The same phase, with the skew after the rate change held to section 5.9
-(run ``rate_skew``), fails on release 1.3 by 20 to 60 bits in some
-directions, because a lane restarts on its stale lock after the rate change
-and its partner can start beside an unlocked lane. These are findings F4,
-F3 and O1 of section 5, still open.
 
-8. Coverage
-===========
+8. Defect of Release 1.3
+========================
+
+Release 1.3 was found to fail the case below, which findings F4, F3 and O1
+of section 5 had described. It is reproduced by run ``rate_skew``, which
+fails on release 1.3's RTL and passes on release 1.4's (run ``defects-3``).
+``rate_skew`` is one of the twelve runs of sign-off from release 1.4 on.
+
++------+------------------------------------------+----------+------------------------------------------+------------------------+
+| ID   | Failing case                             | Severity | Fix                                      | Covered by             |
++======+==========================================+==========+==========================================+========================+
+| D8   | After a rate change between framings     | serious  | A rate change holds both reads until     | ``rate_skew``, rate    |
+|      | with the partner late, a lane restarted  |          | lock at the new rate (F4, G2). A start   | changes with the       |
+|      | a few cycles after the change on the     |          | at the partner's delay needs both lanes  | partner late           |
+|      | lock of the old framing and kept running |          | locked at the current rate and 40 EB     |                        |
+|      | when that lock fell. It read at the new  |          | words written in each since its last     |                        |
+|      | cadence while the partner still sent the |          | drop (F3). Specification, sections 4,    |                        |
+|      | old rate and dropped words, and its      |          | 5.4, 5.9, 7.3, 7.9 and 17.               |                        |
+|      | partner lane, parked at its place,       |          |                                          |                        |
+|      | overflowed too. After the partner's      |          |                                          |                        |
+|      | change the second lane started at the    |          |                                          |                        |
+|      | first one's delay from symbol counts     |          |                                          |                        |
+|      | that lacked the dropped words. In        |          |                                          |                        |
+|      | ``rate_skew`` at seeds 1 to 6, 15        |          |                                          |                        |
+|      | directions ended 20 to 60 bits off the   |          |                                          |                        |
+|      | skew of section 5.9.                     |          |                                          |                        |
++------+------------------------------------------+----------+------------------------------------------+------------------------+
+
+9. Review of Release 1.4
+========================
+
+The start rules of release 1.4 (specification, sections 4, 5.4, 5.9, 7.3,
+7.9 and 17) were reviewed against the requirements and the specification
+only, with cases worked through rate changes between and within the
+framings, late partners, close rate changes, resets, compliance, overflow
+beside a forwarding partner and the 40-word bound. The findings are listed
+below. The 40-word bound, late partners across a framing change, resets
+near a change, LINK_DISABLE and compliance entry around a change and the
+wait of both lanes after a change showed no fault.
+
++------+------------------------------------------+----------+------------------------------------------+------------------------+
+| ID   | Failing case                             | Severity | Fix, or reason for none                  | Covered by             |
++======+==========================================+==========+==========================================+========================+
+| R1   | A rate change that keeps the framing,    | serious  | Open. The read side cannot tell two      | none; ``rate_skew``    |
+|      | with the partner late: block lock locks  |          | rates of one framing apart, and a check  | changes between        |
+|      | again on the old rate's stream, both     |          | of the write rate against the new rate's | framings only          |
+|      | lanes start on it and drop words, and at |          | cadence would be a new function.         |                        |
+|      | the partner's change they lose lock      |          | Specification section 5.4 states the     |                        |
+|      | without a restart, so the skew of        |          | limit.                                   |                        |
+|      | section 5.9 is not restored. LINK_ENABLE |          |                                          |                        |
+|      | at a rate that the partner has not       |          |                                          |                        |
+|      | reached, after a core reset or DISABLED, |          |                                          |                        |
+|      | does the same.                           |          |                                          |                        |
++------+------------------------------------------+----------+------------------------------------------+------------------------+
+| R2   | Two rate changes less than one receive   | minor    | Fixed in release 1.4 before its layout:  | none; no run changes   |
+|      | period apart: block lock may see neither |          | the hold ends one cycle after the epoch  | the rate twice within  |
+|      | toggle, lock stays high on a valid       |          | returns (specification, section 5.4).    | a receive period       |
+|      | stream, and the hold, which waited for   |          |                                          |                        |
+|      | lock low, stopped both reads for good.   |          |                                          |                        |
++------+------------------------------------------+----------+------------------------------------------+------------------------+
+| R3   | Sections 7.3, 7.9 and 5.9 said that lane | minor    | Fixed in the text: the first lane to     | none needed            |
+|      | 0 restarts at EB_START and lane 1 at its |          | start does so at EB_START.               |                        |
+|      | delay, while section 5.4 lets the first  |          |                                          |                        |
+|      | lane to lock start, so a lane 1 that     |          |                                          |                        |
+|      | locks while lane 0 never does would have |          |                                          |                        |
+|      | waited.                                  |          |                                          |                        |
++------+------------------------------------------+----------+------------------------------------------+------------------------+
+| R4   | A partner that forwards while unlocked   | minor    | Accepted. A start beside an unlocked     | none                   |
+|      | holds the waiting lane. It no longer     |          | partner is the fault of F3. The lane     |                        |
+|      | starts at that partner's delay, its      |          | starts once the partner relocks or stops |                        |
+|      | parked read follows the partner's place  |          | (underrun or reset). The text no longer  |                        |
+|      | and can overflow, and if the partner     |          | says that the parked lane's buffer never |                        |
+|      | never relocks it sends IDLE until the    |          | fills.                                   |                        |
+|      | partner stops.                           |          |                                          |                        |
++------+------------------------------------------+----------+------------------------------------------+------------------------+
+| R5   | Link training enters ACTIVE from the     | minor    | Open, in releases 1.0 to 1.4 alike.      | none                   |
+|      | lock as it arrives, so after LINK_ENABLE |          | Training would need the read side's      |                        |
+|      | in TRAINING with TS2 sets arriving it    |          | hold.                                    |                        |
+|      | can enter ACTIVE on the old rate's lock  |          |                                          |                        |
+|      | for up to about 11 cycles and leave it   |          |                                          |                        |
+|      | again, with two extra EV_STATE events.   |          |                                          |                        |
++------+------------------------------------------+----------+------------------------------------------+------------------------+
+| R6   | The text left out that a lock drop       | minor    | Fixed in the text (sections 5.4, 5.9 and | none needed            |
+|      | restarts the header count, gave no time  |          | 7.3).                                    |                        |
+|      | for the old lock, put the head two words |          |                                          |                        |
+|      | behind the read where it can be about    |          |                                          |                        |
+|      | four, said that an unlocked lane never   |          |                                          |                        |
+|      | holds more than EB_START beside a        |          |                                          |                        |
+|      | forwarding partner, left out two start   |          |                                          |                        |
+|      | triggers, did not define a rate change,  |          |                                          |                        |
+|      | and stated one rule three ways.          |          |                                          |                        |
++------+------------------------------------------+----------+------------------------------------------+------------------------+
+
+
+10. Coverage
+============
 
 The runs named above are the runs of the top-level testbench
 (specification, section 18.1) and the assertions are those of the RTL

@@ -542,8 +542,11 @@ transmitted streams.
   allowance of its section 7.1, a lane that starts alone at any EB_START
   that section 6 accepts neither underruns nor overflows, and every symbol
   after its start is transmitted except the SKIP blocks that it removes.
-  Starts beside a partner, after a rate change and at the return to paired
-  mode have open cases, which the design review lists.
+  Starts beside a partner and at the return to paired mode have open cases,
+  which the design review lists.
+* Every rate change drops lock on every lane of the port, also one that
+  keeps the framing, so a locked lane logs ``EV_LOCK`` 0 after each change,
+  and no read restarts before its lane is locked at the new rate.
 * A lane started near either end of the accepted range may make one
   adjustment against its clock offset at its first set. Every later
   adjustment follows the offset.

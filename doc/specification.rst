@@ -360,7 +360,7 @@ README.
 Both levels are synthesized hierarchically in the flow, so every unit keeps
 its own count. The counts of run ``closure-1`` are listed below against the
 estimates of section 1.1, with the partition's synthesis count of run
-``release-1.3``. A synthesis count covers standard cells without
+``release-1.4``. A synthesis count covers standard cells without
 macros. A routed count covers standard cells without taps, fill or macros,
 with scan flip-flops, clock buffers, hold buffers and port buffers
 included. The register-file and SRAM areas rest on abstract views.
@@ -368,7 +368,7 @@ included. The register-file and SRAM areas rest on abstract views.
 =====================  ==========================  ==========  ========
 Level                  Stage                       Cells       Estimate
 =====================  ==========================  ==========  ========
-Partition              synthesis                   40,964      24,000
+Partition              synthesis                   41,069      24,000
 Partition              routed                      43,617      24,000
 Top, own logic         synthesis                   34,591      14,000
 Top, own logic         routed                      38,517      14,000
@@ -376,38 +376,38 @@ Chip                   routed, four partitions     212,985     110,000
 =====================  ==========================  ==========  ========
 
 The partition is 1.7 times its estimate and the top 2.5 times. The split
-of the partition by unit in run ``release-1.3`` is listed below, per instance, against the unit
+of the partition by unit in run ``release-1.4`` is listed below, per instance, against the unit
 estimates of section 1.2. Wrappers and glue count toward the unit that
 contains them.
 
 =========================  =====================  =========  ========  ===========
 Unit                       Module                 Instances  Estimate  Synthesis
 =========================  =====================  =========  ========  ===========
-Receive register           ``rtmr_lane_rx``       4          400       181
-Block lock                 ``rtmr_block_lock``    4          1,200     929
+Receive register           ``rtmr_lane_rx``       4          400       187
+Block lock                 ``rtmr_block_lock``    4          1,200     927
 Ordered-set detect         ``rtmr_os_detect``     4          500       284
 Packer and EB write port   ``rtmr_eb_write``      4          none      577
-EB read                    ``rtmr_eb_read``       4          600       2,375
+EB read                    ``rtmr_eb_read``       4          600       2,426
 Realignment buffer         ``rtmr_tx_realign``    4          1,300     1,841
 PRBS generator             ``rtmr_prbs_gen``      4          700       317
 PRBS checker               ``rtmr_prbs_check``    4          none      829
 Transmit select            ``rtmr_lane_tx``       4          300       506
-Lane glue and resets       ``rtmr_lane``          4          none      207
+Lane glue and resets       ``rtmr_lane``          4          none      212
 Transmit cadence           ``rtmr_cadence``       2          none      164
-Lane alignment             ``rtmr_lane_align``    2          300       822
+Lane alignment             ``rtmr_lane_align``    2          300       756
 Link training relay        ``rtmr_link_train``    1          1,500     2,073
-Top link endpoint          ``rtmr_top_link``      1          1,300     1,625
+Top link endpoint          ``rtmr_top_link``      1          1,300     1,622
 Ring node                  ``rtmr_ring_node``     1          none      1
 Partition registers        ``rtmr_port_regs``     1          none      1,696
 Ring hop and handshake     ``rtmr_ring_hop``      1          none      1,396
 Port glue                  ``rtmr_port``          1          none      18
 =========================  =====================  =========  ========  ===========
 
-A lane comes to 8,046 cells against 5,000 estimated. The excess lies in
+A lane comes to 8,106 cells against 5,000 estimated. The excess lies in
 the read side, which counts the partner's delay and cuts the stream at any
 dibit position, in the RAB, and in the PRBS checker, which compares 20 bits
 per cycle against all three patterns. The units that serve the whole port
-come to 8,781 cells against 3,400 estimated, mostly in the link endpoint's
+come to 8,645 cells against 3,400 estimated, mostly in the link endpoint's
 receive FIFO, the partition registers and the ring hop with its
 handshake. Block lock and ordered-set detect stay below their estimates.
 Placement, the clock tree and repair add about 4,000 cells, which are
@@ -642,7 +642,8 @@ locked, 16 invalid headers within a window of 64 blocks
 again with every window. While unlocked, each invalid header slips the
 hypothesis by one bit. The framing follows the rate that link training
 selects (section 8) and reaches the receive side through a two-stage
-synchronizer. A change of framing drops lock.
+synchronizer. Every rate change drops lock, also one that keeps the
+framing (section 5.4).
 
 
 5. Lane Datapath
@@ -722,9 +723,10 @@ the ``LANE_STATUS`` register.
 
 ``rtmr_eb_read`` works in dibits (2-bit units), because every block start
 lies at an even bit offset and every adjustment moves the stream by a whole
-block (33 or 66 dibits). It starts after reset, after an underrun or after a
-rate change, provided that the link is enabled and not in compliance mode,
-the lane is locked and its write pointer has reached the lane's lock point.
+block (33 or 66 dibits). It starts after reset, at a link enable, after
+compliance mode, after an underrun or after a rate change, provided that
+the link is enabled and not in compliance mode, the lane is locked at the
+current rate and its write pointer has reached the lane's lock point.
 While the partner lane of its direction does not forward, it starts when its
 fill reaches EB_START and its read lies at or after the lock point. While
 the partner forwards, it starts at the partner's delay (section 5.9). It
@@ -745,6 +747,30 @@ the lane is unlocked. Once the lock point is reached, every buffered word
 lies less than 32 words either side of it, so the sign of a 6-bit difference
 tells on which side a pointer lies. Once it is old, every buffered word was
 written after lock, and no pointer is compared.
+
+A rate change is a change of the rate that link training selects (section
+8). It reaches block lock and the lock comes back through two synchronizers
+each, so the read side still sees the old rate's lock for up to about 7
+core cycles at the 20 Gb/s rates and 11 at the 10 Gb/s rates. Each rate
+change therefore toggles a rate epoch bit, which crosses to the receive side
+beside the framing. Block lock compares it with the value it last took, and
+in the cycle in which it takes a new value it drops lock and starts its
+count of valid headers again. It returns the epoch to ``core_clk`` beside
+the lock, through a synchronizer of its own. From the change until one cycle
+after the returned epoch equals the sent one, the lane counts as unlocked on
+the read side. Both reads of the direction are stopped by the change and
+stay stopped, the lock point is cleared, and a stopped read follows the
+rules below for an unlocked lane. The two returned bits can differ by one
+cycle, so the lock seen after that cycle was found after the change, and
+every word written before the change lies before the new lock point. Two
+changes close enough that block lock sees neither leave the epoch and the
+lock as they were, and the read side waits only for the epoch.
+
+Between the framings a lock found after the change is a lock at the new
+rate, because neither framing's headers are valid in the other's stream.
+At a change that keeps the framing, a link partner that still sends the
+old rate can be locked to if the PHY delivers its stream, and the read then
+starts on that stream.
 
 A stopped read that waits for its partner's delay follows that place
 whenever the place lies ahead of the read and at or behind the write
@@ -768,8 +794,9 @@ pointer. The retire pointer steps one word per cycle toward it from any
 distance up to a full buffer of 32 words, so a read that moves to the write
 pointer of a full buffer, or far ahead to its partner's place, frees the
 buffer within 32 cycles. An unlocked lane never holds more than EB_START
-symbols, and its fill falls to zero whenever it reaches EB_START, so a locked partner that
-defers its own start (section 5.9) is held only for a few cycles at a time. The one-bit slip of
+symbols while its partner does not forward, and its fill falls to zero
+whenever it reaches EB_START, so a locked partner that defers its own start
+(section 5.9) is held only for a few cycles at a time. The one-bit slip of
 block lock (section 5.1) lies before the first symbol read after a start,
 and a SKIP ordered set that was received before lock is never passed.
 
@@ -1021,11 +1048,17 @@ starts only when all of the conditions below hold.
 Condition                  Reason
 =========================  ==================================================
 The lane is locked         An unlocked lane takes no part in lane alignment,
-                           and its partner would adjust alone.
+                           and its partner would adjust alone. Lock counts
+                           only at the current rate (section 5.4).
 The partner is steady      Its read runs, its RAB is primed, no action is
                            armed, and no SKIP ordered set or adjustment has
                            passed it for 15 cycles. Its head then moves only
-                           by pops until the first slot of the new lane.
+                           by pops until the first slot of the new lane. It
+                           is also locked at the current rate, and 40 EB
+                           words have been written since its last drop
+                           (below).
+No recent drop             40 EB words have been written since the lane's
+                           last drop (below).
 Settled difference         Each of the last four samples of the count
                            difference equalled the held one or showed lane 1
                            one symbol later (see below).
@@ -1038,8 +1071,23 @@ The first chunk is whole   The target lies in the first half of its EB word
                            least 10 dibits and fills the first slot.
 =========================  ==================================================
 
+A word that the write side drops at a full buffer (section 5.3) is missing
+from the lane's symbol count but not from the stream, so a count difference
+that spans a drop is short by the dropped symbols. Each lane counts the EB
+words written since the overflow toggle last reached ``core_clk``, and it
+counts as having no drop once 40 words have been written. The write pointer
+reaches ``core_clk`` at most two words after the toggle, and the buffer
+holds at most 32 words, so the retire pointer then lies at least 6 words
+past the drop. The head trails the retire pointer by at most about 4 words
+(the RAB, the chunks in flight and the word being read), so it lies at
+least 2 words past the drop, and every target at or after the parked read
+lies past it too. A lane that waits
+beside a partner whose buffer overflows, or whose own buffer overflows
+while it waits, therefore starts only once both counts are whole again.
+
 While it waits, the parked read follows the word of the target, settled or
-not, so the write side sees room and the buffer never fills. After a link
+not, so the write side sees room while the partner's delay is below about
+50 symbols. After a link
 enable, a rate change or a core reset both lanes of a direction start
 together. Lane 0 (or 2) then starts at EB_START, and lane 1 (or 3) defers
 its own start while its partner's fill has reached EB_START and then starts
@@ -1228,7 +1276,12 @@ keeps its own delay and takes no part in lane alignment, its partner
 decides alone, and its buffer can overflow and drop words. On relock it
 pairs again at that delay without a restart, and fill matching then brings
 the fills within one block. Zero added skew is promised only after a read
-restart (a reset, an underrun or a rate change).
+restart (a reset, an underrun or a rate change). After a rate change both
+reads of the direction stay stopped until each lane is locked at the new
+rate (section 5.4). The first lane to start then starts at EB_START, and
+the other at its delay once 40 EB words have been written in each lane
+since its last drop (section 5.9), so a read that ran on the old rate's
+lock is never taken as the partner's delay.
 
 Because the fills of a pair hold the adjustments of both lanes, fill
 matching never acts on a difference that an insertion or removal still in
@@ -1552,7 +1605,9 @@ The rules below complete sections 7.5 to 7.8.
   core reset, like bits 2 and 3.
 * Rate change. Both read sides stop at the change, which clears both flags,
   so a count received at the old rate never withholds a removal at the new
-  one. The reads restart at EB_START.
+  one. Neither read restarts before its lane is locked at the new rate
+  (section 5.4). The first lane to start does so at EB_START, and the other
+  at its partner's delay (section 5.9).
 * Underrun and compliance mode. The read side stops, which clears the flag.
 * Start of the read side. A count that reaches ``core_clk`` while the read
   side is stopped is not kept. A set already in the EB when the read side
@@ -2012,10 +2067,12 @@ From                            To                              Signals         
 ==============================  ==============================  =====================================  ================================
 receive clock                   ``core_clk``                    EB write symbol count                  Gray code, ``rtmr_sync``
 receive clock                   ``core_clk``                    lock                                   level, ``rtmr_sync``
+receive clock                   ``core_clk``                    rate epoch returned                    toggle, ``rtmr_sync``
 receive clock                   ``core_clk``                    TS1, TS2, SLOS, overflow               toggles, ``rtmr_sync``
 receive clock                   ``core_clk``                    SKIP count C                           held data qualified by a toggle
 ``core_clk``                    receive clock                   EB read pointer                        Gray code, ``rtmr_sync``
 ``core_clk``                    receive clock                   framing                                level, ``rtmr_sync``
+``core_clk``                    receive clock                   rate epoch                             toggle, ``rtmr_sync``
 ``ring_clk``                    ``core_clk`` and back           request and acknowledge                levels, four-phase, ``rtmr_sync``,
                                                                                                        held address and data
 sideband pins                   ``core_clk``                    ``p<N>_sb*_rx``                        ``rtmr_sync``
@@ -2045,7 +2102,7 @@ are listed below.
 |                   |                                                | cadence periods at least 20.625, activity for  |
 |                   |                                                | power.                                         |
 +-------------------+------------------------------------------------+------------------------------------------------+
-| ``rates``         | The other three lane rates, with offsets up to | Each lane's word rate equal to its cadence,    |
+| ``rate_skew``     | The other three lane rates, with offsets up to | Each lane's word rate equal to its cadence,    |
 |                   | 8,000 ppm, and one cycle without ``rx_valid``  | adjustments, status and link state. At the     |
 |                   | in every 1,500 on port 1. Then starts at both  | 10 Gb/s starts, the lane that waits for its    |
 |                   | 10 Gb/s rates with lane 1's receive clock 940  | partner starts with the skew of section 5.9,   |
@@ -2053,9 +2110,9 @@ are listed below.
 |                   | phases from 0.05 to 1.85 ns, with receive      | forwards, and every lane reads locked and      |
 |                   | skews of up to 196 bits either way, both lanes | paired with no overflow or underrun flag.      |
 |                   | of a direction within 50 ppm of nominal and    | After the rate changes, every lane forwards    |
-|                   | SKIP sets of 2 to 4 blocks. Then rate changes  | with a constant skew and keeps its fill in the |
-|                   | from 10 Gb/s to 20.0 Gb/s (128b/132b) and back | band, and no overflow or underrun is flagged   |
-|                   | (the second one made three times), each with   | or logged in the watched window.               |
+|                   | SKIP sets of 2 to 4 blocks. Then rate changes  | with the skew of section 5.9 and keeps its     |
+|                   | from 10 Gb/s to 20.0 Gb/s (128b/132b) and back | fill in the band, and no overflow or underrun  |
+|                   | (the second one made three times), each with   | is flagged or logged in the watched window.    |
 |                   | the partner on the old rate for 1,000 to 3,500 |                                                |
 |                   | cycles, offsets within 100 ppm, receive skews  |                                                |
 |                   | within 40 bits and SKIP sets of 3 or 4 blocks. |                                                |
@@ -2145,10 +2202,8 @@ are listed below.
 |                   | SKIP ordered sets of three blocks with C = 3.  |                                                |
 +-------------------+------------------------------------------------+------------------------------------------------+
 
-The run ``rate_skew`` is ``rates`` with the skew after each rate change
-also held to section 5.9. It lies outside the twelve, and it fails while
-design review finding F4 (a restart on the stale lock after a rate change)
-is open.
+The run ``rates`` gives the same stimulus as ``rate_skew`` and only
+reports the skew after each rate change. It lies outside the twelve.
 
 Every run checks the items below on every lane.
 
