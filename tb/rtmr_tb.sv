@@ -1334,12 +1334,14 @@ module rtmr_tb;
   // The partner of one port stays on the old rate until 'switch_cycle', with
   // the port training at the new rate and every lane unlocked. It then
   // changes rate at one block index on all four lanes, and the port must
-  // return to ACTIVE.
+  // return to ACTIVE. In rate_skew no lane of the port may have overflowed
+  // since its flag was cleared ahead of the first command of the pass.
   task automatic partner_rate_change(input int port, input logic [1:0] rate, input longint switch_cycle,
                                      input int skew [DIRECTIONS], input string what, output longint active_cycle);
     int          lag;
     int unsigned at_block;
     bit          driven;
+    logic [31:0] value;
     fork
       sb_expect_status(port, 4'h0, rate, STATE_TRAINING, {what, ", partner on the old rate"});
       begin
@@ -1375,6 +1377,18 @@ module rtmr_tb;
     join
     wait_link_state(port, STATE_ACTIVE, 30, what);
     active_cycle = core_cycle;
+
+    // The sticky flag is read rather than the log, because every dropped word
+    // sets it and a set beats a clearing write, while an EV_OVERFLOW entry can
+    // be lost at a full queue and is stamped when the log takes it
+    if (rate_skew_judged) begin
+      for (int g = 4 * port; g < 4 * port + 4; g++) begin
+        ring_read(port_hop(port), PREG_LANE_STATUS + 8'(g % 4), value);
+        if (value[LS_OVERFLOW])
+          fail($sformatf("%s: %s LANE_STATUS %h shows an overflow since the first command of the pass", what,
+                         lane_name(g), value));
+      end
+    end
   endtask
 
   // LINK_ENABLE at a new rate on every port, given 'tries' times, whose
@@ -1383,7 +1397,8 @@ module rtmr_tb;
   // ACTIVE again, and the sticky flags are cleared at its end. In the next
   // 'watch' cycles every lane must forward with a constant skew, keep its
   // fill in the band, raise no sticky flag and log no overflow or underrun.
-  // The run rate_skew also holds the skew after the start to the start rule.
+  // The run rate_skew also holds the skew after the start to the start rule,
+  // and no lane may overflow from the first command until its port is ACTIVE.
   task automatic rate_change_pass(input logic [1:0] rate [PORTS], input int stale [PORTS],
                                   input real ppm [DIRECTIONS], input real phase [DIRECTIONS],
                                   input int skew [DIRECTIONS], input int tries, input int settle, input int watch,
@@ -1420,6 +1435,12 @@ module rtmr_tb;
       note($sformatf("%s: port %0d from rate %0d to %0d, partner late by %0d cycles, %0.0f and %0.0f ppm, lane 1 clocks %0.2f and %0.2f periods behind, skews %0d and %0d bits",
                      what, p, lane_rate[4*p], rate[p], stale[p], ppm[2*p], ppm[2*p+1], phase[2*p], phase[2*p+1],
                      skew[2*p], skew[2*p+1]));
+    end
+
+    // Overflow flags cleared ahead of the first command
+    if (rate_skew_judged) begin
+      for (int g = 0; g < LANES; g++)
+        ring_write(port_hop(g / 4), PREG_LANE_STATUS + 8'(g % 4), 32'h1 << LS_OVERFLOW);
     end
 
     // All but the last command are taken back at the partner's rate, and the
