@@ -92,6 +92,7 @@ Run                  Stage reached                      WNS     TNS       Hold  
 ``defects-2``        rate-change phase, 1.2 fails       n/a     n/a       n/a      n/a         n/a      n/a         n/a
 ``release-1.3``      clean build, partition, PASS       +15.2   0         +9.2     0           0        5,643.1     45,249
 ``release-1.3``      clean build, top, PASS             +9.5    0         +9.9     0           0        5,029.6     39,686
+``defects-3``        ``rate_skew``, 1.3 fails, 1.4 ok   n/a     n/a       n/a      n/a         n/a      n/a         n/a
 ===================  =================================  ======  ========  =======  ==========  =======  ==========  ======
 
 1. Testbench
