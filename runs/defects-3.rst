@@ -38,8 +38,9 @@ and 40 bits with the new one, whose clearing writes move the commands in
 time. On release 1.4 ``rate_skew`` also passes at seeds 7 to 12 with both
 testbenches, and the other eleven runs of sign-off and ``rates`` pass at
 the default seed. The lane unit runs (specification, section 18.3) on
-commit ``0836ca7`` passed 62 runs and the four-state runs, and the two
-``+prbs_late`` runs did not end and were stopped, as on earlier releases.
+commit ``0836ca7`` passed 67 of 69, five of them in the four-state
+simulator. The two ``+prbs_late`` runs did not end and were stopped, as on
+earlier releases, so they count as failed.
 
 2. Failure on release 1.3
 =========================
