@@ -2112,10 +2112,10 @@ are listed below.
 |                   | of a direction within 50 ppm of nominal and    | After the rate changes, every lane forwards    |
 |                   | SKIP sets of 2 to 4 blocks. Then rate changes  | with the skew of section 5.9 and keeps its     |
 |                   | from 10 Gb/s to 20.0 Gb/s (128b/132b) and back | fill in the band, and no overflow or underrun  |
-|                   | (the second one made three times), each with   | is flagged or logged in the watched window.    |
-|                   | the partner on the old rate for 1,000 to 3,500 |                                                |
-|                   | cycles, offsets within 100 ppm, receive skews  |                                                |
-|                   | within 40 bits and SKIP sets of 3 or 4 blocks. |                                                |
+|                   | (the second one made three times), each with   | is flagged or logged in the watched window. No |
+|                   | the partner on the old rate for 1,000 to 3,500 | lane's overflow flag is set from the first     |
+|                   | cycles, offsets within 100 ppm, receive skews  | command of a rate change until its port is     |
+|                   | within 40 bits and SKIP sets of 3 or 4 blocks. | ACTIVE again.                                  |
 +-------------------+------------------------------------------------+------------------------------------------------+
 | ``resets_alone``  | Each reset alone in mid-traffic, a ring reset  | Clean restart with no stale data, the partner  |
 |                   | with a frame in flight, and an access right    | lane undisturbed, no added skew after a lane   |
@@ -2202,8 +2202,9 @@ are listed below.
 |                   | SKIP ordered sets of three blocks with C = 3.  |                                                |
 +-------------------+------------------------------------------------+------------------------------------------------+
 
-The run ``rates`` gives the same stimulus as ``rate_skew`` and only
-reports the skew after each rate change. It lies outside the twelve.
+The run ``rates`` gives the same stimulus as ``rate_skew``, only reports
+the skew after each rate change and does not read the overflow flags before
+ACTIVE. It lies outside the twelve.
 
 Every run checks the items below on every lane.
 
