@@ -93,6 +93,8 @@ Run                  Stage reached                      WNS     TNS       Hold  
 ``release-1.3``      clean build, partition, PASS       +15.2   0         +9.2     0           0        5,643.1     45,249
 ``release-1.3``      clean build, top, PASS             +9.5    0         +9.9     0           0        5,029.6     39,686
 ``defects-3``        ``rate_skew``, 1.3 fails, 1.4 ok   n/a     n/a       n/a      n/a         n/a      n/a         n/a
+``release-1.4``      clean build, partition, PASS       +20.4   0         +10.5    0           0        5,676.1     45,333
+``release-1.4``      clean build, top, PASS             +23.3   0         +7.7     0           0        5,030.7     39,693
 ===================  =================================  ======  ========  =======  ==========  =======  ==========  ======
 
 1. Testbench
@@ -124,16 +126,21 @@ sign-off command's, with extracted parasitics, at the worst mode and corner.
 3. Open
 =======
 
-The following items failed or were not checked, as of ``release-1.3``:
+The following items failed or were not checked, as of ``release-1.4``:
 
-* The start cases of the design reviews of release 1.1 (F3 to F5, F7, O1,
-  G2 and G5) hold in release 1.3 (``review-probe-1``). The run
-  ``rate_skew`` fails on release 1.3 after a rate change with the partner
-  late, by 20 to 60 bits of skew (F4, F3 and O1, ``defects-2``). O2 is
-  fixed (``defects-1``), and F1 and G1 by the lock point.
-* The partition's mutant draws leave three survivors, in ``park_at_write``
-  and the held difference of the EB read, and the top's six
-  (``release-1.3``).
+* The start cases F5, F7, O1 and G5 of the design review of release 1.1
+  hold in release 1.4 (``review-probe-1``), and so do R1 and R5 of the
+  review of release 1.4 (a rate change that keeps the framing while the
+  partner stays on the old rate, and link training on the old rate's lock
+  for a few cycles). F3, F4 and G2 are fixed (``defects-3``), O2 is fixed
+  (``defects-1``), and F1 and G1 by the lock point.
+* No run shows that the 40-word drop count of release 1.4 is needed
+  (``defects-3``).
+* The partition's mutant draws leave four survivors, in ``park_at_write``
+  and the held difference of the EB read, and the top's seven, one of them
+  in the reset of a lane's rate epoch (``release-1.4``).
+* Release 1.4 was signed off with ``--record``; no release run was made of
+  it in ``release-1.4``.
 * The retire pointer's mend also covers a jump to the write pointer of a
   full buffer at compliance entry or at LINK_DISABLE, which no run aims at
   (``defects-2``).

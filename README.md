@@ -1,36 +1,36 @@
 # Tenrec-RTMR
 
-Tenrec-RTMR is the transport logic of a four-port USB4 board retimer that also carries Thunderbolt 3 links, built in ASAP7 at 1.0625 GHz. Each port relays two lanes toward the device and two toward the host. A lane is received on the PHY's recovered clock, block-locked, buffered, adjusted by SKIP blocks for clock offset and sent again on the core clock. The design has two levels: the partition `rtmr_port`, placed four times, and the top `rtmr_top` with the sideband engines, the register space, the event log and the register ring's entry node. It holds 220,682 placed cells (four partitions of 45,249 and 39,686 of the top's own, in release 1.3) and 18 SRAMs. The specification, interface, integration notes, pin plan and design review are in [doc/](doc/), and the flow runs in [runs/](runs/README.rst).
+Tenrec-RTMR is the transport logic of a four-port USB4 board retimer that also carries Thunderbolt 3 links, built in ASAP7 at 1.0625 GHz. Each port relays two lanes toward the device and two toward the host. A lane is received on the PHY's recovered clock, block-locked, buffered, adjusted by SKIP blocks for clock offset and sent again on the core clock. The design has two levels: the partition `rtmr_port`, placed four times, and the top `rtmr_top` with the sideband engines, the register space, the event log and the register ring's entry node. It holds 221,025 placed cells (four partitions of 45,333 and 39,693 of the top's own, in release 1.4) and 18 SRAMs. The specification, interface, integration notes, pin plan and design review are in [doc/](doc/), and the flow runs in [runs/](runs/README.rst).
 
 ![Placed rtmr_port](doc/images/rtmr_port_placed.png)
 
 ## Targets
 
-The targets are those of the specification. The figures below are those of release 1.3 (commit `a1b6ebc`), from run `release-1.3`: one clean `make -j2 THREADS=8 SIGNOFF_FLAGS=--release signoff` of that commit's RTL and flow, in which both levels give `SIGNOFF PASS` as release runs and every project check passes. Paths through an SRAM rest on typical-only timing views and SRAM power on abstract models, so every setup, hold, flat-timing, power and drop figure is an estimate in that part, as the sign-off command notes.
+The targets are those of the specification. The figures below are those of release 1.4 (commit `339c9c6`), from run `release-1.4`: one clean `make -j2 THREADS=8 SIGNOFF_FLAGS=--record signoff` of that commit's RTL and flow, in which both levels give `SIGNOFF PASS` and every project check passes. Paths through an SRAM rest on typical-only timing views and SRAM power on abstract models, so every setup, hold, flat-timing, power and drop figure is an estimate in that part, as the sign-off command notes.
 
-| Target                                    | Limit                          | Release 1.3                                                    | Met |
+| Target                                    | Limit                          | Release 1.4                                                    | Met |
 |-------------------------------------------|--------------------------------|----------------------------------------------------------------|-----|
-| Setup, every clock, SS with 5% OCV        | slack ≥ 0, both modes          | +15.2 ps partition, +9.5 ps top (routed, extracted; estimate)  | yes |
-| Hold, SS, TT and FF                       | slack ≥ 0, both modes          | +9.2 ps partition, +9.9 ps top (estimate)                      | yes |
+| Setup, every clock, SS with 5% OCV        | slack ≥ 0, both modes          | +20.4 ps partition, +23.3 ps top (routed, extracted; estimate) | yes |
+| Hold, SS, TT and FF                       | slack ≥ 0, both modes          | +10.5 ps partition, +7.7 ps top (estimate)                     | yes |
 | Flat timing, every path of the chip       | slack ≥ 0, every mode, SS, FF  | setup +9.5 ps (func, SS, `select_source_q` inside the top's event log), hold +5.6 ps (FF, `p2_d1_rx_data[16]` into `u_port2`); estimate, register files at ±10% | yes |
 | Flat timing, paths through partition pins | slack ≥ 0, every mode, SS, FF  | setup +163.6 ps (func, SS), hold +5.6 ps (FF)                 | yes |
 | Slew, capacitance and fanout              | ≤ 0.32 ns slew                 | no pin over at either level                                    | yes |
 | Slowest lane throughput                   | ≥ 20.625 Gb/s                  | 20.627 Gb/s                                                    | yes |
 | EB read to transmit latency               | ≤ 7 core cycles                | held by the RTL assertion in every bench run                   | yes |
-| Lane-to-lane skew                         | zero added                     | as specification 5.9 states in the twelve runs; not after a rate change with the partner late (run `rate_skew` fails), and open start cases in the design review, sections 5 and 7 | no |
+| Lane-to-lane skew                         | zero added                     | as specification 5.9 states in the twelve runs, `rate_skew` with rate changes and a late partner among them; open start cases in the design review, sections 5 and 9 | no |
 | Static IR drop, partition                 | ≤ 1.0% per rail                | 0.64% worst rail (estimate)                                    | yes |
 | Static IR drop, top                       | ≤ 2.0% per rail                | 1.92% worst rail (estimate)                                    | yes |
-| SLVT share                                | ≤ 28% of cells                 | 22.5% partition, 0.6% top                                      | yes |
+| SLVT share                                | ≤ 28% of cells                 | 22.2% partition, 0.6% top                                      | yes |
 | Partition outline                         | 1:2                            | 73.44 x 146.88 um                                              | yes |
-| Partition utilization                     | 52%                            | 56.8% routed                                                   | no  |
+| Partition utilization                     | 52%                            | 57.1% routed                                                   | no  |
 | Channels between partitions               | ≤ 12 um, plain                 | 10.368 um, no row or cell                                      | yes |
 | Keep-out                                  | no cell or signal wire         | none inside (routed top, `make rtmr_top.check-routed`)         | yes |
-| Partition cells                           | about 24,000 (estimate)        | 45,249 placed, 40,964 synthesized                              | n/a |
-| DRC, routing, LVS                         | no violation                   | 0 at both levels (the command's deck ran on 125 of the top's 624 windows, its own sample); LVS passes | yes |
-| Coverage, lines and branches              | ≥ 90%                          | 99.2% / 98.8% partition, 98.2% / 97.2% top                     | yes |
-| Mutants, whole and control draw           | 85% and 70%                    | 29 of 30, 18 of 20 partition; 28 of 30, 16 of 20 top           | yes |
+| Partition cells                           | about 24,000 (estimate)        | 45,333 placed, 41,069 synthesized                              | n/a |
+| DRC, routing, LVS                         | no violation                   | 0 at both levels (the command's deck ran on its own sample, 36 of the partition's 120 windows and 125 of the top's 624); LVS passes | yes |
+| Coverage, lines and branches              | ≥ 90%                          | 99.3% / 98.8% partition, 98.3% / 97.2% top                     | yes |
+| Mutants, whole and control draw           | 85% and 70%                    | 28 of 30, 18 of 20 partition; 28 of 30, 15 of 20 top           | yes |
 
-The utilization target is open. The specification (section 2.5) sized the outline at 52% from the first synthesis, and the routed partition fills 56.8% after scan, hold buffers, clock tree, repair and the buffering of long nets (row `partition_utilization` of `signoff/pending`). The testbench's twelve runs took 46 s in the partition's sign-off run and 49 s in the top's, against the command's guide of 40 s (a note, not a failure). The skew target is not met in every case: after a rate change whose partner stays on the old rate, a lane can restart on its stale lock and add 20 to 60 bits (design review finding F4, row `review_start_cases`).
+The utilization target is open. The specification (section 2.5) sized the outline at 52% from the first synthesis, and the routed partition fills 57.1% after scan, hold buffers, clock tree, repair and the buffering of long nets (row `partition_utilization` of `signoff/pending`). The testbench's twelve runs took 63 s in the partition's sign-off run and 59 s in the top's, against the command's guide of 40 s (a note, not a failure). The skew target is not met in every case: starts beside a partner whose delay is about 50 symbols or more, a lane left at a stopped partner's delay, and a rate change that keeps the framing while the partner stays on the old rate remain open (design review findings O1, F7 and R1, row `review_start_cases`).
 
 ## Tools
 
@@ -50,9 +50,9 @@ The ECOs of releases 1.0 and 1.1 (`eco/`, `flow/rtmr_port/eco*.tcl`, `flow/rtmr_
 
 `make ci` runs `.ci/run`, the checks of every landing: at both levels the sign-off groups for the lock, the design, the testbench, mutants and coverage; the partition's flow through global placement, its early sign-off and the floorplan and scan targets (with a misplaced case that must fail); the top's synthesis and the early sign-off of that netlist; the four-state simulation and the partition's scan shift simulation at global placement, each with a bad input that must fail.
 
-`make four-state` simulates the RTL of each level in Icarus Verilog from an unknown state, with every reset at its minimum length, and fails if any control output is unknown afterwards. `make scan-shift` writes each level's netlist from the database of `STAGE` (default `6_final`), simulates it with cell models read from the kit's Liberty and shifts a known pattern through every chain. `LEVEL` selects one level, and `CASE` names a file of tests/cases that must make the check fail. `make handoff-sdc CASE=tests/cases/handoff_sdc_dropped_rules.tcl` must fail (`flat-sdc-1`); on release 1.3's hand-off SDCs `make handoff-sdc` passes all six files, with every receive crossing of the 16 lanes bounded and all 16 register files derated by 10% (`release-1.3`).
+`make four-state` simulates the RTL of each level in Icarus Verilog from an unknown state, with every reset at its minimum length, and fails if any control output is unknown afterwards. `make scan-shift` writes each level's netlist from the database of `STAGE` (default `6_final`), simulates it with cell models read from the kit's Liberty and shifts a known pattern through every chain. `LEVEL` selects one level, and `CASE` names a file of tests/cases that must make the check fail. `make handoff-sdc CASE=tests/cases/handoff_sdc_dropped_rules.tcl` must fail (`flat-sdc-1`); on release 1.4's hand-off SDCs `make handoff-sdc` passes all six files, with every receive crossing of the 16 lanes bounded and all 16 register files derated by 10% (`release-1.4`).
 
-The testbench (specification, section 18.1) has twelve runs for sign-off. The defects found in release 1.1 each have a phase that fails on release 1.1's RTL and passes on release 1.2's (`defects-1`): the compliance re-entry in `prbs`, the 10 Gb/s start beside a forwarding partner in `rates`, the lone insertion after a paired insertion in `resets_alone`, and a `tx_data` hold monitor in every run. The lane lost after a rate change in release 1.2 has a phase at the end of `rates` that fails on release 1.2's RTL and passes on release 1.3's at seeds 1 to 6 (`defects-2`). A thirteenth run, `+test=rate_skew`, repeats `rates` and also holds the skew right after each rate change to specification 5.9; it fails on release 1.3 (design review finding F4) and lies outside sign-off and CI, as a listed miss.
+The testbench (specification, section 18.1) has twelve runs for sign-off. The defects found in release 1.1 each have a phase that fails on release 1.1's RTL and passes on release 1.2's (`defects-1`): the compliance re-entry in `prbs`, the 10 Gb/s start beside a forwarding partner in `rates`, the lone insertion after a paired insertion in `resets_alone`, and a `tx_data` hold monitor in every run. The lane lost after a rate change in release 1.2 has a phase at the end of `rates` that fails on release 1.2's RTL and passes on release 1.3's at seeds 1 to 6 (`defects-2`). The run `rate_skew` gives the stimulus of `rates`, holds the skew after each rate change with the partner late to specification 5.9, and fails when a buffer overflows while the lanes wait for the partner. It fails on release 1.3 at seeds 1 to 6 and passes on release 1.4 at seeds 1 to 12 (`defects-3`), and it stands among the twelve runs of sign-off and CI in place of `rates`, which stays in the testbench outside them.
 
 ## Releases
 
@@ -62,27 +62,30 @@ Releases are named by commit; the repository carries no tags.
 
 **Release 1.2** is commit `4d5f2c1`. It is laid out afresh from one RTL: release 1.0's RTL with both ECO patches folded in and the four RTL fixes. Release 1.1's routed databases were not on this machine, and a third change stacked on two ECOs would have copied and rerouted still more of the partition. Its partition gives `SIGNOFF PASS` (`release-1.2`: setup +18.5 ps, hold +12.6 ps, coverage 99.2% and 98.8%, mutants 28 of 30 and 18 of 20). Its top passes every check but the routing and rule checks, which find one M3 corner-to-corner spacing (20 nm) between two nets of `u_sideband3`'s CRC at 227.58, 75.27 um that the router's own check passes, so the top gives `SIGNOFF FAIL` and release 1.2 is not signed off. Two scripted reroutes of the nets at the marker stopped with DRT-1231 (a pin without access point) and are not in the flow. Flat timing of the assembly passes in both modes at SS and FF under the flat chip's hand-off constraints. Release 1.2 was later found to lose a lane for good after a rate change (design review, section 7, D7), a fault of its fix for the 10 Gb/s start.
 
-**Release 1.3** is commit `a1b6ebc`, with the RTL of commit `8a847b6`: release 1.2 with the retire pointer of `rtmr_eb_read` mended, so that a stopped read moved to the write pointer of a full buffer no longer strands it. It is laid out afresh by make in a clean clone, and one clean `make -j2 THREADS=8 SIGNOFF_FLAGS=--release signoff` gives `SIGNOFF PASS` at both levels as release runs, with every figure within 2% of its record, and every project check passes (`release-1.3`). Release 1.3 is the signed-off release. Release 1.3's top has no routing or rule marker. The third reroute tried on release 1.2's routed top is kept as `eco/top_reroute.patch`, outside the build and CI: applied to `flow/rtmr_top/final.tcl` at commit `4d5f2c1`, `make rtmr_top.final` reroutes the marker's two nets and the net of the pin that stopped the first two tries. It routed there with no violation in the router's own check and was never signed off.
+**Release 1.3** is commit `a1b6ebc`, with the RTL of commit `8a847b6`: release 1.2 with the retire pointer of `rtmr_eb_read` mended, so that a stopped read moved to the write pointer of a full buffer no longer strands it. It is laid out afresh by make in a clean clone, and one clean `make -j2 THREADS=8 SIGNOFF_FLAGS=--release signoff` gives `SIGNOFF PASS` at both levels as release runs, with every figure within 2% of its record, and every project check passes (`release-1.3`). Release 1.3's top has no routing or rule marker. Release 1.3 was later found to add 20 to 60 bits of skew after a rate change with the partner late (design review, section 8, D8). The third reroute tried on release 1.2's routed top is kept as `eco/top_reroute.patch`, outside the build and CI: applied to `flow/rtmr_top/final.tcl` at commit `4d5f2c1`, `make rtmr_top.final` reroutes the marker's two nets and the net of the pin that stopped the first two tries. It routed there with no violation in the router's own check and was never signed off.
+
+**Release 1.4** is commit `339c9c6`: release 1.3 with the start rules of `rtmr_eb_read` mended (commits `0836ca7` and `339c9c6`). Every rate change toggles a rate epoch that makes block lock drop lock, also at a change that keeps the framing, and the read side holds both lanes unlocked until one cycle after the epoch returns, so no read restarts on the old rate's lock. A start at the partner's delay needs 40 EB words since the last drop in both lanes and a partner locked at the current rate (specification 5.4, 5.9, 7.3 and 7.9). It is laid out afresh by make in a clean clone, and one clean `make -j2 THREADS=8 SIGNOFF_FLAGS=--record signoff` gives `SIGNOFF PASS` at both levels, with every project check passing (`release-1.4`). Release 1.4 is the signed-off release; its sign-off ran with `--record`, not as a release run (`--release`). The later commits change the testbench, whose check of overflows while the lanes wait passed the command's bench, coverage and mutant runs at both levels in CI, and documents and records. No ECO, reroute or metal change was needed; the scripts and patches of earlier ones stay outside the build and CI, at the commits named above.
 
 ## Status
 
-RTL freeze was at commit `95467e3`. The RTL changed after it for reasons from failing tests: in the closure RTL (commit `6b7a97b`), in commit `e265a69` (`survivors-1`), as the two ECO patches (specification sections 7.4 to 7.9 and 5.4 now state their rules), in commit `07696c8` for the defects of release 1.1 (`defects-1`) and in commit `8a847b6` for the defect of release 1.2 (`defects-2`).
+RTL freeze was at commit `95467e3`. The RTL changed after it for reasons from failing tests: in the closure RTL (commit `6b7a97b`), in commit `e265a69` (`survivors-1`), as the two ECO patches (specification sections 7.4 to 7.9 and 5.4 now state their rules), in commit `07696c8` for the defects of release 1.1 (`defects-1`), in commit `8a847b6` for the defect of release 1.2 (`defects-2`), in commit `0836ca7` for the defect of release 1.3 (`defects-3`) and in commit `339c9c6` for review finding R2 of its mend.
 
 Open, each with a row in `signoff/pending`:
-- `review_start_cases`: F3 to F5, F7, O1, G2 and G5 of the design review, section 5 (starts beside an unlocked or stopped partner, after a rate change and at the return to paired mode). The run `rate_skew` fails on release 1.3 at seeds 1 to 6, adding 20 to 60 bits of skew after a rate change with the partner late (F4, F3, O1; `defects-2`). O2 is fixed in release 1.2.
-- `partition_utilization`: 52% holds neither at synthesis nor routed (56.8%).
+- `review_start_cases`: F5, F7, O1 and G5 of the design review, section 5 (an insertion armed alone, a lane parked at a long or stopped partner's delay, deferral to an unlocked lane), and R1 and R5 of its section 9 (a rate change that keeps the framing while the partner stays on the old rate, and link training on the old rate's lock for a few cycles). F3, F4 and G2 are fixed in release 1.4 (`defects-3`), O2 in release 1.2.
+- `partition_utilization`: 52% holds neither at synthesis nor routed (57.1%).
 - `eco_counts_dropped_set`: the dropped-set case of `min_count` relies on regular drops.
 
 Weaknesses found and not listed there, because the sign-off command passes:
-- The partition's mutant draw leaves one survivor in the whole draw and two in the control draw, in the stopped-read logic of `rtmr_eb_read` (`park_at_write`, `!lock_reached_q` inverted and stuck at 1) and in its held difference (a bit of `difference_settle_q` stuck at 1); the rate-change phase killed the third `park_at_write` survivor of release 1.2. The top's draws leave six: a constant of the synchronizer reset, the EB write clock inverted, the sideband `request_valid` stuck at 1, lane alignment's `pending_q != 0` stuck at 1 and a bit of its `window_q` inverted, and the EB read's `target_locked` term stuck at 0. No better test is written for them yet.
+- The partition's mutant draw leaves two survivors in the whole draw and two in the control draw, in the stopped-read logic of `rtmr_eb_read` (`park_at_write`: `!running_q` stuck at 1, `!lock_reached_q` inverted and stuck at 1) and in its held difference (a bit of `difference_settle_q` stuck at 1). The top's draws leave seven: a constant of the synchronizer reset, the EB write clock inverted, the sideband `request_valid` stuck at 1, lane alignment's `pending_q != 0` stuck at 1 and a bit of its `window_q` inverted, the EB read's `target_locked` term stuck at 0, and the reset of one lane's rate epoch and hold stuck on, which the overflow check of `rate_skew` does not catch at the sign-off seed. No better test is written for them yet.
+- No run shows that the 40-word drop count of release 1.4 is needed: with it removed, `rate_skew` still passes (`defects-3`), because no run starts a lane beside a partner whose buffer dropped words. No run aims at two rate changes within one receive period either.
 - The lone-insertion phase of `resets_alone` fails on release 1.1 at 64b/66b on only 2 of 12 seeds (at 128b/132b on 10 of 12), so at 64b/66b one run does not catch that defect reliably.
 - The rate-change phase of `rates` hits the lost lane of release 1.2 in about one direction of four for each command; it gives the last command three times, and every seed from 1 to 6 hit it, but a seed can in principle miss it.
 - The retire pointer's mend also covers a read that jumps to the write pointer of a full buffer at compliance entry or at LINK_DISABLE; no run aims at those two cases.
 - Sets spaced closer than the pairing window can pair a pass with the next set's; `eb_thresholds` forbids a removal that fill matching may legally make after a corrupted set, and failed once on each of release 1.1 and 1.2 over eight perturbed core periods; and `rx_valid` gaps at different stream positions on the two lanes of a direction are aimed at by no run. These were found by probes while the defects were mended.
-- The port unit benches `tb_ring_node` and `tb_port` under `tests/unit/port` fail on release 1.1's RTL and on release 1.2's alike, and the two `+prbs_late` runs of the lane unit bench never end; CI does not run them, and they were not run on release 1.3.
+- The port unit benches `tb_ring_node` and `tb_port` under `tests/unit/port` fail on release 1.1's RTL and on release 1.2's alike, and the two `+prbs_late` runs of the lane unit bench never end; CI does not run them. The lane unit bench passed 67 of its 69 runs on commit `0836ca7`, the two `+prbs_late` runs being stopped; the port unit benches were not run on release 1.3 or 1.4.
 - The hand-off SDCs name one reference register per port group for all three corners, where sign-off picks one per corner; on these layouts their clocks arrive within 1 ps of each other.
 - `make handoff` built the hand-off folders of release 1.3 (10 files for the partition, 12 for the top, with the flat chip's SDC of both modes), and `make pin-plan` left the pin plan unchanged (`release-1.3`). The placement pictures of both levels were drawn again from release 1.3's placed databases by `make pictures`.
 
-Clean-clone CI (`.ci/run`) passed on commits `a1b6ebc` and `8d11a0a`, 14 steps, 0 failed, each in about 32 minutes (over the aim of 20, well inside 180); the later commits change only records, the README, the project's own rows of `signoff/pending`, the layout pictures, the cell counts of specification 2.6 and a patch outside the build.
+Clean-clone CI (`.ci/run`) passed on commit `a3ea197`, 14 steps, 0 failed, in about 48 minutes at the lowest priority beside the layout run of `release-1.4` (on an idle machine it took about 32 minutes for release 1.3, over the aim of 20 and well inside 180); the later commits change only records, the README, the specification's text, the record of `runs/signoff.csv` and the layout pictures.
 
-Figures from commit: `a1b6ebc` for release 1.3 (`release-1.3`, `defects-2`); `4d5f2c1` for release 1.2 (`release-1.2`, `defects-1`, `flat-sdc-1` on the layouts of `fresh-layout-1`); `0ba9a2a` for `release-1`; `5bcef2e` for release 1.1 in `release-1.1b`; the earlier records name their own commits.
+Figures from commit: `339c9c6` for release 1.4 (`release-1.4`, and `defects-3` with the testbench of `a3ea197`); `a1b6ebc` for release 1.3 (`release-1.3`, `defects-2`); `4d5f2c1` for release 1.2 (`release-1.2`, `defects-1`, `flat-sdc-1` on the layouts of `fresh-layout-1`); `0ba9a2a` for `release-1`; `5bcef2e` for release 1.1 in `release-1.1b`; the earlier records name their own commits.
