@@ -358,11 +358,11 @@ top's own rule between those clocks, which is the same.
 Paths                                    Constraint                             Reason
 =======================================  =====================================  ================================
 between ``pN_SL_rx_clk`` and             ``set_max_delay 941.1`` with           EB pointers in Gray code, lock,
-``core_clk``, both ways, in each of      ``-ignore_clock_latency``, and no      ordered-set toggles and the SKIP
-the 16 lanes                             hold check                             count cross through
-                                                                                synchronizers, and the bound
-                                                                                keeps the pointer bits within
-                                                                                one core period
+``core_clk``, both ways, in each of      ``-ignore_clock_latency``, and no      ordered-set and rate epoch
+the 16 lanes                             hold check                             toggles and the SKIP count cross
+                                                                                through synchronizers, and the
+                                                                                bound keeps the pointer bits
+                                                                                within one core period
 cell delays of every                     derate 0.90 early and 1.10 late        typical view only, as for the
 ``fakeregfile_32x46``                                                           top's two SRAMs
 =======================================  =====================================  ================================
