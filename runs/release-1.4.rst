@@ -132,7 +132,11 @@ The project's checks ran inside the same ``make signoff`` and passed:
   way than in release 1.3 for the rate epoch) and all 16 register files
   derated to 1.10 and 0.90 in the flat chip's files.
 
-HANDOFF_LINE
+After the run, ``make -j2 THREADS=8 handoff`` built 10 files for the
+partition and 12 for the top (with the flat chip's SDC of both modes),
+``make THREADS=8 pin-plan`` left ``doc/pin_plan.rst`` unchanged, and ``make
+THREADS=8 pictures`` drew both placement pictures again, in the same clone
+moved to commit ``dacf8b1``, whose stamps left every stage as built.
 
 The case runs that must fail were not part of this run. CI ran three of
 them on commit ``a3ea197`` (the misplaced floorplan, the cut scan chain and
