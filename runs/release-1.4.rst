@@ -138,7 +138,17 @@ partition and 12 for the top (with the flat chip's SDC of both modes),
 THREADS=8 pictures`` drew both placement pictures again, in the same clone
 moved to commit ``dacf8b1``, whose stamps left every stage as built.
 
-The case runs that must fail were not part of this run. CI ran three of
+``make handoff-sdc CASE=tests/cases/handoff_sdc_dropped_rules.tcl`` on
+release 1.4's SDCs, in a copy of the build folder, failed as it must::
+
+    register files: 4 derated 1.050 late and 0.950 early, not 1.10 and 0.90, such as g_lane[0].u_lane/u_eb_ram/u_ram
+    hand-off constraints failed: 3 problems in build/constraints/rtmr_port.func.sdc
+
+and ended with make's error. The case's rules reach both partition files
+(3 problems each) and both flat chip files (9 each), and the top's own two
+files passed.
+
+The other case runs that must fail were not part of this run. CI ran three of
 them on commit ``a3ea197`` (the misplaced floorplan, the cut scan chain and
 the four-state run with the core reset held off), and each failed as it
 must. CI passed 14 of 14 steps on that commit, whose testbench adds the
