@@ -139,8 +139,6 @@ The following items failed or were not checked, as of ``release-1.4``:
 * The partition's mutant draws leave four survivors, in ``park_at_write``
   and the held difference of the EB read, and the top's seven, one of them
   in the reset of a lane's rate epoch (``release-1.4``).
-* Release 1.4 was signed off with ``--record``; no release run was made of
-  it in ``release-1.4``.
 * The retire pointer's mend also covers a jump to the write pointer of a
   full buffer at compliance entry or at LINK_DISABLE, which no run aims at
   (``defects-2``).

@@ -31,21 +31,38 @@ beside the partition's sign-off run and a clean-clone CI run::
     rtmr_top 5_route took 1640 s
 
 The commits after ``339c9c6`` change the testbench, documents and records
-only. The testbench is no input of any layout stage, and the sign-off
-command's bench, coverage and mutant runs of commit ``a3ea197``'s testbench
-passed in CI (section 4).
+only, and the testbench is no input of any layout stage. The same clone was
+then moved to commit ``dacf8b1``, which holds the record of
+``runs/signoff.csv`` and the testbench's overflow check, and::
+
+    make -j2 THREADS=8 handoff
+    make THREADS=8 pin-plan
+    make THREADS=8 pictures
+    make -j2 THREADS=8 SIGNOFF_FLAGS=--release signoff
+
+ran there from 05:04 UTC. The stamps of every stage were unchanged, so make
+rebuilt no layout.
 
 2. Sign-off
 ===========
 
-Both runs passed::
+Both runs with ``--record`` passed::
 
     SIGNOFF PASS rtmr_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS rtmr_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
 With ``--record`` the ``record`` check writes the figures to
-``runs/signoff.csv`` and compares none, so it is not applicable. The main
-figures are listed below, beside release 1.3's.
+``runs/signoff.csv`` and compares none, so it is not applicable. Both
+release runs at ``dacf8b1`` passed with nothing open::
+
+    SIGNOFF PASS rtmr_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS rtmr_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Each ``report.json`` carries ``"release": true``, and the ``record`` check
+passed at both levels (16 of 16 figures within 2%). The release runs gave
+the same slack, drop, coverage and mutant figures as the recorded ones,
+with the testbench's overflow check in ``rate_skew``; their bench runs took
+52 and 63 s. The main figures are listed below, beside release 1.3's.
 
 ==========================================  ==============  ==============  ==============  ==============
 Figure                                      rtmr_port 1.3   rtmr_port 1.4   rtmr_top 1.3    rtmr_top 1.4
@@ -82,7 +99,8 @@ The mutant survivors are listed in the README. The partition's whole draw
 now leaves ``park_at_write``'s ``!running_q`` stuck at 1 beside the three
 of release 1.3, and the top's control draw leaves the reset of one lane's
 rate epoch and hold stuck on (``rtmr_eb_read``, line 171). That mutant
-also survived CI's run of the testbench with the overflow check.
+also survived the runs of CI and of the release run, whose testbench
+holds the overflow check.
 
 
 3. Flat timing
@@ -110,7 +128,9 @@ receive clock edge. Release 1.3's chip figures were +9.5 ps and +5.6 ps.
 4. Project checks
 =================
 
-The project's checks ran inside the same ``make signoff`` and passed:
+The project's checks ran inside the ``make signoff`` of the record and
+passed, and they passed again with the same figures inside the release
+run's (flat timing gave the same worst paths to 0.1 ps):
 
 * ``make figures``: partition 45,333 cells, 57.1% utilization, 22.2% SLVT,
   port-register clock skew 33.3 ps on ``core_clk`` and at most 21.8 ps on a

@@ -6,7 +6,7 @@ Tenrec-RTMR is the transport logic of a four-port USB4 board retimer that also c
 
 ## Targets
 
-The targets are those of the specification. The figures below are those of release 1.4 (commit `339c9c6`), from run `release-1.4`: one clean `make -j2 THREADS=8 SIGNOFF_FLAGS=--record signoff` of that commit's RTL and flow, in which both levels give `SIGNOFF PASS` and every project check passes. Paths through an SRAM rest on typical-only timing views and SRAM power on abstract models, so every setup, hold, flat-timing, power and drop figure is an estimate in that part, as the sign-off command notes.
+The targets are those of the specification. The figures below are those of release 1.4 (commit `339c9c6`), from run `release-1.4`: one clean `make -j2 THREADS=8 SIGNOFF_FLAGS=--record signoff` of that commit's RTL and flow, in which both levels give `SIGNOFF PASS` and every project check passes, and a second `make -j2 THREADS=8 SIGNOFF_FLAGS=--release signoff` on the same layouts at commit `dacf8b1`, in which both levels give `SIGNOFF PASS` as release runs with every figure within 2% of its record. Paths through an SRAM rest on typical-only timing views and SRAM power on abstract models, so every setup, hold, flat-timing, power and drop figure is an estimate in that part, as the sign-off command notes.
 
 | Target                                    | Limit                          | Release 1.4                                                    | Met |
 |-------------------------------------------|--------------------------------|----------------------------------------------------------------|-----|
@@ -64,7 +64,7 @@ Releases are named by commit; the repository carries no tags.
 
 **Release 1.3** is commit `a1b6ebc`, with the RTL of commit `8a847b6`: release 1.2 with the retire pointer of `rtmr_eb_read` mended, so that a stopped read moved to the write pointer of a full buffer no longer strands it. It is laid out afresh by make in a clean clone, and one clean `make -j2 THREADS=8 SIGNOFF_FLAGS=--release signoff` gives `SIGNOFF PASS` at both levels as release runs, with every figure within 2% of its record, and every project check passes (`release-1.3`). Release 1.3's top has no routing or rule marker. Release 1.3 was later found to add 20 to 60 bits of skew after a rate change with the partner late (design review, section 8, D8). The third reroute tried on release 1.2's routed top is kept as `eco/top_reroute.patch`, outside the build and CI: applied to `flow/rtmr_top/final.tcl` at commit `4d5f2c1`, `make rtmr_top.final` reroutes the marker's two nets and the net of the pin that stopped the first two tries. It routed there with no violation in the router's own check and was never signed off.
 
-**Release 1.4** is commit `339c9c6`: release 1.3 with the start rules of `rtmr_eb_read` mended (commits `0836ca7` and `339c9c6`). Every rate change toggles a rate epoch that makes block lock drop lock, also at a change that keeps the framing, and the read side holds both lanes unlocked until one cycle after the epoch returns, so no read restarts on the old rate's lock. A start at the partner's delay needs 40 EB words since the last drop in both lanes and a partner locked at the current rate (specification 5.4, 5.9, 7.3 and 7.9). It is laid out afresh by make in a clean clone, and one clean `make -j2 THREADS=8 SIGNOFF_FLAGS=--record signoff` gives `SIGNOFF PASS` at both levels, with every project check passing (`release-1.4`). Release 1.4 is the signed-off release; its sign-off ran with `--record`, not as a release run (`--release`). The later commits change the testbench, whose check of overflows while the lanes wait passed the command's bench, coverage and mutant runs at both levels in CI, and documents and records. No ECO, reroute or metal change was needed; the scripts and patches of earlier ones stay outside the build and CI, at the commits named above.
+**Release 1.4** is commit `339c9c6`: release 1.3 with the start rules of `rtmr_eb_read` mended (commits `0836ca7` and `339c9c6`). Every rate change toggles a rate epoch that makes block lock drop lock, also at a change that keeps the framing, and the read side holds both lanes unlocked until one cycle after the epoch returns, so no read restarts on the old rate's lock. A start at the partner's delay needs 40 EB words since the last drop in both lanes and a partner locked at the current rate (specification 5.4, 5.9, 7.3 and 7.9). It is laid out afresh by make in a clean clone, and one clean `make -j2 THREADS=8 SIGNOFF_FLAGS=--record signoff` gives `SIGNOFF PASS` at both levels, with every project check passing (`release-1.4`). A second `make -j2 THREADS=8 SIGNOFF_FLAGS=--release signoff` at commit `dacf8b1`, whose testbench holds the check of overflows while the lanes wait, rebuilt nothing and gives `SIGNOFF PASS` at both levels as release runs, with every figure within 2% of its record, and every project check passes again. Release 1.4 is the signed-off release. No ECO, reroute or metal change was needed; the scripts and patches of earlier ones stay outside the build and CI, at the commits named above.
 
 ## Status
 
