@@ -12,8 +12,8 @@ The targets are those of the specification. The figures below are those of relea
 |-------------------------------------------|--------------------------------|----------------------------------------------------------------|-----|
 | Setup, every clock, SS with 5% OCV        | slack ≥ 0, both modes          | +20.4 ps partition, +23.3 ps top (routed, extracted; estimate) | yes |
 | Hold, SS, TT and FF                       | slack ≥ 0, both modes          | +10.5 ps partition, +7.7 ps top (estimate)                     | yes |
-| Flat timing, every path of the chip       | slack ≥ 0, every mode, SS, FF  | setup +9.5 ps (func, SS, `select_source_q` inside the top's event log), hold +5.6 ps (FF, `p2_d1_rx_data[16]` into `u_port2`); estimate, register files at ±10% | yes |
-| Flat timing, paths through partition pins | slack ≥ 0, every mode, SS, FF  | setup +163.6 ps (func, SS), hold +5.6 ps (FF)                 | yes |
+| Flat timing, every path of the chip       | slack ≥ 0, every mode, SS, FF  | setup +20.4 ps (func, SS, the EB read of lane 0 in `u_port0`), hold +3.7 ps (FF, entering at `p2_h1_rx_data[0]`); estimate, register files at ±10% | yes |
+| Flat timing, paths through partition pins | slack ≥ 0, every mode, SS, FF  | setup +178.6 ps (func, SS), hold +3.7 ps (FF)                  | yes |
 | Slew, capacitance and fanout              | ≤ 0.32 ns slew                 | no pin over at either level                                    | yes |
 | Slowest lane throughput                   | ≥ 20.625 Gb/s                  | 20.627 Gb/s                                                    | yes |
 | EB read to transmit latency               | ≤ 7 core cycles                | held by the RTL assertion in every bench run                   | yes |
