@@ -546,7 +546,19 @@ transmitted streams.
   which the design review lists.
 * Every rate change drops lock on every lane of the port, also one that
   keeps the framing, so a locked lane logs ``EV_LOCK`` 0 after each change,
-  and no read restarts before its lane is locked at the new rate.
+  and no read restarts before its lane is locked at the new rate. A lock
+  counts only once a window of 1,088 core cycles at the 20 Gb/s rates, or
+  2,176 at the 10 Gb/s rates, begun after the lock and after the last
+  LINK_ENABLE or rate change, has written the symbols of the selected rate
+  (specification, section 5.4). A partner that still sends another rate is
+  therefore not forwarded, at a rate change and at LINK_ENABLE alike. Both
+  lanes of the direction wait with their buffers kept from filling. Once
+  the partner sends the selected rate, the lock counts by the end of the
+  second window after its change, or of the first whole window after a
+  relock, and the lanes then start with the skew of the specification,
+  section 5.9. ``EV_LOCK`` and the locked bit of
+  ``LANE_STATUS`` show block lock alone, so a lane can read locked while it
+  waits, and link training can reach ACTIVE while nothing is forwarded.
 * A lane started near either end of the accepted range may make one
   adjustment against its clock offset at its first set. Every later
   adjustment follows the offset.

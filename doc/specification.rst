@@ -764,13 +764,54 @@ rules below for an unlocked lane. The two returned bits can differ by one
 cycle, so the lock seen after that cycle was found after the change, and
 every word written before the change lies before the new lock point. Two
 changes close enough that block lock sees neither leave the epoch and the
-lock as they were, and the read side waits only for the epoch.
+lock as they were, and the read side waits for the epoch and then for the
+rate check below.
 
-Between the framings a lock found after the change is a lock at the new
-rate, because neither framing's headers are valid in the other's stream.
-At a change that keeps the framing, a link partner that still sends the
-old rate can be locked to if the PHY delivers its stream, and the read then
-starts on that stream.
+A lock found after the change need not be a lock at the new rate. At a
+change that keeps the framing, a link partner that still sends the old
+rate can be locked to, because its headers are valid in the new framing
+too. A 64b/66b stream of control blocks alone (training sets and IDLE) also
+shows valid 128b/132b headers at one offset, so even a change between the
+framings does not settle it. The read side therefore also compares the
+locked stream with the selected rate. It counts the symbols written in
+windows of 1,088 core cycles at the 20 Gb/s rates and 2,176 at the 10 Gb/s
+rates, whole cadence periods of every rate (section 2.1). In one window the
+cadence reads 1,056 symbols at rates 0 and 2 and 1,024 at rates 1 and 3, so
+the counts of any two rates lie at least 32 symbols apart. A window that
+wrote within 16 symbols of the selected rate's count matches.
+
+The first window starts when the lane is locked and the link is enabled,
+out of compliance mode and with no rate change pending. Every lock, rate
+change, LINK_ENABLE and exit from compliance mode starts it again with no
+match, so a match found before the command never counts. Windows then
+follow one another, and each is judged. The lane counts as locked at the
+current rate from the end of a matching window to the end of the next
+window that does not match. A window that does not match never stops a
+running read, but the lane is then not steady for its partner (section
+5.9) until a window matches again. Lane alignment, link training,
+``EV_LOCK`` and the locked bit of ``LANE_STATUS`` use block lock alone.
+
+The count can be one symbol off at each end of a window, a clock offset
+moves it in proportion, and each cycle in which ``rx_valid`` is 0 lowers it
+by one. With up to two such cycles in a window, every rate is matched and
+every other rate refused for offsets up to 11,000 ppm. A window with a
+longer gap can fail, and the next window decides.
+
+A start after a lock or a LINK_ENABLE therefore waits for one window at
+least, 1,088 core cycles (1.02 us) at the 20 Gb/s rates and 2,176
+(2.05 us) at the 10 Gb/s rates. A partner that reaches the new rate later
+is matched by the end of the second window after its change, or, if its
+change costs lock, by the end of the first whole window after the relock.
+While the partner still sends another rate, both reads stay stopped and
+follow the rules below for an unlocked lane, so no buffer fills. The lock
+point is set at the end of the first matching window, so every word
+written before it lies before the lock point. This holds at a rate change,
+at LINK_ENABLE from DISABLED and after a core reset alike. A partner that
+leaves the selected rate during a window, with lock kept, can still be
+matched while the part of the window at the other rate moves the count by
+less than 16 symbols. Between the two 10 Gb/s rates that is up to about
+half the window, and between a 20 Gb/s and a 10 Gb/s rate of 64b/66b
+about 3%.
 
 A stopped read that waits for its partner's delay follows that place
 whenever the place lies ahead of the read and at or behind the write
@@ -1278,10 +1319,13 @@ pairs again at that delay without a restart, and fill matching then brings
 the fills within one block. Zero added skew is promised only after a read
 restart (a reset, an underrun or a rate change). After a rate change both
 reads of the direction stay stopped until each lane is locked at the new
-rate (section 5.4). The first lane to start then starts at EB_START, and
-the other at its delay once 40 EB words have been written in each lane
-since its last drop (section 5.9), so a read that ran on the old rate's
-lock is never taken as the partner's delay.
+rate, which takes a lock found after the change and a window of written
+symbols that matches the new rate (section 5.4), so neither read starts on
+a partner that still sends the old rate, whatever the framing. The first
+lane to start then starts at EB_START, and the other at its delay once 40
+EB words have been written in each lane since its last drop (section 5.9).
+The same holds at LINK_ENABLE while the partner sends another rate than the
+selected one.
 
 Because the fills of a pair hold the adjustments of both lanes, fill
 matching never acts on a difference that an insertion or removal still in
@@ -1605,9 +1649,11 @@ The rules below complete sections 7.5 to 7.8.
   core reset, like bits 2 and 3.
 * Rate change. Both read sides stop at the change, which clears both flags,
   so a count received at the old rate never withholds a removal at the new
-  one. Neither read restarts before its lane is locked at the new rate
-  (section 5.4). The first lane to start does so at EB_START, and the other
-  at its partner's delay (section 5.9).
+  one. Neither read restarts before its lane is locked at the new rate,
+  with a window of written symbols that matches it (section 5.4), also
+  while the partner still sends the old rate. The
+  first lane to start does so at EB_START, and the other at its partner's
+  delay (section 5.9).
 * Underrun and compliance mode. The read side stops, which clears the flag.
 * Start of the read side. A count that reaches ``core_clk`` while the read
   side is stopped is not kept. A set already in the EB when the read side

@@ -163,9 +163,9 @@ module rtmr_eb_read
   // they were, and the lane goes on without waiting for a drop.
   logic rate_epoch_q;
   logic relock_q;
-  logic lane_locked;
+  logic rate_locked;
 
-  assign lane_locked = locked && !relock_q;
+  assign rate_locked = locked && !relock_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -175,6 +175,67 @@ module rtmr_eb_read
       if (rate != rate_q)
         rate_epoch_q <= !rate_epoch_q;
       relock_q <= rate != rate_q || rate_epoch_seen != rate_epoch_q;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Rate of the locked stream
+  // ---------------------------------------------------------------------------
+
+  // At a change that keeps the framing, block lock can find a partner that
+  // still sends the old rate, because its headers are valid at the new rate
+  // too, and a stream of control blocks at 64b/66b can even pass for one at
+  // 128b/132b. The lane therefore counts as locked only once a window in lock
+  // has written within 16 symbols of what the cadence reads in it, 1,056 at
+  // rates 0 and 2 and 1,024 at rates 1 and 3, so that any two rates lie at
+  // least 32 symbols apart. The window is twice as long at the 10 Gb/s rates.
+  // Windows start again at every lock, LINK_ENABLE and rate change, so that a
+  // match found before the command never counts, and the last one decides.
+  localparam logic [11:0] RATE_MARGIN = 12'd16;
+
+  logic        rate_slow;
+  logic [11:0] rate_window;
+  logic [11:0] rate_expected;
+  logic [6:0]  rate_symbol_q;
+  logic [2:0]  rate_step;
+  logic [11:0] rate_cycles_q;
+  logic [11:0] rate_written_q;
+  logic [11:0] rate_written;
+  logic [11:0] rate_error;
+  logic        rate_window_end;
+  logic        rate_in_band;
+  logic        rate_match_q;
+  logic        lane_locked;
+
+  assign rate_slow       = rate == RATE_TB3_10G || rate == RATE_GEN2_10G;
+  assign rate_window     = rate_slow ? 12'd2176 : 12'd1088;
+  assign rate_expected   = rate == RATE_TB3_20G || rate == RATE_TB3_10G ? 12'd1056 : 12'd1024;
+  assign rate_step       = 3'(write_symbol_q - rate_symbol_q);
+  assign rate_written    = 12'(rate_written_q + {9'd0, rate_step});
+  assign rate_error      = 12'(rate_written - rate_expected);
+  assign rate_window_end = rate_cycles_q == 12'(rate_window - 12'd1);
+  assign rate_in_band    = rate_error[11] ? rate_error >= 12'(-RATE_MARGIN) : rate_error <= RATE_MARGIN;
+  assign lane_locked     = rate_locked && rate_match_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      rate_symbol_q <= '0;
+    else
+      rate_symbol_q <= write_symbol_q;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !rate_locked || stop_forward) begin
+      rate_cycles_q  <= '0;
+      rate_written_q <= '0;
+      rate_match_q   <= 1'b0;
+    end else if (rate_window_end) begin
+      rate_cycles_q  <= '0;
+      rate_written_q <= '0;
+      rate_match_q   <= rate_in_band;
+    end else begin
+      rate_cycles_q  <= 12'(rate_cycles_q + 12'd1);
+      rate_written_q <= rate_written;
     end
   end
 
