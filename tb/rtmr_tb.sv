@@ -3990,16 +3990,21 @@ module rtmr_tb;
   endtask
 
   // Link enable of port 0 with a C = 2 set on lane 0 among the first 32
-  // symbols that it forwards, and C = 3 after it. The read side starts with
-  // the first transmit word, a few blocks behind the one driven then, so the
-  // set is placed three blocks after that one. Lane 1 starts later at its
+  // symbols that it forwards, and C = 3 after it. The read side starts only
+  // after a rate window of 1,088 core cycles (2,176 at 10 Gb/s) begun by the
+  // link enable, at a lock point 8 EB words past the write pointer seen at the
+  // window's end. That pointer trails the driven block by about as much, so
+  // the first block forwarded is near the one driven one window after the
+  // first transmit word, and the set is placed five blocks after that one,
+  // near the middle of the first EB_START symbols. Lane 1 starts later at its
   // partner's delay and receives C = 3 at that set.
 
   task automatic enable_count();
     logic [1:0]  rate    [PORTS];
     logic [1:0]  pattern [PORTS];
     int unsigned index;
-    int unsigned first_word_block;
+    int unsigned window_block;
+    int          window;
     logic [7:0]  count;
     int          outcome;
     real         ahead;
@@ -4029,8 +4034,11 @@ module rtmr_tb;
       begin
         while (tx_valid[0] !== 1'b1)
           #(0.1);
-        first_word_block = drive_block[0] > drive_block[1] ? drive_block[0] : drive_block[1];
-        index            = first_word_block + 3;
+        window = rate_is_gen3(lane_rate[0]) || lane_rate[0] == RATE_TB3_20G ? 1088 : 2176;
+        repeat (window)
+          @(posedge core_clk);
+        window_block = drive_block[0] > drive_block[1] ? drive_block[0] : drive_block[1];
+        index        = window_block + 5;
 
         // A set of the old spacing that has not started yet carries the count
         if (index % 48 == 1 || index % 48 == 2)
@@ -4052,13 +4060,15 @@ module rtmr_tb;
       if (index > mon_sync_index[g])
         wait_set_passed(g, index, "counts");
       if (index <= mon_sync_index[g] || ahead >= real'(EB_START_DEFAULT))
-        fail($sformatf("counts: %s set at block %0d, first block forwarded %0d, %0.1f symbols ahead of it", lane_name(g),
-                       index, mon_sync_index[g], ahead));
+        fail($sformatf("counts: %s set at block %0d, first block forwarded %0d, %0.1f symbols ahead of it, %s %0d",
+                       lane_name(g), index, mon_sync_index[g], ahead, "block driven at the window's end",
+                       window_block));
       else if (!set_logged(g, index, count, outcome) || !minimum_count(count) || outcome != SKIP_SET_UNCHANGED)
         fail($sformatf("counts: %s did not pass the set at block %0d unchanged with C = 2", lane_name(g), index));
       else
-        note($sformatf("counts: %s C = 2 set at block %0d, %0.1f symbols after the first block forwarded (%0d)",
-                       lane_name(g), index, ahead, mon_sync_index[g]));
+        note($sformatf("counts: %s C = 2 set at block %0d, %0.1f symbols after the first block forwarded (%0d), %s %0d",
+                       lane_name(g), index, ahead, mon_sync_index[g], "block driven at the window's end",
+                       window_block));
     end
     min_run(0, NEVER, NEVER);
     #(500.0);
