@@ -2155,13 +2155,24 @@ are listed below.
 |                   | to 1,060 ps behind lane 0's, and again at      | no overflow event is logged once every lane    |
 |                   | phases from 0.05 to 1.85 ns, with receive      | forwards, and every lane reads locked and      |
 |                   | skews of up to 196 bits either way, both lanes | paired with no overflow or underrun flag.      |
-|                   | of a direction within 50 ppm of nominal and    | After the rate changes, every lane forwards    |
-|                   | SKIP sets of 2 to 4 blocks. Then rate changes  | with the skew of section 5.9 and keeps its     |
-|                   | from 10 Gb/s to 20.0 Gb/s (128b/132b) and back | fill in the band, and no overflow or underrun  |
-|                   | (the second one made three times), each with   | is flagged or logged in the watched window. No |
-|                   | the partner on the old rate for 1,000 to 3,500 | lane's overflow flag is set from the first     |
-|                   | cycles, offsets within 100 ppm, receive skews  | command of a rate change until its port is     |
-|                   | within 40 bits and SKIP sets of 3 or 4 blocks. | ACTIVE again.                                  |
+|                   | of a direction within 50 ppm of nominal and    | After the rate changes and link enables, every |
+|                   | SKIP sets of 2 to 4 blocks. Then rate changes  | lane forwards with the skew of section 5.9 and |
+|                   | from 10 Gb/s to 20.0 Gb/s (128b/132b) and back | keeps its fill in the band, and no overflow or |
+|                   | (the second one made three times), each with   | underrun is flagged or logged in the watched   |
+|                   | the partner on the old rate for 1,000 to 3,500 | window. No lane's overflow flag is set from    |
+|                   | cycles, offsets within 100 ppm, receive skews  | the first command of a rate change until its   |
+|                   | within 40 bits and SKIP sets of 3 or 4 blocks. | port is ACTIVE again. Within 64b/66b no        |
+|                   | Then, drawn alike, changes within 64b/66b with | overflow or underrun flag is set until every   |
+|                   | the partner on the old rate for 1,000 to 3,500 | lane forwards again, and no lane forwards a    |
+|                   | cycles and no break in its block framing, from | block sent before the partner's change.        |
+|                   | 10 Gb/s to 20.625 Gb/s, back to 10.3125 or     |                                                |
+|                   | 10.0 Gb/s by port and between the two 10 Gb/s  |                                                |
+|                   | rates. Last, LINK_ENABLE from DISABLED and     |                                                |
+|                   | after a core reset at a 64b/66b rate that the  |                                                |
+|                   | partner reaches 1,000 to 3,500 cycles later.   |                                                |
+|                   | Some of these partners change rate while the   |                                                |
+|                   | link is down, 100 to 2,500 cycles before the   |                                                |
+|                   | command.                                       |                                                |
 +-------------------+------------------------------------------------+------------------------------------------------+
 | ``resets_alone``  | Each reset alone in mid-traffic, a ring reset  | Clean restart with no stale data, the partner  |
 |                   | with a frame in flight, and an access right    | lane undisturbed, no added skew after a lane   |
@@ -2248,9 +2259,9 @@ are listed below.
 |                   | SKIP ordered sets of three blocks with C = 3.  |                                                |
 +-------------------+------------------------------------------------+------------------------------------------------+
 
-The run ``rates`` gives the same stimulus as ``rate_skew``, only reports
-the skew after each rate change and does not read the overflow flags before
-ACTIVE. It lies outside the twelve.
+The run ``rates`` gives the stimulus of ``rate_skew`` without the changes
+within 64b/66b, only reports the skew after each rate change and does not
+read the overflow flags before ACTIVE. It lies outside the twelve.
 
 Every run checks the items below on every lane.
 

@@ -1137,6 +1137,8 @@ module rtmr_tb;
 
     half_period_starts();
     late_partner_rate_changes();
+    if (rate_skew_judged)
+      late_partner_same_framing();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1331,19 +1333,48 @@ module rtmr_tb;
                      found, count > most ? most : count, count));
   endtask
 
+  // Zeros on one lane of each direction of a port move it to a receive skew
+  // of 'skew' bits at 'rate'
+  function automatic void receive_skew_set(int port, logic [1:0] rate, int skew [DIRECTIONS]);
+    int lag;
+    for (int d = 2 * port; d < 2 * port + 2; d++) begin
+      lag = pair_lag_bits(2 * d + 1, real'(skew[d]) * rx_period_ns(rate) / 20.0);
+      if (lag >= 0)
+        lag_bits[2*d+1] = lag;
+      else
+        lag_bits[2*d] = -lag;
+    end
+  endfunction
+
   // The partner of one port stays on the old rate until 'switch_cycle', with
   // the port training at the new rate and every lane unlocked. It then
   // changes rate at one block index on all four lanes, and the port must
   // return to ACTIVE. In rate_skew no lane of the port may have overflowed
   // since its flag was cleared ahead of the first command of the pass.
+  //
+  // When the old rate has the new rate's framing, block lock may lock to the
+  // old stream and training may reach ACTIVE on it, so only the rate of
+  // LINK_STATUS is held. The receive skew is then set before the command,
+  // because zeros here would break the block framing, and the monitors start
+  // at the change, so that a read started on the old stream shows as a
+  // stale block.
   task automatic partner_rate_change(input int port, input logic [1:0] rate, input longint switch_cycle,
                                      input int skew [DIRECTIONS], input string what, output longint active_cycle);
-    int          lag;
     int unsigned at_block;
     bit          driven;
+    bit          keeps;
+    logic [31:0] status;
     logic [31:0] value;
+    keeps = rate_is_gen3(lane_rate[4*port]) == rate_is_gen3(rate);
     fork
-      sb_expect_status(port, 4'h0, rate, STATE_TRAINING, {what, ", partner on the old rate"});
+      if (!keeps) begin
+        sb_expect_status(port, 4'h0, rate, STATE_TRAINING, {what, ", partner on the old rate"});
+      end else begin
+        sb_local_read(port, SB_LINK_STATUS, status);
+        if (status[3:2] != rate || (status[1:0] != STATE_TRAINING && status[1:0] != STATE_ACTIVE))
+          fail($sformatf("%s, partner on the old rate: port %0d LINK_STATUS %h, expected rate %0d in TRAINING or ACTIVE",
+                         what, port, status, rate));
+      end
       begin
         while (core_cycle < switch_cycle)
           @(negedge core_clk);
@@ -1357,21 +1388,21 @@ module rtmr_tb;
           set_rate(g, rate, at_block);
           fresh_index[g] = at_block;
         end
+        if (keeps) begin
+          for (int d = 2 * port; d < 2 * port + 2; d++)
+            skew_relaxed[d] = 1'b1;
+          monitors_start(port_lanes(4'h1 << port), MON_FORWARD);
+        end else begin
 
-        // The receive skew is set from blocks of the new rate, long before
-        // the 64 good headers of a lock
-        do begin
-          @(negedge core_clk);
-          driven = 1'b1;
-          for (int g = 4 * port; g < 4 * port + 4; g++)
-            driven &= drive_block[g] >= at_block + 8;
-        end while (!driven);
-        for (int d = 2 * port; d < 2 * port + 2; d++) begin
-          lag = pair_lag_bits(2 * d + 1, real'(skew[d]) * rx_period_ns(rate) / 20.0);
-          if (lag >= 0)
-            lag_bits[2*d+1] = lag;
-          else
-            lag_bits[2*d] = -lag;
+          // The receive skew is set from blocks of the new rate, long before
+          // the 64 good headers of a lock
+          do begin
+            @(negedge core_clk);
+            driven = 1'b1;
+            for (int g = 4 * port; g < 4 * port + 4; g++)
+              driven &= drive_block[g] >= at_block + 8;
+          end while (!driven);
+          receive_skew_set(port, rate, skew);
         end
       end
     join
@@ -1391,6 +1422,10 @@ module rtmr_tb;
     end
   endtask
 
+  localparam int START_BY_CHANGE     = 0;
+  localparam int START_FROM_DISABLED = 1;
+  localparam int START_AFTER_RESET   = 2;
+
   // LINK_ENABLE at a new rate on every port, given 'tries' times, whose
   // partner keeps the old rate for 'stale' cycles after the last command.
   // Monitors start halfway through 'settle' cycles after the last port is
@@ -1399,24 +1434,39 @@ module rtmr_tb;
   // fill in the band, raise no sticky flag and log no overflow or underrun.
   // The run rate_skew also holds the skew after the start to the start rule,
   // and no lane may overflow from the first command until its port is ACTIVE.
-  task automatic rate_change_pass(input logic [1:0] rate [PORTS], input int stale [PORTS],
-                                  input real ppm [DIRECTIONS], input real phase [DIRECTIONS],
-                                  input int skew [DIRECTIONS], input int tries, input int settle, input int watch,
-                                  input string what);
+  //
+  // With 'start' at START_FROM_DISABLED the link is disabled first, and at
+  // START_AFTER_RESET the core is reset. The partner then moves to
+  // 'partner', 'lead' cycles before LINK_ENABLE acts. START_BY_CHANGE takes
+  // the partner's rate as it is. On a port whose partner's rate has the new
+  // rate's framing, no lane may overflow or underrun from the first command
+  // until every lane forwards again, because the port can be ACTIVE before
+  // the reads start.
+  task automatic rate_change_pass(input logic [1:0] rate [PORTS], input logic [1:0] partner [PORTS],
+                                  input int lead [PORTS], input int stale [PORTS], input real ppm [DIRECTIONS],
+                                  input real phase [DIRECTIONS], input int skew [DIRECTIONS], input int tries,
+                                  input int settle, input int watch, input int start, input string what);
     logic [1:0]  old_rate       [PORTS];
     logic [1:0]  pattern        [PORTS];
     longint      active_cycle   [PORTS];
     int          samples_before [DIRECTIONS];
     int          blocks_before  [LANES];
     int          syncs_before   [LANES];
+    logic [3:0]  keeps;
+    logic [3:0]  moved;
+    int unsigned block_mark     [LANES];
     byte_list_t  frame;
     longint      command_cycle;
+    longint      sent_cycle;
     longint      last_active;
     logic [31:0] value;
     logic [31:0] stamp_first;
     logic [31:0] stamp_last;
+    int unsigned at_block;
     int          first;
     int          last;
+    int          lead_most;
+    bit          driven;
     realtime     window_start;
     real         expected;
 
@@ -1432,15 +1482,62 @@ module rtmr_tb;
     for (int p = 0; p < PORTS; p++) begin
       old_rate[p] = lane_rate[4*p];
       pattern[p]  = prbs_pattern[4*p];
-      note($sformatf("%s: port %0d from rate %0d to %0d, partner late by %0d cycles, %0.0f and %0.0f ppm, lane 1 clocks %0.2f and %0.2f periods behind, skews %0d and %0d bits",
-                     what, p, lane_rate[4*p], rate[p], stale[p], ppm[2*p], ppm[2*p+1], phase[2*p], phase[2*p+1],
-                     skew[2*p], skew[2*p+1]));
+      keeps[p]    = rate_is_gen3(partner[p]) == rate_is_gen3(rate[p]);
+      if (start == START_BY_CHANGE)
+        note($sformatf("%s: port %0d from rate %0d to %0d, partner late by %0d cycles, %0.0f and %0.0f ppm, lane 1 clocks %0.2f and %0.2f periods behind, skews %0d and %0d bits",
+                       what, p, lane_rate[4*p], rate[p], stale[p], ppm[2*p], ppm[2*p+1], phase[2*p], phase[2*p+1],
+                       skew[2*p], skew[2*p+1]));
+      else
+        note($sformatf("%s: port %0d enabled at rate %0d, partner on rate %0d%s and late by %0d cycles, %0.0f and %0.0f ppm, lane 1 clocks %0.2f and %0.2f periods behind, skews %0d and %0d bits",
+                       what, p, rate[p], partner[p],
+                       partner[p] != lane_rate[4*p] ? $sformatf(" from %0d cycles before the command", lead[p]) : "",
+                       stale[p], ppm[2*p], ppm[2*p+1], phase[2*p], phase[2*p+1], skew[2*p], skew[2*p+1]));
     end
 
-    // Overflow flags cleared ahead of the first command
+    // Where the framing is kept the partner's change must leave its stream
+    // whole, so the receive skew is set now. The shifted lanes lose lock and
+    // relock on the old rate, and their ports are ACTIVE again before the
+    // pass begins.
+    if (keeps != 4'h0) begin
+      for (int p = 0; p < PORTS; p++) begin
+        if (keeps[p])
+          receive_skew_set(p, rate[p], skew);
+      end
+      do begin
+        @(negedge core_clk);
+        driven = 1'b1;
+        for (int g = 0; g < LANES; g++)
+          driven &= !keeps[g/4] || lag_bits[g] == 0;
+      end while (!driven);
+      block_mark = drive_block;
+
+      // Two windows of 64 blocks are enough to drop lock on a shifted stream
+      do begin
+        @(negedge core_clk);
+        driven = 1'b1;
+        for (int g = 0; g < LANES; g++)
+          driven &= !keeps[g/4] || drive_block[g] >= block_mark[g] + 160;
+      end while (!driven);
+      for (int p = 0; p < PORTS; p++) begin
+        if (keeps[p])
+          wait_link_state(p, STATE_ACTIVE, 30, {what, ", receive skew set on the old rate"});
+      end
+    end
+
+    // Sticky flags cleared ahead of the first command
     if (rate_skew_judged) begin
       for (int g = 0; g < LANES; g++)
-        ring_write(port_hop(g / 4), PREG_LANE_STATUS + 8'(g % 4), 32'h1 << LS_OVERFLOW);
+        ring_write(port_hop(g / 4), PREG_LANE_STATUS + 8'(g % 4), keeps[g/4] ? STICKY_FLAGS : 32'h1 << LS_OVERFLOW);
+    end
+
+    if (start == START_FROM_DISABLED)
+      disable_all(old_rate);
+    if (start == START_AFTER_RESET) begin
+      core_reset(CORE_RESET_MIN);
+      for (int p = 0; p < PORTS; p++)
+        ring_expect(port_hop(p), PREG_LINK_STATE, {28'h0, RATE_TB3_20G, STATE_DISABLED}, 32'h0000_000F,
+                    {what, ", after the core reset"});
+      sideband_speed_up();
     end
 
     // All but the last command are taken back at the partner's rate, and the
@@ -1456,7 +1553,44 @@ module rtmr_tb;
     // The command acts once its frame is in, one frame before the answer
     frame         = sb_frame(8'h00, SB_CMD_WRITE, SB_LINK_CONTROL, 4, 32'h0);
     command_cycle = core_cycle + longint'(sb_frame_ns(frame.size()) / core_period);
-    link_command(4'hF, CMD_ENABLE, rate, pattern);
+    if (start == START_BY_CHANGE) begin
+      link_command(4'hF, CMD_ENABLE, rate, pattern);
+    end else begin
+
+      // While the link is down the partner moves to its rate 'lead' cycles
+      // before the command acts, at one block index on all four lanes of its
+      // port, and keeps its framing
+      lead_most = 0;
+      for (int p = 0; p < PORTS; p++) begin
+        moved[p] = partner[p] != lane_rate[4*p];
+        if (moved[p] && lead[p] > lead_most)
+          lead_most = lead[p];
+      end
+      sent_cycle    = core_cycle + longint'(lead_most);
+      command_cycle = command_cycle + longint'(lead_most);
+      fork
+        begin
+          while (core_cycle < sent_cycle)
+            @(negedge core_clk);
+          link_command(4'hF, CMD_ENABLE, rate, pattern);
+        end
+        while (moved != 4'h0) begin
+          for (int p = 0; p < PORTS; p++) begin
+            if (moved[p] && core_cycle >= command_cycle - longint'(lead[p])) begin
+              at_block = 0;
+              for (int g = 4 * p; g < 4 * p + 4; g++) begin
+                if (drive_block[g] > at_block)
+                  at_block = drive_block[g];
+              end
+              for (int g = 4 * p; g < 4 * p + 4; g++)
+                set_rate(g, partner[p], at_block + 2);
+              moved[p] = 1'b0;
+            end
+          end
+          @(negedge core_clk);
+        end
+      join
+    end
     fork
       partner_rate_change(0, rate[0], command_cycle + longint'(stale[0]), skew, what, active_cycle[0]);
       partner_rate_change(1, rate[1], command_cycle + longint'(stale[1]), skew, what, active_cycle[1]);
@@ -1473,6 +1607,14 @@ module rtmr_tb;
     // Monitors and skew from blocks of the new rate
     while (core_cycle < last_active + longint'(settle / 2))
       @(negedge core_clk);
+    for (int p = 0; p < PORTS; p++) begin
+      if (keeps[p])
+        note($sformatf("%s: port %0d lanes forward from blocks %s, %s, %s and %s, the new rate from block %0d", what, p,
+                       mon_synced[4*p] ? $sformatf("%0d", mon_sync_index[4*p]) : "none yet",
+                       mon_synced[4*p+1] ? $sformatf("%0d", mon_sync_index[4*p+1]) : "none yet",
+                       mon_synced[4*p+2] ? $sformatf("%0d", mon_sync_index[4*p+2]) : "none yet",
+                       mon_synced[4*p+3] ? $sformatf("%0d", mon_sync_index[4*p+3]) : "none yet", fresh_index[4*p]));
+    end
     for (int d = 0; d < DIRECTIONS; d++) begin
       skew_have[d]      = 1'b0;
       skew_known[d]     = 1'b0;
@@ -1489,6 +1631,16 @@ module rtmr_tb;
         skew_restored(d, samples_before[d], what);
       else
         skew_noted(d, samples_before[d], what);
+    end
+    if (rate_skew_judged) begin
+      for (int g = 0; g < LANES; g++) begin
+        if (!keeps[g/4])
+          continue;
+        ring_read(port_hop(g / 4), PREG_LANE_STATUS + 8'(g % 4), value);
+        if ((value & STICKY_FLAGS) != 0)
+          fail($sformatf("%s: %s LANE_STATUS %h shows an overflow or underrun between the first command and its forwarding",
+                         what, lane_name(g), value));
+      end
     end
 
     // Watched window
@@ -1539,20 +1691,23 @@ module rtmr_tb;
   // at rate 1 that the way back starts from, and the way back is tried three
   // times.
   task automatic late_partner_rate_changes();
-    logic [1:0] rate  [PORTS];
-    int         stale [PORTS];
-    real        ppm   [DIRECTIONS];
-    real        phase [DIRECTIONS];
-    int         skew  [DIRECTIONS];
+    logic [1:0] rate     [PORTS];
+    logic [1:0] old_rate [PORTS];
+    int         lead     [PORTS] = '{default: 0};
+    int         stale    [PORTS];
+    real        ppm      [DIRECTIONS];
+    real        phase    [DIRECTIONS];
+    int         skew     [DIRECTIONS];
     int         turn;
     for (int g = 0; g < LANES; g++)
       skip_length[g] = 3 + int'(draw(24, g, 2));
     for (int pass = 0; pass < 2; pass++) begin
       turn = int'(draw(25, pass, 8));
       for (int p = 0; p < PORTS; p++) begin
-        rate[p]  = pass == 0 ? RATE_GEN3_20G : ((p + turn) % 2 == 0 ? RATE_GEN2_10G : RATE_TB3_10G);
-        stale[p] = pass == 0 ? 1000 + 150 * ((p + turn) % 4) + int'(draw(26, p, 150)) :
-                               1000 + 625 * ((p + turn) % 4) + int'(draw(26, 4 + p, 625));
+        old_rate[p] = lane_rate[4*p];
+        rate[p]     = pass == 0 ? RATE_GEN3_20G : ((p + turn) % 2 == 0 ? RATE_GEN2_10G : RATE_TB3_10G);
+        stale[p]    = pass == 0 ? 1000 + 150 * ((p + turn) % 4) + int'(draw(26, p, 150)) :
+                                  1000 + 625 * ((p + turn) % 4) + int'(draw(26, 4 + p, 625));
       end
       for (int d = 0; d < DIRECTIONS; d++) begin
         ppm[d]   = (d % 2 == 0 ? 1.0 : -1.0) * real'(draw(27, 8 * pass + d, 101));
@@ -1560,9 +1715,96 @@ module rtmr_tb;
         skew[d]  = int'(draw(28, 8 * pass + d, 81)) - 40;
       end
       if (pass == 0)
-        rate_change_pass(rate, stale, ppm, phase, skew, 1, 1000, 1500, "rate change to 20.0 Gb/s, partner late");
+        rate_change_pass(rate, old_rate, lead, stale, ppm, phase, skew, 1, 1000, 1500, START_BY_CHANGE,
+                         "rate change to 20.0 Gb/s, partner late");
       else
-        rate_change_pass(rate, stale, ppm, phase, skew, 3, 4000, 5000, "rate change from 20.0 Gb/s, partner late");
+        rate_change_pass(rate, old_rate, lead, stale, ppm, phase, skew, 3, 4000, 5000, START_BY_CHANGE,
+                         "rate change from 20.0 Gb/s, partner late");
+    end
+  endtask
+
+  // Rate changes and link enables within 64b/66b, with each port's partner
+  // on another rate of that framing for 1,000 to 3,500 cycles. The old
+  // stream's headers are valid at the new rate, so block lock can lock to it,
+  // and both reads of a direction must wait until the written symbols follow
+  // the new rate's cadence. The changes go from the 10 Gb/s rates to
+  // 20.625 Gb/s, back to 10.3125 or 10.0 Gb/s, chosen per port by the seed,
+  // and from each 10 Gb/s rate to the other. Offsets, phases, skews and
+  // delays are drawn as in the changes between the framings.
+  //
+  // LINK_ENABLE from DISABLED then selects 20.625 Gb/s on two ports whose
+  // partners stay at 10 Gb/s. The other two keep the link's rate, and their
+  // partners move to 20.625 Gb/s while the link is down, 100 to 2,500 cycles
+  // before the command acts on port 0 or 1 and 100 to 1,000 cycles before
+  // it on port 2 or 3, less than one of the 1,088-cycle windows in which the
+  // written symbols are counted at 10 Gb/s. After a core reset, which leaves
+  // rate 0, LINK_ENABLE selects rate 0 beside the 10 Gb/s partners. Of the
+  // 20.625 Gb/s partners, the one on port 0 or 1 stays there while a 10 Gb/s
+  // rate is selected, and the other moves to 10 Gb/s 100 to 1,000 cycles
+  // before LINK_ENABLE selects rate 0.
+  task automatic late_partner_same_framing();
+    logic [1:0] rate    [PORTS];
+    logic [1:0] partner [PORTS];
+    int         lead    [PORTS];
+    int         stale   [PORTS];
+    real        ppm     [DIRECTIONS];
+    real        phase   [DIRECTIONS];
+    int         skew    [DIRECTIONS];
+    int         turn;
+    int         start;
+    string      what;
+    for (int pass = 0; pass < 5; pass++) begin
+      turn = int'(draw(30, pass, 8));
+      for (int p = 0; p < PORTS; p++) begin
+        partner[p] = lane_rate[4*p];
+        lead[p]    = p < 2 ? 100 + int'(draw(35, 4 * pass + p, 2401)) : 100 + int'(draw(35, 4 * pass + p, 901));
+        case (pass)
+          0:       rate[p] = RATE_TB3_20G;
+          1:       rate[p] = (p + turn) % 2 == 0 ? RATE_TB3_10G : RATE_GEN2_10G;
+          2:       rate[p] = partner[p] == RATE_TB3_10G ? RATE_GEN2_10G : RATE_TB3_10G;
+          3: begin
+            rate[p] = (p + turn) % 2 == 0 ? partner[p] : RATE_TB3_20G;
+            if ((p + turn) % 2 == 0)
+              partner[p] = RATE_TB3_20G;
+          end
+          default: begin
+            rate[p] = RATE_TB3_20G;
+            if (partner[p] == RATE_TB3_20G && p < 2)
+              rate[p] = (p + turn) % 2 == 0 ? RATE_GEN2_10G : RATE_TB3_10G;
+            else if (partner[p] == RATE_TB3_20G)
+              partner[p] = (p + turn) % 2 == 0 ? RATE_GEN2_10G : RATE_TB3_10G;
+          end
+        endcase
+        stale[p] = 1000 + 625 * ((p + turn) % 4) + int'(draw(31, 4 * pass + p, 625));
+      end
+      for (int d = 0; d < DIRECTIONS; d++) begin
+        ppm[d]   = (d % 2 == 0 ? 1.0 : -1.0) * real'(draw(32, 8 * pass + d, 101));
+        phase[d] = (real'((d + turn) % 8) + real'(draw(33, 8 * pass + d, 1000)) / 1000.0) / 8.0;
+        skew[d]  = int'(draw(34, 8 * pass + d, 81)) - 40;
+      end
+      case (pass)
+        0: begin
+          start = START_BY_CHANGE;
+          what  = "rate change to 20.625 Gb/s, partner late";
+        end
+        1: begin
+          start = START_BY_CHANGE;
+          what  = "rate change from 20.625 Gb/s, partner late";
+        end
+        2: begin
+          start = START_BY_CHANGE;
+          what  = "rate change within 10 Gb/s, partner late";
+        end
+        3: begin
+          start = START_FROM_DISABLED;
+          what  = "enable from DISABLED, partner on another rate";
+        end
+        default: begin
+          start = START_AFTER_RESET;
+          what  = "enable after a core reset, partner on another rate";
+        end
+      endcase
+      rate_change_pass(rate, partner, lead, stale, ppm, phase, skew, 1, 4000, 2000, start, what);
     end
   endtask
 
@@ -4550,7 +4792,6 @@ module rtmr_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", bench_seed));
-    void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
     log_verbose = $test$plusargs("verbose");
     $display("run %s, core period %0.4f ns", test_name, core_period);
     case (test_name)
@@ -4575,7 +4816,12 @@ module rtmr_tb;
     finish_run();
   end
 
+  // rate_skew waits out a late partner in nine passes and ends near 190 us,
+  // beyond the watchdog of the other runs
   initial begin
+    string name;
+    if (!$value$plusargs("watchdog_ns=%f", watchdog_ns) && $value$plusargs("test=%s", name) && name == "rate_skew")
+      watchdog_ns = 250000.0;
     #(watchdog_ns);
     fail($sformatf("watchdog: run %s still going at %0.0f ns", test_name, watchdog_ns));
     finish_run();
