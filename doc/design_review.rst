@@ -513,12 +513,12 @@ wait of both lanes after a change showed no fault.
 +------+------------------------------------------+----------+------------------------------------------+------------------------+
 | ID   | Failing case                             | Severity | Fix, or reason for none                  | Covered by             |
 +======+==========================================+==========+==========================================+========================+
-| R1   | A rate change that keeps the framing,    | serious  | Open. The read side cannot tell two      | none; ``rate_skew``    |
-|      | with the partner late: block lock locks  |          | rates of one framing apart, and a check  | changes between        |
-|      | again on the old rate's stream, both     |          | of the write rate against the new rate's | framings only          |
-|      | lanes start on it and drop words, and at |          | cadence would be a new function.         |                        |
-|      | the partner's change they lose lock      |          | Specification section 5.4 states the     |                        |
-|      | without a restart, so the skew of        |          | limit.                                   |                        |
+| R1   | A rate change that keeps the framing,    | serious  | Fixed in release 1.5 (D9). A lock counts | ``rate_skew``, changes |
+|      | with the partner late: block lock locks  |          | only once a window in lock has written   | within 64b/66b and     |
+|      | again on the old rate's stream, both     |          | the selected rate's symbols, and windows | enables beside a       |
+|      | lanes start on it and drop words, and at |          | start again at every lock, LINK_ENABLE   | partner on another     |
+|      | the partner's change they keep running   |          | and rate change (specification, section  | rate                   |
+|      | without a restart, so the skew of        |          | 5.4; section 11 below).                  |                        |
 |      | section 5.9 is not restored. LINK_ENABLE |          |                                          |                        |
 |      | at a rate that the partner has not       |          |                                          |                        |
 |      | reached, after a core reset or DISABLED, |          |                                          |                        |
@@ -545,7 +545,7 @@ wait of both lanes after a change showed no fault.
 |      | never relocks it sends IDLE until the    |          | fills.                                   |                        |
 |      | partner stops.                           |          |                                          |                        |
 +------+------------------------------------------+----------+------------------------------------------+------------------------+
-| R5   | Link training enters ACTIVE from the     | minor    | Open, in releases 1.0 to 1.4 alike.      | none                   |
+| R5   | Link training enters ACTIVE from the     | minor    | Open, in releases 1.0 to 1.5 alike.      | none                   |
 |      | lock as it arrives, so after LINK_ENABLE |          | Training would need the read side's      |                        |
 |      | in TRAINING with TS2 sets arriving it    |          | hold.                                    |                        |
 |      | can enter ACTIVE on the old rate's lock  |          |                                          |                        |
@@ -564,7 +564,108 @@ wait of both lanes after a change showed no fault.
 +------+------------------------------------------+----------+------------------------------------------+------------------------+
 
 
-10. Coverage
+10. Defect of Release 1.4
+=========================
+
+Release 1.4 was found to fail the case below, which finding R1 of section
+9 had described. It is reproduced by run ``rate_skew``, whose phase of
+changes within 64b/66b fails on release 1.4's RTL and passes on release
+1.5's (run ``defects-4``).
+
++------+------------------------------------------+----------+------------------------------------------+------------------------+
+| ID   | Failing case                             | Severity | Fix                                      | Covered by             |
++======+==========================================+==========+==========================================+========================+
+| D9   | After a rate change that keeps the       | serious  | A lock counts only once a window in lock | ``rate_skew``, changes |
+|      | framing (20.625 Gb/s to 10.3125 or 10.0  |          | has written within 16 symbols of the     | within 64b/66b and     |
+|      | Gb/s) with the partner on the old rate,  |          | selected rate's count, and windows start | enables beside a       |
+|      | block lock locked on the old stream,     |          | again at every lock, LINK_ENABLE, exit   | partner on another     |
+|      | both reads started on it at the new      |          | from compliance mode and rate change (R1 | rate                   |
+|      | cadence and dropped words, each lane its |          | of section 9). Specification, sections   |                        |
+|      | own number. The partner's change kept    |          | 5.4, 7.3 and 7.9, and interface          |                        |
+|      | lock and no read restarted, so one       |          | specification, section 11.1.             |                        |
+|      | direction kept 14 to 78 bits of added    |          |                                          |                        |
+|      | skew for good. The way back and          |          |                                          |                        |
+|      | LINK_ENABLE beside a partner on another  |          |                                          |                        |
+|      | rate forwarded old-rate blocks and       |          |                                          |                        |
+|      | underran. In ``rate_skew`` with the      |          |                                          |                        |
+|      | changes within 64b/66b, release 1.4      |          |                                          |                        |
+|      | fails at seeds 1 to 6.                   |          |                                          |                        |
++------+------------------------------------------+----------+------------------------------------------+------------------------+
+
+
+11. Review of the Rate Check
+============================
+
+The first form of the rate check of release 1.5 (windows of 544 and 1,088
+core cycles, margins of 64 and 8 symbols, and no new window at
+LINK_ENABLE) was reviewed against the requirements and the specification
+only, with cases worked through the windows and margins at each rate,
+partner changes near window ends, lock lost within a window, close rate
+changes, LINK_ENABLE, resets, underrun restarts, compliance, parking while
+unmatched and the start at the partner's delay. The findings are listed
+below, and the rule as built (specification, section 5.4) takes the fixes
+of all but W6. Windows, counts beside a partner that still sends the old
+rate, parking, the start order, resets, underrun restarts, compliance and
+the 40-word drop count showed no fault.
+
++------+------------------------------------------+----------+------------------------------------------+------------------------+
+| ID   | Failing case                             | Severity | Fix, or reason for none                  | Covered by             |
++======+==========================================+==========+==========================================+========================+
+| W1   | A match found while the link is DISABLED | serious  | Fixed before layout. Every LINK_ENABLE,  | none; no run moves the |
+|      | outlives a partner that moves with lock  |          | exit from compliance mode, lock and rate | partner away from the  |
+|      | kept. At rate 3 a window that ends 424   |          | change starts the window again with no   | selected rate while    |
+|      | ns after the partner moved to 10.3125    |          | match, so a start needs a window begun   | DISABLED               |
+|      | Gb/s counts 518.6 symbols against 512    |          | after the command. A partner that leaves |                        |
+|      | and matches in the first form, and a     |          | the selected rate within that window can |                        |
+|      | LINK_ENABLE within the next window       |          | still be matched while its part moves    |                        |
+|      | starts the read on the moved stream,     |          | the count by less than 16 symbols        |                        |
+|      | which overflows and is never stopped. A  |          | (specification, section 5.4).            |                        |
+|      | LINK_ENABLE long after a core reset can  |          |                                          |                        |
+|      | do the same.                             |          |                                          |                        |
++------+------------------------------------------+----------+------------------------------------------+------------------------+
+| W2   | At the 10 Gb/s rates the first form      | serious  | Fixed before layout. Windows of 2,176    | ``rate_skew`` and      |
+|      | could not hold both ways. A 10.3125 Gb/s |          | cycles at the 10 Gb/s rates, counts of   | ``eb_thresholds`` for  |
+|      | partner 10,000 ppm slow with one cycle   |          | 1,056 and 1,024 symbols and a margin of  | the matching side;     |
+|      | without rx_valid counts 520 in 1,088     |          | 16, which matches every rate and refuses | none for a refusal at  |
+|      | cycles and matches at rate 3 within 8,   |          | every other one to 11,000 ppm with two   | 10,000 ppm             |
+|      | while a strict bound refuses right       |          | gaps in a window.                        |                        |
+|      | streams at 1% slow.                      |          |                                          |                        |
++------+------------------------------------------+----------+------------------------------------------+------------------------+
+| W3   | A 64b/66b stream of control blocks alone | serious  | Fixed before layout. The 20 Gb/s windows | none; no run sends a   |
+|      | (IDLE, TS1, TS2) shows valid 128b/132b   |          | are 1,088 cycles with the same counts    | control-only stream at |
+|      | headers at one offset every 132 bits, so |          | and margin as W2, so rates 0 and 1 lie   | the other framing      |
+|      | after a change from 20.625 to 20.0 Gb/s  |          | 32 symbols apart.                        |                        |
+|      | with the partner late, block lock can    |          |                                          |                        |
+|      | lock at 128b/132b on the old stream. The |          |                                          |                        |
+|      | first form's rate 1 window counts 528    |          |                                          |                        |
+|      | against 512, within its margin of 64,    |          |                                          |                        |
+|      | and the read would overflow.             |          |                                          |                        |
++------+------------------------------------------+----------+------------------------------------------+------------------------+
+| W4   | The bound "matched by the end of the     | minor    | Fixed in the text. After a relock the    | none needed            |
+|      | second window after its change" fails    |          | bound is the end of the first whole      |                        |
+|      | when the change costs lock, because      |          | window after it.                         |                        |
+|      | windows start again at the relock.       |          |                                          |                        |
++------+------------------------------------------+----------+------------------------------------------+------------------------+
+| W5   | The text did not say which lock lane     | minor    | Fixed in the text. Lane alignment, link  | none needed            |
+|      | alignment and link training use. Read as |          | training, ``EV_LOCK`` and the locked bit |                        |
+|      | the rate-checked lock, a running lane    |          | of ``LANE_STATUS`` use block lock alone. |                        |
+|      | with a failed window would leave paired  |          |                                          |                        |
+|      | mode, and its partner would adjust       |          |                                          |                        |
+|      | alone.                                   |          |                                          |                        |
++------+------------------------------------------+----------+------------------------------------------+------------------------+
+| W6   | A partner that stays at another rate of  | minor    | Open, like R5. Training would need the   | none                   |
+|      | the framing reaches ACTIVE through link  |          | rate check, and a status bit would be a  |                        |
+|      | training while nothing is forwarded, and |          | new function.                            |                        |
+|      | no register shows why.                   |          |                                          |                        |
++------+------------------------------------------+----------+------------------------------------------+------------------------+
+| W7   | The text did not say at which window the | minor    | Fixed in the text. The lock point is set | none needed            |
+|      | lock point is set, and "the last change" |          | at the end of the first matching window, |                        |
+|      | had no meaning after a core reset.       |          | and the first window starts when the     |                        |
+|      |                                          |          | lane is locked and the link is enabled.  |                        |
++------+------------------------------------------+----------+------------------------------------------+------------------------+
+
+
+12. Coverage
 ============
 
 The runs named above are the runs of the top-level testbench

@@ -532,7 +532,8 @@ transmitted streams.
 
 * After a start, a lane transmits no symbol that it received before its
   block lock. A lane that starts alone transmits from the first word
-  written at least 8 EB words after the read side saw lock, once its fill
+  written at least 8 EB words after its lock counted at the selected rate
+  (the end of the first matching window, third item below), once its fill
   has reached EB_START. A lane that starts at its partner's delay starts as
   the specification, section 5.9, states, with its first symbol received
   after its lock. A lane that loses lock while it forwards keeps reading,

@@ -736,7 +736,8 @@ of a word.
 
 No symbol written before block lock is read after a start. The lock point
 is the write pointer of the last cycle in which the read side saw the lane
-unlocked, plus 8 EB words. Lock crosses to ``core_clk`` through two
+unlocked, plus 8 EB words, where a lock that the rate check below has not
+matched yet counts as unlocked. Lock crosses to ``core_clk`` through two
 flip-flops and the write pointer through four stages, and up to three words
 that the packer holds at lock can still be written without lock. Words
 written before lock therefore lie at most five words past that pointer, and
