@@ -2214,17 +2214,19 @@ are listed below.
 |                   | slow, EB_START at either end of its range, and | that starts at the far end may make one        |
 |                   | SKIP sets lost on either lane. Ports 0 and 3   | opposite adjustment, as its first. After the   |
 |                   | then hold back SKIP sets until a removal is    | link is enabled again, every symbol end to end |
-|                   | armed and disable the link before the next     | and no sticky flag. At least 12 removals on    |
-|                   | set. Port 3 then runs at 64b/66b and           | each fast lane of port 3. In the last phase,   |
-|                   | 10,000 ppm from the highest EB_START with a    | zero added lane-to-lane skew, and writes one   |
-|                   | SKIP set every 49 blocks. Last, the lowest     | below the lowest and one above the highest     |
-|                   | band and the highest (EB_LOW 27, EB_HIGH 40),  | start refused.                                 |
-|                   | each started at the lowest and the highest     |                                                |
-|                   | EB_START allowed, at both framings, at         |                                                |
-|                   | 10,000 ppm with SKIP sets every 50 blocks, and |                                                |
-|                   | one 128b/132b direction 10,000 ppm slow        |                                                |
-|                   | started at the bottom of the lowest band with  |                                                |
-|                   | sets every 48 blocks.                          |                                                |
+|                   | armed and disable the link before the next     | and no sticky flag. With the links disabled,   |
+|                   | set. All four links are then disabled while    | no fill above 8 symbols in 5 reads of each     |
+|                   | port 2's partners go on sending. Port 3 then   | lane of port 2 over 2.5 us. At least 12        |
+|                   | runs at 64b/66b and 10,000 ppm from the        | removals on each fast lane of port 3. In the   |
+|                   | highest EB_START with a SKIP set every         | last phase, zero added lane-to-lane skew, and  |
+|                   | 49 blocks. Last, the lowest band and the       | writes one below the lowest and one above the  |
+|                   | highest (EB_LOW 27, EB_HIGH 40), each started  | highest start refused.                         |
+|                   | at the lowest and the highest EB_START         |                                                |
+|                   | allowed, at both framings, at 10,000 ppm with  |                                                |
+|                   | SKIP sets every 50 blocks, and one 128b/132b   |                                                |
+|                   | direction 10,000 ppm slow started at the       |                                                |
+|                   | bottom of the lowest band with sets every      |                                                |
+|                   | 48 blocks.                                     |                                                |
 +-------------------+------------------------------------------------+------------------------------------------------+
 | ``prbs``          | PRBS7, PRBS15 and PRBS31 at all four rates     | One count per flipped bit, clearing by write   |
 |                   | with offsets up to 9,000 ppm, single-bit       | and by reset. The count goes on from the value |

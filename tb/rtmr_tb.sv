@@ -873,6 +873,40 @@ module rtmr_tb;
     end
   endtask
 
+  // While the link is DISABLED the read follows the write pointer, so the EB
+  // holds only what the read side has not seen yet. That is the 6 symbols of
+  // the read side's lag and one word in progress, 8 symbols in all, half the
+  // lowest EB_START accepted. The rounds start at least 500 ns apart, so the
+  // reads of a lane span 2 us or more, while no lane takes more than 40 ns to
+  // fill to EB_START.
+  localparam int  DISABLED_FILL_MOST   = 8;
+  localparam int  DISABLED_FILL_ROUNDS = 5;
+  localparam real DISABLED_FILL_STEP   = 500.0;
+
+  task automatic disabled_fill_watch(input int port, input string what);
+    logic [31:0] value;
+    realtime     round_start;
+    int          highest;
+    highest = 0;
+    for (int k = 0; k < DISABLED_FILL_ROUNDS; k++) begin
+      round_start = $realtime;
+      for (int g = 4 * port; g < 4 * port + 4; g++) begin
+        ring_read(port_hop(port), PREG_LANE_STATUS + 8'(g % 4), value);
+        if (!value[LS_LOCKED])
+          fail($sformatf("%s: %s LANE_STATUS %h, unlocked while its partner sends", what, lane_name(g), value));
+        if (int'(value[15:8]) > DISABLED_FILL_MOST)
+          fail($sformatf("%s: %s fill %0d with the link disabled, at most %0d allowed", what, lane_name(g),
+                         value[15:8], DISABLED_FILL_MOST));
+        if (int'(value[15:8]) > highest)
+          highest = int'(value[15:8]);
+      end
+      if (k < DISABLED_FILL_ROUNDS - 1 && $realtime < round_start + DISABLED_FILL_STEP)
+        #(round_start + DISABLED_FILL_STEP - $realtime);
+    end
+    note($sformatf("%s: port %0d fills at most %0d symbols over %0d reads of each lane", what, port, highest,
+                   DISABLED_FILL_ROUNDS));
+  endtask
+
   function automatic void clear_counts();
     for (int g = 0; g < LANES; g++) begin
       mon_inserts[g]     = 0;
@@ -2834,6 +2868,11 @@ module rtmr_tb;
         pattern[p] = prbs_pattern[4*p];
       end
       link_command(4'hF, CMD_DISABLE, rate, pattern);
+
+      // Port 2's partners go on sending while the link is down. The read
+      // reaches the write pointer within 32 cycles of the command.
+      wait_core(64);
+      disabled_fill_watch(2, "link disabled");
 
       // Ports 0 to 2 have no further part, so their receive clocks stop
       for (int g = 0; g < 12; g++)
