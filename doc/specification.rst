@@ -360,7 +360,7 @@ README.
 Both levels are synthesized hierarchically in the flow, so every unit keeps
 its own count. The counts of run ``closure-1`` are listed below against the
 estimates of section 1.1, with the partition's synthesis count of run
-``release-1.4``. A synthesis count covers standard cells without
+``release-1.5``. A synthesis count covers standard cells without
 macros. A routed count covers standard cells without taps, fill or macros,
 with scan flip-flops, clock buffers, hold buffers and port buffers
 included. The register-file and SRAM areas rest on abstract views.
@@ -368,7 +368,7 @@ included. The register-file and SRAM areas rest on abstract views.
 =====================  ==========================  ==========  ========
 Level                  Stage                       Cells       Estimate
 =====================  ==========================  ==========  ========
-Partition              synthesis                   41,069      24,000
+Partition              synthesis                   41,681      24,000
 Partition              routed                      43,617      24,000
 Top, own logic         synthesis                   34,591      14,000
 Top, own logic         routed                      38,517      14,000
@@ -376,7 +376,7 @@ Chip                   routed, four partitions     212,985     110,000
 =====================  ==========================  ==========  ========
 
 The partition is 1.7 times its estimate and the top 2.5 times. The split
-of the partition by unit in run ``release-1.4`` is listed below, per instance, against the unit
+of the partition by unit in run ``release-1.5`` is listed below, per instance, against the unit
 estimates of section 1.2. Wrappers and glue count toward the unit that
 contains them.
 
@@ -387,14 +387,14 @@ Receive register           ``rtmr_lane_rx``       4          400       187
 Block lock                 ``rtmr_block_lock``    4          1,200     927
 Ordered-set detect         ``rtmr_os_detect``     4          500       284
 Packer and EB write port   ``rtmr_eb_write``      4          none      577
-EB read                    ``rtmr_eb_read``       4          600       2,426
+EB read                    ``rtmr_eb_read``       4          600       2,567
 Realignment buffer         ``rtmr_tx_realign``    4          1,300     1,841
 PRBS generator             ``rtmr_prbs_gen``      4          700       317
 PRBS checker               ``rtmr_prbs_check``    4          none      829
 Transmit select            ``rtmr_lane_tx``       4          300       506
 Lane glue and resets       ``rtmr_lane``          4          none      212
 Transmit cadence           ``rtmr_cadence``       2          none      164
-Lane alignment             ``rtmr_lane_align``    2          300       756
+Lane alignment             ``rtmr_lane_align``    2          300       780
 Link training relay        ``rtmr_link_train``    1          1,500     2,073
 Top link endpoint          ``rtmr_top_link``      1          1,300     1,622
 Ring node                  ``rtmr_ring_node``     1          none      1
@@ -403,11 +403,12 @@ Ring hop and handshake     ``rtmr_ring_hop``      1          none      1,396
 Port glue                  ``rtmr_port``          1          none      18
 =========================  =====================  =========  ========  ===========
 
-A lane comes to 8,106 cells against 5,000 estimated. The excess lies in
-the read side, which counts the partner's delay and cuts the stream at any
-dibit position, in the RAB, and in the PRBS checker, which compares 20 bits
-per cycle against all three patterns. The units that serve the whole port
-come to 8,645 cells against 3,400 estimated, mostly in the link endpoint's
+A lane comes to 8,247 cells against 5,000 estimated. The excess lies in
+the read side, which counts the partner's delay, checks the rate of the
+locked stream and cuts the stream at any dibit position, in the RAB, and
+in the PRBS checker, which compares 20 bits per cycle against all three
+patterns. The units that serve the whole port
+come to 8,694 cells against 3,400 estimated, mostly in the link endpoint's
 receive FIFO, the partition registers and the ring hop with its
 handshake. Block lock and ordered-set detect stay below their estimates.
 Placement, the clock tree and repair add about 4,000 cells, which are
@@ -418,7 +419,7 @@ The split of the top is listed below in the same way.
 =========================  =====================  =========  ========  ===========
 Unit                       Module                 Instances  Estimate  Synthesis
 =========================  =====================  =========  ========  ===========
-Sideband engine            ``rtmr_sideband``      4          2,000     4,549
+Sideband engine            ``rtmr_sideband``      4          2,000     4,548
 Register space             ``rtmr_regspace``      1          1,200     511
 Event log                  ``rtmr_event_log``     1          1,500     7,403
 Ring entry node            ``rtmr_ring_entry``    1          800       1,401

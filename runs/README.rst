@@ -95,6 +95,9 @@ Run                  Stage reached                      WNS     TNS       Hold  
 ``defects-3``        ``rate_skew``, 1.3 fails, 1.4 ok   n/a     n/a       n/a      n/a         n/a      n/a         n/a
 ``release-1.4``      clean build, partition, PASS       +20.4   0         +10.5    0           0        5,676.1     45,333
 ``release-1.4``      clean build, top, PASS             +23.3   0         +7.7     0           0        5,030.7     39,693
+``defects-4``        ``rate_skew``, 1.4 fails, 1.5 ok   n/a     n/a       n/a      n/a         n/a      n/a         n/a
+``release-1.5``      clean build, partition, PASS       +26.9   0         +12.2    0           0        5,749.9     45,950
+``release-1.5``      clean build, top, PASS             +5.5    0         +11.3    0           0        5,027.4     39,648
 ===================  =================================  ======  ========  =======  ==========  =======  ==========  ======
 
 1. Testbench
@@ -126,19 +129,25 @@ sign-off command's, with extracted parasitics, at the worst mode and corner.
 3. Open
 =======
 
-The following items failed or were not checked, as of ``release-1.4``:
+The following items failed or were not checked, as of ``release-1.5``:
 
 * The start cases F5, F7, O1 and G5 of the design review of release 1.1
-  hold in release 1.4 (``review-probe-1``), and so do R1 and R5 of the
-  review of release 1.4 (a rate change that keeps the framing while the
-  partner stays on the old rate, and link training on the old rate's lock
-  for a few cycles). F3, F4 and G2 are fixed (``defects-3``), O2 is fixed
-  (``defects-1``), and F1 and G1 by the lock point.
+  hold in release 1.5 (``review-probe-1``), and so do R5 of the review of
+  release 1.4 and W6 of the review of the rate check (link training on the
+  old rate's lock for a few cycles, and ACTIVE with nothing forwarded
+  beside a partner that stays on another rate). R1 is fixed
+  (``defects-4``), F3, F4 and G2 (``defects-3``), O2 (``defects-1``), and
+  F1 and G1 by the lock point.
+* No run aims at the rate check's offset limit of 11,000 ppm, at a partner
+  that leaves the selected rate within the first window after a command,
+  or at a 64b/66b stream of control blocks alone at 128b/132b
+  (``defects-4``).
 * No run shows that the 40-word drop count of release 1.4 is needed
   (``defects-3``).
-* The partition's mutant draws leave four survivors, in ``park_at_write``
-  and the held difference of the EB read, and the top's seven, one of them
-  in the reset of a lane's rate epoch (``release-1.4``).
+* The partition's mutant draws leave five survivors, in ``park_at_write``,
+  the held difference and the disabled link's drain of the EB read, and
+  the top's eight, one of them in the reset of a lane's rate epoch
+  (``release-1.5``).
 * The retire pointer's mend also covers a jump to the write pointer of a
   full buffer at compliance entry or at LINK_DISABLE, which no run aims at
   (``defects-2``).

@@ -1,36 +1,36 @@
 # Tenrec-RTMR
 
-Tenrec-RTMR is the transport logic of a four-port USB4 board retimer that also carries Thunderbolt 3 links, built in ASAP7 at 1.0625 GHz. Each port relays two lanes toward the device and two toward the host. A lane is received on the PHY's recovered clock, block-locked, buffered, adjusted by SKIP blocks for clock offset and sent again on the core clock. The design has two levels: the partition `rtmr_port`, placed four times, and the top `rtmr_top` with the sideband engines, the register space, the event log and the register ring's entry node. It holds 221,025 placed cells (four partitions of 45,333 and 39,693 of the top's own, in release 1.4) and 18 SRAMs. The specification, interface, integration notes, pin plan and design review are in [doc/](doc/), and the flow runs in [runs/](runs/README.rst).
+Tenrec-RTMR is the transport logic of a four-port USB4 board retimer that also carries Thunderbolt 3 links, built in ASAP7 at 1.0625 GHz. Each port relays two lanes toward the device and two toward the host. A lane is received on the PHY's recovered clock, block-locked, buffered, adjusted by SKIP blocks for clock offset and sent again on the core clock. The design has two levels: the partition `rtmr_port`, placed four times, and the top `rtmr_top` with the sideband engines, the register space, the event log and the register ring's entry node. It holds 223,448 placed cells (four partitions of 45,950 and 39,648 of the top's own, in release 1.5) and 18 SRAMs. The specification, interface, integration notes, pin plan and design review are in [doc/](doc/), and the flow runs in [runs/](runs/README.rst).
 
 ![Placed rtmr_port](doc/images/rtmr_port_placed.png)
 
 ## Targets
 
-The targets are those of the specification. The figures below are those of release 1.4 (commit `339c9c6`), from run `release-1.4`: one clean `make -j2 THREADS=8 SIGNOFF_FLAGS=--record signoff` of that commit's RTL and flow, in which both levels give `SIGNOFF PASS` and every project check passes, and a second `make -j2 THREADS=8 SIGNOFF_FLAGS=--release signoff` on the same layouts at commit `dacf8b1`, in which both levels give `SIGNOFF PASS` as release runs with every figure within 2% of its record. Paths through an SRAM rest on typical-only timing views and SRAM power on abstract models, so every setup, hold, flat-timing, power and drop figure is an estimate in that part, as the sign-off command notes.
+The targets are those of the specification. The figures below are those of release 1.5 (commit `ce97670`), from run `release-1.5`: both levels laid out by make in a clean clone of that commit's RTL and flow, then one `make -j2 THREADS=8 SIGNOFF_FLAGS=--record signoff` on those layouts at commit `c527bd0`, whose testbench holds the new phases, in which both levels give `SIGNOFF PASS` and every project check passes. Paths through an SRAM rest on typical-only timing views and SRAM power on abstract models, so every setup, hold, flat-timing, power and drop figure is an estimate in that part, as the sign-off command notes.
 
 | Target                                    | Limit                          | Release 1.4                                                    | Met |
 |-------------------------------------------|--------------------------------|----------------------------------------------------------------|-----|
-| Setup, every clock, SS with 5% OCV        | slack ≥ 0, both modes          | +20.4 ps partition, +23.3 ps top (routed, extracted; estimate) | yes |
-| Hold, SS, TT and FF                       | slack ≥ 0, both modes          | +10.5 ps partition, +7.7 ps top (estimate)                     | yes |
-| Flat timing, every path of the chip       | slack ≥ 0, every mode, SS, FF  | setup +20.4 ps (func, SS, the EB read of lane 0 in `u_port0`), hold +3.7 ps (FF, entering at `p2_h1_rx_data[0]`); estimate, register files at ±10% | yes |
-| Flat timing, paths through partition pins | slack ≥ 0, every mode, SS, FF  | setup +178.6 ps (func, SS), hold +3.7 ps (FF)                  | yes |
+| Setup, every clock, SS with 5% OCV        | slack ≥ 0, both modes          | +26.9 ps partition, +5.5 ps top (routed, extracted; estimate)  | yes |
+| Hold, SS, TT and FF                       | slack ≥ 0, both modes          | +12.2 ps partition, +11.3 ps top (estimate)                    | yes |
+| Flat timing, every path of the chip       | slack ≥ 0, every mode, SS, FF  | setup +5.5 ps (func, SS, `select_source_q` inside the top's event log), hold +4.2 ps (FF, entering at `p2_h1_rx_data[8]`); estimate, register files at ±10% | yes |
+| Flat timing, paths through partition pins | slack ≥ 0, every mode, SS, FF  | setup +161.5 ps (func, SS), hold +4.2 ps (FF)                  | yes |
 | Slew, capacitance and fanout              | ≤ 0.32 ns slew                 | no pin over at either level                                    | yes |
 | Slowest lane throughput                   | ≥ 20.625 Gb/s                  | 20.627 Gb/s                                                    | yes |
 | EB read to transmit latency               | ≤ 7 core cycles                | held by the RTL assertion in every bench run                   | yes |
-| Lane-to-lane skew                         | zero added                     | as specification 5.9 states in the twelve runs, `rate_skew` with rate changes and a late partner among them; open start cases in the design review, sections 5 and 9 | no |
+| Lane-to-lane skew                         | zero added                     | as specification 5.9 states in the twelve runs, `rate_skew` with rate changes between and within the framings and a late partner among them; open start cases in the design review, section 5 | no |
 | Static IR drop, partition                 | ≤ 1.0% per rail                | 0.64% worst rail (estimate)                                    | yes |
 | Static IR drop, top                       | ≤ 2.0% per rail                | 1.92% worst rail (estimate)                                    | yes |
-| SLVT share                                | ≤ 28% of cells                 | 22.2% partition, 0.6% top                                      | yes |
+| SLVT share                                | ≤ 28% of cells                 | 21.5% partition, 0.6% top                                      | yes |
 | Partition outline                         | 1:2                            | 73.44 x 146.88 um                                              | yes |
-| Partition utilization                     | 52%                            | 57.1% routed                                                   | no  |
+| Partition utilization                     | 52%                            | 57.7% routed                                                   | no  |
 | Channels between partitions               | ≤ 12 um, plain                 | 10.368 um, no row or cell                                      | yes |
 | Keep-out                                  | no cell or signal wire         | none inside (routed top, `make rtmr_top.check-routed`)         | yes |
-| Partition cells                           | about 24,000 (estimate)        | 45,333 placed, 41,069 synthesized                              | n/a |
+| Partition cells                           | about 24,000 (estimate)        | 45,950 placed, 41,681 synthesized                              | n/a |
 | DRC, routing, LVS                         | no violation                   | 0 at both levels (the command's deck ran on its own sample, 36 of the partition's 120 windows and 125 of the top's 624); LVS passes | yes |
-| Coverage, lines and branches              | ≥ 90%                          | 99.3% / 98.8% partition, 98.3% / 97.2% top                     | yes |
-| Mutants, whole and control draw           | 85% and 70%                    | 28 of 30, 18 of 20 partition; 28 of 30, 15 of 20 top           | yes |
+| Coverage, lines and branches              | ≥ 90%                          | 99.4% / 99.0% partition, 98.4% / 97.3% top                     | yes |
+| Mutants, whole and control draw           | 85% and 70%                    | 28 of 30, 17 of 20 partition; 28 of 30, 14 of 20 top           | yes |
 
-The utilization target is open. The specification (section 2.5) sized the outline at 52% from the first synthesis, and the routed partition fills 57.1% after scan, hold buffers, clock tree, repair and the buffering of long nets (row `partition_utilization` of `signoff/pending`). The testbench's twelve runs took 63 s in the partition's sign-off run and 59 s in the top's, against the command's guide of 40 s (a note, not a failure). The skew target is not met in every case: starts beside a partner whose delay is about 50 symbols or more, a lane left at a stopped partner's delay, and a rate change that keeps the framing while the partner stays on the old rate remain open (design review findings O1, F7 and R1, row `review_start_cases`).
+The utilization target is open. The specification (section 2.5) sized the outline at 52% from the first synthesis, and the routed partition fills 57.7% after scan, hold buffers, clock tree, repair and the buffering of long nets (row `partition_utilization` of `signoff/pending`). The testbench's twelve runs took 58 s in the partition's sign-off run and 54 s in the top's, against the command's guide of 40 s (a note, not a failure). The skew target is not met in every case: starts beside a partner whose delay is about 50 symbols or more and a lane left at a stopped partner's delay remain open (design review findings O1 and F7, row `review_start_cases`). A rate change that keeps the framing while the partner stays on the old rate is mended in release 1.5 (finding R1, run `defects-4`). The top's control draw of mutants caught 14 of 20, the least that its limit allows.
 
 ## Tools
 
@@ -50,9 +50,9 @@ The ECOs of releases 1.0 and 1.1 (`eco/`, `flow/rtmr_port/eco*.tcl`, `flow/rtmr_
 
 `make ci` runs `.ci/run`, the checks of every landing: at both levels the sign-off groups for the lock, the design, the testbench, mutants and coverage; the partition's flow through global placement, its early sign-off and the floorplan and scan targets (with a misplaced case that must fail); the top's synthesis and the early sign-off of that netlist; the four-state simulation and the partition's scan shift simulation at global placement, each with a bad input that must fail.
 
-`make four-state` simulates the RTL of each level in Icarus Verilog from an unknown state, with every reset at its minimum length, and fails if any control output is unknown afterwards. `make scan-shift` writes each level's netlist from the database of `STAGE` (default `6_final`), simulates it with cell models read from the kit's Liberty and shifts a known pattern through every chain. `LEVEL` selects one level, and `CASE` names a file of tests/cases that must make the check fail. `make handoff-sdc CASE=tests/cases/handoff_sdc_dropped_rules.tcl` must fail (`flat-sdc-1`); on release 1.4's hand-off SDCs `make handoff-sdc` passes all six files, with every receive crossing of the 16 lanes bounded and all 16 register files derated by 10% (`release-1.4`).
+`make four-state` simulates the RTL of each level in Icarus Verilog from an unknown state, with every reset at its minimum length, and fails if any control output is unknown afterwards. `make scan-shift` writes each level's netlist from the database of `STAGE` (default `6_final`), simulates it with cell models read from the kit's Liberty and shifts a known pattern through every chain. `LEVEL` selects one level, and `CASE` names a file of tests/cases that must make the check fail. `make handoff-sdc CASE=tests/cases/handoff_sdc_dropped_rules.tcl` must fail (`flat-sdc-1`); on release 1.5's hand-off SDCs `make handoff-sdc` passes all six files, with every receive crossing of the 16 lanes bounded and all 16 register files derated by 10% (`release-1.5`).
 
-The testbench (specification, section 18.1) has twelve runs for sign-off. The defects found in release 1.1 each have a phase that fails on release 1.1's RTL and passes on release 1.2's (`defects-1`): the compliance re-entry in `prbs`, the 10 Gb/s start beside a forwarding partner in `rates`, the lone insertion after a paired insertion in `resets_alone`, and a `tx_data` hold monitor in every run. The lane lost after a rate change in release 1.2 has a phase at the end of `rates` that fails on release 1.2's RTL and passes on release 1.3's at seeds 1 to 6 (`defects-2`). The run `rate_skew` gives the stimulus of `rates`, holds the skew after each rate change with the partner late to specification 5.9, and fails when a buffer overflows while the lanes wait for the partner. It fails on release 1.3 at seeds 1 to 6 and passes on release 1.4 at seeds 1 to 12 (`defects-3`), and it stands among the twelve runs of sign-off and CI in place of `rates`, which stays in the testbench outside them.
+The testbench (specification, section 18.1) has twelve runs for sign-off. The defects found in release 1.1 each have a phase that fails on release 1.1's RTL and passes on release 1.2's (`defects-1`): the compliance re-entry in `prbs`, the 10 Gb/s start beside a forwarding partner in `rates`, the lone insertion after a paired insertion in `resets_alone`, and a `tx_data` hold monitor in every run. The lane lost after a rate change in release 1.2 has a phase at the end of `rates` that fails on release 1.2's RTL and passes on release 1.3's at seeds 1 to 6 (`defects-2`). The run `rate_skew` gives the stimulus of `rates`, holds the skew after each rate change with the partner late to specification 5.9, and fails when a buffer overflows while the lanes wait for the partner. It fails on release 1.3 at seeds 1 to 6 (`defects-3`), and it stands among the twelve runs of sign-off and CI in place of `rates`, which stays in the testbench outside them. Its last phase changes rate within 64b/66b with the partner on the old rate for 1,000 to 3,500 cycles (20.625 Gb/s to and from the 10 Gb/s rates, and between those two) and enables the link from DISABLED and after a core reset beside a partner on another rate, and fails on any block forwarded from before the partner's change. It fails on release 1.4 at seeds 1 to 6 and passes on release 1.5 at seeds 1 to 12 (`defects-4`). The link-enable phase of `min_count` places its C = 2 set one rate window after the first transmitted word, and `eb_thresholds` bounds the fill of every lane of a disabled port to 8 symbols.
 
 ## Releases
 
@@ -64,28 +64,31 @@ Releases are named by commit; the repository carries no tags.
 
 **Release 1.3** is commit `a1b6ebc`, with the RTL of commit `8a847b6`: release 1.2 with the retire pointer of `rtmr_eb_read` mended, so that a stopped read moved to the write pointer of a full buffer no longer strands it. It is laid out afresh by make in a clean clone, and one clean `make -j2 THREADS=8 SIGNOFF_FLAGS=--release signoff` gives `SIGNOFF PASS` at both levels as release runs, with every figure within 2% of its record, and every project check passes (`release-1.3`). Release 1.3's top has no routing or rule marker. Release 1.3 was later found to add 20 to 60 bits of skew after a rate change with the partner late (design review, section 8, D8). The third reroute tried on release 1.2's routed top is kept as `eco/top_reroute.patch`, outside the build and CI: applied to `flow/rtmr_top/final.tcl` at commit `4d5f2c1`, `make rtmr_top.final` reroutes the marker's two nets and the net of the pin that stopped the first two tries. It routed there with no violation in the router's own check and was never signed off.
 
-**Release 1.4** is commit `339c9c6`: release 1.3 with the start rules of `rtmr_eb_read` mended (commits `0836ca7` and `339c9c6`). Every rate change toggles a rate epoch that makes block lock drop lock, also at a change that keeps the framing, and the read side holds both lanes unlocked until one cycle after the epoch returns, so no read restarts on the old rate's lock. A start at the partner's delay needs 40 EB words since the last drop in both lanes and a partner locked at the current rate (specification 5.4, 5.9, 7.3 and 7.9). It is laid out afresh by make in a clean clone, and one clean `make -j2 THREADS=8 SIGNOFF_FLAGS=--record signoff` gives `SIGNOFF PASS` at both levels, with every project check passing (`release-1.4`). A second `make -j2 THREADS=8 SIGNOFF_FLAGS=--release signoff` at commit `dacf8b1`, whose testbench holds the check of overflows while the lanes wait, rebuilt nothing and gives `SIGNOFF PASS` at both levels as release runs, with every figure within 2% of its record, and every project check passes again. Release 1.4 is the signed-off release. No ECO, reroute or metal change was needed; the scripts and patches of earlier ones stay outside the build and CI, at the commits named above.
+**Release 1.4** is commit `339c9c6`: release 1.3 with the start rules of `rtmr_eb_read` mended (commits `0836ca7` and `339c9c6`). Every rate change toggles a rate epoch that makes block lock drop lock, also at a change that keeps the framing, and the read side holds both lanes unlocked until one cycle after the epoch returns, so no read restarts on the old rate's lock. A start at the partner's delay needs 40 EB words since the last drop in both lanes and a partner locked at the current rate (specification 5.4, 5.9, 7.3 and 7.9). It is laid out afresh by make in a clean clone, and one clean `make -j2 THREADS=8 SIGNOFF_FLAGS=--record signoff` gives `SIGNOFF PASS` at both levels, with every project check passing (`release-1.4`). A second `make -j2 THREADS=8 SIGNOFF_FLAGS=--release signoff` at commit `dacf8b1`, whose testbench holds the check of overflows while the lanes wait, rebuilt nothing and gives `SIGNOFF PASS` at both levels as release runs, with every figure within 2% of its record, and every project check passes again. Release 1.4 was later found to start both reads on a partner that still sends another rate of the same framing, which after a change from 20.625 Gb/s to a 10 Gb/s rate left one direction 14 to 78 bits off specification 5.9 for good (design review, section 10, D9).
+
+**Release 1.5** is commit `ce97670`: release 1.4 with a rate check in `rtmr_eb_read`. A lock counts only once a window in lock (1,088 core cycles at the 20 Gb/s rates, 2,176 at the 10 Gb/s rates) has written within 16 symbols of what the selected rate's cadence reads, and every lock, LINK_ENABLE, exit from compliance mode and rate change starts the window again, so no read starts on a partner that still sends another rate (specification 5.4, 7.3 and 7.9, interface 11.1). A start after a lock or a LINK_ENABLE now waits one window more, 1.02 us at the 20 Gb/s rates and 2.05 us at the 10 Gb/s rates. Its first form was reviewed from the specification alone before layout and failed three cases, which the form laid out closes (design review, section 11). Both levels are laid out afresh by make in a clean clone, and `make -j2 THREADS=8 SIGNOFF_FLAGS=--record signoff` on those layouts at commit `c527bd0` gives `SIGNOFF PASS` at both levels, with every project check passing (`release-1.5`). Release 1.5 is the signed-off release. No ECO, reroute or metal change was needed; the scripts and patches of earlier ones stay outside the build and CI, at the commits named above.
 
 ## Status
 
-RTL freeze was at commit `95467e3`. The RTL changed after it for reasons from failing tests: in the closure RTL (commit `6b7a97b`), in commit `e265a69` (`survivors-1`), as the two ECO patches (specification sections 7.4 to 7.9 and 5.4 now state their rules), in commit `07696c8` for the defects of release 1.1 (`defects-1`), in commit `8a847b6` for the defect of release 1.2 (`defects-2`), in commit `0836ca7` for the defect of release 1.3 (`defects-3`) and in commit `339c9c6` for review finding R2 of its mend.
+RTL freeze was at commit `95467e3`. The RTL changed after it for reasons from failing tests: in the closure RTL (commit `6b7a97b`), in commit `e265a69` (`survivors-1`), as the two ECO patches (specification sections 7.4 to 7.9 and 5.4 now state their rules), in commit `07696c8` for the defects of release 1.1 (`defects-1`), in commit `8a847b6` for the defect of release 1.2 (`defects-2`), in commit `0836ca7` for the defect of release 1.3 (`defects-3`), in commit `339c9c6` for review finding R2 of its mend, and in commit `ce97670` for the defect of release 1.4 and the review of its mend (`defects-4`).
 
 Open, each with a row in `signoff/pending`:
-- `review_start_cases`: F5, F7, O1 and G5 of the design review, section 5 (an insertion armed alone, a lane parked at a long or stopped partner's delay, deferral to an unlocked lane), and R1 and R5 of its section 9 (a rate change that keeps the framing while the partner stays on the old rate, and link training on the old rate's lock for a few cycles). F3, F4 and G2 are fixed in release 1.4 (`defects-3`), O2 in release 1.2.
-- `partition_utilization`: 52% holds neither at synthesis nor routed (57.1%).
+- `review_start_cases`: F5, F7, O1 and G5 of the design review, section 5 (an insertion armed alone, a lane parked at a long or stopped partner's delay, deferral to an unlocked lane), R5 of its section 9 (link training on the old rate's lock for a few cycles) and W6 of its section 11 (ACTIVE with nothing forwarded beside a partner that stays on another rate). R1 is fixed in release 1.5 (`defects-4`), F3, F4 and G2 in release 1.4 (`defects-3`), O2 in release 1.2.
+- `partition_utilization`: 52% holds neither at synthesis nor routed (57.7%).
 - `eco_counts_dropped_set`: the dropped-set case of `min_count` relies on regular drops.
 
 Weaknesses found and not listed there, because the sign-off command passes:
-- The partition's mutant draw leaves two survivors in the whole draw and two in the control draw, in the stopped-read logic of `rtmr_eb_read` (`park_at_write`: `!running_q` stuck at 1, `!lock_reached_q` inverted and stuck at 1) and in its held difference (a bit of `difference_settle_q` stuck at 1). The top's draws leave seven: a constant of the synchronizer reset, the EB write clock inverted, the sideband `request_valid` stuck at 1, lane alignment's `pending_q != 0` stuck at 1 and a bit of its `window_q` inverted, the EB read's `target_locked` term stuck at 0, and the reset of one lane's rate epoch and hold stuck on, which the overflow check of `rate_skew` does not catch at the sign-off seed. No better test is written for them yet.
+- The partition's mutant draw leaves two survivors in the whole draw and three in the control draw, in the stopped-read logic of `rtmr_eb_read` (`park_at_write`: `!running_q` stuck at 1, `!lock_reached_q` inverted and stuck at 1), in its held difference (a bit of `difference_settle_q` stuck at 1) and in the drain of a disabled link (`!tx_enable` stuck at 0), which the rate check hides in every run of `release-1.5`. The `eb_thresholds` check of a disabled port's fill, added after that run, fails on that mutant made by hand in every lane. The top's draws leave eight: a constant of the synchronizer reset, the EB write clock inverted, the sideband `request_valid` stuck at 1, lane alignment's `pending_q != 0` stuck at 1 and a bit of its `window_q` inverted, the EB read's `target_locked` term stuck at 0, `!jump` inverted in the EB read's `launch_read` (a one-cycle delay after a removal, which the RAB covers), and the reset of one lane's rate epoch and hold stuck on. No better test is written for the others yet.
+- The rate check is run only at offsets within 100 ppm in its new phases; no run aims at its limit of 11,000 ppm, at a partner that leaves the selected rate within the first window after a command (a limit that specification 5.4 states), or at a 64b/66b stream of control blocks alone at 128b/132b (design review, W3). The lock bits of `LINK_STATUS` are not checked in those phases.
 - No run shows that the 40-word drop count of release 1.4 is needed: with it removed, `rate_skew` still passes (`defects-3`), because no run starts a lane beside a partner whose buffer dropped words. No run aims at two rate changes within one receive period either.
 - The lone-insertion phase of `resets_alone` fails on release 1.1 at 64b/66b on only 2 of 12 seeds (at 128b/132b on 10 of 12), so at 64b/66b one run does not catch that defect reliably.
 - The rate-change phase of `rates` hits the lost lane of release 1.2 in about one direction of four for each command; it gives the last command three times, and every seed from 1 to 6 hit it, but a seed can in principle miss it.
 - The retire pointer's mend also covers a read that jumps to the write pointer of a full buffer at compliance entry or at LINK_DISABLE; no run aims at those two cases.
 - Sets spaced closer than the pairing window can pair a pass with the next set's; `eb_thresholds` forbids a removal that fill matching may legally make after a corrupted set, and failed once on each of release 1.1 and 1.2 over eight perturbed core periods; and `rx_valid` gaps at different stream positions on the two lanes of a direction are aimed at by no run. These were found by probes while the defects were mended.
-- The port unit benches `tb_ring_node` and `tb_port` under `tests/unit/port` fail on release 1.1's RTL and on release 1.2's alike, and the two `+prbs_late` runs of the lane unit bench never end; CI does not run them. The lane unit bench passed 67 of its 69 runs on commit `0836ca7`, the two `+prbs_late` runs being stopped; the port unit benches were not run on release 1.3 or 1.4.
-- The hand-off SDCs name one reference register per port group for all three corners, where sign-off picks one per corner; on release 1.3's layouts their clocks arrived within 1 ps of each other, and release 1.4's were not measured for it.
+- The port unit benches `tb_ring_node` and `tb_port` under `tests/unit/port` fail on release 1.1's RTL and on release 1.2's alike, and the two `+prbs_late` runs of the lane unit bench never end; CI does not run them. The lane unit bench passed 67 of its 69 runs on commit `0836ca7`, the two `+prbs_late` runs being stopped; the unit benches were not run on release 1.5, and the port unit benches not on release 1.3 or 1.4 either.
+- The hand-off SDCs name one reference register per port group for all three corners, where sign-off picks one per corner; on release 1.3's layouts their clocks arrived within 1 ps of each other, and release 1.4's and 1.5's were not measured for it.
 - `make handoff` built the hand-off folders of release 1.4 (10 files for the partition, 12 for the top, with the flat chip's SDC of both modes), and `make pin-plan` left the pin plan unchanged (`release-1.4`). The placement pictures of both levels were drawn again from release 1.4's placed databases by `make pictures`.
 
 Clean-clone CI (`.ci/run`) passed on commit `a3ea197`, 14 steps, 0 failed, in about 48 minutes at the lowest priority beside the layout run of `release-1.4` (on an idle machine it took about 32 minutes for release 1.3, over the aim of 20 and well inside 180); the later commits change only records, the README, the specification's text, the record of `runs/signoff.csv` and the layout pictures.
 
-Figures from commit: `339c9c6` for release 1.4 (`release-1.4`, and `defects-3` with the testbench of `a3ea197`); `a1b6ebc` for release 1.3 (`release-1.3`, `defects-2`); `4d5f2c1` for release 1.2 (`release-1.2`, `defects-1`, `flat-sdc-1` on the layouts of `fresh-layout-1`); `0ba9a2a` for `release-1`; `5bcef2e` for release 1.1 in `release-1.1b`; the earlier records name their own commits.
+Figures from commit: `ce97670` for release 1.5 (`release-1.5` with the testbench of `c527bd0`, and `defects-4` with that of `c527bd0`); `339c9c6` for release 1.4 (`release-1.4`, and `defects-3` with the testbench of `a3ea197`); `a1b6ebc` for release 1.3 (`release-1.3`, `defects-2`); `4d5f2c1` for release 1.2 (`release-1.2`, `defects-1`, `flat-sdc-1` on the layouts of `fresh-layout-1`); `0ba9a2a` for `release-1`; `5bcef2e` for release 1.1 in `release-1.1b`; the earlier records name their own commits.
