@@ -140,3 +140,9 @@ passed:
 * ``make handoff-sdc``: all six hand-off SDCs pass, every receive crossing
   of the 16 lanes bounded (22 and 8 ends each way per lane) and all 16
   register files derated to 1.10 and 0.90 in the flat chip's files.
+
+After the run, ``make -j2 THREADS=8 handoff`` built 10 files for the
+partition and 12 for the top (with the flat chip's SDC of both modes),
+``make THREADS=8 pin-plan`` left ``doc/pin_plan.rst`` unchanged, and ``make
+THREADS=8 pictures`` drew both placement pictures again, in the same clone
+at commit ``c527bd0``, whose stamps left every stage as built.

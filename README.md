@@ -87,7 +87,7 @@ Weaknesses found and not listed there, because the sign-off command passes:
 - Sets spaced closer than the pairing window can pair a pass with the next set's; `eb_thresholds` forbids a removal that fill matching may legally make after a corrupted set, and failed once on each of release 1.1 and 1.2 over eight perturbed core periods; and `rx_valid` gaps at different stream positions on the two lanes of a direction are aimed at by no run. These were found by probes while the defects were mended.
 - The port unit benches `tb_ring_node` and `tb_port` under `tests/unit/port` fail on release 1.1's RTL and on release 1.2's alike, and the two `+prbs_late` runs of the lane unit bench never end; CI does not run them. The lane unit bench passed 67 of its 69 runs on commit `0836ca7`, the two `+prbs_late` runs being stopped; the unit benches were not run on release 1.5, and the port unit benches not on release 1.3 or 1.4 either.
 - The hand-off SDCs name one reference register per port group for all three corners, where sign-off picks one per corner; on release 1.3's layouts their clocks arrived within 1 ps of each other, and release 1.4's and 1.5's were not measured for it.
-- `make handoff` built the hand-off folders of release 1.4 (10 files for the partition, 12 for the top, with the flat chip's SDC of both modes), and `make pin-plan` left the pin plan unchanged (`release-1.4`). The placement pictures of both levels were drawn again from release 1.4's placed databases by `make pictures`.
+- `make handoff` built the hand-off folders of release 1.5 (10 files for the partition, 12 for the top, with the flat chip's SDC of both modes), and `make pin-plan` left the pin plan unchanged (`release-1.5`). The placement pictures of both levels were drawn again from release 1.5's placed databases by `make pictures`.
 
 Clean-clone CI (`.ci/run`) passed on commit `a3ea197`, 14 steps, 0 failed, in about 48 minutes at the lowest priority beside the layout run of `release-1.4` (on an idle machine it took about 32 minutes for release 1.3, over the aim of 20 and well inside 180); the later commits change only records, the README, the specification's text, the record of `runs/signoff.csv` and the layout pictures.
 
