@@ -2166,10 +2166,10 @@ are listed below.
 |                   | within 40 bits and SKIP sets of 3 or 4 blocks. | port is ACTIVE again. Within 64b/66b no        |
 |                   | Then, drawn alike, changes within 64b/66b with | overflow or underrun flag is set until every   |
 |                   | the partner on the old rate for 1,000 to 3,500 | lane forwards again, and no lane forwards a    |
-|                   | cycles and no break in its block framing, from | block sent before the partner's change.        |
-|                   | 10 Gb/s to 20.625 Gb/s, back to 10.3125 or     |                                                |
-|                   | 10.0 Gb/s by port and between the two 10 Gb/s  |                                                |
-|                   | rates. Last, LINK_ENABLE from DISABLED and     |                                                |
+|                   | cycles and no break in its block framing, from | block sent before the partner's change. Every  |
+|                   | 10 Gb/s to 20.625 Gb/s, back to 10.3125 or     | lane locked before a rate change within        |
+|                   | 10.0 Gb/s by port and between the two 10 Gb/s  | 64b/66b logs ``EV_LOCK`` 0 after the command   |
+|                   | rates. Last, LINK_ENABLE from DISABLED and     | and before the partner changes rate.           |
 |                   | after a core reset at a 64b/66b rate that the  |                                                |
 |                   | partner reaches 1,000 to 3,500 cycles later.   |                                                |
 |                   | Some of these partners change rate while the   |                                                |

@@ -1367,6 +1367,90 @@ module rtmr_tb;
                      found, count > most ? most : count, count));
   endtask
 
+  // Lanes of 'ports' that LINK_STATUS shows locked, read on all four
+  // sideband lines at once
+  task automatic locked_lanes(input logic [3:0] ports, output logic [15:0] lanes);
+    logic [31:0] status [PORTS];
+    status = '{default: 32'h0};
+    fork
+      if (ports[0]) sb_local_read(0, SB_LINK_STATUS, status[0]);
+      if (ports[1]) sb_local_read(1, SB_LINK_STATUS, status[1]);
+      if (ports[2]) sb_local_read(2, SB_LINK_STATUS, status[2]);
+      if (ports[3]) sb_local_read(3, SB_LINK_STATUS, status[3]);
+    join
+    lanes = '0;
+    for (int p = 0; p < PORTS; p++) begin
+      if (ports[p])
+        lanes[4*p +: 4] = status[p][7:4];
+    end
+  endtask
+
+  // Every lane of 'lanes' must log EV_LOCK 0 among the entries 'first' up to
+  // 'last', and 'dropped' events were lost at full source queues meanwhile.
+  // The reads stop once every lane is found. The log count is read again at
+  // the end, because an entry more than 256 behind it has been written over
+  // and could hold a later event, which would pass the check.
+  //
+  // Every lane drops lock within a few cycles of the command. A port's burst
+  // of EV_STATE, EV_TS2 and four EV_LOCK events can overflow its source queue
+  // of four while the log writes one entry per cycle, and LOG_DROPPED counts
+  // the loss. Missing lanes are therefore let go in this pass when no more of
+  // them are missing than events were dropped, and every lane must show its
+  // drop in at least one pass (lock_drops_shown).
+  logic [15:0] lock_drops_locked = '0;
+  logic [15:0] lock_drops_seen   = '0;
+
+  task automatic lock_drops_logged(input int first, input int last, input int dropped, input logic [15:0] lanes,
+                                   input string what);
+    logic [31:0] low;
+    logic [31:0] value;
+    logic [15:0] missing;
+    int          count;
+    int          read;
+    int          written;
+    missing = lanes;
+    count   = (last - first) & 16'hFFFF;
+    read    = 0;
+    while (read < count && missing != 16'h0) begin
+      ring_write(TOP_HOP, TREG_LOG_RADDR, 32'((first + read) % 256));
+      ring_read(TOP_HOP, TREG_LOG_RDATA_LO, low);
+      if (log_verbose)
+        note($sformatf("%s: lock drop window entry %0d: source %0d code %02h data %03h", what, read, low[23:20],
+                       low[19:12], low[11:0]));
+      if (low[23:20] < 4'd4 && low[19:12] == EV_LOCK && low[11:10] == 2'b00 && low[7:0] == 8'h00)
+        missing[4*int'(low[23:20])+int'(low[9:8])] = 1'b0;
+      read++;
+    end
+    ring_read(TOP_HOP, TREG_LOG_COUNT, value);
+    written = (int'(value[15:0]) - first) & 16'hFFFF;
+    if (written > 256) begin
+      fail($sformatf("%s: %0d log entries written since the lock drop window opened, so it was written over", what,
+                     written));
+      return;
+    end
+    lock_drops_locked |= lanes;
+    lock_drops_seen   |= lanes & ~missing;
+    note($sformatf("%s: %0d of %0d log entries read for the lock drops of %0d lanes, %0d events dropped", what, read,
+                   count, $countones(lanes), dropped));
+    for (int g = 0; g < LANES; g++) begin
+      if (!missing[g])
+        continue;
+      if ($countones(missing) <= dropped)
+        note($sformatf("%s: %s logs no EV_LOCK 0 in the window, which dropped %0d events", what, lane_name(g),
+                       dropped));
+      else
+        fail($sformatf("%s: %s was locked before the command and logs no EV_LOCK 0 among the %0d log entries after it",
+                       what, lane_name(g), count));
+    end
+  endtask
+
+  task automatic lock_drops_shown(input string what);
+    for (int g = 0; g < LANES; g++) begin
+      if (lock_drops_locked[g] && !lock_drops_seen[g])
+        fail($sformatf("%s: %s logs EV_LOCK 0 after none of the rate changes", what, lane_name(g)));
+    end
+  endtask
+
   // Zeros on one lane of each direction of a port move it to a receive skew
   // of 'skew' bits at 'rate'
   function automatic void receive_skew_set(int port, logic [1:0] rate, int skew [DIRECTIONS]);
@@ -1475,7 +1559,8 @@ module rtmr_tb;
   // the partner's rate as it is. On a port whose partner's rate has the new
   // rate's framing, no lane may overflow or underrun from the first command
   // until every lane forwards again, because the port can be ACTIVE before
-  // the reads start.
+  // the reads start. In rate_skew every lane of such a port that is locked
+  // before a rate change must also log EV_LOCK 0 after it.
   task automatic rate_change_pass(input logic [1:0] rate [PORTS], input logic [1:0] partner [PORTS],
                                   input int lead [PORTS], input int stale [PORTS], input real ppm [DIRECTIONS],
                                   input real phase [DIRECTIONS], input int skew [DIRECTIONS], input int tries,
@@ -1488,6 +1573,8 @@ module rtmr_tb;
     int          syncs_before   [LANES];
     logic [3:0]  keeps;
     logic [3:0]  moved;
+    logic [15:0] drop_lanes;
+    logic [31:0] drop_count;
     int unsigned block_mark     [LANES];
     byte_list_t  frame;
     longint      command_cycle;
@@ -1500,6 +1587,11 @@ module rtmr_tb;
     int          first;
     int          last;
     int          lead_most;
+    int          drop_first;
+    int          drop_last;
+    int          drop_lost;
+    int          partner_soonest;
+    bit          drop_judged;
     bit          driven;
     realtime     window_start;
     real         expected;
@@ -1584,6 +1676,28 @@ module rtmr_tb;
       wait_core(800);
     end
 
+    // Lock drop window. It opens after LINK_STATUS shows the lanes locked
+    // and closes with a log count read at least one sideband frame after the
+    // command acts, long after the rate epoch has dropped every lock, and
+    // before any partner changes rate, so a drop in it comes from the command.
+    drop_judged = rate_skew_judged && start == START_BY_CHANGE && keeps != 4'h0;
+    if (drop_judged) begin
+      locked_lanes(keeps, drop_lanes);
+      for (int g = 0; g < LANES; g++) begin
+        if (keeps[g/4] && !drop_lanes[g])
+          note($sformatf("%s: %s is not locked before the command, its lock drop is not judged", what, lane_name(g)));
+      end
+      ring_read(TOP_HOP, TREG_LOG_DROPPED, value);
+      drop_lost       = int'(value[15:0]);
+      ring_read(TOP_HOP, TREG_LOG_COUNT, value);
+      drop_first      = int'(value[15:0]);
+      partner_soonest = 0;
+      for (int p = 0; p < PORTS; p++) begin
+        if (keeps[p] && (partner_soonest == 0 || stale[p] < partner_soonest))
+          partner_soonest = stale[p];
+      end
+    end
+
     // The command acts once its frame is in, one frame before the answer
     frame         = sb_frame(8'h00, SB_CMD_WRITE, SB_LINK_CONTROL, 4, 32'h0);
     command_cycle = core_cycle + longint'(sb_frame_ns(frame.size()) / core_period);
@@ -1630,6 +1744,16 @@ module rtmr_tb;
       partner_rate_change(1, rate[1], command_cycle + longint'(stale[1]), skew, what, active_cycle[1]);
       partner_rate_change(2, rate[2], command_cycle + longint'(stale[2]), skew, what, active_cycle[2]);
       partner_rate_change(3, rate[3], command_cycle + longint'(stale[3]), skew, what, active_cycle[3]);
+      if (drop_judged) begin
+        ring_read(TOP_HOP, TREG_LOG_DROPPED, drop_count);
+        drop_lost = (int'(drop_count[15:0]) - drop_lost) & 16'hFFFF;
+        ring_read(TOP_HOP, TREG_LOG_COUNT, drop_count);
+        if (core_cycle >= command_cycle + longint'(partner_soonest))
+          fail($sformatf("%s: the lock drop window closes %0d cycles after the command, at or after a partner's change",
+                         what, core_cycle - command_cycle));
+        drop_last = int'(drop_count[15:0]);
+        lock_drops_logged(drop_first, drop_last, drop_lost, drop_lanes, what);
+      end
     join
     last_active = active_cycle[0];
     for (int p = 1; p < PORTS; p++) begin
@@ -1840,6 +1964,7 @@ module rtmr_tb;
       endcase
       rate_change_pass(rate, partner, lead, stale, ppm, phase, skew, 1, 4000, 2000, start, what);
     end
+    lock_drops_shown("rate changes within 64b/66b");
   endtask
 
   // ---------------------------------------------------------------------------
