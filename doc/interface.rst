@@ -546,7 +546,8 @@ transmitted streams.
   Starts beside a partner and at the return to paired mode have open cases,
   which the design review lists.
 * Every rate change drops lock on every lane of the port, also one that
-  keeps the framing, so a locked lane logs ``EV_LOCK`` 0 after each change,
+  keeps the framing, so a locked lane logs ``EV_LOCK`` 0 after each change
+  (unless its port's event queue is full, specification section 13),
   and no read restarts before its lane is locked at the new rate. A lock
   counts only once a window of 1,088 core cycles at the 20 Gb/s rates, or
   2,176 at the 10 Gb/s rates, begun after the lock and after the last
