@@ -2217,7 +2217,7 @@ are listed below.
 |                   | then hold back SKIP sets until a removal is    | link is enabled again, every symbol end to end |
 |                   | armed and disable the link before the next     | and no sticky flag. With the links disabled,   |
 |                   | set. All four links are then disabled while    | no fill above 8 symbols in 5 reads of each     |
-|                   | port 2's partners go on sending. Port 3 then   | lane of port 2 over 2.5 us. At least 12        |
+|                   | port 2's partners go on sending. Port 3 then   | lane of port 2 over 2.5 us. At least 36        |
 |                   | runs at 64b/66b and 10,000 ppm from the        | removals on each fast lane of port 3. In the   |
 |                   | highest EB_START with a SKIP set every         | last phase, zero added lane-to-lane skew, and  |
 |                   | 49 blocks. Last, the lowest band and the       | writes one below the lowest and one above the  |

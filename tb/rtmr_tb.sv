@@ -2976,11 +2976,13 @@ module rtmr_tb;
     end
 
     // Port 3 comes back at 64b/66b at 10,000 ppm both ways, starting at the
-    // highest EB_START accepted, so that each up lane makes about 20 removals
+    // highest EB_START accepted, so that each up lane makes about 40 removals
     // at 64b/66b. Only the fill of the realignment buffer covers the hole that
     // each of them leaves. A SKIP set every 49 blocks moves the set start by 17
     // dibits in the EB word from one set to the next, so the removals meet
-    // every offset in the word.
+    // every offset in the word. A read stall at the jump underruns that buffer
+    // in only some removals (a set starting early in a long detecting chunk),
+    // so the phase runs for at least 36 of them on each up lane.
     begin
       logic [1:0] rate    [PORTS];
       logic [1:0] pattern [PORTS];
@@ -3013,14 +3015,14 @@ module rtmr_tb;
       link_enable(4'b1000);
       wait_synced(16'hF000, 5000.0, "64b/66b removals");
       cadence_watch(4'b1000, 1'b1);
-      #(6000.0);
+      #(12500.0);
       for (int g = 12; g < LANES; g++) begin
         expect_band_adjustments(g, EB_HIGH_EDGE, "64b/66b removals");
         expect_lane_status(g, 1'b1, 1'b1, "64b/66b removals");
       end
       for (int g = 14; g < LANES; g++) begin
-        if (mon_removes[g] < 12)
-          fail($sformatf("64b/66b removals: %s made %0d removals at %0.0f ppm, at least 12 expected", lane_name(g),
+        if (mon_removes[g] < 36)
+          fail($sformatf("64b/66b removals: %s made %0d removals at %0.0f ppm, at least 36 expected", lane_name(g),
                          mon_removes[g], lane_ppm[g]));
       end
       report_lanes();
