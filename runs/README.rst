@@ -98,6 +98,7 @@ Run                  Stage reached                      WNS     TNS       Hold  
 ``defects-4``        ``rate_skew``, 1.4 fails, 1.5 ok   n/a     n/a       n/a      n/a         n/a      n/a         n/a
 ``release-1.5``      clean build, partition, PASS       +26.9   0         +12.2    0           0        5,749.9     45,950
 ``release-1.5``      clean build, top, PASS             +5.5    0         +11.3    0           0        5,027.4     39,648
+``survivors-3``      mutant checks, release run         n/a     n/a       n/a      n/a         n/a      n/a         n/a
 ===================  =================================  ======  ========  =======  ==========  =======  ==========  ======
 
 1. Testbench
@@ -144,10 +145,9 @@ The following items failed or were not checked, as of ``release-1.5``:
   (``defects-4``).
 * No run shows that the 40-word drop count of release 1.4 is needed
   (``defects-3``).
-* The partition's mutant draws leave five survivors, in ``park_at_write``,
-  the held difference and the disabled link's drain of the EB read, and
-  the top's eight, one of them in the reset of a lane's rate epoch
-  (``release-1.5``).
+* The partition's mutant draws leave four survivors, in ``park_at_write``
+  and the held difference of the EB read, and the top's six, listed in
+  ``survivors-3`` (``release-1.5``).
 * The retire pointer's mend also covers a jump to the write pointer of a
   full buffer at compliance entry or at LINK_DISABLE, which no run aims at
   (``defects-2``).

@@ -146,3 +146,34 @@ partition and 12 for the top (with the flat chip's SDC of both modes),
 ``make THREADS=8 pin-plan`` left ``doc/pin_plan.rst`` unchanged, and ``make
 THREADS=8 pictures`` drew both placement pictures again, in the same clone
 at commit ``c527bd0``, whose stamps left every stage as built.
+
+5. Release run
+==============
+
+The clone was then moved to commit ``00191df``, which holds the record of
+``runs/signoff.csv``, the checks of ``survivors-3`` for the partition's
+mutant 99 and the top's mutant 110, and the interface's note on lost
+events, and::
+
+    make -j2 THREADS=8 SIGNOFF_FLAGS=--release signoff
+
+ran there from 17:58 UTC. The stamps of every stage were unchanged, so make
+rebuilt no layout, and the run ended at 19:05. Both release runs passed
+with nothing open::
+
+    SIGNOFF PASS rtmr_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS rtmr_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Each ``report.json`` carries ``"release": true``, and the ``record`` check
+passed at both levels (16 of 16 figures within 2%). The slack, drop,
+power and coverage figures equal the recorded ones, and flat timing gave
+the same worst paths. The mutant draws caught 28 of 30 and 18 of 20 at the
+partition and 28 of 30 and 16 of 20 at the top, three more than in the
+record run (``survivors-3``). The bench runs took 55 and 56 s. Every
+project check passed again.
+
+A clean-clone CI run (``.ci/run``) passed 14 of 14 steps on commit
+``00191df`` in about 37 minutes beside the release run, at the lowest
+priority, and its three cases that must fail (the misplaced floorplan,
+the cut scan chain and the four-state run with the core reset held off)
+failed as they must.

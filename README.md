@@ -6,7 +6,7 @@ Tenrec-RTMR is the transport logic of a four-port USB4 board retimer that also c
 
 ## Targets
 
-The targets are those of the specification. The figures below are those of release 1.5 (commit `ce97670`), from run `release-1.5`: both levels laid out by make in a clean clone of that commit's RTL and flow, then one `make -j2 THREADS=8 SIGNOFF_FLAGS=--record signoff` on those layouts at commit `c527bd0`, whose testbench holds the new phases, in which both levels give `SIGNOFF PASS` and every project check passes. Paths through an SRAM rest on typical-only timing views and SRAM power on abstract models, so every setup, hold, flat-timing, power and drop figure is an estimate in that part, as the sign-off command notes.
+The targets are those of the specification. The figures below are those of release 1.5 (commit `ce97670`), from run `release-1.5`: both levels laid out by make in a clean clone of that commit's RTL and flow, then one `make -j2 THREADS=8 SIGNOFF_FLAGS=--record signoff` on those layouts at commit `c527bd0`, whose testbench holds the new phases, in which both levels give `SIGNOFF PASS` and every project check passes, and a second `make -j2 THREADS=8 SIGNOFF_FLAGS=--release signoff` on the same layouts at commit `00191df`, in which both levels give `SIGNOFF PASS` as release runs with every figure within 2% of its record and every project check passes again. The coverage and mutant figures are the release run's, whose testbench holds the checks of `survivors-3`. Paths through an SRAM rest on typical-only timing views and SRAM power on abstract models, so every setup, hold, flat-timing, power and drop figure is an estimate in that part, as the sign-off command notes.
 
 | Target                                    | Limit                          | Release 1.4                                                    | Met |
 |-------------------------------------------|--------------------------------|----------------------------------------------------------------|-----|
@@ -28,9 +28,9 @@ The targets are those of the specification. The figures below are those of relea
 | Partition cells                           | about 24,000 (estimate)        | 45,950 placed, 41,681 synthesized                              | n/a |
 | DRC, routing, LVS                         | no violation                   | 0 at both levels (the command's deck ran on its own sample, 36 of the partition's 120 windows and 125 of the top's 624); LVS passes | yes |
 | Coverage, lines and branches              | ≥ 90%                          | 99.4% / 99.0% partition, 98.4% / 97.3% top                     | yes |
-| Mutants, whole and control draw           | 85% and 70%                    | 28 of 30, 17 of 20 partition; 28 of 30, 14 of 20 top           | yes |
+| Mutants, whole and control draw           | 85% and 70%                    | 28 of 30, 18 of 20 partition; 28 of 30, 16 of 20 top           | yes |
 
-The utilization target is open. The specification (section 2.5) sized the outline at 52% from the first synthesis, and the routed partition fills 57.7% after scan, hold buffers, clock tree, repair and the buffering of long nets (row `partition_utilization` of `signoff/pending`). The testbench's twelve runs took 58 s in the partition's sign-off run and 54 s in the top's, against the command's guide of 40 s (a note, not a failure). The skew target is not met in every case: starts beside a partner whose delay is about 50 symbols or more and a lane left at a stopped partner's delay remain open (design review findings O1 and F7, row `review_start_cases`). A rate change that keeps the framing while the partner stays on the old rate is mended in release 1.5 (finding R1, run `defects-4`). The top's control draw of mutants caught 14 of 20, the least that its limit allows.
+The utilization target is open. The specification (section 2.5) sized the outline at 52% from the first synthesis, and the routed partition fills 57.7% after scan, hold buffers, clock tree, repair and the buffering of long nets (row `partition_utilization` of `signoff/pending`). The testbench's twelve runs took 55 s in the partition's release run and 56 s in the top's, against the command's guide of 40 s (a note, not a failure). The skew target is not met in every case: starts beside a partner whose delay is about 50 symbols or more and a lane left at a stopped partner's delay remain open (design review findings O1 and F7, row `review_start_cases`). A rate change that keeps the framing while the partner stays on the old rate is mended in release 1.5 (finding R1, run `defects-4`). In the record run the top's control draw of mutants caught 14 of 20, the least that its limit allows; with the checks that `survivors-3` added, the release run caught 16 of 20.
 
 ## Tools
 
@@ -52,7 +52,7 @@ The ECOs of releases 1.0 and 1.1 (`eco/`, `flow/rtmr_port/eco*.tcl`, `flow/rtmr_
 
 `make four-state` simulates the RTL of each level in Icarus Verilog from an unknown state, with every reset at its minimum length, and fails if any control output is unknown afterwards. `make scan-shift` writes each level's netlist from the database of `STAGE` (default `6_final`), simulates it with cell models read from the kit's Liberty and shifts a known pattern through every chain. `LEVEL` selects one level, and `CASE` names a file of tests/cases that must make the check fail. `make handoff-sdc CASE=tests/cases/handoff_sdc_dropped_rules.tcl` must fail (`flat-sdc-1`); on release 1.5's hand-off SDCs `make handoff-sdc` passes all six files, with every receive crossing of the 16 lanes bounded and all 16 register files derated by 10% (`release-1.5`).
 
-The testbench (specification, section 18.1) has twelve runs for sign-off. The defects found in release 1.1 each have a phase that fails on release 1.1's RTL and passes on release 1.2's (`defects-1`): the compliance re-entry in `prbs`, the 10 Gb/s start beside a forwarding partner in `rates`, the lone insertion after a paired insertion in `resets_alone`, and a `tx_data` hold monitor in every run. The lane lost after a rate change in release 1.2 has a phase at the end of `rates` that fails on release 1.2's RTL and passes on release 1.3's at seeds 1 to 6 (`defects-2`). The run `rate_skew` gives the stimulus of `rates`, holds the skew after each rate change with the partner late to specification 5.9, and fails when a buffer overflows while the lanes wait for the partner. It fails on release 1.3 at seeds 1 to 6 (`defects-3`), and it stands among the twelve runs of sign-off and CI in place of `rates`, which stays in the testbench outside them. Its last phase changes rate within 64b/66b with the partner on the old rate for 1,000 to 3,500 cycles (20.625 Gb/s to and from the 10 Gb/s rates, and between those two) and enables the link from DISABLED and after a core reset beside a partner on another rate, and fails on any block forwarded from before the partner's change. It fails on release 1.4 at seeds 1 to 6 and passes on release 1.5 at seeds 1 to 12 (`defects-4`). The link-enable phase of `min_count` places its C = 2 set one rate window after the first transmitted word, and `eb_thresholds` bounds the fill of every lane of a disabled port to 8 symbols.
+The testbench (specification, section 18.1) has twelve runs for sign-off. The defects found in release 1.1 each have a phase that fails on release 1.1's RTL and passes on release 1.2's (`defects-1`): the compliance re-entry in `prbs`, the 10 Gb/s start beside a forwarding partner in `rates`, the lone insertion after a paired insertion in `resets_alone`, and a `tx_data` hold monitor in every run. The lane lost after a rate change in release 1.2 has a phase at the end of `rates` that fails on release 1.2's RTL and passes on release 1.3's at seeds 1 to 6 (`defects-2`). The run `rate_skew` gives the stimulus of `rates`, holds the skew after each rate change with the partner late to specification 5.9, and fails when a buffer overflows while the lanes wait for the partner. It fails on release 1.3 at seeds 1 to 6 (`defects-3`), and it stands among the twelve runs of sign-off and CI in place of `rates`, which stays in the testbench outside them. Its last phase changes rate within 64b/66b with the partner on the old rate for 1,000 to 3,500 cycles (20.625 Gb/s to and from the 10 Gb/s rates, and between those two) and enables the link from DISABLED and after a core reset beside a partner on another rate, and fails on any block forwarded from before the partner's change or on a locked lane that logs no `EV_LOCK` 0 after such a change. It fails on release 1.4 at seeds 1 to 6 and passes on release 1.5 at seeds 1 to 12 (`defects-4`). The link-enable phase of `min_count` places its C = 2 set one rate window after the first transmitted word, and `eb_thresholds` bounds the fill of every lane of a disabled port to 8 symbols.
 
 ## Releases
 
@@ -66,7 +66,7 @@ Releases are named by commit; the repository carries no tags.
 
 **Release 1.4** is commit `339c9c6`: release 1.3 with the start rules of `rtmr_eb_read` mended (commits `0836ca7` and `339c9c6`). Every rate change toggles a rate epoch that makes block lock drop lock, also at a change that keeps the framing, and the read side holds both lanes unlocked until one cycle after the epoch returns, so no read restarts on the old rate's lock. A start at the partner's delay needs 40 EB words since the last drop in both lanes and a partner locked at the current rate (specification 5.4, 5.9, 7.3 and 7.9). It is laid out afresh by make in a clean clone, and one clean `make -j2 THREADS=8 SIGNOFF_FLAGS=--record signoff` gives `SIGNOFF PASS` at both levels, with every project check passing (`release-1.4`). A second `make -j2 THREADS=8 SIGNOFF_FLAGS=--release signoff` at commit `dacf8b1`, whose testbench holds the check of overflows while the lanes wait, rebuilt nothing and gives `SIGNOFF PASS` at both levels as release runs, with every figure within 2% of its record, and every project check passes again. Release 1.4 was later found to start both reads on a partner that still sends another rate of the same framing, which after a change from 20.625 Gb/s to a 10 Gb/s rate left one direction 14 to 78 bits off specification 5.9 for good (design review, section 10, D9).
 
-**Release 1.5** is commit `ce97670`: release 1.4 with a rate check in `rtmr_eb_read`. A lock counts only once a window in lock (1,088 core cycles at the 20 Gb/s rates, 2,176 at the 10 Gb/s rates) has written within 16 symbols of what the selected rate's cadence reads, and every lock, LINK_ENABLE, exit from compliance mode and rate change starts the window again, so no read starts on a partner that still sends another rate (specification 5.4, 7.3 and 7.9, interface 11.1). A start after a lock or a LINK_ENABLE now waits one window more, 1.02 us at the 20 Gb/s rates and 2.05 us at the 10 Gb/s rates. Its first form was reviewed from the specification alone before layout and failed three cases, which the form laid out closes (design review, section 11). Both levels are laid out afresh by make in a clean clone, and `make -j2 THREADS=8 SIGNOFF_FLAGS=--record signoff` on those layouts at commit `c527bd0` gives `SIGNOFF PASS` at both levels, with every project check passing (`release-1.5`). Release 1.5 is the signed-off release. No ECO, reroute or metal change was needed; the scripts and patches of earlier ones stay outside the build and CI, at the commits named above.
+**Release 1.5** is commit `ce97670`: release 1.4 with a rate check in `rtmr_eb_read`. A lock counts only once a window in lock (1,088 core cycles at the 20 Gb/s rates, 2,176 at the 10 Gb/s rates) has written within 16 symbols of what the selected rate's cadence reads, and every lock, LINK_ENABLE, exit from compliance mode and rate change starts the window again, so no read starts on a partner that still sends another rate (specification 5.4, 7.3 and 7.9, interface 11.1). A start after a lock or a LINK_ENABLE now waits one window more, 1.02 us at the 20 Gb/s rates and 2.05 us at the 10 Gb/s rates. Its first form was reviewed from the specification alone before layout and failed three cases, which the form laid out closes (design review, section 11). Both levels are laid out afresh by make in a clean clone, and `make -j2 THREADS=8 SIGNOFF_FLAGS=--record signoff` on those layouts at commit `c527bd0` gives `SIGNOFF PASS` at both levels, with every project check passing (`release-1.5`). A second `make -j2 THREADS=8 SIGNOFF_FLAGS=--release signoff` at commit `00191df`, whose testbench holds the checks of `survivors-3`, rebuilt nothing and gives `SIGNOFF PASS` at both levels as release runs, with every figure within 2% of its record, and every project check passes again. Release 1.5 is the signed-off release. No ECO, reroute or metal change was needed; the scripts and patches of earlier ones stay outside the build and CI, at the commits named above.
 
 ## Status
 
@@ -78,7 +78,7 @@ Open, each with a row in `signoff/pending`:
 - `eco_counts_dropped_set`: the dropped-set case of `min_count` relies on regular drops.
 
 Weaknesses found and not listed there, because the sign-off command passes:
-- The partition's mutant draw leaves two survivors in the whole draw and three in the control draw, in the stopped-read logic of `rtmr_eb_read` (`park_at_write`: `!running_q` stuck at 1, `!lock_reached_q` inverted and stuck at 1), in its held difference (a bit of `difference_settle_q` stuck at 1) and in the drain of a disabled link (`!tx_enable` stuck at 0), which the rate check hides in every run of `release-1.5`. The `eb_thresholds` check of a disabled port's fill, added after that run, fails on that mutant made by hand in every lane. The top's draws leave eight: a constant of the synchronizer reset, the EB write clock inverted, the sideband `request_valid` stuck at 1, lane alignment's `pending_q != 0` stuck at 1 and a bit of its `window_q` inverted, the EB read's `target_locked` term stuck at 0, `!jump` inverted in the EB read's `launch_read` (a one-cycle delay after a removal, which the RAB covers), and the reset of one lane's rate epoch and hold stuck on. No better test is written for the others yet.
+- The partition's mutant draw leaves two survivors in the whole draw and two in the control draw, in the stopped-read logic of `rtmr_eb_read` (`park_at_write`: `!running_q` stuck at 1, `!lock_reached_q` inverted and stuck at 1) and in its held difference (a bit of `difference_settle_q` stuck at 1). The top's draws leave six: a constant of the synchronizer reset, the EB write clock inverted, the sideband `request_valid` stuck at 1, lane alignment's `pending_q != 0` stuck at 1 and a bit of its `window_q` inverted, and the EB read's `target_locked` term stuck at 0. No better test is written for them yet. Three survivors of the record run (the drain of a disabled link, the reset of one lane's rate epoch, and `!jump` inverted in the EB read) fail the checks of `survivors-3`; the doubled removal phase for the last of them came after the release run, and its catch by the command rests on clean-clone CI.
 - The rate check is run only at offsets within 100 ppm in its new phases; no run aims at its limit of 11,000 ppm, at a partner that leaves the selected rate within the first window after a command (a limit that specification 5.4 states), or at a 64b/66b stream of control blocks alone at 128b/132b (design review, W3). The lock bits of `LINK_STATUS` are not checked in those phases.
 - No run shows that the 40-word drop count of release 1.4 is needed: with it removed, `rate_skew` still passes (`defects-3`), because no run starts a lane beside a partner whose buffer dropped words. No run aims at two rate changes within one receive period either.
 - The lone-insertion phase of `resets_alone` fails on release 1.1 at 64b/66b on only 2 of 12 seeds (at 128b/132b on 10 of 12), so at 64b/66b one run does not catch that defect reliably.
@@ -89,6 +89,6 @@ Weaknesses found and not listed there, because the sign-off command passes:
 - The hand-off SDCs name one reference register per port group for all three corners, where sign-off picks one per corner; on release 1.3's layouts their clocks arrived within 1 ps of each other, and release 1.4's and 1.5's were not measured for it.
 - `make handoff` built the hand-off folders of release 1.5 (10 files for the partition, 12 for the top, with the flat chip's SDC of both modes), and `make pin-plan` left the pin plan unchanged (`release-1.5`). The placement pictures of both levels were drawn again from release 1.5's placed databases by `make pictures`.
 
-Clean-clone CI (`.ci/run`) passed on commit `a3ea197`, 14 steps, 0 failed, in about 48 minutes at the lowest priority beside the layout run of `release-1.4` (on an idle machine it took about 32 minutes for release 1.3, over the aim of 20 and well inside 180); the later commits change only records, the README, the specification's text, the record of `runs/signoff.csv` and the layout pictures.
+Clean-clone CI (`.ci/run`) passed on commit `00191df`, 14 steps, 0 failed, in about 37 minutes at the lowest priority beside the release run of `release-1.5` (on an idle machine it took about 32 minutes for release 1.3, over the aim of 20 and well inside 180).
 
-Figures from commit: `ce97670` for release 1.5 (`release-1.5` with the testbench of `c527bd0`, and `defects-4` with that of `c527bd0`); `339c9c6` for release 1.4 (`release-1.4`, and `defects-3` with the testbench of `a3ea197`); `a1b6ebc` for release 1.3 (`release-1.3`, `defects-2`); `4d5f2c1` for release 1.2 (`release-1.2`, `defects-1`, `flat-sdc-1` on the layouts of `fresh-layout-1`); `0ba9a2a` for `release-1`; `5bcef2e` for release 1.1 in `release-1.1b`; the earlier records name their own commits.
+Figures from commit: `ce97670` for release 1.5 (`release-1.5` with the testbenches of `c527bd0` and `00191df`, `defects-4` with that of `c527bd0`, `survivors-3` with that of `00191df`); `339c9c6` for release 1.4 (`release-1.4`, and `defects-3` with the testbench of `a3ea197`); `a1b6ebc` for release 1.3 (`release-1.3`, `defects-2`); `4d5f2c1` for release 1.2 (`release-1.2`, `defects-1`, `flat-sdc-1` on the layouts of `fresh-layout-1`); `0ba9a2a` for `release-1`; `5bcef2e` for release 1.1 in `release-1.1b`; the earlier records name their own commits.
