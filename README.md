@@ -8,7 +8,7 @@ Tenrec-RTMR is the transport logic of a four-port USB4 board retimer that also c
 
 The targets are those of the specification. The figures below are those of release 1.5 (commit `ce97670`), from run `release-1.5`: both levels laid out by make in a clean clone of that commit's RTL and flow, then one `make -j2 THREADS=8 SIGNOFF_FLAGS=--record signoff` on those layouts at commit `c527bd0`, whose testbench holds the new phases, in which both levels give `SIGNOFF PASS` and every project check passes, and a second `make -j2 THREADS=8 SIGNOFF_FLAGS=--release signoff` on the same layouts at commit `00191df`, in which both levels give `SIGNOFF PASS` as release runs with every figure within 2% of its record and every project check passes again. The coverage and mutant figures are the release run's, whose testbench holds the checks of `survivors-3`. Paths through an SRAM rest on typical-only timing views and SRAM power on abstract models, so every setup, hold, flat-timing, power and drop figure is an estimate in that part, as the sign-off command notes.
 
-| Target                                    | Limit                          | Release 1.4                                                    | Met |
+| Target                                    | Limit                          | Release 1.5                                                    | Met |
 |-------------------------------------------|--------------------------------|----------------------------------------------------------------|-----|
 | Setup, every clock, SS with 5% OCV        | slack ≥ 0, both modes          | +26.9 ps partition, +5.5 ps top (routed, extracted; estimate)  | yes |
 | Hold, SS, TT and FF                       | slack ≥ 0, both modes          | +12.2 ps partition, +11.3 ps top (estimate)                    | yes |
