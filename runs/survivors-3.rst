@@ -89,8 +89,10 @@ removals on each up lane. On a hand-made copy with the mutant in lane 3 of
 port 3 alone, lane 15 underran 6 times in its 40 removals and made only
 33, and the run fails. At the measured rate of about 15% per removal, the
 chance that 36 removals miss it is about 0.3%. The doubled phase came
-after the release run, so the command's draw has not run on it; the
-mutants check of clean-clone CI runs it.
+after the release run. The mutants check of clean-clone CI on commit
+``1aebb68`` ran the same draw on it and caught the mutant with
+``eb_thresholds``, and mutant 110 with ``rate_skew``, at 28 of 30 and 16
+of 20.
 
 5. Not run
 ==========

@@ -78,7 +78,7 @@ Open, each with a row in `signoff/pending`:
 - `eco_counts_dropped_set`: the dropped-set case of `min_count` relies on regular drops.
 
 Weaknesses found and not listed there, because the sign-off command passes:
-- The partition's mutant draw leaves two survivors in the whole draw and two in the control draw, in the stopped-read logic of `rtmr_eb_read` (`park_at_write`: `!running_q` stuck at 1, `!lock_reached_q` inverted and stuck at 1) and in its held difference (a bit of `difference_settle_q` stuck at 1). The top's draws leave six: a constant of the synchronizer reset, the EB write clock inverted, the sideband `request_valid` stuck at 1, lane alignment's `pending_q != 0` stuck at 1 and a bit of its `window_q` inverted, and the EB read's `target_locked` term stuck at 0. No better test is written for them yet. Three survivors of the record run (the drain of a disabled link, the reset of one lane's rate epoch, and `!jump` inverted in the EB read) fail the checks of `survivors-3`; the doubled removal phase for the last of them came after the release run, and its catch by the command rests on clean-clone CI.
+- The partition's mutant draw leaves two survivors in the whole draw and two in the control draw, in the stopped-read logic of `rtmr_eb_read` (`park_at_write`: `!running_q` stuck at 1, `!lock_reached_q` inverted and stuck at 1) and in its held difference (a bit of `difference_settle_q` stuck at 1). The top's draws leave six: a constant of the synchronizer reset, the EB write clock inverted, the sideband `request_valid` stuck at 1, lane alignment's `pending_q != 0` stuck at 1 and a bit of its `window_q` inverted, and the EB read's `target_locked` term stuck at 0. No better test is written for them yet. Three survivors of the record run (the drain of a disabled link, the reset of one lane's rate epoch, and `!jump` inverted in the EB read) fail the checks of `survivors-3`; the doubled removal phase for the last of them came after the release run, and clean-clone CI on `1aebb68` shows the command catching it.
 - The rate check is run only at offsets within 100 ppm in its new phases; no run aims at its limit of 11,000 ppm, at a partner that leaves the selected rate within the first window after a command (a limit that specification 5.4 states), or at a 64b/66b stream of control blocks alone at 128b/132b (design review, W3). The lock bits of `LINK_STATUS` are not checked in those phases.
 - No run shows that the 40-word drop count of release 1.4 is needed: with it removed, `rate_skew` still passes (`defects-3`), because no run starts a lane beside a partner whose buffer dropped words. No run aims at two rate changes within one receive period either.
 - The lone-insertion phase of `resets_alone` fails on release 1.1 at 64b/66b on only 2 of 12 seeds (at 128b/132b on 10 of 12), so at 64b/66b one run does not catch that defect reliably.
@@ -89,6 +89,6 @@ Weaknesses found and not listed there, because the sign-off command passes:
 - The hand-off SDCs name one reference register per port group for all three corners, where sign-off picks one per corner; on release 1.3's layouts their clocks arrived within 1 ps of each other, and release 1.4's and 1.5's were not measured for it.
 - `make handoff` built the hand-off folders of release 1.5 (10 files for the partition, 12 for the top, with the flat chip's SDC of both modes), and `make pin-plan` left the pin plan unchanged (`release-1.5`). The placement pictures of both levels were drawn again from release 1.5's placed databases by `make pictures`.
 
-Clean-clone CI (`.ci/run`) passed on commit `00191df`, 14 steps, 0 failed, in about 37 minutes at the lowest priority beside the release run of `release-1.5` (on an idle machine it took about 32 minutes for release 1.3, over the aim of 20 and well inside 180).
+Clean-clone CI (`.ci/run`) passed on commit `1aebb68`, the last that changes the testbench, 14 steps, 0 failed, in about 31 minutes at the lowest priority (and on `00191df` in about 37 minutes beside the release run of `release-1.5`); that is over the aim of 20 and well inside 180. Its mutant draws on `1aebb68` caught 28 of 30 and 18 of 20 at the partition and 28 of 30 and 16 of 20 at the top, the `!jump` mutant by the doubled removal phase. The later commits change only the README and run records.
 
 Figures from commit: `ce97670` for release 1.5 (`release-1.5` with the testbenches of `c527bd0` and `00191df`, `defects-4` with that of `c527bd0`, `survivors-3` with that of `00191df`); `339c9c6` for release 1.4 (`release-1.4`, and `defects-3` with the testbench of `a3ea197`); `a1b6ebc` for release 1.3 (`release-1.3`, `defects-2`); `4d5f2c1` for release 1.2 (`release-1.2`, `defects-1`, `flat-sdc-1` on the layouts of `fresh-layout-1`); `0ba9a2a` for `release-1`; `5bcef2e` for release 1.1 in `release-1.1b`; the earlier records name their own commits.
