@@ -667,6 +667,11 @@ The one-bit slip happens once, when lock is reached, because block starts
 keep their parity while locked. A word is tagged unlocked unless both of its
 symbols were received locked.
 
+Block lock passes a symbol on only when the next valid one arrives, and the
+packer writes a word once both of its symbols are in, so during a gap in
+``rx_valid`` up to 41 received bits, the slipped bit among them, wait behind
+the written stream.
+
 The EB word is laid out as shown below.
 
 =======  ===========  =========================================
@@ -735,20 +740,22 @@ then cuts the stream into chunks. A chunk is a run of dibits from one EB
 word, up to 20, or from a generated SKIP block, so a read uses both symbols
 of a word.
 
-No symbol written before block lock is read after a start. The lock point
-is the write pointer of the last cycle in which the read side saw the lane
-unlocked, plus 8 EB words, where a lock that the rate check below has not
-matched yet counts as unlocked. Lock crosses to ``core_clk`` through two
-flip-flops and the write pointer through four stages, and up to three words
-that the packer holds at lock can still be written without lock. Words
-written before lock therefore lie at most five words past that pointer, and
-none lies at or after the lock point. The lock point is held as a 6-bit word
-address with two flags. It is reached when the write pointer equals it, and
-old when the write pointer is 32 words past it. Both flags are cleared while
-the lane is unlocked. Once the lock point is reached, every buffered word
-lies less than 32 words either side of it, so the sign of a 6-bit difference
-tells on which side a pointer lies. Once it is old, every buffered word was
-written after lock, and no pointer is compared.
+No symbol written before block lock is read after a start. The lock point is
+the write pointer of the last cycle in which the read side saw the lane
+unlocked, plus 8 EB words, where a lane that the rate check below does not
+count as locked at the current rate counts as unlocked, so a window that
+fails moves the lock point to the end of the next matching window. Lock
+crosses to ``core_clk`` through two flip-flops and the write pointer through
+four stages, and up to three words that the packer holds at lock can still
+be written without lock. Words written before lock therefore lie at most
+five words past that pointer, and none lies at or after the lock point. The
+lock point is held as a 6-bit word address with two flags. It is reached
+when the write pointer equals it, and old when the write pointer is 32 words
+past it. Both flags are cleared while the lane is unlocked. Once the lock
+point is reached, every buffered word lies less than 32 words either side of
+it, so the sign of a 6-bit difference tells on which side a pointer lies.
+Once it is old, every buffered word was written after lock, and no pointer
+is compared.
 
 A rate change is a change of the rate that link training selects (section
 8). It reaches block lock and the lock comes back through two synchronizers
@@ -884,14 +891,19 @@ its armed action and its minimum flag (section 7.5) are cleared, and the
 partner decides alone until the lanes are paired again. The stopped read
 follows its partner's delay or the write pointer as stated above. It
 restarts at the partner's delay or, with the partner stopped, once the lane
-is locked and its fill reaches EB_START. When ``rx_valid`` stays 0 for a
-while, the symbol counts lack the symbols that the PHY did not deliver.
-What the lane sends in their place is free, and the stream after them keeps
-the partner's delay. An overflow drops whole words at
-the write side (section 5.3). The read keeps running, so the transmitted
-stream lacks the dropped words, and a SKIP ordered set among them is never
-passed. While the link is DISABLED the read pointer follows the write
-pointer, which keeps the EB empty.
+is locked and its fill reaches EB_START. With the partner stopped and the
+lock point old, the read stays where it stopped, so the stream resumes with
+the words written after the underrun. When ``rx_valid`` stays 0 for a while,
+the symbol counts lack the symbols that the PHY did not deliver. What the
+lane sends in their place is free, and the stream after them keeps the
+partner's delay. Such a gap can also fail the rate window that holds it. A
+read still stopped when that window ends counts as unlocked until a window
+matches again, so it restarts up to one window later, at a new lock point,
+and the symbols written meanwhile are not sent. An overflow drops whole
+words at the write side (section 5.3). The read keeps running, so the
+transmitted stream lacks the dropped words, and a SKIP ordered set among
+them is never passed. While the link is DISABLED the read pointer follows
+the write pointer, which keeps the EB empty.
 
 In compliance mode the reads are decoupled from the cadence. A word is read
 whenever one has been written and the previous one has been taken, and the
@@ -2180,12 +2192,20 @@ are listed below.
 |                   | with a frame in flight, and an access right    | lane undisturbed, no added skew after a lane   |
 |                   | after each reset ends. Receive resets released | restarts alone, no replayed or invented ring   |
 |                   | just after a falling edge, with every receive  | access, registers at their reset values, no    |
-|                   | clock stopped at a counted edge. Then both     | sticky flag after a restart, equal fills on    |
-|                   | partner clocks of every direction 2,500 to     | all 16 lanes. With the slow partners,          |
-|                   | 3,000 ppm slow, SKIP sets of 3 or 4 blocks     | insertions only, the same adjustment on both   |
-|                   | every 48 blocks, lane 1 behind lane 0 by 0.6   | lanes at every set, and the skew of section    |
-|                   | to 1.0 times the pairing allowance, 20.0 Gb/s  | 5.9 after every restart.                       |
-|                   | on ports 0 and 1 and 10 Gb/s on ports 2 and 3, |                                                |
+|                   | clock stopped at a counted edge. Then, after   | sticky flag after a restart, equal fills on    |
+|                   | LINK_ENABLE at 20.625 Gb/s within 100 ppm,     | all 16 lanes. After each pause the lane stays  |
+|                   | four pauses of ``rx_valid`` of 64 receive      | locked and shows its underrun flag and no      |
+|                   | cycles per lane, each two rate windows and 32  | overflow, and a write of 1 clears the flag.    |
+|                   | cycles after the one before, on both lanes of  | Lane 0 resumes with the word at which its read |
+|                   | port 0's down direction together, lane 1 a few | stopped, lane 1 at lane 0's delay, and a lane  |
+|                   | cycles after lane 0, and on lane 0 of port 3's | beside a forwarding partner within 60 bits of  |
+|                   | down direction and lane 1 of its up direction  | the pause, each within the time to hold        |
+|                   | while the partner forwards. Then both partner  | EB_START symbols or the partner's delay again, |
+|                   | clocks of every direction 2,500 to 3,000 ppm   | with the skew of section 5.9 and the           |
+|                   | slow, SKIP sets of 3 or 4 blocks every 48      | forwarding partner undisturbed. With the slow  |
+|                   | blocks, lane 1 behind lane 0 by 0.6 to 1.0     | partners, insertions only, the same adjustment |
+|                   | times the pairing allowance, 20.0 Gb/s on      | on both lanes at every set, and the skew of    |
+|                   | ports 0 and 1 and 10 Gb/s on ports 2 and 3,    | section 5.9 after every restart.               |
 |                   | and two receive resets of either lane of every |                                                |
 |                   | direction at pseudo-random moments.            |                                                |
 +-------------------+------------------------------------------------+------------------------------------------------+
@@ -2290,7 +2310,7 @@ Every run checks the items below on every lane.
 The pairing window is run at the 20 Gb/s rates only. At 10 Gb/s it rests on
 the arithmetic of section 7.1. ``+seed=N`` (1 if not given) changes the
 pseudo-random draws of the testbench, which place the single-lane restarts
-of ``resets_alone``.
+and the receive pauses of ``resets_alone``.
 
 The testbench counts, for each lane, the symbols received at its pins less
 the symbols sent, with one block taken off for each removal and added for

@@ -2154,6 +2154,9 @@ module rtmr_tb;
     release_counted(24, "24 edges after a receive reset");
     release_counted(25, "25 edges after a receive reset");
 
+    note("receive pauses long after lock");
+    receive_pauses();
+
     note("single-lane restarts beside partners that insert");
     slow_partner_restarts();
   endtask
@@ -2202,6 +2205,381 @@ module rtmr_tb;
       rx_stop_after[g]    = 0;
       rx_clock_stopped[g] = 1'b0;
     end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Receive pauses long after lock
+  // ---------------------------------------------------------------------------
+
+  // A pause of 64 receive cycles outlasts the buffered symbols and the RAB, so
+  // every paused lane underruns. It also fails the rate window that holds it,
+  // so the lane counts as unlocked through the next window, at whose end its
+  // lock point is set again, 8 words past the write pointer, and old some 40
+  // words later. A lane still stopped when its failing window ends would wait
+  // a further window with its read on the write pointer, so each pause and
+  // its restart are kept inside one window of every lane involved.
+  //
+  // The next pause of a lane comes 2,080 valid cycles later, 2,144 receive
+  // cycles with the pause, which is two rate windows of 1,056 symbols and 32
+  // cycles. It falls 32 cycles later in its window than the one before, so
+  // the read stops 16 words further past the new lock point, one symbol for
+  // every valid cycle. Four pauses stop the read a quarter of the 64-word ring
+  // apart relative to the lock point, wherever it lies. Two of them stop in
+  // the half before it, one at least 17 words in, and a read that followed
+  // the write pointer from there to the lock point would lose 680 bits or
+  // more. The first pause comes in the window after the one that set the
+  // first lock point, which puts it in the same sequence.
+  localparam int PAUSES        = 4;
+  localparam int PAUSE_CYCLES  = 64;
+  localparam int PAUSE_SPACING = 2080;
+  localparam int PAUSE_LAG     = 4;
+  localparam int RATE_WINDOW   = 1088;
+  localparam int PAUSE_TIMEOUT = 2000;
+
+  // A read that starts at EB_START after its first window is seen whole at
+  // the pin 50 to 100 cycles after the window ended (lock point reached after
+  // 16 symbols, EB_START after 32 more, latency, first whole data block).
+  // Each pause of a lane starts at least 150 cycles into its window. The
+  // wait for its place in the SKIP interval, the pause, the restarts and the
+  // 96 cycles that four pauses move through the window take at most 420.
+  localparam int START_AFTER_WINDOW = 65;
+  localparam int PAUSE_PHASE_FIRST  = 150;
+  localparam int PAUSE_PHASE_SPAN   = 420;
+
+  // Beside a forwarding partner the restart must not meet a SKIP set on the
+  // partner, which would leave it unsteady. The partner's head then stands
+  // about 19 blocks (64 symbols) past the block at which this lane paused,
+  // and it moves 26 blocks through the SKIP interval from one pause to the
+  // next. A first pause at block 38 to 42 of the interval keeps the head 9 to
+  // 43 blocks into the interval at all four restarts.
+  localparam int PAUSE_SET_BLOCK = 38;
+
+  // The written stream ends up to 41 bits before the pause, because block
+  // lock passes a symbol on only when the next one arrives, the packer holds
+  // half a word and the slip of block lock holds a bit. The stopped read
+  // holds every word written before the pause, so the read resumes at most
+  // 41 bits before the pause. The bits lost at the underrun lie before that
+  // point, and a block cut there or a SKIP set behind it only moves the first
+  // whole data block on. A lane beside a forwarding partner resumes where its
+  // target first meets the stopped read, up to two symbols into the word, or
+  // one word later if the first chunk would not be whole, so at most 60 bits
+  // after the pause. Lane 1 of a direction that paused whole starts once
+  // lane 0 is steady, and loses what lane 0 sends until then. That is 4
+  // cycles while the RAB fills, a SKIP set of 3 blocks and 15 cycles after
+  // it, 5 cycles of head lookahead and 2 register stages, about 36 cycles or
+  // 720 bits.
+  localparam int RESUME_EARLY_BITS   = 41;
+  localparam int RESUME_LATE_RUNNING = 60;
+  localparam int RESUME_LATE_BESIDE  = 720;
+
+  // A lane restarts once it holds again EB_START symbols, or its partner's
+  // delay, at most EB_HIGH in the buffer and 4 symbols in the RAB. Symbols
+  // reach the buffer about 6 receive cycles after the pin, the write pointer
+  // crosses in 4 stages, the fill register, the start and the first read
+  // take 3 cycles, and the read reaches the pin within 7 more.
+  localparam int RESTART_CYCLES = 20;
+
+  localparam int PAUSE_AT_START       = 0;
+  localparam int PAUSE_BESIDE_PAUSED  = 1;
+  localparam int PAUSE_BESIDE_RUNNING = 2;
+
+  longint resume_lost_low    [3] = '{default: 64'sh7FFF_FFFF};
+  longint resume_lost_high   [3] = '{default: -64'sh7FFF_FFFF};
+  longint resume_cycles_low  [3] = '{default: 64'sh7FFF_FFFF};
+  longint resume_cycles_high [3] = '{default: -64'sh7FFF_FFFF};
+  longint resume_margin_low  [3] = '{default: 64'sh7FFF_FFFF};
+
+  // Stream bit at which data block 'index' of a lane starts, or -1
+  function automatic longint data_position(int lane, int unsigned index);
+    int slot;
+    slot = int'(index % SKEW_SLOTS);
+    if (!input_valid[lane][slot] || input_index[lane][slot] != index)
+      return -1;
+    return input_position[lane][slot];
+  endfunction
+
+  // The first data block found after a pause starts at or after the
+  // earliest resume point, and no data block before it starts at or after
+  // the latest one ('late' bits after the pause). It is whole at the pin
+  // within 'hold' symbols at the receive rate after the pause, the start
+  // latency and the time to send the stream from the earliest resume point
+  // to the end of the first data block after the latest one.
+  function automatic void resume_check(int lane, int kind, int late, real hold, longint end_cycle,
+                                       longint sync_cycle, string what);
+    int unsigned found;
+    int unsigned earlier;
+    int unsigned limit;
+    longint      position;
+    longint      early_bit;
+    longint      late_bit;
+    longint      last_bit;
+    longint      bound;
+    logic [1:0]  rate;
+    rate      = lane_rate[lane];
+    found     = mon_sync_index[lane];
+    position  = data_position(lane, found);
+    early_bit = pause_bits[lane] - RESUME_EARLY_BITS;
+    late_bit  = pause_bits[lane] + late;
+    if (position < 0) begin
+      fail($sformatf("%s: %s resumed at block %0d, which has left the records", what, lane_name(lane), found));
+      return;
+    end
+    if (position < early_bit)
+      fail($sformatf("%s: %s resumed at data block %0d, %0d bits before the pause at bit %0d", what,
+                     lane_name(lane), found, pause_bits[lane] - position, pause_bits[lane]));
+
+    earlier = found - 1;
+    while (earlier + 40 > found && data_position(lane, earlier) < 0)
+      earlier--;
+    if (data_position(lane, earlier) >= late_bit)
+      fail($sformatf("%s: %s skipped data block %0d at %0d bits after the pause at bit %0d and resumed at block %0d, %0d bits after it (at most %0d allowed)",
+                     what, lane_name(lane), earlier, data_position(lane, earlier) - pause_bits[lane],
+                     pause_bits[lane], found, position - pause_bits[lane], late));
+
+    limit = found > 40 ? found - 40 : 0;
+    while (limit < found + 40 && data_position(lane, limit) < late_bit)
+      limit++;
+    last_bit = data_position(lane, limit) + longint'(block_bits(rate));
+    bound    = longint'($ceil(hold * rx_period_actual_ns(lane) / core_period)) + RESTART_CYCLES +
+               longint'($ceil(real'(last_bit - early_bit) / 20.0 * real'(cadence_den(rate)) /
+                              real'(cadence_num(rate))));
+    if (sync_cycle - end_cycle > bound)
+      fail($sformatf("%s: %s sent its first data block whole %0d cycles after the pause, at most %0d allowed",
+                     what, lane_name(lane), sync_cycle - end_cycle, bound));
+    note($sformatf("%s: %s stopped at bit %0d, first data block %0d at %0d bits, whole after %0d cycles (bound %0d)",
+                   what, lane_name(lane), pause_bits[lane], found, position - pause_bits[lane],
+                   sync_cycle - end_cycle, bound));
+
+    if (position - pause_bits[lane] < resume_lost_low[kind])
+      resume_lost_low[kind] = position - pause_bits[lane];
+    if (position - pause_bits[lane] > resume_lost_high[kind])
+      resume_lost_high[kind] = position - pause_bits[lane];
+    if (sync_cycle - end_cycle < resume_cycles_low[kind])
+      resume_cycles_low[kind] = sync_cycle - end_cycle;
+    if (sync_cycle - end_cycle > resume_cycles_high[kind])
+      resume_cycles_high[kind] = sync_cycle - end_cycle;
+    if (bound - (sync_cycle - end_cycle) < resume_margin_low[kind])
+      resume_margin_low[kind] = bound - (sync_cycle - end_cycle);
+  endfunction
+
+  // A paused lane stays locked, shows the underrun and no overflow, and a
+  // write of 1 clears the underrun flag. 'again' reads it back.
+  task automatic pause_flags(input int lane, input bit again, input string what);
+    logic [31:0] value;
+    ring_read(port_hop(lane / 4), PREG_LANE_STATUS + 8'(lane % 4), value);
+    if (!value[LS_LOCKED] || value[LS_OVERFLOW] || !value[LS_UNDERRUN])
+      fail($sformatf("%s: %s LANE_STATUS %h, expected locked with the underrun flag and no overflow", what,
+                     lane_name(lane), value));
+    ring_write(port_hop(lane / 4), PREG_LANE_STATUS + 8'(lane % 4), 32'h1 << LS_UNDERRUN);
+    if (again) begin
+      ring_read(port_hop(lane / 4), PREG_LANE_STATUS + 8'(lane % 4), value);
+      if (!value[LS_LOCKED] || (value & STICKY_FLAGS) != 0)
+        fail($sformatf("%s: %s LANE_STATUS %h after a write of 1 to the underrun flag", what, lane_name(lane),
+                       value));
+    end
+  endtask
+
+  // Window phase of a pause at core cycle 'at' for a lane whose first window
+  // ended at 'window_end'
+  function automatic longint window_phase(longint at, longint window_end);
+    longint phase;
+    phase = (at - window_end) % RATE_WINDOW;
+    return phase < 0 ? phase + RATE_WINDOW : phase;
+  endfunction
+
+  // A pause at core cycle 'at' lies early enough in the window of every lane
+  // for all four pauses and their restarts
+  function automatic bit pause_room(longint at, longint window_end [2], int count);
+    for (int s = 0; s < count; s++) begin
+      if (window_phase(at, window_end[s]) < PAUSE_PHASE_FIRST ||
+          window_phase(at, window_end[s]) > RATE_WINDOW - PAUSE_PHASE_SPAN)
+        return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // Pauses of one direction, of both lanes or of 'lane' beside its partner.
+  // The flags of lane 1 of a whole direction are read once at the end, so
+  // that the ring checks end before the next pause.
+  task automatic pause_direction(input int direction, input int lane, input bit both, input string what);
+    int     lanes [2];
+    int     count;
+    int     partner;
+    int     samples_before;
+    int     partner_syncs;
+    longint window_end [2];
+    longint end_cycle  [2];
+    longint sync_cycle [2];
+    bit     restarted  [2];
+    bit     waiting;
+    longint start;
+    longint at;
+    string  name;
+    count    = both ? 2 : 1;
+    lanes[0] = both ? 2 * direction : lane;
+    lanes[1] = 2 * direction + 1;
+    partner  = lane ^ 1;
+
+    // First window of each lane, from its first start
+    window_end = '{default: -1};
+    start      = core_cycle;
+    do begin
+      @(negedge core_clk);
+      waiting = 1'b0;
+      for (int s = 0; s < count; s++) begin
+        if (window_end[s] < 0 && !mon_restart[lanes[s]] && mon_synced[lanes[s]])
+          window_end[s] = core_cycle - START_AFTER_WINDOW;
+        waiting |= window_end[s] < 0;
+      end
+    end while (waiting && core_cycle < start + 4000);
+    if (waiting) begin
+      fail($sformatf("%s: direction %0d does not start after LINK_ENABLE", what, direction));
+      return;
+    end
+
+    // First pause in the window after the first one, or four windows later,
+    // inside the windows of both lanes, and moved on by +seed where that
+    // leaves room
+    at = -1;
+    for (int w = 0; w < 2 && at < 0; w++) begin
+      for (longint t = window_end[0] + 4 * RATE_WINDOW * w + PAUSE_PHASE_FIRST;
+           at < 0 && t <= window_end[0] + 4 * RATE_WINDOW * w + RATE_WINDOW - PAUSE_PHASE_SPAN; t += 10) begin
+        if (t > core_cycle + 5 && pause_room(t, window_end, count))
+          at = t;
+      end
+    end
+    if (at < 0) begin
+      fail($sformatf("%s: the rate windows of direction %0d leave no room for a pause", what, direction));
+      return;
+    end
+    if (pause_room(at + 10 * draw(8 + direction, 1, 8), window_end, count))
+      at = at + 10 * draw(8 + direction, 1, 8);
+    for (int s = 0; s < count; s++) begin
+      pause_count[lanes[s]]   = 0;
+      pause_cycles[lanes[s]]  = PAUSE_CYCLES;
+      pause_spacing[lanes[s]] = PAUSE_SPACING;
+      pause_lag[lanes[s]]     = PAUSE_LAG;
+      pause_leader[lanes[s]]  = s == 0 ? -1 : lanes[0];
+      pause_phase[lanes[s]]   = both ? -1 : PAUSE_SET_BLOCK + int'(draw(16 + direction, 0, 5));
+      pause_at[lanes[s]]      = $realtime + real'(at - core_cycle) * core_period;
+      pauses_left[lanes[s]]   = PAUSES;
+    end
+
+    for (int k = 0; k < PAUSES; k++) begin
+      name = $sformatf("%s %0d", what, k + 1);
+      while (pause_count[lanes[0]] <= k)
+        @(negedge core_clk);
+      samples_before          = skew_samples[direction];
+      partner_syncs           = mon_syncs[partner];
+      skew_relaxed[direction] = 1'b1;
+      for (int s = 0; s < count; s++) begin
+        mon_mode[lanes[s]] = MON_OFF;
+        end_cycle[s]       = -1;
+        sync_cycle[s]      = -1;
+        restarted[s]       = 1'b0;
+      end
+
+      // A monitor looks for its stream again 8 cycles after the pause, when
+      // the underrun has left the pin and the read has not yet restarted
+      start = core_cycle;
+      do begin
+        @(negedge core_clk);
+        waiting = 1'b0;
+        for (int s = 0; s < count; s++) begin
+          if (end_cycle[s] < 0 && pause_count[lanes[s]] > k && !pause_active[lanes[s]])
+            end_cycle[s] = core_cycle;
+          if (end_cycle[s] >= 0 && !restarted[s] && core_cycle >= end_cycle[s] + 8) begin
+            monitor_restart(lanes[s], MON_FORWARD, fresh_index[lanes[s]]);
+            restarted[s] = 1'b1;
+          end
+          if (restarted[s] && sync_cycle[s] < 0 && !mon_restart[lanes[s]] && mon_synced[lanes[s]])
+            sync_cycle[s] = core_cycle;
+          waiting |= sync_cycle[s] < 0;
+        end
+      end while (waiting && core_cycle < start + PAUSE_TIMEOUT);
+      if (waiting) begin
+        fail($sformatf("%s: %s does not forward again within %0d cycles", name, lane_name(lanes[0]),
+                       PAUSE_TIMEOUT));
+        return;
+      end
+
+      if (both) begin
+        resume_check(lanes[0], PAUSE_AT_START, 0, real'(EB_START_DEFAULT), end_cycle[0], sync_cycle[0], name);
+        resume_check(lanes[1], PAUSE_BESIDE_PAUSED, RESUME_LATE_BESIDE, real'(EB_START_DEFAULT) + 4.0,
+                     end_cycle[1], sync_cycle[1], name);
+      end else begin
+        resume_check(lane, PAUSE_BESIDE_RUNNING, RESUME_LATE_RUNNING, real'(EB_HIGH_DEFAULT) + 4.0,
+                     end_cycle[0], sync_cycle[0], name);
+      end
+      #(300.0);
+      skew_restored(direction, samples_before, name);
+      if (!both && mon_syncs[partner] != partner_syncs)
+        fail($sformatf("%s: partner lane %s lost its stream", name, lane_name(partner)));
+      pause_flags(lanes[0], k == PAUSES - 1, name);
+      if (pause_count[lanes[0]] > k + 1)
+        fail($sformatf("%s: the checks of direction %0d outlast the pause spacing", name, direction));
+    end
+    if (both)
+      pause_flags(lanes[1], 1'b1, what);
+  endtask
+
+  // Port 0 pauses both lanes of its down direction together, lane 1 a few
+  // cycles after lane 0 so that lane 0 reaches EB_START first. Port 3 pauses
+  // one lane while its partner forwards, lane 0 down and lane 1 up. The other
+  // lanes forward undisturbed. LINK_ENABLE makes every lane lock again, and
+  // each rate window starts with its lane's lock.
+  task automatic receive_pauses();
+    logic [31:0] value;
+    for (int p = 0; p < PORTS; p++)
+      port_traffic(p, RATE_TB3_20G, 100.0, -100.0);
+    for (int d = 0; d < DIRECTIONS; d++) begin
+      skew_have[d]  = 1'b0;
+      skew_known[d] = 1'b0;
+    end
+    link_enable(4'hF);
+    #(100.0);
+    monitors_start(16'hFFFF, MON_FORWARD);
+    fork
+      pause_direction(0, 0, 1'b1, "receive pause of both lanes");
+      pause_direction(6, 12, 1'b0, "receive pause beside the partner");
+      pause_direction(7, 15, 1'b0, "receive pause beside the partner");
+      begin
+        wait_synced(16'hFFFF, 5000.0, "receive pauses");
+        cadence_watch(4'hF, 1'b1);
+      end
+    join
+
+    // The partners that forwarded saw no underrun or overflow
+    for (int g = 13; g < 15; g++) begin
+      ring_read(port_hop(g / 4), PREG_LANE_STATUS + 8'(g % 4), value);
+      if (!value[LS_LOCKED] || (value & STICKY_FLAGS) != 0)
+        fail($sformatf("receive pauses: partner %s LANE_STATUS %h", lane_name(g), value));
+    end
+
+    // The partners then pause as long as their lanes did in all, so that the
+    // next phase finds the receive skews of port 3 as they were
+    for (int g = 13; g < 15; g++) begin
+      mon_mode[g]         = MON_OFF;
+      pause_count[g]      = 0;
+      pause_cycles[g]     = PAUSES * PAUSE_CYCLES;
+      pause_leader[g]     = -1;
+      pause_phase[g]      = -1;
+      pause_at[g]         = $realtime;
+      pauses_left[g]      = 1;
+      skew_relaxed[g / 2] = 1'b1;
+    end
+    while (pause_count[13] == 0 || pause_count[14] == 0 || pause_active[13] || pause_active[14])
+      @(negedge core_clk);
+    note($sformatf("receive pauses: first data block %0d to %0d bits from the pause at EB_START, %0d to %0d beside the paused lane 0, %0d to %0d beside a forwarding partner",
+                   resume_lost_low[PAUSE_AT_START], resume_lost_high[PAUSE_AT_START],
+                   resume_lost_low[PAUSE_BESIDE_PAUSED], resume_lost_high[PAUSE_BESIDE_PAUSED],
+                   resume_lost_low[PAUSE_BESIDE_RUNNING], resume_lost_high[PAUSE_BESIDE_RUNNING]));
+    note($sformatf("receive pauses: whole after %0d to %0d, %0d to %0d and %0d to %0d cycles, least margins %0d, %0d and %0d cycles",
+                   resume_cycles_low[PAUSE_AT_START], resume_cycles_high[PAUSE_AT_START],
+                   resume_cycles_low[PAUSE_BESIDE_PAUSED], resume_cycles_high[PAUSE_BESIDE_PAUSED],
+                   resume_cycles_low[PAUSE_BESIDE_RUNNING], resume_cycles_high[PAUSE_BESIDE_RUNNING],
+                   resume_margin_low[PAUSE_AT_START], resume_margin_low[PAUSE_BESIDE_PAUSED],
+                   resume_margin_low[PAUSE_BESIDE_RUNNING]));
   endtask
 
   // ---------------------------------------------------------------------------

@@ -77,6 +77,22 @@ package rtmr_tb_env_pkg;
   logic [1:0]  rate_next        [LANES] = '{default: RATE_TB3_20G};
   int unsigned rate_switch_at   [LANES] = '{default: 32'hFFFF_FFFF};
 
+  // Receive pauses. The first one starts after pause_at, when the block being
+  // driven stands at pause_phase in its SKIP interval (any block if -1), or
+  // pause_lag receive cycles after each pause of the lane pause_leader. The
+  // next starts after pause_spacing valid cycles. The driver records the
+  // stream bit at which each pause starts.
+  realtime     pause_at       [LANES] = '{default: 0.0};
+  int          pause_phase    [LANES] = '{default: 0};
+  int          pause_leader   [LANES] = '{default: -1};
+  int          pause_lag      [LANES] = '{default: 0};
+  int          pause_cycles   [LANES] = '{default: 0};
+  int          pause_spacing  [LANES] = '{default: 0};
+  int          pauses_left    [LANES] = '{default: 0};
+  int          pause_count    [LANES] = '{default: 0};
+  bit          pause_active   [LANES] = '{default: 1'b0};
+  longint      pause_bits     [LANES] = '{default: 0};
+
   // Inside the block range every other set is two blocks long. Such a set
   // carries C = 2 on a lane with short_minimum, and C = 3 otherwise, as if an
   // upstream retimer had shortened it.

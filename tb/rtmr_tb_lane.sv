@@ -206,15 +206,54 @@ module rtmr_tb_lane #(
 
   int unsigned rx_cycle = 0;
 
+  // Receive pause state
+  int pause_left  = 0;
+  int pause_wait  = -1;
+  int pause_delay = -1;
+
+  function automatic bit pause_due();
+    int leader;
+    int position;
+    leader = pause_leader[LANE];
+    if (pauses_left[LANE] == 0)
+      return 1'b0;
+    if (leader >= 0) begin
+      if (pause_delay < 0 && pause_count[leader] > pause_count[LANE])
+        pause_delay = pause_lag[LANE];
+      if (pause_delay < 0)
+        return 1'b0;
+      pause_delay = pause_delay - 1;
+      return pause_delay < 0;
+    end
+    if (pause_wait >= 0)
+      return pause_wait == 0;
+    position = int'((block_index - 1 + 32'(skip_interval[LANE] - skip_offset[LANE])) % 32'(skip_interval[LANE]));
+    return $realtime >= pause_at[LANE] && (pause_phase[LANE] < 0 || position == pause_phase[LANE]);
+  endfunction
+
   // Data changes on the falling edge, half a period ahead of the sampling edge.
   // A lane with a gap interval drops rx_valid for one cycle in each interval and
-  // holds its data.
+  // holds its data, and a pause holds it for pause_cycles.
   always @(negedge rx_clk) begin
     logic [19:0] word;
     rx_cycle = rx_cycle + 1;
-    if (rx_gap_interval[LANE] > 0 && rx_cycle % rx_gap_interval[LANE] == 0) begin
+    if (pause_left == 0 && pause_due()) begin
+      pause_left         = pause_cycles[LANE];
+      pauses_left[LANE]  = pauses_left[LANE] - 1;
+      pause_wait         = pauses_left[LANE] > 0 ? pause_spacing[LANE] : -1;
+      pause_count[LANE]  = pause_count[LANE] + 1;
+      pause_bits[LANE]   = received_bits;
+      pause_active[LANE] = 1'b1;
+    end
+    if (pause_left > 0) begin
+      pause_left = pause_left - 1;
+      rx_valid <= 1'b0;
+    end else if (rx_gap_interval[LANE] > 0 && rx_cycle % rx_gap_interval[LANE] == 0) begin
       rx_valid <= 1'b0;
     end else begin
+      pause_active[LANE] = 1'b0;
+      if (pause_wait > 0)
+        pause_wait = pause_wait - 1;
       if (!stream_started) begin
         stream_started = 1'b1;
         stream_count   = skew_bits[LANE];
