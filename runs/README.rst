@@ -99,6 +99,7 @@ Run                  Stage reached                      WNS     TNS       Hold  
 ``release-1.5``      clean build, partition, PASS       +26.9   0         +12.2    0           0        5,749.9     45,950
 ``release-1.5``      clean build, top, PASS             +5.5    0         +11.3    0           0        5,027.4     39,648
 ``survivors-3``      mutant checks, release run         n/a     n/a       n/a      n/a         n/a      n/a         n/a
+``survivors-4``      receive pauses, lock point fault   n/a     n/a       n/a      n/a         n/a      n/a         n/a
 ===================  =================================  ======  ========  =======  ==========  =======  ==========  ======
 
 1. Testbench
@@ -130,7 +131,7 @@ sign-off command's, with extracted parasitics, at the worst mode and corner.
 3. Open
 =======
 
-The following items failed or were not checked, as of ``release-1.5``:
+The following items failed or were not checked, as of ``survivors-4``:
 
 * The start cases F5, F7, O1 and G5 of the design review of release 1.1
   hold in release 1.5 (``review-probe-1``), and so do R5 of the review of
@@ -145,6 +146,10 @@ The following items failed or were not checked, as of ``release-1.5``:
   (``defects-4``).
 * No run shows that the 40-word drop count of release 1.4 is needed
   (``defects-3``).
+* The receive pauses of ``resets_alone`` run only at 20.625 Gb/s in
+  64b/66b, away from the partner's SKIP sets, and no run measures the
+  restart one window later of a read still stopped when a gap fails its
+  rate window (``survivors-4``).
 * The partition's mutant draws leave four survivors, in ``park_at_write``
   and the held difference of the EB read, and the top's six, listed in
   ``survivors-3`` (``release-1.5``).

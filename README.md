@@ -52,7 +52,7 @@ The ECOs of releases 1.0 and 1.1 (`eco/`, `flow/rtmr_port/eco*.tcl`, `flow/rtmr_
 
 `make four-state` simulates the RTL of each level in Icarus Verilog from an unknown state, with every reset at its minimum length, and fails if any control output is unknown afterwards. `make scan-shift` writes each level's netlist from the database of `STAGE` (default `6_final`), simulates it with cell models read from the kit's Liberty and shifts a known pattern through every chain. `LEVEL` selects one level, and `CASE` names a file of tests/cases that must make the check fail. `make handoff-sdc CASE=tests/cases/handoff_sdc_dropped_rules.tcl` must fail (`flat-sdc-1`); on release 1.5's hand-off SDCs `make handoff-sdc` passes all six files, with every receive crossing of the 16 lanes bounded and all 16 register files derated by 10% (`release-1.5`).
 
-The testbench (specification, section 18.1) has twelve runs for sign-off. The defects found in release 1.1 each have a phase that fails on release 1.1's RTL and passes on release 1.2's (`defects-1`): the compliance re-entry in `prbs`, the 10 Gb/s start beside a forwarding partner in `rates`, the lone insertion after a paired insertion in `resets_alone`, and a `tx_data` hold monitor in every run. The lane lost after a rate change in release 1.2 has a phase at the end of `rates` that fails on release 1.2's RTL and passes on release 1.3's at seeds 1 to 6 (`defects-2`). The run `rate_skew` gives the stimulus of `rates`, holds the skew after each rate change with the partner late to specification 5.9, and fails when a buffer overflows while the lanes wait for the partner. It fails on release 1.3 at seeds 1 to 6 (`defects-3`), and it stands among the twelve runs of sign-off and CI in place of `rates`, which stays in the testbench outside them. Its last phase changes rate within 64b/66b with the partner on the old rate for 1,000 to 3,500 cycles (20.625 Gb/s to and from the 10 Gb/s rates, and between those two) and enables the link from DISABLED and after a core reset beside a partner on another rate, and fails on any block forwarded from before the partner's change or on a locked lane that logs no `EV_LOCK` 0 after such a change. It fails on release 1.4 at seeds 1 to 6 and passes on release 1.5 at seeds 1 to 12 (`defects-4`). The link-enable phase of `min_count` places its C = 2 set one rate window after the first transmitted word, and `eb_thresholds` bounds the fill of every lane of a disabled port to 8 symbols.
+The testbench (specification, section 18.1) has twelve runs for sign-off. The defects found in release 1.1 each have a phase that fails on release 1.1's RTL and passes on release 1.2's (`defects-1`): the compliance re-entry in `prbs`, the 10 Gb/s start beside a forwarding partner in `rates`, the lone insertion after a paired insertion in `resets_alone`, and a `tx_data` hold monitor in every run. The lane lost after a rate change in release 1.2 has a phase at the end of `rates` that fails on release 1.2's RTL and passes on release 1.3's at seeds 1 to 6 (`defects-2`). The run `rate_skew` gives the stimulus of `rates`, holds the skew after each rate change with the partner late to specification 5.9, and fails when a buffer overflows while the lanes wait for the partner. It fails on release 1.3 at seeds 1 to 6 (`defects-3`), and it stands among the twelve runs of sign-off and CI in place of `rates`, which stays in the testbench outside them. Its last phase changes rate within 64b/66b with the partner on the old rate for 1,000 to 3,500 cycles (20.625 Gb/s to and from the 10 Gb/s rates, and between those two) and enables the link from DISABLED and after a core reset beside a partner on another rate, and fails on any block forwarded from before the partner's change or on a locked lane that logs no `EV_LOCK` 0 after such a change. It fails on release 1.4 at seeds 1 to 6 and passes on release 1.5 at seeds 1 to 12 (`defects-4`). The link-enable phase of `min_count` places its C = 2 set one rate window after the first transmitted word, and `eb_thresholds` bounds the fill of every lane of a disabled port to 8 symbols. `resets_alone` pauses `rx_valid` for 64 receive cycles, four times on each of four lanes long after lock, and fails when a lane that underran resumes later, or further into the stream, than specification 5.4 allows; the pauses step 16 EB words round the lock point's ring, so a read that keeps comparing its pointers with a lock point that never grows old fails at every seed (`survivors-4`).
 
 ## Releases
 
@@ -80,11 +80,12 @@ Open, each with a row in `signoff/pending`:
 Weaknesses found and not listed there, because the sign-off command passes:
 - The partition's mutant draw leaves two survivors in the whole draw and two in the control draw, in the stopped-read logic of `rtmr_eb_read` (`park_at_write`: `!running_q` stuck at 1, `!lock_reached_q` inverted and stuck at 1) and in its held difference (a bit of `difference_settle_q` stuck at 1). The top's draws leave six: a constant of the synchronizer reset, the EB write clock inverted, the sideband `request_valid` stuck at 1, lane alignment's `pending_q != 0` stuck at 1 and a bit of its `window_q` inverted, and the EB read's `target_locked` term stuck at 0. No better test is written for them yet. Three survivors of the record run (the drain of a disabled link, the reset of one lane's rate epoch, and `!jump` inverted in the EB read) fail the checks of `survivors-3`; the doubled removal phase for the last of them came after the release run, and clean-clone CI on `1aebb68` shows the command catching it.
 - The rate check is run only at offsets within 100 ppm in its new phases; no run aims at its limit of 11,000 ppm, at a partner that leaves the selected rate within the first window after a command (a limit that specification 5.4 states), or at a 64b/66b stream of control blocks alone at 128b/132b (design review, W3). The lock bits of `LINK_STATUS` are not checked in those phases.
+- An `rx_valid` gap long enough to underrun a read can also fail the rate window that holds it, and a read still stopped when that window ends restarts up to one window later (1.02 us at the 20 Gb/s rates, 2.05 us at the 10 Gb/s rates) with the symbols written meanwhile not sent, as specification 5.4 now states. No run measures that case: the receive pauses of `resets_alone` are placed so that each restart falls inside one window, from an estimate of each lane's window phase, and they run only at 20.625 Gb/s in 64b/66b, away from the partner's SKIP sets. Their least time margin is 7 cycles (`survivors-4`).
 - No run shows that the 40-word drop count of release 1.4 is needed: with it removed, `rate_skew` still passes (`defects-3`), because no run starts a lane beside a partner whose buffer dropped words. No run aims at two rate changes within one receive period either.
 - The lone-insertion phase of `resets_alone` fails on release 1.1 at 64b/66b on only 2 of 12 seeds (at 128b/132b on 10 of 12), so at 64b/66b one run does not catch that defect reliably.
 - The rate-change phase of `rates` hits the lost lane of release 1.2 in about one direction of four for each command; it gives the last command three times, and every seed from 1 to 6 hit it, but a seed can in principle miss it.
 - The retire pointer's mend also covers a read that jumps to the write pointer of a full buffer at compliance entry or at LINK_DISABLE; no run aims at those two cases.
-- Sets spaced closer than the pairing window can pair a pass with the next set's; `eb_thresholds` forbids a removal that fill matching may legally make after a corrupted set, and failed once on each of release 1.1 and 1.2 over eight perturbed core periods; and `rx_valid` gaps at different stream positions on the two lanes of a direction are aimed at by no run. These were found by probes while the defects were mended.
+- Sets spaced closer than the pairing window can pair a pass with the next set's; `eb_thresholds` forbids a removal that fill matching may legally make after a corrupted set, and failed once on each of release 1.1 and 1.2 over eight perturbed core periods; and `rx_valid` gaps at different stream positions on the two lanes of a direction are run only by the receive pauses of `resets_alone`, 4 or 5 receive cycles apart on one direction at 20.625 Gb/s. These were found by probes while the defects were mended.
 - The port unit benches `tb_ring_node` and `tb_port` under `tests/unit/port` fail on release 1.1's RTL and on release 1.2's alike, and the two `+prbs_late` runs of the lane unit bench never end; CI does not run them. The lane unit bench passed 67 of its 69 runs on commit `0836ca7`, the two `+prbs_late` runs being stopped; the unit benches were not run on release 1.5, and the port unit benches not on release 1.3 or 1.4 either.
 - The hand-off SDCs name one reference register per port group for all three corners, where sign-off picks one per corner; on release 1.3's layouts their clocks arrived within 1 ps of each other, and release 1.4's and 1.5's were not measured for it.
 - `make handoff` built the hand-off folders of release 1.5 (10 files for the partition, 12 for the top, with the flat chip's SDC of both modes), and `make pin-plan` left the pin plan unchanged (`release-1.5`). The placement pictures of both levels were drawn again from release 1.5's placed databases by `make pictures`.
