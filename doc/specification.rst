@@ -898,12 +898,12 @@ the symbol counts lack the symbols that the PHY did not deliver. What the
 lane sends in their place is free, and the stream after them keeps the
 partner's delay. Such a gap can also fail the rate window that holds it. A
 read still stopped when that window ends counts as unlocked until a window
-matches again, so it restarts up to one window later, at a new lock point,
-and the symbols written meanwhile are not sent. An overflow drops whole
-words at the write side (section 5.3). The read keeps running, so the
-transmitted stream lacks the dropped words, and a SKIP ordered set among
-them is never passed. While the link is DISABLED the read pointer follows
-the write pointer, which keeps the EB empty.
+matches again, so it restarts about one window after that window ends, at a
+new lock point, and the symbols written meanwhile are not sent. An overflow
+drops whole words at the write side (section 5.3). The read keeps running,
+so the transmitted stream lacks the dropped words, and a SKIP ordered set
+among them is never passed. While the link is DISABLED the read pointer
+follows the write pointer, which keeps the EB empty.
 
 In compliance mode the reads are decoupled from the cadence. A word is read
 whenever one has been written and the previous one has been taken, and the

@@ -80,7 +80,7 @@ Open, each with a row in `signoff/pending`:
 Weaknesses found and not listed there, because the sign-off command passes:
 - The partition's mutant draw leaves two survivors in the whole draw and two in the control draw, in the stopped-read logic of `rtmr_eb_read` (`park_at_write`: `!running_q` stuck at 1, `!lock_reached_q` inverted and stuck at 1) and in its held difference (a bit of `difference_settle_q` stuck at 1). The top's draws leave six: a constant of the synchronizer reset, the EB write clock inverted, the sideband `request_valid` stuck at 1, lane alignment's `pending_q != 0` stuck at 1 and a bit of its `window_q` inverted, and the EB read's `target_locked` term stuck at 0. No better test is written for them yet. Three survivors of the record run (the drain of a disabled link, the reset of one lane's rate epoch, and `!jump` inverted in the EB read) fail the checks of `survivors-3`; the doubled removal phase for the last of them came after the release run, and clean-clone CI on `1aebb68` shows the command catching it.
 - The rate check is run only at offsets within 100 ppm in its new phases; no run aims at its limit of 11,000 ppm, at a partner that leaves the selected rate within the first window after a command (a limit that specification 5.4 states), or at a 64b/66b stream of control blocks alone at 128b/132b (design review, W3). The lock bits of `LINK_STATUS` are not checked in those phases.
-- An `rx_valid` gap long enough to underrun a read can also fail the rate window that holds it, and a read still stopped when that window ends restarts up to one window later (1.02 us at the 20 Gb/s rates, 2.05 us at the 10 Gb/s rates) with the symbols written meanwhile not sent, as specification 5.4 now states. No run measures that case: the receive pauses of `resets_alone` are placed so that each restart falls inside one window, from an estimate of each lane's window phase, and they run only at 20.625 Gb/s in 64b/66b, away from the partner's SKIP sets. Their least time margin is 7 cycles (`survivors-4`).
+- An `rx_valid` gap long enough to underrun a read can also fail the rate window that holds it, and a read still stopped at the end of that window restarts about one window after it (1.02 us at the 20 Gb/s rates, 2.05 us at the 10 Gb/s rates) with the symbols written meanwhile not sent, as specification 5.4 now states. No run measures that case: the receive pauses of `resets_alone` are placed so that each restart falls inside one window, from an estimate of each lane's window phase, and they run only at 20.625 Gb/s in 64b/66b, away from the partner's SKIP sets. Their least time margin is 7 cycles (`survivors-4`).
 - No run shows that the 40-word drop count of release 1.4 is needed: with it removed, `rate_skew` still passes (`defects-3`), because no run starts a lane beside a partner whose buffer dropped words. No run aims at two rate changes within one receive period either.
 - The lone-insertion phase of `resets_alone` fails on release 1.1 at 64b/66b on only 2 of 12 seeds (at 128b/132b on 10 of 12), so at 64b/66b one run does not catch that defect reliably.
 - The rate-change phase of `rates` hits the lost lane of release 1.2 in about one direction of four for each command; it gives the last command three times, and every seed from 1 to 6 hit it, but a seed can in principle miss it.
