@@ -104,6 +104,16 @@ The phase adds 11 us of simulated time to ``resets_alone``, which now
 ends at 49 us, and about 2.3 s of wall time (6.3 s before, 8.6 s after,
 three runs each one at a time).
 
+Clean-clone CI (``.ci/run``) on commit ``881ce9c`` passed all 14 steps in
+about 58 minutes at the lowest priority, with the new phase in the bench,
+coverage and mutants checks of both levels. Coverage stayed at 99.4% of
+lines and 99.0% of branches at the partition and 98.4% and 97.3% at the
+top, and the release draws of mutants caught 28 of 30 and 18 of 20 at the
+partition and 28 of 30 and 16 of 20 at the top, with the same survivors as
+the release run of ``release-1.5``. The partition's survivors in
+``park_at_write`` lie in lane 2 of port 0, which does not pause, and the
+top's ``target_locked`` survivor delays only the first start after lock.
+
 5. Not run
 ==========
 

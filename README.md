@@ -90,6 +90,6 @@ Weaknesses found and not listed there, because the sign-off command passes:
 - The hand-off SDCs name one reference register per port group for all three corners, where sign-off picks one per corner; on release 1.3's layouts their clocks arrived within 1 ps of each other, and release 1.4's and 1.5's were not measured for it.
 - `make handoff` built the hand-off folders of release 1.5 (10 files for the partition, 12 for the top, with the flat chip's SDC of both modes), and `make pin-plan` left the pin plan unchanged (`release-1.5`). The placement pictures of both levels were drawn again from release 1.5's placed databases by `make pictures`.
 
-Clean-clone CI (`.ci/run`) passed on commit `1aebb68`, the last that changes the testbench, 14 steps, 0 failed, in about 31 minutes at the lowest priority (and on `00191df` in about 37 minutes beside the release run of `release-1.5`); that is over the aim of 20 and well inside 180. Its mutant draws on `1aebb68` caught 28 of 30 and 18 of 20 at the partition and 28 of 30 and 16 of 20 at the top, the `!jump` mutant by the doubled removal phase. The later commits change only the README and run records.
+Clean-clone CI (`.ci/run`) passed on commit `881ce9c`, the last that changes the testbench, 14 steps, 0 failed, in about 58 minutes at the lowest priority; that is over the aim of 20 and well inside 180. Its bench, coverage and mutants checks ran the receive pauses of `survivors-4`: coverage was 99.4% and 99.0% at the partition and 98.4% and 97.3% at the top, and the release draws of mutants caught 28 of 30 and 18 of 20 at the partition and 28 of 30 and 16 of 20 at the top, with the survivors listed above. The later commits change only documents and run records.
 
-Figures from commit: `ce97670` for release 1.5 (`release-1.5` with the testbenches of `c527bd0` and `00191df`, `defects-4` with that of `c527bd0`, `survivors-3` with that of `00191df`); `339c9c6` for release 1.4 (`release-1.4`, and `defects-3` with the testbench of `a3ea197`); `a1b6ebc` for release 1.3 (`release-1.3`, `defects-2`); `4d5f2c1` for release 1.2 (`release-1.2`, `defects-1`, `flat-sdc-1` on the layouts of `fresh-layout-1`); `0ba9a2a` for `release-1`; `5bcef2e` for release 1.1 in `release-1.1b`; the earlier records name their own commits.
+Figures from commit: `ce97670` for release 1.5 (`release-1.5` with the testbenches of `c527bd0` and `00191df`, `defects-4` with that of `c527bd0`, `survivors-3` with that of `00191df`, `survivors-4` with that of `881ce9c`); `339c9c6` for release 1.4 (`release-1.4`, and `defects-3` with the testbench of `a3ea197`); `a1b6ebc` for release 1.3 (`release-1.3`, `defects-2`); `4d5f2c1` for release 1.2 (`release-1.2`, `defects-1`, `flat-sdc-1` on the layouts of `fresh-layout-1`); `0ba9a2a` for `release-1`; `5bcef2e` for release 1.1 in `release-1.1b`; the earlier records name their own commits.
