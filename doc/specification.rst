@@ -743,10 +743,9 @@ of a word.
 No symbol written before block lock is read after a start. The lock point is
 the write pointer of the last cycle in which the read side saw the lane
 unlocked, plus 8 EB words, where a lane that the rate check below does not
-count as locked at the current rate counts as unlocked, so a window that
-fails moves the lock point to the end of the next matching window. Lock
-crosses to ``core_clk`` through two flip-flops and the write pointer through
-four stages, and up to three words that the packer holds at lock can still
+count as locked at the current rate counts as unlocked. Lock crosses to
+``core_clk`` through two flip-flops and the write pointer through four
+stages, and up to three words that the packer holds at lock can still
 be written without lock. Words written before lock therefore lie at most
 five words past that pointer, and none lies at or after the lock point. The
 lock point is held as a 6-bit word address with two flags. It is reached
@@ -803,8 +802,15 @@ running read, but the lane is then not steady for its partner (section
 The count can be one symbol off at each end of a window, a clock offset
 moves it in proportion, and each cycle in which ``rx_valid`` is 0 lowers it
 by one. With up to two such cycles in a window, every rate is matched and
-every other rate refused for offsets up to 11,000 ppm. A window with a
-longer gap can fail, and the next window decides.
+every other rate refused for offsets up to 11,000 ppm. Every rate writes a
+symbol in at least one of any four core cycles, so a longer run without one
+is an ``rx_valid`` gap. A window stands still from the sixth core cycle in
+a row without a written symbol until the next one is written, and gives
+back the five cycles before it. A gap is therefore left out of the window
+that holds it, so it neither fails nor matches that window, and a window
+never ends inside a gap. A gap that the window leaves out moves the count by one
+symbol at most, and a shorter one (up to about five receive cycles at the 20
+Gb/s rates and two at the 10 Gb/s rates) lowers it by one per missing symbol.
 
 A start after a lock or a LINK_ENABLE therefore waits for one window at
 least, 1,088 core cycles (1.02 us) at the 20 Gb/s rates and 2,176
@@ -896,10 +902,8 @@ lock point old, the read stays where it stopped, so the stream resumes with
 the words written after the underrun. When ``rx_valid`` stays 0 for a while,
 the symbol counts lack the symbols that the PHY did not deliver. What the
 lane sends in their place is free, and the stream after them keeps the
-partner's delay. Such a gap can also fail the rate window that holds it. A
-read still stopped when that window ends counts as unlocked until a window
-matches again, so it restarts about one window after that window ends, at a
-new lock point, and the symbols written meanwhile are not sent. An overflow
+partner's delay. The rate check leaves the gap out of its window, so the
+lane stays locked at the current rate through it. An overflow
 drops whole words at the write side (section 5.3). The read keeps running,
 so the transmitted stream lacks the dropped words, and a SKIP ordered set
 among them is never passed. While the link is DISABLED the read pointer

@@ -191,7 +191,14 @@ module rtmr_eb_read
   // least 32 symbols apart. The window is twice as long at the 10 Gb/s rates.
   // Windows start again at every lock, LINK_ENABLE and rate change, so that a
   // match found before the command never counts, and the last one decides.
+  //
+  // An rx_valid gap would make its window fail, and a read stopped by the gap
+  // would then wait a window for the next match. The window therefore stands
+  // still from the sixth cycle in a row without a written symbol and gives
+  // back the five before it, so a gap is left out of the count. Every rate
+  // writes a symbol at least every fourth cycle.
   localparam logic [11:0] RATE_MARGIN = 12'd16;
+  localparam logic [2:0]  RATE_GAP    = 3'd6;
 
   logic        rate_slow;
   logic [11:0] rate_window;
@@ -205,6 +212,11 @@ module rtmr_eb_read
   logic        rate_window_end;
   logic        rate_in_band;
   logic        rate_match_q;
+  logic        rate_idle;
+  logic [2:0]  rate_idle_q;
+  logic        rate_gap_found;
+  logic        rate_gap;
+  logic [11:0] rate_cycles_back;
   logic        lane_locked;
 
   assign rate_slow       = rate == RATE_TB3_10G || rate == RATE_GEN2_10G;
@@ -216,6 +228,18 @@ module rtmr_eb_read
   assign rate_window_end = rate_cycles_q == 12'(rate_window - 12'd1);
   assign rate_in_band    = rate_error[11] ? rate_error >= 12'(-RATE_MARGIN) : rate_error <= RATE_MARGIN;
   assign lane_locked     = rate_locked && rate_match_q;
+
+  assign rate_idle        = rate_step == 3'd0;
+  assign rate_gap_found   = rate_idle && rate_idle_q == 3'(RATE_GAP - 3'd1);
+  assign rate_gap         = rate_idle && rate_idle_q == RATE_GAP;
+  assign rate_cycles_back = rate_cycles_q > 12'(RATE_GAP - 3'd1) ? 12'(rate_cycles_q - 12'(RATE_GAP - 3'd1)) : 12'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !rate_idle)
+      rate_idle_q <= '0;
+    else if (!rate_gap)
+      rate_idle_q <= 3'(rate_idle_q + 3'd1);
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -229,6 +253,10 @@ module rtmr_eb_read
       rate_cycles_q  <= '0;
       rate_written_q <= '0;
       rate_match_q   <= 1'b0;
+    end else if (rate_gap_found) begin
+      rate_cycles_q  <= rate_cycles_back;
+    end else if (rate_gap) begin
+      rate_cycles_q  <= rate_cycles_q;
     end else if (rate_window_end) begin
       rate_cycles_q  <= '0;
       rate_written_q <= '0;
