@@ -195,10 +195,16 @@ module rtmr_eb_read
   // An rx_valid gap would make its window fail, and a read stopped by the gap
   // would then wait a window for the next match. The window therefore stands
   // still from the sixth cycle in a row without a written symbol and gives
-  // back the five before it, so a gap is left out of the count. Every rate
-  // writes a symbol at least every fourth cycle.
+  // back the cycles before it, so a gap is left out of the count. Every rate
+  // writes a symbol at least every fourth cycle. At the 10 Gb/s rates one
+  // cycle fewer is given back, because the symbol after a gap would otherwise
+  // count in one cycle instead of two and each gap would raise the count by
+  // half a symbol. A window ends only in a cycle that writes a symbol, so it
+  // never ends inside a gap, and one that left out more than 16 gaps keeps
+  // the match that it found, since the gaps' errors could then add up.
   localparam logic [11:0] RATE_MARGIN = 12'd16;
   localparam logic [2:0]  RATE_GAP    = 3'd6;
+  localparam logic [4:0]  RATE_GAPS   = 5'd16;
 
   logic        rate_slow;
   logic [11:0] rate_window;
@@ -216,7 +222,10 @@ module rtmr_eb_read
   logic [2:0]  rate_idle_q;
   logic        rate_gap_found;
   logic        rate_gap;
+  logic [11:0] rate_give;
   logic [11:0] rate_cycles_back;
+  logic [4:0]  rate_gaps_q;
+  logic        rate_gappy;
   logic        lane_locked;
 
   assign rate_slow       = rate == RATE_TB3_10G || rate == RATE_GEN2_10G;
@@ -225,14 +234,16 @@ module rtmr_eb_read
   assign rate_step       = 3'(write_symbol_q - rate_symbol_q);
   assign rate_written    = 12'(rate_written_q + {9'd0, rate_step});
   assign rate_error      = 12'(rate_written - rate_expected);
-  assign rate_window_end = rate_cycles_q == 12'(rate_window - 12'd1);
+  assign rate_window_end = rate_cycles_q >= 12'(rate_window - 12'd1) && !rate_idle;
   assign rate_in_band    = rate_error[11] ? rate_error >= 12'(-RATE_MARGIN) : rate_error <= RATE_MARGIN;
   assign lane_locked     = rate_locked && rate_match_q;
 
   assign rate_idle        = rate_step == 3'd0;
   assign rate_gap_found   = rate_idle && rate_idle_q == 3'(RATE_GAP - 3'd1);
   assign rate_gap         = rate_idle && rate_idle_q == RATE_GAP;
-  assign rate_cycles_back = rate_cycles_q > 12'(RATE_GAP - 3'd1) ? 12'(rate_cycles_q - 12'(RATE_GAP - 3'd1)) : 12'd0;
+  assign rate_give        = rate_slow ? 12'(RATE_GAP - 3'd2) : 12'(RATE_GAP - 3'd1);
+  assign rate_cycles_back = rate_cycles_q > rate_give ? 12'(rate_cycles_q - rate_give) : 12'd0;
+  assign rate_gappy       = rate_gaps_q > RATE_GAPS;
 
   always_ff @(posedge clk) begin
     if (!rst_n || !rate_idle)
@@ -252,15 +263,20 @@ module rtmr_eb_read
     if (!rst_n || !rate_locked || stop_forward) begin
       rate_cycles_q  <= '0;
       rate_written_q <= '0;
+      rate_gaps_q    <= '0;
       rate_match_q   <= 1'b0;
     end else if (rate_gap_found) begin
       rate_cycles_q  <= rate_cycles_back;
+      if (!rate_gappy)
+        rate_gaps_q <= 5'(rate_gaps_q + 5'd1);
     end else if (rate_gap) begin
       rate_cycles_q  <= rate_cycles_q;
     end else if (rate_window_end) begin
       rate_cycles_q  <= '0;
       rate_written_q <= '0;
-      rate_match_q   <= rate_in_band;
+      rate_gaps_q    <= '0;
+      if (!rate_gappy)
+        rate_match_q <= rate_in_band;
     end else begin
       rate_cycles_q  <= 12'(rate_cycles_q + 12'd1);
       rate_written_q <= rate_written;
