@@ -552,9 +552,11 @@ transmitted streams.
   counts only once a window of 1,088 core cycles at the 20 Gb/s rates, or
   2,176 at the 10 Gb/s rates, begun after the lock and after the last
   LINK_ENABLE or rate change, has written the symbols of the selected rate
-  (specification, section 5.4). A partner that still sends another rate is
-  therefore not forwarded, at a rate change and at LINK_ENABLE alike. Both
-  lanes of the direction wait with their buffers kept from filling. Once
+  (specification, section 5.4). A window leaves out ``rx_valid`` gaps and
+  lasts longer by them, and one that leaves out more than 16 gaps gives no
+  new match. A partner that still sends another rate is therefore not
+  forwarded, at a rate change and at LINK_ENABLE alike. Both lanes of the
+  direction wait with their buffers kept from filling. Once
   the partner sends the selected rate, the lock counts by the end of the
   second window after its change, or of the first whole window after a
   relock, and the lanes then start with the skew of the specification,

@@ -802,15 +802,20 @@ running read, but the lane is then not steady for its partner (section
 The count can be one symbol off at each end of a window, a clock offset
 moves it in proportion, and each cycle in which ``rx_valid`` is 0 lowers it
 by one. With up to two such cycles in a window, every rate is matched and
-every other rate refused for offsets up to 11,000 ppm. Every rate writes a
-symbol in at least one of any four core cycles, so a longer run without one
-is an ``rx_valid`` gap. A window stands still from the sixth core cycle in
-a row without a written symbol until the next one is written, and gives
-back the five cycles before it. A gap is therefore left out of the window
-that holds it, so it neither fails nor matches that window, and a window
-never ends inside a gap. A gap that the window leaves out moves the count by one
-symbol at most, and a shorter one (up to about five receive cycles at the 20
-Gb/s rates and two at the 10 Gb/s rates) lowers it by one per missing symbol.
+every other rate refused for offsets up to 11,000 ppm. Longer gaps are
+left out of the window. Every rate writes a symbol in at least one of any
+four core cycles, so six core cycles in a row without one are taken as an
+``rx_valid`` gap. The window stands still from the sixth such cycle until
+the next symbol is written, and gives back the cycles before it that a
+symbol would not have filled, five at the 20 Gb/s rates and four at the 10
+Gb/s rates. A window ends only in a cycle that writes a symbol, so it never
+ends inside a gap, and it lasts longer by the gaps that it leaves out. A gap
+that is left out moves the count by less than one symbol. Gaps of up to
+about five receive cycles at the 20 Gb/s rates and two at the 10 Gb/s rates
+can be too short to be left out, and then lower the count by one per
+missing symbol. A window that leaves out more than 16 gaps is not judged,
+and the lane keeps the match, or the lack of one, that it had, so a heavily
+gapped stream never becomes a match.
 
 A start after a lock or a LINK_ENABLE therefore waits for one window at
 least, 1,088 core cycles (1.02 us) at the 20 Gb/s rates and 2,176
@@ -903,7 +908,11 @@ the words written after the underrun. When ``rx_valid`` stays 0 for a while,
 the symbol counts lack the symbols that the PHY did not deliver. What the
 lane sends in their place is free, and the stream after them keeps the
 partner's delay. The rate check leaves the gap out of its window, so the
-lane stays locked at the current rate through it. An overflow
+lane stays locked at the current rate through a gap of any length, and the
+read restarts before any window has judged what follows the gap. A partner
+that comes back from a gap at another rate of the framing, with lock kept,
+is therefore forwarded, like one that leaves the selected rate while the
+read runs. An overflow
 drops whole words at the write side (section 5.3). The read keeps running,
 so the transmitted stream lacks the dropped words, and a SKIP ordered set
 among them is never passed. While the link is DISABLED the read pointer
