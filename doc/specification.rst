@@ -2206,20 +2206,31 @@ are listed below.
 |                   | after each reset ends. Receive resets released | restarts alone, no replayed or invented ring   |
 |                   | just after a falling edge, with every receive  | access, registers at their reset values, no    |
 |                   | clock stopped at a counted edge. Then, after   | sticky flag after a restart, equal fills on    |
-|                   | LINK_ENABLE at 20.625 Gb/s within 100 ppm,     | all 16 lanes. After each pause the lane stays  |
-|                   | four pauses of ``rx_valid`` of 64 receive      | locked and shows its underrun flag and no      |
-|                   | cycles per lane, each two rate windows and 32  | overflow, and a write of 1 clears the flag.    |
-|                   | cycles after the one before, on both lanes of  | Lane 0 resumes with the word at which its read |
-|                   | port 0's down direction together, lane 1 a few | stopped, lane 1 at lane 0's delay, and a lane  |
-|                   | cycles after lane 0, and on lane 0 of port 3's | beside a forwarding partner within 60 bits of  |
-|                   | down direction and lane 1 of its up direction  | the pause, each within the time to hold        |
-|                   | while the partner forwards. Then both partner  | EB_START symbols or the partner's delay again, |
-|                   | clocks of every direction 2,500 to 3,000 ppm   | with the skew of section 5.9 and the           |
-|                   | slow, SKIP sets of 3 or 4 blocks every 48      | forwarding partner undisturbed. With the slow  |
-|                   | blocks, lane 1 behind lane 0 by 0.6 to 1.0     | partners, insertions only, the same adjustment |
-|                   | times the pairing allowance, 20.0 Gb/s on      | on both lanes at every set, and the skew of    |
-|                   | ports 0 and 1 and 10 Gb/s on ports 2 and 3,    | section 5.9 after every restart.               |
-|                   | and two receive resets of either lane of every |                                                |
+|                   | LINK_ENABLE at 20.625 Gb/s on port 0, 20.0     | all 16 lanes. After each gap or pause the lane |
+|                   | Gb/s on port 1, 10.3125 Gb/s on port 2 and     | stays locked and shows its underrun flag and   |
+|                   | 10.0 Gb/s on port 3, within 100 ppm, 16 gaps   | no overflow, and a write of 1 clears the flag. |
+|                   | in ``rx_valid`` of 66 receive cycles per lane, | After each gap the first bit sent lies at most |
+|                   | each 5/16 of a rate window after the one       | 41 bits before the first bit received after    |
+|                   | before, so that they start at 16 phases of the | the gap. It lies not after it on lane 0, at    |
+|                   | window. They fall on both lanes of every down  | most 60 bits after it beside a forwarding      |
+|                   | direction together, lane 1 four cycles after   | partner, plus what the partner sends while a   |
+|                   | lane 0, and on one lane of every up direction  | SKIP set leaves it unsteady, and on lane 1 at  |
+|                   | while the partner forwards, away from the      | most 60 bits plus what lane 0 sends before it  |
+|                   | paused lane's SKIP sets and with no TS2        | is steady. The first restarted word is at the  |
+|                   | blocks. Then, after LINK_ENABLE at 20.625 Gb/s | pin within the time to hold EB_START symbols   |
+|                   | within 100 ppm, four pauses of ``rx_valid`` of | again, or the partner's delay and one SKIP set |
+|                   | 64 receive cycles per lane, each 2,080 valid   | spacing, with the skew of section 5.9, and the |
+|                   | cycles after the one before, on both lanes of  | forwarding partners make no adjustment. After  |
+|                   | port 0's down direction together, lane 1 a few | each pause lane 0 resumes with the word at     |
+|                   | cycles after lane 0, and on lane 0 of port 3's | which its read stopped, lane 1 at lane 0's     |
+|                   | down direction and lane 1 of its up direction  | delay, and a lane beside a forwarding partner  |
+|                   | while the partner forwards. Then both partner  | within 60 bits of the pause, each within the   |
+|                   | clocks of every direction 2,500 to 3,000 ppm   | time to hold EB_START symbols or the partner's |
+|                   | slow, SKIP sets of 3 or 4 blocks every 48      | delay again, with the skew of section 5.9 and  |
+|                   | blocks, lane 1 behind lane 0 by 0.6 to 1.0     | the forwarding partner undisturbed. With the   |
+|                   | times the pairing allowance, 20.0 Gb/s on      | slow partners, insertions only, the same       |
+|                   | ports 0 and 1 and 10 Gb/s on ports 2 and 3,    | adjustment on both lanes at every set, and the |
+|                   | and two receive resets of either lane of every | skew of section 5.9 after every restart.       |
 |                   | direction at pseudo-random moments.            |                                                |
 +-------------------+------------------------------------------------+------------------------------------------------+
 | ``resets_min``    | All resets together at their minimum length    | As ``resets_alone``.                           |
@@ -2322,8 +2333,8 @@ Every run checks the items below on every lane.
 
 The pairing window is run at the 20 Gb/s rates only. At 10 Gb/s it rests on
 the arithmetic of section 7.1. ``+seed=N`` (1 if not given) changes the
-pseudo-random draws of the testbench, which place the single-lane restarts
-and the receive pauses of ``resets_alone``.
+pseudo-random draws of the testbench, which place the single-lane restarts,
+the first ``rx_valid`` gaps and the receive pauses of ``resets_alone``.
 
 The testbench counts, for each lane, the symbols received at its pins less
 the symbols sent, with one block taken off for each removal and added for

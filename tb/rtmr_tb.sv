@@ -2154,6 +2154,9 @@ module rtmr_tb;
     release_counted(24, "24 edges after a receive reset");
     release_counted(25, "25 edges after a receive reset");
 
+    note("rx_valid gaps across rate-window ends");
+    window_gaps();
+
     note("receive pauses long after lock");
     receive_pauses();
 
@@ -2212,39 +2215,24 @@ module rtmr_tb;
   // ---------------------------------------------------------------------------
 
   // A pause of 64 receive cycles outlasts the buffered symbols and the RAB, so
-  // every paused lane underruns. It also fails the rate window that holds it,
-  // so the lane counts as unlocked through the next window, at whose end its
-  // lock point is set again, 8 words past the write pointer, and old some 40
-  // words later. A lane still stopped when its failing window ends would wait
-  // a further window with its read on the write pointer, so each pause and
-  // its restart are kept inside one window of every lane involved.
+  // every paused lane underruns. The rate check leaves the pause out of its
+  // window, so the lane stays locked and its lock point stays where the first
+  // matching window after LINK_ENABLE set it.
   //
-  // The next pause of a lane comes 2,080 valid cycles later, 2,144 receive
-  // cycles with the pause, which is two rate windows of 1,056 symbols and 32
-  // cycles. It falls 32 cycles later in its window than the one before, so
-  // the read stops 16 words further past the new lock point, one symbol for
-  // every valid cycle. Four pauses stop the read a quarter of the 64-word ring
-  // apart relative to the lock point, wherever it lies. Two of them stop in
-  // the half before it, one at least 17 words in, and a read that followed
+  // The next pause of a lane comes 2,080 valid cycles later, so the read
+  // stops 1,040 words after the one before, 16 words further round the
+  // 64-word ring of the lock point. Four pauses stop the read a quarter of the
+  // ring apart relative to the lock point, wherever it lies. Two of them stop
+  // in the half before it, one at least 17 words in, and a read that followed
   // the write pointer from there to the lock point would lose 680 bits or
-  // more. The first pause comes in the window after the one that set the
-  // first lock point, which puts it in the same sequence.
+  // more. The first pause comes 200 to 270 cycles after both lanes of the
+  // direction forward, when the lock point is old.
   localparam int PAUSES        = 4;
   localparam int PAUSE_CYCLES  = 64;
   localparam int PAUSE_SPACING = 2080;
   localparam int PAUSE_LAG     = 4;
-  localparam int RATE_WINDOW   = 1088;
+  localparam int PAUSE_FIRST   = 200;
   localparam int PAUSE_TIMEOUT = 2000;
-
-  // A read that starts at EB_START after its first window is seen whole at
-  // the pin 50 to 100 cycles after the window ended (lock point reached after
-  // 16 symbols, EB_START after 32 more, latency, first whole data block).
-  // Each pause of a lane starts at least 150 cycles into its window. The
-  // wait for its place in the SKIP interval, the pause, the restarts and the
-  // 96 cycles that four pauses move through the window take at most 420.
-  localparam int START_AFTER_WINDOW = 65;
-  localparam int PAUSE_PHASE_FIRST  = 150;
-  localparam int PAUSE_PHASE_SPAN   = 420;
 
   // Beside a forwarding partner the restart must not meet a SKIP set on the
   // partner, which would leave it unsteady. The partner's head then stands
@@ -2379,25 +2367,6 @@ module rtmr_tb;
     end
   endtask
 
-  // Window phase of a pause at core cycle 'at' for a lane whose first window
-  // ended at 'window_end'
-  function automatic longint window_phase(longint at, longint window_end);
-    longint phase;
-    phase = (at - window_end) % RATE_WINDOW;
-    return phase < 0 ? phase + RATE_WINDOW : phase;
-  endfunction
-
-  // A pause at core cycle 'at' lies early enough in the window of every lane
-  // for all four pauses and their restarts
-  function automatic bit pause_room(longint at, longint window_end [2], int count);
-    for (int s = 0; s < count; s++) begin
-      if (window_phase(at, window_end[s]) < PAUSE_PHASE_FIRST ||
-          window_phase(at, window_end[s]) > RATE_WINDOW - PAUSE_PHASE_SPAN)
-        return 1'b0;
-    end
-    return 1'b1;
-  endfunction
-
   // Pauses of one direction, of both lanes or of 'lane' beside its partner.
   // The flags of lane 1 of a whole direction are read once at the end, so
   // that the ring checks end before the next pause.
@@ -2407,7 +2376,6 @@ module rtmr_tb;
     int     partner;
     int     samples_before;
     int     partner_syncs;
-    longint window_end [2];
     longint end_cycle  [2];
     longint sync_cycle [2];
     bit     restarted  [2];
@@ -2420,40 +2388,21 @@ module rtmr_tb;
     lanes[1] = 2 * direction + 1;
     partner  = lane ^ 1;
 
-    // First window of each lane, from its first start
-    window_end = '{default: -1};
-    start      = core_cycle;
+    // First start of each lane after LINK_ENABLE
+    start = core_cycle;
     do begin
       @(negedge core_clk);
       waiting = 1'b0;
-      for (int s = 0; s < count; s++) begin
-        if (window_end[s] < 0 && !mon_restart[lanes[s]] && mon_synced[lanes[s]])
-          window_end[s] = core_cycle - START_AFTER_WINDOW;
-        waiting |= window_end[s] < 0;
-      end
+      for (int s = 0; s < count; s++)
+        waiting |= mon_restart[lanes[s]] || !mon_synced[lanes[s]];
     end while (waiting && core_cycle < start + 4000);
     if (waiting) begin
       fail($sformatf("%s: direction %0d does not start after LINK_ENABLE", what, direction));
       return;
     end
 
-    // First pause in the window after the first one, or four windows later,
-    // inside the windows of both lanes, and moved on by +seed where that
-    // leaves room
-    at = -1;
-    for (int w = 0; w < 2 && at < 0; w++) begin
-      for (longint t = window_end[0] + 4 * RATE_WINDOW * w + PAUSE_PHASE_FIRST;
-           at < 0 && t <= window_end[0] + 4 * RATE_WINDOW * w + RATE_WINDOW - PAUSE_PHASE_SPAN; t += 10) begin
-        if (t > core_cycle + 5 && pause_room(t, window_end, count))
-          at = t;
-      end
-    end
-    if (at < 0) begin
-      fail($sformatf("%s: the rate windows of direction %0d leave no room for a pause", what, direction));
-      return;
-    end
-    if (pause_room(at + 10 * draw(8 + direction, 1, 8), window_end, count))
-      at = at + 10 * draw(8 + direction, 1, 8);
+    // First pause, moved on by +seed
+    at = core_cycle + PAUSE_FIRST + 10 * draw(8 + direction, 1, 8);
     for (int s = 0; s < count; s++) begin
       pause_count[lanes[s]]   = 0;
       pause_cycles[lanes[s]]  = PAUSE_CYCLES;
@@ -2526,15 +2475,15 @@ module rtmr_tb;
   // Port 0 pauses both lanes of its down direction together, lane 1 a few
   // cycles after lane 0 so that lane 0 reaches EB_START first. Port 3 pauses
   // one lane while its partner forwards, lane 0 down and lane 1 up. The other
-  // lanes forward undisturbed. LINK_ENABLE makes every lane lock again, and
-  // each rate window starts with its lane's lock.
+  // lanes forward undisturbed. LINK_ENABLE gives every lane a fresh lock point.
   task automatic receive_pauses();
     logic [31:0] value;
     for (int p = 0; p < PORTS; p++)
       port_traffic(p, RATE_TB3_20G, 100.0, -100.0);
     for (int d = 0; d < DIRECTIONS; d++) begin
-      skew_have[d]  = 1'b0;
-      skew_known[d] = 1'b0;
+      skew_have[d]    = 1'b0;
+      skew_known[d]   = 1'b0;
+      skew_relaxed[d] = 1'b0;
     end
     link_enable(4'hF);
     #(100.0);
@@ -2580,6 +2529,426 @@ module rtmr_tb;
                    resume_cycles_low[PAUSE_BESIDE_RUNNING], resume_cycles_high[PAUSE_BESIDE_RUNNING],
                    resume_margin_low[PAUSE_AT_START], resume_margin_low[PAUSE_BESIDE_PAUSED],
                    resume_margin_low[PAUSE_BESIDE_RUNNING]));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // rx_valid gaps across rate-window ends
+  // ---------------------------------------------------------------------------
+
+  // Port 0 runs at 20.625 Gb/s (64b/66b), port 1 at 20.0 Gb/s (128b/132b),
+  // port 2 at 10.3125 Gb/s and port 3 at 10.0 Gb/s, all within 100 ppm. Both
+  // lanes of every down direction pause together, lane 1 four receive cycles
+  // after lane 0, and one lane of every up direction pauses beside its
+  // forwarding partner.
+  //
+  // A gap of 66 receive cycles is 20 blocks at 64b/66b and 10 at 128b/132b.
+  // A lane holds at most EB_HIGH + 6 stored symbols and 4 words between its
+  // retire pointer and its head, 54 symbols, and sends them within 58 core
+  // cycles at the 20 Gb/s rates and 115 at the 10 Gb/s rates. The gap lasts
+  // 68 to 70 and 136 to 140 cycles, so every gap underruns the read before
+  // the monitor is restarted 8 cycles after it.
+  //
+  // In one rate window a lane receives the symbols that its cadence sends,
+  // 1,056 at rates 0 and 2 and 1,024 at rates 1 and 3. Each gap of a lane
+  // starts 5/16 of that many receive cycles after the one before (330 or
+  // 320), so its 16 gaps start at 16 phases of the window 1/16 apart,
+  // wherever the windows lie. A gap and its restart span more than 100
+  // receive cycles, more than 1/16 window, so window ends fall between a
+  // gap's start and its restart on every lane, and every window holds three
+  // or four gaps.
+  localparam int GAPS        = 16;
+  localparam int GAP_CYCLES  = 66;
+  localparam int GAP_LAG     = 4;
+  localparam int GAP_TIMEOUT = 3000;
+
+  // The stream moves on by 264 symbols (80 blocks at 64b/66b) from one gap to
+  // the next at rates 0 and 2, and by 254 (38.5 blocks at 128b/132b, 77 at
+  // 64b/66b) at rates 1 and 3. SKIP sets come every 40, 38 and 77 blocks, so
+  // a gap moves less than half a block through the SKIP interval from one
+  // gap to the next, and 8 blocks at most over all of them.
+  //
+  // The read side passes a block up to 54 symbols after it arrived, 16.4
+  // blocks at 64b/66b and 8.2 at 128b/132b. The first gap therefore starts
+  // at block 22 of the interval at 64b/66b and 14 at 128b/132b, once the set
+  // has passed the read. A set passed while the buffer drains would find the
+  // fills of the two lanes apart, and fill matching would arm the partner,
+  // which then stays unsteady until the next set. A lane resumes at most 12
+  // blocks after the gap at 64b/66b and 8 at 128b/132b, before the next set,
+  // so no paused lane stops or resumes inside a SKIP set either, where the
+  // IDLE blocks sent in place of the gap would look like the received stream.
+  function automatic int gap_set_block(int lane);
+    return rate_is_gen3(lane_rate[lane]) ? 14 : 22;
+  endfunction
+
+  // Restart bounds, in core cycles from the first cycle with rx_valid at 1 to
+  // the first restarted word at the pin. A symbol is written at most 6
+  // receive cycles after the pin (receive register, block lock, packer and
+  // RAM write). The fill and the symbol count see it 5 core cycles later, the
+  // start takes one cycle, and the first read reaches the pin within
+  // MAX_LATENCY and the cycle of tx_valid, 14 cycles in all.
+  //
+  // * Lane 0 beside its stopped partner starts when its fill reaches
+  //   EB_START, after EB_START + 6 receive cycles and 14 cycles.
+  // * A lane beside a forwarding partner starts when its target reaches its
+  //   stopped read, that is once it has written after the gap the symbols
+  //   that the partner holds, at most 54 as above, plus 6 receive cycles, 2
+  //   register stages of the target and 14 cycles. The partner must be
+  //   steady. An armed action keeps it unsteady until the next SKIP set has
+  //   passed, one set spacing at most, and a set for 15 cycles after it, and
+  //   the start then needs 7 cycles from its sample to the pin.
+  // * Lane 1 beside the paused lane 0 starts once lane 0 has started and is
+  //   steady, 4 cycles while its RAB fills and, where lane 0 meets a SKIP
+  //   set, the set and 15 cycles after it, then 7 cycles from the sample to
+  //   the pin.
+  localparam int GAP_PIPELINE        = 14;
+  localparam int GAP_WRITE_CYCLES    = 6;
+  localparam int GAP_PARTNER_HOLDS   = 54;
+  localparam int GAP_TARGET_STAGES   = 2;
+  localparam int GAP_STEADY_CYCLES   = 15;
+  localparam int GAP_SAMPLE_TO_PIN   = 7;
+  localparam int GAP_RAB_PRIME       = 4;
+
+  // The first restarted bit lies at most RESUME_EARLY_BITS before the first
+  // bit received after the gap, and no bit received after the gap is lost
+  // by lane 0 beside its stopped partner, whose read stays where it stopped.
+  // A lane beside a forwarding partner can lose RESUME_LATE_RUNNING bits.
+  // While it waits for a steady partner, its target moves on with the
+  // partner's head, and the bits that the partner sends meanwhile are lost
+  // as well, at most a SKIP set and GAP_UNSTEADY_CYCLES of slots. That is 4
+  // cycles (the RAB of lane 0 filling, or the lead of a set's pass over its
+  // transmission), 15 cycles after the set and 7 from the sample to the pin.
+  // Lane 1 beside the paused lane 0 is allowed it at every restart, and a
+  // lane beside a forwarding partner when a partner SKIP set is sent from
+  // GAP_SET_BEFORE cycles before its restart to GAP_SET_AFTER after it.
+  // At 100 ppm a forwarding partner stays inside the band and arms no
+  // action of its own, and the phase checks that it makes no adjustment.
+  localparam int GAP_UNSTEADY_CYCLES = GAP_RAB_PRIME + GAP_STEADY_CYCLES + GAP_SAMPLE_TO_PIN;
+  localparam int GAP_SET_BEFORE      = GAP_STEADY_CYCLES + GAP_SAMPLE_TO_PIN + 4;
+  localparam int GAP_SET_AFTER       = GAP_SAMPLE_TO_PIN + 4;
+
+  longint gap_lost_low     [3][PORTS] = '{default: '{default: 64'sh7FFF_FFFF}};
+  longint gap_lost_high    [3][PORTS] = '{default: '{default: -64'sh7FFF_FFFF}};
+  longint gap_delay_low    [3][PORTS] = '{default: '{default: 64'sh7FFF_FFFF}};
+  longint gap_delay_high   [3][PORTS] = '{default: '{default: -64'sh7FFF_FFFF}};
+  longint gap_delay_margin [3][PORTS] = '{default: '{default: 64'sh7FFF_FFFF}};
+  longint gap_lost_margin  [3][PORTS] = '{default: '{default: 64'sh7FFF_FFFF}};
+  int     gap_set_near     [3][PORTS] = '{default: '{default: 0}};
+
+  // Receive cycles from one gap start to the next
+  function automatic int gap_period(int lane);
+    int window;
+    window = lane_gbps(lane_rate[lane]) < 15.0 ? 2176 : 1088;
+    return 5 * (window * cadence_num(lane_rate[lane]) / cadence_den(lane_rate[lane])) / 16;
+  endfunction
+
+  function automatic longint gap_core_cycles(int lane, real receive_cycles);
+    return longint'($ceil(receive_cycles * rx_period_actual_ns(lane) / core_period));
+  endfunction
+
+  function automatic real gap_bits_per_cycle(int lane);
+    return 20.0 * real'(cadence_num(lane_rate[lane])) / real'(cadence_den(lane_rate[lane]));
+  endfunction
+
+  function automatic int gap_set_bits(int lane);
+    return skip_length[lane] * block_bits(lane_rate[lane]);
+  endfunction
+
+  function automatic longint gap_set_cycles(int lane);
+    return longint'($ceil(real'(gap_set_bits(lane)) / gap_bits_per_cycle(lane)));
+  endfunction
+
+  function automatic longint gap_bound(int lane, int kind);
+    longint at_start;
+    longint spacing;
+    at_start = gap_core_cycles(lane, real'(EB_START_DEFAULT + GAP_WRITE_CYCLES)) + GAP_PIPELINE;
+    spacing  = gap_core_cycles(lane, real'(skip_interval[lane] * block_bits(lane_rate[lane])) / 20.0);
+    case (kind)
+      PAUSE_AT_START:      return at_start;
+      PAUSE_BESIDE_PAUSED: return at_start + GAP_RAB_PRIME + gap_set_cycles(lane) + GAP_STEADY_CYCLES +
+                                  GAP_SAMPLE_TO_PIN;
+      default:             return gap_core_cycles(lane, real'(GAP_PARTNER_HOLDS + GAP_WRITE_CYCLES)) +
+                                  GAP_TARGET_STAGES + GAP_PIPELINE + spacing + GAP_STEADY_CYCLES +
+                                  GAP_SAMPLE_TO_PIN;
+    endcase
+  endfunction
+
+  function automatic longint gap_lost_most(int lane, int kind, bit set_near);
+    longint unsteady;
+    unsteady = gap_set_bits(lane) + longint'($ceil(real'(GAP_UNSTEADY_CYCLES) * gap_bits_per_cycle(lane)));
+    case (kind)
+      PAUSE_AT_START:      return 0;
+      PAUSE_BESIDE_PAUSED: return RESUME_LATE_RUNNING + unsteady;
+      default:             return RESUME_LATE_RUNNING + (set_near ? unsteady : 0);
+    endcase
+  endfunction
+
+  // A SKIP set of the forwarding partner sent close to the restart at 'at'
+  function automatic bit gap_partner_set(int partner, longint at);
+    for (int s = 0; s < SET_SLOTS; s++) begin
+      if (set_state[partner][s] != SET_FREE && set_load[partner][s] >= at - gap_set_cycles(partner) - GAP_SET_BEFORE &&
+          set_load[partner][s] <= at + GAP_SET_AFTER)
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // The first restarted bit against the first bit received after the gap,
+  // and the time from the end of the gap to the first restarted word
+  function automatic void gap_judge(int lane, int kind, longint end_cycle, string what);
+    int     port;
+    longint first;
+    longint at;
+    longint lost;
+    longint delay;
+    longint most;
+    longint bound;
+    bit     near;
+    port  = lane / 4;
+    first = mon_resume_bit[lane];
+    at    = mon_resume_cycle[lane];
+    if (first < 0 || at < 0) begin
+      fail($sformatf("%s: the first restarted word lies beyond the transmit log", what));
+      return;
+    end
+    lost  = first - pause_bits[lane];
+    delay = at - end_cycle;
+    near  = kind == PAUSE_BESIDE_RUNNING && gap_partner_set(lane ^ 1, at);
+    most  = gap_lost_most(lane, kind, near);
+    bound = gap_bound(lane, kind);
+    if (lost < -RESUME_EARLY_BITS)
+      fail($sformatf("%s: restarted %0d bits before the first bit received after the gap (bit %0d), at most %0d allowed",
+                     what, -lost, pause_bits[lane], RESUME_EARLY_BITS));
+    if (lost > most)
+      fail($sformatf("%s: first bit sent after the restart is %0d bits after the first bit received after the gap (bit %0d), at most %0d allowed%s",
+                     what, lost, pause_bits[lane], most, near ? " beside a partner SKIP set" : ""));
+    if (delay > bound)
+      fail($sformatf("%s: first restarted word at the pin %0d cycles after rx_valid returned, at most %0d allowed",
+                     what, delay, bound));
+
+    if (lost < gap_lost_low[kind][port])
+      gap_lost_low[kind][port] = lost;
+    if (lost > gap_lost_high[kind][port])
+      gap_lost_high[kind][port] = lost;
+    if (delay < gap_delay_low[kind][port])
+      gap_delay_low[kind][port] = delay;
+    if (delay > gap_delay_high[kind][port])
+      gap_delay_high[kind][port] = delay;
+    if (bound - delay < gap_delay_margin[kind][port])
+      gap_delay_margin[kind][port] = bound - delay;
+    if (most - lost < gap_lost_margin[kind][port])
+      gap_lost_margin[kind][port] = most - lost;
+    if (near)
+      gap_set_near[kind][port]++;
+  endfunction
+
+  // Gaps of one lane, from 'at' on. Lane 1 of a direction that pauses whole
+  // follows lane 0.
+  function automatic void gap_plan(int lane, int leader, realtime at);
+    pause_count[lane]   = 0;
+    pause_cycles[lane]  = GAP_CYCLES;
+    pause_spacing[lane] = gap_period(lane) - GAP_CYCLES;
+    pause_lag[lane]     = GAP_LAG;
+    pause_leader[lane]  = leader;
+    pause_phase[lane]   = leader < 0 ? gap_set_block(lane) : -1;
+    pause_at[lane]      = at;
+    pauses_left[lane]   = GAPS;
+  endfunction
+
+  // Every restart of one lane. The lane that restarts last in its direction
+  // also judges the skew of the direction after the restart.
+  task automatic gap_watch(input int lane, input int kind, input string what);
+    int     direction;
+    int     leader;
+    int     samples_before;
+    longint end_cycle;
+    longint deadline;
+    string  name;
+    direction = lane / 2;
+    leader    = kind == PAUSE_BESIDE_PAUSED ? lane ^ 1 : lane;
+    for (int k = 0; k < GAPS; k++) begin
+      name = $sformatf("%s, %s gap %0d", what, lane_name(lane), k + 1);
+      while (pause_count[lane] <= k)
+        @(negedge core_clk);
+      mon_mode[lane]          = MON_OFF;
+      skew_relaxed[direction] = 1'b1;
+      while (pause_active[lane])
+        @(negedge core_clk);
+      end_cycle = core_cycle;
+
+      // The underrun has left the pin, and the read has not restarted
+      wait_core(8);
+      monitor_restart(lane, MON_FORWARD, fresh_index[lane]);
+      while (mon_restart[lane])
+        @(negedge core_clk);
+      samples_before = skew_samples[direction];
+
+      // Until the next gap of the direction, or a time-out after the last one
+      deadline = end_cycle + GAP_TIMEOUT;
+      while (!mon_synced[lane] && pause_count[leader] <= k + 1 && core_cycle < deadline)
+        @(negedge core_clk);
+      if (!mon_synced[lane]) begin
+        fail($sformatf("%s: no restart within %0d cycles after rx_valid returned, at most %0d allowed", name,
+                       core_cycle - end_cycle, gap_bound(lane, kind)));
+        continue;
+      end
+
+      // A block that starts before the gap carries the skew from before it in
+      // the arrival records, so the skew is judged on a later one
+      if (kind != PAUSE_AT_START) begin
+        while ((skew_samples[direction] <= samples_before ||
+                data_position(lane, mon_last_index[lane]) < pause_bits[lane]) &&
+               pause_count[leader] <= k + 1 && core_cycle < deadline)
+          @(negedge core_clk);
+        if (skew_samples[direction] <= samples_before || !skew_known[direction])
+          fail($sformatf("%s: direction %0d has no skew sample after the restart", name, direction));
+        else if (!skew_allowed(direction, skew_last[direction]))
+          fail($sformatf("%s: direction %0d adds %0d bits of skew (output %0d, input %0.2f, stream %0d, phase %0.3f ns, expected %s)",
+                         name, direction, skew_last[direction] - skew_target[direction], skew_last[direction],
+                         skew_input[direction], skew_stream[direction], skew_phase[direction],
+                         skew_target_text(direction)));
+        skew_relaxed[direction] = 1'b0;
+        skew_limit[direction]   = 0;
+        skew_exact[direction]   = 1'b1;
+        skew_ref[direction]     = skew_last[direction];
+        skew_missed[direction]  = skew_last[direction];
+      end
+
+      // A partner set near the restart is logged once the set has closed
+      while (core_cycle < mon_resume_cycle[lane] + 60 && pause_count[leader] <= k + 1)
+        @(negedge core_clk);
+      gap_judge(lane, kind, end_cycle, name);
+    end
+  endtask
+
+  task automatic window_gaps();
+    logic [1:0]  rate     [PORTS];
+    logic [1:0]  rate_was [PORTS];
+    int          interval [PORTS];
+    logic [31:0] value;
+    int          single   [PORTS];
+    int          syncs    [LANES];
+    realtime     start;
+    rate     = '{RATE_TB3_20G, RATE_GEN3_20G, RATE_TB3_10G, RATE_GEN2_10G};
+    interval = '{40, 38, 40, 77};
+
+    // The rates change with the links disabled, so that no buffer fills
+    for (int p = 0; p < PORTS; p++)
+      rate_was[p] = lane_rate[4*p];
+    disable_all(rate_was);
+    for (int p = 0; p < PORTS; p++) begin
+      port_traffic(p, rate[p], 100.0, -100.0);
+      for (int g = 4 * p; g < 4 * p + 4; g++)
+        skip_interval[g] = interval[p];
+      single[p] = 4 * p + 2 + p % 2;
+    end
+    for (int d = 0; d < DIRECTIONS; d++) begin
+      skew_have[d]    = 1'b0;
+      skew_known[d]   = 1'b0;
+      skew_relaxed[d] = 1'b0;
+    end
+    link_enable(4'hF);
+    #(100.0);
+    monitors_start(16'hFFFF, MON_FORWARD);
+    wait_synced(16'hFFFF, 8000.0, "gaps across window ends");
+    cadence_watch(4'hF, 1'b1);
+
+    // TS2 blocks are mostly zeros, as are the IDLE blocks sent in place of a
+    // gap, so they stop once the links are ACTIVE
+    for (int p = 0; p < PORTS; p++)
+      wait_link_state(p, STATE_ACTIVE, 8, "gaps across window ends");
+    for (int g = 0; g < LANES; g++)
+      ts_interval[g] = 0;
+    clear_counts();
+    syncs = mon_syncs;
+
+    // First gaps 100 to 410 ns on, moved by +seed
+    start = $realtime;
+    for (int p = 0; p < PORTS; p++) begin
+      gap_plan(4 * p, -1, start + 100.0 + 10.0 * real'(draw(24 + 2 * p, 0, 32)));
+      gap_plan(4 * p + 1, 4 * p, 0.0);
+      gap_plan(single[p], -1, start + 100.0 + 10.0 * real'(draw(25 + 2 * p, 0, 32)));
+    end
+    fork
+      gap_watch(0, PAUSE_AT_START, "gaps at 20.625 Gb/s");
+      gap_watch(1, PAUSE_BESIDE_PAUSED, "gaps at 20.625 Gb/s");
+      gap_watch(single[0], PAUSE_BESIDE_RUNNING, "gaps at 20.625 Gb/s");
+      gap_watch(4, PAUSE_AT_START, "gaps at 20.0 Gb/s");
+      gap_watch(5, PAUSE_BESIDE_PAUSED, "gaps at 20.0 Gb/s");
+      gap_watch(single[1], PAUSE_BESIDE_RUNNING, "gaps at 20.0 Gb/s");
+      gap_watch(8, PAUSE_AT_START, "gaps at 10.3125 Gb/s");
+      gap_watch(9, PAUSE_BESIDE_PAUSED, "gaps at 10.3125 Gb/s");
+      gap_watch(single[2], PAUSE_BESIDE_RUNNING, "gaps at 10.3125 Gb/s");
+      gap_watch(12, PAUSE_AT_START, "gaps at 10.0 Gb/s");
+      gap_watch(13, PAUSE_BESIDE_PAUSED, "gaps at 10.0 Gb/s");
+      gap_watch(single[3], PAUSE_BESIDE_RUNNING, "gaps at 10.0 Gb/s");
+    join
+
+    // The forwarding partners kept their streams, made no adjustment and
+    // raised no flag
+    for (int p = 0; p < PORTS; p++) begin
+      ring_read(port_hop(p), PREG_LANE_STATUS + 8'((single[p] ^ 1) % 4), value);
+      if (!value[LS_LOCKED] || (value & STICKY_FLAGS) != 0)
+        fail($sformatf("gaps across window ends: partner %s LANE_STATUS %h", lane_name(single[p] ^ 1), value));
+      if (mon_syncs[single[p] ^ 1] != syncs[single[p] ^ 1])
+        fail($sformatf("gaps across window ends: partner %s lost its stream", lane_name(single[p] ^ 1)));
+      if (mon_inserts[single[p] ^ 1] != 0 || mon_removes[single[p] ^ 1] != 0)
+        fail($sformatf("gaps across window ends: partner %s adjusted (%0d insertions, %0d removals), so its steady wait is not bounded",
+                       lane_name(single[p] ^ 1), mon_inserts[single[p] ^ 1], mon_removes[single[p] ^ 1]));
+    end
+
+    for (int p = 0; p < PORTS; p++)
+      note($sformatf("gaps at %0.4f Gb/s: first bit sent after the restart %0d to %0d bits from the first received after the gap at EB_START, %0d to %0d beside the paused lane 0, %0d to %0d beside a forwarding partner (%0d of %0d restarts beside a partner SKIP set)",
+                     lane_gbps(rate[p]),
+                     gap_lost_low[PAUSE_AT_START][p], gap_lost_high[PAUSE_AT_START][p],
+                     gap_lost_low[PAUSE_BESIDE_PAUSED][p], gap_lost_high[PAUSE_BESIDE_PAUSED][p],
+                     gap_lost_low[PAUSE_BESIDE_RUNNING][p], gap_lost_high[PAUSE_BESIDE_RUNNING][p],
+                     gap_set_near[PAUSE_BESIDE_RUNNING][p], GAPS));
+    for (int p = 0; p < PORTS; p++)
+      note($sformatf("gaps at %0.4f Gb/s: restart after %0d to %0d, %0d to %0d and %0d to %0d cycles, least margins %0d, %0d and %0d cycles and %0d, %0d and %0d bits",
+                     lane_gbps(rate[p]),
+                     gap_delay_low[PAUSE_AT_START][p], gap_delay_high[PAUSE_AT_START][p],
+                     gap_delay_low[PAUSE_BESIDE_PAUSED][p], gap_delay_high[PAUSE_BESIDE_PAUSED][p],
+                     gap_delay_low[PAUSE_BESIDE_RUNNING][p], gap_delay_high[PAUSE_BESIDE_RUNNING][p],
+                     gap_delay_margin[PAUSE_AT_START][p], gap_delay_margin[PAUSE_BESIDE_PAUSED][p],
+                     gap_delay_margin[PAUSE_BESIDE_RUNNING][p], gap_lost_margin[PAUSE_AT_START][p],
+                     gap_lost_margin[PAUSE_BESIDE_PAUSED][p], gap_lost_margin[PAUSE_BESIDE_RUNNING][p]));
+
+    // The partners of the single lanes then pause as long as their lanes did
+    // in all, so that the next phase finds the receive skews as they were
+    for (int g = 0; g < LANES; g++)
+      mon_mode[g] = MON_OFF;
+    cadence_watch(4'hF, 1'b0);
+    for (int p = 0; p < PORTS; p++) begin
+      skew_relaxed[single[p] / 2] = 1'b1;
+      pause_count[single[p] ^ 1]  = 0;
+      pause_cycles[single[p] ^ 1] = GAPS * GAP_CYCLES;
+      pause_leader[single[p] ^ 1] = -1;
+      pause_phase[single[p] ^ 1]  = -1;
+      pause_at[single[p] ^ 1]     = $realtime;
+      pauses_left[single[p] ^ 1]  = 1;
+    end
+
+    // Paused lanes stay locked and show the underrun alone, read while the
+    // partners pause
+    for (int p = 0; p < PORTS; p++) begin
+      pause_flags(4 * p, 1'b1, "gaps across window ends");
+      pause_flags(4 * p + 1, 1'b1, "gaps across window ends");
+      pause_flags(single[p], 1'b1, "gaps across window ends");
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      while (pause_count[single[p] ^ 1] == 0 || pause_active[single[p] ^ 1])
+        @(negedge core_clk);
+    end
+
+    // The partners restart before their flags are read
+    wait_core(400);
+    for (int p = 0; p < PORTS; p++)
+      pause_flags(single[p] ^ 1, 1'b1, "gaps across window ends, partner");
+    disable_all(rate);
+    for (int g = 0; g < LANES; g++) begin
+      skip_interval[g] = 48;
+      ts_interval[g]   = 192;
+    end
   endtask
 
   // ---------------------------------------------------------------------------

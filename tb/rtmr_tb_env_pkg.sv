@@ -176,6 +176,11 @@ package rtmr_tb_env_pkg;
   logic [1:0]    mon_pattern_new   [LANES] = '{default: PRBS7};
   longint        mon_restart_cycle [LANES] = '{default: 0};
 
+  // Received stream bit and core cycle of the first transmitted word of the
+  // stream found at the latest sync, or -1 where it lies beyond the log
+  longint        mon_resume_bit    [LANES] = '{default: -1};
+  longint        mon_resume_cycle  [LANES] = '{default: -1};
+
   function automatic void monitor_restart(int lane, monitor_mode_t mode, int unsigned min_index);
     mon_mode[lane]      = mode;
     mon_min_index[lane] = min_index;

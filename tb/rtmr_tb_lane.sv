@@ -286,6 +286,10 @@ module rtmr_tb_lane #(
   // Transmit monitor
   // ---------------------------------------------------------------------------
 
+  // Transmitted words are kept for TX_LOG words, so that a restart can be
+  // traced back from the first data block found
+  localparam int TX_LOG = 128;
+
   logic [511:0] tx_bits       = '0;
   int           tx_count      = 0;
   longint       word_count    = 0;
@@ -300,7 +304,8 @@ module rtmr_tb_lane #(
   int           check_good    = 0;
   longint       slos_end      = -1;
   int           slos_run      = 0;
-  longint       word_cycle    [64] = '{default: 0};
+  longint       word_cycle    [TX_LOG] = '{default: 0};
+  logic [19:0]  word_log      [TX_LOG] = '{default: '0};
   longint       set_load      = 0;
   longint       anchor_rx     = 0;
   longint       anchor_tx     = 0;
@@ -326,9 +331,45 @@ module rtmr_tb_lane #(
       mon_slos_run[LANE] = slos_run;
   endfunction
 
-  function automatic bit find_sent(int unsigned index);
+  // First bit of a restarted stream. From the data block found at transmit
+  // bit 'tx_position', the transmitted words are followed back while they
+  // match the received stream. The forwarded stream begins at a slot
+  // boundary, so the run is cut to whole words, which also drops bits of the
+  // IDLE block before it that match by chance.
+  function automatic void trace_back(int found, longint tx_position);
+    longint rx_bit;
+    longint tx_bit;
+    longint oldest;
+    longint first;
+    int     k;
+    mon_resume_bit[LANE]   = -1;
+    mon_resume_cycle[LANE] = -1;
+    oldest = (word_count - TX_LOG + 1) * 20;
+    if (oldest < 0)
+      oldest = 0;
+    k      = found;
+    rx_bit = sent_q[found].position;
+    tx_bit = tx_position;
+    forever begin
+      rx_bit--;
+      tx_bit--;
+      if (tx_bit < oldest)
+        return;
+      while (k > 0 && rx_bit < sent_q[k].position)
+        k--;
+      if (rx_bit < sent_q[k].position || rx_bit >= sent_q[k+1].position ||
+          sent_q[k].bits[rx_bit - sent_q[k].position] !== word_log[int'((tx_bit / 20 + 1) % TX_LOG)][tx_bit % 20])
+        break;
+    end
+    first = (tx_bit + 20) / 20 * 20;
+    mon_resume_bit[LANE]   = sent_q[found].position - (tx_position - first);
+    mon_resume_cycle[LANE] = word_cycle[int'((first / 20 + 1) % TX_LOG)];
+  endfunction
+
+  function automatic bit find_sent(int unsigned index, longint tx_position);
     foreach (sent_q[i]) begin
       if (sent_q[i].index == index && sent_q[i].kind == KIND_DATA) begin
+        trace_back(i, tx_position);
         sent_q    = sent_q[i:$];
         anchor_rx = sent_q[0].position;
         return 1'b1;
@@ -347,7 +388,8 @@ module rtmr_tb_lane #(
     start = 0;
     while (start + length <= tx_count) begin
       block = tx_bits[start +: 132] & block_mask(rate);
-      if (data_block_index(rate, LANE, block, index) && find_sent(index)) begin
+      if (data_block_index(rate, LANE, block, index) &&
+          find_sent(index, word_count * 20 - longint'(tx_count) + longint'(start))) begin
         if (index < mon_min_index[LANE])
           fail($sformatf("%s: stale block %0d forwarded after a restart (first new block %0d)", lane_name(LANE),
                          index, mon_min_index[LANE]));
@@ -534,7 +576,7 @@ module rtmr_tb_lane #(
       set_sent  = '0;
       set_seen  = '0;
       set_index = sent_q[0].index;
-      set_load  = word_cycle[int'(((position - 1) / 20 + 1) % 64)] - 1;
+      set_load  = word_cycle[int'(((position - 1) / 20 + 1) % TX_LOG)] - 1;
       for (int k = 0; k < run; k++)
         set_sent = count_push(set_sent, skip_count_field(rate, sent_q[k].bits));
       for (int k = 0; k < run; k++)
@@ -699,7 +741,8 @@ module rtmr_tb_lane #(
     end else if (tx_valid === 1'b1) begin
       word_count      = word_count + 1;
       mon_words[LANE] = mon_words[LANE] + 1;
-      word_cycle[int'(word_count % 64)] = core_cycle;
+      word_cycle[int'(word_count % TX_LOG)] = core_cycle;
+      word_log[int'(word_count % TX_LOG)]   = tx_data;
       case (mon_mode[LANE])
         MON_FORWARD:      forward_word(tx_data);
         MON_DROPS:        forward_word(tx_data);
