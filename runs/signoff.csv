@@ -1,18 +1,18 @@
 name,figure,value
 rtmr_port,bench_lane_gbps,20.6267
-rtmr_port,cell_area_um2,5749.91
+rtmr_port,cell_area_um2,5819.9
 rtmr_port,core_area_um2,10747.2
 rtmr_port,die_area_um2,10786.9
 rtmr_port,excepted_endpoints,928
 rtmr_port,exceptions,22
-rtmr_port,hold_slack_ns,0.012196
+rtmr_port,hold_slack_ns,0.009772
 rtmr_port,max_delays_ns,0.9411
 rtmr_port,period_ns,0.9411
-rtmr_port,power_mw,47.1844
-rtmr_port,setup_slack_ns,0.026894
-rtmr_port,synth_cells,41681
-rtmr_port,timed_endpoints,19918
-rtmr_port,wire_length_um,193449
+rtmr_port,power_mw,47.3181
+rtmr_port,setup_slack_ns,0.027524
+rtmr_port,synth_cells,42159
+rtmr_port,timed_endpoints,20046
+rtmr_port,wire_length_um,195447
 rtmr_port_eco,bench_lane_gbps,20.6267
 rtmr_port_eco,cell_area_um2,5463.77
 rtmr_port_eco,core_area_um2,10747.2
@@ -42,19 +42,19 @@ rtmr_port_eco2,synth_cells,39894
 rtmr_port_eco2,timed_endpoints,18826
 rtmr_port_eco2,wire_length_um,198426
 rtmr_top,bench_lane_gbps,20.6267
-rtmr_top,cell_area_um2,5027.4
+rtmr_top,cell_area_um2,5028.1
 rtmr_top,core_area_um2,60179.7
 rtmr_top,die_area_um2,60600.5
 rtmr_top,excepted_endpoints,480
 rtmr_top,exceptions,18
-rtmr_top,hold_slack_ns,0.011252
+rtmr_top,hold_slack_ns,0.009589
 rtmr_top,max_delays_ns,0.9411
 rtmr_top,period_ns,0.9411
-rtmr_top,power_mw,212.325
-rtmr_top,setup_slack_ns,0.005488
+rtmr_top,power_mw,212.868
+rtmr_top,setup_slack_ns,0.015203
 rtmr_top,synth_cells,34587
 rtmr_top,timed_endpoints,21432
-rtmr_top,wire_length_um,209635
+rtmr_top,wire_length_um,209661
 rtmr_top_eco,bench_lane_gbps,20.6267
 rtmr_top_eco,cell_area_um2,5033.44
 rtmr_top_eco,core_area_um2,60179.7
