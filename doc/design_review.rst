@@ -665,7 +665,92 @@ the 40-word drop count showed no fault.
 +------+------------------------------------------+----------+------------------------------------------+------------------------+
 
 
-12. Coverage
+12. Defect of Release 1.5
+=========================
+
+Release 1.5 was found to fail the case below. It is reproduced by run
+``resets_alone``, whose phase of ``rx_valid`` gaps across rate-window ends
+fails on release 1.5's RTL and passes on release 1.6's (run
+``defects-5``).
+
++------+------------------------------------------+----------+------------------------------------------+------------------------+
+| ID   | Failing case                             | Severity | Fix                                      | Covered by             |
++======+==========================================+==========+==========================================+========================+
+| D10  | A read stopped by an rx_valid gap        | serious  | The rate check leaves an rx_valid gap    | ``resets_alone``, gaps |
+|      | restarted one or two rate windows late,  |          | out of its window, so a lane stays       | across rate-window     |
+|      | and the symbols received in between were |          | locked at the current rate through it    | ends                   |
+|      | never sent. The gap failed the rate      |          | and restarts by the rules of sections    |                        |
+|      | window that held it, so a read still     |          | 5.4 and 5.9 (specification, section      |                        |
+|      | stopped at that window's end counted as  |          | 5.4).                                    |                        |
+|      | unlocked, and restarted at a new lock    |          |                                          |                        |
+|      | point at the end of the next matching    |          |                                          |                        |
+|      | window, 1,150 to 4,400 core cycles after |          |                                          |                        |
+|      | rx_valid returned. Gaps of 66 symbols    |          |                                          |                        |
+|      | stepped round the window on both lanes   |          |                                          |                        |
+|      | of a direction, or on one lane beside a  |          |                                          |                        |
+|      | forwarding partner, hit it at every      |          |                                          |                        |
+|      | rate.                                    |          |                                          |                        |
++------+------------------------------------------+----------+------------------------------------------+------------------------+
+
+
+13. Review of the Gap Rule
+==========================
+
+The first form of the mend of D10 (a window that stands still from the
+sixth core cycle without a written symbol and gives back the five before
+it) was reviewed against the requirements, the specification and its RTL,
+with cases worked through each rate's symbol spacing and synchronizer,
+gaps before, across and after window ends, gaps in the first window after
+a lock, LINK_ENABLE or rate change, many short gaps, partners at another
+rate with and without gaps, and the lock point, start rules and steady flag
+after a gap. Two small benches of the review's own (the EB read alone, and
+one lane with its cadence) ran the cases. The findings are listed below,
+and the rule as built takes the fixes of all but P2. Normal symbol spacing
+(no legal stream stands a window still), the counter widths, the
+give-back, windows restarted inside a gap, the lock point and the start
+rules after a gap showed no fault.
+
++------+------------------------------------------+----------+------------------------------------------+------------------------+
+| ID   | Failing case                             | Severity | Fix, or reason for none                  | Covered by             |
++======+==========================================+==========+==========================================+========================+
+| P1   | Each gap left out of a window raised the | serious  | Fixed before layout. Four cycles are     | unit bench of the      |
+|      | count by half a symbol at the 10 Gb/s    |          | given back at the 10 Gb/s rates, and a   | review only; no run of |
+|      | rates, because the symbol after the gap  |          | window that leaves out more than 16 gaps | the testbench          |
+|      | counted in one cycle instead of two, and |          | gives no new match.                      |                        |
+|      | nothing bounded the number of gaps. A    |          |                                          |                        |
+|      | 10.0 Gb/s partner with 4 of every 21     |          |                                          |                        |
+|      | receive cycles without rx_valid counted  |          |                                          |                        |
+|      | 1,056 to 1,058 at 10.3125 Gb/s, matched, |          |                                          |                        |
+|      | and its read started at LINK_ENABLE and  |          |                                          |                        |
+|      | underran 79 times in 30 us.              |          |                                          |                        |
++------+------------------------------------------+----------+------------------------------------------+------------------------+
+| P2   | A read stopped by a gap restarts before  | serious  | Not adopted. A bound on the gap (the     | none                   |
+|      | any window has judged what follows it,   |          | review proposed 1,024 core cycles) would |                        |
+|      | so a partner that comes back from a long |          | bring back the loss of D10 for longer    |                        |
+|      | gap at another rate of the framing, with |          | gaps, which the interface allows. The    |                        |
+|      | lock kept, is forwarded, overflows and   |          | case is that of a partner that leaves    |                        |
+|      | is never stopped. Before the mend the    |          | the selected rate while the read runs,   |                        |
+|      | same held for a gap that ended before    |          | and section 5.4 now states it.           |                        |
+|      | the next window end.                     |          |                                          |                        |
++------+------------------------------------------+----------+------------------------------------------+------------------------+
+| P3   | A window could end in the first five     | minor    | Fixed before layout. A window ends only  | unit bench of the      |
+|      | cycles of a gap, before the gap was      |          | in a cycle that writes a symbol.         | review only            |
+|      | found, and count up to five symbols      |          |                                          |                        |
+|      | short. At 10,000 ppm with the two short  |          |                                          |                        |
+|      | gap cycles that section 5.4 allows, such |          |                                          |                        |
+|      | a window failed, and a read stopped by   |          |                                          |                        |
+|      | the gap lost a window of data as in D10. |          |                                          |                        |
++------+------------------------------------------+----------+------------------------------------------+------------------------+
+| P4   | The text said that a gap neither fails   | minor    | Fixed in the text with P1 and P3.        | none needed            |
+|      | nor matches its window and that a window |          |                                          |                        |
+|      | never ends inside a gap, and interface   |          |                                          |                        |
+|      | section 11.1 gave window lengths in core |          |                                          |                        |
+|      | cycles and an unqualified refusal of     |          |                                          |                        |
+|      | another rate.                            |          |                                          |                        |
++------+------------------------------------------+----------+------------------------------------------+------------------------+
+
+
+14. Coverage
 ============
 
 The runs named above are the runs of the top-level testbench

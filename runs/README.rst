@@ -100,6 +100,9 @@ Run                  Stage reached                      WNS     TNS       Hold  
 ``release-1.5``      clean build, top, PASS             +5.5    0         +11.3    0           0        5,027.4     39,648
 ``survivors-3``      mutant checks, release run         n/a     n/a       n/a      n/a         n/a      n/a         n/a
 ``survivors-4``      receive pauses, lock point fault   n/a     n/a       n/a      n/a         n/a      n/a         n/a
+``defects-5``        ``resets_alone``, 1.5 fails        n/a     n/a       n/a      n/a         n/a      n/a         n/a
+``release-1.6``      clean build, partition, PASS       +27.5   0         +9.8     0           0        5,819.9     46,449
+``release-1.6``      clean build, top, PASS             +15.2   0         +9.6     0           0        5,028.1     39,662
 ===================  =================================  ======  ========  =======  ==========  =======  ==========  ======
 
 1. Testbench
@@ -131,7 +134,7 @@ sign-off command's, with extracted parasitics, at the worst mode and corner.
 3. Open
 =======
 
-The following items failed or were not checked, as of ``survivors-4``:
+The following items failed or were not checked, as of ``release-1.6``:
 
 * The start cases F5, F7, O1 and G5 of the design review of release 1.1
   hold in release 1.5 (``review-probe-1``), and so do R5 of the review of
@@ -146,13 +149,18 @@ The following items failed or were not checked, as of ``survivors-4``:
   (``defects-4``).
 * No run shows that the 40-word drop count of release 1.4 is needed
   (``defects-3``).
-* The receive pauses of ``resets_alone`` run only at 20.625 Gb/s in
-  64b/66b, away from the partner's SKIP sets, and no run measures the
-  restart one window later of a read still stopped when a gap fails its
-  rate window (``survivors-4``).
-* The partition's mutant draws leave four survivors, in ``park_at_write``
-  and the held difference of the EB read, and the top's six, listed in
-  ``survivors-3`` (``release-1.5``).
+* A lane that restarts at its partner's delay after an ``rx_valid`` gap
+  drops what the partner sends before it is steady, 59 to 259 bits on lane
+  1 beside a paused lane 0 and up to 240 bits beside a forwarding partner
+  with a SKIP set at the restart, as specification 5.9's start rule gives
+  (``defects-5``).
+* A partner that comes back from a gap at another rate of the framing is
+  forwarded (design review, P2), and no run of the testbench aims at P1, P2
+  or P3 of that review, at gaps longer than 66 receive cycles, or at gaps
+  in the first window after a lock or a command (``defects-5``).
+* The partition's mutant draws leave four survivors, two of them in the
+  gap rule of the rate check, and the top's seven, listed in
+  ``release-1.6``.
 * The retire pointer's mend also covers a jump to the write pointer of a
   full buffer at compliance entry or at LINK_DISABLE, which no run aims at
   (``defects-2``).
